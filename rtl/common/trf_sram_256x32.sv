@@ -1,0 +1,21 @@
+// Single-port 256x32 SRAM. Read data appears one cycle after a read and is
+// undefined after any cycle without one, so callers capture it in that cycle.
+module trf_sram_256x32 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0] addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  fakeram7_256x32 u_macro (
+    .clk    (clk),
+    .ce_in  (ce),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
