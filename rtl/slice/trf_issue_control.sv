@@ -1,0 +1,339 @@
+// Issue sequence for the QP that the scheduler serves. The front checks the next read
+// of the QP against its deficit and tag quota, asks for its slots and commits it, which
+// advances the descriptor and spends the deficit; it then waits for the lookup and the
+// splitter to show the following read. The back takes committed reads in order, has
+// their slots allocated and pushes them to the top inside the rreq_ window.
+module trf_issue_control (
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  output logic        rreq_valid,
+  output logic [80:0] rreq_data,
+  input  logic        rreq_ready,
+
+  input  logic        serve_valid,
+  input  logic [6:0]  serve_qp,
+  input  logic [16:0] serve_deficit,
+  input  logic [7:0]  serve_quota,
+  output logic        spend_valid,
+  output logic [9:0]  spend_bytes,
+  output logic        leave_valid,
+  output logic        leave_empty,
+  output logic        leave_at_quota,
+  input  logic [7:0]  tags_in_flight,
+  input  logic        commit_pending,
+
+  input  logic        read_valid,
+  input  logic [4:0]  read_index,
+  input  logic [63:0] read_addr,
+  input  logic [9:0]  read_bytes,
+  input  logic [3:0]  read_windows,
+  input  logic [5:0]  read_shift,
+  input  logic        read_sop,
+  input  logic        read_eop,
+  input  logic [63:0] next_addr,
+  input  logic [15:0] next_length,
+
+  output logic        advance_valid,
+  output logic [4:0]  advance_index,
+  output logic [6:0]  advance_qp,
+  output logic [63:0] advance_addr,
+  output logic [15:0] advance_length,
+  output logic        advance_last,
+  output logic        commit_valid,
+
+  output logic        res_req,
+  output logic [3:0]  res_windows,
+  input  logic        res_grant,
+  input  logic        res_refuse,
+
+  output logic        alloc_valid,
+  output logic [6:0]  alloc_qp,
+  output logic [5:0]  alloc_offset,
+  output logic [9:0]  alloc_bytes,
+  output logic [5:0]  alloc_shift,
+  output logic        alloc_sop,
+  output logic        alloc_eop,
+  input  logic        alloc_done,
+  input  logic [7:0]  alloc_first_slot,
+
+  input  logic        fifo_room,
+  output logic        fifo_push,
+  output logic [6:0]  fifo_qp,
+  output logic [7:0]  fifo_first_slot,
+  output logic [3:0]  fifo_windows,
+
+  input  logic        walks_done,
+  input  logic        buffer_busy,
+  input  logic        reservation_busy,
+  input  logic        scheduler_busy,
+  input  logic        fifo_busy,
+  input  logic        cfg_busy,
+  input  logic        return_busy,
+  output logic        desc_busy
+);
+
+  // Cycles from a commit until the splitter shows the next read: advance register,
+  // entry write, two lookup stages and two splitter stages.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd5;
+
+  typedef enum logic [2:0] {
+    F_IDLE,
+    F_SETTLE,
+    F_CHECK,
+    F_RESERVE,
+    F_LEAVE
+  } front_t;
+
+  typedef enum logic [1:0] {
+    B_IDLE,
+    B_ALLOC,
+    B_PUSH
+  } back_t;
+
+  typedef struct packed {
+    logic [6:0]  qp;
+    logic [63:0] addr;
+    logic [9:0]  bytes;
+    logic [3:0]  windows;
+    logic [5:0]  shift;
+    logic        sop;
+    logic        eop;
+  } read_t;
+
+  front_t     front;
+  logic [2:0] settle;
+  back_t      back;
+
+  logic       staged;
+
+  read_t      queue [2];
+  logic [1:0] queue_valid;
+  read_t      committed;
+  logic       enqueue;
+  logic       dequeue;
+  logic       push;
+  logic [7:0] first_slot;
+
+  logic       deficit_enough;
+  logic       below_quota;
+
+  // front checks
+  assign deficit_enough = (serve_deficit[16:10] != 7'd0) || (serve_deficit[9:0] >= read_bytes);
+  assign below_quota = tags_in_flight < serve_quota;
+
+  assign committed.qp = serve_qp;
+  assign committed.addr = read_addr;
+  assign committed.bytes = read_bytes;
+  assign committed.windows = read_windows;
+  assign committed.shift = read_shift;
+  assign committed.sop = read_sop;
+  assign committed.eop = read_eop;
+
+  assign enqueue = (front == F_RESERVE) && res_grant;
+
+  // front sequence
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      front <= F_IDLE;
+      settle <= '0;
+      res_req <= 1'b0;
+      res_windows <= '0;
+      leave_valid <= 1'b0;
+      leave_empty <= 1'b0;
+      leave_at_quota <= 1'b0;
+      spend_valid <= 1'b0;
+      spend_bytes <= '0;
+      commit_valid <= 1'b0;
+      advance_valid <= 1'b0;
+      advance_index <= '0;
+      advance_qp <= '0;
+      advance_addr <= '0;
+      advance_length <= '0;
+      advance_last <= 1'b0;
+    end else begin
+      leave_valid <= 1'b0;
+      spend_valid <= 1'b0;
+      commit_valid <= 1'b0;
+      advance_valid <= 1'b0;
+
+      case (front)
+        F_IDLE: begin
+          if (serve_valid) begin
+            settle <= SETTLE_CYCLES;
+            front <= F_SETTLE;
+          end
+        end
+
+        F_SETTLE: begin
+          if (settle == 3'd0) begin
+            front <= F_CHECK;
+          end else begin
+            settle <= settle - 3'd1;
+          end
+        end
+
+        F_CHECK: begin
+          if (commit_pending) begin
+            front <= F_CHECK;
+          end else if (!read_valid || !deficit_enough || !below_quota) begin
+            leave_valid <= 1'b1;
+            leave_empty <= !read_valid;
+            leave_at_quota <= read_valid && deficit_enough;
+            front <= F_LEAVE;
+          end else if (!queue_valid[1]) begin
+            res_req <= 1'b1;
+            res_windows <= read_windows;
+            front <= F_RESERVE;
+          end
+        end
+
+        F_RESERVE: begin
+          if (res_grant) begin
+            res_req <= 1'b0;
+            spend_valid <= 1'b1;
+            spend_bytes <= read_bytes;
+            commit_valid <= 1'b1;
+            advance_valid <= 1'b1;
+            advance_index <= read_index;
+            advance_qp <= serve_qp;
+            advance_addr <= next_addr;
+            advance_length <= next_length;
+            advance_last <= read_eop;
+            settle <= SETTLE_CYCLES;
+            front <= F_SETTLE;
+          end else if (res_refuse) begin
+            res_req <= 1'b0;
+            leave_valid <= 1'b1;
+            leave_empty <= 1'b0;
+            leave_at_quota <= 1'b0;
+            front <= F_LEAVE;
+          end
+        end
+
+        F_LEAVE: begin
+          if (!serve_valid) begin
+            front <= F_IDLE;
+          end
+        end
+
+        default: begin
+          front <= F_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // committed reads, oldest in entry 0
+  assign dequeue = (back == B_PUSH) && !staged && fifo_room;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else begin
+      case ({enqueue, dequeue})
+        2'b10: queue_valid <= queue_valid[0] ? 2'b11 : 2'b01;
+        2'b01: queue_valid <= {1'b0, queue_valid[1]};
+        2'b11: queue_valid <= queue_valid;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (dequeue) begin
+      queue[0] <= queue_valid[1] ? queue[1] : committed;
+    end else if (enqueue && !queue_valid[0]) begin
+      queue[0] <= committed;
+    end
+    if (enqueue && (queue_valid[0] && !(dequeue && !queue_valid[1]))) begin
+      queue[1] <= committed;
+    end
+  end
+
+  // back sequence
+  assign push = dequeue;
+
+  // A staged request leaves in the first cycle whose registered copy of rreq_ready is
+  // high, so the ready port feeds the valid flop through one gate.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+      rreq_valid <= 1'b0;
+    end else begin
+      staged <= push || (staged && !rreq_ready);
+      rreq_valid <= staged && rreq_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      back <= B_IDLE;
+      first_slot <= '0;
+      alloc_valid <= 1'b0;
+      alloc_qp <= '0;
+      alloc_offset <= '0;
+      alloc_bytes <= '0;
+      alloc_shift <= '0;
+      alloc_sop <= 1'b0;
+      alloc_eop <= 1'b0;
+      rreq_data <= '0;
+      fifo_push <= 1'b0;
+      fifo_qp <= '0;
+      fifo_first_slot <= '0;
+      fifo_windows <= '0;
+    end else begin
+      alloc_valid <= 1'b0;
+      fifo_push <= 1'b0;
+
+      case (back)
+        B_IDLE: begin
+          if (queue_valid[0]) begin
+            alloc_valid <= 1'b1;
+            alloc_qp <= queue[0].qp;
+            alloc_offset <= queue[0].addr[5:0];
+            alloc_bytes <= queue[0].bytes;
+            alloc_shift <= queue[0].shift;
+            alloc_sop <= queue[0].sop;
+            alloc_eop <= queue[0].eop;
+            back <= B_ALLOC;
+          end
+        end
+
+        B_ALLOC: begin
+          if (alloc_done) begin
+            first_slot <= alloc_first_slot;
+            back <= B_PUSH;
+          end
+        end
+
+        B_PUSH: begin
+          if (push) begin
+            rreq_data <= {queue[0].qp, queue[0].bytes, queue[0].addr};
+            fifo_push <= 1'b1;
+            fifo_qp <= queue[0].qp;
+            fifo_first_slot <= first_slot;
+            fifo_windows <= queue[0].windows;
+            back <= B_IDLE;
+          end
+        end
+
+        default: begin
+          back <= B_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // slice busy flag, set in reset
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      desc_busy <= 1'b1;
+    end else begin
+      desc_busy <= !walks_done || buffer_busy || reservation_busy || scheduler_busy || fifo_busy
+                   || cfg_busy || return_busy || (front != F_IDLE) || serve_valid
+                   || (queue_valid != 2'd0) || (back != B_IDLE) || staged || rreq_valid || fifo_push;
+    end
+  end
+
+endmodule

@@ -1,0 +1,392 @@
+// Slot reservation: a read of n windows takes n reorder slots, first from its QP's own
+// minimum and then from the shared pool. The decision is one cycle (compare the QP's
+// use with its minimum and the pool, select), on operands sampled two cycles earlier;
+// between decisions slots are only released, so the sample is on the safe side. The
+// take and every release then pass one read-modify-write pipeline over the use table,
+// which counts the exact pool share of each. SLOT_MIN accesses are served here.
+module trf_slot_reservation
+  import trf_pkg::*;
+(
+  input  logic       core_clk,
+  input  logic       rst_n,
+  input  logic       test_mode,
+
+  input  logic       req,
+  input  logic [6:0] req_qp,
+  input  logic [3:0] req_windows,
+  output logic       grant,
+  output logic       refuse,
+
+  input  logic       release_valid,
+  input  logic [6:0] release_qp,
+  input  logic [1:0] release_count,
+
+  input  logic       cfg_start,
+  input  logic       cfg_write,
+  input  logic [6:0] cfg_qp,
+  input  logic [3:0] cfg_data,
+  output logic       cfg_done,
+  output logic       cfg_refused,
+  output logic [3:0] cfg_rdata,
+
+  output logic       busy
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT,
+    DECIDE,
+    BUSY,
+    ACK,
+    CFG_SAMPLE,
+    CFG_CHECK,
+    CFG_APPLY
+  } state_t;
+
+  state_t     state;
+  state_t     state_next;
+  logic [1:0] age;
+
+  logic       cfg_pending;
+  logic       cfg_is_write;
+  logic [6:0] cfg_key;
+  logic [3:0] cfg_value;
+
+  logic [8:0] slot_used [QPS_PER_SLICE];
+  logic [3:0] slot_min  [QPS_PER_SLICE];
+  logic [8:0] pool_free;
+  logic [7:0] min_sum;
+  logic [7:0] zero_count;
+
+  logic       gate_enable;
+  logic       table_clk;
+
+  logic [6:0] sample_key;
+  logic [8:0] sample_used;
+  logic [3:0] sample_min;
+  logic [3:0] pool_estimate;
+
+  logic       fire;
+  logic       apply_next;
+
+  logic       take_valid;
+  logic [6:0] take_qp;
+  logic [3:0] take_windows;
+
+  logic       rel_valid;
+  logic [6:0] rel_qp;
+  logic [1:0] rel_count;
+
+  logic       read_valid;
+  logic       read_take;
+  logic [6:0] read_qp;
+  logic [3:0] read_amount;
+
+  logic       update_valid;
+  logic       update_take;
+  logic [6:0] update_qp;
+  logic [3:0] update_amount;
+  logic [8:0] update_used;
+  logic [3:0] update_min;
+  logic [8:0] update_new;
+  logic [9:0] update_excess;
+  logic [1:0] credit;
+
+  logic       count_valid;
+  logic       count_take;
+  logic [1:0] count_credit;
+  logic [3:0] count_pool;
+
+  logic       check_refused;
+  logic [8:0] check_sum;
+  logic [7:0] check_zero;
+  logic [3:0] check_old;
+  logic       apply;
+  logic [3:0] apply_old;
+  logic [3:0] apply_new;
+  logic       adjust_valid;
+  logic [3:0] adjust_old;
+  logic [3:0] adjust_new;
+
+  logic signed [10:0] pool_delta;
+
+  // own minimum first, then the pool
+  function automatic logic [3:0] pool_part(input logic [8:0] used, input logic [3:0] minimum,
+                                           input logic [3:0] windows);
+    logic [3:0] own_free;
+    own_free = (used[8:4] == 5'd0 && used[3:0] < minimum) ? minimum - used[3:0] : 4'd0;
+    return (windows > own_free) ? windows - own_free : 4'd0;
+  endfunction
+
+  // latched register access
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      cfg_pending <= 1'b0;
+    end else if (cfg_start) begin
+      cfg_pending <= 1'b1;
+    end else if (state == CFG_APPLY) begin
+      cfg_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (cfg_start) begin
+      cfg_is_write <= cfg_write;
+      cfg_key <= cfg_qp;
+      cfg_value <= cfg_data;
+    end
+  end
+
+  // operand sample
+  always_comb begin
+    case (state)
+      CFG_SAMPLE, CFG_CHECK, CFG_APPLY: sample_key = cfg_key;
+      default: sample_key = req_qp;
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    sample_used <= (update_valid && update_qp == sample_key) ? update_new : slot_used[sample_key];
+    sample_min <= slot_min[sample_key];
+    pool_estimate <= pool_part(sample_used, sample_min, req_windows);
+  end
+
+  // decision
+  assign fire = (state == DECIDE) && ({5'd0, pool_estimate} <= pool_free);
+  assign apply_next = (state == CFG_CHECK) && cfg_is_write;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (cfg_pending) begin
+          state_next = CFG_SAMPLE;
+        end else if (req) begin
+          state_next = WAIT;
+        end
+      end
+      WAIT: begin
+        state_next = DECIDE;
+      end
+      DECIDE: begin
+        state_next = fire ? BUSY : ACK;
+      end
+      BUSY: begin
+        if (!take_valid && !(update_valid && update_take) && !count_take) begin
+          state_next = IDLE;
+        end
+      end
+      ACK: begin
+        if (!req) begin
+          state_next = IDLE;
+        end
+      end
+      CFG_SAMPLE: begin
+        if (age == 2'd1) begin
+          state_next = CFG_CHECK;
+        end
+      end
+      CFG_CHECK: begin
+        state_next = CFG_APPLY;
+      end
+      CFG_APPLY: begin
+        state_next = IDLE;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      age <= '0;
+      grant <= 1'b0;
+      refuse <= 1'b0;
+    end else begin
+      state <= state_next;
+      age <= (state_next == state) ? age + 2'd1 : 2'd0;
+      grant <= fire;
+      refuse <= (state == DECIDE) && !fire;
+    end
+  end
+
+  // Tables clock only in a cycle with a table write or a minimum write. The enable
+  // flop sees each of them one cycle ahead.
+  always_ff @(posedge core_clk) begin
+    gate_enable <= read_valid | apply_next | !rst_n;
+  end
+
+  trf_clock_gate u_table_gate (
+    .clk       (core_clk),
+    .enable    (gate_enable),
+    .test_mode (test_mode),
+    .gclk      (table_clk)
+  );
+
+  // Take and release events share one read-modify-write pipeline over the use
+  // table. A release goes first and a take waits in its register.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+      rel_valid <= 1'b0;
+    end else begin
+      take_valid <= fire || (take_valid && rel_valid);
+      rel_valid <= release_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fire) begin
+      take_qp <= req_qp;
+      take_windows <= req_windows;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    rel_qp <= release_qp;
+    rel_count <= release_count;
+  end
+
+  assign read_valid = rel_valid || take_valid;
+  assign read_take = !rel_valid;
+  assign read_qp = rel_valid ? rel_qp : take_qp;
+  assign read_amount = rel_valid ? {2'd0, rel_count} : take_windows;
+
+  // table read, forwarded from the write in flight
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    update_take <= read_take;
+    update_qp <= read_qp;
+    update_amount <= read_amount;
+    update_used <= (update_valid && update_qp == read_qp) ? update_new : slot_used[read_qp];
+    update_min <= slot_min[read_qp];
+  end
+
+  // new use, and the pool share of the event
+  assign update_new = update_take ? update_used + {5'd0, update_amount}
+                                  : update_used - {5'd0, update_amount};
+
+  assign update_excess = {1'b0, update_used} - {6'd0, update_min};
+
+  always_comb begin
+    if (update_used <= {5'd0, update_min}) begin
+      credit = 2'd0;
+    end else if (update_excess == 10'd1) begin
+      credit = 2'd1;
+    end else begin
+      credit = update_amount[1:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+      count_take <= 1'b0;
+      count_credit <= '0;
+      count_pool <= '0;
+    end else begin
+      count_valid <= update_valid;
+      count_take <= update_valid && update_take;
+      count_credit <= (update_valid && !update_take) ? credit : 2'd0;
+      count_pool <= (update_valid && update_take)
+                    ? pool_part(update_used, update_min, update_amount) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    for (int q = 0; q < QPS_PER_SLICE; q++) begin
+      if (!rst_n) begin
+        slot_used[q] <= '0;
+      end else if (update_valid && update_qp == 7'(q)) begin
+        slot_used[q] <= update_new;
+      end
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    for (int q = 0; q < QPS_PER_SLICE; q++) begin
+      if (!rst_n) begin
+        slot_min[q] <= '0;
+      end else if (apply && cfg_key == 7'(q)) begin
+        slot_min[q] <= apply_new;
+      end
+    end
+  end
+
+  // minimum write checks
+  always_ff @(posedge core_clk) begin
+    if (state == CFG_CHECK) begin
+      check_old <= sample_min;
+      check_sum <= {1'b0, min_sum} - {5'd0, sample_min} + {5'd0, cfg_value};
+      check_zero <= zero_count - {7'd0, sample_min == 4'd0} + {7'd0, cfg_value == 4'd0};
+      check_refused <= ((sample_used != 9'd0) && (cfg_value != sample_min))
+                       || ((cfg_value > sample_min)
+                           && ({5'd0, 4'(cfg_value - sample_min)} > pool_free));
+    end
+  end
+
+  assign apply = (state == CFG_APPLY) && cfg_is_write
+                 && !check_refused && ({1'b0, check_sum} + {2'd0, check_zero} <= 10'd248);
+  assign apply_old = check_old;
+  assign apply_new = cfg_value;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      min_sum <= '0;
+      zero_count <= 8'(QPS_PER_SLICE);
+      adjust_valid <= 1'b0;
+    end else begin
+      adjust_valid <= apply;
+      if (apply) begin
+        min_sum <= check_sum[7:0];
+        zero_count <= check_zero;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    adjust_old <= apply_old;
+    adjust_new <= apply_new;
+  end
+
+  // shared pool
+  always_comb begin
+    pool_delta = signed'({9'd0, count_credit}) - signed'({7'd0, count_pool});
+    if (adjust_valid) begin
+      pool_delta = pool_delta + signed'({7'd0, adjust_old}) - signed'({7'd0, adjust_new});
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pool_free <= 9'(NUM_SLOTS);
+    end else begin
+      pool_free <= 9'(signed'({2'b0, pool_free}) + pool_delta);
+    end
+  end
+
+  // access response
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      cfg_done <= 1'b0;
+      cfg_refused <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_done <= (state == CFG_APPLY);
+      cfg_refused <= (state == CFG_APPLY) && cfg_is_write && !apply;
+      cfg_rdata <= (state == CFG_APPLY && !cfg_is_write) ? check_old : 4'd0;
+    end
+  end
+
+  assign busy = (state != IDLE) || read_valid || update_valid || count_valid || adjust_valid;
+
+endmodule
