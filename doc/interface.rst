@@ -160,7 +160,8 @@ offset  name           type reset        meaning
 0x000C  ``QUARANTINE`` RW   0xFFFF       ``[15:0]`` core cycles after a core reset before the
                                          first tag grant
 0x0010  ``DROPPED``    RO   0            completion beats dropped for an unused tag, saturates
-0x0014  ``CPL_ERRORS`` RO   0            completion beats with the error bit, saturates
+0x0014  ``CPL_ERRORS`` RO   0            completion beats with the error bit, dropped ones
+                                         included, saturates
 0x0018  ``MIN_REFUSED`` RO  0            refused ``SLOT_MIN`` writes, saturates
 0x001C  ``DESC_DROPPED`` RO 0            descriptors dropped for length 0 or QP out of range
 0x0020  ``TAGS_IN_USE`` RO  0            ``[8:0]`` tags granted and not yet returned
@@ -204,7 +205,9 @@ Accesses, resets and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * While the core is in reset (as seen through the synchronizer in the fabric domain) the slave
-  answers every access with ERROR and raises no request into the core.
+  answers every access with ERROR and raises no request into the core. The fabric domain sees the
+  end of a core reset a few fabric cycles after ``core_rst_n`` rises (the plan gives the bound), so
+  an access in that window still gets ERROR and software retries it.
 * A per-QP access to a slice that is still writing its memory defaults after reset is held, with
   wait states, until the walk has ended, so a write is never overwritten by the walk and a read never
   returns an unwritten row.
@@ -264,9 +267,15 @@ Push interfaces
 
 Because both ends are registered, ``desc_``, ``rreq_`` and ``pay_`` between the top and a slice use
 pushes with a ready window rather than a handshake. A beat moves in every cycle in which valid is
-high. The sender raises valid only in a cycle in which its registered copy of ready is high. The
-receiver keeps ready high only while it has room for at least four more beats beyond those it has
-already counted, which covers the two register stages each way.
+high. The sender's valid flop is set from the ready port itself, so valid is high only in a cycle
+in which the sender's registered copy of ready is high too. A ready that is high for one cycle
+admits at most one beat, which reaches the receiver's input register two cycles after that ready
+cycle. The receiver raises ready only for beats it has room for.
+
+The top's merges use single-cycle windows: each column raises a slice's ``rreq_ready`` or
+``pay_ready`` for one cycle to offer it a free place in the chain, and a slice that has nothing to
+send lets the place go by. The slice's descriptor buffer keeps ``desc_ready`` high while it has room
+for four more descriptors beyond those already counted.
 
 Grants and completions
 ~~~~~~~~~~~~~~~~~~~~~~

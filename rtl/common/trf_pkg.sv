@@ -18,4 +18,8 @@ package trf_pkg;
   localparam int DESC_W = 87;
   localparam int RREQ_W = 81;
 
+  // top buses: payload is data, err, bytes, eop, sop, QP row and slice; requests add the slice
+  localparam int PAY_BUS_W = 532;
+  localparam int RREQ_BUS_W = RREQ_W + 3;
+
 endpackage
