@@ -267,10 +267,11 @@ Push interfaces
 
 Because both ends are registered, ``desc_``, ``rreq_`` and ``pay_`` between the top and a slice use
 pushes with a ready window rather than a handshake. A beat moves in every cycle in which valid is
-high. The sender's valid flop is set from the ready port itself, so valid is high only in a cycle
-in which the sender's registered copy of ready is high too. A ready that is high for one cycle
-admits at most one beat, which reaches the receiver's input register two cycles after that ready
-cycle. The receiver raises ready only for beats it has room for.
+high. A ready that is high for one cycle admits at most one beat, and the beat reaches the
+receiver's input register a fixed number of cycles after that ready cycle: two for ``desc_`` and
+``rreq_``, whose valid flop is set from the ready port itself, and three for ``pay_``, where the
+slice registers ``pay_ready`` before it steers its output queue. The receiver raises ready only for
+beats it has room for.
 
 The top's merges use single-cycle windows: each column raises a slice's ``rreq_ready`` or
 ``pay_ready`` for one cycle to offer it a free place in the chain, and a slice that has nothing to

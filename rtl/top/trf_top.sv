@@ -52,8 +52,9 @@ module trf_top #(
   localparam int NUM_COLUMNS = NUM_SLICES / 2;
   localparam int AHEAD_W = 4;
   localparam int ACTIVE_HOLD = 16;
-  // edges from a ready window flop to the landing of the slice's push, per the push rule
-  localparam int PAY_LANDING_DELAY = 2;
+  // edges from a ready window flop to the landing of the slice's push; the slice registers
+  // pay_ready before it steers its output queue, so payload lands one edge later than requests
+  localparam int PAY_LANDING_DELAY = 3;
   localparam int RREQ_LANDING_DELAY = 2;
 
   // resets and clocks

@@ -1,0 +1,386 @@
+// In-order drain. It works on one QP at a time, walks the slot list from the head in the QP list
+// manager's row register, and issues one operation a cycle to the realigner: a slot alone, a slot
+// kept for the next one (misaligned start), the kept slot joined with the next, or the kept slot
+// flushed at the end of a descriptor. The reorder buffer is read only in cycles without a beat
+// write, and a beat written into the slot the drain needs is taken straight from the write. Head
+// and second-slot bitmaps with per-QP filled flags give the ready-QP vector, from which the next
+// QP is picked round robin.
+module trf_drain (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  output logic        row_want,
+  output logic [6:0]  row_qp,
+  input  logic        row_ready,
+  input  logic [7:0]  row_head,
+  input  logic [8:0]  row_length,
+  output logic [1:0]  row_release,
+  output logic [7:0]  row_new_head,
+
+  output logic [7:0]  next_slot,
+  input  logic [7:0]  head_link,
+  input  logic [7:0]  next_link,
+  input  logic [13:0] head_side,
+  input  logic [6:0]  next_side,
+  input  logic        head_filled,
+  input  logic        head_error,
+  input  logic        next_filled,
+  input  logic        next_error,
+
+  input  logic        append_valid,
+  input  logic [6:0]  append_qp,
+  input  logic [7:0]  append_slot,
+  input  logic        append_first,
+  input  logic        append_second,
+  input  logic        append_needs_next,
+
+  input  logic        fill_valid,
+  input  logic [7:0]  fill_slot,
+  input  logic [6:0]  fill_qp,
+
+  input  logic        rob_write,
+  input  logic [7:0]  rob_write_slot,
+  output logic        rob_read,
+  output logic [7:0]  rob_read_slot,
+
+  output logic        op_valid,
+  output logic        op_bypass,
+  output logic [5:0]  op_shift,
+  output logic        op_emit,
+  output logic        op_combine,
+  output logic        op_hold,
+  output logic        op_flush,
+  output logic        op_sop,
+  output logic        op_eop,
+  output logic [6:0]  op_bytes,
+  output logic        op_error,
+  output logic [6:0]  op_qp,
+  input  logic        pending_valid,
+  input  logic        pending_emit,
+  input  logic [1:0]  output_count,
+
+  output logic [1:0]  free_valid,
+  output logic [7:0]  free_slot0,
+  output logic [7:0]  free_slot1,
+
+  output logic        release_valid,
+  output logic [6:0]  release_qp,
+  output logic [1:0]  release_count
+);
+
+  typedef enum logic [2:0] {
+    OP_NONE,
+    OP_ALONE,
+    OP_PRIME,
+    OP_COMBINE,
+    OP_FLUSH
+  } op_kind_t;
+
+  logic         current_valid;
+  logic [6:0]   current_qp;
+  logic         primed;
+  logic [7:0]   next_q;
+  logic         next_valid;
+  logic [5:0]   run_count;
+
+  logic [255:0] head_map;
+  logic [255:0] second_map;
+  logic [127:0] qp_head_filled;
+  logic [127:0] qp_second_filled;
+  logic [127:0] qp_needs_next;
+  logic [127:0] ready;
+  logic [127:0] ready_after;
+  logic         after_found;
+  logic [6:0]   after_index;
+  logic         any_found;
+  logic [6:0]   any_index;
+  logic         select_valid;
+  logic [6:0]   select_qp;
+
+  logic         row_ok;
+  logic [5:0]   shift;
+  logic         head_sop;
+  logic         head_eop;
+  logic [5:0]   head_end;
+  logic         next_eop;
+  logic [5:0]   next_end;
+  logic         has_next;
+  logic         needs_next;
+  logic [7:0]   following;
+  logic         last_two;
+  logic         write_head;
+  logic         write_next;
+  logic         bypass_free;
+  logic         room;
+  logic         yield;
+  logic         work;
+  logic         stable;
+  logic         append_here;
+  logic         leave;
+
+  op_kind_t     kind;
+  logic         bypass;
+  logic [1:0]   release_now;
+
+  // view of the current head and the slot after it
+  assign row_ok = current_valid && row_ready;
+  assign next_slot = next_q;
+  assign shift = head_side[13:8];
+  assign head_sop = head_side[7];
+  assign head_eop = head_side[6];
+  assign head_end = head_side[5:0];
+  assign next_eop = next_side[6];
+  assign next_end = next_side[5:0];
+
+  assign has_next = next_valid && row_length >= 9'd2;
+  assign needs_next = shift != 6'd0 && !head_eop;
+  assign last_two = next_eop && next_end < shift;
+  assign write_head = rob_write && rob_write_slot == row_head;
+  assign write_next = rob_write && rob_write_slot == next_q;
+  assign bypass_free = !pending_valid;
+  assign room = {1'b0, output_count} + {2'd0, pending_emit} <= 3'd1;
+  assign yield = run_count[5] && select_valid;
+
+  // next operation
+  always_comb begin
+    kind = OP_NONE;
+    bypass = 1'b0;
+    if (row_ok && row_length != 9'd0 && !yield) begin
+      if (!primed) begin
+        if (!needs_next) begin
+          if (room) begin
+            if (head_filled && !rob_write) begin
+              kind = OP_ALONE;
+            end else if (write_head && bypass_free) begin
+              kind = OP_ALONE;
+              bypass = 1'b1;
+            end
+          end
+        end else begin
+          if (head_filled && has_next && next_filled && !rob_write) begin
+            kind = OP_PRIME;
+          end else if (write_head && bypass_free) begin
+            kind = OP_PRIME;
+            bypass = 1'b1;
+          end
+        end
+      end else if (head_eop) begin
+        if (room) begin
+          kind = OP_FLUSH;
+        end
+      end else if (has_next && room) begin
+        if (next_filled && !rob_write) begin
+          kind = OP_COMBINE;
+        end else if (write_next && bypass_free) begin
+          kind = OP_COMBINE;
+          bypass = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    case (kind)
+      OP_ALONE: release_now = 2'd1;
+      OP_COMBINE: release_now = last_two ? 2'd2 : 2'd1;
+      OP_FLUSH: release_now = 2'd1;
+      default: release_now = 2'd0;
+    endcase
+  end
+
+  assign rob_read = (kind == OP_ALONE || kind == OP_PRIME || kind == OP_COMBINE) && !bypass;
+  assign rob_read_slot = kind == OP_COMBINE ? next_q : row_head;
+
+  assign row_release = release_now;
+  // Right after a QP change the slot after the head comes straight from the link array.
+  assign following = next_valid ? next_q : head_link;
+  assign row_new_head = (kind == OP_COMBINE && last_two) ? next_link : following;
+
+  // operation for the realigner
+  assign op_valid = kind != OP_NONE;
+  assign op_bypass = bypass;
+  assign op_shift = shift;
+  assign op_emit = kind == OP_ALONE || kind == OP_COMBINE || kind == OP_FLUSH;
+  assign op_combine = kind == OP_COMBINE;
+  assign op_hold = kind == OP_PRIME || kind == OP_COMBINE;
+  assign op_flush = kind == OP_FLUSH;
+  assign op_sop = head_sop && kind != OP_FLUSH;
+  assign op_qp = current_qp;
+
+  always_comb begin
+    op_eop = 1'b0;
+    op_bytes = 7'd64;
+    op_error = head_error && !(bypass && kind == OP_ALONE);
+    case (kind)
+      OP_ALONE: begin
+        op_eop = head_eop;
+        if (head_eop) begin
+          op_bytes = {1'b0, head_end} - {1'b0, shift} + 7'd1;
+        end
+      end
+      OP_COMBINE: begin
+        op_eop = last_two;
+        op_error = head_error || (next_error && !bypass);
+        if (last_two) begin
+          op_bytes = 7'd65 - {1'b0, shift} + {1'b0, next_end};
+        end
+      end
+      OP_FLUSH: begin
+        op_eop = 1'b1;
+        op_bytes = {1'b0, head_end} - {1'b0, shift} + 7'd1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Leave the QP when it has nothing to send, or after 32 slots when another QP is ready.
+  // We never leave in a cycle that appends to the QP, so its flags are written from a stable list.
+  always_comb begin
+    if (!primed) begin
+      work = row_length != 9'd0 && head_filled && (!needs_next || (has_next && next_filled));
+    end else if (head_eop) begin
+      work = 1'b1;
+    end else begin
+      work = has_next && next_filled;
+    end
+  end
+
+  assign stable = row_length < 9'd2 || next_valid;
+  assign append_here = append_valid && current_valid && append_qp == current_qp;
+  assign leave = select_valid && kind == OP_NONE
+                 && (!current_valid || (row_ok && (!work || yield) && stable && !append_here));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_qp <= '0;
+      primed <= 1'b0;
+      next_valid <= 1'b0;
+      run_count <= '0;
+    end else if (leave) begin
+      current_valid <= 1'b1;
+      current_qp <= select_qp;
+      primed <= 1'b0;
+      next_valid <= 1'b0;
+      run_count <= '0;
+    end else if (!row_ok) begin
+      next_valid <= 1'b0;
+    end else begin
+      if (kind == OP_PRIME) begin
+        primed <= 1'b1;
+      end else if (kind == OP_COMBINE) begin
+        primed <= !last_two;
+      end else if (kind != OP_NONE) begin
+        primed <= 1'b0;
+      end
+      if (!run_count[5]) begin
+        run_count <= run_count + {4'd0, release_now};
+      end
+      if (release_now == 2'd1) begin
+        next_q <= next_link;
+        next_valid <= next_valid && row_length >= 9'd3;
+      end else if (release_now == 2'd2) begin
+        next_valid <= 1'b0;
+      end else begin
+        next_q <= head_link;
+        next_valid <= row_length >= 9'd2;
+      end
+    end
+  end
+
+  // slot release
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= '0;
+      release_valid <= 1'b0;
+    end else begin
+      free_valid <= {release_now == 2'd2, release_now != 2'd0};
+      release_valid <= release_now != 2'd0;
+    end
+    free_slot0 <= row_head;
+    free_slot1 <= next_q;
+    release_qp <= current_qp;
+    release_count <= release_now;
+  end
+
+  // head and second-slot flags of the QPs not being drained
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      qp_head_filled <= '0;
+      qp_second_filled <= '0;
+      qp_needs_next <= '0;
+    end else begin
+      if (fill_valid && head_map[fill_slot]) begin
+        qp_head_filled[fill_qp] <= 1'b1;
+      end
+      if (fill_valid && second_map[fill_slot]) begin
+        qp_second_filled[fill_qp] <= 1'b1;
+      end
+      if (append_valid && !append_here && append_first) begin
+        qp_head_filled[append_qp] <= 1'b0;
+        qp_second_filled[append_qp] <= 1'b0;
+        qp_needs_next[append_qp] <= append_needs_next;
+      end
+      if (append_valid && !append_here && append_second) begin
+        qp_second_filled[append_qp] <= 1'b0;
+      end
+      if (leave && current_valid) begin
+        qp_head_filled[current_qp] <= row_length != 9'd0
+                                      && (head_filled || (fill_valid && fill_slot == row_head));
+        qp_second_filled[current_qp] <= row_length >= 9'd2
+                                        && (next_filled || (fill_valid && fill_slot == next_q));
+        qp_needs_next[current_qp] <= needs_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append_valid) begin
+      head_map[append_slot] <= append_first && !append_here;
+      second_map[append_slot] <= append_second && !append_here;
+    end
+    if (leave && current_valid && row_length != 9'd0) begin
+      head_map[row_head] <= 1'b1;
+      second_map[row_head] <= 1'b0;
+      if (row_length >= 9'd2) begin
+        head_map[next_q] <= 1'b0;
+        second_map[next_q] <= 1'b1;
+      end
+    end
+  end
+
+  // ready QPs, picked round robin after the last one picked
+  always_comb begin
+    for (int q = 0; q < 128; q++) begin
+      ready[q] = qp_head_filled[q] && (!qp_needs_next[q] || qp_second_filled[q])
+                 && !(current_valid && current_qp == 7'(q));
+      ready_after[q] = ready[q] && 7'(q) > current_qp;
+    end
+  end
+
+  trf_find_first #(.WIDTH(128)) u_after_first (
+    .bits  (ready_after),
+    .found (after_found),
+    .index (after_index)
+  );
+
+  trf_find_first #(.WIDTH(128)) u_any_first (
+    .bits  (ready),
+    .found (any_found),
+    .index (any_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= any_found && !leave;
+    end
+    select_qp <= after_found ? after_index : any_index;
+  end
+
+  assign row_want = current_valid;
+  assign row_qp = current_qp;
+
+endmodule

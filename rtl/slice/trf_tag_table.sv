@@ -1,0 +1,97 @@
+// Tag table: the QP of every granted tag. A completion header reads it in every cycle it
+// arrives, so a bind waits in one of four registers until the table has a free cycle, and each
+// header's tag is compared with the waiting binds and with a bind arriving in the same cycle.
+module trf_tag_table (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       bind_valid,
+  input  logic [7:0] bind_tag,
+  input  logic [6:0] bind_qp,
+  output logic       bind_written,
+
+  input  logic       read_valid,
+  input  logic [7:0] read_tag,
+  output logic [6:0] read_qp,
+
+  output logic       idle
+);
+
+  logic [7:0]  waiting_tag [4];
+  logic [6:0]  waiting_qp [4];
+  logic [2:0]  waiting_count;
+
+  logic        write_now;
+  logic [2:0]  kept_count;
+  logic [1:0]  push_index;
+  logic        hit;
+  logic [6:0]  hit_qp;
+  logic        hit_q;
+  logic [6:0]  hit_qp_q;
+
+  logic [31:0] table_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] table_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign write_now = !read_valid && waiting_count != 3'd0;
+  assign table_wdata = {25'd0, waiting_qp[0]};
+  assign kept_count = waiting_count - {2'd0, write_now};
+  assign push_index = kept_count[1:0];
+
+  trf_sram_256x32 u_table (
+    .clk   (clk),
+    .ce    (read_valid || write_now),
+    .we    (write_now),
+    .addr  (read_valid ? read_tag : waiting_tag[0]),
+    .wdata (table_wdata),
+    .rdata (table_rdata)
+  );
+
+  // compare with waiting binds, the youngest match wins
+  always_comb begin
+    hit = 1'b0;
+    hit_qp = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) < waiting_count && waiting_tag[i] == read_tag) begin
+        hit = 1'b1;
+        hit_qp = waiting_qp[i];
+      end
+    end
+    if (bind_valid && bind_tag == read_tag) begin
+      hit = 1'b1;
+      hit_qp = bind_qp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_q <= hit;
+    hit_qp_q <= hit_qp;
+  end
+
+  assign read_qp = hit_q ? hit_qp_q : table_rdata[6:0];
+
+  // waiting binds, oldest first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_count <= '0;
+      bind_written <= 1'b0;
+    end else begin
+      bind_written <= write_now;
+      waiting_count <= kept_count + {2'd0, bind_valid};
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (write_now) begin
+        waiting_tag[i] <= waiting_tag[i+1];
+        waiting_qp[i] <= waiting_qp[i+1];
+      end
+    end
+    if (bind_valid) begin
+      waiting_tag[push_index] <= bind_tag;
+      waiting_qp[push_index] <= bind_qp;
+    end
+  end
+
+  assign idle = waiting_count == 3'd0;
+
+endmodule
