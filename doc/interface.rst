@@ -284,8 +284,9 @@ Grants and completions
 The slice pushes a read request without a tag. The merge carries it west with the slice's number,
 and the tag pool grants a tag when the request leaves the ``rreq_`` port. The grant returns to the
 slice as ``rreq_gnt`` with ``rreq_tag``. Requests of one slice are granted in the order they were
-pushed. The top delivers a grant to the slice no later than the first completion header for that
-tag can reach it. A slice holds at most four requests that are pushed but whose tag table entry is
+pushed. The grant reaches the slice's ``rreq_gnt`` port at least one cycle before the first completion
+header for that tag can reach its ``cpl_valid`` port, because the tag is taken as the request enters
+the port buffer, a cycle ahead of its transfer. A slice holds at most four requests that are pushed but whose tag table entry is
 not yet written.
 
 A completion header reaches its slice with ``cpl_valid`` one cycle ahead of its data, so the slice
