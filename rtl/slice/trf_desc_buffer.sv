@@ -1,7 +1,9 @@
 // Descriptor buffer: 32 descriptors in flops, each linked to the next of its QP.
-// A pushed descriptor takes the lowest free entry and is linked behind the tail of
-// its QP; the head entry of the served QP is looked up in two registered stages.
-// The splitter advances the head entry after each read and retires it after the last.
+// A push takes the lowest free entry and is linked behind the tail of its QP. The
+// pushed address and end stay as written; a read only moves the entry's position,
+// kept in 128-byte units relative to the address bits above 16. Each entry's fields
+// are clocked by their own gates, so the stored words need no hold muxes. The head
+// entry of the served QP is looked up in two registered stages.
 module trf_desc_buffer
   import trf_pkg::*;
 (
@@ -17,16 +19,16 @@ module trf_desc_buffer
   input  logic [6:0]        lookup_qp,
   output logic              head_valid,
   output logic [4:0]        head_index,
-  output logic [63:0]       head_addr,
-  output logic [15:0]       head_length,
-  output logic [5:0]        head_shift,
+  output logic [47:0]       head_base,
+  output logic [15:0]       head_start,
+  output logic [16:0]       head_end,
+  output logic [9:0]        head_position,
   output logic              head_started,
 
   input  logic              advance_valid,
   input  logic [4:0]        advance_index,
   input  logic [6:0]        advance_qp,
-  input  logic [63:0]       advance_addr,
-  input  logic [15:0]       advance_length,
+  input  logic [9:0]        advance_position,
   input  logic              advance_last,
 
   output logic [127:0]      has_work,
@@ -35,16 +37,16 @@ module trf_desc_buffer
 
   localparam int ENTRIES = 32;
 
-  logic              in_valid;
+  logic              in_push;
   logic [63:0]       in_addr;
   logic [15:0]       in_length;
   logic [6:0]        in_qp;
+  logic [16:0]       in_end;
 
   logic              adv_valid;
   logic [4:0]        adv_index;
   logic [6:0]        adv_qp;
-  logic [63:0]       adv_addr;
-  logic [15:0]       adv_length;
+  logic [9:0]        adv_position;
   logic              adv_last;
 
   logic              gate_enable;
@@ -53,33 +55,38 @@ module trf_desc_buffer
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_head;
   logic [ENTRIES-1:0] entry_tail;
+  logic [4:0]         entry_next     [ENTRIES];
+  logic [6:0]         entry_qp       [ENTRIES];
+  logic [47:0]        entry_base     [ENTRIES];
+  logic [15:0]        entry_start    [ENTRIES];
+  logic [16:0]        entry_end      [ENTRIES];
+  logic [9:0]         entry_position [ENTRIES];
   logic [ENTRIES-1:0] entry_started;
-  logic [6:0]         entry_qp     [ENTRIES];
-  logic [63:0]        entry_addr   [ENTRIES];
-  logic [15:0]        entry_length [ENTRIES];
-  logic [5:0]         entry_shift  [ENTRIES];
-  logic [4:0]         entry_next   [ENTRIES];
+  logic [ENTRIES-1:0] push_clk;
+  logic [ENTRIES-1:0] step_clk;
   logic [6:0]         free_count;
 
   logic               append;
   logic [4:0]         free_index;
+  logic [ENTRIES-1:0] push_select;
+  logic [ENTRIES-1:0] step_select;
   logic [ENTRIES-1:0] retire_mask;
+  logic [ENTRIES-1:0] valid_next;
+  logic [4:0]         free_next;
   logic [ENTRIES-1:0] tail_match;
   logic               link_found;
   logic               retire;
   logic [6:0]         free_count_next;
 
   logic [ENTRIES-1:0] match;
-  logic [4:0]         match_index;
-  logic               found;
-  logic [4:0]         found_index;
+  logic [ENTRIES-1:0] found;
 
-  // port registers
+  // port registers; a descriptor of length 0 is dropped here
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
+      in_push <= 1'b0;
     end else begin
-      in_valid <= desc_valid;
+      in_push <= desc_valid && (desc_data[79:64] != 16'd0);
     end
   end
 
@@ -88,6 +95,8 @@ module trf_desc_buffer
     in_length <= desc_data[79:64];
     in_qp <= desc_data[86:80];
   end
+
+  assign in_end = {1'b0, in_addr[15:0]} + {1'b0, in_length};
 
   // advance request, one cycle before it is applied
   always_ff @(posedge core_clk) begin
@@ -101,12 +110,44 @@ module trf_desc_buffer
   always_ff @(posedge core_clk) begin
     adv_index <= advance_index;
     adv_qp <= advance_qp;
-    adv_addr <= advance_addr;
-    adv_length <= advance_length;
+    adv_position <= advance_position;
     adv_last <= advance_last;
   end
 
-  // Entry storage only clocks in a cycle with a push or an advance. The enable flop
+  // write selects from the registered index and valid
+  assign append = in_push;
+  assign retire = adv_valid && adv_last;
+
+  always_comb begin
+    push_select = '0;
+    push_select[free_index] = append;
+    step_select = '0;
+    step_select[adv_index] = adv_valid && !adv_last;
+    retire_mask = '0;
+    retire_mask[adv_index] = retire;
+  end
+
+  // lowest free entry for the next push
+  assign valid_next = (entry_valid & ~retire_mask) | push_select;
+
+  always_comb begin
+    free_next = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!valid_next[e]) begin
+        free_next = e[4:0];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      free_index <= '0;
+    end else begin
+      free_index <= free_next;
+    end
+  end
+
+  // Flags and links clock only in a cycle with a push or an advance. The enable flop
   // sees both requests one cycle ahead, as their own registers do; reset forces it.
   always_ff @(posedge core_clk) begin
     gate_enable <= desc_valid | advance_valid | !rst_n;
@@ -119,24 +160,7 @@ module trf_desc_buffer
     .gclk      (store_clk)
   );
 
-  // free entry and QP tail
-  assign append = in_valid && (in_length != 16'd0);
-  assign retire = adv_valid && adv_last;
-
-  always_comb begin
-    free_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
-        free_index = e[4:0];
-      end
-    end
-  end
-
-  always_comb begin
-    retire_mask = '0;
-    retire_mask[adv_index] = retire;
-  end
-
+  // QP tail
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       tail_match[e] = entry_valid[e] && entry_tail[e] && !retire_mask[e]
@@ -179,26 +203,56 @@ module trf_desc_buffer
     end
   end
 
-  // entry contents
   always_ff @(posedge store_clk) begin
-    if (adv_valid && !adv_last) begin
-      entry_addr[adv_index] <= adv_addr;
-      entry_length[adv_index] <= adv_length;
-      entry_started[adv_index] <= 1'b1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (append && tail_match[e]) begin
+        entry_next[e] <= free_index;
+      end
+    end
+  end
+
+  // entry words, one gate for the pushed fields and one for the position
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+    trf_clock_gate u_push_gate (
+      .clk       (core_clk),
+      .enable    (push_select[e]),
+      .test_mode (test_mode),
+      .gclk      (push_clk[e])
+    );
+
+    trf_clock_gate u_step_gate (
+      .clk       (core_clk),
+      .enable    (push_select[e] | step_select[e]),
+      .test_mode (test_mode),
+      .gclk      (step_clk[e])
+    );
+
+    logic [6:0]  qp;
+    logic [47:0] base;
+    logic [15:0] start;
+    logic [16:0] end_byte;
+    logic [9:0]  position;
+    logic        started;
+
+    always_ff @(posedge push_clk[e]) begin
+      qp <= in_qp;
+      base <= in_addr[63:16];
+      start <= in_addr[15:0];
+      end_byte <= in_end;
     end
 
-    if (append) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (tail_match[e]) begin
-          entry_next[e] <= free_index;
-        end
-      end
-      entry_qp[free_index] <= in_qp;
-      entry_addr[free_index] <= in_addr;
-      entry_length[free_index] <= in_length;
-      entry_shift[free_index] <= in_addr[5:0];
-      entry_started[free_index] <= 1'b0;
+    // a push clears the started flag, an advance sets it with the new position
+    always_ff @(posedge step_clk[e]) begin
+      started <= !push_select[e];
+      position <= adv_position;
     end
+
+    assign entry_qp[e] = qp;
+    assign entry_base[e] = base;
+    assign entry_start[e] = start;
+    assign entry_end[e] = end_byte;
+    assign entry_position[e] = position;
+    assign entry_started[e] = started;
   end
 
   // free count and push window
@@ -212,7 +266,7 @@ module trf_desc_buffer
     end else begin
       free_count <= free_count_next;
       desc_ready <= open && (free_count_next >= 7'd4);
-      busy <= in_valid || adv_valid || (free_count_next != 7'(ENTRIES));
+      busy <= in_push || adv_valid || (free_count_next != 7'(ENTRIES));
     end
   end
 
@@ -223,40 +277,50 @@ module trf_desc_buffer
     end
   end
 
-  always_comb begin
-    match_index = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      match_index |= match[e] ? e[4:0] : 5'd0;
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      found <= 1'b0;
-      found_index <= '0;
+      found <= '0;
     end else begin
-      found <= |match;
-      found_index <= match_index;
+      found <= match;
     end
   end
 
-  // head lookup, stage 2
+  // head lookup, stage 2, an AND-OR read with the one-hot match
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_index <= '0;
-      head_addr <= '0;
-      head_length <= '0;
-      head_shift <= '0;
-      head_started <= 1'b0;
     end else begin
-      head_valid <= found;
-      head_index <= found_index;
-      head_addr <= entry_addr[found_index];
-      head_length <= entry_length[found_index];
-      head_shift <= entry_shift[found_index];
-      head_started <= entry_started[found_index];
+      head_valid <= |found;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    logic [4:0]  index;
+    logic [47:0] base;
+    logic [15:0] start;
+    logic [16:0] end_byte;
+    logic [9:0]  position;
+    logic        started;
+    index = '0;
+    base = '0;
+    start = '0;
+    end_byte = '0;
+    position = '0;
+    started = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      index |= found[e] ? e[4:0] : 5'd0;
+      base |= entry_base[e] & {48{found[e]}};
+      start |= entry_start[e] & {16{found[e]}};
+      end_byte |= entry_end[e] & {17{found[e]}};
+      position |= entry_position[e] & {10{found[e]}};
+      started |= entry_started[e] & found[e];
+    end
+    head_index <= index;
+    head_base <= base;
+    head_start <= start;
+    head_end <= end_byte;
+    head_position <= position;
+    head_started <= started;
   end
 
 endmodule

@@ -61,8 +61,10 @@ module trf_drr_scheduler
   logic         mem_we;
   logic [6:0]   mem_addr;
   logic [63:0]  mem_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  mem_rdata;
-  logic [63:0]  row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [40:0]  row;
 
   logic         serving;
   logic [6:0]   held_qp;
@@ -99,6 +101,10 @@ module trf_drr_scheduler
   logic [15:0]  quantum_used;
 
   logic [16:0]  leave_deficit;
+  logic [6:0]   address_next;
+  logic [23:0]  wdata_next;
+  logic [16:0]  deficit_next;
+  logic         cfg_held_write;
   logic         take_up;
 
   // DRR memory
@@ -184,6 +190,50 @@ module trf_drr_scheduler
   assign take_up = !serving && !cfg_pending && !leave_pending && (settle == 2'd0)
                    && select_valid;
 
+  // macro address and write data, taken in every cycle and used with mem_ce
+  always_comb begin
+    case (state)
+      WALK: begin
+        address_next = walk_row;
+      end
+      CFG_MERGE: begin
+        address_next = cfg_row;
+      end
+      default: begin
+        if (leave_pending) begin
+          address_next = held_qp;
+        end else if (cfg_pending) begin
+          address_next = cfg_row;
+        end else begin
+          address_next = select_qp;
+        end
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (state)
+      WALK: begin
+        wdata_next = {QUOTA_RESET, QUANTUM_RESET};
+        deficit_next = '0;
+      end
+      CFG_MERGE: begin
+        wdata_next = cfg_is_quota ? {cfg_value[7:0], row[15:0]} : {row[23:16], cfg_value};
+        deficit_next = row_deficit;
+      end
+      default: begin
+        wdata_next = {held_quota, held_quantum};
+        deficit_next = leave_deficit;
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    mem_addr <= address_next;
+    mem_wdata <= {23'd0, deficit_next, wdata_next};
+    row <= mem_rdata[40:0];
+  end
+
   // macro sequence
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -193,21 +243,12 @@ module trf_drr_scheduler
       settle <= '0;
       mem_ce <= 1'b0;
       mem_we <= 1'b0;
-      mem_addr <= '0;
-      mem_wdata <= '0;
-      row <= '0;
       serving <= 1'b0;
       held_qp <= '0;
-      held_quantum <= '0;
-      held_quota <= '0;
-      held_deficit <= '0;
       held_retired <= 1'b0;
       leave_pending <= 1'b0;
-      leave_zero <= 1'b0;
-      leave_mark <= 1'b0;
       cfg_pending <= 1'b0;
       cfg_done <= 1'b0;
-      cfg_rdata <= '0;
       at_quota <= '0;
       pointer <= 7'd127;
     end else begin
@@ -222,13 +263,8 @@ module trf_drr_scheduler
       end
 
       // served row
-      if (spend_valid) begin
-        held_deficit <= held_deficit - {7'd0, spend_bytes};
-      end
       if (leave_valid) begin
         leave_pending <= 1'b1;
-        leave_zero <= leave_empty;
-        leave_mark <= leave_at_quota;
       end
       if (retire_valid && retire_qp == held_qp) begin
         held_retired <= 1'b1;
@@ -238,8 +274,6 @@ module trf_drr_scheduler
         WALK: begin
           mem_ce <= 1'b1;
           mem_we <= 1'b1;
-          mem_addr <= walk_row;
-          mem_wdata <= {23'd0, 17'd0, QUOTA_RESET, QUANTUM_RESET};
           walk_row <= walk_row + 7'd1;
           if (walk_row == 7'd127) begin
             walk_done <= 1'b1;
@@ -252,8 +286,6 @@ module trf_drr_scheduler
             // write back the held row
             mem_ce <= 1'b1;
             mem_we <= 1'b1;
-            mem_addr <= held_qp;
-            mem_wdata <= {23'd0, leave_deficit, held_quota, held_quantum};
             serving <= 1'b0;
             leave_pending <= 1'b0;
             pointer <= held_qp;
@@ -262,23 +294,11 @@ module trf_drr_scheduler
           end else if (cfg_pending && cfg_held) begin
             cfg_pending <= 1'b0;
             cfg_done <= 1'b1;
-            if (cfg_is_write) begin
-              cfg_rdata <= '0;
-              if (cfg_is_quota) begin
-                held_quota <= cfg_value[7:0];
-              end else begin
-                held_quantum <= cfg_value;
-              end
-            end else begin
-              cfg_rdata <= cfg_is_quota ? {8'd0, held_quota} : held_quantum;
-            end
           end else if (cfg_pending) begin
             mem_ce <= 1'b1;
-            mem_addr <= cfg_row;
             state <= CFG_WAIT;
           end else if (take_up) begin
             mem_ce <= 1'b1;
-            mem_addr <= select_qp;
             held_qp <= select_qp;
             held_retired <= 1'b0;
             state <= TAKE_WAIT;
@@ -290,17 +310,10 @@ module trf_drr_scheduler
         end
 
         TAKE_CAPTURE: begin
-          row <= mem_rdata;
           state <= TAKE_LOAD;
         end
 
         TAKE_LOAD: begin
-          // A QP skipped for want of slots keeps its deficit, so we add the quantum only
-          // while the deficit is below one 512-byte read; it then fits in 17 bits.
-          held_quantum <= row_quantum;
-          held_quota <= row[23:16];
-          held_deficit <= (row_deficit < 17'd512) ? row_deficit + {1'b0, quantum_used}
-                                                  : row_deficit;
           serving <= 1'b1;
           state <= READY;
         end
@@ -310,7 +323,6 @@ module trf_drr_scheduler
         end
 
         CFG_CAPTURE: begin
-          row <= mem_rdata;
           state <= CFG_MERGE;
         end
 
@@ -320,12 +332,6 @@ module trf_drr_scheduler
           if (cfg_is_write) begin
             mem_ce <= 1'b1;
             mem_we <= 1'b1;
-            mem_addr <= cfg_row;
-            mem_wdata <= cfg_is_quota ? {row[63:24], cfg_value[7:0], row[15:0]}
-                                      : {row[63:16], cfg_value};
-            cfg_rdata <= '0;
-          end else begin
-            cfg_rdata <= cfg_is_quota ? {8'd0, row[23:16]} : row_quantum;
           end
           state <= READY;
         end
@@ -342,6 +348,44 @@ module trf_drr_scheduler
       if (state == CFG_MERGE && cfg_is_write && cfg_is_quota) begin
         at_quota[cfg_row] <= 1'b0;
       end
+    end
+  end
+
+  // held row and read data
+  assign cfg_held_write = (state == READY) && !leave_pending && cfg_pending && cfg_held;
+
+  always_ff @(posedge core_clk) begin
+    if (spend_valid) begin
+      held_deficit <= held_deficit - {7'd0, spend_bytes};
+    end
+    if (leave_valid) begin
+      leave_zero <= leave_empty;
+      leave_mark <= leave_at_quota;
+    end
+
+    if (cfg_held_write && cfg_is_write) begin
+      if (cfg_is_quota) begin
+        held_quota <= cfg_value[7:0];
+      end else begin
+        held_quantum <= cfg_value;
+      end
+    end
+
+    // A QP skipped for want of slots keeps its deficit, so we add the quantum only
+    // while the deficit is below one 512-byte read; it then fits in 17 bits.
+    if (state == TAKE_LOAD) begin
+      held_quantum <= row_quantum;
+      held_quota <= row[23:16];
+      held_deficit <= (row_deficit < 17'd512) ? row_deficit + {1'b0, quantum_used}
+                                              : row_deficit;
+    end
+
+    if (cfg_held_write) begin
+      cfg_rdata <= (cfg_is_quota && !cfg_is_write) ? {8'd0, held_quota}
+                 : cfg_is_write ? 16'd0 : held_quantum;
+    end else if (state == CFG_MERGE) begin
+      cfg_rdata <= (cfg_is_quota && !cfg_is_write) ? {8'd0, row[23:16]}
+                 : cfg_is_write ? 16'd0 : row_quantum;
     end
   end
 

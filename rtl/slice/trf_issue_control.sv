@@ -6,6 +6,7 @@
 module trf_issue_control (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   output logic        rreq_valid,
   output logic [80:0] rreq_data,
@@ -31,14 +32,12 @@ module trf_issue_control (
   input  logic [5:0]  read_shift,
   input  logic        read_sop,
   input  logic        read_eop,
-  input  logic [63:0] next_addr,
-  input  logic [15:0] next_length,
+  input  logic [9:0]  next_position,
 
   output logic        advance_valid,
   output logic [4:0]  advance_index,
   output logic [6:0]  advance_qp,
-  output logic [63:0] advance_addr,
-  output logic [15:0] advance_length,
+  output logic [9:0]  advance_position,
   output logic        advance_last,
   output logic        commit_valid,
 
@@ -108,7 +107,11 @@ module trf_issue_control (
   logic       staged;
 
   read_t      queue [2];
-  logic [1:0] queue_valid;
+  logic [1:0] queue_clk;
+  logic [1:0] queue_count;
+  logic       write_pointer;
+  logic       read_pointer;
+  read_t      oldest;
   read_t      committed;
   logic       enqueue;
   logic       dequeue;
@@ -138,19 +141,10 @@ module trf_issue_control (
       front <= F_IDLE;
       settle <= '0;
       res_req <= 1'b0;
-      res_windows <= '0;
       leave_valid <= 1'b0;
-      leave_empty <= 1'b0;
-      leave_at_quota <= 1'b0;
       spend_valid <= 1'b0;
-      spend_bytes <= '0;
       commit_valid <= 1'b0;
       advance_valid <= 1'b0;
-      advance_index <= '0;
-      advance_qp <= '0;
-      advance_addr <= '0;
-      advance_length <= '0;
-      advance_last <= 1'b0;
     end else begin
       leave_valid <= 1'b0;
       spend_valid <= 1'b0;
@@ -181,7 +175,7 @@ module trf_issue_control (
             leave_empty <= !read_valid;
             leave_at_quota <= read_valid && deficit_enough;
             front <= F_LEAVE;
-          end else if (!queue_valid[1]) begin
+          end else if (queue_count != 2'd2) begin
             res_req <= 1'b1;
             res_windows <= read_windows;
             front <= F_RESERVE;
@@ -197,8 +191,7 @@ module trf_issue_control (
             advance_valid <= 1'b1;
             advance_index <= read_index;
             advance_qp <= serve_qp;
-            advance_addr <= next_addr;
-            advance_length <= next_length;
+            advance_position <= next_position;
             advance_last <= read_eop;
             settle <= SETTLE_CYCLES;
             front <= F_SETTLE;
@@ -224,35 +217,53 @@ module trf_issue_control (
     end
   end
 
-  // committed reads, oldest in entry 0
+  // committed reads, a ring of two entries with a gate each
   assign dequeue = (back == B_PUSH) && !staged && fifo_room;
+  assign oldest = queue[read_pointer];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      queue_valid <= '0;
+      queue_count <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
-      case ({enqueue, dequeue})
-        2'b10: queue_valid <= queue_valid[0] ? 2'b11 : 2'b01;
-        2'b01: queue_valid <= {1'b0, queue_valid[1]};
-        2'b11: queue_valid <= queue_valid;
-        default: ;
-      endcase
+      queue_count <= queue_count + {1'b0, enqueue} - {1'b0, dequeue};
+      write_pointer <= write_pointer ^ enqueue;
+      read_pointer <= read_pointer ^ dequeue;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (dequeue) begin
-      queue[0] <= queue_valid[1] ? queue[1] : committed;
-    end else if (enqueue && !queue_valid[0]) begin
-      queue[0] <= committed;
+  for (genvar i = 0; i < 2; i++) begin : gen_queue
+    trf_clock_gate u_queue_gate (
+      .clk       (core_clk),
+      .enable    (enqueue && (write_pointer == 1'(i))),
+      .test_mode (test_mode),
+      .gclk      (queue_clk[i])
+    );
+
+    read_t entry;
+
+    always_ff @(posedge queue_clk[i]) begin
+      entry <= committed;
     end
-    if (enqueue && (queue_valid[0] && !(dequeue && !queue_valid[1]))) begin
-      queue[1] <= committed;
-    end
+
+    assign queue[i] = entry;
   end
 
-  // back sequence
+  // back sequence; the oldest entry holds still from its allocation to its push
   assign push = dequeue;
+
+  assign alloc_qp = oldest.qp;
+  assign alloc_offset = oldest.addr[5:0];
+  assign alloc_bytes = oldest.bytes;
+  assign alloc_shift = oldest.shift;
+  assign alloc_sop = oldest.sop;
+  assign alloc_eop = oldest.eop;
+
+  assign fifo_push = push;
+  assign fifo_qp = oldest.qp;
+  assign fifo_first_slot = first_slot;
+  assign fifo_windows = oldest.windows;
 
   // A staged request leaves in the first cycle whose registered copy of rreq_ready is
   // high, so the ready port feeds the valid flop through one gate.
@@ -269,51 +280,26 @@ module trf_issue_control (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       back <= B_IDLE;
-      first_slot <= '0;
       alloc_valid <= 1'b0;
-      alloc_qp <= '0;
-      alloc_offset <= '0;
-      alloc_bytes <= '0;
-      alloc_shift <= '0;
-      alloc_sop <= 1'b0;
-      alloc_eop <= 1'b0;
-      rreq_data <= '0;
-      fifo_push <= 1'b0;
-      fifo_qp <= '0;
-      fifo_first_slot <= '0;
-      fifo_windows <= '0;
     end else begin
       alloc_valid <= 1'b0;
-      fifo_push <= 1'b0;
 
       case (back)
         B_IDLE: begin
-          if (queue_valid[0]) begin
+          if (queue_count != 2'd0) begin
             alloc_valid <= 1'b1;
-            alloc_qp <= queue[0].qp;
-            alloc_offset <= queue[0].addr[5:0];
-            alloc_bytes <= queue[0].bytes;
-            alloc_shift <= queue[0].shift;
-            alloc_sop <= queue[0].sop;
-            alloc_eop <= queue[0].eop;
             back <= B_ALLOC;
           end
         end
 
         B_ALLOC: begin
           if (alloc_done) begin
-            first_slot <= alloc_first_slot;
             back <= B_PUSH;
           end
         end
 
         B_PUSH: begin
           if (push) begin
-            rreq_data <= {queue[0].qp, queue[0].bytes, queue[0].addr};
-            fifo_push <= 1'b1;
-            fifo_qp <= queue[0].qp;
-            fifo_first_slot <= first_slot;
-            fifo_windows <= queue[0].windows;
             back <= B_IDLE;
           end
         end
@@ -325,6 +311,15 @@ module trf_issue_control (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (alloc_done) begin
+      first_slot <= alloc_first_slot;
+    end
+    if (push) begin
+      rreq_data <= {oldest.qp, oldest.bytes, oldest.addr};
+    end
+  end
+
   // slice busy flag, set in reset
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -332,7 +327,7 @@ module trf_issue_control (
     end else begin
       desc_busy <= !walks_done || buffer_busy || reservation_busy || scheduler_busy || fifo_busy
                    || cfg_busy || return_busy || (front != F_IDLE) || serve_valid
-                   || (queue_valid != 2'd0) || (back != B_IDLE) || staged || rreq_valid || fifo_push;
+                   || (queue_count != 2'd0) || (back != B_IDLE) || staged || rreq_valid;
     end
   end
 

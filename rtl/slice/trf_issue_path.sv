@@ -59,9 +59,10 @@ module trf_issue_path
 
   logic         head_valid;
   logic [4:0]   head_index;
-  logic [63:0]  head_addr;
-  logic [15:0]  head_length;
-  logic [5:0]   head_shift;
+  logic [47:0]  head_base;
+  logic [15:0]  head_start;
+  logic [16:0]  head_end;
+  logic [9:0]   head_position;
   logic         head_started;
   logic [127:0] has_work;
   logic         buffer_busy;
@@ -74,14 +75,12 @@ module trf_issue_path
   logic [5:0]   read_shift;
   logic         read_sop;
   logic         read_eop;
-  logic [63:0]  next_addr;
-  logic [15:0]  next_length;
+  logic [9:0]   next_position;
 
   logic         advance_valid;
   logic [4:0]   advance_index;
   logic [6:0]   advance_qp;
-  logic [63:0]  advance_addr;
-  logic [15:0]  advance_length;
+  logic [9:0]   advance_position;
   logic         advance_last;
   logic         commit_valid;
 
@@ -128,50 +127,50 @@ module trf_issue_path
   logic         cfg_busy;
 
   trf_desc_buffer u_buffer (
-    .core_clk       (core_clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .desc_valid     (desc_valid),
-    .desc_data      (desc_data),
-    .desc_ready     (desc_ready),
-    .open           (walks_done),
-    .lookup_qp      (serve_qp),
-    .head_valid     (head_valid),
-    .head_index     (head_index),
-    .head_addr      (head_addr),
-    .head_length    (head_length),
-    .head_shift     (head_shift),
-    .head_started   (head_started),
-    .advance_valid  (advance_valid),
-    .advance_index  (advance_index),
-    .advance_qp     (advance_qp),
-    .advance_addr   (advance_addr),
-    .advance_length (advance_length),
-    .advance_last   (advance_last),
-    .has_work       (has_work),
-    .busy           (buffer_busy)
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .desc_valid       (desc_valid),
+    .desc_data        (desc_data),
+    .desc_ready       (desc_ready),
+    .open             (walks_done),
+    .lookup_qp        (serve_qp),
+    .head_valid       (head_valid),
+    .head_index       (head_index),
+    .head_base        (head_base),
+    .head_start       (head_start),
+    .head_end         (head_end),
+    .head_position    (head_position),
+    .head_started     (head_started),
+    .advance_valid    (advance_valid),
+    .advance_index    (advance_index),
+    .advance_qp       (advance_qp),
+    .advance_position (advance_position),
+    .advance_last     (advance_last),
+    .has_work         (has_work),
+    .busy             (buffer_busy)
   );
 
   trf_request_splitter u_splitter (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .cfg_mrrs     (cfg_mrrs),
-    .head_valid   (head_valid),
-    .head_index   (head_index),
-    .head_addr    (head_addr),
-    .head_length  (head_length),
-    .head_shift   (head_shift),
-    .head_started (head_started),
-    .read_valid   (read_valid),
-    .read_index   (read_index),
-    .read_addr    (read_addr),
-    .read_bytes   (read_bytes),
-    .read_windows (read_windows),
-    .read_shift   (read_shift),
-    .read_sop     (read_sop),
-    .read_eop     (read_eop),
-    .next_addr    (next_addr),
-    .next_length  (next_length)
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .cfg_mrrs      (cfg_mrrs),
+    .head_valid    (head_valid),
+    .head_index    (head_index),
+    .head_base     (head_base),
+    .head_start    (head_start),
+    .head_end      (head_end),
+    .head_position (head_position),
+    .head_started  (head_started),
+    .read_valid    (read_valid),
+    .read_index    (read_index),
+    .read_addr     (read_addr),
+    .read_bytes    (read_bytes),
+    .read_windows  (read_windows),
+    .read_shift    (read_shift),
+    .read_sop      (read_sop),
+    .read_eop      (read_eop),
+    .next_position (next_position)
   );
 
   trf_drr_scheduler u_scheduler (
@@ -239,6 +238,7 @@ module trf_issue_path
   trf_issue_control u_control (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .rreq_valid       (rreq_valid),
     .rreq_data        (rreq_data),
     .rreq_ready       (rreq_ready),
@@ -261,13 +261,11 @@ module trf_issue_path
     .read_shift       (read_shift),
     .read_sop         (read_sop),
     .read_eop         (read_eop),
-    .next_addr        (next_addr),
-    .next_length      (next_length),
+    .next_position    (next_position),
     .advance_valid    (advance_valid),
     .advance_index    (advance_index),
     .advance_qp       (advance_qp),
-    .advance_addr     (advance_addr),
-    .advance_length   (advance_length),
+    .advance_position (advance_position),
     .advance_last     (advance_last),
     .commit_valid     (commit_valid),
     .res_req          (res_req),

@@ -3,7 +3,8 @@
 // use with its minimum and the pool, select), on operands sampled two cycles earlier;
 // between decisions slots are only released, so the sample is on the safe side. The
 // take and every release then pass one read-modify-write pipeline over the use table,
-// which counts the exact pool share of each. SLOT_MIN accesses are served here.
+// which counts the exact pool share of each. The sample shares the tables' one read
+// port with that pipeline and follows its writes. SLOT_MIN accesses are served here.
 module trf_slot_reservation
   import trf_pkg::*;
 (
@@ -45,7 +46,6 @@ module trf_slot_reservation
 
   state_t     state;
   state_t     state_next;
-  logic [1:0] age;
 
   logic       cfg_pending;
   logic       cfg_is_write;
@@ -54,20 +54,32 @@ module trf_slot_reservation
 
   logic [8:0] slot_used [QPS_PER_SLICE];
   logic [3:0] slot_min  [QPS_PER_SLICE];
+  logic [QPS_PER_SLICE-1:0] port_select;
+  logic [QPS_PER_SLICE-1:0] used_select;
+  logic [QPS_PER_SLICE-1:0] min_select;
+  logic [QPS_PER_SLICE-1:0] used_clk;
+  logic [QPS_PER_SLICE-1:0] min_clk;
+  logic [8:0] used_data;
+  logic [3:0] min_data;
+  logic       min_write;
+  logic       clear;
+  logic [6:0] port_qp;
+  logic [8:0] port_used;
+  logic [3:0] port_min;
   logic [8:0] pool_free;
   logic [7:0] min_sum;
   logic [7:0] zero_count;
 
-  logic       gate_enable;
-  logic       table_clk;
-
+  logic [6:0] wanted_key;
   logic [6:0] sample_key;
+  logic [6:0] sample_key_next;
+  logic [8:0] sample_used_next;
+  logic [3:0] sample_min_next;
   logic [8:0] sample_used;
   logic [3:0] sample_min;
   logic [3:0] pool_estimate;
 
   logic       fire;
-  logic       apply_next;
 
   logic       take_valid;
   logic [6:0] take_qp;
@@ -137,23 +149,64 @@ module trf_slot_reservation
     end
   end
 
-  // operand sample
+  // One read port serves the events and the sample, events first. The sample keeps
+  // the QP it was read for and follows every write to it, so it is exact while that
+  // QP stays selected.
   always_comb begin
     case (state)
-      CFG_SAMPLE, CFG_CHECK, CFG_APPLY: sample_key = cfg_key;
-      default: sample_key = req_qp;
+      CFG_SAMPLE, CFG_CHECK, CFG_APPLY: wanted_key = cfg_key;
+      default: wanted_key = req_qp;
     endcase
   end
 
+  assign port_qp = read_valid ? read_qp : wanted_key;
+
+  always_comb begin
+    port_select = '0;
+    port_select[port_qp] = 1'b1;
+    port_used = '0;
+    port_min = '0;
+    for (int q = 0; q < QPS_PER_SLICE; q++) begin
+      port_used |= slot_used[q] & {9{port_select[q]}};
+      port_min |= slot_min[q] & {4{port_select[q]}};
+    end
+  end
+
+  always_comb begin
+    sample_key_next = sample_key;
+    sample_used_next = sample_used;
+    sample_min_next = sample_min;
+    if (!read_valid) begin
+      sample_key_next = wanted_key;
+      sample_used_next = port_used;
+      sample_min_next = port_min;
+    end
+    if (update_valid && update_qp == sample_key_next) begin
+      sample_used_next = update_new;
+    end
+    if (min_write && cfg_key == sample_key_next) begin
+      sample_min_next = cfg_value;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    sample_used <= (update_valid && update_qp == sample_key) ? update_new : slot_used[sample_key];
-    sample_min <= slot_min[sample_key];
+    if (!rst_n) begin
+      sample_key <= '0;
+      sample_used <= '0;
+      sample_min <= '0;
+    end else begin
+      sample_key <= sample_key_next;
+      sample_used <= sample_used_next;
+      sample_min <= sample_min_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     pool_estimate <= pool_part(sample_used, sample_min, req_windows);
   end
 
   // decision
   assign fire = (state == DECIDE) && ({5'd0, pool_estimate} <= pool_free);
-  assign apply_next = (state == CFG_CHECK) && cfg_is_write;
 
   always_comb begin
     state_next = state;
@@ -166,7 +219,9 @@ module trf_slot_reservation
         end
       end
       WAIT: begin
-        state_next = DECIDE;
+        if (sample_key == req_qp) begin
+          state_next = DECIDE;
+        end
       end
       DECIDE: begin
         state_next = fire ? BUSY : ACK;
@@ -182,7 +237,7 @@ module trf_slot_reservation
         end
       end
       CFG_SAMPLE: begin
-        if (age == 2'd1) begin
+        if (sample_key == cfg_key) begin
           state_next = CFG_CHECK;
         end
       end
@@ -201,29 +256,14 @@ module trf_slot_reservation
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      age <= '0;
       grant <= 1'b0;
       refuse <= 1'b0;
     end else begin
       state <= state_next;
-      age <= (state_next == state) ? age + 2'd1 : 2'd0;
       grant <= fire;
       refuse <= (state == DECIDE) && !fire;
     end
   end
-
-  // Tables clock only in a cycle with a table write or a minimum write. The enable
-  // flop sees each of them one cycle ahead.
-  always_ff @(posedge core_clk) begin
-    gate_enable <= read_valid | apply_next | !rst_n;
-  end
-
-  trf_clock_gate u_table_gate (
-    .clk       (core_clk),
-    .enable    (gate_enable),
-    .test_mode (test_mode),
-    .gclk      (table_clk)
-  );
 
   // Take and release events share one read-modify-write pipeline over the use
   // table. A release goes first and a take waits in its register.
@@ -267,8 +307,8 @@ module trf_slot_reservation
     update_take <= read_take;
     update_qp <= read_qp;
     update_amount <= read_amount;
-    update_used <= (update_valid && update_qp == read_qp) ? update_new : slot_used[read_qp];
-    update_min <= slot_min[read_qp];
+    update_used <= (update_valid && update_qp == read_qp) ? update_new : port_used;
+    update_min <= port_min;
   end
 
   // new use, and the pool share of the event
@@ -302,24 +342,51 @@ module trf_slot_reservation
     end
   end
 
-  always_ff @(posedge table_clk) begin
-    for (int q = 0; q < QPS_PER_SLICE; q++) begin
-      if (!rst_n) begin
-        slot_used[q] <= '0;
-      end else if (update_valid && update_qp == 7'(q)) begin
-        slot_used[q] <= update_new;
-      end
-    end
+  // Each word has its own gate, enabled by the decoded write from registered
+  // signals, so the tables need no hold muxes. A registered copy of the reset clears
+  // every word, so no word samples rst_n on a gated edge.
+  always_ff @(posedge core_clk) begin
+    clear <= !rst_n;
   end
 
-  always_ff @(posedge table_clk) begin
-    for (int q = 0; q < QPS_PER_SLICE; q++) begin
-      if (!rst_n) begin
-        slot_min[q] <= '0;
-      end else if (apply && cfg_key == 7'(q)) begin
-        slot_min[q] <= apply_new;
-      end
+  assign used_data = clear ? 9'd0 : update_new;
+  assign min_data = clear ? 4'd0 : cfg_value;
+
+  always_comb begin
+    used_select = '0;
+    used_select[update_qp] = update_valid;
+    min_select = '0;
+    min_select[cfg_key] = min_write;
+  end
+
+  for (genvar q = 0; q < QPS_PER_SLICE; q++) begin : gen_word
+    trf_clock_gate u_used_gate (
+      .clk       (core_clk),
+      .enable    (used_select[q] | clear),
+      .test_mode (test_mode),
+      .gclk      (used_clk[q])
+    );
+
+    trf_clock_gate u_min_gate (
+      .clk       (core_clk),
+      .enable    (min_select[q] | clear),
+      .test_mode (test_mode),
+      .gclk      (min_clk[q])
+    );
+
+    logic [8:0] used;
+    logic [3:0] minimum;
+
+    always_ff @(posedge used_clk[q]) begin
+      used <= used_data;
     end
+
+    always_ff @(posedge min_clk[q]) begin
+      minimum <= min_data;
+    end
+
+    assign slot_used[q] = used;
+    assign slot_min[q] = minimum;
   end
 
   // minimum write checks
@@ -339,6 +406,7 @@ module trf_slot_reservation
   assign apply_old = check_old;
   assign apply_new = cfg_value;
 
+  // the minimum reaches its word in the cycle after the check, with the pool
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       min_sum <= '0;
@@ -386,6 +454,8 @@ module trf_slot_reservation
       cfg_rdata <= (state == CFG_APPLY && !cfg_is_write) ? check_old : 4'd0;
     end
   end
+
+  assign min_write = adjust_valid;
 
   assign busy = (state != IDLE) || read_valid || update_valid || count_valid || adjust_valid;
 
