@@ -7,6 +7,7 @@
 module trf_ahb_slave (
   input  logic        fabric_clk,
   input  logic        rst_n,
+  input  logic        rst_early_n,
   input  logic        core_running,
 
   input  logic        ahb_hsel,
@@ -102,14 +103,18 @@ module trf_ahb_slave (
     endcase
   end
 
-  // The synchronized reset ends a few cycles after the pin, so an address phase in those
-  // cycles is taken and held with wait states until the reset is over. An access that began
-  // before the reset is dropped.
+  // The pipelined reset ends a cycle after the synchronizer's output, so an address phase in
+  // that cycle is taken and held with wait states until the reset is over. Before it the
+  // state is forced to IDLE, which also clears a state flop that powered up in HELD. An access
+  // that began before the reset is dropped.
   always_ff @(posedge fabric_clk) begin
     if (!rst_n) begin
       req <= 1'b0;
       ahb_hresp <= 1'b0;
-      if (start && ahb_hreadyout) begin
+      if (!rst_early_n) begin
+        state <= IDLE;
+        ahb_hreadyout <= 1'b1;
+      end else if (start && ahb_hreadyout) begin
         state <= HELD;
         ahb_hreadyout <= 1'b0;
       end else if (state == HELD) begin

@@ -60,6 +60,7 @@ module trf_top #(
   // resets and clocks
   logic                  rst_n;
   logic                  fabric_rst_sync_n;
+  logic                  fabric_rst_early_n;
   logic                  core_running;
   logic [NUM_SLICES-1:0] slice_rst_n;
   logic [NUM_SLICES-1:0] slice_clk;
@@ -189,6 +190,7 @@ module trf_top #(
     .test_mode         (test_mode),
     .core_rst_sync_n   (rst_n),
     .fabric_rst_sync_n (fabric_rst_sync_n),
+    .fabric_rst_early_n (fabric_rst_early_n),
     .core_running      (core_running),
     .slice_rst_n       (slice_rst_n)
   );
@@ -431,6 +433,7 @@ module trf_top #(
   trf_ahb_slave u_ahb (
     .fabric_clk    (fabric_clk),
     .rst_n         (fabric_rst_sync_n),
+    .rst_early_n   (fabric_rst_early_n),
     .core_running  (core_running),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

@@ -9,6 +9,7 @@ module trf_top_reset #(
   input  logic                  test_mode,
   output logic                  core_rst_sync_n,
   output logic                  fabric_rst_sync_n,
+  output logic                  fabric_rst_early_n,
   output logic                  core_running,
   output logic [NUM_SLICES-1:0] slice_rst_n
 );
@@ -49,6 +50,7 @@ module trf_top_reset #(
   end
 
   assign fabric_rst_sync_n = fabric_pipe_n | test_mode;
+  assign fabric_rst_early_n = fabric_sync_n | test_mode;
 
   // We take the core reset into the fabric domain from the core's own reset flop, so the
   // slave sees the core leave reset only after every core flop has left it.
