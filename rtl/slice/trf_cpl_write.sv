@@ -1,39 +1,39 @@
-// Completion write. The header arrives a cycle before its data, so the tag's fill pointer and
-// window count are looked up, and the tag table read, in the header's cycle, and the beat is
-// written into its reorder slot in the data's cycle. An error beat marks its own window filled
-// with error; the windows still due follow as error beats that we insert in cycles without a
-// header, one a cycle through the same pipeline. The last window retires the tag.
+// Completion write. The header arrives a cycle before its data, so the tag's fill pointer is
+// looked up, and the tag table read, in the header's cycle, and the beat is written into its
+// reorder slot in the data's cycle. An error beat marks its own window filled with error; the
+// windows still due follow as error beats that we insert in cycles without a header, one a
+// cycle through the same pipeline. The slot that the allocation marked last retires the tag.
 module trf_cpl_write (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         cpl_valid,
   input  logic [8:0]   cpl_hdr,
   input  logic [511:0] cpl_data,
 
-  input  logic         bind_valid,
-  input  logic [7:0]   bind_tag,
-  input  logic [7:0]   bind_first_slot,
-  // eight windows wrap to a count of seven left, so bit 3 is not needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]   bind_windows,
-  /* verilator lint_on UNUSEDSIGNAL */
-
   output logic         table_read,
   output logic [7:0]   table_tag,
   input  logic [6:0]   table_qp,
   input  logic         table_idle,
+  input  logic         entry_hit,
+  input  logic [7:0]   entry_slot,
+  input  logic         commit_valid,
+  input  logic [7:0]   commit_tag,
+  input  logic [7:0]   commit_slot,
 
-  output logic [7:0]   link_addr,
   input  logic [7:0]   link_data,
+  input  logic         link_last,
 
   output logic         rob_write,
   output logic [7:0]   rob_write_slot,
-  output logic [511:0] rob_write_data,
+  output logic [511:0] rob_write_inverted,
 
   output logic         fill_valid,
   output logic [7:0]   fill_slot,
   output logic [6:0]   fill_qp,
+  output logic         stage_valid,
+  output logic [7:0]   stage_tag,
 
   input  logic [7:0]   head_slot,
   input  logic [7:0]   next_slot,
@@ -45,6 +45,7 @@ module trf_cpl_write (
   input  logic [1:0]   free_valid,
   input  logic [7:0]   free_slot0,
   input  logic [7:0]   free_slot1,
+  output logic [255:0] free_select,
 
   output logic         tagfree_valid,
   output logic [7:0]   tagfree_tag,
@@ -54,15 +55,23 @@ module trf_cpl_write (
   output logic         busy
 );
 
+  typedef struct packed {
+    logic       due;
+    logic       active;
+    logic [7:0] pointer;
+  } tag_state_t;
+
   logic         header_valid;
   logic [7:0]   header_tag;
   logic         header_error;
+  logic         data_clk;
   logic [511:0] data;
 
+  tag_state_t   state [256];
   logic [255:0] active;
   logic [255:0] error_due;
-  logic [7:0]   pointer [256];
-  logic [2:0]   left [256];
+  logic [1:0]   slot_state [256];
+  logic [255:0] stage_select;
   logic [255:0] filled;
   logic [255:0] slot_error;
 
@@ -75,19 +84,38 @@ module trf_cpl_write (
   logic [7:0]   beat_tag;
   logic         beat_error;
   logic         beat_inserted;
+  logic [15:0]  beat_low;
+  logic [15:0]  beat_high;
+  tag_state_t   group_stored;
+  tag_state_t   beat_stored;
   logic         beat_active;
   logic         beat_due;
   logic [7:0]   beat_slot;
-  logic [2:0]   beat_left;
   logic         beat_accept;
 
-  logic         stage_valid;
-  logic [7:0]   stage_tag;
   logic [7:0]   stage_slot;
-  logic [2:0]   stage_left;
   logic         stage_error;
 
-  // boundary registers
+  logic         state_write;
+  logic [7:0]   state_tag;
+  tag_state_t   state_data;
+  logic [255:0] state_select;
+
+  // one bit of a slot map, picked within groups of 16 slots and then over the groups
+  function automatic logic map_bit(input logic [255:0] map, input logic [7:0] index);
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        bit_value;
+    low = 16'(1) << index[3:0];
+    high = 16'(1) << index[7:4];
+    bit_value = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      bit_value |= high[g] && |(map[16*g +: 16] & low);
+    end
+    return bit_value;
+  endfunction
+
+  // boundary registers; the data register is clocked only in a header's data cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
@@ -96,9 +124,17 @@ module trf_cpl_write (
     end
     header_tag <= cpl_hdr[7:0];
     header_error <= cpl_hdr[8];
-    if (header_valid) begin
-      data <= cpl_data;
-    end
+  end
+
+  trf_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (header_valid),
+    .test_mode (test_mode),
+    .gclk      (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data <= cpl_data;
   end
 
   // error windows still due
@@ -126,23 +162,36 @@ module trf_cpl_write (
   assign table_read = beat_valid;
   assign table_tag = beat_tag;
 
-  // The beat in the data stage and a bind in this cycle have not reached the tag state yet.
+  // state read: AND-OR within groups of 16 tags, then over the groups
+  assign beat_low = 16'(1) << beat_tag[3:0];
+  assign beat_high = 16'(1) << beat_tag[7:4];
+
   always_comb begin
-    if (bind_valid && bind_tag == beat_tag) begin
-      beat_active = 1'b1;
-      beat_due = 1'b0;
-      beat_slot = bind_first_slot;
-      beat_left = bind_windows[2:0] - 3'd1;
-    end else if (stage_valid && stage_tag == beat_tag) begin
-      beat_active = stage_left != 3'd0;
+    beat_stored = '0;
+    for (int g = 0; g < 16; g++) begin
+      group_stored = '0;
+      for (int i = 0; i < 16; i++) begin
+        group_stored |= state[16*g+i] & {$bits(tag_state_t){beat_low[i]}};
+      end
+      beat_stored |= group_stored & {$bits(tag_state_t){beat_high[g]}};
+    end
+  end
+
+  // The beat in the data stage has not reached the tag state yet, and a bind that has not
+  // been written comes from the tag table's registers.
+  always_comb begin
+    if (stage_valid && stage_tag == beat_tag) begin
+      beat_active = !link_last;
       beat_due = stage_error;
       beat_slot = link_data;
-      beat_left = stage_left - 3'd1;
+    end else if (entry_hit) begin
+      beat_active = 1'b1;
+      beat_due = 1'b0;
+      beat_slot = entry_slot;
     end else begin
-      beat_active = active[beat_tag];
-      beat_due = error_due[beat_tag];
-      beat_slot = pointer[beat_tag];
-      beat_left = left[beat_tag];
+      beat_active = beat_stored.active;
+      beat_due = beat_stored.due;
+      beat_slot = beat_stored.pointer;
     end
   end
 
@@ -156,75 +205,112 @@ module trf_cpl_write (
     end
     stage_tag <= beat_tag;
     stage_slot <= beat_slot;
-    stage_left <= beat_left;
     stage_error <= beat_error;
   end
 
   // data stage
   assign rob_write = stage_valid && !stage_error;
   assign rob_write_slot = stage_slot;
-  assign rob_write_data = data;
-  assign link_addr = stage_slot;
+  // The kit's flops have only an inverted output, so the beat goes on inverted, which saves an
+  // inverter a bit, and the realigner turns it back.
+  assign rob_write_inverted = ~data;
   assign fill_valid = stage_valid;
   assign fill_slot = stage_slot;
   assign fill_qp = table_qp;
 
-  // per-tag state
-  always_ff @(posedge clk) begin
+  // Per-tag state, one gate per tag, and every tag is cleared in reset. A bind is committed
+  // only in the cycle after its tag table write, which never has a beat in the data stage, so
+  // the two writers never meet.
+  assign state_write = commit_valid || stage_valid;
+  assign state_tag = commit_valid ? commit_tag : stage_tag;
+
+  always_comb begin
     if (!rst_n) begin
-      active <= '0;
-      error_due <= '0;
+      state_select = '1;
+    end else if (state_write) begin
+      state_select = 256'(1) << state_tag;
     end else begin
-      if (stage_valid) begin
-        if (stage_left == 3'd0) begin
-          active[stage_tag] <= 1'b0;
-          error_due[stage_tag] <= 1'b0;
-        end else if (stage_error) begin
-          error_due[stage_tag] <= 1'b1;
-        end
-      end
-      if (bind_valid) begin
-        active[bind_tag] <= 1'b1;
-        error_due[bind_tag] <= 1'b0;
-      end
+      state_select = '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      pointer[stage_tag] <= link_data;
-      left[stage_tag] <= stage_left - 3'd1;
-    end
-    if (bind_valid) begin
-      pointer[bind_tag] <= bind_first_slot;
-      left[bind_tag] <= bind_windows[2:0] - 3'd1;
-    end
-  end
-
-  // filled and error maps
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n) begin
-      filled <= '0;
+      state_data = '0;
+    end else if (commit_valid) begin
+      state_data = '{due: 1'b0, active: 1'b1, pointer: commit_slot};
     end else begin
-      if (free_valid[0]) begin
-        filled[free_slot0] <= 1'b0;
-      end
-      if (free_valid[1]) begin
-        filled[free_slot1] <= 1'b0;
-      end
-      if (stage_valid) begin
-        filled[stage_slot] <= 1'b1;
-      end
-    end
-    if (stage_valid) begin
-      slot_error[stage_slot] <= stage_error;
+      state_data = '{
+        due: stage_error && !link_last,
+        active: !link_last,
+        pointer: link_data
+      };
     end
   end
 
-  assign head_filled = filled[head_slot];
-  assign head_error = slot_error[head_slot];
-  assign next_filled = filled[next_slot];
-  assign next_error = slot_error[next_slot];
+  for (genvar i = 0; i < 256; i++) begin : gen_tag
+    logic       state_clk;
+    tag_state_t state_word;
+
+    trf_clock_gate u_state_gate (
+      .clk       (clk),
+      .enable    (state_select[i]),
+      .test_mode (test_mode),
+      .gclk      (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      state_word <= state_data;
+    end
+
+    assign state[i] = state_word;
+
+    assign active[i] = state[i].active;
+    assign error_due[i] = state[i].due;
+  end
+
+  // Filled and error flags, one gate per slot. Reset frees every slot, which clears the flags
+  // here and fills the allocation's free bitmap.
+  assign stage_select = (stage_valid && rst_n) ? 256'(1) << stage_slot : '0;
+
+  always_comb begin
+    if (!rst_n) begin
+      free_select = '1;
+    end else begin
+      free_select = (free_valid[0] ? 256'(1) << free_slot0 : '0)
+                    | (free_valid[1] ? 256'(1) << free_slot1 : '0);
+    end
+  end
+
+  for (genvar i = 0; i < 256; i++) begin : gen_slot
+    logic       slot_clk;
+    logic [1:0] slot_word;
+
+    trf_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (stage_select[i] || free_select[i]),
+      .test_mode (test_mode),
+      .gclk      (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_word <= {stage_select[i], stage_error};
+    end
+
+    assign slot_state[i] = slot_word;
+
+    assign filled[i] = slot_state[i][1];
+    assign slot_error[i] = slot_state[i][0];
+  end
+
+  assign head_filled = map_bit(filled, head_slot);
+  assign head_error = map_bit(slot_error, head_slot);
+  assign next_filled = map_bit(filled, next_slot);
+  assign next_error = map_bit(slot_error, next_slot);
+
+`ifndef SYNTHESIS
+  writers_apart: assert property (@(posedge clk) disable iff (!rst_n) !(commit_valid && stage_valid));
+`endif
 
   // tag return
   always_ff @(posedge clk) begin
@@ -232,13 +318,13 @@ module trf_cpl_write (
       tagfree_valid <= 1'b0;
       retire_valid <= 1'b0;
     end else begin
-      tagfree_valid <= stage_valid && stage_left == 3'd0;
-      retire_valid <= stage_valid && stage_left == 3'd0;
+      tagfree_valid <= stage_valid && link_last;
+      retire_valid <= stage_valid && link_last;
     end
     tagfree_tag <= stage_tag;
     retire_qp <= table_qp;
   end
 
-  assign busy = header_valid || stage_valid || (|active);
+  assign busy = header_valid || stage_valid || commit_valid || (|active);
 
 endmodule

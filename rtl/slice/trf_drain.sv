@@ -2,9 +2,9 @@
 // manager's row register, and issues one operation a cycle to the realigner: a slot alone, a slot
 // kept for the next one (misaligned start), the kept slot joined with the next, or the kept slot
 // flushed at the end of a descriptor. The reorder buffer is read only in cycles without a beat
-// write, and a beat written into the slot the drain needs is taken straight from the write. Head
-// and second-slot bitmaps with per-QP filled flags give the ready-QP vector, from which the next
-// QP is picked round robin.
+// write, and a beat written into the slot the drain needs is taken straight from the write. A
+// bitmap of the parked QPs' head and second slots with per-QP filled counts gives the ready-QP
+// vector, from which the next QP is picked round robin.
 module trf_drain (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,10 +18,9 @@ module trf_drain (
   output logic [7:0]  row_new_head,
 
   output logic [7:0]  next_slot,
-  input  logic [7:0]  head_link,
-  input  logic [7:0]  next_link,
-  input  logic [13:0] head_side,
-  input  logic [6:0]  next_side,
+  output logic [7:0]  look_slot,
+  input  logic [7:0]  look_link,
+  input  logic [13:0] look_side,
   input  logic        head_filled,
   input  logic        head_error,
   input  logic        next_filled,
@@ -82,11 +81,15 @@ module trf_drain (
   logic [7:0]   next_q;
   logic         next_valid;
   logic [5:0]   run_count;
+  logic [13:0]  head_side_q;
+  logic [13:0]  head_side;
+  logic [7:0]   head_link;
+  logic [7:0]   next_link;
+  logic [6:0]   next_side;
 
-  logic [255:0] head_map;
-  logic [255:0] second_map;
-  logic [127:0] qp_head_filled;
-  logic [127:0] qp_second_filled;
+  logic [255:0] mark_map;
+  logic [127:0] qp_count_low;
+  logic [127:0] qp_count_high;
   logic [127:0] qp_needs_next;
   logic [127:0] ready;
   logic [127:0] ready_after;
@@ -117,14 +120,54 @@ module trf_drain (
   logic         stable;
   logic         append_here;
   logic         leave;
+  logic         leave_write;
+  logic [255:0] head_select;
+  logic [255:0] next_select;
+  logic         fill_marked;
+  logic [127:0] fill_count;
+  logic [127:0] append_clear;
+  logic         append_needs;
+  logic         append_mark;
+  logic [127:0] fill_qp_select;
+  logic [127:0] append_qp_select;
+  logic [127:0] current_select;
+  logic [127:0] leave_qp_select;
+  logic         leave_head_filled;
+  logic         leave_second_filled;
+  logic [255:0] append_select;
+  logic [255:0] leave_head_select;
+  logic [255:0] leave_next_select;
 
   op_kind_t     kind;
   logic         bypass;
   logic [1:0]   release_now;
 
+  // one bit of a slot map, picked within groups of 16 slots and then over the groups
+  function automatic logic map_bit(input logic [255:0] map, input logic [7:0] index);
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        bit_value;
+    low = 16'(1) << index[3:0];
+    high = 16'(1) << index[7:4];
+    bit_value = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      bit_value |= high[g] && |(map[16*g +: 16] & low);
+    end
+    return bit_value;
+  endfunction
+
   // view of the current head and the slot after it
+  // One port serves both slots. It looks at the head until the slot after it is known, and then
+  // at that slot, while the head's sideband waits in a register.
   assign row_ok = current_valid && row_ready;
   assign next_slot = next_q;
+  assign head_select = 256'(1) << row_head;
+  assign next_select = 256'(1) << next_q;
+  assign look_slot = next_valid ? next_q : row_head;
+  assign head_link = look_link;
+  assign next_link = look_link;
+  assign head_side = next_valid ? head_side_q : look_side;
+  assign next_side = look_side[6:0];
   assign shift = head_side[13:8];
   assign head_sop = head_side[7];
   assign head_eop = head_side[6];
@@ -282,10 +325,17 @@ module trf_drain (
         next_valid <= next_valid && row_length >= 9'd3;
       end else if (release_now == 2'd2) begin
         next_valid <= 1'b0;
-      end else begin
+      end else if (!next_valid) begin
         next_q <= head_link;
         next_valid <= row_length >= 9'd2;
       end
+    end
+  end
+
+  // Sideband of the head: the port's head read, or the slot after it once that becomes the head.
+  always_ff @(posedge clk) begin
+    if (!next_valid || release_now == 2'd1) begin
+      head_side_q <= look_side;
     end
   end
 
@@ -304,57 +354,57 @@ module trf_drain (
     release_count <= release_now;
   end
 
-  // head and second-slot flags of the QPs not being drained
+  // Flags of the QPs not being drained. A slot is marked when it is a parked QP's head, or its
+  // second slot and the head needs it, and each QP counts its filled marked slots, so it is
+  // ready at a count of one, or of two when the head needs the next slot.
+  assign fill_marked = map_bit(mark_map, fill_slot);
+  assign leave_write = leave && current_valid;
+  assign fill_qp_select = fill_valid ? 128'(1) << fill_qp : '0;
+  assign append_qp_select = (append_valid && !append_here) ? 128'(1) << append_qp : '0;
+  assign current_select = 128'(1) << current_qp;
+  assign leave_qp_select = leave_write ? current_select : '0;
+  assign leave_head_filled = row_length != 9'd0
+                             && (head_filled || (fill_valid && fill_slot == row_head));
+  assign leave_second_filled = row_length >= 9'd2 && needs_next
+                               && (next_filled || (fill_valid && fill_slot == next_q));
+  assign fill_count = fill_qp_select & {128{fill_marked}};
+  assign append_clear = append_qp_select & {128{append_first}};
+  assign append_needs = |(qp_needs_next & append_qp_select);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      qp_head_filled <= '0;
-      qp_second_filled <= '0;
+      qp_count_low <= '0;
+      qp_count_high <= '0;
       qp_needs_next <= '0;
     end else begin
-      if (fill_valid && head_map[fill_slot]) begin
-        qp_head_filled[fill_qp] <= 1'b1;
-      end
-      if (fill_valid && second_map[fill_slot]) begin
-        qp_second_filled[fill_qp] <= 1'b1;
-      end
-      if (append_valid && !append_here && append_first) begin
-        qp_head_filled[append_qp] <= 1'b0;
-        qp_second_filled[append_qp] <= 1'b0;
-        qp_needs_next[append_qp] <= append_needs_next;
-      end
-      if (append_valid && !append_here && append_second) begin
-        qp_second_filled[append_qp] <= 1'b0;
-      end
-      if (leave && current_valid) begin
-        qp_head_filled[current_qp] <= row_length != 9'd0
-                                      && (head_filled || (fill_valid && fill_slot == row_head));
-        qp_second_filled[current_qp] <= row_length >= 9'd2
-                                        && (next_filled || (fill_valid && fill_slot == next_q));
-        qp_needs_next[current_qp] <= needs_next;
-      end
+      qp_count_low <= ((qp_count_low ^ fill_count) & ~append_clear & ~leave_qp_select)
+                      | (leave_qp_select & {128{leave_head_filled ^ leave_second_filled}});
+      qp_count_high <= ((qp_count_high ^ (qp_count_low & fill_count)) & ~append_clear
+                        & ~leave_qp_select)
+                       | (leave_qp_select & {128{leave_head_filled && leave_second_filled}});
+      qp_needs_next <= (qp_needs_next & ~append_clear & ~leave_qp_select)
+                       | (append_clear & {128{append_needs_next}})
+                       | (leave_qp_select & {128{needs_next}});
     end
   end
 
+  assign append_select = append_valid ? 256'(1) << append_slot : '0;
+  assign append_mark = !append_here && (append_first || (append_second && append_needs));
+  assign leave_head_select = (leave_write && row_length != 9'd0) ? head_select : '0;
+  assign leave_next_select = (leave_write && row_length >= 9'd2) ? next_select : '0;
+
   always_ff @(posedge clk) begin
-    if (append_valid) begin
-      head_map[append_slot] <= append_first && !append_here;
-      second_map[append_slot] <= append_second && !append_here;
-    end
-    if (leave && current_valid && row_length != 9'd0) begin
-      head_map[row_head] <= 1'b1;
-      second_map[row_head] <= 1'b0;
-      if (row_length >= 9'd2) begin
-        head_map[next_q] <= 1'b0;
-        second_map[next_q] <= 1'b1;
-      end
-    end
+    mark_map <= (mark_map & ~(append_select | leave_head_select | leave_next_select))
+                | (append_select & {256{append_mark}})
+                | leave_head_select
+                | (leave_next_select & {256{needs_next}});
   end
 
   // ready QPs, picked round robin after the last one picked
   always_comb begin
     for (int q = 0; q < 128; q++) begin
-      ready[q] = qp_head_filled[q] && (!qp_needs_next[q] || qp_second_filled[q])
-                 && !(current_valid && current_qp == 7'(q));
+      ready[q] = (qp_needs_next[q] ? qp_count_high[q] : qp_count_low[q])
+                 && !(current_valid && current_select[q]);
       ready_after[q] = ready[q] && 7'(q) > current_qp;
     end
   end

@@ -1,10 +1,13 @@
 // Payload output registers with the push-and-ready window. The window is registered before it
 // steers the queue, so that no port input reaches the drain's decision, and a beat lands in the
 // top's column register three cycles after its window. Two beats wait in a queue behind the
-// output register, enough for the realigner's stages in flight; the drain counts them.
+// output register, enough for the realigner's stages in flight; the drain counts them. The
+// queue is two fixed entries taken in turn, each with its own clock gate, so a beat is written
+// once and never moves.
 module trf_pay_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         beat_valid,
   input  logic [511:0] beat_data,
@@ -41,11 +44,16 @@ module trf_pay_out (
   beat_t      beat_in;
   beat_t      queue [2];
   logic [1:0] queue_count;
+  logic       read_index;
+  logic       write_index;
   logic       send;
   logic       pop;
   logic       push;
   logic [1:0] kept_count;
+  logic [2:0] source;
   beat_t      send_beat;
+  logic       send_clk;
+  beat_t      pay_inverted;
 
   assign beat_in = '{
     data: beat_data,
@@ -68,23 +76,46 @@ module trf_pay_out (
   assign send = ready_q && (queue_count != 2'd0 || beat_valid);
   assign pop = ready_q && queue_count != 2'd0;
   assign push = beat_valid && !(ready_q && queue_count == 2'd0);
-  assign send_beat = queue_count != 2'd0 ? queue[0] : beat_in;
   assign kept_count = queue_count - {1'b0, pop};
   assign queue_count_next = kept_count + {1'b0, push};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
+      read_index <= 1'b0;
+      write_index <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-    end
-    if (pop) begin
-      queue[0] <= queue[1];
-    end
-    if (push) begin
-      queue[kept_count[0]] <= beat_in;
+      read_index <= read_index ^ pop;
+      write_index <= write_index ^ push;
     end
   end
+
+  for (genvar i = 0; i < 2; i++) begin : gen_entry
+    logic  entry_clk;
+    beat_t entry;
+
+    trf_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && write_index == 1'(i)),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= beat_in;
+    end
+
+    assign queue[i] = entry;
+  end
+
+  // output register from the queue head or the realigner, as an AND-OR of one-hot selects
+  assign source[0] = queue_count == 2'd0;
+  assign source[1] = queue_count != 2'd0 && !read_index;
+  assign source[2] = queue_count != 2'd0 && read_index;
+  assign send_beat = (beat_in & {$bits(beat_t){source[0]}})
+                     | (queue[0] & {$bits(beat_t){source[1]}})
+                     | (queue[1] & {$bits(beat_t){source[2]}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,15 +123,27 @@ module trf_pay_out (
     end else begin
       pay_valid <= send;
     end
-    if (send) begin
-      pay_data <= send_beat.data;
-      pay_qp <= send_beat.qp;
-      pay_sop <= send_beat.sop;
-      pay_eop <= send_beat.eop;
-      pay_bytes <= send_beat.bytes;
-      pay_err <= send_beat.error;
-    end
   end
+
+  trf_clock_gate u_send_gate (
+    .clk       (clk),
+    .enable    (send),
+    .test_mode (test_mode),
+    .gclk      (send_clk)
+  );
+
+  // The kit's flops have only an inverted output, so we store the beat inverted and the port
+  // takes that output directly instead of through an inverter a bit.
+  always_ff @(posedge send_clk) begin
+    pay_inverted <= ~send_beat;
+  end
+
+  assign pay_data = ~pay_inverted.data;
+  assign pay_qp = ~pay_inverted.qp;
+  assign pay_sop = ~pay_inverted.sop;
+  assign pay_eop = ~pay_inverted.eop;
+  assign pay_bytes = ~pay_inverted.bytes;
+  assign pay_err = ~pay_inverted.error;
 
   assign busy = pay_valid || queue_count != 2'd0;
 

@@ -6,6 +6,7 @@
 module trf_realign (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         op_valid,
   input  logic         op_bypass,
@@ -20,8 +21,9 @@ module trf_realign (
   input  logic         op_error,
   input  logic [6:0]   op_qp,
 
-  input  logic [511:0] rob_data,
-  input  logic [511:0] bypass_data,
+  input  logic [511:0] rob_inverted,
+  input  logic [511:0] bypass_inverted,
+  input  logic         bypass_possible,
 
   output logic         pending_valid,
   output logic         pending_emit,
@@ -57,9 +59,18 @@ module trf_realign (
   logic         first_in_valid;
   logic         first_valid;
   logic [511:0] source;
+  logic [511:0] step_by_8;
+  logic [511:0] step_by_16;
   logic [511:0] step_rotated;
+  logic         first_enable;
+  logic         first_clk;
   logic [511:0] first_data;
+  logic [511:0] byte_by_1;
+  logic [511:0] byte_by_2;
   logic [511:0] rotated;
+  logic [63:0]  from_kept;
+  logic         kept_enable;
+  logic         kept_clk;
   logic [511:0] kept;
 
   assign op_in = '{
@@ -87,50 +98,61 @@ module trf_realign (
 
   assign pending_emit = pending_valid && pending.emit;
 
-  // first stage: rotate by whole 8-byte steps
+  // first stage: rotate by whole 8-byte steps, one rotation per shift bit
   assign first_in_valid = pending_valid || (op_valid && op_bypass);
   assign first_op = pending_valid ? pending : op_in;
-  assign source = pending_valid ? rob_data : bypass_data;
+  assign source = ~(pending_valid ? rob_inverted : bypass_inverted);
+  assign step_by_8 = first_op.shift[3] ? {source[63:0], source[511:64]} : source;
+  assign step_by_16 = first_op.shift[4] ? {step_by_8[127:0], step_by_8[511:128]} : step_by_8;
+  assign step_rotated = first_op.shift[5] ? {step_by_16[255:0], step_by_16[511:256]} : step_by_16;
 
-  always_comb begin
-    for (int lane = 0; lane < 64; lane++) begin
-      step_rotated[8*lane +: 8] = source[8*((lane + 8*int'(first_op.shift[5:3])) % 64) +: 8];
-    end
-  end
-
+  // The data register is clocked whenever a read returns or a beat is written, a superset of
+  // the cycles that fill it, so its gate enable comes from flops only.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
     end else begin
       first_valid <= first_in_valid;
     end
-    if (first_in_valid) begin
-      first <= first_op;
-      first_data <= step_rotated;
-    end
+    first <= first_op;
+  end
+
+  assign first_enable = pending_valid || bypass_possible;
+
+  trf_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_enable),
+    .test_mode (test_mode),
+    .gclk      (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_data <= step_rotated;
   end
 
   // second stage: rotate by the remaining bytes, then join with the kept slot
-  always_comb begin
-    for (int lane = 0; lane < 64; lane++) begin
-      rotated[8*lane +: 8] = first_data[8*((lane + int'(first.shift[2:0])) % 64) +: 8];
-    end
-  end
+  assign byte_by_1 = first.shift[0] ? {first_data[7:0], first_data[511:8]} : first_data;
+  assign byte_by_2 = first.shift[1] ? {byte_by_1[15:0], byte_by_1[511:16]} : byte_by_1;
+  assign rotated = first.shift[2] ? {byte_by_2[31:0], byte_by_2[511:32]} : byte_by_2;
 
   always_comb begin
     for (int lane = 0; lane < 64; lane++) begin
-      if (first.flush || (first.combine && lane + int'(first.shift) < 64)) begin
-        beat_data[8*lane +: 8] = kept[8*lane +: 8];
-      end else begin
-        beat_data[8*lane +: 8] = rotated[8*lane +: 8];
-      end
+      from_kept[lane] = first.flush || (first.combine && lane + int'(first.shift) < 64);
+      beat_data[8*lane +: 8] = from_kept[lane] ? kept[8*lane +: 8] : rotated[8*lane +: 8];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_valid && first.hold) begin
-      kept <= rotated;
-    end
+  assign kept_enable = first_valid && first.hold;
+
+  trf_clock_gate u_kept_gate (
+    .clk       (clk),
+    .enable    (kept_enable),
+    .test_mode (test_mode),
+    .gclk      (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept <= rotated;
   end
 
   assign beat_valid = first_valid && first.emit;

@@ -35,7 +35,10 @@ module trf_return_path (
   input  logic [7:0]   bind_tag,
   input  logic [6:0]   bind_qp,
   input  logic [7:0]   bind_first_slot,
+  // The allocation marks the last slot of every read, so the window count is not needed.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   bind_windows,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         bind_written,
 
   output logic         release_valid,
@@ -71,12 +74,11 @@ module trf_return_path (
 
   // slot state lookups
   logic [7:0]   next_slot;
-  logic [7:0]   head_link;
-  logic [7:0]   next_link;
-  logic [7:0]   fill_link_addr;
+  logic [7:0]   look_slot;
+  logic [7:0]   look_link;
+  logic [13:0]  look_side;
   logic [7:0]   fill_link;
-  logic [13:0]  head_side;
-  logic [6:0]   next_side;
+  logic         fill_last;
   logic         head_filled;
   logic         head_error;
   logic         next_filled;
@@ -84,15 +86,23 @@ module trf_return_path (
   logic [1:0]   free_valid;
   logic [7:0]   free_slot0;
   logic [7:0]   free_slot1;
+  logic [255:0] free_select;
 
   // completions
   logic         table_read;
   logic [7:0]   table_tag;
   logic [6:0]   table_qp;
   logic         table_idle;
+  logic         entry_hit;
+  logic [7:0]   entry_slot;
+  logic         commit_valid;
+  logic [7:0]   commit_tag;
+  logic [7:0]   commit_slot;
+  logic         stage_valid;
+  logic [7:0]   stage_tag;
   logic         rob_write;
   logic [7:0]   rob_write_slot;
-  logic [511:0] rob_write_data;
+  logic [511:0] rob_write_inverted;
   logic         fill_valid;
   logic [7:0]   fill_slot;
   logic [6:0]   fill_qp;
@@ -100,7 +110,7 @@ module trf_return_path (
   // drain and realignment
   logic         rob_read;
   logic [7:0]   rob_read_slot;
-  logic [511:0] rob_read_data;
+  logic [511:0] rob_read_inverted;
   logic         op_valid;
   logic         op_bypass;
   logic [5:0]   op_shift;
@@ -153,17 +163,13 @@ module trf_return_path (
     .append_first      (append_first),
     .append_second     (append_second),
     .append_needs_next (append_needs_next),
-    .free_valid        (free_valid),
-    .free_slot0        (free_slot0),
-    .free_slot1        (free_slot1),
-    .link_head_addr    (drain_head),
-    .link_head_data    (head_link),
-    .link_next_addr    (next_slot),
-    .link_next_data    (next_link),
-    .link_fill_addr    (fill_link_addr),
+    .free_select       (free_select),
+    .link_drain_addr   (look_slot),
+    .link_drain_data   (look_link),
+    .side_drain_data   (look_side),
+    .link_fill_addr    (fill_slot),
     .link_fill_data    (fill_link),
-    .side_head_data    (head_side),
-    .side_next_data    (next_side),
+    .last_fill_data    (fill_last),
     .busy              (alloc_busy)
   );
 
@@ -189,64 +195,77 @@ module trf_return_path (
   );
 
   trf_tag_table u_tag_table (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
-    .bind_valid   (bind_valid),
-    .bind_tag     (bind_tag),
-    .bind_qp      (bind_qp),
-    .bind_written (bind_written),
-    .read_valid   (table_read),
-    .read_tag     (table_tag),
-    .read_qp      (table_qp),
-    .idle         (table_idle)
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .bind_valid      (bind_valid),
+    .bind_tag        (bind_tag),
+    .bind_qp         (bind_qp),
+    .bind_first_slot (bind_first_slot),
+    .bind_written    (bind_written),
+    .read_valid      (table_read),
+    .read_tag        (table_tag),
+    .read_qp         (table_qp),
+    .entry_hit       (entry_hit),
+    .entry_slot      (entry_slot),
+    .consume_valid   (stage_valid),
+    .consume_tag     (stage_tag),
+    .commit_valid    (commit_valid),
+    .commit_tag      (commit_tag),
+    .commit_slot     (commit_slot),
+    .idle            (table_idle)
   );
 
   trf_cpl_write u_cpl_write (
-    .clk             (core_clk),
-    .rst_n           (rst_n),
-    .cpl_valid       (cpl_valid),
-    .cpl_hdr         (cpl_hdr),
-    .cpl_data        (cpl_data),
-    .bind_valid      (bind_valid),
-    .bind_tag        (bind_tag),
-    .bind_first_slot (bind_first_slot),
-    .bind_windows    (bind_windows),
-    .table_read      (table_read),
-    .table_tag       (table_tag),
-    .table_qp        (table_qp),
-    .table_idle      (table_idle),
-    .link_addr       (fill_link_addr),
-    .link_data       (fill_link),
-    .rob_write       (rob_write),
-    .rob_write_slot  (rob_write_slot),
-    .rob_write_data  (rob_write_data),
-    .fill_valid      (fill_valid),
-    .fill_slot       (fill_slot),
-    .fill_qp         (fill_qp),
-    .head_slot       (drain_head),
-    .next_slot       (next_slot),
-    .head_filled     (head_filled),
-    .head_error      (head_error),
-    .next_filled     (next_filled),
-    .next_error      (next_error),
-    .free_valid      (free_valid),
-    .free_slot0      (free_slot0),
-    .free_slot1      (free_slot1),
-    .tagfree_valid   (tagfree_valid),
-    .tagfree_tag     (tagfree_tag),
-    .retire_valid    (retire_valid),
-    .retire_qp       (retire_qp),
-    .busy            (cpl_busy)
+    .clk                (core_clk),
+    .rst_n              (rst_n),
+    .test_mode          (test_mode),
+    .cpl_valid          (cpl_valid),
+    .cpl_hdr            (cpl_hdr),
+    .cpl_data           (cpl_data),
+    .table_read         (table_read),
+    .table_tag          (table_tag),
+    .table_qp           (table_qp),
+    .table_idle         (table_idle),
+    .entry_hit          (entry_hit),
+    .entry_slot         (entry_slot),
+    .commit_valid       (commit_valid),
+    .commit_tag         (commit_tag),
+    .commit_slot        (commit_slot),
+    .link_data          (fill_link),
+    .link_last          (fill_last),
+    .rob_write          (rob_write),
+    .rob_write_slot     (rob_write_slot),
+    .rob_write_inverted (rob_write_inverted),
+    .fill_valid         (fill_valid),
+    .fill_slot          (fill_slot),
+    .fill_qp            (fill_qp),
+    .stage_valid        (stage_valid),
+    .stage_tag          (stage_tag),
+    .head_slot          (drain_head),
+    .next_slot          (next_slot),
+    .head_filled        (head_filled),
+    .head_error         (head_error),
+    .next_filled        (next_filled),
+    .next_error         (next_error),
+    .free_valid         (free_valid),
+    .free_slot0         (free_slot0),
+    .free_slot1         (free_slot1),
+    .free_select        (free_select),
+    .tagfree_valid      (tagfree_valid),
+    .tagfree_tag        (tagfree_tag),
+    .retire_valid       (retire_valid),
+    .retire_qp          (retire_qp),
+    .busy               (cpl_busy)
   );
 
   trf_reorder_buffer u_reorder_buffer (
     .clk         (core_clk),
     .write_valid (rob_write),
     .write_slot  (rob_write_slot),
-    .write_data  (rob_write_data),
+    .write_data  (rob_write_inverted),
     .read_valid  (rob_read),
     .read_slot   (rob_read_slot),
-    .read_data   (rob_read_data)
+    .read_data   (rob_read_inverted)
   );
 
   trf_drain u_drain (
@@ -260,10 +279,9 @@ module trf_return_path (
     .row_release       (drain_release),
     .row_new_head      (drain_new_head),
     .next_slot         (next_slot),
-    .head_link         (head_link),
-    .next_link         (next_link),
-    .head_side         (head_side),
-    .next_side         (next_side),
+    .look_slot         (look_slot),
+    .look_link         (look_link),
+    .look_side         (look_side),
     .head_filled       (head_filled),
     .head_error        (head_error),
     .next_filled       (next_filled),
@@ -305,37 +323,40 @@ module trf_return_path (
   );
 
   trf_realign u_realign (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .op_valid      (op_valid),
-    .op_bypass     (op_bypass),
-    .op_shift      (op_shift),
-    .op_emit       (op_emit),
-    .op_combine    (op_combine),
-    .op_hold       (op_hold),
-    .op_flush      (op_flush),
-    .op_sop        (op_sop),
-    .op_eop        (op_eop),
-    .op_bytes      (op_bytes),
-    .op_error      (op_error),
-    .op_qp         (op_qp),
-    .rob_data      (rob_read_data),
-    .bypass_data   (rob_write_data),
-    .pending_valid (pending_valid),
-    .pending_emit  (pending_emit),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_qp       (beat_qp),
-    .beat_sop      (beat_sop),
-    .beat_eop      (beat_eop),
-    .beat_bytes    (beat_bytes),
-    .beat_error    (beat_error),
-    .busy          (realign_busy)
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .op_valid        (op_valid),
+    .op_bypass       (op_bypass),
+    .op_shift        (op_shift),
+    .op_emit         (op_emit),
+    .op_combine      (op_combine),
+    .op_hold         (op_hold),
+    .op_flush        (op_flush),
+    .op_sop          (op_sop),
+    .op_eop          (op_eop),
+    .op_bytes        (op_bytes),
+    .op_error        (op_error),
+    .op_qp           (op_qp),
+    .rob_inverted    (rob_read_inverted),
+    .bypass_inverted (rob_write_inverted),
+    .bypass_possible (rob_write),
+    .pending_valid   (pending_valid),
+    .pending_emit    (pending_emit),
+    .beat_valid      (beat_valid),
+    .beat_data       (beat_data),
+    .beat_qp         (beat_qp),
+    .beat_sop        (beat_sop),
+    .beat_eop        (beat_eop),
+    .beat_bytes      (beat_bytes),
+    .beat_error      (beat_error),
+    .busy            (realign_busy)
   );
 
   trf_pay_out u_pay_out (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_qp          (beat_qp),

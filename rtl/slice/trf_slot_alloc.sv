@@ -2,7 +2,9 @@
 // each behind the QP's tail through the QP list manager and writes its sideband (start offset,
 // sop, eop, lane of the last byte). We pick slots from the even and the odd half of the free
 // bitmap in turn, so each half's find-first has a whole cycle and never offers the slot that
-// was taken in the cycle before.
+// was taken in the cycle before. Every link and sideband word has its own clock gate, opened
+// by its write select, and the drain reads both arrays through one shared port. The last slot
+// of each read is marked, which ends the read for the completion write.
 module trf_slot_alloc (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,18 +32,14 @@ module trf_slot_alloc (
   output logic        append_second,
   output logic        append_needs_next,
 
-  input  logic [1:0]  free_valid,
-  input  logic [7:0]  free_slot0,
-  input  logic [7:0]  free_slot1,
+  input  logic [255:0] free_select,
 
-  input  logic [7:0]  link_head_addr,
-  output logic [7:0]  link_head_data,
-  input  logic [7:0]  link_next_addr,
-  output logic [7:0]  link_next_data,
+  input  logic [7:0]  link_drain_addr,
+  output logic [7:0]  link_drain_data,
+  output logic [13:0] side_drain_data,
   input  logic [7:0]  link_fill_addr,
   output logic [7:0]  link_fill_data,
-  output logic [13:0] side_head_data,
-  output logic [6:0]  side_next_data,
+  output logic        last_fill_data,
 
   output logic        busy
 );
@@ -66,8 +64,20 @@ module trf_slot_alloc (
   logic [255:0] free_map;
   logic [7:0]   link [256];
   logic [13:0]  side [256];
-  logic         array_enable;
-  logic         array_clk;
+  logic [255:0] last_map;
+  logic         link_write;
+  logic [255:0] link_select;
+  logic [255:0] take_select;
+  logic [255:0] side_select;
+  logic [13:0]  side_data;
+  logic [15:0]  drain_low;
+  logic [15:0]  drain_high;
+  logic [15:0]  fill_low;
+  logic [15:0]  fill_high;
+  logic [7:0]   group_link;
+  logic [13:0]  group_side;
+  logic [7:0]   group_fill;
+  logic         group_last;
 
   // A read stays inside one 512-byte block, so the top bits are always zero.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -198,53 +208,82 @@ module trf_slot_alloc (
   assign append_needs_next = request_shift != 6'd0 && !take_eop;
 
   // free bitmap
+  assign take_select = take ? 256'(1) << take_slot : '0;
+
+  // Reset frees every slot through the free selects.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_map <= '1;
-    end else begin
-      if (take) begin
-        free_map[take_slot] <= 1'b0;
-      end
-      if (free_valid[0]) begin
-        free_map[free_slot0] <= 1'b1;
-      end
-      if (free_valid[1]) begin
-        free_map[free_slot1] <= 1'b1;
-      end
-    end
+    free_map <= (free_map & ~take_select) | free_select;
   end
 
-  // Links and sideband change only while slots are taken, so their clock runs only then.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      array_enable <= 1'b0;
-    end else begin
-      array_enable <= (state == ALLOC_IDLE && alloc_valid)
-                      || (state == ALLOC_TAKE && !(take && take_last));
+  // link and sideband words, one gate per word
+  assign link_write = take && row_length != 9'd0;
+  assign link_select = link_write ? 256'(1) << row_tail : '0;
+  assign side_select = take_select;
+  assign side_data = {request_shift, take_sop, take_eop, take_end};
+
+  for (genvar i = 0; i < 256; i++) begin : gen_word
+    logic        link_clk;
+    logic        side_clk;
+    logic [7:0]  link_word;
+    logic [13:0] side_word;
+    logic        last_word;
+
+    trf_clock_gate u_link_gate (
+      .clk       (clk),
+      .enable    (link_select[i]),
+      .test_mode (test_mode),
+      .gclk      (link_clk)
+    );
+
+    trf_clock_gate u_side_gate (
+      .clk       (clk),
+      .enable    (side_select[i]),
+      .test_mode (test_mode),
+      .gclk      (side_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      link_word <= take_slot;
     end
+
+    always_ff @(posedge side_clk) begin
+      side_word <= side_data;
+      last_word <= take_last;
+    end
+
+    assign link[i] = link_word;
+    assign side[i] = side_word;
+    assign last_map[i] = last_word;
   end
 
-  trf_clock_gate u_array_gate (
-    .clk       (clk),
-    .enable    (array_enable),
-    .test_mode (test_mode),
-    .gclk      (array_clk)
-  );
+  // read ports: AND-OR within groups of 16 words, then over the groups
+  assign drain_low = 16'(1) << link_drain_addr[3:0];
+  assign drain_high = 16'(1) << link_drain_addr[7:4];
+  assign fill_low = 16'(1) << link_fill_addr[3:0];
+  assign fill_high = 16'(1) << link_fill_addr[7:4];
 
-  always_ff @(posedge array_clk) begin
-    if (take) begin
-      side[take_slot] <= {request_shift, take_sop, take_eop, take_end};
-      if (row_length != 9'd0) begin
-        link[row_tail] <= take_slot;
+  always_comb begin
+    link_drain_data = '0;
+    side_drain_data = '0;
+    link_fill_data = '0;
+    last_fill_data = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      group_link = '0;
+      group_side = '0;
+      group_fill = '0;
+      group_last = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        group_link |= link[16*g+i] & {8{drain_low[i]}};
+        group_side |= side[16*g+i] & {14{drain_low[i]}};
+        group_fill |= link[16*g+i] & {8{fill_low[i]}};
+        group_last |= last_map[16*g+i] && fill_low[i];
       end
+      link_drain_data |= group_link & {8{drain_high[g]}};
+      side_drain_data |= group_side & {14{drain_high[g]}};
+      link_fill_data |= group_fill & {8{fill_high[g]}};
+      last_fill_data |= group_last && fill_high[g];
     end
   end
-
-  assign link_head_data = link[link_head_addr];
-  assign link_next_data = link[link_next_addr];
-  assign link_fill_data = link[link_fill_addr];
-  assign side_head_data = side[link_head_addr];
-  assign side_next_data = side[link_next_addr][6:0];
 
   assign busy = state != ALLOC_IDLE || !(&free_map);
 
