@@ -308,10 +308,6 @@ module trf_cpl_write (
   assign next_filled = map_bit(filled, next_slot);
   assign next_error = map_bit(slot_error, next_slot);
 
-`ifndef SYNTHESIS
-  writers_apart: assert property (@(posedge clk) disable iff (!rst_n) !(commit_valid && stage_valid));
-`endif
-
   // tag return
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -49,6 +49,7 @@ module trf_ahb_slave (
   logic   start;
   logic   bad;
   logic   handshake_idle;
+  logic [1:0] taken;
   logic   unused;
 
   // The flags come back through synchronizers that reset to 1, so after a fabric reset the
@@ -103,21 +104,19 @@ module trf_ahb_slave (
     endcase
   end
 
-  // The pipelined reset ends a cycle after the synchronizer's output, so an address phase in
-  // that cycle is taken and held with wait states until the reset is over. Before it the
-  // state is forced to IDLE, which also clears a state flop that powered up in HELD. An access
-  // that began before the reset is dropped.
+  // A bus master leaves reset on the pin, up to three cycles before our pipelined reset
+  // ends, so an address phase in those cycles is taken and held with wait states until the
+  // reset is over. The held state is kept while its capture is under three cycles old or
+  // the synchronizer's output has risen, and is forced to IDLE otherwise, which also clears
+  // a state flop that powered up in HELD. An access that began before the reset is dropped.
   always_ff @(posedge fabric_clk) begin
     if (!rst_n) begin
       req <= 1'b0;
       ahb_hresp <= 1'b0;
-      if (!rst_early_n) begin
-        state <= IDLE;
-        ahb_hreadyout <= 1'b1;
-      end else if (start && ahb_hreadyout) begin
+      if (start && ahb_hreadyout) begin
         state <= HELD;
         ahb_hreadyout <= 1'b0;
-      end else if (state == HELD) begin
+      end else if ((state == HELD) && (rst_early_n || (taken != 2'd0))) begin
         ahb_hreadyout <= 1'b0;
       end else begin
         state <= IDLE;
@@ -129,6 +128,10 @@ module trf_ahb_slave (
       ahb_hreadyout <= (state_next == IDLE) || (state_next == OKAY) || (state_next == ERROR_LAST);
       ahb_hresp <= (state_next == ERROR_FIRST) || (state_next == ERROR_LAST);
     end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    taken <= {taken[0], !rst_n && start && ahb_hreadyout};
   end
 
   // address phase, data phase and read data
