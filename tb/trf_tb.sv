@@ -1,0 +1,1775 @@
+// Self-checking testbench of the tag-recycling read fetcher
+
+// wait for a condition of the bench's own state, polled every core cycle
+`define TRF_TB_WAIT(condition, limit, what) \
+  begin \
+    longint wait_start; \
+    wait_start = cycle; \
+    while (!(condition)) begin \
+      if (cycle - wait_start > longint'(limit)) begin \
+        fail("timeout", what); \
+        break; \
+      end \
+      @(posedge core_clk); \
+    end \
+  end
+
+module trf_tb;
+  import trf_tb_pkg::*;
+
+  // minimum reset lengths
+  parameter int CORE_RESET_CYCLES = 256;
+  parameter int FABRIC_RESET_CYCLES = 128;
+
+  // outputs may still move this many cycles after a core reset is applied
+  localparam int RESET_GREY_CYCLES = 12;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CONFIG = 16'h0004;
+  localparam logic [15:0] REG_MRRS = 16'h0008;
+  localparam logic [15:0] REG_QUARANTINE = 16'h000C;
+  localparam logic [15:0] REG_DROPPED = 16'h0010;
+  localparam logic [15:0] REG_CPL_ERRORS = 16'h0014;
+  localparam logic [15:0] REG_MIN_REFUSED = 16'h0018;
+  localparam logic [15:0] REG_DESC_DROPPED = 16'h001C;
+  localparam logic [15:0] REG_TAGS_IN_USE = 16'h0020;
+  localparam int QUANTUM = 0;
+  localparam int TAG_QUOTA = 1;
+  localparam int SLOT_MIN = 2;
+  localparam logic [31:0] ID_VALUE = 32'h5452_4601;
+  localparam logic [2:0] WORD = 3'b010;
+
+  // clocks and resets
+  logic core_clk;
+  logic fabric_clk;
+  logic core_rst_n;
+  logic fabric_rst_n;
+  real core_period_ns;
+  real fabric_period_ns;
+
+  // ports
+  logic         cpl_valid;
+  logic [31:0]  cpl_hdr;
+  logic [511:0] cpl_data;
+  logic         rreq_valid;
+  logic [95:0]  rreq_data;
+  logic         rreq_ready;
+  logic         desc_valid;
+  logic [127:0] desc_data;
+  logic         desc_ready;
+  logic         pay_valid;
+  logic [511:0] pay_data;
+  logic [9:0]   pay_qp;
+  logic         pay_sop;
+  logic         pay_eop;
+  logic [6:0]   pay_bytes;
+  logic         pay_err;
+  logic         pay_ready;
+  logic [543:0] dma_in;
+  logic [543:0] dma_out;
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  trf_top dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (),
+    .cpl_valid     (cpl_valid),
+    .cpl_hdr       (cpl_hdr),
+    .cpl_data      (cpl_data),
+    .rreq_valid    (rreq_valid),
+    .rreq_data     (rreq_data),
+    .rreq_ready    (rreq_ready),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .desc_ready    (desc_ready),
+    .pay_valid     (pay_valid),
+    .pay_data      (pay_data),
+    .pay_qp        (pay_qp),
+    .pay_sop       (pay_sop),
+    .pay_eop       (pay_eop),
+    .pay_bytes     (pay_bytes),
+    .pay_err       (pay_err),
+    .pay_ready     (pay_ready),
+    .dma_in        (dma_in),
+    .dma_out       (dma_out),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  trf_tb_ahb u_ahb (
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .hsel         (ahb_hsel),
+    .haddr        (ahb_haddr),
+    .htrans       (ahb_htrans),
+    .hwrite       (ahb_hwrite),
+    .hsize        (ahb_hsize),
+    .hwdata       (ahb_hwdata),
+    .hready       (ahb_hready),
+    .hreadyout    (ahb_hreadyout),
+    .hresp        (ahb_hresp),
+    .hrdata       (ahb_hrdata)
+  );
+
+  trf_tb_dma u_dma (
+    .core_clk (core_clk),
+    .dma_in   (dma_in),
+    .dma_out  (dma_out)
+  );
+
+  trf_model model;
+  string test;
+  int seed;
+  int status_interval;
+  int warmup_cycles;
+  int oldest_percent;
+  real latency_ns;
+  int num_slices;
+  longint cycle;
+  longint max_cycles;
+  longint stall_cycles;
+  bit watchdog_paused;
+
+  // core reset state as the bench applied it
+  bit core_resetting;
+  longint core_reset_cycle;
+  int min_refused_expected;
+
+  // descriptor source
+  typedef struct {
+    logic [127:0] data;
+    longint not_before;
+    int slice;
+  } send_entry_t;
+
+  send_entry_t send_queue[$];
+  int queued_for_slice[MAX_SLICES];
+
+  // traffic generator
+  bit gen_on;
+  bit gen_slice[MAX_SLICES];
+  int gen_qps;
+  int gen_qp_base;
+  int gen_backlog;
+  int gen_len_min;
+  int gen_len_max;
+  int gen_len_step;
+  int gen_align;
+  int gen_interval;
+  longint gen_next_cycle;
+  int gen_next_slice;
+  longint gen_count;
+
+  // port throttles, in percent of cycles ready
+  int pay_ready_percent;
+  int rreq_ready_percent;
+
+  // handshake hold checks
+  bit rreq_waiting;
+  logic [95:0] rreq_waiting_data;
+  bit pay_waiting;
+  logic [511:0] pay_waiting_data;
+  logic [20:0] pay_waiting_side;
+  longint first_pay_cycle;
+
+  // clocks
+  initial begin
+    core_clk = 1'b0;
+    fabric_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.25;
+    end
+    if (!$value$plusargs("fabric_ns=%f", fabric_period_ns)) begin
+      fabric_period_ns = 2.0 * core_period_ns;
+    end
+    fork
+      forever begin
+        #(core_period_ns / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(fabric_period_ns * 0.37);
+        forever begin
+          #(fabric_period_ns / 2.0);
+          fabric_clk = ~fabric_clk;
+          if (fabric_clk) begin
+            fabric_rise_ns = $realtime;
+          end
+        end
+      end
+    join_none
+  end
+
+  // settings
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("latency_ns=%f", latency_ns)) begin
+      latency_ns = -1.0;
+    end
+    if (!$value$plusargs("warmup=%d", warmup_cycles)) begin
+      warmup_cycles = 2500;
+    end
+    if (!$value$plusargs("oldest=%d", oldest_percent)) begin
+      oldest_percent = 85;
+    end
+    if (!$value$plusargs("status=%d", status_interval)) begin
+      status_interval = 0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    model = new();
+    cycle = 0;
+    current_cycle = 0;
+    max_cycles = 400_000;
+    stall_cycles = 6000;
+    watchdog_paused = 1'b0;
+    core_resetting = 1'b1;
+    core_reset_cycle = 0;
+    min_refused_expected = 0;
+    gen_on = 1'b0;
+    gen_qps = 4;
+    gen_qp_base = 0;
+    gen_backlog = 8;
+    gen_len_min = 512;
+    gen_len_max = 4096;
+    gen_len_step = 64;
+    gen_align = 64;
+    gen_interval = 0;
+    gen_next_cycle = 0;
+    gen_next_slice = 0;
+    gen_count = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      gen_slice[s] = 1'b0;
+      queued_for_slice[s] = 0;
+    end
+    pay_ready_percent = 100;
+    rreq_ready_percent = 100;
+    rreq_waiting = 1'b0;
+    pay_waiting = 1'b0;
+    rreq_waiting_data = '0;
+    pay_waiting_data = '0;
+    pay_waiting_side = '0;
+    first_pay_cycle = -1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    cpl_valid = 1'b0;
+    cpl_hdr = '0;
+    cpl_data = '0;
+    rreq_ready = 1'b1;
+    desc_valid = 1'b0;
+    desc_data = '0;
+    pay_ready = 1'b1;
+  end
+
+  // per-cycle monitors and drivers
+
+  function automatic logic [127:0] make_descriptor(int qp, logic [63:0] address, int length);
+    logic [127:0] data;
+    data = '0;
+    data[63:0] = address;
+    data[79:64] = 16'(length);
+    data[89:80] = 10'(qp);
+    data[127:90] = {6'($urandom), 32'($urandom)};
+    return data;
+  endfunction
+
+  function automatic logic [63:0] random_address(int align);
+    logic [63:0] address;
+    address = {1'b0, 31'($urandom), 32'($urandom)};
+    if (align > 1) begin
+      address = address & ~(64'(align) - 64'd1);
+    end
+    return address;
+  endfunction
+
+  function automatic void send(int qp, logic [63:0] address, int length, longint not_before);
+    send_entry_t entry;
+    entry.data = make_descriptor(qp, address, length);
+    entry.not_before = not_before;
+    entry.slice = (qp / QPS_PER_SLICE) % MAX_SLICES;
+    send_queue.push_back(entry);
+    queued_for_slice[entry.slice]++;
+  endfunction
+
+  function automatic void generate_traffic();
+    int slice;
+    int qp;
+    int length;
+    int steps;
+    if (!gen_on || send_queue.size() >= 2 || cycle < gen_next_cycle) begin
+      return;
+    end
+    for (int i = 0; i < MAX_SLICES; i++) begin
+      slice = (gen_next_slice + i) % MAX_SLICES;
+      if (gen_slice[slice] && slice < num_slices
+          && model.open_descriptors(slice) + queued_for_slice[slice] < gen_backlog) begin
+        gen_next_slice = (slice + 1) % MAX_SLICES;
+
+        // the QP with the fewest open descriptors, so that every QP stays backlogged
+        qp = slice * QPS_PER_SLICE + gen_qp_base + int'($urandom_range(gen_qps - 1));
+        for (int k = 0; k < gen_qps; k++) begin
+          int candidate;
+          candidate = slice * QPS_PER_SLICE + gen_qp_base + k;
+          if (model.payload_queue[candidate].size() < model.payload_queue[qp].size()) begin
+            qp = candidate;
+          end
+        end
+        steps = (gen_len_max - gen_len_min) / gen_len_step;
+        length = gen_len_min + gen_len_step * int'($urandom_range(steps));
+        send(qp, random_address(gen_align), length, cycle);
+        gen_count++;
+        gen_next_cycle = cycle + gen_interval;
+        return;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit grey;
+    bit host_valid;
+    logic [31:0] host_header;
+    logic [511:0] host_data;
+
+    cycle++;
+    current_cycle = cycle;
+    grey = core_resetting && cycle <= core_reset_cycle + RESET_GREY_CYCLES;
+
+    // descriptor port
+    if (desc_valid && desc_ready) begin
+      send_entry_t entry;
+      entry = send_queue.pop_front();
+      queued_for_slice[entry.slice]--;
+      if (desc_data != entry.data) begin
+        fail("bench", "descriptor port out of step with the send queue");
+      end
+      if (core_resetting) begin
+        if (!grey) begin
+          fail("reset", "descriptor taken while the core is in reset");
+        end
+      end else begin
+        model.accept_descriptor(desc_data, cycle);
+      end
+    end
+
+    // read request port
+    if (rreq_valid && rreq_ready) begin
+      if (core_resetting) begin
+        if (!grey) begin
+          fail("reset", "read request while the core is in reset");
+        end
+        model.accept_read(rreq_data, cycle, 1'b1);
+      end else begin
+        model.accept_read(rreq_data, cycle, 1'b0);
+      end
+    end
+    if (!core_resetting && rreq_waiting && (!rreq_valid || rreq_data != rreq_waiting_data)) begin
+      fail("rreq", "request changed or withdrawn before it was taken");
+    end
+    rreq_waiting = rreq_valid && !rreq_ready && !core_resetting;
+    rreq_waiting_data = rreq_data;
+
+    // payload port
+    if (pay_valid && pay_ready) begin
+      if (first_pay_cycle < 0) begin
+        first_pay_cycle = cycle;
+      end
+      if (core_resetting) begin
+        if (!grey) begin
+          fail("reset", "payload beat while the core is in reset");
+        end
+      end else begin
+        model.accept_payload(int'(pay_qp), pay_data, pay_sop, pay_eop, int'(pay_bytes), pay_err, cycle);
+      end
+    end
+    if (!core_resetting && pay_waiting
+        && (!pay_valid || pay_data != pay_waiting_data
+            || {pay_qp, pay_sop, pay_eop, pay_bytes, pay_err, 1'b0} != pay_waiting_side)) begin
+      fail("payload", "beat changed or withdrawn before it was taken");
+    end
+    pay_waiting = pay_valid && !pay_ready && !core_resetting;
+    pay_waiting_data = pay_data;
+    pay_waiting_side = {pay_qp, pay_sop, pay_eop, pay_bytes, pay_err, 1'b0};
+
+    // no port moves while the core is in reset
+    if (core_resetting && !grey && (desc_ready || rreq_valid || pay_valid)) begin
+      fail("reset", $sformatf("desc_ready %0b rreq_valid %0b pay_valid %0b in core reset", desc_ready,
+                              rreq_valid, pay_valid));
+    end
+
+    // watchdogs
+    if (cycle > max_cycles) begin
+      fail("watchdog", $sformatf("run passed %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (!watchdog_paused && !core_resetting && !model.idle()
+        && cycle - model.last_progress_cycle > stall_cycles) begin
+      fail("watchdog", $sformatf("no descriptor, read, completion or payload for %0d cycles", stall_cycles));
+      finish_run();
+    end
+    if (failures > failure_limit) begin
+      finish_run();
+    end
+
+    // optional status line
+    if (status_interval > 0 && cycle % status_interval == 0) begin
+      string line;
+      line = "";
+      for (int s = 0; s < num_slices; s++) begin
+        line = {line, $sformatf(" %0d/%0d", model.windows_held[s], model.descriptors_open[s])};
+      end
+      $display("cycle %0d: %0d tags open, slots/descriptors per slice%s", cycle, model.tags_outstanding, line);
+    end
+
+    // drive descriptors
+    generate_traffic();
+    if (send_queue.size() != 0 && send_queue[0].not_before <= cycle) begin
+      desc_valid <= 1'b1;
+      desc_data <= send_queue[0].data;
+    end else begin
+      desc_valid <= 1'b0;
+    end
+
+    // drive completions
+    host_valid = 1'b0;
+    host_header = '0;
+    host_data = cpl_data;
+    if (!core_resetting) begin
+      model.host_beat(cycle, host_valid, host_header, host_data);
+    end
+    cpl_valid <= host_valid;
+    cpl_hdr <= host_header;
+    cpl_data <= host_data;
+
+    // throttles
+    pay_ready <= pay_ready_percent >= 100 ? 1'b1 : 1'(percent(pay_ready_percent));
+    rreq_ready <= rreq_ready_percent >= 100 ? 1'b1 : 1'(percent(rreq_ready_percent));
+  end
+
+  // helpers
+
+  task automatic phase(string name);
+    $display("%0.3f ns (cycle %0d): %s", $realtime, cycle, name);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  function automatic logic [15:0] qp_register(int qp, int index);
+    return 16'h4000 + 16'(16 * qp) + 16'(4 * index);
+  endfunction
+
+  task automatic reg_access(logic [15:0] address, logic write, logic [31:0] wdata, logic [2:0] size,
+                            output logic [31:0] rdata, output ahb_result_t result);
+    u_ahb.access(address, write, wdata, size, rdata, result);
+  endtask
+
+  function automatic string result_name(ahb_result_t result);
+    case (result)
+      AHB_OKAY: return "OKAY";
+      AHB_ERROR: return "ERROR";
+      AHB_ABORTED: return "aborted";
+      default: return "timeout";
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, ahb_result_t expected = AHB_OKAY);
+    logic [31:0] rdata;
+    ahb_result_t result;
+    if (expected == AHB_OKAY) begin
+      relax_checks(address, data);
+    end
+    reg_access(address, 1'b1, data, WORD, rdata, result);
+    if (result != expected) begin
+      fail("registers", $sformatf("write 0x%08h to 0x%04h: %s, expected %s", data, address,
+                                  result_name(result), result_name(expected)));
+    end
+    if (result == AHB_OKAY) begin
+      note_write(address, data);
+    end
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data,
+                          input ahb_result_t expected = AHB_OKAY);
+    ahb_result_t result;
+    reg_access(address, 1'b0, '0, WORD, data, result);
+    if (result != expected) begin
+      fail("registers", $sformatf("read of 0x%04h: %s, expected %s", address, result_name(result),
+                                  result_name(expected)));
+    end
+  endtask
+
+  task automatic reg_check(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data != expected) begin
+      fail("registers", $sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, address, data, expected));
+    end
+  endtask
+
+  // A write can take effect in the core before its response returns, so the checks take a laxer
+  // setting when the access starts and a stricter one only after it has been answered.
+  function automatic void relax_checks(logic [15:0] address, logic [31:0] data);
+    int qp;
+    int quota;
+    if (address == REG_QUARANTINE && int'(data[15:0]) < model.quarantine_cycles) begin
+      model.quarantine_cycles = int'(data[15:0]);
+    end else if (address >= 16'h4000 && address[3:2] == 2'(TAG_QUOTA)) begin
+      qp = int'((address - 16'h4000) >> 4);
+      quota = data[7:0] == 8'd0 ? 1 : int'(data[7:0]);
+      if (qp < MAX_QPS && quota > model.quota_check[qp]) begin
+        model.quota_check[qp] = quota;
+      end
+    end
+  endfunction
+
+  // the bench's copy of the settings that its checks use
+  task automatic note_write(logic [15:0] address, logic [31:0] data);
+    int qp;
+    int quota;
+    if (address == REG_MRRS) begin
+      model.mrrs_bytes = data[1:0] == 2'd0 ? 128 : data[1:0] == 2'd1 ? 256 : 512;
+    end else if (address == REG_QUARANTINE) begin
+      model.quarantine_cycles = int'(data[15:0]);
+    end else if (address >= 16'h4000) begin
+      qp = int'((address - 16'h4000) >> 4);
+      if (address[3:2] == 2'(TAG_QUOTA)) begin
+        quota = data[7:0] == 8'd0 ? 1 : int'(data[7:0]);
+        model.quota_register[qp] = quota;
+        if (quota >= model.quota_check[qp]) begin
+          model.quota_check[qp] = quota;
+        end else begin
+          lower_quota_later(qp, quota);
+        end
+      end else if (address[3:2] == 2'(SLOT_MIN)) begin
+        model.slot_min[qp] = int'(data[3:0]);
+      end
+    end
+  endtask
+
+  // Requests already past the scheduler leave under the old quota, so the check takes a lower
+  // quota only after they have gone.
+  task automatic lower_quota_later(int qp, int quota);
+    fork
+      begin
+        wait_cycles(300);
+        if (model.quota_register[qp] == quota) begin
+          model.quota_check[qp] = quota;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic set_quota(int qp, int quota);
+    reg_write(qp_register(qp, TAG_QUOTA), 32'(quota));
+  endtask
+
+  // core reset, applied at a random point of the cycle
+  task automatic core_reset_assert();
+    #(core_period_ns * real'($urandom_range(99)) / 100.0);
+    core_rst_n = 1'b0;
+    core_resetting = 1'b1;
+    core_reset_cycle = cycle;
+    min_refused_expected = 0;
+    model.core_reset(cycle);
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    core_resetting = 1'b0;
+    model.release_cycle = cycle;
+    rreq_waiting = 1'b0;
+    pay_waiting = 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(int cycles = CORE_RESET_CYCLES);
+    core_reset_assert();
+    #(core_period_ns * real'(cycles));
+    core_reset_release();
+  endtask
+
+  task automatic fabric_reset_pulse(int cycles = FABRIC_RESET_CYCLES);
+    #(fabric_period_ns * real'($urandom_range(99)) / 100.0);
+    fabric_rst_n = 1'b0;
+    #(fabric_period_ns * real'(cycles));
+    fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse();
+    #(core_period_ns * real'($urandom_range(99)) / 100.0);
+    fabric_rst_n = 1'b0;
+    core_reset_assert();
+    fork
+      begin
+        #(core_period_ns * real'(CORE_RESET_CYCLES));
+        core_reset_release();
+      end
+      begin
+        #(fabric_period_ns * real'(FABRIC_RESET_CYCLES));
+        fabric_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Until the fabric side sees the core out of reset every access gets ERROR, so retry a few times.
+  task automatic read_after_core_reset(logic [15:0] address, output logic [31:0] data);
+    ahb_result_t result;
+    for (int tries = 0; tries < 40; tries++) begin
+      reg_access(address, 1'b0, '0, WORD, data, result);
+      if (result == AHB_OKAY) begin
+        return;
+      end
+    end
+    fail("registers", $sformatf("read of 0x%04h still refused 40 accesses after core reset", address));
+  endtask
+
+  task automatic write_after_core_reset(logic [15:0] address, logic [31:0] wdata);
+    ahb_result_t result;
+    logic [31:0] rdata;
+    for (int tries = 0; tries < 40; tries++) begin
+      if (address == REG_QUARANTINE) begin
+        model.quarantine_cycles = int'(wdata[15:0]);
+      end
+      reg_access(address, 1'b1, wdata, WORD, rdata, result);
+      if (result == AHB_OKAY) begin
+        note_write(address, wdata);
+        return;
+      end
+    end
+    fail("registers", $sformatf("write to 0x%04h still refused 40 accesses after core reset", address));
+  endtask
+
+  // after every core reset: a short quarantine so that traffic can start
+  task automatic core_setup(int quarantine = 32);
+    write_after_core_reset(REG_QUARANTINE, 32'(quarantine));
+  endtask
+
+  task automatic bring_up(int quarantine = 32);
+    logic [31:0] data;
+    fabric_rst_n = 1'b0;
+    core_reset_assert();
+    #(core_period_ns * real'(CORE_RESET_CYCLES) + fabric_period_ns * real'(FABRIC_RESET_CYCLES));
+    fabric_rst_n = 1'b1;
+    #(core_period_ns * real'($urandom_range(7)));
+    core_reset_release();
+    read_after_core_reset(REG_ID, data);
+    if (data != ID_VALUE) begin
+      fail("registers", $sformatf("ID reads 0x%08h", data));
+    end
+    reg_read(REG_CONFIG, data);
+    num_slices = int'(data[3:0]);
+    if ((num_slices != 6 && num_slices != 8) || data[24:16] != 9'd256 || data[15:4] != 0 || data[31:25] != 0) begin
+      fail("registers", $sformatf("CONFIG reads 0x%08h", data));
+      num_slices = 8;
+    end
+    model.num_slices = num_slices;
+    core_setup(quarantine);
+  endtask
+
+  task automatic wait_drained(int timeout = 60000);
+    longint start;
+    start = cycle;
+    while (cycle - start < timeout) begin
+      if (!gen_on && send_queue.size() == 0 && model.idle()) begin
+        wait_cycles(20);
+        return;
+      end
+      wait_cycles(1);
+    end
+    fail("drain", $sformatf("traffic still open after %0d cycles", timeout));
+  endtask
+
+  task automatic gen_start(int slices_mask, int qps, int backlog, int len_min, int len_max, int len_step,
+                           int align, int interval = 0, int qp_base = 0);
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      gen_slice[s] = slices_mask[s];
+    end
+    void'($value$plusargs("qps=%d", qps));
+    void'($value$plusargs("len_min=%d", len_min));
+    void'($value$plusargs("len_max=%d", len_max));
+    void'($value$plusargs("align=%d", align));
+    gen_qps = qps;
+    gen_qp_base = qp_base;
+    gen_backlog = backlog;
+    gen_len_min = len_min;
+    gen_len_max = len_max;
+    gen_len_step = len_step;
+    gen_align = align;
+    gen_interval = interval;
+    gen_next_cycle = cycle;
+    gen_on = 1'b1;
+  endtask
+
+  task automatic gen_stop();
+    gen_on = 1'b0;
+  endtask
+
+  function automatic int all_slices();
+    return (1 << num_slices) - 1;
+  endfunction
+
+  function automatic int latency_from_ns(real ns);
+    return int'(ns / core_period_ns + 0.5);
+  endfunction
+
+  task automatic host_latency(real ns, int jitter = 4);
+    if (latency_ns >= 0.0) begin
+      ns = latency_ns;
+    end
+    model.latency_cycles = latency_from_ns(ns);
+    model.jitter_cycles = jitter;
+  endtask
+
+  // counters against the reference model
+  task automatic check_counters();
+    reg_check(REG_DROPPED, 32'(model.dropped_expected), "DROPPED");
+    reg_check(REG_CPL_ERRORS, 32'(model.cpl_errors_expected), "CPL_ERRORS");
+    reg_check(REG_DESC_DROPPED, 32'(model.desc_dropped_expected), "DESC_DROPPED");
+    reg_check(REG_MIN_REFUSED, 32'(min_refused_expected), "MIN_REFUSED");
+    reg_check(REG_TAGS_IN_USE, 32'(model.tags_outstanding), "TAGS_IN_USE");
+  endtask
+
+  function automatic longint mbps(longint beats, longint cycles);
+    return longint'(real'(beats) * 512.0 * 1000.0 / (real'(cycles) * core_period_ns));
+  endfunction
+
+  task automatic finish_run();
+    $display("run %s: %0d descriptors generated, %0d reads, %0d completion beats, %0d payload beats, %0d cycles",
+             test, gen_count, model.rreq_total, model.cpl_beats_total, model.pay_beats_total, cycle);
+    $display("since the last core reset: %0d beats dropped, %0d error beats, %0d descriptors dropped, %0d SLOT_MIN writes refused",
+             model.dropped_expected, model.cpl_errors_expected, model.desc_dropped_expected, min_refused_expected);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failed checks", failures);
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  // line rate over a set of slices, measured over a steady window
+  task automatic line_rate(int slices_mask, int qps, int backlog, string figure);
+    longint start;
+    longint completions;
+    longint open_sum;
+    longint beats;
+    longint window_start;
+    host_latency(200.0, 4);
+    model.oldest_first_percent = oldest_percent;
+    model.split_percent = 25;
+    gen_start(slices_mask, qps, backlog, 512, 4096, 64, 64);
+
+    // The host answers 200 ns after a request, well inside what the slots and tags of two slices
+    // cover. The source offers more than line rate, so reads also queue at the completion port
+    // until the tags or slots run out, and the buffers take about 2,500 cycles to settle. The window
+    // opens 2,500 cycles after the first payload beat (+warmup) and lasts 5,000 cycles.
+    `TRF_TB_WAIT(first_pay_cycle >= 0, 5000, "first payload beat")
+    wait_cycles(warmup_cycles);
+    window_start = cycle;
+    start = model.pay_beats_total;
+    completions = model.cpl_beats_total;
+    open_sum = 0;
+    $display("FIGURE %s_start_ns %0d", figure, longint'($realtime));
+    repeat (5000) begin
+      wait_cycles(1);
+      open_sum += model.tags_outstanding;
+    end
+    beats = model.pay_beats_total - start;
+    $display("window of %0d cycles: %0d completion beats, %0d payload beats, %0.1f reads open on average",
+             cycle - window_start, model.cpl_beats_total - completions, beats, real'(open_sum) / 5000.0);
+    $display("FIGURE %s_end_ns %0d", figure, longint'($realtime));
+    $display("FIGURE %s %0d", figure, mbps(beats, cycle - window_start));
+    gen_stop();
+    wait_drained();
+    check_counters();
+  endtask
+
+  task automatic run_workload();
+    bring_up();
+    line_rate(all_slices(), 4, 12, "payload_mbps");
+  endtask
+
+  task automatic run_two_slice();
+    int mask;
+    if (!$value$plusargs("slices=%h", mask)) begin
+      mask = 8'b0010_0100;
+    end
+    bring_up();
+    line_rate(mask, 8, 24, "two_slice_payload_mbps");
+  endtask
+
+  // a quarter of line rate on two slices: one 512-byte descriptor every 32 cycles
+  task automatic run_partial();
+    longint start;
+    longint window_start;
+    bring_up();
+    host_latency(200.0, 4);
+    gen_start(8'b0000_1001, 4, 16, 512, 512, 64, 64, 32);
+    `TRF_TB_WAIT(first_pay_cycle >= 0, 5000, "first payload beat")
+    wait_cycles(500);
+    window_start = cycle;
+    start = model.pay_beats_total;
+    wait_cycles(2560);
+    $display("FIGURE partial_payload_mbps %0d", mbps(model.pay_beats_total - start, cycle - window_start));
+    gen_stop();
+    wait_drained();
+    check_counters();
+  endtask
+
+  task automatic run_idle();
+    bring_up();
+    wait_cycles(3000);
+    if (model.rreq_total != 0 || model.pay_beats_total != 0) begin
+      fail("idle", "reads or payload with no descriptor");
+    end
+  endtask
+
+  // cut points of every MRRS with unaligned starts and ends
+  task automatic cuts_phase(int mrrs_code, int descriptors);
+    int qp;
+    int length;
+    logic [63:0] address;
+    reg_write(REG_MRRS, 32'(mrrs_code));
+    reg_check(REG_MRRS, 32'(mrrs_code), "MRRS");
+    for (int i = 0; i < descriptors; i++) begin
+      qp = int'($urandom_range(num_slices * QPS_PER_SLICE - 1));
+      case ($urandom_range(3))
+        0: begin
+          length = 1 + (i % 64);
+          address = random_address(1);
+        end
+        1: begin
+          length = 2 * int'($urandom_range(1000)) + 1;
+          address = random_address(1);
+        end
+        2: begin
+          length = 64 + int'($urandom_range(1500));
+          address = random_address(4096) - 64'($urandom_range(1, 700));
+        end
+        default: begin
+          length = 1 + int'($urandom_range(4200));
+          address = random_address(1);
+        end
+      endcase
+      send(qp, address, length, cycle);
+      if (send_queue.size() > 8) begin
+        `TRF_TB_WAIT(send_queue.size() <= 4, 20000, "descriptor port")
+      end
+    end
+    wait_drained();
+  endtask
+
+  task automatic run_cuts();
+    bring_up();
+    host_latency(3.0, 3);
+    model.oldest_first_percent = 30;
+    model.split_percent = 60;
+    cuts_phase(0, 80);
+    cuts_phase(1, 80);
+    cuts_phase(2, 80);
+    cuts_phase(3, 40);
+
+    // every length from 1 to 64, at a random start and ending on a window boundary
+    reg_write(REG_MRRS, 32'd2);
+    for (int length = 1; length <= 64; length++) begin
+      send(int'($urandom_range(num_slices * QPS_PER_SLICE - 1)), random_address(1), length, cycle);
+      send(int'($urandom_range(num_slices * QPS_PER_SLICE - 1)), random_address(64) + 64'(64 - length),
+           length, cycle);
+      if (send_queue.size() > 8) begin
+        `TRF_TB_WAIT(send_queue.size() <= 4, 20000, "descriptor port")
+      end
+    end
+    wait_drained();
+    check_counters();
+  endtask
+
+  // one read answered at line rate, from completion beat to payload beat
+  task automatic latency_pass(real host_ns);
+    host_latency(host_ns, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      model.latency_worst_slice[s] = 0;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      send(s * QPS_PER_SLICE + 5, random_address(512), 512, cycle);
+      wait_drained();
+      send(s * QPS_PER_SLICE + 6, random_address(512) + 64'd17, 400, cycle);
+      wait_drained();
+      send(s * QPS_PER_SLICE + 7, random_address(512) + 64'd100, 300, cycle);
+      wait_drained();
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("host latency %0.1f ns, slice %0d: at most %0d cycles from completion beat to payload beat",
+               host_ns, s, model.latency_worst_slice[s]);
+    end
+    if (model.latency_worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from completion beat to payload beat with the host at %0.1f ns, limit 18",
+                                model.latency_worst, host_ns));
+    end
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    bring_up();
+    model.oldest_first_percent = 100;
+    model.split_percent = 0;
+    model.measure_latency = 1'b1;
+
+    // the first beat in the cycle after the request, and again once the request has settled
+    latency_pass(0.0);
+    worst = model.latency_worst;
+    latency_pass(100.0);
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    if (model.latency_samples == 0) begin
+      fail("latency", "no payload beat measured");
+    end
+    model.measure_latency = 1'b0;
+    check_counters();
+  endtask
+
+  // error completions, unused tags and a pre-reset tag in quarantine
+  task automatic run_errors();
+    logic [31:0] data;
+    longint released;
+    longint write_done;
+    bring_up();
+    host_latency(25.0, 6);
+    model.oldest_first_percent = 50;
+    model.split_percent = 50;
+    model.error_first_percent = 8;
+    model.error_mid_percent = 12;
+    gen_start(all_slices(), 4, 6, 64, 2048, 1, 1);
+    `TRF_TB_WAIT(gen_count >= 200, 100000, "error traffic")
+    gen_stop();
+    wait_drained();
+    model.error_first_percent = 0;
+    model.error_mid_percent = 0;
+    check_counters();
+
+    // completions for tags that are not in use
+    model.unused_tag_beats = 24;
+    `TRF_TB_WAIT(model.unused_tag_beats == 0, 1000, "unused tag beats")
+    wait_cycles(50);
+    check_counters();
+
+    // reads left open by a core reset come back during the quarantine
+    model.hold_all = 1'b1;
+    watchdog_paused = 1'b1;
+    gen_start(all_slices(), 4, 6, 512, 2048, 64, 64);
+    `TRF_TB_WAIT(model.tags_outstanding >= 48, 5000, "reads before the reset")
+    gen_stop();
+    core_reset_pulse();
+    released = cycle;
+    model.hold_all = 1'b0;
+    model.stale_from = released + 40;
+    model.stale_to = released + 1400;
+    model.stale_limit = 40;
+
+    // no grant under the reset value of QUARANTINE while descriptors wait
+    gen_start(all_slices(), 2, 4, 256, 1024, 64, 1);
+    `TRF_TB_WAIT(cycle >= released + 1500, 2000, "quarantine")
+    if (model.stale_sent == 0) begin
+      fail("bench", "no stale completion was sent");
+    end
+    reg_check(REG_DROPPED, 32'(model.dropped_expected), "DROPPED");
+    reg_check(REG_TAGS_IN_USE, 32'd0, "TAGS_IN_USE");
+
+    // a shorter value takes effect at once
+    reg_write(REG_QUARANTINE, 32'd600);
+    write_done = cycle;
+    while (model.tags_outstanding == 0 && cycle <= write_done + 200) begin
+      wait_cycles(1);
+    end
+    if (model.tags_outstanding == 0) begin
+      fail("quarantine", "no grant within 200 cycles of a shorter QUARANTINE");
+    end
+    watchdog_paused = 1'b0;
+    `TRF_TB_WAIT(gen_count >= 100, 50000, "traffic after quarantine")
+    gen_stop();
+    wait_drained();
+    check_counters();
+  endtask
+
+  // register map, access errors, per-QP settings and SLOT_MIN rules
+  task automatic registers_globals();
+    logic [31:0] data;
+    reg_check(REG_ID, ID_VALUE, "ID");
+    reg_check(REG_CONFIG, {7'd0, 9'd256, 12'd0, 4'(num_slices)}, "CONFIG");
+    reg_check(REG_MRRS, 32'd2, "MRRS");
+    reg_check(REG_DROPPED, 32'd0, "DROPPED");
+    reg_check(REG_CPL_ERRORS, 32'd0, "CPL_ERRORS");
+    reg_check(REG_MIN_REFUSED, 32'd0, "MIN_REFUSED");
+    reg_check(REG_DESC_DROPPED, 32'd0, "DESC_DROPPED");
+    reg_check(REG_TAGS_IN_USE, 32'd0, "TAGS_IN_USE");
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_CONFIG, 32'h0000_0000);
+    reg_write(REG_DROPPED, 32'h0000_1234);
+    reg_write(REG_TAGS_IN_USE, 32'h0000_0077);
+    reg_check(REG_ID, ID_VALUE, "ID");
+    reg_check(REG_CONFIG, {7'd0, 9'd256, 12'd0, 4'(num_slices)}, "CONFIG");
+    reg_check(REG_DROPPED, 32'd0, "DROPPED");
+    reg_check(REG_TAGS_IN_USE, 32'd0, "TAGS_IN_USE");
+
+    // reserved bits read 0
+    for (int code = 0; code < 4; code++) begin
+      reg_write(REG_MRRS, 32'hFFFF_FFFC | 32'(code));
+      reg_check(REG_MRRS, 32'(code), "MRRS");
+    end
+    reg_write(REG_MRRS, 32'd2);
+    reg_write(REG_QUARANTINE, 32'hA5A5_1234);
+    reg_check(REG_QUARANTINE, 32'h0000_1234, "QUARANTINE");
+    reg_write(REG_QUARANTINE, 32'd32);
+
+    // unmapped addresses below 0x4000
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] address;
+      address = i == 0 ? 16'h0024 : i == 1 ? 16'h0100 : i == 2 ? 16'h2468 : 16'h3FFC;
+      reg_write(address, 32'hDEAD_BEEF);
+      reg_check(address, 32'd0, "unmapped");
+    end
+
+    // bad size, bad alignment and QPs out of range
+    for (int size = 0; size < 8; size++) begin
+      ahb_result_t result;
+      if (size == 2) begin
+        continue;
+      end
+      reg_access(REG_MRRS, 1'b1, 32'd0, 3'(size), data, result);
+      if (result != AHB_ERROR) begin
+        fail("registers", $sformatf("write with hsize %0d: %s", size, result_name(result)));
+      end
+      reg_access(qp_register(3, QUANTUM), 1'b0, '0, 3'(size), data, result);
+      if (result != AHB_ERROR) begin
+        fail("registers", $sformatf("read with hsize %0d: %s", size, result_name(result)));
+      end
+    end
+    reg_check(REG_MRRS, 32'd2, "MRRS");
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_result_t result;
+      reg_access(REG_MRRS + 16'(offset), 1'b1, 32'd0, WORD, data, result);
+      if (result != AHB_ERROR) begin
+        fail("registers", $sformatf("write to 0x%04h: %s", REG_MRRS + 16'(offset), result_name(result)));
+      end
+      reg_access(qp_register(9, TAG_QUOTA) + 16'(offset), 1'b0, '0, WORD, data, result);
+      if (result != AHB_ERROR) begin
+        fail("registers", $sformatf("read of 0x%04h: %s", qp_register(9, TAG_QUOTA) + 16'(offset),
+                                    result_name(result)));
+      end
+    end
+    reg_check(REG_MRRS, 32'd2, "MRRS");
+    for (int qp = num_slices * QPS_PER_SLICE; qp < 3072; qp += (qp < 1100 ? 37 : 509)) begin
+      reg_read(qp_register(qp, QUANTUM), data, AHB_ERROR);
+      reg_write(qp_register(qp, TAG_QUOTA), 32'd3, AHB_ERROR);
+    end
+    reg_read(16'hFFFC, data, AHB_ERROR);
+    reg_write(qp_register(3071, SLOT_MIN), 32'd1, AHB_ERROR);
+  endtask
+
+  task automatic registers_per_qp();
+    int qps[$];
+    for (int s = 0; s < num_slices; s++) begin
+      qps.push_back(s * QPS_PER_SLICE);
+      qps.push_back(s * QPS_PER_SLICE + 127);
+    end
+    qps.push_back(int'($urandom_range(1, 126)));
+    qps.push_back(QPS_PER_SLICE + int'($urandom_range(1, 126)));
+
+    // reset values
+    foreach (qps[i]) begin
+      reg_check(qp_register(qps[i], QUANTUM), 32'd512, "QUANTUM");
+      reg_check(qp_register(qps[i], TAG_QUOTA), 32'd16, "TAG_QUOTA");
+      reg_check(qp_register(qps[i], SLOT_MIN), 32'd0, "SLOT_MIN");
+      reg_check(qp_register(qps[i], 3), 32'd0, "per-QP reserved");
+    end
+
+    // every QP keeps its own row
+    foreach (qps[i]) begin
+      reg_write(qp_register(qps[i], QUANTUM), 32'hFFFF_0000 | 32'(100 + 7 * i));
+      reg_write(qp_register(qps[i], TAG_QUOTA), 32'hFFFF_FF00 | 32'(1 + i));
+      reg_write(qp_register(qps[i], SLOT_MIN), 32'hFFFF_FFF0 | 32'(i % 3));
+      reg_write(qp_register(qps[i], 3), 32'hFFFF_FFFF);
+    end
+    foreach (qps[i]) begin
+      reg_check(qp_register(qps[i], QUANTUM), 32'(100 + 7 * i), "QUANTUM");
+      reg_check(qp_register(qps[i], TAG_QUOTA), 32'(1 + i), "TAG_QUOTA");
+      reg_check(qp_register(qps[i], SLOT_MIN), 32'(i % 3), "SLOT_MIN");
+      reg_check(qp_register(qps[i], 3), 32'd0, "per-QP reserved");
+    end
+  endtask
+
+  // QUANTUM and TAG_QUOTA written to the QP that the scheduler is serving
+  task automatic registers_served_qp();
+    int qp;
+    qp = 2 * QPS_PER_SLICE + 40;
+    host_latency(150.0, 4);
+    gen_start(8'b0000_0100, 1, 8, 1024, 4096, 64, 64, 0, 40);
+    wait_cycles(400);
+    set_quota(qp, 2);
+    reg_write(qp_register(qp, QUANTUM), 32'd64);
+    wait_cycles(600);
+    model.outstanding_peak[qp] = 0;
+    wait_cycles(1500);
+    if (model.outstanding_peak[qp] > 2) begin
+      fail("registers", $sformatf("QP %0d kept %0d reads open under TAG_QUOTA 2", qp, model.outstanding_peak[qp]));
+    end
+    set_quota(qp, 12);
+    reg_write(qp_register(qp, QUANTUM), 32'd2048);
+    model.outstanding_peak[qp] = 0;
+    wait_cycles(1500);
+    if (model.outstanding_peak[qp] <= 2) begin
+      fail("registers", $sformatf("QP %0d kept at most %0d reads open after TAG_QUOTA 12",
+                                  qp, model.outstanding_peak[qp]));
+    end
+    gen_stop();
+    wait_drained();
+    reg_check(qp_register(qp, QUANTUM), 32'd2048, "QUANTUM of the served QP");
+    reg_check(qp_register(qp, TAG_QUOTA), 32'd12, "TAG_QUOTA of the served QP");
+    set_quota(qp, 16);
+    reg_write(qp_register(qp, QUANTUM), 32'd512);
+  endtask
+
+  // SLOT_MIN under the first rule, with the slice's minimums as the model holds them
+  function automatic bit slot_min_allowed(int qp, int value);
+    int slice;
+    int sum;
+    int zero;
+    slice = qp / QPS_PER_SLICE;
+    sum = 0;
+    zero = 0;
+    for (int q = slice * QPS_PER_SLICE; q < (slice + 1) * QPS_PER_SLICE; q++) begin
+      int current;
+      current = q == qp ? value : model.slot_min[q];
+      sum += current;
+      zero += current == 0;
+    end
+    return SLOTS_PER_SLICE - sum >= 8 + zero;
+  endfunction
+
+  task automatic slot_min_write(int qp, int value, bit refused);
+    int old;
+    old = model.slot_min[qp];
+    if (refused) begin
+      reg_write(qp_register(qp, SLOT_MIN), 32'(value), AHB_ERROR);
+      min_refused_expected++;
+      reg_check(qp_register(qp, SLOT_MIN), 32'(old), "SLOT_MIN after a refused write");
+    end else begin
+      reg_write(qp_register(qp, SLOT_MIN), 32'(value));
+    end
+  endtask
+
+  task automatic registers_slot_min();
+    int slice;
+    int base;
+    int hog;
+    int idle_qp;
+    slice = num_slices - 1;
+    base = slice * QPS_PER_SLICE;
+
+    // minimum 2 on every QP of a slice, until the pool rule refuses them (after about 120)
+    for (int q = base; q < base + QPS_PER_SLICE; q++) begin
+      slot_min_write(q, 2, !slot_min_allowed(q, 2));
+    end
+    reg_check(REG_MIN_REFUSED, 32'(min_refused_expected), "MIN_REFUSED");
+
+    // a core reset clears the minimums sooner than 120 writes
+    core_reset_pulse();
+    core_setup();
+    reg_check(qp_register(base + 5, SLOT_MIN), 32'd0, "SLOT_MIN after core reset");
+    slot_min_write(base + 3, 15, 1'b0);
+    slot_min_write(base + 4, 15, !slot_min_allowed(base + 4, 15));
+    slot_min_write(base + 3, 0, 1'b0);
+    slot_min_write(base + 4, 0, 1'b0);
+
+    // a QP that holds slots keeps its minimum, whichever way it moves
+    hog = base + 10;
+    idle_qp = base + 90;
+    slot_min_write(hog, 2, 1'b0);
+    model.hold_all = 1'b1;
+    watchdog_paused = 1'b1;
+    host_latency(20.0, 0);
+    send(hog, random_address(512), 512, cycle);
+    `TRF_TB_WAIT(model.outstanding[hog] == 1, 2000, "read of the QP under test")
+    wait_cycles(50);
+    slot_min_write(hog, 4, 1'b1);
+    slot_min_write(hog, 1, 1'b1);
+    slot_min_write(hog, 2, 1'b0);
+    model.hold_all = 1'b0;
+    wait_drained();
+    slot_min_write(hog, 0, 1'b0);
+
+    // no raise goes past the shared slots that are free
+    model.hold_all = 1'b1;
+    gen_start(1 << slice, 4, 12, 4096, 4096, 64, 512, 0, 10);
+    `TRF_TB_WAIT(model.windows_held[slice] >= SLOTS_PER_SLICE, 5000, "slots of the slice")
+    wait_cycles(200);
+    gen_stop();
+    if (model.windows_held[slice] != SLOTS_PER_SLICE) begin
+      fail("slot reservation", $sformatf("slice %0d holds %0d slots with the host silent", slice,
+                                         model.windows_held[slice]));
+    end
+    slot_min_write(idle_qp, 1, 1'b1);
+    for (int q = base + 10; q < base + 14; q++) begin
+      slot_min_write(q, 0, 1'b0);
+    end
+    reg_check(REG_MIN_REFUSED, 32'(min_refused_expected), "MIN_REFUSED");
+    model.hold_all = 1'b0;
+    watchdog_paused = 1'b0;
+    wait_drained();
+    slot_min_write(idle_qp, 1, 1'b0);
+    slot_min_write(idle_qp, 0, 1'b0);
+  endtask
+
+  task automatic run_registers();
+    bring_up();
+    phase("global registers");
+    registers_globals();
+    phase("per-QP registers");
+    registers_per_qp();
+
+    // descriptors of length 0 are dropped and counted
+    for (int i = 0; i < 5; i++) begin
+      send(int'($urandom_range(num_slices * QPS_PER_SLICE - 1)), random_address(1), 0, cycle);
+    end
+    if (num_slices < 8) begin
+      send(num_slices * QPS_PER_SLICE + 3, random_address(1), 100, cycle);
+    end
+    wait_drained();
+    phase("writes to the served QP");
+    registers_served_qp();
+    phase("SLOT_MIN rules");
+    registers_slot_min();
+    check_counters();
+  endtask
+
+  // limits: every tag, every slot, quotas, minimums, a full descriptor buffer, throttled ports
+  task automatic limits_tags();
+    logic [31:0] data;
+    model.hold_all = 1'b1;
+    watchdog_paused = 1'b1;
+    reg_write(REG_MRRS, 32'd0);
+    gen_start(all_slices(), 3, 16, 1024, 1024, 64, 128);
+    `TRF_TB_WAIT(model.tags_outstanding >= NUM_TAGS, 8000, "every tag in use")
+    wait_cycles(200);
+    reg_check(REG_TAGS_IN_USE, 32'd256, "TAGS_IN_USE");
+    if (model.tags_outstanding != NUM_TAGS) begin
+      fail("tag pool", $sformatf("%0d tags open", model.tags_outstanding));
+    end
+    gen_stop();
+    model.hold_all = 1'b0;
+    watchdog_paused = 1'b0;
+    wait_drained();
+    reg_write(REG_MRRS, 32'd2);
+  endtask
+
+  task automatic limits_slots();
+    int slice;
+    slice = 3 % num_slices;
+    model.hold_all = 1'b1;
+    watchdog_paused = 1'b1;
+    model.windows_held_peak[slice] = model.windows_held[slice];
+    gen_start(1 << slice, 3, 6, 4096, 4096, 64, 512);
+    `TRF_TB_WAIT(model.windows_held[slice] >= SLOTS_PER_SLICE, 8000, "every slot in use")
+    wait_cycles(300);
+    if (model.windows_held_peak[slice] != SLOTS_PER_SLICE) begin
+      fail("slot reservation", $sformatf("slice %0d peaked at %0d slots", slice, model.windows_held_peak[slice]));
+    end
+    gen_stop();
+    model.hold_all = 1'b0;
+    watchdog_paused = 1'b0;
+    wait_drained();
+  endtask
+
+  task automatic limits_quota();
+    int slice;
+    int base;
+    longint generated;
+    slice = 1;
+    base = slice * QPS_PER_SLICE;
+    for (int q = 0; q < 32; q++) begin
+      set_quota(base + q, q % 4 == 0 ? 0 : 1);
+      model.outstanding_peak[base + q] = 0;
+    end
+    host_latency(40.0, 8);
+    generated = gen_count;
+    gen_start(1 << slice, 32, 40, 64, 1024, 64, 64);
+    `TRF_TB_WAIT(gen_count >= generated + 40, 100000, "quota traffic")
+    gen_stop();
+    wait_drained();
+    for (int q = 0; q < 32; q++) begin
+      if (model.outstanding_peak[base + q] > 1) begin
+        fail("tag quota", $sformatf("QP %0d had %0d reads open at quota 1", base + q, model.outstanding_peak[base + q]));
+      end
+      set_quota(base + q, 16);
+    end
+  endtask
+
+  task automatic limits_minimum();
+    int slice;
+    int base;
+    int guarded;
+    longint paid;
+    slice = 2;
+    base = slice * QPS_PER_SLICE;
+    guarded = base + 100;
+    reg_write(qp_register(guarded, SLOT_MIN), 32'd8);
+
+    // two QPs fill the shared pool while the host holds their reads
+    model.hold_qp[base + 1] = 1'b1;
+    model.hold_qp[base + 2] = 1'b1;
+    watchdog_paused = 1'b1;
+    host_latency(20.0, 2);
+    gen_start(1 << slice, 2, 5, 4096, 4096, 64, 512, 0, 1);
+    `TRF_TB_WAIT(model.windows_held[slice] >= SLOTS_PER_SLICE - 8, 8000, "the shared pool in use")
+    wait_cycles(200);
+    gen_stop();
+    if (model.windows_held[slice] != SLOTS_PER_SLICE - 8) begin
+      fail("slot reservation", $sformatf("the shared pool of slice %0d took %0d slots, expected %0d",
+                                         slice, model.windows_held[slice], SLOTS_PER_SLICE - 8));
+    end
+
+    // the guarded QP still runs on its own minimum
+    paid = model.paid_beats_qp[guarded];
+    for (int i = 0; i < 6; i++) begin
+      send(guarded, random_address(64), 1024, cycle);
+    end
+    `TRF_TB_WAIT(model.paid_beats_qp[guarded] == paid + 96, 8000, "payload of the QP on its minimum")
+    model.hold_qp[base + 1] = 1'b0;
+    model.hold_qp[base + 2] = 1'b0;
+    watchdog_paused = 1'b0;
+    wait_drained();
+    reg_write(qp_register(guarded, SLOT_MIN), 32'd0);
+  endtask
+
+  task automatic limits_descriptor_buffer();
+    int slice;
+    longint accepted;
+    longint stalled_at;
+    slice = 4 % num_slices;
+    set_quota(slice * QPS_PER_SLICE + 9, 1);
+    model.hold_all = 1'b1;
+    watchdog_paused = 1'b1;
+    accepted = model.descriptors_accepted_slice[slice];
+
+    // With quota 1 the QP takes one read at a time, so its descriptors stay in the buffer.
+    for (int i = 0; i < 48; i++) begin
+      send(slice * QPS_PER_SLICE + 9, random_address(1), 1 + int'($urandom_range(127)), cycle);
+    end
+    send(((slice + 1) % num_slices) * QPS_PER_SLICE, random_address(64), 256, cycle);
+
+    // the port stops with the buffer full and stays stopped
+    stalled_at = cycle;
+    while (cycle - stalled_at < 300) begin
+      longint previous;
+      previous = model.descriptors_accepted_slice[slice];
+      wait_cycles(1);
+      if (model.descriptors_accepted_slice[slice] != previous) begin
+        stalled_at = cycle;
+      end
+    end
+    if (model.descriptors_accepted_slice[slice] - accepted < 32) begin
+      fail("descriptor buffer", $sformatf("slice %0d took %0d descriptors before desc_ready fell", slice,
+                                          model.descriptors_accepted_slice[slice] - accepted));
+    end
+    if (desc_ready) begin
+      fail("descriptor buffer", "desc_ready rose with the buffer still full");
+    end
+    model.hold_all = 1'b0;
+    watchdog_paused = 1'b0;
+    wait_drained();
+    set_quota(slice * QPS_PER_SLICE + 9, 16);
+  endtask
+
+  // Each slice should get the same share of a throttled port. We allow 15% around the mean, over
+  // 2,400 cycles for requests (about 30 a slice) and 1,600 for payload (about 60 a slice).
+  task automatic check_shares(longint counts[MAX_SLICES], string port);
+    longint total;
+    real mean;
+    total = 0;
+    for (int s = 0; s < num_slices; s++) begin
+      total += counts[s];
+    end
+    mean = real'(total) / real'(num_slices);
+    $display("%s shares per slice:%s", port, "");
+    for (int s = 0; s < num_slices; s++) begin
+      $display("  slice %0d: %0d", s, counts[s]);
+      if (real'(counts[s]) < 0.85 * mean || real'(counts[s]) > 1.15 * mean) begin
+        fail("fairness", $sformatf("slice %0d got %0d of %0d %s, mean %0.1f", s, counts[s], total, port, mean));
+      end
+    end
+  endtask
+
+  task automatic limits_throttle();
+    longint start[MAX_SLICES];
+    longint counts[MAX_SLICES];
+    host_latency(60.0, 4);
+    gen_start(all_slices(), 4, 6, 512, 4096, 64, 64);
+
+    // read requests as the bottleneck
+    rreq_ready_percent = 10;
+    wait_cycles(600);
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      start[s] = model.reads_slice[s];
+    end
+    wait_cycles(2400);
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      counts[s] = model.reads_slice[s] - start[s];
+    end
+    check_shares(counts, "read requests");
+    rreq_ready_percent = 100;
+
+    // payload as the bottleneck
+    pay_ready_percent = 30;
+    wait_cycles(600);
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      start[s] = model.paid_beats_slice[s];
+    end
+    wait_cycles(1600);
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      counts[s] = model.paid_beats_slice[s] - start[s];
+    end
+    check_shares(counts, "payload beats");
+    gen_stop();
+    wait_drained();
+    pay_ready_percent = 100;
+  endtask
+
+  // Quanta of 512, 512, 1,024 and 2,048 bytes should give about 1:1:2:4 of the bytes issued once
+  // slots are the bottleneck. We check loosely: equal quanta within 30%, and the largest quantum at
+  // least 2.5 times the bytes of the smallest.
+  task automatic limits_drr();
+    int slice;
+    int base;
+    longint start[4];
+    longint bytes[4];
+    slice = 6 % num_slices;
+    base = slice * QPS_PER_SLICE + 20;
+    reg_write(qp_register(base + 2, QUANTUM), 32'd1024);
+    reg_write(qp_register(base + 3, QUANTUM), 32'd2048);
+    for (int i = 0; i < 4; i++) begin
+      set_quota(base + i, 64);
+    end
+    host_latency(150.0, 4);
+    gen_start(1 << slice, 4, 16, 2048, 2048, 64, 64, 0, 20);
+    wait_cycles(800);
+    for (int i = 0; i < 4; i++) begin
+      start[i] = model.issued_bytes[base + i];
+    end
+    wait_cycles(2000);
+    for (int i = 0; i < 4; i++) begin
+      bytes[i] = model.issued_bytes[base + i] - start[i];
+      $display("DRR QP %0d: %0d bytes", base + i, bytes[i]);
+    end
+    if (bytes[0] == 0 || bytes[1] == 0
+        || real'(bytes[0]) > 1.3 * real'(bytes[1]) || real'(bytes[1]) > 1.3 * real'(bytes[0])) begin
+      fail("drr", $sformatf("equal quanta gave %0d and %0d bytes", bytes[0], bytes[1]));
+    end
+    if (real'(bytes[3]) < 2.5 * real'(bytes[0])) begin
+      fail("drr", $sformatf("quantum 2048 gave %0d bytes against %0d for quantum 512", bytes[3], bytes[0]));
+    end
+    gen_stop();
+    wait_drained();
+    reg_write(qp_register(base + 2, QUANTUM), 32'd512);
+    reg_write(qp_register(base + 3, QUANTUM), 32'd512);
+    for (int i = 0; i < 4; i++) begin
+      set_quota(base + i, 16);
+    end
+  endtask
+
+  task automatic run_limits();
+    bring_up();
+    phase("every tag in use");
+    limits_tags();
+    phase("every slot of a slice in use");
+    limits_slots();
+    phase("quota 1 on 32 QPs");
+    limits_quota();
+    phase("a QP on its minimum with the pool full");
+    limits_minimum();
+    phase("descriptor buffer full");
+    limits_descriptor_buffer();
+    phase("DRR shares");
+    limits_drr();
+    phase("throttled ports");
+    limits_throttle();
+    check_counters();
+  endtask
+
+  // resets: a write and a read of QP 127 start in the first cycle after the core reset ends
+  task automatic access_after_core_reset(int value);
+    logic [31:0] data;
+    ahb_result_t result;
+    int refused;
+    @(posedge core_rst_n);
+    if (!fabric_rst_n) begin
+      @(posedge fabric_rst_n);
+    end
+    refused = 0;
+    do begin
+      reg_access(qp_register(127, QUANTUM), 1'b1, 32'(value), WORD, data, result);
+      refused += result == AHB_ERROR;
+    end while (result == AHB_ERROR && refused < 10);
+    if (result != AHB_OKAY) begin
+      fail("reset", $sformatf("write to QP 127 after core reset: %s after %0d refusals", result_name(result), refused));
+    end
+    reg_check(qp_register(127, QUANTUM), 32'(value), "QUANTUM of QP 127 after core reset");
+    core_setup(300);
+  endtask
+
+  task automatic core_reset_with_access(int value);
+    fork
+      core_reset_pulse();
+      access_after_core_reset(value);
+    join
+  endtask
+
+  // the first access after a fabric reset gets its own answer
+  task automatic access_after_fabric_reset();
+    logic [31:0] data;
+    ahb_result_t result;
+    @(posedge fabric_rst_n);
+    reg_access(REG_ID, 1'b0, '0, WORD, data, result);
+    if (result != AHB_OKAY || data != ID_VALUE) begin
+      fail("reset", $sformatf("first read after fabric reset: %s 0x%08h", result_name(result), data));
+    end
+  endtask
+
+  task automatic fabric_reset_with_access();
+    fork
+      fabric_reset_pulse();
+      access_after_fabric_reset();
+    join
+  endtask
+
+  // length of a write transfer, from its address phase to its response
+  task automatic measure_transfer(logic [15:0] address, output int core_cycles, output int fabric_cycles);
+    logic [31:0] data;
+    ahb_result_t result;
+    longint start_core;
+    longint fabric_count;
+    reg_read(address, data);
+    start_core = cycle;
+    fabric_count = 0;
+    fork
+      reg_access(address, 1'b1, data, WORD, data, result);
+      begin
+        while (1) begin
+          @(posedge fabric_clk);
+          fabric_count++;
+          if (!u_ahb.busy) begin
+            break;
+          end
+        end
+      end
+    join
+    core_cycles = int'(cycle - start_core);
+    fabric_cycles = int'(fabric_count);
+    $display("write transfer to 0x%04h: %0d core cycles, %0d fabric cycles", address, core_cycles,
+             fabric_cycles);
+  endtask
+
+  // A write cut by a core reset in any cycle ends, and never lands after the reset.
+  task automatic sweep_core_reset(logic [15:0] address, logic [31:0] reset_value, string name);
+    logic [31:0] data;
+    ahb_result_t result;
+    int core_cycles;
+    int fabric_cycles;
+    measure_transfer(address, core_cycles, fabric_cycles);
+    for (int k = 0; k <= core_cycles + 2; k++) begin
+      @(posedge fabric_clk);
+      fork
+        reg_access(address, 1'b1, reset_value ^ 32'(k + 1), WORD, data, result);
+        begin
+          wait_cycles(k);
+          core_reset_pulse();
+        end
+      join
+      if (result == AHB_TIMEOUT || result == AHB_ABORTED) begin
+        fail("reset", $sformatf("write to %s cut by a core reset %0d cycles in: %s", name, k, result_name(result)));
+      end
+      core_setup(32);
+      reg_check(address, reset_value, $sformatf("%s after a core reset %0d cycles into its write", name, k));
+      reg_check(REG_ID, ID_VALUE, "ID");
+    end
+  endtask
+
+  // A write cut by a fabric reset in any cycle lands whole or not at all, and the first access
+  // after the reset gets its own answer.
+  task automatic sweep_fabric_reset(logic [15:0] address, string name);
+    logic [31:0] data;
+    ahb_result_t result;
+    logic [31:0] previous;
+    logic [31:0] value;
+    int core_cycles;
+    int fabric_cycles;
+    measure_transfer(address, core_cycles, fabric_cycles);
+    reg_read(address, previous);
+    for (int k = 0; k <= fabric_cycles + 2; k++) begin
+      value = 32'(16'h0100 + k);
+      @(posedge fabric_clk);
+      fork
+        reg_access(address, 1'b1, value, WORD, data, result);
+        begin
+          repeat (k) @(posedge fabric_clk);
+          fabric_reset_with_access();
+        end
+      join
+      reg_read(address, data);
+      if (data != previous && data != value) begin
+        fail("reset", $sformatf("%s reads 0x%08h after a fabric reset %0d cycles into a write of 0x%08h",
+                                name, data, k, value));
+      end
+      previous = data;
+    end
+    reg_write(address, 32'd512);
+    reg_check(address, 32'd512, name);
+  endtask
+
+  task automatic resets_mid_traffic();
+    logic [31:0] data;
+    ahb_result_t result;
+    host_latency(60.0, 8);
+    model.split_percent = 50;
+    model.oldest_first_percent = 50;
+
+    // core reset alone
+    phase("core reset alone in traffic");
+    gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
+    wait_cycles(700 + int'($urandom_range(300)));
+    fork
+      core_reset_pulse();
+      access_after_core_reset(16'h0ABC);
+      begin
+        @(posedge core_rst_n);
+        model.stale_from = cycle + 40;
+        model.stale_to = cycle + 250;
+        model.stale_limit = 16;
+      end
+    join
+    wait_cycles(800);
+    gen_stop();
+    wait_drained();
+    check_counters();
+
+    // fabric reset alone, with an access in flight
+    phase("fabric reset alone in traffic");
+    gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
+    wait_cycles(500);
+    fork
+      reg_access(qp_register(300 % (num_slices * QPS_PER_SLICE), QUANTUM), 1'b1, 32'd777, WORD, data, result);
+      begin
+        repeat (3) @(posedge fabric_clk);
+        fabric_reset_with_access();
+      end
+    join
+    reg_check(REG_QUARANTINE, 32'd300, "QUARANTINE after a fabric reset");
+    wait_cycles(500);
+    gen_stop();
+    wait_drained();
+    check_counters();
+
+    // both together
+    phase("both resets in traffic");
+    gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
+    wait_cycles(600);
+    fork
+      both_reset_pulse();
+      access_after_core_reset(16'h0DEF);
+    join
+    wait_cycles(800);
+    gen_stop();
+    wait_drained();
+    check_counters();
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    ahb_result_t result;
+    bring_up();
+
+    // accesses during a long core reset are refused, not held
+    fork
+      begin
+        core_reset_assert();
+        #(core_period_ns * 300.0);
+        core_reset_release();
+      end
+      begin
+        repeat (12) @(posedge fabric_clk);
+        reg_access(REG_MRRS, 1'b1, 32'd1, WORD, data, result);
+        if (result != AHB_ERROR) begin
+          fail("reset", $sformatf("write during core reset: %s", result_name(result)));
+        end
+        reg_access(REG_ID, 1'b0, '0, WORD, data, result);
+        if (result != AHB_ERROR) begin
+          fail("reset", $sformatf("read during core reset: %s", result_name(result)));
+        end
+      end
+    join
+    core_setup(32);
+    reg_check(REG_MRRS, 32'd2, "MRRS after a write during core reset");
+
+    // every cycle of a register transfer: a global register for the core reset, and a per-QP one,
+    // which the core finishes after a fabric reset, for the fabric reset
+    phase("core reset in each cycle of a register write");
+    sweep_core_reset(REG_MRRS, 32'd2, "MRRS");
+    phase("fabric reset in each cycle of a register write");
+    sweep_fabric_reset(qp_register(127, QUANTUM), "QUANTUM of QP 127");
+
+    resets_mid_traffic();
+  endtask
+
+  // test selection
+  initial begin
+    #1;
+    $display("run %s, seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns", test, seed, core_period_ns,
+             fabric_period_ns);
+    case (test)
+      "workload": run_workload();
+      "two_slice": run_two_slice();
+      "partial": run_partial();
+      "idle": run_idle();
+      "cuts": run_cuts();
+      "latency": run_latency();
+      "errors": run_errors();
+      "registers": run_registers();
+      "limits": run_limits();
+      "resets": run_resets();
+      default: fail("bench", $sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
