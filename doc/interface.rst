@@ -130,8 +130,9 @@ The payload of a descriptor leaves as a stream of beats from ``pay_sop`` to ``pa
 of the descriptor in byte lane 0 of its first beat, so the start offset in host memory is removed.
 Every beat but the last carries 64 bytes, and the last carries ``length - 64*(beats-1)``. The
 descriptors of one QP leave in arrival order and never interleave with each other. Beats of
-different QPs interleave freely, at beat boundaries. A beat with ``pay_err`` holds at least one byte
-from a read that ended in error, and its data bytes are undefined.
+different QPs interleave freely, at beat boundaries. ``pay_err`` is set on exactly those beats that hold at
+least one byte of a window that had not arrived when its read ended in error, and the data bytes
+of such a beat are undefined.
 
 Receive DMA bus
 ~~~~~~~~~~~~~~~
