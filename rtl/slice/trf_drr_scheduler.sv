@@ -372,14 +372,16 @@ module trf_drr_scheduler
     end
 
     // A QP left at its quota or for want of slots keeps its deficit, so we add the
-    // quantum only while the deficit is below one quantum. The deficit then stays
-    // under two quanta and fits in 17 bits, and a QP with a larger quantum still gets
-    // its larger share on the turns after it was left with credit.
+    // quantum only while the deficit is below one quantum or below one 512-byte read.
+    // The first keeps a larger quantum's share after it was left with credit, the second
+    // lets a quantum smaller than the read build up credit over several turns. The
+    // deficit stays under two quanta plus 512 bytes and fits in 17 bits.
     if (state == TAKE_LOAD) begin
       held_quantum <= row_quantum;
       held_quota <= row[23:16];
-      held_deficit <= (row_deficit < {1'b0, quantum_used}) ? row_deficit + {1'b0, quantum_used}
-                                                           : row_deficit;
+      held_deficit <= (row_deficit < {1'b0, quantum_used} || row_deficit < 17'd512)
+                      ? row_deficit + {1'b0, quantum_used}
+                      : row_deficit;
     end
 
     if (cfg_held_write) begin

@@ -1,8 +1,9 @@
 // Issue sequence for the QP that the scheduler serves. The front checks the next read
 // of the QP against its deficit and tag quota, asks for its slots and commits it, which
-// advances the descriptor and spends the deficit; it then waits for the lookup and the
-// splitter to show the following read. The back takes committed reads in order, has
-// their slots allocated and pushes them to the top inside the rreq_ window.
+// advances the descriptor and spends the deficit. It leaves at once when the following
+// read cannot be issued in this turn, and otherwise waits for the lookup and the splitter
+// to show that read. The back takes committed reads in order, has their slots allocated
+// and pushes them to the top inside the rreq_ window.
 module trf_issue_control (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -33,6 +34,7 @@ module trf_issue_control (
   input  logic        read_sop,
   input  logic        read_eop,
   input  logic [9:0]  next_position,
+  input  logic [9:0]  next_bytes,
 
   output logic        advance_valid,
   output logic [4:0]  advance_index,
@@ -72,13 +74,14 @@ module trf_issue_control (
   output logic        desc_busy
 );
 
-  // Cycles from a commit until the splitter shows the next read: advance register,
-  // entry write, two lookup stages and two splitter stages.
-  localparam logic [2:0] SETTLE_CYCLES = 3'd5;
+  // Cycles until the splitter shows the read of the looked-up QP: after a commit the
+  // advance register, entry write, two lookup stages and two splitter stages, after a
+  // change of QP the two lookup and two splitter stages.
+  localparam logic [2:0] ADVANCE_CYCLES = 3'd6;
+  localparam logic [2:0] LOOKUP_CYCLES = 3'd3;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     F_IDLE,
-    F_SETTLE,
     F_CHECK,
     F_RESERVE,
     F_LEAVE
@@ -101,7 +104,10 @@ module trf_issue_control (
   } read_t;
 
   front_t     front;
+  logic [6:0] lookup_last;
   logic [2:0] settle;
+  logic [2:0] settle_down;
+  logic       fresh;
   back_t      back;
 
   logic       staged;
@@ -116,10 +122,17 @@ module trf_issue_control (
   logic       enqueue;
   logic       dequeue;
   logic       push;
-  logic [7:0] first_slot;
+  logic       chain;
 
   logic       deficit_enough;
   logic       below_quota;
+  logic       commit;
+  logic [16:0] deficit_after;
+  logic [9:0] after_bytes;
+  logic       after_eop;
+  logic       after_quota;
+  logic       after_deficit;
+  logic       stay;
 
   // front checks
   assign deficit_enough = (serve_deficit[16:10] != 7'd0) || (serve_deficit[9:0] >= read_bytes);
@@ -133,13 +146,49 @@ module trf_issue_control (
   assign committed.sop = read_sop;
   assign committed.eop = read_eop;
 
-  assign enqueue = (front == F_RESERVE) && res_grant;
+  assign enqueue = commit;
+  assign commit = (front == F_RESERVE) && res_grant;
+
+  // The splitter shows the served QP's read once the QP has stayed in the lookup, and
+  // the last advance has passed it, for the settle count.
+  assign settle_down = (settle != 3'd0) ? settle - 3'd1 : 3'd0;
+  assign fresh = (settle == 3'd0) && (serve_qp == lookup_last);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lookup_last <= '0;
+      settle <= '0;
+    end else begin
+      lookup_last <= serve_qp;
+      if (commit) begin
+        settle <= ADVANCE_CYCLES;
+      end else if (serve_qp != lookup_last && settle_down < LOOKUP_CYCLES) begin
+        settle <= LOOKUP_CYCLES;
+      end else begin
+        settle <= settle_down;
+      end
+    end
+  end
+
+  // The turn goes on after a commit only if the following read may fit. Within the
+  // descriptor its size is known. After the descriptor's last read any deficit left
+  // may cover the next descriptor, so we wait for the lookup.
+  assign after_deficit = (deficit_after[16:10] != 7'd0) || (deficit_after[9:0] >= after_bytes);
+  assign stay = (after_eop ? (deficit_after != 17'd0) : after_deficit) && !after_quota;
+
+  always_ff @(posedge core_clk) begin
+    if (front == F_CHECK) begin
+      deficit_after <= serve_deficit - {7'd0, read_bytes};
+      after_bytes <= next_bytes;
+      after_eop <= read_eop;
+      after_quota <= (tags_in_flight + 8'd1) >= serve_quota;
+    end
+  end
 
   // front sequence
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       front <= F_IDLE;
-      settle <= '0;
       res_req <= 1'b0;
       leave_valid <= 1'b0;
       spend_valid <= 1'b0;
@@ -154,21 +203,12 @@ module trf_issue_control (
       case (front)
         F_IDLE: begin
           if (serve_valid) begin
-            settle <= SETTLE_CYCLES;
-            front <= F_SETTLE;
-          end
-        end
-
-        F_SETTLE: begin
-          if (settle == 3'd0) begin
             front <= F_CHECK;
-          end else begin
-            settle <= settle - 3'd1;
           end
         end
 
         F_CHECK: begin
-          if (commit_pending) begin
+          if (!fresh || commit_pending) begin
             front <= F_CHECK;
           end else if (!read_valid || !deficit_enough || !below_quota) begin
             leave_valid <= 1'b1;
@@ -177,7 +217,6 @@ module trf_issue_control (
             front <= F_LEAVE;
           end else if (queue_count != 2'd2) begin
             res_req <= 1'b1;
-            res_windows <= read_windows;
             front <= F_RESERVE;
           end
         end
@@ -193,8 +232,14 @@ module trf_issue_control (
             advance_qp <= serve_qp;
             advance_position <= next_position;
             advance_last <= read_eop;
-            settle <= SETTLE_CYCLES;
-            front <= F_SETTLE;
+            if (stay) begin
+              front <= F_CHECK;
+            end else begin
+              leave_valid <= 1'b1;
+              leave_empty <= 1'b0;
+              leave_at_quota <= after_quota;
+              front <= F_LEAVE;
+            end
           end else if (res_refuse) begin
             res_req <= 1'b0;
             leave_valid <= 1'b1;
@@ -217,8 +262,12 @@ module trf_issue_control (
     end
   end
 
+  // The splitter holds the read from the check to the grant, so reservation sees its
+  // windows a cycle ahead of the request.
+  assign res_windows = read_windows;
+
   // committed reads, a ring of two entries with a gate each
-  assign dequeue = (back == B_PUSH) && !staged && fifo_room;
+  assign dequeue = ((back == B_PUSH) || (back == B_ALLOC && alloc_done)) && !staged && fifo_room;
   assign oldest = queue[read_pointer];
 
   always_ff @(posedge core_clk) begin
@@ -250,8 +299,11 @@ module trf_issue_control (
     assign queue[i] = entry;
   end
 
-  // back sequence; the oldest entry holds still from its allocation to its push
+  // Back sequence; the oldest entry holds still from its allocation to its push. A read
+  // is pushed in the cycle its allocation ends if it can, and the next allocation starts
+  // in the cycle after the push.
   assign push = dequeue;
+  assign chain = (queue_count == 2'd2) || enqueue;
 
   assign alloc_qp = oldest.qp;
   assign alloc_offset = oldest.addr[5:0];
@@ -262,7 +314,7 @@ module trf_issue_control (
 
   assign fifo_push = push;
   assign fifo_qp = oldest.qp;
-  assign fifo_first_slot = first_slot;
+  assign fifo_first_slot = alloc_first_slot;
   assign fifo_windows = oldest.windows;
 
   // A staged request leaves in the first cycle whose registered copy of rreq_ready is
@@ -293,14 +345,18 @@ module trf_issue_control (
         end
 
         B_ALLOC: begin
-          if (alloc_done) begin
+          if (push) begin
+            alloc_valid <= chain;
+            back <= chain ? B_ALLOC : B_IDLE;
+          end else if (alloc_done) begin
             back <= B_PUSH;
           end
         end
 
         B_PUSH: begin
           if (push) begin
-            back <= B_IDLE;
+            alloc_valid <= chain;
+            back <= chain ? B_ALLOC : B_IDLE;
           end
         end
 
@@ -312,9 +368,6 @@ module trf_issue_control (
   end
 
   always_ff @(posedge core_clk) begin
-    if (alloc_done) begin
-      first_slot <= alloc_first_slot;
-    end
     if (push) begin
       rreq_data <= {oldest.qp, oldest.bytes, oldest.addr};
     end

@@ -76,6 +76,7 @@ module trf_issue_path
   logic         read_sop;
   logic         read_eop;
   logic [9:0]   next_position;
+  logic [9:0]   next_bytes;
 
   logic         advance_valid;
   logic [4:0]   advance_index;
@@ -170,7 +171,8 @@ module trf_issue_path
     .read_shift    (read_shift),
     .read_sop      (read_sop),
     .read_eop      (read_eop),
-    .next_position (next_position)
+    .next_position (next_position),
+    .next_bytes    (next_bytes)
   );
 
   trf_drr_scheduler u_scheduler (
@@ -262,6 +264,7 @@ module trf_issue_path
     .read_sop         (read_sop),
     .read_eop         (read_eop),
     .next_position    (next_position),
+    .next_bytes       (next_bytes),
     .advance_valid    (advance_valid),
     .advance_index    (advance_index),
     .advance_qp       (advance_qp),

@@ -24,7 +24,8 @@ module trf_request_splitter (
   output logic [5:0]  read_shift,
   output logic        read_sop,
   output logic        read_eop,
-  output logic [9:0]  next_position
+  output logic [9:0]  next_position,
+  output logic [9:0]  next_bytes
 );
 
   logic [1:0]  mrrs;
@@ -46,6 +47,7 @@ module trf_request_splitter (
   logic [3:0]  cut_windows;
   logic [9:0]  cut_tail_bytes;
   logic [3:0]  cut_tail_windows;
+  logic [16:0] cut_after;
 
   logic        fits;
 
@@ -93,6 +95,7 @@ module trf_request_splitter (
     cut_windows <= 4'(block_bytes[9:6] - {1'b0, block_offset[8:6]});
     cut_tail_bytes <= head_end[9:0] - current[9:0];
     cut_tail_windows <= end_window - current[9:6] + 4'd1;
+    cut_after <= head_end + ~(current | {8'd0, block_mask});
   end
 
   // the descriptor ends at or before the boundary
@@ -116,6 +119,8 @@ module trf_request_splitter (
     read_sop <= !cut_started;
     read_eop <= fits;
     next_position <= cut_boundary[16:7];
+    next_bytes <= (cut_after[16:10] != 7'd0 || cut_after[9:0] >= block_bytes) ? block_bytes
+                                                                         : cut_after[9:0];
   end
 
 endmodule

@@ -44,10 +44,9 @@ module trf_slot_alloc (
   output logic        busy
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     ALLOC_IDLE,
-    ALLOC_TAKE,
-    ALLOC_DONE
+    ALLOC_TAKE
   } alloc_state_t;
 
   alloc_state_t state;
@@ -132,17 +131,14 @@ module trf_slot_alloc (
             state <= ALLOC_TAKE;
           end
         end
-        ALLOC_TAKE: begin
+        default: begin
           if (take) begin
             taken <= taken + 4'd1;
             if (take_last) begin
-              state <= ALLOC_DONE;
+              alloc_done <= 1'b1;
+              state <= ALLOC_IDLE;
             end
           end
-        end
-        default: begin
-          alloc_done <= 1'b1;
-          state <= ALLOC_IDLE;
         end
       endcase
     end

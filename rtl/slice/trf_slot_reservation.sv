@@ -1,6 +1,6 @@
 // Slot reservation: a read of n windows takes n reorder slots, first from its QP's own
 // minimum and then from the shared pool. The decision is one cycle (compare the QP's
-// use with its minimum and the pool, select), on operands sampled two cycles earlier;
+// use with its minimum and the pool, select), on operands sampled a cycle or two earlier;
 // between decisions slots are only released, so the sample is on the safe side. The
 // take and every release then pass one read-modify-write pipeline over the use table,
 // which counts the exact pool share of each. The sample shares the tables' one read
@@ -36,7 +36,6 @@ module trf_slot_reservation
   typedef enum logic [2:0] {
     IDLE,
     WAIT,
-    DECIDE,
     BUSY,
     ACK,
     CFG_SAMPLE,
@@ -78,7 +77,9 @@ module trf_slot_reservation
   logic [8:0] sample_used;
   logic [3:0] sample_min;
   logic [3:0] pool_estimate;
+  logic [6:0] estimate_key;
 
+  logic       decide;
   logic       fire;
 
   logic       take_valid;
@@ -201,12 +202,17 @@ module trf_slot_reservation
     end
   end
 
+  // The request's windows are valid a cycle before the request, so the estimate is
+  // ready when it comes.
   always_ff @(posedge core_clk) begin
     pool_estimate <= pool_part(sample_used, sample_min, req_windows);
+    estimate_key <= sample_key;
   end
 
   // decision
-  assign fire = (state == DECIDE) && ({5'd0, pool_estimate} <= pool_free);
+  assign decide = req && (estimate_key == req_qp)
+                  && ((state == IDLE && !cfg_pending) || state == WAIT);
+  assign fire = decide && ({5'd0, pool_estimate} <= pool_free);
 
   always_comb begin
     state_next = state;
@@ -214,17 +220,16 @@ module trf_slot_reservation
       IDLE: begin
         if (cfg_pending) begin
           state_next = CFG_SAMPLE;
+        end else if (decide) begin
+          state_next = fire ? BUSY : ACK;
         end else if (req) begin
           state_next = WAIT;
         end
       end
       WAIT: begin
-        if (sample_key == req_qp) begin
-          state_next = DECIDE;
+        if (decide) begin
+          state_next = fire ? BUSY : ACK;
         end
-      end
-      DECIDE: begin
-        state_next = fire ? BUSY : ACK;
       end
       BUSY: begin
         if (!take_valid && !(update_valid && update_take) && !count_take) begin
@@ -261,7 +266,7 @@ module trf_slot_reservation
     end else begin
       state <= state_next;
       grant <= fire;
-      refuse <= (state == DECIDE) && !fire;
+      refuse <= decide && !fire;
     end
   end
 
