@@ -38,11 +38,8 @@ module trf_cpl_steer #(
   logic                  port_clk;
   logic [NUM_SLICES-1:0] level_member [2];
   logic [8:0]            level_hdr [2];
-  logic [511:0]          level_data [2];
   logic [1:0]            level_any;
   logic [511:0]          data_hold [2];
-  logic [1:0]            level_clk;
-  logic [1:0]            hold_clk;
   logic                  count_clk;
 
   // west port register
@@ -88,6 +85,11 @@ module trf_cpl_steer #(
   end
 
   for (genvar level = 0; level < 2; level++) begin : g_level
+    logic [511:0] level_data;
+    logic         level_clk;
+    logic         hold_clk;
+    logic [511:0] hold;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         level_any[level] <= 1'b0;
@@ -104,23 +106,25 @@ module trf_cpl_steer #(
       .clk       (clk),
       .enable    (port_valid),
       .test_mode (test_mode),
-      .gclk      (level_clk[level])
+      .gclk      (level_clk)
     );
 
-    always_ff @(posedge level_clk[level]) begin
-      level_data[level] <= port_data;
+    always_ff @(posedge level_clk) begin
+      level_data <= port_data;
     end
 
     trf_clock_gate u_hold_gate (
       .clk       (clk),
       .enable    (level_any[level]),
       .test_mode (test_mode),
-      .gclk      (hold_clk[level])
+      .gclk      (hold_clk)
     );
 
-    always_ff @(posedge hold_clk[level]) begin
-      data_hold[level] <= level_data[level];
+    always_ff @(posedge hold_clk) begin
+      hold <= level_data;
     end
+
+    assign data_hold[level] = hold;
   end
 
   always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@
 module trf_pay_port
   import trf_pkg::*;
 #(
-  parameter int NUM_COLUMNS = 4,
+  parameter int CHAIN_REGISTERS = 2,
   parameter int LANDING_DELAY = 2
 ) (
   input  logic                 clk,
@@ -29,10 +29,10 @@ module trf_pay_port
 );
 
   // A slot that enters the chain head at the edge before stop is seen can still be claimed,
-  // and it reaches the port NUM_COLUMNS + LANDING_DELAY + 1 edges later. With stop at two
-  // beats held that is at most NUM_COLUMNS + LANDING_DELAY + 2 beats, one of them in the port
-  // register.
-  localparam int DEPTH = NUM_COLUMNS + LANDING_DELAY + 1;
+  // and it reaches the port CHAIN_REGISTERS + LANDING_DELAY + 1 edges later. With stop at two
+  // beats held that is at most CHAIN_REGISTERS + LANDING_DELAY + 2 beats, one of them in the
+  // port register.
+  localparam int DEPTH = CHAIN_REGISTERS + LANDING_DELAY + 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int STOP_LEVEL = 2;
 

@@ -53,6 +53,30 @@ module trf_slot_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The chain cannot stall, so a push into a full queue would lose a beat. The checks wait for
+  // a reset of four cycles, since a random start can pass a short false pulse.
+  logic [2:0] reset_cycles;
+
+  initial begin
+    reset_cycles = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : reset_cycles + 1'b1;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles == 3'd4) begin
+      assert (!push || pop || count != COUNT_W'(DEPTH));
+    end
+  end
+`endif
+
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     trf_clock_gate u_gate (

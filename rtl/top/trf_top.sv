@@ -1,6 +1,8 @@
 // Fetcher top level: the slices in two rows along the spine, and the top's own units between
 // them and the ports. Slice s sits in column s/2, counted from the west, in the north row when
-// s is even. Every signal into or out of a slice passes a register in its column.
+// s is even. Every signal into or out of a slice passes a register in its column, except the
+// payload: columns 0 and 1 share the first stage of the payload merge, in column 1, and the
+// last column's beats go straight into the payload port register.
 module trf_top #(
   parameter int NUM_SLICES = trf_pkg::NUM_SLICES
 ) (
@@ -50,6 +52,7 @@ module trf_top #(
 );
 
   localparam int NUM_COLUMNS = NUM_SLICES / 2;
+  localparam int PAY_STAGES = NUM_COLUMNS - 1;
   localparam int AHEAD_W = 4;
   localparam int ACTIVE_HOLD = 16;
   // edges from a ready window flop to the landing of the slice's push; the slice registers
@@ -110,11 +113,11 @@ module trf_top #(
   logic [AHEAD_W-1:0]    west_busy [NUM_COLUMNS];
   logic                  pay_stop;
   logic                  pay_pending;
-  logic [NUM_COLUMNS:0]  pay_blocked;
-  logic [NUM_COLUMNS:0]  pay_reserved;
-  logic [NUM_COLUMNS:0]  pay_loading;
-  logic [NUM_COLUMNS:0]  pay_chain_valid;
-  logic [trf_pkg::PAY_BUS_W-1:0]  pay_chain_data [NUM_COLUMNS+1];
+  logic [PAY_STAGES:0]   pay_blocked;
+  logic [PAY_STAGES:0]   pay_reserved;
+  logic [PAY_STAGES:0]   pay_loading;
+  logic [PAY_STAGES:0]   pay_chain_valid;
+  logic [trf_pkg::PAY_BUS_W-1:0]  pay_chain_data [PAY_STAGES+1];
   logic [trf_pkg::PAY_BUS_W-1:0]  pay_local [NUM_SLICES];
   logic                  rreq_stop;
   logic                  rreq_pending;
@@ -248,51 +251,61 @@ module trf_top #(
     end
   end
 
-  // payload merge, west to east
+  // Payload merge, west to east. The first stage takes the four slices of columns 0 and 1, and
+  // the last one feeds the port register without a register of its own.
   assign pay_blocked[0] = pay_stop;
   assign pay_reserved[0] = 1'b0;
   assign pay_loading[0] = 1'b0;
   assign pay_chain_valid[0] = 1'b0;
   assign pay_chain_data[0] = '0;
 
-  for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_pay_merge
+  for (genvar k = 0; k < PAY_STAGES; k++) begin : g_pay_merge
+    localparam int FIRST = (k == 0) ? 0 : 2 * k + 2;
+    localparam int LOCALS = (k == 0) ? 4 : 2;
+
+    logic [trf_pkg::PAY_BUS_W-1:0] local_data [LOCALS];
+
+    for (genvar i = 0; i < LOCALS; i++) begin : g_local
+      assign local_data[i] = pay_local[FIRST + i];
+    end
+
     trf_slot_merge #(
       .WIDTH         (trf_pkg::PAY_BUS_W),
       .AHEAD_W       (AHEAD_W),
-      .LANDING_DELAY (PAY_LANDING_DELAY)
+      .LANDING_DELAY (PAY_LANDING_DELAY),
+      .LOCALS        (LOCALS),
+      .OUT_REGISTER  (k < PAY_STAGES - 1)
     ) u_merge (
       .clk            (clk),
       .rst_n          (rst_n),
       .test_mode      (test_mode),
-      .local_busy     (slice_busy[2 * c +: 2]),
-      .ahead_busy     (east_busy[c]),
-      .chain_blocked  (pay_blocked[c]),
-      .chain_reserved (pay_reserved[c]),
-      .chain_valid    (pay_chain_valid[c]),
-      .chain_data     (pay_chain_data[c]),
-      .window         (s_pay_ready[2 * c +: 2]),
-      .north_valid    (s_pay_valid[2 * c]),
-      .north_data     (pay_local[2 * c]),
-      .south_valid    (s_pay_valid[2 * c + 1]),
-      .south_data     (pay_local[2 * c + 1]),
-      .out_blocked    (pay_blocked[c + 1]),
-      .out_reserved   (pay_reserved[c + 1]),
-      .out_loading    (pay_loading[c + 1]),
-      .out_valid      (pay_chain_valid[c + 1]),
-      .out_data       (pay_chain_data[c + 1])
+      .local_busy     (slice_busy[FIRST +: LOCALS]),
+      .ahead_busy     (east_busy[k + 1]),
+      .chain_blocked  (pay_blocked[k]),
+      .chain_reserved (pay_reserved[k]),
+      .chain_valid    (pay_chain_valid[k]),
+      .chain_data     (pay_chain_data[k]),
+      .window         (s_pay_ready[FIRST +: LOCALS]),
+      .local_valid    (s_pay_valid[FIRST +: LOCALS]),
+      .local_data     (local_data),
+      .out_blocked    (pay_blocked[k + 1]),
+      .out_reserved   (pay_reserved[k + 1]),
+      .out_loading    (pay_loading[k + 1]),
+      .out_valid      (pay_chain_valid[k + 1]),
+      .out_data       (pay_chain_data[k + 1])
     );
   end
 
   trf_pay_port #(
-    .NUM_COLUMNS   (NUM_COLUMNS),
-    .LANDING_DELAY (PAY_LANDING_DELAY)
+    .CHAIN_REGISTERS (PAY_STAGES - 1),
+    .LANDING_DELAY   (PAY_LANDING_DELAY)
   ) u_pay_port (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .in_loading (pay_loading[NUM_COLUMNS]),
-    .in_valid   (pay_chain_valid[NUM_COLUMNS]),
-    .in_data    (pay_chain_data[NUM_COLUMNS]),
+    .in_loading (pay_loading[PAY_STAGES]),
+    .in_valid   (pay_chain_valid[PAY_STAGES]),
+    .in_data    (pay_chain_data[PAY_STAGES]),
     .stop       (pay_stop),
     .pending    (pay_pending),
     .pay_valid  (pay_valid),
@@ -328,10 +341,8 @@ module trf_top #(
       .chain_valid    (rreq_chain_valid[c + 1]),
       .chain_data     (rreq_chain_data[c + 1]),
       .window         (s_rreq_ready[2 * c +: 2]),
-      .north_valid    (s_rreq_valid[2 * c]),
-      .north_data     (rreq_local[2 * c]),
-      .south_valid    (s_rreq_valid[2 * c + 1]),
-      .south_data     (rreq_local[2 * c + 1]),
+      .local_valid    (s_rreq_valid[2 * c +: 2]),
+      .local_data     ('{rreq_local[2 * c], rreq_local[2 * c + 1]}),
       .out_blocked    (rreq_blocked[c]),
       .out_reserved   (rreq_reserved[c]),
       .out_loading    (rreq_loading[c]),
@@ -615,8 +626,8 @@ module trf_top #(
   // Reserved port bits, the top's own scan inputs and the slices' chain outputs have no
   // function until the flow stitches the chains.
   always_comb begin
-    unused = ^{desc_data[127:90], cpl_hdr[31:9], scan_in, pay_blocked[NUM_COLUMNS],
-               pay_reserved[NUM_COLUMNS], pay_loading[NUM_COLUMNS-1:0], rreq_blocked[0],
+    unused = ^{desc_data[127:90], cpl_hdr[31:9], scan_in, pay_blocked[PAY_STAGES],
+               pay_reserved[PAY_STAGES], pay_loading[PAY_STAGES-1:0], rreq_blocked[0],
                rreq_reserved[0], rreq_loading[NUM_COLUMNS:1]};
     for (int s = 0; s < NUM_SLICES; s++) begin
       unused = unused ^ (^s_scan_out[s]);
