@@ -1,0 +1,143 @@
+# Enceladus-TRF build
+THREADS ?= 8
+BUILD ?= build
+
+include flow/config.mk
+
+NUM_SLICES := $(shell sed -n 's/.*localparam int NUM_SLICES = \([0-9]*\);.*/\1/p' $(PKG))
+SLICE_SCAN_CHAINS := $(shell sed -n 's/.*localparam int SLICE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(PKG))
+TOP_CORE_SCAN_CHAINS := $(shell sed -n 's/.*localparam int TOP_CORE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(PKG))
+TOP_FABRIC_SCAN_CHAINS := $(shell sed -n 's/.*localparam int TOP_FABRIC_SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(PKG))
+
+SLICE := $(BUILD)/trf_slice
+TOP := $(BUILD)/trf_top
+FLOW_DIR := flow
+
+export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS DFF_LIB DONT_USE SYNTH_DONT_USE \
+  CLOCK_PERIOD_PS PLACE_DENSITY GPL_TIMING_DRIVEN NUM_SLICES SLICE_UTILIZATION SLICE_ASPECT SLICE_LOGIC_CHANNEL SLICE_HALO \
+  SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -exit
+run = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+.PHONY: all slice top model bench ci-place check-floorplan check-floorplan-bad synth-counts early images
+
+all: top
+
+model:
+	$(MAKE) -C model
+
+bench:
+
+# slice
+$(SLICE)/%: export DESIGN := trf_slice
+$(SLICE)/%: export OUT_DIR := $(SLICE)
+$(SLICE)/%: export SDC := flow/sdc/trf_slice.func.sdc
+$(SLICE)/%: export BLOCK_LEFS := $(MACRO_LEFS)
+$(SLICE)/%: export BLOCK_LIBS := $(MACRO_LIBS)
+$(SLICE)/%: export SCAN_DOMAINS := {core_clk 0 $(SLICE_SCAN_CHAINS)}
+$(SLICE)/%: export SCAN_MAX := $(SLICE_SCAN_MAX)
+
+$(SLICE)/1_synth.v: $(SLICE_RTL) flow/synth.tcl flow/abc.script
+	@mkdir -p $(SLICE)
+	$(call run,RTL_FILES="$(SLICE_RTL)" BLACKBOXES="" BLACKBOX_FILES="" ABC_SCRIPT=flow/abc.script MACRO_LIBS="$(MACRO_LIBS)" \
+	  yosys -c flow/synth.tcl,$(SLICE)/1_synth.log)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v flow/floorplan_slice.tcl flow/scan_swap.tcl flow/setup.tcl flow/sdc/trf_slice.func.sdc
+	$(call run,$(OPENROAD) flow/floorplan_slice.tcl,$(SLICE)/2_floorplan.log)
+
+$(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb flow/pdn_slice.tcl
+	$(call run,$(OPENROAD) flow/pdn_slice.tcl,$(SLICE)/3_pdn.log)
+
+$(SLICE)/4_global_place.odb: $(SLICE)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(call run,$(OPENROAD) flow/global_place.tcl,$(SLICE)/4_global_place.log)
+
+$(SLICE)/5_place.odb: $(SLICE)/4_global_place.odb flow/place.tcl
+	$(call run,$(OPENROAD) flow/place.tcl,$(SLICE)/5_place.log)
+
+slice: $(SLICE)/5_place.odb
+
+$(SLICE)/ci_place.ok: $(SLICE)/4_global_place.odb flow/ci_checks.tcl
+	$(call run,$(OPENROAD) flow/ci_checks.tcl,$(SLICE)/ci_place.log)
+	@grep "CI-PLACE" $(SLICE)/ci_place.log
+	@touch $@
+
+ci-place: $(SLICE)/ci_place.ok
+
+# slice views for the top, one corner a session
+$(SLICE)/trf_slice_%.lib: $(SLICE)/5_place.odb flow/abstract.tcl
+	$(call run,CORNER=$* $(OPENROAD) flow/abstract.tcl,$(SLICE)/abstract_$*.log)
+
+$(SLICE)/trf_slice.lef: $(SLICE)/trf_slice_SS.lib
+
+# floorplan and scan targets on the placed slice
+FLOORPLAN_CHECK = DB=$(SLICE)/5_place.odb MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(SLICE)/5_place.odb
+	$(FLOORPLAN_CHECK)
+
+# The damaged case must fail the check; this target passes only if it does.
+check-floorplan-bad: $(SLICE)/5_place.odb
+	@if CASE=tests/cases/floorplan_bad.tcl $(FLOORPLAN_CHECK) > $(SLICE)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a damaged slice"; exit 1; \
+	else \
+	  grep "CHECK-FLOORPLAN FAIL" $(SLICE)/check_floorplan_bad.log; echo "check_floorplan failed the damaged slice as it should"; \
+	fi
+
+# top, with the slice as a hardened block
+TOP_CHAINS_FIRST := $(shell echo $$(( $(NUM_SLICES) * $(SLICE_SCAN_CHAINS) )))
+TOP_FABRIC_FIRST := $(shell echo $$(( $(TOP_CHAINS_FIRST) + $(TOP_CORE_SCAN_CHAINS) )))
+
+$(TOP)/%: export DESIGN := trf_top
+$(TOP)/%: export OUT_DIR := $(TOP)
+$(TOP)/%: export SDC := flow/sdc/trf_top.func.sdc
+$(TOP)/%: export BLOCK_LEFS := $(SLICE)/trf_slice.lef
+$(TOP)/%: export BLOCK_LIBS := $(SLICE)/trf_slice_SS.lib
+$(TOP)/%: export SCAN_DOMAINS := {core_clk $(TOP_CHAINS_FIRST) $(TOP_CORE_SCAN_CHAINS)} \
+  {fabric_clk $(TOP_FABRIC_FIRST) $(TOP_FABRIC_SCAN_CHAINS)}
+$(TOP)/%: export SCAN_BLOCKS := trf_slice $(SLICE_SCAN_CHAINS)
+$(TOP)/%: export SCAN_MAX := $(SLICE_SCAN_MAX)
+
+$(TOP)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/abc.script
+	@mkdir -p $(TOP)
+	$(call run,RTL_FILES="$(TOP_RTL)" BLACKBOXES=trf_slice BLACKBOX_FILES="$(SLICE_RTL)" ABC_SCRIPT=flow/abc.script MACRO_LIBS="$(MACRO_LIBS)" \
+	  yosys -c flow/synth.tcl,$(TOP)/1_synth.log)
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SLICE)/trf_slice.lef $(SLICE)/trf_slice_SS.lib flow/floorplan_top.tcl \
+  flow/scan_swap.tcl flow/setup.tcl flow/sdc/trf_top.func.sdc
+	$(call run,$(OPENROAD) flow/floorplan_top.tcl,$(TOP)/2_floorplan.log)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn_top.tcl
+	$(call run,$(OPENROAD) flow/pdn_top.tcl,$(TOP)/3_pdn.log)
+
+$(TOP)/4_global_place.odb: $(TOP)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(call run,$(OPENROAD) flow/global_place.tcl,$(TOP)/4_global_place.log)
+
+$(TOP)/5_place.odb: $(TOP)/4_global_place.odb flow/place.tcl
+	$(call run,$(OPENROAD) flow/place.tcl,$(TOP)/5_place.log)
+
+top: $(TOP)/5_place.odb
+
+# cell counts of both levels
+runs/synth_counts.rst: $(SLICE)/1_synth.v $(TOP)/1_synth.v scripts/synth_counts.py
+	python3 scripts/synth_counts.py --slice $(SLICE)/reports/synth_stat.json \
+	  --top $(TOP)/reports/synth_stat.json --slices $(NUM_SLICES) --out $@
+
+synth-counts: runs/synth_counts.rst
+
+# constraints and taps before routing, by the sign-off command
+early: $(SLICE)/4_global_place.odb $(TOP)/1_synth.v
+	signoff run signoff/trf_slice.toml --early $(SLICE)/4_global_place.odb
+	signoff run signoff/trf_top.toml --early $(TOP)/1_synth.v
+
+# layout pictures for the run records
+runs/trf_slice_place.png: $(SLICE)/5_place.odb scripts/layout_png.py
+	klayout -zz -r scripts/layout_png.py -rd def_file=$(SLICE)/5_place.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd out=$@
+
+runs/trf_top_place.png: $(TOP)/5_place.odb scripts/layout_png.py
+	klayout -zz -r scripts/layout_png.py -rd def_file=$(TOP)/5_place.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(SLICE)/trf_slice.lef)" -rd out=$@
+
+images: runs/trf_slice_place.png runs/trf_top_place.png

@@ -1,0 +1,23 @@
+# Slice views for the top: abstract LEF, and a timing model at the session's corner
+#
+# The model is written from the SDC without its set_driving_cell lines, since
+# write_timing_model would count the clock port's driver into every arc. Each
+# corner gets a session of its own, so that no view takes another corner's delays.
+source $::env(FLOW_DIR)/setup.tcl
+
+set file [open $::env(SDC)]
+set text [read $file]
+close $file
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set model_sdc $out/abstract_$corner.sdc
+set file [open $model_sdc w]
+puts $file $text
+close $file
+
+load_stage $out/5_place.odb $model_sdc
+estimate_parasitics -placement
+write_timing_model -library_name trf_slice_$corner -cell_name trf_slice $out/trf_slice_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/trf_slice.lef
+}

@@ -1,0 +1,76 @@
+# Fetcher top level, scan shift mode (ps, fF)
+
+# clocks, both from the tester
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# Shift holds the clock gates open, holds the synchronised resets inactive and
+# selects the scan input of every flop.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# core_clk and fabric_clk stay asynchronous in shift, where each chain shifts in
+# its own domain. Every crossing is a two-flop synchroniser or data held while a
+# synchronised request or acknowledge is pending, so we bound its delay by one
+# core_clk period from the launching edge and leave out hold, which has no
+# meaning between unrelated edges.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# The resets are asynchronous inputs, each sampled only by two-flop synchronisers.
+# We bound them like a crossing and leave out hold for the same reason.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# scan chains on the clock of their domain; the fabric chain is the last one
+set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in [get_ports scan_in*]
+set core_scan_out [get_ports scan_out*]
+set fabric_scan_in [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_out [get_ports "scan_out\[$fabric_chain\]"]
+set core_scan_in [lsearch -all -inline -not -exact $core_scan_in $fabric_scan_in]
+set core_scan_out [lsearch -all -inline -not -exact $core_scan_out $fabric_scan_out]
+set_input_delay {*}$core -max 2500 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 2500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 2500 $fabric_scan_in
+set_input_delay {*}$fabric -min 0 $fabric_scan_in
+set_output_delay {*}$fabric -max 2500 $fabric_scan_out
+set_output_delay {*}$fabric -min 0 $fabric_scan_out
+
+# The functional pins are driven and strobed by the tester like the scan pins,
+# with the same quarter of the period.
+set core_inputs [get_ports {cpl_valid cpl_hdr* cpl_data* rreq_ready desc_valid desc_data* pay_ready dma_in*}]
+set core_outputs [get_ports {rreq_valid rreq_data* desc_ready pay_valid pay_data* pay_qp* pay_sop pay_eop pay_bytes* pay_err dma_out*}]
+set_input_delay {*}$core -max 2500 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2500 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay {*}$fabric -max 2500 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 2500 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
