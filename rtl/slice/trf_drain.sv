@@ -4,7 +4,8 @@
 // flushed at the end of a descriptor. The reorder buffer is read only in cycles without a beat
 // write, and a beat written into the slot the drain needs is taken straight from the write. A
 // bitmap of the parked QPs' head and second slots with per-QP filled counts gives the ready-QP
-// vector, from which the next QP is picked round robin.
+// vector, from which the next QP is picked round robin. Appends reach these flags a cycle after
+// the QP list sees them.
 module trf_drain (
   input  logic        clk,
   input  logic        rst_n,
@@ -119,6 +120,12 @@ module trf_drain (
   logic         work;
   logic         stable;
   logic         append_here;
+  logic         appended;
+  logic [6:0]   appended_qp;
+  logic [7:0]   appended_slot;
+  logic         appended_first;
+  logic         appended_second;
+  logic         appended_needs_next;
   logic         leave;
   logic         leave_write;
   logic [255:0] head_select;
@@ -278,7 +285,6 @@ module trf_drain (
   end
 
   // Leave the QP when it has nothing to send, or after 32 slots when another QP is ready.
-  // We never leave in a cycle that appends to the QP, so its flags are written from a stable list.
   always_comb begin
     if (!primed) begin
       work = row_length != 9'd0 && head_filled && (!needs_next || (has_next && next_filled));
@@ -290,9 +296,8 @@ module trf_drain (
   end
 
   assign stable = row_length < 9'd2 || next_valid;
-  assign append_here = append_valid && current_valid && append_qp == current_qp;
   assign leave = select_valid && kind == OP_NONE
-                 && (!current_valid || (row_ok && (!work || yield) && stable && !append_here));
+                 && (!current_valid || (row_ok && (!work || yield) && stable));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,13 +359,33 @@ module trf_drain (
     release_count <= release_now;
   end
 
+  // Appends from the allocation, a cycle late
+  // The flags see an append one cycle after the row does, so an append to the QP that we leave
+  // in that cycle lands on the parked QP, exactly as if it had come after the leave, and one to
+  // the QP that we have just entered is already in the row. No beat fills a slot within a cycle
+  // of its append, since the tag is bound only after the allocation has ended.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      appended <= 1'b0;
+    end else begin
+      appended <= append_valid;
+    end
+    appended_qp <= append_qp;
+    appended_slot <= append_slot;
+    appended_first <= append_first;
+    appended_second <= append_second;
+    appended_needs_next <= append_needs_next;
+  end
+
+  assign append_here = appended && current_valid && appended_qp == current_qp;
+
   // Flags of the QPs not being drained. A slot is marked when it is a parked QP's head, or its
   // second slot and the head needs it, and each QP counts its filled marked slots, so it is
   // ready at a count of one, or of two when the head needs the next slot.
   assign fill_marked = map_bit(mark_map, fill_slot);
   assign leave_write = leave && current_valid;
   assign fill_qp_select = fill_valid ? 128'(1) << fill_qp : '0;
-  assign append_qp_select = (append_valid && !append_here) ? 128'(1) << append_qp : '0;
+  assign append_qp_select = (appended && !append_here) ? 128'(1) << appended_qp : '0;
   assign current_select = 128'(1) << current_qp;
   assign leave_qp_select = leave_write ? current_select : '0;
   assign leave_head_filled = row_length != 9'd0
@@ -368,7 +393,7 @@ module trf_drain (
   assign leave_second_filled = row_length >= 9'd2 && needs_next
                                && (next_filled || (fill_valid && fill_slot == next_q));
   assign fill_count = fill_qp_select & {128{fill_marked}};
-  assign append_clear = append_qp_select & {128{append_first}};
+  assign append_clear = append_qp_select & {128{appended_first}};
   assign append_needs = |(qp_needs_next & append_qp_select);
 
   always_ff @(posedge clk) begin
@@ -383,13 +408,13 @@ module trf_drain (
                         & ~leave_qp_select)
                        | (leave_qp_select & {128{leave_head_filled && leave_second_filled}});
       qp_needs_next <= (qp_needs_next & ~append_clear & ~leave_qp_select)
-                       | (append_clear & {128{append_needs_next}})
+                       | (append_clear & {128{appended_needs_next}})
                        | (leave_qp_select & {128{needs_next}});
     end
   end
 
-  assign append_select = append_valid ? 256'(1) << append_slot : '0;
-  assign append_mark = !append_here && (append_first || (append_second && append_needs));
+  assign append_select = appended ? 256'(1) << appended_slot : '0;
+  assign append_mark = !append_here && (appended_first || (appended_second && append_needs));
   assign leave_head_select = (leave_write && row_length != 9'd0) ? head_select : '0;
   assign leave_next_select = (leave_write && row_length >= 9'd2) ? next_select : '0;
 

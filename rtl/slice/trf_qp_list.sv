@@ -11,6 +11,7 @@ module trf_qp_list (
 
   input  logic       append_want,
   input  logic [6:0] append_qp,
+  input  logic [6:0] append_qp_next,
   output logic       append_ready,
   output logic [8:0] append_length,
   output logic [7:0] append_tail,
@@ -36,6 +37,13 @@ module trf_qp_list (
   logic        row_read_due [2];
   logic        row_back_due [2];
   logic [6:0]  row_back_qp [2];
+  logic [6:0]  row_qp_next [2];
+  logic        row_append_same [2];
+  logic [7:0]  row_head_next [2];
+  logic [7:0]  row_tail_next [2];
+  logic [8:0]  row_length_next [2];
+  logic        drain_index_next;
+  logic        append_index_next;
 
   logic        append_attached;
   logic        append_index;
@@ -78,7 +86,7 @@ module trf_qp_list (
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       drain_match[i] = row_valid[i] && row_qp[i] == drain_qp;
-      append_match[i] = row_valid[i] && row_qp[i] == append_qp;
+      append_match[i] = row_valid[i] && row_append_same[i];
     end
     drain_has = drain_attached && drain_match[drain_index];
     append_has = append_attached && append_match[append_index];
@@ -123,30 +131,49 @@ module trf_qp_list (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    drain_index_next = drain_index;
+    append_index_next = append_index;
     if (!rst_n) begin
-      drain_attached <= 1'b0;
-      drain_index <= 1'b0;
-      append_attached <= 1'b0;
-      append_index <= 1'b0;
+      drain_index_next = 1'b0;
+      append_index_next = 1'b0;
     end else begin
       if (drain_attach) begin
-        drain_attached <= 1'b1;
-        drain_index <= drain_attach_index;
+        drain_index_next = drain_attach_index;
       end
       if (append_attach) begin
-        append_attached <= 1'b1;
-        append_index <= append_attach_index;
+        append_index_next = append_attach_index;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_attached <= 1'b0;
+      append_attached <= 1'b0;
+    end else begin
+      if (drain_attach) begin
+        drain_attached <= 1'b1;
+      end
+      if (append_attach) begin
+        append_attached <= 1'b1;
+      end
+    end
+    drain_index <= drain_index_next;
+    append_index <= append_index_next;
+  end
+
+  // Each side gets its own copy of its row's fields, picked from the next values, since the
+  // pick after the registers starts the drain's and the allocation's longest paths.
+  always_ff @(posedge clk) begin
+    drain_head <= row_head_next[drain_index_next];
+    drain_length <= row_length_next[drain_index_next];
+    append_tail <= row_tail_next[append_index_next];
+    append_length <= row_length_next[append_index_next];
+  end
+
   assign drain_ready = drain_has && !row_loading[drain_index];
   assign append_ready = append_has && !row_loading[append_index];
-  assign drain_head = row_head[drain_index];
-  assign drain_length = row_length[drain_index];
-  assign append_tail = row_tail[append_index];
-  assign append_length = row_length[append_index];
 
   // memory port: walk, write-back after a read, then reads (drain first)
   // A load reads in the cycle it starts unless the port is busy, and only one load runs at a
@@ -219,13 +246,78 @@ module trf_qp_list (
     logic       start;
     logic       append_update;
     logic       drain_update;
-    logic [8:0] kept;
+    logic [1:0] release_here;
+    logic [8:0] length_less_1;
+    logic [8:0] length_less_2;
+    logic [8:0] length_more_1;
+    logic [8:0] updated_length;
+    logic       kept_empty;
 
     assign start = (drain_start && drain_attach_index == 1'(i))
                    || (append_start && append_attach_index == 1'(i));
     assign append_update = append_attached && append_index == 1'(i) && append_valid;
     assign drain_update = drain_attached && drain_index == 1'(i) && drain_release != 2'd0;
-    assign kept = row_length[i] - (drain_update ? {7'd0, drain_release} : 9'd0);
+
+    // New length and emptiness from the row alone, picked late by the drain's release count
+    // and the append, which both end long paths.
+    assign release_here = (drain_attached && drain_index == 1'(i)) ? drain_release : 2'd0;
+    assign length_less_1 = row_length[i] - 9'd1;
+    assign length_less_2 = row_length[i] - 9'd2;
+    assign length_more_1 = row_length[i] + 9'd1;
+
+    always_comb begin
+      case (release_here)
+        2'd1: updated_length = append_update ? row_length[i] : length_less_1;
+        2'd2: updated_length = append_update ? length_less_1 : length_less_2;
+        default: updated_length = append_update ? length_more_1 : row_length[i];
+      endcase
+    end
+
+    assign kept_empty = (release_here == 2'd0 && row_length[i] == 9'd0)
+                        || (release_here == 2'd1 && row_length[i] == 9'd1)
+                        || (release_here == 2'd2 && row_length[i] == 9'd2);
+
+    // The allocation's QP is compared a cycle early, from the next values of both sides, since
+    // the compare otherwise starts the path through the allocation's take into the drain.
+    always_comb begin
+      row_qp_next[i] = row_qp[i];
+      if (rst_n && start) begin
+        row_qp_next[i] = (drain_start && drain_attach_index == 1'(i)) ? drain_qp : append_qp;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      row_append_same[i] <= row_qp_next[i] == append_qp_next;
+    end
+
+    always_comb begin
+      row_head_next[i] = row_head[i];
+      row_tail_next[i] = row_tail[i];
+      row_length_next[i] = row_length[i];
+      if (rst_n && !start) begin
+        if (capture && capture_index == 1'(i)) begin
+          row_head_next[i] = memory_rdata[7:0];
+          row_tail_next[i] = memory_rdata[15:8];
+          row_length_next[i] = memory_rdata[24:16];
+        end else if (append_update || drain_update) begin
+          row_length_next[i] = updated_length;
+          if (append_update) begin
+            row_tail_next[i] = append_slot;
+          end
+          if (append_update && kept_empty) begin
+            row_head_next[i] = append_slot;
+          end else if (drain_update) begin
+            row_head_next[i] = drain_new_head;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      row_head[i] <= row_head_next[i];
+      row_tail[i] <= row_tail_next[i];
+      row_length[i] <= row_length_next[i];
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -236,7 +328,7 @@ module trf_qp_list (
         row_dirty[i] <= 1'b0;
       end else if (start) begin
         row_valid[i] <= 1'b1;
-        row_qp[i] <= (drain_start && drain_attach_index == 1'(i)) ? drain_qp : append_qp;
+        row_qp[i] <= row_qp_next[i];
         row_loading[i] <= 1'b1;
         row_read_due[i] <= !read_now;
         row_back_due[i] <= row_valid[i] && row_dirty[i];
@@ -249,20 +341,8 @@ module trf_qp_list (
         if (capture && capture_index == 1'(i)) begin
           row_loading[i] <= 1'b0;
           row_back_due[i] <= 1'b0;
-          row_head[i] <= memory_rdata[7:0];
-          row_tail[i] <= memory_rdata[15:8];
-          row_length[i] <= memory_rdata[24:16];
         end else if (append_update || drain_update) begin
           row_dirty[i] <= 1'b1;
-          row_length[i] <= kept + (append_update ? 9'd1 : 9'd0);
-          if (append_update) begin
-            row_tail[i] <= append_slot;
-          end
-          if (append_update && kept == 9'd0) begin
-            row_head[i] <= append_slot;
-          end else if (drain_update) begin
-            row_head[i] <= drain_new_head;
-          end
         end
       end
     end

@@ -56,6 +56,7 @@ module trf_return_path (
   logic         walking;
   logic         append_want;
   logic [6:0]   append_qp;
+  logic [6:0]   append_qp_next;
   logic         append_ready;
   logic [8:0]   append_length;
   logic [7:0]   append_tail;
@@ -155,6 +156,7 @@ module trf_return_path (
     .alloc_first_slot  (alloc_first_slot),
     .row_want          (append_want),
     .row_qp            (append_qp),
+    .row_qp_next       (append_qp_next),
     .row_ready         (append_ready),
     .row_length        (append_length),
     .row_tail          (append_tail),
@@ -180,6 +182,7 @@ module trf_return_path (
     .walking        (walking),
     .append_want    (append_want),
     .append_qp      (append_qp),
+    .append_qp_next (append_qp_next),
     .append_ready   (append_ready),
     .append_length  (append_length),
     .append_tail    (append_tail),

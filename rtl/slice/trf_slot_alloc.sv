@@ -22,6 +22,7 @@ module trf_slot_alloc (
 
   output logic        row_want,
   output logic [6:0]  row_qp,
+  output logic [6:0]  row_qp_next,
   input  logic        row_ready,
   input  logic [8:0]  row_length,
   input  logic [7:0]  row_tail,
@@ -154,6 +155,7 @@ module trf_slot_alloc (
 
   assign row_want = state == ALLOC_TAKE;
   assign row_qp = request_qp;
+  assign row_qp_next = (alloc_valid && state == ALLOC_IDLE) ? alloc_qp : request_qp;
 
   // free slot candidates, one per half
   always_comb begin
