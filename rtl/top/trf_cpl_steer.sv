@@ -20,7 +20,6 @@ module trf_cpl_steer #(
   input  logic                  lookup_in_use,
   input  logic [2:0]            lookup_slice,
 
-  output logic [NUM_SLICES-1:0] target,
   output logic                  port_valid,
   output logic [NUM_SLICES-1:0] slice_valid,
   output logic [8:0]            slice_hdr [NUM_SLICES],
@@ -33,6 +32,7 @@ module trf_cpl_steer #(
   localparam int NUM_COLUMNS = NUM_SLICES / 2;
   localparam int WEST_COLUMNS = (NUM_COLUMNS + 1) / 2;
 
+  logic [NUM_SLICES-1:0] target;
   logic [8:0]            port_hdr;
   logic [511:0]          port_data;
   logic                  port_clk;

@@ -20,7 +20,7 @@ module trf_rreq_port
   input  logic                  tag_available,
   input  logic [7:0]            tag,
   input  logic                  quarantine_done,
-  output logic                  take_tag,
+  output logic                  want_tag,
   output logic [2:0]            take_slice,
 
   output logic                  grant_valid,
@@ -46,6 +46,7 @@ module trf_rreq_port
   logic                  skid_valid;
   logic [95:0]           skid_data;
   logic                  out_free;
+  logic                  take_tag;
 
   trf_slot_fifo #(
     .WIDTH (RREQ_BUS_W),
@@ -64,7 +65,8 @@ module trf_rreq_port
   );
 
   // tag assignment
-  assign take_tag = !empty && !skid_valid && tag_available && quarantine_done;
+  assign want_tag = !empty && !skid_valid;
+  assign take_tag = want_tag && tag_available && quarantine_done;
   assign take_slice = head[RREQ_BUS_W-1 -: 3];
   assign with_tag = {4'b0, head[RREQ_BUS_W-1 -: 10], tag, head[73:0]};
 

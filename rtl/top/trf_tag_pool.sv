@@ -3,6 +3,11 @@
 // masked out, so a tag can be granted in every cycle. Slices return tags through a register
 // at the west end. After a core reset no tag is granted until the quarantine counter reaches
 // the live QUARANTINE register.
+//
+// The read-request port decides a take from its own queue state and this pool's registers, and
+// so does the pool, from the same terms, so that the decision crosses the spine only once in
+// either direction. The next bitmap and the next lowest tag are found both with and without the
+// take, and the take only selects between them.
 module trf_tag_pool #(
   parameter int NUM_SLICES = trf_pkg::NUM_SLICES
 ) (
@@ -11,7 +16,7 @@ module trf_tag_pool #(
   input  logic                  rst_n,
   input  logic                  test_mode,
 
-  input  logic                  take,
+  input  logic                  want,
   input  logic [2:0]            take_slice,
   output logic                  tag_available,
   output logic [7:0]            tag,
@@ -30,15 +35,20 @@ module trf_tag_pool #(
 );
 
   logic [trf_pkg::NUM_TAGS-1:0] free;
-  logic [255:0]          free_next;
+  logic                  take;
+  logic [255:0]          free_kept;
+  logic [255:0]          free_taken;
+  logic [255:0]          return_map;
   logic [255:0]          returned;
   logic [2:0]            owner [256];
   logic [NUM_SLICES-1:0] back_valid;
-  logic [7:0]            back_tag [NUM_SLICES];
   logic [3:0]            back_count;
+  logic [8:0]            in_use_kept;
   logic [8:0]            in_use_next;
-  logic                  first_found;
-  logic [7:0]            first_tag;
+  logic                  kept_found;
+  logic [7:0]            kept_tag;
+  logic                  taken_found;
+  logic [7:0]            taken_tag;
   logic [15:0]           quarantine_count;
   logic                  quarantine_running;
   logic                  quarantine_clk;
@@ -54,56 +64,62 @@ module trf_tag_pool #(
     return result;
   endfunction
 
-  // returns register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      back_valid <= '0;
-    end else begin
-      back_valid <= return_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      back_tag[s] <= return_tag[s];
-    end
-  end
-
-  always_comb begin
-    returned = '0;
-    back_count = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (back_valid[s]) begin
-        returned[back_tag[s]] = 1'b1;
-        back_count = back_count + 1'b1;
-      end
-    end
-  end
-
-  // bitmap and the next free tag
-  always_comb begin
-    free_next = free | returned;
-    if (take) begin
-      free_next[tag] = 1'b0;
-    end
-  end
-
-  always_comb begin
+  function automatic logic [8:0] first256(input logic [255:0] bits);
     logic [15:0] group_any;
     logic [3:0]  group_first [16];
     logic [4:0]  group;
     logic [4:0]  inner;
     for (int g = 0; g < 16; g++) begin
-      inner = first16(free_next[g*16 +: 16]);
+      inner = first16(bits[g*16 +: 16]);
       group_any[g] = inner[4];
       group_first[g] = inner[3:0];
     end
     group = first16(group_any);
-    first_found = group[4];
-    first_tag = {group[3:0], group_first[group[3:0]]};
+    return {group[4], group[3:0], group_first[group[3:0]]};
+  endfunction
+
+  assign take = want && tag_available && quarantine_done;
+
+  // Returns register. The returned tags are decoded into a bitmap ahead of the register, which
+  // keeps the decode out of the cycle that finds the next free tag.
+  always_comb begin
+    return_map = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (return_valid[s]) begin
+        return_map[return_tag[s]] = 1'b1;
+      end
+    end
   end
 
-  assign in_use_next = tags_in_use + 9'(take) - 9'(back_count);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      back_valid <= '0;
+      returned <= '0;
+    end else begin
+      back_valid <= return_valid;
+      returned <= return_map;
+    end
+  end
+
+  always_comb begin
+    back_count = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      back_count = back_count + 4'(back_valid[s]);
+    end
+  end
+
+  // bitmap and the next free tag, without and with the take
+  always_comb begin
+    free_kept = free | returned;
+    free_taken = free_kept;
+    free_taken[tag] = 1'b0;
+  end
+
+  assign {kept_found, kept_tag} = first256(free_kept);
+  assign {taken_found, taken_tag} = first256(free_taken);
+
+  assign in_use_kept = tags_in_use - 9'(back_count);
+  assign in_use_next = take ? in_use_kept + 1'b1 : in_use_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,9 +129,9 @@ module trf_tag_pool #(
       tags_in_use <= '0;
       tags_active <= 1'b0;
     end else begin
-      free <= free_next;
-      tag_available <= first_found;
-      tag <= first_tag;
+      free <= take ? free_taken : free_kept;
+      tag_available <= take ? taken_found : kept_found;
+      tag <= take ? taken_tag : kept_tag;
       tags_in_use <= in_use_next;
       tags_active <= in_use_next != '0;
     end

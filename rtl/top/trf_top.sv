@@ -61,7 +61,17 @@ module trf_top #(
   localparam int RREQ_LANDING_DELAY = 2;
 
   // resets and clocks
-  logic                  rst_n;
+  logic                  active_rst_n;
+  logic                  regs_rst_n;
+  logic                  rreq_port_rst_n;
+  logic                  tag_pool_rst_n;
+  logic                  cpl_steer_rst_n;
+  logic                  pay_port_rst_n;
+  logic                  desc_steer_rst_n;
+  logic [NUM_COLUMNS-1:0] io_rst_n;
+  logic [NUM_COLUMNS-1:0] rreq_merge_rst_n;
+  logic [PAY_STAGES-1:0] pay_merge_rst_n;
+  logic [NUM_SLICES-1:0] clock_rst_n;
   logic                  fabric_rst_sync_n;
   logic                  fabric_rst_early_n;
   logic                  core_running;
@@ -72,6 +82,7 @@ module trf_top #(
   logic                  active;
   logic [4:0]            active_hold;
   logic                  active_trigger;
+  logic                  active_enable;
   logic                  clk;
 
   // slice ports
@@ -129,7 +140,7 @@ module trf_top #(
   logic [trf_pkg::RREQ_BUS_W-1:0] rreq_local [NUM_SLICES];
 
   // tags and grants
-  logic                  take_tag;
+  logic                  want_tag;
   logic [2:0]            take_slice;
   logic                  tag_available;
   logic [7:0]            free_tag;
@@ -146,7 +157,6 @@ module trf_top #(
   logic [7:0]            lookup_tag;
   logic                  lookup_in_use;
   logic [2:0]            lookup_slice;
-  logic [NUM_SLICES-1:0] cpl_target;
   logic                  cpl_port_valid;
   logic [31:0]           cpl_dropped;
   logic [31:0]           cpl_errors;
@@ -186,26 +196,39 @@ module trf_top #(
   trf_top_reset #(
     .NUM_SLICES (NUM_SLICES)
   ) u_reset (
-    .core_clk          (core_clk),
-    .fabric_clk        (fabric_clk),
-    .core_rst_n        (core_rst_n),
-    .fabric_rst_n      (fabric_rst_n),
-    .test_mode         (test_mode),
-    .core_rst_sync_n   (rst_n),
-    .fabric_rst_sync_n (fabric_rst_sync_n),
+    .core_clk           (core_clk),
+    .fabric_clk         (fabric_clk),
+    .core_rst_n         (core_rst_n),
+    .fabric_rst_n       (fabric_rst_n),
+    .test_mode          (test_mode),
+    .active_rst_n       (active_rst_n),
+    .regs_rst_n         (regs_rst_n),
+    .rreq_port_rst_n    (rreq_port_rst_n),
+    .tag_pool_rst_n     (tag_pool_rst_n),
+    .cpl_steer_rst_n    (cpl_steer_rst_n),
+    .pay_port_rst_n     (pay_port_rst_n),
+    .desc_steer_rst_n   (desc_steer_rst_n),
+    .io_rst_n           (io_rst_n),
+    .rreq_merge_rst_n   (rreq_merge_rst_n),
+    .pay_merge_rst_n    (pay_merge_rst_n),
+    .clock_rst_n        (clock_rst_n),
+    .slice_rst_n        (slice_rst_n),
+    .fabric_rst_sync_n  (fabric_rst_sync_n),
     .fabric_rst_early_n (fabric_rst_early_n),
-    .core_running      (core_running),
-    .slice_rst_n       (slice_rst_n)
+    .core_running       (core_running)
   );
 
   // Clock of the top's control logic. It runs in reset, while a slice is busy or a tag is in
   // use, from the edge that takes a completion beat, while a port holds a beat, and for
-  // ACTIVE_HOLD cycles after that so the slot chains drain.
-  assign active_trigger = (|slice_busy) || tags_active || cpl_valid || cpl_port_valid
-                          || pay_pending || rreq_pending;
+  // ACTIVE_HOLD cycles after that so the slot chains drain. The completion port's valid flop
+  // opens the gate itself in the cycle after it takes a beat, so cpl_valid does not have to
+  // reach the active flop across the spine in its own cycle.
+  assign active_trigger = (|slice_busy) || tags_active || cpl_port_valid || pay_pending
+                          || rreq_pending;
+  assign active_enable = active || cpl_port_valid;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!active_rst_n) begin
       active <= 1'b1;
       active_hold <= 5'(ACTIVE_HOLD);
     end else begin
@@ -220,7 +243,7 @@ module trf_top #(
 
   trf_clock_gate u_active_gate (
     .clk       (core_clk),
-    .enable    (active),
+    .enable    (active_enable),
     .test_mode (test_mode),
     .gclk      (clk)
   );
@@ -277,7 +300,7 @@ module trf_top #(
       .OUT_REGISTER  (k < PAY_STAGES - 1)
     ) u_merge (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (pay_merge_rst_n[k]),
       .test_mode      (test_mode),
       .local_busy     (slice_busy[FIRST +: LOCALS]),
       .ahead_busy     (east_busy[k + 1]),
@@ -301,7 +324,7 @@ module trf_top #(
     .LANDING_DELAY   (PAY_LANDING_DELAY)
   ) u_pay_port (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (pay_port_rst_n),
     .test_mode  (test_mode),
     .in_loading (pay_loading[PAY_STAGES]),
     .in_valid   (pay_chain_valid[PAY_STAGES]),
@@ -332,7 +355,7 @@ module trf_top #(
       .LANDING_DELAY (RREQ_LANDING_DELAY)
     ) u_merge (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (rreq_merge_rst_n[c]),
       .test_mode      (test_mode),
       .local_busy     (slice_busy[2 * c +: 2]),
       .ahead_busy     (west_busy[c]),
@@ -356,7 +379,7 @@ module trf_top #(
     .LANDING_DELAY (RREQ_LANDING_DELAY)
   ) u_rreq_port (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rreq_port_rst_n),
     .test_mode       (test_mode),
     .in_loading      (rreq_loading[0]),
     .in_valid        (rreq_chain_valid[0]),
@@ -366,7 +389,7 @@ module trf_top #(
     .tag_available   (tag_available),
     .tag             (free_tag),
     .quarantine_done (quarantine_done),
-    .take_tag        (take_tag),
+    .want_tag        (want_tag),
     .take_slice      (take_slice),
     .grant_valid     (grant_valid),
     .grant_slice     (grant_slice),
@@ -382,9 +405,9 @@ module trf_top #(
   ) u_tag_pool (
     .clk             (clk),
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (tag_pool_rst_n),
     .test_mode       (test_mode),
-    .take            (take_tag),
+    .want            (want_tag),
     .take_slice      (take_slice),
     .tag_available   (tag_available),
     .tag             (free_tag),
@@ -405,7 +428,7 @@ module trf_top #(
   ) u_cpl_steer (
     .core_clk      (core_clk),
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (cpl_steer_rst_n),
     .test_mode     (test_mode),
     .cpl_valid     (cpl_valid),
     .cpl_hdr       (cpl_hdr[8:0]),
@@ -414,7 +437,6 @@ module trf_top #(
     .lookup_tag    (lookup_tag),
     .lookup_in_use (lookup_in_use),
     .lookup_slice  (lookup_slice),
-    .target        (cpl_target),
     .port_valid    (cpl_port_valid),
     .slice_valid   (s_cpl_valid),
     .slice_hdr     (s_cpl_hdr),
@@ -428,7 +450,7 @@ module trf_top #(
     .NUM_SLICES (NUM_SLICES)
   ) u_desc_steer (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (desc_steer_rst_n),
     .test_mode   (test_mode),
     .desc_valid  (desc_valid),
     .desc_data   (desc_data[89:0]),
@@ -480,7 +502,7 @@ module trf_top #(
     .NUM_SLICES (NUM_SLICES)
   ) u_regs (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (regs_rst_n),
     .req            (reg_req),
     .req_addr       (reg_addr),
     .req_write      (reg_write),
@@ -523,7 +545,7 @@ module trf_top #(
     ) u_io (
       .core_clk        (core_clk),
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (io_rst_n[c]),
       .grant_valid     (grant_valid),
       .grant_slice     (grant_slice),
       .grant_tag       (grant_tag),
@@ -566,15 +588,16 @@ module trf_top #(
   end
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
-    assign slice_send[s] = desc_target[s] || cpl_target[s] || cfg_pending[s]
+    assign slice_send[s] = desc_target[s] || cfg_pending[s]
                            || (grant_valid && (grant_slice == 3'(s)));
 
     trf_slice_clock u_clock (
       .core_clk   (core_clk),
-      .rst_n      (rst_n),
+      .rst_n      (clock_rst_n[s]),
       .test_mode  (test_mode),
       .slice_busy (s_desc_busy[s]),
       .send       (slice_send[s]),
+      .send_late  (s_cpl_valid[s]),
       .busy       (slice_busy[s]),
       .slice_clk  (slice_clk[s])
     );
