@@ -21,7 +21,22 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
-.PHONY: all slice top model bench ci-place check-floorplan check-floorplan-bad synth-counts early images
+# A checkout is laid anew while build/ is kept, so a stage follows the content of its
+# sources, not their dates: it depends on a stamp that changes only with their hashes.
+STAMPS := $(BUILD)/stamps
+stamp = $(STAMPS)/$(1).sha
+
+define stamp_rule
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+FORCE:
+
+.PHONY: all slice top model bench test test-function test-flow ci-place check-floorplan check-floorplan-bad \
+  synth-counts early images fourstate fourstate-bad FORCE
 
 all: top
 
@@ -39,26 +54,35 @@ $(SLICE)/%: export BLOCK_LIBS := $(MACRO_LIBS)
 $(SLICE)/%: export SCAN_DOMAINS := {core_clk 0 $(SLICE_SCAN_CHAINS)}
 $(SLICE)/%: export SCAN_MAX := $(SLICE_SCAN_MAX)
 
-$(SLICE)/1_synth.v: $(SLICE_RTL) flow/synth.tcl flow/abc.script
+$(eval $(call stamp_rule,slice_synth,$(SLICE_RTL) flow/synth.tcl flow/abc.script flow/config.mk))
+$(eval $(call stamp_rule,slice_floorplan,flow/floorplan_slice.tcl flow/scan_swap.tcl flow/setup.tcl \
+  flow/sdc/trf_slice.func.sdc flow/config.mk))
+$(eval $(call stamp_rule,slice_pdn,flow/pdn_slice.tcl))
+$(eval $(call stamp_rule,slice_global_place,flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp_rule,slice_place,flow/place.tcl))
+$(eval $(call stamp_rule,slice_ci,flow/ci_checks.tcl))
+$(eval $(call stamp_rule,slice_abstract,flow/abstract.tcl))
+
+$(SLICE)/1_synth.v: $(call stamp,slice_synth)
 	@mkdir -p $(SLICE)
 	$(call run,RTL_FILES="$(SLICE_RTL)" BLACKBOXES="" BLACKBOX_FILES="" ABC_SCRIPT=flow/abc.script MACRO_LIBS="$(MACRO_LIBS)" \
 	  yosys -c flow/synth.tcl,$(SLICE)/1_synth.log)
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v flow/floorplan_slice.tcl flow/scan_swap.tcl flow/setup.tcl flow/sdc/trf_slice.func.sdc
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(call stamp,slice_floorplan)
 	$(call run,$(OPENROAD) flow/floorplan_slice.tcl,$(SLICE)/2_floorplan.log)
 
-$(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb flow/pdn_slice.tcl
+$(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb $(call stamp,slice_pdn)
 	$(call run,$(OPENROAD) flow/pdn_slice.tcl,$(SLICE)/3_pdn.log)
 
-$(SLICE)/4_global_place.odb: $(SLICE)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(SLICE)/4_global_place.odb: $(SLICE)/3_pdn.odb $(call stamp,slice_global_place)
 	$(call run,$(OPENROAD) flow/global_place.tcl,$(SLICE)/4_global_place.log)
 
-$(SLICE)/5_place.odb: $(SLICE)/4_global_place.odb flow/place.tcl
+$(SLICE)/5_place.odb: $(SLICE)/4_global_place.odb $(call stamp,slice_place)
 	$(call run,$(OPENROAD) flow/place.tcl,$(SLICE)/5_place.log)
 
 slice: $(SLICE)/5_place.odb
 
-$(SLICE)/ci_place.ok: $(SLICE)/4_global_place.odb flow/ci_checks.tcl
+$(SLICE)/ci_place.ok: $(SLICE)/4_global_place.odb $(call stamp,slice_ci)
 	$(call run,$(OPENROAD) flow/ci_checks.tcl,$(SLICE)/ci_place.log)
 	@grep "CI-PLACE" $(SLICE)/ci_place.log
 	@touch $@
@@ -66,7 +90,7 @@ $(SLICE)/ci_place.ok: $(SLICE)/4_global_place.odb flow/ci_checks.tcl
 ci-place: $(SLICE)/ci_place.ok
 
 # slice views for the top, one corner a session
-$(SLICE)/trf_slice_%.lib: $(SLICE)/5_place.odb flow/abstract.tcl
+$(SLICE)/trf_slice_%.lib: $(SLICE)/5_place.odb $(call stamp,slice_abstract)
 	$(call run,CORNER=$* $(OPENROAD) flow/abstract.tcl,$(SLICE)/abstract_$*.log)
 
 $(SLICE)/trf_slice.lef: $(SLICE)/trf_slice_SS.lib
@@ -99,22 +123,28 @@ $(TOP)/%: export SCAN_DOMAINS := {core_clk $(TOP_CHAINS_FIRST) $(TOP_CORE_SCAN_C
 $(TOP)/%: export SCAN_BLOCKS := trf_slice $(SLICE_SCAN_CHAINS)
 $(TOP)/%: export SCAN_MAX := $(SLICE_SCAN_MAX)
 
-$(TOP)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/abc.script
+$(eval $(call stamp_rule,top_synth,$(TOP_RTL) $(SLICE_RTL) flow/synth.tcl flow/abc.script flow/config.mk))
+$(eval $(call stamp_rule,top_floorplan,flow/floorplan_top.tcl flow/scan_swap.tcl flow/setup.tcl \
+  flow/sdc/trf_top.func.sdc flow/config.mk))
+$(eval $(call stamp_rule,top_pdn,flow/pdn_top.tcl))
+$(eval $(call stamp_rule,top_global_place,flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp_rule,top_place,flow/place.tcl))
+
+$(TOP)/1_synth.v: $(call stamp,top_synth)
 	@mkdir -p $(TOP)
 	$(call run,RTL_FILES="$(TOP_RTL)" BLACKBOXES=trf_slice BLACKBOX_FILES="$(SLICE_RTL)" ABC_SCRIPT=flow/abc.script MACRO_LIBS="$(MACRO_LIBS)" \
 	  yosys -c flow/synth.tcl,$(TOP)/1_synth.log)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SLICE)/trf_slice.lef $(SLICE)/trf_slice_SS.lib flow/floorplan_top.tcl \
-  flow/scan_swap.tcl flow/setup.tcl flow/sdc/trf_top.func.sdc
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SLICE)/trf_slice.lef $(SLICE)/trf_slice_SS.lib $(call stamp,top_floorplan)
 	$(call run,$(OPENROAD) flow/floorplan_top.tcl,$(TOP)/2_floorplan.log)
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn_top.tcl
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,top_pdn)
 	$(call run,$(OPENROAD) flow/pdn_top.tcl,$(TOP)/3_pdn.log)
 
-$(TOP)/4_global_place.odb: $(TOP)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(TOP)/4_global_place.odb: $(TOP)/3_pdn.odb $(call stamp,top_global_place)
 	$(call run,$(OPENROAD) flow/global_place.tcl,$(TOP)/4_global_place.log)
 
-$(TOP)/5_place.odb: $(TOP)/4_global_place.odb flow/place.tcl
+$(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(call stamp,top_place)
 	$(call run,$(OPENROAD) flow/place.tcl,$(TOP)/5_place.log)
 
 top: $(TOP)/5_place.odb
@@ -122,7 +152,7 @@ top: $(TOP)/5_place.odb
 # cell counts of both levels
 runs/synth_counts.rst: $(SLICE)/1_synth.v $(TOP)/1_synth.v scripts/synth_counts.py
 	python3 scripts/synth_counts.py --slice $(SLICE)/reports/synth_stat.json \
-	  --top $(TOP)/reports/synth_stat.json --slices $(NUM_SLICES) --out $@
+	  --top $(TOP)/reports/synth_stat.json --slices $(NUM_SLICES) --chains $(SLICE_SCAN_CHAINS) --out $@
 
 synth-counts: runs/synth_counts.rst
 
@@ -141,3 +171,28 @@ runs/trf_top_place.png: $(TOP)/5_place.odb scripts/layout_png.py
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(SLICE)/trf_slice.lef)" -rd out=$@
 
 images: runs/trf_slice_place.png runs/trf_top_place.png
+
+# four-state Icarus run of the synthesized netlists
+fourstate: $(SLICE)/1_synth.v $(TOP)/1_synth.v
+	PKG=$(PKG) SLICE_NETLIST=$(SLICE)/1_synth.v TOP_NETLIST=$(TOP)/1_synth.v scripts/fourstate.sh
+
+# The damaged case must fail the check; this target passes only if it does.
+fourstate-bad: $(SLICE)/1_synth.v $(TOP)/1_synth.v
+	@if PKG=$(PKG) SLICE_NETLIST=$(SLICE)/1_synth.v TOP_NETLIST=$(TOP)/1_synth.v scripts/fourstate.sh --case tests/cases/fourstate_desc_steer_reset.sed \
+	  > $(BUILD)/fourstate_bad.log 2>&1; then \
+	  echo "fourstate passed a damaged top"; exit 1; \
+	else \
+	  grep "netlist: unknown desc_ready" $(BUILD)/fourstate_bad.log && echo "fourstate failed the damaged top as it should"; \
+	fi
+
+# The CI test: sign-off checks of the sources at both levels, the slice through
+# placement with its own checks, and the early constraint checks of both levels.
+SIGNOFF_CI := lock,design,bench,mutants
+
+test: test-function test-flow
+
+test-function:
+	signoff run signoff/trf_top.toml -j 4 --only $(SIGNOFF_CI) --out $(BUILD)/ci/trf_top
+	signoff run signoff/trf_slice.toml -j 4 --only $(SIGNOFF_CI) --out $(BUILD)/ci/trf_slice
+
+test-flow: ci-place early check-floorplan check-floorplan-bad

@@ -274,7 +274,7 @@ receiver's input register a fixed number of cycles after that ready cycle: two f
 slice registers ``pay_ready`` before it steers its output queue. The receiver raises ready only for
 beats it has room for.
 
-The top's merges use single-cycle windows: each column raises a slice's ``rreq_ready`` or
+The top's merges use single-cycle windows: each merge stage raises a slice's ``rreq_ready`` or
 ``pay_ready`` for one cycle to offer it a free place in the chain, and a slice that has nothing to
 send lets the place go by. The slice's descriptor buffer keeps ``desc_ready`` high while it has room
 for four more descriptors beyond those already counted.

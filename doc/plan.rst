@@ -341,8 +341,11 @@ row when *s* is even and in the south row when it is odd.
        stage at the end of the lookup cycle, and the other columns a cycle later, behind a register
        at the spine centre.
    * - payload merge
-     - A registered chain from west to east with one stage per column, weighted as above with the
-       chain input counting the 2\ *c* slices west of column *c*. One 533-bit bus (data, QP,
+     - A registered chain from west to east, weighted as above with the chain input counting the
+       slices west of the stage. The first stage sits in column 1 and serves the four slices of
+       columns 0 and 1, each later column has one stage, and the slices of the last column feed the
+       east port's register or its six-beat queue directly. This keeps the payload's way from the
+       west slices to the port short enough for the latency bound. One 533-bit bus (data, QP,
        sideband, valid) runs in the spine. The slice number is put above the slice's QP row to form
        ``pay_qp``. The east port register with a skid buffer gives a true handshake on a registered
        ``pay_ready``.
@@ -537,7 +540,7 @@ step (worst case)                                                core cycles  fa
 request through the core synchronizer (2 flops and phase)        3
 register block decode and ``cfg_`` launch                        1
 ``cfg_`` to the slice (spine, column stage, slice input)          4
-wait for the memory walk (reset pipeline 3, walk 128)            131
+wait for the memory walk (reset tree 5, walk 128)                133
 access in the slice (row read, capture, check, write)            4
 ``cfg_ack`` back (slice output, column stage, spine)             4
 acknowledge register                                             1
@@ -545,10 +548,10 @@ acknowledge through the fabric synchronizer                                   3
 slave drops the request                                                       1
 request low through the core synchronizer, acknowledge drops     4
 acknowledge low through the fabric synchronizer                               3
-total                                                            152          7
+total                                                            154          7
 ================================================================ ============ ==============
 
-That is 152 × 1.25 + 7 × 2.5 = 207.5 ns. We set the minimum to 320 ns, which leaves room for the
+That is 154 × 1.25 + 7 × 2.5 = 210 ns. We set the minimum to 320 ns, which leaves room for the
 stage counts of the RTL:
 
 ================ ===================================== ======================
