@@ -61,7 +61,8 @@ SLICE_LAYERS := M2-M6
 TOP_LAYERS := M2-M7
 
 # placement
-PLACE_DENSITY := 0.62
+# The placer's own floor for this density is about 0.69 of the free area.
+PLACE_DENSITY := 0.72
 # The placer's timing mode rebuffers every driver in each timing iteration; on
 # the 180,000-cell slice one iteration had not ended after 34 minutes, so the
 # slice is placed for wire length and timing is repaired right after.

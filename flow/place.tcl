@@ -6,8 +6,8 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 estimate_parasitics -placement
 
 # test_mode and scan_en are constants in the functional SDC, and buffer_ports and
-# repair_design pass over a constant net; left alone, scan_en reached every scan
-# flop with a slew of 11 ns. They are repaired with the case analysis lifted.
+# repair_design pass over a constant net; left alone, test_mode reached the top's
+# reset gate with a slew of 282 ns. They are repaired with the case analysis lifted.
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs
 repair_design
@@ -18,6 +18,10 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
+
+# Timing repair leaves a few slews just over the limit; one more electrical pass
+# takes them back before the final legalization.
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,9 +2,10 @@
 #
 # The flops of each clock domain are cut into vertical stripes of equal count, one
 # stripe a chain. A chain climbs the west half of its stripe and comes back down
-# the east half, so that both of its ends lie near the pins on the spine edge.
-# A synchroniser's first stage is always followed by its second stage, so that
-# no chain ends on it and its output feeds no other flop.
+# the east half, so that both of its ends lie near the south edge, and its scan
+# ports then move along that edge to those ends. A synchroniser's first stage is
+# always followed by its second stage, so that no chain ends on it and its output
+# feeds no other flop.
 #
 # Chain sets come from SCAN_DOMAINS: a list of {clock_port first_port_bit count}.
 set block [ord::get_db_block]
@@ -121,27 +122,26 @@ foreach inst [$block getInsts] {
   dict lappend flops $root [list $inst $x $y]
 }
 
-# Second stage of each synchroniser, found through the first stage's QN net and
-# the inverter that mapping may have put behind it.
+# Second stage of each synchroniser, by the names in the wrappers: meta is the
+# first stage, and q (trf_sync2) or sync (trf_reset_sync) beside it the second.
 set followers {}
 set seconds {}
+set stages {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || ![regexp {(^|[./])meta$} [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] &&
+      [regexp {^(.*)/(meta|q|sync)(\$_[A-Z0-9_]+)?$} [$inst getName] -> prefix stage]} {
+    dict set stages $prefix $stage $inst
+  }
+}
+dict for {prefix found} $stages {
+  if {![dict exists $found meta]} {
     continue
   }
-  set nets [list [[$inst findITerm QN] getNet]]
-  foreach term [[lindex $nets 0] getITerms] {
-    if {[string match INV* [[[$term getInst] getMaster] getName]] && ![$term isOutputSignal]} {
-      lappend nets [[[$term getInst] findITerm Y] getNet]
-    }
-  }
-  foreach net $nets {
-    foreach term [$net getITerms] {
-      set load [$term getInst]
-      if {[[$term getMTerm] getName] eq "D" && [string match SDFH* [[$load getMaster] getName]]} {
-        dict set followers [$inst getName] $load
-        dict set seconds [$load getName] 1
-      }
+  foreach stage {q sync} {
+    if {[dict exists $found $stage]} {
+      set second [dict get $found $stage]
+      dict set followers [[dict get $found meta] getName] $second
+      dict set seconds [$second getName] 1
     }
   }
 }

@@ -22,9 +22,13 @@ top, about 21,000 in a slice), so it had the same fault.
 Fix: the placement stage lifts the case analysis on both ports for port buffering
 and electrical repair, and sets it again before timing repair.
 
+The run after the fix also took a newer RTL (commit 44b251b), so the figures
+below show both changes together.
+
 ==================== ========== ===========
 figure               before     after
 ==================== ========== ===========
-worst setup slack    -1,167 ps  see runs.rst
-total negative slack -617 ns    see runs.rst
+worst setup slack    -1,167 ps  -233 ps
+total negative slack -610 ns    -2.3 ns
+violating endpoints  1,538      25
 ==================== ========== ===========

@@ -20,6 +20,7 @@ parser.add_argument("--slice", required=True)
 parser.add_argument("--top")
 parser.add_argument("--slices", type=int, required=True)
 parser.add_argument("--chain-flops", type=int, default=450)
+parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -33,7 +34,6 @@ for level, path in levels:
     flops = count(cells, r"DFF|SDF")
     gates = count(cells, r"ICG")
     slvt = count(cells, r".*_ASAP7_75t_SL$")
-    macro_area = 0.0
     rows.append({
         "level": level,
         "cells": standard,
@@ -66,8 +66,11 @@ with open(args.out, "w") as out:
         if i == 0:
             out.write(rule + "\n")
     out.write(rule + "\n\n")
-    out.write(f"Slice scan chains: ceil({slice_row['flops']:,} / {args.chain_flops}) = {chains}.\n")
+    longest = math.ceil(slice_row["flops"] / args.chains)
+    out.write(f"The slice has {args.chains} scan chains, fixed at the first synthesis. This "
+              f"netlist would give\nceil({slice_row['flops']:,} / {args.chain_flops}) = {chains}, "
+              f"and its longest chain holds {longest:,} flops.\n")
     if len(rows) > 1:
         out.write(f"Placed standard cells with {args.slices} slices: "
                   f"{args.slices} x {slice_row['cells']:,} + {rows[1]['cells']:,} = {placed:,}.\n")
-print(f"slice flops {slice_row['flops']} chains {chains}")
+print(f"slice flops {slice_row['flops']} chains {chains} of {args.chains}")

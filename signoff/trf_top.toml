@@ -55,6 +55,14 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# In functional mode the chains' ends still carry register outputs; they keep the
+# descriptors' budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[macro]]
 name = "trf_slice"
 lef = "$slice/trf_slice.lef"

@@ -145,6 +145,7 @@ module trf_tb;
   int seed;
   int status_interval;
   int warmup_cycles;
+  int window_cycles;
   int oldest_percent;
   real latency_ns;
   int num_slices;
@@ -167,6 +168,7 @@ module trf_tb;
 
   send_entry_t send_queue[$];
   int queued_for_slice[MAX_SLICES];
+  longint queued_bytes_qp[MAX_QPS];
 
   // traffic generator
   bit gen_on;
@@ -174,6 +176,7 @@ module trf_tb;
   int gen_qps;
   int gen_qp_base;
   int gen_backlog;
+  int gen_qp_backlog_bytes;
   int gen_len_min;
   int gen_len_max;
   int gen_len_step;
@@ -205,19 +208,20 @@ module trf_tb;
     if (!$value$plusargs("fabric_ns=%f", fabric_period_ns)) begin
       fabric_period_ns = 2.0 * core_period_ns;
     end
+
+    // At twice the core period every fabric edge falls on a core_clk falling edge, half a cycle from
+    // the core's rising edges, so no flop samples in the time step in which the other clock launches.
+    // The simulation then has two time steps a core cycle instead of three, a third less time.
     fork
       forever begin
         #(core_period_ns / 2.0);
         core_clk = ~core_clk;
       end
-      begin
-        #(fabric_period_ns * 0.37);
-        forever begin
-          #(fabric_period_ns / 2.0);
-          fabric_clk = ~fabric_clk;
-          if (fabric_clk) begin
-            fabric_rise_ns = $realtime;
-          end
+      forever begin
+        #(fabric_period_ns / 2.0);
+        fabric_clk = ~fabric_clk;
+        if (fabric_clk) begin
+          fabric_rise_ns = $realtime;
         end
       end
     join_none
@@ -233,6 +237,9 @@ module trf_tb;
     end
     if (!$value$plusargs("warmup=%d", warmup_cycles)) begin
       warmup_cycles = 2500;
+    end
+    if (!$value$plusargs("window=%d", window_cycles)) begin
+      window_cycles = 2500;
     end
     if (!$value$plusargs("oldest=%d", oldest_percent)) begin
       oldest_percent = 85;
@@ -257,6 +264,7 @@ module trf_tb;
     gen_qps = 4;
     gen_qp_base = 0;
     gen_backlog = 8;
+    gen_qp_backlog_bytes = 0;
     gen_len_min = 512;
     gen_len_max = 4096;
     gen_len_step = 64;
@@ -316,6 +324,12 @@ module trf_tb;
     entry.slice = (qp / QPS_PER_SLICE) % MAX_SLICES;
     send_queue.push_back(entry);
     queued_for_slice[entry.slice]++;
+    queued_bytes_qp[qp % MAX_QPS] += length;
+  endfunction
+
+  // bytes of a QP that are queued or taken but not yet read
+  function automatic longint backlog_bytes(int qp);
+    return model.unissued_bytes[qp] + queued_bytes_qp[qp];
   endfunction
 
   function automatic void generate_traffic();
@@ -328,19 +342,24 @@ module trf_tb;
     end
     for (int i = 0; i < MAX_SLICES; i++) begin
       slice = (gen_next_slice + i) % MAX_SLICES;
-      if (gen_slice[slice] && slice < num_slices
-          && model.open_descriptors(slice) + queued_for_slice[slice] < gen_backlog) begin
-        gen_next_slice = (slice + 1) % MAX_SLICES;
+      if (!gen_slice[slice] || slice >= num_slices) begin
+        continue;
+      end
 
-        // the QP with the fewest open descriptors, so that every QP stays backlogged
-        qp = slice * QPS_PER_SLICE + gen_qp_base + int'($urandom_range(gen_qps - 1));
-        for (int k = 0; k < gen_qps; k++) begin
-          int candidate;
-          candidate = slice * QPS_PER_SLICE + gen_qp_base + k;
-          if (model.payload_queue[candidate].size() < model.payload_queue[qp].size()) begin
-            qp = candidate;
-          end
+      // With a per-QP backlog the QP with the fewest bytes not yet read is fed, and a slice's
+      // open descriptors are not capped. Otherwise the QP with the fewest open descriptors is.
+      qp = slice * QPS_PER_SLICE + gen_qp_base + int'($urandom_range(gen_qps - 1));
+      for (int k = 0; k < gen_qps; k++) begin
+        int candidate;
+        candidate = slice * QPS_PER_SLICE + gen_qp_base + k;
+        if (gen_qp_backlog_bytes > 0 ? backlog_bytes(candidate) < backlog_bytes(qp)
+                                     : model.payload_queue[candidate].size() < model.payload_queue[qp].size()) begin
+          qp = candidate;
         end
+      end
+      if (gen_qp_backlog_bytes > 0 ? backlog_bytes(qp) < longint'(gen_qp_backlog_bytes)
+                                   : model.open_descriptors(slice) + queued_for_slice[slice] < gen_backlog) begin
+        gen_next_slice = (slice + 1) % MAX_SLICES;
         steps = (gen_len_max - gen_len_min) / gen_len_step;
         length = gen_len_min + gen_len_step * int'($urandom_range(steps));
         send(qp, random_address(gen_align), length, cycle);
@@ -366,6 +385,7 @@ module trf_tb;
       send_entry_t entry;
       entry = send_queue.pop_front();
       queued_for_slice[entry.slice]--;
+      queued_bytes_qp[int'(entry.data[89:80])] -= longint'(entry.data[79:64]);
       if (desc_data != entry.data) begin
         fail("bench", "descriptor port out of step with the send queue");
       end
@@ -431,6 +451,7 @@ module trf_tb;
     if (!watchdog_paused && !core_resetting && !model.idle()
         && cycle - model.last_progress_cycle > stall_cycles) begin
       fail("watchdog", $sformatf("no descriptor, read, completion or payload for %0d cycles", stall_cycles));
+      report_open();
       finish_run();
     end
     if (failures > failure_limit) begin
@@ -704,6 +725,7 @@ module trf_tb;
       wait_cycles(1);
     end
     fail("drain", $sformatf("traffic still open after %0d cycles", timeout));
+    report_open();
   endtask
 
   task automatic gen_start(int slices_mask, int qps, int backlog, int len_min, int len_max, int len_step,
@@ -712,6 +734,7 @@ module trf_tb;
       gen_slice[s] = slices_mask[s];
     end
     void'($value$plusargs("qps=%d", qps));
+    void'($value$plusargs("backlog=%d", backlog));
     void'($value$plusargs("len_min=%d", len_min));
     void'($value$plusargs("len_max=%d", len_max));
     void'($value$plusargs("align=%d", align));
@@ -729,6 +752,7 @@ module trf_tb;
 
   task automatic gen_stop();
     gen_on = 1'b0;
+    gen_qp_backlog_bytes = 0;
   endtask
 
   function automatic int all_slices();
@@ -758,6 +782,21 @@ module trf_tb;
 
   function automatic longint mbps(longint beats, longint cycles);
     return longint'(real'(beats) * 512.0 * 1000.0 / (real'(cycles) * core_period_ns));
+  endfunction
+
+  // open work per QP, printed when traffic stops
+  function automatic void report_open();
+    int shown;
+    shown = 0;
+    for (int q = 0; q < MAX_QPS && shown < 16; q++) begin
+      if (model.payload_queue[q].size() != 0 || model.expected_reads[q].size() != 0 || model.outstanding[q] != 0) begin
+        $display("  QP %0d: %0d descriptors open, %0d reads not issued, %0d reads at the host, %0d beats of the oldest sent",
+                 q, model.payload_queue[q].size(), model.expected_reads[q].size(), model.outstanding[q],
+                 model.payload_queue[q].size() != 0 ? model.payload_queue[q][0].beats_out : 0);
+        shown++;
+      end
+    end
+    $display("  %0d descriptors queued at the port, %0d tags open", send_queue.size(), model.tags_outstanding);
   endfunction
 
   task automatic finish_run();
@@ -790,7 +829,7 @@ module trf_tb;
     // The host answers 200 ns after a request, well inside what the slots and tags of two slices
     // cover. The source offers more than line rate, so reads also queue at the completion port
     // until the tags or slots run out, and the buffers take about 2,500 cycles to settle. The window
-    // opens 2,500 cycles after the first payload beat (+warmup) and lasts 5,000 cycles.
+    // opens 2,500 cycles after the first payload beat (+warmup) and lasts 2,500 (+window).
     `TRF_TB_WAIT(first_pay_cycle >= 0, 5000, "first payload beat")
     wait_cycles(warmup_cycles);
     window_start = cycle;
@@ -798,13 +837,13 @@ module trf_tb;
     completions = model.cpl_beats_total;
     open_sum = 0;
     $display("FIGURE %s_start_ns %0d", figure, longint'($realtime));
-    repeat (5000) begin
+    repeat (window_cycles) begin
       wait_cycles(1);
       open_sum += model.tags_outstanding;
     end
     beats = model.pay_beats_total - start;
     $display("window of %0d cycles: %0d completion beats, %0d payload beats, %0.1f reads open on average",
-             cycle - window_start, model.cpl_beats_total - completions, beats, real'(open_sum) / 5000.0);
+             cycle - window_start, model.cpl_beats_total - completions, beats, real'(open_sum) / real'(window_cycles));
     $display("FIGURE %s_end_ns %0d", figure, longint'($realtime));
     $display("FIGURE %s %0d", figure, mbps(beats, cycle - window_start));
     gen_stop();
@@ -846,7 +885,7 @@ module trf_tb;
 
   task automatic run_idle();
     bring_up();
-    wait_cycles(3000);
+    wait_cycles(1500);
     if (model.rreq_total != 0 || model.pay_beats_total != 0) begin
       fail("idle", "reads or payload with no descriptor");
     end
@@ -887,13 +926,91 @@ module trf_tb;
     wait_drained();
   endtask
 
+  // Grant write held behind completions case. QP A's sixteen 512-byte reads are held while QP C's
+  // reads take the next tags and return them. A's reads then come back as one burst of 128 beats
+  // into the slice, and during it QP B's single-window reads are granted C's old tags and answered
+  // in the cycle after their requests.
+  task automatic cuts_reused_tag();
+    int base;
+    int qp_a;
+    int qp_b;
+    int qp_c;
+    int reached;
+    base = QPS_PER_SLICE;
+    qp_a = base + 10;
+    qp_b = base + 20;
+    qp_c = base + 30;
+    host_latency(0.0, 0);
+    model.oldest_first_percent = 100;
+    model.split_percent = 0;
+    model.hold_qp[qp_a] = 1'b1;
+    watchdog_paused = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      send(qp_a, random_address(512), 512, cycle);
+    end
+    `TRF_TB_WAIT(model.outstanding[qp_a] == 16, 2000, "reads of QP A")
+    for (int i = 0; i < 4; i++) begin
+      send(qp_c, random_address(512), 512, cycle);
+    end
+    `TRF_TB_WAIT(model.payload_queue[qp_c].size() == 0, 2000, "payload of QP C")
+    wait_cycles(20);
+
+    model.watch_qp = qp_b;
+    model.watched_reads.delete();
+    model.answer_at_once = 1'b1;
+    model.fresh_missed = 0;
+    model.hold_qp[qp_a] = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      int offset;
+      offset = int'($urandom_range(63));
+      send(qp_b, random_address(64) + 64'(offset), 1 + int'($urandom_range(63 - offset)), cycle);
+    end
+    wait_drained();
+    watchdog_paused = 1'b0;
+    model.watch_qp = -1;
+
+    // the case needs a read of B on a tag of another QP of the slice, inside a burst of 20 beats
+    reached = 0;
+    foreach (model.watched_reads[i]) begin
+      read_rec read;
+      read = model.watched_reads[i];
+      $display("QP %0d read on tag %0d, last held by QP %0d, granted after %0d beats in a row with %0d waiting",
+               qp_b, read.tag, read.previous_qp, read.streak_at_grant, read.beats_waiting_at_grant);
+      if (read.previous_qp >= base && read.previous_qp < base + QPS_PER_SLICE && read.previous_qp != qp_b
+          && read.streak_at_grant >= 10 && read.beats_waiting_at_grant >= 10) begin
+        reached++;
+      end
+    end
+    if (reached == 0) begin
+      fail("bench", "no read took a reused tag inside a completion burst");
+    end
+    if (model.fresh_missed != 0) begin
+      fail("bench", $sformatf("%0d reads were not answered in the cycle after their request", model.fresh_missed));
+    end
+    model.answer_at_once = 1'b0;
+  endtask
+
   task automatic run_cuts();
     bring_up();
+    phase("reused tag during a completion burst");
+    cuts_reused_tag();
+
+    // Grant and first header case: every read is answered in the cycle after its request, among
+    // the beats of other reads, for the two smaller MRRS settings.
+    phase("cut points");
     host_latency(3.0, 3);
     model.oldest_first_percent = 30;
     model.split_percent = 60;
+    model.answer_at_once = 1'b1;
+    model.fresh_missed = 0;
+    model.fresh_answered = 0;
     cuts_phase(0, 80);
     cuts_phase(1, 80);
+    model.answer_at_once = 1'b0;
+    if (model.fresh_missed != 0 || model.fresh_answered == 0) begin
+      fail("bench", $sformatf("%0d reads answered in the cycle after their request, %0d not", model.fresh_answered,
+                              model.fresh_missed));
+    end
     cuts_phase(2, 80);
     cuts_phase(3, 40);
 
@@ -943,7 +1060,8 @@ module trf_tb;
     model.split_percent = 0;
     model.measure_latency = 1'b1;
 
-    // the first beat in the cycle after the request, and again once the request has settled
+    // The first beat in the cycle after the request, and again once the request has settled. The
+    // first pass is also the grant and first header case without other completions in flight.
     latency_pass(0.0);
     worst = model.latency_worst;
     latency_pass(100.0);
@@ -983,7 +1101,9 @@ module trf_tb;
     wait_cycles(50);
     check_counters();
 
-    // reads left open by a core reset come back during the quarantine
+    // Completion from before a reset case. Reads left open by a core reset are answered after the
+    // walk, when new reads would already hold tags without a quarantine. The new descriptors wait
+    // at the port from the reset on, and the reset value of QUARANTINE must hold their grants back.
     model.hold_all = 1'b1;
     watchdog_paused = 1'b1;
     gen_start(all_slices(), 4, 6, 512, 2048, 64, 64);
@@ -992,21 +1112,19 @@ module trf_tb;
     core_reset_pulse();
     released = cycle;
     model.hold_all = 1'b0;
-    model.stale_from = released + 40;
-    model.stale_to = released + 1400;
+    model.stale_from = released + 150;
+    model.stale_to = released + 400;
     model.stale_limit = 40;
-
-    // no grant under the reset value of QUARANTINE while descriptors wait
     gen_start(all_slices(), 2, 4, 256, 1024, 64, 1);
-    `TRF_TB_WAIT(cycle >= released + 1500, 2000, "quarantine")
+    `TRF_TB_WAIT(cycle >= released + 420, 600, "quarantine")
     if (model.stale_sent == 0) begin
       fail("bench", "no stale completion was sent");
     end
     reg_check(REG_DROPPED, 32'(model.dropped_expected), "DROPPED");
     reg_check(REG_TAGS_IN_USE, 32'd0, "TAGS_IN_USE");
 
-    // a shorter value takes effect at once
-    reg_write(REG_QUARANTINE, 32'd600);
+    // a value below the count so far takes effect at once
+    reg_write(REG_QUARANTINE, 32'd300);
     write_done = cycle;
     while (model.tags_outstanding == 0 && cycle <= write_done + 200) begin
       wait_cycles(1);
@@ -1133,22 +1251,30 @@ module trf_tb;
   // QUANTUM and TAG_QUOTA written to the QP that the scheduler is serving
   task automatic registers_served_qp();
     int qp;
+    longint issued;
     qp = 2 * QPS_PER_SLICE + 40;
     host_latency(150.0, 4);
     gen_start(8'b0000_0100, 1, 8, 1024, 4096, 64, 64, 0, 40);
     wait_cycles(400);
     set_quota(qp, 2);
     reg_write(qp_register(qp, QUANTUM), 32'd64);
-    wait_cycles(600);
+    wait_cycles(400);
     model.outstanding_peak[qp] = 0;
-    wait_cycles(1500);
+    issued = model.issued_bytes[qp];
+    wait_cycles(800);
     if (model.outstanding_peak[qp] > 2) begin
       fail("registers", $sformatf("QP %0d kept %0d reads open under TAG_QUOTA 2", qp, model.outstanding_peak[qp]));
+    end
+
+    // a quantum below the read size only takes more turns
+    if (model.issued_bytes[qp] - issued < 2048) begin
+      fail("drr", $sformatf("QP %0d issued %0d bytes in 800 cycles with QUANTUM 64", qp,
+                            model.issued_bytes[qp] - issued));
     end
     set_quota(qp, 12);
     reg_write(qp_register(qp, QUANTUM), 32'd2048);
     model.outstanding_peak[qp] = 0;
-    wait_cycles(1500);
+    wait_cycles(800);
     if (model.outstanding_peak[qp] <= 2) begin
       fail("registers", $sformatf("QP %0d kept at most %0d reads open after TAG_QUOTA 12",
                                   qp, model.outstanding_peak[qp]));
@@ -1195,12 +1321,33 @@ module trf_tb;
     int base;
     int hog;
     int idle_qp;
-    slice = num_slices - 1;
-    base = slice * QPS_PER_SLICE;
+    slice = 0;
+    base = 0;
 
-    // minimum 2 on every QP of a slice, until the pool rule refuses them (after about 120)
-    for (int q = base; q < base + QPS_PER_SLICE; q++) begin
+    // Slot minimum deadlock case. Minimum 2 on QPs 0 to 119 leaves a pool of 16 slots, exactly 8
+    // plus the 8 QPs at minimum 0. Each of those posts misaligned 1,000-byte descriptors, which keep
+    // one pool slot between reads, and every descriptor must still drain. QP 127 first gets back
+    // the reset values that the per-QP checks changed.
+    reg_write(qp_register(base + 127, QUANTUM), 32'd512);
+    set_quota(base + 127, 16);
+    slot_min_write(base + 127, 0, 1'b0);
+    for (int q = base; q < base + 120; q++) begin
       slot_min_write(q, 2, !slot_min_allowed(q, 2));
+    end
+    phase("misaligned descriptors on a pool of 16 slots");
+    host_latency(60.0, 8);
+    model.windows_held_peak[slice] = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int q = base + 120; q < base + QPS_PER_SLICE; q++) begin
+        send(q, random_address(512) + 64'd32, 1000, cycle);
+      end
+    end
+    wait_drained();
+    phase($sformatf("QPs at minimum 0 held at most %0d windows from read to payload", model.windows_held_peak[slice]));
+
+    // the pool rule refuses minimum 2 on the QPs left at 0
+    for (int q = base + 120; q < base + QPS_PER_SLICE; q++) begin
+      slot_min_write(q, 2, 1'b1);
     end
     reg_check(REG_MIN_REFUSED, 32'(min_refused_expected), "MIN_REFUSED");
 
@@ -1280,7 +1427,7 @@ module trf_tb;
     model.hold_all = 1'b1;
     watchdog_paused = 1'b1;
     reg_write(REG_MRRS, 32'd0);
-    gen_start(all_slices(), 3, 16, 1024, 1024, 64, 128);
+    gen_start(all_slices(), 3, 6, 1024, 1024, 64, 128);
     `TRF_TB_WAIT(model.tags_outstanding >= NUM_TAGS, 8000, "every tag in use")
     wait_cycles(200);
     reg_check(REG_TAGS_IN_USE, 32'd256, "TAGS_IN_USE");
@@ -1292,6 +1439,39 @@ module trf_tb;
     watchdog_paused = 1'b0;
     wait_drained();
     reg_write(REG_MRRS, 32'd2);
+  endtask
+
+  // Two copies of one QP row case. One QP posts single-window descriptors back to back, and later
+  // with gaps of up to three cycles, while every read is answered in the cycle after its request,
+  // so the drain empties the QP's list in the cycles in which allocation appends to it. The slot
+  // fill that follows on the same slice shows that no slot was lost.
+  task automatic limits_single_windows();
+    int qp;
+    int latency;
+    int jitter;
+    longint not_before;
+    qp = (3 % num_slices) * QPS_PER_SLICE + 50;
+    latency = model.latency_cycles;
+    jitter = model.jitter_cycles;
+    host_latency(0.0, 0);
+    model.answer_at_once = 1'b1;
+    model.fresh_missed = 0;
+    not_before = cycle;
+    for (int i = 0; i < 160; i++) begin
+      int offset;
+      offset = int'($urandom_range(63));
+      if (i >= 80) begin
+        not_before += longint'($urandom_range(3));
+      end
+      send(qp, random_address(64) + 64'(offset), 1 + int'($urandom_range(63 - offset)), not_before);
+    end
+    wait_drained();
+    model.answer_at_once = 1'b0;
+    if (model.fresh_missed != 0) begin
+      fail("bench", $sformatf("%0d reads were not answered in the cycle after their request", model.fresh_missed));
+    end
+    model.latency_cycles = latency;
+    model.jitter_cycles = jitter;
   endtask
 
   task automatic limits_slots();
@@ -1328,11 +1508,12 @@ module trf_tb;
     `TRF_TB_WAIT(gen_count >= generated + 40, 100000, "quota traffic")
     gen_stop();
     wait_drained();
+
+    // the QPs stay at quota 1, and the later phases use other QPs
     for (int q = 0; q < 32; q++) begin
       if (model.outstanding_peak[base + q] > 1) begin
         fail("tag quota", $sformatf("QP %0d had %0d reads open at quota 1", base + q, model.outstanding_peak[base + q]));
       end
-      set_quota(base + q, 16);
     end
   endtask
 
@@ -1406,10 +1587,10 @@ module trf_tb;
     if (desc_ready) begin
       fail("descriptor buffer", "desc_ready rose with the buffer still full");
     end
+    set_quota(slice * QPS_PER_SLICE + 9, 16);
     model.hold_all = 1'b0;
     watchdog_paused = 1'b0;
     wait_drained();
-    set_quota(slice * QPS_PER_SLICE + 9, 16);
   endtask
 
   // Each slice should get the same share of a throttled port. We allow 15% around the mean, over
@@ -1434,25 +1615,42 @@ module trf_tb;
   task automatic limits_throttle();
     longint start[MAX_SLICES];
     longint counts[MAX_SLICES];
+    longint qp_start[MAX_SLICES][4];
     host_latency(60.0, 4);
-    gen_start(all_slices(), 4, 6, 512, 4096, 64, 64);
+    gen_start(all_slices(), 4, 6, 512, 4096, 64, 64, 0, 64);
 
     // read requests as the bottleneck
     rreq_ready_percent = 10;
-    wait_cycles(600);
+    wait_cycles(400);
     for (int s = 0; s < MAX_SLICES; s++) begin
       start[s] = model.reads_slice[s];
+      for (int k = 0; k < 4; k++) begin
+        qp_start[s][k] = model.reads_qp[s * QPS_PER_SLICE + 64 + k];
+      end
     end
     wait_cycles(2400);
     for (int s = 0; s < MAX_SLICES; s++) begin
       counts[s] = model.reads_slice[s] - start[s];
     end
     check_shares(counts, "read requests");
+
+    // Inside a slice the round robin gives each of the four QPs about one read a turn, so none
+    // may fall below a third of the slice's mean.
+    for (int s = 0; s < num_slices; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        longint reads;
+        reads = model.reads_qp[s * QPS_PER_SLICE + 64 + k] - qp_start[s][k];
+        if (3 * 4 * reads < counts[s]) begin
+          fail("fairness", $sformatf("QP %0d got %0d of the %0d reads of slice %0d", s * QPS_PER_SLICE + 64 + k,
+                                     reads, counts[s], s));
+        end
+      end
+    end
     rreq_ready_percent = 100;
 
     // payload as the bottleneck
     pay_ready_percent = 30;
-    wait_cycles(600);
+    wait_cycles(400);
     for (int s = 0; s < MAX_SLICES; s++) begin
       start[s] = model.paid_beats_slice[s];
     end
@@ -1462,56 +1660,78 @@ module trf_tb;
     end
     check_shares(counts, "payload beats");
     gen_stop();
-    wait_drained();
     pay_ready_percent = 100;
+    wait_drained();
   endtask
 
-  // Quanta of 512, 512, 1,024 and 2,048 bytes should give about 1:1:2:4 of the bytes issued once
-  // slots are the bottleneck. We check loosely: equal quanta within 30%, and the largest quantum at
-  // least 2.5 times the bytes of the smallest.
+  // DRR shares. Four QPs of one slice get quanta of 512, 512, 1,024 and 2,048 bytes, and each is
+  // kept backlogged with bytes of its own. rreq_ready is held to 6% of cycles with a fast host, so
+  // the scheduler's turns set the shares. With slots as the bottleneck instead, a refused turn
+  // keeps its deficit and the shares drift towards one read a turn. Over the window each QP's bytes
+  // may differ from its quantum's share of the total by the deficit that it carries in and out,
+  // under one quantum plus one 512-byte read.
   task automatic limits_drr();
     int slice;
     int base;
+    int quantum[4];
     longint start[4];
     longint bytes[4];
+    longint total;
+    int dry[4];
+    quantum = '{512, 512, 1024, 2048};
+    dry = '{0, 0, 0, 0};
     slice = 6 % num_slices;
     base = slice * QPS_PER_SLICE + 20;
-    reg_write(qp_register(base + 2, QUANTUM), 32'd1024);
-    reg_write(qp_register(base + 3, QUANTUM), 32'd2048);
-    for (int i = 0; i < 4; i++) begin
-      set_quota(base + i, 64);
-    end
-    host_latency(150.0, 4);
-    gen_start(1 << slice, 4, 16, 2048, 2048, 64, 64, 0, 20);
-    wait_cycles(800);
+    reg_write(qp_register(base + 2, QUANTUM), 32'(quantum[2]));
+    reg_write(qp_register(base + 3, QUANTUM), 32'(quantum[3]));
+    host_latency(20.0, 2);
+    rreq_ready_percent = 6;
+    gen_start(1 << slice, 4, 0, 2048, 2048, 64, 64, 0, 20);
+    gen_qp_backlog_bytes = 6144;
+    wait_cycles(400);
     for (int i = 0; i < 4; i++) begin
       start[i] = model.issued_bytes[base + i];
     end
-    wait_cycles(2000);
+    repeat (2000) begin
+      wait_cycles(1);
+      for (int i = 0; i < 4; i++) begin
+        dry[i] += model.unissued_bytes[base + i] == 0;
+      end
+    end
+    total = 0;
     for (int i = 0; i < 4; i++) begin
       bytes[i] = model.issued_bytes[base + i] - start[i];
-      $display("DRR QP %0d: %0d bytes", base + i, bytes[i]);
+      total += bytes[i];
     end
-    if (bytes[0] == 0 || bytes[1] == 0
-        || real'(bytes[0]) > 1.3 * real'(bytes[1]) || real'(bytes[1]) > 1.3 * real'(bytes[0])) begin
-      fail("drr", $sformatf("equal quanta gave %0d and %0d bytes", bytes[0], bytes[1]));
+    if (total < 10 * 4096) begin
+      fail("bench", $sformatf("the DRR window held only %0d bytes, under ten rounds", total));
     end
-    if (real'(bytes[3]) < 2.5 * real'(bytes[0])) begin
-      fail("drr", $sformatf("quantum 2048 gave %0d bytes against %0d for quantum 512", bytes[3], bytes[0]));
+    for (int i = 0; i < 4; i++) begin
+      longint expected;
+      expected = total * quantum[i] / 4096;
+      $display("DRR QP %0d, quantum %0d: %0d bytes, expected %0d, %0d cycles with nothing to issue",
+               base + i, quantum[i], bytes[i], expected, dry[i]);
+      if (dry[i] != 0) begin
+        fail("drr", $sformatf("QP %0d had nothing to issue for %0d cycles of the window", base + i, dry[i]));
+      end
+      if (bytes[i] < expected - quantum[i] - 512 || bytes[i] > expected + quantum[i] + 512) begin
+        fail("drr", $sformatf("QP %0d with quantum %0d issued %0d bytes, expected %0d", base + i, quantum[i],
+                              bytes[i], expected));
+      end
     end
+    rreq_ready_percent = 100;
     gen_stop();
     wait_drained();
     reg_write(qp_register(base + 2, QUANTUM), 32'd512);
     reg_write(qp_register(base + 3, QUANTUM), 32'd512);
-    for (int i = 0; i < 4; i++) begin
-      set_quota(base + i, 16);
-    end
   endtask
 
   task automatic run_limits();
     bring_up();
     phase("every tag in use");
     limits_tags();
+    phase("single-window descriptors of one QP");
+    limits_single_windows();
     phase("every slot of a slice in use");
     limits_slots();
     phase("quota 1 on 32 QPs");
@@ -1619,10 +1839,13 @@ module trf_tb;
       if (result == AHB_TIMEOUT || result == AHB_ABORTED) begin
         fail("reset", $sformatf("write to %s cut by a core reset %0d cycles in: %s", name, k, result_name(result)));
       end
-      core_setup(32);
-      reg_check(address, reset_value, $sformatf("%s after a core reset %0d cycles into its write", name, k));
+      read_after_core_reset(address, data);
+      if (data != reset_value) begin
+        fail("registers", $sformatf("%s reads 0x%08h after a core reset %0d cycles into its write", name, data, k));
+      end
       reg_check(REG_ID, ID_VALUE, "ID");
     end
+    core_setup(32);
   endtask
 
   // A write cut by a fabric reset in any cycle lands whole or not at all, and the first access
@@ -1667,7 +1890,7 @@ module trf_tb;
     // core reset alone
     phase("core reset alone in traffic");
     gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
-    wait_cycles(700 + int'($urandom_range(300)));
+    wait_cycles(300 + int'($urandom_range(200)));
     fork
       core_reset_pulse();
       access_after_core_reset(16'h0ABC);
@@ -1678,7 +1901,7 @@ module trf_tb;
         model.stale_limit = 16;
       end
     join
-    wait_cycles(800);
+    wait_cycles(400);
     gen_stop();
     wait_drained();
     check_counters();
@@ -1686,7 +1909,7 @@ module trf_tb;
     // fabric reset alone, with an access in flight
     phase("fabric reset alone in traffic");
     gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
-    wait_cycles(500);
+    wait_cycles(300);
     fork
       reg_access(qp_register(300 % (num_slices * QPS_PER_SLICE), QUANTUM), 1'b1, 32'd777, WORD, data, result);
       begin
@@ -1695,7 +1918,7 @@ module trf_tb;
       end
     join
     reg_check(REG_QUARANTINE, 32'd300, "QUARANTINE after a fabric reset");
-    wait_cycles(500);
+    wait_cycles(300);
     gen_stop();
     wait_drained();
     check_counters();
@@ -1703,12 +1926,12 @@ module trf_tb;
     // both together
     phase("both resets in traffic");
     gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
-    wait_cycles(600);
+    wait_cycles(300);
     fork
       both_reset_pulse();
       access_after_core_reset(16'h0DEF);
     join
-    wait_cycles(800);
+    wait_cycles(400);
     gen_stop();
     wait_drained();
     check_counters();

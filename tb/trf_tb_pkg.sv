@@ -67,7 +67,6 @@ package trf_tb_pkg;
     int windows;
     int windows_released;
     bit window_error[];
-    bit window_in_error_read[];
     longint window_arrival[];
 
     function new(int qp, logic [63:0] address, int length);
@@ -77,7 +76,6 @@ package trf_tb_pkg;
       beats = (length + 63) / 64;
       windows = int'(((address + 64'(length) - 64'd1) >> 6) - (address >> 6)) + 1;
       window_error = new[windows];
-      window_in_error_read = new[windows];
       window_arrival = new[windows];
     endfunction
   endclass
@@ -94,6 +92,9 @@ package trf_tb_pkg;
     longint due;
     int error_window;
     bit stale;
+    int previous_qp;
+    int streak_at_grant;
+    int beats_waiting_at_grant;
   endclass
 
   class trf_model;
@@ -113,7 +114,9 @@ package trf_tb_pkg;
     int outstanding[MAX_QPS];
     int outstanding_peak[MAX_QPS];
     longint issued_bytes[MAX_QPS];
+    longint unissued_bytes[MAX_QPS];
     longint paid_beats_qp[MAX_QPS];
+    longint reads_qp[MAX_QPS];
 
     // per slice
     int descriptors_open[MAX_SLICES];
@@ -126,6 +129,7 @@ package trf_tb_pkg;
 
     // tags as the host sees them
     read_rec tag_owner[NUM_TAGS];
+    int tag_last_qp[NUM_TAGS];
     int tags_outstanding;
     int tags_outstanding_peak;
 
@@ -139,6 +143,13 @@ package trf_tb_pkg;
     int split_percent = 50;
     int error_first_percent = 0;
     int error_mid_percent = 0;
+    bit answer_at_once;
+    read_rec fresh_read;
+    int fresh_answered;
+    int fresh_missed;
+    int cpl_streak;
+    int watch_qp = -1;
+    read_rec watched_reads[$];
     bit hold_all;
     bit hold_qp[MAX_QPS];
     int unused_tag_beats;
@@ -168,6 +179,9 @@ package trf_tb_pkg;
 
     function new();
       reset_registers();
+      for (int t = 0; t < NUM_TAGS; t++) begin
+        tag_last_qp[t] = -1;
+      end
     endfunction
 
     function void reset_registers();
@@ -215,6 +229,7 @@ package trf_tb_pkg;
       end
 
       desc = new(qp, address, length);
+      unissued_bytes[qp] += length;
       payload_queue[qp].push_back(desc);
       descriptors_total++;
       descriptors_open[slice_of(qp)]++;
@@ -290,6 +305,7 @@ package trf_tb_pkg;
 
       read = expected_reads[qp].pop_front();
       reads_expected--;
+      unissued_bytes[qp] -= read.count;
       if (read.address != address || read.count != count) begin
         fail("splitter", $sformatf("QP %0d read 0x%0h+%0d, expected 0x%0h+%0d (MRRS %0d)",
                                    qp, address, count, read.address, read.count, mrrs_bytes));
@@ -303,6 +319,18 @@ package trf_tb_pkg;
       end
 
       read.tag = tag;
+      read.previous_qp = tag_last_qp[tag];
+      read.streak_at_grant = cpl_streak;
+      read.beats_waiting_at_grant = 0;
+      foreach (host_pending[i]) begin
+        if (!host_pending[i].stale) begin
+          read.beats_waiting_at_grant += host_pending[i].windows - host_pending[i].next_window;
+        end
+      end
+      if (qp == watch_qp) begin
+        watched_reads.push_back(read);
+      end
+      tag_last_qp[tag] = qp;
       read.due = cycle + latency_cycles + (jitter_cycles > 0 ? $urandom_range(jitter_cycles) : 0);
       if (percent(error_first_percent)) begin
         read.error_window = 0;
@@ -321,6 +349,7 @@ package trf_tb_pkg;
       end
       issued_bytes[qp] += count;
       reads_slice[slice_of(qp)]++;
+      reads_qp[qp]++;
       windows_held[slice_of(qp)] += read.windows;
       if (windows_held[slice_of(qp)] > windows_held_peak[slice_of(qp)]) begin
         windows_held_peak[slice_of(qp)] = windows_held[slice_of(qp)];
@@ -330,6 +359,15 @@ package trf_tb_pkg;
                                            windows_held[slice_of(qp)], windows_held_limit));
       end
       host_pending.push_back(read);
+
+      // answered in the next cycle, ahead of any burst in progress
+      if (answer_at_once) begin
+        read.due = cycle;
+        if (fresh_read != null) begin
+          fresh_missed++;
+        end
+        fresh_read = read;
+      end
     endfunction
 
     // completion port
@@ -372,6 +410,22 @@ package trf_tb_pkg;
 
     function void host_beat(longint cycle, output bit valid, output logic [31:0] header,
                             output logic [511:0] data);
+      if (fresh_read != null) begin
+        if (read_eligible(fresh_read, cycle) && fresh_read.next_window == 0) begin
+          host_current = fresh_read;
+          host_burst = 1;
+          fresh_answered++;
+        end else begin
+          fresh_missed++;
+        end
+        fresh_read = null;
+      end
+      host_select(cycle, valid, header, data);
+      cpl_streak = valid ? cpl_streak + 1 : 0;
+    endfunction
+
+    function void host_select(longint cycle, output bit valid, output logic [31:0] header,
+                              output logic [511:0] data);
       read_rec read;
       int window;
       logic [63:0] window_address;
@@ -440,11 +494,8 @@ package trf_tb_pkg;
         header[8] = 1'b1;
         data = random_beat();
         cpl_errors_expected++;
-        for (int w = 0; w < read.windows; w++) begin
-          read.desc.window_in_error_read[read.first_window + w] = 1;
-          if (w >= window) begin
-            read.desc.window_error[read.first_window + w] = 1;
-          end
+        for (int w = window; w < read.windows; w++) begin
+          read.desc.window_error[read.first_window + w] = 1;
         end
         finish_read(read, cycle);
         return;
@@ -503,7 +554,6 @@ package trf_tb_pkg;
       int first_window;
       int last_window;
       bit needs_err;
-      bit may_err;
       int released;
 
       last_progress_cycle = cycle;
@@ -532,18 +582,15 @@ package trf_tb_pkg;
       first_window = int'(((desc.address + 64'(first_byte)) >> 6) - (desc.address >> 6));
       last_window = int'(((desc.address + 64'(first_byte + expected_bytes - 1)) >> 6) - (desc.address >> 6));
       needs_err = 0;
-      may_err = 0;
       for (int w = first_window; w <= last_window; w++) begin
         needs_err |= desc.window_error[w];
-        may_err |= desc.window_in_error_read[w];
       end
 
-      // Bytes of a window that the error ended need pay_err. Windows of the same read that arrived
-      // before the error may go either way, and a beat with pay_err carries no checked data.
+      // pay_err marks exactly the beats with a byte of a window that its read's error ended
       if (needs_err && !err) begin
         fail("payload", $sformatf("QP %0d beat %0d holds bytes of a failed read without pay_err", qp, beat));
-      end else if (err && !may_err) begin
-        fail("payload", $sformatf("QP %0d beat %0d has pay_err but no byte of a failed read", qp, beat));
+      end else if (err && !needs_err) begin
+        fail("payload", $sformatf("QP %0d beat %0d has pay_err but every byte arrived", qp, beat));
       end else if (!err) begin
         for (int k = 0; k < expected_bytes; k++) begin
           logic [7:0] expected;
@@ -595,6 +642,7 @@ package trf_tb_pkg;
         expected_reads[q].delete();
         payload_queue[q].delete();
         outstanding[q] = 0;
+        unissued_bytes[q] = 0;
       end
       for (int s = 0; s < MAX_SLICES; s++) begin
         descriptors_open[s] = 0;
@@ -610,6 +658,7 @@ package trf_tb_pkg;
         host_pending[i].stale = 1;
       end
       host_current = null;
+      fresh_read = null;
       stale_from = -1;
       stale_to = -1;
       stale_sent = 0;

@@ -1,0 +1,26 @@
+Runs
+====
+
+Placement runs of both levels, at SS in functional mode with ideal clocks (no
+tree yet), 5% OCV and 40 ps of setup uncertainty. Hold is the ideal-clock figure
+before any hold repair. Overflow is the global placer's at its last iteration.
+No run has been routed, so there is no DRC count yet. Area is the core outline
+and its utilization (cells, taps and memories or slices over the core).
+
+=================== ============ ========== ========== ======== ======== ===== ==========================
+run                 stage        WNS (ps)   TNS (ns)   hold     overflow DRC   area
+=================== ============ ========== ========== ======== ======== ===== ==========================
+slice, first RTL    placed       -420       -2,387     +9.3     --       --    305.3 x 192.2 um, 51.6%
+slice, timing mode  global place --         --         --       0.63     --    stopped in the placer
+top, on the above   placed       -717       -40.3      +13.8    0.10     --    1,281.1 x 508.5 um, 75%
+slice, issue fixed  placed       -443       -1,384     +8.9     --       --    283.5 x 179.3 um, 53.5%
+top, 77k slice      placed       -1,167     -610       +11.9    --       --    1,063.1 x 439.4 um, 71.2%
+slice, 44b251b      placed       -491       -1,150     +8.9     0.10     --    251.2 x 157.7 um, 54.6%
+top, 44b251b        placed       -233       -2.3       +10.7    0.10     --    1,064.6 x 439.4 um, 71.0%
+slice, 6e6104d      placed       -250       -258       +8.9     0.10     --    251.2 x 157.7 um, 54.4%
+top, 6e6104d        placed       +4.6       0          +9.5     0.10     --    801.5 x 439.4 um, 71.2%
+=================== ============ ========== ========== ======== ======== ===== ==========================
+
+Records: ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
+``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.
+Cell counts are in ``synth_counts.rst``.
