@@ -35,7 +35,7 @@ endef
 
 FORCE:
 
-.PHONY: all slice top model bench test test-function test-flow ci-place check-floorplan check-floorplan-bad \
+.PHONY: all slice top model bench test test-top test-slice test-flow ci-place check-floorplan check-floorplan-bad \
   synth-counts early images fourstate fourstate-bad FORCE
 
 all: top
@@ -189,10 +189,9 @@ fourstate-bad: $(SLICE)/1_synth.v $(TOP)/1_synth.v
 # placement with its own checks, and the early constraint checks of both levels.
 SIGNOFF_CI := lock,design,bench,mutants
 
-test: test-function test-flow
+test: test-top test-slice test-flow
 
-test-function:
-	signoff run signoff/trf_top.toml -j 4 --only $(SIGNOFF_CI) --out $(BUILD)/ci/trf_top
-	signoff run signoff/trf_slice.toml -j 4 --only $(SIGNOFF_CI) --out $(BUILD)/ci/trf_slice
+test-top test-slice: test-%:
+	signoff run signoff/trf_$*.toml -j 4 --only $(SIGNOFF_CI) --out $(BUILD)/ci/trf_$*
 
 test-flow: ci-place early check-floorplan check-floorplan-bad
