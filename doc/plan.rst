@@ -769,23 +769,27 @@ bumps          VDD and VSS each on a 50 um pitch over the whole block, interleav
 Figures set at first synthesis
 ------------------------------
 
-The estimates above carry the plan until the first full synthesis. Each figure below is set at
-first synthesis, and the figure is left for the synthesis record, where the run that set it is
-named.
+The estimates above carried the plan until the first full synthesis. The figures below replace
+them. The middle column comes from the first synthesis of the complete RTL, the last from the
+synthesis of the RTL as it now stands (runs/synth_counts.rst names the run).
 
-======================= =========================== ==========================================
-figure                  estimate used here          set from
-======================= =========================== ==========================================
-``NUM_SLICES``          8 in the package, 6 likely  total placed instances nearest 225,000
-slice instances         26,000                      synthesis count
-slice flops             15,800                      synthesis count
-slice cell area         7,600 um\ :sup:`2`          synthesis area
-slice outline           206 × 129 um                cell area at 54%, 1.6:1
-slice scan chains       36                          ⌈flops / 450⌉
-top scan chains         12 core, 1 fabric           ⌈flops / 450⌉ per domain
-top outline             884 × 382 um                slice outline and ``NUM_SLICES``
-spine height            100 um                      first global route
-======================= =========================== ==========================================
+======================= =========== ==================== ========================================
+figure                  estimate    first synthesis      now
+======================= =========== ==================== ========================================
+``NUM_SLICES``          8           6                    6
+slice cells             26,000      183,198              77,958
+slice flops             15,800      22,130               21,427
+slice scan chains       36          ⌈22,130 / 450⌉ = 50  50 (fixed), longest chain 429 flops
+top cells (own)         17,000      63,268 (8 slices)    48,406 (6 slices)
+top scan chains         12 and 1    32 and 1             32 core and 1 fabric (fixed)
+slice outline           206 × 129   305.3 × 192.2 um     251.2 × 157.7 um at 54.4%
+======================= =========== ==================== ========================================
+
+``NUM_SLICES`` is 6 because 6 × 183,198 plus the top lies nearer to 225,000 placed instances than
+8 × 183,198 plus the top. Neither count comes near the planned 225,000: the flop arrays that
+the plan lists come to about 21,000 flops a slice, and each needs a hold path, so the slice
+stayed near 78,000 cells even after the word clock gating and shared read ports that took it down
+from 183,198. The outline follows the current cell area at 54%.
 
 The protocol models of the tag and slot exchange and of the completion and drain pipeline, what
 they cover and what they leave out, are described in `Protocol models <models.rst>`_.

@@ -19,6 +19,8 @@ slice, 44b251b      placed       -491       -1,150     +8.9     0.10     --    2
 top, 44b251b        placed       -233       -2.3       +10.7    0.10     --    1,064.6 x 439.4 um, 71.0%
 slice, 6e6104d      placed       -250       -258       +8.9     0.10     --    251.2 x 157.7 um, 54.4%
 top, 6e6104d        placed       +4.6       0          +9.5     0.10     --    801.5 x 439.4 um, 71.2%
+slice, cf23d1e      placed       -337       -510       +8.9     0.10     --    251.2 x 157.7 um, 54.4%
+top, cf23d1e        placed       +8.1       0          +9.4     0.10     --    801.6 x 439.4 um, 71.2%
 =================== ============ ========== ========== ======== ======== ===== ==========================
 
 Records: ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,

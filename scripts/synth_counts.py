@@ -52,7 +52,8 @@ with open(args.out, "w") as out:
     out.write("Synthesis cell counts\n=====================\n\n")
     out.write("Counts from Yosys after mapping to the ASAP7 SS libraries, before scan,\n"
               "placement and repair. Macros are counted apart from standard cells, and the\n"
-              "area column includes the macros of the level.\n\n")
+              "area column includes the macros of the level. This file is written by\n"
+              "scripts/synth_counts.py (make synth-counts) from the synthesis reports.\n\n")
     header = ["level", "standard cells", "flip-flops", "clock gates", "macros",
               "area (um2)", "SLVT share"]
     table = [header] + [[r["level"], f'{r["cells"]:,}', f'{r["flops"]:,}', str(r["gates"]),
