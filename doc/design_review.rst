@@ -157,8 +157,10 @@ models.
      - The slice sends a registered busy (``desc_busy``) that covers slots in use, the drain
        stages, the output registers, reset and the memory walk, and the top stops the clock only
        while it is low.
-     - ``test=limits`` with ``pay_ready`` throttled after the reads complete. ``test=partial``,
-       where slices fall idle between bursts.
+     - ``test=limits`` throttles ``pay_ready`` while reads are in flight, and ``test=partial``
+       lets slices fall idle between bursts. Neither holds ``pay_ready`` low from the last beat
+       of a slice's last read until its tags have returned, so the exact case has no directed
+       run yet.
    * - S3
      - high
      - Changing a QP's minimum while it holds slots moves slots between its minimum and the pool
