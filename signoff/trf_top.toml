@@ -84,3 +84,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
+
+# Clock-domain crossings. The AHB-Lite slave and the registers meet through a request and
+# acknowledge handshake with held data (block specification, Function; doc/plan.rst, Clocking).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack", "u_regs.active"]
+reason = "request, acknowledge and core-running flags of the register handshake, each through trf_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_wdata", "u_ahb.req_write"]
+reason = "held in the fabric domain from the request until the acknowledge returns; the core side takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_err"]
+reason = "held in the core domain while the acknowledge is high; the slave reads them only in REQUEST with the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.running_n"]
+modes = ["func"]
+reason = "the core reset, pipelined in the core domain, is synchronized into the fabric domain so the slave answers ERROR while the core is in reset"
+
+# Fields that the port formats reserve (doc/interface.rst)
+[[allow]]
+what = "constant_output"
+names = ["rreq_data[92]", "rreq_data[93]", "rreq_data[94]", "rreq_data[95]"]
+reason = "bits 95 to 92 of the read request are 0 by its format"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]",
+  "desc_data[95]", "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]",
+  "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]",
+  "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]",
+  "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]",
+  "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]",
+  "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]",
+  "desc_data[125]", "desc_data[126]", "desc_data[127]", "cpl_hdr[9]", "cpl_hdr[10]", "cpl_hdr[11]",
+  "cpl_hdr[12]", "cpl_hdr[13]", "cpl_hdr[14]", "cpl_hdr[15]", "cpl_hdr[16]", "cpl_hdr[17]",
+  "cpl_hdr[18]", "cpl_hdr[19]", "cpl_hdr[20]", "cpl_hdr[21]", "cpl_hdr[22]", "cpl_hdr[23]",
+  "cpl_hdr[24]", "cpl_hdr[25]", "cpl_hdr[26]", "cpl_hdr[27]", "cpl_hdr[28]", "cpl_hdr[29]",
+  "cpl_hdr[30]", "cpl_hdr[31]", "ahb_htrans[0]"]
+reason = "reserved descriptor and completion header bits are ignored, and AHB-Lite SEQ and NONSEQ are served alike"
