@@ -154,24 +154,29 @@ Return path
      - Sole owner of the QP list memory (head, tail, length per QP). It keeps the row of the QP
        being appended and the row of the QP being drained in two row registers, or in one when they
        are the same QP, and writes a row back when its unit moves to another QP (review R1). A row
-       is read in one cycle and captured in the next. After reset it walks all 128 rows with an
-       empty list, one row a cycle.
+       is read in one cycle and captured in the next. A read that loads the drain's row is marked
+       when it is issued, so the drain can read the new head's slots in the capture cycle. After
+       reset it walks all 128 rows with an empty list, one row a cycle.
      - ``fakeram7_128x64`` and two row registers
    * - tag table
-     - Indexed by tag: QP, first slot, windows due. A bind is written when no completion header
-       reads the table in that cycle, and ``bind_written`` answers it. Up to four binds wait in
+     - Indexed by tag: QP, first slot, windows due. A bind is written in a cycle in which no
+       completion header reads the table and no beat is in the completion write's data stage, and
+       ``bind_written`` answers it. Up to four binds wait in
        registers, and each header's tag is compared with them, so a header that meets a waiting
        bind takes its entry from the register (review L4). The table is read in the header's cycle,
        one cycle ahead of the data. Active bits in flops mark the tags in use.
      - ``fakeram7_256x32``, four bind registers, active bits (256)
    * - completion write
      - The header comes one cycle before its data. The tag's fill pointer, set to the first slot at
-       bind, gives the slot, and the beat is written into the reorder buffer in the data's cycle.
-       The pointer then follows the link, the slot's filled bit is set and the tag's window count
-       falls. A beat for a tag with no active entry is dropped. An error beat ends its read: the
+       bind, gives the slot, and the beat is written into the reorder buffer in the data's cycle,
+       when the slot's filled bit is set and its link is read. The tag's new pointer and state are
+       written in the next cycle from registers, and a header of the same tag in between takes
+       them from the data or that update stage. A beat for a tag with no active entry is dropped.
+       The slot that allocation marked last retires the tag. An error beat ends its read: the
        windows not yet arrived are marked filled with error, one a cycle along the links, and the
        tag then retires.
-     - fill pointer (256 × 8) and window count per tag, filled and error bitmaps (256 each)
+     - fill pointer (256 × 8) with active and error bits per tag, filled and error bitmaps (256
+       each)
    * - reorder buffer
      - 256 slots of 64 bytes, 16 bytes of each slot in each of the four macros, which are written
        and read together. The drain reads in every cycle in which no beat is written.
@@ -179,16 +184,22 @@ Return path
    * - in-order drain
      - A QP is ready when its head slot is filled. The drain picks a ready QP round robin over a
        two-stage search, reads its head slot and follows the links. It keeps its QP while the next
-       slot is filled, for at most eight slots, and then moves on, so the QP list sees at most one
-       change of drained QP for every eight beats under load. A beat written into the slot that the
-       drain takes next also goes straight into the drain's read register (review R2). The realigner
-       rotates the slot by the start offset in two stages (by 8-byte steps, then by bytes) and joins
-       it with the previous slot: output beat *j* is bytes *s* to 63 of slot *j* followed by bytes 0
+       slot is filled, for at most 32 slots while another QP is ready, and then moves on. The head
+       slot, the slot after it and the one after that are held in registers with their sidebands
+       and filled flags. One port of the link and sideband arrays fetches them a cycle ahead, so
+       the decision reads no array. A new QP's head is read in the cycle its row arrives from the
+       QP list memory. After an eop beat that frees two slots, or when the list grows under the
+       drain, the window refills in a cycle or two, and only an operation that needs the slot
+       after the head waits for it. A beat written into the slot that the drain takes next also
+       goes straight into the drain's read register (review R2). The realigner rotates the slot by
+       the start offset in two stages (by 8-byte steps, then by bytes) and joins it with the
+       previous slot: output beat *j* is bytes *s* to 63 of slot *j* followed by bytes 0
        to *s* − 1 of slot *j* + 1. ``pay_bytes`` is 64 except on the eop beat. A slot is released
        once no later beat needs its bytes, so the eop beat can release two (``release_count``). A
        QP whose descriptor is misaligned keeps the last slot of a read until the next read's first
        slot arrives.
-     - head bitmap (256), ready-QP vector (128), drain read register, two realignment registers
+     - head bitmap (256), ready-QP vector (128), window of three slots, drain read register, two
+       realignment registers
    * - payload output
      - Pushes beats into the top under the ``pay_ready`` window.
      - output register

@@ -135,3 +135,9 @@ names = ["desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "de
   "cpl_hdr[24]", "cpl_hdr[25]", "cpl_hdr[26]", "cpl_hdr[27]", "cpl_hdr[28]", "cpl_hdr[29]",
   "cpl_hdr[30]", "cpl_hdr[31]", "ahb_htrans[0]"]
 reason = "reserved descriptor and completion header bits are ignored, and AHB-Lite SEQ and NONSEQ are served alike"
+
+# A completion that fills its QP's head slot leaves the payload port within 18 cycles
+# (block specification, Known risks), measured by the bench's latency run.
+[[goal]]
+figure = "bench_latency_cycles"
+max = 18

@@ -3,6 +3,7 @@
 // reorder slot in the data's cycle. An error beat marks its own window filled with error; the
 // windows still due follow as error beats that we insert in cycles without a header, one a
 // cycle through the same pipeline. The slot that the allocation marked last retires the tag.
+// The tag's new state is written a cycle after the data stage, from registers.
 module trf_cpl_write (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,16 +32,14 @@ module trf_cpl_write (
 
   output logic         fill_valid,
   output logic [7:0]   fill_slot,
+  output logic         fill_error,
   output logic [6:0]   fill_qp,
   output logic         stage_valid,
   output logic [7:0]   stage_tag,
 
-  input  logic [7:0]   head_slot,
-  input  logic [7:0]   next_slot,
-  output logic         head_filled,
-  output logic         head_error,
-  output logic         next_filled,
-  output logic         next_error,
+  input  logic [7:0]   look_slot,
+  output logic         look_filled,
+  output logic         look_error,
 
   input  logic [1:0]   free_valid,
   input  logic [7:0]   free_slot0,
@@ -72,8 +71,10 @@ module trf_cpl_write (
   logic [255:0] error_due;
   logic [1:0]   slot_state [256];
   logic [255:0] stage_select;
-  logic [255:0] filled;
-  logic [255:0] slot_error;
+  logic [15:0]  look_low;
+  logic [15:0]  look_high;
+  logic [1:0]   group_flags;
+  logic [1:0]   look_flags;
 
   logic         pick_found;
   logic [7:0]   pick_index;
@@ -96,24 +97,15 @@ module trf_cpl_write (
   logic [7:0]   stage_slot;
   logic         stage_error;
 
+  logic         update_valid;
+  logic [7:0]   update_tag;
+  tag_state_t   update_data;
+
   logic         state_write;
   logic [7:0]   state_tag;
   tag_state_t   state_data;
   logic [255:0] state_select;
 
-  // one bit of a slot map, picked within groups of 16 slots and then over the groups
-  function automatic logic map_bit(input logic [255:0] map, input logic [7:0] index);
-    logic [15:0] low;
-    logic [15:0] high;
-    logic        bit_value;
-    low = 16'(1) << index[3:0];
-    high = 16'(1) << index[7:4];
-    bit_value = 1'b0;
-    for (int g = 0; g < 16; g++) begin
-      bit_value |= high[g] && |(map[16*g +: 16] & low);
-    end
-    return bit_value;
-  endfunction
 
   // boundary registers; the data register is clocked only in a header's data cycle
   always_ff @(posedge clk) begin
@@ -177,13 +169,17 @@ module trf_cpl_write (
     end
   end
 
-  // The beat in the data stage has not reached the tag state yet, and a bind that has not
-  // been written comes from the tag table's registers.
+  // The beats in the data and update stages have not reached the tag state yet, and a bind
+  // that has not been written comes from the tag table's registers.
   always_comb begin
     if (stage_valid && stage_tag == beat_tag) begin
       beat_active = !link_last;
       beat_due = stage_error;
       beat_slot = link_data;
+    end else if (update_valid && update_tag == beat_tag) begin
+      beat_active = update_data.active;
+      beat_due = update_data.due;
+      beat_slot = update_data.pointer;
     end else if (entry_hit) begin
       beat_active = 1'b1;
       beat_due = 1'b0;
@@ -216,13 +212,31 @@ module trf_cpl_write (
   assign rob_write_inverted = ~data;
   assign fill_valid = stage_valid;
   assign fill_slot = stage_slot;
+  assign fill_error = stage_error;
   assign fill_qp = table_qp;
 
-  // Per-tag state, one gate per tag, and every tag is cleared in reset. A bind is committed
-  // only in the cycle after its tag table write, which never has a beat in the data stage, so
-  // the two writers never meet.
-  assign state_write = commit_valid || stage_valid;
-  assign state_tag = commit_valid ? commit_tag : stage_tag;
+  // update stage
+  // We write the tag state a cycle after the data stage, from registers, since the link read
+  // and the fanout to every tag word do not fit in one cycle. The tag table writes a bind only
+  // in a cycle without a beat in the header or the data stage, and commits it in the next, so
+  // a commit never meets a beat in the update stage.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= stage_valid;
+    end
+    update_tag <= stage_tag;
+    update_data <= '{
+      due: stage_error && !link_last,
+      active: !link_last,
+      pointer: link_data
+    };
+  end
+
+  // Per-tag state, one gate per tag, and every tag is cleared in reset.
+  assign state_write = commit_valid || update_valid;
+  assign state_tag = commit_valid ? commit_tag : update_tag;
 
   always_comb begin
     if (!rst_n) begin
@@ -240,11 +254,7 @@ module trf_cpl_write (
     end else if (commit_valid) begin
       state_data = '{due: 1'b0, active: 1'b1, pointer: commit_slot};
     end else begin
-      state_data = '{
-        due: stage_error && !link_last,
-        active: !link_last,
-        pointer: link_data
-      };
+      state_data = update_data;
     end
   end
 
@@ -298,15 +308,25 @@ module trf_cpl_write (
     end
 
     assign slot_state[i] = slot_word;
-
-    assign filled[i] = slot_state[i][1];
-    assign slot_error[i] = slot_state[i][0];
   end
 
-  assign head_filled = map_bit(filled, head_slot);
-  assign head_error = map_bit(slot_error, head_slot);
-  assign next_filled = map_bit(filled, next_slot);
-  assign next_error = map_bit(slot_error, next_slot);
+  // flags of the drain's window read: AND-OR within groups of 16 slots, then over the groups
+  assign look_low = 16'(1) << look_slot[3:0];
+  assign look_high = 16'(1) << look_slot[7:4];
+
+  always_comb begin
+    look_flags = '0;
+    for (int g = 0; g < 16; g++) begin
+      group_flags = '0;
+      for (int i = 0; i < 16; i++) begin
+        group_flags |= slot_state[16*g+i] & {2{look_low[i]}};
+      end
+      look_flags |= group_flags & {2{look_high[g]}};
+    end
+  end
+
+  assign look_filled = look_flags[1];
+  assign look_error = look_flags[0];
 
   // tag return
   always_ff @(posedge clk) begin
@@ -321,6 +341,6 @@ module trf_cpl_write (
     retire_qp <= table_qp;
   end
 
-  assign busy = header_valid || stage_valid || commit_valid || (|active);
+  assign busy = header_valid || stage_valid || commit_valid || update_valid || (|active);
 
 endmodule

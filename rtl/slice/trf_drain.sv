@@ -1,11 +1,11 @@
-// In-order drain. It works on one QP at a time, walks the slot list from the head in the QP list
-// manager's row register, and issues one operation a cycle to the realigner: a slot alone, a slot
-// kept for the next one (misaligned start), the kept slot joined with the next, or the kept slot
-// flushed at the end of a descriptor. The reorder buffer is read only in cycles without a beat
-// write, and a beat written into the slot the drain needs is taken straight from the write. A
-// bitmap of the parked QPs' head and second slots with per-QP filled counts gives the ready-QP
-// vector, from which the next QP is picked round robin. Appends reach these flags a cycle after
-// the QP list sees them.
+// In-order drain. It works on one QP at a time and issues one operation a cycle to the
+// realigner: a slot alone, a slot kept for the next one (misaligned start), the kept slot joined
+// with the next, or the kept slot flushed at the end of a descriptor. The reorder buffer is read
+// only in cycles without a beat write, and a beat written into the slot the drain needs is taken
+// straight from the write. The head slot, the slot after it and the one after that are held in
+// registers with their sidebands and filled flags, fetched a cycle ahead through one read port,
+// so the decision reads no array. A bitmap of the parked QPs' head and second slots with per-QP
+// filled counts gives the ready-QP vector, from which the next QP is picked round robin.
 module trf_drain (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,17 +15,17 @@ module trf_drain (
   input  logic        row_ready,
   input  logic [7:0]  row_head,
   input  logic [8:0]  row_length,
+  input  logic        row_capture,
+  input  logic [7:0]  row_capture_head,
+  input  logic [8:0]  row_capture_length,
   output logic [1:0]  row_release,
   output logic [7:0]  row_new_head,
 
-  output logic [7:0]  next_slot,
   output logic [7:0]  look_slot,
   input  logic [7:0]  look_link,
   input  logic [13:0] look_side,
-  input  logic        head_filled,
-  input  logic        head_error,
-  input  logic        next_filled,
-  input  logic        next_error,
+  input  logic        look_filled,
+  input  logic        look_error,
 
   input  logic        append_valid,
   input  logic [6:0]  append_qp,
@@ -36,6 +36,7 @@ module trf_drain (
 
   input  logic        fill_valid,
   input  logic [7:0]  fill_slot,
+  input  logic        fill_error,
   input  logic [6:0]  fill_qp,
 
   input  logic        rob_write,
@@ -79,14 +80,21 @@ module trf_drain (
   logic         current_valid;
   logic [6:0]   current_qp;
   logic         primed;
-  logic [7:0]   next_q;
-  logic         next_valid;
   logic [5:0]   run_count;
-  logic [13:0]  head_side_q;
+
+  // slot window: head, next and the one after
+  logic         head_known;
   logic [13:0]  head_side;
-  logic [7:0]   head_link;
-  logic [7:0]   next_link;
-  logic [6:0]   next_side;
+  logic         head_filled;
+  logic         head_error;
+  logic         next_known;
+  logic [7:0]   next_slot;
+  logic         next_side_known;
+  logic [13:0]  next_side;
+  logic         next_filled;
+  logic         next_error;
+  logic         after_known;
+  logic [7:0]   after_slot;
 
   logic [255:0] mark_map;
   logic [127:0] qp_count_low;
@@ -102,6 +110,10 @@ module trf_drain (
   logic [6:0]   select_qp;
 
   logic         row_ok;
+  logic         length_zero;
+  logic         length_one;
+  logic         length_two;
+  logic         length_many;
   logic [5:0]   shift;
   logic         head_sop;
   logic         head_eop;
@@ -109,9 +121,10 @@ module trf_drain (
   logic         next_eop;
   logic [5:0]   next_end;
   logic         has_next;
+  logic         can_step;
   logic         needs_next;
-  logic [7:0]   following;
   logic         last_two;
+  logic         can_pair;
   logic         write_head;
   logic         write_next;
   logic         bypass_free;
@@ -145,6 +158,17 @@ module trf_drain (
   logic [255:0] leave_head_select;
   logic [255:0] leave_next_select;
 
+  // port reads
+  logic         look_head;
+  logic         look_next;
+  logic         fill_head;
+  logic         fill_next;
+  logic         fill_look;
+  logic         read_filled;
+  logic         read_error;
+  logic         read_has_next;
+  logic         read_has_after;
+
   op_kind_t     kind;
   logic         bypass;
   logic [1:0]   release_now;
@@ -163,18 +187,14 @@ module trf_drain (
     return bit_value;
   endfunction
 
-  // view of the current head and the slot after it
-  // One port serves both slots. It looks at the head until the slot after it is known, and then
-  // at that slot, while the head's sideband waits in a register.
+  // registered view of the window
   assign row_ok = current_valid && row_ready;
-  assign next_slot = next_q;
+  assign length_zero = row_length == 9'd0;
+  assign length_one = row_length == 9'd1;
+  assign length_two = row_length == 9'd2;
+  assign length_many = row_length >= 9'd3;
   assign head_select = 256'(1) << row_head;
-  assign next_select = 256'(1) << next_q;
-  assign look_slot = next_valid ? next_q : row_head;
-  assign head_link = look_link;
-  assign next_link = look_link;
-  assign head_side = next_valid ? head_side_q : look_side;
-  assign next_side = look_side[6:0];
+  assign next_select = 256'(1) << next_slot;
   assign shift = head_side[13:8];
   assign head_sop = head_side[7];
   assign head_eop = head_side[6];
@@ -182,11 +202,14 @@ module trf_drain (
   assign next_eop = next_side[6];
   assign next_end = next_side[5:0];
 
-  assign has_next = next_valid && row_length >= 9'd2;
+  // The head can step on once the slot after it is known, or when it is the last slot.
+  assign has_next = next_side_known;
+  assign can_step = length_one || next_known;
   assign needs_next = shift != 6'd0 && !head_eop;
   assign last_two = next_eop && next_end < shift;
+  assign can_pair = !last_two || after_known || length_two;
   assign write_head = rob_write && rob_write_slot == row_head;
-  assign write_next = rob_write && rob_write_slot == next_q;
+  assign write_next = rob_write && rob_write_slot == next_slot;
   assign bypass_free = !pending_valid;
   assign room = {1'b0, output_count} + {2'd0, pending_emit} <= 3'd1;
   assign yield = run_count[5] && select_valid;
@@ -195,10 +218,10 @@ module trf_drain (
   always_comb begin
     kind = OP_NONE;
     bypass = 1'b0;
-    if (row_ok && row_length != 9'd0 && !yield) begin
+    if (row_ok && head_known && !length_zero && !yield) begin
       if (!primed) begin
         if (!needs_next) begin
-          if (room) begin
+          if (room && can_step) begin
             if (head_filled && !rob_write) begin
               kind = OP_ALONE;
             end else if (write_head && bypass_free) begin
@@ -215,10 +238,10 @@ module trf_drain (
           end
         end
       end else if (head_eop) begin
-        if (room) begin
+        if (room && can_step) begin
           kind = OP_FLUSH;
         end
-      end else if (has_next && room) begin
+      end else if (has_next && room && can_pair) begin
         if (next_filled && !rob_write) begin
           kind = OP_COMBINE;
         end else if (write_next && bypass_free) begin
@@ -239,12 +262,10 @@ module trf_drain (
   end
 
   assign rob_read = (kind == OP_ALONE || kind == OP_PRIME || kind == OP_COMBINE) && !bypass;
-  assign rob_read_slot = kind == OP_COMBINE ? next_q : row_head;
+  assign rob_read_slot = kind == OP_COMBINE ? next_slot : row_head;
 
   assign row_release = release_now;
-  // Right after a QP change the slot after the head comes straight from the link array.
-  assign following = next_valid ? next_q : head_link;
-  assign row_new_head = (kind == OP_COMBINE && last_two) ? next_link : following;
+  assign row_new_head = release_now == 2'd2 ? after_slot : next_slot;
 
   // operation for the realigner
   assign op_valid = kind != OP_NONE;
@@ -287,7 +308,7 @@ module trf_drain (
   // Leave the QP when it has nothing to send, or after 32 slots when another QP is ready.
   always_comb begin
     if (!primed) begin
-      work = row_length != 9'd0 && head_filled && (!needs_next || (has_next && next_filled));
+      work = !length_zero && head_filled && (!needs_next || (has_next && next_filled));
     end else if (head_eop) begin
       work = 1'b1;
     end else begin
@@ -295,7 +316,7 @@ module trf_drain (
     end
   end
 
-  assign stable = row_length < 9'd2 || next_valid;
+  assign stable = length_zero || (head_known && (length_one || next_side_known));
   assign leave = select_valid && kind == OP_NONE
                  && (!current_valid || (row_ok && (!work || yield) && stable));
 
@@ -304,17 +325,13 @@ module trf_drain (
       current_valid <= 1'b0;
       current_qp <= '0;
       primed <= 1'b0;
-      next_valid <= 1'b0;
       run_count <= '0;
     end else if (leave) begin
       current_valid <= 1'b1;
       current_qp <= select_qp;
       primed <= 1'b0;
-      next_valid <= 1'b0;
       run_count <= '0;
-    end else if (!row_ok) begin
-      next_valid <= 1'b0;
-    end else begin
+    end else if (row_ok) begin
       if (kind == OP_PRIME) begin
         primed <= 1'b1;
       end else if (kind == OP_COMBINE) begin
@@ -325,22 +342,120 @@ module trf_drain (
       if (!run_count[5]) begin
         run_count <= run_count + {4'd0, release_now};
       end
-      if (release_now == 2'd1) begin
-        next_q <= next_link;
-        next_valid <= next_valid && row_length >= 9'd3;
-      end else if (release_now == 2'd2) begin
-        next_valid <= 1'b0;
-      end else if (!next_valid) begin
-        next_q <= head_link;
-        next_valid <= row_length >= 9'd2;
-      end
     end
   end
 
-  // Sideband of the head: the port's head read, or the slot after it once that becomes the head.
+  // Window reads
+  // The port reads the sideband and link of one slot a cycle, and the filled flags come from the
+  // completion write's port at the same slot: the head until it is known, then the next slot
+  // until its sideband is known, then the one after. The QP list's load of a new row is read
+  // here in its capture cycle, so a new QP starts with its head known.
+  assign look_head = row_capture || !head_known || !next_known;
+  assign look_next = !look_head && (!next_side_known || !after_known);
+
+  always_comb begin
+    if (row_capture) begin
+      look_slot = row_capture_head;
+    end else if (look_head) begin
+      look_slot = row_head;
+    end else if (look_next) begin
+      look_slot = next_slot;
+    end else begin
+      look_slot = after_slot;
+    end
+  end
+
+  // filled flags of the slot read, with a fill in this cycle
+  assign fill_look = fill_valid && fill_slot == look_slot;
+  assign read_filled = look_filled || fill_look;
+  assign read_error = fill_look ? fill_error : look_error;
+  assign fill_head = fill_valid && fill_slot == row_head;
+  assign fill_next = fill_valid && fill_slot == next_slot;
+
+  // A link is valid only while its slot is not the tail.
+  assign read_has_next = row_capture ? row_capture_length >= 9'd2 : row_length >= 9'd2;
+  assign read_has_after = row_length >= 9'd3;
+
   always_ff @(posedge clk) begin
-    if (!next_valid || release_now == 2'd1) begin
-      head_side_q <= look_side;
+    if (!rst_n || leave || (!row_ok && !row_capture)) begin
+      head_known <= 1'b0;
+      next_known <= 1'b0;
+      next_side_known <= 1'b0;
+      after_known <= 1'b0;
+    end else if (row_capture || !head_known) begin
+      head_known <= row_capture ? row_capture_length != 9'd0 : !length_zero;
+      next_known <= read_has_next;
+      next_side_known <= 1'b0;
+      after_known <= 1'b0;
+    end else if (release_now == 2'd2) begin
+      head_known <= length_many;
+      next_known <= row_length >= 9'd4;
+      next_side_known <= 1'b0;
+      after_known <= 1'b0;
+    end else if (release_now == 2'd1) begin
+      head_known <= !length_one;
+      if (look_head) begin
+        next_known <= 1'b0;
+        next_side_known <= 1'b0;
+        after_known <= 1'b0;
+      end else if (look_next) begin
+        next_known <= length_many;
+        next_side_known <= 1'b0;
+        after_known <= 1'b0;
+      end else begin
+        next_side_known <= 1'b1;
+        after_known <= row_length >= 9'd4;
+      end
+    end else if (look_head) begin
+      next_known <= read_has_next;
+    end else if (look_next) begin
+      next_side_known <= 1'b1;
+      after_known <= read_has_after;
+    end
+  end
+
+  // window contents
+  always_ff @(posedge clk) begin
+    if (row_capture || !head_known || release_now == 2'd2) begin
+      head_side <= look_side;
+      head_filled <= read_filled;
+      head_error <= read_error;
+      next_slot <= look_link;
+    end else if (release_now == 2'd1) begin
+      if (next_side_known && !look_next) begin
+        head_side <= next_side;
+        head_filled <= next_filled || fill_next;
+        head_error <= fill_next ? fill_error : next_error;
+      end else begin
+        head_side <= look_side;
+        head_filled <= read_filled;
+        head_error <= read_error;
+      end
+      if (look_next) begin
+        next_slot <= look_link;
+      end else begin
+        next_slot <= after_slot;
+        next_side <= look_side;
+        next_filled <= read_filled;
+        next_error <= read_error;
+        after_slot <= look_link;
+      end
+    end else begin
+      if (fill_head) begin
+        head_filled <= 1'b1;
+        head_error <= fill_error;
+      end
+      if (look_head) begin
+        next_slot <= look_link;
+      end else if (look_next) begin
+        next_side <= look_side;
+        next_filled <= read_filled;
+        next_error <= read_error;
+        after_slot <= look_link;
+      end else if (fill_next) begin
+        next_filled <= 1'b1;
+        next_error <= fill_error;
+      end
     end
   end
 
@@ -354,7 +469,7 @@ module trf_drain (
       release_valid <= release_now != 2'd0;
     end
     free_slot0 <= row_head;
-    free_slot1 <= next_q;
+    free_slot1 <= next_slot;
     release_qp <= current_qp;
     release_count <= release_now;
   end
@@ -388,10 +503,9 @@ module trf_drain (
   assign append_qp_select = (appended && !append_here) ? 128'(1) << appended_qp : '0;
   assign current_select = 128'(1) << current_qp;
   assign leave_qp_select = leave_write ? current_select : '0;
-  assign leave_head_filled = row_length != 9'd0
-                             && (head_filled || (fill_valid && fill_slot == row_head));
-  assign leave_second_filled = row_length >= 9'd2 && needs_next
-                               && (next_filled || (fill_valid && fill_slot == next_q));
+  assign leave_head_filled = !length_zero && (head_filled || fill_head);
+  assign leave_second_filled = !length_zero && !length_one && needs_next
+                               && (next_filled || fill_next);
   assign fill_count = fill_qp_select & {128{fill_marked}};
   assign append_clear = append_qp_select & {128{appended_first}};
   assign append_needs = |(qp_needs_next & append_qp_select);
@@ -409,14 +523,14 @@ module trf_drain (
                        | (leave_qp_select & {128{leave_head_filled && leave_second_filled}});
       qp_needs_next <= (qp_needs_next & ~append_clear & ~leave_qp_select)
                        | (append_clear & {128{appended_needs_next}})
-                       | (leave_qp_select & {128{needs_next}});
+                       | (leave_qp_select & {128{!length_zero && needs_next}});
     end
   end
 
   assign append_select = appended ? 256'(1) << appended_slot : '0;
   assign append_mark = !append_here && (appended_first || (appended_second && append_needs));
-  assign leave_head_select = (leave_write && row_length != 9'd0) ? head_select : '0;
-  assign leave_next_select = (leave_write && row_length >= 9'd2) ? next_select : '0;
+  assign leave_head_select = (leave_write && !length_zero) ? head_select : '0;
+  assign leave_next_select = (leave_write && !length_zero && !length_one) ? next_select : '0;
 
   always_ff @(posedge clk) begin
     mark_map <= (mark_map & ~(append_select | leave_head_select | leave_next_select))

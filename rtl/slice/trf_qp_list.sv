@@ -23,6 +23,9 @@ module trf_qp_list (
   output logic       drain_ready,
   output logic [7:0] drain_head,
   output logic [8:0] drain_length,
+  output logic       drain_capture,
+  output logic [7:0] drain_capture_head,
+  output logic [8:0] drain_capture_length,
   input  logic [1:0] drain_release,
   input  logic [7:0] drain_new_head
 );
@@ -174,6 +177,20 @@ module trf_qp_list (
 
   assign drain_ready = drain_has && !row_loading[drain_index];
   assign append_ready = append_has && !row_loading[append_index];
+
+  // The drain reads the slot window of a new row in the cycle that the row arrives. The read is
+  // marked for the drain when it is issued, so that the drain's port select starts at a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_capture <= 1'b0;
+    end else begin
+      drain_capture <= read_now && ((drain_attach && drain_attach_index == read_index)
+                                    || (drain_has && drain_index == read_index));
+    end
+  end
+
+  assign drain_capture_head = memory_rdata[7:0];
+  assign drain_capture_length = memory_rdata[24:16];
 
   // memory port: walk, write-back after a read, then reads (drain first)
   // A load reads in the cycle it starts unless the port is busy, and only one load runs at a

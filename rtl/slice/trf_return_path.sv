@@ -70,20 +70,20 @@ module trf_return_path (
   logic         drain_ready;
   logic [7:0]   drain_head;
   logic [8:0]   drain_length;
+  logic         drain_capture;
+  logic [7:0]   drain_capture_head;
+  logic [8:0]   drain_capture_length;
   logic [1:0]   drain_release;
   logic [7:0]   drain_new_head;
 
   // slot state lookups
-  logic [7:0]   next_slot;
   logic [7:0]   look_slot;
   logic [7:0]   look_link;
   logic [13:0]  look_side;
+  logic         look_filled;
+  logic         look_error;
   logic [7:0]   fill_link;
   logic         fill_last;
-  logic         head_filled;
-  logic         head_error;
-  logic         next_filled;
-  logic         next_error;
   logic [1:0]   free_valid;
   logic [7:0]   free_slot0;
   logic [7:0]   free_slot1;
@@ -106,6 +106,7 @@ module trf_return_path (
   logic [511:0] rob_write_inverted;
   logic         fill_valid;
   logic [7:0]   fill_slot;
+  logic         fill_error;
   logic [6:0]   fill_qp;
 
   // drain and realignment
@@ -176,25 +177,28 @@ module trf_return_path (
   );
 
   trf_qp_list u_qp_list (
-    .clk            (core_clk),
-    .rst_n          (rst_n),
-    .walk_done      (walk_done),
-    .walking        (walking),
-    .append_want    (append_want),
-    .append_qp      (append_qp),
-    .append_qp_next (append_qp_next),
-    .append_ready   (append_ready),
-    .append_length  (append_length),
-    .append_tail    (append_tail),
-    .append_valid   (append_valid),
-    .append_slot    (append_slot),
-    .drain_want     (drain_want),
-    .drain_qp       (drain_qp),
-    .drain_ready    (drain_ready),
-    .drain_head     (drain_head),
-    .drain_length   (drain_length),
-    .drain_release  (drain_release),
-    .drain_new_head (drain_new_head)
+    .clk                  (core_clk),
+    .rst_n                (rst_n),
+    .walk_done            (walk_done),
+    .walking              (walking),
+    .append_want          (append_want),
+    .append_qp            (append_qp),
+    .append_qp_next       (append_qp_next),
+    .append_ready         (append_ready),
+    .append_length        (append_length),
+    .append_tail          (append_tail),
+    .append_valid         (append_valid),
+    .append_slot          (append_slot),
+    .drain_want           (drain_want),
+    .drain_qp             (drain_qp),
+    .drain_ready          (drain_ready),
+    .drain_head           (drain_head),
+    .drain_length         (drain_length),
+    .drain_capture        (drain_capture),
+    .drain_capture_head   (drain_capture_head),
+    .drain_capture_length (drain_capture_length),
+    .drain_release        (drain_release),
+    .drain_new_head       (drain_new_head)
   );
 
   trf_tag_table u_tag_table (
@@ -241,15 +245,13 @@ module trf_return_path (
     .rob_write_inverted (rob_write_inverted),
     .fill_valid         (fill_valid),
     .fill_slot          (fill_slot),
+    .fill_error         (fill_error),
     .fill_qp            (fill_qp),
     .stage_valid        (stage_valid),
     .stage_tag          (stage_tag),
-    .head_slot          (drain_head),
-    .next_slot          (next_slot),
-    .head_filled        (head_filled),
-    .head_error         (head_error),
-    .next_filled        (next_filled),
-    .next_error         (next_error),
+    .look_slot          (look_slot),
+    .look_filled        (look_filled),
+    .look_error         (look_error),
     .free_valid         (free_valid),
     .free_slot0         (free_slot0),
     .free_slot1         (free_slot1),
@@ -272,57 +274,58 @@ module trf_return_path (
   );
 
   trf_drain u_drain (
-    .clk               (core_clk),
-    .rst_n             (rst_n),
-    .row_want          (drain_want),
-    .row_qp            (drain_qp),
-    .row_ready         (drain_ready),
-    .row_head          (drain_head),
-    .row_length        (drain_length),
-    .row_release       (drain_release),
-    .row_new_head      (drain_new_head),
-    .next_slot         (next_slot),
-    .look_slot         (look_slot),
-    .look_link         (look_link),
-    .look_side         (look_side),
-    .head_filled       (head_filled),
-    .head_error        (head_error),
-    .next_filled       (next_filled),
-    .next_error        (next_error),
-    .append_valid      (append_valid),
-    .append_qp         (append_qp),
-    .append_slot       (append_slot),
-    .append_first      (append_first),
-    .append_second     (append_second),
-    .append_needs_next (append_needs_next),
-    .fill_valid        (fill_valid),
-    .fill_slot         (fill_slot),
-    .fill_qp           (fill_qp),
-    .rob_write         (rob_write),
-    .rob_write_slot    (rob_write_slot),
-    .rob_read          (rob_read),
-    .rob_read_slot     (rob_read_slot),
-    .op_valid          (op_valid),
-    .op_bypass         (op_bypass),
-    .op_shift          (op_shift),
-    .op_emit           (op_emit),
-    .op_combine        (op_combine),
-    .op_hold           (op_hold),
-    .op_flush          (op_flush),
-    .op_sop            (op_sop),
-    .op_eop            (op_eop),
-    .op_bytes          (op_bytes),
-    .op_error          (op_error),
-    .op_qp             (op_qp),
-    .pending_valid     (pending_valid),
-    .pending_emit      (pending_emit),
-    .output_count      (queue_count_next),
-    .free_valid        (free_valid),
-    .free_slot0        (free_slot0),
-    .free_slot1        (free_slot1),
-    .release_valid     (release_valid),
-    .release_qp        (release_qp),
-    .release_count     (release_count)
+    .clk                (core_clk),
+    .rst_n              (rst_n),
+    .row_want           (drain_want),
+    .row_qp             (drain_qp),
+    .row_ready          (drain_ready),
+    .row_head           (drain_head),
+    .row_length         (drain_length),
+    .row_capture        (drain_capture),
+    .row_capture_head   (drain_capture_head),
+    .row_capture_length (drain_capture_length),
+    .row_release        (drain_release),
+    .row_new_head       (drain_new_head),
+    .look_slot          (look_slot),
+    .look_link          (look_link),
+    .look_side          (look_side),
+    .look_filled        (look_filled),
+    .look_error         (look_error),
+    .append_valid       (append_valid),
+    .append_qp          (append_qp),
+    .append_slot        (append_slot),
+    .append_first       (append_first),
+    .append_second      (append_second),
+    .append_needs_next  (append_needs_next),
+    .fill_valid         (fill_valid),
+    .fill_slot          (fill_slot),
+    .fill_error         (fill_error),
+    .fill_qp            (fill_qp),
+    .rob_write          (rob_write),
+    .rob_write_slot     (rob_write_slot),
+    .rob_read           (rob_read),
+    .rob_read_slot      (rob_read_slot),
+    .op_valid           (op_valid),
+    .op_bypass          (op_bypass),
+    .op_shift           (op_shift),
+    .op_emit            (op_emit),
+    .op_combine         (op_combine),
+    .op_hold            (op_hold),
+    .op_flush           (op_flush),
+    .op_sop             (op_sop),
+    .op_eop             (op_eop),
+    .op_bytes           (op_bytes),
+    .op_error           (op_error),
+    .op_qp              (op_qp),
+    .pending_valid      (pending_valid),
+    .pending_emit       (pending_emit),
+    .output_count       (queue_count_next),
+    .free_valid         (free_valid),
+    .free_slot0         (free_slot0),
+    .free_slot1         (free_slot1),
+    .release_valid      (release_valid),
+    .release_qp         (release_qp),
+    .release_count      (release_count)
   );
 
   trf_realign u_realign (

@@ -49,7 +49,9 @@ module trf_tag_table (
   logic [31:0] table_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign write_now = !read_valid && waiting_count != 3'd0;
+  // A write waits for a cycle without a beat in the completion write's data stage as well, so
+  // that its commit never meets that beat's state update.
+  assign write_now = !read_valid && !consume_valid && waiting_count != 3'd0;
   assign table_wdata = {25'd0, waiting_qp[0]};
   assign kept_count = waiting_count - {2'd0, write_now};
   assign push_index = kept_count[1:0];
