@@ -81,28 +81,36 @@ Issue path
        cycle after the slice's input register. The QP's bit in the work vector is set one cycle
        later. ``desc_ready`` follows the push window of *Enceladus-TRF interfaces* (Push
        interfaces): it stays high only while the free entries cover four more pushes beyond those
-       already counted.
+       already counted. The head entry of the QP that the issue sequence looks up is read in two
+       stages, a match and then an AND-OR read, and a step of that entry is forwarded into the
+       second stage in the cycle in which it is written.
      - 32 entries in flops: QP row, address, remaining length, start offset, first-read flag, link,
        and a work vector (128 bits)
    * - request splitter
-     - Forms the next read of the served QP's head entry in two stages. Stage 1 computes the byte
+     - Forms the next read of the looked-up head entry in two stages. Stage 1 computes the byte
        count *b* = min(remaining, ``MRRS`` − address mod ``MRRS``) and the windows
        *n* = ⌈(address mod 64 + *b*) / 64⌉ from the low address bits only. Stage 2 presents the
-       read to reservation. When the read is reserved the entry steps on (address + *b*, remaining
-       − *b*), and the entry is freed after the read that ends it.
+       read to reservation and holds it while reservation decides. When the read is reserved the
+       entry steps on (address + *b*, remaining − *b*), and the entry is freed after the read that
+       ends it.
      - none beyond the entry
    * - DRR scheduler
-     - Round robin over QPs that have work and are below their tag quota. The next QP is found by a
-       two-stage search over groups of the 128-bit vector. The QP's row is read from the DRR memory into the
-       held register (one cycle for the read, one to capture) and the quantum is added to the
-       deficit. The QP issues reads while its deficit covers the next read's byte count, each read
-       taking its byte count from the deficit. It is left when the deficit falls short, the work
-       ends (deficit cleared), the quota is reached, or reservation refuses a read (deficit kept,
-       retried on its next turn). The held row is then written back. A ``cfg_`` write to the held
-       QP updates the held copy, and a take-up waits for a pending write to the same row (review
-       R3).
-     - ``fakeram7_128x64``: quantum, deficit, tag quota per QP, a held row register, tags in use
-       per QP and the at-quota vector in flops
+     - Round robin over QPs that have work and are below their tag quota. The QP after the last one
+       read is found by a two-stage search over eight groups of sixteen. Its row is read from the
+       DRR memory while the current QP is served (one cycle for the read, one to capture) and
+       waits in the capture register. The QP issues reads while its deficit covers the next read's
+       byte count, each read taking its byte count from the deficit. It is left when the deficit
+       falls short, the work ends (deficit cleared), the quota is reached, or reservation refuses a
+       read (deficit kept, retried on its next turn). The held row is then written back, and in the
+       same cycle the row read ahead becomes the held row and the quantum is added to its
+       deficit. The QP just left is not read ahead again for three cycles, until its leave and its
+       last advance have reached the search. A ``cfg_`` write to the held QP updates the held copy,
+       and a take-up waits for a pending write (review R3). Any other ``cfg_`` access drops the row
+       read ahead, which is read again after the write, so a held row never carries an old quantum
+       or quota. A quota write clears the at-quota vector, and a QP still at its quota is marked
+       again when it is left.
+     - ``fakeram7_128x64``: quantum, deficit, tag quota per QP, a held row register, the capture
+       register, tags in use per QP and the at-quota vector in flops
    * - slot reservation
      - One cycle, so that a QP can issue back to back: compare the QP's slots in use with its
        minimum and the free shared slots, select, count. A read of *n* windows takes
@@ -111,8 +119,21 @@ Issue path
        slots in use, and the part that was above its minimum goes back to the pool. The pool
        counter equals 256 less the sum of the minimums less the slots that QPs hold above their
        minimums. The decision may use counts a cycle or two old, which is safe because only
-       releases can have happened meanwhile.
+       releases can have happened meanwhile. The counts are sampled for the QP that the issue
+       sequence looks up, so a new QP's counts are read while the last read of the previous QP is
+       still being decided.
      - per-QP slots in use (9 bits), per-QP minimum (4 bits), free pool slots (9 bits), all in flops
+   * - issue sequence
+     - The front checks the served QP's next read against its deficit and tag quota, asks
+       reservation for its slots and commits the read, which steps the descriptor and spends the
+       deficit. Once the turn is known to end (the request of its last read, a refusal or a failed
+       check) the head lookup moves on to the QP read ahead, so that QP's first read is ready
+       soon after the leave. From one grant to the next the front takes six cycles on a change of
+       QP, seven within a descriptor and nine after a read that ends its descriptor. Up to two
+       committed reads wait for the back, which has their slots allocated one read at a time and
+       pushes each read inside the ``rreq_`` window. Allocation takes *n* + 2 cycles for a read of
+       *n* windows, and this sets the sustained issue rate.
+     - two committed reads and the push register
    * - pending requests
      - Keeps the pushed reads (QP, first slot, windows) in push order. Each ``rreq_gnt`` binds the
        oldest one to the granted tag and sends it to the tag table. At most four pushed reads wait
@@ -290,8 +311,8 @@ handles 1 / (2\ *w*) reads a cycle, or one 512-byte read every 16 cycles.
      - 1.00
      - 2.00
    * - DRR memory
-     - 2 a scheduling turn, one turn a read at most while ``QUANTUM`` covers the read, and 1 a
-       ``cfg_`` access
+     - 2 a scheduling turn, one turn a read at most while ``QUANTUM`` covers the read, and up to
+       3 a ``cfg_`` access (read, write, and the row read ahead again)
      - 0.13
      - 0.25
      - 0.50
@@ -424,7 +445,9 @@ Throughput and read latency
 ---------------------------
 
 Line rate is one 64-byte beat in and one out per cycle, 409.6 Gb/s. A slice holds at most half of
-it, so line rate needs at least two active slices.
+it, so line rate needs at least two active slices. Half of line rate is one read of *n* windows
+every 2\ *n* cycles, and the issue path issues one every *n* + 2 cycles or so, which slot
+allocation sets (10 cycles for 512-byte reads against the 16 that half of line rate needs).
 
 A slot is held from reservation until it drains. Beyond the host's read latency *L* (from the
 request's transfer at the ``rreq_`` port to the first beat at the ``cpl_`` port) that takes

@@ -3,7 +3,8 @@
 // pushed address and end stay as written; a read only moves the entry's position,
 // kept in 128-byte units relative to the address bits above 16. Each entry's fields
 // are clocked by their own gates, so the stored words need no hold muxes. The head
-// entry of the served QP is looked up in two registered stages.
+// entry of the looked-up QP is read in two registered stages, and a step of that entry
+// is forwarded into the second stage in the cycle it is written.
 module trf_desc_buffer
   import trf_pkg::*;
 (
@@ -301,6 +302,7 @@ module trf_desc_buffer
     logic [16:0] end_byte;
     logic [9:0]  position;
     logic        started;
+    logic        forward;
     index = '0;
     base = '0;
     start = '0;
@@ -315,12 +317,13 @@ module trf_desc_buffer
       position |= entry_position[e] & {10{found[e]}};
       started |= entry_started[e] & found[e];
     end
+    forward = adv_valid && !adv_last && (index == adv_index) && (found != '0);
     head_index <= index;
     head_base <= base;
     head_start <= start;
     head_end <= end_byte;
-    head_position <= position;
-    head_started <= started;
+    head_position <= forward ? adv_position : position;
+    head_started <= forward || started;
   end
 
 endmodule

@@ -1,14 +1,16 @@
 // Deficit round robin over the QPs that have work and are not at their tag quota.
-// Quantum, tag quota and deficit sit in one DRR memory row per QP. The row of the QP
-// being served is held in registers from take-up to leave, so a register write to that
-// QP goes to the held copy; writes to other rows read, merge and write the macro, and a
-// take-up starts only once such a write has reached it. The next QP after the pointer
-// is found in two stages, eight groups of sixteen.
+// Quantum, tag quota and deficit sit in one DRR memory row per QP. The served QP's row is
+// held in registers, and the row of the QP after it in the round is read ahead into the
+// capture register, so a leave writes the held row back and takes up the next QP in the
+// same cycle. A register write to the held QP goes to the held copy; other rows are read,
+// merged and written in the macro, which drops a row read ahead. The next QP after the last
+// one read is found in two stages over eight groups of sixteen.
 module trf_drr_scheduler
   import trf_pkg::*;
 (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         return_walk_done,
   output logic         walks_done,
@@ -21,6 +23,8 @@ module trf_drr_scheduler
   output logic [6:0]   serve_qp,
   output logic [16:0]  serve_deficit,
   output logic [7:0]   serve_quota,
+  output logic         next_valid,
+  output logic [6:0]   next_qp,
   input  logic         spend_valid,
   input  logic [9:0]   spend_bytes,
   input  logic         leave_valid,
@@ -46,7 +50,6 @@ module trf_drr_scheduler
     READY,
     TAKE_WAIT,
     TAKE_CAPTURE,
-    TAKE_LOAD,
     CFG_WAIT,
     CFG_CAPTURE,
     CFG_MERGE
@@ -64,6 +67,8 @@ module trf_drr_scheduler
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  mem_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic         row_capture;
+  logic         row_clk;
   logic [40:0]  row;
 
   logic         serving;
@@ -75,6 +80,8 @@ module trf_drr_scheduler
   logic         leave_pending;
   logic         leave_zero;
   logic         leave_mark;
+  logic [6:0]   left_qp;
+  logic [1:0]   left_settle;
 
   logic         cfg_pending;
   logic         cfg_is_write;
@@ -86,26 +93,35 @@ module trf_drr_scheduler
   logic [127:0] at_quota;
   logic [6:0]   pointer;
   logic [127:0] eligible;
-  logic [127:0] above;
-  logic [7:0]   group_above_any;
+  logic [15:0]  own_group;
+  logic [15:0]  own_above;
+  logic [2:0]   search_group;
+  logic         own_any;
+  logic [3:0]   own_first;
   logic [7:0]   group_any;
-  logic [3:0]   group_above_first [8];
   logic [3:0]   group_first [8];
   logic         select_valid;
   logic [6:0]   select_qp;
   logic         next_found;
-  logic [6:0]   next_qp;
+  logic [6:0]   found_qp;
 
   logic [15:0]  row_quantum;
   logic [16:0]  row_deficit;
   logic [15:0]  quantum_used;
+  logic [16:0]  loaded_deficit;
+  logic [16:0]  spent_deficit;
 
-  logic [16:0]  leave_deficit;
+  logic         leave_now;
+  logic         leave_go;
+  logic         leave_empty_now;
+  logic         leave_mark_now;
+  logic         promote;
+  logic         cfg_go;
+  logic         take_up;
   logic [6:0]   address_next;
   logic [23:0]  wdata_next;
   logic [16:0]  deficit_next;
   logic         cfg_held_write;
-  logic         take_up;
 
   // DRR memory
   trf_sram_128x64 u_drr_mem (
@@ -118,8 +134,6 @@ module trf_drr_scheduler
   );
 
   // latched register access
-  assign cfg_held = serving && !leave_pending && (cfg_row == held_qp);
-
   always_ff @(posedge core_clk) begin
     if (cfg_start) begin
       cfg_is_write <= cfg_write;
@@ -129,25 +143,30 @@ module trf_drr_scheduler
     end
   end
 
-  // next QP after the pointer, stage 1
+  // Next QP after the pointer, stage 1: the first eligible QP of each group of sixteen, and
+  // the first one above the pointer within the pointer's own group.
   assign eligible = has_work & ~at_quota;
+  assign own_group = eligible[16*pointer[6:4] +: 16];
 
   always_comb begin
-    for (int i = 0; i < 128; i++) begin
-      above[i] = eligible[i] && (7'(i) > pointer);
+    for (int b = 0; b < 16; b++) begin
+      own_above[b] = own_group[b] && (4'(b) > pointer[3:0]);
     end
   end
 
   always_ff @(posedge core_clk) begin
+    search_group <= pointer[6:4];
+    own_any <= |own_above;
+    own_first <= 4'd0;
+    for (int b = 15; b >= 0; b--) begin
+      if (own_above[b]) begin
+        own_first <= 4'(b);
+      end
+    end
     for (int g = 0; g < 8; g++) begin
-      group_above_any[g] <= |above[16*g +: 16];
       group_any[g] <= |eligible[16*g +: 16];
-      group_above_first[g] <= 4'd0;
       group_first[g] <= 4'd0;
       for (int b = 15; b >= 0; b--) begin
-        if (above[16*g + b]) begin
-          group_above_first[g] <= 4'(b);
-        end
         if (eligible[16*g + b]) begin
           group_first[g] <= 4'(b);
         end
@@ -155,20 +174,24 @@ module trf_drr_scheduler
     end
   end
 
-  // next QP after the pointer, stage 2
+  // Stage 2: the pointer's group above the pointer, else the first group above it, else
+  // the first group from the start.
   always_comb begin
     next_found = 1'b0;
-    next_qp = '0;
+    found_qp = '0;
     for (int g = 7; g >= 0; g--) begin
       if (group_any[g]) begin
         next_found = 1'b1;
-        next_qp = {3'(g), group_first[g]};
+        found_qp = {3'(g), group_first[g]};
       end
     end
     for (int g = 7; g >= 0; g--) begin
-      if (group_above_any[g]) begin
-        next_qp = {3'(g), group_above_first[g]};
+      if (group_any[g] && 3'(g) > search_group) begin
+        found_qp = {3'(g), group_first[g]};
       end
+    end
+    if (own_any) begin
+      found_qp = {search_group, own_first};
     end
   end
 
@@ -178,17 +201,58 @@ module trf_drr_scheduler
       select_qp <= '0;
     end else begin
       select_valid <= next_found;
-      select_qp <= next_qp;
+      select_qp <= found_qp;
     end
   end
 
-  // row fields
+  // Row read ahead. The capture register is clocked only in the cycle after a read, so it
+  // keeps the next QP's row until that QP is taken up.
+  always_ff @(posedge core_clk) begin
+    row_capture <= (state == TAKE_WAIT) || (state == CFG_WAIT);
+  end
+
+  trf_clock_gate u_row_gate (
+    .clk       (core_clk),
+    .enable    (row_capture),
+    .test_mode (test_mode),
+    .gclk      (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row <= mem_rdata[40:0];
+  end
+
   assign row_quantum = row[15:0];
   assign row_deficit = row[40:24];
   assign quantum_used = (row_quantum < 16'd64) ? 16'd64 : row_quantum;
-  assign leave_deficit = leave_zero ? 17'd0 : held_deficit;
-  assign take_up = !serving && !cfg_pending && !leave_pending && (settle == 2'd0)
-                   && select_valid;
+
+  // A QP left at its quota or for want of slots keeps its deficit, so we add the quantum
+  // only while the deficit is below one quantum or below one 512-byte read. The first keeps
+  // a larger quantum's share after it was left with credit, the second lets a quantum
+  // smaller than the read build up credit over several turns. The deficit stays under two
+  // quanta plus 512 bytes and fits in 17 bits.
+  assign loaded_deficit = (row_deficit < {1'b0, quantum_used} || row_deficit < 17'd512)
+                          ? row_deficit + {1'b0, quantum_used}
+                          : row_deficit;
+
+  assign spent_deficit = spend_valid ? held_deficit - {7'd0, spend_bytes} : held_deficit;
+
+  // Leave and take-up. A leave writes the held row back in any cycle in which no other
+  // access starts, and the row read ahead becomes the held row at once.
+  assign leave_now = leave_valid || leave_pending;
+  assign leave_go = leave_now && (state != CFG_MERGE);
+  assign leave_empty_now = leave_valid ? leave_empty : leave_zero;
+  assign leave_mark_now = leave_valid ? leave_at_quota : leave_mark;
+  assign promote = next_valid && (leave_go || !serving);
+
+  // The QP just left is not read ahead again until its leave and its last advance have
+  // reached the eligible vector, three cycles later.
+  assign cfg_go = cfg_pending && !leave_go && !promote;
+  assign take_up = !leave_go && !promote && !cfg_pending && !next_valid && select_valid
+                   && (settle == 2'd0)
+                   && !(serving && select_qp == held_qp)
+                   && !(left_settle != 2'd0 && select_qp == left_qp);
+  assign cfg_held = serving && (cfg_row == held_qp);
 
   // macro address and write data, taken in every cycle and used with mem_ce
   always_comb begin
@@ -200,7 +264,7 @@ module trf_drr_scheduler
         address_next = cfg_row;
       end
       default: begin
-        if (leave_pending) begin
+        if (leave_go) begin
           address_next = held_qp;
         end else if (cfg_pending) begin
           address_next = cfg_row;
@@ -223,7 +287,7 @@ module trf_drr_scheduler
       end
       default: begin
         wdata_next = {held_quota, held_quantum};
-        deficit_next = leave_deficit;
+        deficit_next = leave_empty_now ? 17'd0 : spent_deficit;
       end
     endcase
   end
@@ -231,7 +295,6 @@ module trf_drr_scheduler
   always_ff @(posedge core_clk) begin
     mem_addr <= address_next;
     mem_wdata <= {23'd0, deficit_next, wdata_next};
-    row <= mem_rdata[40:0];
   end
 
   // macro sequence
@@ -244,9 +307,12 @@ module trf_drr_scheduler
       mem_ce <= 1'b0;
       mem_we <= 1'b0;
       serving <= 1'b0;
+      next_valid <= 1'b0;
       held_qp <= '0;
+      next_qp <= '0;
       held_retired <= 1'b0;
       leave_pending <= 1'b0;
+      left_settle <= '0;
       cfg_pending <= 1'b0;
       cfg_done <= 1'b0;
       at_quota <= '0;
@@ -258,16 +324,34 @@ module trf_drr_scheduler
       if (settle != 2'd0) begin
         settle <= settle - 2'd1;
       end
+      if (left_settle != 2'd0) begin
+        left_settle <= left_settle - 2'd1;
+      end
       if (cfg_start) begin
         cfg_pending <= 1'b1;
       end
-
-      // served row
-      if (leave_valid) begin
-        leave_pending <= 1'b1;
-      end
       if (retire_valid && retire_qp == held_qp) begin
         held_retired <= 1'b1;
+      end
+
+      // served row
+      if (leave_valid && !leave_go) begin
+        leave_pending <= 1'b1;
+      end
+      if (leave_go) begin
+        mem_ce <= 1'b1;
+        mem_we <= 1'b1;
+        serving <= 1'b0;
+        leave_pending <= 1'b0;
+        at_quota[held_qp] <= leave_mark_now && !held_retired;
+        left_qp <= held_qp;
+        left_settle <= 2'd3;
+      end
+      if (promote) begin
+        serving <= 1'b1;
+        next_valid <= 1'b0;
+        held_qp <= next_qp;
+        held_retired <= retire_valid && retire_qp == next_qp;
       end
 
       case (state)
@@ -282,25 +366,23 @@ module trf_drr_scheduler
         end
 
         READY: begin
-          if (leave_pending) begin
-            // write back the held row
-            mem_ce <= 1'b1;
-            mem_we <= 1'b1;
-            serving <= 1'b0;
-            leave_pending <= 1'b0;
-            pointer <= held_qp;
-            at_quota[held_qp] <= leave_mark && !held_retired;
-            settle <= 2'd3;
-          end else if (cfg_pending && cfg_held) begin
+          if (cfg_go && cfg_held) begin
             cfg_pending <= 1'b0;
             cfg_done <= 1'b1;
-          end else if (cfg_pending) begin
+          end else if (cfg_go) begin
+            // the merge overwrites the capture register, so a row read ahead is read again
             mem_ce <= 1'b1;
             state <= CFG_WAIT;
+            if (next_valid) begin
+              next_valid <= 1'b0;
+              pointer <= held_qp;
+              settle <= 2'd2;
+            end
           end else if (take_up) begin
             mem_ce <= 1'b1;
-            held_qp <= select_qp;
-            held_retired <= 1'b0;
+            next_qp <= select_qp;
+            pointer <= select_qp;
+            settle <= 2'd2;
             state <= TAKE_WAIT;
           end
         end
@@ -310,11 +392,7 @@ module trf_drr_scheduler
         end
 
         TAKE_CAPTURE: begin
-          state <= TAKE_LOAD;
-        end
-
-        TAKE_LOAD: begin
-          serving <= 1'b1;
+          next_valid <= 1'b1;
           state <= READY;
         end
 
@@ -341,47 +419,39 @@ module trf_drr_scheduler
         end
       endcase
 
-      // a retire or a quota write lets a QP at its quota be tried again
+      // A retire lets a QP at its quota be tried again. A quota write lets every QP be
+      // tried, and those still at their quota are marked again when they are left.
       if (retire_valid) begin
         at_quota[retire_qp] <= 1'b0;
       end
       if (state == CFG_MERGE && cfg_is_write && cfg_is_quota) begin
-        at_quota[cfg_row] <= 1'b0;
+        at_quota <= '0;
       end
     end
   end
 
   // held row and read data
-  assign cfg_held_write = (state == READY) && !leave_pending && cfg_pending && cfg_held;
+  assign cfg_held_write = (state == READY) && cfg_go && cfg_held;
 
   always_ff @(posedge core_clk) begin
-    if (spend_valid) begin
-      held_deficit <= held_deficit - {7'd0, spend_bytes};
-    end
     if (leave_valid) begin
       leave_zero <= leave_empty;
       leave_mark <= leave_at_quota;
     end
 
-    if (cfg_held_write && cfg_is_write) begin
-      if (cfg_is_quota) begin
-        held_quota <= cfg_value[7:0];
-      end else begin
-        held_quantum <= cfg_value;
-      end
-    end
-
-    // A QP left at its quota or for want of slots keeps its deficit, so we add the
-    // quantum only while the deficit is below one quantum or below one 512-byte read.
-    // The first keeps a larger quantum's share after it was left with credit, the second
-    // lets a quantum smaller than the read build up credit over several turns. The
-    // deficit stays under two quanta plus 512 bytes and fits in 17 bits.
-    if (state == TAKE_LOAD) begin
+    if (promote) begin
       held_quantum <= row_quantum;
       held_quota <= row[23:16];
-      held_deficit <= (row_deficit < {1'b0, quantum_used} || row_deficit < 17'd512)
-                      ? row_deficit + {1'b0, quantum_used}
-                      : row_deficit;
+      held_deficit <= loaded_deficit;
+    end else begin
+      held_deficit <= spent_deficit;
+      if (cfg_held_write && cfg_is_write) begin
+        if (cfg_is_quota) begin
+          held_quota <= cfg_value[7:0];
+        end else begin
+          held_quantum <= cfg_value;
+        end
+      end
     end
 
     if (cfg_held_write) begin
@@ -399,7 +469,7 @@ module trf_drr_scheduler
   assign serve_deficit = held_deficit;
   assign serve_quota = (held_quota == 8'd0) ? 8'd1 : held_quota;
 
-  assign busy = serving || leave_pending || cfg_pending || mem_ce || (state != READY);
+  assign busy = serving || next_valid || leave_pending || cfg_pending || mem_ce || (state != READY);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

@@ -1,8 +1,8 @@
 // Issue sequence for the QP that the scheduler serves. The front checks the next read
 // of the QP against its deficit and tag quota, asks for its slots and commits it, which
-// advances the descriptor and spends the deficit. It leaves at once when the following
-// read cannot be issued in this turn, and otherwise waits for the lookup and the splitter
-// to show that read. The back takes committed reads in order, has their slots allocated
+// advances the descriptor and spends the deficit. Once the turn is known to end, the head
+// lookup moves on to the QP that the scheduler has read ahead, so its first read is ready
+// soon after the leave. The back takes committed reads in order, has their slots allocated
 // and pushes them to the top inside the rreq_ window.
 module trf_issue_control (
   input  logic        core_clk,
@@ -17,6 +17,11 @@ module trf_issue_control (
   input  logic [6:0]  serve_qp,
   input  logic [16:0] serve_deficit,
   input  logic [7:0]  serve_quota,
+  input  logic        next_valid,
+  input  logic [6:0]  next_qp,
+  output logic [6:0]  lookup_qp,
+  output logic [6:0]  sample_qp,
+  output logic        read_hold,
   output logic        spend_valid,
   output logic [9:0]  spend_bytes,
   output logic        leave_valid,
@@ -74,11 +79,14 @@ module trf_issue_control (
   output logic        desc_busy
 );
 
-  // Cycles until the splitter shows the read of the looked-up QP: after a commit the
-  // advance register, entry write, two lookup stages and two splitter stages, after a
-  // change of QP the two lookup and two splitter stages.
-  localparam logic [2:0] ADVANCE_CYCLES = 3'd6;
-  localparam logic [2:0] LOOKUP_CYCLES = 3'd3;
+  // Cycles until the splitter shows the read of the looked-up QP: after a change of QP the
+  // two lookup and two splitter stages, counted from the cycle after the change; after a
+  // commit the advance registers and, when the read ends its descriptor, the entry write
+  // and the whole lookup again. A step within the descriptor is forwarded into the second
+  // lookup stage.
+  localparam logic [1:0] LOOKUP_CYCLES = 2'd3;
+  localparam logic [2:0] STEP_CYCLES = 3'd4;
+  localparam logic [2:0] RETIRE_CYCLES = 3'd6;
 
   typedef enum logic [1:0] {
     F_IDLE,
@@ -104,10 +112,13 @@ module trf_issue_control (
   } read_t;
 
   front_t     front;
+  logic [6:0] lookup_next;
   logic [6:0] lookup_last;
-  logic [2:0] settle;
-  logic [2:0] settle_down;
+  logic [1:0] lookup_age;
+  logic       read_loaded;
+  logic [2:0] advance_wait;
   logic       fresh;
+  logic       turn_ends;
   back_t      back;
 
   logic       staged;
@@ -149,23 +160,46 @@ module trf_issue_control (
   assign enqueue = commit;
   assign commit = (front == F_RESERVE) && res_grant;
 
-  // The splitter shows the served QP's read once the QP has stayed in the lookup, and
-  // the last advance has passed it, for the settle count.
-  assign settle_down = (settle != 3'd0) ? settle - 3'd1 : 3'd0;
-  assign fresh = (settle == 3'd0) && (serve_qp == lookup_last);
+  // The lookup follows the served QP, and the QP read ahead once the turn is known to end:
+  // from the request of its last read, after a refusal or a failed check, and while no QP
+  // is served. Reservation samples the same QP, but keeps the served one while it decides
+  // on its read.
+  assign turn_ends = (front == F_RESERVE && (!stay || res_refuse))
+                     || (front == F_LEAVE)
+                     || (front == F_IDLE && !serve_valid);
+  assign lookup_next = (turn_ends && next_valid) ? next_qp : serve_qp;
+
+  // The splitter shows the served QP's read once the lookup has stayed on it for the
+  // pipeline's length, the read register was loaded in the last cycle, and the last
+  // advance of that QP has passed the lookup.
+  assign fresh = (lookup_qp == serve_qp) && (lookup_qp == lookup_last)
+                 && (lookup_age == LOOKUP_CYCLES) && read_loaded
+                 && !(advance_wait != 3'd0 && advance_qp == serve_qp);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      lookup_qp <= '0;
       lookup_last <= '0;
-      settle <= '0;
+      lookup_age <= '0;
+      sample_qp <= '0;
+      read_loaded <= 1'b0;
+      advance_wait <= '0;
     end else begin
-      lookup_last <= serve_qp;
+      lookup_qp <= lookup_next;
+      lookup_last <= lookup_qp;
+      if (lookup_qp != lookup_last) begin
+        lookup_age <= '0;
+      end else if (lookup_age != LOOKUP_CYCLES) begin
+        lookup_age <= lookup_age + 2'd1;
+      end
+      if (front != F_RESERVE) begin
+        sample_qp <= lookup_next;
+      end
+      read_loaded <= !read_hold;
       if (commit) begin
-        settle <= ADVANCE_CYCLES;
-      end else if (serve_qp != lookup_last && settle_down < LOOKUP_CYCLES) begin
-        settle <= LOOKUP_CYCLES;
-      end else begin
-        settle <= settle_down;
+        advance_wait <= read_eop ? RETIRE_CYCLES : STEP_CYCLES;
+      end else if (advance_wait != 3'd0) begin
+        advance_wait <= advance_wait - 3'd1;
       end
     end
   end
@@ -249,10 +283,9 @@ module trf_issue_control (
           end
         end
 
+        // the scheduler takes the leave in this cycle or shows it as pending in the next
         F_LEAVE: begin
-          if (!serve_valid) begin
-            front <= F_IDLE;
-          end
+          front <= F_IDLE;
         end
 
         default: begin
@@ -262,8 +295,9 @@ module trf_issue_control (
     end
   end
 
-  // The splitter holds the read from the check to the grant, so reservation sees its
-  // windows a cycle ahead of the request.
+  // The splitter holds the read from the request to the grant, while the lookup may
+  // already show the next QP, and reservation sees its windows a cycle ahead.
+  assign read_hold = res_req;
   assign res_windows = read_windows;
 
   // committed reads, a ring of two entries with a gate each

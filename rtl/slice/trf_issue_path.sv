@@ -89,6 +89,11 @@ module trf_issue_path
   logic [6:0]   serve_qp;
   logic [16:0]  serve_deficit;
   logic [7:0]   serve_quota;
+  logic         next_valid;
+  logic [6:0]   next_qp;
+  logic [6:0]   lookup_qp;
+  logic [6:0]   sample_qp;
+  logic         read_hold;
   logic         spend_valid;
   logic [9:0]   spend_bytes;
   logic         leave_valid;
@@ -135,7 +140,7 @@ module trf_issue_path
     .desc_data        (desc_data),
     .desc_ready       (desc_ready),
     .open             (walks_done),
-    .lookup_qp        (serve_qp),
+    .lookup_qp        (lookup_qp),
     .head_valid       (head_valid),
     .head_index       (head_index),
     .head_base        (head_base),
@@ -155,6 +160,7 @@ module trf_issue_path
   trf_request_splitter u_splitter (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .cfg_mrrs      (cfg_mrrs),
     .head_valid    (head_valid),
     .head_index    (head_index),
@@ -163,6 +169,7 @@ module trf_issue_path
     .head_end      (head_end),
     .head_position (head_position),
     .head_started  (head_started),
+    .read_hold     (read_hold),
     .read_valid    (read_valid),
     .read_index    (read_index),
     .read_addr     (read_addr),
@@ -178,6 +185,7 @@ module trf_issue_path
   trf_drr_scheduler u_scheduler (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .return_walk_done (return_walk_done),
     .walks_done       (walks_done),
     .has_work         (has_work),
@@ -187,6 +195,8 @@ module trf_issue_path
     .serve_qp         (serve_qp),
     .serve_deficit    (serve_deficit),
     .serve_quota      (serve_quota),
+    .next_valid       (next_valid),
+    .next_qp          (next_qp),
     .spend_valid      (spend_valid),
     .spend_bytes      (spend_bytes),
     .leave_valid      (leave_valid),
@@ -211,7 +221,7 @@ module trf_issue_path
     .retire_valid (retire_valid),
     .retire_qp    (retire_qp),
     .commit_pending (commit_pending),
-    .select_qp    (serve_qp),
+    .select_qp    (lookup_qp),
     .select_count (tags_in_flight)
   );
 
@@ -222,6 +232,7 @@ module trf_issue_path
     .req           (res_req),
     .req_qp        (serve_qp),
     .req_windows   (res_windows),
+    .sample_qp     (sample_qp),
     .grant         (res_grant),
     .refuse        (res_refuse),
     .release_valid (release_valid),
@@ -248,6 +259,11 @@ module trf_issue_path
     .serve_qp         (serve_qp),
     .serve_deficit    (serve_deficit),
     .serve_quota      (serve_quota),
+    .next_valid       (next_valid),
+    .next_qp          (next_qp),
+    .lookup_qp        (lookup_qp),
+    .sample_qp        (sample_qp),
+    .read_hold        (read_hold),
     .spend_valid      (spend_valid),
     .spend_bytes      (spend_bytes),
     .leave_valid      (leave_valid),

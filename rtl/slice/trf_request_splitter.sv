@@ -2,10 +2,14 @@
 // is a multiple of MRRS (128, 256 or 512 bytes), which also cuts at every 4 KB. We work
 // on 17-bit positions relative to the address bits above 16, where the descriptor ends
 // at its stored end. The first stage finds the boundary and both candidate sizes, the
-// second checks whether the descriptor ends before the boundary.
+// second checks whether the descriptor ends before the boundary. The entry's own fields
+// (index, upper address, start offset) skip the first stage, since the issue sequence uses
+// the read only after the lookup has stayed on one entry. The second stage holds its read
+// while reservation decides on it.
 module trf_request_splitter (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [1:0]  cfg_mrrs,
 
   input  logic        head_valid,
@@ -15,6 +19,7 @@ module trf_request_splitter (
   input  logic [16:0] head_end,
   input  logic [9:0]  head_position,
   input  logic        head_started,
+  input  logic        read_hold,
 
   output logic        read_valid,
   output logic [4:0]  read_index,
@@ -37,10 +42,7 @@ module trf_request_splitter (
   logic [3:0]  end_window;
 
   logic        cut_valid;
-  logic [4:0]  cut_index;
-  logic [63:0] cut_addr;
-  logic [5:0]  cut_shift;
-  logic        cut_started;
+  logic [16:0] cut_position;
   logic [16:0] cut_end;
   logic [17:0] cut_boundary;
   logic [9:0]  cut_distance;
@@ -50,6 +52,7 @@ module trf_request_splitter (
   logic [16:0] cut_after;
 
   logic        fits;
+  logic        read_clk;
 
   // MRRS register, static between reads
   always_ff @(posedge core_clk) begin
@@ -85,10 +88,7 @@ module trf_request_splitter (
   end
 
   always_ff @(posedge core_clk) begin
-    cut_index <= head_index;
-    cut_addr <= {head_base + {47'd0, current[16]}, current[15:0]};
-    cut_shift <= head_start[5:0];
-    cut_started <= head_started;
+    cut_position <= current;
     cut_end <= head_end;
     cut_boundary <= {1'b0, current | {8'd0, block_mask}} + 18'd1;
     cut_distance <= block_bytes - {1'b0, block_offset};
@@ -105,18 +105,25 @@ module trf_request_splitter (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-    end else begin
+    end else if (!read_hold) begin
       read_valid <= cut_valid;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    read_index <= cut_index;
-    read_addr <= cut_addr;
+  trf_clock_gate u_read_gate (
+    .clk       (core_clk),
+    .enable    (!read_hold),
+    .test_mode (test_mode),
+    .gclk      (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_index <= head_index;
+    read_addr <= {head_base + {47'd0, cut_position[16]}, cut_position[15:0]};
     read_bytes <= fits ? cut_tail_bytes : cut_distance;
     read_windows <= fits ? cut_tail_windows : cut_windows;
-    read_shift <= cut_shift;
-    read_sop <= !cut_started;
+    read_shift <= head_start[5:0];
+    read_sop <= !head_started;
     read_eop <= fits;
     next_position <= cut_boundary[16:7];
     next_bytes <= (cut_after[16:10] != 7'd0 || cut_after[9:0] >= block_bytes) ? block_bytes

@@ -2,9 +2,11 @@
 // minimum and then from the shared pool. The decision is one cycle (compare the QP's
 // use with its minimum and the pool, select), on operands sampled a cycle or two earlier;
 // between decisions slots are only released, so the sample is on the safe side. The
-// take and every release then pass one read-modify-write pipeline over the use table,
-// which counts the exact pool share of each. The sample shares the tables' one read
-// port with that pipeline and follows its writes. SLOT_MIN accesses are served here.
+// sample follows the QP that the issue sequence looks up, which is the requesting QP
+// while a request is open. The take and every release then pass one read-modify-write
+// pipeline over the use table, which counts the exact pool share of each. The sample
+// shares the tables' one read port with that pipeline and follows its writes. SLOT_MIN
+// accesses are served here.
 module trf_slot_reservation
   import trf_pkg::*;
 (
@@ -15,6 +17,7 @@ module trf_slot_reservation
   input  logic       req,
   input  logic [6:0] req_qp,
   input  logic [3:0] req_windows,
+  input  logic [6:0] sample_qp,
   output logic       grant,
   output logic       refuse,
 
@@ -156,7 +159,7 @@ module trf_slot_reservation
   always_comb begin
     case (state)
       CFG_SAMPLE, CFG_CHECK, CFG_APPLY: wanted_key = cfg_key;
-      default: wanted_key = req_qp;
+      default: wanted_key = sample_qp;
     endcase
   end
 
