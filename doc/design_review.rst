@@ -157,10 +157,10 @@ models.
      - The slice sends a registered busy (``desc_busy``) that covers slots in use, the drain
        stages, the output registers, reset and the memory walk, and the top stops the clock only
        while it is low.
-     - ``test=limits`` throttles ``pay_ready`` while reads are in flight, and ``test=partial``
-       lets slices fall idle between bursts. Neither holds ``pay_ready`` low from the last beat
-       of a slice's last read until its tags have returned, so the exact case has no directed
-       run yet.
+     - ``test=limits``: ``pay_ready`` is held low from before the first completion of six
+       descriptors of three QPs on one slice until all their tags have returned and
+       ``TAGS_IN_USE`` reads 0, and 100 cycles more. The payload must then leave whole and in
+       order.
    * - S3
      - high
      - Changing a QP's minimum while it holds slots moves slots between its minimum and the pool

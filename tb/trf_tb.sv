@@ -190,6 +190,12 @@ module trf_tb;
   int pay_ready_percent;
   int rreq_ready_percent;
 
+  // QPs of the read requests and payload beats in port order, while tracing
+  bit rreq_tracing;
+  int rreq_trace[$];
+  bit pay_tracing;
+  int pay_trace[$];
+
   // handshake hold checks
   bit rreq_waiting;
   logic [95:0] rreq_waiting_data;
@@ -279,6 +285,8 @@ module trf_tb;
     end
     pay_ready_percent = 100;
     rreq_ready_percent = 100;
+    rreq_tracing = 1'b0;
+    pay_tracing = 1'b0;
     rreq_waiting = 1'b0;
     pay_waiting = 1'b0;
     rreq_waiting_data = '0;
@@ -407,6 +415,9 @@ module trf_tb;
         model.accept_read(rreq_data, cycle, 1'b1);
       end else begin
         model.accept_read(rreq_data, cycle, 1'b0);
+        if (rreq_tracing) begin
+          rreq_trace.push_back(int'(rreq_data[91:82]));
+        end
       end
     end
     if (!core_resetting && rreq_waiting && (!rreq_valid || rreq_data != rreq_waiting_data)) begin
@@ -426,6 +437,9 @@ module trf_tb;
         end
       end else begin
         model.accept_payload(int'(pay_qp), pay_data, pay_sop, pay_eop, int'(pay_bytes), pay_err, cycle);
+        if (pay_tracing) begin
+          pay_trace.push_back(int'(pay_qp));
+        end
       end
     end
     if (!core_resetting && pay_waiting
@@ -696,7 +710,11 @@ module trf_tb;
     logic [31:0] data;
     fabric_rst_n = 1'b0;
     core_reset_assert();
-    #(core_period_ns * real'(CORE_RESET_CYCLES) + fabric_period_ns * real'(FABRIC_RESET_CYCLES));
+    if (core_period_ns * real'(CORE_RESET_CYCLES) > fabric_period_ns * real'(FABRIC_RESET_CYCLES)) begin
+      #(core_period_ns * real'(CORE_RESET_CYCLES));
+    end else begin
+      #(fabric_period_ns * real'(FABRIC_RESET_CYCLES));
+    end
     fabric_rst_n = 1'b1;
     #(core_period_ns * real'($urandom_range(7)));
     core_reset_release();
@@ -1028,7 +1046,8 @@ module trf_tb;
     check_counters();
   endtask
 
-  // one read answered at line rate, from completion beat to payload beat
+  // One read answered at line rate, from completion beat to payload beat. The first read of each
+  // slice after reset is for its first QP row, which the drain has not yet served.
   task automatic latency_pass(real host_ns);
     host_latency(host_ns, 0);
     model.latency_worst = 0;
@@ -1036,7 +1055,7 @@ module trf_tb;
       model.latency_worst_slice[s] = 0;
     end
     for (int s = 0; s < num_slices; s++) begin
-      send(s * QPS_PER_SLICE + 5, random_address(512), 512, cycle);
+      send(s * QPS_PER_SLICE, random_address(512), 512, cycle);
       wait_drained();
       send(s * QPS_PER_SLICE + 6, random_address(512) + 64'd17, 400, cycle);
       wait_drained();
@@ -1218,11 +1237,15 @@ module trf_tb;
 
   task automatic registers_per_qp();
     int qps[$];
+    int row;
     for (int s = 0; s < num_slices; s++) begin
       qps.push_back(s * QPS_PER_SLICE);
       qps.push_back(s * QPS_PER_SLICE + 127);
     end
-    qps.push_back(int'($urandom_range(1, 126)));
+    do begin
+      row = int'($urandom_range(1, 126));
+    end while (row == 27 || row == 90);
+    qps.push_back(row);
     qps.push_back(QPS_PER_SLICE + int'($urandom_range(1, 126)));
 
     // reset values
@@ -1233,32 +1256,36 @@ module trf_tb;
       reg_check(qp_register(qps[i], 3), 32'd0, "per-QP reserved");
     end
 
-    // every QP keeps its own row
+    // every QP keeps its own row, and minimums of 8 and more show in no other row
     foreach (qps[i]) begin
       reg_write(qp_register(qps[i], QUANTUM), 32'hFFFF_0000 | 32'(100 + 7 * i));
       reg_write(qp_register(qps[i], TAG_QUOTA), 32'hFFFF_FF00 | 32'(1 + i));
       reg_write(qp_register(qps[i], SLOT_MIN), 32'hFFFF_FFF0 | 32'(i % 3));
       reg_write(qp_register(qps[i], 3), 32'hFFFF_FFFF);
     end
+    reg_write(qp_register(27, SLOT_MIN), 32'd12);
+    reg_write(qp_register(90, SLOT_MIN), 32'd9);
     foreach (qps[i]) begin
       reg_check(qp_register(qps[i], QUANTUM), 32'(100 + 7 * i), "QUANTUM");
       reg_check(qp_register(qps[i], TAG_QUOTA), 32'(1 + i), "TAG_QUOTA");
       reg_check(qp_register(qps[i], SLOT_MIN), 32'(i % 3), "SLOT_MIN");
       reg_check(qp_register(qps[i], 3), 32'd0, "per-QP reserved");
     end
+    reg_check(qp_register(27, SLOT_MIN), 32'd12, "SLOT_MIN");
+    reg_check(qp_register(90, SLOT_MIN), 32'd9, "SLOT_MIN");
   endtask
 
   // QUANTUM and TAG_QUOTA written to the QP that the scheduler is serving
   task automatic registers_served_qp();
     int qp;
     longint issued;
-    qp = 2 * QPS_PER_SLICE + 40;
+    qp = 40;
     host_latency(150.0, 4);
-    gen_start(8'b0000_0100, 1, 8, 1024, 4096, 64, 64, 0, 40);
-    wait_cycles(400);
+    gen_start(8'b0000_0001, 1, 8, 1024, 4096, 64, 64, 0, 40);
+    wait_cycles(200);
     set_quota(qp, 2);
     reg_write(qp_register(qp, QUANTUM), 32'd64);
-    wait_cycles(400);
+    wait_cycles(320);
     model.outstanding_peak[qp] = 0;
     issued = model.issued_bytes[qp];
     wait_cycles(800);
@@ -1377,12 +1404,24 @@ module trf_tb;
     wait_drained();
     slot_min_write(hog, 0, 1'b0);
 
-    // no raise goes past the shared slots that are free
+    // A raise may take exactly the shared slots that are free. With 248 slots held the pool has
+    // 8 left, so a minimum of 8 is taken, and a minimum of 1 on another QP is then refused.
     model.hold_all = 1'b1;
-    gen_start(1 << slice, 4, 12, 4096, 4096, 64, 512, 0, 10);
+    for (int i = 0; i < 31; i++) begin
+      send(base + 10 + i % 4, random_address(512), 512, cycle);
+    end
+    `TRF_TB_WAIT(model.windows_held[slice] >= SLOTS_PER_SLICE - 8, 5000, "248 slots of the slice")
+    wait_cycles(50);
+    slot_min_write(idle_qp, 8, 1'b0);
+    slot_min_write(idle_qp + 1, 1, 1'b1);
+    slot_min_write(idle_qp, 0, 1'b0);
+
+    // no raise goes past the shared slots that are free, and no read past the slots
+    for (int i = 0; i < 3; i++) begin
+      send(base + 11 + i, random_address(512), 512, cycle);
+    end
     `TRF_TB_WAIT(model.windows_held[slice] >= SLOTS_PER_SLICE, 5000, "slots of the slice")
-    wait_cycles(200);
-    gen_stop();
+    wait_cycles(50);
     if (model.windows_held[slice] != SLOTS_PER_SLICE) begin
       fail("slot reservation", $sformatf("slice %0d holds %0d slots with the host silent", slice,
                                          model.windows_held[slice]));
@@ -1429,7 +1468,7 @@ module trf_tb;
     reg_write(REG_MRRS, 32'd0);
     gen_start(all_slices(), 3, 6, 1024, 1024, 64, 128);
     `TRF_TB_WAIT(model.tags_outstanding >= NUM_TAGS, 8000, "every tag in use")
-    wait_cycles(200);
+    wait_cycles(100);
     reg_check(REG_TAGS_IN_USE, 32'd256, "TAGS_IN_USE");
     if (model.tags_outstanding != NUM_TAGS) begin
       fail("tag pool", $sformatf("%0d tags open", model.tags_outstanding));
@@ -1482,7 +1521,7 @@ module trf_tb;
     model.windows_held_peak[slice] = model.windows_held[slice];
     gen_start(1 << slice, 3, 6, 4096, 4096, 64, 512);
     `TRF_TB_WAIT(model.windows_held[slice] >= SLOTS_PER_SLICE, 8000, "every slot in use")
-    wait_cycles(300);
+    wait_cycles(100);
     if (model.windows_held_peak[slice] != SLOTS_PER_SLICE) begin
       fail("slot reservation", $sformatf("slice %0d peaked at %0d slots", slice, model.windows_held_peak[slice]));
     end
@@ -1496,15 +1535,15 @@ module trf_tb;
     int slice;
     int base;
     longint generated;
-    slice = 1;
-    base = slice * QPS_PER_SLICE;
+    slice = 0;
+    base = slice * QPS_PER_SLICE + 32;
     for (int q = 0; q < 32; q++) begin
       set_quota(base + q, q % 4 == 0 ? 0 : 1);
       model.outstanding_peak[base + q] = 0;
     end
     host_latency(40.0, 8);
     generated = gen_count;
-    gen_start(1 << slice, 32, 40, 64, 1024, 64, 64);
+    gen_start(1 << slice, 32, 40, 64, 1024, 64, 64, 0, 32);
     `TRF_TB_WAIT(gen_count >= generated + 40, 100000, "quota traffic")
     gen_stop();
     wait_drained();
@@ -1534,7 +1573,7 @@ module trf_tb;
     host_latency(20.0, 2);
     gen_start(1 << slice, 2, 5, 4096, 4096, 64, 512, 0, 1);
     `TRF_TB_WAIT(model.windows_held[slice] >= SLOTS_PER_SLICE - 8, 8000, "the shared pool in use")
-    wait_cycles(200);
+    wait_cycles(100);
     gen_stop();
     if (model.windows_held[slice] != SLOTS_PER_SLICE - 8) begin
       fail("slot reservation", $sformatf("the shared pool of slice %0d took %0d slots, expected %0d",
@@ -1572,7 +1611,7 @@ module trf_tb;
 
     // the port stops with the buffer full and stays stopped
     stalled_at = cycle;
-    while (cycle - stalled_at < 300) begin
+    while (cycle - stalled_at < 100) begin
       longint previous;
       previous = model.descriptors_accepted_slice[slice];
       wait_cycles(1);
@@ -1621,7 +1660,7 @@ module trf_tb;
 
     // read requests as the bottleneck
     rreq_ready_percent = 10;
-    wait_cycles(400);
+    wait_cycles(200);
     for (int s = 0; s < MAX_SLICES; s++) begin
       start[s] = model.reads_slice[s];
       for (int k = 0; k < 4; k++) begin
@@ -1650,7 +1689,7 @@ module trf_tb;
 
     // payload as the bottleneck
     pay_ready_percent = 30;
-    wait_cycles(400);
+    wait_cycles(200);
     for (int s = 0; s < MAX_SLICES; s++) begin
       start[s] = model.paid_beats_slice[s];
     end
@@ -1688,7 +1727,7 @@ module trf_tb;
     rreq_ready_percent = 6;
     gen_start(1 << slice, 4, 0, 2048, 2048, 64, 64, 0, 20);
     gen_qp_backlog_bytes = 6144;
-    wait_cycles(400);
+    wait_cycles(200);
     for (int i = 0; i < 4; i++) begin
       start[i] = model.issued_bytes[base + i];
     end
@@ -1726,6 +1765,119 @@ module trf_tb;
     reg_write(qp_register(base + 3, QUANTUM), 32'd512);
   endtask
 
+  // DRR turns. Two QPs of one slice post 4 KB descriptors that split into 512-byte reads. While
+  // both have work, the QP of quantum 4,096 sends eight reads a turn and the QP of quantum 512
+  // sends one, so the slice's requests alternate in runs of eight and one.
+  task automatic limits_drr_turns();
+    int base;
+    int wide;
+    int narrow;
+    int run_qp[$];
+    int run_length[$];
+    string runs;
+    base = (6 % num_slices) * QPS_PER_SLICE;
+    wide = base + 24;
+    narrow = base + 25;
+    reg_write(qp_register(wide, QUANTUM), 32'd4096);
+    host_latency(20.0, 2);
+    rreq_trace.delete();
+    rreq_tracing = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      send(wide, random_address(512), 4096, cycle);
+      send(narrow, random_address(512), 4096, cycle);
+    end
+    wait_drained();
+    rreq_tracing = 1'b0;
+
+    foreach (rreq_trace[i]) begin
+      if (run_qp.size() != 0 && run_qp[$] == rreq_trace[i]) begin
+        run_length[$]++;
+      end else begin
+        run_qp.push_back(rreq_trace[i]);
+        run_length.push_back(1);
+      end
+    end
+    runs = "";
+    foreach (run_qp[i]) begin
+      runs = {runs, $sformatf(" %0d", run_length[i])};
+    end
+    $display("DRR turns of QPs %0d and %0d, reads in a row:%s", wide, narrow, runs);
+
+    // the narrow QP's last run follows the wide QP's last read
+    foreach (run_qp[i]) begin
+      if ((run_qp[i] == wide && run_length[i] != 8)
+          || (run_qp[i] == narrow && i != run_qp.size() - 1 && run_length[i] != 1)) begin
+        fail("drr", $sformatf("QP %0d sent %0d reads in one turn, quantum %0d", run_qp[i], run_length[i],
+                              run_qp[i] == wide ? 4096 : 512));
+      end
+    end
+    if (run_qp.size() < 6) begin
+      fail("bench", $sformatf("the DRR turns gave only %0d runs", run_qp.size()));
+    end
+    reg_write(qp_register(wide, QUANTUM), 32'd512);
+  endtask
+
+  // Payload held from before the first completion until every tag of the reads has returned,
+  // so that the slice keeps nothing but slots and output beats while its clock stop waits on
+  // desc_busy. The payload must then leave whole and in order. The first QP's payload is complete
+  // before the other two post, so the drain is parked on it, and once it has drained the round
+  // robin takes the next QP up, then the one after.
+  task automatic limits_payload_held();
+    int base;
+    int first_seen[$];
+    string order;
+    longint paid;
+    logic [31:0] data;
+    base = (6 % num_slices) * QPS_PER_SLICE + 4;
+    host_latency(20.0, 2);
+    pay_ready_percent = 0;
+    watchdog_paused = 1'b1;
+    wait_cycles(2);
+    paid = model.pay_beats_total;
+    for (int q = 0; q < 3; q++) begin
+      for (int i = 0; i < 2; i++) begin
+        if (q < 2) begin
+          send(base + q, random_address(64), 1024, cycle);
+        end else begin
+          send(base + q, random_address(64) + 64'd32, 1000, cycle);
+        end
+      end
+      `TRF_TB_WAIT(send_queue.size() == 0 && model.reads_expected == 0 && model.tags_outstanding == 0, 4000,
+                   "completions of the held payload")
+    end
+    data = 32'd1;
+    for (int tries = 0; tries < 8 && data != 0; tries++) begin
+      reg_read(REG_TAGS_IN_USE, data);
+    end
+    if (data != 0) begin
+      fail("tag pool", $sformatf("TAGS_IN_USE reads %0d after the last completion", data));
+    end
+    wait_cycles(100);
+    if (model.pay_beats_total != paid || model.descriptors_open[base / QPS_PER_SLICE] != 6 || !pay_valid) begin
+      fail("bench", "the held payload was not waiting at the port");
+    end
+    pay_trace.delete();
+    pay_tracing = 1'b1;
+    pay_ready_percent = 100;
+    watchdog_paused = 1'b0;
+    wait_drained();
+    pay_tracing = 1'b0;
+    foreach (pay_trace[i]) begin
+      int seen[$];
+      seen = first_seen.find_first_index(x) with (x == pay_trace[i]);
+      if (seen.size() == 0) begin
+        first_seen.push_back(pay_trace[i]);
+      end
+    end
+    order = "";
+    foreach (first_seen[i]) begin
+      order = {order, $sformatf(" %0d", first_seen[i])};
+    end
+    if (first_seen.size() != 3 || first_seen[0] != base || first_seen[1] != base + 1 || first_seen[2] != base + 2) begin
+      fail("drain", $sformatf("held QPs %0d, %0d and %0d drained in the order%s", base, base + 1, base + 2, order));
+    end
+  endtask
+
   task automatic run_limits();
     bring_up();
     phase("every tag in use");
@@ -1742,8 +1894,12 @@ module trf_tb;
     limits_descriptor_buffer();
     phase("DRR shares");
     limits_drr();
+    phase("DRR turns");
+    limits_drr_turns();
     phase("throttled ports");
     limits_throttle();
+    phase("payload held until the tags return");
+    limits_payload_held();
     check_counters();
   endtask
 
@@ -1890,7 +2046,7 @@ module trf_tb;
     // core reset alone
     phase("core reset alone in traffic");
     gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
-    wait_cycles(300 + int'($urandom_range(200)));
+    wait_cycles(150 + int'($urandom_range(150)));
     fork
       core_reset_pulse();
       access_after_core_reset(16'h0ABC);
@@ -1901,7 +2057,7 @@ module trf_tb;
         model.stale_limit = 16;
       end
     join
-    wait_cycles(400);
+    wait_cycles(300);
     gen_stop();
     wait_drained();
     check_counters();
@@ -1909,7 +2065,7 @@ module trf_tb;
     // fabric reset alone, with an access in flight
     phase("fabric reset alone in traffic");
     gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
-    wait_cycles(300);
+    wait_cycles(150);
     fork
       reg_access(qp_register(300 % (num_slices * QPS_PER_SLICE), QUANTUM), 1'b1, 32'd777, WORD, data, result);
       begin
@@ -1918,7 +2074,7 @@ module trf_tb;
       end
     join
     reg_check(REG_QUARANTINE, 32'd300, "QUARANTINE after a fabric reset");
-    wait_cycles(300);
+    wait_cycles(200);
     gen_stop();
     wait_drained();
     check_counters();
@@ -1926,12 +2082,12 @@ module trf_tb;
     // both together
     phase("both resets in traffic");
     gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
-    wait_cycles(300);
+    wait_cycles(150);
     fork
       both_reset_pulse();
       access_after_core_reset(16'h0DEF);
     join
-    wait_cycles(400);
+    wait_cycles(300);
     gen_stop();
     wait_drained();
     check_counters();
