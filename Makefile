@@ -15,7 +15,9 @@ FLOW_DIR := flow
 
 export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS DFF_LIB DONT_USE SYNTH_DONT_USE \
   CLOCK_PERIOD_PS PLACE_DENSITY GPL_TIMING_DRIVEN NUM_SLICES SLICE_UTILIZATION SLICE_ASPECT SLICE_LOGIC_CHANNEL SLICE_HALO \
-  SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE
+  SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
+  MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_BUFFER_PCT \
+  GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS DRT_ITERATIONS FILL_CELLS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
@@ -35,7 +37,7 @@ endef
 
 FORCE:
 
-.PHONY: all slice top model bench test test-top test-slice test-flow ci-place check-floorplan check-floorplan-bad \
+.PHONY: all slice top slice-final top-final model bench test test-top test-slice test-flow ci-place check-floorplan check-floorplan-bad \
   synth-counts early images fourstate fourstate-bad FORCE
 
 all: top
@@ -89,11 +91,40 @@ $(SLICE)/ci_place.ok: $(SLICE)/4_global_place.odb $(call stamp,slice_ci)
 
 ci-place: $(SLICE)/ci_place.ok
 
-# slice views for the top, one corner a session
-$(SLICE)/trf_slice_%.lib: $(SLICE)/5_place.odb $(call stamp,slice_abstract)
+# slice clock tree, routing and hand-off views
+$(SLICE)/%: export ROUTING_LAYERS := $(SLICE_LAYERS)
+
+$(eval $(call stamp_rule,slice_cts,flow/cts.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_detail_route,flow/detail_route.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_finish,flow/finish.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_gds,flow/gds.py))
+
+$(SLICE)/6_cts.odb: $(SLICE)/5_place.odb $(call stamp,slice_cts)
+	$(call run,$(OPENROAD) flow/cts.tcl,$(SLICE)/6_cts.log)
+
+$(SLICE)/7_global_route.odb: $(SLICE)/6_cts.odb $(call stamp,slice_global_route)
+	$(call run,$(OPENROAD) flow/global_route.tcl,$(SLICE)/7_global_route.log)
+
+$(SLICE)/8_detail_route.odb: $(SLICE)/7_global_route.odb $(call stamp,slice_detail_route)
+	$(call run,$(OPENROAD) flow/detail_route.tcl,$(SLICE)/8_detail_route.log)
+
+$(SLICE)/final.odb: $(SLICE)/8_detail_route.odb $(call stamp,slice_finish)
+	$(call run,$(OPENROAD) flow/finish.tcl,$(SLICE)/finish.log)
+
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc: $(SLICE)/final.odb
+
+$(SLICE)/final.gds: $(SLICE)/final.def $(call stamp,slice_gds)
+	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(SLICE)/final.def -rd out=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)",$(SLICE)/gds.log)
+
+# views for the top, from the routed slice, one corner a session
+$(SLICE)/trf_slice_%.lib: $(SLICE)/final.odb $(SLICE)/final.spef $(call stamp,slice_abstract)
 	$(call run,CORNER=$* $(OPENROAD) flow/abstract.tcl,$(SLICE)/abstract_$*.log)
 
 $(SLICE)/trf_slice.lef: $(SLICE)/trf_slice_SS.lib
+
+slice-final: $(SLICE)/final.gds $(SLICE)/trf_slice.lef $(foreach corner,SS TT FF,$(SLICE)/trf_slice_$(corner).lib)
 
 # floorplan and scan targets on the placed slice
 FLOORPLAN_CHECK = DB=$(SLICE)/5_place.odb MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) scripts/check_floorplan.tcl
@@ -149,6 +180,38 @@ $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(call stamp,top_place)
 
 top: $(TOP)/5_place.odb
 
+# top clock tree, routing and stream; the slices' fast view serves the hold repair
+$(TOP)/%: export ROUTING_LAYERS := $(TOP_LAYERS)
+$(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
+
+$(eval $(call stamp_rule,top_cts,flow/cts.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_gds,flow/gds.py))
+
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb $(SLICE)/trf_slice_FF.lib $(call stamp,top_cts)
+	$(call run,$(OPENROAD) flow/cts.tcl,$(TOP)/6_cts.log)
+
+$(TOP)/7_global_route.odb: $(TOP)/6_cts.odb $(call stamp,top_global_route)
+	$(call run,$(OPENROAD) flow/global_route.tcl,$(TOP)/7_global_route.log)
+
+$(TOP)/8_detail_route.odb: $(TOP)/7_global_route.odb $(call stamp,top_detail_route)
+	$(call run,$(OPENROAD) flow/detail_route.tcl,$(TOP)/8_detail_route.log)
+
+$(TOP)/final.odb: $(TOP)/8_detail_route.odb $(call stamp,top_finish)
+	$(call run,$(OPENROAD) flow/finish.tcl,$(TOP)/finish.log)
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc: $(TOP)/final.odb
+
+# The slices' stream comes last, so that the cells it shares with the top keep
+# their first definition.
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(call stamp,top_gds)
+	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(TOP)/final.def -rd out=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE)/trf_slice.lef" -rd gds="$(CELL_GDS) $(SLICE)/final.gds",$(TOP)/gds.log)
+
+top-final: $(TOP)/final.gds
+
 # cell counts of both levels
 runs/synth_counts.rst: $(SLICE)/1_synth.v $(TOP)/1_synth.v scripts/synth_counts.py
 	python3 scripts/synth_counts.py --slice $(SLICE)/reports/synth_stat.json \
@@ -195,3 +258,50 @@ test-top test-slice: test-%:
 	signoff run signoff/trf_$*.toml -j 4 --only $(SIGNOFF_CI) --out $(BUILD)/ci/trf_$*
 
 test-flow: ci-place early check-floorplan check-floorplan-bad
+
+# Scan shift, power ratios and their damaged cases, on the netlists of NETLIST_STAGE
+NETLIST_STAGE ?= 5_place
+SLICE_STAGE_NETLIST := $(SLICE)/$(NETLIST_STAGE).v
+TOP_STAGE_NETLIST := $(TOP)/$(NETLIST_STAGE).v
+
+.PHONY: scan-shift scan-shift-bad power power-bad
+
+# The routed stage writes its own netlist; the placed one is written here.
+$(BUILD)/%/5_place.v: $(BUILD)/%/5_place.odb scripts/scan_shift.tcl
+	DB=$< NETLIST=$@ $(OPENROAD) scripts/scan_shift.tcl
+
+scan-shift: $(SLICE_STAGE_NETLIST) $(TOP_STAGE_NETLIST)
+	NETLIST=$(SLICE_STAGE_NETLIST) scripts/scan_shift.sh trf_slice
+	NETLIST=$(TOP_STAGE_NETLIST) SLICE_NETLIST=$(SLICE_STAGE_NETLIST) scripts/scan_shift.sh trf_top
+
+# Each damaged netlist must fail the shift on its chains; this target passes only if both do.
+scan-shift-bad: $(SLICE_STAGE_NETLIST) $(TOP_STAGE_NETLIST)
+	@mkdir -p $(BUILD)/scan_shift
+	@if NETLIST=$(SLICE_STAGE_NETLIST) scripts/scan_shift.sh trf_slice --case tests/cases/scan_shift_cut_chain.sed \
+	  > $(BUILD)/scan_shift/cut_chain.log 2>&1; then \
+	  echo "scan_shift passed a slice with a cut chain"; exit 1; \
+	fi
+	@grep "^SCAN-SHIFT chain " $(BUILD)/scan_shift/cut_chain.log
+	@if NETLIST=$(TOP_STAGE_NETLIST) SLICE_NETLIST=$(SLICE_STAGE_NETLIST) scripts/scan_shift.sh trf_top \
+	  --case tests/cases/scan_shift_swapped_ports.sed > $(BUILD)/scan_shift/swapped_ports.log 2>&1; then \
+	  echo "scan_shift passed a top with two chains swapped"; exit 1; \
+	fi
+	@grep "^SCAN-SHIFT chain " $(BUILD)/scan_shift/swapped_ports.log
+	@echo "scan_shift failed both damaged netlists as it should"
+
+POWER = SLICE_NETLIST=$(SLICE_STAGE_NETLIST) TOP_NETLIST=$(TOP_STAGE_NETLIST) SLICE_DB=$(SLICE)/$(NETLIST_STAGE).odb \
+  TOP_DB=$(TOP)/$(NETLIST_STAGE).odb SLICE_SPEF=$(wildcard $(SLICE)/$(NETLIST_STAGE).spef) \
+  TOP_SPEF=$(wildcard $(TOP)/$(NETLIST_STAGE).spef) SLICE_LEF=$(SLICE)/trf_slice.lef SLICE_LIB=$(SLICE)/trf_slice_TT.lib \
+  MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" scripts/power.sh
+
+power: $(SLICE_STAGE_NETLIST) $(TOP_STAGE_NETLIST) $(SLICE)/trf_slice.lef $(SLICE)/trf_slice_TT.lib
+	$(POWER)
+
+# A top whose slice clocks never stop must fail the idle ratio; this target passes only if it does.
+power-bad: $(SLICE_STAGE_NETLIST) $(TOP_STAGE_NETLIST) $(SLICE)/trf_slice.lef $(SLICE)/trf_slice_TT.lib
+	@mkdir -p $(BUILD)/power
+	@if $(POWER) --case tests/cases/power_slice_clocks_on.sed > $(BUILD)/power/slice_clocks_on.log 2>&1; then \
+	  echo "power passed a top whose slice clocks never stop"; exit 1; \
+	fi
+	@grep "^POWER idle/full" $(BUILD)/power/slice_clocks_on.log
+	@echo "power failed the top whose slice clocks never stop as it should"

@@ -14,8 +14,10 @@ set file [open $model_sdc w]
 puts $file $text
 close $file
 
-load_stage $out/5_place.odb $model_sdc
-estimate_parasitics -placement
+# routed slice with its extracted parasitics and propagated clock
+set ::clock_tree_built 1
+load_stage $out/final.odb $model_sdc
+read_spef $out/final.spef
 write_timing_model -library_name trf_slice_$corner -cell_name trf_slice $out/trf_slice_$corner.lib
 
 if {$corner eq "SS"} {

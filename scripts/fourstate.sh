@@ -71,9 +71,16 @@ MACROS=(models/fakeram7_128x64.sv "$OUT/models/fakeram_256x128.v" "$OUT/models/f
 # start-state census
 (cd "$OUT" && iverilog-vpi --name=census "$ROOT/tests/fourstate/census.c") > "$OUT/census_build.log" 2>&1 \
   || finish FAIL "census module did not build, see $OUT/census_build.log"
-if grep -nE '^\s*initial\b' rtl/*/*.sv models/fakeram7_128x64.sv; then
-  finish FAIL "an initial block in the RTL or the macro model sets a start state"
-fi
+# The RTL's simulation-only checks sit under `ifndef SYNTHESIS and start their own
+# counters in initial blocks. The run leaves them out as synthesis does, and only
+# the code that remains may have no initial block.
+for file in rtl/*/*.sv models/fakeram7_128x64.sv; do
+  iverilog -g2012 -E -DSYNTHESIS -o "$OUT/preprocessed.sv" "$file" 2> /dev/null \
+    || finish FAIL "Icarus cannot preprocess $file"
+  if grep -qE '^\s*initial\b' "$OUT/preprocessed.sv"; then
+    finish FAIL "an initial block in $file sets a start state"
+  fi
+done
 
 # apply the case to copies
 apply_case() {
@@ -109,7 +116,7 @@ SCAN_CHAINS=$(sed -n 's/.*localparam int \(NUM_SLICES\|SLICE_SCAN_CHAINS\|TOP_CO
 [ -n "$SCAN_CHAINS" ] || finish FAIL "no scan chain count in $PKG"
 
 echo "FOURSTATE rtl: $PKG, $SCAN_CHAINS scan chains"
-simulate rtl -P trf_fourstate_tb.SCAN_CHAINS="$SCAN_CHAINS" "$BENCH" "${RTL_FILES[@]}" "${MACROS[@]}" "${CELLS[@]}"
+simulate rtl -DSYNTHESIS -P trf_fourstate_tb.SCAN_CHAINS="$SCAN_CHAINS" "$BENCH" "${RTL_FILES[@]}" "${MACROS[@]}" "${CELLS[@]}"
 case $? in
   0) RTL=PASS ;;
   2)

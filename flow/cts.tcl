@@ -1,0 +1,129 @@
+# Clock tree, then setup and hold repair at the slow and fast corners together
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+load_stage $out/5_place.odb
+
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and
+# above, where it is 19, and a tree sized for 51 comes out slow and deep.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# The tree builder puts memories on a macro tree of their own, balanced apart
+# from the registers. We take their clock pins off the tree here and hang them
+# on the register tree afterwards.
+set block [ord::get_db_block]
+set root [$block findNet $::env(CTS_CLOCK_NET)]
+set memory_pins {}
+foreach iterm [$root getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] in $::env(MACROS)} {
+    lappend memory_pins $iterm
+  }
+}
+foreach iterm $memory_pins {
+  $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
+  -sink_clustering_enable -repair_clock_nets
+
+# Each memory gets a buffer of its own at its clock pin, fed from the net one
+# level above the nearest register leaf, so that it sees the registers' edge
+# without loading a leaf. Leaves are the nets reached from the clock port
+# through tree buffers alone that drive register clock pins.
+proc ungated_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set leaves [ungated_leaves $root]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set memories 0
+foreach iterm $memory_pins {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set distance 1e12
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $net
+    }
+  }
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set name [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_[incr memories]]
+  set net [odb::dbNet_create $block clknet_memory_$memories]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y) - [$buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "memory clock: %s from %s through %s" $name [$feed getName] [$buffer getName]]
+}
+global_connect
+
+# Port budgets count from the mean clock arrival once the tree exists, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+estimate_parasitics -placement
+
+set clock_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk*]]
+set slow_insertion [mean_clock_arrival $::env(CTS_CLOCK_NET) ss]
+set fast_insertion [mean_clock_arrival $::env(CTS_CLOCK_NET) ff]
+report_clock_skew -setup -scenes ss > $out/reports/cts_clock.txt
+report_clock_skew -hold -scenes ff >> $out/reports/cts_clock.txt
+report_clock_latency -scenes {ss ff} >> $out/reports/cts_clock.txt
+
+# Setup repair stops after a fixed number of moves: a miss that the RTL causes is
+# left to the RTL. Hold repair stops at its buffer budget without failing the
+# stage, and what it leaves shows in the report.
+detailed_placement
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
+set hold_before [llength [$block getInsts]]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)} message]} {
+  puts "hold repair stopped: $message"
+}
+set hold_buffers [expr {[llength [$block getInsts]] - $hold_before}]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+stage_report cts [list \
+  clock_cells $clock_cells \
+  insertion_ps_ss [format %.1f $slow_insertion] \
+  insertion_ps_ff [format %.1f $fast_insertion] \
+  hold_buffers $hold_buffers \
+  setup_repair_cells [expr {$hold_before - $before}]]
+write_db $out/6_cts.odb

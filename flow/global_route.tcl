@@ -1,0 +1,42 @@
+# Global route, then setup and hold repair on its parasitics
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+set ::clock_tree_built 1
+load_stage $out/6_cts.odb
+
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# M1 carries the cells' pins and rails only.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+lassign [split $::env(ROUTING_LAYERS) -] bottom top
+set_global_routing_layer_adjustment $bottom-$top $::env(GRT_ADJUSTMENT)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set reports $out/reports
+pin_access
+global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+
+# repair on global-route parasitics, then legalize and reroute what moved
+estimate_parasitics -global_routing
+set before [llength [[ord::get_db_block] getInsts]]
+repair_design
+repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
+set hold_before [llength [[ord::get_db_block] getInsts]]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)} message]} {
+  puts "hold repair stopped: $message"
+}
+set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $hold_before}]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_repaired_congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+stage_report global_route [list \
+  hold_buffers $hold_buffers \
+  repair_cells [expr {$hold_before - $before}]]
+write_db $out/7_global_route.odb
