@@ -21,8 +21,14 @@ slice, 6e6104d      placed       -250       -258       +8.9     0.10     --    2
 top, 6e6104d        placed       +4.6       0          +9.5     0.10     --    801.5 x 439.4 um, 71.2%
 slice, cf23d1e      placed       -337       -510       +8.9     0.10     --    251.2 x 157.7 um, 54.4%
 top, cf23d1e        placed       +8.1       0          +9.4     0.10     --    801.6 x 439.4 um, 71.2%
+slice, b1ee8dd      placed       +0.5       0          +8.9     0.10     --    251.2 x 157.7 um, 54.4%
+slice, b1ee8dd      clock tree   -35.9      -0.0       -2.9     --       --    251.2 x 157.7 um, 60.3%
 =================== ============ ========== ========== ======== ======== ===== ==========================
 
-Records: ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
+The clock-tree row was timed with propagated clocks after setup and hold repair at SS and FF
+together (hold at FF). Its global route was stopped in the overflow iterations after about 45
+minutes and has no figures.
+
+Records: ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.
 Cell counts are in ``synth_counts.rst``.
