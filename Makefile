@@ -3,6 +3,7 @@ THREADS ?= 8
 BUILD ?= build
 
 include flow/config.mk
+include flow/backend.mk
 
 NUM_SLICES := $(shell sed -n 's/.*localparam int NUM_SLICES = \([0-9]*\);.*/\1/p' $(PKG))
 SLICE_SCAN_CHAINS := $(shell sed -n 's/.*localparam int SLICE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(PKG))
@@ -16,7 +17,7 @@ FLOW_DIR := flow
 export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS DFF_LIB DONT_USE SYNTH_DONT_USE \
   CLOCK_PERIOD_PS PLACE_DENSITY GPL_TIMING_DRIVEN NUM_SLICES SLICE_UTILIZATION SLICE_ASPECT SLICE_LOGIC_CHANNEL SLICE_HALO \
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
-  MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_BUFFER_PCT \
+  MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET HOLD_CELLS SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_BUFFER_PCT \
   GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS DRT_ITERATIONS FILL_CELLS
 export TMPDIR := /tmp
 
@@ -94,10 +95,10 @@ ci-place: $(SLICE)/ci_place.ok
 # slice clock tree, routing and hand-off views
 $(SLICE)/%: export ROUTING_LAYERS := $(SLICE_LAYERS)
 
-$(eval $(call stamp_rule,slice_cts,flow/cts.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_detail_route,flow/detail_route.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_finish,flow/finish.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_cts,flow/backend.mk flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_global_route,flow/backend.mk flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_detail_route,flow/backend.mk flow/detail_route.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_finish,flow/backend.mk flow/finish.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,slice_gds,flow/gds.py))
 
 $(SLICE)/6_cts.odb: $(SLICE)/5_place.odb $(call stamp,slice_cts)
@@ -184,10 +185,10 @@ top: $(TOP)/5_place.odb
 $(TOP)/%: export ROUTING_LAYERS := $(TOP_LAYERS)
 $(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 
-$(eval $(call stamp_rule,top_cts,flow/cts.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_cts,flow/backend.mk flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_global_route,flow/backend.mk flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_detail_route,flow/backend.mk flow/detail_route.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_finish,flow/backend.mk flow/finish.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_gds,flow/gds.py))
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(SLICE)/trf_slice_FF.lib $(call stamp,top_cts)

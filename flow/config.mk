@@ -67,27 +67,3 @@ PLACE_DENSITY := 0.72
 # the 180,000-cell slice one iteration had not ended after 34 minutes, so the
 # slice is placed for wire length and timing is repaired right after.
 GPL_TIMING_DRIVEN := 0
-
-# clock tree
-CTS_BUFFER := BUFx12_ASAP7_75t_L
-CTS_WIRE_LAYER := M5
-CTS_CLOCK_NET := core_clk
-
-# timing repair after the tree and after global routing
-# Setup repair works on the worst path alone and stops after this many moves
-# (about a second each on the slice), so a miss that the RTL causes is left to
-# the RTL. Repairing every violating endpoint had not finished a pass after 15
-# minutes. The scan chains' hops between
-# gated and free branches of the tree take most of the hold buffers.
-SETUP_REPAIR_ITERATIONS := 300
-HOLD_MARGIN_PS := 10
-HOLD_BUFFER_PCT := 15
-
-# routing
-GRT_ADJUSTMENT := 0.25
-GRT_LAYER_ADJUSTMENTS :=
-DRT_ITERATIONS := 20
-FILL_CELLS := $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_R)
-
-# stream
-CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/stage_report.tcl
 load_stage $out/5_place.odb
 
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+# The delay cells are barred with the rest of *xp*; hold repair needs them.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and
 # above, where it is 19, and a tree sized for 51 comes out slow and deep.
@@ -25,7 +27,7 @@ foreach iterm $memory_pins {
 }
 
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Each memory gets a buffer of its own at its clock pin, fed from the net one
 # level above the nearest register leaf, so that it sees the registers' edge
@@ -88,6 +90,8 @@ foreach iterm $memory_pins {
   puts [format "memory clock: %s from %s through %s" $name [$feed getName] [$buffer getName]]
 }
 global_connect
+
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # Port budgets count from the mean clock arrival once the tree exists, so the
 # constraints are read again.

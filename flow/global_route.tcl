@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 load_stage $out/6_cts.odb
 
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # M1 carries the cells' pins and rails only.
