@@ -16,8 +16,11 @@ HOLD_CELLS := $(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_*)
 HOLD_BUFFER_PCT := 15
 
 # routing
-GRT_ADJUSTMENT := 0.25
-GRT_LAYER_ADJUSTMENTS :=
+# Low layers keep more room for pin access; the upper layers take the long
+# wires (global route of the slice: overflow 90,139 at a flat 0.25 and 14,342
+# with these and the density screen, before its iterations).
+GRT_ADJUSTMENT := 0.15
+GRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.05 M6 0.0
 DRT_ITERATIONS := 20
 FILL_CELLS := $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_R)
 

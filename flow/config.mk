@@ -61,6 +61,12 @@ SLICE_LAYERS := M2-M6
 TOP_LAYERS := M2-M7
 
 # placement
+# The slice's cells spread over the whole free area; at 0.72 they packed into
+# 78% of it and global routing overflowed in the clusters.
+SLICE_PLACE_DENSITY := 0.62
+# Density screen over the centre of the slice (west, east, south and north as
+# shares of the core, and the share kept free of cells in global placement).
+SLICE_PLACE_SCREEN := 0.35 0.75 0.25 0.8 0.25
 # The placer's own floor for this density is about 0.69 of the free area.
 PLACE_DENSITY := 0.72
 # The placer's timing mode rebuffers every driver in each timing iteration; on

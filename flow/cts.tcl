@@ -29,6 +29,24 @@ foreach iterm $memory_pins {
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# The tree builder gives the root net of every tree a double-spacing rule,
+# also the roots of the small trees below the word gates. Only the main tree
+# from the clock port keeps it.
+set ndr_kept 0
+set ndr_removed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[string match *$::env(CTS_CLOCK_NET) [$net getName]] || [$net getName] eq $::env(CTS_CLOCK_NET)} {
+    incr ndr_kept
+  } else {
+    $net setNonDefaultRule NULL
+    incr ndr_removed
+  }
+}
+puts "clock tree: double-spacing rule kept on $ndr_kept nets, taken off $ndr_removed"
+
 # Each memory gets a buffer of its own at its clock pin, fed from the net one
 # level above the nearest register leaf, so that it sees the registers' edge
 # without loading a leaf. Leaves are the nets reached from the clock port
@@ -130,4 +148,6 @@ stage_report cts [list \
   insertion_ps_ff [format %.1f $fast_insertion] \
   hold_buffers $hold_buffers \
   setup_repair_cells [expr {$hold_before - $before}]]
+# repair and hold cells join the supplies
+global_connect
 write_db $out/6_cts.odb

@@ -40,4 +40,6 @@ estimate_parasitics -global_routing
 stage_report global_route [list \
   hold_buffers $hold_buffers \
   repair_cells [expr {$hold_before - $before}]]
+# repair and hold cells join the supplies
+global_connect
 write_db $out/7_global_route.odb

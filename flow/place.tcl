@@ -63,4 +63,6 @@ close $summary
 report_design_area
 write_def $out/5_place.def
 
+# repair and hold cells join the supplies
+global_connect
 write_db $out/5_place.odb
