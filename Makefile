@@ -56,12 +56,14 @@ $(SLICE)/%: export BLOCK_LEFS := $(MACRO_LEFS)
 $(SLICE)/%: export BLOCK_LIBS := $(MACRO_LIBS)
 $(SLICE)/%: export SCAN_DOMAINS := {core_clk 0 $(SLICE_SCAN_CHAINS)}
 $(SLICE)/%: export SCAN_MAX := $(SLICE_SCAN_MAX)
+$(SLICE)/%: export PLACE_DENSITY := $(SLICE_PLACE_DENSITY)
+$(SLICE)/%: export PLACE_SCREEN := $(SLICE_PLACE_SCREEN)
 
 $(eval $(call stamp_rule,slice_synth,$(SLICE_RTL) flow/synth.tcl flow/abc.script flow/config.mk))
 $(eval $(call stamp_rule,slice_floorplan,flow/floorplan_slice.tcl flow/scan_swap.tcl flow/setup.tcl \
   flow/sdc/trf_slice.func.sdc flow/config.mk))
 $(eval $(call stamp_rule,slice_pdn,flow/pdn_slice.tcl))
-$(eval $(call stamp_rule,slice_global_place,flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp_rule,slice_global_place,flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp_rule,slice_place,flow/place.tcl))
 $(eval $(call stamp_rule,slice_ci,flow/ci_checks.tcl))
 $(eval $(call stamp_rule,slice_abstract,flow/abstract.tcl))
@@ -154,12 +156,13 @@ $(TOP)/%: export SCAN_DOMAINS := {core_clk $(TOP_CHAINS_FIRST) $(TOP_CORE_SCAN_C
   {fabric_clk $(TOP_FABRIC_FIRST) $(TOP_FABRIC_SCAN_CHAINS)}
 $(TOP)/%: export SCAN_BLOCKS := trf_slice $(SLICE_SCAN_CHAINS)
 $(TOP)/%: export SCAN_MAX := $(SLICE_SCAN_MAX)
+$(TOP)/%: export PLACE_SCREEN :=
 
 $(eval $(call stamp_rule,top_synth,$(TOP_RTL) $(SLICE_RTL) flow/synth.tcl flow/abc.script flow/config.mk))
 $(eval $(call stamp_rule,top_floorplan,flow/floorplan_top.tcl flow/scan_swap.tcl flow/setup.tcl \
   flow/sdc/trf_top.func.sdc flow/config.mk))
 $(eval $(call stamp_rule,top_pdn,flow/pdn_top.tcl))
-$(eval $(call stamp_rule,top_global_place,flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp_rule,top_global_place,flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp_rule,top_place,flow/place.tcl))
 
 $(TOP)/1_synth.v: $(call stamp,top_synth)
@@ -251,7 +254,7 @@ fourstate-bad: $(SLICE)/1_synth.v $(TOP)/1_synth.v
 
 # The CI test: sign-off checks of the sources at both levels, the slice through
 # placement with its own checks, and the early constraint checks of both levels.
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 test: test-top test-slice test-flow
 
@@ -306,3 +309,6 @@ power-bad: $(SLICE_STAGE_NETLIST) $(TOP_STAGE_NETLIST) $(SLICE)/trf_slice.lef $(
 	fi
 	@grep "^POWER idle/full" $(BUILD)/power/slice_clocks_on.log
 	@echo "power failed the top whose slice clocks never stop as it should"
+
+# layout targets and IR drop of both levels
+include scripts/checks.mk
