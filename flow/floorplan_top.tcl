@@ -61,17 +61,175 @@ foreach inst $slices {
 # test, clocks and resets enter from the south and run north through the channels.
 set spine_low [expr {$margin + $slice_height}]
 set spine_high [expr {$spine_low + $spine}]
-set_io_pin_constraint -pin_names [get_ports {cpl_* rreq_* dma_in*}] \
+
+# DMA bus pins. Bit i of dma_in and dma_out sit on the same M6 track on the west
+# and east edges, two tracks apart from bit to bit, in a band at the middle of the
+# spine; the stage columns below keep the same order, so every bit runs straight.
+set dma_bits [llength [get_ports dma_in*]]
+set track_pitch 0.064
+set track_offset 0.016
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set first_track [expr {int(ceil(($spine_middle - $dma_bits * $track_pitch - $track_offset) / $track_pitch))}]
+for {set i 0} {$i < $dma_bits} {incr i} {
+  set y [expr {$track_offset + ($first_track + 2 * $i) * $track_pitch}]
+  place_pin -pin_name "dma_in\[$i\]" -layer M6 -location [list 0 $y] -pin_size {0.128 0.032} \
+    -force_to_die_boundary
+  place_pin -pin_name "dma_out\[$i\]" -layer M6 -location [list $width $y] -pin_size {0.128 0.032} \
+    -force_to_die_boundary
+}
+
+# The core clock enters at the mouth of the channel west of the middle column
+# (the middle channel, with an even number of columns) and runs up it to the spine.
+set clock_channel [expr {$margin + ($columns / 2) * ($slice_width + $channel) - $channel / 2}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_channel 0] -pin_size {0.024 0.084} \
+  -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [get_ports {cpl_* rreq_*}] \
   -region [format "left:%.3f-%.3f" $spine_low $spine_high]
-set_io_pin_constraint -pin_names [get_ports {desc_* pay_* dma_out*}] \
+set_io_pin_constraint -pin_names [get_ports {desc_* pay_*}] \
   -region [format "right:%.3f-%.3f" $spine_low $spine_high]
-set_io_pin_constraint -pin_names [get_ports {ahb_* scan_* test_mode core_clk fabric_clk core_rst_n fabric_rst_n}] \
+set_io_pin_constraint -pin_names [get_ports {ahb_* scan_* test_mode fabric_clk core_rst_n fabric_rst_n}] \
   -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 # rows clear of the slices, and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 -halo_width_y 2
+
+# DMA bus stages
+#
+# The two stages stand in columns at a third and two thirds of the width, so the
+# bus is three equal runs. Each row holds two bits, each a flop with the inverter
+# that drives its run beside it. The inverters and the port buffers are sized for
+# a run on M6 and their nets are kept from the resizer, which on the default wire
+# estimate strings a buffer every 50 um along all 1,632 runs.
+set site_width 0.054
+set row_height 0.27
+set slot_width 2.16
+set column_width [expr {2 * $slot_width}]
+set run_driver [[ord::get_db] findMaster INVx8_ASAP7_75t_R]
+set input_buffer BUFx12f_ASAP7_75t_R
+set output_buffer BUFx4f_ASAP7_75t_R
+
+set rows {}
+foreach row [$block getRows] {
+  dict set rows [format %.3f [ord::dbu_to_microns [lindex [$row getOrigin] 1]]] [$row getOrient]
+}
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+    lassign [$inst getLocation] x y
+    lappend taps [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [ord::dbu_to_microns [[$inst getMaster] getWidth]]]
+  }
+}
+set first_row [expr {int(floor(($spine_middle - $dma_bits * $row_height / 4 - 0.54) / $row_height))}]
+set band_low [expr {0.54 + $first_row * $row_height}]
+set band_high [expr {$band_low + $dma_bits * $row_height / 2}]
+
+set stages {}
+set run_drivers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_dma/(stage_west|dma_out)\\?\[(\d+)\\?\]} [$inst getName] -> stage bit]} {
+    dict set stages $stage $bit $inst
+  }
+}
+
+# Moves a cell or column of the given width right from x by whole sites until no
+# tap between the heights low and high lies under it.
+proc clear_of_taps {x width low high} {
+  upvar taps taps site_width site_width
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach tap $taps {
+      lassign $tap tap_x tap_y tap_width
+      if {$tap_y >= $low && $tap_y < $high && $tap_x + $tap_width > $x && $tap_x < $x + $width} {
+        set x [expr {$tap_x + $tap_width}]
+        set moved 1
+      }
+    }
+  }
+  return [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+}
+
+foreach {stage fraction} {stage_west 1 dma_out 2} {
+  set x [clear_of_taps [expr {$fraction * $width / 3 - $column_width / 2}] $column_width $band_low $band_high]
+  puts [format "floorplan: DMA stage %s at x = %.3f um" $stage $x]
+  dict for {bit flop} [dict get $stages $stage] {
+    set y [expr {$band_low + ($bit / 2) * $row_height}]
+    set orient [dict get $rows [format %.3f $y]]
+    set flop_x [expr {$x + ($bit % 2) * $slot_width}]
+    $flop setOrient $orient
+    $flop setLocation [ord::microns_to_dbu $flop_x] [ord::microns_to_dbu $y]
+    $flop setPlacementStatus FIRM
+    set run [[$flop findITerm QN] getNet]
+    set driver [[lindex [$run getITerms] 0] getInst]
+    foreach term [$run getITerms] {
+      if {[$term isInputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    $driver swapMaster $run_driver
+    $driver setOrient $orient
+    $driver setLocation [ord::microns_to_dbu [expr {$flop_x + 1.404}]] [ord::microns_to_dbu $y]
+    $driver setPlacementStatus FIRM
+    lappend run_drivers $driver
+  }
+}
+
+# Port buffers at the edges, two a row like the stages
+for {set i 0} {$i < $dma_bits} {incr i} {
+  set y [expr {$band_low + ($i / 2) * $row_height}]
+  set offset [expr {0.216 + ($i % 2) * 1.08}]
+  insert_buffer -buffer_cell $input_buffer -net [get_nets "dma_in\[$i\]"] \
+    -location [list $offset $y] -buffer_name dma_in_buffer_$i -net_name dma_in_run_$i
+  insert_buffer -buffer_cell $output_buffer -net [get_nets "dma_out\[$i\]"] \
+    -location [list [expr {floor(($width - $offset) / $site_width - 10) * $site_width}] $y] \
+    -buffer_name dma_out_buffer_$i -net_name dma_out_run_$i
+}
+foreach driver $run_drivers {
+  [[$driver findITerm Y] getNet] setDoNotTouch 1
+}
+foreach name {dma_in dma_out} {
+  foreach bterm [$block getBTerms] {
+    if {![string match "$name\\\[*" [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lassign [$inst getLocation] x y
+      $inst setOrient [dict get $rows [format %.3f [ord::dbu_to_microns $y]]]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+          [$other getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+
+# Each slice's clock gate stands in the spine right in front of the slice's clock
+# pin, so that the gated net is a short stub and the branch ends at the gate.
+foreach inst $slices {
+  set pin [$inst findITerm core_clk]
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set pin_x [ord::dbu_to_microns $pin_x]
+  set pin_y [ord::dbu_to_microns $pin_y]
+  set gate_width [ord::dbu_to_microns [[$gate getMaster] getWidth]]
+  set row_y [expr {$pin_y < $spine_middle ? $pin_y + 2.16 : $pin_y - 2.16 - $row_height}]
+  set row_y [expr {0.54 + round(($row_y - 0.54) / $row_height) * $row_height}]
+  set gate_x [clear_of_taps [expr {$pin_x - $gate_width / 2}] $gate_width $row_y [expr {$row_y + $row_height}]]
+  $gate setOrient [dict get $rows [format %.3f $row_y]]
+  $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $row_y]
+  $gate setPlacementStatus FIRM
+  puts [format "floorplan: clock gate %s at (%.3f, %.3f) um" [$gate getName] $gate_x $row_y]
+}
 
 report_design_area
 write_db $out/2_floorplan.odb
