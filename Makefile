@@ -37,7 +37,7 @@ endef
 
 FORCE:
 
-.PHONY: all slice top slice-final top-final model bench test test-top test-slice test-flow ci-place check-floorplan check-floorplan-bad \
+.PHONY: all slice top slice-final top-final dma-report model bench test test-top test-slice test-flow ci-place check-floorplan check-floorplan-bad \
   synth-counts early images fourstate fourstate-bad FORCE
 
 all: top
@@ -180,18 +180,27 @@ $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(call stamp,top_place)
 
 top: $(TOP)/5_place.odb
 
+# DMA bus cells, slack and run slews of the placed top
+$(TOP)/reports/dma_bus.txt: $(TOP)/5_place.odb flow/dma_report.tcl
+	$(call run,DMA_DB=$< $(OPENROAD) flow/dma_report.tcl,$(TOP)/dma_report.log)
+
+dma-report: $(TOP)/reports/dma_bus.txt
+
 # top clock tree, routing and stream; the slices' fast view serves the hold repair
 $(TOP)/%: export ROUTING_LAYERS := $(TOP_LAYERS)
 $(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 
-$(eval $(call stamp_rule,top_cts,flow/cts.tcl flow/corners.tcl flow/stage_report.tcl))
+$(TOP)/%: export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+$(TOP)/%: export CTS_BALANCE_PS := 10
+
+$(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_gds,flow/gds.py))
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(SLICE)/trf_slice_FF.lib $(call stamp,top_cts)
-	$(call run,$(OPENROAD) flow/cts.tcl,$(TOP)/6_cts.log)
+	$(call run,$(OPENROAD) flow/cts_top.tcl,$(TOP)/6_cts.log)
 
 $(TOP)/7_global_route.odb: $(TOP)/6_cts.odb $(call stamp,top_global_route)
 	$(call run,$(OPENROAD) flow/global_route.tcl,$(TOP)/7_global_route.log)
