@@ -1,5 +1,5 @@
 # DMA bus of the placed top: its cells, slack and run slews, on the default wire
-# estimate and on M6
+# estimate, on M2 and on M6
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(DMA_DB)
 
@@ -74,24 +74,31 @@ dict for {master count} $masters {
 set endpoints [concat [get_pins {u_dma/stage_west*/D u_dma/dma_out*/D}] [get_ports dma_out*]]
 set loads {}
 foreach net $run_nets {
+  if {![$net isDoNotTouch]} {
+    continue
+  }
   foreach term [$net getITerms] {
     if {[$term isInputSignal]} {
       lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
     }
   }
 }
-foreach {estimate layer} {default "" M6 M6} {
+foreach {estimate layer} {default "" M2 M2 M6 M6} {
   if {$layer ne ""} {
     set_wire_rc -signal -layer $layer
   }
   estimate_parasitics -placement
   set path [lindex [find_timing_paths -path_delay max -to $endpoints -group_path_count 1] 0]
   set slew 0
+  set slew_pin ""
   foreach pin $loads {
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
+    if {[get_property $pin slew_max] > $slew} {
+      set slew [get_property $pin slew_max]
+      set slew_pin [get_full_name $pin]
+    }
   }
-  puts $report [format "estimate %-8s worst setup slack %.1f ps, worst run slew %.1f ps" $estimate \
-    [sta::time_sta_ui [$path slack]] $slew]
+  puts $report [format "estimate %-8s worst setup slack %.1f ps, worst slew on the runs %.1f ps at %s" $estimate \
+    [sta::time_sta_ui [$path slack]] $slew $slew_pin]
   report_checks -path_delay max -to $endpoints -group_path_count 3 -format full -fields {slew cap} \
     > $::env(OUT_DIR)/reports/dma_bus_paths_$estimate.txt
 }

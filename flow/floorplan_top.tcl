@@ -129,6 +129,7 @@ set band_high [expr {$band_low + $dma_bits * $row_height / 2}]
 
 set stages {}
 set run_drivers {}
+set runs {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_dma/(stage_west|dma_out)\\?\[(\d+)\\?\]} [$inst getName] -> stage bit]} {
     dict set stages $stage $bit $inst
@@ -175,6 +176,7 @@ foreach {stage fraction} {stage_west 1 dma_out 2} {
     $driver setLocation [ord::microns_to_dbu [expr {$flop_x + 1.404}]] [ord::microns_to_dbu $y]
     $driver setPlacementStatus FIRM
     lappend run_drivers $driver
+    dict set runs $stage $bit $driver
   }
 }
 
@@ -188,7 +190,40 @@ for {set i 0} {$i < $dma_bits} {incr i} {
     -location [list [expr {floor(($width - $offset) / $site_width - 10) * $site_width}] $y] \
     -buffer_name dma_out_buffer_$i -net_name dma_out_run_$i
 }
+
+# Repeaters halfway along every run, two bits a row in a column at a sixth, a half
+# and five sixths of the width. The global router puts these nets on M2 and M4 as
+# readily as on M6 (a third of the bus length on each), and a whole run on M2
+# reaches 1.2 ns of slew against the kit's 320 ps.
+set repeater BUFx8_ASAP7_75t_R
+set repeater_width 1.08
+for {set i 0} {$i < $dma_bits} {incr i} {
+  dict set runs dma_in $i [[lindex [[[$block findBTerm "dma_in\[$i\]"] getNet] getITerms] 0] getInst]
+}
+foreach {stage fraction} {dma_in 1 stage_west 3 dma_out 5} {
+  set x [clear_of_taps [expr {$fraction * $width / 6 - $repeater_width}] [expr {2 * $repeater_width}] \
+    $band_low $band_high]
+  puts [format "floorplan: DMA repeaters after %s at x = %.3f um" $stage $x]
+  dict for {bit driver} [dict get $runs $stage] {
+    set y [expr {$band_low + ($bit / 2) * $row_height}]
+    set net [[$driver getFirstOutput] getNet]
+    insert_buffer -buffer_cell $repeater -net [get_nets [$net getName]] \
+      -location [list [expr {$x + ($bit % 2) * $repeater_width}] $y] \
+      -buffer_name dma_repeater_${stage}_$bit -net_name dma_repeated_${stage}_$bit
+    lappend run_drivers $driver
+    foreach term [[[$driver getFirstOutput] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        lappend run_drivers [$term getInst]
+      }
+    }
+  }
+}
+
 foreach driver $run_drivers {
+  lassign [$driver getLocation] x y
+  $driver setOrient [dict get $rows [format %.3f [ord::dbu_to_microns $y]]]
+  $driver setLocation $x $y
+  $driver setPlacementStatus FIRM
   [[$driver findITerm Y] getNet] setDoNotTouch 1
 }
 foreach name {dma_in dma_out} {
