@@ -159,6 +159,14 @@ report_clock_latency -scenes {ss ff} >> $out/reports/cts_clock.txt
 # budget without failing the stage.
 set before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
+
+# Setup repair clones clock gates, whose enables and test enables then run far
+# across the top. test_mode is held by case analysis, which repair_design passes
+# over, so it is lifted for this pass.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 set hold_before [llength [$block getInsts]]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)} message]} {
   puts "hold repair stopped: $message"

@@ -2,7 +2,7 @@
 set ::stage_start [clock seconds]
 
 proc worst_slack_at {min_max scene} {
-  set ends [find_timing_paths -path_delay $min_max -scenes [list $scene] -group_path_count 1]
+  set ends [find_timing_paths -path_delay $min_max -scenes [list $scene] -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
     return "none"
   }

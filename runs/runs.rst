@@ -23,12 +23,22 @@ slice, cf23d1e      placed       -337       -510       +8.9     0.10     --    2
 top, cf23d1e        placed       +8.1       0          +9.4     0.10     --    801.6 x 439.4 um, 71.2%
 slice, b1ee8dd      placed       +0.5       0          +8.9     0.10     --    251.2 x 157.7 um, 54.4%
 slice, b1ee8dd      clock tree   -35.9      -0.0       -2.9     --       --    251.2 x 157.7 um, 60.3%
+top, 69f144b        placed       +2.8       0          +12.3    0.10     --    801.6 x 439.4 um, 71.2%
+top, DMA placed     placed       +2.4       0          +9.9     0.10     --    801.6 x 439.4 um, 71.0%
+top, DMA placed     clock tree   -12.9      -0.0       -108.3   --       --    801.6 x 439.4 um, 71.3%
+top, DMA placed     global route --         --         --       164,458  --    stopped, M3 over the south row
+top, DMA repeated   placed       +11.4      0          +9.6     0.10     --    801.6 x 439.4 um, 71.1%
+top, DMA repeated   clock tree   -17.0      -0.0       -84.7    --       --    801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ===== ==========================
 
 The clock-tree row was timed with propagated clocks after setup and hold repair at SS and FF
 together (hold at FF). Its global route was stopped in the overflow iterations after about 45
 minutes and has no figures.
 
-Records: ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
+The top's rows from 69f144b on were placed around slice views written from the slice's first
+clock-tree database. The global-route row is a trial with three congestion iterations; its
+overflow is the router's total.
+
+Records: ``top_dma_bus_and_clock_tree.rst``, ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.
 Cell counts are in ``synth_counts.rst``.
