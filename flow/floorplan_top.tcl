@@ -100,9 +100,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 #
 # The two stages stand in columns at a third and two thirds of the width, so the
 # bus is three equal runs. Each row holds two bits, each a flop with the inverter
-# that drives its run beside it. The inverters and the port buffers are sized for
-# a run on M6 and their nets are kept from the resizer, which on the default wire
-# estimate strings a buffer every 50 um along all 1,632 runs.
+# that drives its run beside it. The drivers, repeaters and port buffers are
+# placed here and their nets are kept from the resizer, which otherwise strings
+# buffers along every run for wire length on the default wire estimate.
 set site_width 0.054
 set row_height 0.27
 set slot_width 2.16
