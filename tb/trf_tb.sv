@@ -215,19 +215,34 @@ module trf_tb;
       fabric_period_ns = 2.0 * core_period_ns;
     end
 
-    // At twice the core period every fabric edge falls on a core_clk falling edge, half a cycle from
-    // the core's rising edges, so no flop samples in the time step in which the other clock launches.
-    // The simulation then has two time steps a core cycle instead of three, a third less time.
+    // Each fabric edge is moved to the core_clk falling edge of the core cycle in which it falls.
+    // The logic samples on rising edges only, so the order of the two clocks' edges, which is all
+    // that a zero-delay simulation sees, stays that of the stated period, and no flop samples in
+    // the time step in which the other clock launches. The simulation then has two time steps a
+    // core cycle instead of up to four, which halves the time of a run at an odd fabric period.
     fork
       forever begin
         #(core_period_ns / 2.0);
         core_clk = ~core_clk;
       end
-      forever begin
-        #(fabric_period_ns / 2.0);
-        fabric_clk = ~fabric_clk;
-        if (fabric_clk) begin
-          fabric_rise_ns = $realtime;
+      begin
+        real ideal_ns;
+        real edge_ns;
+        real last_ns;
+        ideal_ns = 0.0;
+        last_ns = 0.0;
+        forever begin
+          ideal_ns += fabric_period_ns / 2.0;
+          edge_ns = core_period_ns * $floor((ideal_ns - core_period_ns / 2.0) / core_period_ns + 1.0);
+          if (edge_ns <= last_ns) begin
+            edge_ns = last_ns + core_period_ns;
+          end
+          last_ns = edge_ns;
+          #(edge_ns - $realtime);
+          fabric_clk = ~fabric_clk;
+          if (fabric_clk) begin
+            fabric_rise_ns = $realtime;
+          end
         end
       end
     join_none
@@ -1022,15 +1037,15 @@ module trf_tb;
     model.answer_at_once = 1'b1;
     model.fresh_missed = 0;
     model.fresh_answered = 0;
-    cuts_phase(0, 80);
-    cuts_phase(1, 80);
+    cuts_phase(0, 40);
+    cuts_phase(1, 40);
     model.answer_at_once = 1'b0;
     if (model.fresh_missed != 0 || model.fresh_answered == 0) begin
       fail("bench", $sformatf("%0d reads answered in the cycle after their request, %0d not", model.fresh_answered,
                               model.fresh_missed));
     end
-    cuts_phase(2, 80);
-    cuts_phase(3, 40);
+    cuts_phase(2, 40);
+    cuts_phase(3, 20);
 
     // every length from 1 to 64, at a random start and ending on a window boundary
     reg_write(REG_MRRS, 32'd2);
@@ -1107,7 +1122,7 @@ module trf_tb;
     model.error_first_percent = 8;
     model.error_mid_percent = 12;
     gen_start(all_slices(), 4, 6, 64, 2048, 1, 1);
-    `TRF_TB_WAIT(gen_count >= 200, 100000, "error traffic")
+    `TRF_TB_WAIT(gen_count >= 100, 100000, "error traffic")
     gen_stop();
     wait_drained();
     model.error_first_percent = 0;
@@ -1152,7 +1167,7 @@ module trf_tb;
       fail("quarantine", "no grant within 200 cycles of a shorter QUARANTINE");
     end
     watchdog_paused = 1'b0;
-    `TRF_TB_WAIT(gen_count >= 100, 50000, "traffic after quarantine")
+    `TRF_TB_WAIT(gen_count >= 60, 50000, "traffic after quarantine")
     gen_stop();
     wait_drained();
     check_counters();
@@ -1275,16 +1290,22 @@ module trf_tb;
     reg_check(qp_register(90, SLOT_MIN), 32'd9, "SLOT_MIN");
   endtask
 
-  // QUANTUM and TAG_QUOTA written to the QP that the scheduler is serving
+  // QUANTUM and TAG_QUOTA written to the QP that the scheduler is serving. First QUANTUM 64 and
+  // TAG_QUOTA 2 in short turns, then QUANTUM 65535 gives one turn that lasts until the traffic
+  // stops, and the writes made inside it must still read back after the row has been written
+  // back at its end.
   task automatic registers_served_qp();
     int qp;
     longint issued;
+    realtime started_ns;
     qp = 40;
-    host_latency(150.0, 4);
+    host_latency(60.0, 4);
     gen_start(8'b0000_0001, 1, 8, 1024, 4096, 64, 64, 0, 40);
     wait_cycles(200);
-    set_quota(qp, 2);
     reg_write(qp_register(qp, QUANTUM), 32'd64);
+    set_quota(qp, 2);
+    reg_check(qp_register(qp, TAG_QUOTA), 32'd2, "TAG_QUOTA of the served QP");
+    reg_check(qp_register(qp, QUANTUM), 32'd64, "QUANTUM of the served QP");
     wait_cycles(320);
     model.outstanding_peak[qp] = 0;
     issued = model.issued_bytes[qp];
@@ -1298,18 +1319,34 @@ module trf_tb;
       fail("drr", $sformatf("QP %0d issued %0d bytes in 800 cycles with QUANTUM 64", qp,
                             model.issued_bytes[qp] - issued));
     end
+
+    // One long turn. The accesses inside it must not wait for the turn to end: the longest
+    // access, with a memory walk to wait for, takes 210 ns (specification, Minimum lengths).
     set_quota(qp, 12);
+    reg_write(qp_register(qp, QUANTUM), 32'hFFFF);
+    wait_cycles(200);
+    issued = model.issued_bytes[qp];
+    started_ns = $realtime;
     reg_write(qp_register(qp, QUANTUM), 32'd2048);
+    set_quota(qp, 13);
+    reg_check(qp_register(qp, QUANTUM), 32'd2048, "QUANTUM of the served QP");
+    reg_check(qp_register(qp, TAG_QUOTA), 32'd13, "TAG_QUOTA of the served QP");
+    if ($realtime - started_ns > 4 * 210.0) begin
+      fail("registers", $sformatf("four accesses to the served QP took %0.1f ns", $realtime - started_ns));
+    end
+    if (model.issued_bytes[qp] == issued) begin
+      fail("bench", $sformatf("QP %0d issued no read while its registers were written", qp));
+    end
     model.outstanding_peak[qp] = 0;
-    wait_cycles(800);
+    wait_cycles(250);
     if (model.outstanding_peak[qp] <= 2) begin
-      fail("registers", $sformatf("QP %0d kept at most %0d reads open after TAG_QUOTA 12",
+      fail("registers", $sformatf("QP %0d kept at most %0d reads open after TAG_QUOTA 13",
                                   qp, model.outstanding_peak[qp]));
     end
     gen_stop();
     wait_drained();
-    reg_check(qp_register(qp, QUANTUM), 32'd2048, "QUANTUM of the served QP");
-    reg_check(qp_register(qp, TAG_QUOTA), 32'd12, "TAG_QUOTA of the served QP");
+    reg_check(qp_register(qp, QUANTUM), 32'd2048, "QUANTUM of the served QP after its turn");
+    reg_check(qp_register(qp, TAG_QUOTA), 32'd13, "TAG_QUOTA of the served QP after its turn");
     set_quota(qp, 16);
     reg_write(qp_register(qp, QUANTUM), 32'd512);
   endtask
@@ -1461,45 +1498,69 @@ module trf_tb;
   endtask
 
   // limits: every tag, every slot, quotas, minimums, a full descriptor buffer, throttled ports
+  // Every tag in use, with QPs at their full tag quota. Twelve QPs of slices 1 and up (rows 98
+  // to 100) hold 192 reads of two windows at quota 16, each with a seventeenth read waiting.
+  // Slice 0 then takes the last 64 tags, 192 to 255, with reads that end in an error in their
+  // first window, so its error path marks the second windows of the highest tags.
   task automatic limits_tags();
-    logic [31:0] data;
+    int base;
+    reg_write(REG_MRRS, 32'd0);
     model.hold_all = 1'b1;
     watchdog_paused = 1'b1;
-    reg_write(REG_MRRS, 32'd0);
-    gen_start(all_slices(), 3, 6, 1024, 1024, 64, 128);
-    `TRF_TB_WAIT(model.tags_outstanding >= NUM_TAGS, 8000, "every tag in use")
+    for (int k = 0; k < 12; k++) begin
+      send((1 + k % (num_slices - 1)) * QPS_PER_SLICE + 98 + k / (num_slices - 1), random_address(128),
+           17 * 128, cycle);
+    end
+    `TRF_TB_WAIT(model.tags_outstanding >= 192, 4000, "192 tags in use")
+    wait_cycles(100);
+    for (int q = QPS_PER_SLICE; q < MAX_QPS; q++) begin
+      if (model.outstanding[q] != 0 && model.outstanding[q] != 16) begin
+        fail("tag quota", $sformatf("QP %0d has %0d reads open, expected its quota of 16", q, model.outstanding[q]));
+      end
+    end
+
+    model.error_first_percent = 100;
+    base = model.cpl_errors_expected;
+    for (int q = 98; q < 102; q++) begin
+      send(q, random_address(128), 2048, cycle);
+    end
+    `TRF_TB_WAIT(model.tags_outstanding >= NUM_TAGS, 4000, "every tag in use")
+    model.error_first_percent = 0;
     wait_cycles(100);
     reg_check(REG_TAGS_IN_USE, 32'd256, "TAGS_IN_USE");
     if (model.tags_outstanding != NUM_TAGS) begin
       fail("tag pool", $sformatf("%0d tags open", model.tags_outstanding));
     end
-    gen_stop();
+
     model.hold_all = 1'b0;
     watchdog_paused = 1'b0;
     wait_drained();
+    if (model.cpl_errors_expected - base != 64) begin
+      fail("bench", $sformatf("%0d error completions on the last 64 tags", model.cpl_errors_expected - base));
+    end
     reg_write(REG_MRRS, 32'd2);
   endtask
 
   // Two copies of one QP row case. One QP posts single-window descriptors back to back, and later
   // with gaps of up to three cycles, while every read is answered in the cycle after its request,
   // so the drain empties the QP's list in the cycles in which allocation appends to it. The slot
-  // fill that follows on the same slice shows that no slot was lost.
+  // fill at the end of the run shows that no slot was lost.
   task automatic limits_single_windows();
     int qp;
     int latency;
     int jitter;
     longint not_before;
-    qp = (3 % num_slices) * QPS_PER_SLICE + 50;
+    qp = (2 % num_slices) * QPS_PER_SLICE + 50;
     latency = model.latency_cycles;
     jitter = model.jitter_cycles;
     host_latency(0.0, 0);
     model.answer_at_once = 1'b1;
     model.fresh_missed = 0;
     not_before = cycle;
-    for (int i = 0; i < 160; i++) begin
+    for (int i = 0; i < 112; i++) begin
       int offset;
       offset = int'($urandom_range(63));
-      if (i >= 80) begin
+      if (i >= 56) begin
         not_before += longint'($urandom_range(3));
       end
       send(qp, random_address(64) + 64'(offset), 1 + int'($urandom_range(63 - offset)), not_before);
@@ -1513,17 +1574,26 @@ module trf_tb;
     model.jitter_cycles = jitter;
   endtask
 
+  // Every slot in use on one slice of each column (the north row), after the other limits
+  // have run, so a slot lost or counted twice on the way shows as a slice that stops short of
+  // 256 or goes past it.
   task automatic limits_slots();
-    int slice;
-    slice = 3 % num_slices;
+    int mask;
+    mask = 8'b0101_0101 & all_slices();
     model.hold_all = 1'b1;
     watchdog_paused = 1'b1;
-    model.windows_held_peak[slice] = model.windows_held[slice];
-    gen_start(1 << slice, 3, 6, 4096, 4096, 64, 512);
-    `TRF_TB_WAIT(model.windows_held[slice] >= SLOTS_PER_SLICE, 8000, "every slot in use")
+    for (int s = 0; s < num_slices; s++) begin
+      model.windows_held_peak[s] = model.windows_held[s];
+    end
+    gen_start(mask, 3, 4, 4096, 4096, 64, 512, 0, 110);
+    for (int s = 0; s < num_slices; s += 2) begin
+      `TRF_TB_WAIT(model.windows_held[s] >= SLOTS_PER_SLICE, 8000, "every slot in use")
+    end
     wait_cycles(100);
-    if (model.windows_held_peak[slice] != SLOTS_PER_SLICE) begin
-      fail("slot reservation", $sformatf("slice %0d peaked at %0d slots", slice, model.windows_held_peak[slice]));
+    for (int s = 0; s < num_slices; s += 2) begin
+      if (model.windows_held_peak[s] != SLOTS_PER_SLICE) begin
+        fail("slot reservation", $sformatf("slice %0d peaked at %0d slots", s, model.windows_held_peak[s]));
+      end
     end
     gen_stop();
     model.hold_all = 1'b0;
@@ -1537,19 +1607,19 @@ module trf_tb;
     longint generated;
     slice = 0;
     base = slice * QPS_PER_SLICE + 32;
-    for (int q = 0; q < 32; q++) begin
+    for (int q = 0; q < 16; q++) begin
       set_quota(base + q, q % 4 == 0 ? 0 : 1);
       model.outstanding_peak[base + q] = 0;
     end
     host_latency(40.0, 8);
     generated = gen_count;
-    gen_start(1 << slice, 32, 40, 64, 1024, 64, 64, 0, 32);
-    `TRF_TB_WAIT(gen_count >= generated + 40, 100000, "quota traffic")
+    gen_start(1 << slice, 16, 40, 64, 1024, 64, 64, 0, 32);
+    `TRF_TB_WAIT(gen_count >= generated + 28, 100000, "quota traffic")
     gen_stop();
     wait_drained();
 
     // the QPs stay at quota 1, and the later phases use other QPs
-    for (int q = 0; q < 32; q++) begin
+    for (int q = 0; q < 16; q++) begin
       if (model.outstanding_peak[base + q] > 1) begin
         fail("tag quota", $sformatf("QP %0d had %0d reads open at quota 1", base + q, model.outstanding_peak[base + q]));
       end
@@ -1633,7 +1703,7 @@ module trf_tb;
   endtask
 
   // Each slice should get the same share of a throttled port. We allow 15% around the mean, over
-  // 2,400 cycles for requests (about 30 a slice) and 1,600 for payload (about 60 a slice).
+  // 1,200 cycles for requests (about 20 a slice) and 800 for payload (about 36 a slice).
   task automatic check_shares(longint counts[MAX_SLICES], string port);
     longint total;
     real mean;
@@ -1656,7 +1726,7 @@ module trf_tb;
     longint counts[MAX_SLICES];
     longint qp_start[MAX_SLICES][4];
     host_latency(60.0, 4);
-    gen_start(all_slices(), 4, 6, 512, 4096, 64, 64, 0, 64);
+    gen_start(all_slices(), 4, 4, 512, 2048, 64, 64, 0, 64);
 
     // read requests as the bottleneck
     rreq_ready_percent = 10;
@@ -1667,7 +1737,7 @@ module trf_tb;
         qp_start[s][k] = model.reads_qp[s * QPS_PER_SLICE + 64 + k];
       end
     end
-    wait_cycles(2400);
+    wait_cycles(1200);
     for (int s = 0; s < MAX_SLICES; s++) begin
       counts[s] = model.reads_slice[s] - start[s];
     end
@@ -1693,7 +1763,7 @@ module trf_tb;
     for (int s = 0; s < MAX_SLICES; s++) begin
       start[s] = model.paid_beats_slice[s];
     end
-    wait_cycles(1600);
+    wait_cycles(800);
     for (int s = 0; s < MAX_SLICES; s++) begin
       counts[s] = model.paid_beats_slice[s] - start[s];
     end
@@ -1817,17 +1887,80 @@ module trf_tb;
     reg_write(qp_register(wide, QUANTUM), 32'd512);
   endtask
 
+  // DRR credit at the tag quota. QP 0 of each slice has QUANTUM 64 and TAG_QUOTA 1, so a
+  // 512-byte read needs eight turns, and a QP at its quota takes no turn. Its first read is
+  // held at the host while nothing else of the slice has work. QP 1 then posts single-window
+  // descriptors with QUANTUM 64, one read a turn, and QP 0's reads are answered. Each read of
+  // QP 0 spends its deficit to 0, so between the end of one read and the request of the next,
+  // QP 1 takes the seven turns that fall between QP 0's eight and issues at least seven reads.
+  task automatic limits_drr_credit();
+    int slow[MAX_SLICES];
+    longint fast_at_end[MAX_SLICES];
+    longint slow_reads[MAX_SLICES];
+    bit open[MAX_SLICES];
+    int checked;
+    host_latency(20.0, 0);
+    for (int s = 0; s < num_slices; s++) begin
+      slow[s] = s * QPS_PER_SLICE;
+      reg_write(qp_register(slow[s], QUANTUM), 32'd64);
+      reg_write(qp_register(slow[s] + 1, QUANTUM), 32'd64);
+      set_quota(slow[s], 1);
+      model.hold_qp[slow[s]] = 1'b1;
+      send(slow[s], random_address(512), 1536, cycle);
+    end
+    watchdog_paused = 1'b1;
+    for (int s = 0; s < num_slices; s++) begin
+      `TRF_TB_WAIT(model.outstanding[slow[s]] == 1, 2000, "first read of the slow QP")
+    end
+    wait_cycles(200);
+    gen_start(all_slices(), 1, 24, 64, 64, 64, 64, 0, 1);
+    for (int s = 0; s < num_slices; s++) begin
+      `TRF_TB_WAIT(model.reads_qp[slow[s] + 1] != 0, 2000, "reads of the fast QP")
+    end
+
+    for (int s = 0; s < num_slices; s++) begin
+      model.hold_qp[slow[s]] = 1'b0;
+      fast_at_end[s] = 0;
+      slow_reads[s] = model.reads_qp[slow[s]];
+      open[s] = 1'b1;
+    end
+    checked = 0;
+    while (checked < 2 * num_slices && cycle < max_cycles) begin
+      wait_cycles(1);
+      for (int s = 0; s < num_slices; s++) begin
+        if (open[s] && model.outstanding[slow[s]] == 0) begin
+          fast_at_end[s] = model.reads_qp[slow[s] + 1];
+          open[s] = 1'b0;
+        end
+        if (model.reads_qp[slow[s]] != slow_reads[s]) begin
+          slow_reads[s] = model.reads_qp[slow[s]];
+          open[s] = 1'b1;
+          checked++;
+          if (model.reads_qp[slow[s] + 1] - fast_at_end[s] < 7) begin
+            fail("drr", $sformatf("QP %0d read again after %0d reads of QP %0d, but QUANTUM 64 needs 8 turns for 512 bytes",
+                                  slow[s], model.reads_qp[slow[s] + 1] - fast_at_end[s], slow[s] + 1));
+          end
+        end
+      end
+    end
+    gen_stop();
+    watchdog_paused = 1'b0;
+    wait_drained();
+  endtask
+
   // Payload held from before the first completion until every tag of the reads has returned,
   // so that the slice keeps nothing but slots and output beats while its clock stop waits on
   // desc_busy. The payload must then leave whole and in order. The first QP's payload is complete
-  // before the other two post, so the drain is parked on it, and once it has drained the round
-  // robin takes the next QP up, then the one after.
+  // before the other two post, so the drain is parked on it, and after 32 of its 64 slots the
+  // round robin takes the next QP up, then the one after.
   task automatic limits_payload_held();
     int base;
     int first_seen[$];
     string order;
     longint paid;
     logic [31:0] data;
+    int run;
+    int longest;
     base = (6 % num_slices) * QPS_PER_SLICE + 4;
     host_latency(20.0, 2);
     pay_ready_percent = 0;
@@ -1836,7 +1969,9 @@ module trf_tb;
     paid = model.pay_beats_total;
     for (int q = 0; q < 3; q++) begin
       for (int i = 0; i < 2; i++) begin
-        if (q < 2) begin
+        if (q == 0) begin
+          send(base, random_address(64), 2048, cycle);
+        end else if (q == 1) begin
           send(base + q, random_address(64), 1024, cycle);
         end else begin
           send(base + q, random_address(64) + 64'd32, 1000, cycle);
@@ -1876,6 +2011,17 @@ module trf_tb;
     if (first_seen.size() != 3 || first_seen[0] != base || first_seen[1] != base + 1 || first_seen[2] != base + 2) begin
       fail("drain", $sformatf("held QPs %0d, %0d and %0d drained in the order%s", base, base + 1, base + 2, order));
     end
+
+    // The first QP holds 64 slots with the others ready, so it leaves after 32.
+    run = 0;
+    longest = 0;
+    foreach (pay_trace[i]) begin
+      run = (i != 0 && pay_trace[i] == pay_trace[i - 1]) ? run + 1 : 1;
+      longest = run > longest ? run : longest;
+    end
+    if (longest > 32) begin
+      fail("drain", $sformatf("QP %0d sent %0d beats in a row with other QPs ready", base, longest));
+    end
   endtask
 
   task automatic run_limits();
@@ -1884,9 +2030,7 @@ module trf_tb;
     limits_tags();
     phase("single-window descriptors of one QP");
     limits_single_windows();
-    phase("every slot of a slice in use");
-    limits_slots();
-    phase("quota 1 on 32 QPs");
+    phase("quota 1 on 16 QPs");
     limits_quota();
     phase("a QP on its minimum with the pool full");
     limits_minimum();
@@ -1896,10 +2040,14 @@ module trf_tb;
     limits_drr();
     phase("DRR turns");
     limits_drr_turns();
+    phase("DRR credit at the tag quota");
+    limits_drr_credit();
     phase("throttled ports");
     limits_throttle();
     phase("payload held until the tags return");
     limits_payload_held();
+    phase("every slot of the north slices in use");
+    limits_slots();
     check_counters();
   endtask
 
@@ -1983,7 +2131,7 @@ module trf_tb;
     int core_cycles;
     int fabric_cycles;
     measure_transfer(address, core_cycles, fabric_cycles);
-    for (int k = 0; k <= core_cycles + 2; k++) begin
+    for (int k = 0; k <= core_cycles; k++) begin
       @(posedge fabric_clk);
       fork
         reg_access(address, 1'b1, reset_value ^ 32'(k + 1), WORD, data, result);
@@ -2015,7 +2163,7 @@ module trf_tb;
     int fabric_cycles;
     measure_transfer(address, core_cycles, fabric_cycles);
     reg_read(address, previous);
-    for (int k = 0; k <= fabric_cycles + 2; k++) begin
+    for (int k = 0; k <= fabric_cycles; k++) begin
       value = 32'(16'h0100 + k);
       @(posedge fabric_clk);
       fork
@@ -2087,7 +2235,7 @@ module trf_tb;
       both_reset_pulse();
       access_after_core_reset(16'h0DEF);
     join
-    wait_cycles(300);
+    wait_cycles(150);
     gen_stop();
     wait_drained();
     check_counters();

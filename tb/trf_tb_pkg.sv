@@ -270,7 +270,6 @@ package trf_tb_pkg;
       tag = int'(data[81:74]);
       qp = int'(data[91:82]);
       last_progress_cycle = cycle;
-      rreq_total++;
 
       if (stale) begin
         read = new;
@@ -286,6 +285,7 @@ package trf_tb_pkg;
         return;
       end
 
+      rreq_total++;
       if (data[95:92] != 0) begin
         fail("rreq", $sformatf("reserved bits 0x%0h", data[95:92]));
       end
