@@ -20,18 +20,22 @@ set reports $out/reports
 pin_access
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
 
-# repair on global-route parasitics, then legalize and reroute what moved
+# Repair on global-route parasitics inside one incremental round, so that the
+# router follows every net that the repairs change. test_mode and scan_en are
+# constants in the functional SDC, which repair_design passes over, so they are
+# repaired with it lifted.
 estimate_parasitics -global_routing
+global_route -start_incremental
 set before [llength [[ord::get_db_block] getInsts]]
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
 set hold_before [llength [[ord::get_db_block] getInsts]]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)} message]} {
   puts "hold repair stopped: $message"
 }
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $hold_before}]
-
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_repaired_congestion.rpt
 check_placement -verbose

@@ -29,7 +29,25 @@ top, DMA placed     clock tree   -12.9      -0.0       -108.3   --       --    8
 top, DMA placed     global route --         --         --       164,458  --    stopped, M3 over the south row
 top, DMA repeated   placed       +11.4      0          +9.6     0.10     --    801.6 x 439.4 um, 71.1%
 top, DMA repeated   clock tree   -17.0      -0.0       -84.7    --       --    801.6 x 439.4 um, 71.3%
+slice, 1b8f5da      placed       +2.8       0          +8.9     0.18     --    250.9 x 157.7 um, 54.3%
+slice, 1b8f5da      clock tree   +2.7       0          +8.7     --       --    250.9 x 157.7 um, 58.1%
+slice, 1b8f5da      global route --         --         --       90,139   --    not converged, stopped
+slice, screen       placed       +2.1       0          +8.8     0.10     --    250.9 x 157.7 um, 54.4%
+slice, screen       clock tree   -4.6       -0.0       +6.6     --       --    250.9 x 157.7 um, 58.4%
+slice, screen       global route -342.0     -13.3      -69.0    0        --    250.9 x 157.7 um, 59.0%
+slice, screen       global route -213.3     -9.0       -109.9   0        --    250.9 x 157.7 um, 59.0%
 =================== ============ ========== ========== ======== ======== ===== ==========================
+
+The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
+have the chains dealt again by clock leaf, and their hold column is after hold repair. The
+first global-route row gives the router's overflow before its iterations at a density of 0.62
+and a flat adjustment of 0.25; the run at 0.72 went through four rounds of 30 iterations
+without converging. The row ``slice, screen`` has the density screen and the layered
+adjustments: its global route has no overflow. In its first global-route row the repairs ran
+ahead of the router's incremental round; in the second the round was opened first, which left
+setup at -213 ps and hold at -110 ps. There the launching register of the worst path is clocked
+at 586 ps against a mean insertion of 404 ps at the tree's estimate, so the routed clock nets,
+not the logic, are the next thing to read.
 
 The clock-tree row was timed with propagated clocks after setup and hold repair at SS and FF
 together (hold at FF). Its global route was stopped in the overflow iterations after about 45
@@ -39,6 +57,6 @@ The top's rows from 69f144b on were placed around slice views written from the s
 clock-tree database. The global-route row is a trial with three congestion iterations; its
 overflow is the router's total.
 
-Records: ``top_dma_bus_and_clock_tree.rst``, ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
+Records: ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``, ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.
 Cell counts are in ``synth_counts.rst``.

@@ -81,3 +81,14 @@ and after the tree it read -4.6 ps setup and +6.6 ps hold with 1,556 hold cells 
 cells (58.4%).
 
 Routing the clock on M4 to M6 alone changed the overflow by less than 1% and was not kept.
+
+Timing at global route
+----------------------
+
+The stage's first run repaired on global-route parasitics (973 buffers for 480 slew misses,
+setup repair to -34.8 ps, 270 hold buffers) and only then opened the router's incremental
+round, so the repaired nets kept their old guides: -342 ps at SS and -69 ps of hold at FF after
+the round. A second round on that database, opened ahead of its repairs, reached -14.7 ps. The
+stage now opens the round first. Run so from the tree, it ended at -213 ps and -110 ps of hold,
+with the worst path launched at 586 ps against a mean insertion of 404 ps at the tree's
+estimate; the routed clock nets are the next thing to read. No detailed route has been run.

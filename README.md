@@ -17,16 +17,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. Full-size RTL at both levels, the testbench, the protocol
-models, constraints by mode and the flow through placement are in place, and the slice has had
-its first clock tree. The stage scripts for routing, fill, GDS and the hand-off views exist but
-have not produced a routed database yet, and the sign-off runs of the whole flow have not run.
+models, constraints by mode and the flow through placement are in place. The slice has a clock
+tree and a global route without overflow; the top has its DMA bus placement and its own clock
+tree. Neither level has been detail-routed, so there is no GDS, SPEF or hand-off view from the
+routed design yet, and the sign-off runs of the whole flow have not run.
 
-Figures name their runs in [runs/runs.rst](runs/runs.rst). The slice's placement is the run
-`slice, b1ee8dd` ([runs/slice_return_path_pipelining.rst](runs/slice_return_path_pipelining.rst)),
-its clock tree `slice, b1ee8dd, clock tree` ([runs/slice_clock_tree.rst](runs/slice_clock_tree.rst)),
-and the top's placement `top, cf23d1e` ([runs/placement.rst](runs/placement.rst)). Bench figures
-are from the bench run of commit 1b8f5da. Placement is timed at SS in functional mode with ideal
-clocks, 5% OCV and 40 ps of setup uncertainty; nothing below is signed off.
+Figures name their runs in [runs/runs.rst](runs/runs.rst). The slice figures are from the runs
+`slice, 1b8f5da` and `slice, screen` ([runs/slice_route_congestion.rst](runs/slice_route_congestion.rst)),
+the top's from `top, DMA repeated` ([runs/top_dma_bus_and_clock_tree.rst](runs/top_dma_bus_and_clock_tree.rst)),
+which was placed around views of the slice's first clock tree. Bench figures are from the bench
+run of commit 1b8f5da. Timing is at SS in functional mode with 5% OCV and 40 ps of setup
+uncertainty, hold at FF; nothing below is signed off.
 
 | target (block specification) | limit | measured | state |
 |---|---|---|---|
@@ -34,21 +35,23 @@ clocks, 5% OCV and 40 ps of setup uncertainty; nothing below is signed off.
 | line rate on two slices, `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 297,206 (1b8f5da) | missed |
 | head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`) | met |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s (1b8f5da) | measured |
-| slice placed WNS, SS func (trial target) | -62 ps | +0.5 ps, TNS 0 (b1ee8dd) | met at placement |
-| slice WNS after the clock tree, SS / hold at FF | 0 | -35.9 ps / -2.9 ps (b1ee8dd) | missed, not routed |
-| top placed WNS, SS func (trial target) | -62 ps | +8.1 ps, TNS 0 (cf23d1e) | met at placement |
+| slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
+| slice WNS after the clock tree, SS / hold at FF | 0 | -4.6 ps / +6.6 ps, 1,556 hold cells (`slice, screen`) | missed by 4.6 ps, not routed |
+| top placed WNS, SS func (trial target) | -62 ps | +11.4 ps, TNS 0 (`top, DMA repeated`) | met at placement |
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,735 (b1ee8dd), 77,090 (1b8f5da) | met |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 48,406 | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
-| slice utilization | 54% | 54.4% placed, 60.3% after the clock tree | met at placement |
+| slice utilization | 54% | 54.4% placed, 58.4% after the clock tree (`slice, screen`) | met at placement |
 | scan chains in a slice | at most 500 flops | 50 chains, longest 429; shift passes through all 50 and the top's 333 | met |
-| SLVT share | at most 35% | 0.6% slice, 0.0% top | met at placement |
+| SLVT share | at most 35% | 2.1% slice after the tree, 0.0% top placed | met before routing |
 | idle power, share of full load | at most 15% | 20.9% (placed netlists of cf23d1e, estimate) | missed |
 | partial-load power, share of full load | at most 40% | 51.8% (placed netlists of cf23d1e, estimate) | missed |
 | four-state run, control outputs known after reset | none unknown | pass on the synthesized netlists | met |
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | slice 26 of 30 and 18 of 20 (CI replica of 47e16ba); top 27 of 30 and 13 of 20 in a run on the bench of 11:40, not rerun on 47e16ba before landing | slice met; top open |
 | protocol models | no error | both pass, five broken variants fail | met |
-| routing layers, channels, IR drop, hold, DRC, LVS | see the specification | not routed yet | open |
+| slice global route, M2 to M6 | no overflow | 0 overflow (`slice, screen`) | met at global route |
+| slice WNS at global route, SS / hold at FF | 0 | -213.3 ps / -109.9 ps (`slice, screen`, second row) | missed |
+| routing layers, channels, IR drop, hold, DRC, LVS | see the specification | not detail-routed yet | open |
 
 ## Open
 
@@ -59,15 +62,27 @@ clocks, 5% OCV and 40 ps of setup uncertainty; nothing below is signed off.
   the merge offers each busy slice exactly half of the cycles. The fix is on the drain and
   output queue side or in the merge (`trf_slot_merge`), which should hand a slice the windows
   that the other leaves unused.
-* The idle and partial power ratios fail on the placed netlists. About 11.8 mW of the top's
-  14.7 mW at idle is in 8,142 repeaters on the DMA bus, which the placement repair inserts; the
-  bus must be driven with as few repeaters as its timing allows (review B2).
-* The slice's clock tree holds 5,814 buffers under 1,481 word-level clock gates, and hold
-  repair adds 7,500 to 11,600 cells, almost all on scan hops between gated branches. The first
-  global route at 60% utilization did not converge. Routing, GDS, views, SPEF and the sign-off
-  runs of both levels are open, and so are flat timing on routed views and the IR maps.
+* The idle and partial power ratios fail on the placed netlists of cf23d1e, where about
+  11.8 mW of the top's 14.7 mW at idle was in 8,142 repeaters on the DMA bus. The bus stages
+  are now placed at a third and two thirds of the spine and the bus has 1,632 repeaters beyond
+  its port buffers and run drivers (3,536 before, review B2); the power has not been measured
+  again, since that needs a routed netlist.
+* The slice's timing after global route misses: -213 ps at SS and -110 ps of hold at FF with
+  the stage's repairs inside the router's incremental round (-342 ps and -69 ps with the repairs
+  ahead of it). The worst path's launching register is clocked at 586 ps against a mean
+  insertion of 404 ps at the tree's estimate, so the routed clock nets are read next. Detailed
+  routing, fill, GDS, extraction and the slice's views follow once the stage meets timing.
+* The top's clock tree misses hold at FF by 85 ps (a register 85 ps off the mean arrival) and
+  setup by 17 ps, and its trial global route overflowed on M3 over the south row of slices
+  (164,458); the cause is not found yet. The top has no routed database.
+* The utilization target is judged on the placed slice, for which the outline is sized; the
+  clock tree and hold repair add about four points.
+* The top's IR drop on its placed grid fails (VDD 1.79%, VSS 18.6% against 1.6%, fed from bumps
+  at a 50 um pitch): a VSS rail above the south slices is hardly strapped. The slice's drop on
+  its first tree is 0.53% (limit 0.8%).
 * The slice needs about 78,000 cells and 21,400 flops against the plan's 26,000 and 15,800, so
   the fetcher places about 566,000 instances, not 225,000, and `NUM_SLICES` is 6.
+* The bench's runs take about 49 s together against the specification's 40 s.
 * The power script's gate-level build takes 20 to 31 minutes and 7.2 GB; the RTL half of the
   four-state run does not run, because Icarus cannot parse three slice units.
 
@@ -95,13 +110,16 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, and the floorplan and scan check with its damaged case; about 35 minutes on 15 cores |
+| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, and the floorplan and scan check with its damaged case; about 35 minutes on 15 cores |
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
 | `make slice-final`, `make top-final` | clock tree, routing, fill, GDS and views of one level (not yet run through) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
 | `make power`, `make power-bad` | idle, partial and full-load standard-cell power and the two ratios, from gate-level activity |
+| `make check-layout-slice`, `make check-layout-top` and their `-bad` twins | utilization, channels and margins, SLVT share and clock-pin slew of a level's `STAGE` (final by default) |
+| `make ir-slice`, `make ir-top` and their `-bad` twins | static IR drop of each rail from bumps at a 50 um pitch, with a PNG map |
+| `make dma-report` | the DMA bus's cells, slack and run slew on the placed top |
 
 Stages rebuild when the content of their sources changes, not their dates, so a fresh checkout
 reuses a `build/` folder that is kept elsewhere.
