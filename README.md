@@ -47,7 +47,8 @@ uncertainty, hold at FF; nothing below is signed off.
 | idle power, share of full load | at most 15% | 20.9% (placed netlists of cf23d1e, estimate) | missed |
 | partial-load power, share of full load | at most 40% | 51.8% (placed netlists of cf23d1e, estimate) | missed |
 | four-state run, control outputs known after reset | none unknown | pass on the synthesized netlists | met |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | slice 26 of 30 and 18 of 20 (CI replica of 47e16ba); top 27 of 30 and 13 of 20 in a run on the bench of 11:40, not rerun on 47e16ba before landing | slice met; top open |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (CI replica of 960c15d) | met |
+| coverage of lines and branches (sign-off `coverage`) | 90% | passes at both levels (CI replica of 960c15d) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow (`slice, screen`) | met at global route |
 | slice WNS at global route, SS / hold at FF | 0 | -213.3 ps / -109.9 ps (`slice, screen`, second row) | missed |
@@ -110,7 +111,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, and the floorplan and scan check with its damaged case; about 35 minutes on 15 cores |
+| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, and the floorplan and scan check with its damaged case; about 37 minutes on 15 cores |
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
