@@ -96,6 +96,7 @@ ci-place: $(SLICE)/ci_place.ok
 
 # slice clock tree, routing and hand-off views
 $(SLICE)/%: export ROUTING_LAYERS := $(SLICE_LAYERS)
+$(SLICE)/%: export CLOCK_ROUTING_LAYERS := $(SLICE_CLOCK_LAYERS)
 
 $(eval $(call stamp_rule,slice_cts,flow/backend.mk flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,slice_global_route,flow/backend.mk flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
@@ -192,6 +193,7 @@ dma-report: $(TOP)/reports/dma_bus.txt
 
 # top clock tree, routing and stream; the slices' fast view serves the hold repair
 $(TOP)/%: export ROUTING_LAYERS := $(TOP_LAYERS)
+$(TOP)/%: export CLOCK_ROUTING_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 
 $(TOP)/%: export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R

@@ -16,6 +16,11 @@ HOLD_CELLS := $(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_*)
 HOLD_BUFFER_PCT := 15
 
 # routing
+# Clock nets route on M4 and up, where the tree's wire estimate (M5) holds:
+# at global route with clock nets on M2 to M6, the slice's tree ran up to
+# M2 and M3 and round the memories, and a leaf arrived 169 ps late at FF.
+SLICE_CLOCK_LAYERS := M4-M6
+TOP_CLOCK_LAYERS := M4-M7
 # Low layers keep more room for pin access; the upper layers take the long
 # wires (global route of the slice: overflow 90,139 at a flat 0.25 and 14,342
 # with these and the density screen, before its iterations).

@@ -5,9 +5,8 @@ set ::clock_tree_built 1
 load_stage $out/7_global_route.odb
 
 set reports $out/reports
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
-detailed_route -output_drc $reports/detail_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+detailed_route -output_drc $reports/detail_route_drc.rpt -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
 
 # The kit's technology LEF has no antenna rules and its library no diode, so
 # there is nothing to repair; the check is kept for the record.
