@@ -18,7 +18,7 @@ export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS 
   CLOCK_PERIOD_PS PLACE_DENSITY GPL_TIMING_DRIVEN NUM_SLICES SLICE_UTILIZATION SLICE_ASPECT SLICE_LOGIC_CHANNEL SLICE_HALO \
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET HOLD_CELLS SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_BUFFER_PCT \
-  GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS DRT_ITERATIONS FILL_CELLS
+  GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS FILL_CELLS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
@@ -251,12 +251,15 @@ runs/trf_top_place.png: $(TOP)/5_place.odb scripts/layout_png.py
 images: runs/trf_slice_place.png runs/trf_top_place.png
 
 # four-state Icarus run of the synthesized netlists
-fourstate: $(SLICE)/1_synth.v $(TOP)/1_synth.v
-	PKG=$(PKG) SLICE_NETLIST=$(SLICE)/1_synth.v TOP_NETLIST=$(TOP)/1_synth.v scripts/fourstate.sh
+FOURSTATE_STAGE ?= 1_synth
+FOURSTATE = PKG=$(PKG) SLICE_NETLIST=$(SLICE)/$(FOURSTATE_STAGE).v TOP_NETLIST=$(TOP)/$(FOURSTATE_STAGE).v scripts/fourstate.sh
+
+fourstate: $(SLICE)/$(FOURSTATE_STAGE).v $(TOP)/$(FOURSTATE_STAGE).v
+	$(FOURSTATE)
 
 # The damaged case must fail the check; this target passes only if it does.
-fourstate-bad: $(SLICE)/1_synth.v $(TOP)/1_synth.v
-	@if PKG=$(PKG) SLICE_NETLIST=$(SLICE)/1_synth.v TOP_NETLIST=$(TOP)/1_synth.v scripts/fourstate.sh --case tests/cases/fourstate_desc_steer_reset.sed \
+fourstate-bad: $(SLICE)/$(FOURSTATE_STAGE).v $(TOP)/$(FOURSTATE_STAGE).v
+	@if $(FOURSTATE) --case tests/cases/fourstate_desc_steer_reset.sed \
 	  > $(BUILD)/fourstate_bad.log 2>&1; then \
 	  echo "fourstate passed a damaged top"; exit 1; \
 	else \
@@ -323,3 +326,47 @@ power-bad: $(SLICE_STAGE_NETLIST) $(TOP_STAGE_NETLIST) $(SLICE)/trf_slice.lef $(
 
 # layout targets and IR drop of both levels
 include scripts/checks.mk
+
+# Flat timing of both levels: the top's routed netlist with each slice copy's own
+# netlist and SPEF, at SS and FF in both modes
+FLAT_OUT := $(BUILD)/flat_timing
+FLAT = TOP_NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v TOP_SPEF=$(TOP)/final.spef \
+  SLICE_SPEF=$(SLICE)/final.spef NUM_SLICES=$(NUM_SLICES) OUT=$(FLAT_OUT) sta -no_init -exit scripts/flat_timing.tcl
+flat_libs = $(if $(filter SS,$(1)),$(SS_LIBS),$(FF_LIBS)) $(MACRO_LIBS)
+
+.PHONY: flat-timing flat-timing-bad signoff
+
+flat-timing: $(TOP)/final.odb $(SLICE)/final.odb
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  libs="$(call flat_libs,SS)"; [ $$corner = FF ] && libs="$(call flat_libs,FF)"; \
+	  MODE=$$mode CORNER=$$corner LIBS="$$libs" $(FLAT) > $(FLAT_OUT)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep "^FLAT-TIMING" $(FLAT_OUT)/flat_$${mode}_$${corner}.log || { tail -5 $(FLAT_OUT)/flat_$${mode}_$${corner}.log; status=1; }; \
+	done; done; exit $$status
+
+# A top read without one slice copy's parasitics must fail; this target passes only if it does.
+flat-timing-bad: $(TOP)/final.odb $(SLICE)/final.odb
+	@mkdir -p $(FLAT_OUT)
+	@if MODE=func CORNER=FF LIBS="$(call flat_libs,FF)" CASE=tests/cases/flat_timing_slice_without_spef.tcl $(FLAT) \
+	  > $(FLAT_OUT)/bad.log 2>&1; then \
+	  echo "flat timing passed a top with a slice copy's parasitics missing"; exit 1; \
+	fi
+	@grep "^FLAT-TIMING FAIL func FF: parasitics missing" $(FLAT_OUT)/bad.log
+	@echo "flat timing failed the top without a slice copy's parasitics as it should"
+
+# Sign-off from a clean checkout: both levels to GDS with their views, the sign-off
+# command on each level in both modes, then the project's own scripts on the routed
+# design, each with its damaged case. Every step runs; the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS := scan-shift scan-shift-bad fourstate fourstate-bad flat-timing flat-timing-bad power power-bad \
+  check-layout-slice check-layout-slice-bad check-layout-top check-layout-top-bad ir-slice ir-slice-bad ir-top ir-top-bad
+
+signoff: slice-final top-final
+	@status=0; \
+	for level in trf_slice trf_top; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)_$$level.log 2>&1 || status=1; \
+	  tail -1 $(SIGNOFF_OUT)_$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check NETLIST_STAGE=final STAGE=final FOURSTATE_STAGE=final || { echo "MISS $$check"; status=1; }; \
+	done; exit $$status

@@ -26,6 +26,9 @@ TOP_CLOCK_LAYERS := M4-M7
 # with these and the density screen, before its iterations).
 GRT_ADJUSTMENT := 0.15
 GRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.05 M6 0.0
+# Two rounds of repair at global route (slice: -29.7 ps at the end of the first
+# round's repair, -180.5 ps once its nets were rerouted).
+GRT_REPAIR_ROUNDS := 2
 DRT_ITERATIONS := 20
 FILL_CELLS := $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_R)
 

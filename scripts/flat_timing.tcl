@@ -35,12 +35,21 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design trf_top
 
+# A damaged case may leave slice copies out of the parasitics.
+set skip_spef {}
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  source $::env(CASE)
+}
+
 # parasitics, the top's own and one set for each slice copy
 read_spef $::env(TOP_SPEF)
 for {set s 0} {$s < $::env(NUM_SLICES)} {incr s} {
   set path "g_slice\[$s\].u_slice"
   if {[get_cells -quiet $path] eq ""} {
     fail "no slice instance $path in the top's netlist"
+  }
+  if {$path in $skip_spef} {
+    continue
   }
   read_spef -path $path $::env(SLICE_SPEF)
 }
