@@ -18,7 +18,7 @@ export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS 
   CLOCK_PERIOD_PS PLACE_DENSITY GPL_TIMING_DRIVEN NUM_SLICES SLICE_UTILIZATION SLICE_ASPECT SLICE_LOGIC_CHANNEL SLICE_HALO \
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET HOLD_CELLS SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_BUFFER_PCT \
-  GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS FILL_CELLS
+  GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS ROUTED_STAGE FILL_CELLS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
@@ -101,6 +101,7 @@ $(SLICE)/%: export CLOCK_ROUTING_LAYERS := $(SLICE_CLOCK_LAYERS)
 $(eval $(call stamp_rule,slice_cts,flow/backend.mk flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,slice_global_route,flow/backend.mk flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,slice_detail_route,flow/backend.mk flow/detail_route.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_eco,flow/backend.mk flow/eco.tcl flow/corners.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,slice_finish,flow/backend.mk flow/finish.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,slice_gds,flow/gds.py))
 
@@ -113,7 +114,10 @@ $(SLICE)/7_global_route.odb: $(SLICE)/6_cts.odb $(call stamp,slice_global_route)
 $(SLICE)/8_detail_route.odb: $(SLICE)/7_global_route.odb $(call stamp,slice_detail_route)
 	$(call run,$(OPENROAD) flow/detail_route.tcl,$(SLICE)/8_detail_route.log)
 
-$(SLICE)/final.odb: $(SLICE)/8_detail_route.odb $(call stamp,slice_finish)
+$(SLICE)/9_eco.odb: $(SLICE)/8_detail_route.odb $(call stamp,slice_eco)
+	$(call run,$(OPENROAD) flow/eco.tcl,$(SLICE)/9_eco.log)
+
+$(SLICE)/final.odb: $(SLICE)/$(ROUTED_STAGE).odb $(call stamp,slice_finish)
 	$(call run,$(OPENROAD) flow/finish.tcl,$(SLICE)/finish.log)
 
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc: $(SLICE)/final.odb
@@ -202,6 +206,7 @@ $(TOP)/%: export CTS_BALANCE_PS := 10
 $(eval $(call stamp_rule,top_cts,flow/backend.mk flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_global_route,flow/backend.mk flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_detail_route,flow/backend.mk flow/detail_route.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_eco,flow/backend.mk flow/eco.tcl flow/corners.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_finish,flow/backend.mk flow/finish.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_gds,flow/gds.py))
 
@@ -214,7 +219,10 @@ $(TOP)/7_global_route.odb: $(TOP)/6_cts.odb $(call stamp,top_global_route)
 $(TOP)/8_detail_route.odb: $(TOP)/7_global_route.odb $(call stamp,top_detail_route)
 	$(call run,$(OPENROAD) flow/detail_route.tcl,$(TOP)/8_detail_route.log)
 
-$(TOP)/final.odb: $(TOP)/8_detail_route.odb $(call stamp,top_finish)
+$(TOP)/9_eco.odb: $(TOP)/8_detail_route.odb $(call stamp,top_eco)
+	$(call run,$(OPENROAD) flow/eco.tcl,$(TOP)/9_eco.log)
+
+$(TOP)/final.odb: $(TOP)/$(ROUTED_STAGE).odb $(call stamp,top_finish)
 	$(call run,$(OPENROAD) flow/finish.tcl,$(TOP)/finish.log)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc: $(TOP)/final.odb

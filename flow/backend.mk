@@ -29,7 +29,13 @@ GRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.05 M6 0.0
 # Two rounds of repair at global route (slice: -29.7 ps at the end of the first
 # round's repair, -180.5 ps once its nets were rerouted).
 GRT_REPAIR_ROUNDS := 2
-DRT_ITERATIONS := 20
+# The slice's first detailed-route pass leaves about 91,000 violations and each
+# pass takes 30 to 45 minutes with 36 GB, so the route stops after three passes
+# and the violations left are counted in the run record.
+DRT_ITERATIONS := 3
+# Timing repair on the routed database (9_eco) is left out until the detailed
+# route converges, since its own route of the changed nets takes another pass.
+ROUTED_STAGE := 8_detail_route
 FILL_CELLS := $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_R)
 
 # stream

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set ::clock_tree_built 1
-load_stage $out/8_detail_route.odb
+load_stage $out/$::env(ROUTED_STAGE).odb
 
 filler_placement $::env(FILL_CELLS)
 check_placement
