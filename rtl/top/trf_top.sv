@@ -120,8 +120,17 @@ module trf_top #(
 
   // slot chains
   logic [AHEAD_W-1:0]    column_busy [NUM_COLUMNS];
-  logic [AHEAD_W-1:0]    east_busy [NUM_COLUMNS];
   logic [AHEAD_W-1:0]    west_busy [NUM_COLUMNS];
+  logic [NUM_SLICES-1:0] cpl_sent;
+  logic [NUM_SLICES-1:0] others_busy;
+  logic [NUM_SLICES-1:0] pay_offer;
+  logic [NUM_SLICES-1:0] pay_offer_later;
+  logic [AHEAD_W-1:0]    pay_east [NUM_COLUMNS];
+  logic [NUM_SLICES-1:0] window_sent [2];
+  logic [NUM_SLICES-1:0] dry;
+  logic [4:0]            dry_age [NUM_SLICES];
+  logic [NUM_SLICES-1:0] turn_now;
+  logic [NUM_SLICES-1:0] turn_later;
   logic                  pay_stop;
   logic                  pay_pending;
   logic [PAY_STAGES:0]   pay_blocked;
@@ -255,21 +264,75 @@ module trf_top #(
     .dma_out  (dma_out)
   );
 
-  // busy slices per column, and those east and west of each column
+  // busy slices per column, and those west of each column
   always_comb begin
     for (int c = 0; c < NUM_COLUMNS; c++) begin
       column_busy[c] = AHEAD_W'(slice_busy[2 * c]) + AHEAD_W'(slice_busy[2 * c + 1]);
     end
     for (int c = 0; c < NUM_COLUMNS; c++) begin
-      east_busy[c] = '0;
       west_busy[c] = '0;
-      for (int other = 0; other < NUM_COLUMNS; other++) begin
-        if (other > c) begin
-          east_busy[c] = east_busy[c] + column_busy[other];
-        end
-        if (other < c) begin
-          west_busy[c] = west_busy[c] + column_busy[other];
-        end
+      for (int other = 0; other < c; other++) begin
+        west_busy[c] = west_busy[c] + column_busy[other];
+      end
+    end
+  end
+
+  // Payload offers. A completion beat writes its slice's reorder buffer two cycles after the
+  // slice's cpl_valid, and the drain reads nothing in that cycle, so a window decided then
+  // would find no new beat. The merge therefore passes that slice's turn to the other busy
+  // slices. pay_offer holds for the cycle in which a stage decides, and pay_offer_later for
+  // the cycle after it, when the stage east of it sees the same slot. Both are flops, so the
+  // merge's paths start at flops as they did, and busy is a cycle older here, which only
+  // delays a slice's first window after it turns busy.
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      others_busy[s] = |(slice_busy & ~(NUM_SLICES'(1) << s));
+    end
+  end
+
+  assign turn_now = slice_busy & ~(cpl_sent & others_busy);
+  assign turn_later = slice_busy & ~(s_cpl_valid & others_busy);
+
+  // A slice whose window came back empty has no beat ready, and it is left out of the offers
+  // for up to 31 cycles or until it pushes a beat, as long as another slice is offered.
+  always_ff @(posedge clk) begin
+    window_sent[0] <= s_pay_ready;
+    window_sent[1] <= window_sent[0];
+  end
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_dry
+    always_ff @(posedge clk) begin
+      if (!pay_port_rst_n) begin
+        dry[s] <= 1'b0;
+        dry_age[s] <= '0;
+      end else if (window_sent[1][s] && !s_pay_valid[s]) begin
+        dry[s] <= 1'b1;
+        dry_age[s] <= '0;
+      end else if (s_pay_valid[s] || dry_age[s] == 5'd31) begin
+        dry[s] <= 1'b0;
+      end else if (dry[s]) begin
+        dry_age[s] <= dry_age[s] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pay_port_rst_n) begin
+      cpl_sent <= '0;
+      pay_offer <= '1;
+      pay_offer_later <= '1;
+    end else begin
+      cpl_sent <= s_cpl_valid;
+      pay_offer <= (|(turn_now & ~dry)) ? (turn_now & ~dry) : turn_now;
+      pay_offer_later <= (|(turn_later & ~dry)) ? (turn_later & ~dry) : turn_later;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_COLUMNS; c++) begin
+      pay_east[c] = '0;
+      for (int s = 2 * c + 2; s < NUM_SLICES; s++) begin
+        pay_east[c] = pay_east[c] + AHEAD_W'(pay_offer_later[s]);
       end
     end
   end
@@ -302,8 +365,8 @@ module trf_top #(
       .clk            (clk),
       .rst_n          (pay_merge_rst_n[k]),
       .test_mode      (test_mode),
-      .local_busy     (slice_busy[FIRST +: LOCALS]),
-      .ahead_busy     (east_busy[k + 1]),
+      .local_busy     (pay_offer[FIRST +: LOCALS]),
+      .ahead_busy     (pay_east[k + 1]),
       .chain_blocked  (pay_blocked[k]),
       .chain_reserved (pay_reserved[k]),
       .chain_valid    (pay_chain_valid[k]),
