@@ -59,6 +59,7 @@ module trf_drain (
   input  logic        pending_valid,
   input  logic        pending_emit,
   input  logic [1:0]  output_count,
+  input  logic        output_held,
 
   output logic [1:0]  free_valid,
   output logic [7:0]  free_slot0,
@@ -129,6 +130,7 @@ module trf_drain (
   logic         write_next;
   logic         bypass_free;
   logic         room;
+  logic         room_bypass;
   logic         yield;
   logic         work;
   logic         stable;
@@ -211,7 +213,11 @@ module trf_drain (
   assign write_head = rob_write && rob_write_slot == row_head;
   assign write_next = rob_write && rob_write_slot == next_slot;
   assign bypass_free = !pending_valid;
-  assign room = {1'b0, output_count} + {2'd0, pending_emit} <= 3'd1;
+  // Room for the beats of the queue, the realigner's first stage and this operation, with no pop
+  // assumed. A read's data reaches the first stage a cycle after a bypassed beat would, when
+  // the beat held there has moved on, so only a bypass waits for the hold to end.
+  assign room = {1'b0, output_count} + {2'd0, output_held} + {2'd0, pending_emit} <= 3'd2;
+  assign room_bypass = room && !output_held;
   assign yield = run_count[5] && select_valid;
 
   // next operation
@@ -224,15 +230,15 @@ module trf_drain (
           if (room && can_step) begin
             if (head_filled && !rob_write) begin
               kind = OP_ALONE;
-            end else if (write_head && bypass_free) begin
+            end else if (write_head && bypass_free && room_bypass) begin
               kind = OP_ALONE;
               bypass = 1'b1;
             end
           end
-        end else begin
+        end else if (room) begin
           if (head_filled && has_next && next_filled && !rob_write) begin
             kind = OP_PRIME;
-          end else if (write_head && bypass_free) begin
+          end else if (write_head && bypass_free && room_bypass) begin
             kind = OP_PRIME;
             bypass = 1'b1;
           end
@@ -244,7 +250,7 @@ module trf_drain (
       end else if (has_next && room && can_pair) begin
         if (next_filled && !rob_write) begin
           kind = OP_COMBINE;
-        end else if (write_next && bypass_free) begin
+        end else if (write_next && bypass_free && room_bypass) begin
           kind = OP_COMBINE;
           bypass = 1'b1;
         end

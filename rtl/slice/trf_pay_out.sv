@@ -1,9 +1,9 @@
 // Payload output registers with the push-and-ready window. The window is registered before it
 // steers the queue, so that no port input reaches the drain's decision, and a beat lands in the
 // top's column register three cycles after its window. Two beats wait in a queue behind the
-// output register, enough for the realigner's stages in flight; the drain counts them. The
-// queue is two fixed entries taken in turn, each with its own clock gate, so a beat is written
-// once and never moves.
+// output register, and a third in the realigner's first stage, which holds it while the queue
+// is full; the drain counts all three. The queue is two fixed entries taken in turn, each with
+// its own clock gate, so a beat is written once and never moves.
 module trf_pay_out (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,7 +17,9 @@ module trf_pay_out (
   input  logic [6:0]   beat_bytes,
   input  logic         beat_error,
 
+  input  logic         beat_next,
   output logic [1:0]   queue_count_next,
+  output logic         beat_held,
 
   output logic         pay_valid,
   output logic [511:0] pay_data,
@@ -78,6 +80,16 @@ module trf_pay_out (
   assign push = beat_valid && !(ready_q && queue_count == 2'd0);
   assign kept_count = queue_count - {1'b0, pop};
   assign queue_count_next = kept_count + {1'b0, push};
+
+  // The realigner holds its beat in every cycle that starts with a full queue, even one with a
+  // pop, so the hold comes from a flop and the first stage's clock gate from flops only.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_held <= 1'b0;
+    end else begin
+      beat_held <= (beat_held || beat_next) && queue_count_next == 2'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,5 +158,13 @@ module trf_pay_out (
   assign pay_err = ~pay_inverted.error;
 
   assign busy = pay_valid || queue_count != 2'd0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && queue_count == 2'd2 && !pop));
+    end
+  end
+`endif
 
 endmodule

@@ -2,7 +2,8 @@
 // 8-byte steps and then by bytes, so byte s of the slot lands in lane 0. An output beat is the
 // rotated slot alone, or the kept slot's lanes below 64 - s joined with the next slot's lanes
 // from there up. Reorder-buffer data is taken in the cycle after its read; a bypassed beat is
-// taken in its write cycle, which the drain allows only when no read is in flight.
+// taken in its write cycle, which the drain allows only when no read is in flight. While the
+// output queue is full the first stage holds its beat, and the drain sends nothing into it then.
 module trf_realign (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,6 +28,8 @@ module trf_realign (
 
   output logic         pending_valid,
   output logic         pending_emit,
+  output logic         first_next_emit,
+  input  logic         first_held,
 
   output logic         beat_valid,
   output logic [511:0] beat_data,
@@ -111,13 +114,16 @@ module trf_realign (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
-    end else begin
+    end else if (!first_held) begin
       first_valid <= first_in_valid;
     end
-    first <= first_op;
+    if (!first_held) begin
+      first <= first_op;
+    end
   end
 
-  assign first_enable = pending_valid || bypass_possible;
+  assign first_next_emit = first_in_valid && first_op.emit;
+  assign first_enable = (pending_valid || bypass_possible) && !first_held;
 
   trf_clock_gate u_first_gate (
     .clk       (clk),
@@ -142,7 +148,8 @@ module trf_realign (
     end
   end
 
-  assign kept_enable = first_valid && first.hold;
+  // A held combining beat still needs the kept slot of the beat before it.
+  assign kept_enable = first_valid && first.hold && !first_held;
 
   trf_clock_gate u_kept_gate (
     .clk       (clk),
@@ -155,7 +162,7 @@ module trf_realign (
     kept <= rotated;
   end
 
-  assign beat_valid = first_valid && first.emit;
+  assign beat_valid = first_valid && first.emit && !first_held;
   assign beat_qp = first.qp;
   assign beat_sop = first.sop;
   assign beat_eop = first.eop;
@@ -163,5 +170,13 @@ module trf_realign (
   assign beat_error = first.error;
 
   assign busy = pending_valid || first_valid;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(first_held && first_in_valid));
+    end
+  end
+`endif
 
 endmodule

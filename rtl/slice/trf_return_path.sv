@@ -128,6 +128,8 @@ module trf_return_path (
   logic         pending_valid;
   logic         pending_emit;
   logic [1:0]   queue_count_next;
+  logic         first_next_emit;
+  logic         output_held;
   logic         beat_valid;
   logic [511:0] beat_data;
   logic [6:0]   beat_qp;
@@ -320,6 +322,7 @@ module trf_return_path (
     .pending_valid      (pending_valid),
     .pending_emit       (pending_emit),
     .output_count       (queue_count_next),
+    .output_held        (output_held),
     .free_valid         (free_valid),
     .free_slot0         (free_slot0),
     .free_slot1         (free_slot1),
@@ -349,6 +352,8 @@ module trf_return_path (
     .bypass_possible (rob_write),
     .pending_valid   (pending_valid),
     .pending_emit    (pending_emit),
+    .first_next_emit (first_next_emit),
+    .first_held      (output_held),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_qp         (beat_qp),
@@ -370,7 +375,9 @@ module trf_return_path (
     .beat_eop         (beat_eop),
     .beat_bytes       (beat_bytes),
     .beat_error       (beat_error),
+    .beat_next        (first_next_emit),
     .queue_count_next (queue_count_next),
+    .beat_held        (output_held),
     .pay_valid        (pay_valid),
     .pay_data         (pay_data),
     .pay_qp           (pay_qp),
