@@ -222,8 +222,12 @@ Return path
      - head bitmap (256), ready-QP vector (128), window of three slots, drain read register, two
        realignment registers
    * - payload output
-     - Pushes beats into the top under the ``pay_ready`` window.
-     - output register
+     - Pushes beats into the top under the ``pay_ready`` window. Two beats wait in a queue behind
+       the output register, and a third in the realigner's first stage, which holds its beat
+       while the queue is full. The drain issues an operation only if these three places hold
+       every beat already on its way with no window to come, and a bypass also waits until the
+       first stage holds nothing.
+     - output register, two-entry queue
    * - tag return
      - Returns one tag a cycle on ``tagfree_`` once its last window is written, or its error
        marking is done, and its entry is retired. ``retire_valid`` with the QP tells the issue path
@@ -380,7 +384,12 @@ row when *s* is even and in the south row when it is odd.
        west slices to the port short enough for the latency bound. One 533-bit bus (data, QP,
        sideband, valid) runs in the spine. The slice number is put above the slice's QP row to form
        ``pay_qp``. The east port register with a skid buffer gives a true handshake on a registered
-       ``pay_ready``.
+       ``pay_ready``. A completion beat writes its slice's reorder buffer two cycles after the
+       slice's ``cpl_valid``, and the drain reads nothing in that cycle, so the merge offers the
+       window decided in that cycle to the other busy slices instead. A slice whose last window
+       came back empty is also passed over, for up to 31 cycles or until it pushes a beat. Both
+       rules apply only while another busy slice can take the turn, and the offers are flops,
+       one set for the deciding stage and one for the stages east of it a cycle later.
    * - descriptor steering
      - The east port register takes a descriptor when ``desc_ready`` (from a flop) is high. The next
        stage drops length 0 and QPs at or above 128 × ``NUM_SLICES`` (``DESC_DROPPED``), selects the
@@ -480,8 +489,18 @@ any, tags, 128-byte reads                     1.25 × (256 × 2 − 20)        6
 
 Line rate therefore holds on two slices for reads of 256 bytes and more with a host latency up to
 600 ns, when the active QPs' quotas cover their share, and on eight slices up to about 2.5 µs with
-512-byte reads. The testbench's host answers inside these bounds for the minimums, quotas and
-slices of each run. The two-slice run uses at least two QPs a slice at the reset quota.
+512-byte reads, as far as slots and tags go. The testbench's host answers inside these bounds for
+the minimums, quotas and slices of each run. The two-slice run uses at least two QPs a slice at the
+reset quota.
+
+On two slices the reorder buffers set a tighter limit. Each beat takes a buffer cycle to be
+written and, unless it is bypassed, another to be read, so at line rate every cycle of both
+buffers is used. A slice drains as many beats as it takes, so a cycle in which its buffer is
+neither written nor read costs it half a beat. A change of drained QP loses two or three such
+cycles (the leave and the row read from the QP list memory), and a drain stopped by a full output
+queue loses one, so two slices stay below line rate. Three slices and more have spare buffer
+cycles. At full load the payload port loses a cycle whenever the merge offers a window to a slice
+that has no beat ready, which the merge learns only when the window comes back empty.
 
 Clocks
 ------
