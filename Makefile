@@ -3,6 +3,7 @@ THREADS ?= 8
 BUILD ?= build
 
 include flow/config.mk
+include flow/backend.mk
 
 NUM_SLICES := $(shell sed -n 's/.*localparam int NUM_SLICES = \([0-9]*\);.*/\1/p' $(PKG))
 SLICE_SCAN_CHAINS := $(shell sed -n 's/.*localparam int SLICE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(PKG))
@@ -16,7 +17,7 @@ FLOW_DIR := flow
 export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS DFF_LIB DONT_USE SYNTH_DONT_USE \
   CLOCK_PERIOD_PS PLACE_DENSITY GPL_TIMING_DRIVEN NUM_SLICES SLICE_UTILIZATION SLICE_ASPECT SLICE_LOGIC_CHANNEL SLICE_HALO \
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
-  MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_BUFFER_PCT \
+  MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET HOLD_CELLS SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_BUFFER_PCT \
   GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS DRT_ITERATIONS FILL_CELLS
 export TMPDIR := /tmp
 
@@ -37,7 +38,7 @@ endef
 
 FORCE:
 
-.PHONY: all slice top slice-final top-final model bench test test-top test-slice test-flow ci-place check-floorplan check-floorplan-bad \
+.PHONY: all slice top slice-final top-final dma-report model bench test test-top test-slice test-flow ci-place check-floorplan check-floorplan-bad \
   synth-counts early images fourstate fourstate-bad FORCE
 
 all: top
@@ -55,12 +56,14 @@ $(SLICE)/%: export BLOCK_LEFS := $(MACRO_LEFS)
 $(SLICE)/%: export BLOCK_LIBS := $(MACRO_LIBS)
 $(SLICE)/%: export SCAN_DOMAINS := {core_clk 0 $(SLICE_SCAN_CHAINS)}
 $(SLICE)/%: export SCAN_MAX := $(SLICE_SCAN_MAX)
+$(SLICE)/%: export PLACE_DENSITY := $(SLICE_PLACE_DENSITY)
+$(SLICE)/%: export PLACE_SCREEN := $(SLICE_PLACE_SCREEN)
 
 $(eval $(call stamp_rule,slice_synth,$(SLICE_RTL) flow/synth.tcl flow/abc.script flow/config.mk))
 $(eval $(call stamp_rule,slice_floorplan,flow/floorplan_slice.tcl flow/scan_swap.tcl flow/setup.tcl \
   flow/sdc/trf_slice.func.sdc flow/config.mk))
 $(eval $(call stamp_rule,slice_pdn,flow/pdn_slice.tcl))
-$(eval $(call stamp_rule,slice_global_place,flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp_rule,slice_global_place,flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp_rule,slice_place,flow/place.tcl))
 $(eval $(call stamp_rule,slice_ci,flow/ci_checks.tcl))
 $(eval $(call stamp_rule,slice_abstract,flow/abstract.tcl))
@@ -93,11 +96,12 @@ ci-place: $(SLICE)/ci_place.ok
 
 # slice clock tree, routing and hand-off views
 $(SLICE)/%: export ROUTING_LAYERS := $(SLICE_LAYERS)
+$(SLICE)/%: export CLOCK_ROUTING_LAYERS := $(SLICE_CLOCK_LAYERS)
 
-$(eval $(call stamp_rule,slice_cts,flow/cts.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_detail_route,flow/detail_route.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_finish,flow/finish.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_cts,flow/backend.mk flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_global_route,flow/backend.mk flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_detail_route,flow/backend.mk flow/detail_route.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,slice_finish,flow/backend.mk flow/finish.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,slice_gds,flow/gds.py))
 
 $(SLICE)/6_cts.odb: $(SLICE)/5_place.odb $(call stamp,slice_cts)
@@ -153,12 +157,13 @@ $(TOP)/%: export SCAN_DOMAINS := {core_clk $(TOP_CHAINS_FIRST) $(TOP_CORE_SCAN_C
   {fabric_clk $(TOP_FABRIC_FIRST) $(TOP_FABRIC_SCAN_CHAINS)}
 $(TOP)/%: export SCAN_BLOCKS := trf_slice $(SLICE_SCAN_CHAINS)
 $(TOP)/%: export SCAN_MAX := $(SLICE_SCAN_MAX)
+$(TOP)/%: export PLACE_SCREEN :=
 
 $(eval $(call stamp_rule,top_synth,$(TOP_RTL) $(SLICE_RTL) flow/synth.tcl flow/abc.script flow/config.mk))
 $(eval $(call stamp_rule,top_floorplan,flow/floorplan_top.tcl flow/scan_swap.tcl flow/setup.tcl \
   flow/sdc/trf_top.func.sdc flow/config.mk))
 $(eval $(call stamp_rule,top_pdn,flow/pdn_top.tcl))
-$(eval $(call stamp_rule,top_global_place,flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp_rule,top_global_place,flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp_rule,top_place,flow/place.tcl))
 
 $(TOP)/1_synth.v: $(call stamp,top_synth)
@@ -180,18 +185,28 @@ $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(call stamp,top_place)
 
 top: $(TOP)/5_place.odb
 
+# DMA bus cells, slack and run slews of the placed top
+$(TOP)/reports/dma_bus.txt: $(TOP)/5_place.odb flow/dma_report.tcl
+	$(call run,DMA_DB=$< $(OPENROAD) flow/dma_report.tcl,$(TOP)/dma_report.log)
+
+dma-report: $(TOP)/reports/dma_bus.txt
+
 # top clock tree, routing and stream; the slices' fast view serves the hold repair
 $(TOP)/%: export ROUTING_LAYERS := $(TOP_LAYERS)
+$(TOP)/%: export CLOCK_ROUTING_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 
-$(eval $(call stamp_rule,top_cts,flow/cts.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl))
+$(TOP)/%: export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+$(TOP)/%: export CTS_BALANCE_PS := 10
+
+$(eval $(call stamp_rule,top_cts,flow/backend.mk flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_global_route,flow/backend.mk flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_detail_route,flow/backend.mk flow/detail_route.tcl flow/stage_report.tcl))
+$(eval $(call stamp_rule,top_finish,flow/backend.mk flow/finish.tcl flow/stage_report.tcl))
 $(eval $(call stamp_rule,top_gds,flow/gds.py))
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(SLICE)/trf_slice_FF.lib $(call stamp,top_cts)
-	$(call run,$(OPENROAD) flow/cts.tcl,$(TOP)/6_cts.log)
+	$(call run,$(OPENROAD) flow/cts_top.tcl,$(TOP)/6_cts.log)
 
 $(TOP)/7_global_route.odb: $(TOP)/6_cts.odb $(call stamp,top_global_route)
 	$(call run,$(OPENROAD) flow/global_route.tcl,$(TOP)/7_global_route.log)
@@ -250,7 +265,7 @@ fourstate-bad: $(SLICE)/1_synth.v $(TOP)/1_synth.v
 
 # The CI test: sign-off checks of the sources at both levels, the slice through
 # placement with its own checks, and the early constraint checks of both levels.
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 test: test-top test-slice test-flow
 
@@ -305,3 +320,6 @@ power-bad: $(SLICE_STAGE_NETLIST) $(TOP_STAGE_NETLIST) $(SLICE)/trf_slice.lef $(
 	fi
 	@grep "^POWER idle/full" $(BUILD)/power/slice_clocks_on.log
 	@echo "power failed the top whose slice clocks never stop as it should"
+
+# layout targets and IR drop of both levels
+include scripts/checks.mk

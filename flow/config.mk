@@ -61,33 +61,15 @@ SLICE_LAYERS := M2-M6
 TOP_LAYERS := M2-M7
 
 # placement
+# The slice's cells spread over the whole free area; at 0.72 they packed into
+# 78% of it and global routing overflowed in the clusters.
+SLICE_PLACE_DENSITY := 0.62
+# Density screen over the centre of the slice (west, east, south and north as
+# shares of the core, and the share kept free of cells in global placement).
+SLICE_PLACE_SCREEN := 0.35 0.75 0.25 0.8 0.25
 # The placer's own floor for this density is about 0.69 of the free area.
 PLACE_DENSITY := 0.72
 # The placer's timing mode rebuffers every driver in each timing iteration; on
 # the 180,000-cell slice one iteration had not ended after 34 minutes, so the
 # slice is placed for wire length and timing is repaired right after.
 GPL_TIMING_DRIVEN := 0
-
-# clock tree
-CTS_BUFFER := BUFx12_ASAP7_75t_L
-CTS_WIRE_LAYER := M5
-CTS_CLOCK_NET := core_clk
-
-# timing repair after the tree and after global routing
-# Setup repair works on the worst path alone and stops after this many moves
-# (about a second each on the slice), so a miss that the RTL causes is left to
-# the RTL. Repairing every violating endpoint had not finished a pass after 15
-# minutes. The scan chains' hops between
-# gated and free branches of the tree take most of the hold buffers.
-SETUP_REPAIR_ITERATIONS := 300
-HOLD_MARGIN_PS := 10
-HOLD_BUFFER_PCT := 15
-
-# routing
-GRT_ADJUSTMENT := 0.25
-GRT_LAYER_ADJUSTMENTS :=
-DRT_ITERATIONS := 20
-FILL_CELLS := $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_R)
-
-# stream
-CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -1,0 +1,33 @@
+# Enceladus-TRF flow settings after placement, included by the top-level Makefile
+
+# clock tree
+CTS_BUFFER := BUFx12_ASAP7_75t_L
+CTS_WIRE_LAYER := M5
+CTS_CLOCK_NET := core_clk
+
+# timing repair after the tree and after global routing
+# Setup repair works on the worst path alone and stops after this many moves
+# (about a second each on the slice), so a miss that the RTL causes is left to
+# the RTL. Repairing every violating endpoint had not finished a pass after 15
+# minutes. Hold repair may use the kit's delay cells.
+SETUP_REPAIR_ITERATIONS := 300
+HOLD_MARGIN_PS := 10
+HOLD_CELLS := $(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_*)
+HOLD_BUFFER_PCT := 15
+
+# routing
+# Clock nets route on M4 and up, where the tree's wire estimate (M5) holds:
+# at global route with clock nets on M2 to M6, the slice's tree ran up to
+# M2 and M3 and round the memories, and a leaf arrived 169 ps late at FF.
+SLICE_CLOCK_LAYERS := M4-M6
+TOP_CLOCK_LAYERS := M4-M7
+# Low layers keep more room for pin access; the upper layers take the long
+# wires (global route of the slice: overflow 90,139 at a flat 0.25 and 14,342
+# with these and the density screen, before its iterations).
+GRT_ADJUSTMENT := 0.15
+GRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.05 M6 0.0
+DRT_ITERATIONS := 20
+FILL_CELLS := $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_R)
+
+# stream
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
