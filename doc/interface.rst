@@ -16,47 +16,47 @@ Top ports
 Every port is synchronous to ``core_clk`` except the AHB-Lite ports, which are synchronous to
 ``fabric_clk``, and the two resets, which are asynchronous.
 
-============================ ===== =========================================================
-port                         dir   meaning
-============================ ===== =========================================================
-``core_clk``                 in    800 MHz core clock
-``fabric_clk``               in    400 MHz fabric clock, asynchronous to ``core_clk``
-``core_rst_n``               in    core reset, active low, asynchronous assertion
-``fabric_rst_n``             in    fabric reset, active low, asynchronous assertion
-``test_mode``                in    1 in scan modes, 0 in functional mode
-``scan_en``                  in    scan shift enable
-``scan_in[SCAN_CHAINS-1:0]`` in    scan chain inputs (stitched in the flow)
-``scan_out[SCAN_CHAINS-1:0]`` out  scan chain outputs (0 in the RTL)
-``cpl_valid``                in    completion beat valid, no backpressure
-``cpl_hdr[31:0]``            in    completion header, see below
-``cpl_data[511:0]``          in    completion data, address-aligned in the 64-byte window
-``rreq_valid``               out   read request valid
-``rreq_data[95:0]``          out   read request, see below
-``rreq_ready``               in    read request ready
-``desc_valid``               in    descriptor valid
-``desc_data[127:0]``         in    descriptor, see below
-``desc_ready``               out   descriptor ready
-``pay_valid``                out   payload beat valid
-``pay_data[511:0]``          out   payload bytes, byte 0 of the beat in ``[7:0]``
-``pay_qp[9:0]``              out   QP of the beat
-``pay_sop``                  out   first beat of a descriptor
-``pay_eop``                  out   last beat of a descriptor
-``pay_bytes[6:0]``           out   valid bytes in the beat, 1 to 64, counted from byte 0
-``pay_err``                  out   the beat holds bytes of a read that completed with an error
-``pay_ready``                in    payload ready
-``dma_in[543:0]``            in    receive DMA bus, west side
-``dma_out[543:0]``           out   receive DMA bus, east side, ``dma_in`` two cycles later
-``ahb_hsel``                 in    AHB-Lite slave select
-``ahb_haddr[15:0]``          in    byte address
-``ahb_htrans[1:0]``          in    transfer type
-``ahb_hwrite``               in    write
-``ahb_hsize[2:0]``           in    transfer size, only 3'b010 (32 bits) is legal
-``ahb_hwdata[31:0]``         in    write data
-``ahb_hready``               in    bus ready
-``ahb_hreadyout``            out   slave ready
-``ahb_hresp``                out   1 for ERROR
-``ahb_hrdata[31:0]``         out   read data
-============================ ===== =========================================================
+============================= ===== =========================================================
+port                          dir   meaning
+============================= ===== =========================================================
+``core_clk``                  in    800 MHz core clock
+``fabric_clk``                in    400 MHz fabric clock, asynchronous to ``core_clk``
+``core_rst_n``                in    core reset, active low, asynchronous assertion
+``fabric_rst_n``              in    fabric reset, active low, asynchronous assertion
+``test_mode``                 in    1 in scan modes, 0 in functional mode
+``scan_en``                   in    scan shift enable
+``scan_in[SCAN_CHAINS-1:0]``  in    scan chain inputs (stitched in the flow)
+``scan_out[SCAN_CHAINS-1:0]`` out   scan chain outputs (0 in the RTL)
+``cpl_valid``                 in    completion beat valid, no backpressure
+``cpl_hdr[31:0]``             in    completion header, see below
+``cpl_data[511:0]``           in    completion data, address-aligned in the 64-byte window
+``rreq_valid``                out   read request valid
+``rreq_data[95:0]``           out   read request, see below
+``rreq_ready``                in    read request ready
+``desc_valid``                in    descriptor valid
+``desc_data[127:0]``          in    descriptor, see below
+``desc_ready``                out   descriptor ready
+``pay_valid``                 out   payload beat valid
+``pay_data[511:0]``           out   payload bytes, byte 0 of the beat in ``[7:0]``
+``pay_qp[9:0]``               out   QP of the beat
+``pay_sop``                   out   first beat of a descriptor
+``pay_eop``                   out   last beat of a descriptor
+``pay_bytes[6:0]``            out   valid bytes in the beat, 1 to 64, counted from byte 0
+``pay_err``                   out   the beat holds bytes of a read that completed with an error
+``pay_ready``                 in    payload ready
+``dma_in[543:0]``             in    receive DMA bus, west side
+``dma_out[543:0]``            out   receive DMA bus, east side, ``dma_in`` two cycles later
+``ahb_hsel``                  in    AHB-Lite slave select
+``ahb_haddr[15:0]``           in    byte address
+``ahb_htrans[1:0]``           in    transfer type
+``ahb_hwrite``                in    write
+``ahb_hsize[2:0]``            in    transfer size, only 3'b010 (32 bits) is legal
+``ahb_hwdata[31:0]``          in    write data
+``ahb_hready``                in    bus ready
+``ahb_hreadyout``             out   slave ready
+``ahb_hresp``                 out   1 for ERROR
+``ahb_hrdata[31:0]``          out   read data
+============================= ===== =========================================================
 
 The ``desc_`` and ``pay_`` and ``rreq_`` ports use the usual valid and ready handshake: a transfer
 happens on a rising edge where both are high, valid never waits for ready, and data holds while
@@ -66,14 +66,14 @@ cycle in which it is high.
 Descriptor
 ~~~~~~~~~~
 
-=========== ===================================================================
-bits        field
-=========== ===================================================================
-``[63:0]``  host byte address of the first payload byte
-``[79:64]`` length in bytes, 1 to 65535
-``[89:80]`` QP
+============ ===================================================================
+bits         field
+============ ===================================================================
+``[63:0]``   host byte address of the first payload byte
+``[79:64]``  length in bytes, 1 to 65535
+``[89:80]``  QP
 ``[127:90]`` reserved, ignored
-=========== ===================================================================
+============ ===================================================================
 
 A descriptor of length 0, or for a QP at or above ``128*NUM_SLICES``, is taken from the port,
 counted in ``DESC_DROPPED`` and produces neither reads nor payload. Descriptors of one QP are served
@@ -152,21 +152,21 @@ writes with an OKAY response.
 Global registers
 ~~~~~~~~~~~~~~~~
 
-======= ============== ==== ============ ======================================================
-offset  name           type reset        meaning
-======= ============== ==== ============ ======================================================
-0x0000  ``ID``         RO   0x5452_4601  design identification
-0x0004  ``CONFIG``     RO   see meaning  ``[3:0]`` ``NUM_SLICES``, ``[24:16]`` tags (256)
-0x0008  ``MRRS``       RW   2            ``[1:0]`` 0: 128 bytes, 1: 256, 2: 512; 3 acts as 2
-0x000C  ``QUARANTINE`` RW   0xFFFF       ``[15:0]`` core cycles after a core reset before the
-                                         first tag grant
-0x0010  ``DROPPED``    RO   0            completion beats dropped for an unused tag, saturates
-0x0014  ``CPL_ERRORS`` RO   0            completion beats with the error bit, dropped ones
-                                         included, saturates
-0x0018  ``MIN_REFUSED`` RO  0            refused ``SLOT_MIN`` writes, saturates
-0x001C  ``DESC_DROPPED`` RO 0            descriptors dropped for length 0 or QP out of range
-0x0020  ``TAGS_IN_USE`` RO  0            ``[8:0]`` tags granted and not yet returned
-======= ============== ==== ============ ======================================================
+======= ================ ==== ============ ======================================================
+offset  name             type reset        meaning
+======= ================ ==== ============ ======================================================
+0x0000  ``ID``           RO   0x5452_4601  design identification
+0x0004  ``CONFIG``       RO   see meaning  ``[3:0]`` ``NUM_SLICES``, ``[24:16]`` tags (256)
+0x0008  ``MRRS``         RW   2            ``[1:0]`` 0: 128 bytes, 1: 256, 2: 512; 3 acts as 2
+0x000C  ``QUARANTINE``   RW   0xFFFF       ``[15:0]`` core cycles after a core reset before the
+                                           first tag grant
+0x0010  ``DROPPED``      RO   0            completion beats dropped for an unused tag, saturates
+0x0014  ``CPL_ERRORS``   RO   0            completion beats with the error bit, dropped ones
+                                           included, saturates
+0x0018  ``MIN_REFUSED``  RO   0            refused ``SLOT_MIN`` writes, saturates
+0x001C  ``DESC_DROPPED`` RO   0            descriptors dropped for length 0 or QP out of range
+0x0020  ``TAGS_IN_USE``  RO   0            ``[8:0]`` tags granted and not yet returned
+======= ================ ==== ============ ======================================================
 
 Every register here is reset by the core reset. ``QUARANTINE`` resets to its longest setting, and
 the pool compares its counter with the live register, so a shorter value written after the reset
@@ -222,46 +222,46 @@ Fetch slice ports
 Every slice input and output is a register at the slice boundary. The slice runs on the top's
 gated branch of ``core_clk``.
 
-============================ ===== ======================================================
-port                         dir   meaning
-============================ ===== ======================================================
-``core_clk``                 in    gated core clock from the top
-``rst_n``                    in    synchronous reset from the top, active low
-``test_mode``                in    scan modes
-``scan_en``                  in    scan shift enable
-``scan_in[SCAN_CHAINS-1:0]`` in    chain inputs
-``scan_out[SCAN_CHAINS-1:0]`` out  chain outputs
-``desc_valid``               in    descriptor push
-``desc_data[86:0]``          in    ``[63:0]`` address, ``[79:64]`` length, ``[86:80]`` QP row
-``desc_ready``               out   window open for descriptor pushes
-``desc_busy``                out   the slice holds work and its clock must run
-``rreq_valid``               out   read request push
-``rreq_data[80:0]``          out   ``[63:0]`` address, ``[73:64]`` byte count, ``[80:74]`` QP row
-``rreq_ready``               in    window open for request pushes
-``rreq_gnt``                 in    tag grant for the oldest request that has no tag yet
-``rreq_tag[7:0]``            in    the granted tag
-``cpl_valid``                in    completion header for this slice
-``cpl_hdr[8:0]``             in    ``[7:0]`` tag, ``[8]`` error
-``cpl_data[511:0]``          in    data of the beat whose header came one cycle earlier
-``tagfree_valid``            out   a tag is returned to the pool
-``tagfree_tag[7:0]``         out   the returned tag
-``pay_valid``                out   payload push
-``pay_data[511:0]``          out   payload bytes
-``pay_qp[6:0]``              out   QP row
-``pay_sop``                  out   first beat of a descriptor
-``pay_eop``                  out   last beat of a descriptor
-``pay_bytes[6:0]``           out   valid bytes
-``pay_err``                  out   error
-``pay_ready``                in    window open for payload pushes
-``cfg_valid``                in    register access, one-cycle pulse
-``cfg_write``                in    write
-``cfg_addr[8:0]``            in    ``[8:2]`` QP row, ``[1:0]`` 0 ``QUANTUM``, 1 ``TAG_QUOTA``, 2 ``SLOT_MIN``
-``cfg_wdata[15:0]``          in    write data
-``cfg_mrrs[1:0]``            in    the ``MRRS`` register, static between reads
-``cfg_ack``                  out   access done, one-cycle pulse
-``cfg_err``                  out   with ``cfg_ack``: write refused
-``cfg_rdata[15:0]``          out   with ``cfg_ack``: read data
-============================ ===== ======================================================
+============================= ===== ======================================================
+port                          dir   meaning
+============================= ===== ======================================================
+``core_clk``                  in    gated core clock from the top
+``rst_n``                     in    synchronous reset from the top, active low
+``test_mode``                 in    scan modes
+``scan_en``                   in    scan shift enable
+``scan_in[SCAN_CHAINS-1:0]``  in    chain inputs
+``scan_out[SCAN_CHAINS-1:0]`` out   chain outputs
+``desc_valid``                in    descriptor push
+``desc_data[86:0]``           in    ``[63:0]`` address, ``[79:64]`` length, ``[86:80]`` QP row
+``desc_ready``                out   window open for descriptor pushes
+``desc_busy``                 out   the slice holds work and its clock must run
+``rreq_valid``                out   read request push
+``rreq_data[80:0]``           out   ``[63:0]`` address, ``[73:64]`` byte count, ``[80:74]`` QP row
+``rreq_ready``                in    window open for request pushes
+``rreq_gnt``                  in    tag grant for the oldest request that has no tag yet
+``rreq_tag[7:0]``             in    the granted tag
+``cpl_valid``                 in    completion header for this slice
+``cpl_hdr[8:0]``              in    ``[7:0]`` tag, ``[8]`` error
+``cpl_data[511:0]``           in    data of the beat whose header came one cycle earlier
+``tagfree_valid``             out   a tag is returned to the pool
+``tagfree_tag[7:0]``          out   the returned tag
+``pay_valid``                 out   payload push
+``pay_data[511:0]``           out   payload bytes
+``pay_qp[6:0]``               out   QP row
+``pay_sop``                   out   first beat of a descriptor
+``pay_eop``                   out   last beat of a descriptor
+``pay_bytes[6:0]``            out   valid bytes
+``pay_err``                   out   error
+``pay_ready``                 in    window open for payload pushes
+``cfg_valid``                 in    register access, one-cycle pulse
+``cfg_write``                 in    write
+``cfg_addr[8:0]``             in    ``[8:2]`` QP row, ``[1:0]`` 0 ``QUANTUM``, 1 ``TAG_QUOTA``, 2 ``SLOT_MIN``
+``cfg_wdata[15:0]``           in    write data
+``cfg_mrrs[1:0]``             in    the ``MRRS`` register, static between reads
+``cfg_ack``                   out   access done, one-cycle pulse
+``cfg_err``                   out   with ``cfg_ack``: write refused
+``cfg_rdata[15:0]``           out   with ``cfg_ack``: read data
+============================= ===== ======================================================
 
 Push interfaces
 ~~~~~~~~~~~~~~~
