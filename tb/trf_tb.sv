@@ -1087,6 +1087,35 @@ module trf_tb;
     end
   endtask
 
+  // A misaligned descriptor over three reads, in a QP that the drain already holds. The first
+  // read ends on a slot that the realigner keeps until the second read's first window arrives,
+  // a few cycles after the first read's last one with no completion between them. With nothing
+  // else in flight the first read takes tag 0, which is also the tag of the bench's idle
+  // completion header, so the slice looks up that tag's retired state while it waits.
+  task automatic latency_kept_slot();
+    int qp;
+    host_latency(60.0, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      model.latency_worst_slice[s] = 0;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      qp = s * QPS_PER_SLICE + 30;
+      send(qp, random_address(512), 64, cycle);
+      wait_drained();
+      send(qp, random_address(512) + 64'd32, 1000, cycle);
+      wait_drained();
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("kept slot, slice %0d: at most %0d cycles from completion beat to payload beat", s,
+               model.latency_worst_slice[s]);
+    end
+    if (model.latency_worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from completion beat to payload beat across a kept slot, limit 18",
+                                model.latency_worst));
+    end
+  endtask
+
   task automatic run_latency();
     int worst;
     bring_up();
@@ -1099,6 +1128,10 @@ module trf_tb;
     latency_pass(0.0);
     worst = model.latency_worst;
     latency_pass(100.0);
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_kept_slot();
     if (model.latency_worst > worst) begin
       worst = model.latency_worst;
     end
@@ -1961,7 +1994,7 @@ module trf_tb;
     logic [31:0] data;
     int run;
     int longest;
-    base = (6 % num_slices) * QPS_PER_SLICE + 4;
+    base = (6 % num_slices) * QPS_PER_SLICE + 102;
     host_latency(20.0, 2);
     pay_ready_percent = 0;
     watchdog_paused = 1'b1;
