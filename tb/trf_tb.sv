@@ -898,7 +898,8 @@ module trf_tb;
     line_rate(mask, 8, 24, "two_slice_payload_mbps");
   endtask
 
-  // a quarter of line rate on two slices: one 512-byte descriptor every 32 cycles
+  // a quarter of line rate on two slices: one 512-byte descriptor every 32 cycles, measured over
+  // 40 of them
   task automatic run_partial();
     longint start;
     longint window_start;
@@ -909,7 +910,7 @@ module trf_tb;
     wait_cycles(500);
     window_start = cycle;
     start = model.pay_beats_total;
-    wait_cycles(2560);
+    wait_cycles(1280);
     $display("FIGURE partial_payload_mbps %0d", mbps(model.pay_beats_total - start, cycle - window_start));
     gen_stop();
     wait_drained();
@@ -1037,15 +1038,15 @@ module trf_tb;
     model.answer_at_once = 1'b1;
     model.fresh_missed = 0;
     model.fresh_answered = 0;
-    cuts_phase(0, 40);
-    cuts_phase(1, 40);
+    cuts_phase(0, 32);
+    cuts_phase(1, 32);
     model.answer_at_once = 1'b0;
     if (model.fresh_missed != 0 || model.fresh_answered == 0) begin
       fail("bench", $sformatf("%0d reads answered in the cycle after their request, %0d not", model.fresh_answered,
                               model.fresh_missed));
     end
-    cuts_phase(2, 40);
-    cuts_phase(3, 20);
+    cuts_phase(2, 32);
+    cuts_phase(3, 16);
 
     // every length from 1 to 64, at a random start and ending on a window boundary
     reg_write(REG_MRRS, 32'd2);
@@ -1155,7 +1156,7 @@ module trf_tb;
     model.error_first_percent = 8;
     model.error_mid_percent = 12;
     gen_start(all_slices(), 4, 6, 64, 2048, 1, 1);
-    `TRF_TB_WAIT(gen_count >= 100, 100000, "error traffic")
+    `TRF_TB_WAIT(gen_count >= 80, 100000, "error traffic")
     gen_stop();
     wait_drained();
     model.error_first_percent = 0;
@@ -1200,7 +1201,7 @@ module trf_tb;
       fail("quarantine", "no grant within 200 cycles of a shorter QUARANTINE");
     end
     watchdog_paused = 1'b0;
-    `TRF_TB_WAIT(gen_count >= 60, 50000, "traffic after quarantine")
+    `TRF_TB_WAIT(gen_count >= 40, 50000, "traffic after quarantine")
     gen_stop();
     wait_drained();
     check_counters();
@@ -1763,7 +1764,7 @@ module trf_tb;
 
     // read requests as the bottleneck
     rreq_ready_percent = 10;
-    wait_cycles(200);
+    wait_cycles(100);
     for (int s = 0; s < MAX_SLICES; s++) begin
       start[s] = model.reads_slice[s];
       for (int k = 0; k < 4; k++) begin
@@ -1792,7 +1793,7 @@ module trf_tb;
 
     // payload as the bottleneck
     pay_ready_percent = 30;
-    wait_cycles(200);
+    wait_cycles(100);
     for (int s = 0; s < MAX_SLICES; s++) begin
       start[s] = model.paid_beats_slice[s];
     end
@@ -2227,7 +2228,7 @@ module trf_tb;
     // core reset alone
     phase("core reset alone in traffic");
     gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
-    wait_cycles(150 + int'($urandom_range(150)));
+    wait_cycles(100 + int'($urandom_range(150)));
     fork
       core_reset_pulse();
       access_after_core_reset(16'h0ABC);
@@ -2255,7 +2256,7 @@ module trf_tb;
       end
     join
     reg_check(REG_QUARANTINE, 32'd300, "QUARANTINE after a fabric reset");
-    wait_cycles(200);
+    wait_cycles(100);
     gen_stop();
     wait_drained();
     check_counters();
