@@ -1764,7 +1764,7 @@ module trf_tb;
 
     // read requests as the bottleneck
     rreq_ready_percent = 10;
-    wait_cycles(100);
+    wait_cycles(200);
     for (int s = 0; s < MAX_SLICES; s++) begin
       start[s] = model.reads_slice[s];
       for (int k = 0; k < 4; k++) begin
@@ -1793,7 +1793,7 @@ module trf_tb;
 
     // payload as the bottleneck
     pay_ready_percent = 30;
-    wait_cycles(100);
+    wait_cycles(200);
     for (int s = 0; s < MAX_SLICES; s++) begin
       start[s] = model.paid_beats_slice[s];
     end
@@ -1985,30 +1985,35 @@ module trf_tb;
   // Payload held from before the first completion until every tag of the reads has returned,
   // so that the slice keeps nothing but slots and output beats while its clock stop waits on
   // desc_busy. The payload must then leave whole and in order. The first QP's payload is complete
-  // before the other two post, so the drain is parked on it, and after 32 of its 64 slots the
-  // round robin takes the next QP up, then the one after.
+  // before the other three post, so the drain is parked on it, and after 32 of its 64 slots the
+  // round robin takes the next QP up, then the ones after. The last QP is row 103, far above the
+  // others, with aligned payload.
   task automatic limits_payload_held();
     int base;
+    int held[4];
     int first_seen[$];
     string order;
     longint paid;
     logic [31:0] data;
     int run;
     int longest;
-    base = (6 % num_slices) * QPS_PER_SLICE + 102;
+    base = (6 % num_slices) * QPS_PER_SLICE + 4;
+    held = '{base, base + 1, base + 2, base + 99};
     host_latency(20.0, 2);
     pay_ready_percent = 0;
     watchdog_paused = 1'b1;
     wait_cycles(2);
     paid = model.pay_beats_total;
-    for (int q = 0; q < 3; q++) begin
+    for (int q = 0; q < 4; q++) begin
       for (int i = 0; i < 2; i++) begin
         if (q == 0) begin
-          send(base, random_address(64), 2048, cycle);
+          send(held[q], random_address(64), 2048, cycle);
         end else if (q == 1) begin
-          send(base + q, random_address(64), 1024, cycle);
+          send(held[q], random_address(64), 1024, cycle);
+        end else if (q == 2) begin
+          send(held[q], random_address(64) + 64'd32, 1000, cycle);
         end else begin
-          send(base + q, random_address(64) + 64'd32, 1000, cycle);
+          send(held[q], random_address(64), 512, cycle);
         end
       end
       `TRF_TB_WAIT(send_queue.size() == 0 && model.reads_expected == 0 && model.tags_outstanding == 0, 4000,
@@ -2022,7 +2027,7 @@ module trf_tb;
       fail("tag pool", $sformatf("TAGS_IN_USE reads %0d after the last completion", data));
     end
     wait_cycles(100);
-    if (model.pay_beats_total != paid || model.descriptors_open[base / QPS_PER_SLICE] != 6 || !pay_valid) begin
+    if (model.pay_beats_total != paid || model.descriptors_open[base / QPS_PER_SLICE] != 8 || !pay_valid) begin
       fail("bench", "the held payload was not waiting at the port");
     end
     pay_trace.delete();
@@ -2042,8 +2047,10 @@ module trf_tb;
     foreach (first_seen[i]) begin
       order = {order, $sformatf(" %0d", first_seen[i])};
     end
-    if (first_seen.size() != 3 || first_seen[0] != base || first_seen[1] != base + 1 || first_seen[2] != base + 2) begin
-      fail("drain", $sformatf("held QPs %0d, %0d and %0d drained in the order%s", base, base + 1, base + 2, order));
+    if (first_seen.size() != 4 || first_seen[0] != held[0] || first_seen[1] != held[1] || first_seen[2] != held[2]
+        || first_seen[3] != held[3]) begin
+      fail("drain", $sformatf("held QPs %0d, %0d, %0d and %0d drained in the order%s", held[0], held[1], held[2],
+                              held[3], order));
     end
 
     // The first QP holds 64 slots with the others ready, so it leaves after 32.
