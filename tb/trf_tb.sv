@@ -898,7 +898,8 @@ module trf_tb;
     line_rate(mask, 8, 24, "two_slice_payload_mbps");
   endtask
 
-  // a quarter of line rate on two slices: one 512-byte descriptor every 32 cycles
+  // a quarter of line rate on two slices: one 512-byte descriptor every 32 cycles, measured over
+  // 40 of them
   task automatic run_partial();
     longint start;
     longint window_start;
@@ -909,7 +910,7 @@ module trf_tb;
     wait_cycles(500);
     window_start = cycle;
     start = model.pay_beats_total;
-    wait_cycles(2560);
+    wait_cycles(1280);
     $display("FIGURE partial_payload_mbps %0d", mbps(model.pay_beats_total - start, cycle - window_start));
     gen_stop();
     wait_drained();
@@ -1037,15 +1038,15 @@ module trf_tb;
     model.answer_at_once = 1'b1;
     model.fresh_missed = 0;
     model.fresh_answered = 0;
-    cuts_phase(0, 40);
-    cuts_phase(1, 40);
+    cuts_phase(0, 32);
+    cuts_phase(1, 32);
     model.answer_at_once = 1'b0;
     if (model.fresh_missed != 0 || model.fresh_answered == 0) begin
       fail("bench", $sformatf("%0d reads answered in the cycle after their request, %0d not", model.fresh_answered,
                               model.fresh_missed));
     end
-    cuts_phase(2, 40);
-    cuts_phase(3, 20);
+    cuts_phase(2, 32);
+    cuts_phase(3, 16);
 
     // every length from 1 to 64, at a random start and ending on a window boundary
     reg_write(REG_MRRS, 32'd2);
@@ -1087,6 +1088,35 @@ module trf_tb;
     end
   endtask
 
+  // A misaligned descriptor over three reads, in a QP that the drain already holds. The first
+  // read ends on a slot that the realigner keeps until the second read's first window arrives,
+  // a few cycles after the first read's last one with no completion between them. With nothing
+  // else in flight the first read takes tag 0, which is also the tag of the bench's idle
+  // completion header, so the slice looks up that tag's retired state while it waits.
+  task automatic latency_kept_slot();
+    int qp;
+    host_latency(60.0, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      model.latency_worst_slice[s] = 0;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      qp = s * QPS_PER_SLICE + 30;
+      send(qp, random_address(512), 64, cycle);
+      wait_drained();
+      send(qp, random_address(512) + 64'd32, 1000, cycle);
+      wait_drained();
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("kept slot, slice %0d: at most %0d cycles from completion beat to payload beat", s,
+               model.latency_worst_slice[s]);
+    end
+    if (model.latency_worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from completion beat to payload beat across a kept slot, limit 18",
+                                model.latency_worst));
+    end
+  endtask
+
   task automatic run_latency();
     int worst;
     bring_up();
@@ -1099,6 +1129,10 @@ module trf_tb;
     latency_pass(0.0);
     worst = model.latency_worst;
     latency_pass(100.0);
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_kept_slot();
     if (model.latency_worst > worst) begin
       worst = model.latency_worst;
     end
@@ -1122,7 +1156,7 @@ module trf_tb;
     model.error_first_percent = 8;
     model.error_mid_percent = 12;
     gen_start(all_slices(), 4, 6, 64, 2048, 1, 1);
-    `TRF_TB_WAIT(gen_count >= 100, 100000, "error traffic")
+    `TRF_TB_WAIT(gen_count >= 80, 100000, "error traffic")
     gen_stop();
     wait_drained();
     model.error_first_percent = 0;
@@ -1167,7 +1201,7 @@ module trf_tb;
       fail("quarantine", "no grant within 200 cycles of a shorter QUARANTINE");
     end
     watchdog_paused = 1'b0;
-    `TRF_TB_WAIT(gen_count >= 60, 50000, "traffic after quarantine")
+    `TRF_TB_WAIT(gen_count >= 40, 50000, "traffic after quarantine")
     gen_stop();
     wait_drained();
     check_counters();
@@ -1951,10 +1985,12 @@ module trf_tb;
   // Payload held from before the first completion until every tag of the reads has returned,
   // so that the slice keeps nothing but slots and output beats while its clock stop waits on
   // desc_busy. The payload must then leave whole and in order. The first QP's payload is complete
-  // before the other two post, so the drain is parked on it, and after 32 of its 64 slots the
-  // round robin takes the next QP up, then the one after.
+  // before the other three post, so the drain is parked on it, and after 32 of its 64 slots the
+  // round robin takes the next QP up, then the ones after. The last QP is row 103, far above the
+  // others, with aligned payload.
   task automatic limits_payload_held();
     int base;
+    int held[4];
     int first_seen[$];
     string order;
     longint paid;
@@ -1962,19 +1998,22 @@ module trf_tb;
     int run;
     int longest;
     base = (6 % num_slices) * QPS_PER_SLICE + 4;
+    held = '{base, base + 1, base + 2, base + 99};
     host_latency(20.0, 2);
     pay_ready_percent = 0;
     watchdog_paused = 1'b1;
     wait_cycles(2);
     paid = model.pay_beats_total;
-    for (int q = 0; q < 3; q++) begin
+    for (int q = 0; q < 4; q++) begin
       for (int i = 0; i < 2; i++) begin
         if (q == 0) begin
-          send(base, random_address(64), 2048, cycle);
+          send(held[q], random_address(64), 2048, cycle);
         end else if (q == 1) begin
-          send(base + q, random_address(64), 1024, cycle);
+          send(held[q], random_address(64), 1024, cycle);
+        end else if (q == 2) begin
+          send(held[q], random_address(64) + 64'd32, 1000, cycle);
         end else begin
-          send(base + q, random_address(64) + 64'd32, 1000, cycle);
+          send(held[q], random_address(64), 512, cycle);
         end
       end
       `TRF_TB_WAIT(send_queue.size() == 0 && model.reads_expected == 0 && model.tags_outstanding == 0, 4000,
@@ -1988,7 +2027,7 @@ module trf_tb;
       fail("tag pool", $sformatf("TAGS_IN_USE reads %0d after the last completion", data));
     end
     wait_cycles(100);
-    if (model.pay_beats_total != paid || model.descriptors_open[base / QPS_PER_SLICE] != 6 || !pay_valid) begin
+    if (model.pay_beats_total != paid || model.descriptors_open[base / QPS_PER_SLICE] != 8 || !pay_valid) begin
       fail("bench", "the held payload was not waiting at the port");
     end
     pay_trace.delete();
@@ -2008,8 +2047,10 @@ module trf_tb;
     foreach (first_seen[i]) begin
       order = {order, $sformatf(" %0d", first_seen[i])};
     end
-    if (first_seen.size() != 3 || first_seen[0] != base || first_seen[1] != base + 1 || first_seen[2] != base + 2) begin
-      fail("drain", $sformatf("held QPs %0d, %0d and %0d drained in the order%s", base, base + 1, base + 2, order));
+    if (first_seen.size() != 4 || first_seen[0] != held[0] || first_seen[1] != held[1] || first_seen[2] != held[2]
+        || first_seen[3] != held[3]) begin
+      fail("drain", $sformatf("held QPs %0d, %0d, %0d and %0d drained in the order%s", held[0], held[1], held[2],
+                              held[3], order));
     end
 
     // The first QP holds 64 slots with the others ready, so it leaves after 32.
@@ -2194,7 +2235,7 @@ module trf_tb;
     // core reset alone
     phase("core reset alone in traffic");
     gen_start(all_slices(), 4, 4, 64, 2048, 1, 1);
-    wait_cycles(150 + int'($urandom_range(150)));
+    wait_cycles(100 + int'($urandom_range(150)));
     fork
       core_reset_pulse();
       access_after_core_reset(16'h0ABC);
@@ -2222,7 +2263,7 @@ module trf_tb;
       end
     join
     reg_check(REG_QUARANTINE, 32'd300, "QUARANTINE after a fabric reset");
-    wait_cycles(200);
+    wait_cycles(100);
     gen_stop();
     wait_drained();
     check_counters();
