@@ -36,6 +36,8 @@ slice, screen       placed       +2.1       0          +8.8     0.10     --    2
 slice, screen       clock tree   -4.6       -0.0       +6.6     --       --    250.9 x 157.7 um, 58.4%
 slice, screen       global route -342.0     -13.3      -69.0    0        --    250.9 x 157.7 um, 59.0%
 slice, screen       global route -213.3     -9.0       -109.9   0        --    250.9 x 157.7 um, 59.0%
+slice, clock M4-M6  global route -180.5     -5.1       -12.3    0        --    250.9 x 157.7 um, 58.8%
+slice, two rounds   global route -157.6     -1.2       -0.6     0        --    250.9 x 157.7 um, 59.0%
 =================== ============ ========== ========== ======== ======== ===== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
@@ -57,6 +59,9 @@ The top's rows from 69f144b on were placed around slice views written from the s
 clock-tree database. The global-route row is a trial with three congestion iterations; its
 overflow is the router's total.
 
-Records: ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``, ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
+The rows ``slice, clock M4-M6`` and ``slice, two rounds`` route the clock nets on M4 to M6;
+the second has two rounds of repair at global route (``slice_routing.rst``).
+
+Records: ``slice_routing.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``, ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.
 Cell counts are in ``synth_counts.rst``.

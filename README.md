@@ -31,10 +31,10 @@ uncertainty, hold at FF; nothing below is signed off.
 
 | target (block specification) | limit | measured | state |
 |---|---|---|---|
-| payload at full load, `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (1b8f5da) | missed, 0.8% short |
-| line rate on two slices, `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 297,206 (1b8f5da) | missed |
-| head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`) | met |
-| quarter of line rate on two slices | (activity for power) | 102,400 Mb/s (1b8f5da) | measured |
+| payload at full load, `bench_payload_mbps` | at least 409,600 Mb/s | 406,815 (98f7c6f) | missed, 0.7% short |
+| line rate on two slices, `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 373,719 (98f7c6f) | missed, 8.8% short |
+| head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`, 98f7c6f); 19 to 20 in one case found by a probe, see Open | missed in one case |
+| quarter of line rate on two slices | (activity for power) | 102,400 Mb/s (98f7c6f) | measured |
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
 | slice WNS after the clock tree, SS / hold at FF | 0 | -4.6 ps / +6.6 ps, 1,556 hold cells (`slice, screen`) | missed by 4.6 ps, not routed |
 | top placed WNS, SS func (trial target) | -62 ps | +11.4 ps, TNS 0 (`top, DMA repeated`) | met at placement |
@@ -47,8 +47,8 @@ uncertainty, hold at FF; nothing below is signed off.
 | idle power, share of full load | at most 15% | 20.9% (placed netlists of cf23d1e, estimate) | missed |
 | partial-load power, share of full load | at most 40% | 51.8% (placed netlists of cf23d1e, estimate) | missed |
 | four-state run, control outputs known after reset | none unknown | pass on the synthesized netlists | met |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (CI replica of 960c15d) | met |
-| coverage of lines and branches (sign-off `coverage`) | 90% | passes at both levels (CI replica of 960c15d) | met |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (sign-off run of b44c616, merged as 98f7c6f) | met |
+| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (b44c616) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow (`slice, screen`) | met at global route |
 | slice WNS at global route, SS / hold at FF | 0 | -213.3 ps / -109.9 ps (`slice, screen`, second row) | missed |
@@ -56,13 +56,16 @@ uncertainty, hold at FF; nothing below is signed off.
 
 ## Open
 
-* The two throughput goals are missed. At full load about 0.6% of the payload merge's windows
-  go to slices with no beat ready, because a slice counts as busy for the merge while it has
-  any work. On two slices the slots run out first: about 180 of each slice's 256 slots hold
-  data that waits to drain, because the drain stops with two beats queued at the output and
-  the merge offers each busy slice exactly half of the cycles. The fix is on the drain and
-  output queue side or in the merge (`trf_slot_merge`), which should hand a slice the windows
-  that the other leaves unused.
+* The two throughput goals are missed (406,815 and 373,719 Mb/s against 409,600). The payload
+  merge now hands a slice's window to another slice when its owner's reorder buffer is being
+  written or it sent nothing, and the drain keeps a third output beat in the realigner's first
+  stage while the output queue is full. The counters of those runs point at the drain's change
+  of QP, which costs cycles, as what is left.
+* A probe outside the bench found the 18-cycle latency exceeded: a misaligned descriptor whose
+  first read is a single window (its start 480 bytes above a 512-byte boundary), in a QP that
+  the drain has not entered yet, sends its first beat 19 cycles and its last 20 cycles after
+  the second read's first window, in every slice. It is not in the bench yet, since a failing
+  run there also stops the mutant check; the bench's latency run measures 17.
 * The idle and partial power ratios fail on the placed netlists of cf23d1e, where about
   11.8 mW of the top's 14.7 mW at idle was in 8,142 repeaters on the DMA bus. The bus stages
   are now placed at a third and two thirds of the spine and the bus has 1,632 repeaters beyond
@@ -83,7 +86,9 @@ uncertainty, hold at FF; nothing below is signed off.
   its first tree is 0.53% (limit 0.8%).
 * The slice needs about 78,000 cells and 21,400 flops against the plan's 26,000 and 15,800, so
   the fetcher places about 566,000 instances, not 225,000, and `NUM_SLICES` is 6.
-* The bench's runs take about 49 s together against the specification's 40 s.
+* The bench's runs take 38 to 51 s together (43 to 51 s on a loaded machine) against the
+  specification's 40 s. About 45% of the simulation time goes to the gated clocks' triggers;
+  the reset run alone (each reset in each cycle of a register transfer) takes about 9 s.
 * The power script's gate-level build takes 20 to 31 minutes and 7.2 GB; the RTL half of the
   four-state run does not run, because Icarus cannot parse three slice units.
 
