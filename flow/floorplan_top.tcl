@@ -23,11 +23,37 @@ set master [[lindex $slices 0] getMaster]
 set slice_width [ord::dbu_to_microns [$master getWidth]]
 set slice_height [ord::dbu_to_microns [$master getHeight]]
 set columns [expr {$count / 2}]
-set channel $::env(TOP_CHANNEL)
-set margin $::env(TOP_MARGIN)
 set spine $::env(TOP_SPINE)
+
+# The slice pins must sit on the top's tracks of their layers, so every column
+# starts on a common multiple of those pitches, and place_macro moves a slice
+# that does not. Channels and side margins are the widest on that grid within
+# their planned widths.
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set grid 1
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {[$mterm getSigType] eq "SIGNAL" && [$layer getDirection] eq "VERTICAL"} {
+        set pitch [$layer getPitchX]
+        set grid [expr {$grid * $pitch / [gcd $grid $pitch]}]
+      }
+    }
+  }
+}
+set grid_um [ord::dbu_to_microns $grid]
+set margin [expr {floor($::env(TOP_MARGIN) / $grid_um + 1e-6) * $grid_um}]
+set column_pitch [expr {floor(($slice_width + $::env(TOP_CHANNEL)) / $grid_um + 1e-6) * $grid_um}]
+set channel [expr {$column_pitch - $slice_width}]
 set width [expr {2 * $margin + $columns * $slice_width + ($columns - 1) * $channel}]
-set height [expr {2 * $margin + 2 * $slice_height + $spine}]
+puts [format "floorplan: pin grid %.3f um, side margins %.3f um, channels %.3f um" $grid_um $margin $channel]
+set height [expr {2 * $::env(TOP_MARGIN) + 2 * $slice_height + $spine}]
 puts [format "floorplan: slice %.3f x %.3f um, outline %.3f x %.3f um" \
   $slice_width $slice_height $width $height]
 
@@ -40,17 +66,20 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Slice s sits in column s/2 from the west, in the north row when s is even. The
 # north row keeps its pins on its south edge, and the south row is mirrored (MX)
 # so that its pins face the spine too.
-set south_y $margin
-set north_y [expr {$margin + $slice_height + $spine}]
+set south_y $::env(TOP_MARGIN)
+set north_y [expr {$south_y + $slice_height + $spine}]
 foreach inst $slices {
   if {![regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
     error "slice [$inst getName] has no index"
   }
-  set x [expr {$margin + ($index / 2) * ($slice_width + $channel)}]
+  set x [expr {$margin + ($index / 2) * $column_pitch}]
   if {$index % 2 == 0} {
     place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
   } else {
     place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX
+  }
+  if {abs([ord::dbu_to_microns [[$inst getBBox] xMin]] - $x) > 0.0005} {
+    error "slice [$inst getName] moved off x = $x um"
   }
   $inst setPlacementStatus FIRM
 }
@@ -59,7 +88,7 @@ foreach inst $slices {
 # buses run along it: completions, requests and the incoming DMA bus on the
 # west, descriptors, payload and the outgoing DMA bus on the east. Registers,
 # test, clocks and resets enter from the south and run north through the channels.
-set spine_low [expr {$margin + $slice_height}]
+set spine_low [expr {$south_y + $slice_height}]
 set spine_high [expr {$spine_low + $spine}]
 
 # DMA bus pins. Bit i of dma_in and dma_out sit on the same M6 track on the west
@@ -80,7 +109,7 @@ for {set i 0} {$i < $dma_bits} {incr i} {
 
 # The core clock enters at the mouth of the channel west of the middle column
 # (the middle channel, with an even number of columns) and runs up it to the spine.
-set clock_channel [expr {$margin + ($columns / 2) * ($slice_width + $channel) - $channel / 2}]
+set clock_channel [expr {$margin + ($columns / 2) * $column_pitch - $channel / 2}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_channel 0] -pin_size {0.024 0.084} \
   -force_to_die_boundary
 
@@ -90,11 +119,79 @@ set_io_pin_constraint -pin_names [get_ports {desc_* pay_*}] \
   -region [format "right:%.3f-%.3f" $spine_low $spine_high]
 set_io_pin_constraint -pin_names [get_ports {ahb_* scan_* test_mode fabric_clk core_rst_n fabric_rst_n}] \
   -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
-# rows clear of the slices, and taps
+# South pins stand only at the mouths of the channels and side margins. The
+# router sees every layer up to M7 as blocked over a slice, since the slice
+# abstract blocks M1 to M6, so a pin under a slice has no way north.
+set under_slices {}
+foreach inst $slices {
+  set box [$inst getBBox]
+  if {[ord::dbu_to_microns [$box yMin]] == $south_y} {
+    lappend under_slices -exclude [format "bottom:%.3f-%.3f" \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks {*}$under_slices
+
+# The margins beside a row of slices hold no cells outside the mouths of the
+# channels, since such a cell reaches the spine only round the slice. The rows
+# there are cut away, as the global placer ignores placement blockages.
+set die_top [[$block getDieArea] yMax]
+set keep_outs {}
+foreach inst $slices {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    lappend keep_outs [odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] [$box yMin]]
+  } else {
+    lappend keep_outs [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $die_top]
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach keep_out $keep_outs {
+    set cut [$keep_out getBBox]
+    if {[$box yMin] >= [$cut yMax] || [$box yMax] <= [$cut yMin]} {
+      continue
+    }
+    set left {}
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      if {$x0 < [$cut xMin]} {
+        lappend left [list $x0 [expr {min($x1, [$cut xMin])}]]
+      }
+      if {$x1 > [$cut xMax]} {
+        lappend left [list [expr {max($x0, [$cut xMax])}] $x1]
+      }
+    }
+    set pieces $left
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set step [$row getSpacing]
+  set y [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    set x0 [expr {(($x0 + $step - 1) / $step) * $step}]
+    set sites [expr {($x1 - $x0) / $step}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$x0 $site $x0 $y $orient HORIZONTAL $sites $step
+    }
+  }
+}
+
+# Rows clear of the slices, and taps. Above and below a slice the rows keep one
+# row more than the power grid's 2 um halo: pdngen joins no rail that runs
+# within a via's reach of its keep-out, and the cells on such a rail were fed
+# only along it.
+set row_height 0.27
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 2 -halo_width_y [expr {2 + $row_height}]
 
 # DMA bus stages
 #
@@ -104,7 +201,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # placed here and their nets are kept from the resizer, which otherwise strings
 # buffers along every run for wire length on the default wire estimate.
 set site_width 0.054
-set row_height 0.27
 set slot_width 2.16
 set column_width [expr {2 * $slot_width}]
 set run_driver [[ord::get_db] findMaster INVx8_ASAP7_75t_R]
@@ -257,8 +353,21 @@ foreach inst $slices {
   set pin_x [ord::dbu_to_microns $pin_x]
   set pin_y [ord::dbu_to_microns $pin_y]
   set gate_width [ord::dbu_to_microns [[$gate getMaster] getWidth]]
-  set row_y [expr {$pin_y < $spine_middle ? $pin_y + 2.16 : $pin_y - 2.16 - $row_height}]
-  set row_y [expr {0.54 + round(($row_y - 0.54) / $row_height) * $row_height}]
+  set below_pin {}
+  set above_pin {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [ord::dbu_to_microns [$box yMin]]
+    if {$pin_x < [ord::dbu_to_microns [$box xMin]] || $pin_x > [ord::dbu_to_microns [$box xMax]]} {
+      continue
+    }
+    if {$y >= $pin_y} {
+      lappend above_pin $y
+    } elseif {$y + $row_height <= $pin_y} {
+      lappend below_pin $y
+    }
+  }
+  set row_y [expr {$pin_y < $spine_middle ? [tcl::mathfunc::min {*}$above_pin] : [tcl::mathfunc::max {*}$below_pin]}]
   set gate_x [clear_of_taps [expr {$pin_x - $gate_width / 2}] $gate_width $row_y [expr {$row_y + $row_height}]]
   $gate setOrient [dict get $rows [format %.3f $row_y]]
   $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $row_y]
