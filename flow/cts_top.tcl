@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/stage_report.tcl
 load_stage $out/5_place.odb
 
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set block [ord::get_db_block]
