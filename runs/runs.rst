@@ -36,6 +36,9 @@ slice, screen       placed       +2.1       0          +8.8     0.10     --    2
 slice, screen       clock tree   -4.6       -0.0       +6.6     --       --    250.9 x 157.7 um, 58.4%
 slice, screen       global route -342.0     -13.3      -69.0    0        --    250.9 x 157.7 um, 59.0%
 slice, screen       global route -213.3     -9.0       -109.9   0        --    250.9 x 157.7 um, 59.0%
+top, d0258b5        placed       +5.0       0          +14.5    0.10     --    801.3 x 439.4 um, 71.1%
+top, 69920cd        clock tree   -88.1      -5.8       +6.6     --       --    801.3 x 439.4 um, 71.4%
+top, 69920cd        global route -50.9      --         --       0        --    stopped in hold repair
 =================== ============ ========== ========== ======== ======== ===== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
@@ -57,6 +60,10 @@ The top's rows from 69f144b on were placed around slice views written from the s
 clock-tree database. The global-route row is a trial with three congestion iterations; its
 overflow is the router's total.
 
-Records: ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``, ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
+The top rows of d0258b5 and 69920cd have the south pins at the channel mouths and the slices on
+the pin grid (``top_route.rst``). Their global route reached zero overflow, and its setup figure
+is the router's parasitics before repair; the stage was stopped out of memory during hold repair.
+
+Records: ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``, ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.
 Cell counts are in ``synth_counts.rst``.
