@@ -38,7 +38,7 @@ slice, screen       global route -342.0     -13.3      -69.0    0        --    2
 slice, screen       global route -213.3     -9.0       -109.9   0        --    250.9 x 157.7 um, 59.0%
 top, d0258b5        placed       +5.0       0          +14.5    0.10     --    801.3 x 439.4 um, 71.1%
 top, 69920cd        clock tree   -88.1      -5.8       +6.6     --       --    801.3 x 439.4 um, 71.4%
-top, 69920cd        global route -50.9      --         --       0        --    stopped in hold repair
+top, 69920cd        global route -147.3     -19.0      -17.4    0        --    801.3 x 439.4 um, 71.5%
 =================== ============ ========== ========== ======== ======== ===== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
@@ -61,8 +61,8 @@ clock-tree database. The global-route row is a trial with three congestion itera
 overflow is the router's total.
 
 The top rows of d0258b5 and 69920cd have the south pins at the channel mouths and the slices on
-the pin grid (``top_route.rst``). Their global route reached zero overflow, and its setup figure
-is the router's parasitics before repair; the stage was stopped out of memory during hold repair.
+the pin grid (``top_route.rst``). Their global route has no overflow; its worst setup paths all
+start at ports, whose registers sit apart from the mean clock arrival.
 
 Records: ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``, ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.

@@ -57,10 +57,13 @@ iterations (18.5 minutes of routing):
    [INFO GRT-0018] Total wirelength: 2732114 um
    [INFO GRT-0303] Global routing runtime = 00:18:30
 
-Its repairs started from -50.9 ps of setup on 561 endpoints and 1,744 hold misses, and the
-kernel stopped the stage during hold repair, out of memory: another run on the machine held
-37 GB of the 47. A second start was stopped the same way in the router's third iteration.
-The stage wrote no database, so detailed routing, fill and the stream were not run.
+Its repairs started from -50.9 ps of setup on 561 endpoints and 1,744 hold misses. The kernel
+stopped the first two starts of the stage out of memory, while another run on the machine held
+37 to 40 GB of the 47; the third finished in 57 minutes. The incremental route after the repairs
+left no overflow either. Setup came out at -147.3 ps and TNS -19.0 ns, and every one of the
+worst paths starts at a port (``cpl_data[318]``, ``scan_in[19]``, ``desc_data[39]``): hold
+repair pads the ports' shared input nets for registers that sit late against the mean arrival,
+which costs setup at the registers that sit early.
 
 Floorplan grid, IR and hold
 ---------------------------
@@ -100,15 +103,16 @@ placed, before     64,940   +11.4     0        +9.6     --       --     --
 clock tree, before 74,962   -17.0     -0.0     -84.7    164,458  --     22 min
 placed             65,668   +5.0      0        +14.5    6,163    --     10 min
 clock tree         73,285   -88.1     -5.8     +6.6     --       --     15 min
-global route       --       -50.9     --       --       0        --     stopped
+global route       75,115   -147.3    -19.0    -17.4    0        --     57 min
 ================== ======== ========= ======== ======== ======== ====== ========
 
 The placed hold figure is with ideal clocks, and its overflow is the router's before its
 iterations. The run times of the placed row are the power grid, global placement and placement
-together. The global-route setup figure is the router's parasitics before repair.
+together. The global-route row is after its repairs, on the router's parasitics, with 1,619
+hold cells and 211 other repair cells added there.
 
 Not run or not checked: detailed routing, DRC, fill and the stream; extraction; the top's
 views and flat timing; the port-register skew of the tree (``u_reset/running_n`` and the
-``desc_data`` registers sit 50 to 150 ps off the mean arrival); the slew of 1,036 ps at the
-slice scan inputs, which now run from the channel mouths along the spine (the slice view
-gives its pins no limit); IR with the routed database's own power run.
+``desc_data`` registers sit 50 to 150 ps off the mean arrival), which now sets the worst setup
+paths; the slew of 1,036 ps at the slice scan inputs, which run from the channel mouths along
+the spine (the slice view gives its pins no limit); IR with the routed database's own power run.
