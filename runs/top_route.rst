@@ -30,11 +30,14 @@ M6, so its abstract keeps M6, and the top's signals do not cross a slice.
 The nets that did cross came from the south edge. ``place_pins`` spread the AHB-Lite, scan,
 reset and clock pins along the whole south edge, the port buffers and much of the AHB slave
 stood in the 12 um margin under the south row, and every net from there to the spine ran
-straight north over a slice. The floorplan now keeps the south pins at the mouths of the
+straight north over a slice. The floorplan now puts the south pins at the mouths of the
 channels and side margins, as the plan has it, and cuts away the rows of the margins beside
 the slices, so that only the mouths and channels hold cells there. A placement blockage alone
 was not enough, since the global placer put 482 cells under it and legalization then failed
-on 721 of them.
+on 721 of them. Scan stitching, in global placement, then moves each scan port along the south
+edge next to the end of its chain, so in the placed top 657 of the 667 scan ports stood under
+the south row again. Their nets run along the margin, which has no cells now, to a channel.
+The 95 other south pins stayed at the mouths.
 
 ========================================== ============= ======== =====
 run (no congestion iterations)             overflow      on M3    M7 use
@@ -111,8 +114,13 @@ iterations. The run times of the placed row are the power grid, global placement
 together. The global-route row is after its repairs, on the router's parasitics, with 1,619
 hold cells and 211 other repair cells added there.
 
+Detailed routing of the global-route database started, and the kernel stopped it out of
+memory as its first iteration began (the other run then held 40 GB). It was not started again,
+so there is no DRC count, fill or stream of this run.
+
 Not run or not checked: detailed routing, DRC, fill and the stream; extraction; the top's
 views and flat timing; the port-register skew of the tree (``u_reset/running_n`` and the
 ``desc_data`` registers sit 50 to 150 ps off the mean arrival), which now sets the worst setup
-paths; the slew of 1,036 ps at the slice scan inputs, which run from the channel mouths along
-the spine (the slice view gives its pins no limit); IR with the routed database's own power run.
+paths; the scan ports' move back under the south row by scan stitching; the slew of 1,036 ps
+at the slice scan inputs, whose nets run from the south edge through a channel and along the
+spine (the slice view gives its pins no limit); IR with the routed database's own power run.
