@@ -36,7 +36,8 @@ DRT_ITERATIONS := 3
 # Timing repair on the routed database (9_eco) is left out until the detailed
 # route converges, since its own route of the changed nets takes another pass.
 ROUTED_STAGE := 8_detail_route
-FILL_CELLS := $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_R)
+# Fill of every threshold voltage, since the filler placer matches each gap's implant.
+FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 # stream
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
