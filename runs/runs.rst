@@ -1,47 +1,48 @@
 Runs
 ====
 
-Placement runs of both levels, at SS in functional mode with ideal clocks (no
-tree yet), 5% OCV and 40 ps of setup uncertainty. Hold is the ideal-clock figure
-before any hold repair. Overflow is the global placer's at its last iteration.
-No run has been routed, so there is no DRC count yet. Area is the core outline
-and its utilization (cells, taps and memories or slices over the core).
+Runs of both levels, at SS in functional mode, 5% OCV and 40 ps of setup uncertainty. Placed
+rows have ideal clocks, and their hold is the ideal-clock figure before any hold repair; later
+rows have the tree's propagated clocks and hold at FF. Overflow is the global placer's at its
+last iteration, or the global router's. DRC counts the detailed router's markers. Area is the
+core outline and its utilization (cells, taps and memories or slices over the core).
 
-=================== ============ ========== ========== ======== ======== ===== ==========================
-run                 stage        WNS (ps)   TNS (ns)   hold     overflow DRC   area
-=================== ============ ========== ========== ======== ======== ===== ==========================
-slice, first RTL    placed       -420       -2,387     +9.3     --       --    305.3 x 192.2 um, 51.6%
-slice, timing mode  global place --         --         --       0.63     --    stopped in the placer
-top, on the above   placed       -717       -40.3      +13.8    0.10     --    1,281.1 x 508.5 um, 75%
-slice, issue fixed  placed       -443       -1,384     +8.9     --       --    283.5 x 179.3 um, 53.5%
-top, 77k slice      placed       -1,167     -610       +11.9    --       --    1,063.1 x 439.4 um, 71.2%
-slice, 44b251b      placed       -491       -1,150     +8.9     0.10     --    251.2 x 157.7 um, 54.6%
-top, 44b251b        placed       -233       -2.3       +10.7    0.10     --    1,064.6 x 439.4 um, 71.0%
-slice, 6e6104d      placed       -250       -258       +8.9     0.10     --    251.2 x 157.7 um, 54.4%
-top, 6e6104d        placed       +4.6       0          +9.5     0.10     --    801.5 x 439.4 um, 71.2%
-slice, cf23d1e      placed       -337       -510       +8.9     0.10     --    251.2 x 157.7 um, 54.4%
-top, cf23d1e        placed       +8.1       0          +9.4     0.10     --    801.6 x 439.4 um, 71.2%
-slice, b1ee8dd      placed       +0.5       0          +8.9     0.10     --    251.2 x 157.7 um, 54.4%
-slice, b1ee8dd      clock tree   -35.9      -0.0       -2.9     --       --    251.2 x 157.7 um, 60.3%
-top, 69f144b        placed       +2.8       0          +12.3    0.10     --    801.6 x 439.4 um, 71.2%
-top, DMA placed     placed       +2.4       0          +9.9     0.10     --    801.6 x 439.4 um, 71.0%
-top, DMA placed     clock tree   -12.9      -0.0       -108.3   --       --    801.6 x 439.4 um, 71.3%
-top, DMA placed     global route --         --         --       164,458  --    stopped, M3 over the south row
-top, DMA repeated   placed       +11.4      0          +9.6     0.10     --    801.6 x 439.4 um, 71.1%
-top, DMA repeated   clock tree   -17.0      -0.0       -84.7    --       --    801.6 x 439.4 um, 71.3%
-slice, 1b8f5da      placed       +2.8       0          +8.9     0.18     --    250.9 x 157.7 um, 54.3%
-slice, 1b8f5da      clock tree   +2.7       0          +8.7     --       --    250.9 x 157.7 um, 58.1%
-slice, 1b8f5da      global route --         --         --       90,139   --    not converged, stopped
-slice, screen       placed       +2.1       0          +8.8     0.10     --    250.9 x 157.7 um, 54.4%
-slice, screen       clock tree   -4.6       -0.0       +6.6     --       --    250.9 x 157.7 um, 58.4%
-slice, screen       global route -342.0     -13.3      -69.0    0        --    250.9 x 157.7 um, 59.0%
-slice, screen       global route -213.3     -9.0       -109.9   0        --    250.9 x 157.7 um, 59.0%
-slice, clock M4-M6  global route -180.5     -5.1       -12.3    0        --    250.9 x 157.7 um, 58.8%
-slice, two rounds   global route -157.6     -1.2       -0.6     0        --    250.9 x 157.7 um, 59.0%
-top, d0258b5        placed       +5.0       0          +14.5    0.10     --    801.3 x 439.4 um, 71.1%
-top, 69920cd        clock tree   -88.1      -5.8       +6.6     --       --    801.3 x 439.4 um, 71.4%
-top, 69920cd        global route -147.3     -19.0      -17.4    0        --    801.3 x 439.4 um, 71.5%
-=================== ============ ========== ========== ======== ======== ===== ==========================
+=================== ============ ========== ========== ======== ======== ====== ==========================
+run                 stage        WNS (ps)   TNS (ns)   hold     overflow DRC    area
+=================== ============ ========== ========== ======== ======== ====== ==========================
+slice, first RTL    placed       -420       -2,387     +9.3     --       --     305.3 x 192.2 um, 51.6%
+slice, timing mode  global place --         --         --       0.63     --     stopped in the placer
+top, on the above   placed       -717       -40.3      +13.8    0.10     --     1,281.1 x 508.5 um, 75%
+slice, issue fixed  placed       -443       -1,384     +8.9     --       --     283.5 x 179.3 um, 53.5%
+top, 77k slice      placed       -1,167     -610       +11.9    --       --     1,063.1 x 439.4 um, 71.2%
+slice, 44b251b      placed       -491       -1,150     +8.9     0.10     --     251.2 x 157.7 um, 54.6%
+top, 44b251b        placed       -233       -2.3       +10.7    0.10     --     1,064.6 x 439.4 um, 71.0%
+slice, 6e6104d      placed       -250       -258       +8.9     0.10     --     251.2 x 157.7 um, 54.4%
+top, 6e6104d        placed       +4.6       0          +9.5     0.10     --     801.5 x 439.4 um, 71.2%
+slice, cf23d1e      placed       -337       -510       +8.9     0.10     --     251.2 x 157.7 um, 54.4%
+top, cf23d1e        placed       +8.1       0          +9.4     0.10     --     801.6 x 439.4 um, 71.2%
+slice, b1ee8dd      placed       +0.5       0          +8.9     0.10     --     251.2 x 157.7 um, 54.4%
+slice, b1ee8dd      clock tree   -35.9      -0.0       -2.9     --       --     251.2 x 157.7 um, 60.3%
+top, 69f144b        placed       +2.8       0          +12.3    0.10     --     801.6 x 439.4 um, 71.2%
+top, DMA placed     placed       +2.4       0          +9.9     0.10     --     801.6 x 439.4 um, 71.0%
+top, DMA placed     clock tree   -12.9      -0.0       -108.3   --       --     801.6 x 439.4 um, 71.3%
+top, DMA placed     global route --         --         --       164,458  --     stopped, M3 over the south row
+top, DMA repeated   placed       +11.4      0          +9.6     0.10     --     801.6 x 439.4 um, 71.1%
+top, DMA repeated   clock tree   -17.0      -0.0       -84.7    --       --     801.6 x 439.4 um, 71.3%
+slice, 1b8f5da      placed       +2.8       0          +8.9     0.18     --     250.9 x 157.7 um, 54.3%
+slice, 1b8f5da      clock tree   +2.7       0          +8.7     --       --     250.9 x 157.7 um, 58.1%
+slice, 1b8f5da      global route --         --         --       90,139   --     not converged, stopped
+slice, screen       placed       +2.1       0          +8.8     0.10     --     250.9 x 157.7 um, 54.4%
+slice, screen       clock tree   -4.6       -0.0       +6.6     --       --     250.9 x 157.7 um, 58.4%
+slice, screen       global route -342.0     -13.3      -69.0    0        --     250.9 x 157.7 um, 59.0%
+slice, screen       global route -213.3     -9.0       -109.9   0        --     250.9 x 157.7 um, 59.0%
+slice, clock M4-M6  global route -180.5     -5.1       -12.3    0        --     250.9 x 157.7 um, 58.8%
+slice, two rounds   global route -157.6     -1.2       -0.6     0        --     250.9 x 157.7 um, 59.0%
+slice, two rounds   routed       -219.7     -16.3      +0.3     --       18,494 250.9 x 157.7 um, 59.0%
+top, d0258b5        placed       +5.0       0          +14.5    0.10     --     801.3 x 439.4 um, 71.1%
+top, 69920cd        clock tree   -88.1      -5.8       +6.6     --       --     801.3 x 439.4 um, 71.4%
+top, 69920cd        global route -147.3     -19.0      -17.4    0        --     801.3 x 439.4 um, 71.5%
+=================== ============ ========== ========== ======== ======== ====== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
 have the chains dealt again by clock leaf, and their hold column is after hold repair. The
@@ -63,7 +64,9 @@ clock-tree database. The global-route row is a trial with three congestion itera
 overflow is the router's total.
 
 The rows ``slice, clock M4-M6`` and ``slice, two rounds`` route the clock nets on M4 to M6;
-the second has two rounds of repair at global route (``slice_routing.rst``).
+the second has two rounds of repair at global route (``slice_routing.rst``). Its routed row is
+timed on extracted parasitics after fill, and its DRC column counts the router's markers after
+four passes.
 
 The top rows of d0258b5 and 69920cd have the south pins at the channel mouths and the slices on
 the pin grid (``top_route.rst``). Their global route has no overflow; its worst setup paths all

@@ -9,6 +9,8 @@ carries the NIC's 544-bit receive DMA bus.
 
 ![placed top level](runs/trf_top_place.png)
 
+![routed and filled slice](runs/trf_slice_routed.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the protocol models in
@@ -17,17 +19,19 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. Full-size RTL at both levels, the testbench, the protocol
-models, constraints by mode and the flow through placement are in place. The slice has a clock
-tree and a global route without overflow; the top has its DMA bus placement and its own clock
-tree. Neither level has been detail-routed, so there is no GDS, SPEF or hand-off view from the
-routed design yet, and the sign-off runs of the whole flow have not run.
+models, constraints by mode and the flow through placement are in place. The slice has been
+taken through its clock tree, global and detailed routing (stopped after four passes with
+18,494 router markers), fill, extraction and stream, and has a first whole run of the sign-off
+command (see below). The top routes globally without overflow but has no detailed route. RTL is
+not frozen.
 
-Figures name their runs in [runs/runs.rst](runs/runs.rst). The slice figures are from the runs
-`slice, 1b8f5da` and `slice, screen` ([runs/slice_route_congestion.rst](runs/slice_route_congestion.rst)),
-the top's from `top, DMA repeated` ([runs/top_dma_bus_and_clock_tree.rst](runs/top_dma_bus_and_clock_tree.rst)),
-which was placed around views of the slice's first clock tree. Bench figures are from the bench
-run of commit 1b8f5da. Timing is at SS in functional mode with 5% OCV and 40 ps of setup
-uncertainty, hold at FF; nothing below is signed off.
+Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
+`slice, two rounds` ([runs/slice_routing.rst](runs/slice_routing.rst)): RTL of 1b8f5da, flow of
+cf6be9e with the fill change of 009afb3. The top's figures are from `top, 69920cd`
+([runs/top_route.rst](runs/top_route.rst)), placed around views of the slice's first clock
+tree. Bench figures are from the sign-off bench of b44c616 (merged as 98f7c6f), whose RTL is
+newer than the routed slice's. Timing is at SS in functional mode with 5% OCV and 40 ps of
+setup uncertainty, hold at FF; nothing below is signed off.
 
 | target (block specification) | limit | measured | state |
 |---|---|---|---|
@@ -50,9 +54,12 @@ uncertainty, hold at FF; nothing below is signed off.
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (sign-off run of b44c616, merged as 98f7c6f) | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (b44c616) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow (`slice, screen`) | met at global route |
-| slice WNS at global route, SS / hold at FF | 0 | -213.3 ps / -109.9 ps (`slice, screen`, second row) | missed |
-| routing layers, channels, IR drop, hold, DRC, LVS | see the specification | not detail-routed yet | open |
+| slice global route, M2 to M6 | no overflow | 0 overflow (`slice, two rounds`) | met at global route |
+| slice WNS at global route, SS / hold at FF | 0 | -157.6 ps / -0.6 ps (`slice, two rounds`) | missed |
+| slice routed, extracted, SS / hold at FF | 0 | -219.7 ps, TNS -16.3 ns / +0.3 ps (`slice, two rounds`, routed) | setup missed |
+| slice detailed route | no marker | 18,494 router markers after four passes (`slice, two rounds`) | missed |
+| top global route, M2 to M7 | no overflow | 0 overflow, -147.3 ps / -17.4 ps (`top, 69920cd`) | met at global route, timing missed |
+| routing, DRC, LVS, power, IR of the routed levels | see the specification | slice: first sign-off run, see signoff/pending; top: not detail-routed | open |
 
 ## Open
 
@@ -71,19 +78,29 @@ uncertainty, hold at FF; nothing below is signed off.
   are now placed at a third and two thirds of the spine and the bus has 1,632 repeaters beyond
   its port buffers and run drivers (3,536 before, review B2); the power has not been measured
   again, since that needs a routed netlist.
-* The slice's timing after global route misses: -213 ps at SS and -110 ps of hold at FF with
-  the stage's repairs inside the router's incremental round (-342 ps and -69 ps with the repairs
-  ahead of it). The worst path's launching register is clocked at 586 ps against a mean
-  insertion of 404 ps at the tree's estimate, so the routed clock nets are read next. Detailed
-  routing, fill, GDS, extraction and the slice's views follow once the stage meets timing.
-* The top's clock tree misses hold at FF by 85 ps (a register 85 ps off the mean arrival) and
-  setup by 17 ps, and its trial global route overflowed on M3 over the south row of slices
-  (164,458); the cause is not found yet. The top has no routed database.
+* The routed slice misses setup by 219.7 ps at SS on extracted parasitics (TNS -16.3 ns) and
+  its detailed route was stopped after four passes with 18,494 markers. Global routing now
+  keeps clock nets on M4 to M6 (a tree net had run round a memory on M2 and M3 and put a leaf
+  169 ps late), and repairs in two incremental rounds, but nets that the router reroutes at the
+  end of a round still detour: the worst path's net ``u_return/u_drain/wire8778`` adds 255 ps.
+  The detailed router needs about 40 GB and 30 to 35 minutes a pass on this slice. The ECO
+  stage (``flow/eco.tcl``) is written but not in the chain or run. The routed slice is of the
+  RTL before 98f7c6f.
+* The top routes globally without overflow (run `top, 69920cd`, [runs/top_route.rst](runs/top_route.rst))
+  but misses -147.3 ps at SS and -17.4 ps of hold at FF there. Its worst setup paths all start
+  at ports, whose registers sit 50 to 150 ps off the mean clock arrival, and hold repair pads
+  inputs that feed registers clocked far apart. Its detailed route was stopped out of memory
+  (the slice's detailed route held up to 40 GB of the machine's 47), so the top has no routed
+  database, GDS, SPEF or views. The scan stitching moves 657 of the 667 scan ports back under
+  the south row, and the slice scan inputs see about 1 ns of slew, which the slice's timing
+  view does not limit.
+* The slice abstract blocks M1 to M6 over the slice, and the global router then gives M7 no
+  capacity there either, so the top's signals go round the slices, not over them on M7.
 * The utilization target is judged on the placed slice, for which the outline is sized; the
   clock tree and hold repair add about four points.
-* The top's IR drop on its placed grid fails (VDD 1.79%, VSS 18.6% against 1.6%, fed from bumps
-  at a 50 um pitch): a VSS rail above the south slices is hardly strapped. The slice's drop on
-  its first tree is 0.53% (limit 0.8%).
+* The top's IR drop on its placed grid now passes (VDD 0.96%, VSS 1.01% against 1.6%, from bumps
+  at a 50 um pitch, with the power run of the placed netlists); the slice's drop on its first
+  tree is 0.53% (limit 0.8%). Neither has been measured on a routed database.
 * The slice needs about 78,000 cells and 21,400 flops against the plan's 26,000 and 15,800, so
   the fetcher places about 566,000 instances, not 225,000, and `NUM_SLICES` is 6.
 * The bench's runs take 38 to 51 s together (43 to 51 s on a loaded machine) against the
@@ -120,7 +137,9 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, routing, fill, GDS and views of one level (not yet run through) |
+| `make slice-final`, `make top-final` | clock tree, global and detailed routing, fill, GDS and views of one level (the slice's run through detailed routing by stage scripts; the top's not past global routing) |
+| `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (not run yet: no routed top) |
+| `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through yet) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
 | `make power`, `make power-bad` | idle, partial and full-load standard-cell power and the two ratios, from gate-level activity |
 | `make check-layout-slice`, `make check-layout-top` and their `-bad` twins | utilization, channels and margins, SLVT share and clock-pin slew of a level's `STAGE` (final by default) |
