@@ -61,6 +61,29 @@ setup uncertainty, hold at FF; nothing below is signed off.
 | top global route, M2 to M7 | no overflow | 0 overflow, -147.3 ps / -17.4 ps (`top, 69920cd`) | met at global route, timing missed |
 | routing, DRC, LVS, power, IR of the routed levels | see the specification | slice: first sign-off run, see signoff/pending; top: not detail-routed | open |
 
+## Sign-off runs
+
+`signoff run signoff/trf_slice.toml --record` ran whole on the routed slice (run `slice, two
+rounds`, in a worktree of cf6be9e with 009afb3, RTL of 1b8f5da), in both modes. Results at the
+time this was written, with the run still going (routing, power, goals, record and the rest
+had not reported):
+
+| check | result |
+|---|---|
+| lock, design, size, structure, placement, grid, macros, crossings, equiv, bench, coverage, gatesim, parasitics, corners, constrained, exceptions, sdc, ir | pass |
+| antenna, rebuilt, frozen | not applicable |
+| slack | fail: setup -219.7 ps at SS func, 455 of 44,958 endpoints; hold passes |
+| electrical | fail: 3,097 pins over the slew limit at SS, 2 over capacitance |
+| clocks | fail: 302 clock pins over the 60 ps slew limit at TT |
+| drc | fail: rule violations of the unfinished route (M4 spacing and bends among others) |
+| lvs | fail: 715 shorts left by the route |
+| rtl | fail: registers and one output not matched against the RTL, cause not found |
+
+Each miss has its row in [signoff/pending](signoff/pending). The top has not been run, since
+it has no routed database, and no `runs/signoff.csv` is committed yet. The project's own scripts
+(flat timing, scan shift, four-state, power, IR, layout targets) have not run on a routed
+design: the top is not routed, and they need both levels.
+
 ## Open
 
 * The two throughput goals are missed (406,815 and 373,719 Mb/s against 409,600). The payload
