@@ -65,22 +65,23 @@ setup uncertainty, hold at FF; nothing below is signed off.
 
 `signoff run signoff/trf_slice.toml --record` ran whole on the routed slice (run `slice, two
 rounds`, in a worktree of cf6be9e with 009afb3, RTL of 1b8f5da), in both modes. Results at the
-time this was written, with the run still going (routing, power, goals, record and the rest
-had not reported):
+verdict is SIGNOFF FAIL, with 20 checks passed:
 
 | check | result |
 |---|---|
-| lock, design, size, structure, placement, grid, macros, crossings, equiv, bench, coverage, gatesim, parasitics, corners, constrained, exceptions, sdc, ir | pass |
-| antenna, rebuilt, frozen | not applicable |
+| lock, design, size, structure, placement, grid, macros, crossings, equiv, bench, coverage, mutants, gatesim, parasitics, corners, constrained, exceptions, sdc, power (33.9 mW at the workload), ir | pass |
+| antenna, rebuilt, frozen, levels, goals, faults, record | not applicable (record: figures written, not compared) |
 | slack | fail: setup -219.7 ps at SS func, 455 of 44,958 endpoints; hold passes |
 | electrical | fail: 3,097 pins over the slew limit at SS, 2 over capacitance |
 | clocks | fail: 302 clock pins over the 60 ps slew limit at TT |
 | drc | fail: rule violations of the unfinished route (M4 spacing and bends among others) |
+| routing | fail: the router's checker finds the route's markers (cut shorts on V2 to V4, M4 spacing) |
 | lvs | fail: 715 shorts left by the route |
 | rtl | fail: registers and one output not matched against the RTL, cause not found |
 
 Each miss has its row in [signoff/pending](signoff/pending). The top has not been run, since
-it has no routed database, and no `runs/signoff.csv` is committed yet. The project's own scripts
+it has no routed database. The run wrote `runs/signoff.csv` in its worktree; it is not committed,
+since its bench figures are of the RTL before 98f7c6f. The project's own scripts
 (flat timing, scan shift, four-state, power, IR, layout targets) have not run on a routed
 design: the top is not routed, and they need both levels.
 
