@@ -72,7 +72,7 @@ The top rows of d0258b5 and 69920cd have the south pins at the channel mouths an
 the pin grid (``top_route.rst``). Their global route has no overflow; its worst setup paths all
 start at ports, whose registers sit apart from the mean clock arrival.
 
-Records: ``slice_routing.rst``, ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
+Records: ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.
 Cell counts are in ``synth_counts.rst``.
