@@ -46,12 +46,15 @@ foreach mode $::env(MODES) {
 
 # every corner in every mode
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef ne ""} {
+  read_spef -name extracted $spef
+}
 set scenes {}
 foreach corner {SS TT FF} {
   foreach mode $::env(MODES) {
     set scene ${corner}_$mode
     if {$spef ne ""} {
-      define_scene $scene -mode $mode -liberty [concat $::env(${corner}_LIBS) $blocks($corner)] -spef $spef
+      define_scene $scene -mode $mode -liberty [concat $::env(${corner}_LIBS) $blocks($corner)] -spef extracted
     } else {
       define_scene $scene -mode $mode -liberty [concat $::env(${corner}_LIBS) $blocks($corner)]
     }
