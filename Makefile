@@ -18,23 +18,34 @@ export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS 
   CLOCK_PERIOD_PS PLACE_DENSITY GPL_TIMING_DRIVEN NUM_SLICES SLICE_UTILIZATION SLICE_ASPECT SLICE_LOGIC_CHANNEL SLICE_HALO \
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET HOLD_CELLS SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_BUFFER_PCT \
-  GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS ROUTED_STAGE FILL_CELLS
+  GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS ECO_DRT_ITERATIONS ROUTED_STAGE FILL_CELLS \
+  TOP_CTS_DELAY_BUFFER TOP_CTS_BALANCE_PS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # A checkout is laid anew while build/ is kept, so a stage follows the content of its
-# sources, not their dates: it depends on a stamp that changes only with their hashes.
+# sources, not their dates: it depends on a stamp that changes only with their hashes,
+# and with the values of the settings that it reads (a third, optional argument).
 STAMPS := $(BUILD)/stamps
 stamp = $(STAMPS)/$(1).sha
 
 define stamp_rule
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@sha1sum $(2) > $$@.new
+	@{ sha1sum $(2); echo '$(foreach setting,$(3),$(setting)=$($(setting)))'; } > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
+
+# flow settings after placement, by the stage that reads them
+CTS_SETTINGS := CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT
+GRT_SETTINGS := CTS_WIRE_LAYER SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT \
+  GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS
+DRT_SETTINGS := DRT_ITERATIONS
+ECO_SETTINGS := SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS \
+  ECO_DRT_ITERATIONS
+FINISH_SETTINGS := ROUTED_STAGE FILL_CELLS
 
 FORCE:
 
@@ -98,12 +109,12 @@ ci-place: $(SLICE)/ci_place.ok
 $(SLICE)/%: export ROUTING_LAYERS := $(SLICE_LAYERS)
 $(SLICE)/%: export CLOCK_ROUTING_LAYERS := $(SLICE_CLOCK_LAYERS)
 
-$(eval $(call stamp_rule,slice_cts,flow/backend.mk flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_global_route,flow/backend.mk flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_detail_route,flow/backend.mk flow/detail_route.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_eco,flow/backend.mk flow/eco.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_finish,flow/backend.mk flow/finish.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,slice_gds,flow/gds.py))
+$(eval $(call stamp_rule,slice_cts,flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/stage_report.tcl,$(CTS_SETTINGS)))
+$(eval $(call stamp_rule,slice_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) SLICE_CLOCK_LAYERS))
+$(eval $(call stamp_rule,slice_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) SLICE_CLOCK_LAYERS))
+$(eval $(call stamp_rule,slice_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) SLICE_CLOCK_LAYERS))
+$(eval $(call stamp_rule,slice_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS)))
+$(eval $(call stamp_rule,slice_gds,flow/gds.py,CELL_GDS))
 
 $(SLICE)/6_cts.odb: $(SLICE)/5_place.odb $(call stamp,slice_cts)
 	$(call run,$(OPENROAD) flow/cts.tcl,$(SLICE)/6_cts.log)
@@ -200,15 +211,12 @@ $(TOP)/%: export ROUTING_LAYERS := $(TOP_LAYERS)
 $(TOP)/%: export CLOCK_ROUTING_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 
-$(TOP)/%: export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
-$(TOP)/%: export CTS_BALANCE_PS := 10
-
-$(eval $(call stamp_rule,top_cts,flow/backend.mk flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_global_route,flow/backend.mk flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_detail_route,flow/backend.mk flow/detail_route.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_eco,flow/backend.mk flow/eco.tcl flow/corners.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_finish,flow/backend.mk flow/finish.tcl flow/stage_report.tcl))
-$(eval $(call stamp_rule,top_gds,flow/gds.py))
+$(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl,$(CTS_SETTINGS) TOP_CTS_DELAY_BUFFER TOP_CTS_BALANCE_PS))
+$(eval $(call stamp_rule,top_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS))
+$(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS))
+$(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) TOP_CLOCK_LAYERS))
+$(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS)))
+$(eval $(call stamp_rule,top_gds,flow/gds.py,CELL_GDS))
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(SLICE)/trf_slice_FF.lib $(call stamp,top_cts)
 	$(call run,$(OPENROAD) flow/cts_top.tcl,$(TOP)/6_cts.log)
@@ -296,19 +304,26 @@ TOP_STAGE_NETLIST := $(TOP)/$(NETLIST_STAGE).v
 $(BUILD)/%/5_place.v: $(BUILD)/%/5_place.odb scripts/scan_shift.tcl
 	DB=$< NETLIST=$@ $(OPENROAD) scripts/scan_shift.tcl
 
+# The slice's chains are restitched by clock leaf in the tree stage, which writes
+# their report again; the top's chains stay as stitched.
+SLICE_CHAINS := $(SLICE)/reports/$(if $(filter 5_place,$(NETLIST_STAGE)),scan_chains.txt,scan_chains_cts.txt)
+SCAN_SHIFT = CHAIN_REPORT=$(SLICE_CHAINS) SLICE_CHAIN_REPORT=$(SLICE_CHAINS) scripts/scan_shift.sh
+
 scan-shift: $(SLICE_STAGE_NETLIST) $(TOP_STAGE_NETLIST)
-	NETLIST=$(SLICE_STAGE_NETLIST) scripts/scan_shift.sh trf_slice
-	NETLIST=$(TOP_STAGE_NETLIST) SLICE_NETLIST=$(SLICE_STAGE_NETLIST) scripts/scan_shift.sh trf_top
+	NETLIST=$(SLICE_STAGE_NETLIST) $(SCAN_SHIFT) trf_slice
+	NETLIST=$(TOP_STAGE_NETLIST) SLICE_NETLIST=$(SLICE_STAGE_NETLIST) CHAIN_REPORT=$(TOP)/reports/scan_chains.txt \
+	  SLICE_CHAIN_REPORT=$(SLICE_CHAINS) scripts/scan_shift.sh trf_top
 
 # Each damaged netlist must fail the shift on its chains; this target passes only if both do.
 scan-shift-bad: $(SLICE_STAGE_NETLIST) $(TOP_STAGE_NETLIST)
 	@mkdir -p $(BUILD)/scan_shift
-	@if NETLIST=$(SLICE_STAGE_NETLIST) scripts/scan_shift.sh trf_slice --case tests/cases/scan_shift_cut_chain.sed \
+	@if NETLIST=$(SLICE_STAGE_NETLIST) $(SCAN_SHIFT) trf_slice --case tests/cases/scan_shift_cut_chain.sed \
 	  > $(BUILD)/scan_shift/cut_chain.log 2>&1; then \
 	  echo "scan_shift passed a slice with a cut chain"; exit 1; \
 	fi
 	@grep "^SCAN-SHIFT chain " $(BUILD)/scan_shift/cut_chain.log
-	@if NETLIST=$(TOP_STAGE_NETLIST) SLICE_NETLIST=$(SLICE_STAGE_NETLIST) scripts/scan_shift.sh trf_top \
+	@if NETLIST=$(TOP_STAGE_NETLIST) SLICE_NETLIST=$(SLICE_STAGE_NETLIST) CHAIN_REPORT=$(TOP)/reports/scan_chains.txt \
+	  SLICE_CHAIN_REPORT=$(SLICE_CHAINS) scripts/scan_shift.sh trf_top \
 	  --case tests/cases/scan_shift_swapped_ports.sed > $(BUILD)/scan_shift/swapped_ports.log 2>&1; then \
 	  echo "scan_shift passed a top with two chains swapped"; exit 1; \
 	fi

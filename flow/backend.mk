@@ -4,6 +4,10 @@
 CTS_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
 CTS_CLOCK_NET := core_clk
+# The top's slice branch is balanced with these delay buffers to within this
+# many ps of each slice's early arrival.
+TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+TOP_CTS_BALANCE_PS := 10
 
 # timing repair after the tree and after global routing
 # Setup repair works on the worst path alone and stops after this many moves
@@ -33,8 +37,9 @@ GRT_REPAIR_ROUNDS := 2
 # pass takes 30 to 45 minutes with 36 GB, so the route stops after three passes
 # and the violations left are counted in the run record.
 DRT_ITERATIONS := 3
-# Timing repair on the routed database (9_eco) is left out until the detailed
-# route converges, since its own route of the changed nets takes another pass.
+# Timing and slew repair on the extracted routed database (9_eco), whose
+# detailed route of the changed nets goes on clearing the markers left.
+ECO_DRT_ITERATIONS := 12
 ROUTED_STAGE := 8_detail_route
 # Fill of every threshold voltage, since the filler placer matches each gap's implant.
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

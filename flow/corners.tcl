@@ -13,3 +13,19 @@ if {$fast_blocks eq ""} {
 }
 define_scene ss -liberty [concat $::env(SS_LIBS) $::env(BLOCK_LIBS)]
 define_scene ff -liberty [concat $::env(FF_LIBS) $fast_blocks]
+
+# Repair cells: the kit's delay cells serve hold repair only after the tree.
+proc repair_cells {} {
+  set_dont_use [get_lib_cells $::env(DONT_USE)]
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+}
+
+# M1 carries the cells' pins and rails only; clock nets keep to the upper layers.
+proc routing_layers {} {
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+  lassign [split $::env(ROUTING_LAYERS) -] bottom top
+  set_global_routing_layer_adjustment $bottom-$top $::env(GRT_ADJUSTMENT)
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

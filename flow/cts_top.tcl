@@ -98,7 +98,7 @@ proc slice_gap {pin scene} {
     + [dict get $view_insertion $scene] - [mean_clock_arrival $::env(CTS_CLOCK_NET) $scene]}]
 }
 
-set delay_master $::env(CTS_DELAY_BUFFER)
+set delay_master $::env(TOP_CTS_DELAY_BUFFER)
 set slice_names [lmap iterm $slice_pins {format %s/core_clk [[$iterm getInst] getName]}]
 set gate_names [lmap gate $slice_gates {format %s/CLK [$gate getName]}]
 set delay_buffers 0
@@ -119,7 +119,7 @@ foreach pin [get_pins -of_objects [get_nets $::env(CTS_CLOCK_NET)] -filter "dire
   }
 }
 set latest [tcl::mathfunc::max {*}[lmap pin $slice_names {slice_gap $pin ss}]]
-while {$latest > $::env(CTS_BALANCE_PS)} {
+while {$latest > $::env(TOP_CTS_BALANCE_PS)} {
   delay_ahead_of $root_pins
   set now [tcl::mathfunc::max {*}[lmap pin $slice_names {slice_gap $pin ss}]]
   if {$now >= $latest} {
@@ -129,7 +129,7 @@ while {$latest > $::env(CTS_BALANCE_PS)} {
 }
 foreach pin $slice_names gate $gate_names {
   set gap [slice_gap $pin ss]
-  while {$gap < -$::env(CTS_BALANCE_PS)} {
+  while {$gap < -$::env(TOP_CTS_BALANCE_PS)} {
     delay_ahead_of $gate
     set now [slice_gap $pin ss]
     if {$now <= $gap} {

@@ -1,17 +1,10 @@
-# Timing repair on the routed database, then the changed nets routed again
+# Repair on the routed database, then the changed nets routed again
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set ::clock_tree_built 1
 load_stage $out/8_detail_route.odb
-
-set_dont_use [get_lib_cells $::env(DONT_USE)]
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
-set_global_routing_layer_adjustment $bottom-$top $::env(GRT_ADJUSTMENT)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+repair_cells
+routing_layers
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
@@ -29,7 +22,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# test_mode and scan_en are constants in the functional SDC, which
+# repair_design passes over, so slews are repaired with them lifted.
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)} message]} {
   puts "hold repair stopped: $message"
@@ -76,7 +74,7 @@ puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets route
 global_route -end_incremental
 
 set reports $out/reports
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1
 
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {

@@ -4,17 +4,9 @@ source $::env(FLOW_DIR)/stage_report.tcl
 set ::clock_tree_built 1
 load_stage $out/6_cts.odb
 
-set_dont_use [get_lib_cells $::env(DONT_USE)]
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_cells
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-
-# M1 carries the cells' pins and rails only; clock nets keep to the upper layers.
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
-set_global_routing_layer_adjustment $bottom-$top $::env(GRT_ADJUSTMENT)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_layers
 
 set reports $out/reports
 pin_access

@@ -112,6 +112,9 @@ proc tail_consumer {net port} {
   return ""
 }
 
+# The chains as restitched, in the stitching report's format, for the scan
+# shift run on netlists from the tree onwards.
+set reorder_report [open $out/reports/scan_chains_cts.txt w]
 set reorder_hops_before 0
 set reorder_hops_after 0
 set reorder_removed 0
@@ -240,8 +243,11 @@ foreach domain $::env(SCAN_DOMAINS) {
     $tail disconnect
     $tail connect $previous
     incr reorder_hops_after [count_hops $order]
+    puts $reorder_report "chain $port clock $clock flops [llength $order] first [[lindex $order 0] getName]\
+      last [[lindex $order end] getName]"
   }
 }
+close $reorder_report
 incr reorder_removed [remove_unloaded $buffers]
 puts "scan_reorder: hops between clock leaves $reorder_hops_before before, $reorder_hops_after after;\
   longest chain $reorder_longest; $reorder_removed buffers removed"
