@@ -17,11 +17,18 @@ foreach module $::env(BLACKBOXES) {
   blackbox $module
 }
 
-# RTL; arrays become flops, since every memory is a macro behind a wrapper
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --no-implicit-memories --top $design {*}$::env(RTL_FILES)
+# RTL
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$::env(RTL_FILES)
 setattr -unset init
-
 hierarchy -check -top $design
+
+# Arrays become flops, since every memory is a macro behind a wrapper. We map them
+# before any optimization, so that memory_dff folds no register into a read port and
+# every word keeps the name of its element (row_head[1]).
+yosys proc
+memory_collect
+memory_map
+
 synth -top $design -noabc -run :fine
 synth -top $design -noabc -run fine:check
 
