@@ -32,11 +32,14 @@ memory_map
 synth -top $design -noabc -run :fine
 synth -top $design -noabc -run fine:check
 
+# Flops take the names of the registers they hold. This comes before opt -purge, which
+# hands a register's net to whichever alias sorts first (gen_row[1].length_less_2 for
+# row_length[1][0]).
+yosys rename -wire {t:$_*DFF*}
+
 # Full adders stay with ABC, which maps them faster than the kit's FAx1 and HAxp5.
 opt -purge
 
-# flops keep the names of the registers they hold
-yosys rename -wire {t:$_*DFF*}
 dfflibmap -liberty $::env(DFF_LIB) {*}[concat {*}[lmap cell $::env(SYNTH_DONT_USE) {list -dont_use $cell}]]
 opt
 
