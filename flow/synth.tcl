@@ -29,9 +29,10 @@ yosys proc
 memory_collect
 memory_map
 
-# State machines keep their RTL encoding.
-synth -top $design -noabc -nofsm -run :fine
-synth -top $design -noabc -nofsm -run fine:check
+# State machines keep their RTL encoding. Logic that only an unused port of another
+# unit reads is removed across the hierarchy.
+synth -top $design -noabc -nofsm -hieropt -run :fine
+synth -top $design -noabc -nofsm -hieropt -run fine:check
 
 # Flops take the names of the registers they hold. This comes before opt -purge, which
 # hands a register's net to whichever alias sorts first (gen_row[1].length_less_2 for
