@@ -17,19 +17,31 @@ foreach module $::env(BLACKBOXES) {
   blackbox $module
 }
 
-# RTL; arrays become flops, since every memory is a macro behind a wrapper
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --no-implicit-memories --top $design {*}$::env(RTL_FILES)
+# RTL
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$::env(RTL_FILES)
 setattr -unset init
-
 hierarchy -check -top $design
-synth -top $design -noabc -run :fine
-synth -top $design -noabc -run fine:check
+
+# Arrays become flops, since every memory is a macro behind a wrapper. We map them
+# before any optimization, so that memory_dff folds no register into a read port and
+# every word keeps the name of its element (row_head[1]).
+yosys proc
+memory_collect
+memory_map
+
+# State machines keep their RTL encoding. Logic that only an unused port of another
+# unit reads is removed across the hierarchy.
+synth -top $design -noabc -nofsm -hieropt -run :fine
+synth -top $design -noabc -nofsm -hieropt -run fine:check
+
+# Flops take the names of the registers they hold. This comes before opt -purge, which
+# hands a register's net to whichever alias sorts first (gen_row[1].length_less_2 for
+# row_length[1][0]).
+yosys rename -wire {t:$_*DFF*}
 
 # Full adders stay with ABC, which maps them faster than the kit's FAx1 and HAxp5.
 opt -purge
 
-# flops keep the names of the registers they hold
-yosys rename -wire {t:$_*DFF*}
 dfflibmap -liberty $::env(DFF_LIB) {*}[concat {*}[lmap cell $::env(SYNTH_DONT_USE) {list -dont_use $cell}]]
 opt
 
