@@ -86,7 +86,7 @@ stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
 
 # Clock-domain crossings. The AHB-Lite slave and the registers meet through a request and
-# acknowledge handshake with held data (block specification, Function; doc/plan.rst, Clocking).
+# acknowledge handshake with held data (block specification, Function; Enceladus-TRF specification, Clocking).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.req", "u_regs.ack", "u_regs.active"]
@@ -114,11 +114,16 @@ from = ["u_reset.running_n"]
 modes = ["func"]
 reason = "the core reset, pipelined in the core domain, is synchronized into the fabric domain so the slave answers ERROR while the core is in reset"
 
-# Fields that the port formats reserve (doc/interface.rst)
+# Fields that the port formats reserve (Enceladus-TRF interfaces)
 [[allow]]
 what = "constant_output"
 names = ["rreq_data[92]", "rreq_data[93]", "rreq_data[94]", "rreq_data[95]"]
 reason = "bits 95 to 92 of the read request are 0 by its format"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 15 (Enceladus-TRF interfaces, Registers), so the upper half of the write data is never held"
 
 [[allow]]
 what = "unread_input"
