@@ -241,7 +241,15 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(call stamp,top_gds)
 	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(TOP)/final.def -rd out=$@ \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE)/trf_slice.lef" -rd gds="$(CELL_GDS) $(SLICE)/final.gds",$(TOP)/gds.log)
 
-top-final: $(TOP)/final.gds
+# the top's views for chip integration, with the slices' view at the same corner
+$(eval $(call stamp_rule,top_abstract,flow/abstract.tcl))
+
+$(TOP)/trf_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(SLICE)/trf_slice_%.lib $(call stamp,top_abstract)
+	$(call run,CORNER=$* BLOCK_LIBS=$(SLICE)/trf_slice_$*.lib $(OPENROAD) flow/abstract.tcl,$(TOP)/abstract_$*.log)
+
+$(TOP)/trf_top.lef: $(TOP)/trf_top_SS.lib
+
+top-final: $(TOP)/final.gds $(TOP)/trf_top.lef $(foreach corner,SS TT FF,$(TOP)/trf_top_$(corner).lib)
 
 # cell counts of both levels
 runs/synth_counts.rst: $(SLICE)/1_synth.v $(TOP)/1_synth.v scripts/synth_counts.py

@@ -1,4 +1,4 @@
-# Slice views for the top: abstract LEF, and a timing model at the session's corner
+# Hand-off views: abstract LEF, and a timing model at the session's corner
 #
 # The model is written from the SDC without its set_driving_cell lines, since
 # write_timing_model would count the clock port's driver into every arc. Each
@@ -14,12 +14,12 @@ set file [open $model_sdc w]
 puts $file $text
 close $file
 
-# routed slice with its extracted parasitics and propagated clock
+# routed level with its extracted parasitics and propagated clock
 set ::clock_tree_built 1
 load_stage $out/final.odb $model_sdc
 read_spef $out/final.spef
-write_timing_model -library_name trf_slice_$corner -cell_name trf_slice $out/trf_slice_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/trf_slice.lef
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

@@ -86,7 +86,7 @@ stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
 
 # Clock-domain crossings. The AHB-Lite slave and the registers meet through a request and
-# acknowledge handshake with held data (block specification, Function; Enceladus-TRF specification, Clocking).
+# acknowledge handshake with held data (block specification, Function; Enceladus-TRF specification, Crossings).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.req", "u_regs.ack", "u_regs.active"]
