@@ -1117,6 +1117,33 @@ module trf_tb;
     end
   endtask
 
+  // A misaligned descriptor whose first read is a single window, 480 bytes above a 512-byte
+  // boundary, in a QP that the drain has not entered. Its first output beat needs the second
+  // read's first window, which makes the QP ready, so the drain enters it only then.
+  task automatic latency_entry(real host_ns);
+    int qp;
+    host_latency(host_ns, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      model.latency_worst_slice[s] = 0;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      qp = s * QPS_PER_SLICE + 40 + 2 * int'(host_ns > 0.0);
+      send(qp, random_address(512) + 64'd480, 80, cycle);
+      wait_drained();
+      send(qp + 1, random_address(512) + 64'd480, 32 + 512 + 100, cycle);
+      wait_drained();
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("entry on a misaligned read, host latency %0.1f ns, slice %0d: at most %0d cycles from completion beat to payload beat",
+               host_ns, s, model.latency_worst_slice[s]);
+    end
+    if (model.latency_worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from completion beat to payload beat on entry to a misaligned QP with the host at %0.1f ns, limit 18",
+                                model.latency_worst, host_ns));
+    end
+  endtask
+
   task automatic run_latency();
     int worst;
     bring_up();
@@ -1133,6 +1160,14 @@ module trf_tb;
       worst = model.latency_worst;
     end
     latency_kept_slot();
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_entry(0.0);
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_entry(60.0);
     if (model.latency_worst > worst) begin
       worst = model.latency_worst;
     end
