@@ -203,8 +203,13 @@ Return path
        and read together. The drain reads in every cycle in which no beat is written.
      - four ``fakeram_256x128``
    * - in-order drain
-     - A QP is ready when its head slot is filled. The drain picks a ready QP round robin over a
-       two-stage search, reads its head slot and follows the links. It keeps its QP while the next
+     - A QP is ready when its head slot is filled, or, when the head's beat also needs bytes of
+       the next slot, when both are filled. The drain picks a ready QP round robin over a
+       two-stage search, reads its head slot and follows the links. While no QP is ready and the
+       drain's own QP is empty, a QP whose head alone is filled counts as ready too. The drain
+       enters it and reads the head into the realigner at once, so the next slot's beats can
+       pass on the bypass. Otherwise that read would wait for the end of the next read's burst,
+       which writes the buffer in every cycle. It keeps its QP while the next
        slot is filled, for at most 32 slots while another QP is ready, and then moves on. The head
        slot, the slot after it and the one after that are held in registers with their sidebands
        and filled flags. One port of the link and sideband arrays fetches them a cycle ahead, so
@@ -448,7 +453,9 @@ total                                    16      2 cycles to spare
 The two "up to" rows cannot both be at their maximum. Column *c* takes 1 cycle to its column stage
 for *c* ≤ 1 and 2 otherwise, and 3 − *c* cycles from there to the east port (with eight slices), so
 the worst column needs 4 of the 5 and the path is at most 15 cycles. With six slices it is at
-most 14. The bench's latency run answers a single read at line rate and checks the bound.
+most 14. The bench's latency run answers a single read at line rate and checks the bound. It
+also enters a QP whose misaligned descriptor starts 480 bytes above a 512-byte boundary, so
+that its first read is a single window and its first beat is completed by the next read.
 
 Throughput and read latency
 ---------------------------

@@ -5,7 +5,9 @@
 // straight from the write. The head slot, the slot after it and the one after that are held in
 // registers with their sidebands and filled flags, fetched a cycle ahead through one read port,
 // so the decision reads no array. A bitmap of the parked QPs' head and second slots with per-QP
-// filled counts gives the ready-QP vector, from which the next QP is picked round robin.
+// filled counts gives the ready-QP vector, from which the next QP is picked round robin. While
+// no QP is ready and the current one is empty, a QP whose filled head waits for its next slot
+// counts as ready too, so we prime its head before the next slot's beats take the buffer.
 module trf_drain (
   input  logic        clk,
   input  logic        rst_n,
@@ -102,7 +104,9 @@ module trf_drain (
   logic [127:0] qp_count_high;
   logic [127:0] qp_needs_next;
   logic [127:0] ready;
+  logic [127:0] ready_full;
   logic [127:0] ready_after;
+  logic         prime_allowed;
   logic         after_found;
   logic [6:0]   after_index;
   logic         any_found;
@@ -236,7 +240,7 @@ module trf_drain (
             end
           end
         end else if (room) begin
-          if (head_filled && has_next && next_filled && !rob_write) begin
+          if (head_filled && !rob_write) begin
             kind = OP_PRIME;
           end else if (write_head && bypass_free && room_bypass) begin
             kind = OP_PRIME;
@@ -548,9 +552,22 @@ module trf_drain (
   // ready QPs, picked round robin after the last one picked
   always_comb begin
     for (int q = 0; q < 128; q++) begin
-      ready[q] = (qp_needs_next[q] ? qp_count_high[q] : qp_count_low[q])
+      ready_full[q] = (qp_needs_next[q] ? qp_count_high[q] : qp_count_low[q])
+                      && !(current_valid && current_select[q]);
+      ready[q] = (qp_needs_next[q] ? qp_count_high[q] || (qp_count_low[q] && prime_allowed)
+                                   : qp_count_low[q])
                  && !(current_valid && current_select[q]);
       ready_after[q] = ready[q] && 7'(q) > current_qp;
+    end
+  end
+
+  // A head that waits for its next slot is primed only from an empty QP, so a QP still
+  // expecting beats keeps the drain.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prime_allowed <= 1'b0;
+    end else begin
+      prime_allowed <= !(|ready_full) && (!current_valid || (row_ok && length_zero)) && !leave;
     end
   end
 
