@@ -393,8 +393,11 @@ row when *s* is even and in the south row when it is odd.
        slice's ``cpl_valid``, and the drain reads nothing in that cycle, so the merge offers the
        window decided in that cycle to the other busy slices instead. A slice whose last window
        came back empty is also passed over, for up to 31 cycles or until it pushes a beat. Both
-       rules apply only while another busy slice can take the turn, and the offers are flops,
-       one set for the deciding stage and one for the stages east of it a cycle later.
+       rules apply only while another busy slice can take the turn. The offers of every slice for
+       one slot are decided together, from flops, a cycle before the first stage decides, and move
+       east with the slot, so that no two stages both pass the slot on. Each slice's completion is
+       taken two cycles before its own stage decides. That is known in time for the first two
+       stages, and a slice of a later stage (with eight slices) is not passed over for it.
    * - descriptor steering
      - The east port register takes a descriptor when ``desc_ready`` (from a flop) is high. The next
        stage drops length 0 and QPs at or above 128 × ``NUM_SLICES`` (``DESC_DROPPED``), selects the

@@ -122,15 +122,15 @@ module trf_top #(
   logic [AHEAD_W-1:0]    column_busy [NUM_COLUMNS];
   logic [AHEAD_W-1:0]    west_busy [NUM_COLUMNS];
   logic [NUM_SLICES-1:0] cpl_sent;
-  logic [NUM_SLICES-1:0] others_busy;
-  logic [NUM_SLICES-1:0] pay_offer;
-  logic [NUM_SLICES-1:0] pay_offer_later;
-  logic [AHEAD_W-1:0]    pay_east [NUM_COLUMNS];
+  logic [NUM_SLICES-1:0] slot_cpl;
+  logic [NUM_SLICES-1:0] slot_turn;
+  logic [NUM_SLICES-1:0] slot_fresh;
+  logic [NUM_SLICES-1:0] slot_offer;
+  logic [NUM_SLICES-1:0] pay_offer [PAY_STAGES];
+  logic [AHEAD_W-1:0]    pay_east [PAY_STAGES];
   logic [NUM_SLICES-1:0] window_sent [2];
   logic [NUM_SLICES-1:0] dry;
   logic [4:0]            dry_age [NUM_SLICES];
-  logic [NUM_SLICES-1:0] turn_now;
-  logic [NUM_SLICES-1:0] turn_later;
   logic                  pay_stop;
   logic                  pay_pending;
   logic [PAY_STAGES:0]   pay_blocked;
@@ -280,18 +280,25 @@ module trf_top #(
   // Payload offers. A completion beat writes its slice's reorder buffer two cycles after the
   // slice's cpl_valid, and the drain reads nothing in that cycle, so a window decided then
   // would find no new beat. The merge therefore passes that slice's turn to the other busy
-  // slices. pay_offer holds for the cycle in which a stage decides, and pay_offer_later for
-  // the cycle after it, when the stage east of it sees the same slot. Both are flops, so the
-  // merge's paths start at flops as they did, and busy is a cycle older here, which only
-  // delays a slice's first window after it turns busy.
+  // slices. We decide the offers of every slice for one slot at once, with the completion two
+  // cycles ahead of the decision of the slice's own stage, and the slot's vector then moves east
+  // with it, a cycle a stage. Otherwise a slice passed for a slot in the first stage and one
+  // passed for it a cycle later in the second can leave the slot to nobody, which happened at
+  // every switch of the host's bursts from a west to an east slice. Stages after the second
+  // decide too late for the completion to be known, and pass no turn.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      others_busy[s] = |(slice_busy & ~(NUM_SLICES'(1) << s));
+      if (s < 4) begin
+        slot_cpl[s] = cpl_sent[s];
+      end else if (s < 6) begin
+        slot_cpl[s] = s_cpl_valid[s];
+      end else begin
+        slot_cpl[s] = 1'b0;
+      end
     end
   end
 
-  assign turn_now = slice_busy & ~(cpl_sent & others_busy);
-  assign turn_later = slice_busy & ~(s_cpl_valid & others_busy);
+  assign slot_turn = slice_busy & ~slot_cpl;
 
   // A slice whose window came back empty has no beat ready, and it is left out of the offers
   // for up to 31 cycles or until it pushes a beat, as long as another slice is offered.
@@ -316,23 +323,30 @@ module trf_top #(
     end
   end
 
+  assign slot_fresh = slot_turn & ~dry;
+  assign slot_offer = (|slot_fresh) ? slot_fresh : ((|slot_turn) ? slot_turn : slice_busy);
+
   always_ff @(posedge clk) begin
     if (!pay_port_rst_n) begin
       cpl_sent <= '0;
-      pay_offer <= '1;
-      pay_offer_later <= '1;
+      for (int k = 0; k < PAY_STAGES; k++) begin
+        pay_offer[k] <= '1;
+      end
     end else begin
       cpl_sent <= s_cpl_valid;
-      pay_offer <= (|(turn_now & ~dry)) ? (turn_now & ~dry) : turn_now;
-      pay_offer_later <= (|(turn_later & ~dry)) ? (turn_later & ~dry) : turn_later;
+      pay_offer[0] <= slot_offer;
+      for (int k = 1; k < PAY_STAGES; k++) begin
+        pay_offer[k] <= pay_offer[k - 1];
+      end
     end
   end
 
+  // offered slices east of each stage
   always_comb begin
-    for (int c = 0; c < NUM_COLUMNS; c++) begin
-      pay_east[c] = '0;
-      for (int s = 2 * c + 2; s < NUM_SLICES; s++) begin
-        pay_east[c] = pay_east[c] + AHEAD_W'(pay_offer_later[s]);
+    for (int k = 0; k < PAY_STAGES; k++) begin
+      pay_east[k] = '0;
+      for (int s = 2 * k + 4; s < NUM_SLICES; s++) begin
+        pay_east[k] = pay_east[k] + AHEAD_W'(pay_offer[k][s]);
       end
     end
   end
@@ -365,8 +379,8 @@ module trf_top #(
       .clk            (clk),
       .rst_n          (pay_merge_rst_n[k]),
       .test_mode      (test_mode),
-      .local_busy     (pay_offer[FIRST +: LOCALS]),
-      .ahead_busy     (pay_east[k + 1]),
+      .local_busy     (pay_offer[k][FIRST +: LOCALS]),
+      .ahead_busy     (pay_east[k]),
       .chain_blocked  (pay_blocked[k]),
       .chain_reserved (pay_reserved[k]),
       .chain_valid    (pay_chain_valid[k]),
