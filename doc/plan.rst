@@ -203,27 +203,26 @@ Return path
        and read together. The drain reads in every cycle in which no beat is written.
      - four ``fakeram_256x128``
    * - in-order drain
-     - A QP is ready when its head slot is filled, or, when the head's beat also needs bytes of
-       the next slot, when both are filled. The drain picks a ready QP round robin over a
-       two-stage search, reads its head slot and follows the links. While no QP is ready and the
-       drain's own QP is empty, a QP whose head alone is filled counts as ready too. The drain
-       enters it and reads the head into the realigner at once, so the next slot's beats can
+     - A QP is ready when its head slot is filled, or, when the head's beat also needs bytes of the
+       next slot, when both are filled. The drain picks a ready QP round robin over a two-stage
+       search, reads its head slot and follows the links. It keeps its QP while the next slot is
+       filled, for at most 64 slots while another QP is ready, and then moves on. The head slot, the
+       slot after it and the one after that are held in registers with their sidebands and filled
+       flags. One port of the link and sideband arrays fetches them a cycle ahead, so the decision
+       reads no array. A new QP's head is read in the cycle its row arrives from the QP list memory.
+       After an eop beat that frees two slots, or when the list grows under the drain, the window
+       refills in a cycle or two, and only an operation that needs the slot after the head waits for
+       it. A beat written into the slot that the drain takes next also goes straight into the
+       drain's read register (review R2). While no QP is ready and the drain's own QP is empty, a QP
+       whose head alone is filled counts as ready too, although the head's beat needs the next slot.
+       The drain enters it and reads the head into the realigner at once, so the next slot's beats
        pass on the bypass. Otherwise that read would wait for the end of the next read's burst,
-       which writes the buffer in every cycle. It keeps its QP while the next
-       slot is filled, for at most 32 slots while another QP is ready, and then moves on. The head
-       slot, the slot after it and the one after that are held in registers with their sidebands
-       and filled flags. One port of the link and sideband arrays fetches them a cycle ahead, so
-       the decision reads no array. A new QP's head is read in the cycle its row arrives from the
-       QP list memory. After an eop beat that frees two slots, or when the list grows under the
-       drain, the window refills in a cycle or two, and only an operation that needs the slot
-       after the head waits for it. A beat written into the slot that the drain takes next also
-       goes straight into the drain's read register (review R2). The realigner rotates the slot by
-       the start offset in two stages (by 8-byte steps, then by bytes) and joins it with the
-       previous slot: output beat *j* is bytes *s* to 63 of slot *j* followed by bytes 0
-       to *s* − 1 of slot *j* + 1. ``pay_bytes`` is 64 except on the eop beat. A slot is released
-       once no later beat needs its bytes, so the eop beat can release two (``release_count``). A
-       QP whose descriptor is misaligned keeps the last slot of a read until the next read's first
-       slot arrives.
+       which writes the buffer in every cycle. The realigner rotates the slot by the start offset in
+       two stages (by 8-byte steps, then by bytes) and joins it with the previous slot: output beat
+       *j* is bytes *s* to 63 of slot *j* followed by bytes 0 to *s* − 1 of slot *j* + 1.
+       ``pay_bytes`` is 64 except on the eop beat. A slot is released once no later beat needs its
+       bytes, so the eop beat can release two (``release_count``). A QP whose descriptor is
+       misaligned keeps the last slot of a read until the next read's first slot arrives.
      - head bitmap (256), ready-QP vector (128), window of three slots, drain read register, two
        realignment registers
    * - payload output
@@ -506,9 +505,10 @@ reset quota.
 On two slices the reorder buffers set a tighter limit. Each beat takes a buffer cycle to be
 written and, unless it is bypassed, another to be read, so at line rate every cycle of both
 buffers is used. A slice drains as many beats as it takes, so a cycle in which its buffer is
-neither written nor read costs it half a beat. A change of drained QP loses two or three such
-cycles (the leave and the row read from the QP list memory), and a drain stopped by a full output
-queue loses one, so two slices stay below line rate. Three slices and more have spare buffer
+neither written nor read costs it half a beat. A change of drained QP loses three such cycles
+(the leave, the row read from the QP list memory and its capture), and a drain stopped by a full
+output queue loses one, so two slices stay below line rate. The drain keeps its QP for up to 64
+slots, so that changes are rare. Three slices and more have spare buffer
 cycles. At full load the payload port loses a cycle whenever the merge offers a window to a slice
 that has no beat ready, which the merge learns only when the window comes back empty.
 

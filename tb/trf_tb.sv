@@ -2020,7 +2020,7 @@ module trf_tb;
   // Payload held from before the first completion until every tag of the reads has returned,
   // so that the slice keeps nothing but slots and output beats while its clock stop waits on
   // desc_busy. The payload must then leave whole and in order. The first QP's payload is complete
-  // before the other three post, so the drain is parked on it, and after 32 of its 64 slots the
+  // before the other three post, so the drain is parked on it, and after 64 of its 128 slots the
   // round robin takes the next QP up, then the ones after. The last QP is row 103, far above the
   // others, with aligned payload.
   task automatic limits_payload_held();
@@ -2042,7 +2042,7 @@ module trf_tb;
     for (int q = 0; q < 4; q++) begin
       for (int i = 0; i < 2; i++) begin
         if (q == 0) begin
-          send(held[q], random_address(64), 2048, cycle);
+          send(held[q], random_address(64), 4096, cycle);
         end else if (q == 1) begin
           send(held[q], random_address(64), 1024, cycle);
         end else if (q == 2) begin
@@ -2088,14 +2088,14 @@ module trf_tb;
                               held[3], order));
     end
 
-    // The first QP holds 64 slots with the others ready, so it leaves after 32.
+    // The first QP holds 128 slots with the others ready, so it leaves after 64.
     run = 0;
     longest = 0;
     foreach (pay_trace[i]) begin
       run = (i != 0 && pay_trace[i] == pay_trace[i - 1]) ? run + 1 : 1;
       longest = run > longest ? run : longest;
     end
-    if (longest > 32) begin
+    if (longest > 64) begin
       fail("drain", $sformatf("QP %0d sent %0d beats in a row with other QPs ready", base, longest));
     end
   endtask

@@ -83,7 +83,7 @@ module trf_drain (
   logic         current_valid;
   logic [6:0]   current_qp;
   logic         primed;
-  logic [5:0]   run_count;
+  logic [6:0]   run_count;
 
   // slot window: head, next and the one after
   logic         head_known;
@@ -222,7 +222,7 @@ module trf_drain (
   // the beat held there has moved on, so only a bypass waits for the hold to end.
   assign room = {1'b0, output_count} + {2'd0, output_held} + {2'd0, pending_emit} <= 3'd2;
   assign room_bypass = room && !output_held;
-  assign yield = run_count[5] && select_valid;
+  assign yield = run_count[6] && select_valid;
 
   // next operation
   always_comb begin
@@ -315,7 +315,7 @@ module trf_drain (
     endcase
   end
 
-  // Leave the QP when it has nothing to send, or after 32 slots when another QP is ready.
+  // Leave the QP when it has nothing to send, or after 64 slots when another QP is ready.
   always_comb begin
     if (!primed) begin
       work = !length_zero && head_filled && (!needs_next || (has_next && next_filled));
@@ -349,8 +349,8 @@ module trf_drain (
       end else if (kind != OP_NONE) begin
         primed <= 1'b0;
       end
-      if (!run_count[5]) begin
-        run_count <= run_count + {4'd0, release_now};
+      if (!run_count[6]) begin
+        run_count <= run_count + {5'd0, release_now};
       end
     end
   end
