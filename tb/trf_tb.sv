@@ -1128,7 +1128,7 @@ module trf_tb;
       model.latency_worst_slice[s] = 0;
     end
     for (int s = 0; s < num_slices; s++) begin
-      qp = s * QPS_PER_SLICE + 40 + 2 * int'(host_ns > 0.0);
+      qp = s * QPS_PER_SLICE + 40;
       send(qp, random_address(512) + 64'd480, 80, cycle);
       wait_drained();
       send(qp + 1, random_address(512) + 64'd480, 32 + 512 + 100, cycle);
@@ -1141,6 +1141,47 @@ module trf_tb;
     if (model.latency_worst > 18) begin
       fail("latency", $sformatf("%0d cycles from completion beat to payload beat on entry to a misaligned QP with the host at %0.1f ns, limit 18",
                                 model.latency_worst, host_ns));
+    end
+  endtask
+
+  // A QP that expects beats keeps the drain while another QP's misaligned head waits for its
+  // next slot. The drain stays parked on the first QP, so that QP's two reads, answered back to
+  // back, leave on the bypass.
+  task automatic latency_parked();
+    int qp;
+    int waiting;
+    host_latency(60.0, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      model.latency_worst_slice[s] = 0;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      qp = s * QPS_PER_SLICE + 48;
+      waiting = qp + 1;
+      send(qp, random_address(64), 64, cycle);
+      wait_drained();
+
+      model.hold_qp[qp] = 1'b1;
+      send(qp, random_address(512), 1024, cycle);
+      `TRF_TB_WAIT(model.outstanding[qp] == 2, 2000, "reads of the parked QP")
+      send(waiting, random_address(512) + 64'd480, 80, cycle);
+      `TRF_TB_WAIT(model.payload_queue[waiting].size() != 0
+                   && model.payload_queue[waiting][0].window_arrival[0] != 0, 2000, "first read of the waiting QP")
+      model.hold_qp[waiting] = 1'b1;
+      wait_cycles(30);
+
+      model.hold_qp[qp] = 1'b0;
+      `TRF_TB_WAIT(model.payload_queue[qp].size() == 0, 2000, "payload of the parked QP")
+      model.hold_qp[waiting] = 1'b0;
+      wait_drained();
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("parked QP beside a waiting head, slice %0d: at most %0d cycles from completion beat to payload beat", s,
+               model.latency_worst_slice[s]);
+    end
+    if (model.latency_worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from completion beat to payload beat in a parked QP beside a waiting head, limit 18",
+                                model.latency_worst));
     end
   endtask
 
@@ -1167,7 +1208,7 @@ module trf_tb;
     if (model.latency_worst > worst) begin
       worst = model.latency_worst;
     end
-    latency_entry(60.0);
+    latency_parked();
     if (model.latency_worst > worst) begin
       worst = model.latency_worst;
     end
