@@ -1117,6 +1117,74 @@ module trf_tb;
     end
   endtask
 
+  // A misaligned descriptor whose first read is a single window, 480 bytes above a 512-byte
+  // boundary, in a QP that the drain has not entered. Its first output beat needs the second
+  // read's first window, which makes the QP ready, so the drain enters it only then.
+  task automatic latency_entry(real host_ns);
+    int qp;
+    host_latency(host_ns, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      model.latency_worst_slice[s] = 0;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      qp = s * QPS_PER_SLICE + 40;
+      send(qp, random_address(512) + 64'd480, 80, cycle);
+      wait_drained();
+      send(qp + 1, random_address(512) + 64'd480, 32 + 512 + 100, cycle);
+      wait_drained();
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("entry on a misaligned read, host latency %0.1f ns, slice %0d: at most %0d cycles from completion beat to payload beat",
+               host_ns, s, model.latency_worst_slice[s]);
+    end
+    if (model.latency_worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from completion beat to payload beat on entry to a misaligned QP with the host at %0.1f ns, limit 18",
+                                model.latency_worst, host_ns));
+    end
+  endtask
+
+  // A QP that expects beats keeps the drain while another QP's misaligned head waits for its
+  // next slot. The drain stays parked on the first QP, so that QP's two reads, answered back to
+  // back, leave on the bypass.
+  task automatic latency_parked();
+    int qp;
+    int waiting;
+    host_latency(60.0, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      model.latency_worst_slice[s] = 0;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      qp = s * QPS_PER_SLICE + 48;
+      waiting = qp + 1;
+      send(qp, random_address(64), 64, cycle);
+      wait_drained();
+
+      model.hold_qp[qp] = 1'b1;
+      send(qp, random_address(512), 1024, cycle);
+      `TRF_TB_WAIT(model.outstanding[qp] == 2, 2000, "reads of the parked QP")
+      send(waiting, random_address(512) + 64'd480, 80, cycle);
+      `TRF_TB_WAIT(model.payload_queue[waiting].size() != 0
+                   && model.payload_queue[waiting][0].window_arrival[0] != 0, 2000, "first read of the waiting QP")
+      model.hold_qp[waiting] = 1'b1;
+      wait_cycles(30);
+
+      model.hold_qp[qp] = 1'b0;
+      `TRF_TB_WAIT(model.payload_queue[qp].size() == 0, 2000, "payload of the parked QP")
+      model.hold_qp[waiting] = 1'b0;
+      wait_drained();
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("parked QP beside a waiting head, slice %0d: at most %0d cycles from completion beat to payload beat", s,
+               model.latency_worst_slice[s]);
+    end
+    if (model.latency_worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from completion beat to payload beat in a parked QP beside a waiting head, limit 18",
+                                model.latency_worst));
+    end
+  endtask
+
   task automatic run_latency();
     int worst;
     bring_up();
@@ -1133,6 +1201,14 @@ module trf_tb;
       worst = model.latency_worst;
     end
     latency_kept_slot();
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_entry(0.0);
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_parked();
     if (model.latency_worst > worst) begin
       worst = model.latency_worst;
     end
@@ -1985,7 +2061,7 @@ module trf_tb;
   // Payload held from before the first completion until every tag of the reads has returned,
   // so that the slice keeps nothing but slots and output beats while its clock stop waits on
   // desc_busy. The payload must then leave whole and in order. The first QP's payload is complete
-  // before the other three post, so the drain is parked on it, and after 32 of its 64 slots the
+  // before the other three post, so the drain is parked on it, and after 64 of its 128 slots the
   // round robin takes the next QP up, then the ones after. The last QP is row 103, far above the
   // others, with aligned payload.
   task automatic limits_payload_held();
@@ -2007,7 +2083,7 @@ module trf_tb;
     for (int q = 0; q < 4; q++) begin
       for (int i = 0; i < 2; i++) begin
         if (q == 0) begin
-          send(held[q], random_address(64), 2048, cycle);
+          send(held[q], random_address(64), 4096, cycle);
         end else if (q == 1) begin
           send(held[q], random_address(64), 1024, cycle);
         end else if (q == 2) begin
@@ -2053,14 +2129,14 @@ module trf_tb;
                               held[3], order));
     end
 
-    // The first QP holds 64 slots with the others ready, so it leaves after 32.
+    // The first QP holds 128 slots with the others ready, so it leaves after 64.
     run = 0;
     longest = 0;
     foreach (pay_trace[i]) begin
       run = (i != 0 && pay_trace[i] == pay_trace[i - 1]) ? run + 1 : 1;
       longest = run > longest ? run : longest;
     end
-    if (longest > 32) begin
+    if (longest > 64) begin
       fail("drain", $sformatf("QP %0d sent %0d beats in a row with other QPs ready", base, longest));
     end
   endtask
