@@ -1,0 +1,39 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 80b7ea6. Its last changes came from these runs and reports:
+
+* The 18-cycle bound on a completion that fills its QP's head slot (block specification, Known
+  risks) was missed by a misaligned descriptor whose first read is a single window, in a QP that
+  the drain had not entered. The bench case written for it (8ee90ea) measured 21 cycles. The drain
+  now enters such a QP while nothing else is ready (37435dd), and the case measures 12 cycles.
+* The two-slice run printed ``FIGURE two_slice_payload_mbps 373719`` against 409,600. The payload
+  merge now decides every slice's offer for a slot at once (29c2772), and the drain keeps its QP
+  for up to 64 slots (5941308). The figure is 389,284, still short.
+* The sign-off ``rtl`` check failed on the placed slice, because 454 flops had no register of the
+  same name. Synthesis now keeps the RTL's register names (798ac55, ``slice_rtl_check.rst``).
+  That changes the netlist, not the RTL.
+
+From here an RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit.
+
+Slice area and outline
+----------------------
+
+Synthesis and floorplan of the frozen RTL (``make build/trf_slice/2_floorplan.odb``):
+
+============================================= ====================
+figure                                        value
+============================================= ====================
+cells after synthesis (sign-off ``size``)     65,844 logic cells, 78,113 in all
+registers                                     21,382
+standard-cell area after the scan swap        13,919 um2
+memory area (seven macros)                    6,691 um2
+core area at 54% with 5% placement growth     39,483 um2
+outline (1.6 to 1)                            251.262 x 157.680 um
+============================================= ====================
+
+The top synthesizes to 47,533 cells (sign-off ``size``; the slices are not counted).
+
+The routed databases of both levels that the records describe so far are older than the
+freeze. The next full run starts from the frozen RTL.

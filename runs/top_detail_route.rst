@@ -1,0 +1,68 @@
+Top: first detailed route, fill, stream and views
+=================================================
+
+The global-route database of run ``top, 69920cd`` (``top_route.rst``) was taken through the
+detailed route, fill, extraction, stream and timing views, with the stage scripts of 0dc0f24
+and 8 threads. The slices in it are the stand-in views of that run, written from the slice's
+clock-tree database, so this top is a trial of the top's own stages and of the project's
+scripts on a routed top. It does not fit the routed slice: that slice's abstract is 0.3 um
+narrower and its pins stand elsewhere (5,698 lines of the two LEFs differ), so the stream
+below holds the routed slice's layout at pins that the top's wires do not meet.
+
+Detailed route
+--------------
+
+The first attempt, with the slice's pass count of the time, would have run up to 13 passes
+and was stopped in its first pass. The route then ran two passes (``DRT_ITERATIONS=1``):
+
+=========== ============ ========== ==========
+pass        violations   time       peak memory
+=========== ============ ========== ==========
+0           55,345       31 min     18.8 GB
+1           18,626       40 min     19.1 GB
+=========== ============ ========== ==========
+
+Most markers are end-of-line keep-out, shorts and spacing on M2 to M4, the same kinds as in
+the slice (``slice_routing.rst``). M7 carries 31,602 um of the 2.61 m of wire.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   1204     64    764     25   1261     23    167      7    125      0      5
+   eolKeepOut           0   3555      0   1388      0   2641      0    601      0    185      0     15
+
+Fill, extraction and timing
+---------------------------
+
+``flow/finish.tcl`` filled the rows and extracted the top (2.6 minutes). Timing on the extracted
+parasitics, both corners loaded, with the stand-in slice views:
+
+========================== ================ ===============
+figure                     global route     routed, filled
+========================== ================ ===============
+setup WNS, SS              -147.3 ps        -192.8 ps
+setup TNS                  -19.0 ns         -26.7 ns
+hold WNS, FF               -17.4 ps         -29.1 ps
+cells                      75,115           75,115
+========================== ================ ===============
+
+The worst setup path runs from the completion steering's tag lookup register
+(``u_cpl_steer/lookup_tag[0]``) through the tag pool's slice map to
+``u_cpl_steer/slice_valid[1]``. Its launching register is clocked at 1,070 ps at SS, behind 21
+delay buffers that hold the top's registers back to the slices' early arrival, and a
+127 ps hold cell (``hold23554``, HB4xp67) sits on its first net. The worst hold path is inside
+the payload port's queue.
+
+The stream (``flow/gds.py``) wrote 401 MB with 278 cells and every signal via. The three timing
+views and the abstract LEF of the top were written one corner a session
+(``flow/abstract.tcl``, about a minute each). Reading the SPEF there, 69 nets were not found
+(STA-1650), all of them nets of clock gates that setup repair cloned at the top
+(``clone_1_u_desc_steer/u_port_gate/u_icg``): the clone's flat name holds the hierarchy
+divider, so its parasitics are dropped where the SPEF is read.
+
+What was not done
+-----------------
+
+The route stopped after two passes, so the top is not clean. Timing of the routed top against
+the routed slice's views has not been read, since the two do not fit. The next top run starts
+from the slice's own routed views.
