@@ -34,4 +34,7 @@ global_placement {*}$timing_driven -keep_resize_below_overflow 0 -density $::env
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# the chains' output gates join the supplies
+global_connect
+
 write_db $out/4_global_place.odb

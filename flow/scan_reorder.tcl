@@ -101,6 +101,13 @@ proc tail_consumer {net port} {
       continue
     }
     set inst [$iterm getInst]
+    if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && [tail_consumer $output $port] ne ""} {
+        return $iterm
+      }
+      continue
+    }
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       continue
     }

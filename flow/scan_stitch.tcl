@@ -147,6 +147,7 @@ dict for {prefix found} $stages {
 }
 
 set scan_enable [$block findNet scan_en]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set report [open $out/reports/scan_chains.txt w]
 foreach domain $::env(SCAN_DOMAINS) {
   lassign $domain clock first count
@@ -186,9 +187,20 @@ foreach domain $::env(SCAN_DOMAINS) {
       [$inst findITerm SE] connect $scan_enable
       set previous [[$inst findITerm QN] getNet]
     }
+    # The chain's end reaches its port through an AND with scan_en, so that the
+    # port holds 0 in functional mode: the last flop may have no reset, and an
+    # unknown output after reset would reach the chip.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
+    lassign [[lindex $order end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm Y] connect $gated
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    $scan_out connect $gated
     remove_dangling $old
     move_to_chain $scan_in [lindex [[lindex $order 0] getLocation] 0]
     move_to_chain $scan_out [lindex [[lindex $order end] getLocation] 0]
