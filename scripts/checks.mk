@@ -115,3 +115,11 @@ ir-top-bad: $(TOP)/$(STAGE).odb
 	fi
 	@grep "^IR trf_top VDD: .*: FAIL$$" $(TOP_CHECKS)_bad/ir/ir.log
 	@echo "ir_drop failed the damaged top as it should"
+
+# The top's bumps as feed points of the sign-off IR check; the output is committed
+# and is written again when the top's floorplan or grid changes.
+.PHONY: bump-sources
+
+bump-sources: $(TOP)/3_pdn.odb scripts/bump_sources.tcl scripts/bumps.tcl
+	DB=$(TOP)/3_pdn.odb OUT=signoff/trf_top.bumps.toml BUMP_PITCH=$(BUMP_PITCH) BUMP_SIZE=$(BUMP_SIZE) \
+	  $(OPENROAD) scripts/bump_sources.tcl

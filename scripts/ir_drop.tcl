@@ -258,16 +258,12 @@ proc straps {net} {
 }
 
 if {$level eq "top"} {
+  source [file join [file dirname [info script]] bumps.tcl]
   set pitch $::env(BUMP_PITCH)
   set pad $::env(BUMP_SIZE)
-  set half [expr {$pitch / 2.0}]
   set die [$block getDieArea]
   set width [ord::dbu_to_microns [$die dx]]
   set height [ord::dbu_to_microns [$die dy]]
-  set columns [expr {int(floor($width / $half))}]
-  set rows [expr {int(floor($height / $half))}]
-  set origin_x [expr {($width - ($columns - 1) * $half) / 2.0}]
-  set origin_y [expr {($height - ($rows - 1) * $half) / 2.0}]
 } else {
   if {![file exists $::env(FEED_DB)]} {
     finish FAIL "no top database $::env(FEED_DB) to place the slice's feeds"
@@ -300,25 +296,20 @@ foreach net {VDD VSS} {
   set count 0
   if {$level eq "top"} {
     lassign [straps [$block findNet $net]] top boxes
-    set first [expr {$net eq "VDD" ? 0 : 1}]
-    for {set column $first} {$column < $columns} {incr column 2} {
-      for {set row $first} {$row < $rows} {incr row 2} {
-        set x [expr {$origin_x + $column * $half}]
-        set y [expr {$origin_y + $row * $half}]
-        set nearest 1e9
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          set px [expr {min(max($x, $x0), $x1)}]
-          set py [expr {min(max($y, $y0), $y1)}]
-          set distance [expr {hypot($px - $x, $py - $y)}]
-          if {$distance < $nearest} {
-            set nearest $distance
-            set point [list $px $py]
-          }
+    foreach {x y} [bump_sites $net $width $height $pitch] {
+      set nearest 1e9
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set px [expr {min(max($x, $x0), $x1)}]
+        set py [expr {min(max($y, $y0), $y1)}]
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set point [list $px $py]
         }
-        puts $file [format "%.3f, %.3f, %.3f, %.3f" {*}$point $pad $voltage]
-        incr count
       }
+      puts $file [format "%.3f, %.3f, %.3f, %.3f" {*}$point $pad $voltage]
+      incr count
     }
     puts [format "IR %s: %d bumps at a %s um pitch on the M%d straps, %s um pads" $net $count $pitch $top $pad]
   } else {

@@ -87,11 +87,11 @@ echo "POWER bench built in $(( $(date +%s) - BUILD_START )) s," \
   "$(awk '/Maximum resident/ { print int($NF / 1024) }' "$OUT/build.log") MB"
 
 # Windows: the full-load one is the bench's own throughput window, the partial-load
-# one lies in the bench's 2,560-cycle measurement and the idle one in its 1,500
+# one lies in the bench's 1,280-cycle measurement and the idle one in its 1,500
 # cycles after bring-up.
 WINDOWS=(
   "workload payload 2500 2500"
-  "partial payload 500 2500"
+  "partial payload 500 1280"
   "idle reset 300 1000"
 )
 for window in "${WINDOWS[@]}"; do

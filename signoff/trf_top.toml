@@ -1,4 +1,4 @@
-include = "signoff/trf_top.limits.toml"
+include = ["signoff/trf_top.limits.toml", "signoff/trf_top.bumps.toml"]
 design = "design.json"
 
 [vars]
