@@ -33,7 +33,7 @@ core area at 54% with 5% placement growth     39,483 um2
 outline (1.6 to 1)                            251.262 x 157.680 um
 ============================================= ====================
 
-The top synthesizes to 47,533 cells (sign-off ``size``; the slices are not counted).
+The top synthesizes to 37,537 logic cells, 47,533 in all (sign-off ``size``; the slices are not counted).
 
 The routed databases of both levels that the records describe so far are older than the
 freeze. The next full run starts from the frozen RTL.

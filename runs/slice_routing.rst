@@ -94,3 +94,31 @@ The stages ran by their scripts in a worktree of cf6be9e with the fill change of
 stage's settings sit in ``flow/backend.mk``, which every stage after placement stamps, so a
 change of the fill cells alone would rerun the clock tree: the finish and stream were started
 by hand with the Makefile's environment. Layout picture: ``trf_slice_routed.png``.
+
+Since 0dc0f24 each stage's stamp holds the values of the settings that it reads, not the whole
+of ``flow/backend.mk``.
+
+Repair on the routed database
+-----------------------------
+
+The ECO stage (``flow/eco.tcl`` of 0dc0f24, 12 threads) ran on this routed slice. It extracted
+the routed database, read the SPEF at both corners, and repaired slew, setup and hold inside the
+router's incremental round, with unchanged cells locked during legalization:
+
+========================== ================ ====================
+figure                     routed           after the repairs
+========================== ================ ====================
+slew violations            592 nets         0 (513 buffers, 14 resized)
+setup WNS, SS              -219.7 ps        -72.8 ps
+setup endpoints missed     437              93
+setup TNS                  -14.9 ns         -1.8 ns
+hold WNS, FF               -26.2 ps         +10.1 ps (25 buffers)
+========================== ================ ====================
+
+Setup repair swapped the threshold voltage of 1,130 cells and resized 6. The worst endpoint left
+is the enable of a slot-allocation word gate (``gen_word[224].u_side_gate``). In all 1,671 cells
+were new or resized and 3,844 nets lost their wires. These figures are the repairs' own, on the
+extracted parasitics of unchanged nets and estimates for changed ones. The incremental global
+route that ends the round then ran single-threaded for over 40 minutes, and the stage was stopped
+before its detailed route, which needs about 40 GB, so that the top's sign-off run and the power
+run could have the memory. So the stage has no database yet and stays out of the chain.

@@ -60,6 +60,43 @@ views and the abstract LEF of the top were written one corner a session
 (``clone_1_u_desc_steer/u_port_gate/u_icg``): the clone's flat name holds the hierarchy
 divider, so its parasitics are dropped where the SPEF is read.
 
+Sign-off and own scripts on the routed levels
+---------------------------------------------
+
+The sign-off command ran on this top in its worktree (5c3fc67). The whole run was stopped by
+the machine's memory in its ``drc`` check, whose process had reached 36.6 GB beside the slice's
+ECO and other jobs; ``drc`` and ``lvs`` have no result. The checks that it had not reached ran
+in a second run with ``--only``. The IR check first fed the top over its 35 M8 pin shapes and
+read 7.2%; with the bumps of the specification as its sources (``signoff/trf_top.bumps.toml``,
+144 VDD and 128 VSS bumps at a 50 um pitch, a feed point on every M9 strap under a 16 um pad)
+it read VDD 0.84% and VSS 1.13% against 1.6%.
+
+.. code-block:: text
+
+   FAIL  slack        23 of 30 items passed
+         fail setup/func/SS: -0.19277 ns (at least 0), u_cpl_steer/lookup_tag[0]$_DFF_P_/QN to u_cpl_steer/slice_valid[1]$_SDFF_PN0_/D
+         fail hold/func/FF: -0.029104 ns (at least 0), u_pay_port/u_queue/entry[2520]$_DFF_P_/QN to u_pay_port/u_queue/entry[922]$_DFF_P_/SI
+   FAIL  clocks       11 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.10859 ns (at most 0.0625), u_pay_port/u_queue/read_ptr[2]$_SDFFE_PN0P_/CLK at 1.088, mean 0.979
+   FAIL  routing      4 of 39 items passed
+         fail rules/Cut_Short/V4: 23 ...: cpl_data[467] and dma_in[320] at 0.156 226.140 um
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      20 of 20 items passed
+
+The project's scripts ran on this top with the routed slice of 1b8f5da (netlist, SPEF and chain
+report). Scan shift passed through all 333 of the top's chains and all 50 of the slice's, once
+the slice's chain report was that of its clock-tree stage: against the stitching report its
+chains, restitched by clock leaf in that stage, were 1 to 5 flops off in length and 45 of 50
+failed. The layout check passed (channels 11.880 um, margins 11.952 um, SLVT 1.4%) and read a
+worst clock-pin slew of 432.2 ps at SS on a spine buffer of the slices' branch. The four-state
+run failed on ``scan_out``, unknown from the second cycle after reset, because the restitched
+chains end on flops without reset; each chain's output is now gated by ``scan_en``. Flat timing
+ran in both modes at SS and FF and failed with -1,175.8 ps of setup and -914.6 ps of hold at SS,
+with 1,462 drivers left without parasitics. Its worst path ends at ``scan_out[229]``, which the
+gate now takes out of functional timing, and it launches from a slice whose clock arrives about
+1.3 ns after the edge, since the top was balanced for other slice views.
+
 What was not done
 -----------------
 

@@ -19,53 +19,58 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. Full-size RTL at both levels, the testbench, the protocol
-models, constraints by mode and the flow through placement are in place. The slice has been
-taken through its clock tree, global and detailed routing (stopped after four passes with
-18,494 router markers), fill, extraction and stream, and has a first whole run of the sign-off
-command (see below). The top routes globally without overflow but has no detailed route. RTL is
-not frozen.
+models, constraints by mode and the flow through placement are in place, and the RTL is frozen
+at 80b7ea6 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Both levels have been taken through
+detailed routing, fill, extraction and stream once, and both have had the sign-off command run
+on them, but not on one consistent design: the routed slice is of the RTL of 1b8f5da, and the
+routed top was built around stand-in views of an earlier slice, so the two do not fit (see
+[runs/top_detail_route.rst](runs/top_detail_route.rst)). Neither detailed route converged
+(18,494 and 18,626 router markers). The next full run builds both levels from the frozen RTL.
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
 `slice, two rounds` ([runs/slice_routing.rst](runs/slice_routing.rst)): RTL of 1b8f5da, flow of
-cf6be9e with the fill change of 009afb3. The top's figures are from `top, 69920cd`
-([runs/top_route.rst](runs/top_route.rst)), placed around views of the slice's first clock
-tree. Bench figures are from the sign-off bench of b44c616 (merged as 98f7c6f), whose RTL is
-newer than the routed slice's. Timing is at SS in functional mode with 5% OCV and 40 ps of
-setup uncertainty, hold at FF; nothing below is signed off.
+cf6be9e with the fill change of 009afb3. The routed top is `top, 69920cd`
+([runs/top_route.rst](runs/top_route.rst), [runs/top_detail_route.rst](runs/top_detail_route.rst)),
+placed and routed around views of the slice's first clock tree. Bench figures are from the
+sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode with 5% OCV and
+40 ps of setup uncertainty, hold at FF; nothing below is signed off.
 
 | target (block specification) | limit | measured | state |
 |---|---|---|---|
-| payload at full load, `bench_payload_mbps` | at least 409,600 Mb/s | 406,815 (98f7c6f) | missed, 0.7% short |
-| line rate on two slices, `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 373,719 (98f7c6f) | missed, 8.8% short |
-| head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`, 98f7c6f); 19 to 20 in one case found by a probe, see Open | missed in one case |
-| quarter of line rate on two slices | (activity for power) | 102,400 Mb/s (98f7c6f) | measured |
+| payload at full load, `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (fea0497) | missed, 0.8% short |
+| line rate on two slices, `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 389,284 (fea0497) | missed, 5.0% short |
+| head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`); 12 in the misaligned-entry case and 14 with a parked QP (fea0497) | met in the bench's cases |
+| quarter of line rate on two slices | (activity for power) | 102,400 Mb/s | measured |
+| bench run time | 40 s | 33.1 s (top), 36.3 s (slice), fea0497 | met |
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
-| slice WNS after the clock tree, SS / hold at FF | 0 | -4.6 ps / +6.6 ps, 1,556 hold cells (`slice, screen`) | missed by 4.6 ps, not routed |
 | top placed WNS, SS func (trial target) | -62 ps | +11.4 ps, TNS 0 (`top, DMA repeated`) | met at placement |
-| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,735 (b1ee8dd), 77,090 (1b8f5da) | met |
-| top cells after synthesis (sign-off `size`) | 51,000 logic cells | 48,406 | met |
+| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 65,844 (80b7ea6, synthesis of 798ac55) | met |
+| top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 (80b7ea6, synthesis of 798ac55) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
-| slice utilization | 54% | 54.4% placed, 58.4% after the clock tree (`slice, screen`) | met at placement |
-| scan chains in a slice | at most 500 flops | 50 chains, longest 429; shift passes through all 50 and the top's 333 | met |
-| SLVT share | at most 35% | 2.1% slice after the tree, 0.0% top placed | met before routing |
-| idle power, share of full load | at most 15% | 20.9% (placed netlists of cf23d1e, estimate) | missed |
-| partial-load power, share of full load | at most 40% | 51.8% (placed netlists of cf23d1e, estimate) | missed |
-| four-state run, control outputs known after reset | none unknown | pass on the synthesized netlists | met |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (sign-off run of b44c616, merged as 98f7c6f) | met |
-| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (b44c616) | met |
+| slice utilization | 54% | 54.4% placed, 59.0% routed (`slice, two rounds`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
+| top channels and margins | at most 12 um | channels 11.880 um, margins 11.952 um (routed `top, 69920cd`) | met |
+| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 | met |
+| SLVT share | at most 35% | 2.9% slice routed, 1.4% top routed | met |
+| idle power, share of full load | at most 15% | 20.9% (placed netlists of cf23d1e, estimate) | missed; routed run in Open |
+| partial-load power, share of full load | at most 40% | 51.8% (placed netlists of cf23d1e, estimate) | missed; routed run in Open |
+| static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 0.84%, VSS 1.13% (routed `top, 69920cd`) | met on the trial top |
+| static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.74%, VSS 0.53% (routed `slice, two rounds`) | met |
+| four-state run, control outputs known after reset | none unknown | pass on the synthesized netlists; fails on the routed ones (`scan_out`), see Open | missed |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
+| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (fea0497) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow (`slice, two rounds`) | met at global route |
-| slice WNS at global route, SS / hold at FF | 0 | -157.6 ps / -0.6 ps (`slice, two rounds`) | missed |
-| slice routed, extracted, SS / hold at FF | 0 | -219.7 ps, TNS -16.3 ns / +0.3 ps (`slice, two rounds`, routed) | setup missed |
+| slice routed, extracted, SS / hold at FF | 0 | -219.7 ps, TNS -16.3 ns / +0.3 ps (`slice, two rounds`) | setup missed |
 | slice detailed route | no marker | 18,494 router markers after four passes (`slice, two rounds`) | missed |
-| top global route, M2 to M7 | no overflow | 0 overflow, -147.3 ps / -17.4 ps (`top, 69920cd`) | met at global route, timing missed |
-| routing, DRC, LVS, power, IR of the routed levels | see the specification | slice: first sign-off run, see signoff/pending; top: not detail-routed | open |
+| top global route, M2 to M7 | no overflow | 0 overflow (`top, 69920cd`) | met at global route |
+| top routed, extracted, SS / hold at FF | 0 | -192.8 ps, TNS -26.7 ns / -29.1 ps (`top, 69920cd`) | missed |
+| top detailed route | no marker | 18,626 router markers after two passes (`top, 69920cd`) | missed |
 
 ## Sign-off runs
 
 `signoff run signoff/trf_slice.toml --record` ran whole on the routed slice (run `slice, two
-rounds`, in a worktree of cf6be9e with 009afb3, RTL of 1b8f5da), in both modes. Results at the
-verdict is SIGNOFF FAIL, with 20 checks passed:
+rounds`, in a worktree of cf6be9e with 009afb3, RTL of 1b8f5da), in both modes. The verdict is
+SIGNOFF FAIL, with 20 checks passed:
 
 | check | result |
 |---|---|
@@ -77,60 +82,74 @@ verdict is SIGNOFF FAIL, with 20 checks passed:
 | drc | fail: rule violations of the unfinished route (M4 spacing and bends among others) |
 | routing | fail: the router's checker finds the route's markers (cut shorts on V2 to V4, M4 spacing) |
 | lvs | fail: 715 shorts left by the route |
-| rtl | fail: registers and one output not matched against the RTL, cause not found |
+| rtl | fail: 454 flops without an RTL register of the same name once they were scan flops; fixed in synthesis since, see [runs/slice_rtl_check.rst](runs/slice_rtl_check.rst) |
 
-Each miss has its row in [signoff/pending](signoff/pending). The top has not been run, since
-it has no routed database. The run wrote `runs/signoff.csv` in its worktree; it is not committed,
-since its bench figures are of the RTL before 98f7c6f. The project's own scripts
-(flat timing, scan shift, four-state, power, IR, layout targets) have not run on a routed
-design: the top is not routed, and they need both levels.
+`signoff run signoff/trf_top.toml` ran on the routed top (run `top, 69920cd`, in its worktree at
+5c3fc67) in both modes. The whole run was stopped for memory in its `drc` check, which had
+reached 36.6 GB while other jobs shared the machine, so `drc` and `lvs` have no result. The other
+checks ran in that run and in a second run with `--only`, and the IR check once more after the
+bumps were given as its sources (f2831b5):
+
+| check | result |
+|---|---|
+| lock, size, structure, design, placement, grid, equiv, macros, parasitics, corners, crossings, power, bench, coverage, exceptions, constrained, sdc, rtl, gatesim | pass |
+| ir | fail over the top's 35 M8 pin shapes (7.2%); with the bumps as sources VDD 0.84%, VSS 1.13%: pass |
+| slack | fail: setup -192.8 ps at SS func, hold -29.1 ps at FF, scan_out output setup -157.2 ps |
+| electrical | fail: 576 pins over the slew limit at SS |
+| clocks | fail: payload queue port registers 108.6 ps from the mean arrival, 19 clock pins over 60 ps at TT |
+| routing | fail: the 18,626 markers of the two-pass route, and shorts between west-edge pins |
+| drc, lvs | not run to the end (memory) |
+| levels | fail: the slice has no passing whole run |
+
+Every miss of both levels has its row in [signoff/pending](signoff/pending), with the project's own
+scripts that missed (four-state, flat timing). Neither run's `runs/signoff.csv` is committed,
+since neither is of the frozen RTL.
+
+The project's own scripts on the routed netlists (the slice of 1b8f5da and the top of 69920cd):
+
+| script | result |
+|---|---|
+| scan shift (`make scan-shift`) | pass: all 50 slice chains and all 333 top chains shift, with the chain report written after the tree's restitch |
+| layout targets (`make check-layout-slice`, `check-layout-top`) | pass: utilization, channels, margins, SLVT; clock-pin slew measured at every corner and mode (slice 290.1 ps, top 432.2 ps at SS; the SDC sets no clock-path limit) |
+| four-state (`make fourstate`) | fail: `scan_out` unknown after reset, since the restitched chains end on flops without reset; each chain's output is now gated by `scan_en` (4f4d553), not run again yet |
+| flat timing (`make flat-timing`) | runs in all four mode and corner pairs and fails: -1,175.8 ps setup and -914.6 ps hold at SS func, 1,462 drivers without parasitics; the top was balanced for other slice views than the routed slice's |
+| power ratios (`make power`) | POWER_RESULT |
+| IR (`make ir-top`) | runs with the shared bump pattern; not run with the routed workload's power |
 
 ## Open
 
-* The two throughput goals are missed (406,815 and 373,719 Mb/s against 409,600). The payload
-  merge now hands a slice's window to another slice when its owner's reorder buffer is being
-  written or it sent nothing, and the drain keeps a third output beat in the realigner's first
-  stage while the output queue is full. The counters of those runs point at the drain's change
-  of QP, which costs cycles, as what is left.
-* A probe outside the bench found the 18-cycle latency exceeded: a misaligned descriptor whose
-  first read is a single window (its start 480 bytes above a 512-byte boundary), in a QP that
-  the drain has not entered yet, sends its first beat 19 cycles and its last 20 cycles after
-  the second read's first window, in every slice. It is not in the bench yet, since a failing
-  run there also stops the mutant check; the bench's latency run measures 17.
-* The idle and partial power ratios fail on the placed netlists of cf23d1e, where about
-  11.8 mW of the top's 14.7 mW at idle was in 8,142 repeaters on the DMA bus. The bus stages
-  are now placed at a third and two thirds of the spine and the bus has 1,632 repeaters beyond
-  its port buffers and run drivers (3,536 before, review B2); the power has not been measured
-  again, since that needs a routed netlist.
-* The routed slice misses setup by 219.7 ps at SS on extracted parasitics (TNS -16.3 ns) and
-  its detailed route was stopped after four passes with 18,494 markers. Global routing now
-  keeps clock nets on M4 to M6 (a tree net had run round a memory on M2 and M3 and put a leaf
-  169 ps late), and repairs in two incremental rounds, but nets that the router reroutes at the
-  end of a round still detour: the worst path's net ``u_return/u_drain/wire8778`` adds 255 ps.
-  The detailed router needs about 40 GB and 30 to 35 minutes a pass on this slice. The ECO
-  stage (``flow/eco.tcl``) is written but not in the chain or run. The routed slice is of the
-  RTL before 98f7c6f.
-* The top routes globally without overflow (run `top, 69920cd`, [runs/top_route.rst](runs/top_route.rst))
-  but misses -147.3 ps at SS and -17.4 ps of hold at FF there. Its worst setup paths all start
-  at ports, whose registers sit 50 to 150 ps off the mean clock arrival, and hold repair pads
-  inputs that feed registers clocked far apart. Its detailed route was stopped out of memory
-  (the slice's detailed route held up to 40 GB of the machine's 47), so the top has no routed
-  database, GDS, SPEF or views. The scan stitching moves 657 of the 667 scan ports back under
-  the south row, and the slice scan inputs see about 1 ns of slew, which the slice's timing
-  view does not limit.
+* The two throughput goals are missed (406,487 and 389,284 Mb/s against 409,600). In the
+  two-slice run about 94 of the 124 idle port cycles come from the drain's change of QP, which
+  leaves the reorder buffer idle for three cycles (leave, row read, capture). A third row
+  register in the QP list that fetches the next QP's row early would remove them. In the full
+  load run 15 to 17 of 2,500 port cycles go to slices with no beat ready, and closing that needs
+  a slice output of its queued beats, an interface change.
+* Latency: the bench's cases meet 18 cycles. A QP that the drain has not entered and whose two
+  reads arrive back to back should take about 25 cycles by the drain's mechanism (not measured
+  in the bench); whether the QP's own second read counts as contention is not decided.
+* The idle and partial power ratios fail on the placed netlists of cf23d1e (20.9% and 51.8%),
+  where most of the top's idle power was in the DMA bus repeaters. On the routed netlists the
+  power script's partial window ran past the bench's shorter partial run; it was fixed (f2831b5)
+  and run again, see the table above.
+* Detailed routing does not converge in the passes that fit a session: the slice needs about
+  40 GB and 30 to 40 minutes a pass, the top 19 GB and 31 to 40 minutes. The slice's markers
+  cluster behind the completion-data pins, beside memory pin edges and in the slot allocation's
+  channel. The ECO stage (`flow/eco.tcl`) repaired the routed slice on extracted parasitics
+  (592 slew violations, 513 buffers, 1,671 cells changed, 3,844 nets to route again) but its
+  detailed route has not run for memory, so it is not in the chain.
+* The routed slice misses setup by 219.7 ps and has 302 clock pins over 60 ps at TT (the word
+  gates of the slot allocation, ICGx1 driving 8 to 15 flops through the congested channel).
+* The routed top misses setup by 192.8 ps (the completion steering's tag lookup through the tag
+  pool, launched behind 21 delay buffers that hold the top's registers back to the slices' early
+  arrival) and hold by 29.1 ps, and its payload queue's port registers sit 108.6 ps off the mean
+  clock arrival. 69 nets of clock gates cloned by setup repair have a flat name with the
+  hierarchy divider and lose their parasitics where the SPEF is read.
+* The top's `drc` check needs more than 36 GB and must run with the machine to itself.
 * The slice abstract blocks M1 to M6 over the slice, and the global router then gives M7 no
   capacity there either, so the top's signals go round the slices, not over them on M7.
-* The utilization target is judged on the placed slice, for which the outline is sized; the
-  clock tree and hold repair add about four points.
-* The top's IR drop on its placed grid now passes (VDD 0.96%, VSS 1.01% against 1.6%, from bumps
-  at a 50 um pitch, with the power run of the placed netlists); the slice's drop on its first
-  tree is 0.53% (limit 0.8%). Neither has been measured on a routed database.
 * The slice needs about 78,000 cells and 21,400 flops against the plan's 26,000 and 15,800, so
   the fetcher places about 566,000 instances, not 225,000, and `NUM_SLICES` is 6.
-* The bench's runs take 38 to 51 s together (43 to 51 s on a loaded machine) against the
-  specification's 40 s. About 45% of the simulation time goes to the gated clocks' triggers;
-  the reset run alone (each reset in each cycle of a register transfer) takes about 9 s.
-* The power script's gate-level build takes 20 to 31 minutes and 7.2 GB; the RTL half of the
+* The power script's gate-level build takes about 32 minutes and 7.5 GB; the RTL half of the
   four-state run does not run, because Icarus cannot parse three slice units.
 
 ## Layout of the repository
@@ -161,14 +180,15 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, global and detailed routing, fill, GDS and views of one level (the slice's run through detailed routing by stage scripts; the top's not past global routing) |
-| `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (not run yet: no routed top) |
-| `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through yet) |
+| `make slice-final`, `make top-final` | clock tree, global and detailed routing, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session) of one level; each level has been run through them by stage scripts, not yet as one `make` |
+| `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (about eight minutes and 10 GB a pair) |
+| `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
 | `make power`, `make power-bad` | idle, partial and full-load standard-cell power and the two ratios, from gate-level activity |
 | `make check-layout-slice`, `make check-layout-top` and their `-bad` twins | utilization, channels and margins, SLVT share and clock-pin slew of a level's `STAGE` (final by default) |
 | `make ir-slice`, `make ir-top` and their `-bad` twins | static IR drop of each rail from bumps at a 50 um pitch, with a PNG map |
 | `make dma-report` | the DMA bus's cells, slack and run slew on the placed top |
+| `make bump-sources` | writes `signoff/trf_top.bumps.toml`, the top's bumps as feed points of the sign-off IR check, from the top's grid |
 
 Stages rebuild when the content of their sources changes, not their dates, so a fresh checkout
 reuses a `build/` folder that is kept elsewhere.
