@@ -112,10 +112,11 @@ slew violations            592 nets         0 (513 buffers, 14 resized)
 setup WNS, SS              -219.7 ps        -72.8 ps
 setup endpoints missed     437              93
 setup TNS                  -14.9 ns         -1.8 ns
-hold WNS, FF               -26.2 ps         +10.1 ps (25 buffers)
+hold WNS, FF               +0.3 ps          +10.1 ps (25 buffers)
 ========================== ================ ====================
 
-Setup repair swapped the threshold voltage of 1,130 cells and resized 6. The worst endpoint left
+Setup repair swapped the threshold voltage of 1,130 cells and resized 6, which left hold at
+-26.2 ps before hold repair. The worst endpoint left
 is the enable of a slot-allocation word gate (``gen_word[224].u_side_gate``). In all 1,671 cells
 were new or resized and 3,844 nets lost their wires. These figures are the repairs' own, on the
 extracted parasitics of unchanged nets and estimates for changed ones. The incremental global
