@@ -112,17 +112,26 @@ set groups [list \
   [get_ports {core_clk rst_n test_mode scan_en scan_in* scan_out*}] \
   [get_ports {desc_valid desc_data* desc_ready desc_busy}] \
   [get_ports {pay_*}]]
-set total 0
+
+# The pins are spread evenly over the whole edge, each group in name order, on
+# M3 and M5 by turns. Left to place_pins, the 545 completion pins took 22 um of
+# their 97 um share, and the input registers packed behind them left the
+# densest spot of the detailed route.
+set names {}
 foreach group $groups {
-  incr total [llength $group]
+  lappend names {*}[lsort -dictionary [lmap port $group {get_full_name $port}]]
 }
-set start 0.0
-foreach group $groups {
-  set end [expr {$start + $width * [llength $group] / $total}]
-  set_io_pin_constraint -pin_names $group -region [format "bottom:%.3f-%.3f" $start $end]
-  set start $end
+set pitch [expr {$width / [llength $names]}]
+set index 0
+foreach name $names {
+  set location [list [expr {($index + 0.5) * $pitch}] 0]
+  if {$index % 2} {
+    place_pin -pin_name $name -layer M5 -location $location -pin_size {0.024 0.084} -force_to_die_boundary
+  } else {
+    place_pin -pin_name $name -layer M3 -location $location -pin_size {0.018 0.037} -force_to_die_boundary
+  }
+  incr index
 }
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
 # rows clear of the memories, and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
