@@ -67,6 +67,8 @@ SLICE_PLACE_DENSITY := 0.62
 # Density screen over the centre of the slice (west, east, south and north as
 # shares of the core, and the share kept free of cells in global placement).
 SLICE_PLACE_SCREEN := 0.35 0.75 0.25 0.8 0.25
+# Share of each reorder-buffer channel kept free of cells in global placement.
+SLICE_CHANNEL_SCREEN := 0.5
 # The placer's own floor for this density is about 0.69 of the free area.
 PLACE_DENSITY := 0.72
 # The placer's timing mode rebuffers every driver in each timing iteration; on
