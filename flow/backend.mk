@@ -4,6 +4,12 @@
 CTS_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
 CTS_CLOCK_NET := core_clk
+# Word gates are copied, and leaf nets split, where their flops span more than
+# this (um) or lie on both sides of a memory.
+CTS_LEAF_SPAN := 60
+# Clock-pin slew limit of the sign-off checks for ASAP7 (at typical); the
+# stage reports count the tree's pins over it at the slow corner.
+CLOCK_SLEW_LIMIT_PS := 60
 
 # timing repair after the tree and after global routing
 # Setup repair works on the worst path alone and stops after this many moves

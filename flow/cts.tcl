@@ -26,6 +26,126 @@ foreach iterm $memory_pins {
   $iterm disconnect
 }
 
+# Sink groups of a clock net
+# A group lies on one side of every memory and spans at most CTS_LEAF_SPAN um;
+# larger sets are cut in halves along their longer side. Each member is the
+# pin with its location.
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_boxes [$inst getBBox]
+  }
+}
+set leaf_limit [ord::microns_to_dbu $::env(CTS_LEAF_SPAN)]
+
+proc span_of {members} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc halves {members limit} {
+  if {[llength $members] < 2 || [span_of $members] <= $limit} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $members]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [halves [lrange $sorted 0 $middle-1] $limit] [halves [lrange $sorted $middle end] $limit]]
+}
+
+proc parts_of {iterms} {
+  global memory_boxes leaf_limit
+  set sides [dict create]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set side {}
+    foreach box $memory_boxes {
+      if {$y < [$box yMin]} {
+        lappend side south
+      } elseif {$x < [$box xMin]} {
+        lappend side west
+      } else {
+        lappend side east
+      }
+    }
+    dict lappend sides $side [list $iterm [expr {int($x)}] [expr {int($y)}]]
+  }
+  set parts {}
+  foreach members [dict values $sides] {
+    lappend parts {*}[halves $members $leaf_limit]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
+}
+
+# The member nearest the middle of a group
+proc middle_of {members} {
+  set middle_x 0.0
+  set middle_y 0.0
+  foreach member $members {
+    set middle_x [expr {$middle_x + [lindex $member 1] / double([llength $members])}]
+    set middle_y [expr {$middle_y + [lindex $member 2] / double([llength $members])}]
+  }
+  return [lrange [lindex [lsort -real -index 0 [lmap member $members {
+    list [expr {abs([lindex $member 1] - $middle_x) + abs([lindex $member 2] - $middle_y)}] {*}$member
+  }]] 0] 1 end]
+}
+
+# Word gates by location
+# A word's flops sit beside the read logic of their bits, so the 8 or 15 flops
+# of one slot-allocation gate spread over up to 170 um, often on both sides of a
+# memory. The small tree that the tree builder puts under such a gate then runs
+# 100 to 170 um between buffers, and those nets read up to 270 ps of slew at
+# global route. Before the tree is built, each gate is copied once for every
+# further group of its flops, and each copy, with the gate's own clock and
+# enables, sits among its group.
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks [lmap iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  set parts [parts_of $sinks]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  set copy 0
+  foreach members $parts {
+    lassign [middle_of $members] iterm x y
+    if {$members eq [lindex $parts 0]} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $master "[$inst getName]_copy[incr copy]"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set part_net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
+      $part_net setSigType CLOCK
+      [$gate findITerm GCLK] connect $part_net
+      foreach member $members {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $part_net
+      }
+      incr gate_copies
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+}
+puts "clock tree: $gate_copies gate copies added"
+
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
@@ -47,9 +167,70 @@ foreach net [$block getNets] {
 }
 puts "clock tree: double-spacing rule kept on $ndr_kept nets, taken off $ndr_removed"
 
-# Each memory gets a buffer of its own at its clock pin, fed from the net one
-# level above the nearest register leaf, so that it sees the registers' edge
-# without loading a leaf. Leaves are the nets reached from the clock port
+# Leaf nets by location
+# The router keeps only the tree's inner nets on M4 to M6, and the nets into
+# register clock pins take every layer. A leaf net whose flops lie on both sides
+# of a memory, or far apart, went on M2 and M3 round the memory with up to 330 ps
+# of slew. Such a net is split by the same groups as the gates, with a buffer
+# for each further group fed from the same net as the original buffer. Inner
+# nets are left whole: split near the root, they load the clock port's net.
+set split_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+    lappend sinks $iterm
+  }
+  if {!$registers} {
+    continue
+  }
+  set parts [parts_of $sinks]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  incr split_nets
+  set input_net [[[$driver getInst] findITerm A] getNet]
+  foreach members $parts {
+    lassign [middle_of $members] iterm x y
+    if {$members eq [lindex $parts 0]} {
+      set buffer [$driver getInst]
+    } else {
+      set buffer [odb::dbInst_create $block $split_master clkbuf_split_[incr split_buffers]]
+      set part_net [odb::dbNet_create $block clknet_split_$split_buffers]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $part_net
+      foreach member $members {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $part_net
+      }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "clock tree: $split_nets leaf nets split, $split_buffers buffers added"
+
+# Each memory gets a buffer of its own, fed from the net one level above the
+# nearest register leaf, so that it sees the registers' edge without loading a
+# leaf. The buffer sits halfway between that net's driver and the clock pin at
+# the memory's far corner, which would otherwise stretch the feed net by up to
+# 70 um (140 ps of slew at global route). Leaves are the nets reached from the clock port
 # through tree buffers alone that drive register clock pins.
 proc ungated_leaves {root} {
   set leaves {}
@@ -68,7 +249,7 @@ proc ungated_leaves {root} {
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
         incr registers
       }
     }
@@ -103,7 +284,8 @@ foreach iterm $memory_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y) - [$buffer_master getHeight]}]
+  lassign [[[$feed getFirstOutput] getInst] getLocation] feed_x feed_y
+  $buffer setLocation [expr {int(($x + $feed_x) / 2)}] [expr {int(($y + $feed_y) / 2)}]
   $buffer setPlacementStatus PLACED
   puts [format "memory clock: %s from %s through %s" $name [$feed getName] [$buffer getName]]
 }
