@@ -44,6 +44,29 @@ proc stage_report {stage {extra {}}} {
       incr slvt
     }
   }
+
+  # clock-tree pin slews at the slow corner
+  set slow_scene [list [sta::find_scene $slow]]
+  set clock_slew 0.0
+  set clock_pins_over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set slew 0.0
+      foreach vertex [[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] {
+        foreach edge {rise fall} {
+          set slew [expr {max($slew, [$vertex slew_scenes_string $edge $slow_scene max 0 1])}]
+        }
+      }
+      set clock_slew [expr {max($clock_slew, $slew)}]
+      if {$slew > $::env(CLOCK_SLEW_LIMIT_PS)} {
+        incr clock_pins_over
+      }
+    }
+  }
+
   set core [$block getCoreArea]
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
@@ -55,6 +78,8 @@ proc stage_report {stage {extra {}}} {
   puts $summary [format "cell_area_um2 %.1f" $area]
   puts $summary [format "utilization_pct %.1f" [expr {100.0 * $used / $core_area}]]
   puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+  puts $summary "clock_slew_ps_$slow [format %.1f $clock_slew]"
+  puts $summary "clock_pins_over_limit_$slow $clock_pins_over"
   foreach {key value} $extra {
     puts $summary "$key $value"
   }
