@@ -39,6 +39,9 @@ slice, screen       global route -213.3     -9.0       -109.9   0        --     
 slice, clock M4-M6  global route -180.5     -5.1       -12.3    0        --     250.9 x 157.7 um, 58.8%
 slice, two rounds   global route -157.6     -1.2       -0.6     0        --     250.9 x 157.7 um, 59.0%
 slice, two rounds   routed       -219.7     -16.3      +0.3     --       18,494 250.9 x 157.7 um, 59.0%
+slice, gate copies  placed       +4.4       0          +8.9     0.10     --     250.9 x 157.7 um, 54.7%
+slice, gate copies  clock tree   -11.0      -0.1       +5.5     --       --     250.9 x 157.7 um, 62.4%
+slice, gate copies  global route +7.4       0.0        +10.0    0        --     250.9 x 157.7 um, 62.5%
 top, d0258b5        placed       +5.0       0          +14.5    0.10     --     801.3 x 439.4 um, 71.1%
 top, 69920cd        clock tree   -88.1      -5.8       +6.6     --       --     801.3 x 439.4 um, 71.4%
 top, 69920cd        global route -147.3     -19.0      -17.4    0        --     801.3 x 439.4 um, 71.5%
@@ -72,7 +75,7 @@ The top rows of d0258b5 and 69920cd have the south pins at the channel mouths an
 the pin grid (``top_route.rst``). Their global route has no overflow; its worst setup paths all
 start at ports, whose registers sit apart from the mean clock arrival.
 
-Records: ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
+Records: ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.
 Cell counts are in ``synth_counts.rst``.
