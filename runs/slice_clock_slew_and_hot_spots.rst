@@ -141,5 +141,11 @@ tree to meet the limit at the slow corner, so these are the next work. The SDC s
 clock-path slew limit.
 
 No detailed route was run, so the marker count after these changes is not known; the figures
-above are global-route estimates. The fullest tile is now M4 at x 80 to 90, y 60 to 70 um
+above are global-route estimates. The committed layer adjustments are unchanged (0.25 on M2 to
+0 on M6), and they did not foresee the markers. From the tile counts above, adjustments of 0.3
+on M2, 0.35 on M3 and M4, 0.2 on M5 and 0.15 on M6 would put the marked tiles over capacity
+and leave the rest under it. A global route of the 1b8f5da tree with them was stopped after
+two rounds of ten congestion iterations without converging, before it wrote its overflow map,
+and the committed placement has not been routed with them. The router's critical-net
+preference (``-critical_nets_percentage``) was not tried. The fullest tile is now M4 at x 80 to 90, y 60 to 70 um
 (124% of its raw tracks).
