@@ -8,6 +8,12 @@ CTS_CLOCK_NET := core_clk
 # many ps of each slice's early arrival.
 TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
 TOP_CTS_BALANCE_PS := 10
+# Word gates are copied, and leaf nets split, where their flops span more than
+# this (um) or lie on both sides of a memory.
+CTS_LEAF_SPAN := 60
+# Clock-pin slew limit of the sign-off checks for ASAP7 (at typical); the
+# stage reports count the tree's pins over it at the slow corner.
+CLOCK_SLEW_LIMIT_PS := 60
 
 # timing repair after the tree and after global routing
 # Setup repair works on the worst path alone and stops after this many moves

@@ -14,7 +14,8 @@ if {$fast_blocks eq ""} {
 define_scene ss -liberty [concat $::env(SS_LIBS) $::env(BLOCK_LIBS)]
 define_scene ff -liberty [concat $::env(FF_LIBS) $fast_blocks]
 
-# Repair cells: the kit's delay cells serve hold repair only after the tree.
+# Repair cells. The delay cells are barred with the rest of *xp*, and hold repair
+# after the tree needs them.
 proc repair_cells {} {
   set_dont_use [get_lib_cells $::env(DONT_USE)]
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
