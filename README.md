@@ -137,8 +137,16 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
   channel. The ECO stage (`flow/eco.tcl`) repaired the routed slice on extracted parasitics
   (592 slew violations, 513 buffers, 1,671 cells changed, 3,844 nets to route again) but its
   detailed route has not run for memory, so it is not in the chain.
-* The routed slice misses setup by 219.7 ps and has 302 clock pins over 60 ps at TT (the word
-  gates of the slot allocation, ICGx1 driving 8 to 15 flops through the congested channel).
+* The routed slice misses setup by 219.7 ps and has 302 clock pins over 60 ps at TT: the slot
+  allocation's word gates drive flops up to 170 um apart, on both sides of a memory, and their
+  leaf nets ran on M2 and M3 round the banks. Since 7fcb7bc the tree stage copies each word gate
+  for each group of its flops on one side of a memory within 60 um, the pins are spread evenly
+  along the south edge and half of each reorder-buffer channel is kept free in global placement.
+  At global route of the 1b8f5da netlist ([runs/slice_clock_slew_and_hot_spots.rst](runs/slice_clock_slew_and_hot_spots.rst))
+  that gave +7.4 ps at SS, +10.0 ps of hold, no register clock pin over 60 ps (601 before) and
+  M3 and M4 usage of 52% and 49% (58% before), for 97,640 cells and 62.5% utilization. The
+  leaf buffers' inputs and two memory clock pins are still over 60 ps at SS (worst 115 ps), and
+  no detailed route has been run on it. The slice's pins moved, so the top needs a new run.
 * The routed top misses setup by 192.8 ps (the completion steering's tag lookup through the tag
   pool, launched behind 21 delay buffers that hold the top's registers back to the slices' early
   arrival) and hold by 29.1 ps, and its payload queue's port registers sit 108.6 ps off the mean
