@@ -29,8 +29,9 @@ foreach cell [get_cells *] {
   if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
     continue
   }
+  # Only flops are left out: the bus's repeaters carry the flops' names too.
   set left_out 0
-  foreach pattern $::env(EXCLUDE) {
+  foreach pattern [expr {[$master isSequential] ? $::env(EXCLUDE) : {}}] {
     if {[string match $pattern [$inst getName]]} {
       set left_out 1
     }
