@@ -41,7 +41,7 @@ sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode 
 | line rate on two slices, `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 389,284 (fea0497) | missed, 5.0% short |
 | head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`); 12 in the misaligned-entry case and 14 with a parked QP (fea0497) | met in the bench's cases |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s | measured |
-| bench run time | 40 s | 33.1 s (top), 36.3 s (slice), fea0497 | met |
+| bench run time | 40 s | 33.1 s (top), 36.3 s (slice) on a quiet machine (fea0497); 40 and 42 s in the CI replica of 7fcb7bc beside other runs | met only when the machine is quiet |
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
 | top placed WNS, SS func (trial target) | -62 ps | +11.4 ps, TNS 0 (`top, DMA repeated`) | met at placement |
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 65,844 (80b7ea6, synthesis of 798ac55) | met |
@@ -51,8 +51,8 @@ sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode 
 | top channels and margins | at most 12 um | channels 11.880 um, margins 11.952 um (routed `top, 69920cd`) | met |
 | scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 | met |
 | SLVT share | at most 35% | 2.9% slice routed, 1.4% top routed | met |
-| idle power, share of full load | at most 15% | 20.9% (placed netlists of cf23d1e, estimate) | missed; routed run in Open |
-| partial-load power, share of full load | at most 40% | 51.8% (placed netlists of cf23d1e, estimate) | missed; routed run in Open |
+| idle power, share of full load | at most 15% | 10.4% (routed top of 69920cd with the routed slice of 1b8f5da; 16.9 of 163.1 mW) | met on the trial design |
+| partial-load power, share of full load | at most 40% | 42.3% (same netlists; 69.0 of 163.1 mW, of which the top 39.0) | missed |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 0.84%, VSS 1.13% (routed `top, 69920cd`) | met on the trial top |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.74%, VSS 0.53% (routed `slice, two rounds`) | met |
 | four-state run, control outputs known after reset | none unknown | pass on the synthesized netlists; fails on the routed ones (`scan_out`), see Open | missed |
@@ -113,7 +113,7 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
 | layout targets (`make check-layout-slice`, `check-layout-top`) | pass: utilization, channels, margins, SLVT; clock-pin slew measured at every corner and mode (slice 290.1 ps, top 432.2 ps at SS; the SDC sets no clock-path limit) |
 | four-state (`make fourstate`) | fail: `scan_out` unknown after reset, since the restitched chains end on flops without reset; each chain's output is now gated by `scan_en` (4f4d553), not run again yet |
 | flat timing (`make flat-timing`) | runs in all four mode and corner pairs and fails: -1,175.8 ps setup and -914.6 ps hold at SS func, 1,462 drivers without parasitics; the top was balanced for other slice views than the routed slice's |
-| power ratios (`make power`) | POWER_RESULT |
+| power ratios (`make power`) | idle 10.4%, partial 42.3% of 163.1 mW at full load (DMA bus flops, 2.2 mW, and macros left out); the partial ratio misses 40%. The first run stopped on the DMA flop count, since the bus repeaters carry the flops' names; the top's power step was run again on the same activity after the fix (89fee1b) |
 | IR (`make ir-top`) | runs with the shared bump pattern; not run with the routed workload's power |
 
 ## Open
@@ -127,10 +127,10 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
 * Latency: the bench's cases meet 18 cycles. A QP that the drain has not entered and whose two
   reads arrive back to back should take about 25 cycles by the drain's mechanism (not measured
   in the bench); whether the QP's own second read counts as contention is not decided.
-* The idle and partial power ratios fail on the placed netlists of cf23d1e (20.9% and 51.8%),
-  where most of the top's idle power was in the DMA bus repeaters. On the routed netlists the
-  power script's partial window ran past the bench's shorter partial run; it was fixed (f2831b5)
-  and run again, see the table above.
+* The partial-load ratio misses: 42.3% against 40% on the routed trial netlists, where the top
+  itself draws 39.0 mW at a quarter of line rate against 56.6 mW at full load (the idle ratio,
+  10.4%, passes). The top's share at partial load is what to read next: its spine pipelines and
+  clock trunk run whenever two slices are busy.
 * Detailed routing does not converge in the passes that fit a session: the slice needs about
   40 GB and 30 to 40 minutes a pass, the top 19 GB and 31 to 40 minutes. The slice's markers
   cluster behind the completion-data pins, beside memory pin edges and in the slot allocation's
