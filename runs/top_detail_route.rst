@@ -97,6 +97,23 @@ with 1,462 drivers left without parasitics. Its worst path ends at ``scan_out[22
 gate now takes out of functional timing, and it launches from a slice whose clock arrives about
 1.3 ns after the edge, since the top was balanced for other slice views.
 
+The power script ran on the same netlists with their extracted parasitics. Its first run stopped
+because its partial window (2,500 cycles) ran past the bench's partial measurement, now 1,280
+cycles; its second stopped in the top's power step, because the DMA flop pattern also matched
+the bus's repeaters (1,632 cells against 1,088). With both fixed, the top's power step was run
+again on the second run's activity files:
+
+=================== ========== ========== ==========
+level (mW, TT)      idle       partial    full load
+=================== ========== ========== ==========
+top                 15.68      38.97      56.60
+six slices          1.26       30.03      106.55
+standard cells      16.94      69.00      163.15
+=================== ========== ========== ==========
+
+Idle is 10.4% of full load (limit 15%) and partial load 42.3% (limit 40%). The DMA bus flops
+(2.17 mW) and the macros are left out, and 97% or more of each level's pins had activity.
+
 What was not done
 -----------------
 
