@@ -92,7 +92,7 @@ bumps were given as its sources (f2831b5):
 
 | check | result |
 |---|---|
-| lock, size, structure, design, placement, grid, equiv, macros, parasitics, corners, crossings, power, bench, coverage, exceptions, constrained, sdc, rtl, gatesim | pass |
+| lock, size, structure, design, placement, grid, equiv, macros, parasitics, corners, crossings, power, bench, coverage, mutants, exceptions, constrained, sdc, rtl, gatesim | pass |
 | ir | fail over the top's 35 M8 pin shapes (7.2%); with the bumps as sources VDD 0.84%, VSS 1.13%: pass |
 | slack | fail: setup -192.8 ps at SS func, hold -29.1 ps at FF, scan_out output setup -157.2 ps |
 | electrical | fail: 576 pins over the slew limit at SS |
@@ -100,6 +100,7 @@ bumps were given as its sources (f2831b5):
 | routing | fail: the 18,626 markers of the two-pass route, and shorts between west-edge pins |
 | drc, lvs | not run to the end (memory) |
 | levels | fail: the slice has no passing whole run |
+| goals | fail: the throughput goals (RTL of that worktree: 406,490 and 297,210 Mb/s; 406,487 and 389,284 at the freeze) |
 
 Every miss of both levels has its row in [signoff/pending](signoff/pending), with the project's own
 scripts that missed (four-state, flat timing). Neither run's `runs/signoff.csv` is committed,
