@@ -146,7 +146,8 @@ foreach net [$block getNets] {
 
 # scan chains, traced from each scan_in through buffers and inverters; the
 # next element of a chain is the one scan input that the net reaches through
-# such cells, or else a scan output port (a port register also drives its port)
+# such cells, or else a scan output port (a port register also drives its port).
+# A chain's last flop reaches its port through its output gate (an AND with scan_en).
 proc next_in_chain {net} {
   set found {}
   set ports {}
@@ -162,6 +163,8 @@ proc next_in_chain {net} {
       if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match scan_out_gate_* [$inst getName]] && [[$term getMTerm] getName] eq "A"} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
