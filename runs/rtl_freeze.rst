@@ -36,4 +36,7 @@ outline (1.6 to 1)                            251.262 x 157.680 um
 The top synthesizes to 37,537 logic cells, 47,533 in all (sign-off ``size``; the slices are not counted).
 
 The routed databases of both levels that the records describe so far are older than the
-freeze. The next full run starts from the frozen RTL.
+freeze. The next full run starts from the frozen RTL. Its slice was placed with the flow of
+400c37b (row ``slice, 80b7ea6``): -16.2 ps at SS (TNS -0.4 ns), hold +9.1 ps with ideal clocks,
+84,088 cells, 54.9%, global-placement overflow 0.10. Its clock tree was started and stopped
+unfinished.

@@ -46,6 +46,7 @@ top, d0258b5        placed       +5.0       0          +14.5    0.10     --     
 top, 69920cd        clock tree   -88.1      -5.8       +6.6     --       --     801.3 x 439.4 um, 71.4%
 top, 69920cd        global route -147.3     -19.0      -17.4    0        --     801.3 x 439.4 um, 71.5%
 top, 69920cd        routed       -192.8     -26.7      -29.1    --       18,626 801.3 x 439.4 um, 71.5%
+slice, 80b7ea6      placed       -16.2      -0.4       +9.1     0.10     --     251.3 x 157.7 um, 54.9%
 =================== ============ ========== ========== ======== ======== ====== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
