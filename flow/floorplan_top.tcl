@@ -113,10 +113,22 @@ set clock_channel [expr {$margin + ($columns / 2) * $column_pitch - $channel / 2
 place_pin -pin_name core_clk -layer M5 -location [list $clock_channel 0] -pin_size {0.024 0.084} \
   -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [get_ports {cpl_* rreq_*}] \
-  -region [format "left:%.3f-%.3f" $spine_low $spine_high]
-set_io_pin_constraint -pin_names [get_ports {desc_* pay_*}] \
-  -region [format "right:%.3f-%.3f" $spine_low $spine_high]
+# West and east bus pins on M4, two tracks apart and centred on the spine, so that
+# M6 there holds only the DMA bus. With pins on every M4 track and between the DMA
+# pins on M6, the router reached them through each other's end-of-line keep-out
+# and left shorts on M4 to M6 at both edges.
+set m4_pitch 0.048
+set m4_offset 0.012
+foreach {x patterns} [list 0 {cpl_* rreq_*} $width {desc_* pay_*}] {
+  set names [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
+  set first_track [expr {int(ceil(($spine_middle - [llength $names] * $m4_pitch - $m4_offset) / $m4_pitch))}]
+  foreach name $names {
+    set y [expr {$m4_offset + $first_track * $m4_pitch}]
+    place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.084 0.024} -force_to_die_boundary
+    incr first_track 2
+  }
+}
+
 set_io_pin_constraint -pin_names [get_ports {ahb_* scan_* test_mode fabric_clk core_rst_n fabric_rst_n}] \
   -region bottom:*
 
