@@ -24,6 +24,9 @@ SETUP_REPAIR_ITERATIONS := 300
 HOLD_MARGIN_PS := 10
 HOLD_CELLS := $(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_*)
 HOLD_BUFFER_PCT := 15
+# The routed top lost about 40 ps of hold from its tree (+6.6 ps) to its detailed
+# route (-29.1 ps), so its hold repair aims higher than the slice's.
+TOP_HOLD_MARGIN_PS := 30
 
 # routing
 # Clock nets route on M4 and up, where the tree's wire estimate (M5) holds:
@@ -40,9 +43,9 @@ GRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.05 M6 0.0
 # round's repair, -180.5 ps once its nets were rerouted).
 GRT_REPAIR_ROUNDS := 2
 # The slice's first detailed-route pass leaves about 91,000 violations and each
-# pass takes 30 to 45 minutes with 36 GB, so the route stops after three passes
+# pass takes 30 to 45 minutes with 36 GB, so the route stops after six passes
 # and the violations left are counted in the run record.
-DRT_ITERATIONS := 3
+DRT_ITERATIONS := 5
 # Timing and slew repair on the extracted routed database (9_eco), whose
 # detailed route of the changed nets goes on clearing the markers left.
 ECO_DRT_ITERATIONS := 12

@@ -158,11 +158,10 @@ report_clock_latency -scenes {ss ff} >> $out/reports/cts_clock.txt
 # Setup repair stops after a fixed number of moves, and hold repair at its buffer
 # budget without failing the stage.
 set before [llength [$block getInsts]]
-repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
+repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp -skip_gate_cloning
 
-# Setup repair clones clock gates, whose enables and test enables then run far
-# across the top. test_mode is held by case analysis, which repair_design passes
-# over, so it is lifted for this pass.
+# test_mode is held by case analysis, which repair_design passes over, so it is
+# lifted for this pass.
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -176,6 +175,20 @@ set hold_buffers [expr {[llength [$block getInsts]] - $hold_before}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# The tree builder copies gates whose registers lie far apart and names each copy
+# after the gate's path with a bare divider (clone_1_u_desc_steer/u_port_gate/u_icg).
+# Where the SPEF is read, such a name is taken for hierarchy and its parasitics
+# are lost, so the divider is escaped as in every other flat name.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string match clone* $name] && [string first "/" $name] >= 0 && [string first "\\/" $name] < 0} {
+    $object rename [string map {/ \\/} $name]
+    incr renamed
+  }
+}
+puts "clock tree: $renamed copied gate names escaped"
 estimate_parasitics -placement
 
 set gaps_ss [lmap pin $slice_names {slice_gap $pin ss}]
