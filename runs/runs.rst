@@ -47,6 +47,8 @@ top, 69920cd        clock tree   -88.1      -5.8       +6.6     --       --     
 top, 69920cd        global route -147.3     -19.0      -17.4    0        --     801.3 x 439.4 um, 71.5%
 top, 69920cd        routed       -192.8     -26.7      -29.1    --       18,626 801.3 x 439.4 um, 71.5%
 slice, 80b7ea6      placed       -16.2      -0.4       +9.1     0.10     --     251.3 x 157.7 um, 54.9%
+slice, 80b7ea6      clock tree   -34.4      -0.2       +7.9     --       --     251.3 x 157.7 um, 62.4%
+slice, 80b7ea6      global route +0.7       0.0        +9.7     0        --     251.3 x 157.7 um, 62.6%
 =================== ============ ========== ========== ======== ======== ====== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees

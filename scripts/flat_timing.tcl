@@ -57,14 +57,47 @@ for {set s 0} {$s < $::env(NUM_SLICES)} {incr s} {
 source $sdc
 set_propagated_clock [all_clocks]
 
-# Nets without parasitics would be timed as ideal wires.
+# Nets without parasitics would be timed as ideal wires. A driver whose net has
+# no load (an unread memory output bit) has nothing to time and is left out.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
-  set missing -1
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "$mode $corner: no count of unannotated drivers"
 }
+set missing 0
+set unloaded 0
+set file [open $::env(OUT)/unannotated_${mode}_$corner.txt w]
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    fail "$mode $corner: unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {$net ne ""} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads == 0} {
+    incr unloaded
+  } else {
+    incr missing
+    puts $file $name
+  }
+}
+close $file
+if {$missing + $unloaded != $unannotated} {
+  fail "$mode $corner: $unannotated unannotated drivers, $missing with loads and $unloaded without"
+}
+puts "unannotated drivers: $unannotated, of them $unloaded without a load"
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
