@@ -88,7 +88,9 @@ proc count_hops {order} {
   return $hops
 }
 
-# The pin on a flop's output net that leads to the chain's scan output.
+# The pin on a flop's output net that leads to the chain's scan output. A repair
+# buffer on the way may also drive functional loads, and moving its input would
+# move them with it, so such a buffer is passed and the pin below it taken.
 proc tail_consumer {net port} {
   set target "scan_out\[$port\]"
   foreach bterm [$net getBTerms] {
@@ -112,9 +114,17 @@ proc tail_consumer {net port} {
       continue
     }
     set output [[$inst getFirstOutput] getNet]
-    if {$output ne "NULL" && [tail_consumer $output $port] ne ""} {
+    if {$output eq "NULL"} {
+      continue
+    }
+    set below [tail_consumer $output $port]
+    if {$below eq ""} {
+      continue
+    }
+    if {[llength [$output getBTerms]] + [llength [$output getITerms]] == 2} {
       return $iterm
     }
+    return $below
   }
   return ""
 }
