@@ -165,12 +165,15 @@ module trf_slot_merge #(
 
   if (OUT_REGISTER) begin : g_register
     logic data_clk;
+    logic landing_valid;
+
+    assign landing_valid = arrive_claim ? arrive_valid : chain_valid;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid <= 1'b0;
       end else begin
-        out_valid <= arrive_claim ? arrive_valid : chain_valid;
+        out_valid <= landing_valid;
       end
     end
 
@@ -181,8 +184,13 @@ module trf_slot_merge #(
       .gclk      (data_clk)
     );
 
+    // A claimed slot often lands empty, when the slice had no beat for its window. The register
+    // then keeps its beat, because the stale output of that slice would otherwise run down the
+    // spine in every such cycle.
     always_ff @(posedge data_clk) begin
-      out_data <= arrive_data;
+      if (landing_valid) begin
+        out_data <= arrive_data;
+      end
     end
   end else begin : g_through
     logic unused;
