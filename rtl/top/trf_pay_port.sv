@@ -37,6 +37,7 @@ module trf_pay_port
   localparam int STOP_LEVEL = 2;
 
   logic                 port_free;
+  logic                 push_possible;
   logic                 bypass;
   logic                 push;
   logic                 pop;
@@ -56,20 +57,25 @@ module trf_pay_port
   assign load = pop || bypass;
   assign port_valid_next = port_free ? load : pay_valid;
 
+  // A beat can only go into the queue in a cycle that starts with the port register full or the
+  // queue not empty, so the entries stay stopped while beats pass straight to the port.
+  assign push_possible = port_valid_next || (count_next != '0);
+
   trf_slot_fifo #(
     .WIDTH (PAY_BUS_W),
     .DEPTH (DEPTH)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .in_loading (in_loading),
-    .push       (push),
-    .push_data  (in_data),
-    .pop        (pop),
-    .empty      (empty),
-    .count_next (count_next),
-    .head       (head)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .in_loading    (in_loading),
+    .push_possible (push_possible),
+    .push          (push),
+    .push_data     (in_data),
+    .pop           (pop),
+    .empty         (empty),
+    .count_next    (count_next),
+    .head          (head)
   );
 
   always_ff @(posedge clk) begin

@@ -52,16 +52,17 @@ module trf_rreq_port
     .WIDTH (RREQ_BUS_W),
     .DEPTH (DEPTH)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .in_loading (in_loading),
-    .push       (in_valid),
-    .push_data  (in_data),
-    .pop        (take_tag),
-    .empty      (empty),
-    .count_next (count_next),
-    .head       (head)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .in_loading    (in_loading),
+    .push_possible (1'b1),
+    .push          (in_valid),
+    .push_data     (in_data),
+    .pop           (take_tag),
+    .empty         (empty),
+    .count_next    (count_next),
+    .head          (head)
   );
 
   // tag assignment

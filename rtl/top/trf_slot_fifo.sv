@@ -1,5 +1,6 @@
 // Queue at the end of a slot chain. Each entry has its own clock gate, which is opened one
-// cycle ahead from the chain's loading flag and the write pointer.
+// cycle ahead from the chain's loading flag and the write pointer, while the owner says that a
+// beat may be pushed in the next cycle.
 module trf_slot_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8,
@@ -10,6 +11,7 @@ module trf_slot_fifo #(
   input  logic               rst_n,
   input  logic               test_mode,
   input  logic               in_loading,
+  input  logic               push_possible,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -48,7 +50,7 @@ module trf_slot_fifo #(
       end
       count <= count_next;
       for (int i = 0; i < DEPTH; i++) begin
-        write_enable[i] <= in_loading && (write_ptr_next == PTR_W'(i));
+        write_enable[i] <= in_loading && push_possible && (write_ptr_next == PTR_W'(i));
       end
     end
   end
@@ -73,6 +75,7 @@ module trf_slot_fifo #(
   always_ff @(posedge clk) begin
     if (rst_n && reset_cycles == 3'd4) begin
       assert (!push || pop || count != COUNT_W'(DEPTH));
+      assert (!push || write_enable[write_ptr]);
     end
   end
 `endif
