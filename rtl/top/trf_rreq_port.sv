@@ -16,6 +16,7 @@ module trf_rreq_port
   input  logic [RREQ_BUS_W-1:0] in_data,
   output logic                  stop,
   output logic                  pending,
+  output logic                  waiting_next,
 
   input  logic                  tag_available,
   input  logic [7:0]            tag,
@@ -47,6 +48,8 @@ module trf_rreq_port
   logic [95:0]           skid_data;
   logic                  out_free;
   logic                  take_tag;
+  logic                  data_enable;
+  logic                  data_clk;
 
   trf_slot_fifo #(
     .WIDTH (RREQ_BUS_W),
@@ -81,7 +84,27 @@ module trf_rreq_port
     end
   end
 
+  // The grant, buffer and port data registers load only from a request at the queue head or in
+  // the buffer, so their clock runs only while the queue holds a request or one waits in the
+  // buffer.
+  assign waiting_next = count_next != '0;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_enable <= 1'b0;
+    end else begin
+      data_enable <= waiting_next || !empty || skid_valid;
+    end
+  end
+
+  trf_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (data_enable),
+    .test_mode (test_mode),
+    .gclk      (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (take_tag) begin
       grant_slice <= take_slice;
       grant_tag <= tag;
@@ -103,7 +126,7 @@ module trf_rreq_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (out_free) begin
       if (skid_valid) begin
         rreq_data <= skid_data;
@@ -116,5 +139,29 @@ module trf_rreq_port
   end
 
   assign pending = !empty || rreq_valid;
+
+`ifndef SYNTHESIS
+  // Every load of the gated registers falls in a cycle with the gate open. The check waits for
+  // a reset of four cycles, since a random start can pass a short false pulse.
+  logic [2:0] reset_cycles;
+
+  initial begin
+    reset_cycles = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : reset_cycles + 1'b1;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles == 3'd4) begin
+      assert (!(take_tag || skid_valid) || data_enable);
+    end
+  end
+`endif
 
 endmodule

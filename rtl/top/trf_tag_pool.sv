@@ -7,7 +7,8 @@
 // The read-request port decides a take from its own queue state and this pool's registers, and
 // so does the pool, from the same terms, so that the decision crosses the spine only once in
 // either direction. The next bitmap and the next lowest tag are found both with and without the
-// take, and the take only selects between them.
+// take, and the take only selects between them. The slice map is clocked only while the port's
+// queue holds a request, and the bitmaps only then or while a tag comes back.
 module trf_tag_pool #(
   parameter int NUM_SLICES = trf_pkg::NUM_SLICES
 ) (
@@ -17,10 +18,12 @@ module trf_tag_pool #(
   input  logic                  test_mode,
 
   input  logic                  want,
+  input  logic                  waiting_next,
   input  logic [2:0]            take_slice,
   output logic                  tag_available,
   output logic [7:0]            tag,
 
+  input  logic                  return_coming,
   input  logic [NUM_SLICES-1:0] return_valid,
   input  logic [7:0]            return_tag [NUM_SLICES],
 
@@ -52,6 +55,10 @@ module trf_tag_pool #(
   logic [15:0]           quarantine_count;
   logic                  quarantine_running;
   logic                  quarantine_clk;
+  logic                  owner_enable;
+  logic                  owner_clk;
+  logic                  map_enable;
+  logic                  map_clk;
 
   function automatic logic [4:0] first16(input logic [15:0] bits);
     logic [4:0] result;
@@ -80,6 +87,33 @@ module trf_tag_pool #(
 
   assign take = want && tag_available && quarantine_done;
 
+  // Gates of the slice map and the bitmaps. A take needs a request at the queue head, and a tag
+  // that a slice returns reaches the returned bitmap two cycles later and leaves it one cycle after
+  // that, so both enables are known a cycle ahead.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_enable <= 1'b0;
+      map_enable <= 1'b1;
+    end else begin
+      owner_enable <= waiting_next;
+      map_enable <= waiting_next || return_coming || (|return_valid);
+    end
+  end
+
+  trf_clock_gate u_owner_gate (
+    .clk       (clk),
+    .enable    (owner_enable),
+    .test_mode (test_mode),
+    .gclk      (owner_clk)
+  );
+
+  trf_clock_gate u_map_gate (
+    .clk       (clk),
+    .enable    (map_enable),
+    .test_mode (test_mode),
+    .gclk      (map_clk)
+  );
+
   // Returns register. The returned tags are decoded into a bitmap ahead of the register, which
   // keeps the decode out of the cycle that finds the next free tag.
   always_comb begin
@@ -94,9 +128,15 @@ module trf_tag_pool #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       back_valid <= '0;
-      returned <= '0;
     end else begin
       back_valid <= return_valid;
+    end
+  end
+
+  always_ff @(posedge map_clk) begin
+    if (!rst_n) begin
+      returned <= '0;
+    end else begin
       returned <= return_map;
     end
   end
@@ -121,15 +161,21 @@ module trf_tag_pool #(
   assign in_use_kept = tags_in_use - 9'(back_count);
   assign in_use_next = take ? in_use_kept + 1'b1 : in_use_kept;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge map_clk) begin
     if (!rst_n) begin
       free <= '1;
+    end else begin
+      free <= take ? free_taken : free_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       tag_available <= 1'b0;
       tag <= '0;
       tags_in_use <= '0;
       tags_active <= 1'b0;
     end else begin
-      free <= take ? free_taken : free_kept;
       tag_available <= take ? taken_found : kept_found;
       tag <= take ? taken_tag : kept_tag;
       tags_in_use <= in_use_next;
@@ -138,7 +184,7 @@ module trf_tag_pool #(
   end
 
   // tag to slice map
-  always_ff @(posedge clk) begin
+  always_ff @(posedge owner_clk) begin
     if (take) begin
       owner[tag] <= take_slice;
     end
@@ -173,5 +219,32 @@ module trf_tag_pool #(
       quarantine_done <= quarantine_count >= quarantine;
     end
   end
+
+`ifndef SYNTHESIS
+  // Every change of the gated registers falls in a cycle with its gate open, and the returned
+  // bitmap is clear whenever no return was registered. The checks wait for a reset of four
+  // cycles, since a random start can pass a short false pulse.
+  logic [2:0] reset_cycles;
+
+  initial begin
+    reset_cycles = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : reset_cycles + 1'b1;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles == 3'd4) begin
+      assert (!take || owner_enable);
+      assert (!(take || (|return_valid) || (|back_valid)) || map_enable);
+      assert ((returned != '0) == (back_valid != '0));
+    end
+  end
+`endif
 
 endmodule

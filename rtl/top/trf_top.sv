@@ -150,6 +150,7 @@ module trf_top #(
 
   // tags and grants
   logic                  want_tag;
+  logic                  request_waiting_next;
   logic [2:0]            take_slice;
   logic                  tag_available;
   logic [7:0]            free_tag;
@@ -159,6 +160,7 @@ module trf_top #(
   logic                  grant_valid;
   logic [2:0]            grant_slice;
   logic [7:0]            grant_tag;
+  logic                  return_coming;
   logic [NUM_SLICES-1:0] return_valid;
   logic [7:0]            return_tag [NUM_SLICES];
 
@@ -463,6 +465,7 @@ module trf_top #(
     .in_data         (rreq_chain_data[0]),
     .stop            (rreq_stop),
     .pending         (rreq_pending),
+    .waiting_next    (request_waiting_next),
     .tag_available   (tag_available),
     .tag             (free_tag),
     .quarantine_done (quarantine_done),
@@ -477,6 +480,8 @@ module trf_top #(
   );
 
   // tag pool
+  assign return_coming = |s_tagfree_valid;
+
   trf_tag_pool #(
     .NUM_SLICES (NUM_SLICES)
   ) u_tag_pool (
@@ -485,9 +490,11 @@ module trf_top #(
     .rst_n           (tag_pool_rst_n),
     .test_mode       (test_mode),
     .want            (want_tag),
+    .waiting_next    (request_waiting_next),
     .take_slice      (take_slice),
     .tag_available   (tag_available),
     .tag             (free_tag),
+    .return_coming   (return_coming),
     .return_valid    (return_valid),
     .return_tag      (return_tag),
     .lookup_tag      (lookup_tag),
