@@ -420,8 +420,9 @@ row when *s* is even and in the south row when it is odd.
        and a count in ``MIN_REFUSED``. The read data and the error are held while the acknowledge
        is high, and the acknowledge passes a two-flop synchronizer back to the slave.
    * - clock gates
-     - One gate per slice at its branch of the trunk, and one for each of the completion, payload,
-       request and descriptor pipelines (see Power and clock gating).
+     - One gate per slice at its branch of the trunk, one for each of the completion, payload,
+       request and descriptor pipelines, and gates for the tag pool's slice map and bitmaps (see
+       Power and clock gating).
    * - resets
      - A synchronizer for each reset in its domain, a second one for the core reset in the
        fabric domain, and a registered reset ``rst_n`` for each slice.
@@ -678,6 +679,16 @@ end early at a gate whose clock arrives early. The top gates its completion, pay
 descriptor pipelines by their valids, again from flops one cycle early, and does not gate the DMA
 bus. In idle (no descriptors, DMA bus full) only the descriptor steering, the register interface,
 the clock trunk and the DMA bus may clock. The gates' test enable is ``test_mode``.
+
+At partial load two slices are busy and the top's control clock runs in every cycle. The wide
+registers behind it therefore carry their own gates. The tag pool's slice map is clocked only while the
+read-request queue holds a request, and its free and returned bitmaps also from a slice's
+``tagfree_valid`` until the returned bitmap is clear again. The read-request port's grant, buffer
+and port data registers are clocked only while a request waits. A merge stage claims a slot for a
+busy slice whether or not the slice has a beat for it. On an empty landing the stage's data register
+keeps its old beat instead of taking the stale output of that slice. The payload port's queue
+entries are clocked only when the port register is full or the queue is not empty, since otherwise
+every beat passes straight into the port register.
 
 Both power ratios compare standard-cell power at the typical corner on the routed netlists, with the
 activity of the bench's ``test=workload``, ``test=partial`` and ``test=idle`` runs. Both leave out
