@@ -49,6 +49,7 @@ top, 69920cd        routed       -192.8     -26.7      -29.1    --       18,626 
 slice, 80b7ea6      placed       -16.2      -0.4       +9.1     0.10     --     251.3 x 157.7 um, 54.9%
 slice, 80b7ea6      clock tree   -34.4      -0.2       +7.9     --       --     251.3 x 157.7 um, 62.4%
 slice, 80b7ea6      global route +0.7       0.0        +9.7     0        --     251.3 x 157.7 um, 62.6%
+slice, 80b7ea6      routed       -120.9     -5.4       -6.0     --       3,110  251.3 x 157.7 um, 62.6%
 =================== ============ ========== ========== ======== ======== ====== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
@@ -79,7 +80,8 @@ The top rows of d0258b5 and 69920cd have the south pins at the channel mouths an
 the pin grid (``top_route.rst``). Their global route has no overflow; its worst setup paths all
 start at ports, whose registers sit apart from the mean clock arrival.
 
-Records: ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
+Records: ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
+found there), ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.
 Cell counts are in ``synth_counts.rst``.

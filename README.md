@@ -19,17 +19,22 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. Full-size RTL at both levels, the testbench, the protocol
-models, constraints by mode and the flow through placement are in place, and the RTL is frozen
-at 80b7ea6 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Both levels have been taken through
-detailed routing, fill, extraction and stream once, and both have had the sign-off command run
-on them, but not on one consistent design: the routed slice is of the RTL of 1b8f5da, and the
-routed top was built around stand-in views of an earlier slice, so the two do not fit (see
-[runs/top_detail_route.rst](runs/top_detail_route.rst)). Neither detailed route converged
-(18,494 and 18,626 router markers). The next full run builds both levels from the frozen RTL.
+models, constraints by mode and the flow to GDS are in place, and the RTL is frozen at 80b7ea6
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), with one change since for a report's reason: the
+top's registers that carry no data at partial load stop (624a2fe, from the power script's
+partial-load ratio). The frozen RTL's slice has been routed with the current flow
+([runs/slice_frozen_route.rst](runs/slice_frozen_route.rst)): global route met timing with no
+overflow, and the detailed route left 3,110 markers after six passes, with -120.9 ps of setup at
+SS after extraction. Its sign-off run found a fault of the tree stage, which had moved two
+functional pins with the end of a scan chain; the fault is fixed (e7177b4) and the slice is being
+routed again from its tree. The top has not yet been built around this slice, so no routed top
+of the frozen RTL exists, and the sign-off figures of the top below are those of the trial top
+of 69920cd ([runs/top_detail_route.rst](runs/top_detail_route.rst)).
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
-`slice, two rounds` ([runs/slice_routing.rst](runs/slice_routing.rst)): RTL of 1b8f5da, flow of
-cf6be9e with the fill change of 009afb3. The routed top is `top, 69920cd`
+`slice, 80b7ea6` (routed row, flow of 66c6d16, before the chain fix) unless a row names
+`slice, two rounds` ([runs/slice_routing.rst](runs/slice_routing.rst)), the earlier slice of
+1b8f5da. The routed top is `top, 69920cd`
 ([runs/top_route.rst](runs/top_route.rst), [runs/top_detail_route.rst](runs/top_detail_route.rst)),
 placed and routed around views of the slice's first clock tree. Bench figures are from the
 sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode with 5% OCV and
@@ -39,29 +44,29 @@ sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode 
 |---|---|---|---|
 | payload at full load, `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (fea0497) | missed, 0.8% short |
 | line rate on two slices, `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 389,284 (fea0497) | missed, 5.0% short |
-| head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`); 12 in the misaligned-entry case and 14 with a parked QP (fea0497) | met in the bench's cases |
+| head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`); 12 in the misaligned-entry case and 14 with a parked QP (fea0497); 25 for a QP not yet entered whose two reads return back to back (a bench case outside the frozen RTL's bench, see Open) | missed in one case |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s | measured |
 | bench run time | 40 s | 33.1 s (top), 36.3 s (slice) on a quiet machine (fea0497); 40 to 48 s in the CI replicas of 7fcb7bc and 400c37b, where the flow runs beside it | met only when the machine is quiet |
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
 | top placed WNS, SS func (trial target) | -62 ps | +11.4 ps, TNS 0 (`top, DMA repeated`) | met at placement |
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 65,844 (80b7ea6, synthesis of 798ac55) | met |
-| top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 (80b7ea6, synthesis of 798ac55) | met |
+| top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 (80b7ea6, synthesis of 798ac55); about 1,850 more with the gates of 624a2fe (49,380 against 47,539 cells in all, an estimate from its own synthesis) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
-| slice utilization | 54% | 54.4% placed, 59.0% routed (`slice, two rounds`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
+| slice utilization | 54% | 54.9% placed, 62.6% routed (`slice, 80b7ea6`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
 | top channels and margins | at most 12 um | channels 11.880 um, margins 11.952 um (routed `top, 69920cd`) | met |
 | scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 | met |
-| SLVT share | at most 35% | 2.9% slice routed, 1.4% top routed | met |
+| SLVT share | at most 35% | 2.1% slice routed (`slice, 80b7ea6`), 1.4% top routed | met |
 | idle power, share of full load | at most 15% | 10.4% (routed top of 69920cd with the routed slice of 1b8f5da; 16.9 of 163.1 mW) | met on the trial design |
-| partial-load power, share of full load | at most 40% | 42.3% (same netlists; 69.0 of 163.1 mW, of which the top 39.0) | missed |
+| partial-load power, share of full load | at most 40% | 42.3% (same netlists; 69.0 of 163.1 mW, of which the top 39.0); 37.9% estimated for 624a2fe from bench toggles on that split ([runs/top_partial_power.rst](runs/top_partial_power.rst)), not a routed run | missed where measured |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 0.84%, VSS 1.13% (routed `top, 69920cd`) | met on the trial top |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.74%, VSS 0.53% (routed `slice, two rounds`) | met |
 | four-state run, control outputs known after reset | none unknown | pass on the synthesized netlists; fails on the routed ones (`scan_out`), see Open | missed |
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (fea0497) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow (`slice, two rounds`) | met at global route |
-| slice routed, extracted, SS / hold at FF | 0 | -219.7 ps, TNS -16.3 ns / +0.3 ps (`slice, two rounds`) | setup missed |
-| slice detailed route | no marker | 18,494 router markers after four passes (`slice, two rounds`) | missed |
+| slice global route, M2 to M6 | no overflow | 0 overflow, +0.7 ps at SS, hold +9.7 ps (`slice, 80b7ea6`) | met at global route |
+| slice routed, extracted, SS / hold at FF | 0 | -120.9 ps, TNS -5.4 ns / -6.0 ps (`slice, 80b7ea6`) | missed |
+| slice detailed route | no marker | 3,110 router markers after six passes (`slice, 80b7ea6`; 18,494 after four in `slice, two rounds`) | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow (`top, 69920cd`) | met at global route |
 | top routed, extracted, SS / hold at FF | 0 | -192.8 ps, TNS -26.7 ns / -29.1 ps (`top, 69920cd`) | missed |
 | top detailed route | no marker | 18,626 router markers after two passes (`top, 69920cd`) | missed |
@@ -120,39 +125,50 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
 ## Open
 
 * The two throughput goals are missed (406,487 and 389,284 Mb/s against 409,600). In the
-  two-slice run about 94 of the 124 idle port cycles come from the drain's change of QP, which
-  leaves the reorder buffer idle for three cycles (leave, row read, capture). A third row
-  register in the QP list that fetches the next QP's row early would remove them. In the full
-  load run 15 to 17 of 2,500 port cycles go to slices with no beat ready, and closing that needs
-  a slice output of its queued beats, an interface change.
-* Latency: the bench's cases meet 18 cycles. A QP that the drain has not entered and whose two
-  reads arrive back to back should take about 25 cycles by the drain's mechanism (not measured
-  in the bench); whether the QP's own second read counts as contention is not decided.
+  two-slice run all 124 idle port cycles were slots offered to a slice with no beat ready: 89
+  two cycles after the drain changed QP, 33 after a cycle in which that slice's reorder buffer
+  was written. A trial outside the frozen RTL (a third row register in the QP list that reads
+  the next QP's row and head slot ahead, so a change of QP idles one cycle) reached 394,608 Mb/s
+  on two slices over ten seeds (389,169 before), with the slice at 70,730 cells; it is not
+  merged. In the full-load run the idle cycles go to slices whose drain has no filled slot, and
+  closing that needs a slice output of its queued beats, an interface change.
+* Latency: a bench case written from the specification, for a QP that the drain has not entered
+  and whose two reads return back to back (16 beats in 16 cycles), measures 25 cycles on the
+  frozen RTL (24 in the east slices) against 18. The QP's own second read is not contention in
+  the specification's sense: its beats are the QP's own later payload, and no other QP, slice or
+  port competes. The case and a fix (the last two beats written into a parked QP's head slots
+  kept in two 512-bit registers, 13 cycles) exist outside the frozen RTL; with the throughput
+  change above the slice came to 75,282 cells and its mutant score to 25 of 30 against 26, so
+  neither is merged yet, and the frozen bench does not contain the case.
 * The partial-load ratio misses: 42.3% against 40% on the routed trial netlists, where the top
-  itself draws 39.0 mW at a quarter of line rate against 56.6 mW at full load (the idle ratio,
-  10.4%, passes). The top's share at partial load is what to read next: its spine pipelines and
-  clock trunk run whenever two slices are busy.
-* Detailed routing does not converge in the passes that fit a session: the slice needs about
-  40 GB and 30 to 40 minutes a pass, the top 19 GB and 31 to 40 minutes. The slice's markers
-  cluster behind the completion-data pins, beside memory pin edges and in the slot allocation's
-  channel. The ECO stage (`flow/eco.tcl`) repaired the routed slice on extracted parasitics
-  (592 slew violations, 513 buffers, 1,671 cells changed, 3,844 nets to route again) but its
-  detailed route has not run for memory, so it is not in the chain.
-* The routed slice misses setup by 219.7 ps and has 302 clock pins over 60 ps at TT: the slot
-  allocation's word gates drive flops up to 170 um apart, on both sides of a memory, and their
-  leaf nets ran on M2 and M3 round the banks. Since 7fcb7bc the tree stage copies each word gate
-  for each group of its flops on one side of a memory within 60 um, the pins are spread evenly
-  along the south edge and half of each reorder-buffer channel is kept free in global placement.
-  At global route of the 1b8f5da netlist ([runs/slice_clock_slew_and_hot_spots.rst](runs/slice_clock_slew_and_hot_spots.rst))
-  that gave +7.4 ps at SS, +10.0 ps of hold, no register clock pin over 60 ps (601 before) and
-  M3 and M4 usage of 52% and 49% (58% before), for 97,640 cells and 62.5% utilization. The
-  leaf buffers' inputs and two memory clock pins are still over 60 ps at SS (worst 115 ps), and
-  no detailed route has been run on it. The slice's pins moved, so the top needs a new run.
+  itself drew 39.0 mW at a quarter of line rate against 56.6 mW at full load (the idle ratio,
+  10.4%, passes). By unit, about 13 mW of the top is the DMA bus at every load, and the payload
+  merge's first stage swapped stale beats down the spine. 624a2fe stops those registers, the
+  payload queue and 1,475 control flops when idle; its estimate is 37.9%, and its new enable
+  paths (`pay_valid` into 532 merge multiplexers, every slice's `tagfree_valid` into the west
+  end) have not been timed in a layout.
+* Detailed routing does not converge in the passes that fit a session: the frozen slice left
+  3,110 markers after six passes (129 minutes, 39.9 GB), the trial top 18,626 after two (19 GB).
+  The ECO stage (`flow/eco.tcl`) took the routed frozen slice from -120.9 to -33.5 ps at SS
+  (6 endpoints) with hold at +10.0 ps, but its detailed route re-routes the whole slice and was
+  stopped, so it is not in the chain.
+* The routed slice's sign-off run failed `equiv` and `rtl` on two pins that the tree stage had
+  moved with the end of a scan chain (fixed in e7177b4, slice being routed again), and its
+  `power` and `ir` checks stopped when the disk filled.
+* The routed frozen slice misses setup by 120.9 ps on wire: after the detailed route, small
+  cells drive 44 to 54 fF with about 200 ps of slew on the worst path, from the QP list's
+  `drain_capture` through the slot allocation to the drain. It has 84 clock pins over 60 ps at
+  SS (the limit is at TT). The word-gate copies and the spread pins of 7fcb7bc are in it.
 * The routed top misses setup by 192.8 ps (the completion steering's tag lookup through the tag
   pool, launched behind 21 delay buffers that hold the top's registers back to the slices' early
   arrival) and hold by 29.1 ps, and its payload queue's port registers sit 108.6 ps off the mean
-  clock arrival. 69 nets of clock gates cloned by setup repair have a flat name with the
-  hierarchy divider and lose their parasitics where the SPEF is read.
+  clock arrival. The 21 delay buffers are the tree builder's own: it takes each clock gate for a
+  macro and holds the register tree back to the gated trees. A trial that removed them and
+  levelled the tree from arrivals (outside main) met 28 ps between groups at SS but spread 94 ps
+  at FF, with hold at -59.5 ps after repair, so it is not merged. Since 9ef40b4 copied gates get
+  an escaped divider, which their parasitics had lost, and the top's hold repair aims at 30 ps;
+  since b2634e5 the west and east bus pins sit on M4 two tracks apart. None of these has been
+  through a routed top yet.
 * The top's `drc` check needs more than 36 GB and must run with the machine to itself.
 * The slice abstract blocks M1 to M6 over the slice, and the global router then gives M7 no
   capacity there either, so the top's signals go round the slices, not over them on M7.
