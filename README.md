@@ -73,21 +73,25 @@ sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode 
 
 ## Sign-off runs
 
-`signoff run signoff/trf_slice.toml --record` ran whole on the routed slice (run `slice, two
-rounds`, in a worktree of cf6be9e with 009afb3, RTL of 1b8f5da), in both modes. The verdict is
-SIGNOFF FAIL, with 20 checks passed:
+`signoff run signoff/trf_slice.toml` ran whole on the routed frozen slice (run `slice, 80b7ea6`,
+flow of 66c6d16, before the chain fix), in both modes, with 4 cores in 64 minutes. The verdict
+is SIGNOFF FAIL, with 16 checks passed. Its figures are not recorded in `runs/signoff.csv`,
+since the slice is being routed again with the fix:
 
 | check | result |
 |---|---|
-| lock, design, size, structure, placement, grid, macros, crossings, equiv, bench, coverage, mutants, gatesim, parasitics, corners, constrained, exceptions, sdc, power (33.9 mW at the workload), ir | pass |
-| antenna, rebuilt, frozen, levels, goals, faults, record | not applicable (record: figures written, not compared) |
-| slack | fail: setup -219.7 ps at SS func, 455 of 44,958 endpoints; hold passes |
-| electrical | fail: 3,097 pins over the slew limit at SS, 2 over capacitance |
-| clocks | fail: 302 clock pins over the 60 ps slew limit at TT |
-| drc | fail: rule violations of the unfinished route (M4 spacing and bends among others) |
-| routing | fail: the router's checker finds the route's markers (cut shorts on V2 to V4, M4 spacing) |
-| lvs | fail: 715 shorts left by the route |
-| rtl | fail: 454 flops without an RTL register of the same name once they were scan flops; fixed in synthesis since, see [runs/slice_rtl_check.rst](runs/slice_rtl_check.rst) |
+| lock, placement, size, structure, design, grid, crossings, parasitics, corners, bench, coverage, macros, exceptions, constrained, sdc, mutants | pass |
+| clocks | pass (no clock pin over 60 ps at TT); the check fails only on its pending row, now removed |
+| equiv, rtl, gatesim | fail: two pins moved by the tree stage's scan restitch (8 realigner registers and a memory input; every gate-level bench run fails on payload bit 202); fixed in e7177b4 |
+| slack | fail: setup -120.9 ps at SS func (246 of 46,377 endpoints), hold -6.0 ps at FF (9) |
+| electrical | fail: 1,365 pins over the slew limit at SS, 394 at TT, 549 at FF |
+| drc | fail: M4 bends and spacing, M5 and M6 spacing, V3 width, V4 and V5 spacing, in the 84 of 416 windows drawn |
+| routing, lvs | fail: the router's 3,110 markers; 203 shorts |
+| power, ir | not completed: the bench build stopped when the disk filled |
+
+The earlier whole run on the slice of 1b8f5da (run `slice, two rounds`) had 20 checks passing,
+failing slack (-219.7 ps), electrical (3,097 pins), clocks (302 pins), drc, routing, lvs (715
+shorts) and rtl (flop names, fixed in synthesis since).
 
 `signoff run signoff/trf_top.toml` ran on the routed top (run `top, 69920cd`, in its worktree at
 5c3fc67) in both modes. The whole run was stopped for memory in its `drc` check, which had
