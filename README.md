@@ -50,7 +50,7 @@ sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode 
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
 | top placed WNS, SS func (trial target) | -62 ps | +11.4 ps, TNS 0 (`top, DMA repeated`) | met at placement |
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 65,844 (80b7ea6, synthesis of 798ac55) | met |
-| top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 (80b7ea6, synthesis of 798ac55); about 1,850 more with the gates of 624a2fe (49,380 against 47,539 cells in all, an estimate from its own synthesis) | met |
+| top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
 | slice utilization | 54% | 54.9% placed, 62.6% routed (`slice, 80b7ea6`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
 | top channels and margins | at most 12 um | channels 11.880 um, margins 11.952 um (routed `top, 69920cd`) | met |
