@@ -209,7 +209,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, global and detailed routing, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session) of one level; each level has been run through them by stage scripts, not yet as one `make` |
+| `make slice-final`, `make top-final` | clock tree, global and detailed routing, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session) of one level; the frozen slice has been built by `make slice-final`, the top only by stage scripts so far |
 | `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (about eight minutes and 10 GB a pair) |
 | `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
