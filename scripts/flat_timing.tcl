@@ -74,13 +74,13 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
     fail "$mode $corner: unannotated driver $name not found"
   }
-  set net [get_nets -quiet -of_objects $pin]
   set loads 0
   if {$net ne ""} {
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
