@@ -80,7 +80,8 @@ The top rows of d0258b5 and 69920cd have the south pins at the channel mouths an
 the pin grid (``top_route.rst``). Their global route has no overflow; its worst setup paths all
 start at ports, whose registers sit apart from the mean clock arrival.
 
-Records: ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
+Records: ``top_clock_levels.rst`` and ``top_clock_corners.rst`` (two trials of the top's tree, not
+in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
 found there), ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
 ``top_first_placement.rst``, ``top_test_mode_net.rst`` and ``placement.rst``.

@@ -168,8 +168,14 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
   arrival) and hold by 29.1 ps, and its payload queue's port registers sit 108.6 ps off the mean
   clock arrival. The 21 delay buffers are the tree builder's own: it takes each clock gate for a
   macro and holds the register tree back to the gated trees. A trial that removed them and
-  levelled the tree from arrivals (outside main) met 28 ps between groups at SS but spread 94 ps
-  at FF, with hold at -59.5 ps after repair, so it is not merged. Since 9ef40b4 copied gates get
+  levelled the tree from arrivals met 28 ps between groups at SS but spread 94 ps at FF, with
+  hold at -59.5 ps after repair ([runs/top_clock_levels.rst](runs/top_clock_levels.rst)). A
+  second trial matched its delay chains at both corners: groups within 33 and 38 ps and every
+  port register within 62.5 ps of the mean at the tree stage, but hold repair stopped at
+  -44.5 ps and setup was -115.5 ps, since each top clock gate drives a tree across the die and
+  the ungated tree is held back about 570 ps to the gated ones
+  ([runs/top_clock_corners.rst](runs/top_clock_corners.rst)). Neither is merged; a gate copy per
+  region, as in the slice, is the next step. Since 9ef40b4 copied gates get
   an escaped divider, which their parasitics had lost, and the top's hold repair aims at 30 ps;
   since b2634e5 the west and east bus pins sit on M4 two tracks apart. None of these has been
   through a routed top yet.
