@@ -142,8 +142,10 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
   the specification's sense: its beats are the QP's own later payload, and no other QP, slice or
   port competes. The case and a fix (the last two beats written into a parked QP's head slots
   kept in two 512-bit registers, 13 cycles) exist outside the frozen RTL; with the throughput
-  change above the slice came to 75,282 cells and its mutant score to 25 of 30 against 26, so
-  neither is merged yet, and the frozen bench does not contain the case.
+  change above the slice comes to 75,282 cells (78,000 allowed), its mutants pass (26 of 30 and
+  19 of 20 with a further bench case), and the pipeline model with the new registers has not
+  finished within its time limit (12.7 million states). Neither change is merged yet, since the
+  slice is being routed from the frozen RTL, and the frozen bench does not contain the case.
 * The partial-load ratio misses: 42.3% against 40% on the routed trial netlists, where the top
   itself drew 39.0 mW at a quarter of line rate against 56.6 mW at full load (the idle ratio,
   10.4%, passes). By unit, about 13 mW of the top is the DMA bus at every load, and the payload
