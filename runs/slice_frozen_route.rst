@@ -102,3 +102,6 @@ cells and resized 20, ending at -33.5 ps with 6 endpoints (TNS -48 ps), and hold
 Its incremental global route took a few minutes this time. Its detailed route worked through
 the whole slice again (23 GB at a tenth of its first pass) and was stopped there, since the
 netlist carried the chain fault.
+
+The layout picture ``trf_slice_routed.png`` is of this route (``scripts/layout_png.py`` on its
+final DEF). It replaces the picture of the slice of 1b8f5da.

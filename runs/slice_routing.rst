@@ -93,7 +93,7 @@ The stages ran by their scripts in a worktree of cf6be9e with the fill change of
 (flow settings and scripts otherwise as committed there), on the RTL of 1b8f5da. Every
 stage's settings sit in ``flow/backend.mk``, which every stage after placement stamps, so a
 change of the fill cells alone would rerun the clock tree: the finish and stream were started
-by hand with the Makefile's environment. Layout picture: ``trf_slice_routed.png``.
+by hand with the Makefile's environment. Its layout picture has since been replaced by that of ``slice_frozen_route.rst``.
 
 Since 0dc0f24 each stage's stamp holds the values of the settings that it reads, not the whole
 of ``flow/backend.mk``.

@@ -9,7 +9,7 @@ carries the NIC's 544-bit receive DMA bus.
 
 ![placed top level](runs/trf_top_place.png)
 
-![routed and filled slice](runs/trf_slice_routed.png)
+![routed and filled slice, run `slice, 80b7ea6` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
