@@ -40,3 +40,18 @@ freeze. The next full run starts from the frozen RTL. Its slice was placed with 
 400c37b (row ``slice, 80b7ea6``): -16.2 ps at SS (TNS -0.4 ns), hold +9.1 ps with ideal clocks,
 84,088 cells, 54.9%, global-placement overflow 0.10. Its clock tree was started and stopped
 unfinished.
+
+Changes after freeze
+--------------------
+
+=========== ================================================ ==========================================
+commit      change                                           reason
+=========== ================================================ ==========================================
+624a2fe     the top's merge stages keep their data on an     power script: partial load 42.3% of full
+            empty slot, the payload queue is clocked only    load against 40% (``top_partial_power.rst``)
+            when a beat can enter, and the tag pool's map,
+            its bitmaps and the request port's data get
+            clock gates (top 39,132 logic cells)
+=========== ================================================ ==========================================
+
+The slice RTL is unchanged since the freeze.
