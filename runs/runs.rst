@@ -50,6 +50,7 @@ slice, 80b7ea6      placed       -16.2      -0.4       +9.1     0.10     --     
 slice, 80b7ea6      clock tree   -34.4      -0.2       +7.9     --       --     251.3 x 157.7 um, 62.4%
 slice, 80b7ea6      global route +0.7       0.0        +9.7     0        --     251.3 x 157.7 um, 62.6%
 slice, 80b7ea6      routed       -120.9     -5.4       -6.0     --       3,110  251.3 x 157.7 um, 62.6%
+slice, e7177b4      global route -12.0      -0.0       +8.9     0        --     251.3 x 157.7 um, 62.6%
 =================== ============ ========== ========== ======== ======== ====== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees

@@ -85,8 +85,9 @@ clock leaf, it moved that buffer's input to the chain's new last flop, and its f
 went with it.
 
 ``flow/scan_reorder.tcl`` now passes a buffer whose output has other loads and moves the pin
-below it (e7177b4). The tree stage run again with it passes ``equiv`` (47 s). The slice is being
-routed again from that tree. The other results of the first run stand for the route and the
+below it (e7177b4). The tree stage run again with it passes ``equiv`` (47 s). Its global route
+ended at -12.0 ps with hold at +8.9 ps and no overflow (21.4 minutes); its detailed route was
+started and stopped unfinished. The other results of the first run stand for the route and the
 flow, not for sign-off: setup -120.9 ps (246 endpoints), hold -6.0 ps (9 endpoints), 1,365 pins
 over the slew limit at SS, 716 shorts in the layout, and ``power`` and ``ir`` stopped because
 the disk had filled.

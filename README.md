@@ -26,8 +26,9 @@ partial-load ratio). The frozen RTL's slice has been routed with the current flo
 ([runs/slice_frozen_route.rst](runs/slice_frozen_route.rst)): global route met timing with no
 overflow, and the detailed route left 3,110 markers after six passes, with -120.9 ps of setup at
 SS after extraction. Its sign-off run found a fault of the tree stage, which had moved two
-functional pins with the end of a scan chain; the fault is fixed (e7177b4) and the slice is being
-routed again from its tree. The top has not yet been built around this slice, so no routed top
+functional pins with the end of a scan chain; the fault is fixed (e7177b4), and the slice's tree and
+global route have been run again with the fix (-12.0 ps, hold +8.9 ps, no overflow); its
+detailed route has not. The top has not yet been built around this slice, so no routed top
 of the frozen RTL exists, and the sign-off figures of the top below are those of the trial top
 of 69920cd ([runs/top_detail_route.rst](runs/top_detail_route.rst)).
 
@@ -76,7 +77,7 @@ sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode 
 `signoff run signoff/trf_slice.toml` ran whole on the routed frozen slice (run `slice, 80b7ea6`,
 flow of 66c6d16, before the chain fix), in both modes, with 4 cores in 64 minutes. The verdict
 is SIGNOFF FAIL, with 16 checks passed. Its figures are not recorded in `runs/signoff.csv`,
-since the slice is being routed again with the fix:
+since the slice is to be routed again with the fix:
 
 | check | result |
 |---|---|
@@ -145,7 +146,7 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
   change above the slice comes to 75,282 cells (78,000 allowed), its mutants pass (26 of 30 and
   19 of 20 with a further bench case), and the pipeline model with the new registers has not
   finished within its time limit (12.7 million states). Neither change is merged yet, since the
-  slice is being routed from the frozen RTL, and the frozen bench does not contain the case.
+  slice is built from the frozen RTL, and the frozen bench does not contain the case.
 * The partial-load ratio misses: 42.3% against 40% on the routed trial netlists, where the top
   itself drew 39.0 mW at a quarter of line rate against 56.6 mW at full load (the idle ratio,
   10.4%, passes). By unit, about 13 mW of the top is the DMA bus at every load, and the payload
@@ -159,7 +160,7 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
   (6 endpoints) with hold at +10.0 ps, but its detailed route re-routes the whole slice and was
   stopped, so it is not in the chain.
 * The routed slice's sign-off run failed `equiv` and `rtl` on two pins that the tree stage had
-  moved with the end of a scan chain (fixed in e7177b4, slice being routed again), and its
+  moved with the end of a scan chain (fixed in e7177b4; tree and global route run again, detailed route not yet), and its
   `power` and `ir` checks stopped when the disk filled.
 * The routed frozen slice misses setup by 120.9 ps on wire: after the detailed route, small
   cells drive 44 to 54 fF with about 200 ps of slew on the worst path, from the QP list's
