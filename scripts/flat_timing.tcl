@@ -58,21 +58,35 @@ source $sdc
 set_propagated_clock [all_clocks]
 
 # Nets without parasitics would be timed as ideal wires. A driver whose net has
-# no load (an unread memory output bit) has nothing to time and is left out.
+# no load (an unread memory output bit) has nothing to time and is left out; a
+# partly annotated net counts as missing.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "$mode $corner: no count of unannotated drivers"
+set counts [dict create]
+set names [dict create unannotated {}]
+set section ""
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found (\d+) unannotated drivers} $name -> count]} {
+    set section unannotated
+    dict set counts $section $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $name -> count]} {
+    set section partial
+    dict set counts $section $count
+  } elseif {$name ne "" && $section eq "unannotated"} {
+    dict lappend names $section $name
+  }
 }
-set missing 0
+if {![dict exists $counts unannotated] || ![dict exists $counts partial] ||
+    [llength [dict get $names unannotated]] != [dict get $counts unannotated]} {
+  fail "$mode $corner: the unannotated drivers were not read in full"
+}
+
+set missing [dict get $counts partial]
 set unloaded 0
 set file [open $::env(OUT)/unannotated_${mode}_$corner.txt w]
-foreach line [lrange [split $annotation "\n"] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
+foreach name [dict get $names unannotated] {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [get_nets -quiet -of_objects $pin]
@@ -94,10 +108,8 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
   }
 }
 close $file
-if {$missing + $unloaded != $unannotated} {
-  fail "$mode $corner: $unannotated unannotated drivers, $missing with loads and $unloaded without"
-}
-puts "unannotated drivers: $unannotated, of them $unloaded without a load"
+puts "unannotated drivers: [dict get $counts unannotated], of them $unloaded without a load;\
+  [dict get $counts partial] partly annotated"
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

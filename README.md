@@ -123,7 +123,7 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
 | scan shift (`make scan-shift`) | pass: all 50 slice chains and all 333 top chains shift, with the chain report written after the tree's restitch |
 | layout targets (`make check-layout-slice`, `check-layout-top`) | pass: utilization, channels, margins, SLVT; clock-pin slew measured at every corner and mode (slice 290.1 ps, top 432.2 ps at SS; the SDC sets no clock-path limit) |
 | four-state (`make fourstate`) | fail: `scan_out` unknown after reset, since the restitched chains end on flops without reset; each chain's output is now gated by `scan_en` (4f4d553), not run again yet |
-| flat timing (`make flat-timing`) | runs in all four mode and corner pairs and fails: -1,175.8 ps setup and -914.6 ps hold at SS func, 1,462 drivers without parasitics; the top was balanced for other slice views than the routed slice's. Since 66c6d16 only drivers with a load count: on the routed slice alone all 92 unannotated drivers were unread memory outputs and dangling nets |
+| flat timing (`make flat-timing`) | runs in all four mode and corner pairs and fails: -1,175.8 ps setup and -914.6 ps hold at SS func, 1,462 drivers without parasitics; the top was balanced for other slice views than the routed slice's. Since 66c6d16 only drivers with a load count, and partly annotated nets count as missing: on that trial pair all 1,462 unannotated drivers have no load (unread memory outputs and dangling nets), and with one slice copy's SPEF left out 91,932 loaded and 1,395 partly annotated drivers are missing |
 | power ratios (`make power`) | idle 10.4%, partial 42.3% of 163.1 mW at full load (DMA bus flops, 2.2 mW, and macros left out); the partial ratio misses 40%. The first run stopped on the DMA flop count, since the bus repeaters carry the flops' names; the top's power step was run again on the same activity after the fix (89fee1b) |
 | IR (`make ir-top`) | runs with the shared bump pattern; not run with the routed workload's power |
 
