@@ -215,10 +215,11 @@ $(TOP)/%: export ROUTING_LAYERS := $(TOP_LAYERS)
 $(TOP)/%: export CLOCK_ROUTING_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 $(TOP)/%: export HOLD_MARGIN_PS := $(TOP_HOLD_MARGIN_PS)
+$(TOP)/%: export DRT_ITERATIONS := $(TOP_DRT_ITERATIONS)
 
 $(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl,$(CTS_SETTINGS) TOP_CTS_DELAY_BUFFER TOP_CTS_BALANCE_PS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
-$(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS))
+$(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS TOP_DRT_ITERATIONS))
 $(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS)))
 $(eval $(call stamp_rule,top_gds,flow/gds.py,CELL_GDS))

@@ -46,6 +46,9 @@ GRT_REPAIR_ROUNDS := 2
 # pass takes 30 to 45 minutes with 36 GB, so the route stops after six passes
 # and the violations left are counted in the run record.
 DRT_ITERATIONS := 5
+# A pass of the top takes about 35 minutes with 19 GB. Until its first pass
+# leaves far fewer markers, the top's route stops after that pass.
+TOP_DRT_ITERATIONS := 0
 # Timing and slew repair on the extracted routed database (9_eco), whose
 # detailed route of the changed nets goes on clearing the markers left.
 ECO_DRT_ITERATIONS := 12

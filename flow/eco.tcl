@@ -50,12 +50,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of changed or moved cells lose their wires and are routed again.
+# Nets of changed or moved cells lose their wires and are routed again. The
+# threshold-voltage flavours of a cell share one layout, so a cell that kept its
+# place and only changed flavour keeps its wires.
 set nets {}
+set flavour_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_location
+    if {$old_location eq [$inst getLocation]} {
+      if {$old_master eq $master} {
+        continue
+      }
+      if {[regsub {_ASAP7_75t_\w+$} $old_master {}] eq [regsub {_ASAP7_75t_\w+$} $master {}]} {
+        incr flavour_swaps
+        continue
+      }
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -70,7 +83,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+puts "eco: [llength $changed] new or resized cells, $flavour_swaps of them flavour swaps in place, [dict size $nets] nets routed again"
 global_route -end_incremental
 
 set reports $out/reports
@@ -85,5 +98,5 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/9_eco.spef
 read_spef -corner ss $out/9_eco.spef
 read_spef -corner ff $out/9_eco.spef
-stage_report eco [list changed_cells [llength $changed] rerouted_nets [dict size $nets] drc_markers $markers]
+stage_report eco [list changed_cells [llength $changed] flavour_swaps $flavour_swaps rerouted_nets [dict size $nets] drc_markers $markers]
 write_db $out/9_eco.odb
