@@ -19,7 +19,7 @@ export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS 
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET CTS_LEAF_SPAN CLOCK_SLEW_LIMIT_PS HOLD_CELLS SETUP_REPAIR_ITERATIONS \
   HOLD_MARGIN_PS HOLD_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS ECO_DRT_ITERATIONS \
-  ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_BUFFER TOP_CTS_BALANCE_PS
+  ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
@@ -216,7 +216,8 @@ $(TOP)/%: export CLOCK_ROUTING_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 $(TOP)/%: export HOLD_MARGIN_PS := $(TOP_HOLD_MARGIN_PS)
 
-$(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl,$(CTS_SETTINGS) TOP_CTS_DELAY_BUFFER TOP_CTS_BALANCE_PS TOP_HOLD_MARGIN_PS))
+$(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl,$(CTS_SETTINGS) TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS \
+  TOP_CTS_PORT_WINDOW_PS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS))
 $(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))

@@ -4,10 +4,15 @@
 CTS_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
 CTS_CLOCK_NET := core_clk
-# The top's slice branch is balanced with these delay buffers to within this
-# many ps of each slice's early arrival.
-TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+# The top's levels and its slice branch are balanced with chains of two delay
+# buffers, each given with its delay per stage in ps at SS and FF (a chain of ten
+# at 2 fF). From FF to SS the first slows by 2.2 times and the second by 1.7,
+# and the top's tree by about 1.6 since its wires do not slow. Slices come to
+# within TOP_CTS_BALANCE_PS of their early arrival, and port registers to within
+# TOP_CTS_PORT_WINDOW_PS of the mean arrival at SS.
+TOP_CTS_DELAY_CELLS := BUFx4_ASAP7_75t_R 38.9 17.9 BUFx12_ASAP7_75t_SL 22.4 13.3
 TOP_CTS_BALANCE_PS := 10
+TOP_CTS_PORT_WINDOW_PS := 40
 # Word gates are copied, and leaf nets split, where their flops span more than
 # this (um) or lie on both sides of a memory.
 CTS_LEAF_SPAN := 60

@@ -30,6 +30,43 @@ foreach gate $slice_gates {
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -repair_clock_nets
 
+# The tree builder takes each clock gate for a macro and holds the ungated
+# registers back to the gates' trees with delay buffers of its own (delaybuf_*).
+# Its estimate of those trees was off by up to 130 ps on this top, so the buffers
+# are taken out again and the levels are balanced below from the timer's arrivals.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match *delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "clock tree: $removed delay buffers of the tree builder removed"
+
+# The tree builder copies gates whose registers lie far apart and names each copy
+# after the gate's path with a bare divider (clone_1_u_desc_steer/u_port_gate/u_icg).
+# Where the SPEF is read, such a name is taken for hierarchy and its parasitics
+# are lost, so the divider is escaped as in every other flat name.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string match clone* $name] && [string first "/" $name] >= 0 && [string first "\\/" $name] < 0} {
+    $object rename [string map {/ \\/} $name]
+    incr renamed
+  }
+}
+puts "clock tree: $renamed copied gate names escaped"
+
 # Slice branch: a trunk from the clock port up the channel to the spine, then
 # along the spine to a driver at each column, which feeds the column's two gates.
 set port_box [[lindex [[$block findBTerm $::env(CTS_CLOCK_NET)] getBPins] 0] getBBox]
@@ -71,13 +108,383 @@ dict for {x gates} $columns {
 global_connect
 detailed_placement
 
-# Balance: each slice's registers, at the slice pin's arrival plus the slice's
-# insertion delay, should meet the mean arrival at the top's registers at the slow
-# corner. The latest slice sets the register tree's delay, then every other slice
-# gets delay buffers ahead of its gate; the fast corner is reported as it falls.
+# Balance
+# The registers under each clock gate, and those on the port's own tree, are
+# brought to one arrival at both corners, deepest gates first. The top's tree
+# then ends as early as its latest gate group allows. A slice whose registers
+# come later than that delays the whole top tree, and an earlier one gets a
+# delay chain ahead of its gate.
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 estimate_parasitics -placement
+
+set delay_steps {}
+foreach {master slow fast} $::env(TOP_CTS_DELAY_CELLS) {
+  dict set delay_steps $master [list $slow $fast]
+}
+set delay_buffers 0
+proc delay_ahead_of {pins master} {
+  upvar #0 delay_buffers delay_buffers
+  incr delay_buffers
+  set pins [lmap pin $pins {string map {\\ {}} $pin}]
+  lassign [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getInst] getLocation] x y
+  insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_delay_$delay_buffers -net_name clknet_delay_$delay_buffers
+}
+
+# A chain of regular-Vt buffers slows down more from FF to SS than the tree,
+# whose wires do not, and a chain of SLVT buffers less. Each chain mixes the two
+# so that it matches the delay wanted at SS and at FF together (ps).
+proc delay_chain {slow fast} {
+  upvar #0 delay_steps delay_steps
+  lassign [dict keys $delay_steps] first second
+  lassign [dict get $delay_steps $first] first_slow first_fast
+  lassign [dict get $delay_steps $second] second_slow second_fast
+  set best {0 0}
+  set best_miss [expr {max(abs($slow), abs($fast))}]
+  for {set i 0} {$i * $first_slow < $slow + $first_slow} {incr i} {
+    for {set j 0} {$i * $first_slow + $j * $second_slow < $slow + $second_slow} {incr j} {
+      set miss [expr {max(abs($slow - $i * $first_slow - $j * $second_slow), \
+        abs($fast - $i * $first_fast - $j * $second_fast)) + 0.5 * ($i + $j)}]
+      if {$miss < $best_miss} {
+        set best [list $i $j]
+        set best_miss $miss
+      }
+    }
+  }
+  return [concat [lrepeat [lindex $best 0] $first] [lrepeat [lindex $best 1] $second]]
+}
+
+proc insert_chain {pins slow fast} {
+  set chain [delay_chain $slow $fast]
+  foreach master $chain {
+    delay_ahead_of $pins $master
+  }
+  return [llength $chain]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# A clock net is pure when everything below it through buffers is a register.
+proc pure {net} {
+  upvar #0 purity purity
+  if {[dict exists $purity $net]} {
+    return [dict get $purity $net]
+  }
+  set result 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} {
+      set result 0
+      break
+    }
+    if {[string match BUF* [$master getName]]} {
+      set below [[[$iterm getInst] findITerm Y] getNet]
+      if {$below ne "NULL" && ![pure $below]} {
+        set result 0
+        break
+      }
+    }
+  }
+  dict set purity $net $result
+  return $result
+}
+
+# The gate above a clock pin (or "port"), and the highest pin on the way up whose
+# net is shared with other branches
+proc source_of {iterm} {
+  set branch ""
+  while {1} {
+    set net [$iterm getNet]
+    if {$branch eq "" && ![pure $net]} {
+      set branch $iterm
+    }
+    set driver [$net getFirstOutput]
+    set inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    if {$inst eq "" || [string match ICG* [[$inst getMaster] getName]]} {
+      if {$branch eq ""} {
+        set branch $iterm
+      }
+      return [list [expr {$inst eq "" ? "port" : [$inst getName]}] $branch]
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+set top_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $slice_gates} {
+    lappend top_gates $inst
+  }
+}
+
+# Register arrivals in ps at SS (groups) and FF (fast_groups), by the gate above
+# them; each gate's parent
+proc read_groups {} {
+  upvar #0 purity purity top_gates top_gates groups groups fast_groups fast_groups branches branches \
+    parents parents
+  set purity {}
+  set groups {}
+  set fast_groups {}
+  set branches {}
+  set parents {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $latencies $::env(CTS_CLOCK_NET)] {
+    lassign [source_of [sta::sta_to_db_pin $pin]] source branch
+    dict lappend groups $source [sta::time_sta_ui [dict get $corners ss]]
+    dict lappend fast_groups $source [sta::time_sta_ui [dict get $corners ff]]
+    set name [pin_name $branch]
+    if {![dict exists $branches $source] || $name ni [dict get $branches $source]} {
+      dict lappend branches $source $name
+    }
+  }
+  foreach gate $top_gates {
+    dict set parents [$gate getName] [lindex [source_of [$gate findITerm CLK]] 0]
+  }
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# every register arrival under a group, its own and its gates', at one corner
+proc arrivals_under {group table} {
+  upvar #0 $table arrivals parents parents
+  set found [expr {[dict exists $arrivals $group] ? [dict get $arrivals $group] : {}}]
+  dict for {gate parent} $parents {
+    if {$parent eq $group} {
+      lappend found {*}[arrivals_under $gate $table]
+    }
+  }
+  return $found
+}
+
+proc depth_of {group} {
+  upvar #0 parents parents
+  set depth 0
+  while {$group ne "port"} {
+    set group [dict get $parents $group]
+    incr depth
+  }
+  return $depth
+}
+
+# The members of a group are its own registers and each gate below it. All meet
+# the latest member at SS. At FF each member's chain can add between its SS
+# delay times the lower and the higher ratio of the two cells, and the target
+# lies midway between the latest least arrival and the earliest most one.
+proc level_group {owner} {
+  upvar #0 groups groups fast_groups fast_groups branches branches parents parents delay_steps delay_steps
+  set members {}
+  if {[dict exists $groups $owner]} {
+    set pins {}
+    foreach pin [dict get $branches $owner] {
+      dict lappend pins [get_full_name [get_nets -of_objects [get_pins [string map {\\ {}} $pin]]]] $pin
+    }
+    lappend members [list [mean [dict get $groups $owner]] [mean [dict get $fast_groups $owner]] [dict values $pins]]
+  }
+  dict for {gate parent} $parents {
+    set under [arrivals_under $gate groups]
+    if {$parent eq $owner && [llength $under]} {
+      lappend members [list [mean $under] [mean [arrivals_under $gate fast_groups]] [list [list $gate/CLK]]]
+    }
+  }
+  if {[llength $members] < 2} {
+    return 0
+  }
+  set ratios [lsort -real [lmap {slow fast} [concat {*}[dict values $delay_steps]] {expr {$fast / $slow}}]]
+  set target [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
+  set least [tcl::mathfunc::max {*}[lmap member $members {
+    expr {[lindex $member 1] + [lindex $ratios 0] * ($target - [lindex $member 0])}}]]
+  set most [tcl::mathfunc::min {*}[lmap member $members {
+    expr {[lindex $member 1] + [lindex $ratios end] * ($target - [lindex $member 0])}}]]
+  set fast_target [expr {($least + $most) / 2}]
+  if {$least > $most} {
+    puts [format "clock balance: %s, FF arrivals %.1f ps apart at best" $owner [expr {$least - $most}]]
+  }
+  set added 0
+  foreach member $members {
+    lassign $member slow fast nets
+    foreach pins $nets {
+      incr added [insert_chain $pins [expr {$target - $slow}] [expr {$fast_target - $fast}]]
+    }
+  }
+  return $added
+}
+
+proc report_groups {} {
+  upvar #0 groups groups fast_groups fast_groups
+  read_groups
+  dict for {group values} $groups {
+    set fast [dict get $fast_groups $group]
+    puts [format "clock balance: %s, %d registers, SS %.1f to %.1f ps (mean %.1f), FF %.1f to %.1f ps (mean %.1f)" \
+      $group [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] \
+      [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] [mean $fast]]
+  }
+}
+
+# Spread of the group means at one corner, groups of a single register aside
+proc group_spread {table} {
+  upvar #0 $table arrivals
+  set means {}
+  dict for {group values} $arrivals {
+    if {[llength $values] > 1} {
+      lappend means [mean $values]
+    }
+  }
+  return [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+}
+
+report_groups
+for {set round 1} {$round <= 3} {incr round} {
+  read_groups
+  set depths {}
+  foreach owner [concat port [dict keys $parents]] {
+    dict lappend depths [depth_of $owner] $owner
+  }
+  foreach depth [lsort -integer -decreasing [dict keys $depths]] {
+    read_groups
+    set added 0
+    foreach owner [dict get $depths $depth] {
+      incr added [level_group $owner]
+    }
+    estimate_parasitics -placement
+    puts "clock balance: round $round, depth $depth, $added delay buffers"
+  }
+}
+
+# Leaves
+# Inside a group the builder's tree still spreads by up to 40 ps. Each leaf whose
+# registers come more than 15 ps before the mean arrival at SS gets a chain ahead
+# of its buffer, so that port registers stay near the mean. Registers on an inner
+# net of the tree get it ahead of their own clock pins.
+proc clock_arrival_ps {pin scene} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins [string map {\\ {}} $pin]] vertices] 0] rise 1]
+  if {![dict exists $times $::env(CTS_CLOCK_NET) $scene]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $::env(CTS_CLOCK_NET) $scene]]
+}
+
+set mean_slow [mean_clock_arrival $::env(CTS_CLOCK_NET) ss]
+set mean_fast [mean_clock_arrival $::env(CTS_CLOCK_NET) ff]
+set early {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set slow {}
+  set fast {}
+  set registers {}
+  set inner 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [string match BUF* [$master getName]]} {
+      set inner 1
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set arrival [clock_arrival_ps [pin_name $iterm] ss]
+    if {$arrival ne ""} {
+      lappend slow $arrival
+      lappend fast [clock_arrival_ps [pin_name $iterm] ff]
+      lappend registers [pin_name $iterm]
+    }
+  }
+  if {![llength $slow] || [mean $slow] > $mean_slow - 15} {
+    continue
+  }
+  set pins $registers
+  if {!$inner} {
+    set pins [list [pin_name [[$driver getInst] findITerm A]]]
+  }
+  lappend early [list $pins [expr {$mean_slow - [mean $slow]}] [expr {$mean_fast - [mean $fast]}]]
+}
+# Every leaf is read before the first chain goes in, since the timer's arrivals
+# are stale after an edit until the next full update.
+foreach leaf $early {
+  insert_chain {*}$leaf
+}
+estimate_parasitics -placement
+puts "clock balance: [llength $early] early leaves delayed"
+
+# Port registers
+# Port budgets count from the mean arrival, and sign-off holds every register on
+# a port path to within 5% of the period of it. A late port register moves up
+# past the buffer that drives its clock pin, and an early one gets a chain of
+# its own, until it is within a window that leaves room for the routing.
+proc data_ports {ports} {
+  set found {}
+  foreach port $ports {
+    if {![regexp {^(core_clk|fabric_clk|core_rst_n|fabric_rst_n|test_mode|scan_en|ahb_.*)$} [get_full_name $port]]} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+set port_registers {}
+sta::worst_slack_cmd max
+foreach pin [concat [get_fanout -from [data_ports [all_inputs]] -endpoints_only -flat] \
+  [get_fanin -to [data_ports [all_outputs]] -flat]] {
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {"" NULL}} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set clock_pin [$inst findITerm CLK]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] || $clock_pin eq "NULL"} {
+    continue
+  }
+  if {[clock_arrival_ps [pin_name $clock_pin] ss] ne ""} {
+    dict set port_registers [pin_name $clock_pin] $clock_pin
+  }
+}
+set port_registers [dict values $port_registers]
+puts "clock balance: [llength $port_registers] port registers"
+
+proc port_offsets {scene} {
+  upvar #0 port_registers port_registers
+  set mean [mean_clock_arrival $::env(CTS_CLOCK_NET) $scene]
+  return [lmap iterm $port_registers {expr {[clock_arrival_ps [pin_name $iterm] $scene] - $mean}}]
+}
+
+set window $::env(TOP_CTS_PORT_WINDOW_PS)
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set raised 0
+  set delayed 0
+  foreach iterm $port_registers offset [port_offsets ss] fast_offset [port_offsets ff] {
+    if {$offset > $window} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[[$driver getInst] findITerm A] getNet]
+      incr raised
+    } elseif {$offset < -$window} {
+      insert_chain [list [pin_name $iterm]] [expr {-$offset}] [expr {-$fast_offset}]
+      incr delayed
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock balance: port pass $pass, $raised registers moved up, $delayed delayed"
+  if {!$raised && !$delayed} {
+    break
+  }
+}
+
+report_groups
 
 set view_insertion {}
 foreach scene {ss ff} lib [list $::env(BLOCK_LIBS) $::env(FF_BLOCK_LIBS)] {
@@ -90,26 +497,15 @@ foreach scene {ss ff} lib [list $::env(BLOCK_LIBS) $::env(FF_BLOCK_LIBS)] {
 
 # Slice registers' lateness against the top's registers, in ps
 proc slice_gap {pin scene} {
-  upvar view_insertion view_insertion
+  upvar #0 view_insertion view_insertion
   sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
   return [expr {[sta::time_sta_ui [dict get $arrivals $::env(CTS_CLOCK_NET) $scene]] \
     + [dict get $view_insertion $scene] - [mean_clock_arrival $::env(CTS_CLOCK_NET) $scene]}]
 }
 
-set delay_master $::env(TOP_CTS_DELAY_BUFFER)
 set slice_names [lmap iterm $slice_pins {format %s/core_clk [[$iterm getInst] getName]}]
 set gate_names [lmap gate $slice_gates {format %s/CLK [$gate getName]}]
-set delay_buffers 0
-proc delay_ahead_of {pins} {
-  upvar delay_master delay_master delay_buffers delay_buffers
-  incr delay_buffers
-  lassign [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getInst] getLocation] x y
-  insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pins] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clkbuf_delay_$delay_buffers -net_name clknet_delay_$delay_buffers
-  estimate_parasitics -placement
-}
 
 set root_pins {}
 foreach pin [get_pins -of_objects [get_nets $::env(CTS_CLOCK_NET)] -filter "direction == input"] {
@@ -117,25 +513,17 @@ foreach pin [get_pins -of_objects [get_nets $::env(CTS_CLOCK_NET)] -filter "dire
     lappend root_pins [get_full_name $pin]
   }
 }
-set latest [tcl::mathfunc::max {*}[lmap pin $slice_names {slice_gap $pin ss}]]
-while {$latest > $::env(TOP_CTS_BALANCE_PS)} {
-  delay_ahead_of $root_pins
-  set now [tcl::mathfunc::max {*}[lmap pin $slice_names {slice_gap $pin ss}]]
-  if {$now >= $latest} {
-    break
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set latest_slow [tcl::mathfunc::max {*}[lmap pin $slice_names {slice_gap $pin ss}]]
+  if {$latest_slow > $::env(TOP_CTS_BALANCE_PS)} {
+    set latest_fast [tcl::mathfunc::max {*}[lmap pin $slice_names {slice_gap $pin ff}]]
+    insert_chain $root_pins $latest_slow $latest_fast
+    estimate_parasitics -placement
   }
-  set latest $now
-}
-foreach pin $slice_names gate $gate_names {
-  set gap [slice_gap $pin ss]
-  while {$gap < -$::env(TOP_CTS_BALANCE_PS)} {
-    delay_ahead_of $gate
-    set now [slice_gap $pin ss]
-    if {$now <= $gap} {
-      break
-    }
-    set gap $now
+  foreach pin $slice_names gate $gate_names {
+    insert_chain [list $gate] [expr {-[slice_gap $pin ss]}] [expr {-[slice_gap $pin ff]}]
   }
+  estimate_parasitics -placement
 }
 foreach pin $slice_names {
   puts [format "clock balance: %s later than the top's registers by %.1f ps at SS, %.1f ps at FF" $pin \
@@ -176,27 +564,23 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# The tree builder copies gates whose registers lie far apart and names each copy
-# after the gate's path with a bare divider (clone_1_u_desc_steer/u_port_gate/u_icg).
-# Where the SPEF is read, such a name is taken for hierarchy and its parasitics
-# are lost, so the divider is escaped as in every other flat name.
-set renamed 0
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if {[string match clone* $name] && [string first "/" $name] >= 0 && [string first "\\/" $name] < 0} {
-    $object rename [string map {/ \\/} $name]
-    incr renamed
-  }
-}
-puts "clock tree: $renamed copied gate names escaped"
 estimate_parasitics -placement
 
 set gaps_ss [lmap pin $slice_names {slice_gap $pin ss}]
 set gaps_ff [lmap pin $slice_names {slice_gap $pin ff}]
+report_groups
+set port_limit [expr {0.05 * [get_property [get_clocks $::env(CTS_CLOCK_NET)] period]}]
+set offsets_ss [port_offsets ss]
+set offsets_ff [port_offsets ff]
 stage_report cts [list \
   clock_cells $clock_cells \
   insertion_ps_ss [format %.1f $slow_insertion] \
   insertion_ps_ff [format %.1f $fast_insertion] \
+  group_spread_ps_ss [format %.1f [group_spread groups]] \
+  group_spread_ps_ff [format %.1f [group_spread fast_groups]] \
+  port_offset_ps_ss [format "%.1f to %.1f" [tcl::mathfunc::min {*}$offsets_ss] [tcl::mathfunc::max {*}$offsets_ss]] \
+  port_offset_ps_ff [format "%.1f to %.1f" [tcl::mathfunc::min {*}$offsets_ff] [tcl::mathfunc::max {*}$offsets_ff]] \
+  port_registers_over_ss [llength [lsearch -all -inline -not [lmap offset $offsets_ss {expr {abs($offset) > $port_limit}}] 0]] \
   slice_gap_ps_ss [format "%.1f to %.1f" [tcl::mathfunc::min {*}$gaps_ss] [tcl::mathfunc::max {*}$gaps_ss]] \
   slice_gap_ps_ff [format "%.1f to %.1f" [tcl::mathfunc::min {*}$gaps_ff] [tcl::mathfunc::max {*}$gaps_ff]] \
   delay_buffers $delay_buffers \
