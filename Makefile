@@ -215,9 +215,10 @@ $(TOP)/%: export ROUTING_LAYERS := $(TOP_LAYERS)
 $(TOP)/%: export CLOCK_ROUTING_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 $(TOP)/%: export HOLD_MARGIN_PS := $(TOP_HOLD_MARGIN_PS)
+$(TOP)/%: export TOP_CTS_GATE_SPAN := $(TOP_CTS_GATE_SPAN)
 
 $(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl,$(CTS_SETTINGS) TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS \
-  TOP_CTS_PORT_WINDOW_PS TOP_HOLD_MARGIN_PS))
+  TOP_CTS_PORT_WINDOW_PS TOP_CTS_GATE_SPAN TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS))
 $(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))

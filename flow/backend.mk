@@ -13,6 +13,10 @@ CTS_CLOCK_NET := core_clk
 TOP_CTS_DELAY_CELLS := BUFx4_ASAP7_75t_R 38.9 17.9 BUFx12_ASAP7_75t_SL 22.4 13.3
 TOP_CTS_BALANCE_PS := 10
 TOP_CTS_PORT_WINDOW_PS := 40
+# Each top clock gate is copied for every further group of its registers that
+# spans more than this (um). A group of that size is served by one leaf buffer
+# of the tree within the clock slew limit, as the slice's leaf span showed.
+TOP_CTS_GATE_SPAN := 60
 # Word gates are copied, and leaf nets split, where their flops span more than
 # this (um) or lie on both sides of a memory.
 CTS_LEAF_SPAN := 60

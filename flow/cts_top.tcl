@@ -27,6 +27,110 @@ foreach gate $slice_gates {
   [$gate findITerm CLK] disconnect
 }
 
+# Top gates by location
+# A top gate stands beside its enable logic, and the tree below it spans as far
+# as its registers do (690 um for the active gate), so gated registers came up
+# to 560 ps after the ungated ones at SS. Before the tree is built, each gate is
+# copied once for every further group of its registers, as in the slice, and
+# each copy, with the gate's own clock and enables, sits among its group. Gates
+# behind another gate go first, so that their copies are grouped with the
+# registers of the gate above.
+set gate_limit [ord::microns_to_dbu $::env(TOP_CTS_GATE_SPAN)]
+
+proc span_of {members} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc halves {members limit} {
+  if {[llength $members] < 2 || [span_of $members] <= $limit} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $members]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [halves [lrange $sorted 0 $middle-1] $limit] [halves [lrange $sorted $middle end] $limit]]
+}
+
+proc middle_of {members} {
+  set middle_x 0.0
+  set middle_y 0.0
+  foreach member $members {
+    set middle_x [expr {$middle_x + [lindex $member 1] / double([llength $members])}]
+    set middle_y [expr {$middle_y + [lindex $member 2] / double([llength $members])}]
+  }
+  return [lrange [lindex [lsort -real -index 0 [lmap member $members {
+    list [expr {abs([lindex $member 1] - $middle_x) + abs([lindex $member 2] - $middle_y)}] {*}$member
+  }]] 0] 1 end]
+}
+
+proc gate_depth {inst} {
+  set depth 0
+  while {1} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return $depth
+    }
+    set inst [$driver getInst]
+    incr depth
+  }
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $slice_gates} {
+    lappend gates [list [gate_depth $inst] $inst]
+  }
+}
+set gate_copies 0
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+  set inst [lindex $entry 1]
+  set master [$inst getMaster]
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set members {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend members [list $iterm [expr {int($x)}] [expr {int($y)}]]
+    }
+  }
+  set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [halves $members $gate_limit]]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  set copy 0
+  foreach part $parts {
+    lassign [middle_of $part] iterm x y
+    if {$part eq [lindex $parts 0]} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $master "[$inst getName]_copy[incr copy]"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set part_net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
+      $part_net setSigType CLOCK
+      [$gate findITerm GCLK] connect $part_net
+      foreach member $part {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $part_net
+      }
+      incr gate_copies
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+}
+puts "clock tree: $gate_copies gate copies added"
+
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -repair_clock_nets
 
@@ -583,6 +687,7 @@ stage_report cts [list \
   port_registers_over_ss [llength [lsearch -all -inline -not [lmap offset $offsets_ss {expr {abs($offset) > $port_limit}}] 0]] \
   slice_gap_ps_ss [format "%.1f to %.1f" [tcl::mathfunc::min {*}$gaps_ss] [tcl::mathfunc::max {*}$gaps_ss]] \
   slice_gap_ps_ff [format "%.1f to %.1f" [tcl::mathfunc::min {*}$gaps_ff] [tcl::mathfunc::max {*}$gaps_ff]] \
+  gate_copies $gate_copies \
   delay_buffers $delay_buffers \
   hold_buffers $hold_buffers \
   setup_repair_cells [expr {$hold_before - $before}]]
