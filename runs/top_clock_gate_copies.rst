@@ -151,12 +151,12 @@ The clock gives the copies 20 ps and the slice view's setup term 17 ps more, but
 are sized by setup repair, not by the tree. After these, main's tree misses by 106.5 to 110.8 ps
 from ``u_cpl_steer/port_hdr[0]`` into ``u_cpl_steer/dropped[*]`` through the tag pool's lookup.
 That register is launched at 1,158 ps behind the builder's delay buffers and captured at 1,018 ps
-under the count gate, the same fault as in the routed top of 69920cd. With the copies the 20 worst setup
-paths are all such scan inputs, from -103.9 to -134.9 ps. At 120 um the worst is ``scan_in[28]``
-into ``g_slice[0]`` (-154.0 ps). There the slice pin stands 494 ps before the reference register,
-25 ps more than at 60 um, and the slices sit up to 9 ps before the top's registers instead of after
-them. These paths thus move with where the mean arrival falls, by 20 to 25 ps between trees, and
-with the size of each port's input buffer.
+under the count gate, the same fault as in the routed top of 69920cd. With the copies the 20 worst
+setup paths are all such scan inputs, from -103.9 to -134.9 ps. At 120 um the worst is
+``scan_in[28]`` into ``g_slice[0]`` (-154.0 ps). There the slice pin stands 494 ps before the
+reference register, 25 ps more than at 60 um, and the slices sit up to 9 ps before the top's
+registers instead of after them. These paths thus move with where the mean arrival falls, by 20 to
+25 ps between trees, and with the size of each port's input buffer.
 
 Hold with main's tree misses on the slices' configuration read data into
 ``g_column[0].u_io/rdata_q[*]`` (-58.4 ps). The slice launches from a pin clocked at 342 ps at FF,
