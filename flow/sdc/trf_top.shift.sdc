@@ -16,6 +16,9 @@ set_case_analysis 1 [get_ports scan_en]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The slice views give their input pins no slew limit, so the cells' own
+# limit is set on the whole design, and nets into a slice get repaired too.
+set_max_transition 320 [current_design]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
