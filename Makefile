@@ -131,10 +131,12 @@ $(SLICE)/8_detail_route.odb: $(SLICE)/7_global_route.odb $(call stamp,slice_deta
 $(SLICE)/9_eco.odb: $(SLICE)/8_detail_route.odb $(call stamp,slice_eco)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(SLICE)/9_eco.log)
 
-$(SLICE)/final.odb: $(SLICE)/$(ROUTED_STAGE).odb $(call stamp,slice_finish)
+# One run writes the database, DEF, netlist and SPEF, so they are one grouped
+# target; the SDC copy keeps its source's date and is left out of the group.
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/$(ROUTED_STAGE).odb $(call stamp,slice_finish)
 	$(call run,$(OPENROAD) flow/finish.tcl,$(SLICE)/finish.log)
 
-$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc: $(SLICE)/final.odb
+$(SLICE)/final.sdc: $(SLICE)/final.odb
 
 $(SLICE)/final.gds: $(SLICE)/final.def $(call stamp,slice_gds)
 	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(SLICE)/final.def -rd out=$@ \
@@ -238,10 +240,10 @@ $(TOP)/8_detail_route.odb: $(TOP)/7_global_route.odb $(call stamp,top_detail_rou
 $(TOP)/9_eco.odb: $(TOP)/8_detail_route.odb $(call stamp,top_eco)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(TOP)/9_eco.log)
 
-$(TOP)/final.odb: $(TOP)/$(ROUTED_STAGE).odb $(call stamp,top_finish)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/$(ROUTED_STAGE).odb $(call stamp,top_finish)
 	$(call run,$(OPENROAD) flow/finish.tcl,$(TOP)/finish.log)
 
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc: $(TOP)/final.odb
+$(TOP)/final.sdc: $(TOP)/final.odb
 
 # The slices' stream comes last, so that the cells it shares with the top keep
 # their first definition.
