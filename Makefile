@@ -220,9 +220,9 @@ $(TOP)/%: export HOLD_MARGIN_PS := $(TOP_HOLD_MARGIN_PS)
 $(TOP)/%: export DRT_ITERATIONS := $(TOP_DRT_ITERATIONS)
 $(TOP)/%: export TOP_CTS_GATE_SPAN := $(TOP_CTS_GATE_SPAN)
 
-$(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/corners.tcl flow/stage_report.tcl,$(CTS_SETTINGS) TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS \
+$(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/block_edges.tcl flow/corners.tcl flow/stage_report.tcl,$(CTS_SETTINGS) TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS \
   TOP_CTS_PORT_WINDOW_PS TOP_CTS_GATE_SPAN TOP_HOLD_MARGIN_PS))
-$(eval $(call stamp_rule,top_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
+$(eval $(call stamp_rule,top_global_route,flow/global_route_top.tcl flow/block_edges.tcl flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS TOP_DRT_ITERATIONS))
 $(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS)))
@@ -232,7 +232,7 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(SLICE)/trf_slice_FF.lib $(call stamp,top_
 	$(call run,$(OPENROAD) flow/cts_top.tcl,$(TOP)/6_cts.log)
 
 $(TOP)/7_global_route.odb: $(TOP)/6_cts.odb $(call stamp,top_global_route)
-	$(call run,$(OPENROAD) flow/global_route.tcl,$(TOP)/7_global_route.log)
+	$(call run,$(OPENROAD) flow/global_route_top.tcl,$(TOP)/7_global_route.log)
 
 $(TOP)/8_detail_route.odb: $(TOP)/7_global_route.odb $(call stamp,top_detail_route)
 	$(call run,$(OPENROAD) flow/detail_route.tcl,$(TOP)/8_detail_route.log)

@@ -2,6 +2,7 @@
 # own that reaches each slice's clock pin early by the slice's insertion delay
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/block_edges.tcl
 load_stage $out/5_place.odb
 
 repair_cells
@@ -210,6 +211,7 @@ dict for {x gates} $columns {
   }
 }
 global_connect
+move_off_blocks
 detailed_placement
 
 # Balance
@@ -637,6 +639,7 @@ foreach pin $slice_names {
 # Port budgets count from the mean clock arrival once the tree exists, so the
 # constraints are read again.
 read_sdc_strict $::env(SDC)
+move_off_blocks
 detailed_placement
 estimate_parasitics -placement
 
@@ -664,6 +667,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_
 }
 set hold_buffers [expr {[llength [$block getInsts]] - $hold_before}]
 
+move_off_blocks
 detailed_placement
 optimize_mirroring
 check_placement -verbose
