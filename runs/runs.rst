@@ -51,6 +51,7 @@ slice, 80b7ea6      clock tree   -34.4      -0.2       +7.9     --       --     
 slice, 80b7ea6      global route +0.7       0.0        +9.7     0        --     251.3 x 157.7 um, 62.6%
 slice, 80b7ea6      routed       -120.9     -5.4       -6.0     --       3,110  251.3 x 157.7 um, 62.6%
 slice, e7177b4      global route -12.0      -0.0       +8.9     0        --     251.3 x 157.7 um, 62.6%
+slice, e7177b4      routed       -115.5     -5.1       -1.4     --       3,601  251.3 x 157.7 um, 62.6%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
