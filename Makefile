@@ -282,7 +282,15 @@ runs/trf_top_place.png: $(TOP)/5_place.odb scripts/layout_png.py
 	klayout -zz -r scripts/layout_png.py -rd def_file=$(TOP)/5_place.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(SLICE)/trf_slice.lef)" -rd out=$@
 
-images: runs/trf_slice_place.png runs/trf_top_place.png
+runs/trf_slice_routed.png: $(SLICE)/final.def scripts/layout_png.py
+	klayout -zz -r scripts/layout_png.py -rd def_file=$(SLICE)/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd out=$@
+
+runs/trf_top_routed.png: $(TOP)/final.def scripts/layout_png.py
+	klayout -zz -r scripts/layout_png.py -rd def_file=$(TOP)/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(SLICE)/trf_slice.lef)" -rd out=$@
+
+images: runs/trf_slice_place.png runs/trf_top_place.png runs/trf_slice_routed.png runs/trf_top_routed.png
 
 # four-state Icarus run of the synthesized netlists
 FOURSTATE_STAGE ?= 1_synth

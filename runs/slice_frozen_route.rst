@@ -106,3 +106,50 @@ netlist carried the chain fault.
 
 The layout picture ``trf_slice_routed.png`` is of this route (``scripts/layout_png.py`` on its
 final DEF). It replaces the picture of the slice of 1b8f5da.
+
+Route of the chain fix
+----------------------
+
+The detailed route of the tree and global route of e7177b4 ran in the next session, alone on
+the machine with 8 threads (flow of 1fe1198; the detailed-route, finish and stream scripts are
+unchanged since 66c6d16). The route took 112.3 minutes with a peak of 39.7 GB:
+
+=========== ============ ========== ================
+pass        violations   time       first route
+=========== ============ ========== ================
+0           76,379       24.6 min   76,080
+1           29,741       28.4 min   29,575
+2           24,943       23.1 min   24,273
+3           7,523        16.6 min   6,883
+4           4,699        8.0 min    4,315
+5           3,601        6.2 min    3,110
+=========== ============ ========== ================
+
+========================== ================= =================
+figure                     first route       chain fix
+========================== ================= =================
+setup WNS, SS              -120.9 ps         -115.5 ps
+setup TNS                  -5.4 ns           -5.1 ns
+hold WNS, FF               -6.0 ps           -1.4 ps
+cells                      98,410            98,415
+router markers             3,110             3,601
+========================== ================= =================
+
+The worst path is the same as in the first route (``drain_capture`` to ``head_side[8]``),
+where a BUFx3 drives 50 fF at 191 ps of slew. The stream of this route was not written by the
+first ``make slice-final``: the finish stage's DEF was listed as an output without a recipe, so
+make kept the date it had read before the stage ran and took the old stream as current. The
+finish outputs are now one grouped target (1fe1198), and the stream was written again before
+the sign-off run.
+
+The whole sign-off run on this slice (4 cores, 64 minutes) passed 17 checks and, in content,
+``equiv``, ``rtl``, ``gatesim``, ``power`` and ``ir`` too, which failed only on their stale
+pending rows (``nothing fails under the pending row``); those rows are removed. IR drop is VDD
+0.44% and VSS 0.51% against 0.8%, at 36.4 mW. Open are ``slack`` (above; hold -1.4 ps on 3
+scan hops), ``electrical`` (1,433 pins over 320 ps at SS, worst 454.6 ps in the slot
+allocation), ``routing`` (3,508 markers of the router's checker), ``drc`` (M4 bends and
+spacing, M5 and M6 spacing, V3 width, V4 and V5 spacing, mostly near (65, 13) um) and ``lvs``
+(285 shorts, many between a supply and a word gate's clock net). The clock check passes. The
+project's layout check (``make check-layout-slice``) passes and reads a worst clock-pin slew of
+72.0 ps at TT, at a leaf buffer's input; how the sign-off check counts that pin was not read.
+``runs/trf_slice_routed.png`` is of this route.
