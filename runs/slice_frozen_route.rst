@@ -153,3 +153,11 @@ spacing, M5 and M6 spacing, V3 width, V4 and V5 spacing, mostly near (65, 13) um
 project's layout check (``make check-layout-slice``) passes and reads a worst clock-pin slew of
 72.0 ps at TT, at a leaf buffer's input; how the sign-off check counts that pin was not read.
 ``runs/trf_slice_routed.png`` is of this route.
+
+The ECO stage's repairs ran on this route too (4 threads, a copy of the database, stopped
+before its detailed route). On the extracted parasitics slew repair added 229 buffers on 223
+nets, setup repair swapped the flavour of 815 cells and resized 20 more, ending at -10.1 ps
+with 2 endpoints, and hold repair added 74 buffers for +10.0 ps. Of the 1,119 new or changed
+cells, 786 only changed flavour in place and keep their wires since 5a76b01, so 655 nets would
+lose theirs, against 3,066 in the first trial. Whether the router then works only round those
+nets has not been measured.
