@@ -56,6 +56,10 @@ slice, gate trees   clock tree   -16.8      -0.1       +9.2     --       --     
 slice, gate trees   global route +0.7       0.0        +10.0    0        --     251.3 x 157.7 um, 58.0%
 slice, gate span 40 clock tree   -12.9      -0.1       +8.5     --       --     251.3 x 157.7 um, 58.5%
 slice, gate span 40 global route +4.7       0.0        +4.9     0        --     251.3 x 157.7 um, 58.6%
+top, acf5398        placed       +0.4       0          +14.2    --       --     801.6 x 439.4 um, 71.2%
+top, acf5398        clock tree   -112.4     -2.4       -15.5    --       --     801.6 x 439.4 um, 71.7%
+top, acf5398        global route -223.7     -5.3       +2.2     0        --     801.6 x 439.4 um, 71.8%
+top, acf5398        routed       -120.5     -12.3      -15.1    --       42,019 801.6 x 439.4 um, 71.8%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -91,6 +95,10 @@ start at ports, whose registers sit apart from the mean clock arrival.
 The rows ``top, main tree`` and ``top, gate copies`` are tree stages on the placed top of the
 main RTL of 8e4b086, with main's tree and with a copy of each top clock gate per region of its
 registers. Their worst setup paths are scan inputs into the north slices.
+
+The rows ``top, acf5398`` are the top of the frozen RTL around the routed slice of
+``slice, e7177b4`` (``top_frozen_route.rst``). Its routed row's DRC column counts the router's
+violations after its single pass.
 
 The rows ``slice, gate trees`` and ``slice, gate span 40`` are tree stages and global routes on
 the placement of ``slice, 80b7ea6``, in which the word gates drive their flops without the tree

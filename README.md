@@ -22,24 +22,24 @@ The design is **not signed off**. Full-size RTL at both levels, the testbench, t
 models, constraints by mode and the flow to GDS are in place, and the RTL is frozen at 80b7ea6
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), with one change since for a report's reason: the
 top's registers that carry no data at partial load stop (624a2fe, from the power script's
-partial-load ratio). The frozen RTL's slice has been routed with the current flow
-([runs/slice_frozen_route.rst](runs/slice_frozen_route.rst)): global route met timing with no
-overflow, and the detailed route left 3,110 markers after six passes, with -120.9 ps of setup at
-SS after extraction. Its sign-off run found a fault of the tree stage, which had moved two
-functional pins with the end of a scan chain; the fault is fixed (e7177b4), and the slice's tree and
-global route have been run again with the fix (-12.0 ps, hold +8.9 ps, no overflow); its
-detailed route has not. The top has not yet been built around this slice, so no routed top
-of the frozen RTL exists, and the sign-off figures of the top below are those of the trial top
-of 69920cd ([runs/top_detail_route.rst](runs/top_detail_route.rst)).
+partial-load ratio). The frozen slice has been routed with the current flow, with the tree
+stage's scan fix (run `slice, e7177b4`, [runs/slice_frozen_route.rst](runs/slice_frozen_route.rst)):
+its whole sign-off run passes 22 checks in content, among them equivalence, the gate-level
+bench, power and IR, and is open on slack (-115.5 ps at SS), slew, and the routing, DRC and
+LVS checks, since the detailed route leaves 3,601 markers after six passes. The markers gather
+where the tree builder's buffers below the word gates crowd the cells
+([runs/slice_route_markers.rst](runs/slice_route_markers.rst)). The top of the frozen RTL has been built
+around that slice for the first time (run `top, acf5398`,
+[runs/top_frozen_route.rst](runs/top_frozen_route.rst)): its tree meets the port-register window,
+its global route has no overflow, and after one detailed-route pass it misses setup by 120.5 ps
+on the payload merge's new enable path and hold by 15.1 ps.
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
-`slice, 80b7ea6` (routed row, flow of 66c6d16, before the chain fix) unless a row names
-`slice, two rounds` ([runs/slice_routing.rst](runs/slice_routing.rst)), the earlier slice of
-1b8f5da. The routed top is `top, 69920cd`
-([runs/top_route.rst](runs/top_route.rst), [runs/top_detail_route.rst](runs/top_detail_route.rst)),
-placed and routed around views of the slice's first clock tree. Bench figures are from the
-sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode with 5% OCV and
-40 ps of setup uncertainty, hold at FF; nothing below is signed off.
+`slice, e7177b4` (routed row, flow of 1fe1198) unless a row names another. The routed top is `top, acf5398`, placed and routed around the
+routed slice's views; figures of the earlier trial top name `top, 69920cd`. Bench
+figures are from the sign-off runs of fea0497, merged as 80b7ea6, and agree with the CI run of
+bbac70f. Timing is at SS in functional mode with 5% OCV and 40 ps of setup uncertainty, hold at
+FF; nothing below is signed off.
 
 | target (block specification) | limit | measured | state |
 |---|---|---|---|
@@ -53,46 +53,46 @@ sign-off runs of fea0497, merged as 80b7ea6. Timing is at SS in functional mode 
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 65,844 (80b7ea6, synthesis of 798ac55) | met |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
-| slice utilization | 54% | 54.9% placed, 62.6% routed (`slice, 80b7ea6`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
+| slice utilization | 54% | 54.9% placed, 62.6% routed (`slice, e7177b4`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
 | top channels and margins | at most 12 um | channels 11.880 um, margins 11.952 um (routed `top, 69920cd`) | met |
 | scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 | met |
-| SLVT share | at most 35% | 2.1% slice routed (`slice, 80b7ea6`), 1.4% top routed | met |
+| SLVT share | at most 35% | 2.1% slice routed (`slice, e7177b4`), 1.4% top routed | met |
 | idle power, share of full load | at most 15% | 10.4% (routed top of 69920cd with the routed slice of 1b8f5da; 16.9 of 163.1 mW) | met on the trial design |
 | partial-load power, share of full load | at most 40% | 42.3% (same netlists; 69.0 of 163.1 mW, of which the top 39.0); 37.9% estimated for 624a2fe from bench toggles on that split ([runs/top_partial_power.rst](runs/top_partial_power.rst)), not a routed run | missed where measured |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 0.84%, VSS 1.13% (routed `top, 69920cd`) | met on the trial top |
-| static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.74%, VSS 0.53% (routed `slice, two rounds`) | met |
+| static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.51% at 36.4 mW (routed `slice, e7177b4`) | met |
 | four-state run, control outputs known after reset | none unknown | pass on the synthesized netlists; fails on the routed ones (`scan_out`), see Open | missed |
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (fea0497) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow, +0.7 ps at SS, hold +9.7 ps (`slice, 80b7ea6`) | met at global route |
-| slice routed, extracted, SS / hold at FF | 0 | -120.9 ps, TNS -5.4 ns / -6.0 ps (`slice, 80b7ea6`) | missed |
-| slice detailed route | no marker | 3,110 router markers after six passes (`slice, 80b7ea6`; 18,494 after four in `slice, two rounds`) | missed |
-| top global route, M2 to M7 | no overflow | 0 overflow (`top, 69920cd`) | met at global route |
-| top routed, extracted, SS / hold at FF | 0 | -192.8 ps, TNS -26.7 ns / -29.1 ps (`top, 69920cd`) | missed |
-| top detailed route | no marker | 18,626 router markers after two passes (`top, 69920cd`) | missed |
+| slice global route, M2 to M6 | no overflow | 0 overflow, -12.0 ps at SS, hold +8.9 ps (`slice, e7177b4`) | met at global route |
+| slice routed, extracted, SS / hold at FF | 0 | -115.5 ps, TNS -5.1 ns / -1.4 ps (`slice, e7177b4`); the ECO stage's repair, not in the chain, reached -10.1 ps / +10.0 ps before its detailed route on this database | missed |
+| slice detailed route | no marker | 3,601 router markers after six passes (`slice, e7177b4`; 3,110 in `slice, 80b7ea6`) | missed |
+| top global route, M2 to M7 | no overflow | 0 overflow, -223.7 ps at SS, hold +2.2 ps (`top, acf5398`) | met at global route |
+| top routed, extracted, SS / hold at FF | 0 | -120.5 ps, TNS -12.3 ns / -15.1 ps (`top, acf5398`; -192.8 / -29.1 ps in `top, 69920cd`) | missed |
+| top detailed route | no marker | 42,019 router violations after its single pass (`top, acf5398`; 18,626 after two in `top, 69920cd`) | missed |
 
 ## Sign-off runs
 
-`signoff run signoff/trf_slice.toml` ran whole on the routed frozen slice (run `slice, 80b7ea6`,
-flow of 66c6d16, before the chain fix), in both modes, with 4 cores in 64 minutes. The verdict
-is SIGNOFF FAIL, with 16 checks passed. Its figures are not recorded in `runs/signoff.csv`,
-since the slice is to be routed again with the fix:
+`signoff run signoff/trf_slice.toml` ran whole on the routed frozen slice with the chain fix
+(run `slice, e7177b4`), in both modes, with 4 cores in 64 minutes. Its verdict is SIGNOFF FAIL:
 
 | check | result |
 |---|---|
-| lock, placement, size, structure, design, grid, crossings, parasitics, corners, bench, coverage, macros, exceptions, constrained, sdc, mutants | pass |
-| clocks | pass (no clock pin over 60 ps at TT); the check fails only on its pending row, now removed |
-| equiv, rtl, gatesim | fail: two pins moved by the tree stage's scan restitch (8 realigner registers and a memory input; every gate-level bench run fails on payload bit 202); fixed in e7177b4 |
-| slack | fail: setup -120.9 ps at SS func (246 of 46,377 endpoints), hold -6.0 ps at FF (9) |
-| electrical | fail: 1,365 pins over the slew limit at SS, 394 at TT, 549 at FF |
-| drc | fail: M4 bends and spacing, M5 and M6 spacing, V3 width, V4 and V5 spacing, in the 84 of 416 windows drawn |
-| routing, lvs | fail: the router's 3,110 markers; 203 shorts |
-| power, ir | not completed: the bench build stopped when the disk filled |
+| lock, placement, size, structure, design, grid, crossings, parasitics, corners, bench, coverage, macros, exceptions, constrained, sdc, clocks, mutants | pass |
+| equiv, rtl, gatesim, power, ir | pass in content; each failed only on its stale pending row, now removed (IR VDD 0.44%, VSS 0.51%) |
+| slack | open: setup -115.5 ps at SS func (242 of 46,377 endpoints), hold -1.4 ps at FF (3 scan hops) |
+| electrical | open: 1,433 pins over the slew limit at SS, 383 at TT, 500 at FF |
+| routing | open: 3,508 markers of the router's checker |
+| drc | open: M4 bends and spacing, M5 and M6 spacing, V3 width, V4 and V5 spacing in the 84 of 416 windows drawn, mostly near (65, 13) um |
+| lvs | open: 285 shorts |
+| record | the run was without `--record`; the second run below has it |
 
-The earlier whole run on the slice of 1b8f5da (run `slice, two rounds`) had 20 checks passing,
-failing slack (-219.7 ps), electrical (3,097 pins), clocks (302 pins), drc, routing, lvs (715
-shorts) and rtl (flop names, fixed in synthesis since).
+A second whole run with `--record` (main at 224fcd5, with those rows removed, 65 minutes) gives
+**SIGNOFF OPEN** for `trf_slice`: 22 checks pass, and routing, drc, lvs, slack and electrical are
+open under their rows in [signoff/pending](signoff/pending), with the same figures. Its figures
+are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
+[runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt).
 
 `signoff run signoff/trf_top.toml` ran on the routed top (run `top, 69920cd`, in its worktree at
 5c3fc67) in both modes. The whole run was stopped for memory in its `drc` check, which had
@@ -155,33 +155,31 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
   paths (`pay_valid` into 532 merge multiplexers, every slice's `tagfree_valid` into the west
   end) have not been timed in a layout.
 * Detailed routing does not converge in the passes that fit a session: the frozen slice left
-  3,110 markers after six passes (129 minutes, 39.9 GB), the trial top 18,626 after two (19 GB).
-  The ECO stage (`flow/eco.tcl`) took the routed frozen slice from -120.9 to -33.5 ps at SS
-  (6 endpoints) with hold at +10.0 ps, but its detailed route re-routes the whole slice and was
-  stopped, so it is not in the chain.
-* The routed slice's sign-off run failed `equiv` and `rtl` on two pins that the tree stage had
-  moved with the end of a scan chain (fixed in e7177b4; tree and global route run again, detailed route not yet), and its
-  `power` and `ir` checks stopped when the disk filled.
-* The routed frozen slice misses setup by 120.9 ps on wire: after the detailed route, small
-  cells drive 44 to 54 fF with about 200 ps of slew on the worst path, from the QP list's
-  `drain_capture` through the slot allocation to the drain. It has 84 clock pins over 60 ps at
-  SS (the limit is at TT). The word-gate copies and the spread pins of 7fcb7bc are in it.
-* The routed top misses setup by 192.8 ps (the completion steering's tag lookup through the tag
-  pool, launched behind 21 delay buffers that hold the top's registers back to the slices' early
-  arrival) and hold by 29.1 ps, and its payload queue's port registers sit 108.6 ps off the mean
-  clock arrival. The 21 delay buffers are the tree builder's own: it takes each clock gate for a
-  macro and holds the register tree back to the gated trees. A trial that removed them and
-  levelled the tree from arrivals met 28 ps between groups at SS but spread 94 ps at FF, with
-  hold at -59.5 ps after repair ([runs/top_clock_levels.rst](runs/top_clock_levels.rst)). A
-  second trial matched its delay chains at both corners: groups within 33 and 38 ps and every
-  port register within 62.5 ps of the mean at the tree stage, but hold repair stopped at
-  -44.5 ps and setup was -115.5 ps, since each top clock gate drives a tree across the die and
-  the ungated tree is held back about 570 ps to the gated ones
-  ([runs/top_clock_corners.rst](runs/top_clock_corners.rst)). Neither is merged; a gate copy per
-  region, as in the slice, is the next step. Since 9ef40b4 copied gates get
-  an escaped divider, which their parasitics had lost, and the top's hold repair aims at 30 ps;
-  since b2634e5 the west and east bus pins sit on M4 two tracks apart. None of these has been
-  through a routed top yet.
+  3,601 markers after six passes (112 minutes, 39.7 GB). They gather in five spots where the
+  tree builder's three BUFx12 below every word gate and gate copy (8,946 of the slice's 10,102
+  clock buffers, for 2 to 7 flops a gate) raised the density from about 0.55 to 0.87, and 35%
+  of them are on clock nets ([runs/slice_route_markers.rst](runs/slice_route_markers.rst)).
+  Lighter trees below the gates are the next change to the slice's tree stage; a trial is on
+  a branch and has not reached a detailed route.
+* The routed slice misses setup by 115.5 ps on wire: small cells drive up to 50 fF with about
+  190 ps of slew on the worst path, from the QP list's `drain_capture` through the slot
+  allocation to the drain, and 1,433 pins exceed the slew limit at SS. The ECO stage
+  (`flow/eco.tcl`) repairs that on the extracted parasitics: on this route it reached -10.1 ps
+  (2 endpoints) and hold +10.0 ps with 229 slew buffers and 815 threshold-voltage swaps. Since
+  5a76b01 a cell that only changed flavour in place keeps its wires, so 655 nets lose theirs
+  (3,066 before). Its detailed route has not been run, and the stage is not in the chain.
+* The gate-copy procedures of the slice's tree stage are repeated in the top's
+  (`duplicates` lists the pair); they move to one file with the next change of the slice's tree
+  stage, since any edit there starts the slice again from its tree.
+* The routed top (`top, acf5398`) misses setup by 120.5 ps on the enable path that 624a2fe
+  added: each slice's `pay_valid` leaves the slice 650 ps after the clock at SS and fans out to
+  the payload merge's multiplexers. Its hold misses (-15.1 ps) are DMA bus inputs. At global
+  route the worst path was an AHB input that the tree stage's hold repair had padded with four
+  HB4 cells and that ran two wires of about 300 ps. The tree with a gate copy per region
+  ([runs/top_clock_gate_copies.rst](runs/top_clock_gate_copies.rst)) keeps every port register
+  within 28.8 ps of the mean arrival at the tree stage, but its hold repair adds about 11,000
+  buffers, and each slice's clock stop (ICGx1) drives the slice's clock pin with 187 ps of slew.
+  The detailed route ran one pass (42,019 violations), so the top's layout is not clean.
 * The top's `drc` check needs more than 36 GB and must run with the machine to itself.
 * The slice abstract blocks M1 to M6 over the slice, and the global router then gives M7 no
   capacity there either, so the top's signals go round the slices, not over them on M7.
