@@ -54,6 +54,9 @@ for {set s 0} {$s < $::env(NUM_SLICES)} {incr s} {
   read_spef -path $path $::env(SLICE_SPEF)
 }
 
+# The routed levels have their trees, so port budgets count from the mean clock
+# arrival as in sign-off; without the flag they counted from the ideal edge.
+set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 
