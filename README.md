@@ -7,7 +7,7 @@ realigned to the descriptor's first byte. The top level `trf_top` holds six hard
 `trf_slice` (128 QPs each, seven SRAM macros each) in two rows around a central spine that also
 carries the NIC's 544-bit receive DMA bus.
 
-![placed top level](runs/trf_top_place.png)
+![routed top level, run `top, acf5398` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
 
 ![routed and filled slice, run `slice, 80b7ea6` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
 
@@ -54,14 +54,14 @@ FF; nothing below is signed off.
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
 | slice utilization | 54% | 54.9% placed, 62.6% routed (`slice, e7177b4`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
-| top channels and margins | at most 12 um | channels 11.880 um, margins 11.952 um (routed `top, 69920cd`) | met |
-| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 | met |
-| SLVT share | at most 35% | 2.1% slice routed (`slice, e7177b4`), 1.4% top routed | met |
-| idle power, share of full load | at most 15% | 10.4% (routed top of 69920cd with the routed slice of 1b8f5da; 16.9 of 163.1 mW) | met on the trial design |
-| partial-load power, share of full load | at most 40% | 42.3% (same netlists; 69.0 of 163.1 mW, of which the top 39.0); 37.9% estimated for 624a2fe from bench toggles on that split ([runs/top_partial_power.rst](runs/top_partial_power.rst)), not a routed run | missed where measured |
-| static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 0.84%, VSS 1.13% (routed `top, 69920cd`) | met on the trial top |
+| top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, acf5398`) | met |
+| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, acf5398`) | met |
+| SLVT share | at most 35% | 2.1% slice routed (`slice, e7177b4`), 2.7% top routed (`top, acf5398`) | met |
+| idle power, share of full load | at most 15% | 10.2% (routed `slice, e7177b4` and `top, acf5398`; 20.3 of 198.4 mW) | met |
+| partial-load power, share of full load | at most 40% | 37.7% (same netlists; 74.8 of 198.4 mW); 42.3% on the trial netlists before 624a2fe | met |
+| static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 1.09%, VSS 1.18% (routed `top, acf5398`) | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.51% at 36.4 mW (routed `slice, e7177b4`) | met |
-| four-state run, control outputs known after reset | none unknown | pass on the synthesized netlists; fails on the routed ones (`scan_out`), see Open | missed |
+| four-state run, control outputs known after reset | none unknown | fails on the synthesized and routed top with 624a2fe (`pay_valid`, `rreq_valid`), see Open | missed |
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (fea0497) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
@@ -94,38 +94,41 @@ open under their rows in [signoff/pending](signoff/pending), with the same figur
 are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
 [runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt).
 
-`signoff run signoff/trf_top.toml` ran on the routed top (run `top, 69920cd`, in its worktree at
-5c3fc67) in both modes. The whole run was stopped for memory in its `drc` check, which had
-reached 36.6 GB while other jobs shared the machine, so `drc` and `lvs` have no result. The other
-checks ran in that run and in a second run with `--only`, and the IR check once more after the
-bumps were given as its sources (f2831b5):
+`signoff run signoff/trf_top.toml` ran on the routed top of the frozen RTL (run `top, acf5398`)
+in both modes with `--only`, leaving out `drc` (it needs more than 36 GB and the machine to
+itself) and the source checks that CI runs on every landing (bench, coverage, mutants). Being
+partial, the run is no sign-off:
 
 | check | result |
 |---|---|
-| lock, size, structure, design, placement, grid, equiv, macros, parasitics, corners, crossings, power, bench, coverage, mutants, exceptions, constrained, sdc, rtl, gatesim | pass |
-| ir | fail over the top's 35 M8 pin shapes (7.2%); with the bumps as sources VDD 0.84%, VSS 1.13%: pass |
-| slack | fail: setup -192.8 ps at SS func, hold -29.1 ps at FF, scan_out output setup -157.2 ps |
-| electrical | fail: 576 pins over the slew limit at SS |
-| clocks | fail: payload queue port registers 108.6 ps from the mean arrival, 19 clock pins over 60 ps at TT |
-| routing | fail: the 18,626 markers of the two-pass route, and shorts between west-edge pins |
-| drc, lvs | not run to the end (memory) |
-| levels | fail: the slice has no passing whole run |
-| goals | fail: the throughput goals (RTL of that worktree: 406,490 and 297,210 Mb/s; 406,487 and 389,284 at the freeze) |
+| lock, size, equiv, structure, placement, design, grid, parasitics, corners, macros, rtl, power, ir, exceptions, sdc | pass (IR VDD 1.09%, VSS 1.18% against 1.6%, with the bumps as sources) |
+| clocks | open: port skew passes; 2 clock pins over 60 ps at TT (worst 289 ps at `u_reset/running_n`, a register on the clock port's long net) |
+| slack | open: setup -120.5 ps at SS func (389 endpoints, the slices' `pay_valid` into the payload merge), hold -9.3 ps at FF (7 DMA inputs) |
+| electrical | open: 327 pins over the slew limit at SS, worst 672 ps at an output buffer |
+| lvs | open: 2,261 shorts of the single detailed-route pass |
+| routing | open: 42,019 violations after one pass |
+| gatesim | fail: every run fails with seed 2 in the first nanosecond on the slice realigner's assertion in slice 3, on the synthesized and the routed netlist; the trial top of 69920cd passed; not yet traced |
+| crossings, constrained | fail: the slice view has no clock arc to `scan_out` (written from the functional SDC, in which `scan_en` gates it), so the top's 300 `scan_out` ports fed by slices are unconstrained and taken as crossings |
+| levels, goals | see below |
+| drc, bench, coverage, mutants | not run in this run; bench, coverage and mutants pass in CI (bbac70f and 1dee7ad) |
+
+The verdict of that partial run is SIGNOFF FAIL (15 checks passed). `levels` is open because
+the slice's whole run says OPEN, and `goals` measured nothing in it since the bench was left
+out; on the bench figures of CI the throughput goals miss (Open).
 
 Every miss of both levels has its row in [signoff/pending](signoff/pending), with the project's own
-scripts that missed (four-state, flat timing). Neither run's `runs/signoff.csv` is committed,
-since neither is of the frozen RTL.
+scripts that missed.
 
-The project's own scripts on the routed netlists (the slice of 1b8f5da and the top of 69920cd):
+The project's own scripts on the routed netlists of `slice, e7177b4` and `top, acf5398`:
 
 | script | result |
 |---|---|
-| scan shift (`make scan-shift`) | pass: all 50 slice chains and all 333 top chains shift, with the chain report written after the tree's restitch |
-| layout targets (`make check-layout-slice`, `check-layout-top`) | pass: utilization, channels, margins, SLVT; clock-pin slew measured at every corner and mode (slice 290.1 ps, top 432.2 ps at SS; the SDC sets no clock-path limit) |
-| four-state (`make fourstate`) | fail: `scan_out` unknown after reset, since the restitched chains end on flops without reset; each chain's output is now gated by `scan_en` (4f4d553), not run again yet |
-| flat timing (`make flat-timing`) | runs in all four mode and corner pairs and fails: -1,175.8 ps setup and -914.6 ps hold at SS func, 1,462 drivers without parasitics; the top was balanced for other slice views than the routed slice's. Since 66c6d16 only drivers with a load count, and partly annotated nets count as missing: on that trial pair all 1,462 unannotated drivers have no load (unread memory outputs and dangling nets), and with one slice copy's SPEF left out 91,932 loaded and 1,395 partly annotated drivers are missing |
-| power ratios (`make power`) | idle 10.4%, partial 42.3% of 163.1 mW at full load (DMA bus flops, 2.2 mW, and macros left out); the partial ratio misses 40%. The first run stopped on the DMA flop count, since the bus repeaters carry the flops' names; the top's power step was run again on the same activity after the fix (89fee1b) |
-| IR (`make ir-top`) | runs with the shared bump pattern; not run with the routed workload's power |
+| scan shift (`make scan-shift NETLIST_STAGE=final`) | pass: all 50 slice chains and all 333 top chains (139,552 flops) shift |
+| layout targets (`make check-layout-slice`, `check-layout-top`) | pass: slice 62.6% (54.9% placed), channels 11.970 um, margins 11.952 and 12.000 um, SLVT 2.1% and 2.7%; clock-pin slew measured at every corner and mode (slice 83.4 ps, top 357.4 ps at SS on the clock port's long net; the SDC sets no clock-path limit) |
+| power ratios (`make power NETLIST_STAGE=final`) | pass: idle 10.2% and partial load 37.7% of 198.4 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
+| four-state (`make fourstate`) | fail on the synthesized and the routed top: `pay_valid` unknown from 24 cycles after reset release and `rreq_valid` from 166; `scan_out` stays known now; not yet traced |
+| flat timing (`make flat-timing`) | fail: func SS setup -152.2 ps and hold -27.0 ps, func FF setup +138.3 ps and hold -5.9 ps, every loaded driver annotated (shift mode: see [signoff/pending](signoff/pending)). Until 74dd208 the script counted port budgets from the ideal edge, not the mean clock arrival, which gave the -867.4 ps of hold of its first run on this pair and part of the trial pair's figures |
+| IR (`make ir-top`, `make ir-slice`) | pass: top VDD 1.16%, VSS 1.10% of 0.70 V at 221.1 mW (limit 1.6%); slice VDD 0.51%, VSS 0.58% at 27.3 mW (limit 0.8%), with the routed workload's power |
 
 ## Open
 
@@ -147,13 +150,17 @@ The project's own scripts on the routed netlists (the slice of 1b8f5da and the t
   19 of 20 with a further bench case), and the pipeline model with the new registers has not
   finished within its time limit (12.7 million states). Neither change is merged yet, since the
   slice is built from the frozen RTL, and the frozen bench does not contain the case.
-* The partial-load ratio misses: 42.3% against 40% on the routed trial netlists, where the top
-  itself drew 39.0 mW at a quarter of line rate against 56.6 mW at full load (the idle ratio,
-  10.4%, passes). By unit, about 13 mW of the top is the DMA bus at every load, and the payload
-  merge's first stage swapped stale beats down the spine. 624a2fe stops those registers, the
-  payload queue and 1,475 control flops when idle; its estimate is 37.9%, and its new enable
-  paths (`pay_valid` into 532 merge multiplexers, every slice's `tagfree_valid` into the west
-  end) have not been timed in a layout.
+* The top's bench fails at gate level: with seed 2 every run stops in the first nanosecond on
+  the slice realigner's assertion in slice 3, on the synthesized and the routed top of the
+  frozen RTL with 624a2fe; seed 1 and all-ones pass, and the trial top of 69920cd passed all 20.
+  The four-state run of the same netlists finds `pay_valid` unknown from 24 cycles after reset
+  release and `rreq_valid` from 166. Neither has been traced yet; state left without reset or
+  behind one of 624a2fe's clock gates is the first suspect, so the power figures of that change
+  (idle 10.2%, partial 37.7%, both met) stand only once it is cleared.
+* The slice view has no clock arc to `scan_out`, since it is written from the functional SDC in
+  which `scan_en` gates that output. The top's 300 `scan_out` ports fed by slices are therefore
+  unconstrained and taken as crossings (`constrained`, `crossings`). A view that keeps the shift
+  path is the next change to `flow/abstract.tcl`.
 * Detailed routing does not converge in the passes that fit a session: the frozen slice left
   3,601 markers after six passes (112 minutes, 39.7 GB). They gather in five spots where the
   tree builder's three BUFx12 below every word gate and gate copy (8,946 of the slice's 10,102
