@@ -127,7 +127,7 @@ The project's own scripts on the routed netlists of `slice, e7177b4` and `top, a
 | layout targets (`make check-layout-slice`, `check-layout-top`) | pass: slice 62.6% (54.9% placed), channels 11.970 um, margins 11.952 and 12.000 um, SLVT 2.1% and 2.7%; clock-pin slew measured at every corner and mode (slice 83.4 ps, top 357.4 ps at SS on the clock port's long net; the SDC sets no clock-path limit) |
 | power ratios (`make power NETLIST_STAGE=final`) | pass: idle 10.2% and partial load 37.7% of 198.4 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
 | four-state (`make fourstate`) | fail on the synthesized and the routed top: `pay_valid` unknown from 24 cycles after reset release and `rreq_valid` from 166; `scan_out` stays known now; not yet traced |
-| flat timing (`make flat-timing`) | fail: func SS setup -152.2 ps and hold -27.0 ps, func FF setup +138.3 ps and hold -5.9 ps, every loaded driver annotated (shift mode: see [signoff/pending](signoff/pending)). Until 74dd208 the script counted port budgets from the ideal edge, not the mean clock arrival, which gave the -867.4 ps of hold of its first run on this pair and part of the trial pair's figures |
+| flat timing (`make flat-timing`) | fail: func SS setup -152.2 ps and hold -27.0 ps, func FF setup +138.3 ps and hold -5.9 ps, every loaded driver annotated; shift mode passes at SS and FF (hold +3.2 and +1.1 ps). Until 74dd208 the script counted port budgets from the ideal edge, not the mean clock arrival, which gave the -867.4 ps of hold of its first run on this pair and part of the trial pair's figures |
 | IR (`make ir-top`, `make ir-slice`) | pass: top VDD 1.16%, VSS 1.10% of 0.70 V at 221.1 mW (limit 1.6%); slice VDD 0.51%, VSS 0.58% at 27.3 mW (limit 0.8%), with the routed workload's power |
 
 ## Open
@@ -223,13 +223,14 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, global and detailed routing, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session) of one level; the frozen slice has been built by `make slice-final`, the top only by stage scripts so far |
+| `make slice-final`, `make top-final` | clock tree, global and detailed routing, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session) of one level; both levels of the frozen RTL have been built by them (the top's detailed route stops after one pass) |
 | `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (about eight minutes and 10 GB a pair) |
 | `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
 | `make power`, `make power-bad` | idle, partial and full-load standard-cell power and the two ratios, from gate-level activity |
 | `make check-layout-slice`, `make check-layout-top` and their `-bad` twins | utilization, channels and margins, SLVT share and clock-pin slew of a level's `STAGE` (final by default) |
 | `make ir-slice`, `make ir-top` and their `-bad` twins | static IR drop of each rail from bumps at a 50 um pitch, with a PNG map |
+| `make images` | the placed and routed pictures of both levels in `runs/` |
 | `make dma-report` | the DMA bus's cells, slack and run slew on the placed top |
 | `make bump-sources` | writes `signoff/trf_top.bumps.toml`, the top's bumps as feed points of the sign-off IR check, from the top's grid |
 
