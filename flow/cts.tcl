@@ -1,6 +1,7 @@
 # Clock tree, then setup and hold repair at the slow and fast corners together
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/clock_procedures.tcl
 load_stage $out/5_place.odb
 
 repair_cells
@@ -24,10 +25,8 @@ foreach iterm $memory_pins {
   $iterm disconnect
 }
 
-# Sink groups of a clock net
-# A group lies on one side of every memory and spans at most CTS_LEAF_SPAN um;
-# larger sets are cut in halves along their longer side. Each member is the
-# pin with its location.
+# Sink groups of a clock net lie on one side of every memory and span at most
+# CTS_LEAF_SPAN um; larger sets are cut in halves along their longer side.
 set memory_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -35,63 +34,6 @@ foreach inst [$block getInsts] {
   }
 }
 set leaf_limit [ord::microns_to_dbu $::env(CTS_LEAF_SPAN)]
-
-proc span_of {members} {
-  set xs [lmap member $members {lindex $member 1}]
-  set ys [lmap member $members {lindex $member 2}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc halves {members limit} {
-  if {[llength $members] < 2 || [span_of $members] <= $limit} {
-    return [list $members]
-  }
-  set xs [lmap member $members {lindex $member 1}]
-  set ys [lmap member $members {lindex $member 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $index $members]
-  set middle [expr {[llength $sorted] / 2}]
-  return [concat [halves [lrange $sorted 0 $middle-1] $limit] [halves [lrange $sorted $middle end] $limit]]
-}
-
-proc parts_of {iterms} {
-  global memory_boxes leaf_limit
-  set sides [dict create]
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set side {}
-    foreach box $memory_boxes {
-      if {$y < [$box yMin]} {
-        lappend side south
-      } elseif {$x < [$box xMin]} {
-        lappend side west
-      } else {
-        lappend side east
-      }
-    }
-    dict lappend sides $side [list $iterm [expr {int($x)}] [expr {int($y)}]]
-  }
-  set parts {}
-  foreach members [dict values $sides] {
-    lappend parts {*}[halves $members $leaf_limit]
-  }
-  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
-}
-
-# The member nearest the middle of a group
-proc middle_of {members} {
-  set middle_x 0.0
-  set middle_y 0.0
-  foreach member $members {
-    set middle_x [expr {$middle_x + [lindex $member 1] / double([llength $members])}]
-    set middle_y [expr {$middle_y + [lindex $member 2] / double([llength $members])}]
-  }
-  return [lrange [lindex [lsort -real -index 0 [lmap member $members {
-    list [expr {abs([lindex $member 1] - $middle_x) + abs([lindex $member 2] - $middle_y)}] {*}$member
-  }]] 0] 1 end]
-}
 
 # Word gates by location
 # A word's flops sit beside the read logic of their bits, so the 8 or 15 flops
@@ -115,31 +57,9 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal]} continue
     set iterm
   }]
-  set parts [parts_of $sinks]
-  if {[llength $parts] < 2} {
-    continue
-  }
-  set copy 0
-  foreach members $parts {
-    lassign [middle_of $members] iterm x y
-    if {$members eq [lindex $parts 0]} {
-      set gate $inst
-    } else {
-      set gate [odb::dbInst_create $block $master "[$inst getName]_copy[incr copy]"]
-      foreach pin {CLK ENA SE} {
-        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-      }
-      set part_net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
-      $part_net setSigType CLOCK
-      [$gate findITerm GCLK] connect $part_net
-      foreach member $members {
-        [lindex $member 0] disconnect
-        [lindex $member 0] connect $part_net
-      }
-      incr gate_copies
-    }
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+  set parts [parts_of $sinks $memory_boxes $leaf_limit]
+  if {[llength $parts] > 1} {
+    incr gate_copies [copy_gate $block $inst $parts]
   }
 }
 puts "clock tree: $gate_copies gate copies added"
@@ -197,7 +117,7 @@ foreach net [$block getNets] {
   if {!$registers} {
     continue
   }
-  set parts [parts_of $sinks]
+  set parts [parts_of $sinks $memory_boxes $leaf_limit]
   if {[llength $parts] < 2} {
     continue
   }

@@ -2,6 +2,7 @@
 # own that reaches each slice's clock pin early by the slice's insertion delay
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/clock_procedures.tcl
 load_stage $out/5_place.odb
 
 repair_cells
@@ -37,38 +38,6 @@ foreach gate $slice_gates {
 # registers of the gate above.
 set gate_limit [ord::microns_to_dbu $::env(TOP_CTS_GATE_SPAN)]
 
-proc span_of {members} {
-  set xs [lmap member $members {lindex $member 1}]
-  set ys [lmap member $members {lindex $member 2}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc halves {members limit} {
-  if {[llength $members] < 2 || [span_of $members] <= $limit} {
-    return [list $members]
-  }
-  set xs [lmap member $members {lindex $member 1}]
-  set ys [lmap member $members {lindex $member 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $index $members]
-  set middle [expr {[llength $sorted] / 2}]
-  return [concat [halves [lrange $sorted 0 $middle-1] $limit] [halves [lrange $sorted $middle end] $limit]]
-}
-
-proc middle_of {members} {
-  set middle_x 0.0
-  set middle_y 0.0
-  foreach member $members {
-    set middle_x [expr {$middle_x + [lindex $member 1] / double([llength $members])}]
-    set middle_y [expr {$middle_y + [lindex $member 2] / double([llength $members])}]
-  }
-  return [lrange [lindex [lsort -real -index 0 [lmap member $members {
-    list [expr {abs([lindex $member 1] - $middle_x) + abs([lindex $member 2] - $middle_y)}] {*}$member
-  }]] 0] 1 end]
-}
-
 proc gate_depth {inst} {
   set depth 0
   while {1} {
@@ -90,7 +59,6 @@ foreach inst [$block getInsts] {
 set gate_copies 0
 foreach entry [lsort -integer -decreasing -index 0 $gates] {
   set inst [lindex $entry 1]
-  set master [$inst getMaster]
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} {
     continue
@@ -102,31 +70,9 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
       lappend members [list $iterm [expr {int($x)}] [expr {int($y)}]]
     }
   }
-  set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [halves $members $gate_limit]]
-  if {[llength $parts] < 2} {
-    continue
-  }
-  set copy 0
-  foreach part $parts {
-    lassign [middle_of $part] iterm x y
-    if {$part eq [lindex $parts 0]} {
-      set gate $inst
-    } else {
-      set gate [odb::dbInst_create $block $master "[$inst getName]_copy[incr copy]"]
-      foreach pin {CLK ENA SE} {
-        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-      }
-      set part_net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
-      $part_net setSigType CLOCK
-      [$gate findITerm GCLK] connect $part_net
-      foreach member $part {
-        [lindex $member 0] disconnect
-        [lindex $member 0] connect $part_net
-      }
-      incr gate_copies
-    }
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+  set parts [largest_first [halves $members $gate_limit]]
+  if {[llength $parts] > 1} {
+    incr gate_copies [copy_gate $block $inst $parts]
   }
 }
 puts "clock tree: $gate_copies gate copies added"
@@ -138,23 +84,7 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
 # registers back to the gates' trees with delay buffers of its own (delaybuf_*).
 # Its estimate of those trees was off by up to 130 ps on this top, so the buffers
 # are taken out again and the levels are balanced below from the timer's arrivals.
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match *delaybuf_* [$inst getName]]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  incr removed
-}
+set removed [remove_delay_buffers $block]
 puts "clock tree: $removed delay buffers of the tree builder removed"
 
 # The tree builder copies gates whose registers lie far apart and names each copy
@@ -227,51 +157,6 @@ foreach {master slow fast} $::env(TOP_CTS_DELAY_CELLS) {
   dict set delay_steps $master [list $slow $fast]
 }
 set delay_buffers 0
-proc delay_ahead_of {pins master} {
-  upvar #0 delay_buffers delay_buffers
-  incr delay_buffers
-  set pins [lmap pin $pins {string map {\\ {}} $pin}]
-  lassign [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getInst] getLocation] x y
-  insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clkbuf_delay_$delay_buffers -net_name clknet_delay_$delay_buffers
-}
-
-# A chain of regular-Vt buffers slows down more from FF to SS than the tree,
-# whose wires do not, and a chain of SLVT buffers less. Each chain mixes the two
-# so that it matches the delay wanted at SS and at FF together (ps).
-proc delay_chain {slow fast} {
-  upvar #0 delay_steps delay_steps
-  lassign [dict keys $delay_steps] first second
-  lassign [dict get $delay_steps $first] first_slow first_fast
-  lassign [dict get $delay_steps $second] second_slow second_fast
-  set best {0 0}
-  set best_miss [expr {max(abs($slow), abs($fast))}]
-  for {set i 0} {$i * $first_slow < $slow + $first_slow} {incr i} {
-    for {set j 0} {$i * $first_slow + $j * $second_slow < $slow + $second_slow} {incr j} {
-      set miss [expr {max(abs($slow - $i * $first_slow - $j * $second_slow), \
-        abs($fast - $i * $first_fast - $j * $second_fast)) + 0.5 * ($i + $j)}]
-      if {$miss < $best_miss} {
-        set best [list $i $j]
-        set best_miss $miss
-      }
-    }
-  }
-  return [concat [lrepeat [lindex $best 0] $first] [lrepeat [lindex $best 1] $second]]
-}
-
-proc insert_chain {pins slow fast} {
-  set chain [delay_chain $slow $fast]
-  foreach master $chain {
-    delay_ahead_of $pins $master
-  }
-  return [llength $chain]
-}
-
-proc pin_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
 # A clock net is pure when everything below it through buffers is a register.
 proc pure {net} {
   upvar #0 purity purity
@@ -351,10 +236,6 @@ proc read_groups {} {
   foreach gate $top_gates {
     dict set parents [$gate getName] [lindex [source_of [$gate findITerm CLK]] 0]
   }
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 # every register arrival under a group, its own and its gates', at one corner
