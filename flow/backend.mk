@@ -20,6 +20,17 @@ TOP_CTS_GATE_SPAN := 60
 # Word gates are copied, and leaf nets split, where their flops span more than
 # this (um) or lie on both sides of a memory.
 CTS_LEAF_SPAN := 60
+# A word gate with at most CTS_GATE_SINKS flops drives them without the tree
+# builder's buffers, sized for a slew of CTS_GATE_SLEW_PS at SS on placement
+# estimates with its wires on CTS_GATE_WIRE_LAYER, where the router takes many
+# of them. The slice's tree is balanced with the top's delay chains, and a
+# group of flops within CTS_BALANCE_PS of the mean arrival of the gates' own
+# flops is left.
+CTS_GATE_SINKS := 32
+CTS_GATE_SLEW_PS := 50
+CTS_GATE_WIRE_LAYER := M3
+CTS_DELAY_CELLS := $(TOP_CTS_DELAY_CELLS)
+CTS_BALANCE_PS := 15
 # Clock-pin slew limit of the sign-off checks for ASAP7 (at typical); the
 # stage reports count the tree's pins over it at the slow corner.
 CLOCK_SLEW_LIMIT_PS := 60
