@@ -17,15 +17,16 @@ TOP_CTS_PORT_WINDOW_PS := 40
 # spans more than this (um). A group of that size is served by one leaf buffer
 # of the tree within the clock slew limit, as the slice's leaf span showed.
 TOP_CTS_GATE_SPAN := 60
-# Word gates are copied, and leaf nets split, where their flops span more than
-# this (um) or lie on both sides of a memory.
+# Leaf nets are split where their flops span more than CTS_LEAF_SPAN (um) or
+# lie on both sides of a memory, and word gates are copied where they span more
+# than CTS_GATE_SPAN or lie on both sides. A word gate with at most
+# CTS_GATE_SINKS flops drives them without the tree builder's buffers, sized for
+# a slew of CTS_GATE_SLEW_PS at SS on placement estimates with its wires on
+# CTS_GATE_WIRE_LAYER, where the router takes many of them. The slice's tree is
+# balanced with the top's delay chains, and a group of flops within
+# CTS_BALANCE_PS of the mean arrival of the gates' own flops is left.
 CTS_LEAF_SPAN := 60
-# A word gate with at most CTS_GATE_SINKS flops drives them without the tree
-# builder's buffers, sized for a slew of CTS_GATE_SLEW_PS at SS on placement
-# estimates with its wires on CTS_GATE_WIRE_LAYER, where the router takes many
-# of them. The slice's tree is balanced with the top's delay chains, and a
-# group of flops within CTS_BALANCE_PS of the mean arrival of the gates' own
-# flops is left.
+CTS_GATE_SPAN := 40
 CTS_GATE_SINKS := 32
 CTS_GATE_SLEW_PS := 50
 CTS_GATE_WIRE_LAYER := M3

@@ -26,14 +26,13 @@ foreach iterm $memory_pins {
 }
 
 # Sink groups of a clock net lie on one side of every memory and span at most
-# CTS_LEAF_SPAN um; larger sets are cut in halves along their longer side.
+# a limit; larger sets are cut in halves along their longer side.
 set memory_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend memory_boxes [$inst getBBox]
   }
 }
-set leaf_limit [ord::microns_to_dbu $::env(CTS_LEAF_SPAN)]
 
 # Word gates by location
 # A word's flops sit beside the read logic of their bits, so the 8 or 15 flops
@@ -42,7 +41,9 @@ set leaf_limit [ord::microns_to_dbu $::env(CTS_LEAF_SPAN)]
 # 100 to 170 um between buffers, and those nets read up to 270 ps of slew at
 # global route. Before the tree is built, each gate is copied once for every
 # further group of its flops, and each copy, with the gate's own clock and
-# enables, sits among its group.
+# enables, sits among its group. A gate's group spans at most CTS_GATE_SPAN um,
+# since the gate drives its flops without buffers.
+set gate_limit [ord::microns_to_dbu $::env(CTS_GATE_SPAN)]
 set gate_copies 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal]} continue
     set iterm
   }]
-  set parts [parts_of $sinks $memory_boxes $leaf_limit]
+  set parts [parts_of $sinks $memory_boxes $gate_limit]
   if {[llength $parts] > 1} {
     incr gate_copies [copy_gate $block $inst $parts]
   }
@@ -186,9 +187,11 @@ puts "clock tree: $removed_delays delay buffers of the tree builder removed"
 # The router keeps only the tree's inner nets on M4 to M6, and the nets into
 # register clock pins take every layer. A leaf net whose flops lie on both sides
 # of a memory, or far apart, went on M2 and M3 round the memory with up to 330 ps
-# of slew. Such a net is split by the same groups as the gates, with a buffer
-# for each further group fed from the same net as the original buffer. Inner
-# nets are left whole: split near the root, they load the clock port's net.
+# of slew. Such a net is split into groups as the gates are, at CTS_LEAF_SPAN,
+# with a buffer for each further group fed from the same net as the original
+# buffer. Inner nets are left whole: split near the root, they load the clock
+# port's net.
+set leaf_limit [ord::microns_to_dbu $::env(CTS_LEAF_SPAN)]
 set split_nets 0
 set split_buffers 0
 foreach net [$block getNets] {
