@@ -51,6 +51,10 @@ slice, 80b7ea6      clock tree   -34.4      -0.2       +7.9     --       --     
 slice, 80b7ea6      global route +0.7       0.0        +9.7     0        --     251.3 x 157.7 um, 62.6%
 slice, 80b7ea6      routed       -120.9     -5.4       -6.0     --       3,110  251.3 x 157.7 um, 62.6%
 slice, e7177b4      global route -12.0      -0.0       +8.9     0        --     251.3 x 157.7 um, 62.6%
+slice, gate trees   clock tree   -16.8      -0.1       +9.2     --       --     251.3 x 157.7 um, 57.8%
+slice, gate trees   global route +0.7       0.0        +10.0    0        --     251.3 x 157.7 um, 58.0%
+slice, gate span 40 clock tree   -12.9      -0.1       +8.5     --       --     251.3 x 157.7 um, 58.5%
+slice, gate span 40 global route +4.7       0.0        +4.9     0        --     251.3 x 157.7 um, 58.6%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -87,7 +91,11 @@ The rows ``top, main tree`` and ``top, gate copies`` are tree stages on the plac
 main RTL of 8e4b086, with main's tree and with a copy of each top clock gate per region of its
 registers. Their worst setup paths are scan inputs into the north slices.
 
-Records: ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
+The rows ``slice, gate trees`` and ``slice, gate span 40`` are tree stages and global routes on
+the placement of ``slice, 80b7ea6``, in which the word gates drive their flops without the tree
+builder's buffers (``slice_gate_trees.rst``). No detailed route was run on them.
+
+Records: ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
 found there), ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,
