@@ -102,7 +102,7 @@ violations after its single pass.
 
 The rows ``slice, gate trees`` and ``slice, gate span 40`` are tree stages and global routes on
 the placement of ``slice, 80b7ea6``, in which the word gates drive their flops without the tree
-builder's buffers (``slice_gate_trees.rst``, branch ``slice-s8``). No detailed route was run on them.
+builder's buffers (``slice_gate_trees.rst``, branch ``slice-s8``, since merged). No detailed route was run on them.
 
 Records: ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

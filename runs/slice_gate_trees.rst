@@ -1,7 +1,7 @@
 Slice: word gates without their small trees
 ===========================================
 
-The tree stage of this record is on branch ``slice-s8`` (b3ba144) and not yet in the main flow.
+The tree stage of this record was tried on branch ``slice-s8`` (b3ba144) and is merged into the main flow.
 
 The tree builder put a root and two leaf BUFx12 below every word gate and gate copy, whatever its
 sinks, and those buffers filled the five spots where the detailed route of ``slice, 80b7ea6``
