@@ -63,10 +63,11 @@ GRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.05 M6 0.0
 # Two rounds of repair at global route (slice: -29.7 ps at the end of the first
 # round's repair, -180.5 ps once its nets were rerouted).
 GRT_REPAIR_ROUNDS := 2
-# The slice's first detailed-route pass leaves about 91,000 violations and each
-# pass takes 30 to 45 minutes with 36 GB, so the route stops after six passes
-# and the violations left are counted in the run record.
-DRT_ITERATIONS := 5
+# The slice's route of e7177b4 took six passes of 25, 28, 23, 17, 8 and 6
+# minutes with 36 to 40 GB (76,379 to 3,601 violations), so later passes are
+# cheap: the route stops after ten, and the violations left are counted in the
+# run record.
+DRT_ITERATIONS := 9
 # A pass of the top takes about 35 minutes with 19 GB. Until its first pass
 # leaves far fewer markers, the top's route stops after that pass.
 TOP_DRT_ITERATIONS := 0
