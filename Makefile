@@ -88,7 +88,12 @@ $(SLICE)/1_synth.v: $(call stamp,slice_synth)
 	$(call run,RTL_FILES="$(SLICE_RTL)" BLACKBOXES="" BLACKBOX_FILES="" ABC_SCRIPT=flow/abc.script MACRO_LIBS="$(MACRO_LIBS)" \
 	  yosys -c flow/synth.tcl,$(SLICE)/1_synth.log)
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(call stamp,slice_floorplan)
+# The floorplan follows the netlist's content, so a synthesis that writes the same netlist
+# again (after an edit that only simulation reads) starts nothing after it.
+$(eval $(call stamp_rule,slice_netlist,$(SLICE)/1_synth.v))
+$(call stamp,slice_netlist): $(SLICE)/1_synth.v
+
+$(SLICE)/2_floorplan.odb: $(call stamp,slice_netlist) $(call stamp,slice_floorplan)
 	$(call run,$(OPENROAD) flow/floorplan_slice.tcl,$(SLICE)/2_floorplan.log)
 
 $(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb $(call stamp,slice_pdn)
@@ -195,7 +200,10 @@ $(TOP)/1_synth.v: $(call stamp,top_synth)
 	$(call run,RTL_FILES="$(TOP_RTL)" BLACKBOXES=trf_slice BLACKBOX_FILES="$(SLICE_RTL)" ABC_SCRIPT=flow/abc.script MACRO_LIBS="$(MACRO_LIBS)" \
 	  yosys -c flow/synth.tcl,$(TOP)/1_synth.log)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SLICE)/trf_slice.lef $(SLICE)/trf_slice_SS.lib $(call stamp,top_floorplan)
+$(eval $(call stamp_rule,top_netlist,$(TOP)/1_synth.v))
+$(call stamp,top_netlist): $(TOP)/1_synth.v
+
+$(TOP)/2_floorplan.odb: $(call stamp,top_netlist) $(SLICE)/trf_slice.lef $(SLICE)/trf_slice_SS.lib $(call stamp,top_floorplan)
 	$(call run,$(OPENROAD) flow/floorplan_top.tcl,$(TOP)/2_floorplan.log)
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,top_pdn)

@@ -3,12 +3,19 @@
 # The model is written from the SDC without its set_driving_cell lines, since
 # write_timing_model would count the clock port's driver into every arc. Each
 # corner gets a session of its own, so that no view takes another corner's delays.
+# The scan enable is left free, so that the model keeps the shift arcs (scan_in
+# into the chains, and the clock to scan_out, which scan_en gates) beside the
+# functional ones; the top holds scan_en in each of its modes.
 source $::env(FLOW_DIR)/setup.tcl
 
 set file [open $::env(SDC)]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $text {} text
+set held [regsub -all -line {^set_case_analysis 0 \[get_ports scan_en\]$} $text {} text]
+if {$held != 1} {
+  error "abstract: expected one case analysis on scan_en in $::env(SDC), found $held"
+}
 set model_sdc $out/abstract_$corner.sdc
 set file [open $model_sdc w]
 puts $file $text

@@ -172,8 +172,24 @@ module trf_realign (
   assign busy = pending_valid || first_valid;
 
 `ifndef SYNTHESIS
+  // A held first stage must not be offered a beat. The check waits for a reset of four cycles,
+  // since from a random start the stage holds anything until a reset has reached it.
+  logic [2:0] reset_cycles;
+
+  initial begin
+    reset_cycles = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : reset_cycles + 1'b1;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       assert (!(first_held && first_in_valid));
     end
   end
