@@ -232,7 +232,8 @@ $(TOP)/%: export DRT_ITERATIONS := $(TOP_DRT_ITERATIONS)
 $(TOP)/%: export TOP_CTS_GATE_SPAN := $(TOP_CTS_GATE_SPAN)
 
 $(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/clock_procedures.tcl flow/block_edges.tcl flow/corners.tcl flow/stage_report.tcl, \
-  $(CTS_SETTINGS) TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_GATE_SPAN TOP_HOLD_MARGIN_PS))
+  $(CTS_SETTINGS) TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_GATE_SPAN TOP_HOLD_MARGIN_PS \
+  CTS_GATE_SLEW_PS))
 $(eval $(call stamp_rule,top_global_route,flow/global_route_top.tcl flow/block_edges.tcl flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS TOP_DRT_ITERATIONS))
 $(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))

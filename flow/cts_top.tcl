@@ -154,6 +154,24 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 estimate_parasitics -placement
 
+# Slice gate sizes
+# An ICGx1 gave each slice's clock pin 187 ps of slew at SS (run top, acf5398), and
+# the slice's view turns a slow clock edge into later outputs. Each slice gate
+# takes the smallest size that holds its pin within CTS_GATE_SLEW_PS.
+foreach gate $slice_gates pin $slice_pins {
+  set pin_name [format %s/core_clk [[$pin getInst] getName]]
+  regexp {^ICGx[0-9]+(_.*)$} [[$gate getMaster] getName] -> flavour
+  foreach drive {x2 x3 x4 x5} {
+    if {[get_property [get_pins $pin_name] slew_max] <= $::env(CTS_GATE_SLEW_PS)} {
+      break
+    }
+    $gate swapMaster [[ord::get_db] findMaster ICG$drive$flavour]
+    estimate_parasitics -placement
+  }
+  puts [format "clock tree: %s is %s, %.1f ps at %s" [$gate getName] [[$gate getMaster] getName] \
+    [get_property [get_pins $pin_name] slew_max] $pin_name]
+}
+
 set delay_steps {}
 foreach {master slow fast} $::env(TOP_CTS_DELAY_CELLS) {
   dict set delay_steps $master [list $slow $fast]
