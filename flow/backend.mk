@@ -68,9 +68,10 @@ GRT_REPAIR_ROUNDS := 2
 # cheap: the route stops after ten, and the violations left are counted in the
 # run record.
 DRT_ITERATIONS := 9
-# A pass of the top takes about 35 minutes with 19 GB. Until its first pass
-# leaves far fewer markers, the top's route stops after that pass.
-TOP_DRT_ITERATIONS := 0
+# The top's first pass took 33 minutes with 15 GB and left 42,019 violations
+# (run top, acf5398); as in the slice, later passes are shorter, so the top's
+# route also stops after ten.
+TOP_DRT_ITERATIONS := 9
 # Timing and slew repair on the extracted routed database (9_eco), whose
 # detailed route of the changed nets goes on clearing the markers left.
 ECO_DRT_ITERATIONS := 12
