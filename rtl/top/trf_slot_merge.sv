@@ -177,20 +177,20 @@ module trf_slot_merge #(
       end
     end
 
+    // A claimed slot often lands empty, when the slice had no beat for its window. The register
+    // then keeps its beat, because the stale output of that slice would otherwise run down the
+    // spine in every such cycle. The landing's valid comes late from the slice, so it goes into
+    // the gate enable, which reaches a few gate copies, rather than into a load enable on every
+    // data flop.
     trf_clock_gate u_data_gate (
       .clk       (clk),
-      .enable    (out_loading),
+      .enable    (out_loading && landing_valid),
       .test_mode (test_mode),
       .gclk      (data_clk)
     );
 
-    // A claimed slot often lands empty, when the slice had no beat for its window. The register
-    // then keeps its beat, because the stale output of that slice would otherwise run down the
-    // spine in every such cycle.
     always_ff @(posedge data_clk) begin
-      if (landing_valid) begin
-        out_data <= arrive_data;
-      end
+      out_data <= arrive_data;
     end
   end else begin : g_through
     logic unused;
