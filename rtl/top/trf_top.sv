@@ -313,13 +313,20 @@ module trf_top #(
     always_ff @(posedge clk) begin
       if (!pay_port_rst_n) begin
         dry[s] <= 1'b0;
-        dry_age[s] <= '0;
       end else if (window_sent[1][s] && !s_pay_valid[s]) begin
         dry[s] <= 1'b1;
-        dry_age[s] <= '0;
       end else if (s_pay_valid[s] || dry_age[s] == 5'd31) begin
         dry[s] <= 1'b0;
-      end else if (dry[s]) begin
+      end
+    end
+
+    // The age is cleared while the slice is not dry, not held. A held age synthesized to reset
+    // logic in which a flop's output and its inverse cancel, which four-state simulation cannot
+    // resolve, and the unknown age reached pay_valid after reset.
+    always_ff @(posedge clk) begin
+      if (!pay_port_rst_n || !dry[s] || window_sent[1][s]) begin
+        dry_age[s] <= '0;
+      end else begin
         dry_age[s] <= dry_age[s] + 1'b1;
       end
     end
