@@ -52,6 +52,9 @@ commit      change                                           reason
             when a beat can enter, and the tag pool's map,
             its bitmaps and the request port's data get
             clock gates (top 39,132 logic cells)
+0b250c1     a slice's dry age in the payload offers is       four-state run: ``pay_valid`` unknown 24
+            cleared while the slice is not dry, not held     cycles after reset release
+                                                             (``top_fourstate_reset.rst``)
 =========== ================================================ ==========================================
 
 The slice RTL is unchanged since the freeze.
