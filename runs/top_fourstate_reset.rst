@@ -68,6 +68,6 @@ Not checked
 -----------
 
 The routed top has not been rebuilt from this RTL, so the four-state run of the routed netlists
-still runs the old logic. The gate-level bench's failure with seed 2 in slice 3 was not traced
-here, and the RTL half of the four-state run still does not run, because Icarus cannot parse three
+still runs the old logic. The gate-level bench's failure in slice 3 has a cause of its own (a
+slice assertion checked before reset had reached it, 5e61f0c), and the RTL half of the four-state run still does not run, because Icarus cannot parse three
 slice units.
