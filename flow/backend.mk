@@ -72,10 +72,9 @@ DRT_ITERATIONS := 24
 # (run top, acf5398); as in the slice, later passes are shorter, so the top's
 # route also stops after ten.
 TOP_DRT_ITERATIONS := 9
-# Timing and slew repair on the extracted routed database (9_eco), whose
-# detailed route of the changed nets goes on clearing the markers left.
-ECO_DRT_ITERATIONS := 12
-ROUTED_STAGE := 8_detail_route
+# Setup repair by flavour swaps on the extracted routed database (9_eco),
+# which needs no new route.
+ROUTED_STAGE := 9_eco
 # Fill of every threshold voltage, since the filler placer matches each gap's implant.
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
