@@ -8,6 +8,7 @@
     "rtl/common/trf_sram_256x128.sv",
     "rtl/common/trf_sram_256x32.sv",
     "rtl/common/trf_sync2.sv",
+    "rtl/common/trf_reset_wait.sv",
     "rtl/slice/trf_cfg_access.sv",
     "rtl/slice/trf_cpl_write.sv",
     "rtl/slice/trf_desc_buffer.sv",

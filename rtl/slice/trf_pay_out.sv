@@ -162,22 +162,16 @@ module trf_pay_out (
 `ifndef SYNTHESIS
   // A push into a full queue would lose a beat. The check waits for a reset of four cycles,
   // since from a random start the queue holds anything until a reset has reached it.
-  logic [2:0] reset_cycles;
+  logic reset_seen;
 
-  initial begin
-    reset_cycles = '0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : reset_cycles + 1'b1;
-    end else if (reset_cycles != 3'd4) begin
-      reset_cycles <= '0;
-    end
-  end
+  trf_reset_wait u_reset_wait (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_cycles == 3'd4) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && queue_count == 2'd2 && !pop));
     end
   end

@@ -174,22 +174,16 @@ module trf_realign (
 `ifndef SYNTHESIS
   // A held first stage must not be offered a beat. The check waits for a reset of four cycles,
   // since from a random start the stage holds anything until a reset has reached it.
-  logic [2:0] reset_cycles;
+  logic reset_seen;
 
-  initial begin
-    reset_cycles = '0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : reset_cycles + 1'b1;
-    end else if (reset_cycles != 3'd4) begin
-      reset_cycles <= '0;
-    end
-  end
+  trf_reset_wait u_reset_wait (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_cycles == 3'd4) begin
+    if (rst_n && reset_seen) begin
       assert (!(first_held && first_in_valid));
     end
   end

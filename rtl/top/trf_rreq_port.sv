@@ -143,22 +143,16 @@ module trf_rreq_port
 `ifndef SYNTHESIS
   // Every load of the gated registers falls in a cycle with the gate open. The check waits for
   // a reset of four cycles, since a random start can pass a short false pulse.
-  logic [2:0] reset_cycles;
+  logic reset_seen;
 
-  initial begin
-    reset_cycles = '0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : reset_cycles + 1'b1;
-    end else if (reset_cycles != 3'd4) begin
-      reset_cycles <= '0;
-    end
-  end
+  trf_reset_wait u_reset_wait (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_cycles == 3'd4) begin
+    if (rst_n && reset_seen) begin
       assert (!(take_tag || skid_valid) || data_enable);
     end
   end

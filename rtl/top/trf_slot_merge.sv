@@ -141,22 +141,16 @@ module trf_slot_merge #(
   // random start these flops and the slices' hold anything until a reset has reached them, and
   // the synchronizer's start state can pass a short false pulse, so the checks wait for a reset
   // of four cycles at least.
-  logic [2:0] reset_cycles;
+  logic reset_seen;
 
-  initial begin
-    reset_cycles = '0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : reset_cycles + 1'b1;
-    end else if (reset_cycles != 3'd4) begin
-      reset_cycles <= '0;
-    end
-  end
+  trf_reset_wait u_reset_wait (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_cycles == 3'd4) begin
+    if (rst_n && reset_seen) begin
       assert ((local_valid & ~arrive) == '0);
       assert (!arrive_claim || !chain_valid);
     end

@@ -224,22 +224,16 @@ module trf_tag_pool #(
   // Every change of the gated registers falls in a cycle with its gate open, and the returned
   // bitmap is clear whenever no return was registered. The checks wait for a reset of four
   // cycles, since a random start can pass a short false pulse.
-  logic [2:0] reset_cycles;
+  logic reset_seen;
 
-  initial begin
-    reset_cycles = '0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : reset_cycles + 1'b1;
-    end else if (reset_cycles != 3'd4) begin
-      reset_cycles <= '0;
-    end
-  end
+  trf_reset_wait u_reset_wait (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_cycles == 3'd4) begin
+    if (rst_n && reset_seen) begin
       assert (!take || owner_enable);
       assert (!(take || (|return_valid) || (|back_valid)) || map_enable);
       assert ((returned != '0) == (back_valid != '0));
