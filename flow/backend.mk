@@ -63,11 +63,11 @@ GRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.05 M6 0.0
 # Two rounds of repair at global route (slice: -29.7 ps at the end of the first
 # round's repair, -180.5 ps once its nets were rerouted).
 GRT_REPAIR_ROUNDS := 2
-# With the word gates driving their flops, the slice's route took ten passes
-# (64,235 to 138 violations, 104 minutes, 39 GB), of which the last five took
-# about two minutes each, so the route now stops after twenty-five. The
-# violations left are counted in the run record.
-DRT_ITERATIONS := 24
+# The slice's route of e7177b4 took six passes of 25, 28, 23, 17, 8 and 6
+# minutes with 36 to 40 GB (76,379 to 3,601 violations), so later passes are
+# cheap: the route stops after ten, and the violations left are counted in the
+# run record.
+DRT_ITERATIONS := 9
 # The top's first pass took 33 minutes with 15 GB and left 42,019 violations
 # (run top, acf5398); as in the slice, later passes are shorter, so the top's
 # route also stops after ten.
