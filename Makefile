@@ -19,7 +19,7 @@ export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS 
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET CTS_LEAF_SPAN CLOCK_SLEW_LIMIT_PS HOLD_CELLS SETUP_REPAIR_ITERATIONS \
   HOLD_MARGIN_PS HOLD_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS \
-  ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS CTS_GATE_SPAN CTS_GATE_SINKS \
+  ECO_SETUP_MARGIN_PS ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS CTS_GATE_SPAN CTS_GATE_SINKS \
   CTS_GATE_SLEW_PS CTS_GATE_WIRE_LAYER CTS_DELAY_CELLS CTS_BALANCE_PS
 export TMPDIR := /tmp
 
@@ -46,7 +46,7 @@ CTS_SETTINGS := CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET CTS_LEAF_SPAN SETUP_REPA
 GRT_SETTINGS := CTS_WIRE_LAYER SETUP_REPAIR_ITERATIONS HOLD_MARGIN_PS HOLD_CELLS HOLD_BUFFER_PCT \
   GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS CLOCK_SLEW_LIMIT_PS
 DRT_SETTINGS := DRT_ITERATIONS CLOCK_SLEW_LIMIT_PS
-ECO_SETTINGS := SETUP_REPAIR_ITERATIONS CLOCK_SLEW_LIMIT_PS
+ECO_SETTINGS := ECO_SETUP_MARGIN_PS CLOCK_SLEW_LIMIT_PS
 FINISH_SETTINGS := ROUTED_STAGE FILL_CELLS CLOCK_SLEW_LIMIT_PS
 
 FORCE:
@@ -122,6 +122,7 @@ $(eval $(call stamp_rule,slice_cts,flow/cts.tcl flow/clock_procedures.tcl flow/s
   CTS_BALANCE_PS))
 $(eval $(call stamp_rule,slice_global_route,flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) SLICE_CLOCK_LAYERS))
 $(eval $(call stamp_rule,slice_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) SLICE_CLOCK_LAYERS))
+$(eval $(call stamp_rule,slice_extract,flow/extract.tcl flow/corners.tcl))
 $(eval $(call stamp_rule,slice_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) SLICE_CLOCK_LAYERS))
 $(eval $(call stamp_rule,slice_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS)))
 $(eval $(call stamp_rule,slice_gds,flow/gds.py,CELL_GDS))
@@ -135,7 +136,10 @@ $(SLICE)/7_global_route.odb: $(SLICE)/6_cts.odb $(call stamp,slice_global_route)
 $(SLICE)/8_detail_route.odb: $(SLICE)/7_global_route.odb $(call stamp,slice_detail_route)
 	$(call run,$(OPENROAD) flow/detail_route.tcl,$(SLICE)/8_detail_route.log)
 
-$(SLICE)/9_eco.odb: $(SLICE)/8_detail_route.odb $(call stamp,slice_eco)
+$(SLICE)/8_detail_route.spef: $(SLICE)/8_detail_route.odb $(call stamp,slice_extract)
+	$(call run,$(OPENROAD) flow/extract.tcl,$(SLICE)/8_extract.log)
+
+$(SLICE)/9_eco.odb: $(SLICE)/8_detail_route.odb $(SLICE)/8_detail_route.spef $(call stamp,slice_eco)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(SLICE)/9_eco.log)
 
 # One run writes the database, DEF, netlist and SPEF, so they are one grouped
@@ -235,6 +239,7 @@ $(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/clock_procedures.tcl flow
   CTS_GATE_SLEW_PS))
 $(eval $(call stamp_rule,top_global_route,flow/global_route_top.tcl flow/block_edges.tcl flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS TOP_DRT_ITERATIONS))
+$(eval $(call stamp_rule,top_extract,flow/extract.tcl flow/corners.tcl))
 $(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) TOP_CLOCK_LAYERS))
 $(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS)))
 $(eval $(call stamp_rule,top_gds,flow/gds.py,CELL_GDS))
@@ -248,7 +253,10 @@ $(TOP)/7_global_route.odb: $(TOP)/6_cts.odb $(call stamp,top_global_route)
 $(TOP)/8_detail_route.odb: $(TOP)/7_global_route.odb $(call stamp,top_detail_route)
 	$(call run,$(OPENROAD) flow/detail_route.tcl,$(TOP)/8_detail_route.log)
 
-$(TOP)/9_eco.odb: $(TOP)/8_detail_route.odb $(call stamp,top_eco)
+$(TOP)/8_detail_route.spef: $(TOP)/8_detail_route.odb $(call stamp,top_extract)
+	$(call run,$(OPENROAD) flow/extract.tcl,$(TOP)/8_extract.log)
+
+$(TOP)/9_eco.odb: $(TOP)/8_detail_route.odb $(TOP)/8_detail_route.spef $(call stamp,top_eco)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(TOP)/9_eco.log)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/$(ROUTED_STAGE).odb $(call stamp,top_finish)

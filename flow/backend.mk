@@ -73,7 +73,8 @@ DRT_ITERATIONS := 9
 # route also stops after ten.
 TOP_DRT_ITERATIONS := 9
 # Setup repair by flavour swaps on the extracted routed database (9_eco),
-# which needs no new route.
+# which needs no new route, up to a margin for sign-off's own extraction.
+ECO_SETUP_MARGIN_PS := 5
 ROUTED_STAGE := 9_eco
 # Fill of every threshold voltage, since the filler placer matches each gap's implant.
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
