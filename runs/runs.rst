@@ -60,6 +60,10 @@ top, acf5398        placed       +0.4       0          +14.2    --       --     
 top, acf5398        clock tree   -112.4     -2.4       -15.5    --       --     801.6 x 439.4 um, 71.7%
 top, acf5398        global route -223.7     -5.3       +2.2     0        --     801.6 x 439.4 um, 71.8%
 top, acf5398        routed       -120.5     -12.3      -15.1    --       42,019 801.6 x 439.4 um, 71.8%
+slice, fb57bc8      clock tree   -12.9      -0.1       +8.5     --       --     251.3 x 157.7 um, 58.5%
+slice, fb57bc8      global route +0.5       0.0        +10.1    0        --     251.3 x 157.7 um, 58.6%
+slice, fb57bc8      routed       -69.3      -3.1       +1.3     --       138    251.3 x 157.7 um, 58.6%
+slice, 9eae53a      ECO          +12.7      0.0        +1.3     --       138    251.3 x 157.7 um, 58.6%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -103,6 +107,10 @@ violations after its single pass.
 The rows ``slice, gate trees`` and ``slice, gate span 40`` are tree stages and global routes on
 the placement of ``slice, 80b7ea6``, in which the word gates drive their flops without the tree
 builder's buffers (``slice_gate_trees.rst``, branch ``slice-s8``, since merged). No detailed route was run on them.
+
+The rows ``slice, fb57bc8`` are the frozen slice with the merged tree stage of ``slice, gate span
+40``, routed in ten passes, and ``slice, 9eae53a`` is the flavour-swap ECO stage on that route, which
+the final database, views and sign-off run of the slice carry (``slice_gate_trees.rst``).
 
 Records: ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

@@ -146,3 +146,66 @@ but the balance does not.
 No detailed route was run, so the effect on the markers is still the record's estimate, and no
 sign-off check was run on these trees. The top's tree stage was changed only to source the shared
 procedures and was not run.
+
+Detailed route
+--------------
+
+The flow of trial 3 was merged (cbc1347) and run from the placed slice of the frozen RTL with 8
+threads, as run ``slice, fb57bc8``. Its tree stage and global route repeat trial 3 on that
+placement (-12.9 / +8.5 ps, then +0.5 / +10.1 ps, no overflow). The detailed route ran ten passes
+in 104 minutes, with a peak of 39.1 GB:
+
+=========== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+pass        1        2        3        4        5        6        7        8        9        10
+=========== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+violations  64,235   22,279   16,371   2,710    962      540      326      278      186      138
+minutes     23.1     27.2     22.5     13.1     3.8      2.2      1.7      1.7      1.8      2.4
+=========== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+
+Main's route of ``slice, e7177b4`` had 76,379 after its first pass and 3,601 after its sixth. The
+138 left are 56 shorts, 44 end-of-line keep-outs, 15 metal spacings, 8 end-of-line spacings, 7 cut
+spacings, 2 cut shorts and 6 rechecks. On the extracted layout the slice missed setup by 69.3 ps at
+SS (TNS -3.1 ns) on the known path from ``drain_capture`` through the slot allocation, where a
+BUFx3 drives 47 fF with 204 ps of slew, and met hold at FF by 1.3 ps.
+
+A second route of 25 passes from the same global route was started to clear the rest. It ran
+beside a CI replica and was killed for memory at 38.7 GB in its second pass, so this record and
+the sign-off run carry the ten-pass route.
+
+ECO stage
+---------
+
+The old ECO stage repaired slew, setup and hold with the resizer on the extracted layout and routed
+the changed nets again. On this route its repair reached -16.7 ps and hold +10.0 ps, but the
+detailed route grew past 49 GB within five minutes and was killed. The wires it started from were
+no longer the router's, as found below.
+
+A first rewrite (c82caea) kept the resizer and took its new sizes back, and reached -5.5 ps. The
+resizer crashed (signal 11) on the routed database unless the router's incremental mode was opened,
+and sign-off's ``lvs`` then found 496 open nets and 29 shorts in the stage's database. A dump of
+every net's wire found the cause in the extraction at the start of both versions of the stage:
+``extract_parasitics`` rewrites the wires of the database it runs on, and after it 91,886 of the
+92,111 nets had other wires than the router's (``_00_``: 52 entries and 113 um before, 10 and 51 um
+after). The finish stage writes its database before it extracts, which is why the routed
+databases so far were whole. The run of c82caea was stopped, and nothing of it is recorded as
+routed.
+
+The stage now leaves the resizer and the router out, and reads a SPEF that ``flow/extract.tcl``
+writes in a session of its own (9eae53a). In each round every data cell on the worst
+path to each endpoint with less than 5 ps of setup slack (``ECO_SETUP_MARGIN_PS``) takes its
+fastest flavour by ``swapMaster``, which keeps the cell's layout and every wire. Clock buffers and
+gates keep their flavours. On this route:
+
+======== ============= ======== ================ ============
+round    endpoints     swaps    setup, SS        hold, FF
+======== ============= ======== ================ ============
+routed   193           --       -69.3 ps         +1.3 ps
+1        193           733      -22.2 ps         +1.3 ps
+2        2             14       -0.9 ps          +1.3 ps
+3        1             6        +0.4 ps          +1.3 ps
+======== ============= ======== ================ ============
+
+These rows are from a trial with a zero margin on the same database. The chain's run with the 5 ps
+margin made 883, 20 and 6 swaps in three rounds (909 cells, 3.7% SLVT in all) and ended at
++12.7 ps with hold at +1.3 ps. A dump of every net's wire before and after the stage found no
+difference.
