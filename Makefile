@@ -196,7 +196,7 @@ $(eval $(call stamp_rule,top_floorplan,flow/floorplan_top.tcl flow/scan_swap.tcl
   flow/sdc/trf_top.func.sdc flow/config.mk))
 $(eval $(call stamp_rule,top_pdn,flow/pdn_top.tcl))
 $(eval $(call stamp_rule,top_global_place,flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
-$(eval $(call stamp_rule,top_place,flow/place.tcl))
+$(eval $(call stamp_rule,top_place,flow/place_top.tcl flow/block_edges.tcl flow/place.tcl))
 
 $(TOP)/1_synth.v: $(call stamp,top_synth)
 	@mkdir -p $(TOP)
@@ -216,7 +216,7 @@ $(TOP)/4_global_place.odb: $(TOP)/3_pdn.odb $(call stamp,top_global_place)
 	$(call run,$(OPENROAD) flow/global_place.tcl,$(TOP)/4_global_place.log)
 
 $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(call stamp,top_place)
-	$(call run,$(OPENROAD) flow/place.tcl,$(TOP)/5_place.log)
+	$(call run,$(OPENROAD) flow/place_top.tcl,$(TOP)/5_place.log)
 
 top: $(TOP)/5_place.odb
 

@@ -40,3 +40,12 @@ proc move_off_blocks {} {
   }
   puts "block edges: $moved cells moved off the slices"
 }
+
+# Every legalization of the stage that sources this file moves such cells first.
+if {[info commands detailed_placement_in_rows] eq ""} {
+  rename detailed_placement detailed_placement_in_rows
+  proc detailed_placement {args} {
+    move_off_blocks
+    detailed_placement_in_rows {*}$args
+  }
+}

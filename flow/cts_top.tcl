@@ -141,7 +141,6 @@ dict for {x gates} $columns {
   }
 }
 global_connect
-move_off_blocks
 detailed_placement
 
 # Balance
@@ -538,7 +537,6 @@ foreach pin $slice_names {
 # Port budgets count from the mean clock arrival once the tree exists, so the
 # constraints are read again.
 read_sdc_strict $::env(SDC)
-move_off_blocks
 detailed_placement
 estimate_parasitics -placement
 
@@ -566,7 +564,6 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_
 }
 set hold_buffers [expr {[llength [$block getInsts]] - $hold_before}]
 
-move_off_blocks
 detailed_placement
 optimize_mirroring
 check_placement -verbose
