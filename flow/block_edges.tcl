@@ -41,11 +41,17 @@ proc move_off_blocks {} {
   puts "block edges: $moved cells moved off the slices"
 }
 
-# Every legalization of the stage that sources this file moves such cells first.
+# Every legalization of the stage that sources this file that fails is tried
+# again with such cells moved. Moving them always, before the legalizer ran,
+# pushed 1,658 cells of the placed top into the channels and left another cell
+# there unplaced.
 if {[info commands detailed_placement_in_rows] eq ""} {
   rename detailed_placement detailed_placement_in_rows
   proc detailed_placement {args} {
-    move_off_blocks
-    detailed_placement_in_rows {*}$args
+    if {[catch {detailed_placement_in_rows {*}$args} message]} {
+      puts "block edges: legalization failed ($message)"
+      move_off_blocks
+      detailed_placement_in_rows {*}$args
+    }
   }
 }
