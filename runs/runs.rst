@@ -64,6 +64,7 @@ slice, fb57bc8      clock tree   -12.9      -0.1       +8.5     --       --     
 slice, fb57bc8      global route +0.5       0.0        +10.1    0        --     251.3 x 157.7 um, 58.6%
 slice, fb57bc8      routed       -69.3      -3.1       +1.3     --       138    251.3 x 157.7 um, 58.6%
 slice, 9eae53a      ECO          +12.7      0.0        +1.3     --       138    251.3 x 157.7 um, 58.6%
+top, f9e8302        placed       +3.3       0          +14.2    0.10     --     801.6 x 439.4 um, 71.1%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -107,6 +108,9 @@ violations after its single pass.
 The rows ``slice, gate trees`` and ``slice, gate span 40`` are tree stages and global routes on
 the placement of ``slice, 80b7ea6``, in which the word gates drive their flops without the tree
 builder's buffers (``slice_gate_trees.rst``, branch ``slice-s8``, since merged). No detailed route was run on them.
+
+The row ``top, f9e8302`` is the top of the current RTL (with 0b250c1 and 27d4bd9) placed around
+the views of ``slice, 9eae53a``; its later stages had not run when this table was written.
 
 The rows ``slice, fb57bc8`` are the frozen slice with the merged tree stage of ``slice, gate span
 40``, routed in ten passes, and ``slice, 9eae53a`` is the flavour-swap ECO stage on that route, which

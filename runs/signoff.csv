@@ -7,15 +7,15 @@ trf_slice,bench_payload_mbps_start_ns,3878
 trf_slice,bench_two_slice_payload_mbps,389284
 trf_slice,bench_two_slice_payload_mbps_end_ns,7008
 trf_slice,bench_two_slice_payload_mbps_start_ns,3883
-trf_slice,cell_area_um2,17867.8
+trf_slice,cell_area_um2,16306.5
 trf_slice,core_area_um2,39483.3
 trf_slice,die_area_um2,39619
 trf_slice,excepted_endpoints,0
 trf_slice,exceptions,4
-trf_slice,hold_slack_ns,-0.001434
+trf_slice,hold_slack_ns,-0.001831
 trf_slice,period_ns,1.25
-trf_slice,power_mw,36.415
-trf_slice,setup_slack_ns,-0.115492
+trf_slice,power_mw,39.7061
+trf_slice,setup_slack_ns,0.01268
 trf_slice,synth_cells,78113
-trf_slice,timed_endpoints,94086
-trf_slice,wire_length_um,1.28475e+06
+trf_slice,timed_endpoints,96352
+trf_slice,wire_length_um,1.26108e+06

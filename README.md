@@ -9,7 +9,7 @@ carries the NIC's 544-bit receive DMA bus.
 
 ![routed top level, run `top, acf5398` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
 
-![routed and filled slice, run `slice, 80b7ea6` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
+![routed and filled slice, run `slice, 9eae53a` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -20,26 +20,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. Full-size RTL at both levels, the testbench, the protocol
 models, constraints by mode and the flow to GDS are in place, and the RTL is frozen at 80b7ea6
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), with one change since for a report's reason: the
-top's registers that carry no data at partial load stop (624a2fe, from the power script's
-partial-load ratio). The frozen slice has been routed with the current flow, with the tree
-stage's scan fix (run `slice, e7177b4`, [runs/slice_frozen_route.rst](runs/slice_frozen_route.rst)):
-its whole sign-off run passes 22 checks in content, among them equivalence, the gate-level
-bench, power and IR, and is open on slack (-115.5 ps at SS), slew, and the routing, DRC and
-LVS checks, since the detailed route leaves 3,601 markers after six passes. The markers gather
-where the tree builder's buffers below the word gates crowd the cells
-([runs/slice_route_markers.rst](runs/slice_route_markers.rst)). The top of the frozen RTL has been built
-around that slice for the first time (run `top, acf5398`,
-[runs/top_frozen_route.rst](runs/top_frozen_route.rst)): its tree meets the port-register window,
-its global route has no overflow, and after one detailed-route pass it misses setup by 120.5 ps
-on the payload merge's new enable path and hold by 15.1 ps.
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Changes since then, each for a report's reason:
+the top's registers that carry no data at partial load stop (624a2fe, power script), the payload
+merge's dry age resets in a form that four-state simulation resolves (0b250c1, four-state run),
+an empty landing is held by the merge's clock gate instead of a load enable on 520 flops
+(27d4bd9, top slack), and the slice assertions wait for a reset of four cycles, as the top's
+did (5e61f0c and d57a9d7, gate-level bench; simulation only, the slice netlist is unchanged).
+
+The frozen slice has been routed again with word gates that drive their flops (run
+`slice, fb57bc8`, [runs/slice_gate_trees.rst](runs/slice_gate_trees.rst)): ten detailed-route
+passes leave 138 violations, against 3,601 after six in `slice, e7177b4`, and the ECO stage's
+flavour swaps take setup from -69.3 to +12.7 ps without touching a wire (`slice, 9eae53a`). Its
+whole sign-off run is below. The top of the frozen RTL routed around the earlier slice (run
+`top, acf5398`, [runs/top_frozen_route.rst](runs/top_frozen_route.rst)) is the last routed top;
+a top from the current RTL and the new slice views has been placed (+3.3 ps, 71.1%) and its
+later stages have not run yet.
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
-`slice, e7177b4` (routed row, flow of 1fe1198) unless a row names another. The routed top is `top, acf5398`, placed and routed around the
-routed slice's views; figures of the earlier trial top name `top, 69920cd`. Bench
-figures are from the sign-off runs of fea0497, merged as 80b7ea6, and agree with the CI run of
-bbac70f. Timing is at SS in functional mode with 5% OCV and 40 ps of setup uncertainty, hold at
-FF; nothing below is signed off.
+`slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a row names another. The routed
+top is `top, acf5398`, placed and routed around the views of `slice, e7177b4`; figures of the
+earlier trial top name `top, 69920cd`. Bench figures are from the sign-off runs of fea0497,
+merged as 80b7ea6, and agree with the CI runs of bbac70f and e25da05. Timing is at SS in
+functional mode with 5% OCV and 40 ps of setup uncertainty, hold at FF; nothing below is signed
+off.
 
 | target (block specification) | limit | measured | state |
 |---|---|---|---|
@@ -53,46 +56,45 @@ FF; nothing below is signed off.
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 65,844 (80b7ea6, synthesis of 798ac55) | met |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
-| slice utilization | 54% | 54.9% placed, 62.6% routed (`slice, e7177b4`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
+| slice utilization | 54% | 54.9% placed, 58.6% routed (`slice, 9eae53a`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
 | top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, acf5398`) | met |
 | scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, acf5398`) | met |
-| SLVT share | at most 35% | 2.1% slice routed (`slice, e7177b4`), 2.7% top routed (`top, acf5398`) | met |
+| SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 2.7% top routed (`top, acf5398`) | met |
 | idle power, share of full load | at most 15% | 10.2% (routed `slice, e7177b4` and `top, acf5398`; 20.3 of 198.4 mW) | met |
 | partial-load power, share of full load | at most 40% | 37.7% (same netlists; 74.8 of 198.4 mW); 42.3% on the trial netlists before 624a2fe | met |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 1.09%, VSS 1.18% (routed `top, acf5398`) | met |
-| static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.51% at 36.4 mW (routed `slice, e7177b4`) | met |
-| four-state run, control outputs known after reset | none unknown | fails on the synthesized and routed top with 624a2fe (`pay_valid`, `rreq_valid`), see Open | missed |
+| static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.56% at 39.7 mW (routed `slice, 9eae53a`) | met |
+| four-state run, control outputs known after reset | none unknown | passes on the synthesized netlists of d57a9d7 (4 descriptors, 6 reads, 1,120 payload bytes); fails on the routed top of acf5398, which has the RTL before 0b250c1 | met on the synthesized netlists |
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (fea0497) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow, -12.0 ps at SS, hold +8.9 ps (`slice, e7177b4`) | met at global route |
-| slice routed, extracted, SS / hold at FF | 0 | -115.5 ps, TNS -5.1 ns / -1.4 ps (`slice, e7177b4`); the ECO stage's repair, not in the chain, reached -10.1 ps / +10.0 ps before its detailed route on this database | missed |
-| slice detailed route | no marker | 3,601 router markers after six passes (`slice, e7177b4`; 3,110 in `slice, 80b7ea6`) | missed |
+| slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +10.1 ps (`slice, fb57bc8`) | met at global route |
+| slice routed, extracted, SS / hold at FF | 0 | -69.3 ps, TNS -3.1 ns / +1.3 ps after the route (`slice, fb57bc8`); +12.7 ps / +1.3 ps after the ECO stage's flavour swaps (`slice, 9eae53a`); in sign-off setup is met at every corner and mode and hold misses by 1.8 ps at FF (3 input endpoints) | setup met, hold missed |
+| slice detailed route | no marker | 138 router violations after ten passes (`slice, fb57bc8`; 3,601 after six in `slice, e7177b4`) | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, -223.7 ps at SS, hold +2.2 ps (`top, acf5398`) | met at global route |
 | top routed, extracted, SS / hold at FF | 0 | -120.5 ps, TNS -12.3 ns / -15.1 ps (`top, acf5398`; -192.8 / -29.1 ps in `top, 69920cd`) | missed |
 | top detailed route | no marker | 42,019 router violations after its single pass (`top, acf5398`; 18,626 after two in `top, 69920cd`) | missed |
 
 ## Sign-off runs
 
-`signoff run signoff/trf_slice.toml` ran whole on the routed frozen slice with the chain fix
-(run `slice, e7177b4`), in both modes, with 4 cores in 64 minutes. Its verdict is SIGNOFF FAIL:
+`signoff run signoff/trf_slice.toml -j 6 --record` ran whole on the routed slice with the
+word-gate tree and the ECO stage (run `slice, 9eae53a`), in both modes, in 50 minutes, with a
+CI replica and the top's tree stage beside it. Its verdict is **SIGNOFF OPEN** for `trf_slice`:
+22 checks pass, and five are open under their rows in [signoff/pending](signoff/pending):
 
 | check | result |
 |---|---|
-| lock, placement, size, structure, design, grid, crossings, parasitics, corners, bench, coverage, macros, exceptions, constrained, sdc, clocks, mutants | pass |
-| equiv, rtl, gatesim, power, ir | pass in content; each failed only on its stale pending row, now removed (IR VDD 0.44%, VSS 0.51%) |
-| slack | open: setup -115.5 ps at SS func (242 of 46,377 endpoints), hold -1.4 ps at FF (3 scan hops) |
-| electrical | open: 1,433 pins over the slew limit at SS, 383 at TT, 500 at FF |
-| routing | open: 3,508 markers of the router's checker |
-| drc | open: M4 bends and spacing, M5 and M6 spacing, V3 width, V4 and V5 spacing in the 84 of 416 windows drawn, mostly near (65, 13) um |
-| lvs | open: 285 shorts |
-| record | the run was without `--record`; the second run below has it |
+| lock, placement, size, structure, grid, design, crossings, equiv, parasitics, corners, rtl, coverage, bench, macros, power, exceptions, constrained, clocks, sdc, gatesim, ir, mutants | pass (IR VDD 0.44%, VSS 0.56% at 39.7 mW) |
+| slack | open: setup met at every corner and mode (+12.7 ps at SS); hold -1.8 ps at FF in both modes on 3 of 47,510 endpoints (`rreq_tag[4]` into the request FIFO) |
+| electrical | open: 1,206 pins over the 320 ps slew limit at SS, 379 at TT, 517 at FF |
+| routing | open: 132 markers of the router's checker (end-of-line keep-outs on M2 to M5, metal and cut spacings, 2 cut shorts) |
+| drc | open: 4 M4.S.2 and 2 M5.S.2 spacings in the 84 of 416 windows drawn |
+| lvs | open: 30 shorts |
 
-A second whole run with `--record` (main at 224fcd5, with those rows removed, 65 minutes) gives
-**SIGNOFF OPEN** for `trf_slice`: 22 checks pass, and routing, drc, lvs, slack and electrical are
-open under their rows in [signoff/pending](signoff/pending), with the same figures. Its figures
-are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
-[runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt).
+Its figures are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
+[runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt). The whole run of the earlier
+slice (`slice, e7177b4`) had the same verdict with setup -115.5 ps, 1,433 slew pins, 3,508
+routing markers and 285 shorts.
 
 `signoff run signoff/trf_top.toml` ran on the routed top of the frozen RTL (run `top, acf5398`)
 in both modes with `--only`, leaving out `drc` (it needs more than 36 GB and the machine to
@@ -107,8 +109,8 @@ partial, the run is no sign-off:
 | electrical | open: 327 pins over the slew limit at SS, worst 672 ps at an output buffer |
 | lvs | open: 2,261 shorts of the single detailed-route pass |
 | routing | open: 42,019 violations after one pass |
-| gatesim | fail: every run fails with seed 2 in the first nanosecond on the slice realigner's assertion in slice 3, on the synthesized and the routed netlist; the trial top of 69920cd passed; not yet traced |
-| crossings, constrained | fail: the slice view has no clock arc to `scan_out` (written from the functional SDC, in which `scan_en` gates it), so the top's 300 `scan_out` ports fed by slices are unconstrained and taken as crossings |
+| gatesim | failed in that run: every run stopped in the first nanosecond on a slice realigner assertion checked before reset had reached the slice; with the assertions' reset wait (5e61f0c) a later `--only gatesim` run passes all 20 runs on the same netlists |
+| crossings, constrained | failed in that run: the slice view had no clock arc to `scan_out`, so the top's 300 `scan_out` ports fed by slices were unconstrained and taken as crossings; with views written with `scan_en` free (5e61f0c, views of `slice, fb57bc8`) a later `--only crossings,constrained` run passes both |
 | levels, goals | see below |
 | drc, bench, coverage, mutants | not run in this run; bench, coverage and mutants pass in CI (bbac70f and 1dee7ad) |
 
@@ -126,7 +128,7 @@ The project's own scripts on the routed netlists of `slice, e7177b4` and `top, a
 | scan shift (`make scan-shift NETLIST_STAGE=final`) | pass: all 50 slice chains and all 333 top chains (139,552 flops) shift |
 | layout targets (`make check-layout-slice`, `check-layout-top`) | pass: slice 62.6% (54.9% placed), channels 11.970 um, margins 11.952 and 12.000 um, SLVT 2.1% and 2.7%; clock-pin slew measured at every corner and mode (slice 83.4 ps, top 357.4 ps at SS on the clock port's long net; the SDC sets no clock-path limit) |
 | power ratios (`make power NETLIST_STAGE=final`) | pass: idle 10.2% and partial load 37.7% of 198.4 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
-| four-state (`make fourstate`) | fail on the synthesized and the routed top: `pay_valid` unknown from 24 cycles after reset release and `rreq_valid` from 166; `scan_out` stays known now; not yet traced |
+| four-state (`make fourstate`) | pass on the synthesized netlists of the current RTL (4 descriptors, 6 reads answered, 1,120 payload bytes); the damaged case fails as it should; it failed on the routed top of acf5398, whose RTL is from before 0b250c1 ([runs/top_fourstate_reset.rst](runs/top_fourstate_reset.rst)) |
 | flat timing (`make flat-timing`) | fail: func SS setup -152.2 ps and hold -27.0 ps, func FF setup +138.3 ps and hold -5.9 ps, every loaded driver annotated; shift mode passes at SS and FF (hold +3.2 and +1.1 ps). Until 74dd208 the script counted port budgets from the ideal edge, not the mean clock arrival, which gave the -867.4 ps of hold of its first run on this pair and part of the trial pair's figures |
 | IR (`make ir-top`, `make ir-slice`) | pass: top VDD 1.16%, VSS 1.10% of 0.70 V at 221.1 mW (limit 1.6%); slice VDD 0.51%, VSS 0.58% at 27.3 mW (limit 0.8%), with the routed workload's power |
 
@@ -150,43 +152,39 @@ The project's own scripts on the routed netlists of `slice, e7177b4` and `top, a
   19 of 20 with a further bench case), and the pipeline model with the new registers has not
   finished within its time limit (12.7 million states). Neither change is merged yet, since the
   slice is built from the frozen RTL, and the frozen bench does not contain the case.
-* The top's bench fails at gate level: with seed 2 every run stops in the first nanosecond on
-  the slice realigner's assertion in slice 3, on the synthesized and the routed top of the
-  frozen RTL with 624a2fe; seed 1 and all-ones pass, and the trial top of 69920cd passed all 20.
-  The four-state run of the same netlists finds `pay_valid` unknown from 24 cycles after reset
-  release and `rreq_valid` from 166. Neither has been traced yet; state left without reset or
-  behind one of 624a2fe's clock gates is the first suspect, so the power figures of that change
-  (idle 10.2%, partial 37.7%, both met) stand only once it is cleared.
-* The slice view has no clock arc to `scan_out`, since it is written from the functional SDC in
-  which `scan_en` gates that output. The top's 300 `scan_out` ports fed by slices are therefore
-  unconstrained and taken as crossings (`constrained`, `crossings`). A view that keeps the shift
-  path is the next change to `flow/abstract.tcl`.
-* Detailed routing does not converge in the passes that fit a session: the frozen slice left
-  3,601 markers after six passes (112 minutes, 39.7 GB). They gather in five spots where the
-  tree builder's three BUFx12 below every word gate and gate copy (8,946 of the slice's 10,102
-  clock buffers, for 2 to 7 flops a gate) raised the density from about 0.55 to 0.87, and 35%
-  of them are on clock nets ([runs/slice_route_markers.rst](runs/slice_route_markers.rst)).
-  Lighter trees below the gates are the next change to the slice's tree stage; a trial is on
-  a branch and has not reached a detailed route.
-* The routed slice misses setup by 115.5 ps on wire: small cells drive up to 50 fF with about
-  190 ps of slew on the worst path, from the QP list's `drain_capture` through the slot
-  allocation to the drain, and 1,433 pins exceed the slew limit at SS. The ECO stage
-  (`flow/eco.tcl`) repairs that on the extracted parasitics: on this route it reached -10.1 ps
-  (2 endpoints) and hold +10.0 ps with 229 slew buffers and 815 threshold-voltage swaps. Since
-  5a76b01 a cell that only changed flavour in place keeps its wires, so 655 nets lose theirs
-  (3,066 before). Its detailed route has not been run, and the stage is not in the chain.
-* The gate-copy procedures of the slice's tree stage are repeated in the top's
-  (`duplicates` lists the pair); they move to one file with the next change of the slice's tree
-  stage, since any edit there starts the slice again from its tree.
+* The top's gate-level bench had failed every run in its first nanosecond: a slice realigner
+  assertion fired while the slice still held its random start, before any reset had reached
+  it. The slice assertions now wait for a reset of four cycles, like the top's (5e61f0c,
+  d57a9d7), and sign-off's `gatesim` passes all 20 runs on the synthesized and routed netlists
+  of `top, acf5398`. The four-state run's unknown `pay_valid` and `rreq_valid` came from two
+  bits of the payload merge's dry age, whose synthesized reset logic a four-state simulator
+  cannot resolve ([runs/top_fourstate_reset.rst](runs/top_fourstate_reset.rst)); with 0b250c1
+  the synthesized top passes, and the routed top has not been rebuilt from it.
+* The slice view is now written with `scan_en` free (5e61f0c), so it keeps the clock arc to
+  `scan_out` and the checks on `scan_en`. With it, sign-off's `crossings` and `constrained` pass
+  on the routed top of acf5398.
+* The slice's detailed route leaves 138 violations after ten passes (56 shorts, 44 end-of-line
+  keep-outs, metal and cut spacings), which sign-off reads as 30 shorts in `lvs` and as open
+  `routing` and `drc`. The last five passes took about two minutes each, so more passes are the
+  next step; a route of 25 passes was started and killed for memory (38.7 GB) when a CI replica
+  ran beside it. The detailed route needs about 39 GB and the machine nearly to itself.
+* The slice meets setup in sign-off after the ECO stage's 909 flavour swaps, but misses hold by
+  1.8 ps at FF on three input endpoints (`rreq_tag` into the request FIFO's `gnt_tag`), and 1,206
+  pins exceed the 320 ps slew limit at SS (worst 443 ps at a slot-allocation gate copy's enable).
+  Both need new cells, and so a detailed route of the changed nets. The old ECO stage's route of
+  its changes failed because `extract_parasitics` had rewritten the database's wires before it
+  (91,886 nets); extraction now runs in a session of its own, and a repair with new cells on a
+  routed database has not been tried since.
 * The routed top (`top, acf5398`) misses setup by 120.5 ps on the enable path that 624a2fe
   added: each slice's `pay_valid` leaves the slice 650 ps after the clock at SS and fans out to
-  the payload merge's multiplexers. Its hold misses (-15.1 ps) are DMA bus inputs. At global
-  route the worst path was an AHB input that the tree stage's hold repair had padded with four
-  HB4 cells and that ran two wires of about 300 ps. The tree with a gate copy per region
-  ([runs/top_clock_gate_copies.rst](runs/top_clock_gate_copies.rst)) keeps every port register
-  within 28.8 ps of the mean arrival at the tree stage, but its hold repair adds about 11,000
-  buffers, and each slice's clock stop (ICGx1) drives the slice's clock pin with 187 ps of slew.
-  The detailed route ran one pass (42,019 violations), so the top's layout is not clean.
+  the load enables of the payload merge's 520 data flops. 27d4bd9 moves that enable into the
+  merge's clock gate, and 09a0ac4 sizes each slice's clock stop for 50 ps at the slice's clock
+  pin (ICGx5, 46 ps on the placed top of acf5398, against the ICGx1's 187 ps); neither has reached a routed
+  top yet. The top's hold misses (-15.1 ps) are DMA bus inputs, its tree's hold repair adds about
+  11,000 buffers, and the register on the clock root's long net (289 ps at TT) hangs on a wire
+  buffer that the tree builder's clock-net repair inserted between the port's delay chain and
+  the tree's root. The top's detailed route now stops after ten passes (one before), and the top
+  of the current RTL stopped in placement twice on cells over a slice before f9e8302.
 * The top's `drc` check needs more than 36 GB and must run with the machine to itself.
 * The slice abstract blocks M1 to M6 over the slice, and the global router then gives M7 no
   capacity there either, so the top's signals go round the slices, not over them on M7.
@@ -223,7 +221,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, global and detailed routing, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session) of one level; both levels of the frozen RTL have been built by them (the top's detailed route stops after one pass) |
+| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the slice has been built by them at 9eae53a, the top with one detailed-route pass and no ECO stage at acf5398 |
 | `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (about eight minutes and 10 GB a pair) |
 | `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
@@ -235,4 +233,5 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make bump-sources` | writes `signoff/trf_top.bumps.toml`, the top's bumps as feed points of the sign-off IR check, from the top's grid |
 
 Stages rebuild when the content of their sources changes, not their dates, so a fresh checkout
-reuses a `build/` folder that is kept elsewhere.
+reuses a `build/` folder that is kept elsewhere. The floorplans follow the content of the
+synthesized netlists, so a synthesis that writes the same netlist starts nothing after it.
