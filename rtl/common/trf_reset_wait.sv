@@ -1,4 +1,5 @@
 // Simulation only: the design's assertions start once a reset has held for four cycles
+`ifndef SYNTHESIS
 module trf_reset_wait (
   input  logic clk,
   input  logic rst_n,
@@ -22,4 +23,12 @@ module trf_reset_wait (
 
   assign reset_seen = reset_cycles == 3'd4;
 
+  // Once it has acted, the reset is never unknown.
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert (!$isunknown(rst_n));
+    end
+  end
+
 endmodule
+`endif
