@@ -55,6 +55,13 @@ commit      change                                           reason
 0b250c1     a slice's dry age in the payload offers is       four-state run: ``pay_valid`` unknown 24
             cleared while the slice is not dry, not held     cycles after reset release
                                                              (``top_fourstate_reset.rst``)
+27d4bd9     the payload merge keeps an empty landing by its  top slack: -120.5 ps at SS on 389
+            data register's clock gate, not by a load        endpoints, the slices' ``pay_valid``
+            enable on its 520 data flops                     into that enable (``top, acf5398``)
+5e61f0c,    the slice assertions wait for a reset of four    gate-level bench: every top run failed on
+d57a9d7,    cycles, like the top's, through one              the realigner's assertion before reset
+12edf00     simulation-only module; the netlists are         had reached the slice
+            unchanged
 =========== ================================================ ==========================================
 
 The slice RTL is unchanged since the freeze.

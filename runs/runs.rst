@@ -65,6 +65,7 @@ slice, fb57bc8      global route +0.5       0.0        +10.1    0        --     
 slice, fb57bc8      routed       -69.3      -3.1       +1.3     --       138    251.3 x 157.7 um, 58.6%
 slice, 9eae53a      ECO          +12.7      0.0        +1.3     --       138    251.3 x 157.7 um, 58.6%
 top, f9e8302        placed       +3.3       0          +14.2    0.10     --     801.6 x 439.4 um, 71.1%
+top, f9e8302        clock tree   -65.9      -1.4       -14.2    --       --     801.6 x 439.4 um, 71.5%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -109,8 +110,10 @@ The rows ``slice, gate trees`` and ``slice, gate span 40`` are tree stages and g
 the placement of ``slice, 80b7ea6``, in which the word gates drive their flops without the tree
 builder's buffers (``slice_gate_trees.rst``, branch ``slice-s8``, since merged). No detailed route was run on them.
 
-The row ``top, f9e8302`` is the top of the current RTL (with 0b250c1 and 27d4bd9) placed around
-the views of ``slice, 9eae53a``; its later stages had not run when this table was written.
+The rows ``top, f9e8302`` are the top of the current RTL (with 0b250c1 and 27d4bd9) placed around
+the views of ``slice, 9eae53a``, and its tree stage (ICGx5 slice gates at 46 ps, 9,611 hold
+buffers, port registers -16.5 to +30.6 ps from the mean arrival). Its global route was stopped
+when it began, to leave the machine to the sign-off run and a CI replica.
 
 The rows ``slice, fb57bc8`` are the frozen slice with the merged tree stage of ``slice, gate span
 40``, routed in ten passes, and ``slice, 9eae53a`` is the flavour-swap ECO stage on that route, which
