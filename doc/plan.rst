@@ -537,6 +537,14 @@ of that branch. The flat timing run across both levels checks the result. With s
 no middle channel, and the clock runs up the channel west of the middle column and along the spine
 to its centre.
 
+The register tree's root and the fabric clock's root are each fed by a trunk of clock buffers from
+their port, one every 70 um up the channel and across to the root, placed by our script. The tree
+builder's own repair buffers the long net from the port as data, and in run ``top, f9e8302`` one leg
+of 219 um from the port to the register root had 432 ps of slew at SS. The AHB-Lite pins share the
+clock channel's mouth with both clock ports, so that the fabric clock's registers gather there.
+Spread over two channel mouths 257 um apart, they gave the fabric tree a root net of that length,
+with no row under the slice between them to hold a buffer.
+
 Crossings
 ~~~~~~~~~
 

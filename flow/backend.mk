@@ -17,6 +17,8 @@ TOP_CTS_PORT_WINDOW_PS := 40
 # spans more than this (um). A group of that size is served by one leaf buffer
 # of the tree within the clock slew limit, as the slice's leaf span showed.
 TOP_CTS_GATE_SPAN := 60
+# Buffer spacing on the trunks from the clock ports to the tree roots (um)
+TOP_CTS_TRUNK_STEP := 70
 # Leaf nets are split where their flops span more than CTS_LEAF_SPAN (um) or
 # lie on both sides of a memory, and word gates are copied where they span more
 # than CTS_GATE_SPAN or lie on both sides. A word gate with at most

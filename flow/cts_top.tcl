@@ -102,6 +102,120 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 puts "clock tree: $renamed copied gate names escaped"
 
+# The builder's clock-net repair buffers the port's long net to the roots with
+# data buffers (wire19352 to wire19354 on the core clock in run top, f9e8302).
+# They are taken out again, and the trunk below replaces them.
+set port_buffers 0
+foreach clock_net [list $::env(CTS_CLOCK_NET) fabric_clk] {
+  set net [$block findNet $clock_net]
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr port_buffers
+      set found 1
+      break
+    }
+  }
+}
+puts "clock tree: $port_buffers wire buffers taken off the clock ports"
+
+# Trunks
+# The builder puts each clock's root at the centroid of its registers and leaves
+# the port to drive it over one long net (the fabric clock's root input had
+# 346 ps of slew at SS in the same run). Each root is fed by a trunk of clock
+# buffers instead, one beside the port and then one every TOP_CTS_TRUNK_STEP um,
+# up the port's channel to the root's height and across, wherever rows allow.
+proc trunk_points {x0 y0 x1 y1 step} {
+  set legs [list [list $x0 $y0 $x0 $y1] [list $x0 $y1 $x1 $y1]]
+  set points [list [list $x0 [expr {$y0 + 1.0}]]]
+  set travelled 0.0
+  set next $step
+  foreach leg $legs {
+    lassign $leg ax ay bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    while {$next < $travelled + $length} {
+      set part [expr {($next - $travelled) / $length}]
+      lappend points [list [expr {$ax + $part * ($bx - $ax)}] [expr {$ay + $part * ($by - $ay)}]]
+      set next [expr {$next + $step}]
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  return $points
+}
+
+# A point that no row covers, such as the margin under a slice, gets no buffer.
+proc on_rows {x y} {
+  upvar block block
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set trunk_buffers 0
+foreach clock_net [list $::env(CTS_CLOCK_NET) fabric_clk] {
+  set net [$block findNet $clock_net]
+  set port_box [[lindex [[$block findBTerm $clock_net] getBPins] 0] getBBox]
+  set port_x [ord::dbu_to_microns [$port_box xCenter]]
+  set port_y [ord::dbu_to_microns [$port_box yCenter]]
+  set loads {}
+  set root_x 0.0
+  set root_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set root_x [expr {$root_x + [ord::dbu_to_microns $x]}]
+      set root_y [expr {$root_y + [ord::dbu_to_microns $y]}]
+      lappend loads $iterm
+    }
+  }
+  set root_x [expr {$root_x / [llength $loads]}]
+  set root_y [expr {max($root_y / [llength $loads], $port_y + 1.0)}]
+  set feed $net
+  set placed 0
+  foreach point [trunk_points $port_x $port_y $root_x $root_y $::env(TOP_CTS_TRUNK_STEP)] {
+    lassign $point x y
+    if {![on_rows $x $y]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_trunk_${clock_net}_$placed]
+    set output [odb::dbNet_create $block clknet_trunk_${clock_net}_$placed]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set feed $output
+    incr placed
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  incr trunk_buffers $placed
+  puts [format "clock tree: trunk of %d buffers from the %s port to (%.1f, %.1f) um" $placed $clock_net \
+    $root_x $root_y]
+}
+
 # Slice branch: a trunk from the clock port up the channel to the spine, then
 # along the spine to a driver at each column, which feeds the column's two gates.
 set port_box [[lindex [[$block findBTerm $::env(CTS_CLOCK_NET)] getBPins] 0] getBBox]
@@ -131,9 +245,13 @@ foreach gate $slice_gates {
 dict for {x gates} $columns {
   set column_x [ord::dbu_to_microns $x]
   set feed $spine_net
-  # A column more than 200 um along the spine gets a repeater halfway.
-  if {abs($column_x - $trunk_x) > 200} {
-    set feed [branch_buffer [format "spine_%.0f" $column_x] [expr {($column_x + $trunk_x) / 2}] $spine_y $feed]
+  # Repeaters every TOP_CTS_TRUNK_STEP um along the spine. With a repeater
+  # only past 200 um, spine nets of up to 137 um read 193 ps of slew at SS on
+  # placement estimates.
+  set repeaters [expr {int(abs($column_x - $trunk_x) / $::env(TOP_CTS_TRUNK_STEP))}]
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set x [expr {$trunk_x + ($column_x - $trunk_x) * $i / ($repeaters + 1)}]
+    set feed [branch_buffer [format "spine_%.0f_%d" $column_x $i] $x $spine_y $feed]
   }
   set net [branch_buffer [format "column_%.0f" $column_x] $column_x $spine_y $feed]
   foreach gate $gates {

@@ -129,8 +129,13 @@ foreach {x patterns} [list 0 {cpl_* rreq_*} $width {desc_* pay_*}] {
   }
 }
 
-set_io_pin_constraint -pin_names [get_ports {ahb_* scan_* test_mode fabric_clk core_rst_n fabric_rst_n}] \
-  -region bottom:*
+# The fabric clock's registers gather where the AHB-Lite pins are. Spread over
+# two channel mouths 257 um apart, they gave the fabric tree a root net of that
+# length with no row under the slice between them for a buffer (run top,
+# f9e8302), so the slave's pins share the clock channel's mouth.
+set fabric_mouth [format "bottom:%.3f-%.3f" [expr {$clock_channel - $channel / 2}] [expr {$clock_channel + $channel / 2}]]
+set_io_pin_constraint -pin_names [get_ports {ahb_* fabric_clk fabric_rst_n}] -region $fabric_mouth
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode core_rst_n}] -region bottom:*
 
 # South pins stand only at the mouths of the channels and side margins. The
 # router sees every layer up to M7 as blocked over a slice, since the slice
