@@ -422,11 +422,32 @@ flat-timing-bad: $(TOP)/final.odb $(SLICE)/final.odb
 	@grep "^FLAT-TIMING FAIL func FF: parasitics missing" $(FLAT_OUT)/bad.log
 	@echo "flat timing failed the top without a slice copy's parasitics as it should"
 
+# The functional mode's setup false path from the scan inputs holds only if each
+# of them reaches SI pins alone, with SE at 0 there.
+SCAN_FUNC = LIBS="$(SS_LIBS) $(MACRO_LIBS)" TOP_NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v \
+  OUT=$(BUILD)/scan_func sta -no_init -exit scripts/scan_func_proof.tcl
+
+.PHONY: scan-func-proof scan-func-proof-bad
+
+scan-func-proof: $(TOP)/final.odb $(SLICE)/final.odb
+	@mkdir -p $(BUILD)/scan_func
+	@$(SCAN_FUNC) > $(BUILD)/scan_func/proof.log 2>&1 || { grep "^SCAN-FUNC" $(BUILD)/scan_func/proof.log; exit 1; }
+	@grep "^SCAN-FUNC" $(BUILD)/scan_func/proof.log
+
+# A chain head whose shift enable is high in this mode must fail; this target passes only if it does.
+scan-func-proof-bad: $(TOP)/final.odb $(SLICE)/final.odb
+	@mkdir -p $(BUILD)/scan_func
+	@if CASE=tests/cases/scan_func_enable_high.tcl $(SCAN_FUNC) > $(BUILD)/scan_func/bad.log 2>&1; then \
+	  echo "scan-func-proof passed a chain head that shifts in functional mode"; exit 1; \
+	fi
+	@grep "^SCAN-FUNC FAIL" $(BUILD)/scan_func/bad.log
+	@echo "scan-func-proof failed the chain head that shifts as it should"
+
 # Sign-off from a clean checkout: both levels to GDS with their views, the sign-off
 # command on each level in both modes, then the project's own scripts on the routed
 # design, each with its damaged case. Every step runs; the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := scan-shift scan-shift-bad fourstate fourstate-bad flat-timing flat-timing-bad power power-bad \
+OWN_CHECKS := scan-shift scan-shift-bad scan-func-proof scan-func-proof-bad fourstate fourstate-bad flat-timing flat-timing-bad power power-bad \
   check-layout-slice check-layout-slice-bad check-layout-top check-layout-top-bad ir-slice ir-slice-bad ir-top ir-top-bad
 
 signoff: slice-final top-final

@@ -646,13 +646,22 @@ Modes
 mode        clocks                           ``test_mode`` ``scan_en`` timed
 =========== ================================ ============= =========== ===========================
 ``func``    1.25 ns and 2.5 ns               0             0           every path, SS setup and
-                                                                       FF hold
+                                                                       FF hold, except setup
+                                                                       from ``scan_in``
 ``shift``   both 10 ns from the tester       1             1           scan paths, ``scan_*`` ports
                                                                        at 2.5 ns
 =========== ================================ ============= =========== ===========================
 
 There is no clock mux. In ``shift`` each chain shifts on the clock of its domain. ``test_mode`` holds
 the synchronized resets inactive and opens the clock gates through their test enable.
+
+In ``func`` a scan input reaches only the SI pins of its chain's first flop, which the scan
+multiplexer does not select while ``scan_en`` is 0, so setup from ``scan_in`` is not timed there.
+Hold stays timed. ``make scan-func-proof`` checks on the routed netlists of both levels, read flat
+with the mode's case analysis, that every endpoint of every scan input is such a pin. The top's
+``scan_in`` wires run from the south edge to slices as far as the north row, and with the 500 ps
+port budget and the slice's own input budget they missed setup by up to 138 ps in the flat timing of
+the routed top of acf5398.
 
 Scan
 ----

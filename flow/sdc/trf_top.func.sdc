@@ -99,3 +99,9 @@ set_input_delay {*}$fabric -max 500 $fabric_scan_in
 set_input_delay {*}$fabric -min 0 $fabric_scan_in
 set_output_delay {*}$fabric -max 500 $fabric_scan_out
 set_output_delay {*}$fabric -min 0 $fabric_scan_out
+
+# With scan_en held low, a scan input reaches only the SI pins of the chains'
+# first flops, which their scan multiplexers do not select, so no setup check
+# from it is real in this mode. Hold checks stay. make scan-func-proof shows on
+# the routed netlists that every such endpoint is an SI pin held deselected.
+set_false_path -setup -from [get_ports scan_in*]
