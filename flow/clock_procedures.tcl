@@ -95,23 +95,28 @@ proc copy_gate {block inst parts {label copy}} {
   return $copy
 }
 
-# The tree builder's own delay buffers (delaybuf_*), each replaced by a wire
+# A buffer replaced by a wire
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The tree builder's own delay buffers (delaybuf_*)
 proc remove_delay_buffers {block} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![string match *delaybuf_* [$inst getName]]} {
       continue
     }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    bypass_buffer $inst
     incr removed
   }
   return $removed

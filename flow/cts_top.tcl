@@ -116,15 +116,7 @@ foreach clock_net [list $::env(CTS_CLOCK_NET) fabric_clk] {
       if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
         continue
       }
-      set output [[$inst findITerm Y] getNet]
-      foreach load [$output getITerms] {
-        if {[$load getInst] ne $inst} {
-          $load disconnect
-          $load connect $net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
+      bypass_buffer $inst
       incr port_buffers
       set found 1
       break
