@@ -16,7 +16,7 @@ FLOW_DIR := flow
 
 export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS DFF_LIB DONT_USE SYNTH_DONT_USE \
   CLOCK_PERIOD_PS PLACE_DENSITY GPL_TIMING_DRIVEN NUM_SLICES SLICE_UTILIZATION SLICE_ASPECT SLICE_LOGIC_CHANNEL SLICE_HALO \
-  SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
+  SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE TOP_M6_STRAPS \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET CTS_LEAF_SPAN CLOCK_SLEW_LIMIT_PS HOLD_CELLS SETUP_REPAIR_ITERATIONS \
   HOLD_MARGIN_PS HOLD_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS \
   ECO_SETUP_MARGIN_PS ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP CTS_GATE_SPAN CTS_GATE_SINKS \
@@ -193,8 +193,8 @@ $(TOP)/%: export PLACE_CHANNEL_SCREEN :=
 
 $(eval $(call stamp_rule,top_synth,$(TOP_RTL) $(SLICE_RTL) flow/synth.tcl flow/abc.script flow/config.mk))
 $(eval $(call stamp_rule,top_floorplan,flow/floorplan_top.tcl flow/scan_swap.tcl flow/setup.tcl \
-  flow/sdc/trf_top.func.sdc flow/config.mk))
-$(eval $(call stamp_rule,top_pdn,flow/pdn_top.tcl))
+  flow/sdc/trf_top.func.sdc flow/config.mk,TOP_M6_STRAPS))
+$(eval $(call stamp_rule,top_pdn,flow/pdn_top.tcl,TOP_M6_STRAPS))
 $(eval $(call stamp_rule,top_global_place,flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp_rule,top_place,flow/place_top.tcl flow/block_edges.tcl flow/place.tcl))
 

@@ -1,5 +1,11 @@
 # Enceladus-TRF flow settings after placement, included by the top-level Makefile
 
+# top power grid
+# The top's M6 power straps (um): width, spacing between the VSS and VDD strap of
+# a pair, pitch and offset of the pair from the core. The floorplan keeps the DMA
+# bus pins, which are on M6 at the die edges, off them.
+TOP_M6_STRAPS := 0.288 0.096 5.4 0.513
+
 # clock tree
 CTS_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5

@@ -92,15 +92,42 @@ set spine_low [expr {$south_y + $slice_height}]
 set spine_high [expr {$spine_low + $spine}]
 
 # DMA bus pins. Bit i of dma_in and dma_out sit on the same M6 track on the west
-# and east edges, two tracks apart from bit to bit, in a band at the middle of the
+# and east edges, two or more tracks apart from bit to bit, in a band at the middle of the
 # spine; the stage columns below keep the same order, so every bit runs straight.
+# A track within one track of an M6 power strap pair is skipped (the straps of
+# pdn_top.tcl; pins on them shorted to VSS in run top, f9e8302).
 set dma_bits [llength [get_ports dma_in*]]
 set track_pitch 0.064
 set track_offset 0.016
 set spine_middle [expr {($spine_low + $spine_high) / 2}]
-set first_track [expr {int(ceil(($spine_middle - $dma_bits * $track_pitch - $track_offset) / $track_pitch))}]
+lassign $::env(TOP_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
+set strap_low [expr {0.54 + $m6_offset - $m6_width / 2}]
+set strap_span [expr {2 * $m6_width + $m6_spacing}]
+proc clear_of_straps {y} {
+  upvar #0 strap_low strap_low strap_span strap_span m6_pitch m6_pitch track_pitch track_pitch
+  set phase [expr {fmod($y - $strap_low, $m6_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $m6_pitch}]
+  }
+  return [expr {$phase > $strap_span + $track_pitch && $phase < $m6_pitch - $track_pitch}]
+}
+proc dma_tracks {first count} {
+  upvar #0 track_pitch track_pitch track_offset track_offset
+  set tracks {}
+  for {set track $first} {[llength $tracks] < $count} {incr track 2} {
+    if {[clear_of_straps [expr {$track_offset + $track * $track_pitch}]]} {
+      lappend tracks $track
+    }
+  }
+  return $tracks
+}
+# The band is centred on the spine from its length with the skipped tracks.
+set tracks [dma_tracks 0 $dma_bits]
+set band [expr {[lindex $tracks end] - [lindex $tracks 0]}]
+set first_track [expr {2 * int(ceil(($spine_middle / $track_pitch - $band / 2) / 2))}]
+set tracks [dma_tracks $first_track $dma_bits]
 for {set i 0} {$i < $dma_bits} {incr i} {
-  set y [expr {$track_offset + ($first_track + 2 * $i) * $track_pitch}]
+  set y [expr {$track_offset + [lindex $tracks $i] * $track_pitch}]
   place_pin -pin_name "dma_in\[$i\]" -layer M6 -location [list 0 $y] -pin_size {0.128 0.032} \
     -force_to_die_boundary
   place_pin -pin_name "dma_out\[$i\]" -layer M6 -location [list $width $y] -pin_size {0.128 0.032} \

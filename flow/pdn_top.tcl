@@ -13,7 +13,8 @@ define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+lassign $::env(TOP_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,6 +35,30 @@ define_pdn_grid -name slices -macro -cells trf_slice -halo 2
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# The DMA bus pins on M6, and their first 2 um of track, must clear the M6 straps.
+set blocked 0
+foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      foreach port [get_ports {dma_in* dma_out*}] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        if {[$pin xMax] + 2000 >= [$box xMin] && [$pin xMin] - 2000 <= [$box xMax] &&
+            [$pin yMax] + 32 > [$box yMin] && [$pin yMin] - 32 < [$box yMax]} {
+          incr blocked
+        }
+      }
+    }
+  }
+}
+if {$blocked} {
+  error "pdn: $blocked DMA bus pins on M6 lie within a track of an M6 strap"
+}
+puts "pdn: [llength [get_ports {dma_in* dma_out*}]] DMA bus pins clear of the M6 straps"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
