@@ -16,10 +16,10 @@ FLOW_DIR := flow
 
 export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS DFF_LIB DONT_USE SYNTH_DONT_USE \
   CLOCK_PERIOD_PS PLACE_DENSITY GPL_TIMING_DRIVEN NUM_SLICES SLICE_UTILIZATION SLICE_ASPECT SLICE_LOGIC_CHANNEL SLICE_HALO \
-  SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE \
+  SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE TOP_M6_STRAPS \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET CTS_LEAF_SPAN CLOCK_SLEW_LIMIT_PS HOLD_CELLS SETUP_REPAIR_ITERATIONS \
   HOLD_MARGIN_PS HOLD_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS \
-  ECO_SETUP_MARGIN_PS ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS CTS_GATE_SPAN CTS_GATE_SINKS \
+  ECO_SETUP_MARGIN_PS ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP CTS_GATE_SPAN CTS_GATE_SINKS \
   CTS_GATE_SLEW_PS CTS_GATE_WIRE_LAYER CTS_DELAY_CELLS CTS_BALANCE_PS
 export TMPDIR := /tmp
 
@@ -193,8 +193,8 @@ $(TOP)/%: export PLACE_CHANNEL_SCREEN :=
 
 $(eval $(call stamp_rule,top_synth,$(TOP_RTL) $(SLICE_RTL) flow/synth.tcl flow/abc.script flow/config.mk))
 $(eval $(call stamp_rule,top_floorplan,flow/floorplan_top.tcl flow/scan_swap.tcl flow/setup.tcl \
-  flow/sdc/trf_top.func.sdc flow/config.mk))
-$(eval $(call stamp_rule,top_pdn,flow/pdn_top.tcl))
+  flow/sdc/trf_top.func.sdc flow/config.mk,TOP_M6_STRAPS))
+$(eval $(call stamp_rule,top_pdn,flow/pdn_top.tcl,TOP_M6_STRAPS))
 $(eval $(call stamp_rule,top_global_place,flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp_rule,top_place,flow/place_top.tcl flow/block_edges.tcl flow/place.tcl))
 
@@ -235,7 +235,7 @@ $(TOP)/%: export DRT_ITERATIONS := $(TOP_DRT_ITERATIONS)
 $(TOP)/%: export TOP_CTS_GATE_SPAN := $(TOP_CTS_GATE_SPAN)
 
 $(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/clock_procedures.tcl flow/block_edges.tcl flow/corners.tcl flow/stage_report.tcl, \
-  $(CTS_SETTINGS) TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_GATE_SPAN TOP_HOLD_MARGIN_PS \
+  $(CTS_SETTINGS) TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP TOP_CTS_GATE_SPAN TOP_HOLD_MARGIN_PS \
   CTS_GATE_SLEW_PS))
 $(eval $(call stamp_rule,top_global_route,flow/global_route_top.tcl flow/block_edges.tcl flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS TOP_DRT_ITERATIONS))
@@ -422,11 +422,32 @@ flat-timing-bad: $(TOP)/final.odb $(SLICE)/final.odb
 	@grep "^FLAT-TIMING FAIL func FF: parasitics missing" $(FLAT_OUT)/bad.log
 	@echo "flat timing failed the top without a slice copy's parasitics as it should"
 
+# The functional mode's setup false path from the scan inputs holds only if each
+# of them reaches SI pins alone, with SE at 0 there.
+SCAN_FUNC = LIBS="$(SS_LIBS) $(MACRO_LIBS)" TOP_NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v \
+  OUT=$(BUILD)/scan_func sta -no_init -exit scripts/scan_func_proof.tcl
+
+.PHONY: scan-func-proof scan-func-proof-bad
+
+scan-func-proof: $(TOP)/final.odb $(SLICE)/final.odb
+	@mkdir -p $(BUILD)/scan_func
+	@$(SCAN_FUNC) > $(BUILD)/scan_func/proof.log 2>&1 || { grep "^SCAN-FUNC" $(BUILD)/scan_func/proof.log; exit 1; }
+	@grep "^SCAN-FUNC" $(BUILD)/scan_func/proof.log
+
+# A chain head whose shift enable is high in this mode must fail; this target passes only if it does.
+scan-func-proof-bad: $(TOP)/final.odb $(SLICE)/final.odb
+	@mkdir -p $(BUILD)/scan_func
+	@if CASE=tests/cases/scan_func_enable_high.tcl $(SCAN_FUNC) > $(BUILD)/scan_func/bad.log 2>&1; then \
+	  echo "scan-func-proof passed a chain head that shifts in functional mode"; exit 1; \
+	fi
+	@grep "^SCAN-FUNC FAIL" $(BUILD)/scan_func/bad.log
+	@echo "scan-func-proof failed the chain head that shifts as it should"
+
 # Sign-off from a clean checkout: both levels to GDS with their views, the sign-off
 # command on each level in both modes, then the project's own scripts on the routed
 # design, each with its damaged case. Every step runs; the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := scan-shift scan-shift-bad fourstate fourstate-bad flat-timing flat-timing-bad power power-bad \
+OWN_CHECKS := scan-shift scan-shift-bad scan-func-proof scan-func-proof-bad fourstate fourstate-bad flat-timing flat-timing-bad power power-bad \
   check-layout-slice check-layout-slice-bad check-layout-top check-layout-top-bad ir-slice ir-slice-bad ir-top ir-top-bad
 
 signoff: slice-final top-final

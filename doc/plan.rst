@@ -537,6 +537,14 @@ of that branch. The flat timing run across both levels checks the result. With s
 no middle channel, and the clock runs up the channel west of the middle column and along the spine
 to its centre.
 
+The register tree's root and the fabric clock's root are each fed by a trunk of clock buffers from
+their port, one every 70 um up the channel and across to the root, placed by our script. The tree
+builder's own repair buffers the long net from the port as data, and in run ``top, f9e8302`` one leg
+of 219 um from the port to the register root had 432 ps of slew at SS. The AHB-Lite pins share the
+clock channel's mouth with both clock ports, so that the fabric clock's registers gather there.
+Spread over two channel mouths 257 um apart, they gave the fabric tree a root net of that length,
+with no row under the slice between them to hold a buffer.
+
 Crossings
 ~~~~~~~~~
 
@@ -638,13 +646,22 @@ Modes
 mode        clocks                           ``test_mode`` ``scan_en`` timed
 =========== ================================ ============= =========== ===========================
 ``func``    1.25 ns and 2.5 ns               0             0           every path, SS setup and
-                                                                       FF hold
+                                                                       FF hold, except setup
+                                                                       from ``scan_in``
 ``shift``   both 10 ns from the tester       1             1           scan paths, ``scan_*`` ports
                                                                        at 2.5 ns
 =========== ================================ ============= =========== ===========================
 
 There is no clock mux. In ``shift`` each chain shifts on the clock of its domain. ``test_mode`` holds
 the synchronized resets inactive and opens the clock gates through their test enable.
+
+In ``func`` a scan input reaches only the SI pins of its chain's first flop, which the scan
+multiplexer does not select while ``scan_en`` is 0, so setup from ``scan_in`` is not timed there.
+Hold stays timed. ``make scan-func-proof`` checks on the routed netlists of both levels, read flat
+with the mode's case analysis, that every endpoint of every scan input is such a pin. The top's
+``scan_in`` wires run from the south edge to slices as far as the north row, and with the 500 ps
+port budget and the slice's own input budget they missed setup by up to 138 ps in the flat timing of
+the routed top of acf5398.
 
 Scan
 ----

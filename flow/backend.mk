@@ -1,5 +1,11 @@
 # Enceladus-TRF flow settings after placement, included by the top-level Makefile
 
+# top power grid
+# The top's M6 power straps (um): width, spacing between the VSS and VDD strap of
+# a pair, pitch and offset of the pair from the core. The floorplan keeps the DMA
+# bus pins, which are on M6 at the die edges, off them.
+TOP_M6_STRAPS := 0.288 0.096 5.4 0.513
+
 # clock tree
 CTS_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
@@ -17,6 +23,8 @@ TOP_CTS_PORT_WINDOW_PS := 40
 # spans more than this (um). A group of that size is served by one leaf buffer
 # of the tree within the clock slew limit, as the slice's leaf span showed.
 TOP_CTS_GATE_SPAN := 60
+# Buffer spacing on the trunks from the clock ports to the tree roots (um)
+TOP_CTS_TRUNK_STEP := 70
 # Leaf nets are split where their flops span more than CTS_LEAF_SPAN (um) or
 # lie on both sides of a memory, and word gates are copied where they span more
 # than CTS_GATE_SPAN or lie on both sides. A word gate with at most
