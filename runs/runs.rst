@@ -66,6 +66,12 @@ slice, fb57bc8      routed       -69.3      -3.1       +1.3     --       138    
 slice, 9eae53a      ECO          +12.7      0.0        +1.3     --       138    251.3 x 157.7 um, 58.6%
 top, f9e8302        placed       +3.3       0          +14.2    0.10     --     801.6 x 439.4 um, 71.1%
 top, f9e8302        clock tree   -65.9      -1.4       -14.2    --       --     801.6 x 439.4 um, 71.5%
+top, f9e8302        global route -104.1     -1.3       +3.8     0        --     801.6 x 439.4 um, 71.6%
+top, f9e8302        routed       -168.1     --         -40.0    --       101    801.6 x 439.4 um, 71.6%
+top, f9e8302        ECO          -83.1      -0.3       -40.0    --       101    801.6 x 439.4 um, 71.6%
+top, 93ee0bc        placed       +4.4       0          +9.7     0.10     --     801.6 x 439.4 um, 71.0%
+top, 93ee0bc        clock tree   -18.1      -0.1       -22.9    --       --     801.6 x 439.4 um, 71.5%
+top, 93ee0bc        global route -0.3       -0.0       +1.0     0        --     801.6 x 439.4 um, 71.6%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -112,14 +118,21 @@ builder's buffers (``slice_gate_trees.rst``, branch ``slice-s8``, since merged).
 
 The rows ``top, f9e8302`` are the top of the current RTL (with 0b250c1 and 27d4bd9) placed around
 the views of ``slice, 9eae53a``, and its tree stage (ICGx5 slice gates at 46 ps, 9,611 hold
-buffers, port registers -16.5 to +30.6 ps from the mean arrival). Its global route was stopped
-when it began, to leave the machine to the sign-off run and a CI replica.
+buffers, port registers -16.5 to +30.6 ps from the mean arrival). Its global route and later
+stages ran at e322fb8 with the same flow files, with ten detailed-route passes, and its final
+database, views and whole sign-off run carry the ECO row (``top_current_route.rst``). The routed
+row is timed on the route's extracted parasitics, and its TNS was not reported.
+
+The rows ``top, 93ee0bc`` are the top rebuilt from its floorplan on branch ``top-trunk`` (since
+merged) with clock trunks from both ports, the AHB-Lite pins at the clock channel's mouth and
+the setup false path from ``scan_in`` in functional mode, judged at global route
+(``top_clock_trunks.rst``). No detailed route was run on it.
 
 The rows ``slice, fb57bc8`` are the frozen slice with the merged tree stage of ``slice, gate span
 40``, routed in ten passes, and ``slice, 9eae53a`` is the flavour-swap ECO stage on that route, which
 the final database, views and sign-off run of the slice carry (``slice_gate_trees.rst``).
 
-Records: ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
+Records: ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
 found there), ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,

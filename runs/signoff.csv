@@ -19,3 +19,24 @@ trf_slice,setup_slack_ns,0.01268
 trf_slice,synth_cells,78113
 trf_slice,timed_endpoints,96352
 trf_slice,wire_length_um,1.26108e+06
+trf_top,bench_latency_cycles,17
+trf_top,bench_partial_payload_mbps,102400
+trf_top,bench_payload_mbps,406487
+trf_top,bench_payload_mbps_end_ns,7003
+trf_top,bench_payload_mbps_start_ns,3878
+trf_top,bench_two_slice_payload_mbps,389284
+trf_top,bench_two_slice_payload_mbps_end_ns,7008
+trf_top,bench_two_slice_payload_mbps_start_ns,3883
+trf_top,cell_area_um2,13352.9
+trf_top,core_area_um2,351282
+trf_top,die_area_um2,352204
+trf_top,excepted_endpoints,296
+trf_top,exceptions,16
+trf_top,hold_slack_ns,-0.039993
+trf_top,max_delays_ns,1.25
+trf_top,period_ns,1.25
+trf_top,power_mw,294.378
+trf_top,setup_slack_ns,-0.112918
+trf_top,synth_cells,47610
+trf_top,timed_endpoints,56908
+trf_top,wire_length_um,2.32056e+06

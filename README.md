@@ -7,7 +7,7 @@ realigned to the descriptor's first byte. The top level `trf_top` holds six hard
 `trf_slice` (128 QPs each, seven SRAM macros each) in two rows around a central spine that also
 carries the NIC's 544-bit receive DMA bus.
 
-![routed top level, run `top, acf5398` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
+![routed top level, run `top, f9e8302` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
 
 ![routed and filled slice, run `slice, 9eae53a` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
 
@@ -31,16 +31,25 @@ The frozen slice has been routed again with word gates that drive their flops (r
 `slice, fb57bc8`, [runs/slice_gate_trees.rst](runs/slice_gate_trees.rst)): ten detailed-route
 passes leave 138 violations, against 3,601 after six in `slice, e7177b4`, and the ECO stage's
 flavour swaps take setup from -69.3 to +12.7 ps without touching a wire (`slice, 9eae53a`). Its
-whole sign-off run is below. The top of the frozen RTL routed around the earlier slice (run
-`top, acf5398`, [runs/top_frozen_route.rst](runs/top_frozen_route.rst)) is the last routed top;
-a top from the current RTL and the new slice views has been placed (+3.3 ps, 71.1%) and its
-later stages have not run yet.
+whole sign-off run is below. The top of the current RTL has been routed around that slice's
+views in ten detailed-route passes (run `top, f9e8302`,
+[runs/top_current_route.rst](runs/top_current_route.rst)): 101 violations are left, 97 of them
+where the DMA bus pins meet the M6 power straps at the die edges, and the ECO stage takes setup
+from -168.1 to -83.1 ps; hold misses by 40.0 ps at FF. Its whole sign-off run is below too.
+
+The flow has moved on from that run in four places, judged at global route on a rebuilt top
+(run `top, 93ee0bc`, [runs/top_clock_trunks.rst](runs/top_clock_trunks.rst), -0.3 ps, hold
++1.0 ps, no overflow): clock trunks from both ports with spine repeaters every 70 um, the
+AHB-Lite pins at the clock channel's mouth, the DMA bus pins off the M6 straps, and a setup false
+path from `scan_in` in functional mode with its proof script. No routed top has these yet, and
+the slice reruns from its tree stage under `make`, since its tree stage shares a changed file.
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
 `slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a row names another. The routed
-top is `top, acf5398`, placed and routed around the views of `slice, e7177b4`; figures of the
-earlier trial top name `top, 69920cd`. Bench figures are from the sign-off runs of fea0497,
-merged as 80b7ea6, and agree with the CI runs of bbac70f and e25da05. Timing is at SS in
+top is `top, f9e8302`, placed and routed around the views of `slice, 9eae53a`; figures of
+earlier tops name `top, acf5398` (the frozen RTL around `slice, e7177b4`) or `top, 69920cd`.
+Bench figures are from the sign-off runs of fea0497, merged as 80b7ea6, and agree with the CI
+runs of bbac70f and e25da05 and with the whole sign-off run of `top, f9e8302`. Timing is at SS in
 functional mode with 5% OCV and 40 ps of setup uncertainty, hold at FF; nothing below is signed
 off.
 
@@ -57,23 +66,23 @@ off.
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
 | slice utilization | 54% | 54.9% placed, 58.6% routed (`slice, 9eae53a`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
-| top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, acf5398`) | met |
-| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, acf5398`) | met |
-| SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 2.7% top routed (`top, acf5398`) | met |
-| idle power, share of full load | at most 15% | 10.2% (routed `slice, e7177b4` and `top, acf5398`; 20.3 of 198.4 mW) | met |
-| partial-load power, share of full load | at most 40% | 37.7% (same netlists; 74.8 of 198.4 mW); 42.3% on the trial netlists before 624a2fe | met |
-| static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 1.09%, VSS 1.18% (routed `top, acf5398`) | met |
+| top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, f9e8302`) | met |
+| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, f9e8302`) | met |
+| SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 3.3% top routed (`top, f9e8302`) | met |
+| idle power, share of full load | at most 15% | 8.8% (routed `slice, 9eae53a` and `top, f9e8302`; 19.7 of 223.9 mW) | met |
+| partial-load power, share of full load | at most 40% | 37.1% (same netlists; 83.0 of 223.9 mW); 37.7% on the routed netlists of `top, acf5398`, 42.3% on the trial netlists before 624a2fe | met |
+| static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 0.98%, VSS 1.28% at 294.4 mW (routed `top, f9e8302`) | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.56% at 39.7 mW (routed `slice, 9eae53a`) | met |
-| four-state run, control outputs known after reset | none unknown | passes on the synthesized netlists of d57a9d7 (4 descriptors, 6 reads, 1,120 payload bytes); fails on the routed top of acf5398, which has the RTL before 0b250c1 | met on the synthesized netlists |
+| four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, f9e8302` and `slice, 9eae53a` (4 descriptors, 6 reads, 1,120 payload bytes) | met |
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (fea0497) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +10.1 ps (`slice, fb57bc8`) | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -69.3 ps, TNS -3.1 ns / +1.3 ps after the route (`slice, fb57bc8`); +12.7 ps / +1.3 ps after the ECO stage's flavour swaps (`slice, 9eae53a`); in sign-off setup is met at every corner and mode and hold misses by 1.8 ps at FF (3 input endpoints) | setup met, hold missed |
 | slice detailed route | no marker | 138 router violations after ten passes (`slice, fb57bc8`; 3,601 after six in `slice, e7177b4`) | missed |
-| top global route, M2 to M7 | no overflow | 0 overflow, -223.7 ps at SS, hold +2.2 ps (`top, acf5398`) | met at global route |
-| top routed, extracted, SS / hold at FF | 0 | -120.5 ps, TNS -12.3 ns / -15.1 ps (`top, acf5398`; -192.8 / -29.1 ps in `top, 69920cd`) | missed |
-| top detailed route | no marker | 42,019 router violations after its single pass (`top, acf5398`; 18,626 after two in `top, 69920cd`) | missed |
+| top global route, M2 to M7 | no overflow | 0 overflow, -104.1 ps at SS, hold +3.8 ps (`top, f9e8302`); -0.3 ps, hold +1.0 ps with the flow of 93ee0bc (`top, 93ee0bc`) | met at global route |
+| top routed, extracted, SS / hold at FF | 0 | -168.1 ps after the route, -83.1 ps, TNS -0.3 ns after the ECO stage / -40.0 ps (`top, f9e8302`; -120.5 / -15.1 ps in `top, acf5398`) | missed |
+| top detailed route | no marker | 101 router violations after ten passes, 97 of them DMA pins against the M6 straps (`top, f9e8302`; 42,019 after one pass in `top, acf5398`) | missed |
 
 ## Sign-off runs
 
@@ -96,96 +105,87 @@ Its figures are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
 slice (`slice, e7177b4`) had the same verdict with setup -115.5 ps, 1,433 slew pins, 3,508
 routing markers and 285 shorts.
 
-`signoff run signoff/trf_top.toml` ran on the routed top of the frozen RTL (run `top, acf5398`)
-in both modes with `--only`, leaving out `drc` (it needs more than 36 GB and the machine to
-itself) and the source checks that CI runs on every landing (bench, coverage, mutants). Being
-partial, the run is no sign-off:
+`signoff run signoff/trf_top.toml -j 8 --record` ran whole on the routed top of the current RTL
+(run `top, f9e8302`), in both modes, in 83 minutes, with the project's own scripts and a CI
+replica beside it. Its verdict is **SIGNOFF OPEN** for `trf_top`: 21 checks pass, and eight are
+open under their rows in [signoff/pending](signoff/pending):
 
 | check | result |
 |---|---|
-| lock, size, equiv, structure, placement, design, grid, parasitics, corners, macros, rtl, power, ir, exceptions, sdc | pass (IR VDD 1.09%, VSS 1.18% against 1.6%, with the bumps as sources) |
-| clocks | open: port skew passes; 2 clock pins over 60 ps at TT (worst 289 ps at `u_reset/running_n`, a register on the clock port's long net) |
-| slack | open: setup -120.5 ps at SS func (389 endpoints, the slices' `pay_valid` into the payload merge), hold -9.3 ps at FF (7 DMA inputs) |
-| electrical | open: 327 pins over the slew limit at SS, worst 672 ps at an output buffer |
-| lvs | open: 2,261 shorts of the single detailed-route pass |
-| routing | open: 42,019 violations after one pass |
-| gatesim | failed in that run: every run stopped in the first nanosecond on a slice realigner assertion checked before reset had reached the slice; with the assertions' reset wait (5e61f0c) a later `--only gatesim` run passes all 20 runs on the same netlists |
-| crossings, constrained | failed in that run: the slice view had no clock arc to `scan_out`, so the top's 300 `scan_out` ports fed by slices were unconstrained and taken as crossings; with views written with `scan_en` free (5e61f0c, views of `slice, fb57bc8`) a later `--only crossings,constrained` run passes both |
-| levels, goals | see below |
-| drc, bench, coverage, mutants | not run in this run; bench, coverage and mutants pass in CI (bbac70f and 1dee7ad) |
+| lock, size, structure, placement, equiv, crossings, design, grid, bench, parasitics, corners, macros, coverage, power, rtl, gatesim, ir, exceptions, constrained, sdc, mutants | pass (IR VDD 0.98%, VSS 1.28% against 1.6% at 294.4 mW, with the bumps as sources; gatesim 20 of 20 runs) |
+| slack | open: register paths meet setup; output setup -112.9 ps at SS func on 42 port endpoints (the chains' last flops out to `scan_out`); hold -40.0 ps at FF on 207 endpoints (slice 5's `desc_data`, behind the slice branch's routed spine) |
+| electrical | open: 283 pins over the 320 ps slew limit at SS, worst 654 ps on an AHB-Lite net between the two channel mouths |
+| clocks | open: port skew passes (46.5 ps); 1 of 11,260 clock pins over 60 ps at TT (60.1 ps at `u_reset/middle_n`) |
+| routing | open: 101 markers, 97 of them DMA bus pins against the M6 VSS straps at the die edges |
+| drc | open: 52 markers in the 713 of 3,564 windows drawn, 50 of them on M6 at the same DMA pins, 2 M4.S.1 |
+| lvs | open: 4 shorts, VSS to four DMA bus pins on M6 |
+| levels, goals | open: the slice's whole run says OPEN; the throughput goals miss (406,487 and 389,284 Mb/s against 409,600) |
 
-The verdict of that partial run is SIGNOFF FAIL (15 checks passed). `levels` is open because
-the slice's whole run says OPEN, and `goals` measured nothing in it since the bench was left
-out; on the bench figures of CI the throughput goals miss (Open).
+Its figures are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
+[runs/top_signoff_excerpt.txt](runs/top_signoff_excerpt.txt). The earlier top of the frozen RTL
+(`top, acf5398`, one detailed-route pass) had a partial run with setup -120.5 ps, 42,019 routing
+markers and 2,261 shorts.
 
 Every miss of both levels has its row in [signoff/pending](signoff/pending), with the project's own
 scripts that missed.
 
-The project's own scripts on the routed netlists of `slice, e7177b4` and `top, acf5398`:
+The project's own scripts on the routed netlists of `slice, 9eae53a` and `top, f9e8302`, each
+with its damaged case failing as it should:
 
 | script | result |
 |---|---|
-| scan shift (`make scan-shift NETLIST_STAGE=final`) | pass: all 50 slice chains and all 333 top chains (139,552 flops) shift |
-| layout targets (`make check-layout-slice`, `check-layout-top`) | pass: slice 62.6% (54.9% placed), channels 11.970 um, margins 11.952 and 12.000 um, SLVT 2.1% and 2.7%; clock-pin slew measured at every corner and mode (slice 83.4 ps, top 357.4 ps at SS on the clock port's long net; the SDC sets no clock-path limit) |
-| power ratios (`make power NETLIST_STAGE=final`) | pass: idle 10.2% and partial load 37.7% of 198.4 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
-| four-state (`make fourstate`) | pass on the synthesized netlists of the current RTL (4 descriptors, 6 reads answered, 1,120 payload bytes); the damaged case fails as it should; it failed on the routed top of acf5398, whose RTL is from before 0b250c1 ([runs/top_fourstate_reset.rst](runs/top_fourstate_reset.rst)) |
-| flat timing (`make flat-timing`) | fail: func SS setup -152.2 ps and hold -27.0 ps, func FF setup +138.3 ps and hold -5.9 ps, every loaded driver annotated; shift mode passes at SS and FF (hold +3.2 and +1.1 ps). Until 74dd208 the script counted port budgets from the ideal edge, not the mean clock arrival, which gave the -867.4 ps of hold of its first run on this pair and part of the trial pair's figures |
-| IR (`make ir-top`, `make ir-slice`) | pass: top VDD 1.16%, VSS 1.10% of 0.70 V at 221.1 mW (limit 1.6%); slice VDD 0.51%, VSS 0.58% at 27.3 mW (limit 0.8%), with the routed workload's power |
+| scan shift (`make scan-shift NETLIST_STAGE=final`) | pass: all 50 slice chains (21,382 flops) and all 333 top chains (139,552 flops) shift |
+| functional scan false path (`make scan-func-proof`) | pass: 333 scan inputs reach 333 endpoints, every one an SI pin whose SE is 0 (run by its script directly, since the target came with the merge after this build) |
+| layout targets (`make check-layout-slice`, `check-layout-top`) | pass: slice 58.6% (54.9% placed), channels 11.970 um, margins 11.952 and 12.000 um, SLVT 3.7% and 3.3%; clock-pin slew measured at every corner and mode (slice 81.8 ps, top 337.4 ps at SS on the slice branch's spine; the SDC sets no clock-path limit) |
+| power ratios (`make power NETLIST_STAGE=final`) | pass: idle 8.8% and partial load 37.1% of 223.9 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
+| four-state (`make fourstate FOURSTATE_STAGE=final`) | pass on the routed netlists (4 descriptors, 6 reads answered, 1,120 payload bytes) |
+| flat timing (`make flat-timing`) | fail: func SS setup -93.8 ps on `scan_in` into the north slices' chain heads (no longer timed for setup in functional mode since the merge of `top-trunk`), func FF hold -36.8 ps on slice 5's inputs; shift mode passes at SS and FF (hold +14.0 and +5.4 ps) |
+| IR (`make ir-top`, `make ir-slice`) | top pass: VDD 1.11%, VSS 1.14% of 0.70 V at 246.6 mW (limit 1.6%); slice pass: VDD 0.53%, VSS 0.66% at 31.4 mW (limit 0.8%) |
 
 ## Open
 
-* The two throughput goals are missed (406,487 and 389,284 Mb/s against 409,600). In the
-  two-slice run all 124 idle port cycles were slots offered to a slice with no beat ready: 89
-  two cycles after the drain changed QP, 33 after a cycle in which that slice's reorder buffer
-  was written. A trial outside the frozen RTL (a third row register in the QP list that reads
-  the next QP's row and head slot ahead, so a change of QP idles one cycle) reached 394,608 Mb/s
-  on two slices over ten seeds (389,169 before), with the slice at 70,730 cells; it is not
-  merged. In the full-load run the idle cycles go to slices whose drain has no filled slot, and
-  closing that needs a slice output of its queued beats, an interface change.
+* The two throughput goals are missed at the frozen RTL (406,487 and 389,284 Mb/s against
+  409,600). The completion port carries a beat in every cycle of the measured window, so every
+  idle payload cycle is lost for good. Branch `rtl-s6` (not merged) has three changes: the drain
+  reads the next QP's row and head slot ahead, each slice announces every beat it has queued on a
+  new output `pay_announce` so that the payload merge opens windows only for announced beats, and
+  the drain's last operation on a QP is also its leave. At the bench's seed it reaches 409,600 at
+  full load and 407,470 on two slices. Over seeds 1 to 10 full load is met at six and two slices
+  miss at every seed by 0.2 to 1.5%, from cycles in which the next QP's row is still being read
+  and cycles in which no slice has any beat. The branch's slice has 76,569 logic cells (78,000
+  allowed) and its mutant score is 24 of 30 against 26. Placed with ideal clocks at 7914625, its
+  slice read -316.3 ps at SS (TNS -108.4 ns) on the new leave path from the drain's `head_known`
+  through the 256-way slot link read into the QP list's `drain_head`, so that path needs another
+  pipeline stage before the branch can be merged.
 * Latency: a bench case written from the specification, for a QP that the drain has not entered
   and whose two reads return back to back (16 beats in 16 cycles), measures 25 cycles on the
-  frozen RTL (24 in the east slices) against 18. The QP's own second read is not contention in
-  the specification's sense: its beats are the QP's own later payload, and no other QP, slice or
-  port competes. The case and a fix (the last two beats written into a parked QP's head slots
-  kept in two 512-bit registers, 13 cycles) exist outside the frozen RTL; with the throughput
-  change above the slice comes to 75,282 cells (78,000 allowed), its mutants pass (26 of 30 and
-  19 of 20 with a further bench case), and the pipeline model with the new registers has not
-  finished within its time limit (12.7 million states). Neither change is merged yet, since the
-  slice is built from the frozen RTL, and the frozen bench does not contain the case.
-* The top's gate-level bench had failed every run in its first nanosecond: a slice realigner
-  assertion fired while the slice still held its random start, before any reset had reached
-  it. The slice assertions now wait for a reset of four cycles, like the top's (5e61f0c,
-  d57a9d7), and sign-off's `gatesim` passes all 20 runs on the synthesized and routed netlists
-  of `top, acf5398`. The four-state run's unknown `pay_valid` and `rreq_valid` came from two
-  bits of the payload merge's dry age, whose synthesized reset logic a four-state simulator
-  cannot resolve ([runs/top_fourstate_reset.rst](runs/top_fourstate_reset.rst)); with 0b250c1
-  the synthesized top passes, and the routed top has not been rebuilt from it.
-* The slice view is now written with `scan_en` free (5e61f0c), so it keeps the clock arc to
-  `scan_out` and the checks on `scan_en`. With it, sign-off's `crossings` and `constrained` pass
-  on the routed top of acf5398.
+  frozen RTL (24 in the east slices) against 18. Branch `rtl-s6` keeps the last two beats written
+  into a parked QP's head slots in two 512-bit registers and measures 16 cycles; the frozen bench
+  does not contain the case.
+* The routed top (`top, f9e8302`) misses output setup by 112.9 ps on the chains' last flops out
+  to `scan_out`, and hold by 40.0 ps at FF on slice 5's descriptor inputs, where the slice
+  branch's spine nets took 143 and 94 ps at FF once routed. 283 pins are over the slew limit on
+  AHB-Lite nets that ran between two channel mouths, and the DMA bus pins sat on M6 power straps
+  at the die edges (97 of the 101 router markers, the 4 LVS shorts, 50 of the 52 DRC markers).
+  The flow now answers the last three (clock trunks and spine repeaters every 70 um, the AHB-Lite
+  pins at one mouth, the DMA pins off the straps) and drops setup from `scan_in` in functional
+  mode, where the scan multiplexers never select it; a rebuilt top with them met -0.3 ps and
+  hold +1.0 ps at global route (`top, 93ee0bc`) and has not been routed. `scan_out` keeps its
+  500 ps budget in functional mode.
 * The slice's detailed route leaves 138 violations after ten passes (56 shorts, 44 end-of-line
   keep-outs, metal and cut spacings), which sign-off reads as 30 shorts in `lvs` and as open
   `routing` and `drc`. The last five passes took about two minutes each, so more passes are the
-  next step; a route of 25 passes was started and killed for memory (38.7 GB) when a CI replica
-  ran beside it. The detailed route needs about 39 GB and the machine nearly to itself.
+  next step. The detailed route needs about 39 GB and the machine nearly to itself.
 * The slice meets setup in sign-off after the ECO stage's 909 flavour swaps, but misses hold by
   1.8 ps at FF on three input endpoints (`rreq_tag` into the request FIFO's `gnt_tag`), and 1,206
   pins exceed the 320 ps slew limit at SS (worst 443 ps at a slot-allocation gate copy's enable).
-  Both need new cells, and so a detailed route of the changed nets. The old ECO stage's route of
-  its changes failed because `extract_parasitics` had rewritten the database's wires before it
-  (91,886 nets); extraction now runs in a session of its own, and a repair with new cells on a
-  routed database has not been tried since.
-* The routed top (`top, acf5398`) misses setup by 120.5 ps on the enable path that 624a2fe
-  added: each slice's `pay_valid` leaves the slice 650 ps after the clock at SS and fans out to
-  the load enables of the payload merge's 520 data flops. 27d4bd9 moves that enable into the
-  merge's clock gate, and 09a0ac4 sizes each slice's clock stop for 50 ps at the slice's clock
-  pin (ICGx5, 46 ps on the placed top of acf5398, against the ICGx1's 187 ps); neither has reached a routed
-  top yet. The top's hold misses (-15.1 ps) are DMA bus inputs, its tree's hold repair adds about
-  11,000 buffers, and the register on the clock root's long net (289 ps at TT) hangs on a wire
-  buffer that the tree builder's clock-net repair inserted between the port's delay chain and
-  the tree's root. The top's detailed route now stops after ten passes (one before), and the top
-  of the current RTL stopped in placement twice on cells over a slice before f9e8302.
-* The top's `drc` check needs more than 36 GB and must run with the machine to itself.
+  Global route's estimate showed none of them. A trial repair with new cells on the routed slice
+  (outside the flow) put in 180 slew buffers and 9 hold buffers and brought hold to +6.0 ps by the
+  repair's own estimate, but its incremental detailed route stopped in its first pass on a pin
+  without an access point (DRT-1231, a flop's D pin next to a new cell), at 35 GB, so the repair
+  needs the machine to itself and a second round for such pins.
+* The slice view is written with `scan_en` free (5e61f0c), so it keeps the clock arc to
+  `scan_out` and the checks on `scan_en`; with it the top's `crossings` and `constrained` pass.
 * The slice abstract blocks M1 to M6 over the slice, and the global router then gives M7 no
   capacity there either, so the top's signals go round the slices, not over them on M7.
 * The slice needs about 78,000 cells and 21,400 flops against the plan's 26,000 and 15,800, so
@@ -221,10 +221,11 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the slice has been built by them at 9eae53a, the top with one detailed-route pass and no ECO stage at acf5398 |
+| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the slice has been built by them at 9eae53a, the top at e322fb8 (run `top, f9e8302`) |
 | `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (about eight minutes and 10 GB a pair) |
-| `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet) |
+| `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet; its stages have run level by level) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
+| `make scan-func-proof`, `make scan-func-proof-bad` | proof of the functional mode's setup false path from `scan_in` on the routed netlists read flat: every endpoint of every scan input is an SI pin whose SE is 0, and a chain head held in shift must fail |
 | `make power`, `make power-bad` | idle, partial and full-load standard-cell power and the two ratios, from gate-level activity |
 | `make check-layout-slice`, `make check-layout-top` and their `-bad` twins | utilization, channels and margins, SLVT share and clock-pin slew of a level's `STAGE` (final by default) |
 | `make ir-slice`, `make ir-top` and their `-bad` twins | static IR drop of each rail from bumps at a 50 um pitch, with a PNG map |
