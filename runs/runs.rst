@@ -72,6 +72,11 @@ top, f9e8302        ECO          -83.1      -0.3       -40.0    --       101    
 top, 93ee0bc        placed       +4.4       0          +9.7     0.10     --     801.6 x 439.4 um, 71.0%
 top, 93ee0bc        clock tree   -18.1      -0.1       -22.9    --       --     801.6 x 439.4 um, 71.5%
 top, 93ee0bc        global route -0.3       -0.0       +1.0     0        --     801.6 x 439.4 um, 71.6%
+top, 9bbed8a        placed       +4.4       0          +9.7     0.10     --     801.6 x 439.4 um, 71.0%
+top, 9bbed8a        clock tree   -18.1      -0.1       -22.9    --       --     801.6 x 439.4 um, 71.5%
+top, 9bbed8a        global route -18.8      -0.0       -3.6     0        --     801.6 x 439.4 um, 71.6%
+top, 9bbed8a        routed       -62.8      --         -4.6     --       52     801.6 x 439.4 um, 71.6%
+top, 9bbed8a        ECO          +0.4       0.0        -4.6     --       52     801.6 x 439.4 um, 71.6%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -128,11 +133,16 @@ merged) with clock trunks from both ports, the AHB-Lite pins at the clock channe
 the setup false path from ``scan_in`` in functional mode, judged at global route
 (``top_clock_trunks.rst``). No detailed route was run on it.
 
+The rows ``top, 9bbed8a`` are the same top rebuilt from its floorplan with the merged flow of
+``top-trunk`` and the DMA pins off the M6 straps, around the views of ``slice, 9eae53a``, routed
+in ten passes (``top_trunk_route.rst``). Its placement and tree columns equal those of
+``top, 93ee0bc``.
+
 The rows ``slice, fb57bc8`` are the frozen slice with the merged tree stage of ``slice, gate span
 40``, routed in ten passes, and ``slice, 9eae53a`` is the flavour-swap ECO stage on that route, which
 the final database, views and sign-off run of the slice carry (``slice_gate_trees.rst``).
 
-Records: ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
+Records: ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
 found there), ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,

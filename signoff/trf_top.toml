@@ -114,6 +114,16 @@ from = ["u_reset.running_n"]
 modes = ["func"]
 reason = "the core reset, pipelined in the core domain, is synchronized into the fabric domain so the slave answers ERROR while the core is in reset"
 
+# The functional SDC drops setup from the scan inputs, which makes them asynchronous here.
+# With scan_en held low they reach only SI pins that the chains' multiplexers do not
+# select; make scan-func-proof shows it on the routed netlists of both levels.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "scan inputs carry nothing in functional mode; each reaches only deselected SI pins of its chain head (make scan-func-proof)"
+
 # Fields that the port formats reserve (Enceladus-TRF interfaces)
 [[allow]]
 what = "constant_output"

@@ -7,7 +7,7 @@ realigned to the descriptor's first byte. The top level `trf_top` holds six hard
 `trf_slice` (128 QPs each, seven SRAM macros each) in two rows around a central spine that also
 carries the NIC's 544-bit receive DMA bus.
 
-![routed top level, run `top, f9e8302` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
+![routed top level, run `top, 9bbed8a` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
 
 ![routed and filled slice, run `slice, 9eae53a` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
 
@@ -31,23 +31,20 @@ The frozen slice has been routed again with word gates that drive their flops (r
 `slice, fb57bc8`, [runs/slice_gate_trees.rst](runs/slice_gate_trees.rst)): ten detailed-route
 passes leave 138 violations, against 3,601 after six in `slice, e7177b4`, and the ECO stage's
 flavour swaps take setup from -69.3 to +12.7 ps without touching a wire (`slice, 9eae53a`). Its
-whole sign-off run is below. The top of the current RTL has been routed around that slice's
-views in ten detailed-route passes (run `top, f9e8302`,
-[runs/top_current_route.rst](runs/top_current_route.rst)): 101 violations are left, 97 of them
-where the DMA bus pins meet the M6 power straps at the die edges, and the ECO stage takes setup
-from -168.1 to -83.1 ps; hold misses by 40.0 ps at FF. Its whole sign-off run is below too.
-
-The flow has moved on from that run in four places, judged at global route on a rebuilt top
-(run `top, 93ee0bc`, [runs/top_clock_trunks.rst](runs/top_clock_trunks.rst), -0.3 ps, hold
-+1.0 ps, no overflow): clock trunks from both ports with spine repeaters every 70 um, the
-AHB-Lite pins at the clock channel's mouth, the DMA bus pins off the M6 straps, and a setup false
-path from `scan_in` in functional mode with its proof script. No routed top has these yet, and
-the slice reruns from its tree stage under `make`, since its tree stage shares a changed file.
+whole sign-off run is below. The top of the current RTL has been rebuilt from its floorplan
+around that slice's views with clock trunks from both ports, spine repeaters every 70 um, the
+AHB-Lite pins at the clock channel's mouth, the DMA bus pins off the M6 straps and a setup false
+path from `scan_in` in functional mode (run `top, 9bbed8a`,
+[runs/top_trunk_route.rst](runs/top_trunk_route.rst)): ten detailed-route passes leave 52
+violations (101 in `top, f9e8302`, none now at the DMA pins), the ECO stage takes setup from
+-62.8 to +0.4 ps, and hold misses by 4.6 ps at FF on one DMA bus input (-40.0 ps before). Its
+whole sign-off run is below.
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
 `slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a row names another. The routed
-top is `top, f9e8302`, placed and routed around the views of `slice, 9eae53a`; figures of
-earlier tops name `top, acf5398` (the frozen RTL around `slice, e7177b4`) or `top, 69920cd`.
+top is `top, 9bbed8a`, placed and routed around the views of `slice, 9eae53a`; figures of
+earlier tops name `top, f9e8302` (the same RTL with the flow before the trunks), `top, acf5398`
+(the frozen RTL around `slice, e7177b4`) or `top, 69920cd`.
 Bench figures are from the sign-off runs of fea0497, merged as 80b7ea6, and agree with the CI
 runs of bbac70f and e25da05 and with the whole sign-off run of `top, f9e8302`. Timing is at SS in
 functional mode with 5% OCV and 40 ps of setup uncertainty, hold at FF; nothing below is signed
@@ -66,9 +63,9 @@ off.
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
 | slice utilization | 54% | 54.9% placed, 58.6% routed (`slice, 9eae53a`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
-| top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, f9e8302`) | met |
-| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, f9e8302`) | met |
-| SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 3.3% top routed (`top, f9e8302`) | met |
+| top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, 9bbed8a`) | met |
+| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, 9bbed8a`) | met |
+| SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 3.3% top routed (`top, 9bbed8a`) | met |
 | idle power, share of full load | at most 15% | 8.8% (routed `slice, 9eae53a` and `top, f9e8302`; 19.7 of 223.9 mW) | met |
 | partial-load power, share of full load | at most 40% | 37.1% (same netlists; 83.0 of 223.9 mW); 37.7% on the routed netlists of `top, acf5398`, 42.3% on the trial netlists before 624a2fe | met |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 0.98%, VSS 1.28% at 294.4 mW (routed `top, f9e8302`) | met |
@@ -80,9 +77,9 @@ off.
 | slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +10.1 ps (`slice, fb57bc8`) | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -69.3 ps, TNS -3.1 ns / +1.3 ps after the route (`slice, fb57bc8`); +12.7 ps / +1.3 ps after the ECO stage's flavour swaps (`slice, 9eae53a`); in sign-off setup is met at every corner and mode and hold misses by 1.8 ps at FF (3 input endpoints) | setup met, hold missed |
 | slice detailed route | no marker | 138 router violations after ten passes (`slice, fb57bc8`; 3,601 after six in `slice, e7177b4`) | missed |
-| top global route, M2 to M7 | no overflow | 0 overflow, -104.1 ps at SS, hold +3.8 ps (`top, f9e8302`); -0.3 ps, hold +1.0 ps with the flow of 93ee0bc (`top, 93ee0bc`) | met at global route |
-| top routed, extracted, SS / hold at FF | 0 | -168.1 ps after the route, -83.1 ps, TNS -0.3 ns after the ECO stage / -40.0 ps (`top, f9e8302`; -120.5 / -15.1 ps in `top, acf5398`) | missed |
-| top detailed route | no marker | 101 router violations after ten passes, 97 of them DMA pins against the M6 straps (`top, f9e8302`; 42,019 after one pass in `top, acf5398`) | missed |
+| top global route, M2 to M7 | no overflow | 0 overflow, -18.8 ps at SS, hold -3.6 ps (`top, 9bbed8a`; -104.1 / +3.8 ps in `top, f9e8302`) | met at global route |
+| top routed, extracted, SS / hold at FF | 0 | -62.8 ps after the route, +0.4 ps, TNS 0 after the ECO stage / -4.6 ps on one DMA bus input (`top, 9bbed8a`; -83.1 / -40.0 ps in `top, f9e8302`) | setup met, hold missed |
+| top detailed route | no marker | 52 router violations after ten passes, 17 at the clock channel's mouth and 32 in the tag pool (`top, 9bbed8a`; 101 in `top, f9e8302`) | missed |
 
 ## Sign-off runs
 
@@ -149,29 +146,30 @@ with its damaged case failing as it should:
   idle payload cycle is lost for good. Branch `rtl-s6` (not merged) has three changes: the drain
   reads the next QP's row and head slot ahead, each slice announces every beat it has queued on a
   new output `pay_announce` so that the payload merge opens windows only for announced beats, and
-  the drain's last operation on a QP is also its leave. At the bench's seed it reaches 409,600 at
-  full load and 407,470 on two slices. Over seeds 1 to 10 full load is met at six and two slices
-  miss at every seed by 0.2 to 1.5%, from cycles in which the next QP's row is still being read
-  and cycles in which no slice has any beat. The branch's slice has 76,569 logic cells (78,000
-  allowed) and its mutant score is 24 of 30 against 26. Placed with ideal clocks at 7914625, its
-  slice read -316.3 ps at SS (TNS -108.4 ns) on the new leave path from the drain's `head_known`
-  through the 256-way slot link read into the QP list's `drain_head`, so that path needs another
-  pipeline stage before the branch can be merged.
+  the drain's last operation on a QP is also its leave, which it now decides from registered
+  state (88187be). At the bench's seed it reaches 409,600 at full load and 407,962 on two slices.
+  Over seeds 1 to 10 full load is met at six and two slices miss at every seed by 0.1 to 1.5%.
+  Its slice has 76,871 logic cells (78,000 allowed) and a mutant score of 25 of 30 against 26,
+  with one new bench case. Placed, it meets +0.8 ps with ideal clocks, but through the tree and
+  global route (row `slice, 274f328`) the read ahead's 256-way slot link read missed by 326 to
+  433 ps on global-route parasitics and the second repair round's reroute stopped with
+  congestion, so the read ahead needs its own pipeline stage by the slot array before the branch
+  can be routed. These were the third and fourth attempts at the goals after the frozen RTL's
+  merge and drain changes, so both goals stay open in signoff/pending with the frozen RTL's
+  figures.
 * Latency: a bench case written from the specification, for a QP that the drain has not entered
   and whose two reads return back to back (16 beats in 16 cycles), measures 25 cycles on the
   frozen RTL (24 in the east slices) against 18. Branch `rtl-s6` keeps the last two beats written
   into a parked QP's head slots in two 512-bit registers and measures 16 cycles; the frozen bench
   does not contain the case.
-* The routed top (`top, f9e8302`) misses output setup by 112.9 ps on the chains' last flops out
-  to `scan_out`, and hold by 40.0 ps at FF on slice 5's descriptor inputs, where the slice
-  branch's spine nets took 143 and 94 ps at FF once routed. 283 pins are over the slew limit on
-  AHB-Lite nets that ran between two channel mouths, and the DMA bus pins sat on M6 power straps
-  at the die edges (97 of the 101 router markers, the 4 LVS shorts, 50 of the 52 DRC markers).
-  The flow now answers the last three (clock trunks and spine repeaters every 70 um, the AHB-Lite
-  pins at one mouth, the DMA pins off the straps) and drops setup from `scan_in` in functional
-  mode, where the scan multiplexers never select it; a rebuilt top with them met -0.3 ps and
-  hold +1.0 ps at global route (`top, 93ee0bc`) and has not been routed. `scan_out` keeps its
-  500 ps budget in functional mode.
+* The routed top (`top, 9bbed8a`) meets setup and hold in sign-off (the ECO stage's report reads
+  hold -4.6 ps on `dma_in[503]`). 268 pins are over the slew limit at SS on the scan chains' long
+  nets between the south edge and the north slices. The pin placer packed the AHB-Lite pins,
+  `fabric_clk` and `fabric_rst_n` on every M5 and M7 track within 2.6 um of the clock channel's
+  mouth, which left 17 router markers and the 15 LVS shorts there; 32 more markers lie in the tag
+  pool's dense logic south of the spine. The next top run needs those pins spread over the mouth
+  with clearance round the clock pins, a lower density over the tag pool, and the repair with new
+  cells on extracted parasitics that branch `slice-eco` adds (see below).
 * The slice's detailed route leaves 138 violations after ten passes (56 shorts, 44 end-of-line
   keep-outs, metal and cut spacings), which sign-off reads as 30 shorts in `lvs` and as open
   `routing` and `drc`. The last five passes took about two minutes each, so more passes are the
@@ -179,11 +177,15 @@ with its damaged case failing as it should:
 * The slice meets setup in sign-off after the ECO stage's 909 flavour swaps, but misses hold by
   1.8 ps at FF on three input endpoints (`rreq_tag` into the request FIFO's `gnt_tag`), and 1,206
   pins exceed the 320 ps slew limit at SS (worst 443 ps at a slot-allocation gate copy's enable).
-  Global route's estimate showed none of them. A trial repair with new cells on the routed slice
-  (outside the flow) put in 180 slew buffers and 9 hold buffers and brought hold to +6.0 ps by the
-  repair's own estimate, but its incremental detailed route stopped in its first pass on a pin
-  without an access point (DRT-1231, a flop's D pin next to a new cell), at 35 GB, so the repair
-  needs the machine to itself and a second round for such pins.
+  Global route's estimate showed none of them. Branch `slice-eco` (not merged) adds two stages
+  after the swaps, a repair with new cells on the extracted parasitics and a detailed route of
+  the nets it touches (its record `runs/slice_eco_cells.rst` is on that branch). On a
+  copy of the routed slice the repair took the slew pins from 1,386 to 6 by the resizer's estimate
+  (180 buffers, and 162 more that split 35 long nets which the resizer's own wire estimate passed)
+  and hold to +6.0 ps with 9 buffers, setup unchanged at +12.7 ps. Its route restarted twice past
+  pins without an access point (DRT-1231) on cells that the repair did not move, and its third
+  attempt was ended by the memory limit when the top's route started beside it. It needs about
+  35 GB and the machine to itself.
 * The slice view is written with `scan_en` free (5e61f0c), so it keeps the clock arc to
   `scan_out` and the checks on `scan_en`; with it the top's `crossings` and `constrained` pass.
 * The slice abstract blocks M1 to M6 over the slice, and the global router then gives M7 no
