@@ -66,11 +66,11 @@ off.
 | top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, 9bbed8a`) | met |
 | scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, 9bbed8a`) | met |
 | SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 3.3% top routed (`top, 9bbed8a`) | met |
-| idle power, share of full load | at most 15% | 8.8% (routed `slice, 9eae53a` and `top, f9e8302`; 19.7 of 223.9 mW) | met |
-| partial-load power, share of full load | at most 40% | 37.1% (same netlists; 83.0 of 223.9 mW); 37.7% on the routed netlists of `top, acf5398`, 42.3% on the trial netlists before 624a2fe | met |
+| idle power, share of full load | at most 15% | 9.5% (routed `slice, 9eae53a` and `top, 9bbed8a`; 21.6 of 226.7 mW); 8.8% with `top, f9e8302` | met |
+| partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.5 of 226.7 mW); 37.1% with `top, f9e8302`, 42.3% on the trial netlists before 624a2fe | met |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 0.98%, VSS 1.28% at 294.4 mW (routed `top, f9e8302`) | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.56% at 39.7 mW (routed `slice, 9eae53a`) | met |
-| four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, f9e8302` and `slice, 9eae53a` (4 descriptors, 6 reads, 1,120 payload bytes) | met |
+| four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, 9bbed8a` and `slice, 9eae53a` (4 descriptors, 6 reads, 1,120 payload bytes) | met |
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (fea0497) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
@@ -126,17 +126,17 @@ markers and 2,261 shorts.
 Every miss of both levels has its row in [signoff/pending](signoff/pending), with the project's own
 scripts that missed.
 
-The project's own scripts on the routed netlists of `slice, 9eae53a` and `top, f9e8302`, each
+The project's own scripts on the routed netlists of `slice, 9eae53a` and `top, 9bbed8a`, each
 with its damaged case failing as it should:
 
 | script | result |
 |---|---|
 | scan shift (`make scan-shift NETLIST_STAGE=final`) | pass: all 50 slice chains (21,382 flops) and all 333 top chains (139,552 flops) shift |
-| functional scan false path (`make scan-func-proof`) | pass: 333 scan inputs reach 333 endpoints, every one an SI pin whose SE is 0 (run by its script directly, since the target came with the merge after this build) |
-| layout targets (`make check-layout-slice`, `check-layout-top`) | pass: slice 58.6% (54.9% placed), channels 11.970 um, margins 11.952 and 12.000 um, SLVT 3.7% and 3.3%; clock-pin slew measured at every corner and mode (slice 81.8 ps, top 337.4 ps at SS on the slice branch's spine; the SDC sets no clock-path limit) |
-| power ratios (`make power NETLIST_STAGE=final`) | pass: idle 8.8% and partial load 37.1% of 223.9 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
+| functional scan false path (`make scan-func-proof`) | pass: 333 scan inputs reach 333 endpoints, every one an SI pin whose SE is 0 |
+| layout targets (`make check-layout-slice`, `check-layout-top`) | pass: slice 58.6% (54.9% placed), channels 11.970 um, margins 11.952 and 12.000 um, SLVT 3.7% and 3.3%; clock-pin slew measured at every corner and mode (slice 81.8 ps, top 192.7 ps at SS on a leaf buffer's input; the SDC sets no clock-path limit); the slice's figures are from its run with `top, f9e8302` |
+| power ratios (`make power NETLIST_STAGE=final`) | pass: idle 9.5% and partial load 37.7% of 226.7 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
 | four-state (`make fourstate FOURSTATE_STAGE=final`) | pass on the routed netlists (4 descriptors, 6 reads answered, 1,120 payload bytes) |
-| flat timing (`make flat-timing`) | fail: func SS setup -93.8 ps on `scan_in` into the north slices' chain heads (no longer timed for setup in functional mode since the merge of `top-trunk`), func FF hold -36.8 ps on slice 5's inputs; shift mode passes at SS and FF (hold +14.0 and +5.4 ps) |
+| flat timing (`make flat-timing`) | fail: shift FF hold -1.9 ps on `dma_in[503]` into `u_dma/stage_west[503]`; func SS setup +3.3 ps and hold +17.7 ps, func FF hold +1.7 ps, shift SS hold +8.6 ps pass |
 | IR (`make ir-top`, `make ir-slice`) | top pass: VDD 1.11%, VSS 1.14% of 0.70 V at 246.6 mW (limit 1.6%); slice pass: VDD 0.53%, VSS 0.66% at 31.4 mW (limit 0.8%) |
 
 ## Open
