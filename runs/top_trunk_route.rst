@@ -65,3 +65,30 @@ What the paths show
   next is at +0.4 ps. The slice 5 inputs that missed by 40 ps in ``top, f9e8302`` now meet.
 * Clock. The stage report reads a worst clock-tree pin slew of 192.7 ps at SS (181 pins over
   60 ps); it read 189 ps at the branch trial's global route.
+
+Sign-off and own scripts
+------------------------
+
+``signoff run signoff/trf_top.toml -j 8 --record`` ran whole on this top in 74 minutes
+(``top_signoff_excerpt.txt``). Every timing item of ``slack`` passes in both modes and at every
+corner: setup +1.0 ps at SS, output setup +4.6 ps, hold +3.5 ps at FF on ``dma_in[503]``, so
+sign-off's extraction reads that input 8 ps better than the ECO stage's. ``crossings`` failed
+on the scan inputs, which the functional setup false path makes asynchronous; with an entry for
+them it passes alone. Open: 268 slew pins at SS on the scan chains' long nets, ``core_clk`` port
+skew 68.9 ps against 62.5, one clock pin at 162.3 ps at TT, 52 routing markers, 6 DRC markers
+and 15 shorts, the last three at the mouth and in the tag pool as above.
+
+Own scripts on the routed netlists with ``slice, 9eae53a``: scan shift through all 333 chains,
+the functional scan proof, layout targets (channels 11.970 um, SLVT 3.3%), four-state and power
+(idle 9.5%, partial load 37.7% of 226.7 mW) pass, and IR of the top passes (VDD 1.17%, VSS
+1.11% at 249.5 mW). Flat timing fails by 1.9 ps of hold in shift mode at FF on the same
+``dma_in[503]`` endpoint and passes in functional mode (setup +3.3 ps, hold +1.7 ps at FF).
+
+Next
+----
+
+* The AHB-Lite pins by hand at the mouth, two tracks apart with room round the clock pins
+  (branch ``top-mouth``, checked through the grid stage).
+* The repair with new cells on extracted parasitics of branch ``slice-eco`` for the top's scan
+  nets and the DMA input's hold.
+* The tag pool's density.

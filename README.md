@@ -68,7 +68,7 @@ off.
 | SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 3.3% top routed (`top, 9bbed8a`) | met |
 | idle power, share of full load | at most 15% | 9.5% (routed `slice, 9eae53a` and `top, 9bbed8a`; 21.6 of 226.7 mW); 8.8% with `top, f9e8302` | met |
 | partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.5 of 226.7 mW); 37.1% with `top, f9e8302`, 42.3% on the trial netlists before 624a2fe | met |
-| static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 0.98%, VSS 1.28% at 294.4 mW (routed `top, f9e8302`) | met |
+| static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 1.08%, VSS 1.21% at 297.1 mW (routed `top, 9bbed8a`) | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.56% at 39.7 mW (routed `slice, 9eae53a`) | met |
 | four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, 9bbed8a` and `slice, 9eae53a` (4 descriptors, 6 reads, 1,120 payload bytes) | met |
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
@@ -103,25 +103,27 @@ slice (`slice, e7177b4`) had the same verdict with setup -115.5 ps, 1,433 slew p
 routing markers and 285 shorts.
 
 `signoff run signoff/trf_top.toml -j 8 --record` ran whole on the routed top of the current RTL
-(run `top, f9e8302`), in both modes, in 83 minutes, with the project's own scripts and a CI
-replica beside it. Its verdict is **SIGNOFF OPEN** for `trf_top`: 21 checks pass, and eight are
-open under their rows in [signoff/pending](signoff/pending):
+(run `top, 9bbed8a`), in both modes, in 74 minutes, with the project's own scripts beside it.
+Its verdict is **SIGNOFF FAIL** for `trf_top`: 20 checks pass, two fail on the configuration and
+pending rows that the run read, and seven are open under their rows in
+[signoff/pending](signoff/pending):
 
 | check | result |
 |---|---|
-| lock, size, structure, placement, equiv, crossings, design, grid, bench, parasitics, corners, macros, coverage, power, rtl, gatesim, ir, exceptions, constrained, sdc, mutants | pass (IR VDD 0.98%, VSS 1.28% against 1.6% at 294.4 mW, with the bumps as sources; gatesim 20 of 20 runs) |
-| slack | open: register paths meet setup; output setup -112.9 ps at SS func on 42 port endpoints (the chains' last flops out to `scan_out`); hold -40.0 ps at FF on 207 endpoints (slice 5's `desc_data`, behind the slice branch's routed spine) |
-| electrical | open: 283 pins over the 320 ps slew limit at SS, worst 654 ps on an AHB-Lite net between the two channel mouths |
-| clocks | open: port skew passes (46.5 ps); 1 of 11,260 clock pins over 60 ps at TT (60.1 ps at `u_reset/middle_n`) |
-| routing | open: 101 markers, 97 of them DMA bus pins against the M6 VSS straps at the die edges |
-| drc | open: 52 markers in the 713 of 3,564 windows drawn, 50 of them on M6 at the same DMA pins, 2 M4.S.1 |
-| lvs | open: 4 shorts, VSS to four DMA bus pins on M6 |
+| lock, size, structure, placement, equiv, design, grid, bench, parasitics, corners, macros, coverage, power, rtl, gatesim, ir, exceptions, constrained, sdc, mutants | pass (IR VDD 1.08%, VSS 1.21% against 1.6% at 297.1 mW, with the bumps as sources; gatesim 20 of 20 runs) |
+| slack | every timing item passes: setup +1.0 ps at SS func (`cpl_data[236]` into `u_cpl_steer`), output setup +4.6 ps (`scan_out[117]`), hold +3.5 ps at FF (`dma_in[503]`); the check failed only because its pending row was still there, and that row is gone |
+| crossings | failed in the run: the setup false path from `scan_in` in functional mode makes the scan inputs asynchronous, and the run read no entry for them; with the entry now in `signoff/trf_top.toml`, `signoff run --only crossings` passes (8 of 8) |
+| electrical | open: 268 pins over the 320 ps slew limit at SS, 102 at TT, 94 at FF, worst 554.9 ps on `g_slice[1].u_slice/scan_in[0]`, on the scan chains' long nets |
+| clocks | open: `core_clk` port skew 68.9 ps against 62.5 (16 of 2,441 port registers); 1 of 11,260 clock pins over 60 ps at TT (162.3 ps) |
+| routing | open: 52 markers, 22 shorts, at the clock channel's mouth and in the tag pool |
+| drc | open: 6 markers in the 713 of 3,564 windows drawn (4 M4.S.1, 2 M5.S.2) |
+| lvs | open: 15 shorts among the AHB-Lite, clock and scan pins packed at the clock channel's mouth |
 | levels, goals | open: the slice's whole run says OPEN; the throughput goals miss (406,487 and 389,284 Mb/s against 409,600) |
 
 Its figures are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
-[runs/top_signoff_excerpt.txt](runs/top_signoff_excerpt.txt). The earlier top of the frozen RTL
-(`top, acf5398`, one detailed-route pass) had a partial run with setup -120.5 ps, 42,019 routing
-markers and 2,261 shorts.
+[runs/top_signoff_excerpt.txt](runs/top_signoff_excerpt.txt). The run of the earlier route
+(`top, f9e8302`) was OPEN with output setup -112.9 ps, hold -40.0 ps, 283 slew pins, 101
+routing markers, 52 DRC markers and 4 shorts.
 
 Every miss of both levels has its row in [signoff/pending](signoff/pending), with the project's own
 scripts that missed.
