@@ -139,7 +139,7 @@ with its damaged case failing as it should:
 | power ratios (`make power NETLIST_STAGE=final`) | pass: idle 9.5% and partial load 37.7% of 226.7 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
 | four-state (`make fourstate FOURSTATE_STAGE=final`) | pass on the routed netlists (4 descriptors, 6 reads answered, 1,120 payload bytes) |
 | flat timing (`make flat-timing`) | fail: shift FF hold -1.9 ps on `dma_in[503]` into `u_dma/stage_west[503]`; func SS setup +3.3 ps and hold +17.7 ps, func FF hold +1.7 ps, shift SS hold +8.6 ps pass |
-| IR (`make ir-top`, `make ir-slice`) | top pass: VDD 1.11%, VSS 1.14% of 0.70 V at 246.6 mW (limit 1.6%); slice pass: VDD 0.53%, VSS 0.66% at 31.4 mW (limit 0.8%) |
+| IR (`make ir-top`, `make ir-slice`) | top pass: VDD 1.17%, VSS 1.11% of 0.70 V at 249.5 mW (limit 1.6%); slice pass: VDD 0.53%, VSS 0.66% at 31.4 mW (limit 0.8%) |
 
 ## Open
 
