@@ -170,8 +170,9 @@ with its damaged case failing as it should:
   `fabric_clk` and `fabric_rst_n` on every M5 and M7 track within 2.6 um of the clock channel's
   mouth, which left 17 router markers and the 15 LVS shorts there; 32 more markers lie in the tag
   pool's dense logic south of the spine. The next top run needs those pins spread over the mouth
-  with clearance round the clock pins, a lower density over the tag pool, and the repair with new
-  cells on extracted parasitics that branch `slice-eco` adds (see below).
+  with clearance round the clock pins (branch `top-mouth` places them by hand on every second
+  track, checked through the grid stage only), a lower density over the tag pool, and the repair
+  with new cells on extracted parasitics that branch `slice-eco` adds (see below).
 * The slice's detailed route leaves 138 violations after ten passes (56 shorts, 44 end-of-line
   keep-outs, metal and cut spacings), which sign-off reads as 30 shorts in `lvs` and as open
   `routing` and `drc`. The last five passes took about two minutes each, so more passes are the
