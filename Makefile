@@ -19,7 +19,7 @@ export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS 
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE TOP_M6_STRAPS \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET CTS_LEAF_SPAN CLOCK_SLEW_LIMIT_PS HOLD_CELLS SETUP_REPAIR_ITERATIONS \
   HOLD_MARGIN_PS HOLD_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS \
-  ECO_SETUP_MARGIN_PS ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP CTS_GATE_SPAN CTS_GATE_SINKS \
+  ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_ROUTE_ATTEMPTS ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP CTS_GATE_SPAN CTS_GATE_SINKS \
   CTS_GATE_SLEW_PS CTS_GATE_WIRE_LAYER CTS_DELAY_CELLS CTS_BALANCE_PS
 export TMPDIR := /tmp
 
@@ -124,7 +124,11 @@ $(eval $(call stamp_rule,slice_global_route,flow/global_route.tcl flow/corners.t
 $(eval $(call stamp_rule,slice_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) SLICE_CLOCK_LAYERS))
 $(eval $(call stamp_rule,slice_extract,flow/extract.tcl flow/corners.tcl))
 $(eval $(call stamp_rule,slice_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) SLICE_CLOCK_LAYERS))
-$(eval $(call stamp_rule,slice_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS)))
+$(eval $(call stamp_rule,slice_eco_cells,flow/eco_cells.tcl flow/corners.tcl flow/stage_report.tcl,CTS_WIRE_LAYER ECO_HOLD_MARGIN_PS \
+  ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER HOLD_CELLS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS CLOCK_SLEW_LIMIT_PS SLICE_CLOCK_LAYERS))
+$(eval $(call stamp_rule,slice_eco_route,flow/eco_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) SLICE_CLOCK_LAYERS ECO_NEIGHBOUR_UM \
+  ECO_ROUTE_ATTEMPTS))
+$(eval $(call stamp_rule,slice_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS) SLICE_ROUTED_STAGE))
 $(eval $(call stamp_rule,slice_gds,flow/gds.py,CELL_GDS))
 
 $(SLICE)/6_cts.odb: $(SLICE)/5_place.odb $(call stamp,slice_cts)
@@ -142,9 +146,16 @@ $(SLICE)/8_detail_route.spef: $(SLICE)/8_detail_route.odb $(call stamp,slice_ext
 $(SLICE)/9_eco.odb: $(SLICE)/8_detail_route.odb $(SLICE)/8_detail_route.spef $(call stamp,slice_eco)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(SLICE)/9_eco.log)
 
+$(SLICE)/10_eco_cells.odb: $(SLICE)/9_eco.odb $(SLICE)/8_detail_route.spef $(call stamp,slice_eco_cells)
+	$(call run,$(OPENROAD) flow/eco_cells.tcl,$(SLICE)/10_eco_cells.log)
+
+$(SLICE)/10_eco_route.odb: $(SLICE)/10_eco_cells.odb $(call stamp,slice_eco_route)
+	$(call run,LOG_FILE=$(SLICE)/10_eco_route.log $(OPENROAD) flow/eco_route.tcl,$(SLICE)/10_eco_route.log)
+
 # One run writes the database, DEF, netlist and SPEF, so they are one grouped
 # target; the SDC copy keeps its source's date and is left out of the group.
-$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/$(ROUTED_STAGE).odb $(call stamp,slice_finish)
+$(SLICE)/%: export ROUTED_STAGE := $(SLICE_ROUTED_STAGE)
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/$(SLICE_ROUTED_STAGE).odb $(call stamp,slice_finish)
 	$(call run,$(OPENROAD) flow/finish.tcl,$(SLICE)/finish.log)
 
 $(SLICE)/final.sdc: $(SLICE)/final.odb

@@ -84,6 +84,18 @@ TOP_DRT_ITERATIONS := 9
 # which needs no new route, up to a margin for sign-off's own extraction.
 ECO_SETUP_MARGIN_PS := 5
 ROUTED_STAGE := 9_eco
+# The slice's slew and hold misses need new cells (routed slice of 9eae53a:
+# 1,206 pins over the slew limit at SS, hold -1.8 ps at FF, none of them seen at
+# global route), so its ECO goes on with a cell repair and a detailed route of
+# the nets that it touches. The hold margin is what flat timing took from a
+# block's own hold in the kit's sign-off notes.
+SLICE_ROUTED_STAGE := 10_eco_route
+ECO_HOLD_MARGIN_PS := 6
+ECO_NEIGHBOUR_UM := 1.0
+ECO_REROUTE_MARKERS := 1
+ECO_SPLIT_LOADS := 12
+ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_R
+ECO_ROUTE_ATTEMPTS := 4
 # Fill of every threshold voltage, since the filler placer matches each gap's implant.
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 

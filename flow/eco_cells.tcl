@@ -1,0 +1,283 @@
+# Slew and hold repair with new cells on the routed database
+#
+# The flavour swaps of the ECO stage change no wire, but slew and hold repair
+# add buffers, so their nets and every net that they touch lose their wires
+# here and are routed again in the next stage (flow/eco_route.tcl) from the
+# guides that the incremental global route leaves. The nets of the cells beside
+# a new or moved cell are rerouted too: routed wires of untouched neighbours
+# left a flop's pin without an access point (DRT-1231) in such a route.
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+set ::clock_tree_built 1
+load_stage $out/9_eco.odb
+
+# the flavour swaps keep every wire, so the routed extraction still holds
+read_spef -corner ss $out/8_detail_route.spef
+read_spef -corner ff $out/8_detail_route.spef
+repair_cells
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+routing_layers
+
+proc slacks {} {
+  return [format "setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+proc slew_violators {} {
+  return [sta::max_slew_violation_count]
+}
+set start_slacks [slacks]
+set start_slews [slew_violators]
+puts "eco cells start: $start_slacks, $start_slews pins over the slew limit"
+
+# snapshot of cells and net pins
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# repairs
+# Slew is judged with scan_en and test_mode free, as sign-off's shift mode
+# sees the scan paths that the functional case analysis hides.
+global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+puts "eco cells after slew repair, test inputs free: [slacks], [slew_violators] pins over the slew limit"
+
+# The resizer judges a net by its own wire estimate, which passed long nets
+# that the extraction puts over the limit (a buffer driving 91 clock-gate test
+# enables across the slot allocation read 391 ps). Each such net is split:
+# its loads are bisected by place into groups of at most ECO_SPLIT_LOADS, and
+# each group gets a buffer at its centre.
+proc violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "eco cells: no pin $name in the slew report"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} {
+      continue
+    }
+    dict set nets [$db_net getName] $net
+  }
+  return [dict values $nets]
+}
+proc bisect {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+set split_nets 0
+set split_buffers 0
+foreach net [violating_nets] {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend loads [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set groups [bisect $loads $::env(ECO_SPLIT_LOADS)]
+  if {[llength $groups] < 2} {
+    set groups [bisect $loads [expr {([llength $loads] + 1) / 2}]]
+  }
+  foreach group $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      lappend pins [lindex $load 0]
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set count [llength $group]
+    # without a name of our own, insert_buffer crashes (signal 11) naming the cell
+    if {$count == 1} {
+      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $pins -buffer_name eco_split -net_name eco_split \
+        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    } else {
+      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $net -load_pins $pins -buffer_name eco_split -net_name eco_split \
+        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "eco cells: $split_nets nets split by $split_buffers buffers"
+repair_design
+puts "eco cells after the splits, test inputs free: [slacks], [slew_violators] pins over the slew limit"
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 1} message]} {
+  puts "eco cells: hold repair stopped: $message"
+}
+puts "eco cells after hold repair: [slacks]"
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# changed cells and nets
+set changed {}
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    incr new_cells
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set reroute [dict create]
+proc add_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set ::reroute [$net getName] $net
+    }
+  }
+}
+foreach inst $changed {
+  add_nets $inst
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+
+# nets of the detailed route's markers, for a fresh route
+set marker_nets 0
+if {$::env(ECO_REROUTE_MARKERS)} {
+  set file [open $out/reports/detail_route_drc.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
+          dict set reroute [$net getName] $net
+          incr marker_nets
+        }
+      }
+    }
+  }
+  close $file
+}
+
+# neighbours in the same row, by 2 um buckets
+set reach [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_UM)]
+set bucket [ord::microns_to_dbu 2.0]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+    dict lappend rows "[$box yMin],$x" $inst
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set low [expr {[$box xMin] - $reach}]
+  set high [expr {[$box xMax] + $reach}]
+  set seen {}
+  for {set x [expr {$low / $bucket}]} {$x <= $high / $bucket} {incr x} {
+    if {![dict exists $rows "[$box yMin],$x"]} {
+      continue
+    }
+    foreach other [dict get $rows "[$box yMin],$x"] {
+      set other_box [$other getBBox]
+      if {$other eq $inst || $other in $seen || [$other_box xMax] < $low || [$other_box xMin] > $high} {
+        continue
+      }
+      lappend seen $other
+      add_nets $other
+      incr neighbours
+    }
+  }
+}
+
+set removed 0
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "eco cells: $new_cells new cells, [llength $changed] changed cells, $neighbours neighbours,\
+  $marker_nets nets of route markers, [dict size $reroute] nets to route again ($removed wires removed)"
+global_route -end_incremental -congestion_report_file $out/reports/eco_cells_congestion.rpt
+
+set end_slews [slew_violators]
+puts "eco cells end: [slacks], $end_slews pins over the slew limit"
+stage_report eco_cells [list split_nets $split_nets split_buffers $split_buffers new_cells $new_cells changed_cells [llength $changed] marker_nets $marker_nets rerouted_nets [dict size $reroute] \
+  slew_pins_before $start_slews slew_pins_after $end_slews]
+write_db $out/10_eco_cells.odb
