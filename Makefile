@@ -270,6 +270,18 @@ $(TOP)/8_detail_route.spef: $(TOP)/8_detail_route.odb $(call stamp,top_extract)
 $(TOP)/9_eco.odb: $(TOP)/8_detail_route.odb $(TOP)/8_detail_route.spef $(call stamp,top_eco)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(TOP)/9_eco.log)
 
+$(eval $(call stamp_rule,top_eco_cells,flow/eco_cells.tcl flow/corners.tcl flow/stage_report.tcl,CTS_WIRE_LAYER ECO_HOLD_MARGIN_PS \
+  ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER HOLD_CELLS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS CLOCK_SLEW_LIMIT_PS \
+  TOP_CLOCK_LAYERS))
+$(eval $(call stamp_rule,top_eco_route,flow/eco_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS TOP_DRT_ITERATIONS \
+  ECO_NEIGHBOUR_UM ECO_ROUTE_ATTEMPTS))
+
+$(TOP)/10_eco_cells.odb: $(TOP)/9_eco.odb $(TOP)/8_detail_route.spef $(call stamp,top_eco_cells)
+	$(call run,$(OPENROAD) flow/eco_cells.tcl,$(TOP)/10_eco_cells.log)
+
+$(TOP)/10_eco_route.odb: $(TOP)/10_eco_cells.odb $(call stamp,top_eco_route)
+	$(call run,LOG_FILE=$(TOP)/10_eco_route.log $(OPENROAD) flow/eco_route.tcl,$(TOP)/10_eco_route.log)
+
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/$(ROUTED_STAGE).odb $(call stamp,top_finish)
 	$(call run,$(OPENROAD) flow/finish.tcl,$(TOP)/finish.log)
 
