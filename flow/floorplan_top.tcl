@@ -159,9 +159,49 @@ foreach {x patterns} [list 0 {cpl_* rreq_*} $width {desc_* pay_*}] {
 # The fabric clock's registers gather where the AHB-Lite pins are. Spread over
 # two channel mouths 257 um apart, they gave the fabric tree a root net of that
 # length with no row under the slice between them for a buffer (run top,
-# f9e8302), so the slave's pins share the clock channel's mouth.
-set fabric_mouth [format "bottom:%.3f-%.3f" [expr {$clock_channel - $channel / 2}] [expr {$clock_channel + $channel / 2}]]
-set_io_pin_constraint -pin_names [get_ports {ahb_* fabric_clk fabric_rst_n}] -region $fabric_mouth
+# f9e8302), so the slave's pins share the clock channel's mouth. The pin placer
+# packed them on every M5 and M7 track within 2.6 um there, round fabric_clk,
+# and the route left 15 shorts among them (run top, 9bbed8a). They stand on
+# every second track of M5 and M7 instead, east of the clock pins and then
+# west, with 0.5 um clear round each clock pin, and the mouth takes no other pin.
+set mouth_low [expr {$clock_channel - $channel / 2}]
+set mouth_high [expr {$clock_channel + $channel / 2}]
+set m5_pitch 0.048
+set m5_offset 0.012
+set m7_pitch 0.064
+set m7_offset 0.016
+proc mouth_slots {low high} {
+  upvar #0 m5_pitch m5_pitch m5_offset m5_offset m7_pitch m7_pitch m7_offset m7_offset
+  set slots {}
+  foreach {layer pitch offset} [list M5 $m5_pitch $m5_offset M7 $m7_pitch $m7_offset] {
+    set step [expr {2 * $pitch}]
+    for {set x [expr {$offset + $step * ceil(($low - $offset) / $step)}]} {$x <= $high} {set x [expr {$x + $step}]} {
+      lappend slots [list $x $layer]
+    }
+  }
+  # an M7 pin straight above an M5 pin leaves the router no way down past it
+  set kept {}
+  foreach slot [lsort -real -index 0 $slots] {
+    if {![llength $kept] || [lindex $slot 0] - [lindex $kept end 0] >= 0.04} {
+      lappend kept $slot
+    }
+  }
+  return $kept
+}
+set fabric_clock_x [expr {$m7_offset + $m7_pitch * 2 * round(($clock_channel + 0.5 - $m7_offset) / (2 * $m7_pitch))}]
+place_pin -pin_name fabric_clk -layer M7 -location [list $fabric_clock_x 0] -pin_size {0.032 0.069} -force_to_die_boundary
+set east [mouth_slots [expr {$fabric_clock_x + 0.5}] [expr {$mouth_high - 0.5}]]
+set west [lreverse [mouth_slots [expr {$mouth_low + 0.5}] [expr {$clock_channel - 0.5}]]]
+set fabric_names [lsort -dictionary [lmap port [get_ports {ahb_* fabric_rst_n}] {get_full_name $port}]]
+set slots [lrange [concat $east $west] 0 [llength $fabric_names]-1]
+if {[llength $slots] < [llength $fabric_names]} {
+  error "floorplan: [llength $fabric_names] AHB-Lite pins, [llength $slots] slots at the clock channel's mouth"
+}
+foreach name $fabric_names slot $slots {
+  lassign $slot x layer
+  set size [expr {$layer eq "M5" ? {0.024 0.084} : {0.032 0.069}}]
+  place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size $size -force_to_die_boundary
+}
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode core_rst_n}] -region bottom:*
 
 # South pins stand only at the mouths of the channels and side margins. The
@@ -175,6 +215,7 @@ foreach inst $slices {
       [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
   }
 }
+lappend under_slices -exclude [format "bottom:%.3f-%.3f" $mouth_low $mouth_high]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks {*}$under_slices
 
 # The margins beside a row of slices hold no cells outside the mouths of the
