@@ -19,7 +19,7 @@ export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS 
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE TOP_M6_STRAPS \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET CTS_LEAF_SPAN CLOCK_SLEW_LIMIT_PS HOLD_CELLS SETUP_REPAIR_ITERATIONS \
   HOLD_MARGIN_PS HOLD_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS \
-  ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_ROUTE_ATTEMPTS ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP CTS_GATE_SPAN CTS_GATE_SINKS \
+  ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_ROUTE_ATTEMPTS ECO_CLOCK_PIN_SLEW_PS ECO_PORT_WINDOW_PS ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP CTS_GATE_SPAN CTS_GATE_SINKS \
   CTS_GATE_SLEW_PS CTS_GATE_WIRE_LAYER CTS_DELAY_CELLS CTS_BALANCE_PS
 export TMPDIR := /tmp
 
@@ -124,7 +124,7 @@ $(eval $(call stamp_rule,slice_global_route,flow/global_route.tcl flow/corners.t
 $(eval $(call stamp_rule,slice_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) SLICE_CLOCK_LAYERS))
 $(eval $(call stamp_rule,slice_extract,flow/extract.tcl flow/corners.tcl))
 $(eval $(call stamp_rule,slice_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) SLICE_CLOCK_LAYERS))
-$(eval $(call stamp_rule,slice_eco_cells,flow/eco_cells.tcl flow/eco_common.tcl flow/corners.tcl flow/stage_report.tcl,CTS_WIRE_LAYER ECO_HOLD_MARGIN_PS \
+$(eval $(call stamp_rule,slice_eco_cells,flow/eco_cells.tcl flow/eco_common.tcl flow/clock_procedures.tcl flow/port_registers.tcl flow/corners.tcl flow/stage_report.tcl,ECO_CLOCK_PIN_SLEW_PS ECO_PORT_WINDOW_PS CTS_DELAY_CELLS CTS_BUFFER CTS_WIRE_LAYER ECO_HOLD_MARGIN_PS \
   ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER HOLD_CELLS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS CLOCK_SLEW_LIMIT_PS SLICE_CLOCK_LAYERS))
 $(eval $(call stamp_rule,slice_eco_route,flow/eco_route.tcl flow/eco_common.tcl flow/stage_report.tcl,$(DRT_SETTINGS) SLICE_CLOCK_LAYERS ECO_NEIGHBOUR_UM \
   ECO_ROUTE_ATTEMPTS))
@@ -245,14 +245,14 @@ $(TOP)/%: export HOLD_MARGIN_PS := $(TOP_HOLD_MARGIN_PS)
 $(TOP)/%: export DRT_ITERATIONS := $(TOP_DRT_ITERATIONS)
 $(TOP)/%: export TOP_CTS_GATE_SPAN := $(TOP_CTS_GATE_SPAN)
 
-$(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/clock_procedures.tcl flow/block_edges.tcl flow/corners.tcl flow/stage_report.tcl, \
+$(eval $(call stamp_rule,top_cts,flow/cts_top.tcl flow/port_registers.tcl flow/clock_procedures.tcl flow/block_edges.tcl flow/corners.tcl flow/stage_report.tcl, \
   $(CTS_SETTINGS) TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP TOP_CTS_GATE_SPAN TOP_HOLD_MARGIN_PS \
   CTS_GATE_SLEW_PS))
 $(eval $(call stamp_rule,top_global_route,flow/global_route_top.tcl flow/block_edges.tcl flow/global_route.tcl flow/corners.tcl flow/stage_report.tcl,$(GRT_SETTINGS) TOP_CLOCK_LAYERS TOP_HOLD_MARGIN_PS))
 $(eval $(call stamp_rule,top_detail_route,flow/detail_route.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS TOP_DRT_ITERATIONS))
 $(eval $(call stamp_rule,top_extract,flow/extract.tcl flow/corners.tcl))
 $(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/corners.tcl flow/stage_report.tcl,$(ECO_SETTINGS) TOP_CLOCK_LAYERS))
-$(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS)))
+$(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS) TOP_ROUTED_STAGE))
 $(eval $(call stamp_rule,top_gds,flow/gds.py,CELL_GDS))
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(SLICE)/trf_slice_FF.lib $(call stamp,top_cts)
@@ -270,7 +270,10 @@ $(TOP)/8_detail_route.spef: $(TOP)/8_detail_route.odb $(call stamp,top_extract)
 $(TOP)/9_eco.odb: $(TOP)/8_detail_route.odb $(TOP)/8_detail_route.spef $(call stamp,top_eco)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(TOP)/9_eco.log)
 
-$(eval $(call stamp_rule,top_eco_cells,flow/eco_cells.tcl flow/eco_common.tcl flow/corners.tcl flow/stage_report.tcl,CTS_WIRE_LAYER ECO_HOLD_MARGIN_PS \
+$(TOP)/%: export ECO_CLOCK_PIN_SLEW_PS := $(TOP_ECO_CLOCK_PIN_SLEW_PS)
+$(TOP)/%: export ECO_PORT_WINDOW_PS := $(TOP_ECO_PORT_WINDOW_PS)
+$(TOP)/%: export ROUTED_STAGE := $(TOP_ROUTED_STAGE)
+$(eval $(call stamp_rule,top_eco_cells,flow/eco_cells.tcl flow/eco_common.tcl flow/clock_procedures.tcl flow/port_registers.tcl flow/corners.tcl flow/stage_report.tcl,TOP_ECO_CLOCK_PIN_SLEW_PS TOP_ECO_PORT_WINDOW_PS CTS_DELAY_CELLS CTS_BUFFER CTS_WIRE_LAYER ECO_HOLD_MARGIN_PS \
   ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER HOLD_CELLS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS CLOCK_SLEW_LIMIT_PS \
   TOP_CLOCK_LAYERS))
 $(eval $(call stamp_rule,top_eco_route,flow/eco_route.tcl flow/eco_common.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS TOP_DRT_ITERATIONS \
@@ -282,7 +285,7 @@ $(TOP)/10_eco_cells.odb: $(TOP)/9_eco.odb $(TOP)/8_detail_route.spef $(call stam
 $(TOP)/10_eco_route.odb: $(TOP)/10_eco_cells.odb $(call stamp,top_eco_route)
 	$(call run,LOG_FILE=$(TOP)/10_eco_route.log $(OPENROAD) flow/eco_route.tcl,$(TOP)/10_eco_route.log)
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/$(ROUTED_STAGE).odb $(call stamp,top_finish)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/$(TOP_ROUTED_STAGE).odb $(call stamp,top_finish)
 	$(call run,$(OPENROAD) flow/finish.tcl,$(TOP)/finish.log)
 
 $(TOP)/final.sdc: $(TOP)/final.odb

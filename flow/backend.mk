@@ -96,6 +96,18 @@ ECO_REROUTE_MARKERS := 1
 ECO_SPLIT_LOADS := 12
 ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_R
 ECO_ROUTE_ATTEMPTS := 4
+# The top's ECO goes on the same way: its scan nets from the south edge to the
+# north slices read up to 554.9 ps of slew at SS on the routed top of 9bbed8a,
+# and its DMA input hold -4.6 ps. The top's stage also corrects clock pins
+# over ECO_CLOCK_PIN_SLEW_PS at SS (one register read 162.3 ps at TT against
+# 60) and port registers outside ECO_PORT_WINDOW_PS of the mean arrival at SS
+# (the routed parasitics put 16 of them 68.9 ps late, against sign-off's 62.5);
+# the window leaves room for the new wires. The slice's stage leaves both.
+TOP_ROUTED_STAGE := 10_eco_route
+ECO_CLOCK_PIN_SLEW_PS :=
+ECO_PORT_WINDOW_PS :=
+TOP_ECO_CLOCK_PIN_SLEW_PS := 100
+TOP_ECO_PORT_WINDOW_PS := 45
 # Fill of every threshold voltage, since the filler placer matches each gap's implant.
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 

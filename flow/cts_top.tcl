@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 source $::env(FLOW_DIR)/block_edges.tcl
 source $::env(FLOW_DIR)/clock_procedures.tcl
+source $::env(FLOW_DIR)/port_registers.tcl
 load_stage $out/5_place.odb
 
 repair_cells
@@ -478,14 +479,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # registers come more than 15 ps before the mean arrival at SS gets a chain ahead
 # of its buffer, so that port registers stay near the mean. Registers on an inner
 # net of the tree get it ahead of their own clock pins.
-proc clock_arrival_ps {pin scene} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins [string map {\\ {}} $pin]] vertices] 0] rise 1]
-  if {![dict exists $times $::env(CTS_CLOCK_NET) $scene]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $times $::env(CTS_CLOCK_NET) $scene]]
-}
-
 set mean_slow [mean_clock_arrival $::env(CTS_CLOCK_NET) ss]
 set mean_fast [mean_clock_arrival $::env(CTS_CLOCK_NET) ff]
 set early {}
@@ -535,49 +528,17 @@ estimate_parasitics -placement
 puts "clock balance: [llength $early] early leaves delayed"
 
 # Port registers
-# Port budgets count from the mean arrival, and sign-off holds every register on
-# a port path to within 5% of the period of it. A late port register moves up
-# past the buffer that drives its clock pin, and an early one gets a chain of
-# its own, until it is within a window that leaves room for the routing.
-proc data_ports {ports} {
-  set found {}
-  foreach port $ports {
-    if {![regexp {^(core_clk|fabric_clk|core_rst_n|fabric_rst_n|test_mode|scan_en|ahb_.*)$} [get_full_name $port]]} {
-      lappend found $port
-    }
-  }
-  return $found
-}
-set port_registers {}
-sta::worst_slack_cmd max
-foreach pin [concat [get_fanout -from [data_ports [all_inputs]] -endpoints_only -flat] \
-  [get_fanin -to [data_ports [all_outputs]] -flat]] {
-  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {"" NULL}} {
-    continue
-  }
-  set inst [$iterm getInst]
-  set clock_pin [$inst findITerm CLK]
-  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] || $clock_pin eq "NULL"} {
-    continue
-  }
-  if {[clock_arrival_ps [pin_name $clock_pin] ss] ne ""} {
-    dict set port_registers [pin_name $clock_pin] $clock_pin
-  }
-}
-set port_registers [dict values $port_registers]
+# A late port register moves up past the buffer that drives its clock pin, and
+# an early one gets a chain of its own, until it is within a window that leaves
+# room for the routing.
+set port_registers [port_register_clock_pins]
 puts "clock balance: [llength $port_registers] port registers"
-
-proc port_offsets {scene} {
-  upvar #0 port_registers port_registers
-  set mean [mean_clock_arrival $::env(CTS_CLOCK_NET) $scene]
-  return [lmap iterm $port_registers {expr {[clock_arrival_ps [pin_name $iterm] $scene] - $mean}}]
-}
 
 set window $::env(TOP_CTS_PORT_WINDOW_PS)
 for {set pass 1} {$pass <= 3} {incr pass} {
   set raised 0
   set delayed 0
-  foreach iterm $port_registers offset [port_offsets ss] fast_offset [port_offsets ff] {
+  foreach iterm $port_registers offset [port_offsets $port_registers ss] fast_offset [port_offsets $port_registers ff] {
     if {$offset > $window} {
       set driver [[$iterm getNet] getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -684,8 +645,8 @@ set gaps_ss [lmap pin $slice_names {slice_gap $pin ss}]
 set gaps_ff [lmap pin $slice_names {slice_gap $pin ff}]
 report_groups
 set port_limit [expr {0.05 * [get_property [get_clocks $::env(CTS_CLOCK_NET)] period]}]
-set offsets_ss [port_offsets ss]
-set offsets_ff [port_offsets ff]
+set offsets_ss [port_offsets $port_registers ss]
+set offsets_ff [port_offsets $port_registers ff]
 stage_report cts [list \
   clock_cells $clock_cells \
   insertion_ps_ss [format %.1f $slow_insertion] \

@@ -8,6 +8,8 @@
 # left a flop's pin without an access point (DRT-1231) in such a route.
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/clock_procedures.tcl
+source $::env(FLOW_DIR)/port_registers.tcl
 # the flavour swaps keep every wire, so the routed extraction still holds
 eco_open $out/9_eco.odb $out/8_detail_route.spef
 repair_cells
@@ -20,6 +22,23 @@ proc slacks {} {
 }
 proc slew_violators {} {
   return [sta::max_slew_violation_count]
+}
+proc driver_xy {db_net} {
+  set driver [$db_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+    set box [[$driver getInst] getBBox]
+  } else {
+    set bterms [$db_net getBTerms]
+    if {![llength $bterms]} {
+      return {}
+    }
+    set box [[lindex $bterms 0] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set start_slacks [slacks]
 set start_slews [slew_violators]
@@ -47,6 +66,109 @@ foreach net [$block getNets] {
 # Slew is judged with scan_en and test_mode free, as sign-off's shift mode
 # sees the scan paths that the functional case analysis hides.
 global_route -start_incremental
+
+# Clock pins with a slow slew (ECO_CLOCK_PIN_SLEW_PS at SS, the top's only)
+# A register far from the rest of its leaf net read 162.3 ps at TT against 60
+# on the routed top of 9bbed8a. Such a pin gets a leaf buffer of its own at the
+# middle of the line from its driver.
+set clock_pin_buffers 0
+if {$::env(ECO_CLOCK_PIN_SLEW_PS) ne ""} {
+  set slow_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set slew [get_property [get_pins [string map {\\ {}} [pin_name $iterm]]] slew_max]
+      if {$slew > $::env(ECO_CLOCK_PIN_SLEW_PS)} {
+        lappend slow_pins [list $iterm $net $slew]
+      }
+    }
+  }
+  foreach entry $slow_pins {
+    lassign $entry iterm net slew
+    lassign [driver_xy $net] x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x1 y1
+    }
+    insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins [get_pins [string map {\\ {}} [pin_name $iterm]]] \
+      -buffer_name clkbuf_eco_pin -net_name clknet_eco_pin \
+      -location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+    [$iterm getNet] setSigType CLOCK
+    puts [format "eco cells: clock pin %s at %.1f ps gets a leaf buffer" [pin_name $iterm] $slew]
+    incr clock_pin_buffers
+  }
+}
+
+# Port registers' clock arrivals (ECO_PORT_WINDOW_PS, the top's only)
+# The tree stage puts each port register within a window of the mean arrival on
+# placement estimates. Routed, the registers behind the completion steering's
+# port gate came 68.9 ps late at SS on the top of 9bbed8a, against sign-off's
+# 62.5 ps, and the routed parasitics give sign-off's figure to 0.1 ps. A late
+# register's clock moves up past the nearest delay buffer of the tree stage's
+# chains above it, and an early one gets a chain ahead of its clock pin.
+set bypassed 0
+set port_chains 0
+if {$::env(ECO_PORT_WINDOW_PS) ne ""} {
+  set delay_steps {}
+  foreach {master slow fast} $::env(CTS_DELAY_CELLS) {
+    dict set delay_steps $master [list $slow $fast]
+  }
+  # delay_ahead_of numbers its cells from here, past the tree stage's names
+  set delay_buffers 1000000
+  set port_registers [port_register_clock_pins]
+  set window $::env(ECO_PORT_WINDOW_PS)
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set late [dict create]
+    set early {}
+    foreach iterm $port_registers offset [port_offsets $port_registers ss] fast_offset [port_offsets $port_registers ff] {
+      if {$offset > $window} {
+        set net [$iterm getNet]
+        for {set step 0} {$step < 64} {incr step} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} {
+            break
+          }
+          set inst [$driver getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match clkbuf_delay_* [$inst getName]]} {
+            dict set late [$inst getName] $inst
+            break
+          }
+          if {[string match BUF* $master]} {
+            set net [[$inst findITerm A] getNet]
+          } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+          } else {
+            break
+          }
+        }
+      } elseif {$offset < -$window} {
+        lappend early [list [pin_name $iterm] [expr {-$offset}] [expr {-$fast_offset}]]
+      }
+    }
+    dict for {name inst} $late {
+      bypass_buffer $inst
+      incr bypassed
+    }
+    foreach entry $early {
+      incr port_chains
+      insert_chain [list [lindex $entry 0]] [lindex $entry 1] [lindex $entry 2]
+    }
+    puts "eco cells: port pass $pass, [dict size $late] delay buffers taken out, [llength $early] registers delayed"
+    if {![dict size $late] && ![llength $early]} {
+      break
+    }
+  }
+  set offsets [port_offsets $port_registers ss]
+  puts [format "eco cells: port registers from %.1f to %.1f ps of the mean at SS" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 puts "eco cells after slew repair, test inputs free: [slacks], [slew_violators] pins over the slew limit"
@@ -62,23 +184,37 @@ proc violating_nets {} {
   set text [sta::redirect_string_end]
   set nets [dict create]
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name limit slew]} {
       continue
     }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      puts "eco cells: no pin $name in the slew report"
-      continue
+    # a port's own net, or the net of a cell's pin
+    set bterm [[ord::get_db_block] findBTerm [string map {\\ {}} $name]]
+    if {$bterm ne "NULL"} {
+      set db_net [$bterm getNet]
+      set net [get_nets -quiet [$db_net getName]]
+    } else {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "eco cells: no pin $name in the slew report"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set db_net [sta::sta_to_db_net $net]
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
+    if {$net eq "" || $db_net in {"" NULL}} {
+      error "eco cells: no net for $name in the slew report"
     }
-    set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} {
       continue
     }
-    dict set nets [$db_net getName] $net
+    # the worst pin's slew over the limit
+    set worst [expr {$slew / $limit}]
+    if {[dict exists $nets [$db_net getName]]} {
+      set worst [expr {max($worst, [lindex [dict get $nets [$db_net getName]] 1])}]
+    }
+    dict set nets [$db_net getName] [list $net $worst]
   }
   return [dict values $nets]
 }
@@ -101,8 +237,45 @@ proc bisect {loads limit} {
 }
 set split_nets 0
 set split_buffers 0
-foreach net [violating_nets] {
+# A net with one load gets buffers evenly along the line from its driver, as
+# many as bring the slew of each part under the limit if it falls with the
+# square of the length (a scan net from a south-edge port to a north slice
+# read 554.9 ps at SS on the routed top of 9bbed8a).
+proc chain_to {net load ratio} {
+  set db_net [sta::sta_to_db_net $net]
+  set start [driver_xy $db_net]
+  if {![llength $start]} {
+    puts "eco cells: no driver on [$db_net getName]"
+    return 0
+  }
+  lassign $start x0 y0
+  set x0 [ord::dbu_to_microns $x0]
+  set y0 [ord::dbu_to_microns $y0]
+  lassign $load object x1 y1
+  set parts [expr {int(ceil(sqrt($ratio / 0.75)))}]
+  set buffers 0
+  # from the driver on: each buffer takes the net's load, and the next goes on its output
+  for {set part 1} {$part < $parts} {incr part} {
+    set x [expr {$x0 + ($x1 - $x0) * $part / $parts}]
+    set y [expr {$y0 + ($y1 - $y0) * $part / $parts}]
+    if {[catch {insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $net -buffer_name eco_chain -net_name eco_chain \
+      -location [list $x $y]} message]} {
+      puts "eco cells: no buffer on [$db_net getName]: $message"
+      break
+    }
+    incr buffers
+    set db_net [$object getNet]
+    set net [get_nets [$db_net getName]]
+  }
+  return $buffers
+}
+set chain_nets 0
+set chain_buffers 0
+set split_failures 0
+foreach entry [violating_nets] {
+  lassign $entry net ratio
   set loads {}
+  set ends {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
@@ -115,8 +288,26 @@ foreach net [violating_nets] {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     lappend loads [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend ends [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
-  if {[llength $loads] < 2} {
+  # output ports load the net too, and stay on it when it is split
+  set ports {}
+  foreach bterm [[sta::sta_to_db_net $net] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set box [$bterm getBBox]
+      lappend ports [list $bterm [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  if {[llength $loads] + [llength $ports] == 1} {
+    set added [chain_to $net [lindex [concat $ends $ports] 0] $ratio]
+    if {$added} {
+      incr chain_nets
+      incr chain_buffers $added
+    }
+    continue
+  }
+  if {![llength $loads]} {
     continue
   }
   set groups [bisect $loads $::env(ECO_SPLIT_LOADS)]
@@ -134,18 +325,25 @@ foreach net [violating_nets] {
     }
     set count [llength $group]
     # without a name of our own, insert_buffer crashes (signal 11) naming the cell
+    set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     if {$count == 1} {
-      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $pins -buffer_name eco_split -net_name eco_split \
-        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      set failed [catch {insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $pins -buffer_name eco_split \
+        -net_name eco_split -location $location} message]
     } else {
-      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $net -load_pins $pins -buffer_name eco_split -net_name eco_split \
-        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      set failed [catch {insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $net -load_pins $pins -buffer_name eco_split \
+        -net_name eco_split -location $location} message]
+    }
+    if {$failed} {
+      puts "eco cells: no buffer for [llength $pins] loads of [get_full_name $net]: $message"
+      incr split_failures
+      continue
     }
     incr split_buffers
   }
   incr split_nets
 }
-puts "eco cells: $split_nets nets split by $split_buffers buffers"
+puts "eco cells: $split_nets nets split by $split_buffers buffers ($split_failures groups refused),\
+  $chain_nets nets with one load given $chain_buffers buffers"
 repair_design
 puts "eco cells after the splits, test inputs free: [slacks], [slew_violators] pins over the slew limit"
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -274,6 +472,6 @@ global_route -end_incremental -congestion_report_file $out/reports/eco_cells_con
 
 set end_slews [slew_violators]
 puts "eco cells end: [slacks], $end_slews pins over the slew limit"
-stage_report eco_cells [list split_nets $split_nets split_buffers $split_buffers new_cells $new_cells changed_cells [llength $changed] marker_nets $marker_nets rerouted_nets [dict size $reroute] \
+stage_report eco_cells [list clock_pin_buffers $clock_pin_buffers delay_buffers_out $bypassed port_chains $port_chains split_nets $split_nets split_buffers $split_buffers split_failures $split_failures chain_nets $chain_nets chain_buffers $chain_buffers new_cells $new_cells changed_cells [llength $changed] marker_nets $marker_nets rerouted_nets [dict size $reroute] \
   slew_pins_before $start_slews slew_pins_after $end_slews]
 write_db $out/10_eco_cells.odb
