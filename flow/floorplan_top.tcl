@@ -94,8 +94,10 @@ set spine_high [expr {$spine_low + $spine}]
 # DMA bus pins. Bit i of dma_in and dma_out sit on the same M6 track on the west
 # and east edges, two or more tracks apart from bit to bit, in a band at the middle of the
 # spine; the stage columns below keep the same order, so every bit runs straight.
-# A track within one track of an M6 power strap pair is skipped (the straps of
-# pdn_top.tcl; pins on them shorted to VSS in run top, f9e8302).
+# A track whose pin would come nearer an M6 power strap pair than the kit's
+# spacing to wide M6 (0.072 um) is skipped (the straps of pdn_top.tcl; pins on
+# them shorted to VSS in run top, f9e8302, and three pins one track from them
+# broke the spacing in run top, 9bbed8a).
 set dma_bits [llength [get_ports dma_in*]]
 set track_pitch 0.064
 set track_offset 0.016
@@ -103,13 +105,14 @@ set spine_middle [expr {($spine_low + $spine_high) / 2}]
 lassign $::env(TOP_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
 set strap_low [expr {0.54 + $m6_offset - $m6_width / 2}]
 set strap_span [expr {2 * $m6_width + $m6_spacing}]
+set strap_clearance [expr {0.072 + 0.032 / 2}]
 proc clear_of_straps {y} {
-  upvar #0 strap_low strap_low strap_span strap_span m6_pitch m6_pitch track_pitch track_pitch
+  upvar #0 strap_low strap_low strap_span strap_span m6_pitch m6_pitch strap_clearance strap_clearance
   set phase [expr {fmod($y - $strap_low, $m6_pitch)}]
   if {$phase < 0} {
     set phase [expr {$phase + $m6_pitch}]
   }
-  return [expr {$phase > $strap_span + $track_pitch && $phase < $m6_pitch - $track_pitch}]
+  return [expr {$phase >= $strap_span + $strap_clearance && $phase <= $m6_pitch - $strap_clearance}]
 }
 proc dma_tracks {first count} {
   upvar #0 track_pitch track_pitch track_offset track_offset

@@ -36,7 +36,8 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-# The DMA bus pins on M6, and their first 2 um of track, must clear the M6 straps.
+# The DMA bus pins on M6, and their first 2 um of track, must clear the M6 straps
+# by the kit's spacing to wide M6 (0.072 um).
 set blocked 0
 foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
   foreach swire [$net getSWires] {
@@ -48,7 +49,7 @@ foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet
         set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
         set pin [[lindex [$bterm getBPins] 0] getBBox]
         if {[$pin xMax] + 2000 >= [$box xMin] && [$pin xMin] - 2000 <= [$box xMax] &&
-            [$pin yMax] + 32 > [$box yMin] && [$pin yMin] - 32 < [$box yMax]} {
+            [$pin yMax] + 72 > [$box yMin] && [$pin yMin] - 72 < [$box yMax]} {
           incr blocked
         }
       }
@@ -56,7 +57,7 @@ foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet
   }
 }
 if {$blocked} {
-  error "pdn: $blocked DMA bus pins on M6 lie within a track of an M6 strap"
+  error "pdn: $blocked DMA bus pins on M6 lie nearer than 0.072 um to an M6 strap"
 }
 puts "pdn: [llength [get_ports {dma_in* dma_out*}]] DMA bus pins clear of the M6 straps"
 
