@@ -19,7 +19,7 @@ export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS FF_LIBS TT_LIBS 
   SLICE_GROWTH SLICE_UTILIZATION_TOLERANCE SLICE_SCAN_MAX SLICE_LAYERS TOP_LAYERS TOP_CHANNEL TOP_MARGIN TOP_SPINE TOP_M6_STRAPS \
   MACROS CTS_BUFFER CTS_WIRE_LAYER CTS_CLOCK_NET CTS_LEAF_SPAN CLOCK_SLEW_LIMIT_PS HOLD_CELLS SETUP_REPAIR_ITERATIONS \
   HOLD_MARGIN_PS HOLD_BUFFER_PCT GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS GRT_REPAIR_ROUNDS DRT_ITERATIONS \
-  ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_ROUTE_ATTEMPTS ECO_CLOCK_PIN_SLEW_PS ECO_PORT_WINDOW_PS ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP CTS_GATE_SPAN CTS_GATE_SINKS \
+  ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_ROUTE_ATTEMPTS ECO_CLOCK_PIN_SLEW_PS ECO_PORT_WINDOW_PS ECO_ROUTE_ALL ROUTED_STAGE FILL_CELLS TOP_CTS_DELAY_CELLS TOP_CTS_BALANCE_PS TOP_CTS_PORT_WINDOW_PS TOP_CTS_TRUNK_STEP CTS_GATE_SPAN CTS_GATE_SINKS \
   CTS_GATE_SLEW_PS CTS_GATE_WIRE_LAYER CTS_DELAY_CELLS CTS_BALANCE_PS
 export TMPDIR := /tmp
 
@@ -127,7 +127,7 @@ $(eval $(call stamp_rule,slice_eco,flow/eco.tcl flow/corners.tcl flow/stage_repo
 $(eval $(call stamp_rule,slice_eco_cells,flow/eco_cells.tcl flow/eco_common.tcl flow/clock_procedures.tcl flow/port_registers.tcl flow/corners.tcl flow/stage_report.tcl,ECO_CLOCK_PIN_SLEW_PS ECO_PORT_WINDOW_PS CTS_DELAY_CELLS CTS_BUFFER CTS_WIRE_LAYER ECO_HOLD_MARGIN_PS \
   ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER HOLD_CELLS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS CLOCK_SLEW_LIMIT_PS SLICE_CLOCK_LAYERS))
 $(eval $(call stamp_rule,slice_eco_route,flow/eco_route.tcl flow/eco_common.tcl flow/stage_report.tcl,$(DRT_SETTINGS) SLICE_CLOCK_LAYERS ECO_NEIGHBOUR_UM \
-  ECO_ROUTE_ATTEMPTS))
+  ECO_ROUTE_ATTEMPTS SLICE_ECO_ROUTE_ALL))
 $(eval $(call stamp_rule,slice_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS) SLICE_ROUTED_STAGE))
 $(eval $(call stamp_rule,slice_gds,flow/gds.py,CELL_GDS))
 
@@ -149,6 +149,7 @@ $(SLICE)/9_eco.odb: $(SLICE)/8_detail_route.odb $(SLICE)/8_detail_route.spef $(c
 $(SLICE)/10_eco_cells.odb: $(SLICE)/9_eco.odb $(SLICE)/8_detail_route.spef $(call stamp,slice_eco_cells)
 	$(call run,$(OPENROAD) flow/eco_cells.tcl,$(SLICE)/10_eco_cells.log)
 
+$(SLICE)/%: export ECO_ROUTE_ALL := $(SLICE_ECO_ROUTE_ALL)
 $(SLICE)/10_eco_route.odb: $(SLICE)/10_eco_cells.odb $(call stamp,slice_eco_route)
 	$(call run,LOG_FILE=$(SLICE)/10_eco_route.log $(OPENROAD) flow/eco_route.tcl,$(SLICE)/10_eco_route.log)
 
@@ -169,6 +170,19 @@ $(SLICE)/trf_slice_%.lib: $(SLICE)/final.odb $(SLICE)/final.spef $(call stamp,sl
 	$(call run,CORNER=$* $(OPENROAD) flow/abstract.tcl,$(SLICE)/abstract_$*.log)
 
 $(SLICE)/trf_slice.lef: $(SLICE)/trf_slice_SS.lib
+
+# Views of the routed slice ahead of its cell ECO (9_eco, with the route's
+# extraction), one corner a session. The top is placed, clocked and routed
+# against them, so that the slice's cell ECO and its route do not send the top
+# back to its floorplan. The top's ECO stages, its views and sign-off read the
+# final views, and its ECO stage stops if the final abstract differs from this one.
+SLICE_IMPL := $(SLICE)/impl
+$(SLICE_IMPL)/trf_slice_%.lib: $(SLICE)/9_eco.odb $(SLICE)/8_detail_route.spef $(call stamp,slice_abstract)
+	@mkdir -p $(SLICE_IMPL)
+	$(call run,CORNER=$* ABSTRACT_DB=$(SLICE)/9_eco.odb ABSTRACT_SPEF=$(SLICE)/8_detail_route.spef ABSTRACT_OUT=$(SLICE_IMPL) \
+	  $(OPENROAD) flow/abstract.tcl,$(SLICE_IMPL)/abstract_$*.log)
+
+$(SLICE_IMPL)/trf_slice.lef: $(SLICE_IMPL)/trf_slice_SS.lib
 
 slice-final: $(SLICE)/final.gds $(SLICE)/trf_slice.lef $(foreach corner,SS TT FF,$(SLICE)/trf_slice_$(corner).lib)
 
@@ -193,8 +207,8 @@ TOP_FABRIC_FIRST := $(shell echo $$(( $(TOP_CHAINS_FIRST) + $(TOP_CORE_SCAN_CHAI
 $(TOP)/%: export DESIGN := trf_top
 $(TOP)/%: export OUT_DIR := $(TOP)
 $(TOP)/%: export SDC := flow/sdc/trf_top.func.sdc
-$(TOP)/%: export BLOCK_LEFS := $(SLICE)/trf_slice.lef
-$(TOP)/%: export BLOCK_LIBS := $(SLICE)/trf_slice_SS.lib
+$(TOP)/%: export BLOCK_LEFS := $(SLICE_IMPL)/trf_slice.lef
+$(TOP)/%: export BLOCK_LIBS := $(SLICE_IMPL)/trf_slice_SS.lib
 $(TOP)/%: export SCAN_DOMAINS := {core_clk $(TOP_CHAINS_FIRST) $(TOP_CORE_SCAN_CHAINS)} \
   {fabric_clk $(TOP_FABRIC_FIRST) $(TOP_FABRIC_SCAN_CHAINS)}
 $(TOP)/%: export SCAN_BLOCKS := trf_slice $(SLICE_SCAN_CHAINS)
@@ -217,7 +231,7 @@ $(TOP)/1_synth.v: $(call stamp,top_synth)
 $(eval $(call stamp_rule,top_netlist,$(TOP)/1_synth.v))
 $(call stamp,top_netlist): $(TOP)/1_synth.v
 
-$(TOP)/2_floorplan.odb: $(call stamp,top_netlist) $(SLICE)/trf_slice.lef $(SLICE)/trf_slice_SS.lib $(call stamp,top_floorplan)
+$(TOP)/2_floorplan.odb: $(call stamp,top_netlist) $(SLICE_IMPL)/trf_slice.lef $(SLICE_IMPL)/trf_slice_SS.lib $(call stamp,top_floorplan)
 	$(call run,$(OPENROAD) flow/floorplan_top.tcl,$(TOP)/2_floorplan.log)
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,top_pdn)
@@ -240,7 +254,7 @@ dma-report: $(TOP)/reports/dma_bus.txt
 # top clock tree, routing and stream; the slices' fast view serves the hold repair
 $(TOP)/%: export ROUTING_LAYERS := $(TOP_LAYERS)
 $(TOP)/%: export CLOCK_ROUTING_LAYERS := $(TOP_CLOCK_LAYERS)
-$(TOP)/%: export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
+$(TOP)/%: export FF_BLOCK_LIBS := $(SLICE_IMPL)/trf_slice_FF.lib
 $(TOP)/%: export HOLD_MARGIN_PS := $(TOP_HOLD_MARGIN_PS)
 $(TOP)/%: export DRT_ITERATIONS := $(TOP_DRT_ITERATIONS)
 $(TOP)/%: export TOP_CTS_GATE_SPAN := $(TOP_CTS_GATE_SPAN)
@@ -255,7 +269,7 @@ $(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/corners.tcl flow/stage_report
 $(eval $(call stamp_rule,top_finish,flow/finish.tcl flow/stage_report.tcl,$(FINISH_SETTINGS) TOP_ROUTED_STAGE))
 $(eval $(call stamp_rule,top_gds,flow/gds.py,CELL_GDS))
 
-$(TOP)/6_cts.odb: $(TOP)/5_place.odb $(SLICE)/trf_slice_FF.lib $(call stamp,top_cts)
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb $(SLICE_IMPL)/trf_slice_FF.lib $(call stamp,top_cts)
 	$(call run,$(OPENROAD) flow/cts_top.tcl,$(TOP)/6_cts.log)
 
 $(TOP)/7_global_route.odb: $(TOP)/6_cts.odb $(call stamp,top_global_route)
@@ -273,13 +287,20 @@ $(TOP)/9_eco.odb: $(TOP)/8_detail_route.odb $(TOP)/8_detail_route.spef $(call st
 $(TOP)/%: export ECO_CLOCK_PIN_SLEW_PS := $(TOP_ECO_CLOCK_PIN_SLEW_PS)
 $(TOP)/%: export ECO_PORT_WINDOW_PS := $(TOP_ECO_PORT_WINDOW_PS)
 $(TOP)/%: export ROUTED_STAGE := $(TOP_ROUTED_STAGE)
+$(TOP)/%: export ECO_ROUTE_ALL := $(TOP_ECO_ROUTE_ALL)
+TOP_FINAL_VIEWS := $(TOP)/10_eco_cells.odb $(TOP)/10_eco_route.odb $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
+$(TOP_FINAL_VIEWS): export BLOCK_LIBS := $(SLICE)/trf_slice_SS.lib
+$(TOP_FINAL_VIEWS): export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 $(eval $(call stamp_rule,top_eco_cells,flow/eco_cells.tcl flow/eco_common.tcl flow/clock_procedures.tcl flow/port_registers.tcl flow/corners.tcl flow/stage_report.tcl,TOP_ECO_CLOCK_PIN_SLEW_PS TOP_ECO_PORT_WINDOW_PS CTS_DELAY_CELLS CTS_BUFFER CTS_WIRE_LAYER ECO_HOLD_MARGIN_PS \
   ECO_NEIGHBOUR_UM ECO_REROUTE_MARKERS ECO_SPLIT_LOADS ECO_SPLIT_BUFFER HOLD_CELLS GRT_ADJUSTMENT GRT_LAYER_ADJUSTMENTS CLOCK_SLEW_LIMIT_PS \
   TOP_CLOCK_LAYERS))
 $(eval $(call stamp_rule,top_eco_route,flow/eco_route.tcl flow/eco_common.tcl flow/stage_report.tcl,$(DRT_SETTINGS) TOP_CLOCK_LAYERS TOP_DRT_ITERATIONS \
-  ECO_NEIGHBOUR_UM ECO_ROUTE_ATTEMPTS))
+  ECO_NEIGHBOUR_UM ECO_ROUTE_ATTEMPTS TOP_ECO_ROUTE_ALL))
 
-$(TOP)/10_eco_cells.odb: $(TOP)/9_eco.odb $(TOP)/8_detail_route.spef $(call stamp,top_eco_cells)
+$(TOP)/10_eco_cells.odb: $(TOP)/9_eco.odb $(TOP)/8_detail_route.spef $(SLICE)/trf_slice_SS.lib $(SLICE)/trf_slice_FF.lib \
+  $(SLICE)/trf_slice.lef $(call stamp,top_eco_cells)
+	@cmp -s $(SLICE_IMPL)/trf_slice.lef $(SLICE)/trf_slice.lef || { echo "the slice's final abstract differs from the one \
+	  that the top was placed against ($(SLICE_IMPL)/trf_slice.lef): rebuild the top from its floorplan"; exit 1; }
 	$(call run,$(OPENROAD) flow/eco_cells.tcl,$(TOP)/10_eco_cells.log)
 
 $(TOP)/10_eco_route.odb: $(TOP)/10_eco_cells.odb $(call stamp,top_eco_route)

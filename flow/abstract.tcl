@@ -8,6 +8,13 @@
 # functional ones; the top holds scan_en in each of its modes.
 source $::env(FLOW_DIR)/setup.tcl
 
+# The views come from the final database and its extraction, or from the
+# stage that ABSTRACT_DB and ABSTRACT_SPEF name, into ABSTRACT_OUT.
+set source_db [expr {[info exists ::env(ABSTRACT_DB)] ? $::env(ABSTRACT_DB) : "$out/final.odb"}]
+set source_spef [expr {[info exists ::env(ABSTRACT_SPEF)] ? $::env(ABSTRACT_SPEF) : "$out/final.spef"}]
+set views [expr {[info exists ::env(ABSTRACT_OUT)] ? $::env(ABSTRACT_OUT) : $out}]
+file mkdir $views
+
 set file [open $::env(SDC)]
 set text [read $file]
 close $file
@@ -16,17 +23,17 @@ set held [regsub -all -line {^set_case_analysis 0 \[get_ports scan_en\]$} $text 
 if {$held != 1} {
   error "abstract: expected one case analysis on scan_en in $::env(SDC), found $held"
 }
-set model_sdc $out/abstract_$corner.sdc
+set model_sdc $views/abstract_$corner.sdc
 set file [open $model_sdc w]
 puts $file $text
 close $file
 
 # routed level with its extracted parasitics and propagated clock
 set ::clock_tree_built 1
-load_stage $out/final.odb $model_sdc
-read_spef $out/final.spef
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+load_stage $source_db $model_sdc
+read_spef $source_spef
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -108,6 +108,11 @@ ECO_CLOCK_PIN_SLEW_PS :=
 ECO_PORT_WINDOW_PS :=
 TOP_ECO_CLOCK_PIN_SLEW_PS := 100
 TOP_ECO_PORT_WINDOW_PS := 45
+# The slice's ECO route starts from the guides with every signal wire taken
+# (its incremental route stalled at 13,016 violations); the top's routes only
+# the nets that its cell stage touched.
+SLICE_ECO_ROUTE_ALL := 1
+TOP_ECO_ROUTE_ALL := 0
 # Fill of every threshold voltage, since the filler placer matches each gap's implant.
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 

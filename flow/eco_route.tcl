@@ -7,6 +7,22 @@ source $::env(FLOW_DIR)/eco_common.tcl
 eco_open $out/10_eco_cells.odb
 set reports $out/reports
 set block [ord::get_db_block]
+
+# With ECO_ROUTE_ALL, every signal net loses its wires and the router starts
+# from the kept guides. The slice's incremental route of 3,212 nets (352 new
+# cells, 2,662 nets whose wires the cell stage took, and the cells round three
+# pins without access points) stalled at 13,016 violations after ten passes,
+# against 138 left by its first route.
+if {$::env(ECO_ROUTE_ALL)} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  puts "eco route: every signal net loses its wires ($taken)"
+}
 set open 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
