@@ -346,7 +346,7 @@ runs/trf_slice_place.png: $(SLICE)/5_place.odb scripts/layout_png.py
 
 runs/trf_top_place.png: $(TOP)/5_place.odb scripts/layout_png.py
 	klayout -zz -r scripts/layout_png.py -rd def_file=$(TOP)/5_place.def \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(SLICE)/trf_slice.lef)" -rd out=$@
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(SLICE_IMPL)/trf_slice.lef)" -rd out=$@
 
 runs/trf_slice_routed.png: $(SLICE)/final.def scripts/layout_png.py
 	klayout -zz -r scripts/layout_png.py -rd def_file=$(SLICE)/final.def \

@@ -77,6 +77,9 @@ top, 9bbed8a        clock tree   -18.1      -0.1       -22.9    --       --     
 top, 9bbed8a        global route -18.8      -0.0       -3.6     0        --     801.6 x 439.4 um, 71.6%
 top, 9bbed8a        routed       -62.8      --         -4.6     --       52     801.6 x 439.4 um, 71.6%
 top, 9bbed8a        ECO          +0.4       0.0        -4.6     --       52     801.6 x 439.4 um, 71.6%
+top, fc90f85        placed       +9.1       0          +9.3     0.10     --     801.6 x 439.4 um, 71.0%
+top, fc90f85        clock tree   -14.7      -0.1       -13.0    --       --     801.6 x 439.4 um, 71.5%
+top, fc90f85        global route +1.4       0          +2.7     0        --     801.6 x 439.4 um, 71.6%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -138,11 +141,20 @@ The rows ``top, 9bbed8a`` are the same top rebuilt from its floorplan with the m
 in ten passes (``top_trunk_route.rst``). Its placement and tree columns equal those of
 ``top, 93ee0bc``.
 
+The rows ``top, fc90f85`` are the top rebuilt from its floorplan at fc90f85 (started there; the
+commits after it change no file that those stages read) with the AHB-Lite pins and
+``fabric_rst_n`` placed by hand on every second M5/M7 track at the clock channel's mouth, the DMA
+bus pins 0.072 um clear of the M6 straps, and the views of the slice written from ``9_eco``
+(identical to those of ``slice, 9eae53a``), at 8 threads. Its tree has 900 delay buffers and
+9,596 hold buffers, port registers -16.5 to +28.8 ps from the mean arrival at SS and slice clock
+pins -2.6 to +6.4 ps from their target; global route took 56.2 minutes with 1,123 more hold
+buffers. It has not been routed in detail yet (``eco_cells.rst``).
+
 The rows ``slice, fb57bc8`` are the frozen slice with the merged tree stage of ``slice, gate span
 40``, routed in ten passes, and ``slice, 9eae53a`` is the flavour-swap ECO stage on that route, which
 the final database, views and sign-off run of the slice carry (``slice_gate_trees.rst``).
 
-Records: ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
+Records: ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
 found there), ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,

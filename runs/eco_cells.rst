@@ -1,0 +1,86 @@
+ECO stages with new cells
+=========================
+
+The routed slice of 9eae53a misses hold by 1.8 ps at FF and has 1,206 pins over the 320 ps slew
+limit at SS in sign-off, and the routed top of 9bbed8a has 268 slew pins, a port skew of 68.9 ps
+against 62.5 and one clock pin at 162.3 ps against 60 at TT. Global route's estimates showed
+none of these. The flavour swaps of the ECO stage (``9_eco``) change no wire, so two stages
+follow them at both levels: ``flow/eco_cells.tcl`` (``10_eco_cells``) repairs on the routed
+extraction and plans the route, and ``flow/eco_route.tcl`` (``10_eco_route``) routes.
+
+The cell stage, in order: at the top only, a leaf buffer at the middle of the line to each clock
+pin over 100 ps at SS, and the port-register pass (below); ``repair_design`` with ``test_mode``
+and ``scan_en`` free; a split of every net still over the limit on the extracted parasitics
+(its loads bisected by place into groups of at most 12, a BUFx4f at each group's centre), or,
+for a net with a single load (a port included), BUFx4f buffers evenly along the line from its
+driver; ``repair_design`` again; hold repair at 6 ps with case analysis; legalisation of the new
+and resized cells alone; and the wires taken off every changed net, the nets of cells within
+1 um in the same row, and the nets of the detailed route's markers.
+
+Port registers at the top. The tree stage puts each register on a data port's path within 40 ps
+of the mean arrival on placement estimates. On the routed parasitics of ``top, 9bbed8a``, read
+in OpenROAD with both corners loaded, the mean arrival at SS is 844.90 ps and
+``u_cpl_steer/port_data[95]`` is 68.90 ps late, which is sign-off's figure (0.068896 ns) to the
+0.01 ps. Those registers sit behind the completion steering's port gate copy, whose clock comes
+through a chain of eleven delay buffers of the tree stage. The pass moves a late register's
+clock up past the nearest delay buffer above it (``bypass_buffer``) and gives an early one a
+chain, up to three passes, to 45 ps (``TOP_ECO_PORT_WINDOW_PS``).
+
+Runs
+----
+
+=========================================== ================================== =================================
+step                                        slice (main build, 8 threads)      top (copy of ``top, 9bbed8a``,
+                                                                               4 threads, trial)
+=========================================== ================================== =================================
+start, routed extraction                    setup +12.7, hold +1.3 ps,         setup +0.4, hold -4.6 ps, 268
+                                            1,386 slew pins                    slew pins
+clock pins over 100 ps at SS                --                                 1 (168.3 ps), one leaf buffer
+port registers                              --                                 2 delay buffers out; -41.9 to
+                                                                               +44.3 ps of the mean (from +68.9)
+``repair_design``                           380 slew pins left                 157 buffers in 187 nets, 103 left
+splits / single-load chains                 35 nets, 162 buffers / 1 net, 1    22 nets, 44 buffers / 27 nets,
+                                                                               27 buffers; 3 DMA repeater nets
+                                                                               refused (dont_touch)
+slew pins left, resizer's estimate          6                                  29
+hold repair                                 +6.0 ps, setup +12.7 ps            -4.6 ps unchanged (``dma_in[503]``,
+                                                                               its nets are dont_touch)
+new / changed cells                         352 / 358                          235 / 240
+nets without wires                          3,014 (2,662 wires), 3,212 at      1,269 (1,032 wires), 1,270 at the
+                                            the route                          route
+stage time                                  18.4 min                           3.0 min
+=========================================== ================================== =================================
+
+The slew pins that the estimate leaves are drivers of split nets: the extraction still holds the
+long wire that the split cut, so their figure is known only after the route.
+
+Incremental route. The slice's route of the 3,212 nets without wires stopped three times on
+DRT-1231 (a pin without an access point) on cells that the repair did not move, the same three
+pins as in the trial on the branch: ``u_return/u_slot_alloc/gen_word[3].side_word[13]`` (D),
+then the SE pins of ``u_return/u_cpl_write/gen_tag[159].state_word[3]`` and
+``u_issue/u_buffer/head_base[34]``. Each restart took the wires of the nets of the cells within
+1 um (61, 45 and 43 nets). The third attempt ran its ten passes in 53 minutes at a peak of 39.7
+GB: 54,895, 18,119, 16,042, 13,597, 13,280, 13,106, 13,043, 13,035, 13,017 and 13,016
+violations, against 138 after the slice's first route. The last count had 6,500 shorts, 4,647
+end-of-line keep-outs and 723 metal spacings, on M2 to M4 in the hot spots of the first route
+(x 60 to 90, y 10 to 20 um and x 110 to 150, y 80 to 100 um) and along the new cells' nets.
+That route was not kept.
+
+The slice's ECO route therefore takes every signal wire and starts from the guides that the cell
+stage leaves (``SLICE_ECO_ROUTE_ALL``; all 92,238 nets had guides), as the slice's first route
+did from the global route's.
+
+The top's incremental route was tried on the copy: its first pass over the 1,270 nets took 36.8
+minutes at a peak of 17.8 GB and ended with 16,761 violations, and its second pass was at 11,205
+at 30% when it was stopped to free the memory for the slice's route. Whether it converges is not
+known; the top keeps the incremental route (``TOP_ECO_ROUTE_ALL = 0``) until it has run through.
+
+Views for the top
+-----------------
+
+So that the slice's ECO route does not send the top back to its floorplan, the top is placed,
+clocked and routed against views written from ``9_eco`` with the route's extraction
+(``build/trf_slice/impl``, one corner a session), and its ECO stages, its views, its stream and
+sign-off read the final ones. Written from 9eae53a's route, the SS view and the abstract LEF are
+byte for byte those of the final database of ``slice, 9eae53a``. The top's cell stage stops if the
+final abstract LEF differs from the one that the top was placed against.
