@@ -77,7 +77,7 @@ off.
 | slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +10.1 ps (`slice, fb57bc8`) | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -69.3 ps, TNS -3.1 ns / +1.3 ps after the route (`slice, fb57bc8`); +12.7 ps / +1.3 ps after the ECO stage's flavour swaps (`slice, 9eae53a`); in sign-off setup is met at every corner and mode and hold misses by 1.8 ps at FF (3 input endpoints) | setup met, hold missed |
 | slice detailed route | no marker | 138 router violations after ten passes (`slice, fb57bc8`; 3,601 after six in `slice, e7177b4`) | missed |
-| top global route, M2 to M7 | no overflow | 0 overflow, -18.8 ps at SS, hold -3.6 ps (`top, 9bbed8a`; -104.1 / +3.8 ps in `top, f9e8302`) | met at global route |
+| top global route, M2 to M7 | no overflow | 0 overflow, +1.4 ps at SS, hold +2.7 ps (`top, fc90f85`); -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
 | top routed, extracted, SS / hold at FF | 0 | -62.8 ps after the route, +0.4 ps, TNS 0 after the ECO stage / -4.6 ps on one DMA bus input (`top, 9bbed8a`; -83.1 / -40.0 ps in `top, f9e8302`) | setup met, hold missed |
 | top detailed route | no marker | 52 router violations after ten passes, 17 at the clock channel's mouth and 32 in the tag pool (`top, 9bbed8a`; 101 in `top, f9e8302`) | missed |
 
@@ -165,14 +165,24 @@ with its damaged case failing as it should:
   into a parked QP's head slots in two 512-bit registers and measures 16 cycles; the frozen bench
   does not contain the case.
 * The routed top (`top, 9bbed8a`) meets setup and hold in sign-off (the ECO stage's report reads
-  hold -4.6 ps on `dma_in[503]`). 268 pins are over the slew limit at SS on the scan chains' long
-  nets between the south edge and the north slices. The pin placer packed the AHB-Lite pins,
-  `fabric_clk` and `fabric_rst_n` on every M5 and M7 track within 2.6 um of the clock channel's
-  mouth, which left 17 router markers and the 15 LVS shorts there; 32 more markers lie in the tag
-  pool's dense logic south of the spine. The next top run needs those pins spread over the mouth
-  with clearance round the clock pins (branch `top-mouth` places them by hand on every second
-  track, checked through the grid stage only), a lower density over the tag pool, and the repair
-  with new cells on extracted parasitics that branch `slice-eco` adds (see below).
+  hold -4.6 ps on `dma_in[503]`), but 268 pins are over the slew limit at SS on the scan chains'
+  long nets between the south edge and the north slices, 16 port registers are 68.9 ps late
+  against 62.5, one clock pin reads 162.3 ps at TT, and the pin placer's packing at the clock
+  channel's mouth left 17 router markers and the 15 LVS shorts there, with 32 more markers in the
+  tag pool south of the spine and 3 M6 spacings between `dma_out` pins and the straps. The top
+  has been rebuilt from its floorplan at fc90f85 with the AHB-Lite pins and `fabric_rst_n` placed
+  by hand on every second M5/M7 track at the mouth, 0.5 um clear of both clock pins, and the DMA
+  pins 0.072 um clear of the straps: global route meets +1.4 ps and hold +2.7 ps with no
+  overflow (`top, fc90f85`). Its detailed route, the ECO stages and sign-off have not run yet; the
+  slice's detailed route needed the memory. The tag pool's markers have no fix of their own: the
+  ECO stage reroutes the nets of the route's markers afresh.
+* The top's ECO stages now follow the flavour swaps (`runs/eco_cells.rst`). On a copy of the
+  routed `top, 9bbed8a` the cell stage gave the clock pin a leaf buffer, took two delay buffers
+  out above the completion steering's port gate (port registers -41.9 to +44.3 ps of the mean
+  arrival on the routed parasitics, which give sign-off's 68.9 ps to 0.01 ps before the change),
+  and took the slew pins from 268 to 29 by the resizer's estimate; hold on `dma_in[503]` stays,
+  as the DMA bus nets are dont_touch. Its incremental route took 36.8 minutes for the first of ten
+  passes (16,761 violations) and was stopped in the second, so whether it converges is not known.
 * The slice's detailed route leaves 138 violations after ten passes (56 shorts, 44 end-of-line
   keep-outs, metal and cut spacings), which sign-off reads as 30 shorts in `lvs` and as open
   `routing` and `drc`. The last five passes took about two minutes each, so more passes are the
