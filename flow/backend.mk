@@ -89,7 +89,9 @@ ROUTED_STAGE := 9_eco
 # global route), so its ECO goes on with a cell repair and a detailed route of
 # the nets that it touches. The hold margin is what flat timing took from a
 # block's own hold in the kit's sign-off notes.
-SLICE_ROUTED_STAGE := 10_eco_route
+# The slice's final stage stays 9_eco until the cell stage's fix of fc90f85's
+# run (hold cells and ideal new nets, eco_cells.rst) has been routed through.
+SLICE_ROUTED_STAGE := 9_eco
 ECO_HOLD_MARGIN_PS := 6
 ECO_NEIGHBOUR_UM := 1.0
 ECO_REROUTE_MARKERS := 1

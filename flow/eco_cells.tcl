@@ -169,6 +169,21 @@ if {$::env(ECO_PORT_WINDOW_PS) ne ""} {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
+# Parasitics: the nets that the stage makes or changes have none in the SPEF,
+# and the resizer took them as ideal. On the slice of fc90f85 it then drove
+# 124.9 fF from a hold cell that it had inserted as a load buffer
+# (u_return/u_slot_alloc/load_slew8412, HB1xp67), which read 2.42 ns of slew once
+# routed. Every net is first given a placement estimate, the SPEF then
+# replaces it on the nets that it holds, and the resizer estimates the nets
+# that it touches; hold cells serve the hold repair alone.
+proc routed_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::out/8_detail_route.spef
+  }
+}
+routed_parasitics
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 puts "eco cells after slew repair, test inputs free: [slacks], [slew_violators] pins over the slew limit"
@@ -347,6 +362,7 @@ puts "eco cells: $split_nets nets split by $split_buffers buffers ($split_failur
 repair_design
 puts "eco cells after the splits, test inputs free: [slacks], [slew_violators] pins over the slew limit"
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 1} message]} {
   puts "eco cells: hold repair stopped: $message"
 }

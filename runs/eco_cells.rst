@@ -70,6 +70,26 @@ The slice's ECO route therefore takes every signal wire and starts from the guid
 stage leaves (``SLICE_ECO_ROUTE_ALL``; all 92,238 nets had guides), as the slice's first route
 did from the global route's.
 
+Full route from the guides (slice, fc90f85, 8 threads, 115 minutes, peak 38.9 GB). It restarted
+nowhere, and its ten passes left 65,076, 19,131, 14,216, 1,329, 273, 128, 68, 40, 14 and 9
+violations, against 64,235 to 138 in the slice's first route. The route is the cleanest the slice
+has had, but the finish stage's extraction read setup -1,552.6 ps (TNS -176.9 ns), hold -10.6 ps
+and 1,510 slew pins at SS. The worst path runs through ``u_return/u_slot_alloc/load_slew8412``,
+a hold cell (HB1xp67) that ``repair_design`` had inserted as a load buffer, driving 124.9 fF at
+2.42 ns of slew, and the worst slew pins (up to 3.05 ns) are the loads of it and of the
+``wire84xx`` buffers beside it. The cell stage had read the nets that it made as ideal, since
+the SPEF does not hold them (``EST-0027``, wire load models, of which the kit has none), and
+``repair_cells`` frees the hold cells for every repair. This routed slice was not kept.
+
+The cell stage now gives every net a placement estimate before its repairs and reads the SPEF
+again over it, so that new and changed nets have estimates and the rest the extraction, and it
+bars the hold cells until its hold repair. Run so on a copy of the slice's ``9_eco`` (4 threads):
+``repair_design`` left 296 slew pins, 11 nets were split by 114 buffers, none was left by the
+estimate, hold went to +6.0 ps with setup +12.7 ps, with 314 new cells and 2,898 nets to route
+again; no hold cell was inserted before the hold repair. It has not been routed yet. The slice's final stage is ``9_eco`` again (its
+database, views and sign-off stay those of ``slice, 9eae53a``) until that stage has been routed
+through.
+
 The top's incremental route was tried on the copy: its first pass over the 1,270 nets took 36.8
 minutes at a peak of 17.8 GB and ended with 16,761 violations, and its second pass was at 11,205
 at 30% when it was stopped to free the memory for the slice's route. Whether it converges is not

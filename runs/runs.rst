@@ -64,6 +64,9 @@ slice, fb57bc8      clock tree   -12.9      -0.1       +8.5     --       --     
 slice, fb57bc8      global route +0.5       0.0        +10.1    0        --     251.3 x 157.7 um, 58.6%
 slice, fb57bc8      routed       -69.3      -3.1       +1.3     --       138    251.3 x 157.7 um, 58.6%
 slice, 9eae53a      ECO          +12.7      0.0        +1.3     --       138    251.3 x 157.7 um, 58.6%
+slice, dc45496      ECO cells    +12.7      0.0        +6.0     --       --     251.3 x 157.7 um, 58.7%
+slice, dc45496      ECO route    --         --         --       --       13,016 incremental, not kept
+slice, fc90f85      ECO route    -1,552.6   -176.9     -10.6    --       9      251.3 x 157.7 um, 58.7%, not kept
 top, f9e8302        placed       +3.3       0          +14.2    0.10     --     801.6 x 439.4 um, 71.1%
 top, f9e8302        clock tree   -65.9      -1.4       -14.2    --       --     801.6 x 439.4 um, 71.5%
 top, f9e8302        global route -104.1     -1.3       +3.8     0        --     801.6 x 439.4 um, 71.6%
@@ -140,6 +143,12 @@ The rows ``top, 9bbed8a`` are the same top rebuilt from its floorplan with the m
 ``top-trunk`` and the DMA pins off the M6 straps, around the views of ``slice, 9eae53a``, routed
 in ten passes (``top_trunk_route.rst``). Its placement and tree columns equal those of
 ``top, 93ee0bc``.
+
+The rows ``slice, dc45496`` and ``slice, fc90f85`` are the ECO stages with new cells on the route
+of ``slice, 9eae53a`` (``eco_cells.rst``): the cell stage's row is its own estimate on the route's
+extraction, the incremental route stalled, and the route from the guides was timed by the finish
+stage's extraction, where hold cells that the cell stage had taken for load buffers on nets it
+read as ideal broke setup. Neither route was kept.
 
 The rows ``top, fc90f85`` are the top rebuilt from its floorplan at fc90f85 (started there; the
 commits after it change no file that those stages read) with the AHB-Lite pins and

@@ -40,6 +40,14 @@ violations (101 in `top, f9e8302`, none now at the DMA pins), the ECO stage take
 -62.8 to +0.4 ps, and hold misses by 4.6 ps at FF on one DMA bus input (-40.0 ps before). Its
 whole sign-off run is below.
 
+Since then the top has been rebuilt from its floorplan at fc90f85 with the AHB-Lite pins placed
+by hand at the clock channel's mouth and the DMA pins clear of the straps by the wide-metal
+spacing, against views of the routed slice ahead of its cell ECO; it has reached global route
+(+1.4 ps, hold +2.7 ps, no overflow). Both levels' flows now end in ECO stages with new cells
+(slew, hold, and at the top clock-pin slew and port-register arrival on the routed parasitics);
+their first full run on the slice broke setup and was not kept
+([runs/eco_cells.rst](runs/eco_cells.rst)), so the slice's final database is still `9_eco`.
+
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
 `slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a row names another. The routed
 top is `top, 9bbed8a`, placed and routed around the views of `slice, 9eae53a`; figures of
@@ -76,7 +84,7 @@ off.
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +10.1 ps (`slice, fb57bc8`) | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -69.3 ps, TNS -3.1 ns / +1.3 ps after the route (`slice, fb57bc8`); +12.7 ps / +1.3 ps after the ECO stage's flavour swaps (`slice, 9eae53a`); in sign-off setup is met at every corner and mode and hold misses by 1.8 ps at FF (3 input endpoints) | setup met, hold missed |
-| slice detailed route | no marker | 138 router violations after ten passes (`slice, fb57bc8`; 3,601 after six in `slice, e7177b4`) | missed |
+| slice detailed route | no marker | 138 router violations after ten passes (`slice, fb57bc8`; 3,601 after six in `slice, e7177b4`); 9 after a route from the guides with the ECO cells (`slice, fc90f85`, not kept: its cells broke setup) | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, +1.4 ps at SS, hold +2.7 ps (`top, fc90f85`); -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
 | top routed, extracted, SS / hold at FF | 0 | -62.8 ps after the route, +0.4 ps, TNS 0 after the ECO stage / -4.6 ps on one DMA bus input (`top, 9bbed8a`; -83.1 / -40.0 ps in `top, f9e8302`) | setup met, hold missed |
 | top detailed route | no marker | 52 router violations after ten passes, 17 at the clock channel's mouth and 32 in the tag pool (`top, 9bbed8a`; 101 in `top, f9e8302`) | missed |
@@ -185,20 +193,19 @@ with its damaged case failing as it should:
   passes (16,761 violations) and was stopped in the second, so whether it converges is not known.
 * The slice's detailed route leaves 138 violations after ten passes (56 shorts, 44 end-of-line
   keep-outs, metal and cut spacings), which sign-off reads as 30 shorts in `lvs` and as open
-  `routing` and `drc`. The last five passes took about two minutes each, so more passes are the
-  next step. The detailed route needs about 39 GB and the machine nearly to itself.
+  `routing` and `drc`. A second route of the whole slice from its guides, with the ECO cells
+  below, left 9 violations after ten passes in 115 minutes (peak 38.9 GB), so a route from the
+  guides is the way to the slice's markers.
 * The slice meets setup in sign-off after the ECO stage's 909 flavour swaps, but misses hold by
   1.8 ps at FF on three input endpoints (`rreq_tag` into the request FIFO's `gnt_tag`), and 1,206
   pins exceed the 320 ps slew limit at SS (worst 443 ps at a slot-allocation gate copy's enable).
-  Global route's estimate showed none of them. Branch `slice-eco` (not merged) adds two stages
-  after the swaps, a repair with new cells on the extracted parasitics and a detailed route of
-  the nets it touches (its record `runs/slice_eco_cells.rst` is on that branch). On a
-  copy of the routed slice the repair took the slew pins from 1,386 to 6 by the resizer's estimate
-  (180 buffers, and 162 more that split 35 long nets which the resizer's own wire estimate passed)
-  and hold to +6.0 ps with 9 buffers, setup unchanged at +12.7 ps. Its route restarted twice past
-  pins without an access point (DRT-1231) on cells that the repair did not move, and its third
-  attempt was ended by the memory limit when the top's route started beside it. It needs about
-  35 GB and the machine to itself.
+  The ECO stages with new cells (`runs/eco_cells.rst`) repaired them by the resizer's estimate
+  (slew pins 1,386 to 6, hold +6.0 ps), but the resizer read the nets that it made as ideal and
+  took hold cells for load buffers: once routed, one HB1xp67 drove 124.9 fF at 2.42 ns and setup
+  fell to -1,552.6 ps with 1,510 slew pins. That route was not kept. The cell stage now gives new
+  nets placement estimates under the extraction and bars hold cells until its hold repair, and
+  the slice's final stage stays `9_eco` until that has been routed through (about 20 minutes of
+  cell repair and 115 of route, with the machine to itself).
 * The slice view is written with `scan_en` free (5e61f0c), so it keeps the clock arc to
   `scan_out` and the checks on `scan_en`; with it the top's `crossings` and `constrained` pass.
 * The slice abstract blocks M1 to M6 over the slice, and the global router then gives M7 no
@@ -236,7 +243,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the slice has been built by them at 9eae53a, the top at e322fb8 (run `top, f9e8302`) |
+| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, at the top the ECO stages with new cells (`10_eco_cells`, `10_eco_route`; the slice's final stage is `9_eco` for now), fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the top is placed, clocked and routed against the slice's views of `9_eco` (`build/trf_slice/impl`) and its ECO stages read the final ones; the slice has been built by them at 9eae53a, the top at e322fb8 (run `top, f9e8302`) and again at fc90f85 up to global route |
 | `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (about eight minutes and 10 GB a pair) |
 | `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet; its stages have run level by level) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
