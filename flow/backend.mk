@@ -89,15 +89,16 @@ ROUTED_STAGE := 9_eco
 # global route), so its ECO goes on with a cell repair and a detailed route of
 # the nets that it touches. The hold margin is what flat timing took from a
 # block's own hold in the kit's sign-off notes.
-# The slice's final stage stays 9_eco until the cell stage's fix of fc90f85's
-# run (hold cells and ideal new nets, eco_cells.rst) has been routed through.
-SLICE_ROUTED_STAGE := 9_eco
+SLICE_ROUTED_STAGE := 10_eco_route
 ECO_HOLD_MARGIN_PS := 6
 ECO_NEIGHBOUR_UM := 1.0
 ECO_REROUTE_MARKERS := 1
 ECO_SPLIT_LOADS := 12
 ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_R
 ECO_ROUTE_ATTEMPTS := 4
+# Rounds of the ECO route: each routes the nets named in the last round's
+# markers again, with every other net held.
+ECO_ROUTE_ROUNDS := 3
 # The top's ECO goes on the same way: its scan nets from the south edge to the
 # north slices read up to 554.9 ps of slew at SS on the routed top of 9bbed8a,
 # and its DMA input hold -4.6 ps. The top's stage also corrects clock pins
@@ -110,10 +111,11 @@ ECO_CLOCK_PIN_SLEW_PS :=
 ECO_PORT_WINDOW_PS :=
 TOP_ECO_CLOCK_PIN_SLEW_PS := 100
 TOP_ECO_PORT_WINDOW_PS := 45
-# The slice's ECO route starts from the guides with every signal wire taken
-# (its incremental route stalled at 13,016 violations); the top's routes only
-# the nets that its cell stage touched.
-SLICE_ECO_ROUTE_ALL := 1
+# Both levels' ECO routes route only the nets that their cell stages left
+# without wires, with every other net held as fixed special wires
+# (eco_route.tcl); ECO_ROUTE_ALL = 1 takes every signal wire and routes the
+# whole level from its guides again (the slice's took 115 minutes and 39 GB).
+SLICE_ECO_ROUTE_ALL := 0
 TOP_ECO_ROUTE_ALL := 0
 # Fill of every threshold voltage, since the filler placer matches each gap's implant.
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
