@@ -89,7 +89,11 @@ ROUTED_STAGE := 9_eco
 # global route), so its ECO goes on with a cell repair and a detailed route of
 # the nets that it touches. The hold margin is what flat timing took from a
 # block's own hold in the kit's sign-off notes.
-SLICE_ROUTED_STAGE := 10_eco_route
+# The slice's final stage stays 9_eco until its ECO route has run through:
+# that route needs the machine to itself (its first route peaked at 39.7 GB,
+# and the held-net route grew past 28 GB at 10% of its first pass, at four
+# threads, beside the top's route of 17 GB).
+SLICE_ROUTED_STAGE := 9_eco
 ECO_HOLD_MARGIN_PS := 6
 ECO_NEIGHBOUR_UM := 1.0
 ECO_REROUTE_MARKERS := 1

@@ -95,6 +95,34 @@ minutes at a peak of 17.8 GB and ended with 16,761 violations, and its second pa
 at 30% when it was stopped to free the memory for the slice's route. Whether it converges is not
 known; the top keeps the incremental route (``TOP_ECO_ROUTE_ALL = 0``) until it has run through.
 
+Route with the other nets held
+------------------------------
+
+The router's first pass routes every net in reach of its guides afresh, whether or not it has
+wires, so an incremental route costs as much as a first one. Run with ``detailed_route
+-single_step_dr`` and the first step in the router's incremental rip-up mode (``step_dr``, mode
+3) on the same copy, it reached 1,627 violations at 10% of the first pass after 7.8 minutes at
+four threads, the count of the plain run, and was stopped.
+
+``flow/eco_route.tcl`` therefore holds every signal net that has wires while the router runs: the
+wire's segments and vias are copied into special wires of the net, the wire is detached and the
+net's guides are kept aside (the router stops on a special net's guides, ``DRT-0218``). The router
+keeps special wires as fixed shapes of their net and routes only the nets without wires. After
+it, the special wires go, the guides come back and each wire is attached again, checked by its
+entry count. The nets named in the route's markers then lose their wires and are routed in the
+next round with everything else held, up to three rounds (``ECO_ROUTE_ROUNDS``).
+
+Trial on the copy of ``top, 9bbed8a`` (cell stage as above, 4 threads): 83,036 nets held as
+1,607,773 special shapes, pin access 5.8 minutes, and ten passes over the 1,270 open nets in 64
+minutes at a peak of 13.0 GB, with 3,946, 1,288, 1,077, 614, 480, 385, 311, 253, 207 and 198
+violations, against 16,761 after the first pass of the incremental route. Many of the 198 lie
+among the mouth pins of 9bbed8a, which the floorplan of fc90f85 places by hand. That first
+version of the script released the held nets through the special-wire handles it had kept, and
+the run ended with a double free after the router; the release now destroys the special wires
+that each net has when it is released. The marker rounds and the release were then run on the
+copy with the router replaced by a no-op (three rounds: 198 markers on 134 signal nets, 1,347 nets
+routed in each later round), without the router's part. The trial's route itself was not rerun.
+
 Views for the top
 -----------------
 
