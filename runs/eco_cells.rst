@@ -93,7 +93,7 @@ through.
 The top's incremental route was tried on the copy: its first pass over the 1,270 nets took 36.8
 minutes at a peak of 17.8 GB and ended with 16,761 violations, and its second pass was at 11,205
 at 30% when it was stopped to free the memory for the slice's route. Whether it converges is not
-known; the top keeps the incremental route (``TOP_ECO_ROUTE_ALL = 0``) until it has run through.
+known. Both levels' ECO routes are now the held-net route below (``ECO_ROUTE_ALL = 0``).
 
 Route with the other nets held
 ------------------------------
@@ -122,6 +122,41 @@ the run ended with a double free after the router; the release now destroys the 
 that each net has when it is released. The marker rounds and the release were then run on the
 copy with the router replaced by a no-op (three rounds: 198 markers on 134 signal nets, 1,347 nets
 routed in each later round), without the router's part. The trial's route itself was not rerun.
+
+Top of fc90f85 in the main build
+--------------------------------
+
+The top rebuilt at fc90f85 (``top, fc90f85``, global route +1.4 ps, hold +2.7 ps, no overflow)
+was routed in detail at 8 threads in 212 minutes, beside the ECO-route trials, the slice's cell
+stage and a CI replica for most of it, in ten passes: 39,146, 8,830, 7,735, 2,068, 949, 530, 406, 339, 272 and 227 (208 minutes in the router, peak 17.6
+GB). Every one of the 227 markers lies in the tag pool south of the spine, x 260 to 360 and y 180
+to 200 um (153 of them in x 300 to 320), on M2 to M5: end-of-line keep-outs, shorts and metal
+spacings. The first route of ``top, 9bbed8a`` left 52, 32 of them in the same place. At global
+route the placement there is not the densest (the densest 10 um bins, up to 94% at x 270 to 280,
+y 190 to 200 um, lie west of it), so the cause is the wiring demand of the tag pool's logic there,
+and it has not been traced further.
+
+The flavour swaps took the extracted setup from -77.8 to -22.3 ps (647 swaps), hold +4.5 ps at
+FF. The cell stage (12 threads) then gave ``u_reset/core_pipe_n`` (325.9 ps at SS) a leaf buffer,
+took four delay buffers out and delayed 31 registers in its port pass (port registers -44.6 to
++44.2 ps of the mean at SS), took the slew pins from 298 to 3 by estimate (two DMA repeater nets
+refused as dont_touch), and ended at setup +2.8 ps and hold +6.1 ps, with 278 new cells and 1,260
+nets to route again (980 wires removed, 123 of them the nets of the route's markers).
+
+Its ECO route held 82,700 nets as 1,601,244 special shapes and routed 1,258 open nets. The first
+round's passes left 4,698, 2,320, 2,167, 1,806, 1,739, 1,681, 1,608, 1,568, 1,523 and 1,450
+violations (about 5 minutes a pass after the second); 1,443 of the 1,450 lie in the tag pool's
+window above, and 7 elsewhere. With their neighbours held, the 123 nets taken out of that spot
+cannot be put back, so holding suits the rest of the die but not the hot spot; later rounds route
+the nets of the markers again. The tag pool needs its own fix (placement or a route of the whole
+window with its neighbours freed), which has not been tried.
+
+The slice's held route (``slice, 8cff25a``, started on the cell stage's database of this session,
+which repeats the trial's 314 new cells and 2,898 nets to the cell) held 89,164 nets as 2,353,053
+special shapes and had 3,036 nets to route. Beside the top's detailed route its memory grew by
+about 2 GB each 30 seconds in the first pass, to 28.3 GB at 10% of it at four threads; it was
+stopped twice by a memory guard and once by hand, so it needs the machine to itself, as the
+slice's first route did (39.7 GB).
 
 Views for the top
 -----------------

@@ -83,6 +83,11 @@ top, 9bbed8a        ECO          +0.4       0.0        -4.6     --       52     
 top, fc90f85        placed       +9.1       0          +9.3     0.10     --     801.6 x 439.4 um, 71.0%
 top, fc90f85        clock tree   -14.7      -0.1       -13.0    --       --     801.6 x 439.4 um, 71.5%
 top, fc90f85        global route +1.4       0          +2.7     0        --     801.6 x 439.4 um, 71.6%
+top, fc90f85        routed       -77.8      --         +4.5     --       227    801.6 x 439.4 um, 71.6%
+top, fc90f85        ECO          -22.3      -0.0       +4.5     --       227    801.6 x 439.4 um, 71.6%
+top, fc90f85        ECO cells    +2.8       --         +6.1     --       --     801.6 x 439.4 um, 71.6%
+top, fc90f85        ECO route    --         --         --       --       1,450  first round of three
+slice, 8cff25a      ECO route    --         --         --       --       --     stopped for memory
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -157,7 +162,12 @@ bus pins 0.072 um clear of the M6 straps, and the views of the slice written fro
 (identical to those of ``slice, 9eae53a``), at 8 threads. Its tree has 900 delay buffers and
 9,596 hold buffers, port registers -16.5 to +28.8 ps from the mean arrival at SS and slice clock
 pins -2.6 to +6.4 ps from their target; global route took 56.2 minutes with 1,123 more hold
-buffers. It has not been routed in detail yet (``eco_cells.rst``).
+buffers. Its detailed route ran in ten passes at 8 threads (its ECO stages at 5ebfd01) and left 227
+markers, all in the tag pool south of the spine; the ECO row is the flavour swaps on the route's
+extraction, the ECO-cells row the cell stage's own estimate on it (12 threads), and the ECO-route
+row the held-net route's first round, whose markers lie in the same spot (``eco_cells.rst``).
+The row ``slice, 8cff25a`` is the slice's held-net ECO route, stopped in its first pass when its
+memory grew past 28 GB beside the top's route.
 
 The rows ``slice, fb57bc8`` are the frozen slice with the merged tree stage of ``slice, gate span
 40``, routed in ten passes, and ``slice, 9eae53a`` is the flavour-swap ECO stage on that route, which

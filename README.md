@@ -42,11 +42,18 @@ whole sign-off run is below.
 
 Since then the top has been rebuilt from its floorplan at fc90f85 with the AHB-Lite pins placed
 by hand at the clock channel's mouth and the DMA pins clear of the straps by the wide-metal
-spacing, against views of the routed slice ahead of its cell ECO; it has reached global route
-(+1.4 ps, hold +2.7 ps, no overflow). Both levels' flows now end in ECO stages with new cells
-(slew, hold, and at the top clock-pin slew and port-register arrival on the routed parasitics);
-their first full run on the slice broke setup and was not kept
-([runs/eco_cells.rst](runs/eco_cells.rst)), so the slice's final database is still `9_eco`.
+spacing, against views of the routed slice ahead of its cell ECO. Global route met +1.4 ps and
+hold +2.7 ps with no overflow, and the ten-pass detailed route left 227 markers, every one in the
+tag pool south of the spine; the flavour swaps took the extracted setup from -77.8 to -22.3 ps
+(hold +4.5 ps), and the cell stage to +2.8 ps and hold +6.1 ps by its estimate, with 3 slew pins
+left of 298 (`top, fc90f85`). Both levels' flows end in ECO stages with new cells (slew, hold, and
+at the top clock-pin slew and port-register arrival on the routed parasitics); their ECO route now
+holds every net that it does not route as fixed special wires. On that top its first round left
+1,450 markers, 1,443 of them in the tag pool, where the nets that it took out cannot be put back
+between held neighbours; that route has not reached a final database, views or sign-off run
+([runs/eco_cells.rst](runs/eco_cells.rst)). The slice's final database is still `9_eco`: its
+first full ECO run broke setup, and the held route of its fixed cell stage needs the machine to
+itself.
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
 `slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a row names another. The routed
@@ -86,8 +93,8 @@ off.
 | slice routed, extracted, SS / hold at FF | 0 | -69.3 ps, TNS -3.1 ns / +1.3 ps after the route (`slice, fb57bc8`); +12.7 ps / +1.3 ps after the ECO stage's flavour swaps (`slice, 9eae53a`); in sign-off setup is met at every corner and mode and hold misses by 1.8 ps at FF (3 input endpoints) | setup met, hold missed |
 | slice detailed route | no marker | 138 router violations after ten passes (`slice, fb57bc8`; 3,601 after six in `slice, e7177b4`); 9 after a route from the guides with the ECO cells (`slice, fc90f85`, not kept: its cells broke setup) | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, +1.4 ps at SS, hold +2.7 ps (`top, fc90f85`); -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
-| top routed, extracted, SS / hold at FF | 0 | -62.8 ps after the route, +0.4 ps, TNS 0 after the ECO stage / -4.6 ps on one DMA bus input (`top, 9bbed8a`; -83.1 / -40.0 ps in `top, f9e8302`) | setup met, hold missed |
-| top detailed route | no marker | 52 router violations after ten passes, 17 at the clock channel's mouth and 32 in the tag pool (`top, 9bbed8a`; 101 in `top, f9e8302`) | missed |
+| top routed, extracted, SS / hold at FF | 0 | -62.8 ps after the route, +0.4 ps, TNS 0 after the ECO stage / -4.6 ps on one DMA bus input (`top, 9bbed8a`; -83.1 / -40.0 ps in `top, f9e8302`); -77.8 ps after the route and -22.3 ps / +4.5 ps after the flavour swaps in `top, fc90f85`, not yet through its ECO route | setup met, hold missed |
+| top detailed route | no marker | 52 router violations after ten passes, 17 at the clock channel's mouth and 32 in the tag pool (`top, 9bbed8a`; 101 in `top, f9e8302`); 227 in `top, fc90f85`, all in the tag pool, none at the mouth | missed |
 
 ## Sign-off runs
 
@@ -181,21 +188,28 @@ with its damaged case failing as it should:
   has been rebuilt from its floorplan at fc90f85 with the AHB-Lite pins and `fabric_rst_n` placed
   by hand on every second M5/M7 track at the mouth, 0.5 um clear of both clock pins, and the DMA
   pins 0.072 um clear of the straps: global route meets +1.4 ps and hold +2.7 ps with no
-  overflow (`top, fc90f85`). Its detailed route, the ECO stages and sign-off have not run yet; the
-  slice's detailed route needed the memory. The tag pool's markers have no fix of their own: the
-  ECO stage reroutes the nets of the route's markers afresh.
+  overflow (`top, fc90f85`), and its detailed route leaves no marker at the mouth but 227 in the
+  tag pool (x 260 to 360, y 180 to 200 um). The tag pool's markers have no fix of their own yet;
+  the placement there is not the densest of the die, so the cause is its wiring demand, which has
+  not been traced. Its ECO stages, views and sign-off have not run through.
 * The top's ECO stages now follow the flavour swaps (`runs/eco_cells.rst`). On a copy of the
   routed `top, 9bbed8a` the cell stage gave the clock pin a leaf buffer, took two delay buffers
   out above the completion steering's port gate (port registers -41.9 to +44.3 ps of the mean
   arrival on the routed parasitics, which give sign-off's 68.9 ps to 0.01 ps before the change),
   and took the slew pins from 268 to 29 by the resizer's estimate; hold on `dma_in[503]` stays,
   as the DMA bus nets are dont_touch. Its incremental route took 36.8 minutes for the first of ten
-  passes (16,761 violations) and was stopped in the second, so whether it converges is not known.
+  passes (16,761 violations) and was stopped in the second: the router's first pass routes every
+  net afresh. The ECO route now holds every other net as special wires and routes the open nets
+  alone (the same copy: 198 violations after ten passes, 22 minutes for the first at four threads).
+  On `top, fc90f85` the cell stage left 3 slew pins of 298 by estimate, hold +6.1 ps and port
+  registers within 44.6 ps of the mean, but the held route's first round left 1,450 markers, all
+  but 7 in the tag pool, and rounds on the markers' nets have not been seen to clear them.
 * The slice's detailed route leaves 138 violations after ten passes (56 shorts, 44 end-of-line
   keep-outs, metal and cut spacings), which sign-off reads as 30 shorts in `lvs` and as open
   `routing` and `drc`. A second route of the whole slice from its guides, with the ECO cells
   below, left 9 violations after ten passes in 115 minutes (peak 38.9 GB), so a route from the
-  guides is the way to the slice's markers.
+  guides is the way to the slice's markers. The held-net route of the fixed cell stage grew past
+  28 GB at 10% of its first pass beside the top's route and was stopped; it has not run alone.
 * The slice meets setup in sign-off after the ECO stage's 909 flavour swaps, but misses hold by
   1.8 ps at FF on three input endpoints (`rreq_tag` into the request FIFO's `gnt_tag`), and 1,206
   pins exceed the 320 ps slew limit at SS (worst 443 ps at a slot-allocation gate copy's enable).
@@ -243,7 +257,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, at the top the ECO stages with new cells (`10_eco_cells`, `10_eco_route`; the slice's final stage is `9_eco` for now), fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the top is placed, clocked and routed against the slice's views of `9_eco` (`build/trf_slice/impl`) and its ECO stages read the final ones; the slice has been built by them at 9eae53a, the top at e322fb8 (run `top, f9e8302`) and again at fc90f85 up to global route |
+| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, the ECO stages with new cells (`10_eco_cells`, `10_eco_route`, whose route holds every other net as special wires; the slice's final stage is `9_eco` for now), fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the top is placed, clocked and routed against the slice's views of `9_eco` (`build/trf_slice/impl`) and its ECO stages read the final ones; the slice has been built by them at 9eae53a, the top at e322fb8 (run `top, f9e8302`) and again from fc90f85 through its ECO cell stage |
 | `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (about eight minutes and 10 GB a pair) |
 | `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet; its stages have run level by level) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
