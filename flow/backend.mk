@@ -100,9 +100,10 @@ ECO_REROUTE_MARKERS := 1
 ECO_SPLIT_LOADS := 12
 ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_R
 ECO_ROUTE_ATTEMPTS := 4
-# Rounds of the ECO route: each routes the nets named in the last round's
-# markers again, with every other net held.
-ECO_ROUTE_ROUNDS := 3
+# Rounds of the ECO route: each later one routes the nets named in the last
+# round's markers again, with every other net held, so only one while holding
+# ends in a crash.
+ECO_ROUTE_ROUNDS := 1
 # The top's ECO goes on the same way: its scan nets from the south edge to the
 # north slices read up to 554.9 ps of slew at SS on the routed top of 9bbed8a,
 # and its DMA input hold -4.6 ps. The top's stage also corrects clock pins
@@ -115,12 +116,15 @@ ECO_CLOCK_PIN_SLEW_PS :=
 ECO_PORT_WINDOW_PS :=
 TOP_ECO_CLOCK_PIN_SLEW_PS := 100
 TOP_ECO_PORT_WINDOW_PS := 45
-# Both levels' ECO routes route only the nets that their cell stages left
-# without wires, with every other net held as fixed special wires
-# (eco_route.tcl); ECO_ROUTE_ALL = 1 takes every signal wire and routes the
-# whole level from its guides again (the slice's took 115 minutes and 39 GB).
-SLICE_ECO_ROUTE_ALL := 0
-TOP_ECO_ROUTE_ALL := 0
+# Both levels' ECO routes take every signal wire and route the whole level
+# from its guides again (the slice's took 115 minutes and 39 GB and left 9
+# violations). The held-net route of eco_route.tcl (ECO_ROUTE_ALL = 0, or any
+# round after the first) took 22 minutes at four threads for the first pass
+# over the top's open nets, against 36.8 at eight for an incremental route,
+# but both of its runs on the top ended in a double free after the router, and
+# its first round left 1,450 markers in the tag pool (runs/eco_cells.rst).
+SLICE_ECO_ROUTE_ALL := 1
+TOP_ECO_ROUTE_ALL := 1
 # Fill of every threshold voltage, since the filler placer matches each gap's implant.
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 

@@ -8,7 +8,10 @@
 # shapes of that net, and afterwards the special wires go and each wire is
 # attached again unchanged. The nets named in the router's remaining markers,
 # held or not, then lose their wires and are routed in the next round, up to
-# ECO_ROUTE_ROUNDS rounds.
+# ECO_ROUTE_ROUNDS rounds. Both runs of the held route on the top ended in a
+# double free after the router's last pass, before the held nets came back,
+# so the flow routes the whole level from its guides (ECO_ROUTE_ALL = 1) in a
+# single round until that is understood.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
 eco_open $out/10_eco_cells.odb

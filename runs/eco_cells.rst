@@ -116,12 +116,15 @@ Trial on the copy of ``top, 9bbed8a`` (cell stage as above, 4 threads): 83,036 n
 1,607,773 special shapes, pin access 5.8 minutes, and ten passes over the 1,270 open nets in 64
 minutes at a peak of 13.0 GB, with 3,946, 1,288, 1,077, 614, 480, 385, 311, 253, 207 and 198
 violations, against 16,761 after the first pass of the incremental route. Many of the 198 lie
-among the mouth pins of 9bbed8a, which the floorplan of fc90f85 places by hand. That first
-version of the script released the held nets through the special-wire handles it had kept, and
-the run ended with a double free after the router; the release now destroys the special wires
-that each net has when it is released. The marker rounds and the release were then run on the
-copy with the router replaced by a no-op (three rounds: 198 markers on 134 signal nets, 1,347 nets
-routed in each later round), without the router's part. The trial's route itself was not rerun.
+among the mouth pins of 9bbed8a, which the floorplan of fc90f85 places by hand. The run then
+ended with a double free after the router's last pass, before any held net came back. The
+marker rounds and the release were run on the copy with the router replaced by a no-op (three
+rounds: 198 markers on 134 signal nets, 1,347 nets routed in each later round), and passed there;
+the script at that point released the held nets through the special-wire handles that it had
+kept, and now destroys the special wires that each net has. The route of the top below crashed
+in the same way with that change, so the cause lies elsewhere and is not known. The flow
+therefore routes the whole level from its guides again (``ECO_ROUTE_ALL = 1``, one round), and
+the held route stays in the script behind ``ECO_ROUTE_ALL = 0``.
 
 Top of fc90f85 in the main build
 --------------------------------
@@ -145,11 +148,12 @@ nets to route again (980 wires removed, 123 of them the nets of the route's mark
 
 Its ECO route held 82,700 nets as 1,601,244 special shapes and routed 1,258 open nets. The first
 round's passes left 4,698, 2,320, 2,167, 1,806, 1,739, 1,681, 1,608, 1,568, 1,523 and 1,450
-violations (about 5 minutes a pass after the second); 1,443 of the 1,450 lie in the tag pool's
-window above, and 7 elsewhere. With their neighbours held, the 123 nets taken out of that spot
-cannot be put back, so holding suits the rest of the die but not the hot spot; later rounds route
-the nets of the markers again. The tag pool needs its own fix (placement or a route of the whole
-window with its neighbours freed), which has not been tried.
+violations (about 5 minutes a pass after the second, 55 minutes in all at 12 threads); 1,443 of
+the 1,450 (from the router's report of its last pass) lie in the tag pool's window above, and 7
+elsewhere. With their neighbours held, the 123 nets taken out of that spot cannot be put back, so
+holding suits the rest of the die but not the hot spot. The run then ended in the same double
+free, so the round's database was lost and no later round ran. The tag pool needs its own fix
+(placement, or a route of the whole window with its neighbours freed), which has not been tried.
 
 The slice's held route (``slice, 8cff25a``, started on the cell stage's database of this session,
 which repeats the trial's 314 new cells and 2,898 nets to the cell) held 89,164 nets as 2,353,053

@@ -86,7 +86,7 @@ top, fc90f85        global route +1.4       0          +2.7     0        --     
 top, fc90f85        routed       -77.8      --         +4.5     --       227    801.6 x 439.4 um, 71.6%
 top, fc90f85        ECO          -22.3      -0.0       +4.5     --       227    801.6 x 439.4 um, 71.6%
 top, fc90f85        ECO cells    +2.8       --         +6.1     --       --     801.6 x 439.4 um, 71.6%
-top, fc90f85        ECO route    --         --         --       --       1,450  first round of three
+top, fc90f85        ECO route    --         --         --       --       1,450  crashed after round 1
 slice, 8cff25a      ECO route    --         --         --       --       --     stopped for memory
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
@@ -165,7 +165,8 @@ pins -2.6 to +6.4 ps from their target; global route took 56.2 minutes with 1,12
 buffers. Its detailed route ran in ten passes at 8 threads (its ECO stages at 5ebfd01) and left 227
 markers, all in the tag pool south of the spine; the ECO row is the flavour swaps on the route's
 extraction, the ECO-cells row the cell stage's own estimate on it (12 threads), and the ECO-route
-row the held-net route's first round, whose markers lie in the same spot (``eco_cells.rst``).
+row the held-net route's first round, whose markers lie in the same spot and which ended in a
+double free after the router, so its database was lost (``eco_cells.rst``).
 The row ``slice, 8cff25a`` is the slice's held-net ECO route, stopped in its first pass when its
 memory grew past 28 GB beside the top's route.
 

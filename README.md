@@ -47,13 +47,15 @@ hold +2.7 ps with no overflow, and the ten-pass detailed route left 227 markers,
 tag pool south of the spine; the flavour swaps took the extracted setup from -77.8 to -22.3 ps
 (hold +4.5 ps), and the cell stage to +2.8 ps and hold +6.1 ps by its estimate, with 3 slew pins
 left of 298 (`top, fc90f85`). Both levels' flows end in ECO stages with new cells (slew, hold, and
-at the top clock-pin slew and port-register arrival on the routed parasitics); their ECO route now
-holds every net that it does not route as fixed special wires. On that top its first round left
-1,450 markers, 1,443 of them in the tag pool, where the nets that it took out cannot be put back
-between held neighbours; that route has not reached a final database, views or sign-off run
-([runs/eco_cells.rst](runs/eco_cells.rst)). The slice's final database is still `9_eco`: its
-first full ECO run broke setup, and the held route of its fixed cell stage needs the machine to
-itself.
+at the top clock-pin slew and port-register arrival on the routed parasitics). An ECO route that
+holds every net it does not route as fixed special wires took 22 minutes at four threads for the
+first pass over a copy's open nets, against 36.8 at eight for the incremental route, but on this
+top its first round left 1,450 markers, 1,443 of them in the tag pool, where the nets that it
+took out cannot be put back between held neighbours, and both of its runs ended in a double free
+after the router; the flow's ECO route is again a route of the whole level from its guides, which
+has not run on this top ([runs/eco_cells.rst](runs/eco_cells.rst)). The slice's final database
+is still `9_eco`: its first full ECO run broke setup, and the route of its fixed cell stage from the guides (about two
+hours, 39 GB) needs the machine to itself.
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
 `slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a row names another. The routed
@@ -203,7 +205,9 @@ with its damaged case failing as it should:
   alone (the same copy: 198 violations after ten passes, 22 minutes for the first at four threads).
   On `top, fc90f85` the cell stage left 3 slew pins of 298 by estimate, hold +6.1 ps and port
   registers within 44.6 ps of the mean, but the held route's first round left 1,450 markers, all
-  but 7 in the tag pool, and rounds on the markers' nets have not been seen to clear them.
+  but 7 in the tag pool, and ended in a double free after the router, as the trial had. The flow
+  now routes the whole level from its guides in the ECO route, which has not run on the top
+  (about 3.5 hours, going by its first route).
 * The slice's detailed route leaves 138 violations after ten passes (56 shorts, 44 end-of-line
   keep-outs, metal and cut spacings), which sign-off reads as 30 shorts in `lvs` and as open
   `routing` and `drc`. A second route of the whole slice from its guides, with the ECO cells
@@ -257,7 +261,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, the ECO stages with new cells (`10_eco_cells`, `10_eco_route`, whose route holds every other net as special wires; the slice's final stage is `9_eco` for now), fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the top is placed, clocked and routed against the slice's views of `9_eco` (`build/trf_slice/impl`) and its ECO stages read the final ones; the slice has been built by them at 9eae53a, the top at e322fb8 (run `top, f9e8302`) and again from fc90f85 through its ECO cell stage |
+| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, the ECO stages with new cells (`10_eco_cells`, `10_eco_route`, a route of the whole level from its guides; the slice's final stage is `9_eco` for now), fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the top is placed, clocked and routed against the slice's views of `9_eco` (`build/trf_slice/impl`) and its ECO stages read the final ones; the slice has been built by them at 9eae53a, the top at e322fb8 (run `top, f9e8302`) and again from fc90f85 through its ECO cell stage |
 | `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (about eight minutes and 10 GB a pair) |
 | `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet; its stages have run level by level) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
