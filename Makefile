@@ -449,7 +449,7 @@ FLAT = TOP_NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v TOP_SPEF=$(TOP)
   SLICE_SPEF=$(SLICE)/final.spef NUM_SLICES=$(NUM_SLICES) OUT=$(FLAT_OUT) sta -no_init -exit scripts/flat_timing.tcl
 flat_libs = $(if $(filter SS,$(1)),$(SS_LIBS),$(FF_LIBS)) $(MACRO_LIBS)
 
-.PHONY: flat-timing flat-timing-bad signoff
+.PHONY: flat-timing flat-timing-bad signoff signoff-own-checks signoff-level-trf_slice signoff-level-trf_top
 
 flat-timing: $(TOP)/final.odb $(SLICE)/final.odb
 	@mkdir -p $(FLAT_OUT)
@@ -493,16 +493,31 @@ scan-func-proof-bad: $(TOP)/final.odb $(SLICE)/final.odb
 # Sign-off from a clean checkout: both levels to GDS with their views, the sign-off
 # command on each level in both modes, then the project's own scripts on the routed
 # design, each with its damaged case. Every step runs; the target fails if any did.
+# The two sign-off runs and the own scripts are three jobs, so that `make -j3 signoff`
+# runs them side by side; the own scripts run one after another within their job, as
+# a script and its damaged case share their folder. SIGNOFF_FLAGS passes options to
+# the command (for example -j 4 --record).
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift scan-shift-bad scan-func-proof scan-func-proof-bad fourstate fourstate-bad flat-timing flat-timing-bad power power-bad \
   check-layout-slice check-layout-slice-bad check-layout-top check-layout-top-bad ir-slice ir-slice-bad ir-top ir-top-bad
+SIGNOFF_JOBS := trf_slice trf_top own_checks
 
-signoff: slice-final top-final
+$(addprefix signoff-level-,trf_slice trf_top): signoff-level-%: slice-final top-final
+	@rm -f $(SIGNOFF_OUT)_$*.status
+	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)_$*.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)_$*.status; tail -1 $(SIGNOFF_OUT)_$*.log
+
+signoff-own-checks: slice-final top-final
+	@rm -f $(SIGNOFF_OUT)_own_checks.status
 	@status=0; \
-	for level in trf_slice trf_top; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)_$$level.log 2>&1 || status=1; \
-	  tail -1 $(SIGNOFF_OUT)_$$level.log; \
-	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check NETLIST_STAGE=final STAGE=final FOURSTATE_STAGE=final || { echo "MISS $$check"; status=1; }; \
+	done; echo $$status > $(SIGNOFF_OUT)_own_checks.status
+
+signoff: signoff-level-trf_slice signoff-level-trf_top signoff-own-checks
+	@status=0; \
+	for job in $(SIGNOFF_JOBS); do \
+	  result=$$(cat $(SIGNOFF_OUT)_$$job.status 2>/dev/null || echo "no status"); \
+	  if [ "$$result" = 0 ]; then echo "signoff $$job: exit 0"; else echo "MISS signoff $$job: $$result"; status=1; fi; \
 	done; exit $$status
