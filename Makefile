@@ -288,7 +288,7 @@ $(TOP)/%: export ECO_CLOCK_PIN_SLEW_PS := $(TOP_ECO_CLOCK_PIN_SLEW_PS)
 $(TOP)/%: export ECO_PORT_WINDOW_PS := $(TOP_ECO_PORT_WINDOW_PS)
 $(TOP)/%: export ROUTED_STAGE := $(TOP_ROUTED_STAGE)
 $(TOP)/%: export ECO_ROUTE_ALL := $(TOP_ECO_ROUTE_ALL)
-TOP_FINAL_VIEWS := $(TOP)/10_eco_cells.odb $(TOP)/10_eco_route.odb $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
+TOP_FINAL_VIEWS := $(TOP)/10_eco_cells.odb $(TOP)/10_eco_route.odb $(TOP)/11_eco.odb $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
 $(TOP_FINAL_VIEWS): export BLOCK_LIBS := $(SLICE)/trf_slice_SS.lib
 $(TOP_FINAL_VIEWS): export FF_BLOCK_LIBS := $(SLICE)/trf_slice_FF.lib
 $(eval $(call stamp_rule,top_eco_cells,flow/eco_cells.tcl flow/eco_common.tcl flow/clock_procedures.tcl flow/port_registers.tcl flow/corners.tcl flow/stage_report.tcl,TOP_ECO_CLOCK_PIN_SLEW_PS TOP_ECO_PORT_WINDOW_PS CTS_DELAY_CELLS CTS_BUFFER CTS_WIRE_LAYER ECO_HOLD_MARGIN_PS \
@@ -305,6 +305,13 @@ $(TOP)/10_eco_cells.odb: $(TOP)/9_eco.odb $(TOP)/8_detail_route.spef $(SLICE)/tr
 
 $(TOP)/10_eco_route.odb: $(TOP)/10_eco_cells.odb $(call stamp,top_eco_route)
 	$(call run,LOG_FILE=$(TOP)/10_eco_route.log $(OPENROAD) flow/eco_route.tcl,$(TOP)/10_eco_route.log)
+
+# the flavour swaps again, on the ECO route's own extraction
+$(TOP)/10_eco_route.spef: $(TOP)/10_eco_route.odb $(call stamp,top_extract)
+	$(call run,EXTRACT_STAGE=10_eco_route $(OPENROAD) flow/extract.tcl,$(TOP)/10_extract.log)
+
+$(TOP)/11_eco.odb: $(TOP)/10_eco_route.odb $(TOP)/10_eco_route.spef $(call stamp,top_eco)
+	$(call run,ECO_IN=10_eco_route ECO_OUT=11_eco ECO_NAME=eco_final $(OPENROAD) flow/eco.tcl,$(TOP)/11_eco.log)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/$(TOP_ROUTED_STAGE).odb $(call stamp,top_finish)
 	$(call run,$(OPENROAD) flow/finish.tcl,$(TOP)/finish.log)

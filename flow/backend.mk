@@ -111,7 +111,11 @@ ECO_ROUTE_ROUNDS := 1
 # 60) and port registers outside ECO_PORT_WINDOW_PS of the mean arrival at SS
 # (the routed parasitics put 16 of them 68.9 ps late, against sign-off's 62.5);
 # the window leaves room for the new wires. The slice's stage leaves both.
-TOP_ROUTED_STAGE := 10_eco_route
+# The ECO route routes the whole top again from its guides, which changes every
+# net's parasitics: on the top of fc90f85 it took extracted setup from the cell
+# stage's +2.8 ps estimate to -68.7 ps, so the flavour swaps run again on its
+# extraction (11_eco), which took it to +5.3 ps with 53 swaps in a trial.
+TOP_ROUTED_STAGE := 11_eco
 ECO_CLOCK_PIN_SLEW_PS :=
 ECO_PORT_WINDOW_PS :=
 TOP_ECO_CLOCK_PIN_SLEW_PS := 100

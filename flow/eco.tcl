@@ -4,14 +4,21 @@
 # route follows. The resizer is not used here: started on the routed slice of
 # fb57bc8 it crashed (signal 11) unless the router's incremental mode was
 # opened.
+#
+# The stage runs on the detailed route (8_detail_route to 9_eco, reports named
+# eco), and at the top again on the ECO route, whose route of the whole level
+# from its guides changes every net's parasitics (ECO_IN, ECO_OUT, ECO_NAME).
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set ::clock_tree_built 1
-load_stage $out/8_detail_route.odb
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "8_detail_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "9_eco"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+load_stage $out/$eco_in.odb
 
 # parasitics extracted in a session of their own (flow/extract.tcl)
-read_spef -corner ss $out/8_detail_route.spef
-read_spef -corner ff $out/8_detail_route.spef
+read_spef -corner ss $out/$eco_in.spef
+read_spef -corner ff $out/$eco_in.spef
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set routed_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
@@ -65,7 +72,7 @@ if {[llength [$block getInsts]] != $cells_before} {
 
 set reports $out/reports
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
-  -format full_clock_expanded > $reports/eco_paths.txt
-stage_report eco [list flavour_swaps [dict size $swapped] routed_setup_ps [format %.1f $routed_setup] \
+  -format full_clock_expanded > $reports/${eco_name}_paths.txt
+stage_report $eco_name [list flavour_swaps [dict size $swapped] routed_setup_ps [format %.1f $routed_setup] \
   routed_hold_ps [format %.1f $routed_hold]]
-write_db $out/9_eco.odb
+write_db $out/$eco_out.odb
