@@ -88,6 +88,14 @@ top, fc90f85        ECO          -22.3      -0.0       +4.5     --       227    
 top, fc90f85        ECO cells    +2.8       --         +6.1     --       --     801.6 x 439.4 um, 71.6%
 top, fc90f85        ECO route    --         --         --       --       1,450  crashed after round 1
 slice, 8cff25a      ECO route    --         --         --       --       --     stopped for memory
+top, fc90f85        ECO route    -68.7      -0.2       +5.5     --       359    801.6 x 439.4 um, 71.6%
+top, fc90f85        ECO again    +5.3       0          +5.5     --       359    801.6 x 439.4 um, 71.6%
+top, screen trial   placed       +11.8      0          +10.0    0.10     --     801.6 x 439.4 um, 71.0%
+top, padding trial  placed       +9.1       0          +9.3     0.10     --     801.6 x 439.4 um, 71.0%
+top, routability    placed       +9.8       0          +9.3     0.10     --     801.6 x 439.4 um, 71.0%
+top, density 0.45   placed       +3.5       0          +9.9     0.10     --     801.6 x 439.4 um, 71.0%
+top, density 0.45   clock tree   -9.9       -0.1       -83.5    --       --     801.6 x 439.4 um, 71.5%
+top, inflation      placed       +4.4       0          +9.2     0.10     --     801.6 x 439.4 um, 71.0%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -169,6 +177,18 @@ row the held-net route's first round, whose markers lie in the same spot and whi
 double free after the router, so its database was lost (``eco_cells.rst``).
 The row ``slice, 8cff25a`` is the slice's held-net ECO route, stopped in its first pass when its
 memory grew past 28 GB beside the top's route.
+
+The rows ``top, fc90f85`` ``ECO route`` and ``ECO again`` are the route of that top's whole level
+from its guides after the cell stage (at 64b4280, 12 threads, ten passes: 31,593, 8,470, 7,451,
+1,859, 917, 709, 608, 558, 489 and 357 violations, 170.9 minutes, peak 19.6 GB), timed on its own
+extraction (setup -68.7 ps, 75 slew pins at SS), and the flavour swaps run again on that
+extraction (bb3274b, 53 swaps), which the top's final database, views and sign-off run carry.
+Its 359 markers all lie in the tag pool (x 260 to 330, y 190 to 210 um).
+
+The rows ``top, screen trial`` to ``top, inflation`` are placement trials on the floorplan and
+grid of ``top, fc90f85`` with one change each, in a scratch build at 3 threads
+(``top_tag_pool.rst``); only the density-0.45 placement went through the tree stage. None of the
+changes is in the flow.
 
 The rows ``slice, fb57bc8`` are the frozen slice with the merged tree stage of ``slice, gate span
 40``, routed in ten passes, and ``slice, 9eae53a`` is the flavour-swap ECO stage on that route, which
