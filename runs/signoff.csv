@@ -27,16 +27,16 @@ trf_top,bench_payload_mbps_start_ns,3878
 trf_top,bench_two_slice_payload_mbps,389284
 trf_top,bench_two_slice_payload_mbps_end_ns,7008
 trf_top,bench_two_slice_payload_mbps_start_ns,3883
-trf_top,cell_area_um2,13245.5
+trf_top,cell_area_um2,13252.4
 trf_top,core_area_um2,351282
 trf_top,die_area_um2,352204
 trf_top,excepted_endpoints,629
 trf_top,exceptions,17
-trf_top,hold_slack_ns,0.003492
+trf_top,hold_slack_ns,-0.01002
 trf_top,max_delays_ns,1.25
 trf_top,period_ns,1.25
-trf_top,power_mw,297.135
-trf_top,setup_slack_ns,0.001023
+trf_top,power_mw,296.842
+trf_top,setup_slack_ns,-0.012891
 trf_top,synth_cells,47610
-trf_top,timed_endpoints,56613
-trf_top,wire_length_um,2.32343e+06
+trf_top,timed_endpoints,56623
+trf_top,wire_length_um,2.32756e+06

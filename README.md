@@ -30,38 +30,36 @@ did (5e61f0c and d57a9d7, gate-level bench; simulation only, the slice netlist i
 The frozen slice has been routed again with word gates that drive their flops (run
 `slice, fb57bc8`, [runs/slice_gate_trees.rst](runs/slice_gate_trees.rst)): ten detailed-route
 passes leave 138 violations, against 3,601 after six in `slice, e7177b4`, and the ECO stage's
-flavour swaps take setup from -69.3 to +12.7 ps without touching a wire (`slice, 9eae53a`). Its
-whole sign-off run is below. The top of the current RTL has been rebuilt from its floorplan
-around that slice's views with clock trunks from both ports, spine repeaters every 70 um, the
-AHB-Lite pins at the clock channel's mouth, the DMA bus pins off the M6 straps and a setup false
-path from `scan_in` in functional mode (run `top, 9bbed8a`,
-[runs/top_trunk_route.rst](runs/top_trunk_route.rst)): ten detailed-route passes leave 52
-violations (101 in `top, f9e8302`, none now at the DMA pins), the ECO stage takes setup from
--62.8 to +0.4 ps, and hold misses by 4.6 ps at FF on one DMA bus input (-40.0 ps before). Its
-whole sign-off run is below.
+flavour swaps take setup from -69.3 to +12.7 ps without touching a wire (`slice, 9eae53a`). That
+is still the slice's final database: its ECO stages with new cells have been run (by estimate
+they repair its slew and hold misses), but their route of the whole slice from its guides needs
+about 39 GB and two hours with the machine to itself, and has not run through on the fixed cell
+stage (a try beside the top's route reached 22 GB at 10% of its first pass at three threads and
+was stopped). Its whole sign-off runs are below.
 
-Since then the top has been rebuilt from its floorplan at fc90f85 with the AHB-Lite pins placed
-by hand at the clock channel's mouth and the DMA pins clear of the straps by the wide-metal
-spacing, against views of the routed slice ahead of its cell ECO. Global route met +1.4 ps and
-hold +2.7 ps with no overflow, and the ten-pass detailed route left 227 markers, every one in the
-tag pool south of the spine; the flavour swaps took the extracted setup from -77.8 to -22.3 ps
-(hold +4.5 ps), and the cell stage to +2.8 ps and hold +6.1 ps by its estimate, with 3 slew pins
-left of 298 (`top, fc90f85`). Both levels' flows end in ECO stages with new cells (slew, hold, and
-at the top clock-pin slew and port-register arrival on the routed parasitics). An ECO route that
-holds every net it does not route as fixed special wires took 22 minutes at four threads for the
-first pass over a copy's open nets, against 36.8 at eight for the incremental route, but on this
-top its first round left 1,450 markers, 1,443 of them in the tag pool, where the nets that it
-took out cannot be put back between held neighbours, and both of its runs ended in a double free
-after the router; the flow's ECO route is again a route of the whole level from its guides, which
-has not run on this top ([runs/eco_cells.rst](runs/eco_cells.rst)). The slice's final database
-is still `9_eco`: its first full ECO run broke setup, and the route of its fixed cell stage from the guides (about two
-hours, 39 GB) needs the machine to itself.
+The top of the current RTL has been rebuilt from its floorplan at fc90f85 around the views of
+that slice, with clock trunks from both ports, spine repeaters every 70 um, the AHB-Lite pins
+placed by hand at the clock channel's mouth, the DMA bus pins clear of the M6 straps and a setup
+false path from `scan_in` in functional mode (run `top, fc90f85`). Global route met +1.4 ps and
+hold +2.7 ps with no overflow. The ten-pass detailed route left 227 markers, none at the mouth
+(17 there in `top, 9bbed8a`), all in the tag pool; the flavour swaps took extracted setup from
+-77.8 to -22.3 ps, and the cell stage (clock-pin leaf buffer, port registers, slew and hold
+repair with new cells) to +2.8 ps, hold +6.1 ps and 3 slew pins of 298 by its estimate
+([runs/eco_cells.rst](runs/eco_cells.rst)). The ECO route, a route of the whole level from its
+guides (ten passes, 170.9 minutes at 12 threads, peak 19.6 GB), left 359 markers, again all in
+the tag pool, and its new wires took extracted setup to -68.7 ps with 75 slew pins, so the
+flavour swaps now run again on its extraction (`11_eco`, 53 swaps): setup +5.3 ps, hold +5.5 ps
+at FF. That is the top's final database. The tag pool's markers lie where its cells carry 16.6 to
+17.6 signal pins per um2, the densest bins of the die; of five placement trials against it, only
+a lower density target took it under 12, and it spread the port registers and clock pins out of
+the tree stage's windows ([runs/top_tag_pool.rst](runs/top_tag_pool.rst)).
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
 `slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a row names another. The routed
-top is `top, 9bbed8a`, placed and routed around the views of `slice, 9eae53a`; figures of
-earlier tops name `top, f9e8302` (the same RTL with the flow before the trunks), `top, acf5398`
-(the frozen RTL around `slice, e7177b4`) or `top, 69920cd`.
+top is `top, fc90f85`, placed and routed around the views of `slice, 9eae53a`, through its ECO
+route and the swaps after it; figures of earlier tops name `top, 9bbed8a` (the same RTL before
+the hand-placed mouth pins and the ECO stages with new cells), `top, f9e8302` (the flow before the
+trunks), `top, acf5398` (the frozen RTL around `slice, e7177b4`) or `top, 69920cd`.
 Bench figures are from the sign-off runs of fea0497, merged as 80b7ea6, and agree with the CI
 runs of bbac70f and e25da05 and with the whole sign-off run of `top, f9e8302`. Timing is at SS in
 functional mode with 5% OCV and 40 ps of setup uncertainty, hold at FF; nothing below is signed
@@ -80,14 +78,14 @@ off.
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
 | slice utilization | 54% | 54.9% placed, 58.6% routed (`slice, 9eae53a`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
-| top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, 9bbed8a`) | met |
-| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, 9bbed8a`) | met |
-| SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 3.3% top routed (`top, 9bbed8a`) | met |
-| idle power, share of full load | at most 15% | 9.5% (routed `slice, 9eae53a` and `top, 9bbed8a`; 21.6 of 226.7 mW); 8.8% with `top, f9e8302` | met |
-| partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.5 of 226.7 mW); 37.1% with `top, f9e8302`, 42.3% on the trial netlists before 624a2fe | met |
-| static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | VDD 1.08%, VSS 1.21% at 297.1 mW (routed `top, 9bbed8a`) | met |
+| top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, fc90f85`) | met |
+| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, fc90f85`) | met |
+| SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 3.0% top routed (`top, fc90f85`) | met |
+| idle power, share of full load | at most 15% | 9.4% (routed `slice, 9eae53a` and `top, fc90f85`; 21.3 of 226.4 mW); 9.5% with `top, 9bbed8a` | met |
+| partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.3 of 226.4 mW); 37.1% with `top, f9e8302`, 42.3% on the trial netlists before 624a2fe | met |
+| static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (routed `top, fc90f85`); VDD 1.08%, VSS 1.21% at 297.1 mW in `top, 9bbed8a`; the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.56% at 39.7 mW (routed `slice, 9eae53a`) | met |
-| four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, 9bbed8a` and `slice, 9eae53a` (4 descriptors, 6 reads, 1,120 payload bytes) | met |
+| four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, fc90f85` and `slice, 9eae53a` | met |
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (fea0497) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
@@ -95,68 +93,79 @@ off.
 | slice routed, extracted, SS / hold at FF | 0 | -69.3 ps, TNS -3.1 ns / +1.3 ps after the route (`slice, fb57bc8`); +12.7 ps / +1.3 ps after the ECO stage's flavour swaps (`slice, 9eae53a`); in sign-off setup is met at every corner and mode and hold misses by 1.8 ps at FF (3 input endpoints) | setup met, hold missed |
 | slice detailed route | no marker | 138 router violations after ten passes (`slice, fb57bc8`; 3,601 after six in `slice, e7177b4`); 9 after a route from the guides with the ECO cells (`slice, fc90f85`, not kept: its cells broke setup) | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, +1.4 ps at SS, hold +2.7 ps (`top, fc90f85`); -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
-| top routed, extracted, SS / hold at FF | 0 | -62.8 ps after the route, +0.4 ps, TNS 0 after the ECO stage / -4.6 ps on one DMA bus input (`top, 9bbed8a`; -83.1 / -40.0 ps in `top, f9e8302`); -77.8 ps after the route and -22.3 ps / +4.5 ps after the flavour swaps in `top, fc90f85`, not yet through its ECO route | setup met, hold missed |
-| top detailed route | no marker | 52 router violations after ten passes, 17 at the clock channel's mouth and 32 in the tag pool (`top, 9bbed8a`; 101 in `top, f9e8302`); 227 in `top, fc90f85`, all in the tag pool, none at the mouth | missed |
+| top routed, extracted, SS / hold at FF | 0 | -77.8 ps after the detailed route, -22.3 ps after the flavour swaps; -68.7 ps after the ECO route and +5.3 ps / +5.5 ps after the swaps on its extraction (`top, fc90f85`); in sign-off output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF; +0.4 / -4.6 ps in `top, 9bbed8a` | missed in sign-off |
+| top detailed route | no marker | 359 router violations after the ECO route's ten passes, all in the tag pool, none at the clock channel's mouth (`top, fc90f85`; 227 after its first route); 52 in `top, 9bbed8a` (17 at the mouth, 32 in the tag pool) | missed |
 
 ## Sign-off runs
 
-`signoff run signoff/trf_slice.toml -j 6 --record` ran whole on the routed slice with the
-word-gate tree and the ECO stage (run `slice, 9eae53a`), in both modes, in 50 minutes, with a
-CI replica and the top's tree stage beside it. Its verdict is **SIGNOFF OPEN** for `trf_slice`:
-22 checks pass, and five are open under their rows in [signoff/pending](signoff/pending):
+The sign-off command ran whole on the routed slice (run `slice, 9eae53a`, whose files have not
+changed since) twice this session, in both modes: from a `make signoff` at 64b4280 in 29 minutes,
+and as `signoff run signoff/trf_slice.toml -j 4 --record` in `make -j3 signoff` at 5fc52ad, in 87
+minutes beside the top's run and the own scripts. The first says **SIGNOFF OPEN** for
+`trf_slice`: 23 checks pass and five are open under their rows in
+[signoff/pending](signoff/pending). The second says **SIGNOFF FAIL**: the same five are open, and
+`rtl` failed on 2,623 registers that its proof left unmatched or undecided under the load; at the
+same commit `signoff run --only rtl` passes 6 of 6 in 162 s, so the miss follows the machine's
+load, not the netlist, and it has no pending row (a row for a passing check fails the run).
 
 | check | result |
 |---|---|
-| lock, placement, size, structure, grid, design, crossings, equiv, parasitics, corners, rtl, coverage, bench, macros, power, exceptions, constrained, clocks, sdc, gatesim, ir, mutants | pass (IR VDD 0.44%, VSS 0.56% at 39.7 mW) |
+| lock, placement, size, structure, grid, design, crossings, equiv, parasitics, corners, coverage, bench, macros, power, exceptions, constrained, clocks, sdc, gatesim, ir, mutants | pass in both runs (IR VDD 0.44%, VSS 0.56% at 39.7 mW) |
+| rtl | pass at 64b4280; fail in the loaded run at 5fc52ad (above); pass alone at 5fc52ad |
 | slack | open: setup met at every corner and mode (+12.7 ps at SS); hold -1.8 ps at FF in both modes on 3 of 47,510 endpoints (`rreq_tag[4]` into the request FIFO) |
 | electrical | open: 1,206 pins over the 320 ps slew limit at SS, 379 at TT, 517 at FF |
 | routing | open: 132 markers of the router's checker (end-of-line keep-outs on M2 to M5, metal and cut spacings, 2 cut shorts) |
 | drc | open: 4 M4.S.2 and 2 M5.S.2 spacings in the 84 of 416 windows drawn |
 | lvs | open: 30 shorts |
 
-Its figures are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
-[runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt). The whole run of the earlier
-slice (`slice, e7177b4`) had the same verdict with setup -115.5 ps, 1,433 slew pins, 3,508
-routing markers and 285 shorts.
+Its figures are in [runs/signoff.csv](runs/signoff.csv) (the same in both runs) and the second
+run's summary lines in [runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt).
 
-`signoff run signoff/trf_top.toml -j 8 --record` ran whole on the routed top of the current RTL
-(run `top, 9bbed8a`), in both modes, in 74 minutes, with the project's own scripts beside it.
-Its verdict is **SIGNOFF FAIL** for `trf_top`: 20 checks pass, two fail on the configuration and
-pending rows that the run read, and seven are open under their rows in
+`signoff run signoff/trf_top.toml -j 6 --record` ran whole on the routed top (run
+`top, fc90f85`, through its ECO route and the swaps after it) at 5fc52ad, in both modes, in
+116 minutes, beside the own scripts. The run that `make -j3 signoff` started was killed by the
+kernel's out-of-memory killer 41 minutes in, when a second loop of own checks had been started beside the two sign-off
+runs; this is the same command run again by hand. Its verdict is **SIGNOFF FAIL** for `trf_top`:
+21 checks pass, `slack` fails (the run read no pending row for it), `clocks` fails only on a
+pending row that its passing items made stale, and six are open under their rows in
 [signoff/pending](signoff/pending):
 
 | check | result |
 |---|---|
-| lock, size, structure, placement, equiv, design, grid, bench, parasitics, corners, macros, coverage, power, rtl, gatesim, ir, exceptions, constrained, sdc, mutants | pass (IR VDD 1.08%, VSS 1.21% against 1.6% at 297.1 mW, with the bumps as sources; gatesim 20 of 20 runs) |
-| slack | every timing item passes: setup +1.0 ps at SS func (`cpl_data[236]` into `u_cpl_steer`), output setup +4.6 ps (`scan_out[117]`), hold +3.5 ps at FF (`dma_in[503]`); the check failed only because its pending row was still there, and that row is gone |
-| crossings | failed in the run: the setup false path from `scan_in` in functional mode makes the scan inputs asynchronous, and the run read no entry for them; with the entry now in `signoff/trf_top.toml`, `signoff run --only crossings` passes (8 of 8) |
-| electrical | open: 268 pins over the 320 ps slew limit at SS, 102 at TT, 94 at FF, worst 554.9 ps on `g_slice[1].u_slice/scan_in[0]`, on the scan chains' long nets |
-| clocks | open: `core_clk` port skew 68.9 ps against 62.5 (16 of 2,441 port registers); 1 of 11,260 clock pins over 60 ps at TT (162.3 ps) |
-| routing | open: 52 markers, 22 shorts, at the clock channel's mouth and in the tag pool |
-| drc | open: 6 markers in the 713 of 3,564 windows drawn (4 M4.S.1, 2 M5.S.2) |
-| lvs | open: 15 shorts among the AHB-Lite, clock and scan pins packed at the clock channel's mouth |
-| levels, goals | open: the slice's whole run says OPEN; the throughput goals miss (406,487 and 389,284 Mb/s against 409,600) |
+| lock, size, structure, placement, equiv, crossings, design, grid, parasitics, corners, macros, bench, power, coverage, rtl, gatesim, ir, exceptions, constrained, sdc, mutants | pass (IR within the limit at the workload's power with the bumps as sources; gatesim 20 of 20 runs) |
+| slack | failed, with no pending row for it: output setup -12.9 ps at SS func from `g_slice[2].u_slice/scan_out[14]` to `scan_out[114]` (8 of 1,505 output endpoints), hold -10.0 ps at SS and -0.7 ps at TT in both modes on `scan_in[320]` into `u_dma/dma_out[4]` (met at FF); the row is now in signoff/pending |
+| clocks | every item passes (the cell stage's port-register pass and leaf buffer closed the port skew and the clock pin of `top, 9bbed8a`); the check failed only because its pending row was still there, and that row is gone |
+| electrical | open: 75 pins over the 320 ps slew limit at SS, 45 at TT, 40 at FF (268, 102 and 94 in `top, 9bbed8a`) |
+| routing | open: the router's markers, all in the tag pool |
+| drc | open: 22 markers in the 713 of 3,564 windows drawn (14 M4.S.2, 4 M4.S.1, 2 M4.AUX.3, 2 V4 spacings); the ones it names lie in the tag pool at x 312 to 321, y 193 to 195 um, but for an M4.S.1 at (356.62, 153.77) um |
+| lvs | open: 39 shorts, in the tag pool and the completion steering beside it, none at the clock channel's mouth |
+| levels, goals | open: the slice's whole run is not PASS; the throughput goals miss (406,487 and 389,284 Mb/s against 409,600) |
 
 Its figures are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
-[runs/top_signoff_excerpt.txt](runs/top_signoff_excerpt.txt). The run of the earlier route
-(`top, f9e8302`) was OPEN with output setup -112.9 ps, hold -40.0 ps, 283 slew pins, 101
-routing markers, 52 DRC markers and 4 shorts.
+[runs/top_signoff_excerpt.txt](runs/top_signoff_excerpt.txt). The whole run of `top, 9bbed8a`
+failed on its stale slack row and the scan inputs' crossing entry, with 268 slew pins, the port
+skew (68.9 ps against 62.5), 52 routing markers, 6 DRC markers and 15 shorts.
 
-Every miss of both levels has its row in [signoff/pending](signoff/pending), with the project's own
+Every miss of both levels but the slice's load-bound `rtl` (above) has its row in
+[signoff/pending](signoff/pending), with the project's own
 scripts that missed.
 
-The project's own scripts on the routed netlists of `slice, 9eae53a` and `top, 9bbed8a`, each
-with its damaged case failing as it should:
+The project's own scripts on the routed netlists of `slice, 9eae53a` and `top, fc90f85`, each
+with its damaged case failing as it should. Scan shift to power ran in the own-check job of
+`make -j3 signoff` at 5fc52ad; the layout checks ran at the same commit in a second loop beside
+it, and the IR checks after the power script, to end within the session (the IR runs of that
+loop started before the power script had written the workload power and failed for it; they
+were run again):
 
 | script | result |
 |---|---|
 | scan shift (`make scan-shift NETLIST_STAGE=final`) | pass: all 50 slice chains (21,382 flops) and all 333 top chains (139,552 flops) shift |
 | functional scan false path (`make scan-func-proof`) | pass: 333 scan inputs reach 333 endpoints, every one an SI pin whose SE is 0 |
-| layout targets (`make check-layout-slice`, `check-layout-top`) | pass: slice 58.6% (54.9% placed), channels 11.970 um, margins 11.952 and 12.000 um, SLVT 3.7% and 3.3%; clock-pin slew measured at every corner and mode (slice 81.8 ps, top 192.7 ps at SS on a leaf buffer's input; the SDC sets no clock-path limit); the slice's figures are from its run with `top, f9e8302` |
-| power ratios (`make power NETLIST_STAGE=final`) | pass: idle 9.5% and partial load 37.7% of 226.7 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
-| four-state (`make fourstate FOURSTATE_STAGE=final`) | pass on the routed netlists (4 descriptors, 6 reads answered, 1,120 payload bytes) |
-| flat timing (`make flat-timing`) | fail: shift FF hold -1.9 ps on `dma_in[503]` into `u_dma/stage_west[503]`; func SS setup +3.3 ps and hold +17.7 ps, func FF hold +1.7 ps, shift SS hold +8.6 ps pass |
-| IR (`make ir-top`, `make ir-slice`) | top pass: VDD 1.17%, VSS 1.11% of 0.70 V at 249.5 mW (limit 1.6%); slice pass: VDD 0.53%, VSS 0.66% at 31.4 mW (limit 0.8%) |
+| layout targets (`make check-layout-slice`, `check-layout-top`) | pass: slice 58.6% (54.9% placed), channels 11.970 um, margins 11.952 and 12.000 um, spine 100 um, SLVT 3.7% and 3.0%; clock-pin slew at every corner and mode (slice 81.8 ps, top 239.5 ps at SS on a leaf buffer's input; the SDC sets no clock-path limit) |
+| power ratios (`make power NETLIST_STAGE=final`) | pass: idle 9.4% and partial load 37.7% of 226.4 mW at full load (limits 15% and 40%; DMA bus flops, 2.2 mW, and macros left out) |
+| four-state (`make fourstate FOURSTATE_STAGE=final`) | pass on the routed netlists (the RTL half does not run) |
+| flat timing (`make flat-timing`) | fail: shift SS hold -20.6 ps on `scan_in[320]` into `u_dma/dma_out[4]`, shift FF hold -5.4 ps on `dma_in[503]` into `u_dma/stage_west[503]`; func SS setup +7.2 ps and hold +2.3 ps, func FF hold +1.0 ps pass |
+| IR (`make ir-top`, `make ir-slice`) | top pass: VDD 1.12%, VSS 1.08% of 0.70 V at 249.2 mW (limit 1.6%); slice pass: VDD 0.53%, VSS 0.66% at 31.4 mW (limit 0.8%) |
 
 ## Open
 
@@ -181,39 +190,28 @@ with its damaged case failing as it should:
   frozen RTL (24 in the east slices) against 18. Branch `rtl-s6` keeps the last two beats written
   into a parked QP's head slots in two 512-bit registers and measures 16 cycles; the frozen bench
   does not contain the case.
-* The routed top (`top, 9bbed8a`) meets setup and hold in sign-off (the ECO stage's report reads
-  hold -4.6 ps on `dma_in[503]`), but 268 pins are over the slew limit at SS on the scan chains'
-  long nets between the south edge and the north slices, 16 port registers are 68.9 ps late
-  against 62.5, one clock pin reads 162.3 ps at TT, and the pin placer's packing at the clock
-  channel's mouth left 17 router markers and the 15 LVS shorts there, with 32 more markers in the
-  tag pool south of the spine and 3 M6 spacings between `dma_out` pins and the straps. The top
-  has been rebuilt from its floorplan at fc90f85 with the AHB-Lite pins and `fabric_rst_n` placed
-  by hand on every second M5/M7 track at the mouth, 0.5 um clear of both clock pins, and the DMA
-  pins 0.072 um clear of the straps: global route meets +1.4 ps and hold +2.7 ps with no
-  overflow (`top, fc90f85`), and its detailed route leaves no marker at the mouth but 227 in the
-  tag pool (x 260 to 360, y 180 to 200 um). The tag pool's markers have no fix of their own yet;
-  the placement there is not the densest of the die, so the cause is its wiring demand, which has
-  not been traced. Its ECO stages, views and sign-off have not run through.
-* The top's ECO stages now follow the flavour swaps (`runs/eco_cells.rst`). On a copy of the
-  routed `top, 9bbed8a` the cell stage gave the clock pin a leaf buffer, took two delay buffers
-  out above the completion steering's port gate (port registers -41.9 to +44.3 ps of the mean
-  arrival on the routed parasitics, which give sign-off's 68.9 ps to 0.01 ps before the change),
-  and took the slew pins from 268 to 29 by the resizer's estimate; hold on `dma_in[503]` stays,
-  as the DMA bus nets are dont_touch. Its incremental route took 36.8 minutes for the first of ten
-  passes (16,761 violations) and was stopped in the second: the router's first pass routes every
-  net afresh. The ECO route now holds every other net as special wires and routes the open nets
-  alone (the same copy: 198 violations after ten passes, 22 minutes for the first at four threads).
-  On `top, fc90f85` the cell stage left 3 slew pins of 298 by estimate, hold +6.1 ps and port
-  registers within 44.6 ps of the mean, but the held route's first round left 1,450 markers, all
-  but 7 in the tag pool, and ended in a double free after the router, as the trial had. The flow
-  now routes the whole level from its guides in the ECO route, which has not run on the top
-  (about 3.5 hours, going by its first route).
+* The routed top (`top, fc90f85`) leaves 359 router markers and 39 shorts, all in the tag pool
+  south of the spine's middle, where its cells carry 16.6 to 17.6 signal pins per um2 at only 41
+  to 81% cell area, because the global placer packs a cluster to its target density and no
+  further ([runs/top_tag_pool.rst](runs/top_tag_pool.rst)). A screen moved the cluster whole;
+  padding per instance and the routability mode changed nothing; wider masters took it to 15.2;
+  a target density of 0.45 took it under 12 but spread the port registers (197 outside the tree
+  stage's window, hold -83.5 ps at the tree) and the clock pins. None of these has been routed.
+* The top's ECO stages (`runs/eco_cells.rst`): the cell stage closes the port skew and the clock
+  pin on the routed parasitics (sign-off `clocks` now passes) and took the slew pins from 298 to 3
+  by estimate, but its ECO route is a route of the whole level from its guides (170.9 minutes at
+  12 threads), whose new wires left 75 slew pins, setup -68.7 ps (the swaps after it: +5.3 ps),
+  and in sign-off an output setup miss of 12.9 ps on a slice's `scan_out` and a hold miss of 10.0
+  ps at SS on `scan_in[320]`. The held-net route, which would route only the changed nets, ended
+  in a double free after the router in both of its runs, and that is not understood.
 * The slice's detailed route leaves 138 violations after ten passes (56 shorts, 44 end-of-line
   keep-outs, metal and cut spacings), which sign-off reads as 30 shorts in `lvs` and as open
   `routing` and `drc`. A second route of the whole slice from its guides, with the ECO cells
   below, left 9 violations after ten passes in 115 minutes (peak 38.9 GB), so a route from the
   guides is the way to the slice's markers. The held-net route of the fixed cell stage grew past
-  28 GB at 10% of its first pass beside the top's route and was stopped; it has not run alone.
+  28 GB at 10% of its first pass beside the top's route and was stopped, and the route from the
+  guides of the fixed cell stage reached 22 GB at 10% of its first pass at three threads beside
+  the top's ECO route and was stopped too; neither has run alone.
 * The slice meets setup in sign-off after the ECO stage's 909 flavour swaps, but misses hold by
   1.8 ps at FF on three input endpoints (`rreq_tag` into the request FIFO's `gnt_tag`), and 1,206
   pins exceed the 320 ps slew limit at SS (worst 443 ps at a slot-allocation gate copy's enable).
@@ -261,9 +259,9 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
-| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, the ECO stages with new cells (`10_eco_cells`, `10_eco_route`, a route of the whole level from its guides; the slice's final stage is `9_eco` for now), fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the top is placed, clocked and routed against the slice's views of `9_eco` (`build/trf_slice/impl`) and its ECO stages read the final ones; the slice has been built by them at 9eae53a, the top at e322fb8 (run `top, f9e8302`) and again from fc90f85 through its ECO cell stage |
+| `make slice-final`, `make top-final` | clock tree, global route, detailed route of ten passes, extraction, the ECO stage's flavour swaps, the ECO stages with new cells (`10_eco_cells`, `10_eco_route`, a route of the whole level from its guides, and at the top the flavour swaps again on its extraction, `11_eco`; the slice's final stage is `9_eco` for now), fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the top is placed, clocked and routed against the slice's views of `9_eco` (`build/trf_slice/impl`) and its ECO stages read the final ones; the slice has been built by them at 9eae53a, the top from fc90f85 to its final stage at bb3274b (run `top, fc90f85`) |
 | `make flat-timing`, `make flat-timing-bad` | the top's routed netlist with each slice copy's netlist and SPEF, at SS and FF in both modes (about eight minutes and 10 GB a pair) |
-| `make signoff` | both levels to GDS and views, `signoff run` on each level, then every own check above with its damaged case on the routed design (not run through in one go yet; its stages have run level by level) |
+| `make signoff` (`make -j3 signoff` runs its three jobs side by side) | both levels to GDS and views, `signoff run` on each level (`SIGNOFF_FLAGS` for options), and every own check above with its damaged case on the routed design; it ran at 5fc52ad with the levels built, but not through in one go: its top run was killed for memory and run again by hand, and its own-check job was stopped after `power-bad` with the layout and IR checks run beside it (Sign-off runs) |
 | `make scan-shift`, `make scan-shift-bad` | shift through every chain of both levels, and the damaged netlists that must fail |
 | `make scan-func-proof`, `make scan-func-proof-bad` | proof of the functional mode's setup false path from `scan_in` on the routed netlists read flat: every endpoint of every scan input is an SI pin whose SE is 0, and a chain head held in shift must fail |
 | `make power`, `make power-bad` | idle, partial and full-load standard-cell power and the two ratios, from gate-level activity |
