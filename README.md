@@ -7,7 +7,7 @@ realigned to the descriptor's first byte. The top level `trf_top` holds six hard
 `trf_slice` (128 QPs each, seven SRAM macros each) in two rows around a central spine that also
 carries the NIC's 544-bit receive DMA bus.
 
-![routed top level, run `top, 9bbed8a` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
+![routed top level, run `top, fc90f85` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
 
 ![routed and filled slice, run `slice, 9eae53a` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
 
@@ -61,7 +61,7 @@ route and the swaps after it; figures of earlier tops name `top, 9bbed8a` (the s
 the hand-placed mouth pins and the ECO stages with new cells), `top, f9e8302` (the flow before the
 trunks), `top, acf5398` (the frozen RTL around `slice, e7177b4`) or `top, 69920cd`.
 Bench figures are from the sign-off runs of fea0497, merged as 80b7ea6, and agree with the CI
-runs of bbac70f and e25da05 and with the whole sign-off run of `top, f9e8302`. Timing is at SS in
+runs of bbac70f and e25da05 and with the whole sign-off runs of `top, f9e8302` and `top, fc90f85`. Timing is at SS in
 functional mode with 5% OCV and 40 ps of setup uncertainty, hold at FF; nothing below is signed
 off.
 
