@@ -147,7 +147,9 @@ All registers are 32 bits wide and live in the ``core_clk`` domain. The AHB-Lite
 through a request and acknowledge handshake between the clocks, so every access has wait states.
 Only word accesses (``ahb_hsize`` 3'b010) to word-aligned addresses are legal. Others get an ERROR
 response. Reserved bits read 0 and ignore writes. Unmapped addresses below 0x4000 read 0 and ignore
-writes with an OKAY response.
+writes with an OKAY response. A write to a read-only register, the reserved per-QP word included,
+is ignored with an OKAY response. RW fields read back as written, also where a value acts as
+another (``MRRS`` 3, ``QUANTUM`` below 64, ``TAG_QUOTA`` 0).
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -170,7 +172,9 @@ offset  name             type reset        meaning
 
 Every register here is reset by the core reset. ``QUARANTINE`` resets to its longest setting, and
 the pool compares its counter with the live register, so a shorter value written after the reset
-takes effect at once.
+takes effect at once. The counter runs from the end of the core reset and stops at 0xFFFF. No tag
+is granted while it is below ``QUARANTINE``, so a raised value stops grants again until the counter
+reaches it.
 
 Per-QP registers
 ~~~~~~~~~~~~~~~~
@@ -202,19 +206,25 @@ value stays, when any of these holds in its slice after the write:
 The first rule keeps room for one 512-byte read (8 slots) and for the one slot that a QP with
 misaligned payload keeps between reads. The others keep the pool counter exact.
 
+The rules are checked in one cycle between the access's request and its acknowledge, so a
+reservation or release in the slice during the access may fall on either side of it.
+
 Accesses, resets and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * While the core is in reset (as seen through the synchronizer in the fabric domain) the slave
-  answers every access with ERROR and raises no request into the core. The fabric domain sees the
-  end of a core reset a few fabric cycles after ``core_rst_n`` rises (the plan gives the bound), so
-  an access in that window still gets ERROR and software retries it.
+  answers every access with ERROR and raises no request into the core. The fabric domain takes the
+  core reset from the core reset tree, five core flops after the pin, and then through its two-flop
+  synchronizer, so an access whose address phase comes up to five ``core_clk`` cycles plus two
+  ``fabric_clk`` cycles after ``core_rst_n`` rises can get ERROR. Software retries it.
 * A per-QP access to a slice that is still writing its memory defaults after reset is held, with
   wait states, until the walk has ended, so a write is never overwritten by the walk and a read never
   returns an unwritten row.
 * A fabric reset alone ends the access in progress. The core finishes it, and the slave does not
   raise a new request until the acknowledge of the old one has returned to idle, so a later access
-  never takes the old acknowledge.
+  never takes the old acknowledge. An access from the first ``fabric_clk`` cycle after
+  ``fabric_rst_n`` rises is held with wait states until the slave has left reset, and is then
+  served.
 
 Fetch slice ports
 -----------------
