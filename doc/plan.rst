@@ -556,8 +556,9 @@ register request                 fabric, core      two-flop synchronizer, with a
 register acknowledge             core, fabric      two-flop synchronizer, with read data and error
                                                    held while the acknowledge is high
 ``core_rst_n``                   pin, core         two-flop reset synchronizer
-``core_rst_n``                   pin, fabric       two-flop reset synchronizer (core in reset, as the
-                                                   slave sees it)
+``core_rst_n``                   core reset tree,  two-flop reset synchronizer fed from the core reset
+                                 fabric            tree, five core flops after the pin (core in reset,
+                                                   as the slave sees it)
 ``fabric_rst_n``                 pin, fabric       two-flop reset synchronizer
 ================================ ================= ==================================================
 
@@ -583,8 +584,10 @@ Core reset alone
   counted in ``DROPPED``, because no tag is in use. The DMA bus keeps passing ``dma_in`` to
   ``dma_out``. The slave sees the core in reset through its synchronizer, answers ERROR to the access
   in progress and to any new one, and raises no request (review L2). After the reset each slice
-  walks its two 128x64 memories for 128 cycles with ``desc_ready`` low and ``cfg_`` accesses held
-  (review L1), and the tag pool grants no tag until the quarantine ends (review L3).
+  walks its two 128x64 memories for 128 cycles with the slice's ``desc_ready`` low and ``cfg_``
+  accesses held (review L1), and the tag pool grants no tag until the quarantine ends (review L3).
+  The top's ``desc_ready`` is not held low for the walk, and descriptors that it takes then wait in
+  the descriptor steering.
   ``QUARANTINE`` resets to 0xFFFF, 65,535 cycles or about 82 µs. Software sets it above the longest
   time a completion can follow its request.
 
@@ -636,8 +639,9 @@ reset            minimum length                        time
 The bench's reset runs use these lengths, for each reset alone in mid-traffic and both
 together, from a random start and in each cycle of a register transfer between the clocks. An
 access in the first cycle after each reset is tested, among them a write and a read of QP 127
-(``0x47F0``, the last row that slice 0 walks) in the first cycle after a core reset. Both must wait
-for the walk and then take effect.
+(``0x47F0``, the last row that slice 0 walks) in the first cycle after a core reset. They get
+ERROR inside the window after a core reset that *Enceladus-TRF interfaces* bounds (Accesses, resets
+and collisions). Repeated after it, both wait for the walk and then take effect.
 
 Modes
 -----
@@ -653,7 +657,8 @@ mode        clocks                           ``test_mode`` ``scan_en`` timed
 =========== ================================ ============= =========== ===========================
 
 There is no clock mux. In ``shift`` each chain shifts on the clock of its domain. ``test_mode`` holds
-the synchronized resets inactive and opens the clock gates through their test enable.
+the synchronized resets inactive and opens the clock gates through their test enable. After
+``test_mode`` has been high, both resets must be applied before functional traffic.
 
 In ``func`` a scan input reaches only the SI pins of its chain's first flop, which the scan
 multiplexer does not select while ``scan_en`` is 0, so setup from ``scan_in`` is not timed there.
