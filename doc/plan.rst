@@ -754,39 +754,52 @@ The cell area is estimated at about 7,600 um\ :sup:`2`: 15,800 scan flops at 0.3
 (``SDFHx1``) make 5,760, and about 10,200 other cells at an average of 0.18 um\ :sup:`2` make
 1,840. At 54% utilization, macros included, the core needs (6,691 + 7,600) / 0.54 = 26,465
 um\ :sup:`2`. At 1.6:1 that is a height of √(26,465 / 1.6) = 128.6 um and a width of 205.8 um,
-rounded up to whole rows (0.27 um) and sites to about 206 × 129 um. The outline is reset from the
-cell area of the first synthesis by the same arithmetic, and the placed slice's utilization is
-checked against 54% (review B4).
+rounded up to whole rows (0.27 um) and sites to about 206 × 129 um. The floorplan script sets the
+outline from the synthesized netlist in the same way, with the cell area grown by 5%, the width
+rounded up to whole sites (0.054 um) and the height to a multiple of 2.16 um, which is a whole
+number of row pairs (0.54 um) and of M4 tracks (0.048 um), so that the macros' top edges and pins
+land on tracks. The routed slice (run ``slice, 9eae53a``) is 251.262 × 157.680 um, and the figures
+below are its own. The placed slice's utilization is checked against 54% (review B4).
 
-All slice pins sit on the south edge, which faces the spine, on M3 and M5. There are 1,367 of
+All slice pins sit on the south edge, which faces the spine, on M3 and M5. There are 1,395 of
 them (``cpl_`` 522, ``pay_`` 531, ``rreq_`` and grant 92, ``desc_`` 90, ``cfg_`` 47, ``tagfree_``
-9, scan 72, clock, reset and test 4), against about 10,000 tracks of M3 and M5 along 206 um. The
-register access, descriptor, request and tag return pins take the west part of the edge, the
-completion pins the middle and the payload pins the east part, under the macros that use them.
+9, scan 100, clock, reset and test 4), against about 12,200 tracks of M3 and M5 along 251 um. The
+script spreads them evenly over the whole edge, M3 and M5 by turns, in this order from the west:
+completions, read requests and tag returns, ``cfg_``, clock, reset and scan, descriptors and busy,
+payload. Each group is in name order. At a pitch of 0.180 um the completion pins take the west
+94 um, under reorder buffers 0 and 1 and the DRR memory, and the payload pins the east 96 um, under
+the QP list memory and reorder buffers 2 and 3.
 
-The macros stand along the north edge, flush with it, in R0 or MY only. The fakeram pins are all on
-one side edge, on M4, so macros face each other in pairs across logic channels. From west to east:
+The macros stand along the north edge, flush with it, in R0 or MY only. The fakeram signal pins all
+lie on the macro's west edge in R0, on M4, so an MY macro has them on its east edge. From west to
+east:
 
-=================== ============ ===================== ================= ==========================
-macro               orientation  x (um)                y (um)            pins face
-=================== ============ ===================== ================= ==========================
-DRR memory          MY           0.00 to 16.72         107.40 to 129.00  east, issue-path area of
-                                                                         39.32 um
-reorder buffer 0    MY           56.04 to 72.76        45.00 to 129.00   east, 20 um channel
-reorder buffer 1    R0           92.76 to 109.48       45.00 to 129.00   west, same channel
-tag table           MY           113.48 to 121.84      87.00 to 129.00   east, 10 um channel
-QP list memory      R0           131.84 to 148.56      107.40 to 129.00  west, same channel
-reorder buffer 2    MY           152.56 to 169.28      45.00 to 129.00   east, 20 um channel
-reorder buffer 3    R0           189.28 to 206.00      45.00 to 129.00   west, same channel
-=================== ============ ===================== ================= ==========================
+=================== ============ ===================== ===================== =======================
+macro               orientation  x (um)                y (um)                pins face
+=================== ============ ===================== ===================== =======================
+reorder buffer 0    MY           0.000 to 16.720       73.680 to 157.680     east, 20 um channel
+reorder buffer 1    R0           36.720 to 53.440      73.680 to 157.680     west, same channel
+DRR memory          R0           63.440 to 80.160      136.080 to 157.680    west, 10 um channel
+                                                                             behind buffer 1
+tag table           R0           121.451 to 129.811    115.680 to 157.680    west, open area behind
+                                                                             the DRR memory
+QP list memory      MY           171.102 to 187.822    136.080 to 157.680    east, 10 um channel
+                                                                             behind buffer 2
+reorder buffer 2    MY           197.822 to 214.542    73.680 to 157.680     east, 20 um channel
+reorder buffer 3    R0           234.542 to 251.262    73.680 to 157.680     west, same channel
+=================== ============ ===================== ===================== =======================
 
-The macros are 108.68 um wide together. The two 20 um channels inside the reorder-buffer pairs,
-the 10 um channel between the tag table and the QP list memory, and two 4 um gaps where macro backs
-meet take 58 um, and the remaining 39.32 um is the issue path's area in front of the DRR memory's
-pins. Each macro has a 2 um halo. The tag table and QP list memory sit between the pairs, beside
-the completion write and the drain. Below the reorder buffers a band of 45 um across the whole
-width holds the rest of the logic next to the pins. The positions scale with the outline when it is
-reset.
+The script places the first three macros from the west edge and the last three from the east edge,
+in mirror image: a reorder-buffer pair with a 20 um logic channel between its pins, then a 128x64
+memory 10 um further toward the centre, with its pins facing the pair's inner back. The tag table is
+centred. The macros are 108.68 um wide together, and the two 20 um and the two 10 um channels take
+60 um. The rest of a slice *W* wide, *W* − 168.68 um, falls in two equal open areas either side of
+the tag table, 41.29 um each in the routed slice. The west one lies between the DRR memory's back
+and the tag table's pins, and the east one between the backs of the tag table and the QP list
+memory. Below the reorder buffers, which reach down to *H* − 84 um in a slice *H* high (73.68 um), a
+band of that height runs across the whole width next to the pins. Each macro has a 2 um halo. When
+the outline is reset, the east three macros follow the east edge and the tag table the centre, and
+only the open areas and the band change in size.
 
 Top
 ~~~
