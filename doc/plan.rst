@@ -470,11 +470,16 @@ allocation sets (10 cycles for 512-byte reads against the 16 that half of line r
 
 A slot is held from reservation until it drains. Beyond the host's read latency *L* (from the
 request's transfer at the ``rreq_`` port to the first beat at the ``cpl_`` port) that takes
-*P* ≈ 32 cycles: about 17 from reservation to the port (reservation, allocation of up to eight
-slots, the push and the merge), about 8 from the ``cpl_`` port to release, and on average 7 for a
-read's beats to arrive at the slice's pace. A tag is held for *L* plus about *G* ≈ 20 cycles. Both
-figures are estimates from the stage counts. With the core clock period *T* = 1.25 ns, a slice
-carrying a share *f* of line rate (beats a cycle, *f* ≤ ½) keeps line rate when these three hold:
+*P* ≈ 100 cycles near line rate. The stage counts give about 32 of them: about 17 from reservation
+to the port (reservation, allocation of up to eight slots, the push and the merge), about 8 from the
+``cpl_`` port to release, and on average 7 for a read's beats to arrive at the slice's pace. For the
+rest, filled slots wait while the drain serves another QP. *P* is measured with the bench on slices
+0 and 4 at the reset minimums, with three QPs a slice, 4 KB descriptors, ``MRRS`` 512 and every
+``TAG_QUOTA`` at 255. At *L* = 440 cycles (550 ns) each slice carries 0.46 of line rate with 247
+slots in use on average, so a slot is held 537 cycles, 97 beyond *L*. A tag is held for *L* plus
+about *G* ≈ 20 cycles, an estimate from the stage counts. With the core clock period *T* = 1.25 ns,
+a slice carrying a share *f* of line rate (beats a cycle, *f* ≤ ½) keeps line rate when these three
+hold:
 
 * slots: *f* × (*L* / *T* + *P*) ≤ *S*, where *S* = 256 − (sum of the minimums of the slice's
   idle QPs) is what its active QPs can use, less one for each active QP with a misaligned
@@ -488,20 +493,20 @@ Spread evenly over *k* slices (*f* = 1/*k*), the slot bound reads *L* ≤ *T* ×
 ============================================= =========================== =========================
 case                                          bound                       longest *L*
 ============================================= =========================== =========================
-2 slices, minimums 0 (reset values)           1.25 × (2 × 256 − 32)        600 ns
-8 slices, minimums 0                          1.25 × (8 × 256 − 32)        2,520 ns
+2 slices, minimums 0 (reset values)           1.25 × (2 × 256 − 100)       515 ns
+8 slices, minimums 0                          1.25 × (8 × 256 − 100)       2,435 ns
 8 slices, tags, 512-byte reads                1.25 × (256 × 8 − 20)        2,535 ns
-2 slices, minimum 1 on all, 1 QP a slice      1.25 × (2 × 129 − 32)        282 ns (review B3)
+2 slices, minimum 1 on all, 1 QP a slice      1.25 × (2 × 129 − 100)       198 ns (review B3)
 2 slices, 1 QP a slice, quota 16, 512 B       1.25 × (8 × 16 × 2 − 20)     295 ns
 2 slices, 2 QPs a slice, quota 16, 512 B      1.25 × (8 × 16 × 4 − 20)     615 ns
 any, tags, 128-byte reads                     1.25 × (256 × 2 − 20)        615 ns
 ============================================= =========================== =========================
 
 Line rate therefore holds on two slices for reads of 256 bytes and more with a host latency up to
-600 ns, when the active QPs' quotas cover their share, and on eight slices up to about 2.5 µs with
-512-byte reads, as far as slots and tags go. The testbench's host answers inside these bounds for
-the minimums, quotas and slices of each run. The two-slice run uses at least two QPs a slice at the
-reset quota.
+about 500 ns, when the active QPs' quotas cover their share, and on eight slices up to about 2.4 µs
+with 512-byte reads, as far as slots and tags go. The testbench's host answers inside these bounds
+for the minimums, quotas and slices of each run. The two-slice run uses at least two QPs a slice at
+the reset quota.
 
 On two slices the reorder buffers set a tighter limit. Each beat takes a buffer cycle to be
 written and, unless it is bypassed, another to be read, so at line rate every cycle of both
