@@ -67,8 +67,8 @@ off.
 
 | target (block specification) | limit | measured | state |
 |---|---|---|---|
-| payload at full load, `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (fea0497) | missed, 0.8% short |
-| line rate on two slices, `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 389,284 (fea0497) | missed, 5.0% short |
+| payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (fea0497) | missed, 0.8% short |
+| line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 389,284 (fea0497), the lowest of the 15 pairs of slices at 200 ns; at 68573a7 the pairs give 389,284 to 393,380 at 200 ns, 384,369 to 390,922 at 300 ns and 378,798 to 381,911 at 400 ns | missed on every pair, 4.0 to 5.0% short at 200 ns |
 | head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`); 12 in the misaligned-entry case and 14 with a parked QP (fea0497); 25 for a QP not yet entered whose two reads return back to back (a bench case outside the frozen RTL's bench, see Open) | missed in one case |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s | measured |
 | bench run time | 40 s | 33.1 s (top), 36.3 s (slice) on a quiet machine (fea0497); 40 to 48 s in the CI replicas of 7fcb7bc and 400c37b, and 40.7 s (top) and 41.3 s (slice) in that of afc0617 (merged top RTL of 624a2fe), where the flow runs beside it | met only when the machine is quiet |
