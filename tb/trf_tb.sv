@@ -1185,6 +1185,46 @@ module trf_tb;
     end
   endtask
 
+  // Head slot filled during a burst. After the drain has served row 37 of the slice, row 40
+  // posts one descriptor of several 512-byte reads at TAG_QUOTA 255. All of them are granted
+  // before the host answers, and their beats then arrive on consecutive cycles, so every cycle
+  // after the head beat writes the reorder buffer. Only the head beat is timed here, since the
+  // later beats do not fill the head slot.
+  task automatic latency_burst(int reads);
+    int served;
+    int qp;
+    host_latency(0.0, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      model.latency_worst_slice[s] = 0;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      served = s * QPS_PER_SLICE + 37;
+      qp = s * QPS_PER_SLICE + 40;
+      set_quota(qp, 255);
+      send(served, random_address(512), 64, cycle);
+      wait_drained();
+
+      model.hold_qp[qp] = 1'b1;
+      send(qp, random_address(4096), 512 * reads, cycle);
+      `TRF_TB_WAIT(model.outstanding[qp] == reads, 2000, "reads of the burst")
+      wait_cycles(20);
+      model.latency_head_only = 1'b1;
+      model.hold_qp[qp] = 1'b0;
+      wait_drained();
+      model.latency_head_only = 1'b0;
+      set_quota(qp, 16);
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("burst of %0d reads on a QP the drain has not entered, slice %0d: %0d cycles from head beat to pay_sop",
+               reads, s, model.latency_worst_slice[s]);
+    end
+    if (model.latency_worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from head beat to pay_sop in a burst of %0d reads on a QP the drain has not entered, limit 18",
+                                model.latency_worst, reads));
+    end
+  endtask
+
   task automatic run_latency();
     int worst;
     bring_up();
@@ -1209,6 +1249,14 @@ module trf_tb;
       worst = model.latency_worst;
     end
     latency_parked();
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_burst(2);
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_burst(8);
     if (model.latency_worst > worst) begin
       worst = model.latency_worst;
     end

@@ -169,6 +169,7 @@ package trf_tb_pkg;
 
     // latency and activity
     bit measure_latency;
+    bit latency_head_only;
     int latency_worst;
     int latency_worst_slice[MAX_SLICES];
     int latency_samples;
@@ -609,7 +610,7 @@ package trf_tb_pkg;
       windows_held[slice_of(qp)] -= released - desc.windows_released;
       desc.windows_released = released;
 
-      if (measure_latency) begin
+      if (measure_latency && (sop || !latency_head_only)) begin
         int latency;
         longint completed;
         completed = 0;
