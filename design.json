@@ -92,7 +92,8 @@
       "+test=errors",
       "+test=registers",
       "+test=limits",
-      "+test=resets +fabric_ns=2.71 +verilator+rand+reset+2"
+      "+test=resets +fabric_ns=2.71 +verilator+rand+reset+2",
+      "+test=shares"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1933,10 +1933,9 @@ module trf_tb;
 
   // DRR shares. Four QPs of one slice get quanta of 512, 512, 1,024 and 2,048 bytes, and each is
   // kept backlogged with bytes of its own. rreq_ready is held to 6% of cycles with a fast host, so
-  // the scheduler's turns set the shares. With slots as the bottleneck instead, a refused turn
-  // keeps its deficit and the shares drift towards one read a turn. Over the window each QP's bytes
-  // may differ from its quantum's share of the total by the deficit that it carries in and out,
-  // under one quantum plus one 512-byte read.
+  // the scheduler's turns set the shares (the shares run has the slots set them instead). Over the
+  // window each QP's bytes may differ from its quantum's share of the total by the deficit that it
+  // carries in and out, under one quantum plus one 512-byte read.
   task automatic limits_drr();
     int slice;
     int base;
@@ -2216,6 +2215,114 @@ module trf_tb;
     check_counters();
   endtask
 
+  // DRR shares with the reorder slots as the bottleneck. QPs of slice 1 at TAG_QUOTA 255 each
+  // keep six 4 KB descriptors with reads still to request, and the host answers every read 60
+  // cycles after its transfer. The slice then issues faster than it drains, so once its slots are
+  // full reservation refuses reads and the slots set the pace. While every QP stays backlogged,
+  // DRR gives each QP its quantum once a round and carries less than one read of deficit into
+  // and out of a stretch of reads. With a round cut at each end of the stretch, a QP's bytes may
+  // differ from its quantum's share of the total by one quantum and two 512-byte reads, which
+  // over 720 reads is 1.4 to 2.5% of the shares for quanta of 512 to 1,536.
+  real shares_worst_percent;
+
+  function automatic void shares_feed(int qps[$]);
+    foreach (qps[i]) begin
+      if (backlog_bytes(qps[i]) <= 5 * 4096) begin
+        send(qps[i], random_address(4096), 4096, cycle);
+      end
+    end
+  endfunction
+
+  task automatic shares_case(int rows[$], int quanta[$], int measured_reads);
+    int slice;
+    int qps[$];
+    int quantum_sum;
+    longint bytes[$];
+    longint total;
+    longint first_read;
+    longint window_start;
+    string measured;
+    string expected;
+    slice = 1;
+    quantum_sum = 0;
+    foreach (rows[i]) begin
+      qps.push_back(slice * QPS_PER_SLICE + rows[i]);
+      reg_write(qp_register(qps[i], QUANTUM), 32'(quanta[i]));
+      set_quota(qps[i], 255);
+      quantum_sum += quanta[i];
+    end
+    host_latency(75.0, 0);
+    model.oldest_first_percent = 100;
+    model.split_percent = 0;
+
+    // the first 60 reads fill the slots
+    first_read = model.reads_slice[slice];
+    while (model.reads_slice[slice] < first_read + 60) begin
+      shares_feed(qps);
+      wait_cycles(1);
+    end
+    foreach (qps[i]) begin
+      bytes.push_back(model.issued_bytes[qps[i]]);
+    end
+    window_start = cycle;
+    while (model.reads_slice[slice] < first_read + 60 + measured_reads) begin
+      shares_feed(qps);
+      wait_cycles(1);
+    end
+
+    // bytes of each QP against its quantum's share
+    total = 0;
+    foreach (qps[i]) begin
+      bytes[i] = model.issued_bytes[qps[i]] - bytes[i];
+      total += bytes[i];
+    end
+    measured = "";
+    expected = "";
+    foreach (qps[i]) begin
+      longint share;
+      real error;
+      share = total * quanta[i] / quantum_sum;
+      error = 100.0 * real'(bytes[i] - share) / real'(share);
+      if (error < 0.0) begin
+        error = -error;
+      end
+      if (error > shares_worst_percent) begin
+        shares_worst_percent = error;
+      end
+      $display("DRR QP %0d, quantum %0d: %0d bytes, share %0d", qps[i], quanta[i], bytes[i], share);
+      if (bytes[i] < share - quanta[i] - 1024 || bytes[i] > share + quanta[i] + 1024) begin
+        fail("drr", $sformatf("QP %0d with quantum %0d issued %0d of %0d bytes with the slots full, expected %0d",
+                              qps[i], quanta[i], bytes[i], total, share));
+      end
+      measured = {measured, i == 0 ? "" : " : ", $sformatf("%0.2f", real'(bytes[i]) / real'(bytes[0]))};
+      expected = {expected, i == 0 ? "" : " : ", $sformatf("%0.2f", real'(quanta[i]) / real'(quanta[0]))};
+    end
+    $display("DRR shares %s over %0d reads in %0d cycles, quanta %s", measured, measured_reads, cycle - window_start,
+             expected);
+    wait_drained();
+  endtask
+
+  task automatic run_shares();
+    int rows[$];
+    int quanta[$];
+    bring_up();
+    shares_worst_percent = 0.0;
+    phase("DRR shares with slots full, QUANTUM 512, 1024 and 1536");
+    rows = '{3, 34, 65};
+    quanta = '{512, 1024, 1536};
+    shares_case(rows, quanta, 720);
+    phase("DRR shares with slots full, QUANTUM 100, 300, 1000 and 2000");
+    rows = '{3, 34, 65, 96};
+    quanta = '{100, 300, 1000, 2000};
+    shares_case(rows, quanta, 720);
+    phase("DRR shares with slots full, QUANTUM 512 and 4096");
+    rows = '{3, 34};
+    quanta = '{512, 4096};
+    shares_case(rows, quanta, 720);
+    $display("FIGURE drr_share_error_percent %0.1f", shares_worst_percent);
+    check_counters();
+  endtask
+
   // resets: a write and a read of QP 127 start in the first cycle after the core reset ends
   task automatic access_after_core_reset(int value);
     logic [31:0] data;
@@ -2458,6 +2565,7 @@ module trf_tb;
       "errors": run_errors();
       "registers": run_registers();
       "limits": run_limits();
+      "shares": run_shares();
       "resets": run_resets();
       default: fail("bench", $sformatf("unknown test %s", test));
     endcase
