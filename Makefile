@@ -51,7 +51,7 @@ FINISH_SETTINGS := ROUTED_STAGE FILL_CELLS CLOCK_SLEW_LIMIT_PS
 
 FORCE:
 
-.PHONY: all slice top slice-final top-final dma-report model bench test test-top test-slice test-flow ci-place check-floorplan check-floorplan-bad \
+.PHONY: all slice top slice-final top-final dma-report model bench bench-eight test test-top test-slice test-flow ci-place check-floorplan check-floorplan-bad \
   synth-counts early images fourstate fourstate-bad FORCE
 
 all: top
@@ -385,12 +385,50 @@ fourstate-bad: $(SLICE)/$(FOURSTATE_STAGE).v $(TOP)/$(FOURSTATE_STAGE).v
 # placement with its own checks, and the early constraint checks of both levels.
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
-test: test-top test-slice test-flow
+test: test-top test-slice test-flow bench-eight
 
 test-top test-slice: test-%:
 	signoff run signoff/trf_$*.toml -j 4 --only $(SIGNOFF_CI) --out $(BUILD)/ci/trf_$*
 
 test-flow: ci-place early check-floorplan check-floorplan-bad
+
+# The bench against a build of eight slices, from a copy of the package with NUM_SLICES = 8
+# in the build folder. The two-slice run takes pairs with a slice of the east column, each QP
+# kept at two 4 KB descriptors with reads to request and the host answering 150 cycles after
+# each request, and every pair must reach the two-slice figure of six slices (389,284 Mb/s).
+# The latency run follows on all eight slices.
+EIGHT := $(BUILD)/bench_eight
+EIGHT_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+EIGHT_PAIRS := c0 41 24
+EIGHT_PAIR_ARGS := +test=two_slice +latency_ns=187.5 +jitter=0 +split=0 +oldest=100 +qps=2 +len_min=4096 +len_max=4096 \
+  +align=4096 +qp_backlog=8192 +window=16000 +min_mbps=389284
+EIGHT_MODELS := $(EIGHT)/models/fakeram_256x128.v $(EIGHT)/models/fakeram7_256x32.v $(EIGHT)/models/fakeram7_128x64.sv \
+  $(EIGHT)/models/cells_extra.v
+
+$(eval $(call stamp_rule,bench_eight,design.json $(EIGHT_SOURCES) $(PKG) models/fakeram7_128x64.sv scripts/scan_shift.sh))
+
+$(EIGHT)/obj/bench: $(call stamp,bench_eight)
+	@mkdir -p $(EIGHT)
+	sed 's/localparam int NUM_SLICES = [0-9]*;/localparam int NUM_SLICES = 8;/' $(PKG) > $(EIGHT)/trf_pkg.sv
+	grep -q 'localparam int NUM_SLICES = 8;' $(EIGHT)/trf_pkg.sv
+	$(call run,scripts/scan_shift.sh --models $(EIGHT)/models,$(EIGHT)/models.log)
+	$(call run,verilator --binary -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --output-groups $(THREADS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --Mdir $(EIGHT)/obj --top-module trf_tb -o bench $(EIGHT_MODELS) \
+	  $(patsubst rtl/common/trf_pkg.sv,$(EIGHT)/trf_pkg.sv,$(EIGHT_SOURCES)),$(EIGHT)/build.log)
+
+bench-eight: $(EIGHT)/obj/bench
+	@status=0; \
+	for pair in $(EIGHT_PAIRS); do \
+	  $(EIGHT)/obj/bench +slices=$$pair $(EIGHT_PAIR_ARGS) > $(EIGHT)/two_slice_$$pair.log 2>&1; \
+	  echo "slices 0x$$pair: $$(grep '^FIGURE two_slice_payload_mbps ' $(EIGHT)/two_slice_$$pair.log)"; \
+	  grep -q '^BENCH PASS' $(EIGHT)/two_slice_$$pair.log || { grep '^BENCH FAIL' $(EIGHT)/two_slice_$$pair.log; status=1; }; \
+	done; \
+	$(EIGHT)/obj/bench +test=latency > $(EIGHT)/latency.log 2>&1; \
+	echo "latency: $$(grep '^FIGURE latency_cycles ' $(EIGHT)/latency.log)"; \
+	grep -q '^BENCH PASS' $(EIGHT)/latency.log || { grep '^BENCH FAIL' $(EIGHT)/latency.log; status=1; }; \
+	exit $$status
 
 # Scan shift, power ratios and their damaged cases, on the netlists of NETLIST_STAGE
 NETLIST_STAGE ?= 5_place

@@ -854,10 +854,20 @@ module trf_tb;
     longint open_sum;
     longint beats;
     longint window_start;
-    host_latency(200.0, 4);
+    int jitter;
+    int split;
+    int floor_mbps;
+    jitter = 4;
+    split = 25;
+    floor_mbps = 0;
+    void'($value$plusargs("jitter=%d", jitter));
+    void'($value$plusargs("split=%d", split));
+    void'($value$plusargs("min_mbps=%d", floor_mbps));
+    host_latency(200.0, jitter);
     model.oldest_first_percent = oldest_percent;
-    model.split_percent = 25;
+    model.split_percent = split;
     gen_start(slices_mask, qps, backlog, 512, 4096, 64, 64);
+    void'($value$plusargs("qp_backlog=%d", gen_qp_backlog_bytes));
 
     // The host answers 200 ns after a request, well inside what the slots and tags of two slices
     // cover. The source offers more than line rate, so reads also queue at the completion port
@@ -879,6 +889,10 @@ module trf_tb;
              cycle - window_start, model.cpl_beats_total - completions, beats, real'(open_sum) / real'(window_cycles));
     $display("FIGURE %s_end_ns %0d", figure, longint'($realtime));
     $display("FIGURE %s %0d", figure, mbps(beats, cycle - window_start));
+    if (mbps(beats, cycle - window_start) < longint'(floor_mbps)) begin
+      fail("throughput", $sformatf("%0d Mb/s on slices 0x%0h, at least %0d expected", mbps(beats, cycle - window_start),
+                                   slices_mask, floor_mbps));
+    end
     gen_stop();
     wait_drained();
     check_counters();
