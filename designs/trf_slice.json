@@ -80,7 +80,8 @@
       "+test=errors",
       "+test=registers",
       "+test=limits",
-      "+test=resets +fabric_ns=2.71 +verilator+rand+reset+2"
+      "+test=resets +fabric_ns=2.71 +verilator+rand+reset+2",
+  "+test=shares"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },
