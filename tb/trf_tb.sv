@@ -854,10 +854,20 @@ module trf_tb;
     longint open_sum;
     longint beats;
     longint window_start;
-    host_latency(200.0, 4);
+    int jitter;
+    int split;
+    int floor_mbps;
+    jitter = 4;
+    split = 25;
+    floor_mbps = 0;
+    void'($value$plusargs("jitter=%d", jitter));
+    void'($value$plusargs("split=%d", split));
+    void'($value$plusargs("min_mbps=%d", floor_mbps));
+    host_latency(200.0, jitter);
     model.oldest_first_percent = oldest_percent;
-    model.split_percent = 25;
+    model.split_percent = split;
     gen_start(slices_mask, qps, backlog, 512, 4096, 64, 64);
+    void'($value$plusargs("qp_backlog=%d", gen_qp_backlog_bytes));
 
     // The host answers 200 ns after a request, well inside what the slots and tags of two slices
     // cover. The source offers more than line rate, so reads also queue at the completion port
@@ -879,6 +889,10 @@ module trf_tb;
              cycle - window_start, model.cpl_beats_total - completions, beats, real'(open_sum) / real'(window_cycles));
     $display("FIGURE %s_end_ns %0d", figure, longint'($realtime));
     $display("FIGURE %s %0d", figure, mbps(beats, cycle - window_start));
+    if (mbps(beats, cycle - window_start) < longint'(floor_mbps)) begin
+      fail("throughput", $sformatf("%0d Mb/s on slices 0x%0h, at least %0d expected", mbps(beats, cycle - window_start),
+                                   slices_mask, floor_mbps));
+    end
     gen_stop();
     wait_drained();
     check_counters();
@@ -1185,6 +1199,46 @@ module trf_tb;
     end
   endtask
 
+  // Head slot filled during a burst. After the drain has served row 37 of the slice, row 40
+  // posts one descriptor of several 512-byte reads at TAG_QUOTA 255. All of them are granted
+  // before the host answers, and their beats then arrive on consecutive cycles, so every cycle
+  // after the head beat writes the reorder buffer. Only the head beat is timed here, since the
+  // later beats do not fill the head slot.
+  task automatic latency_burst(int reads);
+    int served;
+    int qp;
+    host_latency(0.0, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      model.latency_worst_slice[s] = 0;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      served = s * QPS_PER_SLICE + 37;
+      qp = s * QPS_PER_SLICE + 40;
+      set_quota(qp, 255);
+      send(served, random_address(512), 64, cycle);
+      wait_drained();
+
+      model.hold_qp[qp] = 1'b1;
+      send(qp, random_address(4096), 512 * reads, cycle);
+      `TRF_TB_WAIT(model.outstanding[qp] == reads, 2000, "reads of the burst")
+      wait_cycles(20);
+      model.latency_head_only = 1'b1;
+      model.hold_qp[qp] = 1'b0;
+      wait_drained();
+      model.latency_head_only = 1'b0;
+      set_quota(qp, 16);
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("burst of %0d reads on a QP the drain has not entered, slice %0d: %0d cycles from head beat to pay_sop",
+               reads, s, model.latency_worst_slice[s]);
+    end
+    if (model.latency_worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from head beat to pay_sop in a burst of %0d reads on a QP the drain has not entered, limit 18",
+                                model.latency_worst, reads));
+    end
+  endtask
+
   task automatic run_latency();
     int worst;
     bring_up();
@@ -1209,6 +1263,14 @@ module trf_tb;
       worst = model.latency_worst;
     end
     latency_parked();
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_burst(2);
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_burst(8);
     if (model.latency_worst > worst) begin
       worst = model.latency_worst;
     end
@@ -1885,10 +1947,9 @@ module trf_tb;
 
   // DRR shares. Four QPs of one slice get quanta of 512, 512, 1,024 and 2,048 bytes, and each is
   // kept backlogged with bytes of its own. rreq_ready is held to 6% of cycles with a fast host, so
-  // the scheduler's turns set the shares. With slots as the bottleneck instead, a refused turn
-  // keeps its deficit and the shares drift towards one read a turn. Over the window each QP's bytes
-  // may differ from its quantum's share of the total by the deficit that it carries in and out,
-  // under one quantum plus one 512-byte read.
+  // the scheduler's turns set the shares (the shares run has the slots set them instead). Over the
+  // window each QP's bytes may differ from its quantum's share of the total by the deficit that it
+  // carries in and out, under one quantum plus one 512-byte read.
   task automatic limits_drr();
     int slice;
     int base;
@@ -2168,6 +2229,114 @@ module trf_tb;
     check_counters();
   endtask
 
+  // DRR shares with the reorder slots as the bottleneck. QPs of slice 1 at TAG_QUOTA 255 each
+  // keep six 4 KB descriptors with reads still to request, and the host answers every read 60
+  // cycles after its transfer. The slice then issues faster than it drains, so once its slots are
+  // full reservation refuses reads and the slots set the pace. While every QP stays backlogged,
+  // DRR gives each QP its quantum once a round and carries less than one read of deficit into
+  // and out of a stretch of reads. With a round cut at each end of the stretch, a QP's bytes may
+  // differ from its quantum's share of the total by one quantum and two 512-byte reads, which
+  // over 720 reads is 1.4 to 2.5% of the shares for quanta of 512 to 1,536.
+  real shares_worst_percent;
+
+  function automatic void shares_feed(int qps[$]);
+    foreach (qps[i]) begin
+      if (backlog_bytes(qps[i]) <= 5 * 4096) begin
+        send(qps[i], random_address(4096), 4096, cycle);
+      end
+    end
+  endfunction
+
+  task automatic shares_case(int rows[$], int quanta[$], int measured_reads);
+    int slice;
+    int qps[$];
+    int quantum_sum;
+    longint bytes[$];
+    longint total;
+    longint first_read;
+    longint window_start;
+    string measured;
+    string expected;
+    slice = 1;
+    quantum_sum = 0;
+    foreach (rows[i]) begin
+      qps.push_back(slice * QPS_PER_SLICE + rows[i]);
+      reg_write(qp_register(qps[i], QUANTUM), 32'(quanta[i]));
+      set_quota(qps[i], 255);
+      quantum_sum += quanta[i];
+    end
+    host_latency(75.0, 0);
+    model.oldest_first_percent = 100;
+    model.split_percent = 0;
+
+    // the first 60 reads fill the slots
+    first_read = model.reads_slice[slice];
+    while (model.reads_slice[slice] < first_read + 60) begin
+      shares_feed(qps);
+      wait_cycles(1);
+    end
+    foreach (qps[i]) begin
+      bytes.push_back(model.issued_bytes[qps[i]]);
+    end
+    window_start = cycle;
+    while (model.reads_slice[slice] < first_read + 60 + measured_reads) begin
+      shares_feed(qps);
+      wait_cycles(1);
+    end
+
+    // bytes of each QP against its quantum's share
+    total = 0;
+    foreach (qps[i]) begin
+      bytes[i] = model.issued_bytes[qps[i]] - bytes[i];
+      total += bytes[i];
+    end
+    measured = "";
+    expected = "";
+    foreach (qps[i]) begin
+      longint share;
+      real error;
+      share = total * quanta[i] / quantum_sum;
+      error = 100.0 * real'(bytes[i] - share) / real'(share);
+      if (error < 0.0) begin
+        error = -error;
+      end
+      if (error > shares_worst_percent) begin
+        shares_worst_percent = error;
+      end
+      $display("DRR QP %0d, quantum %0d: %0d bytes, share %0d", qps[i], quanta[i], bytes[i], share);
+      if (bytes[i] < share - quanta[i] - 1024 || bytes[i] > share + quanta[i] + 1024) begin
+        fail("drr", $sformatf("QP %0d with quantum %0d issued %0d of %0d bytes with the slots full, expected %0d",
+                              qps[i], quanta[i], bytes[i], total, share));
+      end
+      measured = {measured, i == 0 ? "" : " : ", $sformatf("%0.2f", real'(bytes[i]) / real'(bytes[0]))};
+      expected = {expected, i == 0 ? "" : " : ", $sformatf("%0.2f", real'(quanta[i]) / real'(quanta[0]))};
+    end
+    $display("DRR shares %s over %0d reads in %0d cycles, quanta %s", measured, measured_reads, cycle - window_start,
+             expected);
+    wait_drained();
+  endtask
+
+  task automatic run_shares();
+    int rows[$];
+    int quanta[$];
+    bring_up();
+    shares_worst_percent = 0.0;
+    phase("DRR shares with slots full, QUANTUM 512, 1024 and 1536");
+    rows = '{3, 34, 65};
+    quanta = '{512, 1024, 1536};
+    shares_case(rows, quanta, 720);
+    phase("DRR shares with slots full, QUANTUM 100, 300, 1000 and 2000");
+    rows = '{3, 34, 65, 96};
+    quanta = '{100, 300, 1000, 2000};
+    shares_case(rows, quanta, 720);
+    phase("DRR shares with slots full, QUANTUM 512 and 4096");
+    rows = '{3, 34};
+    quanta = '{512, 4096};
+    shares_case(rows, quanta, 720);
+    $display("FIGURE drr_share_error_percent %0.1f", shares_worst_percent);
+    check_counters();
+  endtask
+
   // resets: a write and a read of QP 127 start in the first cycle after the core reset ends
   task automatic access_after_core_reset(int value);
     logic [31:0] data;
@@ -2410,6 +2579,7 @@ module trf_tb;
       "errors": run_errors();
       "registers": run_registers();
       "limits": run_limits();
+      "shares": run_shares();
       "resets": run_resets();
       default: fail("bench", $sformatf("unknown test %s", test));
     endcase
