@@ -277,10 +277,10 @@ beats it has room for.
 The top's merges use single-cycle windows: each merge stage raises a slice's ``rreq_ready`` or
 ``pay_ready`` for one cycle to offer it a free place in the chain, and a slice that has nothing to
 send lets the place go by. The payload merge keeps a slice's ``pay_ready`` low in the third cycle
-after the slice's ``cpl_valid`` (except for the east column's slices in a build of eight). After
-a window that a slice let go by, the merge also offers that slice no place for up to 31 cycles,
-until it pushes a beat. Both rules apply only while another busy slice can take the place. The slice's descriptor buffer keeps ``desc_ready``
-high while it has room for four more descriptors beyond those already counted.
+after the slice's ``cpl_valid``. After a window that a slice let go by, the merge also offers that
+slice no place for up to 31 cycles, until it pushes a beat. Both rules apply only while another
+busy slice can take the place. The slice's descriptor buffer keeps ``desc_ready`` high while it
+has room for four more descriptors beyond those already counted.
 
 Grants and completions
 ~~~~~~~~~~~~~~~~~~~~~~

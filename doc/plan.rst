@@ -395,8 +395,10 @@ row when *s* is even and in the south row when it is odd.
        rules apply only while another busy slice can take the turn. The offers of every slice for
        one slot are decided together, from flops, a cycle before the first stage decides, and move
        east with the slot, so that no two stages both pass the slot on. Each slice's completion is
-       taken two cycles before its own stage decides. That is known in time for the first two
-       stages, and a slice of a later stage (with eight slices) is not passed over for it.
+       taken two cycles before its own stage decides. For the third stage (with eight slices) that
+       is still the tag lookup's result, which comes late in its cycle at the west end, so the
+       offers are also registered as they would be with either of its slices passed over, and that
+       slice's registered ``cpl_valid`` picks the vector in the first stage's cycle.
    * - descriptor steering
      - The east port register takes a descriptor when ``desc_ready`` (from a flop) is high. The next
        stage drops length 0 and QPs at or above 128 × ``NUM_SLICES`` (``DESC_DROPPED``), selects the

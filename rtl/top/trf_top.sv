@@ -53,6 +53,8 @@ module trf_top #(
 
   localparam int NUM_COLUMNS = NUM_SLICES / 2;
   localparam int PAY_STAGES = NUM_COLUMNS - 1;
+  localparam int LATE_FIRST = 6;
+  localparam int LATE_SLICES = NUM_SLICES - LATE_FIRST;
   localparam int AHEAD_W = 4;
   localparam int ACTIVE_HOLD = 16;
   // edges from a ready window flop to the landing of the slice's push; the slice registers
@@ -127,6 +129,7 @@ module trf_top #(
   logic [NUM_SLICES-1:0] slot_fresh;
   logic [NUM_SLICES-1:0] slot_offer;
   logic [NUM_SLICES-1:0] pay_offer [PAY_STAGES];
+  logic [NUM_SLICES-1:0] stage_offer [PAY_STAGES];
   logic [AHEAD_W-1:0]    pay_east [PAY_STAGES];
   logic [NUM_SLICES-1:0] window_sent [2];
   logic [NUM_SLICES-1:0] dry;
@@ -286,8 +289,7 @@ module trf_top #(
   // cycles ahead of the decision of the slice's own stage, and the slot's vector then moves east
   // with it, a cycle a stage. Otherwise a slice passed for a slot in the first stage and one
   // passed for it a cycle later in the second can leave the slot to nobody, which happened at
-  // every switch of the host's bursts from a west to an east slice. Stages after the second
-  // decide too late for the completion to be known, and pass no turn.
+  // every switch of the host's bursts from a west to an east slice.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (s < 4) begin
@@ -335,6 +337,47 @@ module trf_top #(
   assign slot_fresh = slot_turn & ~dry;
   assign slot_offer = (|slot_fresh) ? slot_fresh : ((|slot_turn) ? slot_turn : slice_busy);
 
+  // With eight slices the vector is formed a cycle before the cpl_valid of the third stage's
+  // slices, when their completion is only the tag lookup's result, late in its cycle at the west
+  // end. We register the vector also as it would be with each of those slices passed, and the
+  // slice's cpl_valid, which is that result registered, picks one in the first stage's cycle.
+  if (LATE_SLICES > 0) begin : g_late
+    logic [NUM_SLICES-1:0] late_offer [LATE_SLICES];
+
+    for (genvar i = 0; i < LATE_SLICES; i++) begin : g_case
+      logic [NUM_SLICES-1:0] turn;
+      logic [NUM_SLICES-1:0] fresh;
+      logic [NUM_SLICES-1:0] offer;
+
+      assign turn = slot_turn & ~(NUM_SLICES'(1) << (LATE_FIRST + i));
+      assign fresh = turn & ~dry;
+      assign offer = (|fresh) ? fresh : ((|turn) ? turn : slice_busy);
+
+      always_ff @(posedge clk) begin
+        if (!pay_port_rst_n) begin
+          late_offer[i] <= '1;
+        end else begin
+          late_offer[i] <= offer;
+        end
+      end
+    end
+
+    always_comb begin
+      stage_offer[0] = pay_offer[0];
+      for (int i = 0; i < LATE_SLICES; i++) begin
+        if (s_cpl_valid[LATE_FIRST + i]) begin
+          stage_offer[0] = late_offer[i];
+        end
+      end
+    end
+  end else begin : g_early
+    assign stage_offer[0] = pay_offer[0];
+  end
+
+  for (genvar k = 1; k < PAY_STAGES; k++) begin : g_stage_offer
+    assign stage_offer[k] = pay_offer[k];
+  end
+
   always_ff @(posedge clk) begin
     if (!pay_port_rst_n) begin
       cpl_sent <= '0;
@@ -345,7 +388,7 @@ module trf_top #(
       cpl_sent <= s_cpl_valid;
       pay_offer[0] <= slot_offer;
       for (int k = 1; k < PAY_STAGES; k++) begin
-        pay_offer[k] <= pay_offer[k - 1];
+        pay_offer[k] <= stage_offer[k - 1];
       end
     end
   end
@@ -355,7 +398,7 @@ module trf_top #(
     for (int k = 0; k < PAY_STAGES; k++) begin
       pay_east[k] = '0;
       for (int s = 2 * k + 4; s < NUM_SLICES; s++) begin
-        pay_east[k] = pay_east[k] + AHEAD_W'(pay_offer[k][s]);
+        pay_east[k] = pay_east[k] + AHEAD_W'(stage_offer[k][s]);
       end
     end
   end
@@ -388,7 +431,7 @@ module trf_top #(
       .clk            (clk),
       .rst_n          (pay_merge_rst_n[k]),
       .test_mode      (test_mode),
-      .local_busy     (pay_offer[k][FIRST +: LOCALS]),
+      .local_busy     (stage_offer[k][FIRST +: LOCALS]),
       .ahead_busy     (pay_east[k]),
       .chain_blocked  (pay_blocked[k]),
       .chain_reserved (pay_reserved[k]),
