@@ -95,22 +95,27 @@ Issue path
        ends it.
      - none beyond the entry
    * - DRR scheduler
-     - Round robin over QPs that have work and are below their tag quota. The QP after the last one
-       read is found by a two-stage search over eight groups of sixteen. Its row is read from the
-       DRR memory while the current QP is served (one cycle for the read, one to capture) and
-       waits in the capture register. The QP issues reads while its deficit covers the next read's
-       byte count, each read taking its byte count from the deficit. It is left when the deficit
-       falls short, the work ends (deficit cleared), the quota is reached, or reservation refuses a
-       read (deficit kept, retried on its next turn). The held row is then written back, and in the
-       same cycle the row read ahead becomes the held row and the quantum is added to its
-       deficit. The QP just left is not read ahead again for three cycles, until its leave and its
-       last advance have reached the search. A ``cfg_`` write to the held QP updates the held copy,
-       and a take-up waits for a pending write (review R3). Any other ``cfg_`` access drops the row
-       read ahead, which is read again after the write, so a held row never carries an old quantum
-       or quota. A quota write clears the at-quota vector, and a QP still at its quota is marked
-       again when it is left.
-     - ``fakeram7_128x64``: quantum, deficit, tag quota per QP, a held row register, the capture
-       register, tags in use per QP and the at-quota vector in flops
+     - Round robin, in rounds, over QPs that have work and are below their tag quota. The QP after
+       the last one read is found among those still in the round by a two-stage search over eight
+       groups of sixteen. Its row is read from the DRR memory while the current QP is served (one
+       cycle for the read, one to capture) and waits in the capture register. The QP issues reads
+       while its deficit covers the next read's byte count, each read taking its byte count from
+       the deficit. When the deficit falls short or the work ends (deficit cleared), the QP leaves
+       the round and is owed its quantum. At its quota or on a refusal by reservation it keeps its
+       deficit and its place in the round. A new round starts when no QP with work below its quota
+       is left in it, so shares follow the quanta also when the slots set the pace. While the
+       shared pool has fewer than 8 free slots, a QP out of the round with room in its own minimum
+       may still take a turn, in which reservation grants only reads that the minimum covers, so a
+       QP waiting for pool slots never holds up another QP's minimum. A leave writes the held row
+       back, and in the same cycle the row read ahead becomes the held row, with its quantum added
+       if it is owed. The QP just left is not read ahead again for three cycles, until its leave
+       and its last advance have reached the search. A ``cfg_`` write to the held QP updates the
+       held copy, and a take-up waits for a pending write (review R3). Any other ``cfg_`` access
+       drops the row read ahead, which is read again after the write, so a held row never carries
+       an old quantum or quota. A quota write clears the at-quota vector, and a QP still at its
+       quota is marked again when it is left.
+     - ``fakeram7_128x64``: quantum, deficit, owed flag, tag quota per QP, a held row register,
+       the capture register, tags in use per QP, the at-quota and out-of-round vectors in flops
    * - slot reservation
      - One cycle, so that a QP can issue back to back: compare the QP's slots in use with its
        minimum and the free shared slots, select, count. A read of *n* windows takes
@@ -121,8 +126,11 @@ Issue path
        minimums. The decision may use counts a cycle or two old, which is safe because only
        releases can have happened meanwhile. The counts are sampled for the QP that the issue
        sequence looks up, so a new QP's counts are read while the last read of the previous QP is
-       still being decided.
-     - per-QP slots in use (9 bits), per-QP minimum (4 bits), free pool slots (9 bits), all in flops
+       still being decided. A flag per QP tells the scheduler that the QP has slots of its own
+       minimum free. A refused turn on the own minimum clears the flag until the QP's slots in use
+       or its minimum change.
+     - per-QP slots in use (9 bits), per-QP minimum (4 bits), own-room flags, free pool slots
+       (9 bits), all in flops
    * - issue sequence
      - The front checks the served QP's next read against its deficit and tag quota, asks
        reservation for its slots and commits the read, which steps the descriptor and spends the

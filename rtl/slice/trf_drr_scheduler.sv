@@ -1,10 +1,12 @@
-// Deficit round robin over the QPs that have work and are not at their tag quota.
-// Quantum, tag quota and deficit sit in one DRR memory row per QP. The served QP's row is
-// held in registers, and the row of the QP after it in the round is read ahead into the
-// capture register, so a leave writes the held row back and takes up the next QP in the
-// same cycle. A register write to the held QP goes to the held copy; other rows are read,
-// merged and written in the macro, which drops a row read ahead. The next QP after the last
-// one read is found in two stages over eight groups of sixteen.
+// Deficit round robin over the QPs that have work and are not at their tag quota, in rounds.
+// A QP stays in the round until its deficit falls short of its next read or its work ends,
+// so a QP refused for want of slots keeps its place, and a new round starts when no QP with
+// work is left in it. Quantum, tag quota and deficit sit in one DRR memory row per QP. The
+// served QP's row is held in registers, and the row of the next QP is read ahead into the
+// capture register, so a leave writes the held row back and takes up the next QP in the same
+// cycle. A register write to the held QP goes to the held copy; other rows are read, merged
+// and written in the macro, which drops a row read ahead. The next QP after the last one read
+// is found in two stages over eight groups of sixteen.
 module trf_drr_scheduler
   import trf_pkg::*;
 (
@@ -30,6 +32,11 @@ module trf_drr_scheduler
   input  logic         leave_valid,
   input  logic         leave_empty,
   input  logic         leave_at_quota,
+  input  logic         leave_short,
+
+  input  logic         pool_low,
+  input  logic [127:0] own_room,
+  output logic         serve_own,
 
   input  logic         cfg_start,
   input  logic         cfg_write,
@@ -69,7 +76,7 @@ module trf_drr_scheduler
   /* verilator lint_on UNUSEDSIGNAL */
   logic         row_capture;
   logic         row_clk;
-  logic [40:0]  row;
+  logic [41:0]  row;
 
   logic         serving;
   logic [6:0]   held_qp;
@@ -80,6 +87,8 @@ module trf_drr_scheduler
   logic         leave_pending;
   logic         leave_zero;
   logic         leave_mark;
+  logic         leave_spent;
+  logic         held_own;
   logic [6:0]   left_qp;
   logic [1:0]   left_settle;
 
@@ -91,6 +100,13 @@ module trf_drr_scheduler
   logic         cfg_held;
 
   logic [127:0] at_quota;
+  logic [127:0] spent;
+  logic [127:0] in_round;
+  logic [127:0] out_round;
+  logic [7:0]   in_round_any;
+  logic [7:0]   out_round_any;
+  logic         round_start;
+  logic         round_hold;
   logic [6:0]   pointer;
   logic [127:0] eligible;
   logic [15:0]  own_group;
@@ -107,6 +123,7 @@ module trf_drr_scheduler
 
   logic [15:0]  row_quantum;
   logic [16:0]  row_deficit;
+  logic         row_owed;
   logic [15:0]  quantum_used;
   logic [16:0]  loaded_deficit;
   logic [16:0]  spent_deficit;
@@ -115,12 +132,14 @@ module trf_drr_scheduler
   logic         leave_go;
   logic         leave_empty_now;
   logic         leave_mark_now;
+  logic         leave_short_now;
   logic         promote;
   logic         cfg_go;
   logic         take_up;
   logic [6:0]   address_next;
   logic [23:0]  wdata_next;
   logic [16:0]  deficit_next;
+  logic         owed_next;
   logic         cfg_held_write;
 
   // DRR memory
@@ -143,9 +162,12 @@ module trf_drr_scheduler
     end
   end
 
+  // A QP that has ended its round may still take a turn for reads from its own minimum
+  // while the shared pool is short, so a QP waiting for pool slots never holds it up.
+  assign eligible = has_work & ~at_quota & (~spent | (own_room & {128{pool_low}}));
+
   // Next QP after the pointer, stage 1: the first eligible QP of each group of sixteen, and
   // the first one above the pointer within the pointer's own group.
-  assign eligible = has_work & ~at_quota;
   assign own_group = eligible[16*pointer[6:4] +: 16];
 
   always_comb begin
@@ -205,6 +227,21 @@ module trf_drr_scheduler
     end
   end
 
+  // round start, when every QP with work has ended the round
+  assign in_round = has_work & ~at_quota & ~spent;
+  assign out_round = has_work & ~at_quota & spent;
+
+  always_ff @(posedge core_clk) begin
+    for (int g = 0; g < 8; g++) begin
+      in_round_any[g] <= |in_round[16*g +: 16];
+      out_round_any[g] <= |out_round[16*g +: 16];
+    end
+  end
+
+  // The group flags lag the vector by a cycle, so the cycle after a start is skipped.
+  assign round_start = !(|in_round_any) && (|out_round_any) && !round_hold
+                       && !(serving && !held_own) && !leave_pending;
+
   // Row read ahead. The capture register is clocked only in the cycle after a read, so it
   // keeps the next QP's row until that QP is taken up.
   always_ff @(posedge core_clk) begin
@@ -219,21 +256,18 @@ module trf_drr_scheduler
   );
 
   always_ff @(posedge row_clk) begin
-    row <= mem_rdata[40:0];
+    row <= mem_rdata[41:0];
   end
 
   assign row_quantum = row[15:0];
   assign row_deficit = row[40:24];
+  assign row_owed = row[41];
   assign quantum_used = (row_quantum < 16'd64) ? 16'd64 : row_quantum;
 
-  // A QP left at its quota or for want of slots keeps its deficit, so we add the quantum
-  // only while the deficit is below one quantum or below one 512-byte read. The first keeps
-  // a larger quantum's share after it was left with credit, the second lets a quantum
-  // smaller than the read build up credit over several turns. The deficit stays under two
-  // quanta plus 512 bytes and fits in 17 bits.
-  assign loaded_deficit = (row_deficit < {1'b0, quantum_used} || row_deficit < 17'd512)
-                          ? row_deficit + {1'b0, quantum_used}
-                          : row_deficit;
+  // A QP that ended its last round short of a read, or ran out of work, is owed its quantum
+  // at its next turn. The owed deficit is under 512 bytes, so it stays under one quantum plus
+  // 512 bytes and fits in 17 bits.
+  assign loaded_deficit = row_owed ? row_deficit + {1'b0, quantum_used} : row_deficit;
 
   assign spent_deficit = spend_valid ? held_deficit - {7'd0, spend_bytes} : held_deficit;
 
@@ -243,6 +277,7 @@ module trf_drr_scheduler
   assign leave_go = leave_now && (state != CFG_MERGE);
   assign leave_empty_now = leave_valid ? leave_empty : leave_zero;
   assign leave_mark_now = leave_valid ? leave_at_quota : leave_mark;
+  assign leave_short_now = leave_valid ? (leave_short || leave_empty) : leave_spent;
   assign promote = next_valid && (leave_go || !serving);
 
   // The QP just left is not read ahead again until its leave and its last advance have
@@ -280,21 +315,24 @@ module trf_drr_scheduler
       WALK: begin
         wdata_next = {QUOTA_RESET, QUANTUM_RESET};
         deficit_next = '0;
+        owed_next = 1'b1;
       end
       CFG_MERGE: begin
         wdata_next = cfg_is_quota ? {cfg_value[7:0], row[15:0]} : {row[23:16], cfg_value};
         deficit_next = row_deficit;
+        owed_next = row_owed;
       end
       default: begin
         wdata_next = {held_quota, held_quantum};
         deficit_next = leave_empty_now ? 17'd0 : spent_deficit;
+        owed_next = leave_short_now;
       end
     endcase
   end
 
   always_ff @(posedge core_clk) begin
     mem_addr <= address_next;
-    mem_wdata <= {23'd0, deficit_next, wdata_next};
+    mem_wdata <= {22'd0, owed_next, deficit_next, wdata_next};
   end
 
   // macro sequence
@@ -316,6 +354,9 @@ module trf_drr_scheduler
       cfg_pending <= 1'b0;
       cfg_done <= 1'b0;
       at_quota <= '0;
+      spent <= '0;
+      held_own <= 1'b0;
+      round_hold <= 1'b0;
       pointer <= 7'd127;
     end else begin
       mem_ce <= 1'b0;
@@ -344,6 +385,7 @@ module trf_drr_scheduler
         serving <= 1'b0;
         leave_pending <= 1'b0;
         at_quota[held_qp] <= leave_mark_now && !held_retired;
+        spent[held_qp] <= leave_short_now || held_own;
         left_qp <= held_qp;
         left_settle <= 2'd3;
       end
@@ -352,6 +394,14 @@ module trf_drr_scheduler
         next_valid <= 1'b0;
         held_qp <= next_qp;
         held_retired <= retire_valid && retire_qp == next_qp;
+        held_own <= spent[next_qp];
+      end
+
+      // A round start also turns a turn on the own minimum into an ordinary one.
+      round_hold <= round_start;
+      if (round_start) begin
+        spent <= '0;
+        held_own <= 1'b0;
       end
 
       case (state)
@@ -437,6 +487,7 @@ module trf_drr_scheduler
     if (leave_valid) begin
       leave_zero <= leave_empty;
       leave_mark <= leave_at_quota;
+      leave_spent <= leave_short || leave_empty;
     end
 
     if (promote) begin
@@ -468,6 +519,7 @@ module trf_drr_scheduler
   assign serve_qp = held_qp;
   assign serve_deficit = held_deficit;
   assign serve_quota = (held_quota == 8'd0) ? 8'd1 : held_quota;
+  assign serve_own = held_own;
 
   assign busy = serving || next_valid || leave_pending || cfg_pending || mem_ce || (state != READY);
 

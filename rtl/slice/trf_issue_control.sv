@@ -27,6 +27,7 @@ module trf_issue_control (
   output logic        leave_valid,
   output logic        leave_empty,
   output logic        leave_at_quota,
+  output logic        leave_short,
   input  logic [7:0]  tags_in_flight,
   input  logic        commit_pending,
 
@@ -143,6 +144,7 @@ module trf_issue_control (
   logic       after_eop;
   logic       after_quota;
   logic       after_deficit;
+  logic       after_short;
   logic       stay;
 
   // front checks
@@ -208,7 +210,8 @@ module trf_issue_control (
   // descriptor its size is known. After the descriptor's last read any deficit left
   // may cover the next descriptor, so we wait for the lookup.
   assign after_deficit = (deficit_after[16:10] != 7'd0) || (deficit_after[9:0] >= after_bytes);
-  assign stay = (after_eop ? (deficit_after != 17'd0) : after_deficit) && !after_quota;
+  assign after_short = after_eop ? (deficit_after == 17'd0) : !after_deficit;
+  assign stay = !after_short && !after_quota;
 
   always_ff @(posedge core_clk) begin
     if (front == F_CHECK) begin
@@ -248,6 +251,7 @@ module trf_issue_control (
             leave_valid <= 1'b1;
             leave_empty <= !read_valid;
             leave_at_quota <= read_valid && deficit_enough;
+            leave_short <= read_valid && !deficit_enough;
             front <= F_LEAVE;
           end else if (queue_count != 2'd2) begin
             res_req <= 1'b1;
@@ -272,6 +276,7 @@ module trf_issue_control (
               leave_valid <= 1'b1;
               leave_empty <= 1'b0;
               leave_at_quota <= after_quota;
+              leave_short <= after_short;
               front <= F_LEAVE;
             end
           end else if (res_refuse) begin
@@ -279,6 +284,7 @@ module trf_issue_control (
             leave_valid <= 1'b1;
             leave_empty <= 1'b0;
             leave_at_quota <= 1'b0;
+            leave_short <= 1'b0;
             front <= F_LEAVE;
           end
         end

@@ -99,6 +99,10 @@ module trf_issue_path
   logic         leave_valid;
   logic         leave_empty;
   logic         leave_at_quota;
+  logic         leave_short;
+  logic         serve_own;
+  logic         pool_low;
+  logic [127:0] own_room;
   logic         scheduler_busy;
   logic [7:0]   tags_in_flight;
   logic         commit_pending;
@@ -202,6 +206,10 @@ module trf_issue_path
     .leave_valid      (leave_valid),
     .leave_empty      (leave_empty),
     .leave_at_quota   (leave_at_quota),
+    .leave_short      (leave_short),
+    .pool_low         (pool_low),
+    .own_room         (own_room),
+    .serve_own        (serve_own),
     .cfg_start        (drr_start),
     .cfg_write        (drr_write),
     .cfg_qp           (drr_qp),
@@ -232,6 +240,7 @@ module trf_issue_path
     .req           (res_req),
     .req_qp        (serve_qp),
     .req_windows   (res_windows),
+    .req_own       (serve_own),
     .sample_qp     (sample_qp),
     .grant         (res_grant),
     .refuse        (res_refuse),
@@ -245,6 +254,8 @@ module trf_issue_path
     .cfg_done      (slot_done),
     .cfg_refused   (slot_refused),
     .cfg_rdata     (slot_rdata),
+    .pool_low      (pool_low),
+    .own_room      (own_room),
     .busy          (reservation_busy)
   );
 
@@ -269,6 +280,7 @@ module trf_issue_path
     .leave_valid      (leave_valid),
     .leave_empty      (leave_empty),
     .leave_at_quota   (leave_at_quota),
+    .leave_short      (leave_short),
     .tags_in_flight   (tags_in_flight),
     .commit_pending   (commit_pending),
     .read_valid       (read_valid),

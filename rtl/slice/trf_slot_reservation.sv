@@ -5,8 +5,9 @@
 // sample follows the QP that the issue sequence looks up, which is the requesting QP
 // while a request is open. The take and every release then pass one read-modify-write
 // pipeline over the use table, which counts the exact pool share of each. The sample
-// shares the tables' one read port with that pipeline and follows its writes. SLOT_MIN
-// accesses are served here.
+// shares the tables' one read port with that pipeline and follows its writes. A request
+// on the own minimum alone is refused if it needs the pool. SLOT_MIN accesses are served
+// here.
 module trf_slot_reservation
   import trf_pkg::*;
 (
@@ -17,6 +18,7 @@ module trf_slot_reservation
   input  logic       req,
   input  logic [6:0] req_qp,
   input  logic [3:0] req_windows,
+  input  logic       req_own,
   input  logic [6:0] sample_qp,
   output logic       grant,
   output logic       refuse,
@@ -32,6 +34,9 @@ module trf_slot_reservation
   output logic       cfg_done,
   output logic       cfg_refused,
   output logic [3:0] cfg_rdata,
+
+  output logic       pool_low,
+  output logic [QPS_PER_SLICE-1:0] own_room,
 
   output logic       busy
 );
@@ -126,6 +131,13 @@ module trf_slot_reservation
 
   logic signed [10:0] pool_delta;
 
+  logic       update_room;
+  logic       adjust_changed;
+  logic       recent_valid;
+  logic [6:0] recent_qp;
+  logic       room_refused;
+  logic [QPS_PER_SLICE-1:0] refuse_select;
+
   // own minimum first, then the pool
   function automatic logic [3:0] pool_part(input logic [8:0] used, input logic [3:0] minimum,
                                            input logic [3:0] windows);
@@ -215,7 +227,7 @@ module trf_slot_reservation
   // decision
   assign decide = req && (estimate_key == req_qp)
                   && ((state == IDLE && !cfg_pending) || state == WAIT);
-  assign fire = decide && ({5'd0, pool_estimate} <= pool_free);
+  assign fire = decide && ({5'd0, pool_estimate} <= pool_free) && !(req_own && pool_estimate != 4'd0);
 
   always_comb begin
     state_next = state;
@@ -435,6 +447,14 @@ module trf_slot_reservation
   end
 
   // shared pool
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pool_low <= 1'b0;
+    end else begin
+      pool_low <= pool_free < 9'd8;
+    end
+  end
+
   always_comb begin
     pool_delta = signed'({9'd0, count_credit}) - signed'({7'd0, count_pool});
     if (adjust_valid) begin
@@ -464,6 +484,39 @@ module trf_slot_reservation
   end
 
   assign min_write = adjust_valid;
+
+  // Own room: the QP has slots of its own minimum free. A refusal on the own minimum
+  // clears the flag until the QP's use or minimum changes again. The decision saw the use
+  // of two cycles before, so a refusal leaves the flag alone if a write to that QP came
+  // since.
+  assign update_room = update_new < {5'd0, update_min};
+  assign adjust_changed = adjust_old != adjust_new;
+  assign room_refused = decide && !fire && req_own
+                        && !(recent_valid && recent_qp == req_qp);
+
+  always_ff @(posedge core_clk) begin
+    recent_valid <= update_valid;
+    recent_qp <= update_qp;
+  end
+
+  always_comb begin
+    refuse_select = '0;
+    refuse_select[req_qp] = room_refused;
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < QPS_PER_SLICE; q++) begin
+      if (clear) begin
+        own_room[q] <= 1'b0;
+      end else if (used_select[q]) begin
+        own_room[q] <= update_room;
+      end else if (min_select[q] && adjust_changed) begin
+        own_room[q] <= adjust_new != 4'd0;
+      end else if (refuse_select[q]) begin
+        own_room[q] <= 1'b0;
+      end
+    end
+  end
 
   assign busy = (state != IDLE) || read_valid || update_valid || count_valid || adjust_valid;
 
