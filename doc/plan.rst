@@ -213,18 +213,25 @@ Return path
        After an eop beat that frees two slots, or when the list grows under the drain, the window
        refills in a cycle or two, and only an operation that needs the slot after the head waits for
        it. A beat written into the slot that the drain takes next also goes straight into the
-       drain's read register (review R2). While no QP is ready and the drain's own QP is empty, a QP
-       whose head alone is filled counts as ready too, although the head's beat needs the next slot.
+       drain's read register (review R2). A QP that the drain has not entered needs a few cycles
+       to be picked and to get its row, and a burst of beats behind its head would hold off the
+       head's read until the burst ends. The last two beats written into a parked QP's head slot,
+       or into its second slot where the head needs it, are therefore also loaded into two
+       registers beside the realigner. While no other QP is ready and the output queue is empty,
+       the first operation on the entered QP, and the second for a head that needs the next slot,
+       takes its slot from there instead of a buffer read. A register is dropped when its beat is
+       taken or its slot freed. While no QP is ready and the drain's own QP is empty, a QP whose
+       head alone is filled counts as ready too, although the head's beat needs the next slot.
        The drain enters it and reads the head into the realigner at once, so the next slot's beats
-       pass on the bypass. Otherwise that read would wait for the end of the next read's burst,
-       which writes the buffer in every cycle. The realigner rotates the slot by the start offset in
-       two stages (by 8-byte steps, then by bytes) and joins it with the previous slot: output beat
-       *j* is bytes *s* to 63 of slot *j* followed by bytes 0 to *s* − 1 of slot *j* + 1.
-       ``pay_bytes`` is 64 except on the eop beat. A slot is released once no later beat needs its
-       bytes, so the eop beat can release two (``release_count``). A QP whose descriptor is
+       pass on the bypass. This still serves a head whose beat the registers no longer hold, for
+       example one written while its QP was being drained. The realigner rotates the slot by the
+       start offset in two stages (by 8-byte steps, then by bytes) and joins it with the previous
+       slot: output beat *j* is bytes *s* to 63 of slot *j* followed by bytes 0 to *s* − 1 of slot
+       *j* + 1. ``pay_bytes`` is 64 except on the eop beat. A slot is released once no later beat
+       needs its bytes, so the eop beat can release two (``release_count``). A QP whose descriptor is
        misaligned keeps the last slot of a read until the next read's first slot arrives.
      - head bitmap (256), ready-QP vector (128), window of three slots, drain read register, two
-       realignment registers
+       parked-beat registers (512 bits and a slot number each), two realignment registers
    * - payload output
      - Pushes beats into the top under the ``pay_ready`` window. Two beats wait in a queue behind
        the output register, and a third in the realigner's first stage, which holds its beat
@@ -282,7 +289,7 @@ Macro port budget
 Each macro allows one access a cycle. A slice's peak is a completion beat in every cycle, which the
 host may send to one slice for as long as the slice has slots reserved, at most 256 beats. The beat
 writes then take the reorder buffer and the tag table in every cycle. The drain runs only on the
-head-slot bypass, and binds wait in their four registers. No further bind can come, because the
+head-slot bypass and the parked-beat registers, and binds wait in their four registers. No further bind can come, because the
 issue path pushes no fifth read. Sustained, a slice takes one beat every two cycles and drains one
 every two cycles, half of line rate.
 
@@ -456,9 +463,20 @@ total                                    16      2 cycles to spare
 The two "up to" rows cannot both be at their maximum. Column *c* takes 1 cycle to its column stage
 for *c* ≤ 1 and 2 otherwise, and 3 − *c* cycles from there to the east port (with eight slices), so
 the worst column needs 4 of the 5 and the path is at most 15 cycles. With six slices it is at
-most 14. The bench's latency run answers a single read at line rate and checks the bound. It
-also enters a QP whose misaligned descriptor starts 480 bytes above a 512-byte boundary, so
-that its first read is a single window and its first beat is completed by the next read.
+most 14.
+
+When the head belongs to a QP that the drain has not entered, the drain takes its first
+operation four cycles after the head's write, for the QP's ready flag, the pick, the leave of the
+current QP and the row from the QP list memory. The head's beat waits in a parked-beat register
+meanwhile, so the host may send the rest of the QP's reads right behind it, up to the 256 beats
+that a slice can have reserved. For such a burst the bench measures 13 cycles on slices 0 to 3
+and 12 on slices 4 and 5, whatever the number of reads, and 14 on slices 0 to 3 with eight
+slices. Only the head fills a head slot. The beats behind it are read from the buffer once the
+burst has ended.
+
+The bench's latency run answers a single read at line rate and checks the bound. It also enters
+a QP whose misaligned descriptor starts 480 bytes above a 512-byte boundary, so that its first
+read is a single window and its first beat is completed by the next read.
 
 Throughput and read latency
 ---------------------------

@@ -5,9 +5,11 @@
 // straight from the write. The head slot, the slot after it and the one after that are held in
 // registers with their sidebands and filled flags, fetched a cycle ahead through one read port,
 // so the decision reads no array. A bitmap of the parked QPs' head and second slots with per-QP
-// filled counts gives the ready-QP vector, from which the next QP is picked round robin. While
-// no QP is ready and the current one is empty, a QP whose filled head waits for its next slot
-// counts as ready too, so we prime its head before the next slot's beats take the buffer.
+// filled counts gives the ready-QP vector, from which the next QP is picked round robin. The
+// last two beats written into those slots are also kept in registers, so that a QP entered
+// while a burst takes every buffer cycle can start without a read. While no QP is ready and the
+// current one is empty, a QP whose filled head waits for its next slot counts as ready too, so
+// we prime its head before the next slot's beats take the buffer.
 module trf_drain (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,6 +47,9 @@ module trf_drain (
   input  logic [7:0]  rob_write_slot,
   output logic        rob_read,
   output logic [7:0]  rob_read_slot,
+  output logic [1:0]  park_load,
+  output logic [1:0]  park_pick,
+  output logic        park_possible,
 
   output logic        op_valid,
   output logic        op_bypass,
@@ -98,6 +103,16 @@ module trf_drain (
   logic         next_error;
   logic         after_known;
   logic [7:0]   after_slot;
+
+  // beats written into parked heads, held in the realigner
+  logic [7:0]   park_slot [2];
+  logic [1:0]   park_valid;
+  logic         park_older;
+  logic         park_victim;
+  logic [1:0]   park_freed;
+  logic [1:0]   park_taken;
+  logic [7:0]   park_target;
+  logic         target_parked;
 
   logic [255:0] mark_map;
   logic [127:0] qp_count_low;
@@ -232,7 +247,10 @@ module trf_drain (
       if (!primed) begin
         if (!needs_next) begin
           if (room && can_step) begin
-            if (head_filled && !rob_write) begin
+            if (target_parked && bypass_free && room_bypass) begin
+              kind = OP_ALONE;
+              bypass = 1'b1;
+            end else if (head_filled && !rob_write) begin
               kind = OP_ALONE;
             end else if (write_head && bypass_free && room_bypass) begin
               kind = OP_ALONE;
@@ -240,7 +258,10 @@ module trf_drain (
             end
           end
         end else if (room) begin
-          if (head_filled && !rob_write) begin
+          if (target_parked && bypass_free && room_bypass) begin
+            kind = OP_PRIME;
+            bypass = 1'b1;
+          end else if (head_filled && !rob_write) begin
             kind = OP_PRIME;
           end else if (write_head && bypass_free && room_bypass) begin
             kind = OP_PRIME;
@@ -252,7 +273,10 @@ module trf_drain (
           kind = OP_FLUSH;
         end
       end else if (has_next && room && can_pair) begin
-        if (next_filled && !rob_write) begin
+        if (target_parked && bypass_free && room_bypass) begin
+          kind = OP_COMBINE;
+          bypass = 1'b1;
+        end else if (next_filled && !rob_write) begin
           kind = OP_COMBINE;
         end else if (write_next && bypass_free && room_bypass) begin
           kind = OP_COMBINE;
@@ -547,6 +571,48 @@ module trf_drain (
                 | (append_select & {256{append_mark}})
                 | leave_head_select
                 | (leave_next_select & {256{needs_next}});
+  end
+
+  // Parked beats
+  // A beat written into a marked slot is also loaded into one of two registers in the
+  // realigner, the free one or else the older. The drain's first operations on a QP that it
+  // enters then take the head, and the slot after it, from there instead of a buffer read, which
+  // a burst of beats would hold off until its end. A register is dropped when its beat has been
+  // taken or its slot freed.
+  assign park_victim = park_valid[0] ? (park_valid[1] ? park_older : 1'b1) : 1'b0;
+  assign park_load = (rob_write && fill_marked) ? 2'(1) << park_victim : 2'b00;
+
+  // The slot that the next operation takes: the head, or the next slot once the head is kept.
+  // A parked beat is taken only while no other QP is ready and the output queue is empty, so
+  // under load the drain keeps its order of buffer reads.
+  assign park_target = primed ? next_slot : row_head;
+  assign target_parked = |park_pick && !select_valid && output_count == 2'd0;
+  assign park_taken = park_pick & {2{bypass && target_parked}};
+  assign park_possible = |park_valid && !select_valid;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      park_freed[i] = (free_valid[0] && free_slot0 == park_slot[i])
+                      || (free_valid[1] && free_slot1 == park_slot[i]);
+      park_pick[i] = park_valid[i] && park_slot[i] == park_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+      park_older <= 1'b0;
+    end else begin
+      park_valid <= park_load | (park_valid & ~park_freed & ~park_taken);
+      if (park_load != 2'b00) begin
+        park_older <= !park_victim;
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (park_load[i]) begin
+        park_slot[i] <= fill_slot;
+      end
+    end
   end
 
   // ready QPs, picked round robin after the last one picked

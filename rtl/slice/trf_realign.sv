@@ -1,9 +1,10 @@
 // Byte realignment. Every slot is rotated down by the descriptor's start offset, first by
 // 8-byte steps and then by bytes, so byte s of the slot lands in lane 0. An output beat is the
 // rotated slot alone, or the kept slot's lanes below 64 - s joined with the next slot's lanes
-// from there up. Reorder-buffer data is taken in the cycle after its read; a bypassed beat is
-// taken in its write cycle, which the drain allows only when no read is in flight. While the
-// output queue is full the first stage holds its beat, and the drain sends nothing into it then.
+// from there up. Reorder-buffer data is taken in the cycle after its read. A bypassed beat is
+// taken in its write cycle, or from the register that kept it as a parked head, which the drain
+// allows only when no read is in flight. While the output queue is full the first stage holds
+// its beat, and the drain sends nothing into it then.
 module trf_realign (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,6 +26,9 @@ module trf_realign (
   input  logic [511:0] rob_inverted,
   input  logic [511:0] bypass_inverted,
   input  logic         bypass_possible,
+  input  logic [1:0]   park_load,
+  input  logic [1:0]   park_pick,
+  input  logic         park_possible,
 
   output logic         pending_valid,
   output logic         pending_emit,
@@ -61,6 +65,8 @@ module trf_realign (
   op_t          first;
   logic         first_in_valid;
   logic         first_valid;
+  logic [511:0] park_inverted [2];
+  logic [511:0] bypass_source;
   logic [511:0] source;
   logic [511:0] step_by_8;
   logic [511:0] step_by_16;
@@ -101,16 +107,46 @@ module trf_realign (
 
   assign pending_emit = pending_valid && pending.emit;
 
+  // Beats of parked heads, loaded from the write bus. The load enable comes from the drain's
+  // lookup of the written slot in its mark map, not from a flop.
+  for (genvar i = 0; i < 2; i++) begin : gen_park
+    logic         park_clk;
+    logic [511:0] park_word;
+
+    trf_clock_gate u_park_gate (
+      .clk       (clk),
+      .enable    (park_load[i]),
+      .test_mode (test_mode),
+      .gclk      (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      park_word <= bypass_inverted;
+    end
+
+    assign park_inverted[i] = park_word;
+  end
+
+  always_comb begin
+    if (park_pick[0]) begin
+      bypass_source = park_inverted[0];
+    end else if (park_pick[1]) begin
+      bypass_source = park_inverted[1];
+    end else begin
+      bypass_source = bypass_inverted;
+    end
+  end
+
   // first stage: rotate by whole 8-byte steps, one rotation per shift bit
   assign first_in_valid = pending_valid || (op_valid && op_bypass);
   assign first_op = pending_valid ? pending : op_in;
-  assign source = ~(pending_valid ? rob_inverted : bypass_inverted);
+  assign source = ~(pending_valid ? rob_inverted : bypass_source);
   assign step_by_8 = first_op.shift[3] ? {source[63:0], source[511:64]} : source;
   assign step_by_16 = first_op.shift[4] ? {step_by_8[127:0], step_by_8[511:128]} : step_by_8;
   assign step_rotated = first_op.shift[5] ? {step_by_16[255:0], step_by_16[511:256]} : step_by_16;
 
-  // The data register is clocked whenever a read returns or a beat is written, a superset of
-  // the cycles that fill it, so its gate enable comes from flops only.
+  // The data register is clocked whenever a read returns, a beat is written or a parked beat
+  // may be taken, a superset of the cycles that fill it, so its gate enable comes from flops only.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
@@ -123,7 +159,7 @@ module trf_realign (
   end
 
   assign first_next_emit = first_in_valid && first_op.emit;
-  assign first_enable = (pending_valid || bypass_possible) && !first_held;
+  assign first_enable = (pending_valid || bypass_possible || park_possible) && !first_held;
 
   trf_clock_gate u_first_gate (
     .clk       (clk),

@@ -113,6 +113,9 @@ module trf_return_path (
   logic         rob_read;
   logic [7:0]   rob_read_slot;
   logic [511:0] rob_read_inverted;
+  logic [1:0]   park_load;
+  logic [1:0]   park_pick;
+  logic         park_possible;
   logic         op_valid;
   logic         op_bypass;
   logic [5:0]   op_shift;
@@ -307,6 +310,9 @@ module trf_return_path (
     .rob_write_slot     (rob_write_slot),
     .rob_read           (rob_read),
     .rob_read_slot      (rob_read_slot),
+    .park_load          (park_load),
+    .park_pick          (park_pick),
+    .park_possible      (park_possible),
     .op_valid           (op_valid),
     .op_bypass          (op_bypass),
     .op_shift           (op_shift),
@@ -350,6 +356,9 @@ module trf_return_path (
     .rob_inverted    (rob_read_inverted),
     .bypass_inverted (rob_write_inverted),
     .bypass_possible (rob_write),
+    .park_load       (park_load),
+    .park_pick       (park_pick),
+    .park_possible   (park_possible),
     .pending_valid   (pending_valid),
     .pending_emit    (pending_emit),
     .first_next_emit (first_next_emit),
