@@ -81,7 +81,7 @@
       "+test=registers",
       "+test=limits",
       "+test=resets +fabric_ns=2.71 +verilator+rand+reset+2",
-  "+test=shares"
+      "+test=shares"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },
