@@ -219,8 +219,8 @@ Return path
        or into its second slot where the head needs it, are therefore also loaded into two
        registers beside the realigner. While no other QP is ready and the output queue is empty,
        the first operation on the entered QP, and the second for a head that needs the next slot,
-       takes its slot from there instead of a buffer read. A register is dropped when its beat is
-       taken or its slot freed. While no QP is ready and the drain's own QP is empty, a QP whose
+       takes its slot from there instead of a buffer read, with the timing of a read. A register
+       is dropped when its beat is taken or its slot freed. While no QP is ready and the drain's own QP is empty, a QP whose
        head alone is filled counts as ready too, although the head's beat needs the next slot.
        The drain enters it and reads the head into the realigner at once, so the next slot's beats
        pass on the bypass. This still serves a head whose beat the registers no longer hold, for
@@ -469,8 +469,8 @@ When the head belongs to a QP that the drain has not entered, the drain takes it
 operation four cycles after the head's write, for the QP's ready flag, the pick, the leave of the
 current QP and the row from the QP list memory. The head's beat waits in a parked-beat register
 meanwhile, so the host may send the rest of the QP's reads right behind it, up to the 256 beats
-that a slice can have reserved. For such a burst the bench measures 13 cycles on slices 0 to 3
-and 12 on slices 4 and 5, whatever the number of reads, and 14 on slices 0 to 3 with eight
+that a slice can have reserved. For such a burst the bench measures 14 cycles on slices 0 to 3
+and 13 on slices 4 and 5, whatever the number of reads, and 15 on slices 0 to 3 with eight
 slices. Only the head fills a head slot. The beats behind it are read from the buffer once the
 burst has ended.
 

@@ -48,8 +48,7 @@ module trf_drain (
   output logic        rob_read,
   output logic [7:0]  rob_read_slot,
   output logic [1:0]  park_load,
-  output logic [1:0]  park_pick,
-  output logic        park_possible,
+  output logic [1:0]  op_park,
 
   output logic        op_valid,
   output logic        op_bypass,
@@ -110,7 +109,7 @@ module trf_drain (
   logic         park_older;
   logic         park_victim;
   logic [1:0]   park_freed;
-  logic [1:0]   park_taken;
+  logic [1:0]   park_pick;
   logic [7:0]   park_target;
   logic         target_parked;
 
@@ -192,6 +191,7 @@ module trf_drain (
 
   op_kind_t     kind;
   logic         bypass;
+  logic         read_op;
   logic [1:0]   release_now;
 
   // one bit of a slot map, picked within groups of 16 slots and then over the groups
@@ -247,10 +247,7 @@ module trf_drain (
       if (!primed) begin
         if (!needs_next) begin
           if (room && can_step) begin
-            if (target_parked && bypass_free && room_bypass) begin
-              kind = OP_ALONE;
-              bypass = 1'b1;
-            end else if (head_filled && !rob_write) begin
+            if (target_parked || (head_filled && !rob_write)) begin
               kind = OP_ALONE;
             end else if (write_head && bypass_free && room_bypass) begin
               kind = OP_ALONE;
@@ -258,10 +255,7 @@ module trf_drain (
             end
           end
         end else if (room) begin
-          if (target_parked && bypass_free && room_bypass) begin
-            kind = OP_PRIME;
-            bypass = 1'b1;
-          end else if (head_filled && !rob_write) begin
+          if (target_parked || (head_filled && !rob_write)) begin
             kind = OP_PRIME;
           end else if (write_head && bypass_free && room_bypass) begin
             kind = OP_PRIME;
@@ -273,10 +267,7 @@ module trf_drain (
           kind = OP_FLUSH;
         end
       end else if (has_next && room && can_pair) begin
-        if (target_parked && bypass_free && room_bypass) begin
-          kind = OP_COMBINE;
-          bypass = 1'b1;
-        end else if (next_filled && !rob_write) begin
+        if (target_parked || (next_filled && !rob_write)) begin
           kind = OP_COMBINE;
         end else if (write_next && bypass_free && room_bypass) begin
           kind = OP_COMBINE;
@@ -295,7 +286,8 @@ module trf_drain (
     endcase
   end
 
-  assign rob_read = (kind == OP_ALONE || kind == OP_PRIME || kind == OP_COMBINE) && !bypass;
+  assign read_op = (kind == OP_ALONE || kind == OP_PRIME || kind == OP_COMBINE) && !bypass;
+  assign rob_read = read_op && !target_parked;
   assign rob_read_slot = kind == OP_COMBINE ? next_slot : row_head;
 
   assign row_release = release_now;
@@ -575,11 +567,25 @@ module trf_drain (
 
   // Parked beats
   // A beat written into a marked slot is also loaded into one of two registers in the
-  // realigner, the free one or else the older. The drain's first operations on a QP that it
-  // enters then take the head, and the slot after it, from there instead of a buffer read, which
-  // a burst of beats would hold off until its end. A register is dropped when its beat has been
-  // taken or its slot freed.
-  assign park_victim = park_valid[0] ? (park_valid[1] ? park_older : 1'b1) : 1'b0;
+  // realigner, the free one, else the one that the next operation does not need, else the
+  // older. The drain's first operations on a QP that it enters then take the head, and the slot
+  // after it, from there instead of a buffer read, which a burst of beats would hold off until
+  // its end. The realigner takes the register a cycle later, as it would a read. A register is
+  // dropped when its beat has been taken or its slot freed.
+  always_comb begin
+    if (!park_valid[0]) begin
+      park_victim = 1'b0;
+    end else if (!park_valid[1]) begin
+      park_victim = 1'b1;
+    end else if (park_pick[0]) begin
+      park_victim = 1'b1;
+    end else if (park_pick[1]) begin
+      park_victim = 1'b0;
+    end else begin
+      park_victim = park_older;
+    end
+  end
+
   assign park_load = (rob_write && fill_marked) ? 2'(1) << park_victim : 2'b00;
 
   // The slot that the next operation takes: the head, or the next slot once the head is kept.
@@ -587,8 +593,7 @@ module trf_drain (
   // under load the drain keeps its order of buffer reads.
   assign park_target = primed ? next_slot : row_head;
   assign target_parked = |park_pick && !select_valid && output_count == 2'd0;
-  assign park_taken = park_pick & {2{bypass && target_parked}};
-  assign park_possible = |park_valid && !select_valid;
+  assign op_park = park_pick & {2{read_op && target_parked}};
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -603,7 +608,7 @@ module trf_drain (
       park_valid <= '0;
       park_older <= 1'b0;
     end else begin
-      park_valid <= park_load | (park_valid & ~park_freed & ~park_taken);
+      park_valid <= park_load | (park_valid & ~park_freed & ~op_park);
       if (park_load != 2'b00) begin
         park_older <= !park_victim;
       end

@@ -1,10 +1,10 @@
 // Byte realignment. Every slot is rotated down by the descriptor's start offset, first by
 // 8-byte steps and then by bytes, so byte s of the slot lands in lane 0. An output beat is the
 // rotated slot alone, or the kept slot's lanes below 64 - s joined with the next slot's lanes
-// from there up. Reorder-buffer data is taken in the cycle after its read. A bypassed beat is
-// taken in its write cycle, or from the register that kept it as a parked head, which the drain
-// allows only when no read is in flight. While the output queue is full the first stage holds
-// its beat, and the drain sends nothing into it then.
+// from there up. Reorder-buffer data, or a parked head's beat from its register, is taken in the
+// cycle after its read; a bypassed beat is taken in its write cycle, which the drain allows
+// only when no read is in flight. While the output queue is full the first stage holds its
+// beat, and the drain sends nothing into it then.
 module trf_realign (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,8 +27,7 @@ module trf_realign (
   input  logic [511:0] bypass_inverted,
   input  logic         bypass_possible,
   input  logic [1:0]   park_load,
-  input  logic [1:0]   park_pick,
-  input  logic         park_possible,
+  input  logic [1:0]   op_park,
 
   output logic         pending_valid,
   output logic         pending_emit,
@@ -65,8 +64,10 @@ module trf_realign (
   op_t          first;
   logic         first_in_valid;
   logic         first_valid;
+  logic [1:0]   pending_park;
   logic [511:0] park_inverted [2];
-  logic [511:0] bypass_source;
+  logic         pending_read;
+  logic [511:0] early_source;
   logic [511:0] source;
   logic [511:0] step_by_8;
   logic [511:0] step_by_16;
@@ -103,6 +104,7 @@ module trf_realign (
       pending_valid <= op_valid && !op_bypass;
     end
     pending <= op_in;
+    pending_park <= op_park;
   end
 
   assign pending_emit = pending_valid && pending.emit;
@@ -127,26 +129,30 @@ module trf_realign (
     assign park_inverted[i] = park_word;
   end
 
+  // A parked beat joins the bypass side of the source select, so the buffer's late read data
+  // still passes a single multiplexer.
   always_comb begin
-    if (park_pick[0]) begin
-      bypass_source = park_inverted[0];
-    end else if (park_pick[1]) begin
-      bypass_source = park_inverted[1];
+    if (pending_park[0]) begin
+      early_source = park_inverted[0];
+    end else if (pending_park[1]) begin
+      early_source = park_inverted[1];
     end else begin
-      bypass_source = bypass_inverted;
+      early_source = bypass_inverted;
     end
   end
+
+  assign pending_read = pending_valid && pending_park == 2'b00;
 
   // first stage: rotate by whole 8-byte steps, one rotation per shift bit
   assign first_in_valid = pending_valid || (op_valid && op_bypass);
   assign first_op = pending_valid ? pending : op_in;
-  assign source = ~(pending_valid ? rob_inverted : bypass_source);
+  assign source = ~(pending_read ? rob_inverted : early_source);
   assign step_by_8 = first_op.shift[3] ? {source[63:0], source[511:64]} : source;
   assign step_by_16 = first_op.shift[4] ? {step_by_8[127:0], step_by_8[511:128]} : step_by_8;
   assign step_rotated = first_op.shift[5] ? {step_by_16[255:0], step_by_16[511:256]} : step_by_16;
 
-  // The data register is clocked whenever a read returns, a beat is written or a parked beat
-  // may be taken, a superset of the cycles that fill it, so its gate enable comes from flops only.
+  // The data register is clocked whenever a read returns or a beat is written, a superset of
+  // the cycles that fill it, so its gate enable comes from flops only.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
@@ -159,7 +165,7 @@ module trf_realign (
   end
 
   assign first_next_emit = first_in_valid && first_op.emit;
-  assign first_enable = (pending_valid || bypass_possible || park_possible) && !first_held;
+  assign first_enable = (pending_valid || bypass_possible) && !first_held;
 
   trf_clock_gate u_first_gate (
     .clk       (clk),

@@ -114,8 +114,7 @@ module trf_return_path (
   logic [7:0]   rob_read_slot;
   logic [511:0] rob_read_inverted;
   logic [1:0]   park_load;
-  logic [1:0]   park_pick;
-  logic         park_possible;
+  logic [1:0]   op_park;
   logic         op_valid;
   logic         op_bypass;
   logic [5:0]   op_shift;
@@ -311,8 +310,7 @@ module trf_return_path (
     .rob_read           (rob_read),
     .rob_read_slot      (rob_read_slot),
     .park_load          (park_load),
-    .park_pick          (park_pick),
-    .park_possible      (park_possible),
+    .op_park            (op_park),
     .op_valid           (op_valid),
     .op_bypass          (op_bypass),
     .op_shift           (op_shift),
@@ -357,8 +355,7 @@ module trf_return_path (
     .bypass_inverted (rob_write_inverted),
     .bypass_possible (rob_write),
     .park_load       (park_load),
-    .park_pick       (park_pick),
-    .park_possible   (park_possible),
+    .op_park         (op_park),
     .pending_valid   (pending_valid),
     .pending_emit    (pending_emit),
     .first_next_emit (first_next_emit),
