@@ -484,9 +484,11 @@ and 13 on slices 4 and 5, whatever the number of reads, and 15 on slices 0 to 3 
 slices. Only the head fills a head slot. The beats behind it are read from the buffer once the
 burst has ended.
 
-The bench's latency run answers a single read at line rate and checks the bound. It also enters
-a QP whose misaligned descriptor starts 480 bytes above a 512-byte boundary, so that its first
-read is a single window and its first beat is completed by the next read.
+The bench's latency run answers a single read at line rate and checks the bound on every slice.
+It also enters a QP whose misaligned descriptor starts 480 bytes above a 512-byte boundary, so
+that its first read is a single window and its first beat is completed by the next read, and it
+sends bursts of two and of eight reads on a QP that the drain has not entered, after the drain
+has served another QP of the slice.
 
 Throughput and read latency
 ---------------------------

@@ -98,6 +98,12 @@ top, density 0.45   clock tree   -9.9       -0.1       -83.5    --       --     
 top, inflation      placed       +4.4       0          +9.2     0.10     --     801.6 x 439.4 um, 71.0%
 top, main tree      clock tree   -115.0     -17.9      -58.4    --       --     801.6 x 439.4 um, 71.3%
 top, gate copies    clock tree   -134.9     -8.8       -16.7    --       --     801.6 x 439.4 um, 71.3%
+slice, drain v1     clock tree   -18.3      -0.4       +9.1     --       --     258.3 x 162.0 um
+slice, drain v1     global route -4.4       -0.0       +10.0    0        --     258.3 x 162.0 um
+slice, drain v1     routed       --         --         --       --       55,984 killed in its second pass (memory)
+slice, 0272a92      placed       +2.3       0          +9.0     0.10     --     256.7 x 162.0 um, 53.8%
+slice, 0272a92      clock tree   -29.0      -0.3       +3.9     --       --     256.7 x 162.0 um, 57.1%
+slice, 0272a92      global route +0.5       0.0        +1.5     0        --     256.7 x 162.0 um, 57.3%
 =================== ============ ========== ========== ======== ======== ====== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
@@ -194,7 +200,14 @@ The rows ``slice, fb57bc8`` are the frozen slice with the merged tree stage of `
 40``, routed in ten passes, and ``slice, 9eae53a`` is the flavour-swap ECO stage on that route, which
 the final database, views and sign-off run of the slice carry (``slice_gate_trees.rst``).
 
-Records: ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
+The rows ``slice, drain v1`` and ``slice, 0272a92`` are the slice with the repairs of head-slot
+latency, DRR shares and the eight-slice merge, at 8 threads (the route at 12): ``drain v1`` is the
+RTL of 0272a92 with the first version of the drain's repair (82eef17), whose detailed route reached 55,984 violations after its first pass
+and was killed by the kernel's out-of-memory killer at 42.9 GB in its second, beside the bench
+builds of the repair work; 0272a92 is the merged RTL, not yet routed in detail
+(``rtl_repairs.rst``).
+
+Records: ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
 found there), ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,

@@ -1,0 +1,154 @@
+Repairs of head-slot latency, DRR shares and the eight-slice payload merge
+==========================================================================
+
+Three faults of the RTL, each shown by a bench case that fails before its repair and passes
+after it. The repairs were merged at 0272a92. Figures below are from the bench (Verilator, seed 1)
+unless a row says otherwise.
+
+Head slot of a QP that the drain has not entered
+------------------------------------------------
+
+The drain enters a parked QP only after its head slot has been written (ready flag, pick, leave
+of the current QP, row from the QP list memory: four cycles), the same-cycle bypass takes only a
+beat written in that cycle, and the head is read only in a cycle without a beat write. When the
+host answers several reads of that QP at line rate, the later beats write the reorder buffer in
+every cycle, so the head's read came after the last beat of the burst. The misaligned head that
+needs the next slot waited the same way.
+
+Repair (3edac73, first version 82eef17): every beat written into a marked slot (a parked QP's head,
+or its second slot where the head needs it) is also loaded into one of two 512-bit registers in the
+realigner. The drain's first operation on a slot held there is issued like a read but without a
+buffer read, and the register reaches the rotator through the bypass side of the existing source
+select one cycle later, so every select is a flop. The first version took the register on the
+bypass path in front of the rotator; ABC remapped the rotate-and-join datapath around it and the
+slice synthesized to 72,027 logic cells, against 69,006 for the second (65,844 before).
+
+New case in the latency run (5a544b7): on every slice the drain first serves another QP of the
+slice, then a QP that it has not entered posts two and then eight 512-byte reads, all granted
+before the host answers every beat on consecutive cycles. First payload beat after the head
+beat, in cycles (limit 18):
+
+=============================== ======= ======= ===================================
+case                            before  after   note
+=============================== ======= ======= ===================================
+two reads, slices 0 to 3        25      14      slices 4 and 5 one cycle less
+eight reads, slices 0 to 3      73      14
+eight slices, two / eight reads 26 / 74 15      slices 0 to 3, scratch stimulus
+worst case of the latency run   73      16      ``FIGURE latency_cycles``; 17 with eight slices
+=============================== ======= ======= ===================================
+
+A scratch stimulus (not committed) gave 14 cycles for 1, 2, 3, 8 and 32 reads and for start
+offsets 0, 32 and 480. Only the head beat is timed; the later beats of a burst are read from the
+buffer once the burst has ended.
+
+DRR shares under slot pacing
+----------------------------
+
+A read that reservation refused ended the QP's turn with its deficit kept, and the next turn
+added the quantum only while the deficit was below one quantum or 512 bytes. Under load the pool
+frees about one read at a time, so nearly every turn ended after one read and the bytes followed
+the number of turns, not QUANTUM.
+
+Repair (d38d62f): the scheduler works in rounds. A QP leaves the round when its deficit falls short
+of its next read or its work ends, and the quantum is added at its next turn after that. A QP at
+its tag quota or refused by reservation keeps its deficit and its place in the round. A new round
+starts when no QP with work below its quota is left in it. Rounds alone let a QP that waits for
+pool slots hold up a QP that could reserve from its own ``SLOT_MIN``, and the limits run failed on
+"payload of the QP on its minimum"; so while fewer than 8 pool slots are free, a QP out of the
+round with free slots of its own minimum may take a turn in which only reads that need no pool
+slot are granted.
+
+New run ``+test=shares`` (a2dc599): slice 1, ``TAG_QUOTA`` 255, six 4 KB descriptors kept queued on
+each QP, MRRS 512, the host answering every read 60 cycles after its transfer, oldest first; bytes
+of the 720 reads after the first 60. Each QP must lie within one quantum and two reads of its
+quantum's share:
+
+======================= ======================= =========================
+QUANTUM                 before                  after
+======================= ======================= =========================
+512, 1024, 1536         1 : 1.62 : 2.06         1 : 2.00 : 3.00
+100, 300, 1000, 2000    1 : 2.73 : 7.76 : 10.33 1 : 2.91 : 9.59 : 19.23
+512, 4096               1 : 2.29                1 : 8.00
+======================= ======================= =========================
+
+The run prints ``drr_share_error_percent`` (3.9 after the repair, 173.8 before). A scratch case
+with 512 and 65535 gave 1 : 119 over the same 720 reads (6 and 714) and 1 : 128.0 over 7,740.
+
+Eight slices: the window of the buffer-write cycle
+--------------------------------------------------
+
+The merge passes a slice over for the slot whose window is decided in the cycle in which the
+slice's completion beat writes its reorder buffer, since the drain reads nothing then. Slices 6
+and 7 (the third stage, eight slices only) got no such pass, so their window in that cycle came
+back empty.
+
+Repair (0eb1e33): the offer vector is also registered as it would be with slice 6 passed over and
+with slice 7 passed over, and the slice's ``cpl_valid`` (the tag lookup registered in the
+completion steering) picks one of the three in the first stage's cycle. The lookup result itself
+is the top's worst path, so it feeds no offer logic. The six-slice netlist is logically the same
+(47,616 cells before and after, every module the same count).
+
+New target ``make bench-eight`` (f79b67c, in ``make test``): the bench on a copy of the package
+with ``NUM_SLICES`` = 8, two QPs a slice at the reset ``TAG_QUOTA``, 4 KB descriptors with reads
+still to request, the host answering 150 cycles after each transfer with no jitter or split,
+16,000 cycles measured. Each pair must reach 389,284 Mb/s, the six-slice two-slice figure:
+
+=========== =================================================== ===========
+slices      before                                              after
+=========== =================================================== ===========
+6 and 7     293,325 Mb/s (completion port busy in 71.7%)        409,600
+0 and 6     348,467                                             397,184
+2 and 5     405,146                                             397,286
+=========== =================================================== ===========
+
+The pairs 0 and 6 and 2 and 5 are from the merged tree with the first drain version (82eef17).
+The timing of the new select was estimated only on an unplaced eight-slice synthesis (+400 ps at
+SS with ideal clocks and no wires); no eight-slice layout exists.
+
+Bench figures of the merged RTL
+-------------------------------
+
+The sign-off bench of the CI replica of 0272a92: ``payload_mbps`` 406,487 (406,487 before),
+``two_slice_payload_mbps`` 390,431 (389,284), ``partial_payload_mbps`` 102,400,
+``latency_cycles`` 16 (17). The bench's eleven runs took about 69 s together with the CI flow
+beside them, of which the shares run took 18.8 s.
+
+Slice of the merged RTL
+-----------------------
+
+``slice, 0272a92`` in ``runs.rst``: synthesized to 71,191 logic cells with all three repairs (sign-off ``size``;
+84,537 in all, 22,714 registers), against 65,844 before and 69,006 for the drain's repair alone.
+The outline follows the cell area, 256.716 x 162.000 um against 251.262 x 157.680.
+
+============= ========== ========== ======== ======== =============
+stage         WNS (ps)   TNS (ns)   hold     overflow utilization
+============= ========== ========== ======== ======== =============
+placed        +2.3       0          +9.0     0.10     53.8%
+clock tree    -29.0      -0.3       +3.9     --       57.1%
+global route  +0.5       0.0        +1.5     0        57.3%
+============= ========== ========== ======== ======== =============
+
+The worst path at global route runs from the QP list memory to the drain's ``next_error``, as
+before the repairs. The global route's report counts 80 clock pins over the flow's clock slew target of
+60 ps at SS (94.3 ps at worst). The detailed route, the ECO stages, the top and the sign-off runs have
+not been run on this RTL. A detailed route of the slice with the first drain version (row
+``slice, drain v1``: tree -18.3 ps, global route -4.4 ps and hold +10.0 ps with no overflow) had
+55,984 violations after its first pass and was killed by the out-of-memory killer at 42.9 GB in
+its second, beside the bench builds of the repair work. The slice's route needs the machine's
+memory to itself.
+
+What was not checked
+--------------------
+
+* The new logic's timing is known only from the slice's global route above; the eight-slice
+  select has no layout.
+* Only the head beat of a burst is timed. The beats behind it do not fill a head slot and are read
+  from the buffer once the burst has ended, so they reach the payload port up to 24 cycles after
+  their write with two reads and 264 with 32 (scratch stimulus).
+* A misaligned QP whose kept head was written before the QP was parked is not in a register; if
+  its head is not primed when its next read's burst comes in (two such QPs waiting at once), it
+  still waits for the end of the burst.
+* With eight slices the limits run's payload-fairness window misses its bound at some seeds (6 of
+  seeds 1 to 15 before the merge repair, 4 after), and ``make bench-eight`` does not run it.
+* The bench figures move with small changes of timing: the first drain version gave 406,159 and
+  387,973 Mb/s, although its two-slice window held no parked-beat take.

@@ -27,6 +27,26 @@ an empty landing is held by the merge's clock gate instead of a load enable on 5
 (27d4bd9, top slack), and the slice assertions wait for a reset of four cycles, as the top's
 did (5e61f0c and d57a9d7, gate-level bench; simulation only, the slice netlist is unchanged).
 
+Three repairs followed, merged at 0272a92, each with a bench case that fails without it
+([runs/rtl_repairs.rst](runs/rtl_repairs.rst)):
+
+* The drain keeps every beat written into the head slot of a QP that it has not entered (and the
+  slot after it, where the head needs it) in one of two 512-bit registers, so a QP entered during
+  a line-rate burst starts without waiting for a cycle free of buffer writes. Its first payload
+  beat now leaves 14 cycles after the head beat for any length of burst, against 17 plus 8 for
+  every further read.
+* The DRR scheduler works in rounds, so the shares follow `QUANTUM` also while the reorder slots
+  set the pace (1 : 2.00 : 3.00 for quanta of 512, 1,024 and 1,536, against 1 : 1.62 : 2.06), and
+  a QP with free slots of its own `SLOT_MIN` may still issue while the pool is short.
+* With eight slices the payload merge passes slices 6 and 7 over in their buffer-write cycle, as
+  it does the others (409,600 Mb/s on that pair, against 293,325). The six-slice netlist is
+  logically unchanged.
+
+The slice grows to 71,191 logic cells. Every layout figure and sign-off run below is of the RTL
+before these repairs. The slice of 0272a92 has been placed and routed globally (run
+`slice, 0272a92`, outline 256.716 x 162.000 um: placed +2.3 ps, tree -29.0 ps, global route +0.5 ps and hold +1.5 ps at FF with no overflow, 57.3%); its detailed route, the top and the sign-off runs of this RTL
+have not been run yet.
+
 The frozen slice has been routed again with word gates that drive their flops (run
 `slice, fb57bc8`, [runs/slice_gate_trees.rst](runs/slice_gate_trees.rst)): ten detailed-route
 passes leave 138 violations, against 3,601 after six in `slice, e7177b4`, and the ECO stage's
@@ -60,21 +80,23 @@ top is `top, fc90f85`, placed and routed around the views of `slice, 9eae53a`, t
 route and the swaps after it; figures of earlier tops name `top, 9bbed8a` (the same RTL before
 the hand-placed mouth pins and the ECO stages with new cells), `top, f9e8302` (the flow before the
 trunks), `top, acf5398` (the frozen RTL around `slice, e7177b4`) or `top, 69920cd`.
-Bench figures are from the sign-off runs of fea0497, merged as 80b7ea6, and agree with the CI
-runs of bbac70f and e25da05 and with the whole sign-off runs of `top, f9e8302` and `top, fc90f85`. Timing is at SS in
+Bench figures are from the CI replica of 0272a92 where a row names that commit, and otherwise
+from the sign-off runs of fea0497, merged as 80b7ea6, which agree with the CI runs of bbac70f and
+e25da05 and with the whole sign-off runs of `top, f9e8302` and `top, fc90f85`. The layout rows are
+of the RTL before 0272a92, but for the slice rows that name `slice, 0272a92`. Timing is at SS in
 functional mode with 5% OCV and 40 ps of setup uncertainty, hold at FF; nothing below is signed
 off.
 
 | target (block specification) | limit | measured | state |
 |---|---|---|---|
-| payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (fea0497) | missed, 0.8% short |
-| line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 389,284 (fea0497), the lowest of the 15 pairs of slices at 200 ns; at 68573a7 the pairs give 389,284 to 393,380 at 200 ns, 384,369 to 390,922 at 300 ns and 378,798 to 381,911 at 400 ns | missed on every pair, 4.0 to 5.0% short at 200 ns |
-| head-slot completion to payload port | 18 cycles | 17 (`bench_latency_cycles`); 12 in the misaligned-entry case and 14 with a parked QP (fea0497); 25 for a QP not yet entered whose two reads return back to back (a bench case outside the frozen RTL's bench, see Open) | missed in one case |
+| payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (0272a92, as at fea0497) | missed, 0.8% short |
+| line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 390,431 (0272a92; 389,284 at fea0497); at 0272a92 the 15 pairs of slices give 388,956 to 392,724 at 200 ns, 384,369 to 389,612 at 300 ns and 373,719 to 382,239 at 400 ns | missed on every pair, 4.1 to 5.0% short at 200 ns |
+| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, 0272a92): single reads at line rate 16, bursts of two and of eight reads on a QP that the drain has not entered 14 (25 and 73 before the repair), kept slot and parked QP 14, misaligned entry 11; 17 in the eight-slice build's latency run | met |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s | measured |
-| bench run time | 40 s | 33.1 s (top), 36.3 s (slice) on a quiet machine (fea0497); 40 to 48 s in the CI replicas of 7fcb7bc and 400c37b, and 40.7 s (top) and 41.3 s (slice) in that of afc0617 (merged top RTL of 624a2fe), where the flow runs beside it | met only when the machine is quiet |
+| bench run time | 40 s | about 69 s for the eleven runs in the CI replica of 0272a92, with the slice flow beside them (the shares run 18.8 s of it); 33.1 s (top) and 36.3 s (slice) for the ten runs of fea0497 on a quiet machine | missed |
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
 | top placed WNS, SS func (trial target) | -62 ps | +11.4 ps, TNS 0 (`top, DMA repeated`) | met at placement |
-| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 65,844 (80b7ea6, synthesis of 798ac55) | met |
+| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 71,191 (0272a92; 84,537 in all, 22,714 registers); 65,844 at 80b7ea6 | met |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
 | slice utilization | 54% | 54.9% placed, 58.6% routed (`slice, 9eae53a`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
@@ -86,8 +108,8 @@ off.
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (routed `top, fc90f85`); VDD 1.08%, VSS 1.21% at 297.1 mW in `top, 9bbed8a`; the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.56% at 39.7 mW (routed `slice, 9eae53a`) | met |
 | four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, fc90f85` and `slice, 9eae53a` | met |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 16 of 20, slice 26 of 30 and 20 of 20 (fea0497) | met |
-| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.90% / 99.65%, slice 99.87% / 99.85% (fea0497) | met |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (CI replica of 0272a92); top 29 of 30 and 16 of 20 at fea0497 | met |
+| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +10.1 ps (`slice, fb57bc8`) | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -69.3 ps, TNS -3.1 ns / +1.3 ps after the route (`slice, fb57bc8`); +12.7 ps / +1.3 ps after the ECO stage's flavour swaps (`slice, 9eae53a`); in sign-off setup is met at every corner and mode and hold misses by 1.8 ps at FF (3 input endpoints) | setup met, hold missed |
@@ -169,8 +191,8 @@ were run again):
 
 ## Open
 
-* The two throughput goals are missed at the frozen RTL (406,487 and 389,284 Mb/s against
-  409,600). The completion port carries a beat in every cycle of the measured window, so every
+* The two throughput goals are missed (406,487 and 390,431 Mb/s at 0272a92, 406,487 and 389,284
+  at the frozen RTL, against 409,600). The completion port carries a beat in every cycle of the measured window, so every
   idle payload cycle is lost for good. Branch `rtl-s6` (not merged) has three changes: the drain
   reads the next QP's row and head slot ahead, each slice announces every beat it has queued on a
   new output `pay_announce` so that the payload merge opens windows only for announced beats, and
@@ -183,13 +205,29 @@ were run again):
   433 ps on global-route parasitics and the second repair round's reroute stopped with
   congestion, so the read ahead needs its own pipeline stage by the slot array before the branch
   can be routed. These were the third and fourth attempts at the goals after the frozen RTL's
-  merge and drain changes, so both goals stay open in signoff/pending with the frozen RTL's
-  figures.
-* Latency: a bench case written from the specification, for a QP that the drain has not entered
-  and whose two reads return back to back (16 beats in 16 cycles), measures 25 cycles on the
-  frozen RTL (24 in the east slices) against 18. Branch `rtl-s6` keeps the last two beats written
-  into a parked QP's head slots in two 512-bit registers and measures 16 cycles; the frozen bench
-  does not contain the case.
+  merge and drain changes, so both goals stay open in signoff/pending with the figures of
+  0272a92.
+* Mutants that survive the bench in the CI replica of 0272a92, with both scores above their
+  limits: in the top's draw, three in the QP list's row flags (`trf_qp_list.sv` lines 187, 344 and
+  346), the register unit's `MIN_REFUSED` select (`trf_regs.sv` 175) and the scheduler's settle
+  count after a leave (`trf_drr_scheduler.sv` 382); in the slice's draw, bit 5 of the descriptor
+  buffer's head position (`trf_desc_buffer.sv` 317), the issue front's quota state
+  (`trf_issue_control.sv` 217), the scheduler's update of its held row by a `cfg_` write
+  (`trf_drr_scheduler.sv` 419) and a clock gate's test enable. Each still wants a bench case that
+  kills it. A mutant of `trf_regs.sv` 127 hung the idle run.
+* The head-slot repair serves the head beat only. The beats behind it in a burst are read from the
+  buffer once the burst has ended, and a misaligned QP whose kept head was written before the QP
+  was parked still waits for the end of a burst when its head is not primed (two such QPs waiting
+  at once). The bench times only the head beat
+  ([runs/rtl_repairs.rst](runs/rtl_repairs.rst), What was not checked).
+* With eight slices the limits run's payload-fairness window misses its bound at some seeds (6 of
+  seeds 1 to 15 before the merge repair, 4 after, seed 1 among them). `make bench-eight` runs only
+  the pairs and the latency run, so this is not in CI.
+* The repairs of 0272a92 are laid out only as far as the slice's global route. The slice's
+  detailed route needs about 40 GB: a first try, on the first version of the drain's repair
+  (82eef17), was killed by the kernel's out-of-memory killer at 42.9 GB in its second pass, beside
+  the bench builds of the repair work. The top has to be built again around the new slice's views
+  (its outline grows from 251.262 x 157.680 to 256.716 x 162.000 um).
 * The routed top (`top, fc90f85`) leaves 359 router markers and 39 shorts, all in the tag pool
   south of the spine's middle, where its cells carry 16.6 to 17.6 signal pins per um2 at only 41
   to 81% cell area, because the global placer packs a cluster to its target density and no
@@ -226,7 +264,7 @@ were run again):
   `scan_out` and the checks on `scan_en`; with it the top's `crossings` and `constrained` pass.
 * The slice abstract blocks M1 to M6 over the slice, and the global router then gives M7 no
   capacity there either, so the top's signals go round the slices, not over them on M7.
-* The slice needs about 78,000 cells and 21,400 flops against the plan's 26,000 and 15,800, so
+* The slice needs about 84,500 cells and 22,700 flops against the plan's 26,000 and 15,800, so
   the fetcher places about 566,000 instances, not 225,000, and `NUM_SLICES` is 6.
 * The power script's gate-level build takes about 32 minutes and 7.5 GB; the RTL half of the
   four-state run does not run, because Icarus cannot parse three slice units.
@@ -255,7 +293,8 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, and the floorplan and scan check with its damaged case; about 37 minutes on 15 cores |
+| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan and scan check with its damaged case, and `make bench-eight`; about 33 minutes on 15 cores (CI replica of 0272a92) |
+| `make bench-eight` | the bench built with `NUM_SLICES` = 8 (a copy of the package in the build folder): three pairs of slices with a slice of the east column at the two-slice figure of six slices, 389,284 Mb/s, and the latency run on all eight slices; about 7 minutes at 3 threads, 2.2 GB |
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
