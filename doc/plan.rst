@@ -228,8 +228,9 @@ Return path
        registers beside the realigner. While no other QP is ready and the output queue is empty,
        the first operation on the entered QP, and the second for a head that needs the next slot,
        takes its slot from there instead of a buffer read, with the timing of a read. A register
-       is dropped when its beat is taken or its slot freed. While no QP is ready and the drain's own QP is empty, a QP whose
-       head alone is filled counts as ready too, although the head's beat needs the next slot.
+       is dropped when its beat is taken or its slot freed. While no QP is ready and the drain's
+       own QP is empty, a QP whose head alone is filled counts as ready too, although the head's
+       beat needs the next slot.
        The drain enters it and reads the head into the realigner at once, so the next slot's beats
        pass on the bypass. This still serves a head whose beat the registers no longer hold, for
        example one written while its QP was being drained. The realigner rotates the slot by the
