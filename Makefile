@@ -220,7 +220,7 @@ $(eval $(call stamp_rule,top_synth,$(TOP_RTL) $(SLICE_RTL) flow/synth.tcl flow/a
 $(eval $(call stamp_rule,top_floorplan,flow/floorplan_top.tcl flow/scan_swap.tcl flow/setup.tcl \
   flow/sdc/trf_top.func.sdc flow/config.mk,TOP_M6_STRAPS))
 $(eval $(call stamp_rule,top_pdn,flow/pdn_top.tcl,TOP_M6_STRAPS))
-$(eval $(call stamp_rule,top_global_place,flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp_rule,top_global_place,flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/place_spread.tcl,TOP_PLACE_SPREAD))
 $(eval $(call stamp_rule,top_place,flow/place_top.tcl flow/block_edges.tcl flow/place.tcl))
 
 $(TOP)/1_synth.v: $(call stamp,top_synth)
@@ -237,8 +237,11 @@ $(TOP)/2_floorplan.odb: $(call stamp,top_netlist) $(SLICE_IMPL)/trf_slice.lef $(
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,top_pdn)
 	$(call run,$(OPENROAD) flow/pdn_top.tcl,$(TOP)/3_pdn.log)
 
+$(TOP)/%: export PLACE_SPREAD := $(TOP_PLACE_SPREAD)
 $(TOP)/4_global_place.odb: $(TOP)/3_pdn.odb $(call stamp,top_global_place)
 	$(call run,$(OPENROAD) flow/global_place.tcl,$(TOP)/4_global_place.log)
+	$(call run,$(OPENROAD) flow/place_spread.tcl,$(TOP)/4_spread.log) || { rm -f $@; exit 1; }
+	mv $(TOP)/4_spread.odb $@
 
 $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(call stamp,top_place)
 	$(call run,$(OPENROAD) flow/place_top.tcl,$(TOP)/5_place.log)

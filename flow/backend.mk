@@ -1,4 +1,10 @@
-# Enceladus-TRF flow settings after placement, included by the top-level Makefile
+# Enceladus-TRF flow settings after placement, and the top's placement, included
+# by the top-level Makefile
+
+# top placement
+# The tag pool's cells are spread after global placement, in x about their
+# centre and in y from their south rows (instance prefix, scale in x and in y).
+TOP_PLACE_SPREAD := u_tag_pool/ 1.2 1.5
 
 # top power grid
 # The top's M6 power straps (um): width, spacing between the VSS and VDD strap of
