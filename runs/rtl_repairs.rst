@@ -129,19 +129,55 @@ global route  +0.5       0.0        +1.5     0        57.3%
 ============= ========== ========== ======== ======== =============
 
 The worst path at global route runs from the QP list memory to the drain's ``next_error``, as
-before the repairs. The global route's report counts 80 clock pins over the flow's clock slew target of
-60 ps at SS (94.3 ps at worst). The detailed route, the ECO stages, the top and the sign-off runs have
-not been run on this RTL. A detailed route of the slice with the first drain version (row
-``slice, drain v1``: tree -18.3 ps, global route -4.4 ps and hold +10.0 ps with no overflow) had
-55,984 violations after its first pass and was killed by the out-of-memory killer at 42.9 GB in
-its second, beside the bench builds of the repair work. The slice's route needs the machine's
-memory to itself.
+before the repairs. The global route's report counts 80 clock pins over the flow's clock slew
+target of 60 ps at SS (94.3 ps at worst).
+
+The detailed route ran at 12 threads with nothing else large beside it (126 minutes, peak
+42.1 GB; a first try on the first drain version was killed by the out-of-memory killer at 42.9 GB
+beside the bench builds of the repair work). Its ten passes left 59,871, 19,389, 20,599, 5,705,
+3,292, 2,480, 2,005, 1,864, 1,643 and 1,415 violations, and its final check 1,429, against 138
+for the frozen slice (``slice, fb57bc8``). They lie in two clusters of about 700 each: the slot
+reservation's cells at the slice's south-west corner (x 10 to 40, y 0 to 15 um) and the slot
+allocation's at its centre (x 140 to 180, y 80 to 140 um), the two units where the frozen route
+left its 30 shorts. The shorts and spacings there are between the units' own nets, their clock
+leaves and the rails, so the units' placement density is the first thing to read; it has not
+been measured on this route.
+
+Extracted, the route reads -97.0 ps at SS and +3.6 ps hold at FF, and the ECO stage's 1,001
+flavour swaps take it to -25.6 ps (TNS -0.1 ns) and -0.7 ps. The eleven failing endpoints all
+run from ``u_cpl_write/stage_slot`` to the enables of the clock gate copies of the realigner's
+parked-beat registers (``gen_park[1].u_park_gate``), which the head-slot repair added. The ECO
+stages with new cells, whose route of the whole slice from its guides needs as much memory as
+this route, have not been run on it, so this is the slice's final database.
+
+The whole sign-off run of this slice (``signoff run signoff/trf_slice.toml -j 4 --record``, at
+a248831, beside the top's flow, 2 hours) says **SIGNOFF FAIL**: 21 checks pass, ``rtl`` failed
+on 2,623 registers left unmatched or undecided under the load (``--only rtl`` passes 6 of 6 in
+226 s right after), and five are open under their rows in ``signoff/pending``:
+
+============ ==============================================================================
+check        result
+============ ==============================================================================
+slack        setup -25.6 ps at SS func on 11 of 50,176 endpoints (the parked-beat gate
+             enables); hold -0.7 ps at FF on one endpoint (``drain_head[7]`` into
+             ``free_slot0[7]``)
+electrical   1,207 pins over the 320 ps slew limit at SS, 193 at TT, 372 at FF
+routing      1,392 markers of the router's checker, in the two clusters
+drc          60 markers in the 89 of 442 windows drawn (6 M4.S.1, 26 M4.S.2, 20 M5.S.2, 8 V4)
+lvs          115 shorts, in the two clusters
+============ ==============================================================================
+
+Bench, coverage, mutants, gatesim (22 of 22), power, IR, equivalence, crossings and the timing
+checks' constraints pass. The top has been built around this slice's views up to its global
+route (rows ``top, a248831`` in ``runs.rst``); its detailed route was cut off in a later pass
+(10,033 violations at 30% of it) when the machine that ran it was shut down, and the databases of
+both levels were lost with that machine.
 
 What was not checked
 --------------------
 
-* The new logic's timing is known only from the slice's global route above; the eight-slice
-  select has no layout.
+* The eight-slice select has no layout; its timing is estimated only from an unplaced
+  synthesis.
 * Only the head beat of a burst is timed. The beats behind it do not fill a head slot and are read
   from the buffer once the burst has ended, so they reach the payload port up to 24 cycles after
   their write with two reads and 264 with 32 (scratch stimulus).

@@ -104,6 +104,11 @@ slice, drain v1     routed       --         --         --       --       55,984 
 slice, 0272a92      placed       +2.3       0          +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, 0272a92      clock tree   -29.0      -0.3       +3.9     --       --     256.7 x 162.0 um, 57.1%
 slice, 0272a92      global route +0.5       0.0        +1.5     0        --     256.7 x 162.0 um, 57.3%
+slice, 0272a92      routed       -97.0      --         +3.6     --       1,429  256.7 x 162.0 um, 57.3%
+slice, 0272a92      ECO          -25.6      -0.1       -0.7     --       1,429  256.7 x 162.0 um, 57.3%
+top, a248831        placed       +6.6       0          +10.9    0.10     --     818.0 x 448.0 um, 71.5%
+top, a248831        clock tree   -41.4      -1.1       -67.6    --       --     818.0 x 448.0 um, 72.0%
+top, a248831        global route -18.2      -0.0       -16.2    0        --     818.0 x 448.0 um, 72.0%
 =================== ============ ========== ========== ======== ======== ====== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
@@ -204,8 +209,15 @@ The rows ``slice, drain v1`` and ``slice, 0272a92`` are the slice with the repai
 latency, DRR shares and the eight-slice merge, at 8 threads (the route at 12): ``drain v1`` is the
 RTL of 0272a92 with the first version of the drain's repair (82eef17), whose detailed route reached 55,984 violations after its first pass
 and was killed by the kernel's out-of-memory killer at 42.9 GB in its second, beside the bench
-builds of the repair work; 0272a92 is the merged RTL, not yet routed in detail
+builds of the repair work; 0272a92 is the merged RTL. Its detailed route ran in ten passes at
+12 threads with the machine to itself (126 minutes, peak 42.1 GB), and its routed and ECO rows
+are extracted; the ECO row is the flavour-swap stage, the slice's final database
 (``rtl_repairs.rst``).
+
+The rows ``top, a248831`` are the top of 0272a92 around the views of ``slice, 0272a92`` (die
+818.0 x 448.0 um), with the tag pool's spread after global placement (``top_tag_pool.rst``), at
+14 threads; global route took 87.2 minutes. Its detailed route (first pass 29,994 violations) was
+cut off in a later pass when the machine that ran it was shut down.
 
 Records: ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

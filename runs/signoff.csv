@@ -1,24 +1,25 @@
 name,figure,value
-trf_slice,bench_latency_cycles,17
+trf_slice,bench_drr_share_error_percent,3.9
+trf_slice,bench_latency_cycles,16
 trf_slice,bench_partial_payload_mbps,102400
 trf_slice,bench_payload_mbps,406487
 trf_slice,bench_payload_mbps_end_ns,7003
 trf_slice,bench_payload_mbps_start_ns,3878
-trf_slice,bench_two_slice_payload_mbps,389284
-trf_slice,bench_two_slice_payload_mbps_end_ns,7008
-trf_slice,bench_two_slice_payload_mbps_start_ns,3883
-trf_slice,cell_area_um2,16306.5
-trf_slice,core_area_um2,39483.3
-trf_slice,die_area_um2,39619
+trf_slice,bench_two_slice_payload_mbps,390431
+trf_slice,bench_two_slice_payload_mbps_end_ns,7006
+trf_slice,bench_two_slice_payload_mbps_start_ns,3881
+trf_slice,cell_area_um2,16918.4
+trf_slice,core_area_um2,41449.4
+trf_slice,die_area_um2,41588
 trf_slice,excepted_endpoints,0
 trf_slice,exceptions,4
-trf_slice,hold_slack_ns,-0.001831
+trf_slice,hold_slack_ns,-0.000716
 trf_slice,period_ns,1.25
-trf_slice,power_mw,39.7061
-trf_slice,setup_slack_ns,0.01268
-trf_slice,synth_cells,78113
-trf_slice,timed_endpoints,96352
-trf_slice,wire_length_um,1.26108e+06
+trf_slice,power_mw,41.378
+trf_slice,setup_slack_ns,-0.025622
+trf_slice,synth_cells,84537
+trf_slice,timed_endpoints,101684
+trf_slice,wire_length_um,1.34553e+06
 trf_top,bench_latency_cycles,17
 trf_top,bench_partial_payload_mbps,102400
 trf_top,bench_payload_mbps,406487

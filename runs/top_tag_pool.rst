@@ -81,3 +81,38 @@ the markers, and none of these changes is in the flow.
 
 Commands: ``CELL_LEFS=... python3 scripts/pin_density.py DEF --window 240 400 170 250 --prefix
 u_tag_pool/``.
+
+Spread after global placement
+-----------------------------
+
+Since a248831 the top's global placement stage ends with ``flow/place_spread.tcl``, which scales
+the pool's placed cells by 1.2 in x about their centre and by 1.5 in y from their south rows, into
+the free north half of the spine; the placement stage's legalizer then takes the overlaps out.
+The trials ran on the top's floorplan around views written from the slice's global route of
+0272a92 (outline 256.716 x 162.000 um, die 818.028 x 448.000 um), in a scratch build at 3 threads,
+each from the same global placement; placed WNS at SS with ideal clocks, pin density of the
+placed DEF as above:
+
+=============================================== ======== ====== ================================
+trial                                           WNS (ps) hold   signal pins per um2
+=============================================== ======== ====== ================================
+no spread                                       +4.4     +10.9  pool 15 to 18.0; eight bins of
+                                                                16.2 to 18.0, all in the pool
+1.5 in x and 1.2 in y about the pool's centre   +1.7     +10.9  pool core 8 to 10; three bins
+                                                                over 15 (17.3 at most), where
+                                                                the pool's edges meet other logic
+1.2 in x about the centre, 1.5 in y from the    +6.6     +10.9  pool 7 to 11; two bins over 15
+south rows (the flow)                                           (18.2 at x 350, y 230 um), where
+                                                                the pool crosses the spine's
+                                                                middle row of other logic
+=============================================== ======== ====== ================================
+
+Two trials of a second global placement of the pool alone, with every other cell held (FIRM),
+from its placed positions, both stopped with GPL-0305 (divergence): at a target density of 0.45,
+and at the common 0.72 with padding of 4 sites. The placer counts the held cells' area against
+the pool's target, so in both it pushed the pool out over the spine (wire length up by 33 to 35%)
+before it diverged.
+
+The spread thins the pool itself to half its former pin density, but leaves one bin of 18.2 pins
+per um2 where the pool and the spine's middle row share space; whether the router's markers
+follow it is only known from a detailed route.

@@ -9,7 +9,7 @@ carries the NIC's 544-bit receive DMA bus.
 
 ![routed top level, run `top, fc90f85` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
 
-![routed and filled slice, run `slice, 9eae53a` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
+![routed and filled slice, run `slice, 0272a92` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -42,22 +42,24 @@ Three repairs followed, merged at 0272a92, each with a bench case that fails wit
   it does the others (409,600 Mb/s on that pair, against 293,325). The six-slice netlist is
   logically unchanged.
 
-The slice grows to 71,191 logic cells. Every layout figure and sign-off run below is of the RTL
-before these repairs. The slice of 0272a92 has been placed and routed globally (run
-`slice, 0272a92`, outline 256.716 x 162.000 um: placed +2.3 ps, tree -29.0 ps, global route +0.5 ps and hold +1.5 ps at FF with no overflow, 57.3%); its detailed route, the top and the sign-off runs of this RTL
-have not been run yet.
+The slice grows to 71,191 logic cells and has been laid out again to its final database (run
+`slice, 0272a92`, outline 256.716 x 162.000 um). Its ten-pass detailed route (126 minutes at 12
+threads, peak 42.1 GB) left 1,429 violations, against 138 for the frozen slice, in two clusters:
+the slot reservation at the slice's south-west corner and the slot allocation at its centre. The
+flavour swaps take extracted setup from -97.0 to -25.6 ps, on eleven paths into the enables of
+the parked-beat registers' clock gates, and hold to -0.7 ps at FF on one endpoint. Its whole
+sign-off run is below ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
 
-The frozen slice has been routed again with word gates that drive their flops (run
-`slice, fb57bc8`, [runs/slice_gate_trees.rst](runs/slice_gate_trees.rst)): ten detailed-route
-passes leave 138 violations, against 3,601 after six in `slice, e7177b4`, and the ECO stage's
-flavour swaps take setup from -69.3 to +12.7 ps without touching a wire (`slice, 9eae53a`). That
-is still the slice's final database: its ECO stages with new cells have been run (by estimate
-they repair its slew and hold misses), but their route of the whole slice from its guides needs
-about 39 GB and two hours with the machine to itself, and has not run through on the fixed cell
-stage (a try beside the top's route reached 22 GB at 10% of its first pass at three threads and
-was stopped). Its whole sign-off runs are below.
+The top of 0272a92 was rebuilt from its floorplan around that slice's views (run
+`top, a248831`, die 818.028 x 448.000 um), with the tag pool's cells spread after global placement
+so that they no longer carry the die's densest pins ([runs/top_tag_pool.rst](runs/top_tag_pool.rst)).
+It was placed at +6.6 ps and routed globally at -18.2 ps with hold -16.2 ps at FF and no
+overflow. Its detailed route was cut off in a later pass (10,033 violations at 30% of that
+pass, after 29,994 in its first) when the machine that ran it was shut down, and its
+databases were lost with that machine. The top figures and the top's sign-off run below are
+still those of the RTL before the repairs.
 
-The top of the current RTL has been rebuilt from its floorplan at fc90f85 around the views of
+Before the repairs, the top was rebuilt from its floorplan at fc90f85 around the views of
 that slice, with clock trunks from both ports, spine repeaters every 70 um, the AHB-Lite pins
 placed by hand at the clock channel's mouth, the DMA bus pins clear of the M6 straps and a setup
 false path from `scan_in` in functional mode (run `top, fc90f85`). Global route met +1.4 ps and
@@ -69,21 +71,22 @@ repair with new cells) to +2.8 ps, hold +6.1 ps and 3 slew pins of 298 by its es
 guides (ten passes, 170.9 minutes at 12 threads, peak 19.6 GB), left 359 markers, again all in
 the tag pool, and its new wires took extracted setup to -68.7 ps with 75 slew pins, so the
 flavour swaps now run again on its extraction (`11_eco`, 53 swaps): setup +5.3 ps, hold +5.5 ps
-at FF. That is the top's final database. The tag pool's markers lie where its cells carry 16.6 to
+at FF. That was the top's final database. The tag pool's markers lie where its cells carry 16.6 to
 17.6 signal pins per um2, the densest bins of the die; of five placement trials against it, only
 a lower density target took it under 12, and it spread the port registers and clock pins out of
 the tree stage's windows ([runs/top_tag_pool.rst](runs/top_tag_pool.rst)).
 
-Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is the run
-`slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a row names another. The routed
+Figures name their runs in [runs/runs.rst](runs/runs.rst). Slice rows that name
+`slice, 0272a92` are of the repaired RTL; other layout rows are of the RTL before the repairs, and
+there the routed slice is `slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a
+row names another. The routed
 top is `top, fc90f85`, placed and routed around the views of `slice, 9eae53a`, through its ECO
 route and the swaps after it; figures of earlier tops name `top, 9bbed8a` (the same RTL before
 the hand-placed mouth pins and the ECO stages with new cells), `top, f9e8302` (the flow before the
 trunks), `top, acf5398` (the frozen RTL around `slice, e7177b4`) or `top, 69920cd`.
 Bench figures are from the CI replica of 0272a92 where a row names that commit, and otherwise
 from the sign-off runs of fea0497, merged as 80b7ea6, which agree with the CI runs of bbac70f and
-e25da05 and with the whole sign-off runs of `top, f9e8302` and `top, fc90f85`. The layout rows are
-of the RTL before 0272a92, but for the slice rows that name `slice, 0272a92`. Timing is at SS in
+e25da05 and with the whole sign-off runs of `top, f9e8302` and `top, fc90f85`. Timing is at SS in
 functional mode with 5% OCV and 40 ps of setup uncertainty, hold at FF; nothing below is signed
 off.
 
@@ -99,51 +102,51 @@ off.
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 71,191 (0272a92; 84,537 in all, 22,714 registers); 65,844 at 80b7ea6 | met |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
-| slice utilization | 54% | 54.9% placed, 58.6% routed (`slice, 9eae53a`); outline of the frozen RTL 251.262 x 157.680 um | met at placement |
+| slice utilization | 54% | 53.8% placed, 57.3% routed (`slice, 0272a92`); 54.9% and 58.6% in `slice, 9eae53a` of the frozen RTL (outline 251.262 x 157.680 um) | met at placement |
 | top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, fc90f85`) | met |
 | scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, fc90f85`) | met |
-| SLVT share | at most 35% | 3.7% slice routed (`slice, 9eae53a`), 3.0% top routed (`top, fc90f85`) | met |
+| SLVT share | at most 35% | 3.9% slice routed (`slice, 0272a92`; 3.7% in `slice, 9eae53a`), 3.0% top routed (`top, fc90f85`) | met |
 | idle power, share of full load | at most 15% | 9.4% (routed `slice, 9eae53a` and `top, fc90f85`; 21.3 of 226.4 mW); 9.5% with `top, 9bbed8a` | met |
 | partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.3 of 226.4 mW); 37.1% with `top, f9e8302`, 42.3% on the trial netlists before 624a2fe | met |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (routed `top, fc90f85`); VDD 1.08%, VSS 1.21% at 297.1 mW in `top, 9bbed8a`; the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
-| static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.44%, VSS 0.56% at 39.7 mW (routed `slice, 9eae53a`) | met |
+| static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.66%, VSS 0.41% at 41.4 mW (routed `slice, 0272a92`); 0.44% and 0.56% at 39.7 mW in `slice, 9eae53a` | met |
 | four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, fc90f85` and `slice, 9eae53a` | met |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (CI replica of 0272a92); top 29 of 30 and 16 of 20 at fea0497 | met |
-| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92) | met |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (CI replica of 0272a92; slice the same in the sign-off run of `slice, 0272a92`); top 29 of 30 and 16 of 20 at fea0497 | met |
+| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92; slice the same in the sign-off run of `slice, 0272a92`) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +10.1 ps (`slice, fb57bc8`) | met at global route |
-| slice routed, extracted, SS / hold at FF | 0 | -69.3 ps, TNS -3.1 ns / +1.3 ps after the route (`slice, fb57bc8`); +12.7 ps / +1.3 ps after the ECO stage's flavour swaps (`slice, 9eae53a`); in sign-off setup is met at every corner and mode and hold misses by 1.8 ps at FF (3 input endpoints) | setup met, hold missed |
-| slice detailed route | no marker | 138 router violations after ten passes (`slice, fb57bc8`; 3,601 after six in `slice, e7177b4`); 9 after a route from the guides with the ECO cells (`slice, fc90f85`, not kept: its cells broke setup) | missed |
-| top global route, M2 to M7 | no overflow | 0 overflow, +1.4 ps at SS, hold +2.7 ps (`top, fc90f85`); -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
+| slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +1.5 ps (`slice, 0272a92`); +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
+| slice routed, extracted, SS / hold at FF | 0 | -97.0 ps / +3.6 ps after the route, -25.6 ps (TNS -0.1 ns) / -0.7 ps after the ECO stage's flavour swaps (`slice, 0272a92`), the same in sign-off: 11 setup endpoints into the parked-beat registers' gate enables, 1 hold endpoint; -69.3 / +1.3 and +12.7 / +1.3 ps in `slice, fb57bc8` and `slice, 9eae53a` | missed |
+| slice detailed route | no marker | 1,429 router violations after ten passes (`slice, 0272a92`), in the slot reservation and the slot allocation; 138 in `slice, fb57bc8` of the frozen RTL | missed |
+| top global route, M2 to M7 | no overflow | 0 overflow, -18.2 ps at SS, hold -16.2 ps (`top, a248831`, the repaired RTL); +1.4 / +2.7 ps in `top, fc90f85`; -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
 | top routed, extracted, SS / hold at FF | 0 | -77.8 ps after the detailed route, -22.3 ps after the flavour swaps; -68.7 ps after the ECO route and +5.3 ps / +5.5 ps after the swaps on its extraction (`top, fc90f85`); in sign-off output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF; +0.4 / -4.6 ps in `top, 9bbed8a` | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route's ten passes, all in the tag pool, none at the clock channel's mouth (`top, fc90f85`; 227 after its first route); 52 in `top, 9bbed8a` (17 at the mouth, 32 in the tag pool) | missed |
 
 ## Sign-off runs
 
-The sign-off command ran whole on the routed slice (run `slice, 9eae53a`, whose files have not
-changed since) twice this session, in both modes: from a `make signoff` at 64b4280 in 29 minutes,
-and as `signoff run signoff/trf_slice.toml -j 4 --record` in `make -j3 signoff` at 5fc52ad, in 87
-minutes beside the top's run and the own scripts. The first says **SIGNOFF OPEN** for
-`trf_slice`: 23 checks pass and five are open under their rows in
-[signoff/pending](signoff/pending). The second says **SIGNOFF FAIL**: the same five are open, and
-`rtl` failed on 2,623 registers that its proof left unmatched or undecided under the load; at the
-same commit `signoff run --only rtl` passes 6 of 6 in 162 s, so the miss follows the machine's
-load, not the netlist, and it has no pending row (a row for a passing check fails the run).
+The sign-off command ran whole on the routed slice of the repaired RTL (run `slice, 0272a92`)
+as `signoff run signoff/trf_slice.toml -j 4 --record` at a248831, in both modes, in 2 hours
+beside the top's flow. It says **SIGNOFF FAIL** for `trf_slice`: 21 checks pass, five are open
+under their rows in [signoff/pending](signoff/pending), and `rtl` failed on 2,623 registers that
+its proof left unmatched or undecided under the load; `signoff run --only rtl` passes 6 of 6 in
+226 s right after, on the same files, so the miss follows the machine's load, as in the loaded
+run of 5fc52ad, and it has no pending row (a row for a passing check fails the run).
 
 | check | result |
 |---|---|
-| lock, placement, size, structure, grid, design, crossings, equiv, parasitics, corners, coverage, bench, macros, power, exceptions, constrained, clocks, sdc, gatesim, ir, mutants | pass in both runs (IR VDD 0.44%, VSS 0.56% at 39.7 mW) |
-| rtl | pass at 64b4280; fail in the loaded run at 5fc52ad (above); pass alone at 5fc52ad |
-| slack | open: setup met at every corner and mode (+12.7 ps at SS); hold -1.8 ps at FF in both modes on 3 of 47,510 endpoints (`rreq_tag[4]` into the request FIFO) |
-| electrical | open: 1,206 pins over the 320 ps slew limit at SS, 379 at TT, 517 at FF |
-| routing | open: 132 markers of the router's checker (end-of-line keep-outs on M2 to M5, metal and cut spacings, 2 cut shorts) |
-| drc | open: 4 M4.S.2 and 2 M5.S.2 spacings in the 84 of 416 windows drawn |
-| lvs | open: 30 shorts |
+| lock, placement, size, structure, grid, design, crossings, equiv, power, parasitics, corners, macros, bench, coverage, ir, gatesim, exceptions, clocks, constrained, sdc, mutants | pass (IR VDD 0.66%, VSS 0.41% at 41.4 mW; gatesim 22 of 22; mutants 26 of 30 and 20 of 20) |
+| rtl | fail under load (above); pass alone |
+| slack | open: setup -25.6 ps at SS func on 11 of 50,176 endpoints (into the parked-beat registers' clock gate enables); hold -0.7 ps at FF in both modes on 1 endpoint |
+| electrical | open: 1,207 pins over the 320 ps slew limit at SS, 193 at TT, 372 at FF |
+| routing | open: 1,392 markers of the router's checker, in the slot reservation and the slot allocation |
+| drc | open: 60 markers in the 89 of 442 windows drawn (6 M4.S.1, 26 M4.S.2, 20 M5.S.2, 8 V4 spacings) |
+| lvs | open: 115 shorts, in the same two units |
 
-Its figures are in [runs/signoff.csv](runs/signoff.csv) (the same in both runs) and the second
-run's summary lines in [runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt).
+Its figures are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
+[runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt). The frozen slice
+(`slice, 9eae53a`) had the same five open in its runs of 64b4280 and 5fc52ad, with 132 routing
+markers, 6 DRC markers, 30 shorts, 1,206 slew pins and hold -1.8 ps on 3 endpoints.
 
-`signoff run signoff/trf_top.toml -j 6 --record` ran whole on the routed top (run
+Before the repairs, `signoff run signoff/trf_top.toml -j 6 --record` ran whole on the routed top (run
 `top, fc90f85`, through its ECO route and the swaps after it) at 5fc52ad, in both modes, in
 116 minutes, beside the own scripts. The run that `make -j3 signoff` started was killed by the
 kernel's out-of-memory killer 41 minutes in, when a second loop of own checks had been started beside the two sign-off
@@ -223,18 +226,25 @@ were run again):
 * With eight slices the limits run's payload-fairness window misses its bound at some seeds (6 of
   seeds 1 to 15 before the merge repair, 4 after, seed 1 among them). `make bench-eight` runs only
   the pairs and the latency run, so this is not in CI.
-* The repairs of 0272a92 are laid out only as far as the slice's global route. The slice's
-  detailed route needs about 40 GB: a first try, on the first version of the drain's repair
-  (82eef17), was killed by the kernel's out-of-memory killer at 42.9 GB in its second pass, beside
-  the bench builds of the repair work. The top has to be built again around the new slice's views
-  (its outline grows from 251.262 x 157.680 to 256.716 x 162.000 um).
-* The routed top (`top, fc90f85`) leaves 359 router markers and 39 shorts, all in the tag pool
+* The slice of 0272a92 (`slice, 0272a92`) leaves 1,429 router violations, 115 shorts, 1,207
+  slew pins at SS, setup -25.6 ps on the parked-beat registers' clock gate enables and hold
+  -0.7 ps on one endpoint. The violations sit in the slot reservation and the slot allocation,
+  where the frozen slice's 30 shorts were; their placement density has not been measured on this
+  route yet. The ECO stages with new cells (slew, hold and setup repair) have not been run on it:
+  their route of the whole slice from its guides needs about 42 GB and two hours with the machine
+  to itself, as the detailed route did.
+* The top of 0272a92 (`top, a248831`) has been built only to its global route, and its sign-off
+  run, ECO stages and own scripts have not been run on it.
+* The routed top before the repairs (`top, fc90f85`) leaves 359 router markers and 39 shorts, all in the tag pool
   south of the spine's middle, where its cells carry 16.6 to 17.6 signal pins per um2 at only 41
   to 81% cell area, because the global placer packs a cluster to its target density and no
   further ([runs/top_tag_pool.rst](runs/top_tag_pool.rst)). A screen moved the cluster whole;
   padding per instance and the routability mode changed nothing; wider masters took it to 15.2;
   a target density of 0.45 took it under 12 but spread the port registers (197 outside the tree
   stage's window, hold -83.5 ps at the tree) and the clock pins. None of these has been routed.
+  The flow now scales the pool's placed cells by 1.2 in x and 1.5 in y into the spine's free north
+  half, which halves its own pin density but leaves one bin of 18.2 pins per um2 where it crosses
+  the spine's middle row of other logic; its route is that of `top, a248831`.
 * The top's ECO stages (`runs/eco_cells.rst`): the cell stage closes the port skew and the clock
   pin on the routed parasitics (sign-off `clocks` now passes) and took the slew pins from 298 to 3
   by estimate, but its ECO route is a route of the whole level from its guides (170.9 minutes at
