@@ -77,11 +77,19 @@ GRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.05 M6 0.0
 # Two rounds of repair at global route (slice: -29.7 ps at the end of the first
 # round's repair, -180.5 ps once its nets were rerouted).
 GRT_REPAIR_ROUNDS := 2
+# The detailed route's extraction reads worse than the global route's estimate
+# at both levels: setup +0.5 to -69.3 ps (slice, fb57bc8) and +0.5 to -97.0 ps
+# (slice, 0272a92), +1.4 to -77.8 ps (top, fc90f85), and the routed slice of
+# 0272a92 had 1,207 pins over the 320 ps slew limit at SS (worst 473 ps) that
+# the estimate had repaired. Repair at global route keeps margins for that.
+GRT_SETUP_MARGIN_PS := 30
+GRT_SLEW_MARGIN_PCT := 20
 # The slice's route of e7177b4 took six passes of 25, 28, 23, 17, 8 and 6
 # minutes with 36 to 40 GB (76,379 to 3,601 violations), so later passes are
-# cheap: the route stops after ten, and the violations left are counted in the
-# run record.
-DRT_ITERATIONS := 9
+# cheap. The ten passes of the slice of 0272a92 still took 12 to 14% of the
+# violations off in each of the last four (2,005, 1,864, 1,643 and 1,415, all in
+# two spots), so the slice's route runs twenty.
+DRT_ITERATIONS := 19
 # The top's first pass took 33 minutes with 15 GB and left 42,019 violations
 # (run top, acf5398); as in the slice, later passes are shorter, so the top's
 # route also stops after ten.

@@ -24,9 +24,10 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT) -cap_margin $::env(GRT_SLEW_MARGIN_PCT)
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 0 \
+    -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
   set hold_before [llength [[ord::get_db_block] getInsts]]
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)} message]} {
     puts "hold repair stopped: $message"
