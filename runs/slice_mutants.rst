@@ -86,6 +86,19 @@ through. The slice's ``[[inserted]]`` table holds ``scan_en`` alone, so the sign
 not set the mutant aside. A gate's test pin serves the shift, which ``make scan-shift`` checks on
 the netlists through every chain.
 
+Top's draw
+----------
+
+The top's mutants check ran on the same commit in 49 minutes at two threads and passes at 30 of
+30 and 15 of 20, as in the CI replica, with five survivors in control logic: ``trf_qp_list.sv``
+187, 344 and 346, ``trf_regs.sv`` 175 and ``trf_drr_scheduler.sv`` 382. The command does not look
+for unused differences on a design of this size. From a first reading, and without a check, the
+lost reset of ``row_back_due`` (344) is overwritten at the start of every row load before a
+capture reads it, and ``cfg_done`` reaches the register unit only in its ``SLICE`` state (175).
+The settle count (382) lets the scheduler read the QP just left ahead again two cycles after its
+leave instead of three. It sits in slice 2, and the bench's DRR share cases run on slices 0 and 1.
+These five have no bench case yet.
+
 =================================== ======================== ============================
 figure                              CI replica of 0272a92    8676564
 =================================== ======================== ============================
@@ -98,5 +111,4 @@ Not checked
 -----------
 
 The instrumented counts started at time zero, so they include a few cycles before reset took
-effect, where entry 31 read as valid from the random start. No bench file changed, so the
-mutants check was not run again.
+effect, where entry 31 read as valid from the random start.
