@@ -100,15 +100,23 @@ leave instead of three. It sits in slice 2, and the bench's DRR share cases run 
 These five have no bench case yet.
 
 =================================== ======================== ============================
-figure                              CI replica of 0272a92    8676564
+figure                              CI replica of 0272a92    8676564 and its record
 =================================== ======================== ============================
 slice mutants, main draw            26 of 30                 26 of 30
 slice mutants, control logic        20 of 20                 20 of 20
-bench runs, sum of run times        about 69 s               113 s beside the layout flow
+top mutants, main draw              30 of 30                 30 of 30
+top mutants, control logic          15 of 20                 15 of 20
+bench runs, sum of run times        about 69 s               90 to 113 s beside the layout
+                                                             flow
 =================================== ======================== ============================
+
+The slice's mutants check, run again on the commit of this record, gives the same verdict for
+every mutant (29 minutes).
 
 Not checked
 -----------
 
 The instrumented counts started at time zero, so they include a few cycles before reset took
 effect, where entry 31 read as valid from the random start.
+The write-back case of ``trf_drr_scheduler.sv`` 419 and the readings of the top's five survivors
+have not been checked.
