@@ -109,6 +109,11 @@ slice, 0272a92      ECO          -25.6      -0.1       -0.7     --       1,429  
 top, a248831        placed       +6.6       0          +10.9    0.10     --     818.0 x 448.0 um, 71.5%
 top, a248831        clock tree   -41.4      -1.1       -67.6    --       --     818.0 x 448.0 um, 72.0%
 top, a248831        global route -18.2      -0.0       -16.2    0        --     818.0 x 448.0 um, 72.0%
+slice, 5fcd663      placed       +2.3       0          +9.0     0.10     --     256.7 x 162.0 um, 53.8%
+slice, 5fcd663      clock tree   -29.0      -0.3       +3.9     --       --     256.7 x 162.0 um, 57.1%
+slice, 5fcd663      global route +10.6      0.0        +2.3     0        --     256.7 x 162.0 um, 57.5%
+slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
+slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
 
 The slice rows of 1b8f5da are described in ``slice_route_congestion.rst``. Their clock trees
@@ -219,7 +224,13 @@ The rows ``top, a248831`` are the top of 0272a92 around the views of ``slice, 02
 14 threads; global route took 87.2 minutes. Its detailed route (first pass 29,994 violations) was
 cut off in a later pass when the machine that ran it was shut down.
 
-Records: ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
+The rows ``slice, 5fcd663`` are the slice of 0272a92 built again on a new machine with the global
+route's margins (8 threads; the route at 12). Its placement and tree equal those of
+``slice, 0272a92``. The rows ``slice, wide flops`` are a trial on the same floorplan with the
+gated flops on a wider master during global placement, not in the flow
+(``slice_cluster_density.rst``).
+
+Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
 found there), ``slice_clock_slew_and_hot_spots.rst`` (the rows ``slice, gate copies``), ``slice_routing.rst`` (with ``slice_signoff_excerpt.txt``, the sign-off run of the routed slice), ``top_route.rst``, ``slice_route_congestion.rst``, ``top_dma_bus_and_clock_tree.rst``,
 ``slice_clock_tree.rst``, ``slice_return_path_pipelining.rst``, ``slice_timing_driven_placement.rst``, ``slice_first_placement.rst``,

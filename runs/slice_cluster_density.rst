@@ -1,0 +1,74 @@
+Slice: density of the reservation and slot-allocation clusters
+===============================================================
+
+The ten-pass detailed route of ``slice, 0272a92`` left its 1,429 markers in two clusters, the
+slot reservation at the slice's south-west corner and the slot allocation near its north edge
+(``rtl_repairs.rst``). The slice was built again at 5fcd663 on a new machine. Placement and the
+tree stage came out equal to those of 0272a92 (same figures, same flow files, 8 threads), so
+we read the clusters on these databases with a scratch OpenROAD script that bins the cells in
+5 um squares (cell area over bin area, every placed cell but the memories).
+
+Cause
+-----
+
+Neither unit is dense after placement. Its bins sit at the placer's level, and the densest
+bins of the die then belong to the drain, the scheduler and the realigner (up to 16.8 signal
+pins per um2, no markers in the route of 0272a92). The tree stage fills the two clusters:
+
+=============================== ============== ==============
+densest bins (cell area)        placed         clock tree
+=============================== ============== ==============
+reservation, x 0-45, y 0-20 um  61 to 67%      78 to 86%
+slot allocation, x 140-180,     53 to 60%      74 to 88%
+y 80-140 um
+=============================== ============== ==============
+
+Of what the tree stage added, as a share of each window's area:
+
+============================= ================================================================
+window                        cells added or resized by the tree stage
+============================= ================================================================
+x 0-45, y 0-20 um             hold cells (HB4xp67) 3.0%, new gate copies 4.0%, BUFx12 1.6%,
+                              gates sized up 2.7%
+x 140-180, y 125-150 um       new gate copies (ICGx1) 6.0%, BUFx12 4.5%, larger copies 3.4%,
+                              gates sized up 2.2%
+============================= ================================================================
+
+The slot allocation's word gates each clock 8 or 15 flops spread along their bit columns, so
+the tree stage copies each gate once for every further 40 um group of its flops
+(``CTS_GATE_SPAN``). The copies, their feed buffers and the port paths' hold cells land among
+the flops, in the two units with the most gated flops per um2 (6,199 and 1,969 scan flops).
+
+Trial: gated flops on a wider master in global placement
+--------------------------------------------------------
+
+To hold room beside the gated flops, a trial gave the 19,678 flops behind a clock gate
+``SDFHx4`` (1.24 times as wide as ``SDFHx1``) during global placement only, and swapped them
+back before stitching and legalization (scratch build, 8 threads, row ``slice, wide flops``).
+It changed nothing that matters. The wider flops raised the placer's own density floor from 0.64
+to 0.70, so the placer packed every bin, gated or not, to the new floor, and the clusters came
+out of it as full as before:
+
+=============================== ============== ==============
+densest bins (cell area)        placed         clock tree
+=============================== ============== ==============
+reservation, x 0-45, y 0-20 um  60 to 64%      76 to 83%
+slot allocation, x 140-180,     54 to 60%      77 to 89%
+y 80-140 um
+=============================== ============== ==============
+
+It also cost 9 ps of placed setup (-6.7 ps against +2.3). The trial's script change is not in
+the flow. With the core at 54% by the floorplan's rule, room in these units has to come from
+fewer cells added there: fewer gate copies (a gate placed among its word's flops instead of a
+span rule), or the hold cells of the port paths placed outside the reservation. Neither has
+been tried.
+
+Global route with margins
+-------------------------
+
+Every route so far read 70 to 100 ps worse setup after extraction than at global route, and
+the routed slice of 0272a92 broke the 320 ps slew limit on 1,207 pins that the estimate had
+repaired. Since 5fcd663 the global route stage repairs setup to a margin of 30 ps and slew and
+load to 20% under their limits. On the same tree as 0272a92 it reads +10.6 ps and hold +2.3 ps
+at FF, against +0.5 and +1.5, with 1,083 cells added (280 hold cells) and no overflow, in 49.8
+minutes. Its estimate leaves no pin over a limit.

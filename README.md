@@ -225,6 +225,10 @@ were run again):
   the `trf_drr_scheduler.sv` 419 mutant through the DRR order, and that case is still to be
   written. The top's five still want bench cases. Five mutants of the top's draw, one of them in
   `trf_regs.sv` 127, hang the cuts or partial run and count as caught.
+* The descriptor buffer has 32 entries, but with the push window's margin a push always lands
+  with two entries free, so at most 31 are ever held and entry 31 is never written (the bench saw
+  at most 30; [runs/slice_mutants.rst](runs/slice_mutants.rst)). No bench case measures the
+  buffer's capacity against the 32 descriptors of the block architecture.
 * The head-slot repair serves the head beat only. The beats behind it in a burst are read from the
   buffer once the burst has ended, and a misaligned QP whose kept head was written before the QP
   was parked still waits for the end of a burst when its head is not primed (two such QPs waiting
@@ -236,8 +240,10 @@ were run again):
 * The slice of 0272a92 (`slice, 0272a92`) leaves 1,429 router violations, 115 shorts, 1,207
   slew pins at SS, setup -25.6 ps on the parked-beat registers' clock gate enables and hold
   -0.7 ps on one endpoint. The violations sit in the slot reservation and the slot allocation,
-  where the frozen slice's 30 shorts were; their placement density has not been measured on this
-  route yet. The ECO stages with new cells (slew, hold and setup repair) have not been run on it:
+  where the frozen slice's 30 shorts were. The tree stage's gate copies, clock buffers and hold
+  cells take those units from about 60% cell area after placement to 80 to 90%, and a trial that
+  held room with wider gated flops in global placement changed nothing
+  ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). The ECO stages with new cells (slew, hold and setup repair) have not been run on it:
   their route of the whole slice from its guides needs about 42 GB and two hours with the machine
   to itself, as the detailed route did.
 * The top of 0272a92 (`top, a248831`) has been built only to its global route, and its sign-off
