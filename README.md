@@ -48,7 +48,17 @@ threads, peak 42.1 GB) left 1,429 violations, against 138 for the frozen slice, 
 the slot reservation at the slice's south-west corner and the slot allocation at its centre. The
 flavour swaps take extracted setup from -97.0 to -25.6 ps, on eleven paths into the enables of
 the parked-beat registers' clock gates, and hold to -0.7 ps at FF on one endpoint. Its whole
-sign-off run is below ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
+sign-off run is below ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). That slice's databases,
+and the top's, were lost with the machine that built them.
+
+The slice is being built again from its RTL at 5fcd663 (run `slice, 5fcd663`), with setup, slew
+and load margins at global route and twenty detailed-route passes in place of ten. Its placement
+and tree equal those of `slice, 0272a92`, and its global route meets +10.6 ps with hold +2.3 ps
+at FF and no overflow. The two marker clusters come from the tree stage, whose gate copies, clock
+buffers and hold cells take the two units from about 60% to 80 to 90% cell area
+([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). Its detailed route had not
+ended when this was written, so the slice figures and the slice's sign-off run below are those of
+`slice, 0272a92`.
 
 The top of 0272a92 was rebuilt from its floorplan around that slice's views (run
 `top, a248831`, die 818.028 x 448.000 um), with the tag pool's cells spread after global placement
@@ -114,7 +124,7 @@ off.
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (CI replica of 0272a92; the same in the sign-off runs of 8676564 and, for the slice, of `slice, 0272a92`); top 29 of 30 and 16 of 20 at fea0497 | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92; slice the same in the sign-off run of `slice, 0272a92`) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +1.5 ps (`slice, 0272a92`); +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
+| slice global route, M2 to M6 | no overflow | 0 overflow, +10.6 ps at SS, hold +2.3 ps (`slice, 5fcd663`, with the margins); +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -97.0 ps / +3.6 ps after the route, -25.6 ps (TNS -0.1 ns) / -0.7 ps after the ECO stage's flavour swaps (`slice, 0272a92`), the same in sign-off: 11 setup endpoints into the parked-beat registers' gate enables, 1 hold endpoint; -69.3 / +1.3 and +12.7 / +1.3 ps in `slice, fb57bc8` and `slice, 9eae53a` | missed |
 | slice detailed route | no marker | 1,429 router violations after ten passes (`slice, 0272a92`), in the slot reservation and the slot allocation; 138 in `slice, fb57bc8` of the frozen RTL | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, -18.2 ps at SS, hold -16.2 ps (`top, a248831`, the repaired RTL); +1.4 / +2.7 ps in `top, fc90f85`; -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
