@@ -1523,6 +1523,69 @@ module trf_tb;
     reg_write(qp_register(qp, QUANTUM), 32'd512);
   endtask
 
+  // TAG_QUOTA lowered under the reads in flight of the served QP, in the middle of its turn.
+  // Requests are held at the port, so QP 60 (QUANTUM 16,384, 32 reads of 512 bytes a turn) waits
+  // with its request queue full when the write reaches its held copy, and leaves at its quota
+  // within two cycles. A QP at its quota keeps its deficit, so once the quota is raised again its
+  // next turn sends the rest of the 32 reads. QP 61 takes a turn of one read in between.
+  task automatic registers_quota_cut();
+    int wide;
+    int narrow;
+    int run_qp[$];
+    int run_length[$];
+    string runs;
+    wide = 60;
+    narrow = 61;
+    reg_write(REG_MRRS, 32'd2);
+    reg_write(qp_register(wide, QUANTUM), 32'd16384);
+    reg_write(qp_register(narrow, QUANTUM), 32'd512);
+    set_quota(wide, 64);
+    set_quota(narrow, 16);
+    host_latency(20.0, 0);
+    rreq_trace.delete();
+    rreq_tracing = 1'b1;
+
+    watchdog_paused = 1'b1;
+    rreq_ready_percent = 0;
+    for (int i = 0; i < 6; i++) begin
+      send(wide, random_address(512), 4096, cycle);
+    end
+    wait_cycles(300);
+    send(narrow, random_address(512), 4096, cycle);
+    wait_cycles(100);
+    set_quota(wide, 1);
+    wait_cycles(20);
+    set_quota(wide, 64);
+    rreq_ready_percent = 100;
+    watchdog_paused = 1'b0;
+    wait_drained();
+    rreq_tracing = 1'b0;
+
+    foreach (rreq_trace[i]) begin
+      if (run_qp.size() != 0 && run_qp[$] == rreq_trace[i]) begin
+        run_length[$]++;
+      end else begin
+        run_qp.push_back(rreq_trace[i]);
+        run_length.push_back(1);
+      end
+    end
+    runs = "";
+    foreach (run_qp[i]) begin
+      runs = {runs, $sformatf(" %0d", run_length[i])};
+    end
+    $display("turns of QPs %0d and %0d around a quota cut, reads in a row:%s", wide, narrow, runs);
+
+    if (run_qp.size() < 3 || run_qp[0] != wide || run_qp[1] != narrow || run_qp[2] != wide
+        || run_length[0] >= 32) begin
+      fail("bench", "the quota write did not cut the turn of the wide QP");
+    end else if (run_length[0] + run_length[2] != 32) begin
+      fail("drr", $sformatf("QP %0d sent %0d reads before its quota cut and %0d after, where its kept deficit covers %0d",
+                            wide, run_length[0], run_length[2], 32 - run_length[0]));
+    end
+    reg_write(qp_register(wide, QUANTUM), 32'd512);
+    set_quota(wide, 16);
+  endtask
+
   // SLOT_MIN under the first rule, with the slice's minimums as the model holds them
   function automatic bit slot_min_allowed(int qp, int value);
     int slice;
@@ -1664,6 +1727,8 @@ module trf_tb;
     wait_drained();
     phase("writes to the served QP");
     registers_served_qp();
+    phase("quota cut in a turn");
+    registers_quota_cut();
     phase("SLOT_MIN rules");
     registers_slot_min();
     check_counters();
