@@ -47,8 +47,9 @@ models.
        the memory, so the round robin could not see which QPs were under quota.
      - A ``cfg_`` write to the held QP updates the held copy, and a take-up waits for a pending
        write to the same row. An at-quota vector in flops.
-     - ``test=registers``: ``QUANTUM`` and ``TAG_QUOTA`` written to the QP being served.
-       ``test=limits``: many QPs at quota 1.
+     - ``test=registers``: ``QUANTUM`` and ``TAG_QUOTA`` written to the QP being served, and a
+       ``TAG_QUOTA`` write that ends its turn, after which its kept deficit must finish the
+       quantum. ``test=limits``: many QPs at quota 1.
    * - R4
      - medium
      - QP 2 posts 1,000 bytes at 0x1020. The splitter steps its entry on to later addresses, so the

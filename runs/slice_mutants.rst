@@ -70,12 +70,27 @@ the following:
   writes back the deficit and owed flag that the row had before the leave, so the QP regains the
   bytes that it spent in that turn.
 
-The last one is visible in principle, as a change in the DRR order against a competing QP. The
-instrumented bench met the window once in the eleven runs, in the registers run on QP 40 with
-``QUANTUM`` 64 and no other QP of the slice active, where one turn of credit changes only the
-timing of the next reads. We did not check whether the mutant's own run met the window. A
-case would need a write placed on a given core cycle through the clock crossing, beside a second
-QP whose turns are counted one by one. It has not been written, and the mutant stays a survivor.
+The last one is visible as a change in the DRR order. The instrumented bench met the window once
+in the eleven runs, in the registers run on QP 40 with ``QUANTUM`` 64 and no other QP of the
+slice active, where one turn of credit changes only the timing of the next reads.
+
+The registers run now has a case that places the leave in the window without timing the clock
+crossing. The bench holds ``rreq_ready`` low, so QP 60 of slice 0 (``QUANTUM`` 16,384, 512-byte
+reads) fills the request path with seven reads and its issue front waits with the rest of its
+deficit. ``TAG_QUOTA`` 1 then reaches the held copy while the front is checking, and the front
+leaves at the quota two cycles later, whatever core cycle the write arrived in. Once the quota is
+raised again and the port opens, QP 61 (``QUANTUM`` 512) takes one read and QP 60's next turn
+must send the 25 reads that its kept deficit covers (the specification's DRR scheduler: at its
+quota a QP keeps its deficit and its place in the round). The case was tried first in a scratch
+copy of the RTL in which a plusarg stuck the condition at 0 in every slice::
+
+   without the mutant:  turns of QPs 60 and 61 around a quota cut, reads in a row: 7 1 25 1 16 6
+   with the mutant:     turns of QPs 60 and 61 around a quota cut, reads in a row: 7 1 32 1 9 6
+                        BENCH FAIL 12331.875 ns (cycle 9865) drr: QP 60 sent 7 reads before its
+                        quota cut and 32 after, where its kept deficit covers 25
+
+The merge has written back the row from before the turn (deficit 0 and owed), so the QP gets a
+whole quantum again. The sign-off mutants check confirms the catch (below).
 
 Clock gate test pin
 -------------------
@@ -90,14 +105,76 @@ Top's draw
 ----------
 
 The top's mutants check ran on the same commit in 49 minutes at two threads and passes at 30 of
-30 and 15 of 20, as in the CI replica, with five survivors in control logic: ``trf_qp_list.sv``
-187, 344 and 346, ``trf_regs.sv`` 175 and ``trf_drr_scheduler.sv`` 382. The command does not look
-for unused differences on a design of this size. From a first reading, and without a check, the
-lost reset of ``row_back_due`` (344) is overwritten at the start of every row load before a
-capture reads it, and ``cfg_done`` reaches the register unit only in its ``SLICE`` state (175).
-The settle count (382) lets the scheduler read the QP just left ahead again two cycles after its
-leave instead of three. It sits in slice 2, and the bench's DRR share cases run on slices 0 and 1.
-These five have no bench case yet.
+30 and 15 of 20, as in the CI replica, with five survivors in control logic::
+
+   survivor 90 (control): rtl/slice/trf_qp_list.sv:344: g_slice[0].u_slice.rst_q_n stuck at 1 in 'row_back_due[i] <= 1'b0', in the logic of g_slice[0].u_slice.u_return.u_qp_list.row_back_due
+   survivor 93 (control): rtl/slice/trf_qp_list.sv:187: g_slice[4].u_slice.u_return.u_qp_list.drain_attach_index stuck at 0 in 'drain_attach_index == read_index', in the logic of g_slice[4].u_slice.u_return.u_qp_list.drain_capture
+   survivor 97 (control): rtl/top/trf_regs.sv:175: 'state == SLICE' stuck at 1, in the logic of u_regs.min_refused
+   survivor 99 (control): rtl/slice/trf_drr_scheduler.sv:382: bit 0 of the value after 'left_settle <= left_settle - 2'd1;' stuck at 0 in 'if (leave_go) begin', in the logic of g_slice[2].u_slice.u_issue.u_scheduler.left_settle
+   survivor 106 (control): rtl/slice/trf_qp_list.sv:346: g_slice[0].u_slice.u_return.u_qp_list.gen_row[0].start stuck at 1 as the condition of 'end else if (start) begin', in the logic of g_slice[0].u_slice.u_return.u_qp_list.row_read_due
+
+The command does not look for unused differences on a design of this size. Two of the five change
+no output at all, one changes none under resets of the specified length, and two change only
+timing that the specification leaves free, so none of them gets a bench case. To see their effect
+we ran a scratch copy of the RTL, outside the repository, in which a plusarg switches each change
+on in every slice, and proved the two QP list readings on the module alone with SBY (``abc
+pdr``, every input free, the memory's read data free).
+
+QP list write-back flag (344)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant drops the reset of ``row_back_due``, which is read only with ``capture``. A capture
+follows a read, and every read after a reset belongs to a row load that has started since, and
+the start writes ``row_back_due`` of its register. The proof shows that a capture always meets a
+register started since the last reset cycle, so the flag's value before the reset is never used.
+
+QP list pending read (346)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant removes the clear of ``row_read_due[0]`` when its read issues. The flag is set only
+by a start that cannot read in its own cycle, and that never happens, because a start needs both
+registers idle and a write-back only follows a capture while its register is still loading. The
+proof shows that every start reads at once and that both flags stay 0, so the clear is never
+needed.
+
+QP list capture for the drain (187)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the attach index taken as 0, ``drain_capture`` is lost when the drain loads a new row into
+register 1. A false capture would need a read of register 0 while the drain attaches to register
+1, but by the proof above every read is a start, and in a cycle in which the drain attaches only
+the drain can start. From the RTL, the drain then finds ``head_known`` low and reads its head slot
+from the row register a cycle later, which the 18-cycle bound allows. We tried a latency case in
+which the drain enters a QP whose row the allocation has written back, in two rounds per slice
+meant to give each register one load. It gave
+16 cycles on slices 0 to 3 and 15 on slices 4 and 5 with and without the change, and the latency
+run's cycle count was the same, so the case was not kept.
+
+Register unit, MIN_REFUSED (175)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter would also count a refused ``SLOT_MIN`` answer outside the ``SLICE`` state. A slice
+answers once for each ``cfg_`` access, and the register unit leaves ``SLICE`` only on that answer.
+A core reset puts the register unit and the column's acknowledge register into reset in the same
+cycle and the slice two cycles later, so an answer from before the reset could only slip through a
+reset a few cycles long, against the 256 cycles that the specification requires (Minimum
+lengths). With the change on, the registers and resets runs gave the same result and cycle count
+as without it.
+
+Scheduler settle count after a leave (382)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count runs 3, 2, 0 instead of 3, 2, 1, 0, so the QP just left may be read ahead again one cycle
+sooner. From the RTL, its leave has reached the out-of-round and at-quota vectors by then, so the
+earlier read takes up only a QP that the search would take a cycle later anyway, such as one
+refused by reservation, or, while the shared pool is low, one whose last advance has not reached
+the work vector yet, which then leaves at once with nothing to issue. Deficits, quotas and the turn order
+stay as the specification gives them. With the change on in every slice the limits run took
+18,429 cycles against 18,273 and the shares run 47,785 against 47,707, both passing with the same
+share error of 3.9%.
+
+Scores
+------
 
 =================================== ======================== ============================
 figure                              CI replica of 0272a92    8676564 and its record
