@@ -1,5 +1,5 @@
-Surviving mutants of the slice
-==============================
+Surviving mutants of the slice and the top
+==========================================
 
 The sign-off mutants check of the slice (``signoff run signoff/trf_slice.toml --only
 bench,mutants -j 3``) ran on 8676564 in 37 minutes beside the layout flow. It passes at 26 of 30
@@ -90,7 +90,7 @@ copy of the RTL in which a plusarg stuck the condition at 0 in every slice::
                         quota cut and 32 after, where its kept deficit covers 25
 
 The merge has written back the row from before the turn (deficit 0 and owed), so the QP gets a
-whole quantum again. The sign-off mutants check confirms the catch (below).
+whole quantum again. The sign-off mutants check confirms the catch (Scores, below).
 
 Clock gate test pin
 -------------------
@@ -176,24 +176,38 @@ share error of 3.9%.
 Scores
 ------
 
-=================================== ======================== ============================
-figure                              CI replica of 0272a92    8676564 and its record
-=================================== ======================== ============================
-slice mutants, main draw            26 of 30                 26 of 30
-slice mutants, control logic        20 of 20                 20 of 20
-top mutants, main draw              30 of 30                 30 of 30
-top mutants, control logic          15 of 20                 15 of 20
-bench runs, sum of run times        about 69 s               90 to 113 s beside the layout
-                                                             flow
-=================================== ======================== ============================
+Both checks ran again on 33297c6, the commit of the quota-cut case, each on its own beside the
+layout flow (the top at two threads in 48 minutes, the slice at three in 29). The slice's mutant 8
+now fails the registers run::
 
-The slice's mutants check, run again on the commit of this record, gives the same verdict for
-every mutant (29 minutes).
+   turns of QPs 60 and 61 around a quota cut, reads in a row: 7 1 32 1 9 6
+   BENCH FAIL 12331.875 ns (cycle 9865) drr: QP 60 sent 7 reads before its quota cut and 32 after, where its kept deficit covers 25
+
+Every other mutant of both draws keeps its verdict, except that four of the top's (2, 10, 17 and
+98), which hung the cuts run before, now fail the errors run, and the slice's mutant 102, caught by
+the partial run before, now hangs the cuts run. All of them count as caught. The bench checks
+(``--only lock,design,bench``) pass at both levels.
+
+=================================== ======================== ====================== ======================
+figure                              CI replica of 0272a92    8676564                33297c6
+=================================== ======================== ====================== ======================
+slice mutants, main draw            26 of 30                 26 of 30               27 of 30
+slice mutants, control logic        20 of 20                 20 of 20               20 of 20
+top mutants, main draw              30 of 30                 30 of 30               30 of 30
+top mutants, control logic          15 of 20                 15 of 20               15 of 20
+bench runs, simulated core cycles                            140,989                142,657
+bench runs, sum of run times        about 69 s               90 to 113 s beside     112 s (slice check),
+                                                             the layout flow        102 s (top check)
+=================================== ======================== ====================== ======================
+
+At 756e40b the slice's check had given the same verdict as at 8676564 for every mutant.
+The quota cut adds 1,668 cycles to the registers run (17,591 to 19,259), about 1% of the bench.
 
 Not checked
 -----------
 
 The instrumented counts started at time zero, so they include a few cycles before reset took
-effect, where entry 31 read as valid from the random start.
-The write-back case of ``trf_drr_scheduler.sv`` 419 and the readings of the top's five survivors
-have not been checked.
+effect, where entry 31 read as valid from the random start. The scratch runs of the top's
+survivors switched each change on in every slice at once, not in the one copy that the draw
+picked. We did not observe whether the trial latency case loaded row register 1, and the
+``MIN_REFUSED`` and settle count readings rest on the RTL and those runs, without a proof.

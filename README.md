@@ -111,7 +111,7 @@ off.
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (routed `top, fc90f85`); VDD 1.08%, VSS 1.21% at 297.1 mW in `top, 9bbed8a`; the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.66%, VSS 0.41% at 41.4 mW (routed `slice, 0272a92`); 0.44% and 0.56% at 39.7 mW in `slice, 9eae53a` | met |
 | four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, fc90f85` and `slice, 9eae53a` | met |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 26 of 30 and 20 of 20 (CI replica of 0272a92; the same in the sign-off runs of 8676564 and, for the slice, of `slice, 0272a92`); top 29 of 30 and 16 of 20 at fea0497 | met |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (sign-off runs of 33297c6); slice 26 of 30 and 20 of 20 before its quota-cut case (CI replica of 0272a92, sign-off runs of 8676564); top 29 of 30 and 16 of 20 at fea0497 | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92; slice the same in the sign-off run of `slice, 0272a92`) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +0.5 ps at SS, hold +1.5 ps (`slice, 0272a92`); +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
@@ -211,20 +211,21 @@ were run again):
   merge and drain changes, so both goals stay open in signoff/pending with the figures of
   0272a92.
 * Mutants that survive the bench, with both scores above their limits (sign-off runs of
-  8676564, the same as in the CI replica of 0272a92): in the top's draw, five in control logic,
-  three in the QP list's row flags (`trf_qp_list.sv` lines 187, 344 and 346), the register unit's
-  `MIN_REFUSED` select (`trf_regs.sv` 175) and the scheduler's settle count after a leave
-  (`trf_drr_scheduler.sv` 382), those in slice units each in one slice copy; in the slice's draw,
-  bit 5 of the descriptor buffer's head position (`trf_desc_buffer.sv` 317), the issue front's
-  quota flag (`trf_issue_control.sv` 217), the scheduler's update of its held row by a `cfg_`
-  write (`trf_drr_scheduler.sv` 419) and a clock gate's test pin. The four of the slice's draw get no
-  bench case, for the reasons in [runs/slice_mutants.rst](runs/slice_mutants.rst): entry 31 of the
-  descriptor buffer is never written under the push window, the quota flag differs at none of
-  the bench's grants and never in a way that the specification forbids, and the test pin shows
-  only in shift. A write to the served QP that the scheduler leaves within two cycles would show
-  the `trf_drr_scheduler.sv` 419 mutant through the DRR order, and that case is still to be
-  written. The top's five still want bench cases. Five mutants of the top's draw, one of them in
-  `trf_regs.sv` 127, hang the cuts or partial run and count as caught.
+  33297c6): in the top's draw, five in control logic, three in the QP list's row flags
+  (`trf_qp_list.sv` lines 187, 344 and 346), the register unit's `MIN_REFUSED` select
+  (`trf_regs.sv` 175) and the scheduler's settle count after a leave (`trf_drr_scheduler.sv` 382),
+  those in slice units each in one slice copy; in the slice's draw, bit 5 of the descriptor
+  buffer's head position (`trf_desc_buffer.sv` 317), the issue front's quota flag
+  (`trf_issue_control.sv` 217) and a clock gate's test pin. None of them gets a bench case, for the
+  reasons in [runs/slice_mutants.rst](runs/slice_mutants.rst). Two of the QP list's (344 and 346)
+  change no output, as a proof on the module shows, the `MIN_REFUSED` select differs only after a
+  core reset far shorter than the specified 256 cycles, and the drain's capture flag (187) and the
+  settle count change only timing that the specification leaves free. Entry 31 of the descriptor
+  buffer is never written under the push window, the quota flag differs at none of the bench's
+  grants and never in a way that the specification forbids, and the test pin shows only in
+  shift. The registers run's quota cut of the served QP now catches the slice's
+  `trf_drr_scheduler.sv` 419 mutant. One mutant of the top's draw, in `trf_regs.sv` 127, hangs the
+  idle run and counts as caught.
 * The head-slot repair serves the head beat only. The beats behind it in a burst are read from the
   buffer once the burst has ended, and a misaligned QP whose kept head was written before the QP
   was parked still waits for the end of a burst when its head is not primed (two such QPs waiting
