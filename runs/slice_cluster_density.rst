@@ -72,3 +72,12 @@ repaired. Since 5fcd663 the global route stage repairs setup to a margin of 30 p
 load to 20% under their limits. On the same tree as 0272a92 it reads +10.6 ps and hold +2.3 ps
 at FF, against +0.5 and +1.5, with 1,083 cells added (280 hold cells) and no overflow, in 49.8
 minutes. Its estimate leaves no pin over a limit.
+
+Detailed route
+--------------
+
+The twenty-pass route of ``slice, 5fcd663`` ran at 12 threads beside the bench and mutant runs
+and two CI replicas. Its first five passes left 74,923, 21,097, 22,300, 5,837 and 3,137
+violations by the router's count (pass 0 took about 80 minutes, pass 1 about 55), close to the
+route of 0272a92, whose same passes ended at 19,389, 20,599, 5,705 and 3,292 after the first.
+It had not ended when this record was written.

@@ -56,9 +56,12 @@ and load margins at global route and twenty detailed-route passes in place of te
 and tree equal those of `slice, 0272a92`, and its global route meets +10.6 ps with hold +2.3 ps
 at FF and no overflow. The two marker clusters come from the tree stage, whose gate copies, clock
 buffers and hold cells take the two units from about 60% to 80 to 90% cell area
-([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). Its detailed route had not
-ended when this was written, so the slice figures and the slice's sign-off run below are those of
-`slice, 0272a92`.
+([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). Its detailed route, at 12
+threads beside the bench and mutant runs, had passed 4 of its 20 passes in 3 hours 50 minutes
+(the router's counts 74,923, 21,097, 22,300, 5,837 and 3,137) when this was written, so the slice
+figures and the slice's sign-off run below are those of `slice, 0272a92`. A route of twenty
+passes does not fit in a working session beside other runs; with the machine to itself the ten
+passes of 0272a92 took 126 minutes.
 
 The top of 0272a92 was rebuilt from its floorplan around that slice's views (run
 `top, a248831`, die 818.028 x 448.000 um), with the tag pool's cells spread after global placement
