@@ -80,6 +80,8 @@ The twenty-pass route of ``slice, 5fcd663`` ran at 12 threads beside the bench a
 and two CI replicas. Its first five passes left 74,923, 21,097, 22,300, 5,837 and 3,137
 violations by the router's count (pass 0 took about 80 minutes, pass 1 about 55), close to the
 route of 0272a92, whose same passes ended at 19,389, 20,599, 5,705 and 3,292 after the first.
-Alone on the machine, passes 5, 6 and 7 took about 8 minutes each and left 2,130, 1,769 and
-1,455 violations, against 2,480, 2,005 and 1,864 in the route of 0272a92. It had not ended when
-this record was written.
+Alone on the machine, passes 5 to 9 took 8 to 15 minutes each and left 2,130, 1,769, 1,455,
+1,229 and 1,012 violations, against 2,480, 2,005, 1,864, 1,643 and 1,415 in the route of 0272a92,
+so after ten passes the route with the global route's margins has 28% fewer. Its eleventh pass
+was still running after 5 hours, when the session ended and stopped it, so it has no database,
+no marker locations and no extracted timing.

@@ -57,9 +57,10 @@ and tree equal those of `slice, 0272a92`, and its global route meets +10.6 ps wi
 at FF and no overflow. The two marker clusters come from the tree stage, whose gate copies, clock
 buffers and hold cells take the two units from about 60% to 80 to 90% cell area
 ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). Its detailed route, at 12
-threads beside the bench and mutant runs, had finished 5 of its 20 passes in 3 hours 50 minutes
-(the router's counts 74,923, 21,097, 22,300, 5,837 and 3,137) when this was written, so the slice
-figures and the slice's sign-off run below are those of `slice, 0272a92`. A route of twenty
+threads, beside the bench and mutant runs for its first five passes, had left 1,012 violations
+after ten passes in 5 hours (1,415 in the ten-pass route of 0272a92), and its eleventh pass was
+stopped with the session, so it has no database. The slice figures and the slice's sign-off run
+below are those of `slice, 0272a92`. A route of twenty
 passes does not fit in a working session beside other runs; with the machine to itself the ten
 passes of 0272a92 took 126 minutes.
 
