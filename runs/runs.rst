@@ -112,6 +112,7 @@ top, a248831        global route -18.2      -0.0       -16.2    0        --     
 slice, 5fcd663      placed       +2.3       0          +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, 5fcd663      clock tree   -29.0      -0.3       +3.9     --       --     256.7 x 162.0 um, 57.1%
 slice, 5fcd663      global route +10.6      0.0        +2.3     0        --     256.7 x 162.0 um, 57.5%
+slice, 5fcd663      routed       --         --         --       --       1,012  stopped in pass 11 (count after pass 10)
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================

@@ -51,7 +51,7 @@ the parked-beat registers' clock gates, and hold to -0.7 ps at FF on one endpoin
 sign-off run is below ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). That slice's databases,
 and the top's, were lost with the machine that built them.
 
-The slice is being built again from its RTL at 5fcd663 (run `slice, 5fcd663`), with setup, slew
+The slice was built again from its RTL at 5fcd663 (run `slice, 5fcd663`), with setup, slew
 and load margins at global route and twenty detailed-route passes in place of ten. Its placement
 and tree equal those of `slice, 0272a92`, and its global route meets +10.6 ps with hold +2.3 ps
 at FF and no overflow. The two marker clusters come from the tree stage, whose gate copies, clock
