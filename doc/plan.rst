@@ -63,8 +63,9 @@ QP list memory walk. Each slice port is a register at the boundary, inside the p
 Signals between the paths are single-cycle, in ``core_clk``, and come from flops where possible.
 
 Each macro is single-ported and belongs to one unit. A completion beat cannot be stalled, so it
-always wins the reorder buffer and the tag table. A table that two units change has one owner, and
-the other unit asks it by a signal.
+always wins the tag table, and the reorder buffer except for one read of the drain (see the
+in-order drain), which puts the beat into a hold register for the next cycle without a beat. A
+table that two units change has one owner, and the other unit asks it by a signal.
 
 Issue path
 ~~~~~~~~~~
@@ -208,8 +209,10 @@ Return path
        each)
    * - reorder buffer
      - 256 slots of 64 bytes, 16 bytes of each slot in each of the four macros, which are written
-       and read together. The drain reads in every cycle in which no beat is written.
-     - four ``fakeram_256x128``
+       and read together. The drain reads in every cycle in which no beat is written. A read that
+       takes a beat's cycle puts the beat into a 512-bit hold register, which is written in the
+       next cycle without a beat, or dropped if the drain frees its slot first.
+     - four ``fakeram_256x128``, hold register (512 bits and a slot number)
    * - in-order drain
      - A QP is ready when its head slot is filled, or, when the head's beat also needs bytes of the
        next slot, when both are filled. The drain picks a ready QP round robin over a two-stage
@@ -228,17 +231,20 @@ Return path
        registers beside the realigner. While no other QP is ready and the output queue is empty,
        the first operation on the entered QP, and the second for a head that needs the next slot,
        takes its slot from there instead of a buffer read, with the timing of a read. A register
-       is dropped when its beat is taken or its slot freed. While no QP is ready and the drain's
-       own QP is empty, a QP whose head alone is filled counts as ready too, although the head's
-       beat needs the next slot.
-       The drain enters it and reads the head into the realigner at once, so the next slot's beats
-       pass on the bypass. This still serves a head whose beat the registers no longer hold, for
-       example one written while its QP was being drained. The realigner rotates the slot by the
-       start offset in two stages (by 8-byte steps, then by bytes) and joins it with the previous
-       slot: output beat *j* is bytes *s* to 63 of slot *j* followed by bytes 0 to *s* − 1 of slot
-       *j* + 1. ``pay_bytes`` is 64 except on the eop beat. A slot is released once no later beat
-       needs its bytes, so the eop beat can release two (``release_count``). A QP whose descriptor is
-       misaligned keeps the last slot of a read until the next read's first slot arrives.
+       is dropped when its beat is taken or its slot freed. Under the same condition, once the
+       head and the slot it needs are filled, those first operations read a slot that the
+       registers do not hold (a kept head written while its QP was being drained, or one displaced
+       by a later beat) even in a beat's cycle, and the beat waits in the reorder buffer's hold
+       register. Until the hold register is written, the drain reads nothing. While no QP is ready
+       and the drain's own QP is empty, a QP whose head alone is filled counts as ready too,
+       although the head's beat needs the next slot. The drain enters it and reads the head into
+       the realigner at once, so the next slot's beats pass on the bypass. The realigner rotates the
+       slot by the start offset in two stages (by 8-byte steps, then by bytes) and joins it with the
+       previous slot: output beat *j* is bytes *s* to 63 of slot *j* followed by bytes 0 to *s* − 1
+       of slot *j* + 1. ``pay_bytes`` is 64 except on the eop beat. A slot is released once no later
+       beat needs its bytes, so the eop beat can release two (``release_count``). A QP whose
+       descriptor is misaligned keeps the last slot of a read until the next read's first slot
+       arrives.
      - head bitmap (256), ready-QP vector (128), window of three slots, drain read register, two
        parked-beat registers (512 bits and a slot number each), two realignment registers
    * - payload output
@@ -298,7 +304,8 @@ Macro port budget
 Each macro allows one access a cycle. A slice's peak is a completion beat in every cycle, which the
 host may send to one slice for as long as the slice has slots reserved, at most 256 beats. The beat
 writes then take the reorder buffer and the tag table in every cycle. The drain runs only on the
-head-slot bypass and the parked-beat registers, and binds wait in their four registers. No further bind can come, because the
+head-slot bypass, the parked-beat registers and one read through the hold register, and binds
+wait in their four registers. No further bind can come, because the
 issue path pushes no fifth read. Sustained, a slice takes one beat every two cycles and drains one
 every two cycles, half of line rate.
 

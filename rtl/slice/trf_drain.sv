@@ -1,8 +1,9 @@
 // In-order drain. It works on one QP at a time and issues one operation a cycle to the
 // realigner: a slot alone, a slot kept for the next one (misaligned start), the kept slot joined
 // with the next, or the kept slot flushed at the end of a descriptor. The reorder buffer is read
-// only in cycles without a beat write, and a beat written into the slot the drain needs is taken
-// straight from the write. The head slot, the slot after it and the one after that are held in
+// in cycles without a beat write, and a beat written into the slot the drain needs is taken
+// straight from the write. The first reads on an entered QP may also take a beat's cycle, whose
+// beat then waits in the buffer's hold register. The head slot, the slot after it and the one after that are held in
 // registers with their sidebands and filled flags, fetched a cycle ahead through one read port,
 // so the decision reads no array. A bitmap of the parked QPs' head and second slots with per-QP
 // filled counts gives the ready-QP vector, from which the next QP is picked round robin. The
@@ -49,6 +50,9 @@ module trf_drain (
   output logic [7:0]  rob_read_slot,
   output logic [1:0]  park_load,
   output logic [1:0]  op_park,
+  output logic        hold_load,
+  output logic        hold_write,
+  output logic [7:0]  hold_slot,
 
   output logic        op_valid,
   output logic        op_bypass,
@@ -112,6 +116,12 @@ module trf_drain (
   logic [1:0]   park_pick;
   logic [7:0]   park_target;
   logic         target_parked;
+
+  // beat write held back for a read
+  logic         hold_valid;
+  logic         hold_freed;
+  logic         may_take;
+  logic         read_free;
 
   logic [255:0] mark_map;
   logic [127:0] qp_count_low;
@@ -239,6 +249,13 @@ module trf_drain (
   assign room_bypass = room && !output_held;
   assign yield = run_count[6] && select_valid;
 
+  // The buffer can be read while no held beat waits for its write. The first operations on a QP,
+  // once they have their slots, may also take a beat's write cycle while no other QP is ready and
+  // the output queue is empty, and the beat waits in the hold register, so that a QP entered
+  // during a burst does not wait for the burst's end. Under load the order of buffer use stays.
+  assign may_take = run_count == 7'd0 && work && !select_valid && output_count == 2'd0;
+  assign read_free = !hold_valid && (!rob_write || may_take);
+
   // next operation
   always_comb begin
     kind = OP_NONE;
@@ -247,7 +264,7 @@ module trf_drain (
       if (!primed) begin
         if (!needs_next) begin
           if (room && can_step) begin
-            if (target_parked || (head_filled && !rob_write)) begin
+            if (target_parked || (head_filled && read_free)) begin
               kind = OP_ALONE;
             end else if (write_head && bypass_free && room_bypass) begin
               kind = OP_ALONE;
@@ -255,7 +272,7 @@ module trf_drain (
             end
           end
         end else if (room) begin
-          if (target_parked || (head_filled && !rob_write)) begin
+          if (target_parked || (head_filled && read_free)) begin
             kind = OP_PRIME;
           end else if (write_head && bypass_free && room_bypass) begin
             kind = OP_PRIME;
@@ -267,7 +284,7 @@ module trf_drain (
           kind = OP_FLUSH;
         end
       end else if (has_next && room && can_pair) begin
-        if (target_parked || (next_filled && !rob_write)) begin
+        if (target_parked || (next_filled && read_free)) begin
           kind = OP_COMBINE;
         end else if (write_next && bypass_free && room_bypass) begin
           kind = OP_COMBINE;
@@ -617,6 +634,27 @@ module trf_drain (
       if (park_load[i]) begin
         park_slot[i] <= fill_slot;
       end
+    end
+  end
+
+  // Held beat
+  // It is written in the next cycle without a beat write, and dropped if its slot is freed first,
+  // which the drain can do only from a parked-beat register.
+  assign hold_load = rob_read && rob_write;
+  assign hold_write = hold_valid && !rob_write;
+  assign hold_freed = (free_valid[0] && free_slot0 == hold_slot)
+                      || (free_valid[1] && free_slot1 == hold_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= 1'b1;
+    end else if (hold_write || hold_freed) begin
+      hold_valid <= 1'b0;
+    end
+    if (hold_load) begin
+      hold_slot <= rob_write_slot;
     end
   end
 

@@ -115,6 +115,9 @@ module trf_return_path (
   logic [511:0] rob_read_inverted;
   logic [1:0]   park_load;
   logic [1:0]   op_park;
+  logic         hold_load;
+  logic         hold_write;
+  logic [7:0]   hold_slot;
   logic         op_valid;
   logic         op_bypass;
   logic [5:0]   op_shift;
@@ -269,12 +272,16 @@ module trf_return_path (
 
   trf_reorder_buffer u_reorder_buffer (
     .clk         (core_clk),
+    .test_mode   (test_mode),
     .write_valid (rob_write),
     .write_slot  (rob_write_slot),
     .write_data  (rob_write_inverted),
     .read_valid  (rob_read),
     .read_slot   (rob_read_slot),
-    .read_data   (rob_read_inverted)
+    .read_data   (rob_read_inverted),
+    .hold_load   (hold_load),
+    .hold_write  (hold_write),
+    .hold_slot   (hold_slot)
   );
 
   trf_drain u_drain (
@@ -311,6 +318,9 @@ module trf_return_path (
     .rob_read_slot      (rob_read_slot),
     .park_load          (park_load),
     .op_park            (op_park),
+    .hold_load          (hold_load),
+    .hold_write         (hold_write),
+    .hold_slot          (hold_slot),
     .op_valid           (op_valid),
     .op_bypass          (op_bypass),
     .op_shift           (op_shift),
