@@ -1239,6 +1239,72 @@ module trf_tb;
     end
   endtask
 
+  // Rows 12, 42 and 72 of the slice post in turn one misaligned descriptor each, 480 bytes above
+  // a 4 KB boundary, so that the first read is a single window and the first output beat needs
+  // the next read. The host answers every first read at once and holds the rest, which leaves
+  // three kept heads waiting. The second QP's held reads then arrive on consecutive cycles, and
+  // its pay_sop is timed from the burst's first beat, the one that completes the output beat.
+  task automatic latency_kept_head();
+    int rows[3] = '{12, 42, 72};
+    int bursts[3] = '{1, 2, 8};
+    int qps[3];
+    int figure[3][MAX_SLICES];
+    longint paid;
+    host_latency(0.0, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < num_slices; s++) begin
+      foreach (rows[i]) begin
+        qps[i] = s * QPS_PER_SLICE + rows[i];
+        set_quota(qps[i], 255);
+      end
+
+      foreach (bursts[b]) begin
+        model.latency_worst_slice[s] = 0;
+        foreach (qps[i]) begin
+          model.hold_later_reads[qps[i]] = 1'b1;
+          send(qps[i], random_address(4096) + 64'd480, 32 + 512 * bursts[b], cycle);
+          `TRF_TB_WAIT(model.expected_reads[qps[i]].size() == 0 && model.outstanding[qps[i]] == bursts[b],
+                       2000, "reads of a kept head")
+          wait_cycles(60);
+        end
+
+        // only the burst QP's first beat is timed
+        paid = model.paid_beats_qp[qps[1]];
+        model.latency_head_only = 1'b1;
+        model.hold_later_reads[qps[1]] = 1'b0;
+        `TRF_TB_WAIT(model.paid_beats_qp[qps[1]] != paid, 2000, "first payload beat after the burst")
+        model.measure_latency = 1'b0;
+        model.latency_head_only = 1'b0;
+        foreach (qps[i]) begin
+          model.hold_later_reads[qps[i]] = 1'b0;
+        end
+        wait_drained();
+        model.measure_latency = 1'b1;
+        figure[b][s] = model.latency_worst_slice[s];
+      end
+
+      foreach (qps[i]) begin
+        set_quota(qps[i], 16);
+      end
+    end
+
+    foreach (bursts[b]) begin
+      int worst;
+      worst = 0;
+      for (int s = 0; s < num_slices; s++) begin
+        $display("kept head of the second of three waiting QPs, answered by %0d beats in a row, slice %0d: %0d cycles from completing beat to pay_sop",
+                 8 * bursts[b], s, figure[b][s]);
+        if (figure[b][s] > worst) begin
+          worst = figure[b][s];
+        end
+      end
+      if (worst > 18) begin
+        fail("latency", $sformatf("%0d cycles from completing beat to pay_sop of a kept head answered by %0d beats in a row, limit 18",
+                                  worst, 8 * bursts[b]));
+      end
+    end
+  endtask
+
   task automatic run_latency();
     int worst;
     bring_up();
@@ -1271,6 +1337,10 @@ module trf_tb;
       worst = model.latency_worst;
     end
     latency_burst(8);
+    if (model.latency_worst > worst) begin
+      worst = model.latency_worst;
+    end
+    latency_kept_head();
     if (model.latency_worst > worst) begin
       worst = model.latency_worst;
     end

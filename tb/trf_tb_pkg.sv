@@ -152,6 +152,7 @@ package trf_tb_pkg;
     read_rec watched_reads[$];
     bit hold_all;
     bit hold_qp[MAX_QPS];
+    bit hold_later_reads[MAX_QPS];
     int unused_tag_beats;
     longint stale_from = -1;
     longint stale_to = -1;
@@ -376,7 +377,10 @@ package trf_tb_pkg;
       if (read.stale) begin
         return cycle >= stale_from && cycle < stale_to && stale_sent < stale_limit;
       end
-      return read.due <= cycle && !hold_all && !hold_qp[read.qp];
+
+      // a QP under hold_later_reads has only the first read of each descriptor answered
+      return read.due <= cycle && !hold_all && !hold_qp[read.qp]
+             && !(hold_later_reads[read.qp] && read.first_window != 0);
     endfunction
 
     function void finish_read(read_rec read, longint cycle);
