@@ -483,20 +483,26 @@ for *c* ≤ 1 and 2 otherwise, and 3 − *c* cycles from there to the east port 
 the worst column needs 4 of the 5 and the path is at most 15 cycles. With six slices it is at
 most 14.
 
-When the head belongs to a QP that the drain has not entered, the drain takes its first
-operation four cycles after the head's write, for the QP's ready flag, the pick, the leave of the
-current QP and the row from the QP list memory. The head's beat waits in a parked-beat register
-meanwhile, so the host may send the rest of the QP's reads right behind it, up to the 256 beats
-that a slice can have reserved. For such a burst the bench measures 14 cycles on slices 0 to 3
-and 13 on slices 4 and 5, whatever the number of reads, and 15 on slices 0 to 3 with eight
-slices. Only the head fills a head slot. The beats behind it are read from the buffer once the
-burst has ended.
+When the head belongs to a QP that the drain has not entered, the drain takes its first operation
+four cycles after the head's write, for the QP's ready flag, the pick, the leave of the current QP
+and the row from the QP list memory. The head's beat waits in a parked-beat register meanwhile, so
+the host may send the rest of the QP's reads right behind it, up to the 256 beats that a slice can
+have reserved. For such a burst the bench measures 14 cycles on slices 0 to 3 and 13 on slices 4 and
+5, whatever the number of reads, and 15 on slices 0 to 3 with eight slices. A misaligned head that
+neither register holds, because it was kept from an earlier read or a later beat took its register,
+is read in a beat's cycle through the reorder buffer's hold register once the beat that completes
+its output beat is written. When that beat opens a burst, the bench measures 16 cycles on slices 0
+to 3 and 15 on slices 4 and 5 for one, two and eight reads, and 17 on slices 0 to 3 with eight
+slices. Only the first output beat leaves during the burst. The beats behind it are read from the
+buffer once the burst has ended.
 
 The bench's latency run answers a single read at line rate and checks the bound on every slice.
 It also enters a QP whose misaligned descriptor starts 480 bytes above a 512-byte boundary, so
 that its first read is a single window and its first beat is completed by the next read, and it
 sends bursts of two and of eight reads on a QP that the drain has not entered, after the drain
-has served another QP of the slice.
+has served another QP of the slice. Last, three QPs of the slice each keep a misaligned head
+(480 bytes above a 4 KB boundary, first read answered alone), and the second QP's next one, two
+or eight reads arrive in one burst.
 
 Throughput and read latency
 ---------------------------

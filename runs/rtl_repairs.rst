@@ -1,9 +1,9 @@
 Repairs of head-slot latency, DRR shares and the eight-slice payload merge
 ==========================================================================
 
-Three faults of the RTL, each shown by a bench case that fails before its repair and passes
-after it. The repairs were merged at 0272a92. Figures below are from the bench (Verilator, seed 1)
-unless a row says otherwise.
+Four faults of the RTL, each shown by a bench case that fails before its repair and passes
+after it. The first three repairs were merged at 0272a92, the fourth at d3c0906. Figures below
+are from the bench (Verilator, seed 1) unless a row says otherwise.
 
 Head slot of a QP that the drain has not entered
 ------------------------------------------------
@@ -105,6 +105,42 @@ The pairs 0 and 6 and 2 and 5 are from the merged tree with the first drain vers
 The timing of the new select was estimated only on an unplaced eight-slice synthesis (+400 ps at
 SS with ideal clocks and no wires); no eight-slice layout exists.
 
+Kept misaligned head under a burst
+----------------------------------
+
+The repair above left one case. A misaligned QP whose head is filled but needs the next slot is
+marked in both slots, and the drain primes only one QP at a time. With three such QPs in a slice,
+the drain primes the first, the heads of the other two go into the two parked-beat registers, and
+the first beat of a burst on the second QP fills its second slot, is loaded into the older register
+and displaces that QP's own head. On entering the QP, OP_PRIME needed a buffer read, which
+``head_filled && !rob_write`` held until the cycle after the burst. A kept head written while the
+drain was in its QP is never in a register and waited the same way.
+
+Repair (e9f923e, merged at d3c0906): while no other QP is ready and the output queue is empty, the
+first operations on an entered QP (``run_count`` still 0) whose head, and the slot it needs, are
+filled may read the buffer in a beat's cycle. The beat goes into a 512-bit hold register in the
+reorder buffer and is written in the next cycle without a beat write; the drain reads nothing
+until then. The hold is dropped if its slot is freed first, which can only happen through a
+parked-beat register, so a late write never reaches a slot that has been allocated again. The
+filled flags and the parked-beat loads keep the beat's own cycle. The slice synthesizes to 86,985
+cells against 84,544 at the parent (reorder buffer 28 to 2,210 cells, drain 8,413 to 8,684).
+Without the no-contention condition the take also ran under load and the payload fell to 402,719
+Mb/s; with it, the eleven runs give the parent's figures (scratch builds of both at seed 1).
+
+New case in the latency run (1b0d19b): on every slice, rows 12, 42 and 72 at ``TAG_QUOTA`` 255
+each post 32 + 512 *k* bytes at 480 bytes above a 4 KB boundary, 60 cycles apart once the previous
+QP's reads are granted; the host answers each first read alone and holds the rest, then sends the
+second QP's *k* reads in one burst. First payload beat of that QP after the burst's first beat,
+in cycles (limit 18):
+
+================================ ============== ======= ==========================================
+case                             before         after   note
+================================ ============== ======= ==========================================
+*k* = 1, 2, 8, slices 0 to 3     18, 26, 74     16      slices 4 and 5 one cycle less
+eight slices, *k* = 1, 2, 8      19, 27, 75     17      slices 0 to 3
+worst case of the latency run    74             16      ``FIGURE latency_cycles``; 17 with eight
+================================ ============== ======= ==========================================
+
 Bench figures of the merged RTL
 -------------------------------
 
@@ -181,9 +217,12 @@ What was not checked
 * Only the head beat of a burst is timed. The beats behind it do not fill a head slot and are read
   from the buffer once the burst has ended, so they reach the payload port up to 24 cycles after
   their write with two reads and 264 with 32 (scratch stimulus).
-* A misaligned QP whose kept head was written before the QP was parked is not in a register; if
-  its head is not primed when its next read's burst comes in (two such QPs waiting at once), it
-  still waits for the end of the burst.
+* The hold register takes one beat. A QP entered while it holds a beat, or while another QP is
+  ready or the output queue holds beats, reads only in cycles without a beat write. The bench has
+  no case of two QPs entered during one burst.
+* The protocol models have neither the parked-beat registers nor the hold register, and no
+  assertion checks that a held beat's slot is not written again before the hold is written or
+  dropped.
 * With eight slices the limits run's payload-fairness window misses its bound at some seeds (6 of
   seeds 1 to 15 before the merge repair, 4 after), and ``make bench-eight`` does not run it.
 * The bench figures move with small changes of timing: the first drain version gave 406,159 and

@@ -42,6 +42,14 @@ Three repairs followed, merged at 0272a92, each with a bench case that fails wit
   it does the others (409,600 Mb/s on that pair, against 293,325). The six-slice netlist is
   logically unchanged.
 
+A fourth repair, merged at d3c0906, closes the case that the first left open: a misaligned head
+that neither parked-beat register holds. While no other QP is ready and the output queue is
+empty, the drain's first reads on an entered QP may take a beat's write cycle, and the beat waits
+in a 512-bit hold register in the reorder buffer for the next cycle without a beat write. The
+latency run's new case, three QPs keeping misaligned heads and a burst of one, two or eight reads
+on the second, takes 16 cycles against 18, 26 and 74 before it
+([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). The slice grows by about 2,400 cells.
+
 The slice grows to 71,191 logic cells and has been laid out again to its final database (run
 `slice, 0272a92`, outline 256.716 x 162.000 um). Its ten-pass detailed route (126 minutes at 12
 threads, peak 42.1 GB) left 1,429 violations, against 138 for the frozen slice, in two clusters:
@@ -108,7 +116,7 @@ off.
 |---|---|---|---|
 | payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (0272a92, as at fea0497) | missed, 0.8% short |
 | line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 390,431 (0272a92; 389,284 at fea0497); at 0272a92 the 15 pairs of slices give 388,956 to 392,724 at 200 ns, 384,369 to 389,612 at 300 ns and 373,719 to 382,239 at 400 ns | missed on every pair, 4.1 to 5.0% short at 200 ns |
-| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, 0272a92): single reads at line rate 16, bursts of two and of eight reads on a QP that the drain has not entered 14 (25 and 73 before the repair), kept slot and parked QP 14, misaligned entry 11; 17 in the eight-slice build's latency run | met |
+| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, 7c299a8 with its scratch bench build): single reads at line rate 16, bursts of two and of eight reads on a QP that the drain has not entered 14 (25 and 73 before the repair), a kept misaligned head answered by a burst of one, two or eight reads 16 (18, 26 and 74 before the repair), kept slot and parked QP 14, misaligned entry 11; 17 in the eight-slice build's latency run | met |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s | measured |
 | bench run time | 40 s | about 69 s for the eleven runs in the CI replica of 0272a92, with the slice flow beside them (the shares run 18.8 s of it); 33.1 s (top) and 36.3 s (slice) for the ten runs of fea0497 on a quiet machine | missed |
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
@@ -244,10 +252,9 @@ were run again):
   with two entries free, so at most 31 are ever held and entry 31 is never written (the bench saw
   at most 30; [runs/slice_mutants.rst](runs/slice_mutants.rst)). No bench case measures the
   buffer's capacity against the 32 descriptors of the block architecture.
-* The head-slot repair serves the head beat only. The beats behind it in a burst are read from the
-  buffer once the burst has ended, and a misaligned QP whose kept head was written before the QP
-  was parked still waits for the end of a burst when its head is not primed (two such QPs waiting
-  at once). The bench times only the head beat
+* The head-slot repairs serve the first output beat only. The beats behind it in a burst are read
+  from the buffer once the burst has ended, and the hold register takes one beat, so a second QP
+  entered during the same burst waits for its end. The bench times only the first output beat
   ([runs/rtl_repairs.rst](runs/rtl_repairs.rst), What was not checked).
 * With eight slices the limits run's payload-fairness window misses its bound at some seeds (6 of
   seeds 1 to 15 before the merge repair, 4 after, seed 1 among them). `make bench-eight` runs only
