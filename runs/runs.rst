@@ -113,6 +113,9 @@ slice, 5fcd663      placed       +2.3       0          +9.0     0.10     --     
 slice, 5fcd663      clock tree   -29.0      -0.3       +3.9     --       --     256.7 x 162.0 um, 57.1%
 slice, 5fcd663      global route +10.6      0.0        +2.3     0        --     256.7 x 162.0 um, 57.5%
 slice, 5fcd663      routed       --         --         --       --       1,012  stopped in pass 11 (count after pass 10)
+slice, d3c0906      placed       +1.7       0          +8.9     0.10     --     259.0 x 162.0 um, 54.0%
+slice, d3c0906      clock tree   -10.5      -0.0       +0.5     --       --     259.0 x 162.0 um, 57.4%
+slice, d3c0906      global route +30.7      0.0        +7.3     0        --     259.0 x 162.0 um, 57.9%
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -230,6 +233,10 @@ route's margins (8 threads; the route at 12). Its placement and tree equal those
 ``slice, 0272a92``. The rows ``slice, wide flops`` are a trial on the same floorplan with the
 gated flops on a wider master during global placement, not in the flow
 (``slice_cluster_density.rst``).
+
+The rows ``slice, d3c0906`` are the slice with the hold-register repair (``rtl_repairs.rst``),
+built from its synthesis at 12 threads; the outline follows the larger cell area. Global route
+took 40.4 minutes and added 1,520 cells, 348 of them for hold.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
