@@ -72,6 +72,17 @@ below are those of `slice, 0272a92`. A route of twenty
 passes does not fit in a working session beside other runs; with the machine to itself the ten
 passes of 0272a92 took 126 minutes.
 
+The slice with the fourth repair was built from its synthesis at d3c0906 (run `slice, d3c0906`,
+12 threads, outline 259.038 x 162.000 um for about 2,400 more cells). It was placed at +1.7 ps,
+clocked at -10.5 ps and routed globally at +30.7 ps with hold +7.3 ps at FF and no overflow. Its
+twenty-pass detailed route, with the machine to itself after its first pass, had 2,307 violations
+after nine passes in 3 hours 45 minutes, against 1,229 for `slice, 5fcd663` after the same pass;
+the density of the slot reservation and the slot allocation after the tree stage is as before
+(83 to 99% cell area in their densest 5 um bins). A route that the session's end stops leaves no
+database, and the next session starts it again from `7_global_route.odb`. Until it ends, the
+slice's layout figures and sign-off below are those of `slice, 0272a92`, and the top has no
+layout of the repaired slice.
+
 The top of 0272a92 was rebuilt from its floorplan around that slice's views (run
 `top, a248831`, die 818.028 x 448.000 um), with the tag pool's cells spread after global placement
 so that they no longer carry the die's densest pins ([runs/top_tag_pool.rst](runs/top_tag_pool.rst)).
@@ -116,7 +127,7 @@ off.
 |---|---|---|---|
 | payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (0272a92, as at fea0497) | missed, 0.8% short |
 | line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 390,431 (0272a92; 389,284 at fea0497); at 0272a92 the 15 pairs of slices give 388,956 to 392,724 at 200 ns, 384,369 to 389,612 at 300 ns and 373,719 to 382,239 at 400 ns | missed on every pair, 4.1 to 5.0% short at 200 ns |
-| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, 7c299a8 with its scratch bench build): single reads at line rate 16, bursts of two and of eight reads on a QP that the drain has not entered 14 (25 and 73 before the repair), a kept misaligned head answered by a burst of one, two or eight reads 16 (18, 26 and 74 before the repair), kept slot and parked QP 14, misaligned entry 11; 17 in the eight-slice build's latency run | met |
+| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, CI replica of b238c32): single reads at line rate 16, bursts of two and of eight reads on a QP that the drain has not entered 14 (25 and 73 before the repair), a kept misaligned head answered by a burst of one, two or eight reads 16 (18, 26 and 74 before the repair), kept slot and parked QP 14, misaligned entry 11; 17 in the eight-slice build's latency run | met |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s | measured |
 | bench run time | 40 s | about 69 s for the eleven runs in the CI replica of 0272a92, with the slice flow beside them (the shares run 18.8 s of it); 33.1 s (top) and 36.3 s (slice) for the ten runs of fea0497 on a quiet machine | missed |
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
@@ -136,9 +147,9 @@ off.
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (`signoff run --only mutants` at 33297c6); slice 26 of 30 and 20 of 20 before its quota-cut case (CI replica of 0272a92, `--only mutants` at 8676564); top 29 of 30 and 16 of 20 at fea0497 | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92; slice the same in the sign-off run of `slice, 0272a92`) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow, +10.6 ps at SS, hold +2.3 ps (`slice, 5fcd663`, with the margins); +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
+| slice global route, M2 to M6 | no overflow | 0 overflow, +30.7 ps at SS, hold +7.3 ps (`slice, d3c0906`, the fourth repair); +10.6 / +2.3 ps in `slice, 5fcd663`, with the margins; +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -97.0 ps / +3.6 ps after the route, -25.6 ps (TNS -0.1 ns) / -0.7 ps after the ECO stage's flavour swaps (`slice, 0272a92`), the same in sign-off: 11 setup endpoints into the parked-beat registers' gate enables, 1 hold endpoint; -69.3 / +1.3 and +12.7 / +1.3 ps in `slice, fb57bc8` and `slice, 9eae53a` | missed |
-| slice detailed route | no marker | 1,429 router violations after ten passes (`slice, 0272a92`), in the slot reservation and the slot allocation; 138 in `slice, fb57bc8` of the frozen RTL | missed |
+| slice detailed route | no marker | 1,429 router violations after ten passes (`slice, 0272a92`), in the slot reservation and the slot allocation; `slice, d3c0906` had 2,307 after nine of its twenty passes (still running); 138 in `slice, fb57bc8` of the frozen RTL | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, -18.2 ps at SS, hold -16.2 ps (`top, a248831`, the repaired RTL); +1.4 / +2.7 ps in `top, fc90f85`; -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
 | top routed, extracted, SS / hold at FF | 0 | -77.8 ps after the detailed route, -22.3 ps after the flavour swaps; -68.7 ps after the ECO route and +5.3 ps / +5.5 ps after the swaps on its extraction (`top, fc90f85`); in sign-off output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF; +0.4 / -4.6 ps in `top, 9bbed8a` | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route's ten passes, all in the tag pool, none at the clock channel's mouth (`top, fc90f85`; 227 after its first route); 52 in `top, 9bbed8a` (17 at the mouth, 32 in the tag pool) | missed |
