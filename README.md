@@ -76,7 +76,8 @@ The slice with the fourth repair was built from its synthesis at d3c0906 (run `s
 12 threads, outline 259.038 x 162.000 um for about 2,400 more cells). It was placed at +1.7 ps,
 clocked at -10.5 ps and routed globally at +30.7 ps with hold +7.3 ps at FF and no overflow. Its
 twenty-pass detailed route, with the machine to itself after its first pass, had 2,307 violations
-after nine passes in 3 hours 45 minutes, against 1,229 for `slice, 5fcd663` after the same pass;
+after nine passes in 3 hours 45 minutes (1,229 for `slice, 5fcd663` at that pass) and 900 after
+twelve in 4 hours 30 minutes (1,012 after ten for `slice, 5fcd663`);
 the density of the slot reservation and the slot allocation after the tree stage is as before
 (83 to 99% cell area in their densest 5 um bins). A route that the session's end stops leaves no
 database, and the next session starts it again from `7_global_route.odb`. Until it ends, the
@@ -149,7 +150,7 @@ off.
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +30.7 ps at SS, hold +7.3 ps (`slice, d3c0906`, the fourth repair); +10.6 / +2.3 ps in `slice, 5fcd663`, with the margins; +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -97.0 ps / +3.6 ps after the route, -25.6 ps (TNS -0.1 ns) / -0.7 ps after the ECO stage's flavour swaps (`slice, 0272a92`), the same in sign-off: 11 setup endpoints into the parked-beat registers' gate enables, 1 hold endpoint; -69.3 / +1.3 and +12.7 / +1.3 ps in `slice, fb57bc8` and `slice, 9eae53a` | missed |
-| slice detailed route | no marker | 1,429 router violations after ten passes (`slice, 0272a92`), in the slot reservation and the slot allocation; `slice, d3c0906` had 2,307 after nine of its twenty passes (still running); 138 in `slice, fb57bc8` of the frozen RTL | missed |
+| slice detailed route | no marker | 1,429 router violations after ten passes (`slice, 0272a92`), in the slot reservation and the slot allocation; `slice, d3c0906` had 900 after twelve of its twenty passes (still running); 138 in `slice, fb57bc8` of the frozen RTL | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, -18.2 ps at SS, hold -16.2 ps (`top, a248831`, the repaired RTL); +1.4 / +2.7 ps in `top, fc90f85`; -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
 | top routed, extracted, SS / hold at FF | 0 | -77.8 ps after the detailed route, -22.3 ps after the flavour swaps; -68.7 ps after the ECO route and +5.3 ps / +5.5 ps after the swaps on its extraction (`top, fc90f85`); in sign-off output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF; +0.4 / -4.6 ps in `top, 9bbed8a` | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route's ten passes, all in the tag pool, none at the clock channel's mouth (`top, fc90f85`; 227 after its first route); 52 in `top, 9bbed8a` (17 at the mouth, 32 in the tag pool) | missed |
