@@ -320,9 +320,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Moves a cell or column of the given width right from x by whole sites until no
-# tap between the heights low and high lies under it.
-proc clear_of_taps {x width low high} {
+# Moves a cell or column of the given width from x by whole sites, right (direction
+# 1) or left (direction -1), until no tap between the heights low and high lies
+# under it.
+proc clear_of_taps {x width low high {direction 1}} {
   upvar taps taps site_width site_width
   set moved 1
   while {$moved} {
@@ -330,12 +331,15 @@ proc clear_of_taps {x width low high} {
     foreach tap $taps {
       lassign $tap tap_x tap_y tap_width
       if {$tap_y >= $low && $tap_y < $high && $tap_x + $tap_width > $x && $tap_x < $x + $width} {
-        set x [expr {$tap_x + $tap_width}]
+        set x [expr {$direction > 0 ? $tap_x + $tap_width : $tap_x - $width}]
         set moved 1
       }
     }
   }
-  return [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  if {$direction > 0} {
+    return [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  }
+  return [expr {floor($x / $site_width + 1e-6) * $site_width}]
 }
 
 foreach {stage fraction} {stage_west 1 dma_out 2} {
@@ -364,14 +368,20 @@ foreach {stage fraction} {stage_west 1 dma_out 2} {
   }
 }
 
-# Port buffers at the edges, two a row like the stages
+# Port buffers at the edges, two a row like the stages. The output buffers' column
+# stands ten sites in from the east edge, moved west past any tap under it (the
+# taps' columns follow the die's width).
+set out_column [clear_of_taps [expr {floor(($width - 1.296) / $site_width - 10) * $site_width}] \
+  [expr {1.08 + [ord::dbu_to_microns [[[ord::get_db] findMaster $output_buffer] getWidth]]}] \
+  $band_low $band_high -1]
+puts [format "floorplan: DMA output buffers at x = %.3f um" $out_column]
 for {set i 0} {$i < $dma_bits} {incr i} {
   set y [expr {$band_low + ($i / 2) * $row_height}]
   set offset [expr {0.216 + ($i % 2) * 1.08}]
   insert_buffer -buffer_cell $input_buffer -net [get_nets "dma_in\[$i\]"] \
     -location [list $offset $y] -buffer_name dma_in_buffer_$i -net_name dma_in_run_$i
   insert_buffer -buffer_cell $output_buffer -net [get_nets "dma_out\[$i\]"] \
-    -location [list [expr {floor(($width - $offset) / $site_width - 10) * $site_width}] $y] \
+    -location [list [expr {$out_column + (1 - $i % 2) * 1.08}] $y] \
     -buffer_name dma_out_buffer_$i -net_name dma_out_run_$i
 }
 
