@@ -25,6 +25,12 @@ CTS_CLOCK_NET := core_clk
 TOP_CTS_DELAY_CELLS := BUFx4_ASAP7_75t_R 38.9 17.9 BUFx12_ASAP7_75t_SL 22.4 13.3
 TOP_CTS_BALANCE_PS := 10
 TOP_CTS_PORT_WINDOW_PS := 40
+# A late port register moves up onto the net above its leaf buffer only while
+# that net drives fewer than TOP_CTS_RAISE_SINKS pins: unbounded, the moved pins
+# loaded the upper nets, made their registers late in turn, and one buffer of
+# the top around the slice of d3c0906 ended with 229 register pins at 639 ps of
+# slew at SS.
+TOP_CTS_RAISE_SINKS := 24
 # Each top clock gate is copied for every further group of its registers that
 # spans more than this (um). A group of that size is served by one leaf buffer
 # of the tree within the clock slew limit, as the slice's leaf span showed.

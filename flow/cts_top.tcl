@@ -528,24 +528,32 @@ estimate_parasitics -placement
 puts "clock balance: [llength $early] early leaves delayed"
 
 # Port registers
-# A late port register moves up past the buffer that drives its clock pin, and
-# an early one gets a chain of its own, until it is within a window that leaves
-# room for the routing.
+# A late port register moves up past the buffer that drives its clock pin, while
+# the net above drives fewer than TOP_CTS_RAISE_SINKS pins, and an early one gets
+# a chain of its own, until it is within a window that leaves room for the
+# routing.
 set port_registers [port_register_clock_pins]
 puts "clock balance: [llength $port_registers] port registers"
 
 set window $::env(TOP_CTS_PORT_WINDOW_PS)
+set raise_sinks $::env(TOP_CTS_RAISE_SINKS)
 for {set pass 1} {$pass <= 3} {incr pass} {
   set raised 0
   set delayed 0
+  set held 0
   foreach iterm $port_registers offset [port_offsets $port_registers ss] fast_offset [port_offsets $port_registers ff] {
     if {$offset > $window} {
       set driver [[$iterm getNet] getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {[llength [$upper getITerms]] - 1 >= $raise_sinks} {
+        incr held
+        continue
+      }
       $iterm disconnect
-      $iterm connect [[[$driver getInst] findITerm A] getNet]
+      $iterm connect $upper
       incr raised
     } elseif {$offset < -$window} {
       insert_chain [list [pin_name $iterm]] [expr {-$offset}] [expr {-$fast_offset}]
@@ -553,7 +561,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
   }
   estimate_parasitics -placement
-  puts "clock balance: port pass $pass, $raised registers moved up, $delayed delayed"
+  puts "clock balance: port pass $pass, $raised registers moved up, $delayed delayed, $held held by the upper net's load"
   if {!$raised && !$delayed} {
     break
   }
