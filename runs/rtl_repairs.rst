@@ -209,6 +209,49 @@ route (rows ``top, a248831`` in ``runs.rst``); its detailed route was cut off in
 (10,033 violations at 30% of it) when the machine that ran it was shut down, and the databases of
 both levels were lost with that machine.
 
+Slice of the hold-register repair
+---------------------------------
+
+``slice, d3c0906`` in ``runs.rst``: the slice with all four repairs, built from its synthesis at
+12 threads (86,978 cells in all, 72,916 logic cells, 23,235 registers; outline 259.038 x 162.000
+um).
+
+============= ========== ========== ======== ======== ====== =============
+stage         WNS (ps)   TNS (ns)   hold     overflow DRC    utilization
+============= ========== ========== ======== ======== ====== =============
+placed        +1.7       0          +8.9     0.10     --     54.0%
+clock tree    -10.5      -0.0       +0.5     --       --     57.4%
+global route  +30.7      0.0        +7.3     0        --     57.9%
+routed        -54.6      --         +0.7     --       133    57.9%
+ECO           +5.2       0.0        0.0      --       133    57.9%
+============= ========== ========== ======== ======== ====== =============
+
+The detailed route ran twenty passes at 12 threads in 6 hours 39 minutes (peak 43.1 GB; a CI
+replica beside it during its first pass) and ended at 133 violations, against 1,429 after the ten
+passes of ``slice, 0272a92``; 114 lie in the slot reservation (x 0 to 40, y 0 to 20 um) and 19 in
+the slot allocation (x 140 to 190, y 80 to 140 um), the two units whose densest 5 um bins hold 83
+to 99% cell area after the tree stage. The routed and ECO rows are extracted; the ECO stage's 350
+flavour swaps in eight rounds take setup from -54.6 to +5.2 ps, and this is the slice's final
+database.
+
+The whole sign-off run of this slice (``signoff run signoff/trf_slice.toml -j 4 --record``, at
+1de6abb, beside the top's flow, 8,214 s; ``slice_signoff_excerpt.txt``) says **SIGNOFF FAIL**:
+22 checks pass, among them ``rtl`` (6 of 6 in this loaded run), gatesim (22 of 22), mutants (27
+of 30 and 20 of 20), IR (VDD 0.53%, VSS 0.44% at 42.3 mW) and every timing item: setup +5.2 ps
+at SS, hold +0.04 ps at FF and +13.4 ps at SS. ``slack`` failed only because its pending row was
+still listed, and that row is gone. Four are open under their rows in ``signoff/pending``:
+
+============ ==============================================================================
+check        result
+============ ==============================================================================
+electrical   332 pins over the 320 ps slew limit at SS (worst 393 ps at the slot
+             allocation's word-gate enables), 100 at TT, 133 at FF
+routing      130 markers of the router's checker, in the two clusters
+drc          8 markers in the 89 of 442 windows drawn (4 M4.S.1, 4 M4.S.2), in the
+             reservation cluster
+lvs          8 shorts, in the two clusters
+============ ==============================================================================
+
 What was not checked
 --------------------
 

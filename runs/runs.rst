@@ -116,7 +116,8 @@ slice, 5fcd663      routed       --         --         --       --       1,012  
 slice, d3c0906      placed       +1.7       0          +8.9     0.10     --     259.0 x 162.0 um, 54.0%
 slice, d3c0906      clock tree   -10.5      -0.0       +0.5     --       --     259.0 x 162.0 um, 57.4%
 slice, d3c0906      global route +30.7      0.0        +7.3     0        --     259.0 x 162.0 um, 57.9%
-slice, d3c0906      routed       --         --         --       --       900    after pass 12 of 20, still running
+slice, d3c0906      routed       -54.6      --         +0.7     --       133    259.0 x 162.0 um, 57.9%
+slice, d3c0906      ECO          +5.2       0.0        0.0      --       133    259.0 x 162.0 um, 57.9%
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -239,8 +240,14 @@ The rows ``slice, d3c0906`` are the slice with the hold-register repair (``rtl_r
 built from its synthesis at 12 threads; the outline follows the larger cell area. Global route
 took 40.4 minutes and added 1,520 cells, 348 of them for hold. The detailed route (12 threads,
 beside a CI replica during its first pass, peak 41.8 GB) counted 69,473, 22,694, 26,893, 7,061,
-4,373, 3,426, 3,084, 2,714, 2,307, 1,884, 1,184 and 900 violations after its first twelve passes
-(74,923 to 1,012 after ten for ``slice, 5fcd663``); its first pass took 55 minutes and its second 50.
+4,373, 3,426, 3,084, 2,714, 2,307, 1,884, 1,184, 900, 649, 520, 475, 409, 356, 356, 218 and 133
+violations after its twenty passes (74,923 to 1,012 after ten for ``slice, 5fcd663``); it took
+6 hours 39 minutes, its first pass 52 minutes and its second 46, the last eight 11 to 25 minutes
+each. Of the 133 markers, 114 lie in the slot reservation (x 0 to 40, y 0 to 20 um) and 19 in the
+slot allocation (x 140 to 190, y 80 to 140 um): 54 end-of-line keep-outs, 37 metal spacings,
+16 end-of-line spacings, 15 shorts, 7 cut spacings, 3 rechecks and a cut short. Its routed and ECO
+rows are extracted; the ECO row is the flavour-swap stage (350 swaps in eight rounds), the slice's
+final database.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

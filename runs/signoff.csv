@@ -8,18 +8,18 @@ trf_slice,bench_payload_mbps_start_ns,3878
 trf_slice,bench_two_slice_payload_mbps,390431
 trf_slice,bench_two_slice_payload_mbps_end_ns,7006
 trf_slice,bench_two_slice_payload_mbps_start_ns,3881
-trf_slice,cell_area_um2,16918.4
-trf_slice,core_area_um2,41449.4
-trf_slice,die_area_um2,41588
+trf_slice,cell_area_um2,17358.2
+trf_slice,core_area_um2,41824.3
+trf_slice,die_area_um2,41964.2
 trf_slice,excepted_endpoints,0
 trf_slice,exceptions,4
-trf_slice,hold_slack_ns,-0.000716
+trf_slice,hold_slack_ns,4.3e-05
 trf_slice,period_ns,1.25
-trf_slice,power_mw,41.378
-trf_slice,setup_slack_ns,-0.025622
-trf_slice,synth_cells,84537
-trf_slice,timed_endpoints,101684
-trf_slice,wire_length_um,1.34553e+06
+trf_slice,power_mw,42.2921
+trf_slice,setup_slack_ns,0.005177
+trf_slice,synth_cells,86978
+trf_slice,timed_endpoints,103770
+trf_slice,wire_length_um,1.35024e+06
 trf_top,bench_latency_cycles,17
 trf_top,bench_partial_payload_mbps,102400
 trf_top,bench_payload_mbps,406487

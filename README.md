@@ -9,7 +9,7 @@ carries the NIC's 544-bit receive DMA bus.
 
 ![routed top level, run `top, fc90f85` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
 
-![routed and filled slice, run `slice, 0272a92` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
+![routed and filled slice, run `slice, d3c0906` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -50,14 +50,14 @@ latency run's new case, three QPs keeping misaligned heads and a burst of one, t
 on the second, takes 16 cycles against 18, 26 and 74 before it
 ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). The slice grows by about 2,400 cells.
 
-The slice grows to 71,191 logic cells and has been laid out again to its final database (run
+With the first three repairs the slice grew to 71,191 logic cells and was laid out again (run
 `slice, 0272a92`, outline 256.716 x 162.000 um). Its ten-pass detailed route (126 minutes at 12
 threads, peak 42.1 GB) left 1,429 violations, against 138 for the frozen slice, in two clusters:
 the slot reservation at the slice's south-west corner and the slot allocation at its centre. The
 flavour swaps take extracted setup from -97.0 to -25.6 ps, on eleven paths into the enables of
 the parked-beat registers' clock gates, and hold to -0.7 ps at FF on one endpoint. Its whole
-sign-off run is below ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). That slice's databases,
-and the top's, were lost with the machine that built them.
+sign-off run said SIGNOFF FAIL with five checks open ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
+That slice's databases, and the top's, were lost with the machine that built them.
 
 The slice was built again from its RTL at 5fcd663 (run `slice, 5fcd663`), with setup, slew
 and load margins at global route and twenty detailed-route passes in place of ten. Its placement
@@ -67,22 +67,26 @@ buffers and hold cells take the two units from about 60% to 80 to 90% cell area
 ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). Its detailed route, at 12
 threads, beside the bench and mutant runs for its first five passes, had left 1,012 violations
 after ten passes in 5 hours (1,415 in the ten-pass route of 0272a92), and its eleventh pass was
-stopped with the session, so it has no database. The slice figures and the slice's sign-off run
-below are those of `slice, 0272a92`. A route of twenty
-passes does not fit in a working session beside other runs; with the machine to itself the ten
-passes of 0272a92 took 126 minutes.
+stopped with the session, so it has no database.
 
 The slice with the fourth repair was built from its synthesis at d3c0906 (run `slice, d3c0906`,
-12 threads, outline 259.038 x 162.000 um for about 2,400 more cells). It was placed at +1.7 ps,
-clocked at -10.5 ps and routed globally at +30.7 ps with hold +7.3 ps at FF and no overflow. Its
-twenty-pass detailed route, with the machine to itself after its first pass, had 2,307 violations
-after nine passes in 3 hours 45 minutes (1,229 for `slice, 5fcd663` at that pass) and 900 after
-twelve in 4 hours 30 minutes (1,012 after ten for `slice, 5fcd663`);
-the density of the slot reservation and the slot allocation after the tree stage is as before
-(83 to 99% cell area in their densest 5 um bins). A route that the session's end stops leaves no
-database, and the next session starts it again from `7_global_route.odb`. Until it ends, the
-slice's layout figures and sign-off below are those of `slice, 0272a92`, and the top has no
-layout of the repaired slice.
+12 threads, outline 259.038 x 162.000 um for about 2,400 more cells) and is the slice's final
+database. It was placed at +1.7 ps, clocked at -10.5 ps and routed globally at +30.7 ps with hold
++7.3 ps at FF and no overflow. Its twenty-pass detailed route took 6 hours 39 minutes at 12
+threads (peak 43.1 GB) and left 133 violations, against 1,429 after the ten passes of
+`slice, 0272a92`: 114 in the slot reservation and 19 in the slot allocation, whose densest 5 um
+bins hold 83 to 99% cell area after the tree stage. Extracted, the route reads -54.6 ps at SS,
+and the ECO stage's 350 flavour swaps take it to +5.2 ps with hold met at FF. Its whole sign-off
+run is below: every timing item passes, and slew, the router's markers, the deck's spacings and
+the shorts of the two clusters stay open ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
+
+The top around the views of that slice (run `top, 8ed631b`, die 824.958 x 448.000 um) needed two
+flow repairs: the DMA bus's output buffers now stand clear of the tap columns, which follow the
+die's width (c08d4b3; the placement had stopped on 136 overlaps), and a late port register moves
+up its clock tree only while the net above drives fewer than 24 pins (8ed631b; unbounded, the
+moves had piled 229 register pins on one buffer at 639 ps of slew, and the tree stage ended at
+-94.9 ps with hold -226.1 ps). It was placed at +19.3 ps and clocked at -8.3 ps with hold -19.1
+ps at FF; its global route and what follows are in [runs/runs.rst](runs/runs.rst).
 
 The top of 0272a92 was rebuilt from its floorplan around that slice's views (run
 `top, a248831`, die 818.028 x 448.000 um), with the tag pool's cells spread after global placement
@@ -110,8 +114,9 @@ at FF. That was the top's final database. The tag pool's markers lie where its c
 a lower density target took it under 12, and it spread the port registers and clock pins out of
 the tree stage's windows ([runs/top_tag_pool.rst](runs/top_tag_pool.rst)).
 
-Figures name their runs in [runs/runs.rst](runs/runs.rst). Slice rows that name
-`slice, 0272a92` are of the repaired RTL; other layout rows are of the RTL before the repairs, and
+Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is `slice, d3c0906`,
+the RTL with all four repairs; slice rows that name `slice, 0272a92` are of the first three
+repairs; other layout rows are of the RTL before the repairs, and
 there the routed slice is `slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a
 row names another. The routed
 top is `top, fc90f85`, placed and routed around the views of `slice, 9eae53a`, through its ECO
@@ -133,52 +138,49 @@ off.
 | bench run time | 40 s | about 69 s for the eleven runs in the CI replica of 0272a92, with the slice flow beside them (the shares run 18.8 s of it); 33.1 s (top) and 36.3 s (slice) for the ten runs of fea0497 on a quiet machine | missed |
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
 | top placed WNS, SS func (trial target) | -62 ps | +11.4 ps, TNS 0 (`top, DMA repeated`) | met at placement |
-| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 71,191 (0272a92; 84,537 in all, 22,714 registers); 65,844 at 80b7ea6 | met |
+| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 72,916 (sign-off run of `slice, d3c0906`; 86,978 in all, 23,235 registers); 71,191 at 0272a92, 65,844 at 80b7ea6 | met |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
-| slice utilization | 54% | 53.8% placed, 57.3% routed (`slice, 0272a92`); 54.9% and 58.6% in `slice, 9eae53a` of the frozen RTL (outline 251.262 x 157.680 um) | met at placement |
+| slice utilization | 54% | 54.0% placed, 57.9% routed (`slice, d3c0906`, outline 259.038 x 162.000 um); 53.8% and 57.3% in `slice, 0272a92`; 54.9% and 58.6% in `slice, 9eae53a` of the frozen RTL | met at placement |
 | top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, fc90f85`) | met |
 | scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, fc90f85`) | met |
-| SLVT share | at most 35% | 3.9% slice routed (`slice, 0272a92`; 3.7% in `slice, 9eae53a`), 3.0% top routed (`top, fc90f85`) | met |
+| SLVT share | at most 35% | 2.9% slice routed (`slice, d3c0906`; 3.9% in `slice, 0272a92`), 3.0% top routed (`top, fc90f85`) | met |
 | idle power, share of full load | at most 15% | 9.4% (routed `slice, 9eae53a` and `top, fc90f85`; 21.3 of 226.4 mW); 9.5% with `top, 9bbed8a` | met |
 | partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.3 of 226.4 mW); 37.1% with `top, f9e8302`, 42.3% on the trial netlists before 624a2fe | met |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (routed `top, fc90f85`); VDD 1.08%, VSS 1.21% at 297.1 mW in `top, 9bbed8a`; the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
-| static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.66%, VSS 0.41% at 41.4 mW (routed `slice, 0272a92`); 0.44% and 0.56% at 39.7 mW in `slice, 9eae53a` | met |
+| static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.53%, VSS 0.44% at 42.3 mW (routed `slice, d3c0906`); 0.66% and 0.41% at 41.4 mW in `slice, 0272a92` | met |
 | four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, fc90f85` and `slice, 9eae53a` | met |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (`signoff run --only mutants` at 33297c6); slice 26 of 30 and 20 of 20 before its quota-cut case (CI replica of 0272a92, `--only mutants` at 8676564); top 29 of 30 and 16 of 20 at fea0497 | met |
-| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92; slice the same in the sign-off run of `slice, 0272a92`) | met |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (`signoff run --only mutants` at 33297c6, and the same in the sign-off run of `slice, d3c0906`); slice 26 of 30 and 20 of 20 before its quota-cut case (CI replica of 0272a92, `--only mutants` at 8676564); top 29 of 30 and 16 of 20 at fea0497 | met |
+| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92; slice 99.88% / 99.86% in the sign-off run of `slice, d3c0906`) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +30.7 ps at SS, hold +7.3 ps (`slice, d3c0906`, the fourth repair); +10.6 / +2.3 ps in `slice, 5fcd663`, with the margins; +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
-| slice routed, extracted, SS / hold at FF | 0 | -97.0 ps / +3.6 ps after the route, -25.6 ps (TNS -0.1 ns) / -0.7 ps after the ECO stage's flavour swaps (`slice, 0272a92`), the same in sign-off: 11 setup endpoints into the parked-beat registers' gate enables, 1 hold endpoint; -69.3 / +1.3 and +12.7 / +1.3 ps in `slice, fb57bc8` and `slice, 9eae53a` | missed |
-| slice detailed route | no marker | 1,429 router violations after ten passes (`slice, 0272a92`), in the slot reservation and the slot allocation; `slice, d3c0906` had 900 after twelve of its twenty passes (still running); 138 in `slice, fb57bc8` of the frozen RTL | missed |
+| slice routed, extracted, SS / hold at FF | 0 | -54.6 ps / +0.7 ps after the route, +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's 350 flavour swaps (`slice, d3c0906`); in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF and +13.4 ps at SS, both modes; -25.6 / -0.7 ps in `slice, 0272a92` | met |
+| slice detailed route | no marker | 133 router violations after twenty passes (`slice, d3c0906`), 114 in the slot reservation and 19 in the slot allocation; 130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts; 1,429 after ten passes in `slice, 0272a92`, 138 in `slice, fb57bc8` of the frozen RTL | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, -18.2 ps at SS, hold -16.2 ps (`top, a248831`, the repaired RTL); +1.4 / +2.7 ps in `top, fc90f85`; -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
 | top routed, extracted, SS / hold at FF | 0 | -77.8 ps after the detailed route, -22.3 ps after the flavour swaps; -68.7 ps after the ECO route and +5.3 ps / +5.5 ps after the swaps on its extraction (`top, fc90f85`); in sign-off output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF; +0.4 / -4.6 ps in `top, 9bbed8a` | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route's ten passes, all in the tag pool, none at the clock channel's mouth (`top, fc90f85`; 227 after its first route); 52 in `top, 9bbed8a` (17 at the mouth, 32 in the tag pool) | missed |
 
 ## Sign-off runs
 
-The sign-off command ran whole on the routed slice of the repaired RTL (run `slice, 0272a92`)
-as `signoff run signoff/trf_slice.toml -j 4 --record` at a248831, in both modes, in 2 hours
-beside the top's flow. It says **SIGNOFF FAIL** for `trf_slice`: 21 checks pass, five are open
-under their rows in [signoff/pending](signoff/pending), and `rtl` failed on 2,623 registers that
-its proof left unmatched or undecided under the load; `signoff run --only rtl` passes 6 of 6 in
-226 s right after, on the same files, so the miss follows the machine's load, as in the loaded
-run of 5fc52ad, and it has no pending row (a row for a passing check fails the run).
+The sign-off command ran whole on the routed slice with all four repairs (run `slice, d3c0906`)
+as `signoff run signoff/trf_slice.toml -j 4 --record` at 1de6abb, in both modes, in 137 minutes
+beside the top's flow. It says **SIGNOFF FAIL** for `trf_slice`: 22 checks pass, four are open
+under their rows in [signoff/pending](signoff/pending), and `slack`, all of whose items passed,
+failed only on the pending row left from `slice, 0272a92`, which is now gone.
 
 | check | result |
 |---|---|
-| lock, placement, size, structure, grid, design, crossings, equiv, power, parasitics, corners, macros, bench, coverage, ir, gatesim, exceptions, clocks, constrained, sdc, mutants | pass (IR VDD 0.66%, VSS 0.41% at 41.4 mW; gatesim 22 of 22; mutants 26 of 30 and 20 of 20) |
-| rtl | fail under load (above); pass alone |
-| slack | open: setup -25.6 ps at SS func on 11 of 50,176 endpoints (into the parked-beat registers' clock gate enables); hold -0.7 ps at FF in both modes on 1 endpoint |
-| electrical | open: 1,207 pins over the 320 ps slew limit at SS, 193 at TT, 372 at FF |
-| routing | open: 1,392 markers of the router's checker, in the slot reservation and the slot allocation |
-| drc | open: 60 markers in the 89 of 442 windows drawn (6 M4.S.1, 26 M4.S.2, 20 M5.S.2, 8 V4 spacings) |
-| lvs | open: 115 shorts, in the same two units |
+| lock, placement, size, structure, grid, design, equiv, crossings, parasitics, corners, bench, power, rtl, coverage, exceptions, constrained, clocks, sdc, macros, ir, gatesim, mutants | pass (IR VDD 0.53%, VSS 0.44% at 42.3 mW; gatesim 22 of 22; mutants 27 of 30 and 20 of 20; `rtl` 6 of 6 in this loaded run) |
+| slack | every item passes: setup +5.2 ps at SS func, hold +13.4 ps at SS and +0.04 ps at FF in both modes; the check failed on its stale pending row only |
+| electrical | open: 332 pins over the 320 ps slew limit at SS, 100 at TT, 133 at FF (the slot allocation's word-gate enables) |
+| routing | open: 130 markers of the router's checker, in the slot reservation and the slot allocation |
+| drc | open: 8 markers in the 89 of 442 windows drawn (4 M4.S.1, 4 M4.S.2), in the slot reservation |
+| lvs | open: 8 shorts, in the same two units |
 
 Its figures are in [runs/signoff.csv](runs/signoff.csv) and its summary lines in
-[runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt). The frozen slice
-(`slice, 9eae53a`) had the same five open in its runs of 64b4280 and 5fc52ad, with 132 routing
-markers, 6 DRC markers, 30 shorts, 1,206 slew pins and hold -1.8 ps on 3 endpoints.
+[runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt). The slice of 0272a92 had five
+open in its run at a248831: slack -25.6 ps on 11 endpoints and hold -0.7 ps, 1,207 slew pins,
+1,392 routing markers, 60 deck markers and 115 shorts.
 
 Before the repairs, `signoff run signoff/trf_top.toml -j 6 --record` ran whole on the routed top (run
 `top, fc90f85`, through its ECO route and the swaps after it) at 5fc52ad, in both modes, in
@@ -271,17 +273,18 @@ were run again):
 * With eight slices the limits run's payload-fairness window misses its bound at some seeds (6 of
   seeds 1 to 15 before the merge repair, 4 after, seed 1 among them). `make bench-eight` runs only
   the pairs and the latency run, so this is not in CI.
-* The slice of 0272a92 (`slice, 0272a92`) leaves 1,429 router violations, 115 shorts, 1,207
-  slew pins at SS, setup -25.6 ps on the parked-beat registers' clock gate enables and hold
-  -0.7 ps on one endpoint. The violations sit in the slot reservation and the slot allocation,
-  where the frozen slice's 30 shorts were. The tree stage's gate copies, clock buffers and hold
-  cells take those units from about 60% cell area after placement to 80 to 90%, and a trial that
-  held room with wider gated flops in global placement changed nothing
-  ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). The ECO stages with new cells (slew, hold and setup repair) have not been run on it:
-  their route of the whole slice from its guides needs about 42 GB and two hours with the machine
-  to itself, as the detailed route did.
-* The top of 0272a92 (`top, a248831`) has been built only to its global route, and its sign-off
-  run, ECO stages and own scripts have not been run on it.
+* The routed slice (`slice, d3c0906`) leaves 133 router violations (130 in sign-off's checker),
+  8 deck markers in the windows drawn, 8 shorts and 332 slew pins at SS; timing passes. The
+  violations sit in the slot reservation and the slot allocation, where the frozen slice's 30
+  shorts were. The tree stage's gate copies, clock buffers and hold cells take those units from
+  about 60% cell area after placement to 83 to 99% in their densest bins, and a trial that held
+  room with wider gated flops in global placement changed nothing
+  ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). The ECO stages with new
+  cells (slew repair) have not been run on it: their route of the whole slice from its guides
+  needs about 43 GB and, like this route, more than six hours at 12 threads.
+* The top around that slice (`top, 8ed631b`) has been built only to its global route, and its
+  detailed route, ECO stages, sign-off run and own scripts have not been run on it. The top's
+  figures and sign-off run above are those of `top, fc90f85`, the RTL before the repairs.
 * The routed top before the repairs (`top, fc90f85`) leaves 359 router markers and 39 shorts, all in the tag pool
   south of the spine's middle, where its cells carry 16.6 to 17.6 signal pins per um2 at only 41
   to 81% cell area, because the global placer packs a cluster to its target density and no
