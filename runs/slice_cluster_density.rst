@@ -85,3 +85,29 @@ Alone on the machine, passes 5 to 9 took 8 to 15 minutes each and left 2,130, 1,
 so after ten passes the route with the global route's margins has 28% fewer. Its eleventh pass
 was still running after 5 hours, when the session ended and stopped it, so it has no database,
 no marker locations and no extracted timing.
+
+Trial: gate copies every 80 um
+------------------------------
+
+The route of ``slice, d3c0906`` left 114 of its 133 violations in the slot reservation and 19
+in the slot allocation, whose densest 5 um bins held 82 to 92% and 88 to 99% cell area after the
+tree stage. Since the gate copies were the largest share of what the tree stage added there, a
+trial built that slice again from its synthesis with ``CTS_GATE_SPAN`` at 80 um in place of 40
+(scratch build, 12 threads, beside the top's global route; not in the flow) and read it after
+the tree stage:
+
+============================= ================= =================
+after the tree stage          span 40 (flow)    span 80 (trial)
+============================= ================= =================
+gate copies                   2,471             1,188
+setup at SS / hold at FF      -10.5 / +0.5 ps   +1.7 / +0.5 ps
+cells, utilization            96,820, 57.4%     95,548, 56.7%
+reservation, densest bins     82 to 92%         79 to 84%
+slot allocation, densest bins 88 to 99%         85 to 92%
+clock pins over 60 ps at SS   37                311
+word gates over their slew    1                 117
+============================= ================= =================
+
+Halving the copies takes about 7 points off the densest bins and cuts 1,272 cells, but the
+longer gate nets put 311 clock pins over the flow's 60 ps target and 117 word gates over their
+slew, so the span alone is not the fix. The trial was not routed.
