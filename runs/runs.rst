@@ -118,6 +118,9 @@ slice, d3c0906      clock tree   -10.5      -0.0       +0.5     --       --     
 slice, d3c0906      global route +30.7      0.0        +7.3     0        --     259.0 x 162.0 um, 57.9%
 slice, d3c0906      routed       -54.6      --         +0.7     --       133    259.0 x 162.0 um, 57.9%
 slice, d3c0906      ECO          +5.2       0.0        0.0      --       133    259.0 x 162.0 um, 57.9%
+top, 8ed631b        placed       +19.3      0          +9.4     0.10     --     825.0 x 448.0 um, 71.5%
+top, 8ed631b        clock tree   -8.3       -0.0       -19.1    --       --     825.0 x 448.0 um, 72.0%
+top, 8ed631b        global route -53.1      -0.1       -104.2   0        --     825.0 x 448.0 um, 72.1%
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -248,6 +251,26 @@ slot allocation (x 140 to 190, y 80 to 140 um): 54 end-of-line keep-outs, 37 met
 16 end-of-line spacings, 15 shorts, 7 cut spacings, 3 rechecks and a cut short. Its routed and ECO
 rows are extracted; the ECO row is the flavour-swap stage (350 swaps in eight rounds), the slice's
 final database.
+
+The rows ``top, 8ed631b`` are the top of d3c0906 around the views of ``slice, d3c0906`` (die
+824.958 x 448.000 um) at 10 threads, with two flow repairs found on the way. At c08d4b3 the DMA
+bus's output buffers move west past the tap columns, which follow the die's width: on the wider
+die 136 of them had stood on taps and the placement stopped in its checks. At 8ed631b a late port
+register moves up its clock tree only while the net above drives fewer than 24 pins: without the
+bound, the three port passes moved 85, 86 and 216 registers, one buffer of the register tree
+ended with 229 clock pins at 639 ps of slew at SS, the DMA stage's registers were clocked 1,240 ps
+after the port, and the tree stage ended at -94.9 ps with hold -226.1 ps at FF and 9,998 hold
+buffers. With the bound the first pass moves 11 registers and holds 74, the port registers lie
+within -19.2 to +77.8 ps of the mean arrival at SS (-43.8 to +201.1 before), and the stage ends at
+-8.3 ps with hold -19.1 ps, 9,930 hold buffers and 173 clock pins over the flow's 60 ps target
+(466 before). Global route (135.3 minutes, two repair rounds, 1,748 cells added, no overflow) ends
+at -53.1 ps on a slice's ``scan_out`` and hold -104.2 ps at FF from ``dma_in`` into the west DMA
+stage (``u_dma/stage_west[475]`` and its neighbours), whose nets the flow keeps from the resizer.
+Those registers hang on ``clkbuf_leaf_59_core_clk_regs`` (16 pins, compact), which takes 117 ps at
+FF because its input net ``clknet_4_5_0_core_clk_regs`` spans 147 um and carries 24 pins, the
+bound, after the port pass moved registers onto it; the stage's clock pin thus comes 183 ps after the
+clock arrival that the input delay is taken from, at FF. The bound on pins does not bound the length of the net that a register
+joins; the tree stage has not been run again for it.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

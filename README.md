@@ -86,7 +86,10 @@ die's width (c08d4b3; the placement had stopped on 136 overlaps), and a late por
 up its clock tree only while the net above drives fewer than 24 pins (8ed631b; unbounded, the
 moves had piled 229 register pins on one buffer at 639 ps of slew, and the tree stage ended at
 -94.9 ps with hold -226.1 ps). It was placed at +19.3 ps and clocked at -8.3 ps with hold -19.1
-ps at FF; its global route and what follows are in [runs/runs.rst](runs/runs.rst).
+ps at FF. Its global route ends at -53.1 ps with hold -104.2 ps at FF and no overflow: the west
+DMA stage's registers are clocked late, through a leaf whose input net the moved port registers
+load to 24 pins over 147 um, and their input nets are kept from the resizer, so hold repair cannot
+pad them ([runs/runs.rst](runs/runs.rst)). Its detailed route has not been started.
 
 The top of 0272a92 was rebuilt from its floorplan around that slice's views (run
 `top, a248831`, die 818.028 x 448.000 um), with the tag pool's cells spread after global placement
@@ -156,7 +159,7 @@ off.
 | slice global route, M2 to M6 | no overflow | 0 overflow, +30.7 ps at SS, hold +7.3 ps (`slice, d3c0906`, the fourth repair); +10.6 / +2.3 ps in `slice, 5fcd663`, with the margins; +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -54.6 ps / +0.7 ps after the route, +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's 350 flavour swaps (`slice, d3c0906`); in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF and +13.4 ps at SS, both modes; -25.6 / -0.7 ps in `slice, 0272a92` | met |
 | slice detailed route | no marker | 133 router violations after twenty passes (`slice, d3c0906`), 114 in the slot reservation and 19 in the slot allocation; 130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts; 1,429 after ten passes in `slice, 0272a92`, 138 in `slice, fb57bc8` of the frozen RTL | missed |
-| top global route, M2 to M7 | no overflow | 0 overflow, -18.2 ps at SS, hold -16.2 ps (`top, a248831`, the repaired RTL); +1.4 / +2.7 ps in `top, fc90f85`; -18.8 / -3.6 ps in `top, 9bbed8a`, -104.1 / +3.8 ps in `top, f9e8302` | met at global route |
+| top global route, M2 to M7 | no overflow | 0 overflow, -53.1 ps at SS, hold -104.2 ps at FF on the west DMA stage's inputs (`top, 8ed631b`, around `slice, d3c0906`); -18.2 / -16.2 ps in `top, a248831`; +1.4 / +2.7 ps in `top, fc90f85` of the RTL before the repairs | met at global route (overflow); timing missed |
 | top routed, extracted, SS / hold at FF | 0 | -77.8 ps after the detailed route, -22.3 ps after the flavour swaps; -68.7 ps after the ECO route and +5.3 ps / +5.5 ps after the swaps on its extraction (`top, fc90f85`); in sign-off output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF; +0.4 / -4.6 ps in `top, 9bbed8a` | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route's ten passes, all in the tag pool, none at the clock channel's mouth (`top, fc90f85`; 227 after its first route); 52 in `top, 9bbed8a` (17 at the mouth, 32 in the tag pool) | missed |
 
@@ -283,7 +286,11 @@ were run again):
   cells (slew repair) have not been run on it: their route of the whole slice from its guides
   needs about 43 GB and, like this route, more than six hours at 12 threads.
 * The top around that slice (`top, 8ed631b`) has been built only to its global route, and its
-  detailed route, ECO stages, sign-off run and own scripts have not been run on it. The top's
+  detailed route, ECO stages, sign-off run and own scripts have not been run on it. Its global
+  route misses hold by 104.2 ps at FF on the west DMA stage's inputs: the port pass's bound counts
+  the pins of the net that a late register joins but not its length, and one such net, 147 um
+  long with 24 pins, slows the leaf of those registers to 117 ps. The tree stage has to be run
+  again with a bound that keeps the moved registers off long nets. The top's
   figures and sign-off run above are those of `top, fc90f85`, the RTL before the repairs.
 * The routed top before the repairs (`top, fc90f85`) leaves 359 router markers and 39 shorts, all in the tag pool
   south of the spine's middle, where its cells carry 16.6 to 17.6 signal pins per um2 at only 41
