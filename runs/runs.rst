@@ -271,6 +271,12 @@ FF because its input net ``clknet_4_5_0_core_clk_regs`` spans 147 um and carries
 bound, after the port pass moved registers onto it; the stage's clock pin thus comes 183 ps after the
 clock arrival that the input delay is taken from, at FF. The bound on pins does not bound the length of the net that a register
 joins; the tree stage has not been run again for it.
+A trial of the tree stage on the same placement (branch ``raise-span``, not merged) also holds a
+register where the net above would span more than ``TOP_CTS_GATE_SPAN`` (60 um) with it: its port
+pass moves none and holds 85, and the stage ends at -9.0 ps with hold -17.4 ps at FF, the port
+registers within -19.0 to +50.9 ps of the mean at SS and none outside the window (75 with the
+pin bound alone). It has not been routed, so its hold on the DMA stage's inputs at global route
+is not known.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
