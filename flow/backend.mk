@@ -33,7 +33,11 @@ TOP_CTS_PORT_WINDOW_PS := 40
 TOP_CTS_RAISE_SINKS := 24
 # Each top clock gate is copied for every further group of its registers that
 # spans more than this (um). A group of that size is served by one leaf buffer
-# of the tree within the clock slew limit, as the slice's leaf span showed.
+# of the tree within the clock slew limit, as the slice's leaf span showed. A
+# late port register also moves up only onto a net that spans at most this with
+# it: bound by pins alone, registers moved onto a net of 24 pins over 147 um, and
+# the leaf below took 117 ps, so hold at FF missed by 104 ps at global route on
+# the west DMA stage, whose inputs are dont_touch and cannot be padded.
 TOP_CTS_GATE_SPAN := 60
 # Buffer spacing on the trunks from the clock ports to the tree roots (um)
 TOP_CTS_TRUNK_STEP := 70

@@ -529,7 +529,8 @@ puts "clock balance: [llength $early] early leaves delayed"
 
 # Port registers
 # A late port register moves up past the buffer that drives its clock pin, while
-# the net above drives fewer than TOP_CTS_RAISE_SINKS pins, and an early one gets
+# the net above drives fewer than TOP_CTS_RAISE_SINKS pins and, with the register,
+# spans at most TOP_CTS_GATE_SPAN (the span of one leaf), and an early one gets
 # a chain of its own, until it is within a window that leaves room for the
 # routing.
 set port_registers [port_register_clock_pins]
@@ -537,6 +538,17 @@ puts "clock balance: [llength $port_registers] port registers"
 
 set window $::env(TOP_CTS_PORT_WINDOW_PS)
 set raise_sinks $::env(TOP_CTS_RAISE_SINKS)
+# Pins of a net and one more pin as {iterm x y} members for span_of
+proc net_members {net extra} {
+  set members {}
+  foreach iterm [concat [$net getITerms] [list $extra]] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend members [list $iterm [expr {int($x)}] [expr {int($y)}]]
+    }
+  }
+  return $members
+}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set raised 0
   set delayed 0
@@ -548,7 +560,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         continue
       }
       set upper [[[$driver getInst] findITerm A] getNet]
-      if {[llength [$upper getITerms]] - 1 >= $raise_sinks} {
+      if {[llength [$upper getITerms]] - 1 >= $raise_sinks || [span_of [net_members $upper $iterm]] > $gate_limit} {
         incr held
         continue
       }
@@ -561,7 +573,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
   }
   estimate_parasitics -placement
-  puts "clock balance: port pass $pass, $raised registers moved up, $delayed delayed, $held held by the upper net's load"
+  puts "clock balance: port pass $pass, $raised registers moved up, $delayed delayed, $held held by the upper net's load or span"
   if {!$raised && !$delayed} {
     break
   }
