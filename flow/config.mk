@@ -64,9 +64,13 @@ TOP_LAYERS := M2-M7
 # The slice's cells spread over the whole free area; at 0.72 they packed into
 # 78% of it and global routing overflowed in the clusters.
 SLICE_PLACE_DENSITY := 0.62
-# Density screen over the centre of the slice (west, east, south and north as
-# shares of the core, and the share kept free of cells in global placement).
-SLICE_PLACE_SCREEN := 0.35 0.75 0.25 0.8 0.25
+# Density screens (west, east, south and north as shares of the core, and the
+# share kept free of cells in global placement): the centre of the slice, then
+# the slot reservation at the south-west corner and the north end of the slot
+# allocation. The tree stage adds gate copies, their buffers and the port paths'
+# hold cells among the flops of those two units, which took their densest 5 um
+# bins to 82 to 99% of cell area, and the route left its markers there.
+SLICE_PLACE_SCREEN := 0.35 0.75 0.25 0.8 0.25 0.0 0.2 0.0 0.16 0.3 0.55 0.8 0.8 0.95 0.25
 # Share of each reorder-buffer channel kept free of cells in global placement.
 SLICE_CHANNEL_SCREEN := 0.5
 # The placer's own floor for this density is about 0.69 of the free area.

@@ -4,10 +4,10 @@ load_stage $out/3_pdn.odb
 
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 
-# Density screen: the centre of the core between the memory columns, where the
+# Density screens: the centre of the core between the memory columns, where the
 # return path's units meet, overflowed global routing at the common density.
-# Soft blockages over a share of it keep the placer's cells out of that share,
-# and legalization may still use it.
+# Soft blockages over a share of each screen keep the placer's cells out of that
+# share, and legalization may still use it.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 proc screen {x0 x1 y0 y1 share} {
@@ -23,8 +23,7 @@ proc screen {x0 x1 y0 y1 share} {
   puts "density screen: $screens soft blockages of [ord::dbu_to_microns $width] um every 4 um"
 }
 
-if {[llength $::env(PLACE_SCREEN)]} {
-  lassign $::env(PLACE_SCREEN) west east south north share
+foreach {west east south north share} $::env(PLACE_SCREEN) {
   screen [expr {[$core xMin] + int(([$core xMax] - [$core xMin]) * $west)}] \
     [expr {[$core xMin] + int(([$core xMax] - [$core xMin]) * $east)}] \
     [expr {[$core yMin] + int(([$core yMax] - [$core yMin]) * $south)}] \
