@@ -121,6 +121,10 @@ slice, d3c0906      ECO          +5.2       0.0        0.0      --       133    
 top, 8ed631b        placed       +19.3      0          +9.4     0.10     --     825.0 x 448.0 um, 71.5%
 top, 8ed631b        clock tree   -8.3       -0.0       -19.1    --       --     825.0 x 448.0 um, 72.0%
 top, 8ed631b        global route -53.1      -0.1       -104.2   0        --     825.0 x 448.0 um, 72.1%
+top, d03ae00        clock tree   -9.0       -0.0       -17.4    --       --     825.0 x 448.0 um, 72.0%
+slice, f127c97      placed       +4.1       0          +9.0     0.10     --     259.0 x 162.0 um, 53.9%
+slice, f127c97      clock tree   -23.6      -0.0       +8.8     --       --     259.0 x 162.0 um, 57.3%
+slice, f127c97      global route +25.2      0.0        +10.1    0        --     259.0 x 162.0 um, 57.8%
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -271,12 +275,23 @@ FF because its input net ``clknet_4_5_0_core_clk_regs`` spans 147 um and carries
 bound, after the port pass moved registers onto it; the stage's clock pin thus comes 183 ps after the
 clock arrival that the input delay is taken from, at FF. The bound on pins does not bound the length of the net that a register
 joins; the tree stage has not been run again for it.
-A trial of the tree stage on the same placement (branch ``raise-span``, not merged) also holds a
-register where the net above would span more than ``TOP_CTS_GATE_SPAN`` (60 um) with it: its port
-pass moves none and holds 85, and the stage ends at -9.0 ps with hold -17.4 ps at FF, the port
-registers within -19.0 to +50.9 ps of the mean at SS and none outside the window (75 with the
-pin bound alone). It has not been routed, so its hold on the DMA stage's inputs at global route
-is not known.
+The row ``top, d03ae00`` is the tree stage run again on the placement of ``top, 8ed631b`` (10
+threads, 39.8 minutes), where a register also stays put if the net above would span more than
+``TOP_CTS_GATE_SPAN`` (60 um) with it. Its port pass moves none of the late registers and holds
+85, and the stage ends at -9.0 ps with hold -17.4 ps at FF, 9,866 hold buffers and 162 clock pins
+over 60 ps. The port registers lie within -19.0 to +50.9 ps of the mean at SS, with none outside
+the window (75 with the pin bound alone). A scratch trial on branch ``raise-span`` had given the
+same figures. The global route of this tree was stopped 3 minutes in, to give the machine to the
+route of the slice with the density screens (``slice_cluster_density.rst``), whose new views
+will rebuild the top from its floorplan. Its hold on the DMA stage's inputs at global route is
+therefore still not known.
+
+The rows ``slice, f127c97`` are the slice of d3c0906 with density screens over the slot
+reservation and the north end of the slot allocation (``slice_cluster_density.rst``), built
+from its synthesis in a second build folder, so that the routed ``slice, d3c0906`` stays whole
+until this one is routed: 4 threads through the tree stage, 12 for global route (39.4 minutes,
+1,610 cells added, 355 for hold, no overflow) and 14 for the detailed route, which was still
+running when these records were written.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

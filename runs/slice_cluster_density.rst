@@ -111,3 +111,33 @@ word gates over their slew    1                 117
 Halving the copies takes about 7 points off the densest bins and cuts 1,272 cells, but the
 longer gate nets put 311 clock pins over the flow's 60 ps target and 117 word gates over their
 slew, so the span alone is not the fix. The trial was not routed.
+
+Density screens over the clusters
+---------------------------------
+
+The slice already keeps a share of its centre free of cells in global placement with soft
+blockages, 1 um in every 4 um, which the legalizer may still use. At f127c97 two more screens
+cover the two clusters: 30% of the south-west corner (x 0 to 20% and y 0 to 16% of the core),
+where the slot reservation sits, and 25% of the north end of the slot allocation (x 55 to 80%,
+y 80 to 95%), whose south part already lies under the centre screen. The placer then spreads
+those units over more rows, and the room that the screens held is there for the tree stage's
+additions. The slice was built from its synthesis with the screens (row ``slice, f127c97``) and
+its densest 5 um bins read as follows, with the same script as above:
+
+============================= ================== ==================
+densest bins (cell area)      ``slice, d3c0906`` ``slice, f127c97``
+============================= ================== ==================
+reservation, placed           64 to 66%          49 to 51%
+reservation, global route     85 to 92%          65 to 82%
+slot allocation, placed       61 to 69%          57 to 66%
+slot allocation, global route 82 to 99%          77 to 84%
+============================= ================== ==================
+
+At global route the reservation's densest bins carry 12.3 to 14.0 signal pins per um2 (15.4 to
+17.3 before) and the slot allocation's 12.4 to 13.3 (12.6 to 16.9). One reservation bin, at x 10,
+y 10 um, still reaches 82%. Placed setup is +4.1 ps (+1.7 ps), the tree stage ends at -23.6 ps on
+an input port's path into the descriptor buffer (-10.5 ps), and global route at +25.2 ps with
+hold +10.1 ps at FF (+30.7 and +7.3 ps), with no overflow. The tree stage makes as many gate
+copies as before (2,481), with 25 clock pins over the 60 ps target (37) and no word gate over its
+slew (1). Whether the detailed route leaves fewer markers in the clusters is not known yet.
+

@@ -89,7 +89,19 @@ moves had piled 229 register pins on one buffer at 639 ps of slew, and the tree 
 ps at FF. Its global route ends at -53.1 ps with hold -104.2 ps at FF and no overflow: the west
 DMA stage's registers are clocked late, through a leaf whose input net the moved port registers
 load to 24 pins over 147 um, and their input nets are kept from the resizer, so hold repair cannot
-pad them ([runs/runs.rst](runs/runs.rst)). Its detailed route has not been started.
+pad them ([runs/runs.rst](runs/runs.rst)). Its detailed route has not been started. At d03ae00
+a moved register must also keep the net above within 60 um, the span of one leaf: the tree
+stage on the same placement then moves none of the 85 late port registers and ends at -9.0 ps
+with hold -17.4 ps at FF and every port register within its window (run `top, d03ae00`). That
+tree has not been routed, since the top will be built again around the slice below.
+
+Since the tree stage fills the two clusters, the slice now keeps part of each free in global
+placement with density screens (f127c97), as it already did for its centre. Built again from its
+synthesis with them (run `slice, f127c97`), the reservation's densest bins hold 65 to 82% cell
+area at global route and the slot allocation's 77 to 84% (85 to 92% and 82 to 99% in
+`slice, d3c0906`), and global route meets +25.2 ps with hold +10.1 ps at FF and no overflow
+([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). Its detailed route had not
+ended when this was written, so `slice, d3c0906` stays the routed slice of the figures below.
 
 The top of 0272a92 was rebuilt from its floorplan around that slice's views (run
 `top, a248831`, die 818.028 x 448.000 um), with the tag pool's cells spread after global placement
@@ -156,7 +168,7 @@ off.
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (`signoff run --only mutants` at 33297c6, and the same in the sign-off run of `slice, d3c0906`); slice 26 of 30 and 20 of 20 before its quota-cut case (CI replica of 0272a92, `--only mutants` at 8676564); top 29 of 30 and 16 of 20 at fea0497 | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92; slice 99.88% / 99.86% in the sign-off run of `slice, d3c0906`) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow, +30.7 ps at SS, hold +7.3 ps (`slice, d3c0906`, the fourth repair); +10.6 / +2.3 ps in `slice, 5fcd663`, with the margins; +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
+| slice global route, M2 to M6 | no overflow | 0 overflow, +25.2 ps at SS, hold +10.1 ps (`slice, f127c97`, with the cluster screens); +30.7 / +7.3 ps in `slice, d3c0906`, the fourth repair; +10.6 / +2.3 ps in `slice, 5fcd663`, with the margins; +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
 | slice routed, extracted, SS / hold at FF | 0 | -54.6 ps / +0.7 ps after the route, +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's 350 flavour swaps (`slice, d3c0906`); in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF and +13.4 ps at SS, both modes; -25.6 / -0.7 ps in `slice, 0272a92` | met |
 | slice detailed route | no marker | 133 router violations after twenty passes (`slice, d3c0906`), 114 in the slot reservation and 19 in the slot allocation; 130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts; 1,429 after ten passes in `slice, 0272a92`, 138 in `slice, fb57bc8` of the frozen RTL | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, -53.1 ps at SS, hold -104.2 ps at FF on the west DMA stage's inputs (`top, 8ed631b`, around `slice, d3c0906`); -18.2 / -16.2 ps in `top, a248831`; +1.4 / +2.7 ps in `top, fc90f85` of the RTL before the repairs | met at global route (overflow); timing missed |
@@ -284,14 +296,18 @@ were run again):
   room with wider gated flops in global placement changed nothing
   ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). The ECO stages with new
   cells (slew repair) have not been run on it: their route of the whole slice from its guides
-  needs about 43 GB and, like this route, more than six hours at 12 threads.
+  needs about 43 GB and, like this route, more than six hours at 12 threads. The density screens
+  of f127c97 take the clusters' densest bins at global route to 65 to 84%, but the detailed route
+  of that slice (`slice, f127c97`) has not ended, so whether it clears the markers is not known.
 * The top around that slice (`top, 8ed631b`) has been built only to its global route, and its
   detailed route, ECO stages, sign-off run and own scripts have not been run on it. Its global
   route misses hold by 104.2 ps at FF on the west DMA stage's inputs: the port pass's bound counts
   the pins of the net that a late register joins but not its length, and one such net, 147 um
-  long with 24 pins, slows the leaf of those registers to 117 ps. The tree stage has to be run
-  again with a bound that keeps the moved registers off long nets. The top's
-  figures and sign-off run above are those of `top, fc90f85`, the RTL before the repairs.
+  long with 24 pins, slows the leaf of those registers to 117 ps. With the span bound of d03ae00
+  the tree stage moves none of them (`top, d03ae00`), but no global route of that tree has been
+  run, so the DMA stage's hold at global route is not known. The top has to be built again from
+  its floorplan around the slice of f127c97 once that slice is routed. The top's figures and
+  sign-off run above are those of `top, fc90f85`, the RTL before the repairs.
 * The routed top before the repairs (`top, fc90f85`) leaves 359 router markers and 39 shorts, all in the tag pool
   south of the spine's middle, where its cells carry 16.6 to 17.6 signal pins per um2 at only 41
   to 81% cell area, because the global placer packs a cluster to its target density and no
