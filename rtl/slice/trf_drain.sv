@@ -2,15 +2,15 @@
 // realigner: a slot alone, a slot kept for the next one (misaligned start), the kept slot joined
 // with the next, or the kept slot flushed at the end of a descriptor. The reorder buffer is read
 // in cycles without a beat write, and a beat written into the slot the drain needs is taken
-// straight from the write. The first reads on an entered QP may also take a beat's cycle, whose
-// beat then waits in the buffer's hold register. The head slot, the slot after it and the one after that are held in
+// straight from the write. The head slot, the slot after it and the one after that are held in
 // registers with their sidebands and filled flags, fetched a cycle ahead through one read port,
 // so the decision reads no array. A bitmap of the parked QPs' head and second slots with per-QP
-// filled counts gives the ready-QP vector, from which the next QP is picked round robin. The
-// last two beats written into those slots are also kept in registers, so that a QP entered
-// while a burst takes every buffer cycle can start without a read. While no QP is ready and the
-// current one is empty, a QP whose filled head waits for its next slot counts as ready too, so
-// we prime its head before the next slot's beats take the buffer.
+// filled counts gives the ready-QP vector, from which the next QP is picked round robin. Four
+// beat registers in the realigner keep beats written into those slots, and the beats that the
+// first reads on an entered QP push out of the buffer's write cycles, so that a QP entered while
+// a burst takes every buffer cycle starts without waiting for the burst's end. While no QP is
+// ready and the current one is empty, a QP whose filled head waits for its next slot counts as
+// ready too, so we prime its head before the next slot's beats take the buffer.
 module trf_drain (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,11 +48,11 @@ module trf_drain (
   input  logic [7:0]  rob_write_slot,
   output logic        rob_read,
   output logic [7:0]  rob_read_slot,
-  output logic [1:0]  park_load,
-  output logic [1:0]  op_park,
-  output logic        hold_load,
-  output logic        hold_write,
-  output logic [7:0]  hold_slot,
+  output logic [3:0]  beat_load,
+  output logic [3:0]  op_beat,
+  output logic        write_back,
+  output logic [3:0]  write_back_select,
+  output logic [7:0]  write_back_slot,
 
   output logic        op_valid,
   output logic        op_bypass,
@@ -107,19 +107,22 @@ module trf_drain (
   logic         after_known;
   logic [7:0]   after_slot;
 
-  // beats written into parked heads, held in the realigner
-  logic [7:0]   park_slot [2];
-  logic [1:0]   park_valid;
-  logic         park_older;
-  logic         park_victim;
-  logic [1:0]   park_freed;
-  logic [1:0]   park_pick;
-  logic [7:0]   park_target;
+  // beat registers in the realigner: parked heads, and held beats that a read pushed out
+  logic [7:0]   beat_slot [4];
+  logic [3:0]   beat_valid;
+  logic [3:0]   beat_held;
+  logic [3:0]   beat_older [4];
+  logic [3:0]   beat_candidate;
+  logic [3:0]   beat_victim;
+  logic [3:0]   beat_spare;
+  logic [3:0]   beat_freed;
+  logic [3:0]   beat_pick;
+  logic [3:0]   beat_keep;
+  logic         spare_found;
+  logic [7:0]   beat_target;
   logic         target_parked;
-
-  // beat write held back for a read
-  logic         hold_valid;
-  logic         hold_freed;
+  logic         take;
+  logic         take_window;
   logic         may_take;
   logic         read_free;
 
@@ -249,12 +252,16 @@ module trf_drain (
   assign room_bypass = room && !output_held;
   assign yield = run_count[6] && select_valid;
 
-  // The buffer can be read while no held beat waits for its write. The first operations on a QP,
-  // once they have their slots, may also take a beat's write cycle while no other QP is ready and
-  // the output queue is empty, and the beat waits in the hold register, so that a QP entered
-  // during a burst does not wait for the burst's end. Under load the order of buffer use stays.
-  assign may_take = run_count == 7'd0 && work && !select_valid && output_count == 2'd0;
-  assign read_free = !hold_valid && (!rob_write || may_take);
+  // In a cycle without a beat write the buffer is read while no held beat waits for its write.
+  // The first operations on a QP, once they have their slots, may also take a beat's write cycle
+  // while no other QP is ready, the output queue is empty and a beat register holds no held beat,
+  // and the beat then waits in that register. Under load the order of buffer use stays. The
+  // window leaves out the output queue, whose count comes late, because it also opens the beat
+  // registers' clocks, and a load that no take follows only costs a parked copy.
+  assign take_window = current_valid && head_known && run_count == 7'd0 && work && !select_valid
+                       && beat_pick == 4'd0 && spare_found;
+  assign may_take = take_window && output_count == 2'd0;
+  assign read_free = rob_write ? may_take : beat_held == 4'd0;
 
   // next operation
   always_comb begin
@@ -305,6 +312,7 @@ module trf_drain (
 
   assign read_op = (kind == OP_ALONE || kind == OP_PRIME || kind == OP_COMBINE) && !bypass;
   assign rob_read = read_op && !target_parked;
+  assign take = rob_read && rob_write;
   assign rob_read_slot = kind == OP_COMBINE ? next_slot : row_head;
 
   assign row_release = release_now;
@@ -582,79 +590,93 @@ module trf_drain (
                 | (leave_next_select & {256{needs_next}});
   end
 
-  // Parked beats
-  // A beat written into a marked slot is also loaded into one of two registers in the
-  // realigner, the free one, else the one that the next operation does not need, else the
-  // older. The drain's first operations on a QP that it enters then take the head, and the slot
-  // after it, from there instead of a buffer read, which a burst of beats would hold off until
-  // its end. The realigner takes the register a cycle later, as it would a read. A register is
-  // dropped when its beat has been taken or its slot freed.
+  // Beat registers
+  // A beat written into a marked slot is loaded into a beat register as a parked copy. A beat
+  // whose write cycle a read takes is loaded as a held beat, which is the only copy of it. Held
+  // beats go to the buffer one a cycle in cycles without a beat write and then stay as parked
+  // copies, or are dropped when their slot is freed first. The drain takes a held beat from its
+  // register whenever it needs that slot, and a parked one only while no other QP is ready and
+  // the output queue is empty, so under load the drain keeps its order of buffer reads. The
+  // realigner takes a register a cycle after the operation, as it would a read.
   always_comb begin
-    if (!park_valid[0]) begin
-      park_victim = 1'b0;
-    end else if (!park_valid[1]) begin
-      park_victim = 1'b1;
-    end else if (park_pick[0]) begin
-      park_victim = 1'b1;
-    end else if (park_pick[1]) begin
-      park_victim = 1'b0;
-    end else begin
-      park_victim = park_older;
+    for (int i = 0; i < 4; i++) begin
+      beat_freed[i] = (free_valid[0] && free_slot0 == beat_slot[i])
+                      || (free_valid[1] && free_slot1 == beat_slot[i]);
+      beat_pick[i] = beat_valid[i] && beat_slot[i] == beat_target;
     end
   end
 
-  assign park_load = (rob_write && fill_marked) ? 2'(1) << park_victim : 2'b00;
+  // The load goes to a free register, else to the least recently loaded one without a held beat.
+  // The choice reads flops only. The clock opens on every beat write that may need the register,
+  // whatever the drain then decides, and the flags below say what the register holds. The age
+  // flags have no reset, because they choose only once every register has been loaded.
+  assign beat_candidate = beat_valid & ~beat_held;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      beat_victim[i] = beat_candidate[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i) begin
+          beat_victim[i] &= !beat_candidate[j] || beat_older[i][j];
+        end
+      end
+    end
+    casez (beat_valid)
+      4'b???0: beat_spare = 4'b0001;
+      4'b??01: beat_spare = 4'b0010;
+      4'b?011: beat_spare = 4'b0100;
+      4'b0111: beat_spare = 4'b1000;
+      default: beat_spare = beat_victim;
+    endcase
+  end
+
+  assign spare_found = beat_held != 4'b1111;
+  assign beat_load = (rob_write && (fill_marked || take_window)) ? beat_spare & ~beat_pick
+                                                                  : 4'b0000;
 
   // The slot that the next operation takes: the head, or the next slot once the head is kept.
-  // A parked beat is taken only while no other QP is ready and the output queue is empty, so
-  // under load the drain keeps its order of buffer reads.
-  assign park_target = primed ? next_slot : row_head;
-  assign target_parked = |park_pick && !select_valid && output_count == 2'd0;
-  assign op_park = park_pick & {2{read_op && target_parked}};
+  assign beat_target = primed ? next_slot : row_head;
+  assign target_parked = (beat_pick & beat_held) != 4'b0000
+                         || (beat_pick != 4'b0000 && !select_valid && output_count == 2'd0);
+  assign op_beat = beat_pick & {4{read_op && target_parked}};
+
+  // write-back of held beats, the lowest register first
+  assign write_back = !rob_write && beat_held != 4'b0000;
+  assign write_back_select = beat_held & (~beat_held + 4'd1);
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      park_freed[i] = (free_valid[0] && free_slot0 == park_slot[i])
-                      || (free_valid[1] && free_slot1 == park_slot[i]);
-      park_pick[i] = park_valid[i] && park_slot[i] == park_target;
+    write_back_slot = '0;
+    for (int i = 0; i < 4; i++) begin
+      write_back_slot |= beat_slot[i] & {8{write_back_select[i]}};
     end
   end
 
+  // A parked copy is dropped when the drain takes it, a held beat only when its slot is freed.
+  assign beat_keep = ~beat_freed & ~(op_beat & ~beat_held);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      park_valid <= '0;
-      park_older <= 1'b0;
+      beat_valid <= '0;
+      beat_held <= '0;
     end else begin
-      park_valid <= park_load | (park_valid & ~park_freed & ~op_park);
-      if (park_load != 2'b00) begin
-        park_older <= !park_victim;
+      for (int i = 0; i < 4; i++) begin
+        if (beat_load[i]) begin
+          beat_valid[i] <= fill_marked || take;
+          beat_held[i] <= take;
+        end else begin
+          beat_valid[i] <= beat_valid[i] && beat_keep[i];
+          beat_held[i] <= beat_held[i] && !beat_freed[i] && !(write_back && write_back_select[i]);
+        end
       end
     end
-    for (int i = 0; i < 2; i++) begin
-      if (park_load[i]) begin
-        park_slot[i] <= fill_slot;
+    for (int i = 0; i < 4; i++) begin
+      if (beat_load[i]) begin
+        beat_slot[i] <= fill_slot;
+        for (int j = 0; j < 4; j++) begin
+          beat_older[i][j] <= 1'b0;
+          beat_older[j][i] <= j != i;
+        end
       end
-    end
-  end
-
-  // Held beat
-  // It is written in the next cycle without a beat write, and dropped if its slot is freed first,
-  // which the drain can do only from a parked-beat register.
-  assign hold_load = rob_read && rob_write;
-  assign hold_write = hold_valid && !rob_write;
-  assign hold_freed = (free_valid[0] && free_slot0 == hold_slot)
-                      || (free_valid[1] && free_slot1 == hold_slot);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else if (hold_load) begin
-      hold_valid <= 1'b1;
-    end else if (hold_write || hold_freed) begin
-      hold_valid <= 1'b0;
-    end
-    if (hold_load) begin
-      hold_slot <= rob_write_slot;
     end
   end
 
@@ -703,5 +725,34 @@ module trf_drain (
 
   assign row_want = current_valid;
   assign row_qp = current_qp;
+
+`ifndef SYNTHESIS
+  // A read takes a beat's write cycle only into a register that it has loaded, a held beat is
+  // never overwritten or read from the buffer, and a slot is in one register at most. The checks
+  // wait for a reset of four cycles, since from a random start the flags hold anything until a
+  // reset has reached them.
+  logic reset_seen;
+
+  trf_reset_wait u_reset_wait (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(take && beat_held == 4'b1111));
+      assert (!(take && beat_load == 4'b0000));
+      assert ((beat_load & beat_held) == 4'b0000);
+      assert ((beat_pick & (beat_pick - 4'd1)) == 4'b0000);
+      for (int i = 0; i < 4; i++) begin
+        assert (!(rob_read && beat_valid[i] && beat_held[i] && beat_slot[i] == rob_read_slot));
+        for (int j = i + 1; j < 4; j++) begin
+          assert (!(beat_valid[i] && beat_valid[j] && beat_slot[i] == beat_slot[j]));
+        end
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -1,8 +1,8 @@
 // Byte realignment. Every slot is rotated down by the descriptor's start offset, first by
 // 8-byte steps and then by bytes, so byte s of the slot lands in lane 0. An output beat is the
 // rotated slot alone, or the kept slot's lanes below 64 - s joined with the next slot's lanes
-// from there up. Reorder-buffer data, or a parked head's beat from its register, is taken in the
-// cycle after its read; a bypassed beat is taken in its write cycle, which the drain allows
+// from there up. Reorder-buffer data, or a beat from one of the four beat registers, is taken in
+// the cycle after its read; a bypassed beat is taken in its write cycle, which the drain allows
 // only when no read is in flight. While the output queue is full the first stage holds its
 // beat, and the drain sends nothing into it then.
 module trf_realign (
@@ -26,8 +26,10 @@ module trf_realign (
   input  logic [511:0] rob_inverted,
   input  logic [511:0] bypass_inverted,
   input  logic         bypass_possible,
-  input  logic [1:0]   park_load,
-  input  logic [1:0]   op_park,
+  input  logic [3:0]   beat_load,
+  input  logic [3:0]   op_beat,
+  input  logic [3:0]   write_back_select,
+  output logic [511:0] write_back_inverted,
 
   output logic         pending_valid,
   output logic         pending_emit,
@@ -64,8 +66,8 @@ module trf_realign (
   op_t          first;
   logic         first_in_valid;
   logic         first_valid;
-  logic [1:0]   pending_park;
-  logic [511:0] park_inverted [2];
+  logic [3:0]   pending_beat;
+  logic [511:0] beat_inverted [4];
   logic         pending_read;
   logic [511:0] early_source;
   logic [511:0] source;
@@ -104,44 +106,43 @@ module trf_realign (
       pending_valid <= op_valid && !op_bypass;
     end
     pending <= op_in;
-    pending_park <= op_park;
+    pending_beat <= op_beat;
   end
 
   assign pending_emit = pending_valid && pending.emit;
 
-  // Beats of parked heads, loaded from the write bus. The load enable comes from the drain's
-  // lookup of the written slot in its mark map, not from a flop.
-  for (genvar i = 0; i < 2; i++) begin : gen_park
-    logic         park_clk;
-    logic [511:0] park_word;
+  // Beat registers, loaded from the write bus. The load enable comes from the drain's lookup of
+  // the written slot in its mark map and from flops, not from its read decision.
+  for (genvar i = 0; i < 4; i++) begin : gen_beat
+    logic         beat_clk;
+    logic [511:0] beat_word;
 
-    trf_clock_gate u_park_gate (
+    trf_clock_gate u_beat_gate (
       .clk       (clk),
-      .enable    (park_load[i]),
+      .enable    (beat_load[i]),
       .test_mode (test_mode),
-      .gclk      (park_clk)
+      .gclk      (beat_clk)
     );
 
-    always_ff @(posedge park_clk) begin
-      park_word <= bypass_inverted;
+    always_ff @(posedge beat_clk) begin
+      beat_word <= bypass_inverted;
     end
 
-    assign park_inverted[i] = park_word;
+    assign beat_inverted[i] = beat_word;
   end
 
-  // A parked beat joins the bypass side of the source select, so the buffer's late read data
-  // still passes a single multiplexer.
+  // A register's beat joins the bypass side of the source select, so the buffer's late read
+  // data still passes a single multiplexer. Both selects are AND-OR of one-hot flops.
   always_comb begin
-    if (pending_park[0]) begin
-      early_source = park_inverted[0];
-    end else if (pending_park[1]) begin
-      early_source = park_inverted[1];
-    end else begin
-      early_source = bypass_inverted;
+    early_source = bypass_inverted & {512{pending_beat == 4'b0000}};
+    write_back_inverted = '0;
+    for (int i = 0; i < 4; i++) begin
+      early_source |= beat_inverted[i] & {512{pending_beat[i]}};
+      write_back_inverted |= beat_inverted[i] & {512{write_back_select[i]}};
     end
   end
 
-  assign pending_read = pending_valid && pending_park == 2'b00;
+  assign pending_read = pending_valid && pending_beat == 4'b0000;
 
   // first stage: rotate by whole 8-byte steps, one rotation per shift bit
   assign first_in_valid = pending_valid || (op_valid && op_bypass);

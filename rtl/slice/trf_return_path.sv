@@ -113,11 +113,12 @@ module trf_return_path (
   logic         rob_read;
   logic [7:0]   rob_read_slot;
   logic [511:0] rob_read_inverted;
-  logic [1:0]   park_load;
-  logic [1:0]   op_park;
-  logic         hold_load;
-  logic         hold_write;
-  logic [7:0]   hold_slot;
+  logic [3:0]   beat_load;
+  logic [3:0]   op_beat;
+  logic         write_back;
+  logic [3:0]   write_back_select;
+  logic [7:0]   write_back_slot;
+  logic [511:0] write_back_inverted;
   logic         op_valid;
   logic         op_bypass;
   logic [5:0]   op_shift;
@@ -271,17 +272,16 @@ module trf_return_path (
   );
 
   trf_reorder_buffer u_reorder_buffer (
-    .clk         (core_clk),
-    .test_mode   (test_mode),
-    .write_valid (rob_write),
-    .write_slot  (rob_write_slot),
-    .write_data  (rob_write_inverted),
-    .read_valid  (rob_read),
-    .read_slot   (rob_read_slot),
-    .read_data   (rob_read_inverted),
-    .hold_load   (hold_load),
-    .hold_write  (hold_write),
-    .hold_slot   (hold_slot)
+    .clk             (core_clk),
+    .write_valid     (rob_write),
+    .write_slot      (rob_write_slot),
+    .write_data      (rob_write_inverted),
+    .read_valid      (rob_read),
+    .read_slot       (rob_read_slot),
+    .read_data       (rob_read_inverted),
+    .write_back      (write_back),
+    .write_back_slot (write_back_slot),
+    .write_back_data (write_back_inverted)
   );
 
   trf_drain u_drain (
@@ -316,11 +316,11 @@ module trf_return_path (
     .rob_write_slot     (rob_write_slot),
     .rob_read           (rob_read),
     .rob_read_slot      (rob_read_slot),
-    .park_load          (park_load),
-    .op_park            (op_park),
-    .hold_load          (hold_load),
-    .hold_write         (hold_write),
-    .hold_slot          (hold_slot),
+    .beat_load          (beat_load),
+    .op_beat            (op_beat),
+    .write_back         (write_back),
+    .write_back_select  (write_back_select),
+    .write_back_slot    (write_back_slot),
     .op_valid           (op_valid),
     .op_bypass          (op_bypass),
     .op_shift           (op_shift),
@@ -346,38 +346,40 @@ module trf_return_path (
   );
 
   trf_realign u_realign (
-    .clk             (core_clk),
-    .rst_n           (rst_n),
-    .test_mode       (test_mode),
-    .op_valid        (op_valid),
-    .op_bypass       (op_bypass),
-    .op_shift        (op_shift),
-    .op_emit         (op_emit),
-    .op_combine      (op_combine),
-    .op_hold         (op_hold),
-    .op_flush        (op_flush),
-    .op_sop          (op_sop),
-    .op_eop          (op_eop),
-    .op_bytes        (op_bytes),
-    .op_error        (op_error),
-    .op_qp           (op_qp),
-    .rob_inverted    (rob_read_inverted),
-    .bypass_inverted (rob_write_inverted),
-    .bypass_possible (rob_write),
-    .park_load       (park_load),
-    .op_park         (op_park),
-    .pending_valid   (pending_valid),
-    .pending_emit    (pending_emit),
-    .first_next_emit (first_next_emit),
-    .first_held      (output_held),
-    .beat_valid      (beat_valid),
-    .beat_data       (beat_data),
-    .beat_qp         (beat_qp),
-    .beat_sop        (beat_sop),
-    .beat_eop        (beat_eop),
-    .beat_bytes      (beat_bytes),
-    .beat_error      (beat_error),
-    .busy            (realign_busy)
+    .clk                 (core_clk),
+    .rst_n               (rst_n),
+    .test_mode           (test_mode),
+    .op_valid            (op_valid),
+    .op_bypass           (op_bypass),
+    .op_shift            (op_shift),
+    .op_emit             (op_emit),
+    .op_combine          (op_combine),
+    .op_hold             (op_hold),
+    .op_flush            (op_flush),
+    .op_sop              (op_sop),
+    .op_eop              (op_eop),
+    .op_bytes            (op_bytes),
+    .op_error            (op_error),
+    .op_qp               (op_qp),
+    .rob_inverted        (rob_read_inverted),
+    .bypass_inverted     (rob_write_inverted),
+    .bypass_possible     (rob_write),
+    .beat_load           (beat_load),
+    .op_beat             (op_beat),
+    .write_back_select   (write_back_select),
+    .write_back_inverted (write_back_inverted),
+    .pending_valid       (pending_valid),
+    .pending_emit        (pending_emit),
+    .first_next_emit     (first_next_emit),
+    .first_held          (output_held),
+    .beat_valid          (beat_valid),
+    .beat_data           (beat_data),
+    .beat_qp             (beat_qp),
+    .beat_sop            (beat_sop),
+    .beat_eop            (beat_eop),
+    .beat_bytes          (beat_bytes),
+    .beat_error          (beat_error),
+    .busy                (realign_busy)
   );
 
   trf_pay_out u_pay_out (
