@@ -108,23 +108,23 @@ module trf_drain (
   logic [7:0]   after_slot;
 
   // beat registers in the realigner: parked heads, and held beats that a read pushed out
-  logic [7:0]   beat_slot [4];
   logic [3:0]   beat_valid;
   logic [3:0]   beat_held;
-  logic [3:0]   beat_older [4];
+  logic         spare_found;
   logic [3:0]   beat_candidate;
   logic [3:0]   beat_victim;
   logic [3:0]   beat_spare;
-  logic [3:0]   beat_freed;
-  logic [3:0]   beat_pick;
-  logic [3:0]   beat_keep;
-  logic         spare_found;
   logic [7:0]   beat_target;
   logic         target_parked;
+  logic [3:0]   beat_pick;
+  logic [3:0]   beat_freed;
+  logic [3:0]   beat_keep;
   logic         take;
   logic         take_window;
   logic         may_take;
   logic         read_free;
+  logic [7:0]   beat_slot [4];
+  logic [3:0]   beat_older [4];
 
   logic [255:0] mark_map;
   logic [127:0] qp_count_low;
@@ -731,16 +731,12 @@ module trf_drain (
   // never overwritten or read from the buffer, and a slot is in one register at most. The checks
   // wait for a reset of four cycles, since from a random start the flags hold anything until a
   // reset has reached them.
-  logic reset_seen;
+  logic checks_on;
 
-  trf_reset_wait u_reset_wait (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .reset_seen (reset_seen)
-  );
+  trf_reset_wait u_checks_wait (.clk(clk), .rst_n(rst_n), .reset_seen(checks_on));
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && checks_on) begin
       assert (!(take && beat_held == 4'b1111));
       assert (!(take && beat_load == 4'b0000));
       assert ((beat_load & beat_held) == 4'b0000);

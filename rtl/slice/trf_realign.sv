@@ -28,8 +28,8 @@ module trf_realign (
   input  logic         bypass_possible,
   input  logic [3:0]   beat_load,
   input  logic [3:0]   op_beat,
-  input  logic [3:0]   write_back_select,
-  output logic [511:0] write_back_inverted,
+  input  logic [3:0]   held_select,
+  output logic [511:0] held_inverted,
 
   output logic         pending_valid,
   output logic         pending_emit,
@@ -135,10 +135,10 @@ module trf_realign (
   // data still passes a single multiplexer. Both selects are AND-OR of one-hot flops.
   always_comb begin
     early_source = bypass_inverted & {512{pending_beat == 4'b0000}};
-    write_back_inverted = '0;
+    held_inverted = '0;
     for (int i = 0; i < 4; i++) begin
       early_source |= beat_inverted[i] & {512{pending_beat[i]}};
-      write_back_inverted |= beat_inverted[i] & {512{write_back_select[i]}};
+      held_inverted |= beat_inverted[i] & {512{held_select[i]}};
     end
   end
 
