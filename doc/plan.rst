@@ -504,6 +504,14 @@ has served another QP of the slice. Last, three QPs of the slice each keep a mis
 (480 bytes above a 4 KB boundary, first read answered alone), and the second QP's next one, two
 or eight reads arrive in one burst.
 
+Two more cases have the drain enter several QPs during one burst. In the first, a fourth QP whose
+first read is held keeps the completion port busy with its later reads, and the held reads of
+three QPs with kept misaligned heads arrive inside that burst one QP after another, each once the
+previous QP's first payload beat has left, in all six orders and with one, two or eight reads for
+the last. In the second, two QPs keep misaligned heads, and the single later window of the one
+that the drain has not primed opens a burst, followed at once by the heads of two more misaligned
+QPs and by the later reads of another QP. Every case runs on one slice at a time.
+
 Throughput and read latency
 ---------------------------
 

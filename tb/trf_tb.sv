@@ -1305,46 +1305,175 @@ module trf_tb;
     end
   endtask
 
+  // A misaligned descriptor 480 bytes above a 4 KB boundary whose first read, a single window, is
+  // answered alone. The drain primes the first such head while it has nothing else to send, and
+  // the later heads wait in the parked-beat registers.
+  task automatic post_kept_head(int qp, int length);
+    model.hold_later_reads[qp] = 1'b1;
+    send(qp, random_address(4096) + 64'd480, length, cycle);
+    `TRF_TB_WAIT(model.payload_queue[qp].size() != 0 && model.payload_queue[qp][0].window_arrival[0] != 0,
+                 2000, "first read of a kept head")
+  endtask
+
+  task automatic wait_granted(int qps[$], int reads[$]);
+    foreach (qps[i]) begin
+      `TRF_TB_WAIT(model.expected_reads[qps[i]].size() == 0 && model.outstanding[qps[i]] == reads[i], 2000,
+                   "reads granted")
+    end
+  endtask
+
+  // Releases a held QP and returns the latency of its first payload beat on its slice.
+  task automatic time_first_beat(int qp, output int latency);
+    longint paid;
+    model.latency_worst_slice[model.slice_of(qp)] = 0;
+    paid = model.paid_beats_qp[qp];
+    model.hold_qp[qp] = 1'b0;
+    model.hold_later_reads[qp] = 1'b0;
+    `TRF_TB_WAIT(model.paid_beats_qp[qp] != paid, 2000, "first payload beat of a released QP")
+    latency = model.latency_worst_slice[model.slice_of(qp)];
+  endtask
+
+  // A filler QP's descriptor of 512-byte reads, all held until its burst
+  task automatic post_filler(int qp, int length);
+    model.hold_qp[qp] = 1'b1;
+    model.hold_first_read[qp] = 1'b1;
+    send(qp, random_address(4096), length, cycle);
+  endtask
+
+  task automatic release_all(int qps[$]);
+    model.measure_latency = 1'b0;
+    model.latency_head_only = 1'b0;
+    foreach (qps[i]) begin
+      model.hold_qp[qps[i]] = 1'b0;
+      model.hold_later_reads[qps[i]] = 1'b0;
+      model.hold_first_read[qps[i]] = 1'b0;
+      model.filler_qp[qps[i]] = 1'b0;
+    end
+    foreach (qps[i]) begin
+      `TRF_TB_WAIT(model.payload_queue[qps[i]].size() == 0 && model.outstanding[qps[i]] == 0, 2000,
+                   "payload of the released QPs")
+    end
+    wait_cycles(20);
+    model.measure_latency = 1'b1;
+  endtask
+
+  // Rows 12, 42 and 72 of the slice each keep a misaligned head, and the drain primes row 12's.
+  // A filler QP has ten 512-byte reads granted, the first held so that it has nothing to send,
+  // and its nine later reads fill every completion cycle that no other read takes. Inside that
+  // burst the held reads of the three rows arrive one row after another, each once the previous
+  // row's first payload beat has left, so the drain enters up to three QPs in one burst. The
+  // last row has one, two or eight 512-byte reads held, the others a single window.
+  task automatic latency_burst_entries();
+    int rows[3] = '{12, 42, 72};
+    int last_reads[3] = '{1, 2, 8};
+    int orders[6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    int figure[3][6][MAX_SLICES][3];
+    int qps[$];
+    int reads[$];
+    int length;
+    int filler;
+    model.latency_worst = 0;
+    for (int s = 0; s < num_slices; s++) begin
+
+      // The filler rows 102 and 112 take turns, so that the next filler's reads are granted
+      // while the last one drains, and never on the row that the drain has just left.
+      filler = s * QPS_PER_SLICE + 102;
+      post_filler(filler, 5120);
+      foreach (last_reads[k]) begin
+        foreach (orders[o]) begin
+          qps = '{s * QPS_PER_SLICE + rows[0], s * QPS_PER_SLICE + rows[1], s * QPS_PER_SLICE + rows[2], filler};
+          reads = '{1, 1, 1, 10};
+          reads[orders[o][2]] = last_reads[k];
+          foreach (rows[i]) begin
+            length = i == orders[o][2] ? 32 + 512 * last_reads[k] : 64;
+            post_kept_head(qps[i], length);
+          end
+          wait_granted(qps, reads);
+
+          model.filler_qp[filler] = 1'b1;
+          model.hold_qp[filler] = 1'b0;
+          `TRF_TB_WAIT(model.payload_queue[filler][0].window_arrival[8] != 0, 2000, "burst of the filler QP")
+          model.latency_head_only = 1'b1;
+          for (int p = 0; p < 3; p++) begin
+            time_first_beat(qps[orders[o][p]], figure[k][o][s][p]);
+          end
+
+          filler = filler % QPS_PER_SLICE == 102 ? filler + 10 : filler - 10;
+          if (k != $high(last_reads) || o != $high(orders)) begin
+            post_filler(filler, 5120);
+          end
+          release_all(qps);
+        end
+      end
+    end
+
+    foreach (last_reads[k]) begin
+      foreach (orders[o]) begin
+        for (int s = 0; s < num_slices; s++) begin
+          $display("QPs entered in one burst, rows %0d, %0d and %0d in turn, the last answered by %0d beats, slice %0d: %0d, %0d and %0d cycles from completing beat to pay_sop",
+                   rows[orders[o][0]], rows[orders[o][1]], rows[orders[o][2]], 8 * last_reads[k], s,
+                   figure[k][o][s][0], figure[k][o][s][1], figure[k][o][s][2]);
+        end
+      end
+    end
+  endtask
+
+  // Rows 12 and 42 of the slice keep misaligned heads, and the drain primes row 12's. The single
+  // later window of row 42 opens a burst, followed at once by the heads of rows 72 and 82, whose
+  // second reads stay held, and by the five later reads of row 102, whose first read stays held.
+  // The two new heads take the parked-beat registers from row 42's head and second slot.
+  task automatic latency_displaced_slot();
+    int qps[$];
+    int reads[$] = '{1, 1, 2, 2, 6};
+    int figure[MAX_SLICES];
+    model.latency_worst = 0;
+    for (int s = 0; s < num_slices; s++) begin
+      qps = '{s * QPS_PER_SLICE + 12, s * QPS_PER_SLICE + 42, s * QPS_PER_SLICE + 72, s * QPS_PER_SLICE + 82,
+              s * QPS_PER_SLICE + 102};
+      post_kept_head(qps[0], 64);
+      post_kept_head(qps[1], 64);
+      for (int i = 2; i < 4; i++) begin
+        model.hold_qp[qps[i]] = 1'b1;
+        model.hold_later_reads[qps[i]] = 1'b1;
+        send(qps[i], random_address(4096) + 64'd480, 544, cycle);
+      end
+      post_filler(qps[4], 3072);
+      wait_granted(qps, reads);
+
+      model.latency_head_only = 1'b1;
+      model.filler_qp[qps[4]] = 1'b1;
+      model.hold_qp[qps[2]] = 1'b0;
+      model.hold_qp[qps[3]] = 1'b0;
+      model.hold_qp[qps[4]] = 1'b0;
+      time_first_beat(qps[1], figure[s]);
+      release_all(qps);
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      $display("kept head whose next slot left the parked-beat registers, slice %0d: %0d cycles from completing beat to pay_sop",
+               s, figure[s]);
+    end
+  endtask
+
   task automatic run_latency();
-    int worst;
     bring_up();
     model.oldest_first_percent = 100;
     model.split_percent = 0;
     model.measure_latency = 1'b1;
+    model.latency_worst_run = 0;
 
     // The first beat in the cycle after the request, and again once the request has settled. The
     // first pass is also the grant and first header case without other completions in flight.
     latency_pass(0.0);
-    worst = model.latency_worst;
     latency_pass(100.0);
-    if (model.latency_worst > worst) begin
-      worst = model.latency_worst;
-    end
     latency_kept_slot();
-    if (model.latency_worst > worst) begin
-      worst = model.latency_worst;
-    end
     latency_entry(0.0);
-    if (model.latency_worst > worst) begin
-      worst = model.latency_worst;
-    end
     latency_parked();
-    if (model.latency_worst > worst) begin
-      worst = model.latency_worst;
-    end
     latency_burst(2);
-    if (model.latency_worst > worst) begin
-      worst = model.latency_worst;
-    end
     latency_burst(8);
-    if (model.latency_worst > worst) begin
-      worst = model.latency_worst;
-    end
     latency_kept_head();
-    if (model.latency_worst > worst) begin
-      worst = model.latency_worst;
-    end
-    $display("FIGURE latency_cycles %0d", worst);
+    latency_burst_entries();
+    latency_displaced_slot();
+    $display("FIGURE latency_cycles %0d", model.latency_worst_run);
     if (model.latency_samples == 0) begin
       fail("latency", "no payload beat measured");
     end

@@ -153,6 +153,8 @@ package trf_tb_pkg;
     bit hold_all;
     bit hold_qp[MAX_QPS];
     bit hold_later_reads[MAX_QPS];
+    bit hold_first_read[MAX_QPS];
+    bit filler_qp[MAX_QPS];
     int unused_tag_beats;
     longint stale_from = -1;
     longint stale_to = -1;
@@ -172,6 +174,7 @@ package trf_tb_pkg;
     bit measure_latency;
     bit latency_head_only;
     int latency_worst;
+    int latency_worst_run;
     int latency_worst_slice[MAX_SLICES];
     int latency_samples;
     longint last_progress_cycle;
@@ -378,9 +381,21 @@ package trf_tb_pkg;
         return cycle >= stale_from && cycle < stale_to && stale_sent < stale_limit;
       end
 
-      // a QP under hold_later_reads has only the first read of each descriptor answered
+      // a QP under hold_later_reads has only the first read of each descriptor answered, and one
+      // under hold_first_read all but the first
       return read.due <= cycle && !hold_all && !hold_qp[read.qp]
-             && !(hold_later_reads[read.qp] && read.first_window != 0);
+             && !(hold_later_reads[read.qp] && read.first_window != 0)
+             && !(hold_first_read[read.qp] && read.first_window == 0);
+    endfunction
+
+    // an eligible read of a QP that is not a filler
+    function bit urgent_read(longint cycle);
+      foreach (host_pending[i]) begin
+        if (!filler_qp[host_pending[i].qp] && read_eligible(host_pending[i], cycle)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function void finish_read(read_rec read, longint cycle);
@@ -444,18 +459,28 @@ package trf_tb_pkg;
         stale_to = -1;
       end
 
+      // a filler QP's read gives way at any beat to another eligible read
       if (host_current != null) begin
-        if (!read_eligible(host_current, cycle)) begin
+        if (!read_eligible(host_current, cycle)
+            || (filler_qp[host_current.qp] && urgent_read(cycle))) begin
           host_current = null;
         end
       end
       if (host_current == null || host_burst == 0) begin
         read_rec eligible[$];
+        read_rec fillers[$];
         host_current = null;
         foreach (host_pending[i]) begin
           if (read_eligible(host_pending[i], cycle)) begin
-            eligible.push_back(host_pending[i]);
+            if (filler_qp[host_pending[i].qp]) begin
+              fillers.push_back(host_pending[i]);
+            end else begin
+              eligible.push_back(host_pending[i]);
+            end
           end
+        end
+        if (eligible.size() == 0) begin
+          eligible = fillers;
         end
         if (eligible.size() == 0) begin
           if (unused_tag_beats > 0) begin
@@ -627,6 +652,9 @@ package trf_tb_pkg;
         latency_samples++;
         if (latency > latency_worst) begin
           latency_worst = latency;
+        end
+        if (latency > latency_worst_run) begin
+          latency_worst_run = latency;
         end
         if (latency > latency_worst_slice[slice_of(qp)]) begin
           latency_worst_slice[slice_of(qp)] = latency;
