@@ -132,8 +132,8 @@ The following were decided in writing the model:
 * After an error beat the remaining windows of the read are marked in the same write cycle.
 
 The model leaves out core resets, the latency bound of 18 cycles, the realignment and output
-register stages (merged into sending), the parked-beat registers and the reorder buffer's hold
-register, the payload ready window (one ``pay_ready`` choice a cycle),
+register stages (merged into sending), the drain's four beat registers, the payload ready window
+(one ``pay_ready`` choice a cycle),
 reads of more than two windows, a write-through to the second slot of a pair, and two waiting
 writes of one tag, which needs more tags or slots than the model has.
 

@@ -63,9 +63,9 @@ QP list memory walk. Each slice port is a register at the boundary, inside the p
 Signals between the paths are single-cycle, in ``core_clk``, and come from flops where possible.
 
 Each macro is single-ported and belongs to one unit. A completion beat cannot be stalled, so it
-always wins the tag table, and the reorder buffer except for one read of the drain (see the
-in-order drain), which puts the beat into a hold register for the next cycle without a beat. A
-table that two units change has one owner, and the other unit asks it by a signal.
+always wins the tag table, and the reorder buffer except for a few reads of the drain (see the
+in-order drain), which leave the beat in a register until a cycle without a beat. A table that
+two units change has one owner, and the other unit asks it by a signal.
 
 Issue path
 ~~~~~~~~~~
@@ -209,10 +209,10 @@ Return path
        each)
    * - reorder buffer
      - 256 slots of 64 bytes, 16 bytes of each slot in each of the four macros, which are written
-       and read together. The drain reads in every cycle in which no beat is written. A read that
-       takes a beat's cycle puts the beat into a 512-bit hold register, which is written in the
-       next cycle without a beat, or dropped if the drain frees its slot first.
-     - four ``fakeram_256x128``, hold register (512 bits and a slot number)
+       and read together. In a cycle without a beat write the drain reads, unless a held beat
+       from the drain's beat registers waits, in which case that beat is written. A read that
+       takes a beat's cycle leaves the beat held in a beat register (see the in-order drain).
+     - four ``fakeram_256x128``
    * - in-order drain
      - A QP is ready when its head slot is filled, or, when the head's beat also needs bytes of the
        next slot, when both are filled. The drain picks a ready QP round robin over a two-stage
@@ -224,29 +224,35 @@ Return path
        After an eop beat that frees two slots, or when the list grows under the drain, the window
        refills in a cycle or two, and only an operation that needs the slot after the head waits for
        it. A beat written into the slot that the drain takes next also goes straight into the
-       drain's read register (review R2). A QP that the drain has not entered needs a few cycles
-       to be picked and to get its row, and a burst of beats behind its head would hold off the
-       head's read until the burst ends. The last two beats written into a parked QP's head slot,
-       or into its second slot where the head needs it, are therefore also loaded into two
-       registers beside the realigner. While no other QP is ready and the output queue is empty,
-       the first operation on the entered QP, and the second for a head that needs the next slot,
-       takes its slot from there instead of a buffer read, with the timing of a read. A register
-       is dropped when its beat is taken or its slot freed. Under the same condition, once the
-       head and the slot it needs are filled, those first operations read a slot that the
-       registers do not hold (a kept head written while its QP was being drained, or one displaced
-       by a later beat) even in a beat's cycle, and the beat waits in the reorder buffer's hold
-       register. Until the hold register is written, the drain reads nothing. While no QP is ready
-       and the drain's own QP is empty, a QP whose head alone is filled counts as ready too,
-       although the head's beat needs the next slot. The drain enters it and reads the head into
-       the realigner at once, so the next slot's beats pass on the bypass. The realigner rotates the
-       slot by the start offset in two stages (by 8-byte steps, then by bytes) and joins it with the
-       previous slot: output beat *j* is bytes *s* to 63 of slot *j* followed by bytes 0 to *s* − 1
-       of slot *j* + 1. ``pay_bytes`` is 64 except on the eop beat. A slot is released once no later
-       beat needs its bytes, so the eop beat can release two (``release_count``). A QP whose
-       descriptor is misaligned keeps the last slot of a read until the next read's first slot
-       arrives.
-     - head bitmap (256), ready-QP vector (128), window of three slots, drain read register, two
-       parked-beat registers (512 bits and a slot number each), two realignment registers
+       drain's read register (review R2). A QP that the drain has not entered needs a few cycles to
+       be picked and to get its row, and a burst of beats behind its head would hold off the head's
+       read until the burst ends. Four 512-bit beat registers beside the realigner cover this. A
+       beat written into a parked QP's head slot, or into its second slot where the head needs it,
+       is loaded into a free register as a parked copy, or else into the least recently loaded
+       register that holds no held beat. While no other QP is ready and the output queue is empty,
+       an operation whose slot is in a register takes it from there instead of a buffer read, with
+       the timing of a read, and the parked copy is dropped. Under the same condition, once the head
+       and the slot it needs are filled, the first operations on the entered QP read a slot that no
+       register holds (a kept head written while its QP was being drained, or primed and left, or
+       one displaced by later beats) even in a beat's cycle, as long as one register holds no held
+       beat. The beat is then loaded into that register and marked held, because the buffer does not
+       have it. Held beats are written into the buffer one a cycle in cycles without a beat write,
+       and the drain reads nothing from the buffer in those cycles. A written held beat stays as a
+       parked copy, and one whose slot is freed first is dropped. An operation that needs a held
+       beat always takes it from its register. The registers' clock enables read only flops and the
+       mark map, not the read decision, so a register may be loaded on a beat write that no read
+       takes, which costs at most its parked copy. While no QP is ready and the drain's own QP is
+       empty, a QP whose head alone is filled counts as ready too, although the head's beat needs
+       the next slot. The drain enters it and reads the head into the realigner at once, so the next
+       slot's beats pass on the bypass. The realigner rotates the slot by the start offset in two
+       stages (by 8-byte steps, then by bytes) and joins it with the previous slot: output beat *j*
+       is bytes *s* to 63 of slot *j* followed by bytes 0 to *s* − 1 of slot *j* + 1. ``pay_bytes``
+       is 64 except on the eop beat. A slot is released once no later beat needs its bytes, so the
+       eop beat can release two (``release_count``). A QP whose descriptor is misaligned keeps the
+       last slot of a read until the next read's first slot arrives.
+     - head bitmap (256), ready-QP vector (128), window of three slots, drain read register, four
+       beat registers (512 bits, a slot number and parked and held flags each), two realignment
+       registers
    * - payload output
      - Pushes beats into the top under the ``pay_ready`` window. Two beats wait in a queue behind
        the output register, and a third in the realigner's first stage, which holds its beat
@@ -304,8 +310,8 @@ Macro port budget
 Each macro allows one access a cycle. A slice's peak is a completion beat in every cycle, which the
 host may send to one slice for as long as the slice has slots reserved, at most 256 beats. The beat
 writes then take the reorder buffer and the tag table in every cycle. The drain runs only on the
-head-slot bypass, the parked-beat registers and one read through the hold register, and binds
-wait in their four registers. No further bind can come, because the
+head-slot bypass, the beat registers and at most four reads whose beats wait as held beats in
+those registers, and binds wait in their four registers. No further bind can come, because the
 issue path pushes no fifth read. Sustained, a slice takes one beat every two cycles and drains one
 every two cycles, half of line rate.
 
@@ -485,16 +491,26 @@ most 14.
 
 When the head belongs to a QP that the drain has not entered, the drain takes its first operation
 four cycles after the head's write, for the QP's ready flag, the pick, the leave of the current QP
-and the row from the QP list memory. The head's beat waits in a parked-beat register meanwhile, so
-the host may send the rest of the QP's reads right behind it, up to the 256 beats that a slice can
-have reserved. For such a burst the bench measures 14 cycles on slices 0 to 3 and 13 on slices 4 and
-5, whatever the number of reads, and 15 on slices 0 to 3 with eight slices. A misaligned head that
-neither register holds, because it was kept from an earlier read or a later beat took its register,
-is read in a beat's cycle through the reorder buffer's hold register once the beat that completes
-its output beat is written. When that beat opens a burst, the bench measures 16 cycles on slices 0
-to 3 and 15 on slices 4 and 5 for one, two and eight reads, and 17 on slices 0 to 3 with eight
-slices. Only the first output beat leaves during the burst. The beats behind it are read from the
-buffer once the burst has ended.
+and the row from the QP list memory. The head's beat waits in a beat register meanwhile, so the
+host may send the rest of the QP's reads right behind it, up to the 256 beats that a slice can have
+reserved. For such a burst the bench measures 14 cycles on slices 0 to 3 and 13 on slices 4 and 5,
+whatever the number of reads, and 15 on slices 0 to 3 with eight slices. A misaligned head that no
+register holds is read in a beat's cycle once the beat that completes its output beat is written,
+and so is the slot after it where no register holds that either. The beats that these reads push
+out wait as held beats. When the completing beat opens a burst, the bench measures 15 cycles on
+slices 0 to 3 and 14 on slices 4 and 5 for one, two and eight reads, and 16 on slices 0 to 3 with
+eight slices, and the same for a kept head whose next slot two later heads have pushed out of the
+registers. With three QPs entered one after another in one burst, in every order, it measures at
+most 16 cycles on slices 0 to 3 and 15 on slices 4 and 5, and 17 on slices 0 to 3 with eight
+slices. Only the first output beat of each QP leaves during the burst. The beats behind it are read
+from the buffer once the burst has ended.
+
+No held beat can be written during a burst, so at most four reads take a beat's cycle in one burst.
+A QP whose head is read that way also keeps the beat that completes its first output beat in a
+register, unless that beat arrives after the QP is entered and passes on the bypass. Three such QPs
+are therefore served in one burst, and a fourth waits for the burst's end. More registers would
+move this bound but not remove it, because every such read pushes out a beat that can only be
+written after the burst.
 
 The bench's latency run answers a single read at line rate and checks the bound on every slice.
 It also enters a QP whose misaligned descriptor starts 480 bytes above a 512-byte boundary, so
