@@ -1076,6 +1076,13 @@ module trf_tb;
     check_counters();
   endtask
 
+  // a case's worst figure against the specification's 18 cycles
+  function automatic void check_latency(int worst, string path);
+    if (worst > 18) begin
+      fail("latency", $sformatf("%0d cycles from %s, limit 18", worst, path));
+    end
+  endfunction
+
   // One read answered at line rate, from completion beat to payload beat. The first read of each
   // slice after reset is for its first QP row, which the drain has not yet served.
   task automatic latency_pass(real host_ns);
@@ -1096,10 +1103,8 @@ module trf_tb;
       $display("host latency %0.1f ns, slice %0d: at most %0d cycles from completion beat to payload beat",
                host_ns, s, model.latency_worst_slice[s]);
     end
-    if (model.latency_worst > 18) begin
-      fail("latency", $sformatf("%0d cycles from completion beat to payload beat with the host at %0.1f ns, limit 18",
-                                model.latency_worst, host_ns));
-    end
+    check_latency(model.latency_worst,
+                  $sformatf("completion beat to payload beat with the host at %0.1f ns", host_ns));
   endtask
 
   // A misaligned descriptor over three reads, in a QP that the drain already holds. The first
@@ -1125,10 +1130,7 @@ module trf_tb;
       $display("kept slot, slice %0d: at most %0d cycles from completion beat to payload beat", s,
                model.latency_worst_slice[s]);
     end
-    if (model.latency_worst > 18) begin
-      fail("latency", $sformatf("%0d cycles from completion beat to payload beat across a kept slot, limit 18",
-                                model.latency_worst));
-    end
+    check_latency(model.latency_worst, "completion beat to payload beat across a kept slot");
   endtask
 
   // A misaligned descriptor whose first read is a single window, 480 bytes above a 512-byte
@@ -1152,10 +1154,8 @@ module trf_tb;
       $display("entry on a misaligned read, host latency %0.1f ns, slice %0d: at most %0d cycles from completion beat to payload beat",
                host_ns, s, model.latency_worst_slice[s]);
     end
-    if (model.latency_worst > 18) begin
-      fail("latency", $sformatf("%0d cycles from completion beat to payload beat on entry to a misaligned QP with the host at %0.1f ns, limit 18",
-                                model.latency_worst, host_ns));
-    end
+    check_latency(model.latency_worst,
+                  $sformatf("completion beat to payload beat on entry to a misaligned QP with the host at %0.1f ns", host_ns));
   endtask
 
   // A QP that expects beats keeps the drain while another QP's misaligned head waits for its
@@ -1193,10 +1193,7 @@ module trf_tb;
       $display("parked QP beside a waiting head, slice %0d: at most %0d cycles from completion beat to payload beat", s,
                model.latency_worst_slice[s]);
     end
-    if (model.latency_worst > 18) begin
-      fail("latency", $sformatf("%0d cycles from completion beat to payload beat in a parked QP beside a waiting head, limit 18",
-                                model.latency_worst));
-    end
+    check_latency(model.latency_worst, "completion beat to payload beat in a parked QP beside a waiting head");
   endtask
 
   // Head slot filled during a burst. After the drain has served row 37 of the slice, row 40
@@ -1233,10 +1230,8 @@ module trf_tb;
       $display("burst of %0d reads on a QP the drain has not entered, slice %0d: %0d cycles from head beat to pay_sop",
                reads, s, model.latency_worst_slice[s]);
     end
-    if (model.latency_worst > 18) begin
-      fail("latency", $sformatf("%0d cycles from head beat to pay_sop in a burst of %0d reads on a QP the drain has not entered, limit 18",
-                                model.latency_worst, reads));
-    end
+    check_latency(model.latency_worst,
+                  $sformatf("head beat to pay_sop in a burst of %0d reads on a QP the drain has not entered", reads));
   endtask
 
   // Rows 12, 42 and 72 of the slice post in turn one misaligned descriptor each, 480 bytes above
@@ -1298,10 +1293,8 @@ module trf_tb;
           worst = figure[b][s];
         end
       end
-      if (worst > 18) begin
-        fail("latency", $sformatf("%0d cycles from completing beat to pay_sop of a kept head answered by %0d beats in a row, limit 18",
-                                  worst, 8 * bursts[b]));
-      end
+      check_latency(worst,
+                    $sformatf("completing beat to pay_sop of a kept head answered by %0d beats in a row", 8 * bursts[b]));
     end
   endtask
 
@@ -1408,13 +1401,20 @@ module trf_tb;
     end
 
     foreach (last_reads[k]) begin
+      int worst;
+      worst = 0;
       foreach (orders[o]) begin
         for (int s = 0; s < num_slices; s++) begin
           $display("QPs entered in one burst, rows %0d, %0d and %0d in turn, the last answered by %0d beats, slice %0d: %0d, %0d and %0d cycles from completing beat to pay_sop",
                    rows[orders[o][0]], rows[orders[o][1]], rows[orders[o][2]], 8 * last_reads[k], s,
                    figure[k][o][s][0], figure[k][o][s][1], figure[k][o][s][2]);
+          for (int p = 0; p < 3; p++) begin
+            worst = figure[k][o][s][p] > worst ? figure[k][o][s][p] : worst;
+          end
         end
       end
+      check_latency(worst,
+                    $sformatf("completing beat to pay_sop of a QP entered in a burst with other QPs, the last answered by %0d beats", 8 * last_reads[k]));
     end
   endtask
 
@@ -1452,6 +1452,8 @@ module trf_tb;
       $display("kept head whose next slot left the parked-beat registers, slice %0d: %0d cycles from completing beat to pay_sop",
                s, figure[s]);
     end
+    check_latency(model.latency_worst,
+                  "completing beat to pay_sop of a kept head whose next slot left the parked-beat registers");
   endtask
 
   task automatic run_latency();
