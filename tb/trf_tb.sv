@@ -1300,7 +1300,7 @@ module trf_tb;
 
   // A misaligned descriptor 480 bytes above a 4 KB boundary whose first read, a single window, is
   // answered alone. The drain primes the first such head while it has nothing else to send, and
-  // the later heads wait in the parked-beat registers.
+  // the later heads wait in the beat registers.
   task automatic post_kept_head(int qp, int length);
     model.hold_later_reads[qp] = 1'b1;
     send(qp, random_address(4096) + 64'd480, length, cycle);
@@ -1421,7 +1421,7 @@ module trf_tb;
   // Rows 12 and 42 of the slice keep misaligned heads, and the drain primes row 12's. The single
   // later window of row 42 opens a burst, followed at once by the heads of rows 72 and 82, whose
   // second reads stay held, and by the five later reads of row 102, whose first read stays held.
-  // The two new heads take the parked-beat registers from row 42's head and second slot.
+  // The two new heads take the beat registers from row 42's head and second slot.
   task automatic latency_displaced_slot();
     int qps[$];
     int reads[$] = '{1, 1, 2, 2, 6};
@@ -1449,11 +1449,11 @@ module trf_tb;
       release_all(qps);
     end
     for (int s = 0; s < num_slices; s++) begin
-      $display("kept head whose next slot left the parked-beat registers, slice %0d: %0d cycles from completing beat to pay_sop",
+      $display("kept head whose next slot left the beat registers, slice %0d: %0d cycles from completing beat to pay_sop",
                s, figure[s]);
     end
     check_latency(model.latency_worst,
-                  "completing beat to pay_sop of a kept head whose next slot left the parked-beat registers");
+                  "completing beat to pay_sop of a kept head whose next slot left the beat registers");
   endtask
 
   task automatic run_latency();
