@@ -252,6 +252,84 @@ drc          8 markers in the 89 of 442 windows drawn (4 M4.S.1, 4 M4.S.2), in t
 lvs          8 shorts, in the two clusters
 ============ ==============================================================================
 
+QPs entered in one burst
+------------------------
+
+The hold register took one beat, and until that beat was written, in the first cycle without a
+beat write, the drain read nothing from the buffer (``read_free`` was ``!hold_valid &&
+(!rob_write || may_take)``). During a line-rate burst that cycle is the one after the burst, so a
+second buffer read in the same burst that the parked-beat registers did not cover waited for the
+burst's end. Two latency cases show it (55d286d, fail over 18 cycles since 973223a). In the
+first, rows 12, 42 and 72 keep misaligned heads, row 102 with its first read held fills the
+completion port with its nine later reads, and the held reads of the three rows arrive inside
+that burst one row after another, each once the previous row's first payload beat has left. In
+the second, row 42's single later window opens a burst, followed at once by the heads of rows 72
+and 82 and by row 102's later reads, so the two new heads push row 42's head and second slot out
+of the registers.
+
+Repair (6770f0c, names in b0d0d19): the two parked-beat registers and the hold register become
+four 512-bit beat registers in the realigner, with a slot number and parked and held flags each
+in the drain. A beat written into a parked QP's head slot, or into its second slot where the head
+needs it, loads a free register as a parked copy, or else the least recently loaded register
+without a held beat. A read that takes a beat's write cycle leaves that beat held in a register,
+and may run while any register holds no held beat. Held beats are written one a cycle in cycles
+without a beat write and stay as parked copies; a held beat is dropped only when its slot is
+freed, and the drain always takes it from its register. The reorder buffer keeps only its port
+select. The registers' clock enables read flops and the mark map only, not the read decision: on
+the synthesized slice with ideal clocks they arrive at 603 ps, against 594 ps for the parked-beat
+gates and 726 ps for the hold register's gate before. The slice synthesizes to 92,223 cells
+(77,395 logic cells in sign-off ``size`` against 78,000) with 23,773 registers, against 86,985
+and 23,235.
+
+First payload beat after the beat that completes it, in cycles (limit 18), from the top's
+``signoff run --only bench`` at e21c111 on six slices:
+
+=========================================== ============== ====== ===========================
+case                                        before         after  note
+=========================================== ============== ====== ===========================
+three QPs in one burst, last with 1 read    66             16     worst of six orders, slice 0
+three QPs in one burst, last with 2 reads   72             16
+three QPs in one burst, last with 8 reads   120            16
+kept head whose next slot left registers    53             15
+worst case of the latency run               121            16     17 with eight slices
+=========================================== ============== ====== ===========================
+
+The before column is the latency run of 55d286d on the RTL of main (slices 0 to 3; 66, 73 and
+121 on slices 4 and 5; the worst with one read is the second QP of the order 42, 12, 72). The other ten runs give the same figures as before the repair (406,487 and
+390,431 Mb/s, partial 102,400, share error 3.9%), both levels' benches pass 15 of 15 and 14 of
+14, and ``make bench-eight`` passes. Simulation assertions check that a read never takes a write
+cycle with all four registers held and that no take lacks a register load; both fired on broken
+scratch copies of the drain and never on the repaired one.
+
+The bound stays. No held beat can be written before the burst ends, so at most four reads take a
+beat's cycle in one burst, and each QP entered that way also keeps its completing beat in a
+register unless that beat passes on the bypass. Three such QPs are served in one burst and a
+fourth waits for its end: in a scratch case outside the repository, with three served first, the
+fourth took 52, 60 and 108 cycles for one, two and eight reads. More registers would move the
+bound, not remove it.
+
+Slice of the fifth repair
+-------------------------
+
+``slice, b0d0d19`` was built from its synthesis with the density screens of f127c97 (6 threads
+through global route, 14 for the detailed route), from a checkout whose ``rtl/`` and ``flow/``
+equal b0d0d19's. The outline grows to 262.602 x 164.160 um for the new cells.
+
+============= ========== ========== ======== ======== ====== ===========
+stage         WNS (ps)   TNS (ns)   hold     overflow DRC    utilization
+============= ========== ========== ======== ======== ====== ===========
+placed        +2.6       0          +9.2     0.10     --     53.9%
+clock tree    -18.5      -0.1       +4.7     --       --     56.8%
+global route  -0.5       -0.0       +10.0    0        --     57.0%
+routed        --         --         --       --       4      57.0%
+============= ========== ========== ======== ======== ====== ===========
+
+The tree stage leaves 128 clock pins over the flow's clock-slew target at SS (25 in
+``slice, f127c97``), and global route 223 (58), with the worst clock slew at 120.1 ps against the
+sign-off limit of 320 ps. The twenty-pass detailed route took 115.5
+minutes at 14 threads (peak 43.5 GB), beside the CI replica for its first passes, and left
+4 violations (four metal spacings on M3 and M4, three at x 178.5, y 134 to 135 um and one at x 248.7, y 39.9 um); its passes left 68,059, 23,276, 15,593, 1,928, 665, 434, 295, 211, 143, 131, 115, 47, 45, 45, 9, 9, 6, 6, 6 and 4. It has not been extracted.
+
 What was not checked
 --------------------
 
@@ -260,12 +338,18 @@ What was not checked
 * Only the head beat of a burst is timed. The beats behind it do not fill a head slot and are read
   from the buffer once the burst has ended, so they reach the payload port up to 24 cycles after
   their write with two reads and 264 with 32 (scratch stimulus).
-* The hold register takes one beat. A QP entered while it holds a beat, or while another QP is
-  ready or the output queue holds beats, reads only in cycles without a beat write. The bench has
-  no case of two QPs entered during one burst.
-* The protocol models have neither the parked-beat registers nor the hold register, and no
-  assertion checks that a held beat's slot is not written again before the hold is written or
-  dropped.
+* A fourth QP whose head must be read from the buffer in one burst waits for the burst's end, and
+  a QP entered while another QP is ready or the output queue holds beats reads only in cycles
+  without a beat write. The bench has no case of either; the figures above come from a scratch
+  case.
+* Two mutants of the fifth repair survive the bench (CI replica of ea03f56): the reorder
+  buffer's port write without its ``!read_valid`` term (``trf_reorder_buffer.sv`` 22), and
+  register 2 of the beat registers counted as a load candidate while it holds a held beat
+  (``trf_drain.sv`` 613). No case reads a slot again after a read that took its beat's cycle, and
+  none parks a beat with all four registers loaded and register 2 held and oldest.
+* The protocol models do not have the beat registers. The assertion that a held beat's slot is
+  never read from the buffer was not seen to fire: no broken copy reached that state before
+  another check or the bench's data checks caught it.
 * With eight slices the limits run's payload-fairness window misses its bound at some seeds (6 of
   seeds 1 to 15 before the merge repair, 4 after), and ``make bench-eight`` does not run it.
 * The bench figures move with small changes of timing: the first drain version gave 406,159 and

@@ -125,6 +125,11 @@ top, d03ae00        clock tree   -9.0       -0.0       -17.4    --       --     
 slice, f127c97      placed       +4.1       0          +9.0     0.10     --     259.0 x 162.0 um, 53.9%
 slice, f127c97      clock tree   -23.6      -0.0       +8.8     --       --     259.0 x 162.0 um, 57.3%
 slice, f127c97      global route +25.2      0.0        +10.1    0        --     259.0 x 162.0 um, 57.8%
+slice, f127c97      routed       --         --         --       --       16     259.0 x 162.0 um, 57.8%
+slice, b0d0d19      placed       +2.6       0          +9.2     0.10     --     262.6 x 164.2 um, 53.9%
+slice, b0d0d19      clock tree   -18.5      -0.1       +4.7     --       --     262.6 x 164.2 um, 56.8%
+slice, b0d0d19      global route -0.5       -0.0       +10.0    0        --     262.6 x 164.2 um, 57.0%
+slice, b0d0d19      routed       --         --         --       --       4      262.6 x 164.2 um, 57.0%
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -290,8 +295,20 @@ The rows ``slice, f127c97`` are the slice of d3c0906 with density screens over t
 reservation and the north end of the slot allocation (``slice_cluster_density.rst``), built
 from its synthesis in a second build folder, so that the routed ``slice, d3c0906`` stays whole
 until this one is routed: 4 threads through the tree stage, 12 for global route (39.4 minutes,
-1,610 cells added, 355 for hold, no overflow) and 14 for the detailed route, which was still
-running when these records were written.
+1,610 cells added, 355 for hold, no overflow) and a detailed route of twenty passes, which was
+stopped in the session that began it. Run again from the same synthesis on another machine (6
+threads through global route, with the same figures, and 8 for the detailed route: 149 minutes,
+peak 41.2 GB), its passes left 66,911, 19,570, 24,163, 3,501, 1,547, 890, 689, 566, 410, 375,
+158, 104, 57, 31, 30, 23, 21, 21, 16 and 16 violations (9 metal spacings, 2 shorts, 1
+end-of-line spacing and 4 end-of-line keep-outs, on M3 and M4), all in the slot
+allocation at x 157 to 195, y 80 to 128 um, none in the reservation. It was not extracted,
+because the fifth head-slot repair changed the RTL; its timing column is therefore empty.
+
+The rows ``slice, b0d0d19`` are the slice of the fifth head-slot repair with the same screens
+(``rtl_repairs.rst``), built from its synthesis: 6 threads through global
+route (22.0 minutes, 740 cells added, 129 for hold, no overflow), and 14 for the detailed route.
+The detailed route took 115.5 minutes (peak 43.5 GB) and left 4 violations (four metal spacings on M3 and M4, three at x 178.5, y 134 to 135 um and one at x 248.7, y 39.9 um);
+its passes left 68,059, 23,276, 15,593, 1,928, 665, 434, 295, 211, 143, 131, 115, 47, 45, 45, 9, 9, 6, 6, 6 and 4. It has not been extracted, so its timing column is empty.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

@@ -31,7 +31,7 @@ Three repairs followed, merged at 0272a92, each with a bench case that fails wit
 ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)):
 
 * The drain keeps every beat written into the head slot of a QP that it has not entered (and the
-  slot after it, where the head needs it) in one of two 512-bit registers, so a QP entered during
+  slot after it, where the head needs it) in a 512-bit register (two at 0272a92, four since 6770f0c), so a QP entered during
   a line-rate burst starts without waiting for a cycle free of buffer writes. Its first payload
   beat now leaves 14 cycles after the head beat for any length of burst, against 17 plus 8 for
   every further read.
@@ -42,13 +42,17 @@ Three repairs followed, merged at 0272a92, each with a bench case that fails wit
   it does the others (409,600 Mb/s on that pair, against 293,325). The six-slice netlist is
   logically unchanged.
 
-A fourth repair, merged at d3c0906, closes the case that the first left open: a misaligned head
-that neither parked-beat register holds. While no other QP is ready and the output queue is
-empty, the drain's first reads on an entered QP may take a beat's write cycle, and the beat waits
-in a 512-bit hold register in the reorder buffer for the next cycle without a beat write. The
-latency run's new case, three QPs keeping misaligned heads and a burst of one, two or eight reads
-on the second, takes 16 cycles against 18, 26 and 74 before it
-([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). The slice grows by about 2,400 cells.
+Two more repairs close the cases that the first left open: a misaligned head that no register
+holds (d3c0906), and further QPs entered during the same burst (6770f0c). The drain now keeps
+parked heads in four 512-bit beat registers. While no other QP is ready and the output queue is
+empty, its first reads on an entered QP may take a beat's write cycle as long as one register holds
+no held beat, and the beat waits in that register for a later cycle without a beat write. Three
+QPs whose heads must be read from the buffer are therefore entered in one burst, and a fourth
+waits for the burst's end. The latency run's cases of three QPs entered one after another in one
+burst, in every order, and of a kept head whose next slot two later heads pushed out of the
+registers take at most 16 cycles, against 66, 72 and 120 (one, two and eight reads for the last
+QP) and 53 before 6770f0c ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). The two repairs add about 2,400 and 5,200
+cells to the slice, 538 flops of them with the second.
 
 With the first three repairs the slice grew to 71,191 logic cells and was laid out again (run
 `slice, 0272a92`, outline 256.716 x 162.000 um). Its ten-pass detailed route (126 minutes at 12
@@ -70,8 +74,8 @@ after ten passes in 5 hours (1,415 in the ten-pass route of 0272a92), and its el
 stopped with the session, so it has no database.
 
 The slice with the fourth repair was built from its synthesis at d3c0906 (run `slice, d3c0906`,
-12 threads, outline 259.038 x 162.000 um for about 2,400 more cells) and is the slice's final
-database. It was placed at +1.7 ps, clocked at -10.5 ps and routed globally at +30.7 ps with hold
+12 threads, outline 259.038 x 162.000 um for about 2,400 more cells) and is the last finished
+layout of the slice; it does not carry the fifth repair. It was placed at +1.7 ps, clocked at -10.5 ps and routed globally at +30.7 ps with hold
 +7.3 ps at FF and no overflow. Its twenty-pass detailed route took 6 hours 39 minutes at 12
 threads (peak 43.1 GB) and left 133 violations, against 1,429 after the ten passes of
 `slice, 0272a92`: 114 in the slot reservation and 19 in the slot allocation, whose densest 5 um
@@ -100,8 +104,24 @@ placement with density screens (f127c97), as it already did for its centre. Buil
 synthesis with them (run `slice, f127c97`), the reservation's densest bins hold 65 to 82% cell
 area at global route and the slot allocation's 77 to 84% (85 to 92% and 82 to 99% in
 `slice, d3c0906`), and global route meets +25.2 ps with hold +10.1 ps at FF and no overflow
-([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). Its detailed route had not
-ended when this was written, so `slice, d3c0906` stays the routed slice of the figures below.
+([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). Its twenty-pass detailed
+route (149 minutes at 8 threads, peak 41.2 GB) left 16 violations, all in the slot allocation
+(x 157 to 195, y 80 to 128 um), against 133 for `slice, d3c0906`, and none in the reservation.
+It was neither extracted nor taken further, because the fifth repair changed the RTL.
+
+The slice with the fifth repair was built from its synthesis with the screens (run
+`slice, b0d0d19`, outline 262.602 x 164.160 um for 538 more flops and about 5,200 more cells).
+It was placed at +2.6 ps, clocked at -18.5 ps and routed globally at -0.5 ps with hold +10.0 ps
+at FF and no overflow ([runs/runs.rst](runs/runs.rst)). Its twenty-pass detailed route took 115.5
+minutes at 14 threads (peak 43.5 GB) and left 4 violations (four metal spacings on M3 and M4, three at x 178.5, y 134 to 135 um and one at x 248.7, y 39.9 um), against 16 for
+`slice, f127c97` and 133 for `slice, d3c0906`. It has not been extracted, and its ECO stage,
+views and sign-off run have not been run.
+
+No finished layout of either level carries all five repairs. The last finished slice is
+`slice, d3c0906` (four repairs), and the last finished top is `top, fc90f85`, placed and routed
+around `slice, 9eae53a` of the RTL before the repairs, so the top's databases carry neither the
+DRR repair nor the head-slot repairs. The figures below are of those runs unless a row names
+another.
 
 The top of 0272a92 was rebuilt from its floorplan around that slice's views (run
 `top, a248831`, die 818.028 x 448.000 um), with the tag pool's cells spread after global placement
@@ -130,7 +150,7 @@ a lower density target took it under 12, and it spread the port registers and cl
 the tree stage's windows ([runs/top_tag_pool.rst](runs/top_tag_pool.rst)).
 
 Figures name their runs in [runs/runs.rst](runs/runs.rst). The routed slice is `slice, d3c0906`,
-the RTL with all four repairs; slice rows that name `slice, 0272a92` are of the first three
+the RTL with four of the five repairs, and rows of the fifth name `slice, b0d0d19`; slice rows that name `slice, 0272a92` are of the first three
 repairs; other layout rows are of the RTL before the repairs, and
 there the routed slice is `slice, 9eae53a` (the route of fb57bc8 with the ECO stage) unless a
 row names another. The routed
@@ -148,29 +168,29 @@ off.
 |---|---|---|---|
 | payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (0272a92, as at fea0497) | missed, 0.8% short |
 | line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 390,431 (0272a92; 389,284 at fea0497); at 0272a92 the 15 pairs of slices give 388,956 to 392,724 at 200 ns, 384,369 to 389,612 at 300 ns and 373,719 to 382,239 at 400 ns | missed on every pair, 4.1 to 5.0% short at 200 ns |
-| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, CI replica of b238c32): single reads at line rate 16, bursts of two and of eight reads on a QP that the drain has not entered 14 (25 and 73 before the repair), a kept misaligned head answered by a burst of one, two or eight reads 16 (18, 26 and 74 before the repair), kept slot and parked QP 14, misaligned entry 11; 17 in the eight-slice build's latency run | met |
+| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, `signoff run --only bench` of the top at e21c111): three QPs with kept misaligned heads entered one after another in one burst, in every order, with one, two or eight reads for the last, at most 16 (66, 72 and 120 before 6770f0c), a kept head whose next slot two later heads pushed out of the beat registers 15 (53 before), single reads at line rate 16, a kept misaligned head answered by a burst 15, bursts of two and of eight reads on a QP that the drain has not entered 14, kept slot and parked QP 14, misaligned entry 11; 17 in the eight-slice build's latency run. A fourth QP whose head must be read from the buffer during the same burst waits for the burst's end; no bench case has one (Open) | met for the bench's cases; missed for a fourth such QP in one burst |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s | measured |
-| bench run time | 40 s | about 69 s for the eleven runs in the CI replica of 0272a92, with the slice flow beside them (the shares run 18.8 s of it); 33.1 s (top) and 36.3 s (slice) for the ten runs of fea0497 on a quiet machine | missed |
+| bench run time | 40 s | 63 s for the eleven runs in `signoff run --only bench` of the top at e21c111, beside a detailed route (the latency run 19 s of it, with the cases of QPs entered in one burst); about 69 s in the CI replica of 0272a92 with the slice flow beside them; 33.1 s (top) and 36.3 s (slice) for the ten runs of fea0497 on a quiet machine | missed |
 | slice placed WNS, SS func (trial target) | -62 ps | +2.1 ps, TNS 0 (`slice, screen`) | met at placement |
 | top placed WNS, SS func (trial target) | -62 ps | +11.4 ps, TNS 0 (`top, DMA repeated`) | met at placement |
-| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 72,916 (sign-off run of `slice, d3c0906`; 86,978 in all, 23,235 registers); 71,191 at 0272a92, 65,844 at 80b7ea6 | met |
+| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,395 (`signoff run --only size` at e21c111, with the fifth repair; 92,223 in all, 23,773 registers); 72,916 in the sign-off run of `slice, d3c0906`, 71,191 at 0272a92, 65,844 at 80b7ea6 | met, 605 cells to spare |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all; placed at +3.4 ps with ideal clocks, 70.8%) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043) | 2.5 times the estimate |
-| slice utilization | 54% | 54.0% placed, 57.9% routed (`slice, d3c0906`, outline 259.038 x 162.000 um); 53.8% and 57.3% in `slice, 0272a92`; 54.9% and 58.6% in `slice, 9eae53a` of the frozen RTL | met at placement |
+| slice utilization | 54% | 53.9% placed, 57.0% at global route (`slice, b0d0d19`, outline 262.602 x 164.160 um); 54.0% placed and 57.9% routed in `slice, d3c0906` (259.038 x 162.000 um); 54.9% and 58.6% in `slice, 9eae53a` of the frozen RTL | met at placement |
 | top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (routed `top, fc90f85`) | met |
-| scan chains in a slice | at most 500 flops | 50 chains of 425 to 437 after the tree's restitch; shift passes through all 50 of the routed slice and the top's 333 (`top, fc90f85`) | met |
+| scan chains in a slice | at most 500 flops | 50 chains of 458 to 487 after the tree's restitch in `slice, b0d0d19` (476 a chain at stitching); 425 to 437 in `slice, d3c0906`; shift passes through all 50 of the routed `slice, d3c0906` and the top's 333 (`top, fc90f85`), and has not been run on `slice, b0d0d19` | met |
 | SLVT share | at most 35% | 2.9% slice routed (`slice, d3c0906`; 3.9% in `slice, 0272a92`), 3.0% top routed (`top, fc90f85`) | met |
 | idle power, share of full load | at most 15% | 9.4% (routed `slice, 9eae53a` and `top, fc90f85`; 21.3 of 226.4 mW); 9.5% with `top, 9bbed8a` | met |
 | partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.3 of 226.4 mW); 37.1% with `top, f9e8302`, 42.3% on the trial netlists before 624a2fe | met |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (routed `top, fc90f85`); VDD 1.08%, VSS 1.21% at 297.1 mW in `top, 9bbed8a`; the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.53%, VSS 0.44% at 42.3 mW (routed `slice, d3c0906`); 0.66% and 0.41% at 41.4 mW in `slice, 0272a92` | met |
 | four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, fc90f85` and `slice, 9eae53a` | met |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (`signoff run --only mutants` at 33297c6, and the same in the sign-off run of `slice, d3c0906`); slice 26 of 30 and 20 of 20 before its quota-cut case (CI replica of 0272a92, `--only mutants` at 8676564); top 29 of 30 and 16 of 20 at fea0497 | met |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 15 of 20, slice 27 of 30 and 19 of 20 (CI replica of ea03f56, with the fifth repair; two survivors are new, see Open); top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 at 33297c6 and in the sign-off run of `slice, d3c0906` | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.85% (CI replica of 0272a92; slice 99.88% / 99.86% in the sign-off run of `slice, d3c0906`) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow, +25.2 ps at SS, hold +10.1 ps (`slice, f127c97`, with the cluster screens); +30.7 / +7.3 ps in `slice, d3c0906`, the fourth repair; +10.6 / +2.3 ps in `slice, 5fcd663`, with the margins; +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met at global route |
+| slice global route, M2 to M6 | no overflow | 0 overflow, -0.5 ps at SS (TNS -0.0 ns), hold +10.0 ps (`slice, b0d0d19`, the fifth repair with the cluster screens); +25.2 / +10.1 ps in `slice, f127c97` (the screens on the RTL of d3c0906); +30.7 / +7.3 ps in `slice, d3c0906`; +0.5 / +1.5 ps in `slice, 0272a92`, +0.5 / +10.1 ps in `slice, fb57bc8` | met (overflow); setup missed by 0.5 ps |
 | slice routed, extracted, SS / hold at FF | 0 | -54.6 ps / +0.7 ps after the route, +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's 350 flavour swaps (`slice, d3c0906`); in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF and +13.4 ps at SS, both modes; -25.6 / -0.7 ps in `slice, 0272a92` | met |
-| slice detailed route | no marker | 133 router violations after twenty passes (`slice, d3c0906`), 114 in the slot reservation and 19 in the slot allocation; 130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts; 1,429 after ten passes in `slice, 0272a92`, 138 in `slice, fb57bc8` of the frozen RTL | missed |
+| slice detailed route | no marker | 4 router violations after twenty passes (`slice, b0d0d19`, all five repairs, not yet extracted or signed off; four metal spacings); 16 in `slice, f127c97`; 133 router violations after twenty passes (`slice, d3c0906`), 114 in the slot reservation and 19 in the slot allocation; 130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts; 1,429 after ten passes in `slice, 0272a92`, 138 in `slice, fb57bc8` of the frozen RTL | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, -53.1 ps at SS, hold -104.2 ps at FF on the west DMA stage's inputs (`top, 8ed631b`, around `slice, d3c0906`); -18.2 / -16.2 ps in `top, a248831`; +1.4 / +2.7 ps in `top, fc90f85` of the RTL before the repairs | met at global route (overflow); timing missed |
 | top routed, extracted, SS / hold at FF | 0 | -77.8 ps after the detailed route, -22.3 ps after the flavour swaps; -68.7 ps after the ECO route and +5.3 ps / +5.5 ps after the swaps on its extraction (`top, fc90f85`); in sign-off output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF; +0.4 / -4.6 ps in `top, 9bbed8a` | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route's ten passes, all in the tag pool, none at the clock channel's mouth (`top, fc90f85`; 227 after its first route); 52 in `top, 9bbed8a` (17 at the mouth, 32 in the tag pool) | missed |
@@ -261,6 +281,15 @@ were run again):
   can be routed. These were the third and fourth attempts at the goals after the frozen RTL's
   merge and drain changes, so both goals stay open in signoff/pending with the figures of
   0272a92.
+* Two mutants in the fifth repair's logic survive the bench in the CI replica of ea03f56 and have
+  no bench case yet: the reorder buffer's port write without its `!read_valid` term
+  (`trf_reorder_buffer.sv` 22, slice draw), and register 2 of the drain's beat registers counted
+  as a load candidate while it holds a held beat (`trf_drain.sv` 613, in one slice of the top's
+  draw). In the first, a read that takes a beat's cycle also writes that beat over the slot it
+  reads; the SRAM model returns the old data on such a cycle, and no case of the bench reads that
+  slot again before it is written anew. The second needs all four registers loaded with register 2
+  held and the oldest candidate when a beat must be parked, which no case reaches. Neither has been
+  proved equivalent.
 * Mutants that survive the bench, with both scores above their limits (the sign-off mutants check at
   33297c6): in the top's draw, five in control logic, three in the QP list's row flags
   (`trf_qp_list.sv` lines 187, 344 and 346), the register unit's `MIN_REFUSED` select
@@ -281,24 +310,28 @@ were run again):
   with two entries free, so at most 31 are ever held and entry 31 is never written (the bench saw
   at most 30; [runs/slice_mutants.rst](runs/slice_mutants.rst)). No bench case measures the
   buffer's capacity against the 32 descriptors of the block architecture.
-* The head-slot repairs serve the first output beat only. The beats behind it in a burst are read
-  from the buffer once the burst has ended, and the hold register takes one beat, so a second QP
-  entered during the same burst waits for its end. The bench times only the first output beat
+* The head-slot repairs serve the first output beat of each QP only. The beats behind it in a
+  burst are read from the buffer once the burst has ended. No held beat can be written before the
+  burst ends, so at most four reads take a beat's write cycle in one burst: three QPs whose heads
+  must be read from the buffer are entered during one burst, and a fourth waits for its end. In a
+  scratch case outside the repository, with three such QPs served first, the fourth took 52, 60
+  and 108 cycles for one, two and eight reads. More registers would move this bound but not remove
+  it, because every such read leaves a beat that can only be written after the burst. No bench case
+  has a fourth such QP, so `bench_latency_cycles` does not show it
   ([runs/rtl_repairs.rst](runs/rtl_repairs.rst), What was not checked).
 * With eight slices the limits run's payload-fairness window misses its bound at some seeds (6 of
   seeds 1 to 15 before the merge repair, 4 after, seed 1 among them). `make bench-eight` runs only
   the pairs and the latency run, so this is not in CI.
-* The routed slice (`slice, d3c0906`) leaves 133 router violations (130 in sign-off's checker),
-  8 deck markers in the windows drawn, 8 shorts and 332 slew pins at SS; timing passes. The
-  violations sit in the slot reservation and the slot allocation, where the frozen slice's 30
-  shorts were. The tree stage's gate copies, clock buffers and hold cells take those units from
-  about 60% cell area after placement to 83 to 99% in their densest bins, and a trial that held
-  room with wider gated flops in global placement changed nothing
-  ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). The ECO stages with new
-  cells (slew repair) have not been run on it: their route of the whole slice from its guides
-  needs about 43 GB and, like this route, more than six hours at 12 threads. The density screens
-  of f127c97 take the clusters' densest bins at global route to 65 to 84%, but the detailed route
-  of that slice (`slice, f127c97`) has not ended, so whether it clears the markers is not known.
+* No finished slice carries the fifth repair. `slice, b0d0d19` is routed (4 router violations after twenty
+  passes) but not extracted, and has no ECO stage, views or sign-off run. The last finished slice,
+  `slice, d3c0906`, leaves 133 router violations (130 in sign-off's checker), 8 deck markers in
+  the windows drawn, 8 shorts and 332 slew pins at SS; timing passes. Its violations sit in the
+  slot reservation and the slot allocation, whose densest 5 um bins the tree stage's gate copies,
+  clock buffers and hold cells fill to 83 to 99%
+  ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)). The density screens of
+  f127c97 took the route of the same RTL to 16 violations, all in the slot allocation
+  (`slice, f127c97`). The ECO stages with new cells (slew repair) have not been run on a routed
+  slice of the repairs.
 * The top around that slice (`top, 8ed631b`) has been built only to its global route, and its
   detailed route, ECO stages, sign-off run and own scripts have not been run on it. Its global
   route misses hold by 104.2 ps at FF on the west DMA stage's inputs: the port pass's bound counts
@@ -306,7 +339,7 @@ were run again):
   long with 24 pins, slows the leaf of those registers to 117 ps. With the span bound of d03ae00
   the tree stage moves none of them (`top, d03ae00`), but no global route of that tree has been
   run, so the DMA stage's hold at global route is not known. The top has to be built again from
-  its floorplan around the slice of f127c97 once that slice is routed. The top's figures and
+  its floorplan around the views of the slice with the fifth repair once that slice is routed. The top's figures and
   sign-off run above are those of `top, fc90f85`, the RTL before the repairs.
 * The routed top before the repairs (`top, fc90f85`) leaves 359 router markers and 39 shorts, all in the tag pool
   south of the spine's middle, where its cells carry 16.6 to 17.6 signal pins per um2 at only 41
