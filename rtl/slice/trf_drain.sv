@@ -50,6 +50,7 @@ module trf_drain (
   output logic [7:0]  rob_read_slot,
   output logic [3:0]  beat_load,
   output logic [3:0]  op_beat,
+  output logic        write_kept,
   output logic        write_back,
   output logic [3:0]  write_back_select,
   output logic [7:0]  write_back_slot,
@@ -119,6 +120,7 @@ module trf_drain (
   logic [3:0]   beat_pick;
   logic [3:0]   beat_freed;
   logic [3:0]   beat_keep;
+  logic [3:0]   beat_waiting;
   logic         take;
   logic         take_window;
   logic         may_take;
@@ -261,7 +263,7 @@ module trf_drain (
   assign take_window = current_valid && head_known && run_count == 7'd0 && work && !select_valid
                        && beat_pick == 4'd0 && spare_found;
   assign may_take = take_window && output_count == 2'd0;
-  assign read_free = rob_write ? may_take : beat_held == 4'd0;
+  assign read_free = rob_write ? may_take : beat_waiting == 4'd0;
 
   // next operation
   always_comb begin
@@ -592,12 +594,14 @@ module trf_drain (
 
   // Beat registers
   // A beat written into a marked slot is loaded into a beat register as a parked copy. A beat
-  // whose write cycle a read takes is loaded as a held beat, which is the only copy of it. Held
-  // beats go to the buffer one a cycle in cycles without a beat write and then stay as parked
-  // copies, or are dropped when their slot is freed first. The drain takes a held beat from its
-  // register whenever it needs that slot, and a parked one only while no other QP is ready and
-  // the output queue is empty, so under load the drain keeps its order of buffer reads. The
-  // realigner takes a register a cycle after the operation, as it would a read.
+  // whose write cycle a read takes is loaded as a held beat, which is the only copy of it. While
+  // a held beat waits, a beat loaded for a marked slot is kept as a held beat too and gives its
+  // write cycle to the waiting one, so a burst frees a buffer cycle for every QP's completing
+  // beat. Held beats otherwise go to the buffer in cycles without a beat write, and then stay as
+  // parked copies, or are dropped when their slot is freed first. The drain takes a held beat
+  // from its register whenever it needs that slot, and a parked one only while no other QP is
+  // ready and the output queue is empty, so under load the drain keeps its order of buffer reads.
+  // The realigner takes a register a cycle after the operation, as it would a read.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       beat_freed[i] = (free_valid[0] && free_slot0 == beat_slot[i])
@@ -640,9 +644,13 @@ module trf_drain (
                          || (beat_pick != 4'b0000 && !select_valid && output_count == 2'd0);
   assign op_beat = beat_pick & {4{read_op && target_parked}};
 
-  // write-back of held beats, the lowest register first
-  assign write_back = !rob_write && beat_held != 4'b0000;
-  assign write_back_select = beat_held & (~beat_held + 4'd1);
+  // Write-back of held beats, the lowest register first. A beat kept in its register leaves
+  // its write cycle to a read, if the drain takes one, or else to the write-back. A held beat
+  // whose slot is being freed is never written, because the slot may be allocated again at once.
+  assign beat_waiting = beat_held & ~beat_freed;
+  assign write_kept = rob_write && fill_marked && beat_load != 4'b0000 && beat_waiting != 4'b0000;
+  assign write_back = beat_waiting != 4'b0000 && (!rob_write || (write_kept && !rob_read));
+  assign write_back_select = beat_waiting & (~beat_waiting + 4'd1);
 
   always_comb begin
     write_back_slot = '0;
@@ -662,7 +670,7 @@ module trf_drain (
       for (int i = 0; i < 4; i++) begin
         if (beat_load[i]) begin
           beat_valid[i] <= fill_marked || take;
-          beat_held[i] <= take;
+          beat_held[i] <= take || write_kept;
         end else begin
           beat_valid[i] <= beat_valid[i] && beat_keep[i];
           beat_held[i] <= beat_held[i] && !beat_freed[i] && !(write_back && write_back_select[i]);

@@ -115,6 +115,7 @@ module trf_return_path (
   logic [511:0] rob_read_inverted;
   logic [3:0]   beat_load;
   logic [3:0]   op_beat;
+  logic         write_kept;
   logic         write_back;
   logic [3:0]   write_back_select;
   logic [7:0]   write_back_slot;
@@ -274,6 +275,7 @@ module trf_return_path (
   trf_reorder_buffer u_reorder_buffer (
     .clk             (core_clk),
     .write_valid     (rob_write),
+    .write_kept      (write_kept),
     .write_slot      (rob_write_slot),
     .write_data      (rob_write_inverted),
     .read_valid      (rob_read),
@@ -318,6 +320,7 @@ module trf_return_path (
     .rob_read_slot      (rob_read_slot),
     .beat_load          (beat_load),
     .op_beat            (op_beat),
+    .write_kept         (write_kept),
     .write_back         (write_back),
     .write_back_select  (write_back_select),
     .write_back_slot    (write_back_slot),
