@@ -211,7 +211,9 @@ Return path
      - 256 slots of 64 bytes, 16 bytes of each slot in each of the four macros, which are written
        and read together. In a cycle without a beat write the drain reads, unless a held beat
        from the drain's beat registers waits, in which case that beat is written. A read that
-       takes a beat's cycle leaves the beat held in a beat register (see the in-order drain).
+       takes a beat's cycle leaves the beat held in a beat register. A beat that stays in a beat
+       register as a held beat is not written, and its cycle goes to a read or to a waiting held
+       beat (see the in-order drain).
      - four ``fakeram_256x128``
    * - in-order drain
      - A QP is ready when its head slot is filled, or, when the head's beat also needs bytes of the
@@ -236,15 +238,18 @@ Return path
        register holds (a kept head written while its QP was being drained, or primed and left, or
        one displaced by later beats) even in a beat's cycle, as long as one register holds no held
        beat. The beat is then loaded into that register and marked held, because the buffer does not
-       have it. Held beats are written into the buffer one a cycle in cycles without a beat write,
-       and the drain reads nothing from the buffer in those cycles. A written held beat stays as a
-       parked copy, and one whose slot is freed first is dropped. An operation that needs a held
-       beat always takes it from its register. The registers' clock enables read only flops and the
-       mark map, not the read decision, so a register may be loaded on a beat write that no read
-       takes, which costs at most its parked copy. While no QP is ready and the drain's own QP is
-       empty, a QP whose head alone is filled counts as ready too, although the head's beat needs
-       the next slot. The drain enters it and reads the head into the realigner at once, so the next
-       slot's beats pass on the bypass. The realigner rotates the slot by the start offset in two
+       have it. While a held beat waits, a beat loaded for a marked slot stays in its register as a
+       held beat too, and its write cycle writes the waiting beat instead, unless a read takes
+       that cycle. Otherwise held beats are written one a cycle in cycles without a beat write, and
+       the drain reads nothing from the buffer in those cycles. A written held beat stays as a
+       parked copy. A held beat whose slot is freed first is dropped and never written, because
+       the slot can be allocated again at once. An operation that needs a held beat always takes
+       it from its register. The registers' clock enables read only flops and the mark map, not
+       the read decision, so a register may be loaded on a beat write that no read takes, which
+       costs at most its parked copy. While no QP is ready and the drain's own QP is empty, a QP
+       whose head alone is filled counts as ready too, although the head's beat needs the next
+       slot. The drain enters it and reads the head into the realigner at once, so the next slot's
+       beats pass on the bypass. The realigner rotates the slot by the start offset in two
        stages (by 8-byte steps, then by bytes) and joins it with the previous slot: output beat *j*
        is bytes *s* to 63 of slot *j* followed by bytes 0 to *s* − 1 of slot *j* + 1. ``pay_bytes``
        is 64 except on the eop beat. A slot is released once no later beat needs its bytes, so the
@@ -310,10 +315,13 @@ Macro port budget
 Each macro allows one access a cycle. A slice's peak is a completion beat in every cycle, which the
 host may send to one slice for as long as the slice has slots reserved, at most 256 beats. The beat
 writes then take the reorder buffer and the tag table in every cycle. The drain runs only on the
-head-slot bypass, the beat registers and at most four reads whose beats wait as held beats in
-those registers, and binds wait in their four registers. No further bind can come, because the
-issue path pushes no fifth read. Sustained, a slice takes one beat every two cycles and drains one
-every two cycles, half of line rate.
+head-slot bypass, the beat registers and the cycles of beats that those registers keep. A read
+may take a beat's cycle, and the beat then waits in a register as a held beat. A beat loaded for
+a marked slot while a held beat waits stays in its register too, and its cycle writes the waiting
+beat, so each macro still sees at most one write a beat and one read a slot. Binds wait in their
+four registers. No further bind can come, because the issue path pushes no fifth read.
+Sustained, a slice takes one beat every two cycles and drains one every two cycles, half of line
+rate.
 
 The table counts accesses per cycle at that sustained rate for reads of *w* windows. A slice then
 handles 1 / (2\ *w*) reads a cycle, or one 512-byte read every 16 cycles.
@@ -505,12 +513,28 @@ most 16 cycles on slices 0 to 3 and 15 on slices 4 and 5, and 17 on slices 0 to 
 slices. Only the first output beat of each QP leaves during the burst. The beats behind it are read
 from the buffer once the burst has ended.
 
-No held beat can be written during a burst, so at most four reads take a beat's cycle in one burst.
-A QP whose head is read that way also keeps the beat that completes its first output beat in a
-register, unless that beat arrives after the QP is entered and passes on the bypass. Three such QPs
-are therefore served in one burst, and a fourth waits for the burst's end. More registers would
-move this bound but not remove it, because every such read pushes out a beat that can only be
-written after the burst.
+Every read that takes a beat's cycle adds a held beat, and the next such read needs a register
+without one. More registers would only move that bound, so instead each QP entered during a burst
+gives a cycle back, and the number of held beats does not grow with the number of QPs entered. The
+beat that completes the QP's first output beat arrives in the burst, and since its slot is marked
+it is loaded into a register. If a held beat waits at that moment, the new beat stays in its
+register as a held beat, and its write cycle writes the waiting beat. The drain takes the
+completing beat from its register a few cycles later and keeps the QP until it frees that slot and
+drops the beat, so the cycle that the head's read took is paid back before the next QP is entered
+(a QP left earlier is the exception below). For example, take QPs A, B, C and D with kept heads
+that only the buffer holds, entered one after another in one burst. A's head read leaves one held
+beat. B's completing beat writes it back in its own cycle, B's head read leaves another, and B's
+first output beat frees the completing beat, so one held beat is left, and the same holds after C
+and D. A kept head whose next slot has also left the registers costs two reads and leaves two
+held beats. Beats of QPs that the drain does not enter can take a held beat's place but never
+add one, and beats of other slices never reach this slice's registers. A QP entered with a
+completing beat that arrived while no beat was held uses a parked copy, which adds nothing either.
+
+One order still keeps a held beat for longer. When the drain leaves a QP whose kept slot is a held
+beat before the next slot arrives, which needs a host that splits a read's beats around another
+QP's completing beat, that QP keeps its register until the drain enters it again. Four such QPs in
+one burst hold every register, and a QP entered after them whose head only the buffer holds waits
+for the burst's end.
 
 The bench's latency run answers a single read at line rate and checks the bound on every slice.
 It also enters a QP whose misaligned descriptor starts 480 bytes above a 512-byte boundary, so
