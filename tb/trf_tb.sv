@@ -1350,20 +1350,45 @@ module trf_tb;
     model.measure_latency = 1'b1;
   endtask
 
-  // Rows 12, 42 and 72 of the slice each keep a misaligned head, and the drain primes row 12's.
-  // A filler QP has ten 512-byte reads granted, the first held so that it has nothing to send,
-  // and its nine later reads fill every completion cycle that no other read takes. Inside that
-  // burst the held reads of the three rows arrive one row after another, each once the previous
-  // row's first payload beat has left, so the drain enters up to three QPs in one burst. The
-  // last row has one, two or eight 512-byte reads held, the others a single window.
-  task automatic latency_burst_entries();
-    int rows[3] = '{12, 42, 72};
+  // "a, b and c"
+  function automatic string list_text(int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      text = {text, i == 0 ? "" : (i == values.size() - 1 ? " and " : ", "), $sformatf("%0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  // The kept heads of a burst-entry case, posted in turn behind a filler whose reads are posted
+  // already. The filler's burst starts once every read is granted.
+  task automatic open_entry_burst(int qps[$], int lengths[$], int reads[$]);
+    int filler;
+    filler = qps[$];
+    foreach (lengths[i]) begin
+      post_kept_head(qps[i], lengths[i]);
+    end
+    wait_granted(qps, reads);
+    model.filler_qp[filler] = 1'b1;
+    model.hold_qp[filler] = 1'b0;
+    `TRF_TB_WAIT(model.payload_queue[filler][0].window_arrival[8] != 0, 2000, "burst of the filler QP")
+  endtask
+
+  // The first kept rows of the list below each keep a misaligned head, posted in that order, and
+  // the drain primes the first one's. A filler QP has its 512-byte reads granted, the first held
+  // so that it has nothing to send, and its later reads fill every completion cycle that no other
+  // read takes. Inside that burst the held reads of the oldest rows arrive one row after another
+  // in each given order, each once the previous row's first payload beat has left, so the drain
+  // enters that many QPs in one burst. The last row of an order has one, two or eight 512-byte
+  // reads held, the others a single window.
+  task automatic latency_burst_entries(int kept, int entered, int orders[$], int filler_reads);
+    int rows[7] = '{12, 42, 72, 22, 52, 62, 82};
     int last_reads[3] = '{1, 2, 8};
-    int orders[6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
-    int figure[3][6][MAX_SLICES][3];
+    int figure[3][6][MAX_SLICES][4];
+    int order[$];
     int qps[$];
+    int lengths[$];
     int reads[$];
-    int length;
     int filler;
     model.latency_worst = 0;
     for (int s = 0; s < num_slices; s++) begin
@@ -1371,29 +1396,29 @@ module trf_tb;
       // The filler rows 102 and 112 take turns, so that the next filler's reads are granted
       // while the last one drains, and never on the row that the drain has just left.
       filler = s * QPS_PER_SLICE + 102;
-      post_filler(filler, 5120);
+      post_filler(filler, 512 * filler_reads);
       foreach (last_reads[k]) begin
-        foreach (orders[o]) begin
-          qps = '{s * QPS_PER_SLICE + rows[0], s * QPS_PER_SLICE + rows[1], s * QPS_PER_SLICE + rows[2], filler};
-          reads = '{1, 1, 1, 10};
-          reads[orders[o][2]] = last_reads[k];
-          foreach (rows[i]) begin
-            length = i == orders[o][2] ? 32 + 512 * last_reads[k] : 64;
-            post_kept_head(qps[i], length);
+        for (int o = 0; o < orders.size() / entered; o++) begin
+          order = orders[o * entered : o * entered + entered - 1];
+          qps.delete();
+          lengths.delete();
+          reads.delete();
+          for (int i = 0; i < kept; i++) begin
+            qps.push_back(s * QPS_PER_SLICE + rows[i]);
+            lengths.push_back(i == order[entered - 1] ? 32 + 512 * last_reads[k] : 64);
+            reads.push_back(i == order[entered - 1] ? last_reads[k] : 1);
           end
-          wait_granted(qps, reads);
-
-          model.filler_qp[filler] = 1'b1;
-          model.hold_qp[filler] = 1'b0;
-          `TRF_TB_WAIT(model.payload_queue[filler][0].window_arrival[8] != 0, 2000, "burst of the filler QP")
+          qps.push_back(filler);
+          reads.push_back(filler_reads);
+          open_entry_burst(qps, lengths, reads);
           model.latency_head_only = 1'b1;
-          for (int p = 0; p < 3; p++) begin
-            time_first_beat(qps[orders[o][p]], figure[k][o][s][p]);
+          foreach (order[p]) begin
+            time_first_beat(qps[order[p]], figure[k][o][s][p]);
           end
 
           filler = filler % QPS_PER_SLICE == 102 ? filler + 10 : filler - 10;
-          if (k != $high(last_reads) || o != $high(orders)) begin
-            post_filler(filler, 5120);
+          if (k != $high(last_reads) || o != orders.size() / entered - 1) begin
+            post_filler(filler, 512 * filler_reads);
           end
           release_all(qps);
         end
@@ -1403,18 +1428,26 @@ module trf_tb;
     foreach (last_reads[k]) begin
       int worst;
       worst = 0;
-      foreach (orders[o]) begin
+      for (int o = 0; o < orders.size() / entered; o++) begin
+        int order_rows[$];
+        int order_figures[$];
+        order_rows.delete();
+        for (int p = 0; p < entered; p++) begin
+          order_rows.push_back(rows[orders[o * entered + p]]);
+        end
         for (int s = 0; s < num_slices; s++) begin
-          $display("QPs entered in one burst, rows %0d, %0d and %0d in turn, the last answered by %0d beats, slice %0d: %0d, %0d and %0d cycles from completing beat to pay_sop",
-                   rows[orders[o][0]], rows[orders[o][1]], rows[orders[o][2]], 8 * last_reads[k], s,
-                   figure[k][o][s][0], figure[k][o][s][1], figure[k][o][s][2]);
-          for (int p = 0; p < 3; p++) begin
+          order_figures.delete();
+          for (int p = 0; p < entered; p++) begin
+            order_figures.push_back(figure[k][o][s][p]);
             worst = figure[k][o][s][p] > worst ? figure[k][o][s][p] : worst;
           end
+          $display("%0d of %0d kept heads entered in one burst, rows %s in turn, the last answered by %0d beats, slice %0d: %s cycles from completing beat to pay_sop",
+                   entered, kept, list_text(order_rows), 8 * last_reads[k], s, list_text(order_figures));
         end
       end
       check_latency(worst,
-                    $sformatf("completing beat to pay_sop of a QP entered in a burst with other QPs, the last answered by %0d beats", 8 * last_reads[k]));
+                    $sformatf("completing beat to pay_sop of %0d QPs with kept heads entered in one burst, the last answered by %0d beats",
+                              entered, 8 * last_reads[k]));
     end
   endtask
 
@@ -1473,7 +1506,10 @@ module trf_tb;
     latency_burst(2);
     latency_burst(8);
     latency_kept_head();
-    latency_burst_entries();
+    latency_burst_entries(3, 3, '{0, 1, 2, 0, 2, 1, 1, 0, 2, 1, 2, 0, 2, 0, 1, 2, 1, 0}, 10);
+    // Row 12's head is primed before the burst, so it never goes first: each of the four heads is
+    // then read from the buffer during the burst.
+    latency_burst_entries(7, 4, '{1, 2, 3, 0, 2, 0, 3, 1, 3, 1, 0, 2, 1, 0, 2, 3}, 14);
     latency_displaced_slot();
     $display("FIGURE latency_cycles %0d", model.latency_worst_run);
     if (model.latency_samples == 0) begin
