@@ -1489,6 +1489,72 @@ module trf_tb;
                   "completing beat to pay_sop of a kept head whose next slot left the beat registers");
   endtask
 
+  // Row 12 of the slice posts 160 bytes 416 bytes above a 4 KB boundary, so that its first read
+  // holds the head and the slot that completes the first output beat, and its second read the
+  // slot after. Rows 42, 72, 22 and 52 each post a misaligned head, 64 bytes 480 bytes above a
+  // 4 KB boundary, with both reads held. The first read of row 12 and the four heads open the
+  // burst of a filler QP, so the four heads push row 12's slots out of the beat registers before
+  // the drain enters it. Row 12 then waits for its second read while row 42 is served, and its
+  // second output beat comes from the kept slot, read again after the burst. Only the payload is
+  // checked here.
+  task automatic burst_entry_left_slot();
+    int qps[$];
+    int reads[$] = '{2, 2, 2, 2, 2, 6};
+    longint paid;
+    for (int s = 0; s < num_slices; s++) begin
+      model.measure_latency = 1'b0;
+      qps = '{s * QPS_PER_SLICE + 12, s * QPS_PER_SLICE + 42, s * QPS_PER_SLICE + 72, s * QPS_PER_SLICE + 22,
+              s * QPS_PER_SLICE + 52, s * QPS_PER_SLICE + 102};
+      for (int i = 0; i < 5; i++) begin
+        model.hold_qp[qps[i]] = 1'b1;
+        model.hold_later_reads[qps[i]] = 1'b1;
+        send(qps[i], random_address(4096) + (i == 0 ? 64'd416 : 64'd480), i == 0 ? 160 : 64, cycle);
+      end
+      post_filler(qps[5], 3072);
+      wait_granted(qps, reads);
+
+      paid = model.paid_beats_qp[qps[0]];
+      model.filler_qp[qps[5]] = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        model.hold_qp[qps[i]] = 1'b0;
+      end
+      `TRF_TB_WAIT(model.paid_beats_qp[qps[0]] != paid, 2000, "first payload beat of row 12")
+      paid = model.paid_beats_qp[qps[1]];
+      model.hold_later_reads[qps[1]] = 1'b0;
+      `TRF_TB_WAIT(model.paid_beats_qp[qps[1]] != paid, 2000, "first payload beat of row 42")
+      release_all(qps);
+    end
+  endtask
+
+  // Four of seven kept heads are entered in one filler burst, as in the burst-entry case above,
+  // and the heads of the first three leave within the bound. While the fourth waits, the held
+  // read of the fifth row arrives, which the beat registers have no room to keep. Only the
+  // payload is checked here.
+  task automatic burst_entry_full_registers();
+    int qps[$];
+    int lengths[$] = '{64, 64, 64, 64, 64, 64, 64};
+    int reads[$] = '{1, 1, 1, 1, 1, 1, 1, 14};
+    int order[4] = '{2, 0, 3, 1};
+    int figure;
+    for (int s = 0; s < num_slices; s++) begin
+      qps = '{s * QPS_PER_SLICE + 12, s * QPS_PER_SLICE + 42, s * QPS_PER_SLICE + 72, s * QPS_PER_SLICE + 22,
+              s * QPS_PER_SLICE + 52, s * QPS_PER_SLICE + 62, s * QPS_PER_SLICE + 82, s * QPS_PER_SLICE + 102};
+      post_filler(qps[7], 7168);
+      open_entry_burst(qps, lengths, reads);
+      model.latency_head_only = 1'b1;
+      for (int p = 0; p < 3; p++) begin
+        time_first_beat(qps[order[p]], figure);
+      end
+
+      model.measure_latency = 1'b0;
+      model.hold_later_reads[qps[order[3]]] = 1'b0;
+      `TRF_TB_WAIT(model.payload_queue[qps[order[3]]][0].window_arrival[1] != 0, 2000, "held read of the fourth row")
+      wait_cycles(8);
+      model.hold_later_reads[qps[4]] = 1'b0;
+      release_all(qps);
+    end
+  endtask
+
   task automatic run_latency();
     bring_up();
     model.oldest_first_percent = 100;
@@ -1511,6 +1577,8 @@ module trf_tb;
     // then read from the buffer during the burst.
     latency_burst_entries(7, 4, '{1, 2, 3, 0, 2, 0, 3, 1, 3, 1, 0, 2, 1, 0, 2, 3}, 14);
     latency_displaced_slot();
+    burst_entry_left_slot();
+    burst_entry_full_registers();
     $display("FIGURE latency_cycles %0d", model.latency_worst_run);
     if (model.latency_samples == 0) begin
       fail("latency", "no payload beat measured");
