@@ -520,13 +520,22 @@ has served another QP of the slice. Last, three QPs of the slice each keep a mis
 (480 bytes above a 4 KB boundary, first read answered alone), and the second QP's next one, two
 or eight reads arrive in one burst.
 
-Two more cases have the drain enter several QPs during one burst. In the first, a fourth QP whose
-first read is held keeps the completion port busy with its later reads, and the held reads of
-three QPs with kept misaligned heads arrive inside that burst one QP after another, each once the
-previous QP's first payload beat has left, in all six orders and with one, two or eight reads for
-the last. In the second, two QPs keep misaligned heads, and the single later window of the one
-that the drain has not primed opens a burst, followed at once by the heads of two more misaligned
-QPs and by the later reads of another QP. Every case runs on one slice at a time.
+Three more cases have the drain enter several QPs during one burst. In each, a filler QP whose
+first read is held keeps the completion port busy with its later reads. In the first, three QPs
+keep misaligned heads, and their held reads arrive inside the burst one QP after another, each
+once the previous QP's first payload beat has left, in all six orders and with one, two or eight
+reads for the last. The second is the same with seven kept heads, of which the four oldest are
+entered, each of them last once. The head that the drain primed before the burst is never entered
+first there, so all four heads are read from the buffer during the burst. In the third, two QPs
+keep misaligned heads, and the single later window of the one that the drain has not primed opens
+the burst, followed at once by the heads of two more misaligned QPs.
+
+Two cases check only the payload. In one, a QP whose first read holds both its head and the slot
+that completes it is entered during a burst after four newer heads have pushed both slots out of
+the beat registers. It is then left for another QP until its second read arrives, so its kept
+slot is read from the buffer again. In the other, four of seven kept heads are entered in one
+burst, and while the fourth waits, the held read of a fifth arrives with every beat register
+holding a held beat. Every case runs on one slice at a time.
 
 Throughput and read latency
 ---------------------------
