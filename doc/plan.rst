@@ -510,7 +510,7 @@ slices 0 to 3 and 14 on slices 4 and 5 for one, two and eight reads, and 16 on s
 eight slices, and the same for a kept head whose next slot two later heads have pushed out of the
 registers. With three QPs entered one after another in one burst, in every order, it measures at
 most 16 cycles on slices 0 to 3 and 15 on slices 4 and 5, and 17 on slices 0 to 3 with eight
-slices. Only the first output beat of each QP leaves during the burst. The beats behind it are read
+slices, and the same with four of seven kept heads entered in one burst. Only the first output beat of each QP leaves during the burst. The beats behind it are read
 from the buffer once the burst has ended.
 
 Every read that takes a beat's cycle adds a held beat, and the next such read needs a register

@@ -330,6 +330,79 @@ sign-off limit of 320 ps. The twenty-pass detailed route took 115.5
 minutes at 14 threads (peak 43.5 GB), beside the CI replica for its first passes, and left
 4 violations (four metal spacings on M3 and M4, three at x 178.5, y 134 to 135 um and one at x 248.7, y 39.9 um); its passes left 68,059, 23,276, 15,593, 1,928, 665, 434, 295, 211, 143, 131, 115, 47, 45, 45, 9, 9, 6, 6, 6 and 4. It has not been extracted.
 
+A fourth QP entered in one burst
+--------------------------------
+
+With the four beat registers of 6770f0c, a read that takes a beat's write cycle leaves that beat
+held in a register, and held beats were written only in cycles without a beat write, which a
+line-rate burst does not have. Each QP entered during the burst whose head only the buffer held
+added one held beat, so after three such QPs the fourth QP's head read took the last register
+without a held beat, which held the parked copy of that QP's own next slot. ``beat_held`` then read
+1111, ``take_window`` and ``read_free`` stayed low in every beat cycle, and the next slot was read in
+the first cycle after the burst.
+
+Repair (0fa7128): while a held beat waits, a beat loaded for a marked slot is kept in its register
+as a held beat as well, and its buffer write is skipped (``write_kept``). The reorder buffer gives
+that cycle to the waiting held beat, or to the drain's read if it takes one. The completing beat of
+every QP entered in the burst is such a beat, and the drain frees its slot at the QP's first output
+beat, so each QP pays back the cycle that its head read took and the held count stays at one or
+two. ``write_kept`` reads the same flops and mark-map lookup as the registers' clock enables and no
+read decision, and it switches the port's slot and data selects, not a clock gate. A held beat
+whose slot is being freed is no longer written back in that cycle, since the slot can be allocated
+again at once. The slice synthesizes to 92,411 cells, 77,476 logic cells in sign-off ``size``
+(77,395 before, bar 78,000), with 23,773 registers as before.
+
+Scratch case outside the repository (the input of the fault's report on six slices): rows 12 to
+72 of the slice, ten apart, keep misaligned heads, a filler row's thirteen later 512-byte reads fill
+the completion port, and inside that burst the held reads of rows 12, 22, 32 and 42 arrive one row
+after another, each once the previous row's first payload beat has left, in four orders in which
+each row is last once, with one, two or eight 512-byte reads for the last. First payload beat after
+the beat that completes it, in cycles (limit 18):
+
+============================ ============== ============= ===================================
+last row's reads             before         after         note
+============================ ============== ============= ===================================
+1                            69 to 79       16            slices 4 and 5: 71 to 81, and 15
+2                            77 to 87       16            slices 4 and 5: 79 to 89, and 15
+8                            125 to 135     16            slices 4 and 5: 127 to 137, and 15
+============================ ============== ============= ===================================
+
+The before column is the worst of the four orders for the last row released; the order that ends
+on row 32, with row 12 first, passed before as well. The same scratch bench with all seven rows
+released in turn inside one burst, in seven rotations, gives at most 16 cycles, and a probe of
+``beat_held`` over that case, this case and the latency run never counts more than two held beats
+in any slice. The eleven bench runs of the scratch build keep their figures: ``payload_mbps``
+406,487, ``two_slice_payload_mbps`` 390,431, ``partial_payload_mbps`` 102,400, ``latency_cycles``
+16 and ``drr_share_error_percent`` 3.9.
+
+The slice's CI checks on the repair with the bench before its new cases (``signoff run
+signoff/trf_slice.toml -j 4 --only lock,design,bench,coverage,mutants``, 46 minutes) pass:
+bench 14 of 14 with the figures above, coverage 3 of 3, and mutants 27 of 30 (one of them by a
+hang) and 20 of 20. The three survivors lie outside the drain (``trf_desc_buffer.sv`` 317,
+``trf_issue_control.sv`` 217 and a clock gate's test pin).
+
+With the latency run's new cases merged (four of seven kept heads entered in one burst, each of
+the four last once, with one, two and eight reads for the last, and the two payload cases),
+``make THREADS=4 bench-eight`` passes: the pairs of slices give 409,600, 396,851 and 406,323 Mb/s
+against 389,284, and the latency run's worst is 17 cycles. Its four-of-seven case measures 17
+cycles on slices 0 to 3, 16 on slices 4 and 5 and 15 on slices 6 and 7 for every count of reads,
+against 73 to 136 on six slices on the RTL before the repair (c32f620).
+
+The top's bench on six slices with the merged cases (``signoff run signoff/trf_top.toml -j 4
+--only lock,design,bench``) passes 15 of 15: ``latency_cycles`` 16, the four-of-seven case 16
+cycles on slices 0 to 3 and 15 on slices 4 and 5 for every count of reads, and the other figures
+as above. Its runs took 183 s in all, beside nothing large. The top's coverage and mutants, and the
+slice's checks with the merged cases, were not run.
+
+The bound has one exception, which no case covers: a QP whose kept slot is a held beat and that the
+drain leaves before the next slot arrives keeps its register until the drain enters it again. That
+takes a host that splits a read's beats around another QP's completing beat, and four such QPs in
+one burst hold every register. The order with ``pay_ready`` low during the burst, the eight-slice
+build with the scratch case and the timing of ``write_kept`` into the macros' pins were not run.
+With the repair the payload case that enters four of seven heads may no longer reach every beat
+register holding a held beat, so whether it still catches the mutant it was written for is not
+known.
+
 What was not checked
 --------------------
 
@@ -338,10 +411,8 @@ What was not checked
 * Only the head beat of a burst is timed. The beats behind it do not fill a head slot and are read
   from the buffer once the burst has ended, so they reach the payload port up to 24 cycles after
   their write with two reads and 264 with 32 (scratch stimulus).
-* A fourth QP whose head must be read from the buffer in one burst waits for the burst's end, and
-  a QP entered while another QP is ready or the output queue holds beats reads only in cycles
-  without a beat write. The bench has no case of either; the figures above come from a scratch
-  case.
+* A QP entered while another QP is ready or the output queue holds beats reads only in cycles
+  without a beat write. The bench has no case of it.
 * Two mutants of the fifth repair survive the bench (CI replica of ea03f56): the reorder
   buffer's port write without its ``!read_valid`` term (``trf_reorder_buffer.sv`` 22), and
   register 2 of the beat registers counted as a load candidate while it holds a held beat
