@@ -558,8 +558,8 @@ Two cases check only the payload. In one, a QP whose first read holds both its h
 that completes it is entered during a burst after four newer heads have pushed both slots out of
 the beat registers. It is then left for another QP until its second read arrives, so its kept
 slot is read from the buffer again. In the other, four of seven kept heads are entered in one
-burst, and while the fourth waits, the held read of a fifth arrives with every beat register
-holding a held beat. Every case runs on one slice at a time.
+burst, and eight cycles after the fourth's held read arrives, the held read of a fifth arrives
+in the same burst. Every case runs on one slice at a time.
 
 Throughput and read latency
 ---------------------------

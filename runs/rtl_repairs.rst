@@ -399,9 +399,9 @@ drain leaves before the next slot arrives keeps its register until the drain ent
 takes a host that splits a read's beats around another QP's completing beat, and four such QPs in
 one burst hold every register. The order with ``pay_ready`` low during the burst, the eight-slice
 build with the scratch case and the timing of ``write_kept`` into the macros' pins were not run.
-With the repair the payload case that enters four of seven heads may no longer reach every beat
-register holding a held beat, so whether it still catches the mutant it was written for is not
-known.
+The payload case that enters four of seven heads was written while that case filled every beat
+register with a held beat, and with the repair the mutant it was written for survives the CI replica of
+16503d4 (top 29 of 30 and 15 of 20, slice 27 of 30 and 20 of 20).
 
 What was not checked
 --------------------
@@ -413,11 +413,12 @@ What was not checked
   their write with two reads and 264 with 32 (scratch stimulus).
 * A QP entered while another QP is ready or the output queue holds beats reads only in cycles
   without a beat write. The bench has no case of it.
-* Two mutants of the fifth repair survive the bench (CI replica of ea03f56): the reorder
-  buffer's port write without its ``!read_valid`` term (``trf_reorder_buffer.sv`` 22), and
-  register 2 of the beat registers counted as a load candidate while it holds a held beat
-  (``trf_drain.sv`` 613). No case reads a slot again after a read that took its beat's cycle, and
-  none parks a beat with all four registers loaded and register 2 held and oldest.
+* One mutant of the beat registers survives the bench in the CI replica of 16503d4: register 2
+  counted as a load candidate while it holds a held beat (``trf_drain.sv`` 617, in one slice of
+  the top's draw). The payload case written for it caught it on the RTL before 0fa7128, where that
+  case filled every register with a held beat, and no longer does. The reorder buffer's port write without its ``!read_valid`` term
+  (``trf_reorder_buffer.sv``) is caught in that replica by the payload case that reads a kept slot
+  again after a burst read.
 * The protocol models do not have the beat registers. The assertion that a held beat's slot is
   never read from the buffer was not seen to fire: no broken copy reached that state before
   another check or the bench's data checks caught it.

@@ -130,6 +130,9 @@ slice, b0d0d19      placed       +2.6       0          +9.2     0.10     --     
 slice, b0d0d19      clock tree   -18.5      -0.1       +4.7     --       --     262.6 x 164.2 um, 56.8%
 slice, b0d0d19      global route -0.5       -0.0       +10.0    0        --     262.6 x 164.2 um, 57.0%
 slice, b0d0d19      routed       --         --         --       --       4      262.6 x 164.2 um, 57.0%
+slice, 0fa7128      placed       +4.3       0          +8.9     0.10     --     262.7 x 166.3 um, 53.2%
+slice, 0fa7128      clock tree   +6.1       0.0        +7.4     --       --     262.7 x 166.3 um, 56.4%
+slice, 0fa7128      global route +9.7       0.0        +10.1    0        --     262.7 x 166.3 um, 56.7%
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -309,6 +312,18 @@ The rows ``slice, b0d0d19`` are the slice of the fifth head-slot repair with the
 route (22.0 minutes, 740 cells added, 129 for hold, no overflow), and 14 for the detailed route.
 The detailed route took 115.5 minutes (peak 43.5 GB) and left 4 violations (four metal spacings on M3 and M4, three at x 178.5, y 134 to 135 um and one at x 248.7, y 39.9 um);
 its passes left 68,059, 23,276, 15,593, 1,928, 665, 434, 295, 211, 143, 131, 115, 47, 45, 45, 9, 9, 6, 6, 6 and 4. It has not been extracted, so its timing column is empty.
+Its databases were lost with the machine that built them. Built again from the same synthesis
+at 6 threads, it gave the same placement, tree and global route figures, and its second
+detailed route was stopped in its first pass, because the drain's repair of the fourth QP entered
+in one burst (0fa7128) changed the RTL.
+
+The rows ``slice, 0fa7128`` are the slice of that repair, with the same screens, built from its
+synthesis (``rtl_repairs.rst``): outline 262.710 x 166.320 um for 81 more logic cells, 6 threads
+through global route (47.0 minutes, 912 cells added, 119 for hold, no overflow), and 14 for the
+detailed route. The tree stage leaves 37 clock pins over the flow's 60 ps target at SS (128 in
+``slice, b0d0d19``), with the worst clock slew 145.6 ps against the 320 ps limit, and global route
+58 (223), 118.5 ps. The 50 scan chains hold 449 to 476 flops at stitching and 468 to 482 after
+the tree's restitch.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

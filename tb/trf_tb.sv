@@ -1527,9 +1527,9 @@ module trf_tb;
   endtask
 
   // Four of seven kept heads are entered in one filler burst, as in the burst-entry case above,
-  // and the heads of the first three leave within the bound. While the fourth waits, the held
-  // read of the fifth row arrives, which the beat registers have no room to keep. Only the
-  // payload is checked here.
+  // and the heads of the first three leave within the bound. Eight cycles after the fourth's
+  // held read, the held read of the fifth row arrives in the same burst. Only the payload is
+  // checked here.
   task automatic burst_entry_full_registers();
     int qps[$];
     int lengths[$] = '{64, 64, 64, 64, 64, 64, 64};
