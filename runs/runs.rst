@@ -323,7 +323,10 @@ through global route (47.0 minutes, 912 cells added, 119 for hold, no overflow),
 detailed route. The tree stage leaves 37 clock pins over the flow's 60 ps target at SS (128 in
 ``slice, b0d0d19``), with the worst clock slew 145.6 ps against the 320 ps limit, and global route
 58 (223), 118.5 ps. The 50 scan chains hold 449 to 476 flops at stitching and 468 to 482 after
-the tree's restitch.
+the tree's restitch. Its detailed route at 14 threads left 71,435, 25,343 and 16,926 violations
+after its first three passes (57, 45 and 40 minutes, the first two beside a CI replica, peak
+43.4 GB), against 68,059, 23,276 and 15,593 for ``slice, b0d0d19``; it had not ended when these
+rows were written.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
