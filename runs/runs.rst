@@ -324,7 +324,7 @@ detailed route. The tree stage leaves 37 clock pins over the flow's 60 ps target
 ``slice, b0d0d19``), with the worst clock slew 145.6 ps against the 320 ps limit, and global route
 58 (223), 118.5 ps. The 50 scan chains hold 449 to 476 flops at stitching and 468 to 482 after
 the tree's restitch. Its detailed route at 14 threads left 71,435, 25,343 and 16,926 violations
-after its first three passes (57, 45 and 40 minutes, the first two beside a CI replica, peak
+after its first three passes (57, 45 and 33 minutes, the first two beside a CI replica, peak
 43.4 GB), against 68,059, 23,276 and 15,593 for ``slice, b0d0d19``; it had not ended when these
 rows were written.
 
