@@ -43,7 +43,7 @@ The layout of each level, with the commit of its RTL:
 
 | level | run | RTL | reached |
 |---|---|---|---|
-| slice | `slice, 0fa7128` | present RTL, every repair | global route (+9.7 ps, hold +10.1 ps at FF, no overflow); its twenty-pass detailed route was in its fourth pass at this commit, with 71,435, 25,343 and 16,926 violations after the first three |
+| slice | `slice, 0fa7128` | present RTL, every repair | global route (+9.7 ps, hold +10.1 ps at FF, no overflow); its twenty-pass detailed route left 2 violations after its nineteenth pass and was in its last pass at this commit; it has not been extracted |
 | slice | `slice, d3c0906` | the DRR and merge repairs and the first two of the drain's four head-slot repairs | last slice with a whole sign-off run (SIGNOFF FAIL: routing, DRC, LVS and slew open) |
 | top | `top, fc90f85` | RTL before the repairs, around `slice, 9eae53a` | last routed top, through its ECO stages and a whole sign-off run (SIGNOFF FAIL) |
 
@@ -83,7 +83,7 @@ the bench at a commit); nothing below is signed off.
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +9.7 ps at SS, hold +10.1 ps at FF (`slice, 0fa7128`) | met |
 | slice routed, extracted, SS / hold at FF | 0 | not yet extracted (`slice, 0fa7128`); +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's flavour swaps in `slice, d3c0906`, and in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF | met in `slice, d3c0906`; open for `slice, 0fa7128` |
-| slice detailed route | no marker | `slice, 0fa7128` in its detailed route (16,926 after three of twenty passes, against 15,593 for `slice, b0d0d19`); 133 router violations after twenty passes in `slice, d3c0906` (130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts); the density screens took the same RTL to 16 (`slice, f127c97`) and the RTL of 6770f0c to 4 (`slice, b0d0d19`, a database since lost) | missed |
+| slice detailed route | no marker | `slice, 0fa7128`: 2 router violations after nineteen of its twenty passes (its last pass had not ended at this commit); `slice, b0d0d19` of the RTL before the last repair left 4 after twenty; 133 router violations after twenty passes in `slice, d3c0906` (130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts); the density screens took the same RTL to 16 (`slice, f127c97`) and the RTL of 6770f0c to 4 (`slice, b0d0d19`, a database since lost) | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, +1.4 ps, hold +2.7 ps (`top, fc90f85`); around `slice, d3c0906` (`top, 8ed631b`) -53.1 ps with hold -104.2 ps at FF on the west DMA stage's inputs, whose tree the span bound of d03ae00 has since changed (tree stage -9.0 ps, hold -17.4 ps, not routed) | met on the RTL before the repairs |
 | top routed, extracted, SS / hold at FF | 0 | +5.3 ps / +5.5 ps after the ECO route and the swaps on its extraction (`top, fc90f85`); in its sign-off run output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route, all in the tag pool (`top, fc90f85`) | missed |
@@ -138,7 +138,7 @@ The project's own scripts ran on the routed netlists of `slice, 9eae53a` and `to
 ## Open
 
 * No layout of the top carries the repairs, and the slice with every repair (`slice, 0fa7128`)
-  has reached only its detailed route. Its ECO stage, views and sign-off run, and then the top from its floorplan
+  has reached only its detailed route (2 violations after nineteen of twenty passes). Its ECO stage, views and sign-off run, and then the top from its floorplan
   around its views, are the next runs.
 * The two throughput goals are missed (406,487 and 390,431 Mb/s against 409,600). The completion
   port carries a beat in every cycle of the measured window, so every idle payload cycle is lost
