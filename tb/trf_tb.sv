@@ -2015,6 +2015,92 @@ module trf_tb;
     slot_min_write(idle_qp, 0, 1'b0);
   endtask
 
+  // SLOT_MIN write against the last slot release. A QP at minimum 2 holds one 512-byte read while
+  // the host waits, and a write of minimum 4 then starts at a delay from the host's release that
+  // grows by one cycle a pass. Either answer is legal, but the value read back and MIN_REFUSED
+  // must agree with it.
+  task automatic registers_slot_min_race();
+    int qp;
+    int earliest;
+    int latest;
+    int refused;
+    int accepted;
+    qp = 20;
+    refused = 0;
+    accepted = 0;
+    slot_min_write(qp, 2, 1'b0);
+    host_latency(0.0, 0);
+    watchdog_paused = 1'b1;
+
+    // The slice checks a write 13 cycles after the bus starts it and frees the read's last slot
+    // 16 cycles after the release, so these delays put the check in every cycle from before the
+    // first beat reaches the slice to a few cycles after the last one has left.
+    earliest = -15;
+    latest = 8;
+    for (int delay = earliest; delay <= latest; delay++) begin
+      int write_at;
+      int release_at;
+      string outcome;
+      logic [31:0] data;
+      ahb_result_t result;
+      model.hold_all = 1'b1;
+      send(qp, random_address(512), 512, cycle);
+      `TRF_TB_WAIT(model.outstanding[qp] == 1, 2000, "read of the racing QP")
+      wait_cycles(model.latency_cycles + model.jitter_cycles);
+
+      // The write always starts in the same phase of the fabric clock, which runs at half the
+      // core rate, and the release moves instead, so that each pass moves the check by one cycle.
+      write_at = delay > 0 ? delay + delay % 2 : 0;
+      release_at = write_at - delay;
+      @(posedge fabric_clk);
+      @(posedge core_clk);
+      fork
+        begin
+          wait_cycles(release_at);
+          model.hold_all = 1'b0;
+        end
+        begin
+          wait_cycles(write_at);
+          reg_access(qp_register(qp, SLOT_MIN), 1'b1, 32'd4, WORD, data, result);
+        end
+      join
+
+      // outcome against the registers
+      if (result == AHB_ERROR) begin
+        outcome = "refused";
+        refused++;
+        min_refused_expected++;
+      end else if (result == AHB_OKAY) begin
+        outcome = "accepted";
+        accepted++;
+        note_write(qp_register(qp, SLOT_MIN), 32'd4);
+      end else begin
+        outcome = result_name(result);
+        fail("registers", $sformatf("SLOT_MIN write at %0d cycles from the release: %s", delay, outcome));
+      end
+      reg_check(qp_register(qp, SLOT_MIN), 32'(model.slot_min[qp]),
+                $sformatf("SLOT_MIN after a write %s at %0d cycles from the release", outcome, delay));
+      reg_check(REG_MIN_REFUSED, 32'(min_refused_expected),
+                $sformatf("MIN_REFUSED after a SLOT_MIN write %s at %0d cycles from the release", outcome, delay));
+
+      // back to minimum 2 once the QP holds no slots
+      `TRF_TB_WAIT(model.payload_queue[qp].size() == 0, 2000, "payload of the racing QP")
+      if (model.slot_min[qp] != 2) begin
+        slot_min_write(qp, 2, 1'b0);
+      end
+    end
+    model.hold_all = 1'b0;
+    watchdog_paused = 1'b0;
+    slot_min_write(qp, 0, 1'b0);
+    phase($sformatf("SLOT_MIN writes from %0d to %0d cycles from the release: %0d refused, %0d accepted",
+                    earliest, latest, refused, accepted));
+
+    // a sweep that missed the window in either direction proves nothing
+    if (refused == 0 || accepted == 0) begin
+      fail("bench", "the SLOT_MIN writes around the last slot release were all answered alike");
+    end
+  endtask
+
   task automatic run_registers();
     bring_up();
     phase("global registers");
@@ -2036,6 +2122,8 @@ module trf_tb;
     registers_quota_cut();
     phase("SLOT_MIN rules");
     registers_slot_min();
+    phase("SLOT_MIN write against the last slot release");
+    registers_slot_min_race();
     check_counters();
   endtask
 
