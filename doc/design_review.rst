@@ -168,8 +168,9 @@ models.
        without a reservation, and the pool counter no longer matches the slots held.
      - A new minimum is accepted only while the QP holds no slots and the free pool covers an
        increase. Otherwise the write is refused and counted in ``MIN_REFUSED``.
-     - ``test=registers``: a minimum raised and lowered while the QP holds slots, and a raise
-       beyond the free pool slots.
+     - ``test=registers``: a minimum raised and lowered while the QP holds slots, a raise
+       beyond the free pool slots, and a raise written in each cycle around the release of the
+       QP's last slots, where the value read back and ``MIN_REFUSED`` must agree with the answer.
    * - S4
      - medium
      - A per-QP write just after a core reset was overwritten by the memory walk, and a read could
