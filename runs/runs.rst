@@ -327,7 +327,8 @@ the tree's restitch. Its detailed route at 14 threads left 71,435, 25,343 and 16
 after its first three passes (57, 45 and 33 minutes, the first two beside a CI replica, peak
 43.4 GB), against 68,059, 23,276 and 15,593 for ``slice, b0d0d19``. Its later passes took 3 to 25
 minutes and left 2,284, 996, 602, 423, 274, 198, 173, 76, 39, 17, 17, 7, 7, 2, 2 and 2; the
-twentieth pass had not ended when these rows were written, so the route has no row yet.
+twentieth pass had not ended when the machine that ran it stopped, and the run's databases were
+lost with it, so the route has no row and the slice was not extracted.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

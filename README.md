@@ -43,13 +43,13 @@ The layout of each level, with the commit of its RTL:
 
 | level | run | RTL | reached |
 |---|---|---|---|
-| slice | `slice, 0fa7128` | present RTL, every repair | global route (+9.7 ps, hold +10.1 ps at FF, no overflow); its twenty-pass detailed route left 2 violations after its nineteenth pass and was in its last pass at this commit; it has not been extracted |
+| slice | `slice, 0fa7128` | present RTL, every repair | global route (+9.7 ps, hold +10.1 ps at FF, no overflow); its twenty-pass detailed route left 2 violations after its nineteenth pass and stopped with its machine in the twentieth; its databases are lost, and it has not been extracted |
 | slice | `slice, d3c0906` | the DRR and merge repairs and the first two of the drain's four head-slot repairs | last slice with a whole sign-off run (SIGNOFF FAIL: routing, DRC, LVS and slew open) |
 | top | `top, fc90f85` | RTL before the repairs, around `slice, 9eae53a` | last routed top, through its ECO stages and a whole sign-off run (SIGNOFF FAIL) |
 
 No finished layout of the top carries any of the repairs, so the top's databases still have the
 DRR fault and the head-slot faults. The top is rebuilt from its floorplan around the views of
-`slice, 0fa7128` once that slice has its ECO stage. The flow, its settings and the run of each
+`slice, 0fa7128` once that slice has been routed again and taken through its ECO stage. The flow, its settings and the run of each
 stage are in [runs/runs.rst](runs/runs.rst), and the decisions behind them in the run records
 named there.
 
@@ -83,7 +83,7 @@ the bench at a commit); nothing below is signed off.
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +9.7 ps at SS, hold +10.1 ps at FF (`slice, 0fa7128`) | met |
 | slice routed, extracted, SS / hold at FF | 0 | not yet extracted (`slice, 0fa7128`); +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's flavour swaps in `slice, d3c0906`, and in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF | met in `slice, d3c0906`; open for `slice, 0fa7128` |
-| slice detailed route | no marker | `slice, 0fa7128`: 2 router violations after nineteen of its twenty passes (its last pass had not ended at this commit); `slice, b0d0d19` of the RTL before the last repair left 4 after twenty; 133 router violations after twenty passes in `slice, d3c0906` (130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts); the density screens took the same RTL to 16 (`slice, f127c97`) and the RTL of 6770f0c to 4 (`slice, b0d0d19`, a database since lost) | missed |
+| slice detailed route | no marker | `slice, 0fa7128`: 2 router violations after nineteen of its twenty passes (the run stopped with its machine in the twentieth, and its databases are lost); `slice, b0d0d19` of the RTL before the last repair left 4 after twenty; 133 router violations after twenty passes in `slice, d3c0906` (130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts); the density screens took the same RTL to 16 (`slice, f127c97`) and the RTL of 6770f0c to 4 (`slice, b0d0d19`, a database since lost) | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, +1.4 ps, hold +2.7 ps (`top, fc90f85`); around `slice, d3c0906` (`top, 8ed631b`) -53.1 ps with hold -104.2 ps at FF on the west DMA stage's inputs, whose tree the span bound of d03ae00 has since changed (tree stage -9.0 ps, hold -17.4 ps, not routed) | met on the RTL before the repairs |
 | top routed, extracted, SS / hold at FF | 0 | +5.3 ps / +5.5 ps after the ECO route and the swaps on its extraction (`top, fc90f85`); in its sign-off run output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route, all in the tag pool (`top, fc90f85`) | missed |
