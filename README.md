@@ -65,7 +65,7 @@ the bench at a commit); nothing below is signed off.
 | line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 390,431 (bench at 39ba011); at 0272a92 the 15 pairs of slices gave 388,956 to 392,724 at 200 ns, 384,369 to 389,612 at 300 ns and 373,719 to 382,239 at 400 ns | missed on every pair, 4.1 to 5.0% short at 200 ns |
 | head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, bench at 39ba011): four QPs entered in one burst among seven kept misaligned heads, each last once, with one, two or eight reads for the last, 16 (73 to 136 before 0fa7128); three QPs entered in one burst in every order 16; a kept head whose next slot left the registers 15; single reads at line rate 16; bursts of two and eight reads on a QP not entered 14; 17 in the eight-slice build's latency run | met for the bench's cases (one host order is not covered, see Open) |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s (bench at 39ba011) | measured |
-| bench run time | 40 s | 183 s for the eleven runs in `signoff run --only lock,design,bench` of the top at 39ba011 on a loaded machine (the latency run about 75 s, about 126,000 cycles); 33.1 s and 36.3 s for the ten runs of fea0497 on a quiet machine | missed |
+| bench run time | 40 s | 141 s for the eleven runs in the top's `bench` check of the CI replica of 67969fa (the registers run's case of a SLOT_MIN write around the last slot release adds 2,656 cycles, about 0.9 s); 183 s in `signoff run --only lock,design,bench` of the top at 39ba011 on a loaded machine (the latency run about 75 s, about 126,000 cycles); 33.1 s and 36.3 s for the ten runs of fea0497 on a quiet machine | missed |
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,476 (`signoff run --only size` at 0fa7128; 92,411 in all, 23,773 registers) | met, 524 cells to spare |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043, the frozen RTL) | 2.5 times the estimate |
@@ -78,8 +78,8 @@ the bench at a commit); nothing below is signed off.
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (`top, fc90f85`); the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.53%, VSS 0.44% at 42.3 mW (`slice, d3c0906`) | met |
 | four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, fc90f85` and `slice, 9eae53a` | met on the RTL before the repairs |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (CI replica of 16503d4) | met |
-| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.86% (CI replica of 16503d4) | met |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (CI replicas of 16503d4 and 67969fa) | met |
+| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.86% (CI replicas of 16503d4 and 67969fa) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +9.7 ps at SS, hold +10.1 ps at FF (`slice, 0fa7128`) | met |
 | slice routed, extracted, SS / hold at FF | 0 | not yet extracted (`slice, 0fa7128`); +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's flavour swaps in `slice, d3c0906`, and in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF | met in `slice, d3c0906`; open for `slice, 0fa7128` |
@@ -153,7 +153,7 @@ The project's own scripts ran on the routed netlists of `slice, 9eae53a` and `to
   beat. Four such QPs in one burst hold every register, and a QP entered after them whose head
   only the buffer holds waits for the burst's end. No bench case has this order, and the count of
   four has not been simulated. The bench also never holds `pay_ready` low through such a burst.
-* One mutant of the drain survives the bench (CI replica of 16503d4, in one slice of the top's
+* One mutant of the drain survives the bench (CI replicas of 16503d4 and 67969fa, in one slice of the top's
   draw): register 2 of the beat registers counted as a load candidate while it holds a held beat
   (`trf_drain.sv` 617). The payload case written for it caught it while that case filled every
   register with a held beat, before the drain's last repair, and no case catches it now; it has
@@ -217,7 +217,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan and scan check with its damaged case, and `make bench-eight`; 64 minutes in the CI replica of 16503d4, beside a detailed route at 14 threads (36 minutes for ea03f56) |
+| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan and scan check with its damaged case, and `make bench-eight`; 55 minutes in the CI replica of 67969fa on an otherwise idle machine, 64 for 16503d4 beside a detailed route at 14 threads |
 | `make bench-eight` | the bench built with `NUM_SLICES` = 8 (a copy of the package in the build folder): three pairs of slices with a slice of the east column at the two-slice figure of six slices, 389,284 Mb/s, and the latency run on all eight slices; about 7 minutes at 3 threads, 2.2 GB |
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
