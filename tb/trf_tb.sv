@@ -1341,6 +1341,7 @@ module trf_tb;
       model.hold_later_reads[qps[i]] = 1'b0;
       model.hold_first_read[qps[i]] = 1'b0;
       model.filler_qp[qps[i]] = 1'b0;
+      model.beats_limited[qps[i]] = 1'b0;
     end
     foreach (qps[i]) begin
       `TRF_TB_WAIT(model.payload_queue[qps[i]].size() == 0 && model.outstanding[qps[i]] == 0, 2000,
@@ -1361,12 +1362,14 @@ module trf_tb;
   endfunction
 
   // The kept heads of a burst-entry case, posted in turn behind a filler whose reads are posted
-  // already. The filler's burst starts once every read is granted.
-  task automatic open_entry_burst(int qps[$], int lengths[$], int reads[$]);
+  // already, each the given number of cycles after the last one's head arrived. The filler's
+  // burst starts once every read is granted.
+  task automatic open_entry_burst(int qps[$], int lengths[$], int reads[$], int spacing = 0);
     int filler;
     filler = qps[$];
     foreach (lengths[i]) begin
       post_kept_head(qps[i], lengths[i]);
+      wait_cycles(spacing);
     end
     wait_granted(qps, reads);
     model.filler_qp[filler] = 1'b1;
@@ -1555,6 +1558,121 @@ module trf_tb;
     end
   endtask
 
+  // The four rows left with a held beat enter oldest first, except the oldest row, whose head the
+  // drain primes before the burst. It goes last of the four, so that each of their heads is read
+  // from the buffer during the burst. The row given as last follows them.
+  typedef int entry_order_t[$];
+
+  function automatic entry_order_t entry_order(int last);
+    entry_order_t order;
+    for (int i = 1; i < 5; i++) begin
+      if (i != last) begin
+        order.push_back(i);
+      end
+    end
+    if (last != 0) begin
+      order.push_back(0);
+    end
+    order.push_back(last);
+    return order;
+  endfunction
+
+  // Nine rows keep misaligned heads, posted 40 cycles apart, and a filler QP has its sixteen
+  // 512-byte reads granted, the first held. In the filler's burst, four of the five oldest rows
+  // are entered one after another, each once the previous one's first payload beat has left. For
+  // each of them the host sends only the first beat of its 512-byte read, so its second output
+  // beat waits for a beat that stays held and the drain leaves the QP. The fifth of the five
+  // oldest, at each age in turn, is entered last with one later read of a window or eight of
+  // 512 bytes.
+  task automatic latency_entry_after_left();
+    int rows[9] = '{12, 42, 72, 22, 52, 62, 82, 32, 92};
+    int last_reads[2] = '{1, 8};
+    string last_text[2] = '{"one later read", "eight later reads"};
+    int figure[2][5][MAX_SLICES][5];
+    int order[$];
+    int qps[$];
+    int lengths[$];
+    int reads[$];
+    int filler;
+    host_latency(0.0, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < num_slices; s++) begin
+      for (int i = 0; i < 9; i++) begin
+        set_quota(s * QPS_PER_SLICE + rows[i], 255);
+      end
+      set_quota(s * QPS_PER_SLICE + 102, 255);
+      set_quota(s * QPS_PER_SLICE + 112, 255);
+
+      // fillers alternate between rows 102 and 112, as in the burst-entry cases above
+      filler = s * QPS_PER_SLICE + 102;
+      post_filler(filler, 8192);
+      foreach (last_reads[k]) begin
+        for (int last = 0; last < 5; last++) begin
+          order.delete();
+          qps.delete();
+          lengths.delete();
+          reads.delete();
+          order = entry_order(last);
+          for (int i = 0; i < 9; i++) begin
+            qps.push_back(s * QPS_PER_SLICE + rows[i]);
+            lengths.push_back(i == last ? 32 + (last_reads[k] == 1 ? 32 : 512 * last_reads[k])
+                                        : i < 5 ? 32 + 512 : 64);
+            reads.push_back(i == last ? last_reads[k] : 1);
+          end
+          qps.push_back(filler);
+          reads.push_back(16);
+          open_entry_burst(qps, lengths, reads, 40);
+
+          model.latency_head_only = 1'b1;
+          foreach (order[p]) begin
+            if (p < 4) begin
+              model.allow_beats(qps[order[p]], 1);
+            end
+            time_first_beat(qps[order[p]], figure[k][last][s][p]);
+          end
+
+          filler = filler % QPS_PER_SLICE == 102 ? filler + 10 : filler - 10;
+          if (k != $high(last_reads) || last != 4) begin
+            post_filler(filler, 8192);
+          end
+          release_all(qps);
+        end
+      end
+
+      for (int i = 0; i < 9; i++) begin
+        set_quota(s * QPS_PER_SLICE + rows[i], 16);
+      end
+      set_quota(s * QPS_PER_SLICE + 102, 16);
+      set_quota(s * QPS_PER_SLICE + 112, 16);
+    end
+
+    foreach (last_reads[k]) begin
+      int worst;
+      worst = 0;
+      for (int last = 0; last < 5; last++) begin
+        int order_rows[$];
+        int order_figures[$];
+        order = entry_order(last);
+        order_rows.delete();
+        foreach (order[p]) begin
+          order_rows.push_back(rows[order[p]]);
+        end
+        for (int s = 0; s < num_slices; s++) begin
+          order_figures.delete();
+          for (int p = 0; p < 5; p++) begin
+            order_figures.push_back(figure[k][last][s][p]);
+            worst = figure[k][last][s][p] > worst ? figure[k][last][s][p] : worst;
+          end
+          $display("5 of 9 kept heads entered in one burst, the first four left with a held beat, rows %s in turn, the last with %s, slice %0d: %s cycles from completing beat to pay_sop",
+                   list_text(order_rows), last_text[k], s, list_text(order_figures));
+        end
+      end
+      check_latency(worst,
+                    $sformatf("completing beat to pay_sop of a kept head entered after four QPs left with a held beat, with %s",
+                              last_text[k]));
+    end
+  endtask
+
   task automatic run_latency();
     bring_up();
     model.oldest_first_percent = 100;
@@ -1579,6 +1697,7 @@ module trf_tb;
     latency_displaced_slot();
     burst_entry_left_slot();
     burst_entry_full_registers();
+    latency_entry_after_left();
     $display("FIGURE latency_cycles %0d", model.latency_worst_run);
     if (model.latency_samples == 0) begin
       fail("latency", "no payload beat measured");

@@ -155,6 +155,8 @@ package trf_tb_pkg;
     bit hold_later_reads[MAX_QPS];
     bit hold_first_read[MAX_QPS];
     bit filler_qp[MAX_QPS];
+    bit beats_limited[MAX_QPS];
+    int beats_allowed[MAX_QPS];
     int unused_tag_beats;
     longint stale_from = -1;
     longint stale_to = -1;
@@ -381,11 +383,19 @@ package trf_tb_pkg;
         return cycle >= stale_from && cycle < stale_to && stale_sent < stale_limit;
       end
 
-      // a QP under hold_later_reads has only the first read of each descriptor answered, and one
-      // under hold_first_read all but the first
+      // a QP under hold_later_reads has only the first read of each descriptor answered, one
+      // under hold_first_read all but the first, and one under beats_limited only as many beats
+      // as beats_allowed still counts
       return read.due <= cycle && !hold_all && !hold_qp[read.qp]
              && !(hold_later_reads[read.qp] && read.first_window != 0)
-             && !(hold_first_read[read.qp] && read.first_window == 0);
+             && !(hold_first_read[read.qp] && read.first_window == 0)
+             && !(beats_limited[read.qp] && beats_allowed[read.qp] == 0);
+    endfunction
+
+    // the host sends at most this many more beats of the QP, over all its reads
+    function void allow_beats(int qp, int beats);
+      beats_limited[qp] = 1'b1;
+      beats_allowed[qp] = beats;
     endfunction
 
     // an eligible read of a QP that is not a filler
@@ -506,6 +516,9 @@ package trf_tb_pkg;
       last_progress_cycle = cycle;
       if (!read.stale) begin
         read.desc.window_arrival[read.first_window + window] = cycle + 1;
+        if (beats_limited[read.qp]) begin
+          beats_allowed[read.qp]--;
+        end
       end
 
       if (read.stale) begin
