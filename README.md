@@ -63,7 +63,7 @@ the bench at a commit); nothing below is signed off.
 |---|---|---|---|
 | payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (bench at 39ba011, as at 0272a92 and the frozen RTL) | missed, 0.8% short |
 | line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 390,431 (bench at 39ba011); at 0272a92 the 15 pairs of slices gave 388,956 to 392,724 at 200 ns, 384,369 to 389,612 at 300 ns and 373,719 to 382,239 at 400 ns | missed on every pair, 4.1 to 5.0% short at 200 ns |
-| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, bench at 39ba011): four QPs entered in one burst among seven kept misaligned heads, each last once, with one, two or eight reads for the last, 16 (73 to 136 before 0fa7128); three QPs entered in one burst in every order 16; a kept head whose next slot left the registers 15; single reads at line rate 16; bursts of two and eight reads on a QP not entered 14; 17 in the eight-slice build's latency run | met for the bench's cases (one host order is not covered, see Open) |
+| head-slot completion to payload port | 18 cycles | 132 (`bench_latency_cycles`, bench at 6168dc8 in a scratch build): a kept head entered after four QPs left with a held beat, with eight later reads, 129 to 132, and 66 to 69 with one; every other case of the latency run 16 or less (four QPs entered in one burst among seven kept misaligned heads 16; three QPs entered in one burst in every order 16; a kept head whose next slot left the registers 15; single reads at line rate 16; bursts of two and eight reads on a QP not entered 14); 17 in the eight-slice build's other cases | missed |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s (bench at 39ba011) | measured |
 | bench run time | 40 s | 141 s for the eleven runs in the top's `bench` check of the CI replica of 67969fa (the registers run's case of a SLOT_MIN write around the last slot release adds 2,656 cycles, about 0.9 s); 183 s in `signoff run --only lock,design,bench` of the top at 39ba011 on a loaded machine (the latency run about 75 s, about 126,000 cycles); 33.1 s and 36.3 s for the ten runs of fea0497 on a quiet machine | missed |
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,476 (`signoff run --only size` at 0fa7128; 92,411 in all, 23,773 registers) | met, 524 cells to spare |
