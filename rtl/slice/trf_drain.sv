@@ -112,6 +112,9 @@ module trf_drain (
   logic [3:0]   beat_valid;
   logic [3:0]   beat_held;
   logic         spare_found;
+  logic         spare_two;
+  logic         fill_completes;
+  logic         load_marked;
   logic [3:0]   beat_candidate;
   logic [3:0]   beat_victim;
   logic [3:0]   beat_spare;
@@ -610,10 +613,14 @@ module trf_drain (
     end
   end
 
-  // The load goes to a free register, else to the least recently loaded one without a held beat.
-  // The choice reads flops only. The clock opens on every beat write that may need the register,
-  // whatever the drain then decides, and the flags below say what the register holds. The age
-  // flags have no reset, because they choose only once every register has been loaded.
+  // A beat for a marked slot goes to a free register, and the last free one is left for a beat
+  // that makes its QP ready. Parked heads thus stay with the QPs that have waited longest, whose
+  // next reads the host got first, and a completing beat that arrives in a burst finds a register,
+  // so its QP is entered without a read. While a held beat waits, a completing beat may also
+  // displace the least recently loaded register without a held beat, as a take may. The choice
+  // reads flops only. The clock opens on every beat write that may need the register, whatever the
+  // drain then decides, and the flags below say what the register holds. The age flags have no
+  // reset, because they choose only once every register has been loaded.
   assign beat_candidate = beat_valid & ~beat_held;
 
   always_comb begin
@@ -635,8 +642,15 @@ module trf_drain (
   end
 
   assign spare_found = beat_held != 4'b1111;
-  assign beat_load = (rob_write && (fill_marked || take_window)) ? beat_spare & ~beat_pick
-                                                                  : 4'b0000;
+  assign fill_completes = !qp_needs_next[fill_qp] || qp_count_low[fill_qp];
+  assign spare_two = (!beat_valid[0] && (!beat_valid[1] || !beat_valid[2] || !beat_valid[3]))
+                     || (!beat_valid[1] && (!beat_valid[2] || !beat_valid[3]))
+                     || (!beat_valid[2] && !beat_valid[3]);
+  assign load_marked = fill_marked && (spare_two
+                                       || (fill_completes && (beat_valid != 4'b1111
+                                                              || beat_waiting != 4'b0000)));
+  assign beat_load = (rob_write && (load_marked || take_window)) ? beat_spare & ~beat_pick
+                                                                : 4'b0000;
 
   // The slot that the next operation takes: the head, or the next slot once the head is kept.
   assign beat_target = primed ? next_slot : row_head;
