@@ -616,8 +616,9 @@ module trf_drain (
   // A beat for a marked slot goes to a free register, and the last free one is left for a beat
   // that makes its QP ready. Parked heads thus stay with the QPs that have waited longest, whose
   // next reads the host got first, and a completing beat that arrives in a burst finds a register,
-  // so its QP is entered without a read. While a held beat waits, a completing beat may also
-  // displace the least recently loaded register without a held beat, as a take may. The choice
+  // so its QP is entered without a read. While a held beat waits, any marked beat may displace the
+  // least recently loaded register without a held beat, as a take may, and the kept write then
+  // depends on no QP lookup, since it steers the buffer's data port. The choice of register
   // reads flops only. The clock opens on every beat write that may need the register, whatever the
   // drain then decides, and the flags below say what the register holds. The age flags have no
   // reset, because they choose only once every register has been loaded.
@@ -646,9 +647,8 @@ module trf_drain (
   assign spare_two = (!beat_valid[0] && (!beat_valid[1] || !beat_valid[2] || !beat_valid[3]))
                      || (!beat_valid[1] && (!beat_valid[2] || !beat_valid[3]))
                      || (!beat_valid[2] && !beat_valid[3]);
-  assign load_marked = fill_marked && (spare_two
-                                       || (fill_completes && (beat_valid != 4'b1111
-                                                              || beat_waiting != 4'b0000)));
+  assign load_marked = fill_marked && (spare_two || beat_waiting != 4'b0000
+                                       || (fill_completes && beat_valid != 4'b1111));
   assign beat_load = (rob_write && (load_marked || take_window)) ? beat_spare & ~beat_pick
                                                                 : 4'b0000;
 
@@ -662,7 +662,8 @@ module trf_drain (
   // its write cycle to a read, if the drain takes one, or else to the write-back. A held beat
   // whose slot is being freed is never written, because the slot may be allocated again at once.
   assign beat_waiting = beat_held & ~beat_freed;
-  assign write_kept = rob_write && fill_marked && beat_load != 4'b0000 && beat_waiting != 4'b0000;
+  assign write_kept = rob_write && fill_marked && beat_waiting != 4'b0000
+                      && (beat_spare & ~beat_pick) != 4'b0000;
   assign write_back = beat_waiting != 4'b0000 && (!rob_write || (write_kept && !rob_read));
   assign write_back_select = beat_waiting & (~beat_waiting + 4'd1);
 
