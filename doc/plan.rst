@@ -230,18 +230,22 @@ Return path
        be picked and to get its row, and a burst of beats behind its head would hold off the head's
        read until the burst ends. Four 512-bit beat registers beside the realigner cover this. A
        beat written into a parked QP's head slot, or into its second slot where the head needs it,
-       is loaded into a free register as a parked copy, or else into the least recently loaded
-       register that holds no held beat. While no other QP is ready and the output queue is empty,
+       is loaded into a free register as a parked copy. The last free register is kept for a beat
+       that makes its QP ready (an aligned head, or the later of a misaligned head's two slots),
+       so the parked heads are those of the QPs that have waited longest, whose next reads the
+       host got first. While no other QP is ready and the output queue is empty,
        an operation whose slot is in a register takes it from there instead of a buffer read, with
        the timing of a read, and the parked copy is dropped. Under the same condition, once the head
        and the slot it needs are filled, the first operations on the entered QP read a slot that no
        register holds (a kept head written while its QP was being drained, or primed and left, or
        one displaced by later beats) even in a beat's cycle, as long as one register holds no held
        beat. The beat is then loaded into that register and marked held, because the buffer does not
-       have it. While a held beat waits, a beat loaded for a marked slot stays in its register as a
-       held beat too, and its write cycle writes the waiting beat instead, unless a read takes
-       that cycle. Otherwise held beats are written one a cycle in cycles without a beat write, and
-       the drain reads nothing from the buffer in those cycles. A written held beat stays as a
+       have it, and that register is a free one or else the least recently loaded one without a
+       held beat. While a held beat waits, a beat for a marked slot may displace such a register
+       too, and it then stays in its register as a held beat, and its write cycle writes the
+       waiting beat instead, unless a read takes that cycle. Otherwise held beats are written one a
+       cycle in cycles without a beat write, and the drain reads nothing from the buffer in those
+       cycles. A written held beat stays as a
        parked copy. A held beat whose slot is freed first is dropped and never written, because
        the slot can be allocated again at once. An operation that needs a held beat always takes
        it from its register. The registers' clock enables read only flops and the mark map, not
@@ -530,11 +534,25 @@ held beats. Beats of QPs that the drain does not enter can take a held beat's pl
 add one, and beats of other slices never reach this slice's registers. A QP entered with a
 completing beat that arrived while no beat was held uses a parked copy, which adds nothing either.
 
-One order still keeps a held beat for longer. When the drain leaves a QP whose kept slot is a held
-beat before the next slot arrives, which needs a host that splits a read's beats around another
-QP's completing beat, that QP keeps its register until the drain enters it again. Four such QPs in
-one burst hold every register, and a QP entered after them whose head only the buffer holds waits
-for the burst's end.
+A QP can also be left before it pays the cycle back. The host may spread a read's beats over
+several completions, and when it sends only the first beat of a QP's next read, the drain leaves
+that QP after its first output beat while the completing slot is still needed for the second. A
+held beat that a read left for that QP then stays until the burst ends. The registers avoid such
+reads where they can. A beat for a marked slot is loaded only into a free register, and the last
+free register waits for a beat that makes its QP ready, so the parked heads are the oldest ones,
+and a QP whose head is parked also finds its completing beat in a register and is entered with
+no read at all. The drain has primed the oldest head before the burst as well. For example, with
+nine kept heads, of which four of the five oldest get only the first beat of their next read, one
+after another, and then the fifth gets its later reads, the bench measures at most 16 cycles for
+all five, in every place of the fifth.
+
+The registers still bound the QPs that need a read and are then left. Each QP entered during a
+burst whose head only the buffer holds, and that the drain leaves before its completing slot is
+freed, keeps one held beat until the burst ends. After four such QPs every register holds a held
+beat, and the next QP entered waits for the burst's end, whether its head is kept or not. This
+happens when four of the newest kept heads are left so, and the bench's case of that order misses
+the bound. More registers would only move it, and one more 512-bit register does not fit the
+slice's cell count.
 
 The bench's latency run answers a single read at line rate and checks the bound on every slice.
 It also enters a QP whose misaligned descriptor starts 480 bytes above a 512-byte boundary, so
@@ -544,15 +562,18 @@ has served another QP of the slice. Last, three QPs of the slice each keep a mis
 (480 bytes above a 4 KB boundary, first read answered alone), and the second QP's next one, two
 or eight reads arrive in one burst.
 
-Three more cases have the drain enter several QPs during one burst. In each, a filler QP whose
-first read is held keeps the completion port busy with its later reads. In the first, three QPs
-keep misaligned heads, and their held reads arrive inside the burst one QP after another, each
-once the previous QP's first payload beat has left, in all six orders and with one, two or eight
-reads for the last. The second is the same with seven kept heads, of which the four oldest are
-entered, each of them last once. The head that the drain primed before the burst is never entered
-first there, so all four heads are read from the buffer during the burst. In the third, two QPs
-keep misaligned heads, and the single later window of the one that the drain has not primed opens
-the burst, followed at once by the heads of two more misaligned QPs.
+Four more cases have the drain enter several QPs during one burst. In each, a filler QP whose first
+read is held keeps the completion port busy with its later reads. In the first, three QPs keep
+misaligned heads, and their held reads arrive inside the burst one QP after another, each once the
+previous QP's first payload beat has left, in all six orders and with one, two or eight reads for
+the last. The second is the same with seven kept heads, of which the four oldest are entered, each
+of them last once. The head that the drain primed before the burst is never entered first there, so
+it is read from the buffer during the burst. In the third, two QPs keep misaligned heads, and the
+single later window of the one that the drain has not primed opens the burst, followed at once by
+the heads of two more misaligned QPs. In the fourth, nine QPs keep misaligned heads, four of the
+five oldest get only the first beat of their next 512-byte read, one after another and the primed
+one last of the four, so that the drain leaves each after its first output beat, and then the fifth
+gets one later read of 32 bytes or eight of 512, in each of the five places.
 
 Two cases check only the payload. In one, a QP whose first read holds both its head and the slot
 that completes it is entered during a burst after four newer heads have pushed both slots out of

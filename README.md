@@ -30,26 +30,28 @@ four changes for power, four-state simulation, top slack and the gate-level benc
   its own `SLOT_MIN` may still issue while the pool is short.
 * With eight slices the payload merge passes slices 6 and 7 over in their buffer-write cycle, as
   it does the others. The six-slice netlist is logically unchanged.
-* The drain keeps every beat written into the head slot of a QP that it has not entered, and the
-  slot after it where the head needs it, in one of four 512-bit beat registers. A QP entered
-  during a line-rate burst reads a head that no register holds by taking a beat's write cycle,
-  and the beat waits in a register as a held beat. While a held beat waits, the beat that
-  completes the next entered QP's head stays in its register and gives its write cycle to the
-  waiting one, so the held beats do not grow with the number of QPs entered in one burst. The
-  latency run's cases take at most 16 cycles (17 with eight slices), four QPs entered in one burst
-  among seven kept heads included.
+* The drain keeps beats written into the head slot of a QP that it has not entered, and into the
+  slot after it where the head needs it, in four 512-bit beat registers. It loads them only into
+  free registers and keeps the last one for a beat that makes its QP ready, so the oldest kept
+  heads stay parked. A QP entered during a line-rate burst reads a head that no register holds by
+  taking a beat's write cycle, and the beat waits in a register as a held beat. While a held beat
+  waits, the next entered QP's completing beat stays in its register and gives its write cycle to
+  the waiting one, so the held beats do not grow with the number of QPs entered in one burst,
+  except where the drain leaves such a QP before its completing slot is freed (see Open).
 
 The layout of each level, with the commit of its RTL:
 
 | level | run | RTL | reached |
 |---|---|---|---|
-| slice | `slice, 0fa7128` | present RTL, every repair | global route (+9.7 ps, hold +10.1 ps at FF, no overflow); its twenty-pass detailed route left 2 violations after its nineteenth pass and stopped with its machine in the twentieth; its databases are lost, and it has not been extracted |
+| slice | `slice, 971baf8` | present RTL, every repair | global route (+21.8 ps, hold +3.9 ps at FF, no overflow); its detailed route at 14 threads was in its second pass when this was written, and the run stops with the session, so it has no routed row |
 | slice | `slice, d3c0906` | the DRR and merge repairs and the first two of the drain's four head-slot repairs | last slice with a whole sign-off run (SIGNOFF FAIL: routing, DRC, LVS and slew open) |
 | top | `top, fc90f85` | RTL before the repairs, around `slice, 9eae53a` | last routed top, through its ECO stages and a whole sign-off run (SIGNOFF FAIL) |
 
-No finished layout of the top carries any of the repairs, so the top's databases still have the
-DRR fault and the head-slot faults. The top is rebuilt from its floorplan around the views of
-`slice, 0fa7128` once that slice has been routed again and taken through its ECO stage. The flow, its settings and the run of each
+The last finished layouts are `slice, d3c0906` and `top, fc90f85`. No finished layout of the
+top carries any of the repairs, so the top's databases still have the DRR fault and the head-slot
+faults, and no finished slice carries the drain's later repairs. The top is rebuilt from its
+floorplan around the views of `slice, 971baf8` once that slice has been routed and taken through
+its ECO stage. The flow, its settings and the run of each
 stage are in [runs/runs.rst](runs/runs.rst), and the decisions behind them in the run records
 named there.
 
@@ -63,27 +65,27 @@ the bench at a commit); nothing below is signed off.
 |---|---|---|---|
 | payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (bench at 39ba011, as at 0272a92 and the frozen RTL) | missed, 0.8% short |
 | line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 390,431 (bench at 39ba011); at 0272a92 the 15 pairs of slices gave 388,956 to 392,724 at 200 ns, 384,369 to 389,612 at 300 ns and 373,719 to 382,239 at 400 ns | missed on every pair, 4.1 to 5.0% short at 200 ns |
-| head-slot completion to payload port | 18 cycles | 132 (`bench_latency_cycles`, bench at 6168dc8 in a scratch build): a kept head entered after four QPs left with a held beat, with eight later reads, 129 to 132, and 66 to 69 with one; every other case of the latency run 16 or less (four QPs entered in one burst among seven kept misaligned heads 16; three QPs entered in one burst in every order 16; a kept head whose next slot left the registers 15; single reads at line rate 16; bursts of two and eight reads on a QP not entered 14); 17 in the eight-slice build's other cases | missed |
+| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, CI replica of 971baf8): a kept head entered after four QPs left with a held beat, in each of its five places, with one or eight later reads, 16 (66 to 132 before 1daa8b6); four QPs entered in one burst among seven kept misaligned heads 16; three QPs entered in one burst in every order 16; single reads at line rate 16; 17 in the eight-slice build's latency run (`make bench-eight` in the CI replica of 971baf8). Outside the bench: a QP entered after four QPs left with a held beat whose heads were read from the buffer, among the newest of twelve kept heads, 163 (scratch run at 971baf8) | missed in that order (signoff/pending `head_slot_order`) |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s (bench at 39ba011) | measured |
-| bench run time | 40 s | 141 s for the eleven runs in the top's `bench` check of the CI replica of 67969fa (the registers run's case of a SLOT_MIN write around the last slot release adds 2,656 cycles, about 0.9 s); 183 s in `signoff run --only lock,design,bench` of the top at 39ba011 on a loaded machine (the latency run about 75 s, about 126,000 cycles); 33.1 s and 36.3 s for the ten runs of fea0497 on a quiet machine | missed |
-| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,476 (`signoff run --only size` at 0fa7128; 92,411 in all, 23,773 registers) | met, 524 cells to spare |
+| bench run time | 40 s | 238.9 s for the eleven runs in the top's `bench` check of the CI replica of 971baf8, beside the slice's flow from synthesis to global route; the latency run's case of a kept head entered after four QPs left with a held beat adds 70,812 cycles (22 to 31 s on a shared machine); 141 s in the CI replica of 67969fa, before that case | missed |
+| slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,832 (`signoff run --only size` at 1daa8b6, whose drain is that of 971baf8 but for one expression; 92,823 in all, 23,773 registers) | met, 168 cells to spare |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043, the frozen RTL) | 2.5 times the estimate |
-| slice utilization | 54% | 53.2% placed, 56.7% at global route (`slice, 0fa7128`, outline 262.710 x 166.320 um) | met at placement |
+| slice utilization | 54% | 53.2% placed, 56.7% at global route (`slice, 971baf8`, outline 262.872 x 166.320 um) | met at placement |
 | top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (`top, fc90f85`) | met |
-| scan chains in a slice | at most 500 flops | 50 chains of 468 to 482 after the tree's restitch (`slice, 0fa7128`; 449 to 476 at stitching); shift passes through all 50 chains of `slice, d3c0906` and the top's 333 (`top, fc90f85`), and has not been run on `slice, 0fa7128` | met |
-| SLVT share | at most 35% | 2.9% at global route (`slice, 0fa7128`), 2.9% routed (`slice, d3c0906`), 3.0% top routed (`top, fc90f85`) | met |
+| scan chains in a slice | at most 500 flops | 50 chains of 457 to 491 after the tree's restitch (`slice, 971baf8`; 449 to 476 at stitching); shift passes through all 50 chains of `slice, d3c0906` and the top's 333 (`top, fc90f85`), and has not been run on `slice, 971baf8` | met |
+| SLVT share | at most 35% | 3.4% at global route (`slice, 971baf8`), 2.9% routed (`slice, d3c0906`), 3.0% top routed (`top, fc90f85`) | met |
 | idle power, share of full load | at most 15% | 9.4% (routed `slice, 9eae53a` and `top, fc90f85`; 21.3 of 226.4 mW) | met on the RTL before the repairs |
 | partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.3 of 226.4 mW) | met on the RTL before the repairs |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (`top, fc90f85`); the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.53%, VSS 0.44% at 42.3 mW (`slice, d3c0906`) | met |
 | four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, fc90f85` and `slice, 9eae53a` | met on the RTL before the repairs |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 29 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (CI replicas of 16503d4 and 67969fa) | met |
-| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.86% (CI replicas of 16503d4 and 67969fa) | met |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (CI replica of 971baf8) | met |
+| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.86% (CI replica of 971baf8) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow, +9.7 ps at SS, hold +10.1 ps at FF (`slice, 0fa7128`) | met |
-| slice routed, extracted, SS / hold at FF | 0 | not yet extracted (`slice, 0fa7128`); +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's flavour swaps in `slice, d3c0906`, and in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF | met in `slice, d3c0906`; open for `slice, 0fa7128` |
-| slice detailed route | no marker | `slice, 0fa7128`: 2 router violations after nineteen of its twenty passes (the run stopped with its machine in the twentieth, and its databases are lost); `slice, b0d0d19` of the RTL before the last repair left 4 after twenty; 133 router violations after twenty passes in `slice, d3c0906` (130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts); the density screens took the same RTL to 16 (`slice, f127c97`) and the RTL of 6770f0c to 4 (`slice, b0d0d19`, a database since lost) | missed |
+| slice global route, M2 to M6 | no overflow | 0 overflow, +21.8 ps at SS, hold +3.9 ps at FF (`slice, 971baf8`) | met |
+| slice routed, extracted, SS / hold at FF | 0 | not yet routed (`slice, 971baf8`); +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's flavour swaps in `slice, d3c0906`, and in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF | met in `slice, d3c0906`; open for `slice, 971baf8` |
+| slice detailed route | no marker | `slice, 971baf8`: not finished (the route was in its second pass when this was written); 2 router violations after nineteen of twenty passes in `slice, 0fa7128` (the RTL before 1daa8b6, a run whose databases are lost); 133 router violations after twenty passes in `slice, d3c0906` (130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts) | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, +1.4 ps, hold +2.7 ps (`top, fc90f85`); around `slice, d3c0906` (`top, 8ed631b`) -53.1 ps with hold -104.2 ps at FF on the west DMA stage's inputs, whose tree the span bound of d03ae00 has since changed (tree stage -9.0 ps, hold -17.4 ps, not routed) | met on the RTL before the repairs |
 | top routed, extracted, SS / hold at FF | 0 | +5.3 ps / +5.5 ps after the ECO route and the swaps on its extraction (`top, fc90f85`); in its sign-off run output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route, all in the tag pool (`top, fc90f85`) | missed |
@@ -137,9 +139,10 @@ The project's own scripts ran on the routed netlists of `slice, 9eae53a` and `to
 
 ## Open
 
-* No layout of the top carries the repairs, and the slice with every repair (`slice, 0fa7128`)
-  has reached only its detailed route (2 violations after nineteen of twenty passes). Its ECO stage, views and sign-off run, and then the top from its floorplan
-  around its views, are the next runs.
+* No layout of the top carries the repairs, and the slice with every repair (`slice, 971baf8`)
+  has reached only its global route; its detailed route (about four hours at 14 threads and
+  43 GB) is the next run, then its ECO stage, views and sign-off run, and then the top from its
+  floorplan around its views.
 * The two throughput goals are missed (406,487 and 390,431 Mb/s against 409,600). The completion
   port carries a beat in every cycle of the measured window, so every idle payload cycle is lost
   for good; the drain loses about three reorder-buffer cycles at each change of QP. Branch
@@ -147,18 +150,17 @@ The project's own scripts ran on the routed netlists of `slice, 9eae53a` and `to
   beat to the payload merge; it reaches 409,600 and 407,962 at the bench's seed, but its
   256-way slot link read missed by 326 to 433 ps at global route and its route stopped with
   congestion. After four attempts both goals stay open in signoff/pending.
-* The drain's bound on held beats has one host order outside it: a QP left by the drain while
-  its kept slot is a held beat, before the slot after it arrives, keeps its register until it is
-  entered again. That needs a host that splits one read's beats around another QP's completing
-  beat. Four such QPs in one burst hold every register, and a QP entered after them whose head
-  only the buffer holds waits for the burst's end. No bench case has this order, and the count of
-  four has not been simulated. The bench also never holds `pay_ready` low through such a burst.
-* One mutant of the drain survives the bench (CI replicas of 16503d4 and 67969fa, in one slice of the top's
-  draw): register 2 of the beat registers counted as a load candidate while it holds a held beat
-  (`trf_drain.sv` 617). The payload case written for it caught it while that case filled every
-  register with a held beat, before the drain's last repair, and no case catches it now; it has
-  not been proved equivalent. The reorder buffer's port write without its `!read_valid` term is
-  caught by the payload case that reads a kept slot again after a burst read.
+* The head-slot latency misses in one host order. When the host sends only the first beat of a
+  QP's next read, the drain leaves the QP after its first output beat, and where a read took a
+  beat's write cycle for that QP (its head or completing beat in no beat register), the held beat
+  stays until the burst ends. After four such QPs every register holds a held beat, and the next
+  QP entered waits for the burst's end: 163 cycles in a scratch run at 971baf8 with the four among
+  the newest of twelve kept heads, and 161 for an aligned QP entered next. Since 1daa8b6 the
+  oldest kept heads stay parked, which covers the latency run's case of four of the five oldest
+  left so. More registers would only move the bound, and a fifth does not fit the cell count. The
+  order is not in the latency run yet, because a failing run also fails the mutants check; it
+  stands in signoff/pending as `head_slot_order`. The bench also never holds `pay_ready` low
+  through such a burst.
 * Mutants that survive with both scores above their limits, each with its reason in
   [runs/slice_mutants.rst](runs/slice_mutants.rst): in the top's draw, five in control logic
   (three QP-list row flags, `trf_qp_list.sv` lines 187, 344 and 346, the register unit's
@@ -217,7 +219,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan and scan check with its damaged case, and `make bench-eight`; 55 minutes in the CI replica of 67969fa on an otherwise idle machine, 64 for 16503d4 beside a detailed route at 14 threads |
+| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan and scan check with its damaged case, and `make bench-eight`; 67 minutes in the CI replica of 971baf8 beside the slice's flow, 55 for 67969fa on an otherwise idle machine |
 | `make bench-eight` | the bench built with `NUM_SLICES` = 8 (a copy of the package in the build folder): three pairs of slices with a slice of the east column at the two-slice figure of six slices, 389,284 Mb/s, and the latency run on all eight slices; about 7 minutes at 3 threads, 2.2 GB |
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make model` | both Murphi models and their failing variants |
