@@ -1,8 +1,9 @@
 Repairs of head-slot latency, DRR shares and the eight-slice payload merge
 ==========================================================================
 
-Four faults of the RTL, each shown by a bench case that fails before its repair and passes
-after it. The first three repairs were merged at 0272a92, the fourth at d3c0906. Figures below
+Five faults of the RTL, each shown by a bench case that fails before its repair and passes
+after it. The first three repairs were merged at 0272a92, the fourth at d3c0906, and the fifth is
+1daa8b6 with 971baf8. Figures below
 are from the bench (Verilator, seed 1) unless a row says otherwise.
 
 Head slot of a QP that the drain has not entered
@@ -403,6 +404,78 @@ The payload case that enters four of seven heads was written while that case fil
 register with a held beat, and with the repair the mutant it was written for survives the CI replica of
 16503d4 (top 29 of 30 and 15 of 20, slice 27 of 30 and 20 of 20).
 
+QPs left with a held beat
+-------------------------
+
+A host may spread a read's beats over several completions. When it sends only the first beat of a
+QP's next read, the drain leaves that QP after its first output beat, and the slot that completed
+that beat is still needed for the second. Where a read had taken a beat's write cycle for that QP,
+the beat it displaced stayed held in a register until the burst ended. Every marked beat displaced
+the least recently loaded register, so the registers held the newest kept heads, and the QPs that
+the host completed first, usually the oldest, needed such a read. After four QPs left in this way,
+``beat_held`` read 1111, and the next QP entered whose head only the buffer held waited for the
+burst's end.
+
+Bench case (6168dc8, latency run): rows 12, 42, 72, 22, 52, 62, 82, 32 and 92 of each slice keep
+misaligned heads, posted 40 cycles apart; a filler's fifteen later reads fill the completion port;
+four of the five oldest rows get only the first beat of their 512-byte read, one after another,
+each once the previous row's first payload beat has left, with row 12, whose head the drain primed
+before the burst, last of the four; then the fifth row gets one later read of 32 bytes or eight of
+512, in each of the five places. First payload beat after the beat that completes it, in cycles
+(limit 18):
+
+=============================== ============================ ============================
+last row's later reads          6168dc8 (slices 0-3 / 4-5)   971baf8 (slices 0-3 / 4-5)
+=============================== ============================ ============================
+one of 32 bytes                 66 / 69                      16 / 15
+eight of 512 bytes              129 / 132                    16 / 15
+the four rows before it         16 / 15                      16 / 15
+=============================== ============================ ============================
+
+Repair (1daa8b6, with 971baf8): a beat for a marked slot goes to a free register only, and the last
+free register is kept for a beat that makes its QP ready, looked up by ``fill_qp`` in the drain's
+``qp_needs_next`` and ``qp_count_low``. The parked heads are then those of the QPs that waited
+longest, and a completing beat that arrives in a burst finds a register, so a QP whose head is
+parked is entered without any read. While a held beat waits, any marked beat may still displace
+the least recently loaded register without a held beat, so that the cycle of a head read is paid
+back as before. In 1daa8b6 ``write_kept`` also read the lookup, which comes from the tag table
+macro's output, and the slice placed at -112.3 ps (tree stage -35.6 ps, worst paths from
+``u_tag_table/u_table/u_macro`` into the reorder buffer's ``wd_in``); 971baf8 takes it out of
+``write_kept`` again, and the slice places at +2.3 ps (row ``slice, 971baf8``).
+
+The latency run passes with a worst of 16 cycles on six slices and 17 on eight (scratch builds,
+seed 1), and its earlier cases print the same figures or one cycle less. The other ten runs pass,
+and the workload, two-slice, shares and partial runs print the same lines as before (406,487 and
+390,431 Mb/s, share error 3.9%). Sign-off ``size`` counts 77,832 logic cells (77,476 before)
+against 78,000. The case adds 70,812 cycles to the latency run (122,457 to 193,269).
+
+The CI replica of 971baf8 (clean clone, empty HOME, beside the slice's flow) exited 0 in 67
+minutes: bench 15 of 15 at the top with ``latency_cycles`` 16, coverage 99.91% / 99.67% at the top
+and 99.88% / 99.86% at the slice, mutants 30 of 30 and 15 of 20 at the top and 27 of 30 and 20 of
+20 at the slice, and ``make bench-eight`` with ``latency_cycles`` 17. The beat-register mutant that
+survived before (``beat_candidate[2]`` stuck at 1) is caught by the latency run there.
+
+The registers still bound the QPs that need a read and are then left. A scratch bench at 971baf8,
+not in the repository, kept twelve misaligned heads on slice 0 and left 2 to 8 QPs with a held
+beat in one burst before a last QP:
+
+====================================== ===================== ================
+QPs left, among the kept heads         held beats at the end last QP, cycles
+====================================== ===================== ================
+4 or 5 of the oldest, every order      1 to 3                15 to 16
+6 of the oldest, 4 of 7 orders         3                     15 to 16
+6 of the oldest, 3 of 7 orders         4                     130 to 131
+4 of the newest                        4                     162 to 163
+4 of the newest, then an aligned QP    4                     161
+====================================== ===================== ================
+
+Each QP left whose head was read in a beat's cycle keeps one held beat until the burst ends, and
+after four no read can take a beat's cycle. A fifth 512-bit register does not fit the slice's cell
+count (77,832 of 78,000), and more registers would only move the bound. The order stands in
+``signoff/pending`` as ``head_slot_order``. It is not in the latency run, because a failing run
+also fails the mutants check at both levels. The order with ``pay_ready`` low during the burst was
+not run.
+
 What was not checked
 --------------------
 
@@ -413,12 +486,9 @@ What was not checked
   their write with two reads and 264 with 32 (scratch stimulus).
 * A QP entered while another QP is ready or the output queue holds beats reads only in cycles
   without a beat write. The bench has no case of it.
-* One mutant of the beat registers survives the bench in the CI replica of 16503d4: register 2
-  counted as a load candidate while it holds a held beat (``trf_drain.sv`` 617, in one slice of
-  the top's draw). The payload case written for it caught it on the RTL before 0fa7128, where that
-  case filled every register with a held beat, and no longer does. The reorder buffer's port write without its ``!read_valid`` term
-  (``trf_reorder_buffer.sv``) is caught in that replica by the payload case that reads a kept slot
-  again after a burst read.
+* One mutant of the beat registers survived the bench in the CI replica of 16503d4 (register 2
+  counted as a load candidate while it holds a held beat), and is caught by the latency run in
+  the CI replica of 971baf8.
 * The protocol models do not have the beat registers. The assertion that a held beat's slot is
   never read from the buffer was not seen to fire: no broken copy reached that state before
   another check or the bench's data checks caught it.

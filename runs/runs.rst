@@ -133,6 +133,11 @@ slice, b0d0d19      routed       --         --         --       --       4      
 slice, 0fa7128      placed       +4.3       0          +8.9     0.10     --     262.7 x 166.3 um, 53.2%
 slice, 0fa7128      clock tree   +6.1       0.0        +7.4     --       --     262.7 x 166.3 um, 56.4%
 slice, 0fa7128      global route +9.7       0.0        +10.1    0        --     262.7 x 166.3 um, 56.7%
+slice, 1daa8b6      placed       -112.3     -2.8       +8.9     --       --     outline not kept, 53.2%
+slice, 1daa8b6      clock tree   -35.6      -2.6       +8.7     --       --     outline not kept, 56.3%
+slice, 971baf8      placed       +2.3       0          +9.1     0.10     --     262.9 x 166.3 um, 53.2%
+slice, 971baf8      clock tree   -7.5       -0.0       +6.9     --       --     262.9 x 166.3 um, 56.4%
+slice, 971baf8      global route +21.8      0.0        +3.9     0        --     262.9 x 166.3 um, 56.7%
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -329,6 +334,21 @@ after its first three passes (57, 45 and 33 minutes, the first two beside a CI r
 minutes and left 2,284, 996, 602, 423, 274, 198, 173, 76, 39, 17, 17, 7, 7, 2, 2 and 2; the
 twentieth pass had not ended when the machine that ran it stopped, and the run's databases were
 lost with it, so the route has no row and the slice was not extracted.
+
+The rows ``slice, 1daa8b6`` and ``slice, 971baf8`` are the slice of the drain's repair for QPs
+left with a held beat (``rtl_repairs.rst``), built from its synthesis with the same screens at 6
+threads. In 1daa8b6 the kept write of the reorder buffer read the beat registers' new lookup of
+the filling QP, which comes from the tag table macro, and the placement ended at -112.3 ps with
+its worst paths from ``u_tag_table/u_table/u_macro`` into ``gen_bank[1].u_bank`` ``wd_in``; the
+tree stage left -35.6 ps, and the run was stopped in its global route. 971baf8 takes the lookup out
+of the kept write. Its outline is 262.872 x 166.320 um, and it placed at +2.3 ps. The tree stage
+left 23 clock pins over the flow's 60 ps target at SS, with the worst clock slew 139.1 ps, and
+global route (51.5 minutes, 1,054 cells added, 265 for hold) ended at +21.8 ps with hold +3.9 ps at
+FF, no overflow, 69 clock pins over the target and the worst clock slew 113.8 ps. The 50 scan
+chains hold 449 to 476 flops at stitching and 457 to 491 after the tree's restitch. Its detailed
+route at 14 threads started at 22:55 beside bench builds of two threads, and its first pass left 70,401
+violations (71,435 in ``slice, 0fa7128``); the route was still running when these records were
+written, and it stops with the session, so it has no routed row.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault
