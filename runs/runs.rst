@@ -335,9 +335,10 @@ minutes and left 2,284, 996, 602, 423, 274, 198, 173, 76, 39, 17, 17, 7, 7, 2, 2
 twentieth pass had not ended when the machine that ran it stopped, and the run's databases were
 lost with it, so the route has no row and the slice was not extracted.
 
-The rows ``slice, 1daa8b6`` and ``slice, 971baf8`` are the slice of the drain's repair for QPs
-left with a held beat (``rtl_repairs.rst``), built from its synthesis with the same screens at 6
-threads. In 1daa8b6 the kept write of the reorder buffer read the beat registers' new lookup of
+A new build of the RTL of ``slice, 0fa7128`` from its synthesis gave the same placement (+4.3 ps,
+53.2%) and was stopped in its global route, because the drain's next repair was ready. The rows
+``slice, 1daa8b6`` and ``slice, 971baf8`` are the slice of that repair, for QPs left with a held
+beat (``rtl_repairs.rst``), built from its synthesis with the same screens at 6 threads. In 1daa8b6 the kept write of the reorder buffer read the beat registers' new lookup of
 the filling QP, which comes from the tag table macro, and the placement ended at -112.3 ps with
 its worst paths from ``u_tag_table/u_table/u_macro`` into ``gen_bank[1].u_bank`` ``wd_in``; the
 tree stage left -35.6 ps, and the run was stopped in its global route. 971baf8 takes the lookup out
