@@ -1327,10 +1327,10 @@ module trf_tb;
   endtask
 
   // A filler QP's descriptor of 512-byte reads, all held until its burst
-  task automatic post_filler(int qp, int length);
+  task automatic post_filler(int qp, int length, int offset = 0);
     model.hold_qp[qp] = 1'b1;
     model.hold_first_read[qp] = 1'b1;
-    send(qp, random_address(4096), length, cycle);
+    send(qp, random_address(4096) + 64'(offset), length, cycle);
   endtask
 
   task automatic release_all(int qps[$]);
@@ -1673,6 +1673,95 @@ module trf_tb;
     end
   endtask
 
+  // Twelve rows keep misaligned heads, posted 40 cycles apart, and a filler QP has its reads
+  // granted, the first held. In the filler's burst the four newest rows are entered one after
+  // another, each once the previous one's first payload beat has left, and the host sends only
+  // the first beat of each one's next read, so the drain leaves each of them with a held beat.
+  // The fifth newest row is entered last, with one later read of a window or eight of 512 bytes.
+  task automatic latency_entry_after_newest_left();
+    int rows[12] = '{12, 42, 72, 22, 52, 62, 82, 32, 92, 17, 47, 77};
+    int order[5] = '{8, 9, 10, 11, 7};
+    int last_reads[2] = '{1, 8};
+    string last_text[2] = '{"one later read", "eight later reads"};
+    int figure[2][MAX_SLICES][5];
+    int order_rows[$];
+    int qps[$];
+    int lengths[$];
+    int reads[$];
+    int windows;
+    int filler;
+    int filler_reads;
+    host_latency(0.0, 0);
+    model.latency_worst = 0;
+    for (int s = 0; s < num_slices; s++) begin
+      set_quota(s * QPS_PER_SLICE + 102, 255);
+      set_quota(s * QPS_PER_SLICE + 112, 255);
+      filler = s * QPS_PER_SLICE + 102;
+      foreach (last_reads[k]) begin
+        qps.delete();
+        lengths.delete();
+        reads.delete();
+        for (int i = 0; i < 12; i++) begin
+          qps.push_back(s * QPS_PER_SLICE + rows[i]);
+          lengths.push_back(64);
+          reads.push_back(1);
+        end
+        for (int p = 0; p < 4; p++) begin
+          lengths[order[p]] = 32 + 128;
+        end
+        lengths[order[4]] = 32 + (last_reads[k] == 1 ? 32 : 512 * last_reads[k]);
+        reads[order[4]] = last_reads[k];
+
+        // The filler's reads take the slots that the twelve heads leave, 28 of 512 bytes with one
+        // later read for the last row and 20 with eight, so its burst is as long as they allow.
+        // Its held first read is a single window, 448 bytes above a 512-byte boundary.
+        windows = 0;
+        foreach (lengths[i]) begin
+          windows += 1 + (lengths[i] - 32 + 63) / 64;
+        end
+        filler_reads = (SLOTS_PER_SLICE - windows - 1) / 8;
+        post_filler(filler, 64 + 512 * filler_reads, 448);
+        qps.push_back(filler);
+        reads.push_back(1 + filler_reads);
+        open_entry_burst(qps, lengths, reads, 40);
+
+        model.latency_head_only = 1'b1;
+        foreach (order[p]) begin
+          if (p < 4) begin
+            model.allow_beats(qps[order[p]], 1);
+          end
+          time_first_beat(qps[order[p]], figure[k][s][p]);
+        end
+        release_all(qps);
+        filler = filler % QPS_PER_SLICE == 102 ? filler + 10 : filler - 10;
+      end
+
+      set_quota(s * QPS_PER_SLICE + 102, 16);
+      set_quota(s * QPS_PER_SLICE + 112, 16);
+    end
+
+    foreach (order[p]) begin
+      order_rows.push_back(rows[order[p]]);
+    end
+    foreach (last_reads[k]) begin
+      int worst;
+      worst = 0;
+      for (int s = 0; s < num_slices; s++) begin
+        int order_figures[$];
+        order_figures.delete();
+        for (int p = 0; p < 5; p++) begin
+          order_figures.push_back(figure[k][s][p]);
+          worst = figure[k][s][p] > worst ? figure[k][s][p] : worst;
+        end
+        $display("5 of 12 kept heads entered in one burst, the four newest left with a held beat, rows %s in turn, the last with %s, slice %0d: %s cycles from completing beat to pay_sop",
+                 list_text(order_rows), last_text[k], s, list_text(order_figures));
+      end
+      check_latency(worst,
+                    $sformatf("completing beat to pay_sop of a kept head entered after the four newest of twelve left with a held beat, with %s",
+                              last_text[k]));
+    end
+  endtask
+
   task automatic run_latency();
     bring_up();
     model.oldest_first_percent = 100;
@@ -1691,8 +1780,8 @@ module trf_tb;
     latency_burst(8);
     latency_kept_head();
     latency_burst_entries(3, 3, '{0, 1, 2, 0, 2, 1, 1, 0, 2, 1, 2, 0, 2, 0, 1, 2, 1, 0}, 10);
-    // Row 12's head is primed before the burst, so it never goes first: each of the four heads is
-    // then read from the buffer during the burst.
+    // Row 12's head is primed before the burst, so it never goes first, and it is then read from
+    // the buffer during the burst.
     latency_burst_entries(7, 4, '{1, 2, 3, 0, 2, 0, 3, 1, 3, 1, 0, 2, 1, 0, 2, 3}, 14);
     latency_displaced_slot();
     burst_entry_left_slot();
@@ -1702,6 +1791,20 @@ module trf_tb;
     if (model.latency_samples == 0) begin
       fail("latency", "no payload beat measured");
     end
+    model.measure_latency = 1'b0;
+    check_counters();
+  endtask
+
+  // The drain's known miss: it runs outside the sign-off runs, since a failing run there would
+  // also fail every mutant draw.
+  task automatic run_latency_bound();
+    bring_up();
+    model.oldest_first_percent = 100;
+    model.split_percent = 0;
+    model.measure_latency = 1'b1;
+    model.latency_worst_run = 0;
+    latency_entry_after_newest_left();
+    $display("FIGURE latency_cycles %0d", model.latency_worst_run);
     model.measure_latency = 1'b0;
     check_counters();
   endtask
@@ -3153,6 +3256,7 @@ module trf_tb;
       "idle": run_idle();
       "cuts": run_cuts();
       "latency": run_latency();
+      "latency_bound": run_latency_bound();
       "errors": run_errors();
       "registers": run_registers();
       "limits": run_limits();
