@@ -433,6 +433,14 @@ bench-eight: $(EIGHT)/obj/bench
 	grep -q '^BENCH PASS' $(EIGHT)/latency.log || { grep '^BENCH FAIL' $(EIGHT)/latency.log; status=1; }; \
 	exit $$status
 
+# The drain's known head-slot miss (bench run latency_bound), on all eight slices. It fails
+# while the miss stands, so it is in neither make test nor the sign-off runs.
+.PHONY: latency-bound
+latency-bound: $(EIGHT)/obj/bench
+	@$(EIGHT)/obj/bench +test=latency_bound > $(EIGHT)/latency_bound.log 2>&1; \
+	echo "latency_bound: $$(grep '^FIGURE latency_cycles ' $(EIGHT)/latency_bound.log)"; \
+	grep -q '^BENCH PASS' $(EIGHT)/latency_bound.log || { grep '^BENCH FAIL' $(EIGHT)/latency_bound.log; exit 1; }
+
 # Scan shift, power ratios and their damaged cases, on the netlists of NETLIST_STAGE
 NETLIST_STAGE ?= 5_place
 SLICE_STAGE_NETLIST := $(SLICE)/$(NETLIST_STAGE).v

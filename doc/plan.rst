@@ -550,8 +550,8 @@ The registers still bound the QPs that need a read and are then left. Each QP en
 burst whose head only the buffer holds, and that the drain leaves before its completing slot is
 freed, keeps one held beat until the burst ends. After four such QPs every register holds a held
 beat, and the next QP entered waits for the burst's end, whether its head is kept or not. This
-happens when four of the newest kept heads are left so, and the bench's case of that order misses
-the bound. More registers would only move it, and one more 512-bit register does not fit the
+happens when four of the newest kept heads are left so, and the bench's run of that order
+(``test=latency_bound``, outside the sign-off runs) misses the bound. More registers would only move it, and one more 512-bit register does not fit the
 slice's cell count.
 
 The bench's latency run answers a single read at line rate and checks the bound on every slice.

@@ -472,8 +472,11 @@ QPs left, among the kept heads         held beats at the end last QP, cycles
 Each QP left whose head was read in a beat's cycle keeps one held beat until the burst ends, and
 after four no read can take a beat's cycle. A fifth 512-bit register does not fit the slice's cell
 count (77,832 of 78,000), and more registers would only move the bound. The order stands in
-``signoff/pending`` as ``head_slot_order``. It is not in the latency run, because a failing run
-also fails the mutants check at both levels. The order with ``pay_ready`` low during the burst was
+``signoff/pending`` as ``head_slot_order``. The bench's run ``test=latency_bound`` (``make
+latency-bound``, on the eight-slice build) has the case of the four newest rows, and measures 163
+cycles for the last QP on slices 0 to 3 and 166 on slices 4 and 5 (six-slice build) with one later
+read, 162 and 165 with eight. It stays out of the sign-off runs and ``make test``, because a
+failing run there also fails the mutants check at both levels. The order with ``pay_ready`` low during the burst was
 not run.
 
 What was not checked

@@ -65,7 +65,7 @@ the bench at a commit); nothing below is signed off.
 |---|---|---|---|
 | payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (bench at 39ba011, as at 0272a92 and the frozen RTL) | missed, 0.8% short |
 | line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 390,431 (bench at 39ba011); at 0272a92 the 15 pairs of slices gave 388,956 to 392,724 at 200 ns, 384,369 to 389,612 at 300 ns and 373,719 to 382,239 at 400 ns | missed on every pair, 4.1 to 5.0% short at 200 ns |
-| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, CI replica of 971baf8): a kept head entered after four QPs left with a held beat, in each of its five places, with one or eight later reads, 16 (66 to 132 before 1daa8b6); four QPs entered in one burst among seven kept misaligned heads 16; three QPs entered in one burst in every order 16; single reads at line rate 16; 17 in the eight-slice build's latency run (`make bench-eight` in the CI replica of 971baf8). Outside the bench: a QP entered after four QPs left with a held beat whose heads were read from the buffer, among the newest of twelve kept heads, 163 (scratch run at 971baf8) | missed in that order (signoff/pending `head_slot_order`) |
+| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, CI replica of 971baf8): a kept head entered after four QPs left with a held beat, in each of its five places, with one or eight later reads, 16 (66 to 132 before 1daa8b6); four QPs entered in one burst among seven kept misaligned heads 16; three QPs entered in one burst in every order 16; single reads at line rate 16; 17 in the eight-slice build's latency run (`make bench-eight` in the CI replica of 971baf8). Outside the sign-off runs (`make latency-bound`): a QP entered after four QPs left with a held beat whose heads were read from the buffer, among the newest of twelve kept heads, 163 to 166 | missed in that order (signoff/pending `head_slot_order`) |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s (bench at 39ba011) | measured |
 | bench run time | 40 s | 238.9 s for the eleven runs in the top's `bench` check of the CI replica of 971baf8, beside the slice's flow from synthesis to global route; the latency run's case of a kept head entered after four QPs left with a held beat adds 70,812 cycles (22 to 31 s on a shared machine); 141 s in the CI replica of 67969fa, before that case | missed |
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,832 (`signoff run --only size` at 1daa8b6, whose drain is that of 971baf8 but for one expression; 92,823 in all, 23,773 registers) | met, 168 cells to spare |
@@ -154,12 +154,13 @@ The project's own scripts ran on the routed netlists of `slice, 9eae53a` and `to
   QP's next read, the drain leaves the QP after its first output beat, and where a read took a
   beat's write cycle for that QP (its head or completing beat in no beat register), the held beat
   stays until the burst ends. After four such QPs every register holds a held beat, and the next
-  QP entered waits for the burst's end: 163 cycles in a scratch run at 971baf8 with the four among
-  the newest of twelve kept heads, and 161 for an aligned QP entered next. Since 1daa8b6 the
+  QP entered waits for the burst's end: 163 to 166 cycles in the bench's `latency_bound` run
+  (`make latency-bound`), with the four among the newest of twelve kept heads, and 161 for an
+  aligned QP entered next in a scratch run. Since 1daa8b6 the
   oldest kept heads stay parked, which covers the latency run's case of four of the five oldest
   left so. More registers would only move the bound, and a fifth does not fit the cell count. The
-  order is not in the latency run yet, because a failing run also fails the mutants check; it
-  stands in signoff/pending as `head_slot_order`. The bench also never holds `pay_ready` low
+  run stays out of the sign-off runs and `make test`, because a failing run there also fails the
+  mutants check; the miss stands in signoff/pending as `head_slot_order`. The bench also never holds `pay_ready` low
   through such a burst.
 * Mutants that survive with both scores above their limits, each with its reason in
   [runs/slice_mutants.rst](runs/slice_mutants.rst): in the top's draw, five in control logic
@@ -222,6 +223,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan and scan check with its damaged case, and `make bench-eight`; 67 minutes in the CI replica of 971baf8 beside the slice's flow, 55 for 67969fa on an otherwise idle machine |
 | `make bench-eight` | the bench built with `NUM_SLICES` = 8 (a copy of the package in the build folder): three pairs of slices with a slice of the east column at the two-slice figure of six slices, 389,284 Mb/s, and the latency run on all eight slices; about 7 minutes at 3 threads, 2.2 GB |
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
+| `make latency-bound` | the bench's `latency_bound` run on the eight-slice build: the drain's known head-slot miss, which fails while it stands (163 to 166 cycles against 18) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
 | `make slice-final`, `make top-final` | clock tree, global route, detailed route (twenty passes in the slice, ten at the top), extraction, the ECO stage's flavour swaps, the ECO stages with new cells (`10_eco_cells`, `10_eco_route`, a route of the whole level from its guides, and at the top the flavour swaps again on its extraction, `11_eco`; the slice's final stage is `9_eco` for now), fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the top is placed, clocked and routed against the slice's views of `9_eco` (`build/trf_slice/impl`) and its ECO stages read the final ones; the slice has been built by them at 9eae53a, the top from fc90f85 to its final stage at bb3274b (run `top, fc90f85`) |
