@@ -223,7 +223,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 | `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan and scan check with its damaged case, and `make bench-eight`; 67 minutes in the CI replica of 971baf8 beside the slice's flow, 55 for 67969fa on an otherwise idle machine |
 | `make bench-eight` | the bench built with `NUM_SLICES` = 8 (a copy of the package in the build folder): three pairs of slices with a slice of the east column at the two-slice figure of six slices, 389,284 Mb/s, and the latency run on all eight slices; about 7 minutes at 3 threads, 2.2 GB |
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
-| `make latency-bound` | the bench's `latency_bound` run on the eight-slice build: the drain's known head-slot miss, which fails while it stands (163 to 166 cycles against 18) |
+| `make latency-bound` | the bench's `latency_bound` run on the eight-slice build: the drain's known head-slot miss, which fails while it stands (160 to 166 cycles on eight slices against 18) |
 | `make model` | both Murphi models and their failing variants |
 | `make fourstate` | the four-state Icarus simulation of the synthesized netlists |
 | `make slice-final`, `make top-final` | clock tree, global route, detailed route (twenty passes in the slice, ten at the top), extraction, the ECO stage's flavour swaps, the ECO stages with new cells (`10_eco_cells`, `10_eco_route`, a route of the whole level from its guides, and at the top the flavour swaps again on its extraction, `11_eco`; the slice's final stage is `9_eco` for now), fill, GDS and the views (LEF, Liberty at SS, TT and FF, one corner a session, with `scan_en` free) of one level; the top is placed, clocked and routed against the slice's views of `9_eco` (`build/trf_slice/impl`) and its ECO stages read the final ones; the slice has been built by them at 9eae53a, the top from fc90f85 to its final stage at bb3274b (run `top, fc90f85`) |
