@@ -347,8 +347,8 @@ left 23 clock pins over the flow's 60 ps target at SS, with the worst clock slew
 global route (51.5 minutes, 1,054 cells added, 265 for hold) ended at +21.8 ps with hold +3.9 ps at
 FF, no overflow, 69 clock pins over the target and the worst clock slew 113.8 ps. The 50 scan
 chains hold 449 to 476 flops at stitching and 457 to 491 after the tree's restitch. Its detailed
-route at 14 threads started at 22:55 beside bench builds of two threads, and its first pass left 70,401
-violations (71,435 in ``slice, 0fa7128``); the route was still running when these records were
+route at 14 threads started at 22:55 beside bench builds of two threads, and its first two passes left
+70,401 and 22,900 violations (71,435 and 25,343 in ``slice, 0fa7128``); the route was still running when these records were
 written, and it stops with the session, so it has no routed row.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
