@@ -138,6 +138,9 @@ slice, 1daa8b6      clock tree   -35.6      -2.6       +8.7     --       --     
 slice, 971baf8      placed       +2.3       0          +9.1     0.10     --     262.9 x 166.3 um, 53.2%
 slice, 971baf8      clock tree   -7.5       -0.0       +6.9     --       --     262.9 x 166.3 um, 56.4%
 slice, 971baf8      global route +21.8      0.0        +3.9     0        --     262.9 x 166.3 um, 56.7%
+slice, 50691ca      placed       +2.3       0          +9.1     0.10     --     262.9 x 166.3 um, 53.2%
+slice, 50691ca      clock tree   -7.5       -0.0       +6.9     --       --     262.9 x 166.3 um, 56.4%
+slice, 50691ca      global route +2.9       0.0        +8.9     0        --     262.9 x 166.3 um, 56.7%
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -350,6 +353,18 @@ chains hold 449 to 476 flops at stitching and 457 to 491 after the tree's restit
 route at 14 threads started at 22:55 beside bench builds of two threads, and its first two passes left
 70,401 and 22,900 violations (71,435 and 25,343 in ``slice, 0fa7128``); the route was still running when these records were
 written, and it stops with the session, so it has no routed row.
+
+The rows ``slice, 50691ca`` are the RTL of 971baf8 (the RTL is unchanged up to 50691ca) with the
+same screens, built again from its synthesis, because the databases of ``slice, 971baf8`` were
+lost with its session: 6 threads through global route, 14 for the detailed route. Placement and
+tree equal those of ``slice, 971baf8`` (95,771 cells placed; 1,196 hold buffers in the tree
+stage, 23 clock pins over the 60 ps target, worst clock slew 139.1 ps). Global route did not,
+for a reason not found (same scripts, settings and thread count): it took 39 minutes, its two repair rounds ended at -115.7 ps with hold -10.7 ps and then at
++2.9 ps with hold +8.9 ps at FF, with no overflow (M2 55.9%, M3 51.4%, M4 49.3%, M5 22.1%, M6
+31.3%), 1,202 cells added (352 for hold), 93 clock pins over the target, the worst clock slew
+112.4 ps and 3.6% SLVT. A first build of the same commit in an earlier session gave the same
+figures at every stage through global route, and its detailed route was stopped in its second
+pass with the machine.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

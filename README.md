@@ -65,9 +65,9 @@ the bench at a commit); nothing below is signed off.
 |---|---|---|---|
 | payload at full load (all six slices, four QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_payload_mbps` | at least 409,600 Mb/s | 406,487 (bench at 39ba011, as at 0272a92 and the frozen RTL) | missed, 0.8% short |
 | line rate on two slices (slices 2 and 5, eight QPs a slice, 512- to 4,096-byte descriptors, host latency 200 ns), `bench_two_slice_payload_mbps` | at least 409,600 Mb/s | 390,431 (bench at 39ba011); at 0272a92 the 15 pairs of slices gave 388,956 to 392,724 at 200 ns, 384,369 to 389,612 at 300 ns and 373,719 to 382,239 at 400 ns | missed on every pair, 4.1 to 5.0% short at 200 ns |
-| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, CI replica of 971baf8): a kept head entered after four QPs left with a held beat, in each of its five places, with one or eight later reads, 16 (66 to 132 before 1daa8b6); four QPs entered in one burst among seven kept misaligned heads 16; three QPs entered in one burst in every order 16; single reads at line rate 16; 17 in the eight-slice build's latency run (`make bench-eight` in the CI replica of 971baf8). Outside the sign-off runs (`make latency-bound`): a QP entered after four QPs left with a held beat whose heads were read from the buffer, among the newest of twelve kept heads, 163 to 166 | missed in that order (signoff/pending `head_slot_order`) |
+| head-slot completion to payload port | 18 cycles | 16 (`bench_latency_cycles`, CI replicas of 971baf8 and 50691ca): a kept head entered after four QPs left with a held beat, in each of its five places, with one or eight later reads, 16 (66 to 132 before 1daa8b6); four QPs entered in one burst among seven kept misaligned heads 16; three QPs entered in one burst in every order 16; single reads at line rate 16; 17 in the eight-slice build's latency run (`make bench-eight` in the CI replicas of 971baf8 and 50691ca). Outside the sign-off runs (`make latency-bound`): a QP entered after four QPs left with a held beat whose heads were read from the buffer, among the newest of twelve kept heads, 163 to 166 | missed in that order (signoff/pending `head_slot_order`) |
 | quarter of line rate on two slices | (activity for power) | 102,400 Mb/s (bench at 39ba011) | measured |
-| bench run time | 40 s | 238.9 s for the eleven runs in the top's `bench` check of the CI replica of 971baf8, beside the slice's flow from synthesis to global route; the latency run's case of a kept head entered after four QPs left with a held beat adds 70,812 cycles (22 to 31 s on a shared machine); 141 s in the CI replica of 67969fa, before that case | missed |
+| bench run time | 40 s | 167 s for the eleven runs in the top's `bench` check of the CI replica of 50691ca (179 s at the slice), beside the slice's flow from synthesis to global route; 238.9 s in the CI replica of 971baf8, run the same way; the latency run's case of a kept head entered after four QPs left with a held beat adds 70,812 cycles (22 to 31 s on a shared machine); 141 s in the CI replica of 67969fa, before that case | missed |
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,832 (`signoff run --only size` at 1daa8b6, whose drain is that of 971baf8 but for one expression; 92,823 in all, 23,773 registers) | met, 168 cells to spare |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043, the frozen RTL) | 2.5 times the estimate |
@@ -80,8 +80,8 @@ the bench at a commit); nothing below is signed off.
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (`top, fc90f85`); the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
 | static IR drop, slice (sign-off `ir`) | 0.8% | VDD 0.53%, VSS 0.44% at 42.3 mW (`slice, d3c0906`) | met |
 | four-state run, control outputs known after reset | none unknown | passes on the routed netlists of `top, fc90f85` and `slice, 9eae53a` | met on the RTL before the repairs |
-| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (CI replica of 971baf8) | met |
-| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.86% (CI replica of 971baf8) | met |
+| mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (CI replicas of 971baf8 and 50691ca) | met |
+| coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.86% (CI replicas of 971baf8 and 50691ca) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
 | slice global route, M2 to M6 | no overflow | 0 overflow, +21.8 ps at SS, hold +3.9 ps at FF (`slice, 971baf8`) | met |
 | slice routed, extracted, SS / hold at FF | 0 | not yet routed (`slice, 971baf8`); +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's flavour swaps in `slice, d3c0906`, and in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF | met in `slice, d3c0906`; open for `slice, 971baf8` |
@@ -220,7 +220,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), rumur for `mak
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan and scan check with its damaged case, and `make bench-eight`; 67 minutes in the CI replica of 971baf8 beside the slice's flow, 55 for 67969fa on an otherwise idle machine |
+| `make test` | the CI test (`.ci/run`): sign-off checks of the sources (lock, design, bench, coverage, mutants) at both levels, the slice through placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan and scan check with its damaged case, and `make bench-eight`; 59 minutes in the CI replica of 50691ca and 67 in that of 971baf8, each beside the slice's flow, 55 for 67969fa on an otherwise idle machine |
 | `make bench-eight` | the bench built with `NUM_SLICES` = 8 (a copy of the package in the build folder): three pairs of slices with a slice of the east column at the two-slice figure of six slices, 389,284 Mb/s, and the latency run on all eight slices; about 7 minutes at 3 threads, 2.2 GB |
 | `make slice`, `make top` | synthesis to placement of one level (`THREADS=8` by default) |
 | `make latency-bound` | the bench's `latency_bound` run on the eight-slice build: the drain's known head-slot miss, which fails while it stands (160 to 166 cycles on eight slices against 18) |
