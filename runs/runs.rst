@@ -141,6 +141,8 @@ slice, 971baf8      global route +21.8      0.0        +3.9     0        --     
 slice, 50691ca      placed       +2.3       0          +9.1     0.10     --     262.9 x 166.3 um, 53.2%
 slice, 50691ca      clock tree   -7.5       -0.0       +6.9     --       --     262.9 x 166.3 um, 56.4%
 slice, 50691ca      global route +2.9       0.0        +8.9     0        --     262.9 x 166.3 um, 56.7%
+slice, 50691ca      routed       -71.6      --         +1.9     --       1      262.9 x 166.3 um, 56.7%
+slice, 50691ca      ECO          -61.7      -0.6       +1.9     --       1      262.9 x 166.3 um, 56.7%
 slice, wide flops   placed       -6.7       -0.0       +9.0     0.10     --     256.7 x 162.0 um, 53.8%
 slice, wide flops   clock tree   -11.2      -0.1       +9.6     --       --     256.7 x 162.0 um, 57.1%
 =================== ============ ========== ========== ======== ======== ====== ==========================
@@ -365,6 +367,19 @@ for a reason not found (same scripts, settings and thread count): it took 39 min
 112.4 ps and 3.6% SLVT. A first build of the same commit in an earlier session gave the same
 figures at every stage through global route, and its detailed route was stopped in its second
 pass with the machine.
+
+The detailed route of ``slice, 50691ca`` ran alone on the machine at 14 threads: 2 hours 40
+minutes, peak 46.7 GB. Its passes left 71,194, 23,586, 16,323, 2,459, 866, 556, 442, 243, 190,
+111, 67, 32, 29, 29, 9, 3, 1, 1, 1 and 1 violations; the last is an M3 spacing between VSS and
+net2224 at x 200.153, y 99.900 um. Extracted, it read -71.6 ps at SS with hold +1.9 ps at FF; the
+ECO stage's flavour swaps (170 in seven rounds, 3.7% SLVT) took setup to -61.7 ps (TNS -0.6 ns),
+on paths from the QP list's macro (``u_qp_list/u_memory/u_macro/rd_out``) into the drain's
+``head_side`` and ``next_side`` registers, and found no further swap. Its views at SS, TT and FF
+were written, one corner a session, from the ECO stage and from the final database. Its whole
+sign-off run (``slice_signoff_excerpt.txt``) failed on that setup path (21 endpoints), on the
+clock port skew at SS (64.3 ps against 62.5 ps) and one clock pin's slew at TT (90.7 ps), and left
+213 slew pins at SS open in the slot allocation and the one router marker; it found no deck
+marker in the windows it drew and no short. The ECO stages with new cells were not run on it.
 
 Records: ``slice_cluster_density.rst``, ``rtl_repairs.rst``, ``eco_cells.rst`` (the ECO stages with new cells at both levels), ``top_trunk_route.rst``, ``top_current_route.rst``, ``top_clock_trunks.rst``, ``slice_gate_trees.rst``, ``top_clock_levels.rst``, ``top_clock_corners.rst`` and ``top_clock_gate_copies.rst`` (three
 trials of the top's tree, not in the main flow), ``slice_frozen_route.rst`` (the rows ``slice, 80b7ea6``; the routed row has the chain fault

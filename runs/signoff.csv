@@ -8,18 +8,18 @@ trf_slice,bench_payload_mbps_start_ns,3878
 trf_slice,bench_two_slice_payload_mbps,390431
 trf_slice,bench_two_slice_payload_mbps_end_ns,7006
 trf_slice,bench_two_slice_payload_mbps_start_ns,3881
-trf_slice,cell_area_um2,17358.2
-trf_slice,core_area_um2,41824.3
-trf_slice,die_area_um2,41964.2
+trf_slice,cell_area_um2,17874.5
+trf_slice,core_area_um2,43578.9
+trf_slice,die_area_um2,43720.9
 trf_slice,excepted_endpoints,0
 trf_slice,exceptions,4
-trf_slice,hold_slack_ns,4.3e-05
+trf_slice,hold_slack_ns,0.001907
 trf_slice,period_ns,1.25
-trf_slice,power_mw,42.2921
-trf_slice,setup_slack_ns,0.005177
-trf_slice,synth_cells,86978
-trf_slice,timed_endpoints,103770
-trf_slice,wire_length_um,1.35024e+06
+trf_slice,power_mw,42.0549
+trf_slice,setup_slack_ns,-0.061687
+trf_slice,synth_cells,92837
+trf_slice,timed_endpoints,105834
+trf_slice,wire_length_um,1.40309e+06
 trf_top,bench_latency_cycles,17
 trf_top,bench_partial_payload_mbps,102400
 trf_top,bench_payload_mbps,406487

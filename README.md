@@ -9,7 +9,7 @@ carries the NIC's 544-bit receive DMA bus.
 
 ![routed top level, run `top, fc90f85` (scripts/layout_png.py on its final DEF)](runs/trf_top_routed.png)
 
-![routed and filled slice, run `slice, d3c0906` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
+![routed and filled slice, run `slice, 50691ca` (scripts/layout_png.py on its final DEF)](runs/trf_slice_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -43,15 +43,15 @@ The layout of each level, with the commit of its RTL:
 
 | level | run | RTL | reached |
 |---|---|---|---|
-| slice | `slice, 971baf8` | present RTL, every repair | global route (+21.8 ps, hold +3.9 ps at FF, no overflow); its detailed route at 14 threads was in its second pass when this was written, and the run stops with the session, so it has no routed row |
-| slice | `slice, d3c0906` | the DRR and merge repairs and the first two of the drain's four head-slot repairs | last slice with a whole sign-off run (SIGNOFF FAIL: routing, DRC, LVS and slew open) |
+| slice | `slice, 50691ca` | present RTL (that of 971baf8), every repair | routed (1 router marker), extracted, its ECO stage of flavour swaps, views at SS, TT and FF, and a whole sign-off run: SIGNOFF FAIL (setup -61.7 ps at SS, clock port skew 64.3 ps at SS and one clock pin's slew at TT, 213 slew pins at SS, 1 router marker) |
+| slice | `slice, d3c0906` | the DRR and merge repairs and the first two of the drain's four head-slot repairs | earlier slice with a whole sign-off run (SIGNOFF FAIL: routing, DRC, LVS and slew open) |
 | top | `top, fc90f85` | RTL before the repairs, around `slice, 9eae53a` | last routed top, through its ECO stages and a whole sign-off run (SIGNOFF FAIL) |
 
-The last finished layouts are `slice, d3c0906` and `top, fc90f85`. No finished layout of the
-top carries any of the repairs, so the top's databases still have the DRR fault and the head-slot
-faults, and no finished slice carries the drain's later repairs. The top is rebuilt from its
-floorplan around the views of `slice, 971baf8` once that slice has been routed and taken through
-its ECO stage. The flow, its settings and the run of each
+The last finished layouts are `slice, 50691ca`, which carries every repair, and `top, fc90f85`.
+No finished layout of the top carries any of the repairs, so the top's databases still have the
+DRR fault and the head-slot faults. The top is rebuilt from its floorplan around the views of
+`slice, 50691ca`, which have been written (`make` rebuilds them from the committed files) but not
+yet used. The flow, its settings and the run of each
 stage are in [runs/runs.rst](runs/runs.rst), and the decisions behind them in the run records
 named there.
 
@@ -71,10 +71,10 @@ the bench at a commit); nothing below is signed off.
 | slice cells after synthesis (sign-off `size`) | 78,000 logic cells | 77,832 (`signoff run --only size` at 1daa8b6, whose drain is that of 971baf8 but for one expression; 92,823 in all, 23,773 registers) | met, 168 cells to spare |
 | top cells after synthesis (sign-off `size`) | 51,000 logic cells | 37,537 at the frozen RTL, 39,132 with the gates of 624a2fe (49,374 in all) | met |
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043, the frozen RTL) | 2.5 times the estimate |
-| slice utilization | 54% | 53.2% placed, 56.7% at global route (`slice, 971baf8`, outline 262.872 x 166.320 um) | met at placement |
+| slice utilization | 54% | 53.2% placed, 56.7% at global route and routed (`slice, 50691ca`, outline 262.872 x 166.320 um) | met at placement |
 | top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (`top, fc90f85`) | met |
 | scan chains in a slice | at most 500 flops | 50 chains of 457 to 491 after the tree's restitch (`slice, 971baf8`; 449 to 476 at stitching); shift passes through all 50 chains of `slice, d3c0906` and the top's 333 (`top, fc90f85`), and has not been run on `slice, 971baf8` | met |
-| SLVT share | at most 35% | 3.4% at global route (`slice, 971baf8`), 2.9% routed (`slice, d3c0906`), 3.0% top routed (`top, fc90f85`) | met |
+| SLVT share | at most 35% | 3.7% routed (`slice, 50691ca`), 2.9% routed (`slice, d3c0906`), 3.0% top routed (`top, fc90f85`) | met |
 | idle power, share of full load | at most 15% | 9.4% (routed `slice, 9eae53a` and `top, fc90f85`; 21.3 of 226.4 mW) | met on the RTL before the repairs |
 | partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.3 of 226.4 mW) | met on the RTL before the repairs |
 | static IR drop, top (sign-off `ir`, bumps at 50 um) | 1.6% | pass at 296.8 mW (`top, fc90f85`); the own script: VDD 1.12%, VSS 1.08% at 249.2 mW | met |
@@ -83,33 +83,38 @@ the bench at a commit); nothing below is signed off.
 | mutants, top and slice (sign-off `mutants`) | 85% and 70% | top 30 of 30 and 15 of 20, slice 27 of 30 and 20 of 20 (CI replicas of 971baf8 and 50691ca) | met |
 | coverage of lines and branches (sign-off `coverage`) | 90% | top 99.91% / 99.67%, slice 99.88% / 99.86% (CI replicas of 971baf8 and 50691ca) | met |
 | protocol models | no error | both pass, five broken variants fail | met |
-| slice global route, M2 to M6 | no overflow | 0 overflow, +21.8 ps at SS, hold +3.9 ps at FF (`slice, 971baf8`) | met |
-| slice routed, extracted, SS / hold at FF | 0 | not yet routed (`slice, 971baf8`); +5.2 ps (TNS 0) / +0.0 ps after the ECO stage's flavour swaps in `slice, d3c0906`, and in its sign-off run setup +5.2 ps at SS, hold +0.04 ps at FF | met in `slice, d3c0906`; open for `slice, 971baf8` |
-| slice detailed route | no marker | `slice, 971baf8`: not finished (the route was in its second pass when this was written); 2 router violations after nineteen of twenty passes in `slice, 0fa7128` (the RTL before 1daa8b6, a run whose databases are lost); 133 router violations after twenty passes in `slice, d3c0906` (130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts) | missed |
+| slice global route, M2 to M6 | no overflow | 0 overflow, +2.9 ps at SS, hold +8.9 ps at FF (`slice, 50691ca`; +21.8 ps and +3.9 ps in `slice, 971baf8`, the same RTL) | met |
+| slice routed, extracted, SS / hold at FF | 0 | -61.7 ps (TNS -0.6 ns) / +1.9 ps after the ECO stage's flavour swaps in `slice, 50691ca` (-71.6 ps before them), and in its sign-off run setup -61.7 ps at SS func (21 of 52,251 endpoints, from the QP list's macro to the drain's `head_side`), hold +1.9 ps at FF; +5.2 ps / +0.04 ps in the sign-off run of `slice, d3c0906` | missed in `slice, 50691ca` (setup) |
+| slice detailed route | no marker | `slice, 50691ca`: 1 router violation after twenty passes (an M3 spacing to VSS at x 200.2, y 99.9 um; 2 hours 40 minutes at 14 threads, 46.7 GB), no deck marker in 92 of 459 windows and no short in its sign-off run; 133 router violations after twenty passes in `slice, d3c0906` (130 markers of the sign-off checker, 8 deck markers in 89 of 442 windows, 8 shorts) | missed |
 | top global route, M2 to M7 | no overflow | 0 overflow, +1.4 ps, hold +2.7 ps (`top, fc90f85`); around `slice, d3c0906` (`top, 8ed631b`) -53.1 ps with hold -104.2 ps at FF on the west DMA stage's inputs, whose tree the span bound of d03ae00 has since changed (tree stage -9.0 ps, hold -17.4 ps, not routed) | met on the RTL before the repairs |
 | top routed, extracted, SS / hold at FF | 0 | +5.3 ps / +5.5 ps after the ECO route and the swaps on its extraction (`top, fc90f85`); in its sign-off run output setup -12.9 ps on a slice's `scan_out` and hold -10.0 ps at SS on `scan_in[320]`, hold met at FF | missed in sign-off |
 | top detailed route | no marker | 359 router violations after the ECO route, all in the tag pool (`top, fc90f85`) | missed |
 
 ## Sign-off runs
 
-The last whole sign-off runs are of `slice, d3c0906` and `top, fc90f85`. Their figures are in
+The last whole sign-off runs are of `slice, 50691ca` and `top, fc90f85`. Their figures are in
 [runs/signoff.csv](runs/signoff.csv), their summary lines in
 [runs/slice_signoff_excerpt.txt](runs/slice_signoff_excerpt.txt) and
 [runs/top_signoff_excerpt.txt](runs/top_signoff_excerpt.txt), and every miss that they left
 still stands in [signoff/pending](signoff/pending) under its row.
 
-`signoff run signoff/trf_slice.toml -j 4 --record` on `slice, d3c0906` at 1de6abb (137 minutes,
-both modes) said **SIGNOFF FAIL**: 22 checks passed, `slack` passed every item but failed on a
-stale pending row that has since been removed, and four were open.
+`signoff run signoff/trf_slice.toml -j 11 --record` on `slice, 50691ca` at c90771b (64 minutes,
+both modes) said **SIGNOFF FAIL**: 21 checks passed; `drc` and `lvs` passed every item but failed
+on the pending rows of `slice, d3c0906`, since removed; `slack` and `clocks` failed with no
+pending row then (the rows are there now); two were open.
 
 | check | result |
 |---|---|
-| lock, placement, size, structure, grid, design, equiv, crossings, parasitics, corners, bench, power, rtl, coverage, exceptions, constrained, clocks, sdc, macros, ir, gatesim, mutants | pass |
-| slack | every item passes: setup +5.2 ps at SS func, hold +13.4 ps at SS and +0.04 ps at FF in both modes |
-| electrical | open: 332 pins over the 320 ps slew limit at SS, 100 at TT, 133 at FF |
-| routing | open: 130 markers of the router's checker, in the slot reservation and the slot allocation |
-| drc | open: 8 markers in the 89 of 442 windows drawn (4 M4.S.1, 4 M4.S.2) |
-| lvs | open: 8 shorts, in the same two units |
+| lock, placement, size, grid, structure, design, crossings, equiv, bench, coverage, macros, parasitics, corners, rtl, exceptions, constrained, sdc, power, gatesim, mutants, ir | pass |
+| drc, lvs | every item passes (no deck marker in the 92 of 459 windows drawn, no short) |
+| slack | setup -61.7 ps at SS func from `u_qp_list/u_memory/u_macro/rd_out[0]` to `u_drain/head_side[7]` (21 endpoints, TNS -0.565 ns); met at TT and FF and in shift mode; hold +14.6 ps at SS, +1.9 ps at FF |
+| clocks | port skew 64.3 ps at SS func against 62.5 ps (65 of 1,316 port registers); one clock pin at 90.7 ps slew at TT against 60 ps |
+| electrical | open: 213 pins over the 320 ps slew limit at SS, 101 at TT, 192 at FF, in the slot allocation |
+| routing | open: 1 marker of the router's checker, an M3 spacing to VSS at x 200.2, y 99.9 um |
+
+The slice's previous whole run, on `slice, d3c0906` at 1de6abb (137 minutes at `-j 4`), said
+SIGNOFF FAIL with `routing`, `drc`, `lvs` and `electrical` open (130 router markers, 8 deck
+markers, 8 shorts, 332 slew pins at SS) and setup +5.2 ps at SS.
 
 `signoff run signoff/trf_top.toml -j 6 --record` on `top, fc90f85` at 5fc52ad (116 minutes, both
 modes) said **SIGNOFF FAIL**: 21 checks passed, `slack` failed with no pending row then (the row
@@ -139,10 +144,12 @@ The project's own scripts ran on the routed netlists of `slice, 9eae53a` and `to
 
 ## Open
 
-* No layout of the top carries the repairs, and the slice with every repair (`slice, 971baf8`)
-  has reached only its global route; its detailed route (about four hours at 14 threads and
-  43 GB) is the next run, then its ECO stage, views and sign-off run, and then the top from its
-  floorplan around its views.
+* No layout of the top carries the repairs. The slice with every repair (`slice, 50691ca`) is
+  routed and through a whole sign-off run, which fails on setup (-61.7 ps at SS from the QP
+  list's macro into the drain's head registers), the clock port skew at SS (64.3 against 62.5 ps),
+  one clock pin's slew at TT, 213 data pins over the slew limit at SS and one router marker. The
+  ECO stages with new cells (`10_eco_cells`, `10_eco_route`) have not been run on it. The next
+  runs are those stages on `slice, 50691ca` and the top from its floorplan around its views.
 * The two throughput goals are missed (406,487 and 390,431 Mb/s against 409,600). The completion
   port carries a beat in every cycle of the measured window, so every idle payload cycle is lost
   for good; the drain loses about three reorder-buffer cycles at each change of QP. Branch
@@ -179,7 +186,7 @@ The project's own scripts ran on the routed netlists of `slice, 9eae53a` and `to
   through every order.
 * The slice's routes leave their markers where the tree stage's gate copies, clock buffers and
   hold cells fill the slot reservation and the slot allocation; the density screens of f127c97
-  took them from 133 to 16 and 4 ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)).
+  took them from 133 to 16 and 4 ([runs/slice_cluster_density.rst](runs/slice_cluster_density.rst)), and `slice, 50691ca` left 1.
   The slice's ECO stages with new cells (slew and hold repair, then a route of the whole slice
   from its guides) have not been run on a slice with the repairs, so the slice's final stage is
   `9_eco`, which swaps flavours only.
