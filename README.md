@@ -73,7 +73,7 @@ the bench at a commit); nothing below is signed off.
 | placed instances, whole fetcher (estimate) | about 225,000 | 565,565 (6 x 83,087 + 67,043, the frozen RTL) | 2.5 times the estimate |
 | slice utilization | 54% | 53.2% placed, 56.7% at global route and routed (`slice, 50691ca`, outline 262.872 x 166.320 um) | met at placement |
 | top channels and margins | at most 12 um | channels 11.970 um, margins 11.952 um (`top, fc90f85`) | met |
-| scan chains in a slice | at most 500 flops | 50 chains of 457 to 491 after the tree's restitch (`slice, 971baf8`; 449 to 476 at stitching); shift passes through all 50 chains of `slice, d3c0906` and the top's 333 (`top, fc90f85`), and has not been run on `slice, 971baf8` | met |
+| scan chains in a slice | at most 500 flops | 50 chains of 457 to 491 after the tree's restitch (`slice, 50691ca`; 449 to 476 at stitching); shift passes through all 50 chains of `slice, d3c0906` and the top's 333 (`top, fc90f85`), and has not been run on `slice, 50691ca` | met |
 | SLVT share | at most 35% | 3.7% routed (`slice, 50691ca`), 2.9% routed (`slice, d3c0906`), 3.0% top routed (`top, fc90f85`) | met |
 | idle power, share of full load | at most 15% | 9.4% (routed `slice, 9eae53a` and `top, fc90f85`; 21.3 of 226.4 mW) | met on the RTL before the repairs |
 | partial-load power, share of full load | at most 40% | 37.7% (same netlists; 85.3 of 226.4 mW) | met on the RTL before the repairs |
